@@ -5,7 +5,7 @@ Jedburgh-REX takes byte streams on a 128-bit AXI4-Stream, steers each beat by it
 regex engines, and returns the engines' match records on a 64-bit AXI4-Stream. Software loads the rule tables
 and reads the counters over APB. This document gives what is seen at the ports and registers of both levels,
 `rex_cluster` (the block) and `rex_engine` (the hardened partition, eight instances), fully enough to verify
-from. Sizes that depend on the number of flows per engine are given for FLOWS = 32, the built value.
+from. Sizes that depend on the number of flows per engine are given for FLOWS = 16, the built value (the specification gives the reason for that choice).
 
 Block ports
 -----------
@@ -253,7 +253,7 @@ writes.
    * - 0x00C
      - FLOWS
      - RO
-     - contexts per engine (32)
+     - contexts per engine (FLOWS, 16)
    * - 0x010
      - TABLE_ADDR
      - RW
@@ -449,7 +449,7 @@ Engine ports
 ------------
 
 The engine is reset synchronously by `rst_n`, which the top synchronizes and pipelines. Every port is registered
-inside the engine next to its pin. CONTEXT_WIDTH is $clog2(FLOWS) (5).
+inside the engine next to its pin. CONTEXT_WIDTH is $clog2(FLOWS) (4).
 
 .. list-table::
    :header-rows: 1

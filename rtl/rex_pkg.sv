@@ -1,6 +1,6 @@
 // Shared sizes and record layout
 `ifndef REX_FLOWS
-`define REX_FLOWS 32
+`define REX_FLOWS 16
 `endif
 
 package rex_pkg;
@@ -10,6 +10,9 @@ package rex_pkg;
   localparam int CONTEXT_WIDTH = $clog2(FLOWS);
   localparam int ENGINES = 8;
   localparam int REGION_WORDS = 128 / FLOWS;
+  localparam int REGION_BYTES = REGION_WORDS * 8;
+  localparam int OFFSET_WIDTH = $clog2(REGION_BYTES);
+  localparam int COUNT_WIDTH = $clog2(REGION_BYTES + 1);
   localparam int INPUT_CREDITS = 4;
   localparam int MATCH_CREDITS = 4;
 
