@@ -1,0 +1,137 @@
+// Byte fetch: one byte-buffer word a cycle into the slot with the fewest staged bytes.
+// The word is read in the cycle after the choice, together with its row of end marks, and is rotated in the
+// cycle after that so that its first wanted byte lands behind the slot's staged bytes. A slot has at most
+// one fetch in flight.
+module rex_engine_fetch
+  import rex_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // Slots
+  input  logic [7:0]                           slot_valid,
+  input  logic [7:0]                           slot_loading,
+  input  logic [7:0]                           slot_leaving,
+  input  logic [7:0]                           slot_fetching,
+  input  logic [7:0][4:0]                      slot_staged,
+  input  logic [7:0][COUNT_WIDTH-1:0]          slot_unfetched,
+  input  logic [7:0][OFFSET_WIDTH-1:0]         slot_offset,
+  input  logic [7:0][CONTEXT_WIDTH-1:0]        slot_flow,
+  output logic [7:0]                           issue,
+  output logic [3:0]                           issue_bytes,
+  output logic [7:0]                           merge,
+  output logic [3:0]                           merge_bytes,
+  output logic [63:0]                          merge_data,
+  output logic [7:0]                           merge_marks,
+
+  // Byte buffer and end marks
+  output logic                                 read_enable,
+  output logic [6:0]                           read_word,
+  input  logic [63:0]                          read_data,
+  input  logic [7:0]                           read_marks
+);
+
+  // Choice: fewer than two staged bytes first, then fewer than four, then any
+  logic [7:0] eligible;
+  logic [7:0] starving;
+  logic [7:0] low;
+  logic [7:0] request;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      eligible[s] = slot_valid[s] && !slot_loading[s] && !slot_leaving[s] && !slot_fetching[s]
+                 && (slot_unfetched[s] != '0) && (slot_staged[s] <= 5'd8);
+      starving[s] = eligible[s] && (slot_staged[s] < 5'd2);
+      low[s] = eligible[s] && (slot_staged[s] < 5'd4);
+    end
+  end
+
+  assign request = (|starving) ? starving : ((|low) ? low : eligible);
+
+  always_comb begin
+    issue = '0;
+    for (int s = 7; s >= 0; s--) begin
+      if (request[s]) begin
+        issue = '0;
+        issue[s] = 1'b1;
+      end
+    end
+  end
+
+  // Word and byte count of the chosen slot
+  logic [OFFSET_WIDTH-1:0]  offset;
+  logic [COUNT_WIDTH-1:0]   unfetched;
+  logic [CONTEXT_WIDTH-1:0] flow;
+  logic [2:0]               slot;
+  logic [3:0]               room;
+
+  always_comb begin
+    offset = '0;
+    unfetched = '0;
+    flow = '0;
+    slot = '0;
+    for (int s = 0; s < 8; s++) begin
+      offset |= {OFFSET_WIDTH{issue[s]}} & slot_offset[s];
+      unfetched |= {COUNT_WIDTH{issue[s]}} & slot_unfetched[s];
+      flow |= {CONTEXT_WIDTH{issue[s]}} & slot_flow[s];
+      slot |= {3{issue[s]}} & 3'(s);
+    end
+  end
+
+  assign room = 4'd8 - {1'b0, offset[2:0]};
+  assign issue_bytes = (unfetched < COUNT_WIDTH'(room)) ? 4'(unfetched) : room;
+
+  // Read
+  logic       read_valid;
+  logic [2:0] read_slot;
+  logic [2:0] read_first;
+  logic [3:0] read_bytes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= |issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_slot <= slot;
+    read_first <= offset[2:0];
+    read_bytes <= issue_bytes;
+    read_word <= 7'(flow * REGION_WORDS) + 7'(offset[OFFSET_WIDTH-1:3]);
+  end
+
+  assign read_enable = read_valid;
+
+  // Merge
+  logic       merge_valid;
+  logic [2:0] merge_slot;
+  logic [2:0] merge_first;
+  logic [7:0] marks_q;
+  logic [2:0] rotation;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_slot <= read_slot;
+    merge_first <= read_first;
+    merge_bytes <= read_bytes;
+    marks_q <= read_marks;
+  end
+
+  assign rotation = merge_first - slot_staged[merge_slot][2:0];
+  assign merge_data = 64'({read_data, read_data} >> (8 * rotation));
+  assign merge_marks = 8'({marks_q, marks_q} >> rotation);
+
+  for (genvar s = 0; s < 8; s++) begin : g_merge
+    assign merge[s] = merge_valid && (merge_slot == 3'(s));
+  end
+
+endmodule

@@ -1,0 +1,273 @@
+// Flow table, flow scheduler and context store.
+// For every flow the table counts the buffered bytes that are not yet labeled and keeps the region's write
+// pointer, so the read offset of a waiting flow is the write pointer less that count. A flow with a
+// complete step that is not in a slot waits; waiting flows are loaded in round-robin order into free slots,
+// and a slot that has drained is unloaded back into the context store, one of each per cycle at most.
+module rex_engine_flows
+  import rex_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             run,
+  input  logic                             restart,
+  input  logic                             discard,
+
+  // Byte writer
+  input  logic [CONTEXT_WIDTH-1:0]         head_flow,
+  output logic [COUNT_WIDTH-1:0]           flow_count,
+  output logic [OFFSET_WIDTH-1:0]          flow_pointer,
+  input  logic                             write_valid,
+  input  logic [3:0]                       write_bytes,
+  input  logic [OFFSET_WIDTH-1:0]          write_pointer,
+  input  logic                             write_tail,
+  input  logic [1:0]                       write_group,
+  input  logic                             end_marked,
+  input  logic                             end_pending,
+
+  // Label unit
+  input  logic                             pop_valid,
+  input  logic [CONTEXT_WIDTH-1:0]         pop_flow,
+  input  logic                             pop_pad,
+
+  // Slots
+  input  logic [7:0]                       slot_valid,
+  input  logic [7:0][CONTEXT_WIDTH-1:0]    slot_flow,
+  input  logic [7:0][STATE_WIDTH-1:0]      slot_state,
+  input  logic [7:0][23:0]                 slot_count,
+  input  logic [7:0]                       slot_first,
+  input  logic [7:0]                       unload_request,
+  output logic [7:0]                       load,
+  output logic [CONTEXT_WIDTH-1:0]         load_flow,
+  output logic [7:0]                       unload,
+  output logic [STATE_WIDTH-1:0]           capture_state,
+  output logic [23:0]                      capture_count,
+  output logic                             capture_first,
+  output logic [COUNT_WIDTH-1:0]           capture_bytes,
+  output logic [OFFSET_WIDTH-1:0]          capture_offset,
+  output logic [1:0]                       capture_group,
+  output logic                             any_ready,
+  output logic                             any_loaded
+);
+
+  localparam int WORD_WIDTH = 1 + 24 + STATE_WIDTH;
+
+  logic [FLOWS-1:0][COUNT_WIDTH-1:0]  count_q;
+  logic [FLOWS-1:0][OFFSET_WIDTH-1:0] pointer_q;
+  logic [FLOWS-1:0]                   tail_q;
+  logic [FLOWS-1:0]                   pending_q;
+  logic [FLOWS-1:0][1:0]              group_q;
+  logic [FLOWS-1:0]                   loaded_q;
+
+  logic                               load_now;
+  logic [CONTEXT_WIDTH-1:0]           candidate_q;
+  logic                               capture_q;
+  logic [CONTEXT_WIDTH-1:0]           capture_flow_q;
+  logic                               store_q;
+  logic [CONTEXT_WIDTH-1:0]           store_flow_q;
+  logic [WORD_WIDTH-1:0]              store_word_q;
+
+  assign flow_count = count_q[head_flow];
+  assign flow_pointer = pointer_q[head_flow];
+
+  // Table: at most the writer's flow and the label unit's flow change in a cycle, so both new counts are
+  // formed once and each flow only selects
+  logic [COUNT_WIDTH-1:0] pop_bytes;
+  logic [COUNT_WIDTH-1:0] written_count;
+  logic [COUNT_WIDTH-1:0] popped_count;
+
+  assign pop_bytes = pop_pad ? COUNT_WIDTH'(1) : COUNT_WIDTH'(2);
+  assign written_count = flow_count + COUNT_WIDTH'(write_bytes) - ((pop_valid && (pop_flow == head_flow)) ? pop_bytes : '0);
+  assign popped_count = count_q[pop_flow] - pop_bytes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q <= '0;
+      pointer_q <= '0;
+      tail_q <= '0;
+      pending_q <= '1;
+      loaded_q <= '0;
+    end else begin
+      for (int f = 0; f < FLOWS; f++) begin
+        if (discard) begin
+          count_q[f] <= '0;
+          tail_q[f] <= 1'b0;
+        end else begin
+          if (write_valid && (head_flow == CONTEXT_WIDTH'(f))) begin
+            count_q[f] <= written_count;
+          end else if (pop_valid && (pop_flow == CONTEXT_WIDTH'(f))) begin
+            count_q[f] <= popped_count;
+          end
+          if (write_valid && (head_flow == CONTEXT_WIDTH'(f))) begin
+            tail_q[f] <= write_tail;
+          end else if (end_marked && (head_flow == CONTEXT_WIDTH'(f))) begin
+            tail_q[f] <= 1'b1;
+          end
+        end
+
+        if (write_valid && (head_flow == CONTEXT_WIDTH'(f))) begin
+          pointer_q[f] <= write_pointer;
+        end
+
+        if (restart) begin
+          pending_q[f] <= 1'b1;
+        end else if (end_pending && (head_flow == CONTEXT_WIDTH'(f))) begin
+          pending_q[f] <= 1'b1;
+        end else if (capture_q && (capture_flow_q == CONTEXT_WIDTH'(f))) begin
+          pending_q[f] <= 1'b0;
+        end
+
+        if (load_now && (candidate_q == CONTEXT_WIDTH'(f))) begin
+          loaded_q[f] <= 1'b1;
+        end else if (store_q && (store_flow_q == CONTEXT_WIDTH'(f))) begin
+          loaded_q[f] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < FLOWS; f++) begin
+      if (write_valid && (head_flow == CONTEXT_WIDTH'(f))) begin
+        group_q[f] <= write_group;
+      end
+    end
+  end
+
+  // Waiting flows: a complete step buffered and no slot
+  logic [FLOWS-1:0] ready;
+
+  always_comb begin
+    for (int f = 0; f < FLOWS; f++) begin
+      ready[f] = !loaded_q[f] && ((count_q[f] >= COUNT_WIDTH'(2)) || ((count_q[f] == COUNT_WIDTH'(1)) && tail_q[f]));
+    end
+  end
+
+  assign any_ready = |ready;
+  assign any_loaded = |loaded_q;
+
+  // Round robin from the flow after the last one loaded; the choice is registered a cycle ahead
+  logic [CONTEXT_WIDTH-1:0] next_q;
+  logic                     candidate_valid_q;
+  logic [FLOWS-1:0]         after;
+  logic [FLOWS-1:0]         search;
+  logic [FLOWS-1:0]         first;
+  logic [CONTEXT_WIDTH-1:0] pick;
+  logic                     found_any;
+
+  function automatic logic [FLOWS-1:0] lowest(input logic [FLOWS-1:0] request);
+    logic seen;
+    seen = 1'b0;
+    for (int f = 0; f < FLOWS; f++) begin
+      lowest[f] = request[f] && !seen;
+      seen = seen || request[f];
+    end
+  endfunction
+
+  always_comb begin
+    for (int f = 0; f < FLOWS; f++) begin
+      after[f] = ready[f] && (CONTEXT_WIDTH'(f) >= next_q);
+    end
+    search = (|after) ? after : ready;
+    first = lowest(search);
+    pick = '0;
+    for (int f = 0; f < FLOWS; f++) begin
+      pick |= {CONTEXT_WIDTH{first[f]}} & CONTEXT_WIDTH'(f);
+    end
+  end
+
+  assign found_any = |ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid_q <= 1'b0;
+      next_q <= '0;
+    end else begin
+      candidate_valid_q <= found_any && !load_now && !discard;
+      if (load_now) begin
+        next_q <= (candidate_q == CONTEXT_WIDTH'(FLOWS - 1)) ? '0 : candidate_q + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_q <= pick;
+  end
+
+  // Free slot, preferring a pair with no flow
+  logic [7:0] free;
+  logic [7:0] empty_pair;
+  logic [7:0] choice;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      free[s] = !slot_valid[s];
+      empty_pair[s] = free[s] && free[s ^ 1];
+    end
+    choice = '0;
+    for (int s = 7; s >= 0; s--) begin
+      if ((|empty_pair) ? empty_pair[s] : free[s]) begin
+        choice = '0;
+        choice[s] = 1'b1;
+      end
+    end
+  end
+
+  assign load_now = run && candidate_valid_q && (|free);
+  assign load = {8{load_now}} & choice;
+  assign load_flow = candidate_q;
+
+  // Unload, one slot a cycle
+  always_comb begin
+    unload = '0;
+    for (int s = 7; s >= 0; s--) begin
+      if (unload_request[s]) begin
+        unload = '0;
+        unload[s] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_q <= 1'b0;
+      store_q <= 1'b0;
+    end else begin
+      capture_q <= load_now;
+      store_q <= |unload;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_flow_q <= candidate_q;
+    for (int s = 0; s < 8; s++) begin
+      if (unload[s]) begin
+        store_flow_q <= slot_flow[s];
+        store_word_q <= {slot_first[s], slot_count[s], slot_state[s]};
+      end
+    end
+  end
+
+  // Context store
+  logic [WORD_WIDTH-1:0] read_word;
+
+  rex_context_ram #(
+    .DEPTH (FLOWS),
+    .WIDTH (WORD_WIDTH)
+  ) u_context (
+    .clk           (clk),
+    .read_enable   (load_now),
+    .read_address  (candidate_q),
+    .read_data     (read_word),
+    .write_enable  (store_q),
+    .write_address (store_flow_q),
+    .write_data    (store_word_q),
+    .write_mask    ({WORD_WIDTH{1'b1}})
+  );
+
+  // Capture, in the cycle after the load
+  assign {capture_first, capture_count, capture_state} = {read_word[WORD_WIDTH-1] || pending_q[capture_flow_q], read_word[WORD_WIDTH-2:0]};
+  assign capture_bytes = count_q[capture_flow_q];
+  assign capture_offset = pointer_q[capture_flow_q] - OFFSET_WIDTH'(count_q[capture_flow_q]);
+  assign capture_group = group_q[capture_flow_q];
+
+endmodule

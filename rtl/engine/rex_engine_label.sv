@@ -1,0 +1,200 @@
+// Label unit: one label a cycle from a slot's next two bytes through both class maps.
+// A slot is served when it holds a complete step and has room in its label queue. Active slots with an
+// empty queue come first, in round-robin order of their pairs, then standby slots without a label, then
+// active slots that hold one label. The bytes leave the slot when they are taken, and the label reaches
+// the slot's queue two cycles later.
+module rex_engine_label
+  import rex_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Slots
+  input  logic [7:0]             slot_valid,
+  input  logic [7:0]             slot_loading,
+  input  logic [7:0]             slot_leaving,
+  input  logic [7:0]             slot_ready,
+  input  logic [3:0]             pair_active,
+  input  logic [7:0][1:0]        slot_reserved,
+  input  logic [7:0][7:0]        slot_byte0,
+  input  logic [7:0][7:0]        slot_byte1,
+  input  logic [7:0]             slot_end,
+  input  logic [7:0]             slot_first,
+  input  logic [7:0][1:0]        slot_group,
+  output logic [7:0]             take,
+  output logic [7:0]             push,
+  output logic [LABEL_WIDTH-1:0] push_label,
+  output logic                   push_first,
+  output logic                   push_pad,
+  output logic [7:0]             push_byte0,
+  output logic [7:0]             push_byte1,
+
+  // Table access
+  input  logic                   table_valid,
+  input  logic                   table_write,
+  input  logic                   table_second,
+  input  logic [7:0]             table_index,
+  input  logic [31:0]            table_data,
+  output logic [31:0]            first_data,
+  output logic [31:0]            second_data
+);
+
+  // Requests
+  logic [7:0] eligible;
+  logic [7:0] is_active;
+  logic [3:0] urgent;
+  logic [3:0] refill;
+  logic [7:0] standby;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      eligible[s] = slot_valid[s] && !slot_loading[s] && !slot_leaving[s] && slot_ready[s];
+      is_active[s] = (pair_active[s/2] == 1'(s % 2));
+      standby[s] = eligible[s] && !is_active[s] && (slot_reserved[s] == 2'd0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      urgent[k] = eligible[2*k + pair_active[k]] && (slot_reserved[2*k + pair_active[k]] == 2'd0);
+      refill[k] = eligible[2*k + pair_active[k]] && (slot_reserved[2*k + pair_active[k]] == 2'd1);
+    end
+  end
+
+  // Round robin over the pairs
+  logic [1:0] pointer_q;
+  logic [3:0] pair_request;
+  logic [3:0] pair_grant;
+  logic [7:0] standby_grant;
+
+  assign pair_request = (|urgent) ? urgent : ((|standby) ? 4'd0 : refill);
+
+  always_comb begin
+    pair_grant = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (pair_request[2'(pointer_q + 2'(i))]) begin
+        pair_grant = '0;
+        pair_grant[2'(pointer_q + 2'(i))] = 1'b1;
+      end
+    end
+    standby_grant = '0;
+    for (int s = 7; s >= 0; s--) begin
+      if (standby[s]) begin
+        standby_grant = '0;
+        standby_grant[s] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    take = '0;
+    if (|pair_request) begin
+      for (int k = 0; k < 4; k++) begin
+        take[2*k + pair_active[k]] = pair_grant[k];
+      end
+    end else begin
+      take = standby_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_q <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (pair_grant[k]) begin
+          pointer_q <= 2'(k + 1);
+        end
+      end
+    end
+  end
+
+  // Map read
+  logic [2:0] taken_slot;
+  logic       map_valid;
+  logic [2:0] map_slot;
+  logic [7:0] map_byte0;
+  logic [7:0] map_byte1;
+  logic       map_pad;
+  logic       map_first;
+  logic [1:0] map_group;
+
+  always_comb begin
+    taken_slot = '0;
+    for (int s = 0; s < 8; s++) begin
+      if (take[s]) begin
+        taken_slot = 3'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_valid <= 1'b0;
+    end else begin
+      map_valid <= |take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    map_slot <= taken_slot;
+    map_byte0 <= slot_byte0[taken_slot];
+    map_byte1 <= slot_end[taken_slot] ? 8'd0 : slot_byte1[taken_slot];
+    map_pad <= slot_end[taken_slot];
+    map_first <= slot_first[taken_slot];
+    map_group <= slot_group[taken_slot];
+  end
+
+  rex_sram_256x32 u_map_first (
+    .clk        (clk),
+    .enable     (map_valid || (table_valid && !table_second)),
+    .write      (table_valid && table_write && !table_second),
+    .address    (table_valid ? table_index : map_byte0),
+    .write_data (table_data),
+    .read_data  (first_data)
+  );
+
+  rex_sram_256x32 u_map_second (
+    .clk        (clk),
+    .enable     (map_valid || (table_valid && table_second)),
+    .write      (table_valid && table_write && table_second),
+    .address    (table_valid ? table_index : map_byte1),
+    .write_data (table_data),
+    .read_data  (second_data)
+  );
+
+  // Label into the slot's queue
+  logic       label_valid;
+  logic [2:0] label_slot;
+  logic       label_pad;
+  logic       label_first;
+  logic [1:0] label_group;
+  logic [7:0] label_byte0;
+  logic [7:0] label_byte1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      label_valid <= 1'b0;
+    end else begin
+      label_valid <= map_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    label_slot <= map_slot;
+    label_pad <= map_pad;
+    label_first <= map_first;
+    label_group <= map_group;
+    label_byte0 <= map_byte0;
+    label_byte1 <= map_byte1;
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_push
+    assign push[s] = label_valid && (label_slot == 3'(s));
+  end
+
+  assign push_label[LABEL_WIDTH-1:CLASS_WIDTH] = first_data[8*label_group +: CLASS_WIDTH];
+  assign push_label[CLASS_WIDTH-1:0] = label_pad ? PAD_CLASS : second_data[8*label_group +: CLASS_WIDTH];
+  assign push_first = label_first;
+  assign push_pad = label_pad;
+  assign push_byte0 = label_byte0;
+  assign push_byte1 = label_byte1;
+
+endmodule

@@ -1,0 +1,446 @@
+// Engine read port: two stepping slots sharing one two-cycle loop over the transition banks.
+// In the compare cycle the registered bank word is matched against the step's label, the next state is
+// chosen and its bank request goes straight to the bank pins; in the read cycle the word comes back through
+// the crossbar. The two pairs of slots of this port take turns, one in each phase, and each pair steps only
+// its active slot. A default hop whose target sits in the default-target cache is resolved in the same
+// compare cycle from label compares made during the read cycle.
+module rex_engine_port
+  import rex_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                run,
+  input  logic                                room,
+
+  // Slots of this port (pair i/2, position i%2)
+  input  logic [3:0]                          slot_valid,
+  input  logic [3:0]                          slot_loading,
+  input  logic [3:0]                          slot_at_start,
+  input  logic [3:0][STATE_WIDTH-1:0]         slot_state,
+  input  logic [3:0][1:0]                     slot_group,
+  input  logic [3:0][23:0]                    slot_count,
+  input  logic [3:0][CONTEXT_WIDTH-1:0]       slot_flow,
+  input  logic [3:0]                          queue_valid,
+  input  logic [3:0][LABEL_WIDTH-1:0]         queue_label,
+  input  logic [3:0]                          queue_first,
+  input  logic [3:0]                          queue_pad,
+  input  logic [3:0][7:0]                     queue_byte0,
+  input  logic [3:0][7:0]                     queue_byte1,
+
+  // Start states and default-target cache
+  input  logic [GROUPS-1:0][STATE_WIDTH-1:0]  start_state,
+  input  logic [7:0]                          cache_valid,
+  input  logic [7:0][STATE_WIDTH-1:0]         cache_tag,
+  input  logic [7:0][61:0]                    cache_word,
+  input  logic [7:0]                          cache_write,
+
+  // Banks
+  output logic [7:0]                          bank_request,
+  output logic [7:0]                          bank_address,
+  input  logic                                lost,
+  input  logic [7:0][63:0]                    bank_data,
+
+  // Table access and cache fill (port 0 only)
+  input  logic                                aux_valid,
+  input  logic                                aux_write,
+  input  logic [7:0]                          aux_bank,
+  input  logic [7:0]                          aux_address,
+  output logic [63:0]                         word,
+  output logic                                word_aux,
+  output logic                                insert_valid,
+  output logic [STATE_WIDTH-1:0]              insert_tag,
+
+  // Slot control
+  output logic [1:0]                          active,
+  output logic [3:0]                          partner_loaded,
+  output logic [3:0]                          inflight,
+  output logic [3:0]                          step_issue,
+  output logic [3:0]                          step_done,
+  output logic [STATE_WIDTH-1:0]              step_state,
+  output logic                                step_at_start,
+  output logic [3:0]                          count_write,
+  output logic [23:0]                         count_value,
+
+  // Completed steps
+  output logic                                record_valid,
+  output logic [RECORD_WIDTH-1:0]             record,
+  output logic                                done,
+  output logic [1:0]                          done_bytes,
+  output logic [1:0]                          done_hops,
+  output logic                                done_error
+);
+
+  // Read cycle registers
+  logic                    read_pair;
+  logic                    read_busy;
+  logic                    read_retry;
+  logic                    read_aux;
+  logic [7:0]              read_bank;
+  logic [GROUPS-1:0]       read_start;
+  logic [STATE_WIDTH-1:0]  read_address;
+  logic [LABEL_WIDTH-1:0]  read_label;
+  logic                    read_first;
+  logic                    read_pad;
+  logic [7:0]              read_byte0;
+  logic [7:0]              read_byte1;
+  logic [1:0]              read_hops;
+  logic                    read_insert;
+
+  // Compare cycle registers
+  logic                    compare_pair;
+  logic                    compare_busy;
+  logic                    compare_word;
+  logic                    compare_retry;
+  logic                    compare_aux;
+  logic [STATE_WIDTH-1:0]  compare_address;
+  logic [LABEL_WIDTH-1:0]  compare_label;
+  logic                    compare_first;
+  logic                    compare_pad;
+  logic [7:0]              compare_byte0;
+  logic [7:0]              compare_byte1;
+  logic [1:0]              compare_hops;
+  logic                    compare_insert;
+  logic [63:0]             word_q;
+  logic [7:0]              cached_match_a;
+  logic [7:0]              cached_match_b;
+  logic [7:0]              cached_stable;
+
+  // Completion registers
+  logic                    done_q;
+  logic [1:0]              done_slot;
+  logic [STATE_WIDTH-1:0]  done_state;
+  logic [1:0]              done_mask;
+  logic                    done_first;
+  logic                    done_pad;
+  logic [7:0]              done_byte0;
+  logic [7:0]              done_byte1;
+  logic [1:0]              done_hops_q;
+  logic                    done_error_q;
+
+  logic [1:0]              active_q;
+
+  function automatic logic [7:0] bank_of(input logic [2:0] bank);
+    bank_of = 8'd1 << bank;
+  endfunction
+
+  // Slot of the pair in its compare cycle
+  logic [1:0]              slot;
+  logic                    head_valid;
+  logic                    head_first;
+  logic                    usable;
+  logic                    take_head;
+  logic [STATE_WIDTH-1:0]  group_start;
+
+  assign slot = {compare_pair, active_q[compare_pair]};
+  assign head_valid = queue_valid[slot];
+  assign head_first = queue_first[slot];
+  assign usable = slot_valid[slot] && !slot_loading[slot];
+  assign take_head = run && room && usable && head_valid;
+  assign group_start = start_state[slot_group[slot]];
+
+  // Label compares on the bank word
+  logic                    match_a;
+  logic                    match_b;
+  logic                    take;
+  logic                    has_default;
+  logic [STATE_WIDTH-1:0]  default_state;
+  logic                    hop_allowed;
+  logic [STATE_WIDTH-1:0]  next_a;
+  logic [STATE_WIDTH-1:0]  next_b;
+
+  assign match_a = compare_word && (word_q[WORD_LABEL_A +: LABEL_WIDTH] == compare_label);
+  assign match_b = compare_word && (word_q[WORD_LABEL_B +: LABEL_WIDTH] == compare_label);
+  assign take = match_a || match_b;
+  assign has_default = word_q[WORD_HAS_DEFAULT];
+  assign default_state = word_q[WORD_DEFAULT +: STATE_WIDTH];
+  assign hop_allowed = has_default && (compare_hops != 2'd2);
+  assign next_a = word_q[WORD_NEXT_A +: STATE_WIDTH];
+  assign next_b = word_q[WORD_NEXT_B +: STATE_WIDTH];
+
+  // Default pointer against the cache tags, beside the label compares
+  logic [7:0]              tag_hit;
+  logic [7:0]              hit_a;
+  logic [7:0]              hit_b;
+  logic                    cached;
+  logic                    cached_take;
+  logic                    cached_has_default;
+  logic [STATE_WIDTH-1:0]  cached_next;
+  logic [7:0]              cached_next_bank;
+  logic [1:0]              cached_mask;
+  logic [STATE_WIDTH-1:0]  cached_default;
+  logic [7:0]              cached_default_bank;
+
+  always_comb begin
+    cached_next = '0;
+    cached_next_bank = '0;
+    cached_mask = '0;
+    cached_default = '0;
+    cached_default_bank = '0;
+    cached_has_default = 1'b0;
+    for (int e = 0; e < 8; e++) begin
+      tag_hit[e] = cache_valid[e] && cached_stable[e] && (cache_tag[e] == default_state);
+      hit_a[e] = tag_hit[e] && cached_match_a[e];
+      hit_b[e] = tag_hit[e] && !cached_match_a[e] && cached_match_b[e];
+      cached_next |= {STATE_WIDTH{hit_a[e]}} & cache_word[e][WORD_NEXT_A +: STATE_WIDTH];
+      cached_next |= {STATE_WIDTH{hit_b[e]}} & cache_word[e][WORD_NEXT_B +: STATE_WIDTH];
+      cached_next_bank |= {8{hit_a[e]}} & bank_of(cache_word[e][WORD_NEXT_A +: 3]);
+      cached_next_bank |= {8{hit_b[e]}} & bank_of(cache_word[e][WORD_NEXT_B +: 3]);
+      cached_mask |= {2{hit_a[e]}} & cache_word[e][WORD_MASK_A +: 2];
+      cached_mask |= {2{hit_b[e]}} & cache_word[e][WORD_MASK_B +: 2];
+      cached_default |= {STATE_WIDTH{tag_hit[e]}} & cache_word[e][WORD_DEFAULT +: STATE_WIDTH];
+      cached_default_bank |= {8{tag_hit[e]}} & bank_of(cache_word[e][WORD_DEFAULT +: 3]);
+      cached_has_default |= tag_hit[e] && cache_word[e][WORD_HAS_DEFAULT];
+    end
+  end
+
+  assign cached = |tag_hit;
+  assign cached_take = |(hit_a | hit_b);
+
+  // Outcome of the compare cycle
+  logic miss;
+  logic hop_bank;
+  logic via_cache;
+  logic done_cached;
+  logic second_hop;
+  logic fail_cached;
+  logic fail_word;
+  logic complete;
+  logic fail;
+
+  assign miss = compare_word && !take;
+  assign hop_bank = miss && hop_allowed && !cached;
+  assign via_cache = miss && hop_allowed && cached;
+  assign done_cached = via_cache && cached_take;
+  assign second_hop = via_cache && !cached_take && cached_has_default && (compare_hops == 2'd0);
+  assign fail_cached = via_cache && !cached_take && !(cached_has_default && (compare_hops == 2'd0));
+  assign fail_word = miss && !hop_allowed;
+  assign complete = take || done_cached || fail_cached || fail_word;
+  assign fail = fail_cached || fail_word;
+
+  // Next read: one-hot select of the candidates, then the bank decode
+  logic issue_new;
+  logic use_start;
+  logic select_start;
+  logic select_a;
+  logic select_b;
+  logic select_cached;
+  logic select_state;
+  logic select_default;
+  logic select_second;
+  logic select_retry;
+  logic [7:0] request;
+  logic [STATE_WIDTH-1:0] address;
+
+  assign issue_new = take_head && (complete || !compare_busy);
+  assign use_start = head_first || fail || (!compare_busy && slot_at_start[slot]);
+  assign select_start = issue_new && use_start;
+  assign select_a = issue_new && !use_start && match_a;
+  assign select_b = issue_new && !use_start && !match_a && match_b;
+  assign select_cached = issue_new && !use_start && done_cached;
+  assign select_state = issue_new && !use_start && !compare_busy;
+  assign select_default = hop_bank;
+  assign select_second = second_hop;
+  assign select_retry = compare_retry;
+
+  assign request = ({8{select_a}} & bank_of(next_a[2:0]))
+                 | ({8{select_b}} & bank_of(next_b[2:0]))
+                 | ({8{select_cached}} & cached_next_bank)
+                 | ({8{select_state}} & bank_of(slot_state[slot][2:0]))
+                 | ({8{select_default}} & bank_of(default_state[2:0]))
+                 | ({8{select_second}} & cached_default_bank)
+                 | ({8{select_retry}} & bank_of(compare_address[2:0]))
+                 | ({8{aux_valid}} & aux_bank);
+
+  assign address = ({STATE_WIDTH{select_a}} & next_a)
+                 | ({STATE_WIDTH{select_b}} & next_b)
+                 | ({STATE_WIDTH{select_cached}} & cached_next)
+                 | ({STATE_WIDTH{select_state}} & slot_state[slot])
+                 | ({STATE_WIDTH{select_default}} & default_state)
+                 | ({STATE_WIDTH{select_second}} & cached_default)
+                 | ({STATE_WIDTH{select_retry}} & compare_address)
+                 | ({STATE_WIDTH{aux_valid}} & {aux_address, 3'b000});
+
+  assign bank_request = request;
+  assign bank_address = address[STATE_WIDTH-1:3];
+
+  // Result of a completed step
+  logic [STATE_WIDTH-1:0] result_state;
+  logic [1:0]             result_mask;
+  logic [1:0]             result_hops;
+  logic                   result_error;
+
+  assign result_state = ({STATE_WIDTH{match_a}} & next_a)
+                      | ({STATE_WIDTH{!match_a && match_b}} & next_b)
+                      | ({STATE_WIDTH{done_cached}} & cached_next)
+                      | ({STATE_WIDTH{fail}} & group_start);
+  assign result_mask = ({2{match_a}} & word_q[WORD_MASK_A +: 2])
+                     | ({2{!match_a && match_b}} & word_q[WORD_MASK_B +: 2])
+                     | ({2{done_cached}} & cached_mask);
+  assign result_hops = compare_hops + {1'b0, done_cached || fail_cached};
+  assign result_error = (fail_word && has_default) || (fail_cached && cached_has_default);
+
+  for (genvar i = 0; i < 4; i++) begin : g_slot_control
+    assign step_issue[i] = issue_new && (slot == 2'(i));
+    assign step_done[i] = complete && (slot == 2'(i));
+  end
+
+  assign step_state = result_state;
+  assign step_at_start = fail;
+
+  // Read cycle: crossbar into the word register, cache label compares for the next compare cycle
+  logic [63:0] crossbar;
+
+  always_comb begin
+    crossbar = '0;
+    for (int n = 0; n < 8; n++) begin
+      crossbar |= {64{read_bank[n]}} & bank_data[n];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      crossbar |= {64{read_start[g]}} & {2'b00, cache_word[g]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (((read_busy && !read_retry) || read_aux)) begin
+      word_q <= crossbar;
+    end
+    for (int e = 0; e < 8; e++) begin
+      cached_match_a[e] <= (cache_word[e][WORD_LABEL_A +: LABEL_WIDTH] == read_label);
+      cached_match_b[e] <= (cache_word[e][WORD_LABEL_B +: LABEL_WIDTH] == read_label);
+    end
+    cached_stable <= ~cache_write;
+  end
+
+  // Loop registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pair <= 1'b1;
+      read_busy <= 1'b0;
+      read_retry <= 1'b0;
+      read_aux <= 1'b0;
+      read_bank <= '0;
+      read_start <= '0;
+      compare_pair <= 1'b0;
+      compare_busy <= 1'b0;
+      compare_word <= 1'b0;
+      compare_retry <= 1'b0;
+      compare_aux <= 1'b0;
+      active_q <= '0;
+    end else begin
+      read_pair <= compare_pair;
+      read_busy <= issue_new || hop_bank || second_hop || compare_retry;
+      read_retry <= (request != 8'd0) && !aux_valid && lost;
+      read_aux <= aux_valid && !aux_write;
+      read_bank <= lost ? 8'd0 : request;
+      read_start <= {GROUPS{select_start}} & GROUPS'(1 << slot_group[slot]);
+
+      compare_pair <= read_pair;
+      compare_busy <= read_busy;
+      compare_word <= read_busy && !read_retry;
+      compare_retry <= read_retry;
+      compare_aux <= read_aux;
+
+      for (int k = 0; k < 2; k++) begin
+        if (!slot_valid[2*k + active_q[k]] && slot_valid[2*k + !active_q[k]] && !slot_loading[2*k + !active_q[k]]) begin
+          active_q[k] <= !active_q[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_address <= address;
+    if (issue_new) begin
+      read_label <= queue_label[slot];
+      read_first <= head_first;
+      read_pad <= queue_pad[slot];
+      read_byte0 <= queue_byte0[slot];
+      read_byte1 <= queue_byte1[slot];
+      read_hops <= 2'd0;
+      read_insert <= 1'b0;
+    end else begin
+      read_label <= compare_label;
+      read_first <= compare_first;
+      read_pad <= compare_pad;
+      read_byte0 <= compare_byte0;
+      read_byte1 <= compare_byte1;
+      read_hops <= second_hop ? 2'd2 : (compare_hops + {1'b0, hop_bank});
+      read_insert <= hop_bank || second_hop || compare_insert;
+    end
+
+    compare_address <= read_address;
+    compare_label <= read_label;
+    compare_first <= read_first;
+    compare_pad <= read_pad;
+    compare_byte0 <= read_byte0;
+    compare_byte1 <= read_byte1;
+    compare_hops <= read_hops;
+    compare_insert <= read_insert;
+  end
+
+  // Completion stage: message byte count and match record
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_slot <= slot;
+    done_state <= result_state;
+    done_mask <= result_mask;
+    done_first <= compare_first;
+    done_pad <= compare_pad;
+    done_byte0 <= compare_byte0;
+    done_byte1 <= compare_byte1;
+    done_hops_q <= result_hops;
+    done_error_q <= result_error;
+  end
+
+  logic [23:0] message_count;
+
+  assign message_count = (done_first ? 24'd0 : slot_count[done_slot]) + (done_pad ? 24'd1 : 24'd2);
+
+  for (genvar i = 0; i < 4; i++) begin : g_count
+    assign count_write[i] = done_q && (done_slot == 2'(i));
+  end
+
+  assign count_value = message_count;
+
+  always_comb begin
+    record = '0;
+    record[RECORD_COUNT +: 24] = message_count;
+    record[RECORD_SECOND_BYTE +: 8] = done_byte1;
+    record[RECORD_FIRST_BYTE +: 8] = done_byte0;
+    record[RECORD_MASK +: 2] = done_mask;
+    record[RECORD_STATE +: STATE_WIDTH] = done_state;
+    record[RECORD_GROUP +: 2] = slot_group[done_slot];
+    record[RECORD_CONTEXT +: CONTEXT_WIDTH] = slot_flow[done_slot];
+  end
+
+  assign record_valid = done_q && (done_mask != 2'd0);
+  assign done = done_q;
+  assign done_bytes = done_pad ? 2'd1 : 2'd2;
+  assign done_hops = done_hops_q;
+  assign done_error = done_error_q;
+
+  // Slot status for the scheduler
+  for (genvar i = 0; i < 4; i++) begin : g_status
+    localparam int PAIR = i / 2;
+    localparam int PARTNER = i ^ 1;
+
+    assign partner_loaded[i] = slot_valid[PARTNER] && !slot_loading[PARTNER];
+    assign inflight[i] = ((active_q[PAIR] == 1'(i % 2))
+                          && ((read_busy && (read_pair == 1'(PAIR))) || (compare_busy && (compare_pair == 1'(PAIR)))))
+                       || (done_q && (done_slot == 2'(i)));
+  end
+
+  assign active = active_q;
+  assign word = word_q;
+  assign word_aux = compare_aux;
+  assign insert_valid = compare_word && compare_insert;
+  assign insert_tag = compare_address;
+
+endmodule

@@ -1,0 +1,256 @@
+// Byte writer: the input port, a four-beat queue and the writes into each flow's byte-buffer region.
+// The head beat is written one region word a cycle, as many bytes as the word, the beat and the free space
+// of the region allow, so a nearly full region takes part of a beat and the rest follows when steps have
+// consumed bytes. Each written byte gets its end mark. A beat with no bytes and TLAST ends the message
+// after the flow's last written byte: it marks that byte, tells the slot that holds the flow, or leaves a
+// pending end for the next load.
+module rex_engine_writer
+  import rex_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+
+  // Input port
+  input  logic                                 in_valid,
+  input  logic [CONTEXT_WIDTH-1:0]             in_context,
+  input  logic [1:0]                           in_group,
+  input  logic [4:0]                           in_count,
+  input  logic                                 in_last,
+  input  logic [127:0]                         in_data,
+  output logic                                 in_credit,
+
+  // Mode
+  input  logic                                 allow,
+  output logic [2:0]                           held,
+  output logic                                 beat_done,
+
+  // Flow table
+  output logic [CONTEXT_WIDTH-1:0]             head_flow,
+  input  logic [COUNT_WIDTH-1:0]               flow_count,
+  input  logic [OFFSET_WIDTH-1:0]              flow_pointer,
+  output logic                                 write_valid,
+  output logic [3:0]                           write_bytes,
+  output logic [OFFSET_WIDTH-1:0]              write_pointer,
+  output logic                                 write_tail,
+  output logic [1:0]                           write_group,
+  output logic                                 end_marked,
+  output logic                                 end_pending,
+
+  // Slots
+  input  logic [7:0]                           slot_valid,
+  input  logic [7:0][CONTEXT_WIDTH-1:0]        slot_flow,
+  input  logic [7:0]                           slot_fetching,
+  output logic [7:0]                           deliver,
+  output logic [3:0]                           deliver_bytes,
+  output logic [1:0]                           deliver_group,
+  output logic                                 deliver_end,
+
+  // Byte buffer and end marks
+  output logic                                 buffer_write,
+  output logic [6:0]                           buffer_word,
+  output logic [63:0]                          buffer_data,
+  output logic [63:0]                          buffer_mask,
+  output logic                                 mark_write,
+  output logic [6:0]                           mark_word,
+  output logic [7:0]                           mark_mask,
+  output logic [7:0]                           mark_value
+);
+
+  localparam int BEAT_WIDTH = 128 + 5 + 1 + 2 + CONTEXT_WIDTH;
+  localparam int ENTRIES = 4;
+
+  // Port register
+  logic                     port_valid;
+  logic [BEAT_WIDTH-1:0]    port_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_beat <= {in_data, in_count, in_last, in_group, in_context};
+  end
+
+  // Queue
+  logic [ENTRIES-1:0][BEAT_WIDTH-1:0] entry_q;
+  logic [1:0]                         write_index;
+  logic [1:0]                         read_index;
+  logic [2:0]                         queued;
+  logic                               pop;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic                  entry_clock;
+    logic [BEAT_WIDTH-1:0] beat_q;
+
+    rex_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (port_valid && (write_index == 2'(e))),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      beat_q <= port_beat;
+    end
+
+    assign entry_q[e] = beat_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      queued <= '0;
+    end else begin
+      write_index <= write_index + {1'b0, port_valid};
+      read_index <= read_index + {1'b0, pop};
+      queued <= queued + {2'b00, port_valid} - {2'b00, pop};
+    end
+  end
+
+  assign held = queued + {2'b00, port_valid};
+
+  // Head beat
+  logic [127:0]             head_data;
+  logic [4:0]               head_count;
+  logic                     head_last;
+  logic [1:0]               head_group;
+  logic [4:0]               offset_q;
+
+  assign {head_data, head_count, head_last, head_group, head_flow} = entry_q[read_index];
+
+  // Owner slot of the head flow
+  logic [7:0] owned;
+  logic       owner_fetching;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      owned[s] = slot_valid[s] && (slot_flow[s] == head_flow);
+    end
+  end
+
+  assign owner_fetching = |(owned & slot_fetching);
+
+  // Chunk: bytes up to the end of the region word, the beat and the free space
+  logic                     work;
+  logic                     empty;
+  logic [COUNT_WIDTH-1:0]   free;
+  logic [2:0]               first;
+  logic [3:0]               room;
+  logic [4:0]               remain;
+  logic [3:0]               bytes;
+  logic                     chunk;
+  logic                     finish;
+  logic                     late;
+  logic                     skip;
+
+  assign work = allow && (queued != 3'd0);
+  assign empty = (head_count == 5'd0);
+  assign free = COUNT_WIDTH'(REGION_BYTES) - flow_count;
+  assign first = flow_pointer[2:0];
+  assign room = 4'd8 - {1'b0, first};
+  assign remain = head_count - offset_q;
+
+  always_comb begin
+    bytes = room;
+    if (remain < {1'b0, bytes}) begin
+      bytes = remain[3:0];
+    end
+    if (free < COUNT_WIDTH'(bytes)) begin
+      bytes = 4'(free);
+    end
+  end
+
+  assign chunk = work && !empty && (bytes != 4'd0);
+  assign finish = chunk && ((offset_q + {1'b0, bytes}) == head_count);
+  assign late = work && empty && head_last && !owner_fetching;
+  assign skip = work && empty && !head_last;
+  assign pop = finish || late || skip;
+  assign beat_done = pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_q <= '0;
+    end else if (pop) begin
+      offset_q <= '0;
+    end else if (chunk) begin
+      offset_q <= offset_q + {1'b0, bytes};
+    end
+  end
+
+  // Data and mask of the region word
+  logic [63:0]             chunk_bytes;
+  logic [7:0]              byte_mask;
+  logic [7:0]              last_mark;
+  logic [COUNT_WIDTH-1:0]  pointer_end;
+  logic [OFFSET_WIDTH-1:0] previous;
+  logic [7:0]              buffer_bytes;
+
+  assign chunk_bytes = 64'(head_data >> (8 * offset_q));
+  assign byte_mask = 8'(((9'd1 << bytes) - 9'd1) << first);
+  assign last_mark = (finish && head_last) ? 8'(9'd1 << (first + 3'(bytes - 4'd1))) : 8'd0;
+  assign pointer_end = COUNT_WIDTH'(flow_pointer) + COUNT_WIDTH'(bytes);
+  assign previous = flow_pointer - 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_write <= 1'b0;
+    end else begin
+      buffer_write <= chunk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_word <= 7'(head_flow * REGION_WORDS) + 7'(flow_pointer[OFFSET_WIDTH-1:3]);
+    buffer_data <= 64'({chunk_bytes, chunk_bytes} << (8 * first) >> 64);
+    buffer_bytes <= byte_mask;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      buffer_mask[8*b +: 8] = {8{buffer_bytes[b]}};
+    end
+  end
+
+  // End marks are written at once, so a fetch chosen in the next cycle reads them
+  assign mark_write = chunk || (late && (flow_count != '0));
+  assign mark_word = 7'(head_flow * REGION_WORDS) + 7'(chunk ? flow_pointer[OFFSET_WIDTH-1:3] : previous[OFFSET_WIDTH-1:3]);
+  assign mark_mask = chunk ? byte_mask : 8'(9'd1 << previous[2:0]);
+  assign mark_value = chunk ? last_mark : 8'hff;
+
+  // Flow table and owner slot
+  assign write_valid = chunk;
+  assign write_bytes = bytes;
+  assign write_pointer = (pointer_end == COUNT_WIDTH'(REGION_BYTES)) ? '0 : OFFSET_WIDTH'(pointer_end);
+  assign write_tail = finish && head_last;
+  assign write_group = head_group;
+  assign end_marked = late && (flow_count != '0);
+  assign end_pending = late && (flow_count == '0) && !(|owned);
+
+  assign deliver = owned & {8{chunk || late}};
+  assign deliver_bytes = chunk ? bytes : 4'd0;
+  assign deliver_group = head_group;
+  assign deliver_end = late;
+
+  // Credits: four after reset, then one for every beat written
+  logic [2:0] owed_q;
+  logic       credit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_q <= 3'(INPUT_CREDITS);
+      credit_q <= 1'b0;
+    end else begin
+      owed_q <= owed_q + {2'b00, pop} - {2'b00, owed_q != 3'd0};
+      credit_q <= (owed_q != 3'd0);
+    end
+  end
+
+  assign in_credit = credit_q;
+
+endmodule
