@@ -1,0 +1,160 @@
+# Jedburgh-REX build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := engine
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+export PYTHON_EXE ?= python3
+
+include flow/common/kit.mk
+include flow/engine/settings.mk
+include flow/synth/cluster.mk
+-include flow/cluster/cluster.mk
+-include mk/ci.mk
+
+STAMP := flow/common/stamp.sh
+OPENROAD := openroad -no_init -no_splash -threads $(KIT_THREADS) -exit
+
+# NAME='value' for every variable with one of the given prefixes
+settings = $(foreach v,$(sort $(filter $(addsuffix %,$(1)),$(.VARIABLES))),$(v)='$($(v))')
+# a level's settings with the level prefix taken off, for a tool's environment
+STAGES := SYNTH FLOOR SCAN PDN PLACE VIEW
+level_env = $(foreach v,$(filter $(addprefix $(1),$(addsuffix _%,$(STAGES))),$(.VARIABLES)),$(patsubst $(1)%,%,$(v))='$($(v))')
+# run a tool into a log, and show the log's end when it fails
+logged = mkdir -p $(dir $(1)) && { $(2); } > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
+
+# RTL file lists, from the design descriptions once they exist; an entry
+# may be a pattern, expanded in place so that the order holds
+json_list = $(shell jq -r '.$(2) // [] | if type == "object" then to_entries | map("\(.key)=\(.value)") else . end | .[]' $(1))
+json_files = $(foreach f,$(call json_list,$(1),files),$(sort $(wildcard $(f))))
+
+ifneq ($(wildcard designs/rex_engine.json),)
+ENGINE_RTL := $(filter-out tb/%,$(call json_files,designs/rex_engine.json))
+ENGINE_INCDIRS := $(call json_list,designs/rex_engine.json,inc)
+ENGINE_DEFINES := $(call json_list,designs/rex_engine.json,defines)
+else
+ENGINE_RTL := rtl/rex_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
+endif
+ENGINE_SDC := constraints/rex_engine.sdc
+
+ifneq ($(wildcard designs/rex_cluster.json),)
+CLUSTER_RTL := $(filter-out tb/%,$(call json_files,designs/rex_cluster.json))
+CLUSTER_INCDIRS := $(call json_list,designs/rex_cluster.json,inc)
+CLUSTER_DEFINES := $(call json_list,designs/rex_cluster.json,defines)
+else
+CLUSTER_RTL := rtl/rex_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+endif
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Synthesis, both levels
+
+SYNTH_FILES := flow/synth/synth.tcl flow/synth/cells/rex_clock_gate.v
+
+# $(1) level, $(2) settings prefix, $(3) RTL, $(4) include dirs, $(5) defines, $(6) build folder
+define synthesis
+$(6)/stamps/1_synth: FORCE
+	@printf '%s\n' $$(call settings,$(2)SYNTH_ KIT_) 'RTL=$(3)' 'INCDIRS=$(4)' 'DEFINES=$(5)' \
+	  | $$(STAMP) $$@ $(3) $$(SYNTH_FILES) $$($(2)SYNTH_ABC_SCRIPT)
+
+$(6)/1_synth.v: $(6)/stamps/1_synth
+	@echo "synthesis: $(1)"
+	@$$(call logged,$(6)/logs/1_synth.log, \
+	  env $$(call level_env,$(2)) SYNTH_RTL='$(3)' SYNTH_INCDIRS='$(4)' SYNTH_DEFINES='$(5)' \
+	    SYNTH_CLOCK_GATE=flow/synth/cells/rex_clock_gate.v WORK_DIR=$(6)/work \
+	    OUTPUT=$$@ REPORT=$(6)/reports/1_synth.rpt \
+	    yosys -c flow/synth/synth.tcl)
+	@cat $(6)/reports/1_synth.rpt
+endef
+
+E := build/rex_engine
+C := build/rex_cluster/synth
+
+$(eval $(call synthesis,rex_engine,ENGINE_,$(ENGINE_RTL),$(ENGINE_INCDIRS),$(ENGINE_DEFINES),$(E)))
+$(eval $(call synthesis,rex_cluster,CLUSTER_,$(CLUSTER_RTL),$(CLUSTER_INCDIRS),$(CLUSTER_DEFINES),$(C)))
+
+.PHONY: engine-synth cluster-synth
+engine-synth: $(E)/1_synth.v
+cluster-synth: $(C)/1_synth.v
+
+# ---------------------------------------------------------------------------
+# rex_engine, floorplan to placement
+
+ENGINE_SCRIPTS := flow/common/open.tcl flow/common/report.tcl flow/common/checks.tcl
+ENGINE_ENV = $(call level_env,ENGINE_) DESIGN=rex_engine SDC=$(ENGINE_SDC) \
+  FLOW_DIR=$(CURDIR)/flow REPORT_DIR=$(E)/reports
+
+# $(1) stage, $(2) input, $(3) script, $(4) settings prefixes, $(5) more scripts
+define engine_stage
+$(E)/stamps/$(1): $(2) FORCE
+	@printf '%s\n' $$(call settings,KIT_ ENGINE_SCAN_EN_FREE $(4)) \
+	  | $$(STAMP) $$@ $(2) $(3) $(5) $$(ENGINE_SDC) $$(ENGINE_SCRIPTS)
+
+$(E)/$(1).odb: $(E)/stamps/$(1)
+	@echo "$(1): rex_engine"
+	@$$(call logged,$(E)/logs/$(1).log, env $$(ENGINE_ENV) INPUT=$(2) OUTPUT=$$@ $$(OPENROAD) $(3))
+	@cat $(E)/reports/$(1).rpt
+endef
+
+$(eval $(call engine_stage,2_1_floorplan,$(E)/1_synth.v,flow/engine/floorplan.tcl,ENGINE_FLOOR_ ENGINE_PDN_,flow/engine/macros.tcl flow/engine/pins.tcl))
+$(eval $(call engine_stage,2_2_scan,$(E)/2_1_floorplan.odb,flow/common/scan_swap.tcl,ENGINE_SCAN_))
+$(eval $(call engine_stage,2_3_pdn,$(E)/2_2_scan.odb,flow/engine/pdn.tcl,ENGINE_PDN_ ENGINE_FLOOR_))
+$(eval $(call engine_stage,3_1_global,$(E)/2_3_pdn.odb,flow/engine/global_place.tcl,ENGINE_PLACE_ ENGINE_FLOOR_,flow/engine/pins.tcl))
+$(eval $(call engine_stage,3_2_chains,$(E)/3_1_global.odb,flow/common/scan_stitch.tcl,ENGINE_SCAN_))
+$(eval $(call engine_stage,3_3_resize,$(E)/3_2_chains.odb,flow/engine/resize.tcl,ENGINE_PLACE_))
+$(eval $(call engine_stage,3_4_detail,$(E)/3_3_resize.odb,flow/engine/detail_place.tcl,ENGINE_PLACE_ ENGINE_SCAN_))
+
+# The last database of each step under its short name
+$(E)/2_floorplan.odb: $(E)/2_3_pdn.odb
+	ln -f $< $@
+$(E)/3_place.odb: $(E)/3_4_detail.odb
+	ln -f $< $@
+
+.PHONY: engine engine-floorplan engine-place
+engine-floorplan: $(E)/2_floorplan.odb
+engine-place: $(E)/3_place.odb
+engine: engine-place
+
+# Views for the top: abstract and one timing model a corner
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+
+$(E)/stamps/4_views: $(E)/3_place.odb FORCE
+	@printf '%s\n' $(call settings,KIT_ ENGINE_SCAN_EN_FREE) \
+	  | $(STAMP) $@ $< flow/engine/views.tcl $(ENGINE_SDC) flow/common/open.tcl
+
+$(E)/views/rex_engine.lef: $(E)/stamps/4_views
+	@mkdir -p $(dir $@)
+	@$(call logged,$(E)/logs/4_views_lef.log, \
+	  env $(ENGINE_ENV) VIEW=lef INPUT=$(E)/3_place.odb OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
+	@echo "view: $@"
+
+$(E)/views/rex_engine_%.lib: $(E)/stamps/4_views
+	@mkdir -p $(dir $@)
+	@$(call logged,$(E)/logs/4_views_$*.log, \
+	  env $(ENGINE_ENV) VIEW=$(word 2,$(subst :, ,$(filter $*:%,$(VIEW_CORNERS)))) VIEW_NAME=$* \
+	    INPUT=$(E)/3_place.odb OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
+	@echo "view: $@"
+
+.PHONY: engine-views
+engine-views: $(E)/views/rex_engine.lef $(foreach c,$(VIEW_CORNERS),$(E)/views/rex_engine_$(word 1,$(subst :, ,$(c))).lib)
+
+# A script of one's own on a stage's database, e.g.
+# make engine-run STAGE=3_4_detail SCRIPT=/tmp/paths.tcl
+.PHONY: engine-run
+engine-run:
+	env $(ENGINE_ENV) INPUT=$(E)/$(STAGE).odb OUTPUT=/dev/null $(OPENROAD) $(SCRIPT)
+
+# Layout picture of the placed engine
+$(E)/reports/3_4_detail.png: $(E)/3_4_detail.odb flow/common/picture.tcl flow/common/picture.py
+	@$(call logged,$(E)/logs/picture.log, \
+	  env INPUT=$< SHAPES=$(E)/work/picture.txt $(OPENROAD) flow/common/picture.tcl \
+	  && $(PYTHON_EXE) flow/common/picture.py $(E)/work/picture.txt $@ 480)
+	@echo "picture: $@"
+
+.PHONY: engine-picture
+engine-picture: $(E)/reports/3_4_detail.png

@@ -1,0 +1,52 @@
+# Session set-up shared by the OpenROAD stages
+
+set_thread_count $::env(KIT_THREADS)
+
+# Output-port timing groups in the kit's Liberty, read and ignored
+suppress_message STA 1212
+
+proc read_kit_views {} {
+  read_lef $::env(KIT_TECH_LEF)
+  foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+# Standard cells first: their units (ps, fF) are the SDC's.
+proc read_liberty_corner {corner} {
+  foreach lib [concat $::env(KIT_LIBS_$corner) $::env(KIT_MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+# Any STA warning while the SDC is read (a name that matches nothing, an
+# empty object list) stops the stage.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $messages]
+  if {[llength $warnings] > 0} {
+    error "[llength $warnings] problems in $sdc:\n[join $warnings \n]"
+  }
+}
+
+# Wire parasitics for placement
+# Clock nets are estimated on M5, whose resistance is about a third of the
+# kit's default clock wire.
+proc set_wire_parasitics {} {
+  source $::env(KIT_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+proc open_stage {} {
+  read_liberty_corner SS
+  read_db $::env(INPUT)
+  read_constraints $::env(SDC)
+  set_wire_parasitics
+  set_dont_use $::env(KIT_DONT_USE)
+}
+
+proc save_stage {} {
+  write_db $::env(OUTPUT)
+}

@@ -1,0 +1,9 @@
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+open_stage
+
+estimate_parasitics -placement
+repair_design
+
+save_stage
+stage_report 3_3_resize

@@ -1,0 +1,40 @@
+# rex_engine settings, by stage
+
+# Synthesis
+ENGINE_SYNTH_TOP := rex_engine
+ENGINE_SYNTH_BLACKBOXES :=
+ENGINE_SYNTH_CLOCK_PS := 1000
+ENGINE_SYNTH_ABC_SCRIPT := flow/synth/abc_speed.script
+
+# Floorplan
+# The core is sized from the scan netlist's cell area, grown by the clock tree
+# and repair, so that the final utilization lands at the target.
+ENGINE_FLOOR_UTILIZATION := 0.53
+ENGINE_FLOOR_GROWTH := 1.12
+ENGINE_FLOOR_ASPECT := 1.75
+ENGINE_FLOOR_MARGIN := 1.08
+ENGINE_FLOOR_HALO := 2.16
+ENGINE_FLOOR_CHANNEL := 10.8
+ENGINE_FLOOR_NORTH_PINS := in_* cfg_* clk rst_n scan_*
+ENGINE_FLOOR_SOUTH_PINS := match_* evt_*
+ENGINE_FLOOR_PIN_LAYER := M5
+
+# Scan
+ENGINE_SCAN_CHAINS := 2
+ENGINE_SCAN_EN_FREE := 1
+ENGINE_SCAN_ENABLE := scan_en
+ENGINE_SCAN_IN := scan_in
+ENGINE_SCAN_OUT := scan_out
+ENGINE_SCAN_NO_END :=
+ENGINE_SCAN_PORT_BUFFER := BUFx4_ASAP7_75t_L
+
+# Power grid
+ENGINE_PDN_TAP_DISTANCE := 25
+ENGINE_PDN_M5_PITCH := 10.8
+ENGINE_PDN_M5_MACRO_PITCH := 2.16
+ENGINE_PDN_M6_PITCH := 4.32
+
+# Placement
+ENGINE_PLACE_DENSITY := 0.60
+ENGINE_PLACE_REMOVE_BUFFERS := 1
+ENGINE_PLACE_PORT_BUFFER := BUFx4_ASAP7_75t_L

@@ -1,0 +1,23 @@
+# Views of the placed engine for the top: the abstract, or a timing model of
+# one corner. Each corner is written in a session of its own, because with
+# several corners loaded a fast view takes the slow clock-to-output times.
+
+source $::env(FLOW_DIR)/common/open.tcl
+
+if {$::env(VIEW) eq "lef"} {
+  read_db $::env(INPUT)
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
+  exit
+}
+
+read_liberty_corner $::env(VIEW)
+read_db $::env(INPUT)
+read_constraints $::env(SDC)
+set_wire_parasitics
+estimate_parasitics -placement
+
+# No driving cell on the ports: the model would add the port driver's delay
+# to every arc, and the top has its own drivers.
+set_drive 0 [all_inputs]
+
+write_timing_model -library_name rex_engine_$::env(VIEW_NAME) -cell_name rex_engine $::env(OUTPUT)
