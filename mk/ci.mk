@@ -1,0 +1,88 @@
+# Continuous integration: make ci
+
+CI_DIR := build/ci
+CI_STATUS := $(CI_DIR)/status
+CI_STEP := scripts/ci/step.sh $(CI_STATUS)
+
+# Parallel steps, and the cores that each signoff run or flow step may use
+CI_JOBS ?= 3
+CI_CORES ?= 4
+
+# Function checks; mutants join once the bench passes
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+# Flow products that CI judges
+CI_ENGINE_PLACE_GOAL ?= engine-place
+CI_ENGINE_PLACED ?= build/rex_engine/3_place.odb
+CI_CLUSTER_SYNTH_GOAL ?= cluster-synth
+CI_CLUSTER_NETLIST ?= build/rex_cluster/synth/1_synth.v
+
+CI_FLOWS := 16 32 48
+CI_FAULTS := pin_side bank_orientation front_end keepout unplaced scan_break pin_layer utilization scan_setting stale_pending
+
+CI_STEPS := function-engine function-cluster \
+  $(addprefix elaborate-,$(CI_FLOWS)) elaborate-fault \
+  engine-place early-engine cluster-synth early-cluster \
+  floorplan-engine $(addprefix fault-,$(CI_FAULTS))
+
+ci_settings = $(foreach v,$(sort $(filter $(addsuffix %,$(1)),$(.VARIABLES))),$(v)='$($(v))')
+
+.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@rm -rf $(CI_STATUS)
+	@mkdir -p $(CI_STATUS)
+	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-steps || true
+	@scripts/ci/summary.sh $(CI_STATUS) $(CI_STEPS)
+
+ci-steps: $(addprefix ci-,$(CI_STEPS))
+
+# Function: lock, design and bench at both levels
+ci-function-engine:
+	@$(CI_STEP) function-engine signoff run signoff/rex_engine.toml --only $(CI_FUNCTION_CHECKS) \
+	  -j $(CI_CORES) --out $(CI_DIR)/signoff/engine-function
+
+ci-function-cluster:
+	@$(CI_STEP) function-cluster signoff run signoff/rex_cluster.toml --only $(CI_FUNCTION_CHECKS) \
+	  -j $(CI_CORES) --out $(CI_DIR)/signoff/cluster-function
+
+# RTL elaborated at the ends and middle of the FLOWS range
+$(addprefix ci-elaborate-,$(CI_FLOWS)): ci-elaborate-%:
+	@$(CI_STEP) elaborate-$* scripts/ci/elaborate.sh $*
+
+# A package with a syntax error must fail the same elaboration
+ci-elaborate-fault:
+	@mkdir -p $(CI_DIR)/faults
+	@sed 's/endpackage/endpackage endpackage/' rtl/rex_pkg.sv > $(CI_DIR)/faults/rex_pkg_broken.sv
+	@$(CI_STEP) elaborate-fault scripts/ci/expect_failure.sh "syntax error" \
+	  scripts/ci/elaborate.sh 32 $(CI_DIR)/faults/rex_pkg_broken.sv
+
+# Engine flow through global placement, and the top's synthesis
+ci-engine-place:
+	@$(CI_STEP) engine-place $(MAKE) --no-print-directory KIT_THREADS=$(CI_CORES) $(CI_ENGINE_PLACE_GOAL)
+
+ci-cluster-synth:
+	@$(CI_STEP) cluster-synth $(MAKE) --no-print-directory KIT_THREADS=$(CI_CORES) $(CI_CLUSTER_SYNTH_GOAL)
+
+# Constraints and taps before routing
+ci-early-engine: ci-engine-place
+	@$(CI_STEP) early-engine signoff run signoff/rex_engine.toml --early $(CI_ENGINE_PLACED) \
+	  -j $(CI_CORES) --out $(CI_DIR)/signoff/engine-early
+
+ci-early-cluster: ci-cluster-synth
+	@$(CI_STEP) early-cluster signoff run signoff/rex_cluster.toml --early $(CI_CLUSTER_NETLIST) \
+	  -j $(CI_CORES) --out $(CI_DIR)/signoff/cluster-early
+
+# Floorplan and scan targets on the placed engine
+$(CI_DIR)/engine.settings: FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(call ci_settings,$(addprefix ENGINE_,FLOOR_ SCAN_ PDN_ PLACE_ ROUTE_)) > $@
+
+ci-floorplan-engine: ci-engine-place $(CI_DIR)/engine.settings
+	@$(CI_STEP) floorplan-engine env CHECK_LEVEL=engine CHECK_ODB=$(CI_ENGINE_PLACED) \
+	  CHECK_SETTINGS=$(CI_DIR)/engine.settings \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check/floorplan.tcl
+
+# Each fault is planted in a copy of the placed engine or its settings, and the check must fail on its item
+$(addprefix ci-fault-,$(CI_FAULTS)): ci-fault-%: ci-engine-place $(CI_DIR)/engine.settings
+	@$(CI_STEP) fault-$* scripts/check/fault.sh $* $(CI_ENGINE_PLACED) $(CI_DIR)/engine.settings $(CI_DIR)/faults/$*

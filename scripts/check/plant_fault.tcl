@@ -1,0 +1,86 @@
+# Deliberate fault in a copy of a placed engine, for the floorplan check's own test
+
+read_db $::env(FAULT_IN)
+set block [[[ord::get_db] getChip] getBlock]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set fault $::env(FAULT)
+
+proc first_inst {test} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[apply $test $inst]} {
+      return $inst
+    }
+  }
+  error "no instance for the fault"
+}
+
+proc move_pin {bterm y0 layer} {
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set x0 [$box xMin]
+  set width [$box getDX]
+  set height [$box getDY]
+  if {$layer eq ""} {
+    set layer [$box getTechLayer]
+  }
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]
+  $bpin setPlacementStatus PLACED
+}
+
+switch $fault {
+  pin_side {
+    # An ingress pin on the south edge
+    move_pin [$block findBTerm in_valid] [$die yMin] ""
+  }
+  pin_layer {
+    # An ingress pin on M6, above the engine's signal layers
+    set bterm [$block findBTerm in_valid]
+    set box [$bterm getBBox]
+    move_pin $bterm [$box yMin] [$tech findLayer M6]
+  }
+  bank_orientation {
+    # One bank mirrored in place, so its pins face the engine's edge
+    set bank [first_inst {inst {expr {[[$inst getMaster] getName] eq "fakeram_256x64"}}}]
+    $bank setPlacementStatus PLACED
+    set box [$bank getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    $bank setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$bank getOrient]]
+    set box [$bank getBBox]
+    lassign [$bank getLocation] x y
+    $bank setLocation [expr {$x + $x0 - [$box xMin]}] [expr {$y + $y0 - [$box yMin]}]
+  }
+  front_end {
+    # A class map at the south edge
+    set map [first_inst {inst {expr {[[$inst getMaster] getName] eq "fakeram7_256x32"}}}]
+    set core [$block getCoreArea]
+    $map setPlacementStatus PLACED
+    $map setLocation [[$map getBBox] xMin] [$core yMin]
+  }
+  keepout {
+    # A cell against a macro's edge, inside its halo
+    set macro [first_inst {inst {[$inst getMaster] isBlock}}]
+    set cell [first_inst {inst {expr {[[$inst getMaster] getType] eq "CORE"}}}]
+    set box [$macro getBBox]
+    $cell setLocation [$box xMax] [$box yMin]
+  }
+  unplaced {
+    set cell [first_inst {inst {expr {[[$inst getMaster] getType] eq "CORE"}}}]
+    $cell setPlacementStatus NONE
+  }
+  scan_break {
+    # One link of a chain cut at a scan input
+    set flop [first_inst {inst {expr {[string match SDF* [[$inst getMaster] getName]]
+                                       && [[$inst findITerm SI] getNet] ne "NULL"}}}]
+    [$flop findITerm SI] disconnect
+  }
+  default {
+    error "unknown fault $fault"
+  }
+}
+
+write_db $::env(FAULT_OUT)

@@ -1,0 +1,97 @@
+include = "signoff/rex_cluster.limits.toml"
+design = "designs/rex_cluster.json"
+
+[files]
+synth = "build/rex_cluster/synth/1_synth.v"
+odb = "build/rex_cluster/6_final.odb"
+gds = "build/rex_cluster/6_final.gds"
+
+# The hardened engine, eight instances, with views from its routed database
+[[macro]]
+name = "rex_engine"
+lef = "build/rex_engine/views/rex_engine.lef"
+gds = "build/rex_engine/6_final.gds"
+lib = { slow = "build/rex_engine/views/rex_engine_slow.lib", typical = "build/rex_engine/views/rex_engine_typical.lib", fast = "build/rex_engine/views/rex_engine_fast.lib" }
+report = "build/signoff/rex_engine/report.json"
+
+# Kit macros inside the engine, simulated by our own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.v"]
+
+# The context store above 32 flows
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rex_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rex_cluster.sdc"]
+
+# Both resets assert asynchronously and are released through a reset synchronizer in their own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode holds both reset synchronizers inactive during shift, so neither reset reaches a register"
+
+# APB request into the core domain: a four-phase handshake whose address and data are held
+# from before the request rises until the acknowledge is seen
+[[crossing]]
+scheme = "synchroniser"
+from = ["request"]
+gated_by = ["core_rst_n"]
+modes = ["func"]
+reason = "four-phase request, through a two-flop synchronizer cleared by the core's own reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write", "request_address", "request_write_data"]
+modes = ["func"]
+reason = "held stable while the request is high; the core takes them only after the synchronized request"
+
+# Acknowledge, response and the core reset status back to the APB domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge", "core_ready"]
+modes = ["func"]
+reason = "four-phase acknowledge and the core's reset status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_error", "response_read_data"]
+modes = ["func"]
+reason = "held stable while the acknowledge is high; the APB side takes them only after the synchronized acknowledge"
+
+# Scan flops and chains are put in by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops to scan flops and stitches the sixteen chains after placement"
+
+[power]
+mode = "func"
+workload = "test=workload"

@@ -1,0 +1,67 @@
+include = "signoff/rex_engine.limits.toml"
+design = "designs/rex_engine.json"
+
+[files]
+synth = "build/rex_engine/1_synth.v"
+odb = "build/rex_engine/6_final.odb"
+gds = "build/rex_engine/6_final.gds"
+
+# Kit macros, simulated by our own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.v"]
+
+# The context store above 32 flows
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rex_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rex_engine.sdc"]
+
+# Engine boundary: 700 ps outside of every port, from the top's wire segment budget
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+
+# Every port during scan shift, 40% of the test clock
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan flops and chains are put in by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops to scan flops and stitches the two chains after placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
