@@ -125,7 +125,8 @@ valid bytes of a beat (the lanes whose TKEEP bit is set) are taken in lane order
 bytes. The tag in TUSER selects an entry of the steering table (see Registers), which names the engine, the
 flow's context in that engine and the flow's rule group.
 
-A beat is dropped at the hub, after it has been accepted, in these cases. Each is counted.
+A beat is dropped at the hub, after it has been accepted, in these cases. The first row that applies decides
+where the beat is counted, so an empty beat for an unmapped tag counts in UNMAPPED_DROPS.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +444,9 @@ domains exchange a four-phase request and acknowledge with held data, and the co
 The minimum length covers the APB side seeing the core reset and withdrawing its request (up to 4 `pclk`
 cycles) and the core side seeing that withdrawal. A beat offered in the first cycle after `rst_n` rises is not
 taken until `s_axis_tready` rises. An APB access started in the first `pclk` cycle after `presetn` rises is
-carried out normally.
+carried out normally. An APB access that starts within 4 `pclk` cycles after `rst_n` rises may still complete with
+PSLVERR, because the APB side sees the end of the core reset through a synchronizer. Later accesses are carried out
+normally.
 
 Engine ports
 ------------

@@ -1,0 +1,235 @@
+// Rule tables of the bench runs, as lists of table words
+package rex_cluster_rules_pkg;
+
+  import rex_pkg::*;
+  import rex_model_pkg::*;
+
+  typedef struct packed {
+    bit [3:0]  table_number;
+    bit [7:0]  index;
+    bit [63:0] data;
+  } table_entry_t;
+
+  // A label that no class map produces, because no first byte maps to class 63
+  localparam bit [11:0] NEVER = 12'hFFF;
+  localparam bit [11:0] NEVER_B = 12'hFFE;
+
+  function automatic bit [11:0] label(int first, int second);
+    return {6'(first), 6'(second)};
+  endfunction
+
+  function automatic table_entry_t state_entry(bit [10:0] state, bit [63:0] word);
+    table_entry_t entry;
+    entry.table_number = {1'b0, state[2:0]};
+    entry.index = state[10:3];
+    entry.data = word;
+    return entry;
+  endfunction
+
+  function automatic table_entry_t map_entry(bit second, bit [7:0] byte_value, bit [31:0] lanes);
+    table_entry_t entry;
+    entry.table_number = second ? TABLE_MAP_SECOND : TABLE_MAP_FIRST;
+    entry.index = byte_value;
+    entry.data = {32'h0, lanes};
+    return entry;
+  endfunction
+
+  function automatic table_entry_t start_entry(int group, bit [10:0] state);
+    table_entry_t entry;
+    entry.table_number = TABLE_START;
+    entry.index = 8'(group);
+    entry.data = {53'h0, state};
+    return entry;
+  endfunction
+
+  function automatic bit [31:0] all_lanes(int class_number);
+    return {4{8'(class_number)}};
+  endfunction
+
+  // Workload: every default leads to a start state, one hop a step, a match every eighth step.
+  // Four start states T0-T3 (states 0-3) lead to eight states X0-X7 (states 8-15), one per bank, and
+  // X(k) falls back to T(k mod 4). Bytes "a" and "b" as first byte walk the X states like a 3-bit shift
+  // register, so the bank reads spread evenly. The second byte is always "a".
+  function automatic void workload_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    for (int j = 0; j < 4; j++) begin
+      rules.push_back(state_entry(11'(j), bank_word(label(1, 1), 11'(8 + 2 * j), 2'd0,
+                                                    label(2, 1), 11'(9 + 2 * j), j == 2 ? 2'd2 : 2'd0,
+                                                    1'b0, 11'd0)));
+    end
+    for (int k = 0; k < 8; k++) begin
+      rules.push_back(state_entry(11'(8 + k), bank_word(NEVER, 11'(k), 2'd0, NEVER_B, 11'(k + 1), 2'd1,
+                                                         1'b1, 11'(k % 4))));
+    end
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
+  // Small tables for runs that need traffic rather than throughput: matches on a quarter of the steps,
+  // hops, and a pad transition. The variant swaps the masks and moves two states, for reloads.
+  function automatic void small_rules(ref table_entry_t rules[$], input bit variant);
+    bit [10:0] left;
+    bit [10:0] right;
+    left = variant ? 11'd17 : 11'd9;
+    right = variant ? 11'd20 : 11'd10;
+    rules.delete();
+    rules.push_back(state_entry(11'd0, bank_word(label(1, 1), left, variant ? 2'd1 : 2'd0,
+                                                 label(2, 1), right, variant ? 2'd0 : 2'd1, 1'b0, 11'd0)));
+    rules.push_back(state_entry(left, bank_word(label(1, 1), 11'd0, 2'd2, label(2, 1), right, 2'd0, 1'b1,
+                                                11'd0)));
+    rules.push_back(state_entry(right, bank_word(label(2, 1), left, variant ? 2'd2 : 2'd3, label(1, 63), 11'd0,
+                                                 2'd1, 1'b1, 11'd0)));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b1, "b", variant ? 32'h4141_4141 : all_lanes(1)));
+  endfunction
+
+  // Crowded bank: ten hop targets D0-D9, all in bank 0, more than the eight-word cache can hold.
+  // X(m) in banks 1-7 falls back to D(m), and D(i) leads on to X(2i) or X(2i+1) mod 10.
+  function automatic bit [10:0] crowded_x(int m);
+    return 11'(8 * (1 + m / 7) + 1 + m % 7);
+  endfunction
+
+  function automatic void crowded_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    rules.push_back(state_entry(11'd0, bank_word(label(1, 1), crowded_x(0), 2'd0, label(2, 1), crowded_x(1),
+                                                 2'd0, 1'b0, 11'd0)));
+    for (int i = 0; i < 10; i++) begin
+      rules.push_back(state_entry(11'(8 * (i + 1)),
+                                  bank_word(label(1, 1), crowded_x((2 * i) % 10), 2'd0,
+                                            label(2, 1), crowded_x((2 * i + 1) % 10), i % 4 == 1 ? 2'd1 : 2'd0,
+                                            1'b0, 11'd0)));
+    end
+    for (int m = 0; m < 10; m++) begin
+      rules.push_back(state_entry(crowded_x(m), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                           11'(8 * (m + 1)))));
+    end
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
+  // Hops in runs: P0-P7 (states 0-7) form a ring walked without hops by "a" and "d" ("d" matches).
+  // "b" enters Y1 (state 9), and from there every "b" step hops Y1 -> Y2 -> P0 and back to Y1.
+  // A closing "z" step hops once to Y2 and matches.
+  function automatic void hop_run_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    rules.push_back(state_entry(11'd0, bank_word(label(1, 1), 11'd1, 2'd0, label(2, 1), 11'd9, 2'd0,
+                                                 1'b0, 11'd0)));
+    for (int i = 1; i < 8; i++) begin
+      rules.push_back(state_entry(11'(i), bank_word(label(1, 1), 11'((i + 1) % 8), 2'd0,
+                                                    label(4, 1), 11'((i + 1) % 8), 2'd1, 1'b1, 11'd0)));
+    end
+    rules.push_back(state_entry(11'd9, bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1, 11'd10)));
+    rules.push_back(state_entry(11'd10, bank_word(label(5, 1), 11'd0, 2'd2, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                  11'd0)));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b0, "d", all_lanes(4)));
+    rules.push_back(map_entry(1'b0, "z", all_lanes(5)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
+  // Two hops a step that miss the cache: five chains A(k) -> B(k) -> C(k), and C(k) matches "h" into
+  // A(k+1). The ten hop targets rotate, so the four recent-target entries never hold the next one.
+  function automatic void hop_chain_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    rules.push_back(state_entry(11'd0, bank_word(label(1, 1), 11'd8, 2'd1, NEVER_B, 11'd0, 2'd0, 1'b0,
+                                                 11'd0)));
+    for (int k = 0; k < 5; k++) begin
+      rules.push_back(state_entry(11'(8 + k), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                         11'(16 + k))));
+      rules.push_back(state_entry(11'(16 + k), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                          11'(24 + k))));
+      rules.push_back(state_entry(11'(24 + k), bank_word(label(1, 1), 11'(8 + (k + 1) % 5), 2'(k % 3 + 1),
+                                                          NEVER_B, 11'd0, 2'd0, 1'b0, 11'd0)));
+    end
+    rules.push_back(map_entry(1'b0, "h", all_lanes(1)));
+    rules.push_back(map_entry(1'b1, "h", all_lanes(1)));
+  endfunction
+
+  // Directed cases: both labels, masks, one and two hops, a third hop (an error), the pad class, A winning
+  // over an equal B, and a group 2 whose start state matches "aa" at once while group 0 does not.
+  function automatic void directed_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    rules.push_back(state_entry(11'd0, bank_word(label(1, 1), 11'd1, 2'd0, label(2, 1), 11'd2, 2'd1,
+                                                 1'b1, 11'd4)));
+    rules.push_back(state_entry(11'd1, bank_word(label(1, 1), 11'd1, 2'd2, label(1, 63), 11'd0, 2'd3,
+                                                 1'b1, 11'd0)));
+    rules.push_back(state_entry(11'd2, bank_word(label(3, 1), 11'd1, 2'd0, label(3, 1), 11'd3, 2'd1,
+                                                 1'b1, 11'd1)));
+    rules.push_back(state_entry(11'd4, bank_word(label(4, 1), 11'd1, 2'd1, label(4, 2), 11'd2, 2'd2,
+                                                 1'b1, 11'd5)));
+    rules.push_back(state_entry(11'd5, bank_word(label(5, 1), 11'd0, 2'd3, label(5, 2), 11'd1, 2'd0,
+                                                 1'b1, 11'd6)));
+    rules.push_back(state_entry(11'd8, bank_word(label(1, 1), 11'd1, 2'd1, label(2, 2), 11'd8, 2'd2,
+                                                 1'b1, 11'd1)));
+    rules.push_back(start_entry(1, 11'd1));
+    rules.push_back(start_entry(2, 11'd8));
+    rules.push_back(start_entry(3, 11'd2));
+    // Groups 1 and 3 swap "a" and "b"; class bits 7:6 carry junk that must be ignored
+    rules.push_back(map_entry(1'b0, "a", 32'h02010201));
+    rules.push_back(map_entry(1'b0, "b", 32'h01020102));
+    rules.push_back(map_entry(1'b0, "c", 32'hC343_8303));
+    rules.push_back(map_entry(1'b0, "d", all_lanes(4)));
+    rules.push_back(map_entry(1'b0, "e", all_lanes(5)));
+    rules.push_back(map_entry(1'b0, "f", all_lanes(6)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b1, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b1, "c", 32'h4181_C101));
+    rules.push_back(map_entry(1'b1, "d", all_lanes(1)));
+    rules.push_back(map_entry(1'b1, "e", all_lanes(1)));
+    rules.push_back(map_entry(1'b1, "f", all_lanes(1)));
+  endfunction
+
+  // Random tables over a few states and bytes, so that labels, hops, errors and matches all occur
+  function automatic void random_rules(ref table_entry_t rules[$], ref bit [7:0] alphabet[$]);
+    bit [10:0] states[$];
+    bit used[2048];
+    bit [10:0] candidate;
+    int count;
+
+    rules.delete();
+    alphabet.delete();
+    foreach (used[i]) used[i] = 1'b0;
+    count = 12 + $urandom_range(0, 8);
+    while (states.size() < count) begin
+      candidate = 11'($urandom_range(0, 47));
+      if (used[candidate]) continue;
+      used[candidate] = 1'b1;
+      states.push_back(candidate);
+    end
+    foreach (states[i]) begin
+      bit [11:0] label_a;
+      bit [11:0] label_b;
+      label_a = label($urandom_range(1, 3), $urandom_range(0, 4) == 0 ? 63 : $urandom_range(1, 3));
+      label_b = $urandom_range(0, 5) == 0 ? label_a : label($urandom_range(1, 3), $urandom_range(1, 3));
+      rules.push_back(state_entry(states[i],
+                                  bank_word(label_a, states[$urandom_range(0, count - 1)], 2'($urandom_range(0, 3)),
+                                            label_b, states[$urandom_range(0, count - 1)], 2'($urandom_range(0, 3)),
+                                            $urandom_range(0, 9) < 6, states[$urandom_range(0, count - 1)])));
+    end
+    for (int g = 0; g < GROUPS; g++) rules.push_back(start_entry(g, states[$urandom_range(0, count - 1)]));
+    while (alphabet.size() < 6) begin
+      bit [7:0] value;
+      bit seen;
+      value = 8'($urandom_range(0, 255));
+      seen = 1'b0;
+      foreach (alphabet[i]) if (alphabet[i] == value) seen = 1'b1;
+      if (!seen) alphabet.push_back(value);
+    end
+    foreach (alphabet[i]) begin
+      bit [31:0] first;
+      bit [31:0] second;
+      for (int g = 0; g < GROUPS; g++) begin
+        first[8*g +: 8] = {2'($urandom_range(0, 3)), 6'($urandom_range(1, 3))};
+        second[8*g +: 8] = {2'($urandom_range(0, 3)), 6'($urandom_range(1, 3))};
+      end
+      rules.push_back(map_entry(1'b0, alphabet[i], first));
+      rules.push_back(map_entry(1'b1, alphabet[i], second));
+    end
+  endfunction
+
+endpackage

@@ -1,0 +1,1517 @@
+`timescale 1ns/1ps
+// Top-level testbench of rex_cluster, checked against the reference model; +test=NAME selects the run
+module rex_cluster_tb;
+
+  import rex_pkg::*;
+  import rex_model_pkg::*;
+  import rex_cluster_rules_pkg::*;
+
+  // Register map
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CONTROL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_FLOWS = 12'h00C;
+  localparam bit [11:0] REG_TABLE_ADDR = 12'h010;
+  localparam bit [11:0] REG_TABLE_WDATA_LO = 12'h014;
+  localparam bit [11:0] REG_TABLE_WDATA_HI = 12'h018;
+  localparam bit [11:0] REG_TABLE_WRITE = 12'h01C;
+  localparam bit [11:0] REG_TABLE_RDATA_LO = 12'h020;
+  localparam bit [11:0] REG_TABLE_RDATA_HI = 12'h024;
+  localparam bit [11:0] REG_UNMAPPED_DROPS = 12'h040;
+  localparam bit [31:0] ID_VALUE = 32'h5245_5801;
+
+  localparam int APB_OK = 0;
+  localparam int APB_ERROR = 1;
+  localparam int APB_ABANDONED = 2;
+
+  // Contexts that the reset steering map reaches (tag t is context t[7:3]); above 32 flows the rest would
+  // need steering writes, which no run makes
+  localparam int TAGGED_FLOWS = FLOWS < 32 ? FLOWS : 32;
+
+  // Minimum reset length of both domains
+  localparam real RESET_NS = 100.0;
+
+  // pclk stays within 1% of 10 ns but drifts against clk, so every phase between the clocks occurs
+  localparam real PCLK_PERIOD_NS = 10.037;
+
+  // Ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b1;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [127:0] s_axis_tdata = '0;
+  logic [15:0]  s_axis_tkeep = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic [7:0]   s_axis_tuser = '0;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic [63:0]  m_axis_tdata;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         test_clk = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  rex_cluster dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .test_clk      (test_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run state
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         period_ns = 1.0;
+  real         watchdog_us = 150.0;
+  longint      cycle = 0;
+  int          failures = 0;
+  bit          checks_armed = 1'b0;
+  rex_model    model;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40) $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic string engine_list(bit [7:0] engines);
+    string text;
+    text = "";
+    for (int e = 0; e < ENGINES; e++) if (engines[e]) text = {text, $sformatf("%0d", e)};
+    return text;
+  endfunction
+
+  function automatic bit [11:0] counter_address(int e, int k);
+    return 12'h100 + 12'(32 * e + 4 * k);
+  endfunction
+
+  function automatic bit [11:0] steer_address(int tag);
+    return 12'h400 + 12'(4 * tag);
+  endfunction
+
+  function automatic bit [7:0] tag_of(int e, int c);
+    return 8'(8 * c + e);
+  endfunction
+
+  //--------------------------------------------------------------------------------------------------
+  // Ingress source
+
+  typedef struct {
+    bit [7:0]   tag;
+    bit [127:0] data;
+    bit [15:0]  keep;
+    bit         last;
+    int         idle;
+  } beat_t;
+
+  beat_t  source_queue[$];
+  beat_t  source_beat;
+  bit     source_busy = 1'b0;
+  int     source_delay = 0;
+  longint accepted_beats = 0;
+  longint accepted_bytes = 0;
+  longint stall_cycles = 0;
+  longint engine_first_cycle[ENGINES];
+  longint tag_accept_cycle[256];
+  bit [7:0] used_engines = '0;
+
+  // Record sink and its checks
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_BURSTS = 3;
+
+  int       ready_mode = READY_ALWAYS;
+  int       ready_percent = 50;
+  int       ready_left = 0;
+  bit       ready_state = 1'b1;
+  longint   records_seen = 0;
+  longint   engine_last_record_cycle[ENGINES];
+  longint   flow_record_cycle[ENGINES][FLOWS];
+  bit [23:0] flow_record_count[ENGINES][FLOWS];
+  longint   flow_records[ENGINES][FLOWS];
+  bit       held_valid = 1'b0;
+  bit [63:0] held_data = '0;
+
+  // Step interval of one flow, seen through its records
+  bit       interval_check = 1'b0;
+  int       interval_engine = 0;
+  int       interval_context = 0;
+  longint   interval_worst = 0;
+  longint   interval_samples = 0;
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      READY_ALWAYS: return 1'b1;
+      READY_LOW: return 1'b0;
+      READY_RANDOM: return $urandom_range(0, 99) < ready_percent;
+      default: begin
+        if (ready_left == 0) begin
+          ready_state = !ready_state;
+          ready_left = ready_state ? $urandom_range(1, 24) : $urandom_range(1, 48);
+        end
+        ready_left--;
+        return ready_state;
+      end
+    endcase
+  endfunction
+
+  function automatic void accept_beat(beat_t beat);
+    bit [31:0] entry;
+    int e;
+
+    entry = model.steer[beat.tag];
+    e = entry[18:16];
+    accepted_beats++;
+    accepted_bytes += $countones(beat.keep);
+    tag_accept_cycle[beat.tag] = cycle;
+    if (entry[STEER_MAPPED] && entry[13:8] < FLOWS) used_engines[e] = 1'b1;
+    if (entry[STEER_MAPPED] && entry[13:8] < FLOWS && engine_first_cycle[e] < 0) engine_first_cycle[e] = cycle;
+    model.beat(beat.tag, beat.data, beat.keep, beat.last);
+    if (model.unknown_reads > 0) begin
+      fail({"bench fault: ", model.last_problem});
+      model.unknown_reads = 0;
+    end
+  endfunction
+
+  function automatic void take_record(bit [63:0] record);
+    string problem;
+    int e;
+    int c;
+    longint gap;
+
+    problem = model.take_record(record);
+    if (problem != "") fail(problem);
+    records_seen++;
+    e = record[63:61];
+    c = record[RECORD_CONTEXT +: 6];
+    if (c >= FLOWS) return;
+    engine_last_record_cycle[e] = cycle;
+    if (interval_check && e == interval_engine && c == interval_context && flow_records[e][c] > 0 &&
+        record[RECORD_COUNT +: 24] == flow_record_count[e][c] + 24'd2) begin
+      gap = cycle - flow_record_cycle[e][c];
+      interval_samples++;
+      if (gap > interval_worst) interval_worst = gap;
+      if (gap > 7) fail($sformatf("engine %0d context %0d: %0d cycles between consecutive steps", e, c, gap));
+    end
+    flow_record_cycle[e][c] = cycle;
+    flow_record_count[e][c] = record[RECORD_COUNT +: 24];
+    flow_records[e][c]++;
+  endfunction
+
+  // Sample at the rising edge of clk
+  always @(posedge clk) begin
+    cycle++;
+    if (checks_armed && !rst_n) begin
+      if (s_axis_tready !== 1'b0) fail("s_axis_tready not low in core reset");
+      if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid not low in core reset");
+    end
+    if (checks_armed && rst_n && held_valid) begin
+      if (m_axis_tvalid !== 1'b1) fail("m_axis_tvalid fell before its record was taken");
+      else if (m_axis_tdata !== held_data) fail("m_axis_tdata changed before its record was taken");
+    end
+    if (checks_armed && s_axis_tvalid && s_axis_tready === 1'b1) begin
+      if (!rst_n) fail("beat accepted in core reset");
+      accept_beat(source_beat);
+      source_busy = 1'b0;
+    end else if (s_axis_tvalid) begin
+      stall_cycles++;
+    end
+    if (checks_armed && m_axis_tvalid === 1'b1 && m_axis_tready) take_record(m_axis_tdata);
+    held_valid = checks_armed && rst_n && m_axis_tvalid === 1'b1 && !m_axis_tready;
+    held_data = m_axis_tdata;
+  end
+
+  // Drive at the falling edge of clk
+  always @(negedge clk) begin
+    if (!source_busy && source_queue.size() > 0) begin
+      source_beat = source_queue.pop_front();
+      source_delay = source_beat.idle;
+      source_busy = 1'b1;
+    end
+    if (source_busy && source_delay > 0) begin
+      source_delay--;
+      s_axis_tvalid = 1'b0;
+    end else if (source_busy) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = source_beat.data;
+      s_axis_tkeep = source_beat.keep;
+      s_axis_tlast = source_beat.last;
+      s_axis_tuser = source_beat.tag;
+    end else begin
+      s_axis_tvalid = 1'b0;
+    end
+    m_axis_tready = next_ready();
+  end
+
+  // Every pclk edge in APB reset
+  always @(posedge pclk) begin
+    if (checks_armed && !presetn && apb_pready !== 1'b0) fail("apb_pready not low in APB reset");
+  end
+
+  //--------------------------------------------------------------------------------------------------
+  // Traffic generator
+
+  localparam int PAYLOAD_AB = 0;
+  localparam int PAYLOAD_ALPHABET = 1;
+  localparam int PAYLOAD_H = 2;
+  localparam int PAYLOAD_RUNS = 3;
+  localparam int PAYLOAD_FIRST_AB = 4;
+  localparam int KEEP_FULL = 0;
+  localparam int KEEP_MIXED = 1;
+
+  bit       traffic_on = 1'b0;
+  bit [7:0] traffic_tags[$];
+  bit       traffic_random_order = 1'b0;
+  int       traffic_rotation = 0;
+  int       payload_mode = PAYLOAD_AB;
+  bit [7:0] alphabet[$];
+  int       keep_mode = KEEP_FULL;
+  int       message_min = 64;
+  int       message_max = 256;
+  bit       even_messages = 1'b1;
+  int       idle_percent = 0;
+  int       late_end_percent = 0;
+  int       messages_per_tag = 0;
+  bit       empty_beats = 1'b1;
+  int       message_left[256];
+  int       message_position[256];
+  int       messages_sent[256];
+  bit       late_end[256];
+
+  function automatic bit [7:0] payload_byte(int position);
+    int step_number;
+    step_number = position / 2;
+    case (payload_mode)
+      PAYLOAD_AB: return $urandom_range(0, 1) ? "a" : "b";
+      PAYLOAD_FIRST_AB: return position % 2 == 1 ? "a" : $urandom_range(0, 1) ? "a" : "b";
+      PAYLOAD_ALPHABET: return alphabet[$urandom_range(0, alphabet.size() - 1)];
+      PAYLOAD_H: return "h";
+      default: begin
+        // 100 steps on the ring ("d" every eighth), 99 two-hop steps, one closing step
+        if (position % 2 == 1) return "a";
+        if (step_number < 100) return step_number % 8 == 5 ? "d" : "a";
+        if (step_number < 199) return "b";
+        return "z";
+      end
+    endcase
+  endfunction
+
+  function automatic bit delivered(int tag);
+    bit [31:0] entry;
+    entry = model.steer[tag];
+    return entry[STEER_MAPPED] && entry[13:8] < FLOWS && model.control[entry[18:16]];
+  endfunction
+
+  function automatic bit tag_done(int tag);
+    return messages_per_tag != 0 && messages_sent[tag] >= messages_per_tag;
+  endfunction
+
+  function automatic bit [15:0] pick_lanes(int count, bit spread);
+    bit [15:0] lanes;
+    lanes = '0;
+    if (count == 0) return lanes;
+    if (!spread) return 16'((32'd1 << count) - 1);
+    case ($urandom_range(0, 2))
+      0: lanes = 16'((32'd1 << count) - 1);
+      1: lanes = 16'(((32'd1 << count) - 1) << (16 - count));
+      default: while ($countones(lanes) < count) lanes[$urandom_range(0, 15)] = 1'b1;
+    endcase
+    return lanes;
+  endfunction
+
+  function automatic beat_t next_beat(int tag);
+    beat_t beat;
+    int count;
+
+    beat.tag = 8'(tag);
+    for (int i = 0; i < 4; i++) beat.data[32*i +: 32] = $urandom;
+    beat.keep = '0;
+    beat.last = 1'b0;
+    beat.idle = $urandom_range(0, 99) < idle_percent ? $urandom_range(1, 4) : 0;
+    if (late_end[tag]) begin
+      late_end[tag] = 1'b0;
+      beat.last = 1'b1;
+      messages_sent[tag]++;
+      return beat;
+    end
+    if (message_left[tag] == 0) begin
+      message_left[tag] = $urandom_range(message_min, message_max);
+      if (even_messages) message_left[tag] = message_left[tag] & ~1;
+      if (message_left[tag] == 0) message_left[tag] = 2;
+      message_position[tag] = 0;
+    end
+    count = message_left[tag] < 16 ? message_left[tag] : 16;
+    if (keep_mode == KEEP_MIXED) begin
+      case ($urandom_range(0, 7))
+        0: count = delivered(tag) && empty_beats ? 0 : count;
+        1: count = count < 3 ? count : $urandom_range(1, 3);
+        2, 3: count = $urandom_range(count == 0 ? 0 : 1, count);
+        default: ;
+      endcase
+    end
+    beat.keep = pick_lanes(count, keep_mode == KEEP_MIXED);
+    for (int lane = 0; lane < 16; lane++) begin
+      if (beat.keep[lane]) begin
+        beat.data[8*lane +: 8] = payload_byte(message_position[tag]);
+        message_position[tag]++;
+      end
+    end
+    message_left[tag] -= count;
+    if (message_left[tag] == 0) begin
+      if ($urandom_range(0, 99) < late_end_percent) begin
+        late_end[tag] = 1'b1;
+      end else begin
+        beat.last = 1'b1;
+        messages_sent[tag]++;
+      end
+    end
+    return beat;
+  endfunction
+
+  function automatic void reset_generator();
+    traffic_on = 1'b0;
+    traffic_tags.delete();
+    traffic_random_order = 1'b0;
+    payload_mode = PAYLOAD_AB;
+    keep_mode = KEEP_FULL;
+    message_min = 64;
+    message_max = 256;
+    even_messages = 1'b1;
+    idle_percent = 0;
+    late_end_percent = 0;
+    messages_per_tag = 0;
+    empty_beats = 1'b1;
+    for (int t = 0; t < 256; t++) begin
+      message_left[t] = 0;
+      message_position[t] = 0;
+      messages_sent[t] = 0;
+      late_end[t] = 1'b0;
+    end
+  endfunction
+
+  task automatic traffic_loop();
+    forever begin
+      @(negedge clk);
+      if (!traffic_on || traffic_tags.size() == 0) continue;
+      for (int tries = 0; source_queue.size() < 4 && tries < 2 * traffic_tags.size(); tries++) begin
+        int tag;
+        if (traffic_random_order) tag = traffic_tags[$urandom_range(0, traffic_tags.size() - 1)];
+        else tag = traffic_tags[traffic_rotation++ % traffic_tags.size()];
+        if (tag_done(tag)) continue;
+        source_queue.push_back(next_beat(tag));
+      end
+    end
+  endtask
+
+  function automatic bit generator_done();
+    foreach (traffic_tags[i]) if (!tag_done(traffic_tags[i])) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Queue one beat directly, outside the generator
+  task automatic send(int tag, string text, bit last, int idle = 0);
+    beat_t beat;
+    beat.tag = 8'(tag);
+    for (int i = 0; i < 4; i++) beat.data[32*i +: 32] = $urandom;
+    beat.keep = pick_lanes(text.len(), 1'b0);
+    for (int i = 0; i < text.len(); i++) beat.data[8*i +: 8] = text[i];
+    beat.last = last;
+    beat.idle = idle;
+    source_queue.push_back(beat);
+  endtask
+
+  // End the message in progress of each tag with an empty TLAST beat
+  task automatic close_messages(bit [7:0] tags[$]);
+    foreach (tags[i]) begin
+      if (message_left[tags[i]] != 0 || late_end[tags[i]] || message_position[tags[i]] != 0) begin
+        send(tags[i], "", 1'b1);
+        message_left[tags[i]] = 0;
+        late_end[tags[i]] = 1'b0;
+        message_position[tags[i]] = 0;
+      end
+    end
+  endtask
+
+  task automatic wait_source_empty(int limit = 100000);
+    int waited;
+    waited = 0;
+    while ((source_queue.size() > 0 || source_busy) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail("ingress never took the queued beats");
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // APB master
+
+  event      apb_setup;
+  longint    apb_setup_cycle = 0;
+  realtime   apb_release_time = -1.0;
+  int        apb_last_length = 0;
+  bit [31:0] shadow_wdata_lo = '0;
+  bit [31:0] shadow_wdata_hi = '0;
+  bit [31:0] shadow_table_addr = '0;
+
+  task automatic apb_abandon();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // One transfer; at_once starts its setup phase now instead of at the next falling pclk edge
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+                            output bit [31:0] read_data, output int result, input bit at_once = 1'b0);
+    int waited;
+    read_data = '0;
+    result = APB_ABANDONED;
+    if (!at_once) begin
+      while (!presetn) @(posedge pclk);
+      if ($realtime != apb_release_time) @(negedge pclk);
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    if (write) apb_pwdata = write_data;
+    apb_setup_cycle = cycle;
+    ->apb_setup;
+    @(posedge pclk or negedge presetn);
+    if (!presetn) begin
+      apb_abandon();
+      return;
+    end
+    @(negedge pclk or negedge presetn);
+    if (!presetn) begin
+      apb_abandon();
+      return;
+    end
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk or negedge presetn);
+      if (!presetn) begin
+        apb_abandon();
+        return;
+      end
+      waited++;
+      if (apb_pready === 1'b1) break;
+      if (waited > 400) begin
+        fail($sformatf("APB access to %03x got no pready", address));
+        apb_abandon();
+        return;
+      end
+    end
+    apb_last_length = waited + 1;
+    read_data = apb_prdata;
+    result = apb_pslverr === 1'b1 ? APB_ERROR : APB_OK;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_release_time = $realtime;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    int result;
+    apb_access(1'b1, address, data, unused, result);
+    if (result != APB_OK) fail($sformatf("write of %08x to %03x: result %0d", data, address, result));
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data);
+    int result;
+    apb_access(1'b0, address, 32'h0, data, result);
+    if (result != APB_OK) fail($sformatf("read of %03x: result %0d", address, result));
+  endtask
+
+  task automatic apb_read_expect(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) fail($sformatf("%s (%03x) reads %08x, expected %08x", what, address, data, expected));
+  endtask
+
+  // A transfer that must end with PSLVERR and, for a read, data 0
+  task automatic apb_expect_error(bit write, bit [11:0] address, bit [31:0] data, string what);
+    bit [31:0] read_data;
+    int result;
+    apb_access(write, address, data, read_data, result);
+    if (result != APB_ERROR) fail($sformatf("%s (%03x): no PSLVERR", what, address));
+    else if (!write && read_data !== 32'h0) fail($sformatf("%s (%03x): PSLVERR with data %08x", what, address,
+                                                            read_data));
+  endtask
+
+  task automatic write_control(bit [7:0] value);
+    apb_write(REG_CONTROL, {24'h0, value});
+    model.write_control(value);
+    used_engines |= value;
+  endtask
+
+  task automatic write_steer(int tag, bit [31:0] value);
+    apb_write(steer_address(tag), value);
+    model.write_steer(tag, value);
+  endtask
+
+  task automatic write_table_addr(int e, int table_number, int index);
+    bit [31:0] value;
+    value = {13'h0, 3'(e), 4'h0, 4'(table_number), 8'(index)};
+    if (value != shadow_table_addr) begin
+      apb_write(REG_TABLE_ADDR, value);
+      shadow_table_addr = value;
+    end
+  endtask
+
+  // Load table words into the given engines; each data register is written only when it changes
+  task automatic load_rules(table_entry_t rules[$], bit [7:0] engines);
+    foreach (rules[i]) begin
+      if (rules[i].data[31:0] != shadow_wdata_lo) begin
+        apb_write(REG_TABLE_WDATA_LO, rules[i].data[31:0]);
+        shadow_wdata_lo = rules[i].data[31:0];
+      end
+      if (rules[i].table_number < 8 && rules[i].data[63:32] != shadow_wdata_hi) begin
+        apb_write(REG_TABLE_WDATA_HI, rules[i].data[63:32]);
+        shadow_wdata_hi = rules[i].data[63:32];
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!engines[e]) continue;
+        used_engines[e] = 1'b1;
+        write_table_addr(e, rules[i].table_number, rules[i].index);
+        apb_write(REG_TABLE_WRITE, $urandom);
+        model.write_table(e, rules[i].table_number, rules[i].index,
+                          rules[i].table_number < 8 ? {shadow_wdata_hi, shadow_wdata_lo} : rules[i].data);
+      end
+    end
+  endtask
+
+  // Read a table word back through TABLE_RDATA_LO and TABLE_RDATA_HI
+  task automatic check_table_word(int e, int table_number, int index);
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [63:0] expected;
+    bit [63:0] mask;
+    write_table_addr(e, table_number, index);
+    apb_read(REG_TABLE_RDATA_LO, low);
+    apb_read(REG_TABLE_RDATA_HI, high);
+    expected = model.read_table(e, table_number, index);
+    mask = table_number < 8 ? 64'h3FFF_FFFF_FFFF_FFFF : 64'hFFFF_FFFF_FFFF_FFFF;
+    if (((({high, low}) ^ expected) & mask) != 0)
+      fail($sformatf("engine %0d table %0d index %0d reads %016x, expected %016x", e, table_number, index,
+                     {high, low}, expected));
+  endtask
+
+  task automatic check_rules(table_entry_t rules[$], int e);
+    foreach (rules[i]) check_table_word(e, rules[i].table_number, rules[i].index);
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Counters and status
+
+  // Counters of every engine that the run loaded, enabled or sent beats to; the STEPS counter is read
+  // again until it has caught up with the model. Engines that a run leaves alone keep their counters at
+  // zero and are checked in the runs that use them, because each read costs about 95 core cycles.
+  task automatic check_counters();
+    bit [31:0] value;
+    string names[COUNTERS] = '{"BEATS", "DROPS", "BYTES", "STEPS", "HOPS", "MATCHES", "ERRORS", "MESSAGES"};
+    int order[COUNTERS] = '{COUNTER_STEPS, COUNTER_BEATS, COUNTER_DROPS, COUNTER_BYTES, COUNTER_HOPS,
+                            COUNTER_MATCHES, COUNTER_ERRORS, COUNTER_MESSAGES};
+    $display("  counters checked for engines %s", engine_list(used_engines));
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!used_engines[e]) continue;
+      foreach (order[i]) begin
+        int k;
+        k = order[i];
+        apb_read(counter_address(e, k), value);
+        for (int poll = 0; k == COUNTER_STEPS && value != model.counter[e][k] && poll < 40; poll++)
+          apb_read(counter_address(e, k), value);
+        if (value !== model.counter[e][k])
+          fail($sformatf("engine %0d %s reads %0d, model %0d", e, names[k], value, model.counter[e][k]));
+      end
+    end
+    apb_read(REG_UNMAPPED_DROPS, value);
+    if (value !== model.unmapped_drops)
+      fail($sformatf("UNMAPPED_DROPS reads %0d, model %0d", value, model.unmapped_drops));
+  endtask
+
+  // Wait until the STEPS counter of each engine has caught up with the model
+  task automatic settle_steps(bit [7:0] engines);
+    bit [31:0] value;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!engines[e]) continue;
+      for (int poll = 0; poll < 60; poll++) begin
+        apb_read(counter_address(e, COUNTER_STEPS), value);
+        if (value == model.counter[e][COUNTER_STEPS]) break;
+      end
+    end
+  endtask
+
+  task automatic check_status();
+    bit [31:0] expected;
+    expected = {16'h0, model.control, ~model.control};
+    apb_read_expect(REG_STATUS, expected, "STATUS");
+  endtask
+
+  // Poll STATUS until the engine is disabled and idle
+  task automatic wait_idle(int e, int limit_cycles);
+    bit [31:0] value;
+    longint started;
+    started = cycle;
+    forever begin
+      apb_read(REG_STATUS, value);
+      if (value[e]) break;
+      if (cycle - started > limit_cycles) begin
+        fail($sformatf("engine %0d not idle %0d cycles after it was disabled", e, limit_cycles));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_records(int limit_cycles, string what);
+    int waited;
+    waited = 0;
+    while (model.outstanding() > 0 || source_queue.size() > 0 || source_busy) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("%s: %0d records still missing after %0d cycles", what, model.outstanding(), waited));
+        for (int e = 0; e < ENGINES; e++)
+          for (int c = 0; c < FLOWS; c++)
+            if (model.outstanding_flow(e, c) > 0)
+              $display("  engine %0d context %0d: %0d missing, next %016x", e, c, model.outstanding_flow(e, c),
+                       model.expected[e][c][0]);
+        break;
+      end
+    end
+  endtask
+
+  // Drain the traffic, then compare every counter and STATUS with the model
+  task automatic finish_run(int limit_cycles = 10000);
+    traffic_on = 1'b0;
+    ready_mode = READY_ALWAYS;
+    wait_records(limit_cycles, "end of run");
+    repeat (20) @(posedge clk);
+    check_counters();
+    check_status();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Resets and clocks
+
+  // Reset edges are kept off the clock edges, where the order of events would be a race in zero-delay
+  // simulation
+  realtime clk_edge_time = 0.0;
+  realtime pclk_edge_time = 0.0;
+
+  always @(clk) clk_edge_time = $realtime;
+  always @(pclk) pclk_edge_time = $realtime;
+
+  task automatic avoid_edges();
+    for (int tries = 0; tries < 20; tries++) begin
+      if ($realtime - clk_edge_time > 0.06 && clk_edge_time + period_ns / 2.0 - $realtime > 0.06 &&
+          $realtime - pclk_edge_time > 0.06 && pclk_edge_time + PCLK_PERIOD_NS / 2.0 - $realtime > 0.06) break;
+      #(0.13);
+    end
+  endtask
+
+  always @(negedge rst_n) begin
+    model.core_reset();
+    shadow_wdata_lo = '0;
+    shadow_wdata_hi = '0;
+    shadow_table_addr = '0;
+  end
+
+  task automatic power_on_reset();
+    #(1.3);
+    avoid_edges();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(2.0 * RESET_NS);
+    avoid_edges();
+    rst_n = 1'b1;
+    #(3.1);
+    avoid_edges();
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    checks_armed = 1'b1;
+    repeat (10) @(posedge clk);
+  endtask
+
+  // Engines that carry no traffic still get their counters checked, so start them from zero
+  task automatic start_run(string what);
+    $display("run %s: seed %0d, core clock %0.3f ns, pclk %0.3f ns", what, seed, period_ns, PCLK_PERIOD_NS);
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_first_cycle[e] = -1;
+      engine_last_record_cycle[e] = -1;
+      for (int c = 0; c < FLOWS; c++) begin
+        flow_records[e][c] = 0;
+        flow_record_cycle[e][c] = 0;
+        flow_record_count[e][c] = 0;
+      end
+    end
+    used_engines = '0;
+    reset_generator();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Throughput measurement from the counters
+
+  typedef struct {
+    bit [31:0] steps [ENGINES];
+    longint    at [ENGINES];
+  } snapshot_t;
+
+  // The sampling cycle of a read is unknown within the transfer, but its offset from the setup phase is
+  // about the same for every read, so differences between two snapshots keep only a few cycles of error.
+  task automatic take_snapshot(bit [7:0] engines, output snapshot_t snapshot);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!engines[e]) continue;
+      apb_read(counter_address(e, COUNTER_STEPS), snapshot.steps[e]);
+      snapshot.at[e] = apb_setup_cycle;
+    end
+  endtask
+
+  function automatic real steps_rate(int e, snapshot_t first, snapshot_t second);
+    return real'(second.steps[e] - first.steps[e]) / real'(second.at[e] - first.at[e]);
+  endfunction
+
+  function automatic real lowest_steps(bit [7:0] engines, snapshot_t first, snapshot_t second);
+    real lowest;
+    lowest = 1.0e9;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!engines[e]) continue;
+      $display("  engine %0d: %0.3f steps per cycle", e, steps_rate(e, first, second));
+      if (steps_rate(e, first, second) < lowest) lowest = steps_rate(e, first, second);
+    end
+    return lowest;
+  endfunction
+
+  // Bytes per step come from the model; the end of the run checks them against the BYTES counters
+  function automatic real total_bytes(bit [7:0] engines, snapshot_t first, snapshot_t second);
+    real total;
+    total = 0.0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!engines[e] || model.counter[e][COUNTER_STEPS] == 0) continue;
+      total += steps_rate(e, first, second) * real'(model.counter[e][COUNTER_BYTES]) /
+               real'(model.counter[e][COUNTER_STEPS]);
+    end
+    return total;
+  endfunction
+
+  //--------------------------------------------------------------------------------------------------
+  // Runs
+
+  table_entry_t rules[$];
+
+  // One throughput phase: traffic on the given number of contexts of every engine, measured over a window
+  task automatic throughput_phase(int contexts, bit power_window, output real steps, output real bytes);
+    snapshot_t first;
+    snapshot_t second;
+    longint accepted_start;
+    longint stalls_start;
+    longint window_start;
+
+    traffic_tags.delete();
+    for (int c = 0; c < contexts; c++)
+      for (int e = 0; e < ENGINES; e++) traffic_tags.push_back(tag_of(e, c));
+    traffic_on = 1'b1;
+    repeat (800) @(posedge clk);
+
+    take_snapshot(8'hFF, first);
+    accepted_start = accepted_bytes;
+    stalls_start = stall_cycles;
+    window_start = cycle;
+    if (power_window) $display("FIGURE window_start_ns %0.1f", $realtime);
+    repeat (1500) @(posedge clk);
+    take_snapshot(8'hFF, second);
+    if (power_window) $display("FIGURE window_end_ns %0.1f", $realtime);
+    traffic_on = 1'b0;
+
+    $display("  %0d flows per engine: ingress took %0.2f bytes per cycle, stalled in %0.1f%% of cycles", contexts,
+             real'(accepted_bytes - accepted_start) / real'(cycle - window_start),
+             100.0 * real'(stall_cycles - stalls_start) / real'(cycle - window_start));
+    steps = lowest_steps(8'hFF, first, second);
+    bytes = total_bytes(8'hFF, first, second);
+  endtask
+
+  // Every flow of every engine busy (or seven flows per engine), one hop a step, a match every eighth step
+  task automatic run_throughput(int contexts, bit workload);
+    real steps;
+    real bytes;
+
+    start_run(workload ? "workload" : "seven flows");
+    workload_rules(rules);
+    load_rules(rules, 8'hFF);
+    write_control(8'hFF);
+    payload_mode = PAYLOAD_FIRST_AB;
+    message_min = 96;
+    message_max = 512;
+    throughput_phase(contexts, workload, steps, bytes);
+    $display("FIGURE bytes_per_cycle %0.3f", bytes);
+    $display("FIGURE steps_per_cycle %0.3f", steps);
+    finish_run();
+  endtask
+
+  // Every hop target in bank 0, more of them than the cache holds
+  task automatic run_crowded();
+    snapshot_t first;
+    snapshot_t second;
+
+    start_run("crowded bank");
+    crowded_rules(rules);
+    load_rules(rules, 8'h01);
+    write_control(8'h01);
+    for (int c = 0; c < TAGGED_FLOWS; c++) traffic_tags.push_back(tag_of(0, c));
+    payload_mode = PAYLOAD_FIRST_AB;
+    message_min = 96;
+    message_max = 512;
+    traffic_on = 1'b1;
+    repeat (600) @(posedge clk);
+    take_snapshot(8'h01, first);
+    repeat (2000) @(posedge clk);
+    take_snapshot(8'h01, second);
+    $display("  %0.2f hops per step", real'(model.counter[0][COUNTER_HOPS]) / real'(model.counter[0][COUNTER_STEPS]));
+    $display("FIGURE crowded_steps_per_cycle %0.3f", lowest_steps(8'h01, first, second));
+    finish_run();
+  endtask
+
+  // All flows alike: 100 steps without hops, then 100 with two hops, timed from the first beat to the
+  // last record, which the closing step of every message produces
+  task automatic run_hop_runs();
+    longint elapsed;
+    real rate;
+
+    start_run("hops in runs");
+    hop_run_rules(rules);
+    load_rules(rules, 8'h01);
+    write_control(8'h01);
+    for (int c = 0; c < 16; c++) traffic_tags.push_back(tag_of(0, c));
+    payload_mode = PAYLOAD_RUNS;
+    message_min = 400;
+    message_max = 400;
+    messages_per_tag = 1;
+    traffic_on = 1'b1;
+    while (!generator_done()) @(posedge clk);
+    wait_records(20000, "hops in runs");
+    elapsed = engine_last_record_cycle[0] - engine_first_cycle[0];
+    rate = real'(model.counter[0][COUNTER_STEPS]) / real'(elapsed);
+    $display("  engine 0: %0d steps, %0d hops in %0d cycles", model.counter[0][COUNTER_STEPS],
+             model.counter[0][COUNTER_HOPS], elapsed);
+    $display("FIGURE runs_steps_per_cycle %0.3f", rate);
+    finish_run();
+  endtask
+
+  // A short message against four endless streams, and the step interval of a single flow
+  task automatic run_fairness();
+    bit [7:0] streams[$];
+    int waiting[2] = '{4, TAGGED_FLOWS - 1};
+    int e;
+
+    start_run("fairness");
+    e = 0;
+    hop_chain_rules(rules);
+    load_rules(rules, 8'h01);
+    write_control(8'h01);
+    payload_mode = PAYLOAD_H;
+
+    // One flow alone: two hops a step that miss the cache, and a record every step
+    interval_check = 1'b1;
+    interval_engine = e;
+    interval_context = 5;
+    for (int i = 0; i < 8; i++) send(tag_of(e, 5), "hhhhhhhhhhhhhhhh", i == 7);
+    wait_records(5000, "single flow");
+    interval_check = 1'b0;
+    $display("  single flow: %0d step intervals seen, longest %0d cycles", interval_samples, interval_worst);
+    if (interval_samples < 60) fail("single flow: too few step intervals seen");
+
+    // Four streams that never run dry, and a short message on another context
+    for (int c = 0; c < 4; c++) streams.push_back(tag_of(e, c));
+    traffic_tags = streams;
+    message_min = 1000000;
+    message_max = 1000000;
+    traffic_on = 1'b1;
+    repeat (300) @(posedge clk);
+    foreach (waiting[i]) begin
+      longint sent_at;
+      bit [7:0] tag;
+      tag = tag_of(e, waiting[i]);
+      flow_records[e][waiting[i]] = 0;
+      tag_accept_cycle[tag] = -1;
+      send(tag, "hhhhhhhhhhhhhhhh", 1'b1);
+      while (tag_accept_cycle[tag] < 0) @(posedge clk);
+      sent_at = tag_accept_cycle[tag];
+      while (flow_records[e][waiting[i]] < 8 && cycle - sent_at < 2000) @(posedge clk);
+      $display("  context %0d: its 8 records took %0d cycles against four streams", waiting[i], cycle - sent_at);
+      if (flow_records[e][waiting[i]] < 8)
+        fail($sformatf("context %0d: short message not served within 2000 cycles", waiting[i]));
+      repeat (100) @(posedge clk);
+    end
+    traffic_on = 1'b0;
+    wait_source_empty();
+    close_messages(streams);
+    finish_run();
+  endtask
+
+  // Model sanity against steps worked out by hand from the interface document
+  task automatic check_model_steps();
+    step_t result;
+    result = model.step(0, 2'd0, 11'd0, "a", "a", 1'b0);
+    if (!(result.taken && result.next_state == 1 && result.mask == 0 && result.hops == 0)) fail("model: T0 aa");
+    result = model.step(0, 2'd0, 11'd1, "b", "a", 1'b0);
+    if (!(result.taken && result.next_state == 2 && result.mask == 1 && result.hops == 1)) fail("model: S1 ba");
+    result = model.step(0, 2'd0, 11'd0, "f", "a", 1'b0);
+    if (!(!result.taken && result.error && result.hops == 2 && result.next_state == 0)) fail("model: T0 fa");
+    result = model.step(0, 2'd0, 11'd0, "e", "a", 1'b0);
+    if (!(result.taken && result.next_state == 0 && result.mask == 3 && result.hops == 2)) fail("model: T0 ea");
+    result = model.step(0, 2'd0, 11'd2, "c", "a", 1'b0);
+    if (!(result.taken && result.next_state == 1 && result.mask == 0)) fail("model: S2 ca, A wins");
+    result = model.step(0, 2'd2, 11'd8, "a", "a", 1'b0);
+    if (!(result.taken && result.next_state == 1 && result.mask == 1)) fail("model: T2 aa in group 2");
+    result = model.step(0, 2'd0, 11'd1, "a", "x", 1'b1);
+    if (!(result.taken && result.next_state == 0 && result.mask == 3)) fail("model: S1 pad step");
+    result = model.step(0, 2'd1, 11'd1, "b", "a", 1'b0);
+    if (!(result.taken && result.next_state == 1 && result.mask == 2)) fail("model: group 1 lane");
+    result = model.step(0, 2'd3, 11'd2, "c", "c", 1'b0);
+    if (!(result.taken && result.next_state == 1 && result.mask == 0)) fail("model: class bits 7:6");
+  endtask
+
+  // Directed message cases on engine 0
+  task automatic run_messages();
+    int e;
+
+    start_run("messages");
+    e = 0;
+    directed_rules(rules);
+    load_rules(rules, 8'h01);
+    write_control(8'h01);
+    check_model_steps();
+    alphabet = '{"a", "b", "c", "d", "e", "f"};
+
+    // TKEEP patterns (zero, sparse, partial, full), odd and even lengths, late ends
+    for (int c = 0; c < 8; c++) traffic_tags.push_back(tag_of(e, c));
+    payload_mode = PAYLOAD_ALPHABET;
+    keep_mode = KEEP_MIXED;
+    message_min = 0;
+    message_max = 40;
+    even_messages = 1'b0;
+    late_end_percent = 15;
+    idle_percent = 10;
+    traffic_random_order = 1'b1;
+    messages_per_tag = 8;
+    traffic_on = 1'b1;
+    while (!generator_done()) @(posedge clk);
+    traffic_on = 1'b0;
+    wait_records(5000, "keep patterns");
+
+    // Short messages queued in one region while their flow waits behind eight stalled flows
+    ready_mode = READY_LOW;
+    for (int c = 1; c < 9; c++) send(tag_of(e, c), "aaaaaaaaaaaaaaaa", 1'b1);
+    repeat (200) @(posedge clk);
+    send(tag_of(e, 9), "a", 1'b1);
+    send(tag_of(e, 9), "bab", 1'b1);
+    send(tag_of(e, 9), "", 1'b1);
+    send(tag_of(e, 9), "ab", 1'b1);
+    send(tag_of(e, 9), "c", 1'b1);
+    send(tag_of(e, 9), "ababab", 1'b1);
+    send(tag_of(e, 9), "e", 1'b0);
+    send(tag_of(e, 9), "", 1'b1);
+    send(tag_of(e, 9), "aaaa", 1'b1);
+    repeat (200) @(posedge clk);
+    if (flow_records[e][9] != 0) fail("queued messages: the flow stepped while the engine was stalled");
+    ready_mode = READY_ALWAYS;
+    wait_records(3000, "queued short messages");
+
+    // The same messages back to back on a flow that is not held up
+    send(tag_of(e, 10), "a", 1'b1);
+    send(tag_of(e, 10), "bab", 1'b1);
+    send(tag_of(e, 10), "", 1'b1);
+    send(tag_of(e, 10), "ab", 1'b1);
+    send(tag_of(e, 10), "c", 1'b1);
+    send(tag_of(e, 10), "aaaaaa", 1'b1);
+    wait_records(2000, "short messages");
+
+    // A message end that arrives late, at a range of distances from its last bytes
+    for (int gap = 0; gap < 16; gap++) begin
+      send(tag_of(e, 11), gap % 3 == 2 ? "aaa" : "aa", 1'b0);
+      send(tag_of(e, 11), "", 1'b1, gap);
+      send(tag_of(e, 11), "aaaa", 1'b1);
+      wait_records(1000, $sformatf("late end, gap %0d", gap));
+    end
+
+    // Two matches in one cycle: eight flows that match on every step
+    for (int c = 0; c < 8; c++)
+      for (int i = 0; i < 3; i++) send(tag_of(e, c), "aaaaaaaaaaaaaaaa", i == 2);
+    wait_records(3000, "dense matches");
+
+    // A third hop: a table error on every "f" step from the start state
+    send(tag_of(e, 12), "fafafa", 1'b1);
+    send(tag_of(e, 12), "eaebfa", 1'b1);
+    wait_records(1000, "third hop");
+
+    // Unmapped tags: mapped bit clear, and a context beyond FLOWS
+    write_steer(200, 32'h0);
+    write_steer(201, {1'b1, 12'h0, 3'd1, 2'b00, 6'(FLOWS + 8), 8'h00});
+    send(200, "abababab", 1'b0);
+    send(200, "", 1'b1);
+    send(201, "abab", 1'b1);
+    send(201, "ab", 1'b0, 3);
+    wait_source_empty();
+    repeat (20) @(posedge clk);
+    write_steer(200, steer_reset_value(200));
+    write_steer(201, steer_reset_value(201));
+
+    // Group changes while the engine stays enabled: tag 8 is engine 0, context 1
+    for (int g = 0; g < 4; g++) begin
+      bit [1:0] group;
+      group = 2'((g + 2) % 4);
+      send(8, "aaaa", 1'b1);
+      send(8, "baba", 1'b1);
+      send(8, "cacaa", 1'b1);
+      wait_records(1000, $sformatf("group change %0d", g));
+      settle_steps(8'h01);
+      write_steer(8, {1'b1, 12'h0, 3'd0, 2'b00, 6'd1, 6'h0, group});
+    end
+    send(8, "aaaa", 1'b1);
+    send(8, "bab", 1'b1);
+    finish_run();
+  endtask
+
+  // Reload one engine in the middle of an odd-length message while two others carry traffic
+  task automatic run_reload();
+    table_entry_t other[$];
+    int target;
+
+    start_run("reload");
+    target = 2;
+    small_rules(rules, 1'b0);
+    load_rules(rules, 8'h07);
+    write_control(8'h07);
+
+    // Identification and read-only registers
+    apb_read_expect(REG_ID, ID_VALUE, "ID");
+    apb_read_expect(REG_FLOWS, FLOWS, "FLOWS");
+    apb_write(REG_ID, 32'h1234_5678);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_TABLE_RDATA_HI, 32'hFFFF_FFFF);
+    apb_read_expect(REG_ID, ID_VALUE, "ID after a write");
+    apb_read_expect(REG_TABLE_WRITE, 32'h0, "TABLE_WRITE");
+    apb_read_expect(12'h007, 32'h07, "CONTROL at a byte address with bits 1:0 set");
+
+    // Traffic on engines 0 and 1, and odd bytes without TLAST on the engine to be reloaded
+    for (int c = 0; c < TAGGED_FLOWS; c++)
+      for (int e = 0; e < 2; e++) traffic_tags.push_back(tag_of(e, c));
+    payload_mode = PAYLOAD_AB;
+    message_min = 16;
+    message_max = 200;
+    even_messages = 1'b0;
+    traffic_on = 1'b1;
+    send(tag_of(target, 3), "abababababababa", 1'b0);
+    send(tag_of(target, 4), "abababab", 1'b1);
+    send(tag_of(target, 5), "aba", 1'b0);
+
+    // Table accesses to an enabled engine fail and change nothing
+    shadow_table_addr = 32'hFFFF_FFFF;
+    write_table_addr(0, 1, 1);
+    apb_expect_error(1'b1, REG_TABLE_WRITE, 32'h0, "table write to an enabled engine");
+    apb_expect_error(1'b0, REG_TABLE_RDATA_LO, 32'h0, "table read from an enabled engine");
+
+    // Unassigned addresses
+    apb_expect_error(1'b0, 12'h028, 32'h0, "read of 0x028");
+    apb_expect_error(1'b1, 12'h044, 32'h5A5A_5A5A, "write of 0x044");
+    apb_expect_error(1'b0, 12'h200, 32'h0, "read of 0x200");
+    apb_expect_error(1'b0, 12'h800, 32'h0, "read of 0x800");
+
+    // Disable the engine: it finishes its steps, drops the odd bytes and becomes idle
+    traffic_on = 1'b0;
+    wait_source_empty();
+    repeat (30) @(posedge clk);
+    write_control(8'h03);
+    traffic_on = 1'b1;
+    wait_idle(target, 3000);
+    send(tag_of(target, 3), "abab", 1'b1);
+    send(tag_of(target, 6), "ab", 1'b0);
+
+    // Errors on an idle engine: table number and START index out of range
+    write_table_addr(target, 11, 0);
+    apb_expect_error(1'b1, REG_TABLE_WRITE, 32'h0, "table 11 write");
+    write_table_addr(target, 15, 3);
+    apb_expect_error(1'b0, REG_TABLE_RDATA_LO, 32'h0, "table 15 read");
+    write_table_addr(target, TABLE_START, 4);
+    apb_expect_error(1'b1, REG_TABLE_WRITE, 32'h0, "START index 4 write");
+
+    // Reserved bits read 0
+    apb_write(REG_TABLE_ADDR, 32'hFFFF_FFFF);
+    apb_read_expect(REG_TABLE_ADDR, 32'h0007_0FFF, "TABLE_ADDR reserved bits");
+    shadow_table_addr = 32'h0007_0FFF;
+    write_steer(77, 32'hFFFF_FFFF);
+    apb_read_expect(steer_address(77), 32'h8007_3F03, "STEER reserved bits");
+    write_steer(77, steer_reset_value(77));
+
+    // New tables for the idle engine while the others run, read back word by word
+    small_rules(other, 1'b1);
+    other.push_back(start_entry(3, 11'd20));
+    load_rules(other, 8'(1 << target));
+    check_rules(other, target);
+    apb_read_expect(REG_TABLE_WDATA_LO, shadow_wdata_lo, "TABLE_WDATA_LO");
+
+    // Enable it again; every flow starts a new message, including those that held odd bytes
+    traffic_on = 1'b0;
+    wait_source_empty();
+    repeat (30) @(posedge clk);
+    write_control(8'h07);
+    send(tag_of(target, 3), "aaaa", 1'b1);
+    send(tag_of(target, 5), "babaa", 1'b1);
+    send(tag_of(target, 6), "ba", 1'b1);
+    for (int c = 8; c < 16; c++) traffic_tags.push_back(tag_of(target, c));
+    traffic_on = 1'b1;
+    repeat (700) @(posedge clk);
+
+    // Counter clear by a write while the engine is quiet
+    traffic_on = 1'b0;
+    wait_records(10000, "reload traffic");
+    settle_steps(8'(1 << target));
+    apb_write(counter_address(target, COUNTER_MATCHES), 32'hFFFF_FFFF);
+    model.clear_counter(target, COUNTER_MATCHES);
+    apb_read_expect(counter_address(target, COUNTER_MATCHES), 32'h0, "MATCHES after a clear");
+
+    // The word that the refused write aimed at is unchanged
+    write_control(8'h06);
+    wait_idle(0, 3000);
+    check_table_word(0, 1, 1);
+    finish_run();
+  endtask
+
+  // Back-pressure on m_axis, a credit stall behind one engine, and back-to-back beats
+  task automatic run_stalls();
+    longint stalls_start;
+
+    start_run("stalls");
+    small_rules(rules, 1'b0);
+    load_rules(rules, 8'h0F);
+    write_control(8'h0F);
+    for (int c = 0; c < TAGGED_FLOWS; c++)
+      for (int e = 0; e < 4; e++) traffic_tags.push_back(tag_of(e, c));
+    payload_mode = PAYLOAD_AB;
+    message_min = 8;
+    message_max = 300;
+    even_messages = 1'b0;
+    keep_mode = KEEP_MIXED;
+
+    // Records held back until every match path is full and the ingress stops
+    ready_mode = READY_LOW;
+    traffic_on = 1'b1;
+    stalls_start = stall_cycles;
+    repeat (1000) @(posedge clk);
+    $display("  m_axis held: ingress stalled in %0d of 1000 cycles", stall_cycles - stalls_start);
+    if (records_seen != 0) fail("records taken while m_axis_tready was low");
+    if (stall_cycles - stalls_start < 300) fail("ingress not held up by a full match path");
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    repeat (1000) @(posedge clk);
+    ready_mode = READY_BURSTS;
+    repeat (1000) @(posedge clk);
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1'b0;
+    wait_records(10000, "back-pressure");
+
+    // Back-to-back full beats for one engine only
+    traffic_tags.delete();
+    for (int c = 0; c < TAGGED_FLOWS; c++) traffic_tags.push_back(tag_of(3, c));
+    keep_mode = KEEP_FULL;
+    message_min = 200;
+    message_max = 400;
+    stalls_start = stall_cycles;
+    traffic_on = 1'b1;
+    repeat (800) @(posedge clk);
+    $display("  one engine: ingress stalled in %0d of 800 cycles", stall_cycles - stalls_start);
+    if (stall_cycles - stalls_start < 300) fail("ingress not held up by one engine's credits");
+
+    // The others join with random gaps and random back-pressure
+    for (int c = 0; c < TAGGED_FLOWS; c++)
+      for (int e = 0; e < 3; e++) traffic_tags.push_back(tag_of(e, c));
+    traffic_random_order = 1'b1;
+    idle_percent = 20;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    repeat (1000) @(posedge clk);
+    finish_run();
+  endtask
+
+  // Random tables, random traffic and random back-pressure on one engine
+  task automatic run_random();
+    start_run("random");
+    random_rules(rules, alphabet);
+    load_rules(rules, 8'h01);
+    check_table_word(0, rules[1].table_number, rules[1].index);
+    write_control(8'h01);
+
+    // A few tags in other groups, and one unmapped
+    for (int i = 0; i < 8; i++) begin
+      int tag;
+      tag = tag_of(0, $urandom_range(0, TAGGED_FLOWS - 1));
+      write_steer(tag, {1'b1, 12'h0, 3'd0, 2'b00, model.steer[tag][13:8], 6'h0, 2'($urandom_range(0, 3))});
+    end
+    write_steer(tag_of(0, TAGGED_FLOWS - 2), 32'h0);
+
+    for (int c = 0; c < TAGGED_FLOWS; c++) traffic_tags.push_back(tag_of(0, c));
+    payload_mode = PAYLOAD_ALPHABET;
+    keep_mode = KEEP_MIXED;
+    message_min = 0;
+    message_max = 120;
+    even_messages = 1'b0;
+    late_end_percent = 10;
+    idle_percent = 15;
+    traffic_random_order = 1'b1;
+    ready_mode = READY_BURSTS;
+    traffic_on = 1'b1;
+    repeat (1500) @(posedge clk);
+
+    // The engine off and on again in mid-traffic
+    traffic_on = 1'b0;
+    wait_source_empty();
+    repeat (30) @(posedge clk);
+    write_control(8'h00);
+    traffic_on = 1'b1;
+    wait_idle(0, 5000);
+    traffic_on = 1'b0;
+    wait_source_empty();
+    repeat (30) @(posedge clk);
+    write_control(8'h01);
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    traffic_on = 1'b1;
+    repeat (1500) @(posedge clk);
+    finish_run();
+  endtask
+
+  // Each reset alone and both together, at the minimum length, asserted in every cycle of a transfer
+  task automatic run_resets();
+    int transfer_cycles;
+    bit [7:0] active;
+
+    start_run("resets");
+    active = 8'h03;
+    small_rules(rules, 1'b0);
+    load_rules(rules, active);
+    write_control(active);
+    apb_read_expect(REG_ID, ID_VALUE, "ID");
+    transfer_cycles = apb_last_length + 1;
+    $display("  a register transfer takes %0d pclk cycles", transfer_cycles);
+
+    // An empty beat without TLAST queued before a core reset would reach a disabled engine after it,
+    // a case that the interface leaves open (dropped and counted, or carrying nothing), so none is sent
+    for (int c = 0; c < TAGGED_FLOWS; c++)
+      for (int e = 0; e < 2; e++) traffic_tags.push_back(tag_of(e, c));
+    payload_mode = PAYLOAD_AB;
+    keep_mode = KEEP_MIXED;
+    empty_beats = 1'b0;
+    message_min = 1;
+    message_max = 100;
+    even_messages = 1'b0;
+    traffic_on = 1'b1;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int slot = 0; slot < transfer_cycles; slot++) begin
+        bit core;
+        bit apb;
+        bit write;
+        bit transfer_done;
+        bit first_late;
+        bit [31:0] old_low;
+        bit [31:0] new_low;
+        bit [31:0] read_data;
+        bit [31:0] first_data;
+        bit [31:0] value;
+        int result;
+        int first_result;
+        real offset;
+
+        core = kind != 1;
+        apb = kind != 0;
+        write = slot % 2 == 0;
+        transfer_done = 1'b0;
+        first_late = 1'b0;
+        old_low = shadow_wdata_lo;
+        new_low = $urandom;
+        offset = (slot + 0.05 + 0.9 * $urandom_range(0, 1000) / 1000.0) * PCLK_PERIOD_NS;
+        repeat ($urandom_range(60, 160)) @(posedge clk);
+
+        // A transfer, the reset asserted in one of its cycles, and a transfer in the first cycle after
+        fork
+          begin
+            apb_access(write, write ? REG_TABLE_WDATA_LO : REG_ID, new_low, read_data, result);
+            transfer_done = 1'b1;
+          end
+          begin
+            @(apb_setup);
+            #(offset);
+            avoid_edges();
+            if (core) rst_n = 1'b0;
+            if (apb) presetn = 1'b0;
+            #(RESET_NS);
+            avoid_edges();
+            if (core) rst_n = 1'b1;
+            if (apb) presetn = 1'b1;
+            if (!transfer_done) begin
+              first_late = 1'b1;
+              wait (transfer_done);
+            end
+            apb_access(1'b0, REG_ID, 32'h0, first_data, first_result, !first_late);
+          end
+        join
+
+        if (apb) begin
+          if (result == APB_ERROR) fail("transfer refused instead of abandoned in APB reset");
+        end else begin
+          if (result == APB_ABANDONED) fail("transfer abandoned without an APB reset");
+          if (result == APB_OK && !write && read_data !== ID_VALUE)
+            fail($sformatf("ID read as the core reset asserted gave %08x", read_data));
+          if (result == APB_ERROR && !write && read_data !== 32'h0)
+            fail($sformatf("read refused in core reset gave %08x", read_data));
+        end
+        if (first_late) $display("  kind %0d slot %0d: transfer still open when the reset ended", kind, slot);
+        if (first_result == APB_OK && first_data !== ID_VALUE)
+          fail($sformatf("first ID read after reset gave %08x", first_data));
+        if (first_result == APB_ERROR && (!core || first_data !== 32'h0))
+          fail($sformatf("first ID read after %s refused, data %08x", core ? "core reset" : "APB reset",
+                         first_data));
+        if (first_result == APB_ABANDONED) fail("first transfer after reset abandoned");
+
+        if (core) begin
+          // Beats offered since the release were dropped at the disabled engines; start them again
+          traffic_on = 1'b0;
+          wait_source_empty();
+          repeat (20) @(posedge clk);
+          if (slot == 0) begin
+            apb_read_expect(REG_CONTROL, 32'h0, "CONTROL after core reset");
+            apb_read_expect(REG_STATUS, 32'h0000_00FF, "STATUS after core reset");
+            apb_read_expect(steer_address(9), steer_reset_value(9), "STEER 9 after core reset");
+            apb_read_expect(REG_TABLE_WDATA_LO, 32'h0, "TABLE_WDATA_LO after core reset");
+            check_table_word(0, 1, 1);
+          end
+          write_control(active);
+          traffic_on = 1'b1;
+        end else begin
+          // The core kept its registers; an abandoned write is done whole or not at all
+          apb_read(REG_TABLE_WDATA_LO, value);
+          if (write && result == APB_OK && value !== new_low)
+            fail($sformatf("TABLE_WDATA_LO reads %08x after a completed write of %08x", value, new_low));
+          if (value !== old_low && !(write && value === new_low))
+            fail($sformatf("TABLE_WDATA_LO reads %08x after APB reset, expected %08x or %08x", value, old_low,
+                           new_low));
+          shadow_wdata_lo = value;
+          apb_read_expect(REG_CONTROL, {24'h0, model.control}, "CONTROL after APB reset");
+        end
+      end
+
+      // A transfer wholly inside a longer core reset is refused
+      if (kind == 0) begin
+        bit [31:0] read_data;
+        int result;
+        repeat (100) @(posedge clk);
+        avoid_edges();
+        rst_n = 1'b0;
+        #(4.0 * PCLK_PERIOD_NS);
+        apb_access(1'b0, REG_ID, 32'h0, read_data, result);
+        if (result != APB_ERROR || read_data !== 32'h0) fail("ID read in core reset not refused");
+        #(RESET_NS);
+        avoid_edges();
+        rst_n = 1'b1;
+        traffic_on = 1'b0;
+        wait_source_empty();
+        repeat (20) @(posedge clk);
+        write_control(active);
+        traffic_on = 1'b1;
+      end
+    end
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Main
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($urandom(seed));
+    model = new();
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_first_cycle[e] = -1;
+      engine_last_record_cycle[e] = -1;
+    end
+    reset_generator();
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(PCLK_PERIOD_NS * $urandom_range(0, 999) / 1000.0);
+        forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+      end
+      traffic_loop();
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+        $display("BENCH FAIL");
+        $error("watchdog");
+        $finish;
+      end
+    join_none
+
+    power_on_reset();
+    case (test_name)
+      "workload": run_throughput(TAGGED_FLOWS, 1'b1);
+      "seven_flows": run_throughput(7, 1'b0);
+      "crowded": run_crowded();
+      "hop_runs": run_hop_runs();
+      "fairness": run_fairness();
+      "messages": run_messages();
+      "reload": run_reload();
+      "stalls": run_stalls();
+      "random": run_random();
+      "resets": run_resets();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    $display("%0d records checked, %0d lost to core resets, %0d beats taken, %0d cycles", model.records_checked,
+             model.records_lost, accepted_beats, cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", failures);
+      $error("%0d errors", failures);
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+#!/bin/sh
+# Build rex_cluster_tb with Verilator and run every bench run the way sign-off does
+set -u
+cd "$(dirname "$0")/.."
+build=build/tb/sim
+threads=${THREADS:-2}
+mkdir -p "$build"
+
+if [ "${SKIP_BUILD:-0}" != 1 ]; then
+  # Same build options as the sign-off bench check (-O1, random initial values)
+  verilator --cc --main --exe --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --x-initial unique --x-assign unique --Mdir "$build" --top-module rex_cluster_tb -o rex_cluster_tb \
+    rtl/rex_pkg.sv rtl/lib/*.sv rtl/engine/*.sv rtl/top/*.sv tb/macros/*.v model/*.sv tb/*.sv \
+    > "$build/build.log" 2>&1 &&
+  make -s -C "$build" -f Vrex_cluster_tb.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1 ||
+    { tail -40 "$build/build.log"; exit 1; }
+fi
+
+status=0
+start=$(date +%s.%N)
+while read -r run; do
+  [ -z "$run" ] && continue
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$build/$name.log"
+  t0=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/rex_cluster_tb" +verilator+seed+1 $run +period_ns=1 > "$log" 2>&1
+  t1=$(date +%s.%N)
+  verdict=$(grep -v '^- ' "$log" | grep -E 'BENCH (PASS|FAIL)' | tail -1)
+  if [ "$(grep -v '^- ' "$log" | tail -1)" != "BENCH PASS" ] || grep -q -E '%Error|BENCH FAIL' "$log"; then
+    status=1
+    verdict="${verdict:-no verdict} (see $log)"
+  fi
+  printf '%-28s %6.1f s  %s\n' "$name" "$(echo "$t1 - $t0" | bc)" "$verdict"
+  grep '^FIGURE' "$log" | sed 's/^/    /'
+done <<RUNS
++test=workload
++test=seven_flows
++test=crowded
++test=hop_runs
++test=fairness
++test=messages
++test=reload
++test=stalls
++test=resets
++test=random +seed=1
++test=random +seed=2
+
+RUNS
+printf 'all runs: %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
+exit $status
