@@ -208,10 +208,10 @@ Match records
      - bytes of the message consumed up to the end of this step, modulo 2^24
 
 Records of one flow leave in the order of its steps. Records of different flows of one engine, and of
-different engines, may leave in any order; the merger takes one record a cycle from the engines in round-robin
-order. When two steps of one engine produce records in the same cycle, both are kept, and their order is free.
-No record is ever dropped: a full match path stalls the engine's steps. While `m_axis_tready` is low, a presented
-record stays unchanged until it is taken.
+different engines, may leave in any order, and the merger takes one record a cycle from the engines in
+round-robin order. When two steps of one engine produce records in the same cycle, both are kept, and their
+order is free. No record is ever dropped, because a full match path stalls the engine's steps. While
+`m_axis_tready` is low, a presented record stays unchanged until it is taken.
 
 Throughput
 ----------
@@ -219,7 +219,7 @@ Throughput
 An engine takes at least 0.85 steps per cycle while seven or more of its flows hold data, steps average at most
 one default hop, and the match output is not stalled. The block then takes at least 13.6 bytes per cycle. A
 flow that holds a complete step is given its step within a bounded time, however busy the other flows of its
-engine are: a flow that has stepped 64 times in a row gives its place to a waiting flow, and waiting flows are
+engine are. A flow that has stepped 64 times in a row gives its place to a waiting flow, and waiting flows are
 taken in round-robin order of their contexts.
 After a flow's step is issued, its next step issues within seven cycles, unless a bank read of that step lost
 to the other read port.
@@ -283,7 +283,7 @@ writes.
      - UNMAPPED_DROPS
      - RW
      - beats dropped for an unmapped tag; a write clears it
-   * - 0x100 + 0x20e + 4k
+   * - 0x100 + 0x20 × e + 4 × k
      - COUNTER[e][k]
      - RW
      - counter k of engine e (table below); a write clears it
@@ -333,8 +333,8 @@ cleared in the same cycle reads the count of that cycle alone afterwards.
 Steering table
 ~~~~~~~~~~~~~~
 
-After the core reset, tag t maps to engine t[2:0], context t[7:3] and group 0 when t[7:3] is below FLOWS; every
-other tag is unmapped. An entry can be written at any time. Software changes a tag's entry only while its flow
+After the core reset, tag t maps to engine t[2:0], context t[7:3] and group 0 when t[7:3] is below FLOWS, and
+every other tag is unmapped. An entry can be written at any time. Software changes a tag's entry only while its flow
 is idle (every message of the tag has ended and been consumed, as the engine's BYTES counter shows), and never
 maps two tags to one context. A beat accepted before the write's `apb_pready` may use the old or the new entry;
 every beat accepted after it uses the new one. An entry whose context is not below FLOWS is taken as unmapped.
@@ -369,9 +369,9 @@ Engine tables
      - bits 10:0: start state of group `index`; reset 0
 
 A table access (TABLE_WRITE, or a read of TABLE_RDATA_LO) is carried out only while the addressed engine is
-disabled and idle (STATUS bit e set). Otherwise it completes with PSLVERR and changes nothing; a read then
+disabled and idle (STATUS bit e set). Otherwise it completes with PSLVERR and changes nothing, and a read
 returns 0. A table number above 10, or an index above 3 for START, also completes with PSLVERR. Bank and map
-words keep their contents through every reset; START is cleared by the core reset. Class bits 7:6 of a map
+words keep their contents through every reset, and START is cleared by the core reset. Class bits 7:6 of a map
 lane are ignored.
 
 Enabling and disabling an engine
@@ -529,7 +529,7 @@ inside the engine next to its pin. CONTEXT_WIDTH is $clog2(FLOWS) (4).
    * - cfg_ack
      - out
      - 1
-     - the access is done, one cycle, a fixed number of cycles after `cfg_request`
+     - the access is done, one cycle, exactly 5 cycles after `cfg_request`
    * - cfg_read_data
      - out
      - 64

@@ -1,0 +1,139 @@
+Jedburgh-REX design review
+==========================
+
+Before design work began, the plan was reviewed from the requirements and the plan alone. The reviewers
+worked concrete cases through it and reported only faults that they could show. The first nine rows below are
+the findings of that review. A second reading of the plan found six more cases, and each of them held, so
+they follow as rows 10 to 15. No requirement was eased for any of them. Run names are those of the top-level
+testbench (`rex_cluster_tb`, selected by `+test=`). Every run checks every record against the reference model
+and, after draining, the counters of every engine that it used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Seven flows put four slots on one port. At one hop per step those flows step eight cycles apart, and
+       twelve at two hops, against the limit of seven.
+     - serious
+     - Two stepping slots per port, one in each phase of the loop. Each has a standby partner that is filled
+       in advance and takes over the phase when the stepping flow is unloaded.
+     - run `fairness`: one flow alone with two uncached hops a step, consecutive records at most seven
+       cycles apart. Several flows sharing a port are not checked, because the step interval is not visible
+       at the ports.
+   * - 2
+     - A waiting flow receives "abc" with TLAST and then "de" with TLAST. One end in the context cannot mark
+       both, so the engine steps (c, d) across the boundary. An empty TLAST beat after every byte was consumed
+       has no step to carry it.
+     - serious
+     - An end mark for every buffered byte (1,024 flops beside the byte buffer), and an end flag in the
+       context for an empty TLAST beat.
+     - run `messages`: short messages (one byte, odd and even lengths, an empty TLAST beat) queued in one
+       region while the flow waits
+   * - 3
+     - Every default pointer leads to a start state and the shallow states sit in bank 0. Bank 0 takes 9/16 of
+       the reads, the ports collide in 0.34 of cycles, and the engine falls to 0.83 steps per cycle.
+     - serious
+     - The bank is taken from the low three state bits, and an eight-word default-target cache (four
+       start-state words, four recent targets) serves hops without a bank read.
+     - runs `workload` and `seven_flows`, with one hop a step to hot targets that the cache holds, and run
+       `crowded`, which puts every hop target in bank 0 and prints `FIGURE crowded_steps_per_cycle`
+       (recorded, not under the goal)
+   * - 4
+     - At 618 x 412 um with 190 um engines and a 12 um spine, the south strip under the notch is 4 um wide,
+       about 248 tracks for 370 match and event nets.
+     - serious
+     - The outline is sized from the stack under the notch (half the height holds the south strip, an engine
+       and the spine), which gives 615 x 410 um with 104 x 182 um engines and 12 um strips.
+     - the floorplan check (`scripts/check/floorplan.tcl`) of channel widths, and global-route overflow at
+       the top, which has not been run yet
+   * - 5
+     - Taking a beat only when its engine has a credit puts the 256-entry steering lookup between
+       `s_axis_tuser` and `s_axis_tready` in one cycle, about 0.5 ns of logic in 0.49 ns.
+     - serious
+     - A two-entry skid register at the ingress drives `s_axis_tready` from its not-full flop, and every
+       top-level port is registered next to its pin.
+     - the top's port budgets in sign-off timing, and run `stalls`, with back-to-back full beats into one
+       engine's credit stall. The run fails at present on a fault of the match FIFO, described in
+       *Jedburgh-REX specification*, section Verification.
+   * - 6
+     - Counters behind clock gates see no edge during reset and keep X. A beat offered as `rst_n` falls is
+       taken by a hub already in reset. A beat taken just after release reaches an engine still in reset.
+     - moderate
+     - A reset holds its domain's clock gates open, the synchronizer output holds `s_axis_tready`,
+       `m_axis_tvalid` and `apb_pready` low, and engines grant credits only after their own reset.
+     - the four-state reset simulation in Icarus (not yet written), and run `resets`: each reset alone and
+       both, at the minimum length, in mid-traffic, with an access in the first cycle after release
+   * - 7
+     - While engine 3 is disabled for a reload, its regions fill and its credits run out, and its next beat
+       stalls the ingress for all engines. Flows saved mid-message resume with old states against new tables.
+     - moderate
+     - The hub drops and counts beats for a disabled engine, enabling an engine starts every flow at a message
+       start with an empty region, and idle means no slot loaded, no byte buffered and the match FIFO empty.
+     - run `reload`: one engine's tables are loaded and read back while two others carry traffic
+   * - 8
+     - At FLOWS = 16 the reset map sends tag 0x81 to context 16, which does not exist. At 48 the context store
+       has 32 words and 1,024/48 bytes is not a whole number of words.
+     - moderate
+     - A context field of clog2(FLOWS) bits, reset mappings only below FLOWS, `fakeregfile_64x64` above 32
+       contexts, and regions of floor(128/FLOWS) words.
+     - CI lints the whole RTL at FLOWS of 16, 32 and 48 (`scripts/ci/elaborate.sh`)
+   * - 9
+     - Both ports finish a matching step in one cycle, about one cycle in five at full rate, but the FIFO
+       takes one record and each event line counts one event.
+     - moderate
+     - The match FIFO takes two records a cycle, and the event outputs carry counts.
+     - runs `messages` and `fairness`, with flows that match on every step, and the counter check at the end
+       of every run
+   * - 10
+     - A flow's last bytes are already staged in its slot when an empty TLAST beat arrives. The mark lands
+       beside the byte buffer, the slot never sees it, and the next message starts from a mid-message state.
+       An end flag set while the flow is in a slot is lost when the slot is unloaded.
+     - serious
+     - The writer holds a late end while the flow's slot fetches, then marks the byte where it is (buffer or
+       slot) or starts the slot's next step at a message start. A flow without a slot keeps a pending end in
+       flops, which an unload cannot overwrite.
+     - run `messages`: an empty TLAST beat at every distance from the message's last bytes
+   * - 11
+     - A disabled engine holds one odd byte of an unfinished message. No second byte or end can arrive, so
+       the engine never becomes idle and every table access fails.
+     - serious
+     - Once a disabled engine has taken every complete step, it discards the remaining bytes and reports
+       idle.
+     - run `reload`: the engine is disabled in the middle of odd-length messages and must become idle
+   * - 12
+     - Four flows with endless streams keep their regions full and never give up their slots, so a fifth
+       flow's short message waits for as long as they last.
+     - serious
+     - A stepping flow that has taken 64 steps since its load gives way once a waiting flow is loaded beside
+       it, and waiting flows are loaded in round-robin order.
+     - run `fairness`: short messages on three contexts against four endless streams
+   * - 13
+     - `presetn` falls close to the `pclk` edge that raises a write request. The asynchronous reset clears
+       some address and data flops but not the request, and the core performs a corrupted write.
+     - serious
+     - Every synchronous reset uses the synchronizer's output one flop later, so a register clears on one
+       clock edge, and the direct output only holds the ports low. The request fields are set up a cycle
+       before the request and are not reset.
+     - run `resets`: `presetn` asserted in every `pclk` cycle of a register write, with the register read
+       back afterwards
+   * - 14
+     - A tag is remapped to another rule group while its flow is idle, but the context store still holds the
+       old group and its start state, so the next message runs against the old rules.
+     - serious
+     - The group travels with every beat, and the first step of each message takes its state from that
+       group's start-state register.
+     - run `messages`: one tag moved through all four groups while its engine stays enabled, and run
+       `random` with tags in every group
+   * - 15
+     - Hops average one per step but come in runs (100 steps without a hop, then 100 with two). The engine
+       falls to 0.81 steps per cycle.
+     - serious
+     - The read cycle compares the cached words with the slot's label and registers the results, so a
+       cached hop costs no turn of the loop.
+     - run `hop_runs`, which prints `FIGURE runs_steps_per_cycle`

@@ -1,0 +1,872 @@
+Jedburgh-REX specification
+==========================
+
+Jedburgh-REX is the pattern-matching block of the inspection processor. It holds eight copies of one regex
+engine (`rex_engine`, the hardened partition) behind a top (`rex_cluster`). The top takes byte streams on a
+128-bit AXI4-Stream, steers each beat by its flow tag to one engine, merges the engines' 64-bit match records
+into one AXI4-Stream, and gives software an APB register block for the rule tables and the counters. Each
+engine runs a two-byte-stride DFA with default transitions over 16 interleaved flows. The block is built in
+ASAP7 and runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+What is seen at the ports and registers, including the rules of a step and the outcome wherever two requests
+meet, is specified in *Jedburgh-REX interface*. Here we explain how the design carries it out, where its parts
+are placed, and how its main sizes and margins follow from the requirements.
+
+.. code-block:: text
+
+    s_axis (west)                                   m_axis, apb (south)
+         |                                                 ^      ^
+     skid register -> steering table -> hub         merger |   APB front end (pclk)
+                                         |            ^            |
+                                         |            |      register block
+                                  spine, one repeater |            |
+                                         |            |            |
+              +--------------------------+------------+------------+
+              |  in_, cfg_               match_, evt_              |
+              v                                                    v
+        rex_engine 0 ... rex_engine 7 (match_ and evt_ back along the strips)
+
+Engine
+------
+
+States, banks and labels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A state is 11 bits wide. Its low three bits select one of the eight transition banks and its upper eight bits
+the word in that bank, so consecutive states fall in different banks. State 0x1A5, for example, is word 0x34
+of bank 5. A bank word holds two labeled transitions and a default pointer, in the layout given in
+*Jedburgh-REX interface*, section Engine tables.
+
+Each byte of a step is mapped to a 6-bit class by its own class map, MAP_FIRST for the first byte and
+MAP_SECOND for the second. A map word has one 8-bit lane for each of the four rule groups, so the group only
+selects a lane of the word that the byte addresses. The two classes form the 12-bit label of the step. If, in
+group 2, "G" maps to class 17 as a first byte and "E" to class 4 as a second byte, the step over "GE" has the
+label 17 × 64 + 4 = 0x444. The rules of a step, its default hops, the pad class and the table error are given
+in *Jedburgh-REX interface*, section Matching, and are not repeated here.
+
+The step loop
+~~~~~~~~~~~~~
+
+Two read ports share the eight banks through a crossbar. Each port runs a loop of two cycles.
+
+1. Compare cycle. The port's registered bank word is compared with the step's label (two 12-bit compares).
+   The next address is selected from transition A, transition B, the default pointer, a cached word's
+   transition and the state of a newly issued step, its bank is decoded, and the address goes straight to
+   the address pins of that bank.
+2. Read cycle. The bank reads the word, and the word crosses the 8-to-1 crossbar into the port's word
+   register. The label, the two bytes and the hop count move in registers beside it.
+
+The compare cycle is the one that the architecture fixes. It runs from the word register through the two
+compares, the select and the bank decode to the bank's address pins, and the eight banks are placed around
+the compare logic to keep its wires short (see Floorplan).
+
+Each port serves two pairs of slots, one pair in each phase of its loop, so the port can issue a read in every
+cycle. Only the active slot of a pair steps. A pair keeps its phase, and its partner slot takes over when the
+active slot is unloaded. The first step of a message, and the step after one that ended without a transition,
+start from the group's start state, whose word comes from the cache through the crossbar without a bank read.
+
+When both ports address one bank in the same cycle, the port that holds priority reads and the other issues
+the same address again in its next turn, two cycles later. Priority changes on every collision, so the loser
+of one collision wins its retry.
+
+Default-target cache
+~~~~~~~~~~~~~~~~~~~~
+
+The cache holds eight bank words in flops. Four entries hold the start-state words, one per rule group. The
+other four hold the default targets most recently read from the banks, replaced in turn, and a target that
+both ports read in one cycle is kept once.
+
+In every read cycle the port compares all eight cached words with the step's label and registers the results.
+In the following compare cycle, when the registered word misses both labels and has a default, its default
+pointer is compared with the cache tags. On a hit the step takes the cached word's transition in that same
+cycle, so a cached hop costs neither a bank read nor a turn of the loop. When the cached word misses as well
+and has a default of its own, the second hop reads that target from the bank. A hop whose target is not
+cached reads the bank and costs one turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - step
+     - bank reads
+     - loop turns
+   * - no hop, or one hop to a cached target
+     - 1
+     - 1
+   * - one hop to a target that is not cached
+     - 2
+     - 2
+   * - two hops, one or both cached
+     - 2
+     - 2
+   * - two hops, neither cached
+     - 3
+     - 3
+
+A step that starts from a start state takes that first word from the cache, one bank read fewer. A cached
+word that misses the label sends its own default hop to the bank even when that target is cached too, which
+keeps the compare cycle to one cache lookup. A turn is two cycles, so a flow's next step issues at most six
+cycles after its previous one, unless a bank read lost a collision. The requirements allow seven.
+
+Tables change only while the engine is disabled. The cache is emptied each time the engine is enabled, and
+port 0 reads the four start-state words from the banks into it before the first step.
+
+Slots and flow scheduling
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight slots each hold the working state of one loaded flow: its context, group, state and message byte count,
+up to 16 staged bytes with their end marks, a two-entry label queue and a count of its steps. Four slots step,
+one in each pair. The other four stand by and are filled like the active ones, so a standby slot has its
+first label ready when its pair turns to it.
+
+The byte fetch unit reads one 8-byte word of the byte buffer a cycle, with its row of end marks, for the slot
+with the fewest staged bytes. The word is read in the cycle after the choice and rotated in the next, so that
+its first wanted byte lands behind the slot's staged bytes. A slot has at most one fetch in flight.
+
+The label unit makes one label a cycle. It reads both class maps with a slot's next two bytes, and the label
+reaches the slot's queue two cycles later. Active slots with an empty queue are served first, in round-robin
+order, then standby slots without a label, then active slots that hold one label.
+
+A flow table in flops keeps, for every flow, the region's write pointer, the number of buffered bytes not yet
+labeled, its group and a pending message end. A flow that is not in a slot and holds a complete step (two
+bytes, or one byte with an end mark) waits. Waiting flows are loaded in round-robin order of their contexts,
+into a free slot of an empty pair where there is one. A slot that has no complete step left is unloaded, and
+its state, message byte count and first-step flag (36 bits) are written to the context store. At most one
+flow is loaded and one unloaded each cycle.
+
+An active slot that has issued 64 steps since it was loaded leaves when its partner slot holds a flow. It
+drops its staged bytes, which stay counted in the flow table and are fetched again later, lets its steps in
+flight finish and is unloaded. This keeps a few busy flows from holding the slots (see Busy flows and waiting
+flows).
+
+Byte buffer, end marks and contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The byte buffer (128 words of eight bytes) is split into one region per context, floor(128/FLOWS) words each,
+which is eight words or 64 bytes at FLOWS = 16. Beats arrive in a four-entry input queue. The byte writer writes
+the head beat into its flow's region one word a cycle, as many bytes as the word, the beat and the region's
+free space allow, so a nearly full region takes part of a beat and the rest follows once steps have consumed
+bytes. The engine returns one input credit for every beat that leaves the queue, and four after reset.
+
+Every buffered byte has an end mark, held in 1,024 flops beside the byte buffer (a row of eight behind one
+clock gate) and written with the bytes. The last byte of a TLAST beat is marked. Because the marks travel with
+the bytes, a region can hold several messages of one flow. A flow waiting for a slot can hold "abc" with
+TLAST and then "de" with TLAST, and it takes the steps (a, b), (c, pad), (d, e), each message starting from its
+group's start state.
+
+A TLAST beat with no valid byte ends the message after the flow's last written byte. The writer marks that
+byte if it is still in the buffer, tells the slot if the flow is loaded, or sets the flow's pending end when
+every byte has been consumed (see A message end that arrives late).
+
+The context store holds 36 of its 46 bits for each context: state, message byte count and a flag that the next
+step starts a message. The group and the buffer offsets are kept in the flow table, because every beat
+updates them.
+
+Match FIFO and event counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A step that takes a transition with a non-zero match mask produces one record. Both ports can finish a matching
+step in one cycle, so the 16-entry match FIFO is built as two banks of eight, for even and odd positions, and
+takes two records a cycle. No record may be dropped, so a full FIFO must stall the steps. The engine lets
+steps issue only while at most 10 records are held, meant to leave room for the four steps in flight and for
+two records that can arrive while the flag is a cycle old, but the testbench shows that this is not enough
+(see Verification). Records leave the engine one a cycle against the merger's four credits.
+
+The event outputs (`evt_`) carry counts for the cycle rather than single strobes, for the same reason. The
+top adds them into the engine's counters.
+
+Configuration, enable and idle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine holds its banks, its class maps and its four start-state registers. The top issues a table access
+on the `cfg_` ports only while the engine reports `cfg_idle`. Bank accesses use the bank path of port 0, and
+map accesses the label unit's map path. `cfg_ack` rises five cycles after `cfg_request` at the pins, with the
+read word on `cfg_read_data` in that cycle only. In every other cycle the read bus is zero, so the top can OR
+the eight engines' buses.
+
+The engine runs in one of four modes: idle, fill, run and drain. When its enable falls it drains. It writes the
+beats it still holds, including those that reach it within seven cycles after the enable, takes every step
+that its buffered bytes allow and reports the records. It then discards the bytes that form no complete step,
+returns to idle and raises `cfg_idle` once its match FIFO is empty. When its enable rises, every flow starts a
+new message with an empty region, and the engine fills the cache before it runs.
+
+Number of flows
+~~~~~~~~~~~~~~~
+
+FLOWS, the number of contexts per engine, is the one sizing parameter of the RTL. The requirements accept 16 to
+48 with the throughput unchanged, and the RTL elaborates at 16, 32 and 48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - FLOWS
+     - 16
+     - 32
+     - 48
+   * - context field (bits)
+     - 4
+     - 5
+     - 6
+   * - region (words of 8 bytes)
+     - 8
+     - 4
+     - 2
+   * - context store
+     - fakeregfile_32x46
+     - fakeregfile_32x46
+     - fakeregfile_64x64
+   * - generic cells of the engine at trial synthesis
+     - 36,670
+     - 38,966
+     - 39,512
+
+We first assumed 32 flows and about 26,000 cells. The trial synthesis shows that the number of flows moves the cell
+count little, because most flops are in the slots, the end marks, the match FIFO, the ports and the cache,
+which do not depend on it. We build FLOWS = 16, which comes nearest the 26,000-cell estimate and gives each
+flow a region of 64 bytes instead of 32. The throughput requirement counts seven or more busy flows per
+engine, which 16 contexts cover.
+
+Memories
+~~~~~~~~
+
+Every macro sits behind a wrapper module, and we simulate each with our own model of the kit macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 8 16 14
+
+   * - memory
+     - kit macro
+     - count
+     - size (um)
+     - area (um2)
+   * - transition banks, 256x64
+     - fakeram_256x64
+     - 8
+     - 16.72 x 42.00
+     - 5,617.9
+   * - class maps, 256x32
+     - fakeram7_256x32
+     - 2
+     - 8.36 x 42.00
+     - 702.2
+   * - byte buffer, 1R1W 128x64
+     - fakeregfile_128x64
+     - 1
+     - 8.36 x 33.60
+     - 280.9
+   * - context store, 1R1W 32x46
+     - fakeregfile_32x46
+     - 1
+     - 6.08 x 16.80
+     - 102.1
+   * - engine total
+     -
+     - 12
+     -
+     - 6,703.2
+
+The block holds 96 macros. The context store is `fakeregfile_32x46` up to 32 contexts and
+`fakeregfile_64x64` (8.36 x 28.00 um) above, so at FLOWS = 16 half of its words are unused. The macros come
+with typical timing views only, so sign-off derates them by 10% and every timing figure that includes a macro
+path is an estimate. Their Liberty power is
+replaced by the specified 2.5 mW per bank and 1.5 mW per other macro.
+
+Top
+---
+
+Ingress and steering
+~~~~~~~~~~~~~~~~~~~~
+
+Every beat enters a two-entry skid register at the pins (`rex_ingress`). `s_axis_tready` is the skid's
+registered ready, so no ingress input reaches it in the same cycle. Behind the skid, the hub looks the beat's
+tag up in the steering table, 256 entries of 12 bits in flops (mapped, engine, context, group), and registers
+the entry with the beat. The reset map sends tag t to engine t[2:0] and context t[7:3], group 0, for every tag
+whose t[7:3] is below FLOWS. At FLOWS = 16 this maps tags 0 to 127 and leaves 128 to 255 unmapped. An APB
+access to the steering table borrows the lookup for one cycle and holds the ingress for that cycle.
+
+Hub and spine
+~~~~~~~~~~~~~
+
+With the entry in hand, the hub decides in one cycle, and the rules apply in this order. A beat for an
+unmapped tag is dropped and counted in UNMAPPED_DROPS. A beat for a disabled engine is dropped and counted in
+that engine's DROPS, so an engine that is being reloaded never stalls the others. A beat with no valid byte
+and no TLAST carries nothing and is discarded without a count. Any other beat waits for a credit of its
+engine and then goes on. Its valid bytes are packed from lane 0 by a four-step compaction network (shifts of
+1, 2, 4 and 8 lanes, two steps in each of two stages), which handles any TKEEP pattern, zero included. Lanes
+at and above the byte count are sent as zero.
+
+The send stage broadcasts the beat to all eight engines with its context, group, byte count and TLAST, and
+raises `in_valid` only for the target. The spine stage, placed halfway along the spine, registers every
+broadcast (beats, engine enables and table accesses) on its way out, and the input credits, idle flags, the
+OR of the table acknowledges and the OR of the table read data on their way back. Each engine's reset takes
+one more register of its own, placed beside that engine. Match records and events are not relayed. They run
+in one segment along the strips to the merger and the counters (see Boundary timing budget).
+
+Each engine holds four input credits and returns them only after its own reset has ended, one a cycle. An
+input credit is usable at the hub two cycles after the engine returns it. The engine enables travel with the
+beats, so an engine's enable rises one cycle before the first beat sent under the new setting reaches it and
+falls one cycle after the last beat sent under the old one.
+
+Merger
+~~~~~~
+
+Each engine sends its records straight into its own four-entry buffer in the merger, against four credits. A
+round-robin arbiter, which starts above the engine it served last, moves one record a cycle into the output
+skid register and adds the engine number in bits 63:61. `m_axis_tdata` comes from that register. Every record
+taken from a buffer returns its credit from a merger flop. The first four credits of each engine are granted
+eight cycles after the merger leaves reset, by which time the engines have left reset too.
+
+Register block and APB handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB front end (`rex_apb_front`) is the only logic on `pclk`. It registers the APB inputs at the pins,
+sets up the address and write data, and raises a request one `pclk` cycle later. The fields stay stable until
+the next access. The core side (`rex_regs`) synchronizes the request, carries out the access and answers with
+a held response and an acknowledge, which the front end synchronizes back before it raises `apb_pready`. The
+request and acknowledge form a four-phase handshake. The front end also sees a synchronized copy of the core's
+ready flag, and an access that finds the core domain in reset completes with PSLVERR without a request.
+
+The core side owns every register: CONTROL, STATUS, the steering table, the table access registers and eight
+counters for each engine. STATUS bit e is set when CONTROL bit e is clear and the engine's idle flag, as
+registered in the spine, is high. A table access is passed on the spine to the addressed engine's `cfg_` port
+only while that bit is set, and the response waits for the engine's `cfg_ack`, without a time-out. Each
+counter is 32 bits in two clock-gated halves of 16. The carry out of the low half is registered and added to
+the high half a cycle later, and a read adds a pending carry, so the register shows the exact count. An event
+at an engine's port is counted two cycles later.
+
+Latencies
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - path
+     - cycles
+   * - beat taken at `s_axis` to its capture at the engine's `in_` ports
+     - 5 `clk`
+   * - input credit returned by an engine to its use at the hub
+     - 2 `clk`
+   * - `cfg_request` to `cfg_ack` at the engine's pins
+     - 5 `clk`
+   * - table access, register block to response
+     - engine's 5 + 2 `clk`
+   * - APB register or steering access, setup cycle to `apb_pready`
+     - 7 `pclk`
+   * - APB table access, setup cycle to `apb_pready`
+     - 8 `pclk`
+   * - APB access refused during a core reset
+     - 3 `pclk`
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - clock
+     - period
+     - mode
+     - drives
+   * - clk
+     - 1.0 ns
+     - func
+     - the engines, hub, merger and register block
+   * - pclk
+     - 10 ns
+     - func
+     - the APB front end, asynchronous to `clk`
+   * - test_clk
+     - 10 ns
+     - shift
+     - both domains, through the clock muxes
+
+`clk` and `pclk` are asynchronous. Only two things cross between them: the register handshake and the core
+reset status seen by the APB side. Each crossing goes through a two-flop synchronizer wrapper and is bounded
+by a `set_max_delay` of one core period. The held address and data are not synchronized, because they are
+stable for at least two cycles of the receiving clock before the synchronized request samples them.
+
+The engine builds its own clock tree. The top balances its tree to the eight engine clock pins using the
+insertion delay that the engine's timing views give.
+
+Resets
+~~~~~~
+
+`rst_n` resets the core domain and `presetn` the APB domain. Each asserts asynchronously and is released
+through its own reset synchronizer, which gives two outputs. The first asserts at once and releases after two
+clock edges, and it is used only to hold the domain's ports low (`s_axis_tready`, `m_axis_tvalid`,
+`apb_pready`), so no port accepts a transfer while the logic behind it is in reset. The second is the same
+signal one flop later. It asserts and releases on a clock edge, and every synchronous reset of the domain uses
+it, so static timing covers the reset of every register. While a reset is asserted, the clock gates of its
+domain are held open, so registers behind a gate see the clock edges that clear them.
+
+Each unit of the top registers the timed core reset once more, and the engines get it through the spine's
+register and one register beside each engine. The engines leave reset with the hub's ports and grant their
+input credits only after that, so a beat accepted in the first cycle after release waits at the hub instead
+of reaching an engine in reset. Counted from the rising edge of `rst_n`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - event after `rst_n` rises
+     - `clk` cycles
+   * - timed core reset released
+     - 3
+   * - resets of the top's units released
+     - 4
+   * - `s_axis_tready` high, engine `rst_n` port released
+     - 5
+   * - first input credit from an engine
+     - 6
+   * - first match credit at an engine's port
+     - 13
+
+The APB side sees the core reset through the core's ready flag, which rises five cycles after `rst_n`, and a
+two-flop synchronizer on `pclk`. This takes up to about three `pclk` cycles, so an access that starts just
+after the core reset ends can still complete with PSLVERR, within the window that the interface allows.
+What a reset of one domain alone does, and each reset's minimum length, are given in *Jedburgh-REX
+interface*, section Clocks and resets.
+
+Test
+~~~~
+
+In `shift` mode `test_mode` switches both clock muxes to `test_clk` (100 MHz) and holds the reset
+synchronizers' outputs inactive, and `scan_en` opens the clock gates through their test enables. Synthesis
+maps the flops to a scannable master, and our placement script swaps them to SDFH scan flops and stitches
+the chains in placement order. No scan flop has an asynchronous reset, so only the reset synchronizers use
+reset flops, and they stay off the chains.
+
+The engine has two chains, stitched in its placed database (3,587 flops each in its first placed run). The
+top has sixteen (`scan_in[15:0]`), and `scan_in[2e+1:2e]` enters engine e. Each top chain is planned as one
+engine chain followed by a share of the top's own flops, with the APB domain's flops on their own segment
+behind a lockup latch. The top's chains are not stitched yet.
+
+Throughput
+----------
+
+Our first estimate assumed one hop per step, each read from a bank. A step then needs two turns of the loop,
+so the four stepping slots give at most one step a cycle, and the label unit also gives at most one label a
+cycle. States are spread over the banks by their low bits, so two reads that issue in one cycle hit the same
+bank one time in eight. The loser loses one of the two issues that the ports make in that cycle, which costs
+1/16 of the issues:
+
+    1 - 1/8 x 1/2 = 0.94 steps per cycle
+
+This is before slot swaps, against the required 0.85.
+
+The figure is weakest when the hops of a flow come in runs, which the requirement allows as long as steps
+average one hop. Take all flows with the same payload: 100 steps without a hop, then 100 steps with two hops
+each. Without the cached-hop compare, the first part is held to one step a cycle by the label unit, and the
+four stepping slots need at least 392 cycles for their 400 steps, because they start with at most eight
+queued labels. In the second part a step takes three turns, or six cycles, so 400 steps take 600 cycles. That
+is 800 steps in 992 cycles, or 0.81.
+
+The built loop resolves a cached hop in the compare cycle that finds it (see Default-target cache). A hop to a
+start state, or to another hot target, then costs no turn, and a two-hop step whose first target is cached
+takes two turns instead of three. In the example above the second part takes four cycles a step, so four
+slots still give one step a cycle, and both parts are held only by the label unit. Hops that the cache serves
+read no bank, so they do not collide either. These are estimates. The testbench measures the rate in the
+runs listed under Verification, and it stays above 0.96 in all of them.
+
+Floorplan
+---------
+
+Engine outline
+~~~~~~~~~~~~~~
+
+The engine's core is sized so that it reaches the 53% utilization target after routing. Its area is the
+macro area plus the expected final cell area and the taps, divided by 0.53. The final cell area is the
+synthesized area with the flops swapped to scan flops, grown by 12% for the clock tree, hold buffers and
+repair. The aspect ratio is 1:1.75, the width is rounded to the 0.432 um grid of sites and M5 tracks, the
+height to 2.16 um, and a margin of 1.08 um surrounds the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 22
+
+   * - item
+     - first estimate
+     - trial synthesis, FLOWS = 16
+   * - standard cells
+     - 26,000
+     - 39,762
+   * - synthesized cell area (um2)
+     - 3,300
+     - 5,146
+   * - scan flop swap (um2)
+     -
+     - 505
+   * - expected final cell area, x 1.12 (um2)
+     -
+     - 6,330
+   * - macros (um2)
+     - 6,703
+     - 6,703
+   * - taps (um2)
+     -
+     - 153
+   * - core area at 53% (um2)
+     - 18,870
+     - 24,878
+   * - core (um)
+     - 104 x 182
+     - 119.2 x 209.5
+   * - die (um)
+     -
+     - 121.4 x 211.7
+
+The first cell area was an estimate. The trial synthesis has 53% more cells than the estimated 26,000, 6,932 of
+them flops, so the engine comes out 121.4 x 211.7 um instead of 104 x 182 um. Its placed utilization is
+50.4%, which the clock tree and repair are expected to bring to about 52%.
+
+The banks stand in two columns of four on the west and east edges, which take 168 um of the height
+(4 x 42.00 um). They are mirrored so that every bank's pin edge faces the central column, where the compare,
+crossbar and slots sit. The class maps, byte buffer and context store lie across the north end of that
+column, near the ingress pins, in two back-to-back pairs, with the class maps facing the middle channel where
+the label unit sits. In engine coordinates the north edge faces the spine and carries the `in_`, `cfg_`,
+`clk`, `rst_n` and `scan_` pins on M5, and the south edge carries the `match_` and `evt_` pins, so records
+leave at the end away from the ingress. Both rows of pins stay within the central column. Every port has a
+flop within about 20 um of its pin, except `rst_n`, which in the current RTL still drives the synchronous
+resets directly.
+
+Top outline
+~~~~~~~~~~~
+
+The top is a 3:2 rectangle less its northeast notch, which is a third of its width by half its height. Five
+engines stand in a south row (orientation R0, `u_engine_0` to `u_engine_4` from west to east) and three in a
+north row (MX, so that their spine edge faces south, `u_engine_5` to `u_engine_7` over the first three
+columns). The engines of the south row that lie under the notch set the height, because the south strip, an
+engine and the spine must all fit below the notch. With heights in whole rows of 0.27 um:
+
+    H/2 >= south strip + engine height + spine
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 24
+
+   * - item (um)
+     - estimated engine
+     - trial engine
+   * - engine
+     - 104.0 x 182.3
+     - 121.4 x 211.7
+   * - south strip + engine + spine
+     - 12.2 + 182.3 + 11.1 = 205.5
+     - 12.2 + 211.7 + 11.1 = 234.9
+   * - outline, 3:2
+     - 616.4 x 410.9
+     - 704.7 x 469.8
+   * - notch
+     - 205.5 x 205.5
+     - 234.9 x 234.9
+   * - north strip
+     - 23.2
+     - 23.2
+   * - west strip, east strip
+     - 51.0, 12.2
+     - 51.0, 12.2
+   * - channels
+     - 8.4
+     - 8.6
+
+The top's floorplan has so far been run only with a stand-in abstract of the estimated engine size, which gave
+the first column. The second column is the same arithmetic for the engine of the trial synthesis. In both,
+the width across the south row is not binding: five engines, four channels of 2.16 um and the two strips need
+less than 3 x H/2, so the channels take the room that is left, up to the limit of 12 um.
+
+.. code-block:: text
+
+          0       50                                 2W/3             W
+     H    +-------+-----------------------------------+
+          |       |  north strip                      |
+          |       |  [ 5 ]    [ 6 ]    [ 7 ]   (MX)   |   notch
+          |  west |                                   |   W/3 x H/2
+    H/2   | strip +============ spine ================+================+
+          |       |                                                    |
+          |       |  [ 0 ]    [ 1 ]    [ 2 ]    [ 3 ]    [ 4 ]   (R0)  |
+          |       |  south strip                                       |
+      0   +-------+----------------------------------------------------+
+
+The west strip holds the ingress hub, with the ingress pins on the west edge, and the merger and register
+block, with the match and APB pins on the south edge near the southwest corner. Top cells stand only in the
+strips and the spine. Rows are removed from the channels between engines and from the gap between the north
+row and the notch, and the notch itself is obstructed on every layer. Under the notch the spine runs along
+the notch's south edge.
+
+Strips and channels
+~~~~~~~~~~~~~~~~~~~
+
+The top routes over the engines on M7 only, which is vertical, so its horizontal wires use the spine and the
+strips on M2, M4 and M6. A 12 um strip offers about 333 M2, 250 M4 and 187 M6 tracks, 770 in all, against
+about 375 match and event nets of the five south engines. The 11 um spine offers about 700 tracks for the
+ingress and configuration broadcasts and the OR-combined read data. Every channel between engines, and the
+spine, is at most 12 um wide.
+
+Boundary timing budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+A path between a top flop and an engine port flop crosses one wire segment and must fit in one period less
+the uncertainty, 1.000 - 0.030 = 0.970 ns. The engine keeps 0.27 ns for its side, a wire of about 20 um and
+the port flop, and gives the top 0.70 ns, which its SDC states as the external delay of every port. At the slow
+corner an RVT DFFHQNx1 flop takes about 0.10 ns from clock to output (20 ps slew, 6 fF) and needs about 0.03 ns
+of setup. The LVT scan flops of the placed engine are faster (about 0.07 ns), so these figures leave a little
+margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - item
+     - top to engine (ns)
+     - engine to top (ns)
+   * - period less uncertainty
+     - 0.970
+     - 0.970
+   * - engine side
+     - 0.270
+     - 0.270
+   * - external delay
+     - 0.700
+     - 0.700
+   * - clock to output of the launching flop
+     - 0.100
+     - (engine side)
+   * - setup of the capturing flop
+     - (engine side)
+     - 0.030
+   * - left for the top's wire and buffers
+     - 0.600
+     - 0.670
+
+The spine runs from the west strip to the east end of the south row, about 555 um with the estimated engines and
+640 um with the trial engine. Its register stage halfway keeps a broadcast segment to about half that length
+plus the drop to an engine pin, and the top's placement holds those registers in a window 60 um wide at the
+middle of the spine. Match records and events are not relayed, so their longest segment, from the farthest
+engine along a strip to the west strip, is about 560 um with the estimated engines and 580 um with the trial
+engine. On M6 with repeaters we
+estimate 0.4 to 0.5 ns for it, inside the 0.67 ns left, and the top's placed timing will show whether it
+holds. Every top-level port is also registered next to its pin, so the requirements'
+port budgets (450 ps in, 500 ps out) meet only a short wire.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - signals
+     - supply
+   * - engine
+     - M1 to M5
+     - M1 and M2 rails, M5 straps, M6 straps (the engine's supply pins)
+   * - top
+     - M1 to M7
+     - M7 straps to the engines' M6 pins, M8 and M9 from the bumps
+
+Power
+-----
+
+Power estimate
+~~~~~~~~~~~~~~
+
+At the peak workload (every flow busy, every step taking a default hop, matches at the full output rate) the
+first estimate gave each engine 40 to 45 mW. Of this, 26 mW is in the macros, from the specified figures (8 x
+2.5 mW for the banks and 4 x 1.5 mW for the others), and 14 to 19 mW is logic and clock for 26,000 cells.
+The trial synthesis has 39,762 cells, and if the logic power grows with the cell count, an engine comes to
+about 47 to 55 mW. With 10 to 20 mW in the top, the block comes to roughly 390 to 460 mW, or about 0.6 to
+0.75 A at 0.63 V. All of these are estimates, and the macro part rests on the specified figures rather than on
+the macros' own models. No power run has been made on a placed design yet.
+
+Grid
+~~~~
+
+Inside the engine, M1 and M2 rails follow the rows. M5 straps run at a pitch of 10.8 um over the logic, sparse
+enough to leave the crossbar its vertical tracks, and at 2.16 um over the macros, where they pick up the
+macros' M4 supply rails. M6 carries no signal, so its straps are dense (4.32 um pitch), and they are the
+engine's supply pins.
+
+At the top, bumps lie on a 50 um grid with columns alternating VDD and VSS. None is placed over the notch or
+within 25 um of its edges, which thins the row and the column beside it. M9 straps run under the bump columns,
+M8 straps across them, and M7 straps reach the engines' M6 pins and the strips' own grid. The top's grid is
+planned but not yet built.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+Static drop is proportional to current, so the limit of 3% at 1.25 times peak-workload power is
+
+    3% / 1.25 = 2.4% at the workload's own power
+
+which is what sign-off measures. The drops of the two levels add, so we share the 2.4% between them: 0.6%
+inside an engine, from its M6 pins to the cells, and 1.8% at the top, from the bumps to the engines' M6 pins.
+At 0.63 V these are 3.8 mV and 11.3 mV. The top takes the larger share because it carries the whole block's
+current over longer paths and its bumps are thinned beside the notch, while an engine draws less than an
+eighth of it from M6 straps 4.32 um apart. Neither share has been analysed yet.
+
+Special cases
+-------------
+
+A message end that arrives late
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flow receives "ab" without TLAST, and the byte fetch copies both bytes into the flow's slot with clear end
+marks. Before their step is taken, a TLAST beat with no valid byte arrives. A mark written only beside the
+byte buffer would never be read again, and the next message would start from a mid-message state. The writer
+therefore holds a late end back while a fetch for the flow is in flight, so the flow's last byte is in exactly
+one of three places, and the end goes there:
+
+* If the byte is still in the buffer, its end mark is set.
+* If it is staged in the slot, the slot sets the staged byte's mark.
+* If it is already labeled, the slot starts its next step at a message start.
+
+A flow that is not in a slot gets a pending end in the flow table, which the next load merges into the
+flow's first-step flag. The flag is kept apart from the context store, so an unload cannot overwrite it. A
+slot whose flow has a late end waiting at the head of the input queue stays loaded until the end has reached
+it.
+
+A leftover byte in a disabled engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flow receives a 15-byte beat without TLAST, and software then disables the engine to load new tables.
+Seven steps consume 14 bytes, and the last byte forms no complete step. No second byte and no end can arrive,
+because the hub drops beats for a disabled engine. The draining engine waits until it holds no beat, no flow
+is loaded and no flow has a complete step, and then discards the remaining bytes and reports idle, so the
+reload can go ahead. The next message of that flow starts afresh when the engine is enabled again.
+
+Busy flows and waiting flows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four flows with long messages can keep their regions from ever running empty, and a slot is otherwise
+unloaded only when its flow has no complete step. A fifth flow with a short message would then wait for as
+long as the four streams last. With the 64-step rule, an active slot gives way once its partner slot holds a
+waiting flow, and waiting flows are loaded in round-robin order of their contexts, so every flow with a
+complete step is served within a bounded time.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+`presetn` can fall close to the `pclk` edge that raises a write request. If the reset cleared the APB flops
+directly, they would clear at slightly different times around that edge, and the request could go out with a
+cleared address or data. Every synchronous reset uses the timed output of its synchronizer, so the whole
+front end clears on one clock edge. The address and data are not reset at all. They are set up a cycle
+before the request rises and held until the next access, and the core captures them only on the synchronized
+request. The core side completes an access that it has already taken, and the front end discards the
+response. The front end's synchronizers of the acknowledge and the core's ready flag are not cleared by
+`presetn`, so an access in the first cycle after an APB reset neither fails nor takes a stale acknowledge.
+
+Changing a tag's rule group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tag 8 maps to engine 0, context 1 and group 0. Its message ends, and software remaps the idle tag to group 2.
+The group travels with every beat (`in_group`) into the flow table and the slot, and the first step of every
+message starts from the start-state register of the group in force. The next message of tag 8 is therefore
+matched against group 2 from the start, while the engine stays enabled. The same holds after an enable, when
+every flow starts a new message.
+
+Default hops in runs
+~~~~~~~~~~~~~~~~~~~~
+
+Steps may average one hop while the hops come in runs. The example in Throughput gives 0.81 steps per cycle
+for a loop without the cached-hop compare. The built loop resolves cached hops without a turn. The testbench
+runs this traffic and prints its rate as a figure of its own (see Verification).
+
+Verification
+------------
+
+The reference model is written from this specification and *Jedburgh-REX interface*. For given tables and
+traffic it gives every match record, in order for each flow, and every counter value. The self-checking
+testbench (`rex_cluster_tb`) drives the block at its ports and checks every record against the model. Each
+run ends by draining and then compares every counter of every engine that it used, UNMAPPED_DROPS and STATUS.
+The engine is tested where it stands, inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it does
+     - result, RTL at FLOWS = 16
+   * - workload
+     - every flow of every engine busy, one hop a step, a match every eighth step, `m_axis_tready` high,
+       and the activity window for power
+     - pass, 0.970 steps and 15.69 bytes per cycle
+   * - seven_flows
+     - as the workload with seven flows per engine
+     - pass, 0.966 steps and 15.59 bytes per cycle
+   * - crowded
+     - one engine, every hop target in bank 0, more targets than the cache holds
+     - pass, 0.985 steps per cycle
+   * - hop_runs
+     - 100 steps without a hop, then two-hop steps, on every flow of two engines
+     - pass, 0.978 steps per cycle
+   * - fairness
+     - step interval of one flow alone, short messages against four endless streams
+     - pass, worst interval 6 cycles
+   * - messages
+     - TKEEP patterns, odd and even lengths, late message ends, messages queued in one region, dense
+       matches, a third hop, unmapped tags, group changes
+     - pass
+   * - reload
+     - registers and errors, a reload of one engine during traffic, a disable in mid-message
+     - pass
+   * - stalls
+     - back-pressure on `m_axis`, a credit stall behind one engine, back-to-back beats
+     - fail, listed as a miss
+   * - resets
+     - each reset alone and both, at 100 ns, in every `pclk` cycle of a register transfer, in mid-traffic
+     - pass
+   * - random
+     - random tables, groups, traffic and back-pressure, two seeds
+     - pass
+
+The `stalls` run finds a fault in the engine. Under back-pressure the match FIFO count reaches 17, because
+the room flag does not cover every record that can still arrive once it falls, and a record is overwritten
+before it is sent. The steps must stall before that happens.
+
+In the workload and the seven-flow run the ingress, not the engines, sets the rate. One 16-byte beat a cycle
+for eight engines feeds each engine two bytes, or one step, a cycle, and the engines take 0.97 of that. The
+crowded run, which feeds one engine at full rate, shows that the engine itself reaches 0.985 even with every
+hop target in one bank.
+
+Two things are not checked at the ports. The seven-cycle step interval is checked only for one flow alone,
+because the merger's latency hides it for several flows, and two records finishing in one cycle are exercised
+but not seen as such. Scan is tied off in every run.
+
+Sizes so far
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - item
+     - estimate
+     - built, FLOWS = 16
+   * - engine cells at synthesis
+     - 26,000
+     - 39,762 (6,932 flops, 173 clock gates)
+   * - top cells, engines as black boxes
+     - 17,000
+     - 31,679 (9,243 flops, 418 clock gates)
+   * - engine die
+     - 104 x 182 um
+     - 121.4 x 211.7 um
+   * - engine placed utilization
+     - 53%
+     - 50.4%, about 52% expected after the tree and repair
+   * - engine placed setup WNS, SS
+     - within -50 ps
+     - -84.2 ps (TNS -81.3 ns)
+
+The engine figures are from its first placed run at FLOWS = 16, at the slow corner with 5% OCV, the macros'
+10% derate, 30 ps uncertainty, placement parasitics and an ideal clock. Its worst paths start at the `rst_n`
+port, which reaches about 7,000 flops straight after its 0.70 ns of external delay, and at the byte writer's
+read index. The top's flops are mostly the steering table (3,072), the counters (2,145) and the merger's
+buffers (1,952). Both levels are well above the first cell estimates, and the top has not been placed with
+the real engine yet.
