@@ -114,13 +114,19 @@ set core [$block getCoreArea]
 puts "$level: [file tail $::env(CHECK_ODB)], die [format %.2f [microns [$die dx]]] x [format %.2f [microns [$die dy]]] um, stage $stage"
 
 # Utilization
+# Only standard cells grow with the tree and repair; macros and taps keep their area
 set cell_area 0.0
+set fixed_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {
     lappend macros $inst
+  }
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    set fixed_area [expr {$fixed_area + $area}]
   }
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -131,7 +137,7 @@ if {$level eq "engine"} {
     "${prefix}FLOOR_UTILIZATION [format %.1f $setting_value]% (target $utilization_target%)"
   if {$stage eq "place"} {
     set growth [setting ${prefix}FLOOR_GROWTH]
-    set projected [expr {$utilization * $growth}]
+    set projected [expr {100.0 * (($cell_area - $fixed_area) * $growth + $fixed_area) / $core_area}]
     set detail "[format %.1f $utilization]% placed, [format %.1f $projected]% after the flow's growth of $growth"
   } else {
     set projected $utilization

@@ -5,6 +5,8 @@ set -uo pipefail
 status_dir=$1
 shift
 failed=0
+passes=0
+misses=0
 
 printf '\n%-28s %-6s %8s  %s\n' step result seconds log
 for name in "$@"; do
@@ -14,8 +16,15 @@ for name in "$@"; do
     result=MISSING seconds=- log=-
   fi
   printf '%-28s %-6s %8s  %s\n' "$name" "$result" "$seconds" "$log"
-  [ "$result" = PASS ] || failed=1
+  if [ "$result" = PASS ]; then
+    passes=$((passes + 1))
+  else
+    misses=$((misses + 1))
+    failed=1
+  fi
 done
+
+echo "ci: $passes passed, $misses failed"
 
 if [ $failed -eq 0 ]; then
   echo "CI PASS"
