@@ -12,8 +12,6 @@ export PYTHON_EXE ?= python3
 include flow/common/kit.mk
 include flow/engine/settings.mk
 include flow/synth/cluster.mk
--include flow/cluster/cluster.mk
--include mk/ci.mk
 
 STAMP := flow/common/stamp.sh
 OPENROAD := openroad -no_init -no_splash -threads $(KIT_THREADS) -exit
@@ -21,7 +19,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(KIT_THREADS) -exit
 # NAME='value' for every variable with one of the given prefixes
 settings = $(foreach v,$(sort $(filter $(addsuffix %,$(1)),$(.VARIABLES))),$(v)='$($(v))')
 # a level's settings with the level prefix taken off, for a tool's environment
-STAGES := SYNTH FLOOR SCAN PDN PLACE VIEW
+STAGES := SYNTH FLOOR SCAN PDN PLACE
 level_env = $(foreach v,$(filter $(addprefix $(1),$(addsuffix _%,$(STAGES))),$(.VARIABLES)),$(patsubst $(1)%,%,$(v))='$($(v))')
 # run a tool into a log, and show the log's end when it fails
 logged = mkdir -p $(dir $(1)) && { $(2); } > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
@@ -72,7 +70,8 @@ $(6)/1_synth.v: $(6)/stamps/1_synth
 	@cat $(6)/reports/1_synth.rpt
 endef
 
-E := build/rex_engine
+ENGINE_BUILD ?= build/rex_engine
+E := $(ENGINE_BUILD)
 C := build/rex_cluster/synth
 
 $(eval $(call synthesis,rex_engine,ENGINE_,$(ENGINE_RTL),$(ENGINE_INCDIRS),$(ENGINE_DEFINES),$(E)))
@@ -101,7 +100,7 @@ $(E)/$(1).odb: $(E)/stamps/$(1)
 	@cat $(E)/reports/$(1).rpt
 endef
 
-$(eval $(call engine_stage,2_1_floorplan,$(E)/1_synth.v,flow/engine/floorplan.tcl,ENGINE_FLOOR_ ENGINE_PDN_,flow/engine/macros.tcl flow/engine/pins.tcl))
+$(eval $(call engine_stage,2_1_floorplan,$(E)/1_synth.v,flow/engine/floorplan.tcl,ENGINE_FLOOR_ ENGINE_PDN_TAP_DISTANCE,flow/engine/macros.tcl flow/engine/pins.tcl))
 $(eval $(call engine_stage,2_2_scan,$(E)/2_1_floorplan.odb,flow/common/scan_swap.tcl,ENGINE_SCAN_))
 $(eval $(call engine_stage,2_3_pdn,$(E)/2_2_scan.odb,flow/engine/pdn.tcl,ENGINE_PDN_ ENGINE_FLOOR_))
 $(eval $(call engine_stage,3_1_global,$(E)/2_3_pdn.odb,flow/engine/global_place.tcl,ENGINE_PLACE_ ENGINE_FLOOR_,flow/engine/pins.tcl))
@@ -120,24 +119,30 @@ engine-floorplan: $(E)/2_floorplan.odb
 engine-place: $(E)/3_place.odb
 engine: engine-place
 
-# Views for the top: abstract and one timing model a corner
+# Views for the top: abstract and one timing model a corner, from the placed
+# engine with an estimated clock tree
 VIEW_CORNERS := slow:SS typical:TT fast:FF
+VIEW_ENV = $(ENGINE_ENV) VIEW_CLOCK_ROOT='$(ENGINE_VIEW_CLOCK_ROOT)' VIEW_CLOCK_BUFFERS='$(ENGINE_VIEW_CLOCK_BUFFERS)'
 
 $(E)/stamps/4_views: $(E)/3_place.odb FORCE
-	@printf '%s\n' $(call settings,KIT_ ENGINE_SCAN_EN_FREE) \
-	  | $(STAMP) $@ $< flow/engine/views.tcl $(ENGINE_SDC) flow/common/open.tcl
+	@printf '%s\n' $(call settings,KIT_ ENGINE_SCAN_EN_FREE ENGINE_VIEW_) \
+	  | $(STAMP) $@ $< flow/engine/views.tcl $(ENGINE_SDC) $(ENGINE_SCRIPTS)
 
 $(E)/views/rex_engine.lef: $(E)/stamps/4_views
 	@mkdir -p $(dir $@)
 	@$(call logged,$(E)/logs/4_views_lef.log, \
-	  env $(ENGINE_ENV) VIEW=lef INPUT=$(E)/3_place.odb OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
+	  env $(VIEW_ENV) VIEW=lef INPUT=$(E)/3_place.odb OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
 	@echo "view: $@"
 
-$(E)/views/rex_engine_%.lib: $(E)/stamps/4_views
+$(E)/work/4_tree.odb: $(E)/stamps/4_views
+	@$(call logged,$(E)/logs/4_views_tree.log, \
+	  env $(VIEW_ENV) VIEW=tree INPUT=$(E)/3_place.odb OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
+
+$(E)/views/rex_engine_%.lib: $(E)/work/4_tree.odb
 	@mkdir -p $(dir $@)
 	@$(call logged,$(E)/logs/4_views_$*.log, \
-	  env $(ENGINE_ENV) VIEW=$(word 2,$(subst :, ,$(filter $*:%,$(VIEW_CORNERS)))) VIEW_NAME=$* \
-	    INPUT=$(E)/3_place.odb OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
+	  env $(VIEW_ENV) VIEW=$(word 2,$(subst :, ,$(filter $*:%,$(VIEW_CORNERS)))) VIEW_NAME=$* \
+	    INPUT=$< OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
 	@echo "view: $@"
 
 .PHONY: engine-views
@@ -158,3 +163,11 @@ $(E)/reports/3_4_detail.png: $(E)/3_4_detail.odb flow/common/picture.tcl flow/co
 
 .PHONY: engine-picture
 engine-picture: $(E)/reports/3_4_detail.png
+
+.PHONY: clean-engine
+clean-engine:
+	rm -rf $(E)
+
+# The top's floorplan and placement, and continuous integration
+-include flow/cluster/cluster.mk
+-include mk/ci.mk

@@ -29,8 +29,12 @@ export KIT_MACRO_LEFS := $(foreach m,$(KIT_MACROS),$(KIT_DIR)/lef/$(m).lef)
 export KIT_MACRO_LIBS := $(foreach m,$(KIT_MACROS),$(KIT_LIB_DIR)/$(m).lib)
 
 # Cells kept out of mapping and repair
-# DFFHQx4 is the one flop without a scan twin, and the fractional sizes crowd the pins.
-export KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 is the one flop without a scan twin, and the fractional sizes crowd
+# the pins. RVT logic is left out as well: given all three flavours, ABC put
+# two thirds of the engine's logic in RVT, and its placed paths were 40 to
+# 60 ps longer than with LVT and SLVT alone. The clock gate wrapper still
+# instantiates the RVT ICG.
+export KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 export KIT_SITE := asap7sc7p5t
 export KIT_TIE_HIGH := TIEHIx1_ASAP7_75t_$(KIT_PRIMARY_TAG) H

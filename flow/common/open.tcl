@@ -12,9 +12,14 @@ proc read_kit_views {} {
   }
 }
 
-# Standard cells first: their units (ps, fF) are the SDC's.
+# Standard cells first: their units (ps, fF) are the SDC's. A level with
+# hardened blocks names their views in BLOCK_LIBS_<corner>.
 proc read_liberty_corner {corner} {
-  foreach lib [concat $::env(KIT_LIBS_$corner) $::env(KIT_MACRO_LIBS)] {
+  set blocks {}
+  if {[info exists ::env(BLOCK_LIBS_$corner)]} {
+    set blocks $::env(BLOCK_LIBS_$corner)
+  }
+  foreach lib [concat $::env(KIT_LIBS_$corner) $::env(KIT_MACRO_LIBS) $blocks] {
     read_liberty $lib
   }
 }

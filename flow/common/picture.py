@@ -11,6 +11,7 @@ width = int(sys.argv[3]) if len(sys.argv) > 3 else 480
 styles = [
     ("die", 0xffffff, 0x404040, False),
     ("core", 0xf4f4f4, 0xa0a0a0, False),
+    ("keepout", 0xffffff, 0xffffff, True),
     ("tap", 0xd0d0d0, 0xd0d0d0, True),
     ("logic", 0x5b8fd6, 0x5b8fd6, True),
     ("buffer", 0xe0a030, 0xe0a030, True),

@@ -9,6 +9,9 @@ proc box_line {kind box} {
 
 puts $out [box_line die [$block getDieArea]]
 puts $out [box_line core [$block getCoreArea]]
+foreach blockage [$block getBlockages] {
+  puts $out [box_line keepout [$blockage getBBox]]
+}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set master [$inst getMaster]

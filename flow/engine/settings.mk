@@ -4,6 +4,7 @@
 ENGINE_SYNTH_TOP := rex_engine
 ENGINE_SYNTH_BLACKBOXES :=
 ENGINE_SYNTH_CLOCK_PS := 1000
+# abc_delay.script (map for delay) placed 30 ps worse with the same RTL
 ENGINE_SYNTH_ABC_SCRIPT := flow/synth/abc_speed.script
 
 # Floorplan
@@ -29,8 +30,10 @@ ENGINE_SCAN_NO_END :=
 ENGINE_SCAN_PORT_BUFFER := BUFx4_ASAP7_75t_L
 
 # Power grid
+# Over the logic, M5 straps every 5.4 um leave 93% of the M5 tracks to the
+# crossbar; at 10.8 um the estimated drop was 1.7 times larger.
 ENGINE_PDN_TAP_DISTANCE := 25
-ENGINE_PDN_M5_PITCH := 10.8
+ENGINE_PDN_M5_PITCH := 5.4
 ENGINE_PDN_M5_MACRO_PITCH := 2.16
 ENGINE_PDN_M6_PITCH := 4.32
 
@@ -38,3 +41,7 @@ ENGINE_PDN_M6_PITCH := 4.32
 ENGINE_PLACE_DENSITY := 0.60
 ENGINE_PLACE_REMOVE_BUFFERS := 1
 ENGINE_PLACE_PORT_BUFFER := BUFx4_ASAP7_75t_L
+
+# Views
+ENGINE_VIEW_CLOCK_ROOT := BUFx12f_ASAP7_75t_L
+ENGINE_VIEW_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
