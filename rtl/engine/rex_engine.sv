@@ -44,6 +44,13 @@ module rex_engine
   output logic [1:0]               scan_out
 );
 
+  // Reset register at the pin; every synchronous reset inside the engine is timed from it
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Configuration and match credit port registers
   logic        enable_q;
   logic        request_q;
@@ -54,7 +61,7 @@ module rex_engine
   logic        match_credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       enable_q <= 1'b0;
       request_q <= 1'b0;
       match_credit_q <= 1'b0;
@@ -85,6 +92,7 @@ module rex_engine
   logic [7:0][23:0]                slot_count;
   logic [7:0]                      slot_next_first;
   logic [7:0][4:0]                 slot_staged;
+  logic [7:0][3:0]                 slot_tail;
   logic [7:0][7:0]                 slot_byte0;
   logic [7:0][7:0]                 slot_byte1;
   logic [7:0]                      slot_end;
@@ -92,7 +100,8 @@ module rex_engine
   logic [7:0][COUNT_WIDTH-1:0]     slot_unfetched;
   logic [7:0][OFFSET_WIDTH-1:0]    slot_offset;
   logic [7:0]                      slot_fetching;
-  logic [7:0][1:0]                 slot_reserved;
+  logic [7:0]                      slot_empty_queue;
+  logic [7:0]                      slot_one_queued;
   logic [7:0]                      slot_queue_valid;
   logic [7:0][LABEL_WIDTH-1:0]     slot_queue_label;
   logic [7:0]                      slot_queue_first;
@@ -123,6 +132,8 @@ module rex_engine
   logic [COUNT_WIDTH-1:0]          flow_count;
   logic [OFFSET_WIDTH-1:0]         flow_pointer;
   logic                            write_valid;
+  logic [CONTEXT_WIDTH-1:0]        write_flow;
+  logic [7:0]                      writer_hold;
   logic [3:0]                      write_bytes;
   logic [OFFSET_WIDTH-1:0]         write_pointer;
   logic                            write_tail;
@@ -145,9 +156,10 @@ module rex_engine
   logic [7:0]                      mark_value;
 
   logic [7:0]                      fetch_issue;
-  logic [3:0]                      fetch_bytes;
+  logic [7:0][3:0]                 slot_fetch_size;
   logic [7:0]                      fetch_merge;
   logic [3:0]                      merge_bytes;
+  logic [15:0]                     merge_window;
   logic [63:0]                     merge_data;
   logic [7:0]                      merge_marks;
   logic                            buffer_read;
@@ -192,7 +204,6 @@ module rex_engine
   logic [1:0]                      bank_lost;
   logic [7:0][63:0]                bank_data;
   logic [1:0][63:0]                port_word;
-  logic                            port_word_aux;
   logic [1:0]                      insert_valid;
   logic [1:0][STATE_WIDTH-1:0]     insert_tag;
   logic [1:0][STATE_WIDTH-1:0]     step_state;
@@ -213,7 +224,7 @@ module rex_engine
   for (genvar s = 0; s < 8; s++) begin : g_slot
     rex_engine_slot u_slot (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (reset_n),
       .scan_en        (scan_en),
       .load           (slot_load[s]),
       .load_flow      (load_flow),
@@ -229,9 +240,9 @@ module rex_engine
       .deliver_group  (deliver_group),
       .deliver_end    (deliver_end),
       .fetch_issue    (fetch_issue[s]),
-      .fetch_bytes    (fetch_bytes),
       .fetch_merge    (fetch_merge[s]),
       .merge_bytes    (merge_bytes),
+      .merge_window   (merge_window),
       .merge_data     (merge_data),
       .merge_marks    (merge_marks),
       .label_take     (label_take[s]),
@@ -259,6 +270,7 @@ module rex_engine
       .message_count  (slot_count[s]),
       .next_first     (slot_next_first[s]),
       .staged         (slot_staged[s]),
+      .tail           (slot_tail[s]),
       .head_byte0     (slot_byte0[s]),
       .head_byte1     (slot_byte1[s]),
       .head_end       (slot_end[s]),
@@ -266,7 +278,9 @@ module rex_engine
       .unfetched      (slot_unfetched[s]),
       .fetch_offset   (slot_offset[s]),
       .fetching       (slot_fetching[s]),
-      .reserved       (slot_reserved[s]),
+      .fetch_size     (slot_fetch_size[s]),
+      .empty_queue    (slot_empty_queue[s]),
+      .one_queued     (slot_one_queued[s]),
       .queue_valid    (slot_queue_valid[s]),
       .queue_label    (slot_queue_label[s]),
       .queue_first    (slot_queue_first[s]),
@@ -279,29 +293,18 @@ module rex_engine
     assign slot_active[s] = (pair_active[s/2] == 1'(s % 2));
   end
 
-  // A drained slot leaves once its steps are done, unless a late message end reaches it this cycle
+  // A drained slot leaves once its steps are done, unless a late message end is on its way to it
   logic [7:0] unload_request;
 
-  assign unload_request = slot_drained & ~slot_inflight & ~(deliver & {8{deliver_end}});
+  assign unload_request = slot_drained & ~slot_inflight & ~writer_hold;
 
   // Flow table and scheduler
-  logic [2:0]               taken_slot;
   logic [CONTEXT_WIDTH-1:0] taken_flow;
-
-  always_comb begin
-    taken_slot = '0;
-    for (int s = 0; s < 8; s++) begin
-      if (label_take[s]) begin
-        taken_slot = 3'(s);
-      end
-    end
-  end
-
-  assign taken_flow = slot_flow[taken_slot];
+  logic                     taken_pad;
 
   rex_engine_flows u_flows (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .run            (run),
     .restart        (restart),
     .discard        (discard),
@@ -309,6 +312,7 @@ module rex_engine
     .flow_count     (flow_count),
     .flow_pointer   (flow_pointer),
     .write_valid    (write_valid),
+    .write_flow     (write_flow),
     .write_bytes    (write_bytes),
     .write_pointer  (write_pointer),
     .write_tail     (write_tail),
@@ -317,7 +321,7 @@ module rex_engine
     .end_pending    (end_pending),
     .pop_valid      (|label_take),
     .pop_flow       (taken_flow),
-    .pop_pad        (slot_end[taken_slot]),
+    .pop_pad        (taken_pad),
     .slot_valid     (slot_valid),
     .slot_flow      (slot_flow),
     .slot_state     (slot_state),
@@ -340,7 +344,7 @@ module rex_engine
   // Byte writer, byte buffer and end marks
   rex_engine_writer u_writer (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_context    (in_context),
@@ -356,6 +360,7 @@ module rex_engine
     .flow_count    (flow_count),
     .flow_pointer  (flow_pointer),
     .write_valid   (write_valid),
+    .write_flow    (write_flow),
     .write_bytes   (write_bytes),
     .write_pointer (write_pointer),
     .write_tail    (write_tail),
@@ -365,6 +370,8 @@ module rex_engine
     .slot_valid    (slot_valid),
     .slot_flow     (slot_flow),
     .slot_fetching (slot_fetching),
+    .slot_issue    (fetch_issue),
+    .hold          (writer_hold),
     .deliver       (deliver),
     .deliver_bytes (deliver_bytes),
     .deliver_group (deliver_group),
@@ -404,19 +411,21 @@ module rex_engine
   // Byte fetch
   rex_engine_fetch u_fetch (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .slot_valid     (slot_valid),
     .slot_loading   (slot_loading),
     .slot_leaving   (slot_leaving),
     .slot_fetching  (slot_fetching),
     .slot_staged    (slot_staged),
+    .slot_tail      (slot_tail),
     .slot_unfetched (slot_unfetched),
     .slot_offset    (slot_offset),
     .slot_flow      (slot_flow),
+    .slot_size      (slot_fetch_size),
     .issue          (fetch_issue),
-    .issue_bytes    (fetch_bytes),
     .merge          (fetch_merge),
     .merge_bytes    (merge_bytes),
+    .merge_window   (merge_window),
     .merge_data     (merge_data),
     .merge_marks    (merge_marks),
     .read_enable    (buffer_read),
@@ -428,19 +437,23 @@ module rex_engine
   // Label unit and class maps
   rex_engine_label u_label (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .slot_valid    (slot_valid),
     .slot_loading  (slot_loading),
     .slot_leaving  (slot_leaving),
     .slot_ready    (slot_label_ready),
     .pair_active   (pair_active),
-    .slot_reserved (slot_reserved),
+    .slot_empty_queue (slot_empty_queue),
+    .slot_one_queued  (slot_one_queued),
     .slot_byte0    (slot_byte0),
     .slot_byte1    (slot_byte1),
     .slot_end      (slot_end),
     .slot_first    (slot_next_first),
     .slot_group    (slot_group),
+    .slot_flow     (slot_flow),
     .take          (label_take),
+    .take_flow     (taken_flow),
+    .take_pad      (taken_pad),
     .push          (label_push),
     .push_label    (push_label),
     .push_first    (push_first),
@@ -457,15 +470,26 @@ module rex_engine
   );
 
   // Read ports, banks and cache
+  // Only the first port carries table reads and the cache fill
+  logic [1:0]      port_aux_valid;
+  logic [1:0]      port_aux_write;
+  logic [1:0][7:0] port_aux_bank;
+  logic [1:0][7:0] port_aux_address;
+
+  assign port_aux_valid = {1'b0, aux_valid};
+  assign port_aux_write = {1'b0, aux_write};
+  assign port_aux_bank = {8'd0, aux_bank};
+  assign port_aux_address = {8'd0, aux_address};
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] word_aux;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   for (genvar p = 0; p < 2; p++) begin : g_port
-    // Only the first port carries table reads and the cache fill
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic word_aux;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     rex_engine_port u_port (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (reset_n),
       .run            (run),
       .room           (match_room),
       .slot_valid     (slot_valid[4*p +: 4]),
@@ -490,12 +514,12 @@ module rex_engine
       .bank_address   (bank_address[p]),
       .lost           (bank_lost[p]),
       .bank_data      (bank_data),
-      .aux_valid      ((p == 0) && aux_valid),
-      .aux_write      ((p == 0) && aux_write),
-      .aux_bank       ((p == 0) ? aux_bank : 8'd0),
-      .aux_address    ((p == 0) ? aux_address : 8'd0),
+      .aux_valid      (port_aux_valid[p]),
+      .aux_write      (port_aux_write[p]),
+      .aux_bank       (port_aux_bank[p]),
+      .aux_address    (port_aux_address[p]),
       .word           (port_word[p]),
-      .word_aux       (word_aux),
+      .word_aux       (word_aux[p]),
       .insert_valid   (insert_valid[p]),
       .insert_tag     (insert_tag[p]),
       .active         (pair_active[2*p +: 2]),
@@ -514,15 +538,11 @@ module rex_engine
       .done_hops      (done_hops[p]),
       .done_error     (done_error[p])
     );
-
-    if (p == 0) begin : g_aux
-      assign port_word_aux = word_aux;
-    end
   end
 
   rex_engine_banks u_banks (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .request0   (bank_request[0]),
     .address0   (bank_address[0]),
     .request1   (bank_request[1]),
@@ -536,7 +556,7 @@ module rex_engine
 
   rex_engine_cache u_cache (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .clear        (restart),
     .fill         (fill),
@@ -557,7 +577,7 @@ module rex_engine
   // Control and configuration
   rex_engine_control u_control (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .enable        (enable_q),
     .request       (request_q),
     .write         (write_q),
@@ -583,7 +603,7 @@ module rex_engine
     .aux_address   (aux_address),
     .aux_data      (aux_data),
     .port_word     (port_word[0]),
-    .port_word_aux (port_word_aux),
+    .port_word_aux (word_aux[0]),
     .fill          (fill),
     .fill_group    (fill_group),
     .map_valid     (map_valid),
@@ -599,7 +619,7 @@ module rex_engine
   // Match FIFO and port
   rex_engine_match u_match (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .push0       (record_valid[0]),
     .record0     (record[0][RECORD_CONTEXT+CONTEXT_WIDTH-1:0]),
@@ -614,7 +634,7 @@ module rex_engine
 
   // Event counts
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       evt_bytes <= '0;
       evt_steps <= '0;
       evt_hops <= '0;

@@ -107,8 +107,10 @@ module rex_engine_control
           end
         end
         default: begin
-          if (drained) begin
-            mode_q <= enable ? MODE_FILL : MODE_IDLE;
+          if (drained && enable) begin
+            mode_q <= MODE_FILL;
+          end else if (drained) begin
+            mode_q <= MODE_IDLE;
           end
         end
       endcase

@@ -14,13 +14,15 @@ module rex_engine_fetch
   input  logic [7:0]                           slot_leaving,
   input  logic [7:0]                           slot_fetching,
   input  logic [7:0][4:0]                      slot_staged,
+  input  logic [7:0][3:0]                      slot_tail,
   input  logic [7:0][COUNT_WIDTH-1:0]          slot_unfetched,
   input  logic [7:0][OFFSET_WIDTH-1:0]         slot_offset,
   input  logic [7:0][CONTEXT_WIDTH-1:0]        slot_flow,
+  input  logic [7:0][3:0]                      slot_size,
   output logic [7:0]                           issue,
-  output logic [3:0]                           issue_bytes,
   output logic [7:0]                           merge,
   output logic [3:0]                           merge_bytes,
+  output logic [15:0]                          merge_window,
   output logic [63:0]                          merge_data,
   output logic [7:0]                           merge_marks,
 
@@ -60,26 +62,23 @@ module rex_engine_fetch
 
   // Word and byte count of the chosen slot
   logic [OFFSET_WIDTH-1:0]  offset;
-  logic [COUNT_WIDTH-1:0]   unfetched;
+  logic [3:0]               size;
   logic [CONTEXT_WIDTH-1:0] flow;
   logic [2:0]               slot;
-  logic [3:0]               room;
 
   always_comb begin
     offset = '0;
-    unfetched = '0;
+    size = '0;
     flow = '0;
     slot = '0;
     for (int s = 0; s < 8; s++) begin
       offset |= {OFFSET_WIDTH{issue[s]}} & slot_offset[s];
-      unfetched |= {COUNT_WIDTH{issue[s]}} & slot_unfetched[s];
+      size |= {4{issue[s]}} & slot_size[s];
       flow |= {CONTEXT_WIDTH{issue[s]}} & slot_flow[s];
       slot |= {3{issue[s]}} & 3'(s);
     end
   end
 
-  assign room = 4'd8 - {1'b0, offset[2:0]};
-  assign issue_bytes = (unfetched < COUNT_WIDTH'(room)) ? 4'(unfetched) : room;
 
   // Read
   logic       read_valid;
@@ -98,7 +97,7 @@ module rex_engine_fetch
   always_ff @(posedge clk) begin
     read_slot <= slot;
     read_first <= offset[2:0];
-    read_bytes <= issue_bytes;
+    read_bytes <= size;
     read_word <= 7'(flow * REGION_WORDS) + 7'(offset[OFFSET_WIDTH-1:3]);
   end
 
@@ -126,9 +125,21 @@ module rex_engine_fetch
     marks_q <= read_marks;
   end
 
-  assign rotation = merge_first - slot_staged[merge_slot][2:0];
+  logic [3:0] tail;
+  logic [4:0] window_end;
+
+  assign tail = slot_tail[merge_slot];
+  assign window_end = {1'b0, tail} + {1'b0, merge_bytes};
+  assign rotation = merge_first - tail[2:0];
   assign merge_data = 64'({read_data, read_data} >> (8 * rotation));
   assign merge_marks = 8'({marks_q, marks_q} >> rotation);
+
+  // Ring positions that take the new bytes
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      merge_window[j] = ((5'(j) >= {1'b0, tail}) && (5'(j) < window_end)) || (5'(j + 16) < window_end);
+    end
+  end
 
   for (genvar s = 0; s < 8; s++) begin : g_merge
     assign merge[s] = merge_valid && (merge_slot == 3'(s));

@@ -17,6 +17,7 @@ module rex_engine_flows
   output logic [COUNT_WIDTH-1:0]           flow_count,
   output logic [OFFSET_WIDTH-1:0]          flow_pointer,
   input  logic                             write_valid,
+  input  logic [CONTEXT_WIDTH-1:0]         write_flow,
   input  logic [3:0]                       write_bytes,
   input  logic [OFFSET_WIDTH-1:0]          write_pointer,
   input  logic                             write_tail,
@@ -59,6 +60,9 @@ module rex_engine_flows
   logic [FLOWS-1:0]                   loaded_q;
 
   logic                               load_now;
+  logic                               popped_q;
+  logic [CONTEXT_WIDTH-1:0]           popped_flow_q;
+  logic                               popped_pad_q;
   logic [CONTEXT_WIDTH-1:0]           candidate_q;
   logic                               capture_q;
   logic [CONTEXT_WIDTH-1:0]           capture_flow_q;
@@ -70,14 +74,29 @@ module rex_engine_flows
   assign flow_pointer = pointer_q[head_flow];
 
   // Table: at most the writer's flow and the label unit's flow change in a cycle, so both new counts are
-  // formed once and each flow only selects
-  logic [COUNT_WIDTH-1:0] pop_bytes;
+  // formed once and each flow only selects. Labeled bytes leave the count a cycle late to keep the label
+  // choice off this path; the count is then briefly high, which only delays a write, and a slot never
+  // unloads within a cycle of taking a label.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped_q <= 1'b0;
+    end else begin
+      popped_q <= pop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    popped_flow_q <= pop_flow;
+    popped_pad_q <= pop_pad;
+  end
+
+  logic [COUNT_WIDTH-1:0]   pop_bytes;
   logic [COUNT_WIDTH-1:0] written_count;
   logic [COUNT_WIDTH-1:0] popped_count;
 
-  assign pop_bytes = pop_pad ? COUNT_WIDTH'(1) : COUNT_WIDTH'(2);
-  assign written_count = flow_count + COUNT_WIDTH'(write_bytes) - ((pop_valid && (pop_flow == head_flow)) ? pop_bytes : '0);
-  assign popped_count = count_q[pop_flow] - pop_bytes;
+  assign pop_bytes = popped_pad_q ? COUNT_WIDTH'(1) : COUNT_WIDTH'(2);
+  assign written_count = count_q[write_flow] + COUNT_WIDTH'(write_bytes) - ((popped_q && (popped_flow_q == write_flow)) ? pop_bytes : '0);
+  assign popped_count = count_q[popped_flow_q] - pop_bytes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,25 +111,25 @@ module rex_engine_flows
           count_q[f] <= '0;
           tail_q[f] <= 1'b0;
         end else begin
-          if (write_valid && (head_flow == CONTEXT_WIDTH'(f))) begin
+          if (write_valid && (write_flow == CONTEXT_WIDTH'(f))) begin
             count_q[f] <= written_count;
-          end else if (pop_valid && (pop_flow == CONTEXT_WIDTH'(f))) begin
+          end else if (popped_q && (popped_flow_q == CONTEXT_WIDTH'(f))) begin
             count_q[f] <= popped_count;
           end
-          if (write_valid && (head_flow == CONTEXT_WIDTH'(f))) begin
+          if (write_valid && (write_flow == CONTEXT_WIDTH'(f))) begin
             tail_q[f] <= write_tail;
-          end else if (end_marked && (head_flow == CONTEXT_WIDTH'(f))) begin
+          end else if (end_marked && (write_flow == CONTEXT_WIDTH'(f))) begin
             tail_q[f] <= 1'b1;
           end
         end
 
-        if (write_valid && (head_flow == CONTEXT_WIDTH'(f))) begin
+        if (write_valid && (write_flow == CONTEXT_WIDTH'(f))) begin
           pointer_q[f] <= write_pointer;
         end
 
         if (restart) begin
           pending_q[f] <= 1'b1;
-        end else if (end_pending && (head_flow == CONTEXT_WIDTH'(f))) begin
+        end else if (end_pending && (write_flow == CONTEXT_WIDTH'(f))) begin
           pending_q[f] <= 1'b1;
         end else if (capture_q && (capture_flow_q == CONTEXT_WIDTH'(f))) begin
           pending_q[f] <= 1'b0;
@@ -127,7 +146,7 @@ module rex_engine_flows
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < FLOWS; f++) begin
-      if (write_valid && (head_flow == CONTEXT_WIDTH'(f))) begin
+      if (write_valid && (write_flow == CONTEXT_WIDTH'(f))) begin
         group_q[f] <= write_group;
       end
     end

@@ -15,13 +15,17 @@ module rex_engine_label
   input  logic [7:0]             slot_leaving,
   input  logic [7:0]             slot_ready,
   input  logic [3:0]             pair_active,
-  input  logic [7:0][1:0]        slot_reserved,
+  input  logic [7:0]             slot_empty_queue,
+  input  logic [7:0]             slot_one_queued,
   input  logic [7:0][7:0]        slot_byte0,
   input  logic [7:0][7:0]        slot_byte1,
   input  logic [7:0]             slot_end,
   input  logic [7:0]             slot_first,
   input  logic [7:0][1:0]        slot_group,
+  input  logic [7:0][CONTEXT_WIDTH-1:0] slot_flow,
   output logic [7:0]             take,
+  output logic [CONTEXT_WIDTH-1:0] take_flow,
+  output logic                   take_pad,
   output logic [7:0]             push,
   output logic [LABEL_WIDTH-1:0] push_label,
   output logic                   push_first,
@@ -50,38 +54,41 @@ module rex_engine_label
     for (int s = 0; s < 8; s++) begin
       eligible[s] = slot_valid[s] && !slot_loading[s] && !slot_leaving[s] && slot_ready[s];
       is_active[s] = (pair_active[s/2] == 1'(s % 2));
-      standby[s] = eligible[s] && !is_active[s] && (slot_reserved[s] == 2'd0);
+      standby[s] = eligible[s] && !is_active[s] && slot_empty_queue[s];
     end
     for (int k = 0; k < 4; k++) begin
-      urgent[k] = eligible[2*k + pair_active[k]] && (slot_reserved[2*k + pair_active[k]] == 2'd0);
-      refill[k] = eligible[2*k + pair_active[k]] && (slot_reserved[2*k + pair_active[k]] == 2'd1);
+      urgent[k] = eligible[2*k + pair_active[k]] && slot_empty_queue[2*k + pair_active[k]];
+      refill[k] = eligible[2*k + pair_active[k]] && slot_one_queued[2*k + pair_active[k]];
     end
   end
 
-  // Round robin over the pairs
+  // Round robin over the pairs: the first request at or after the pointer, else the first one
   logic [1:0] pointer_q;
   logic [3:0] pair_request;
+  logic [3:0] pair_after;
   logic [3:0] pair_grant;
   logic [7:0] standby_grant;
 
-  assign pair_request = (|urgent) ? urgent : ((|standby) ? 4'd0 : refill);
+  function automatic logic [3:0] lowest4(input logic [3:0] request);
+    lowest4[0] = request[0];
+    lowest4[1] = request[1] && !request[0];
+    lowest4[2] = request[2] && !(|request[1:0]);
+    lowest4[3] = request[3] && !(|request[2:0]);
+  endfunction
 
   always_comb begin
-    pair_grant = '0;
-    for (int i = 3; i >= 0; i--) begin
-      if (pair_request[2'(pointer_q + 2'(i))]) begin
-        pair_grant = '0;
-        pair_grant[2'(pointer_q + 2'(i))] = 1'b1;
-      end
-    end
     standby_grant = '0;
-    for (int s = 7; s >= 0; s--) begin
-      if (standby[s]) begin
-        standby_grant = '0;
-        standby_grant[s] = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      standby_grant[s] = standby[s];
+      for (int t = 0; t < s; t++) begin
+        standby_grant[s] = standby_grant[s] && !standby[t];
       end
     end
   end
+
+  assign pair_request = (|urgent) ? urgent : ((|standby) ? 4'd0 : refill);
+  assign pair_after = pair_request & (4'b1111 << pointer_q);
+  assign pair_grant = (|pair_after) ? lowest4(pair_after) : lowest4(pair_request);
 
   always_comb begin
     take = '0;
@@ -107,8 +114,13 @@ module rex_engine_label
   end
 
   // Map read
-  logic [2:0] taken_slot;
-  logic       map_valid;
+  logic [2:0]               taken_slot;
+  logic [7:0]               taken_byte0;
+  logic [7:0]               taken_byte1;
+  logic                     taken_end;
+  logic                     taken_first;
+  logic [1:0]               taken_group;
+  logic                     map_valid;
   logic [2:0] map_slot;
   logic [7:0] map_byte0;
   logic [7:0] map_byte1;
@@ -118,12 +130,24 @@ module rex_engine_label
 
   always_comb begin
     taken_slot = '0;
+    taken_byte0 = '0;
+    taken_byte1 = '0;
+    taken_end = 1'b0;
+    taken_first = 1'b0;
+    taken_group = '0;
+    take_flow = '0;
     for (int s = 0; s < 8; s++) begin
-      if (take[s]) begin
-        taken_slot = 3'(s);
-      end
+      taken_slot |= {3{take[s]}} & 3'(s);
+      taken_byte0 |= {8{take[s]}} & slot_byte0[s];
+      taken_byte1 |= {8{take[s]}} & slot_byte1[s];
+      taken_end |= take[s] && slot_end[s];
+      taken_first |= take[s] && slot_first[s];
+      taken_group |= {2{take[s]}} & slot_group[s];
+      take_flow |= {CONTEXT_WIDTH{take[s]}} & slot_flow[s];
     end
   end
+
+  assign take_pad = taken_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,11 +159,11 @@ module rex_engine_label
 
   always_ff @(posedge clk) begin
     map_slot <= taken_slot;
-    map_byte0 <= slot_byte0[taken_slot];
-    map_byte1 <= slot_end[taken_slot] ? 8'd0 : slot_byte1[taken_slot];
-    map_pad <= slot_end[taken_slot];
-    map_first <= slot_first[taken_slot];
-    map_group <= slot_group[taken_slot];
+    map_byte0 <= taken_byte0;
+    map_byte1 <= taken_end ? 8'd0 : taken_byte1;
+    map_pad <= taken_end;
+    map_first <= taken_first;
+    map_group <= taken_group;
   end
 
   rex_sram_256x32 u_map_first (

@@ -73,7 +73,6 @@ module rex_engine_port
   // Read cycle registers
   logic                    read_pair;
   logic                    read_busy;
-  logic                    read_retry;
   logic                    read_aux;
   logic [7:0]              read_bank;
   logic [GROUPS-1:0]       read_start;
@@ -107,10 +106,12 @@ module rex_engine_port
 
   // Completion registers
   logic                    done_q;
+  logic [3:0]              issue_q;
   logic [1:0]              done_slot;
+  logic                    done_fail;
+  logic [23:0]             done_base;
   logic [STATE_WIDTH-1:0]  done_state;
   logic [1:0]              done_mask;
-  logic                    done_first;
   logic                    done_pad;
   logic [7:0]              done_byte0;
   logic [7:0]              done_byte1;
@@ -118,10 +119,6 @@ module rex_engine_port
   logic                    done_error_q;
 
   logic [1:0]              active_q;
-
-  function automatic logic [7:0] bank_of(input logic [2:0] bank);
-    bank_of = 8'd1 << bank;
-  endfunction
 
   // Slot of the pair in its compare cycle
   logic [1:0]              slot;
@@ -170,7 +167,10 @@ module rex_engine_port
   logic [STATE_WIDTH-1:0]  cached_default;
   logic [7:0]              cached_default_bank;
 
+  logic [61:0] entry;
+
   always_comb begin
+    entry = '0;
     cached_next = '0;
     cached_next_bank = '0;
     cached_mask = '0;
@@ -178,18 +178,19 @@ module rex_engine_port
     cached_default_bank = '0;
     cached_has_default = 1'b0;
     for (int e = 0; e < 8; e++) begin
+      entry = cache_word[e];
       tag_hit[e] = cache_valid[e] && cached_stable[e] && (cache_tag[e] == default_state);
       hit_a[e] = tag_hit[e] && cached_match_a[e];
       hit_b[e] = tag_hit[e] && !cached_match_a[e] && cached_match_b[e];
-      cached_next |= {STATE_WIDTH{hit_a[e]}} & cache_word[e][WORD_NEXT_A +: STATE_WIDTH];
-      cached_next |= {STATE_WIDTH{hit_b[e]}} & cache_word[e][WORD_NEXT_B +: STATE_WIDTH];
-      cached_next_bank |= {8{hit_a[e]}} & bank_of(cache_word[e][WORD_NEXT_A +: 3]);
-      cached_next_bank |= {8{hit_b[e]}} & bank_of(cache_word[e][WORD_NEXT_B +: 3]);
-      cached_mask |= {2{hit_a[e]}} & cache_word[e][WORD_MASK_A +: 2];
-      cached_mask |= {2{hit_b[e]}} & cache_word[e][WORD_MASK_B +: 2];
-      cached_default |= {STATE_WIDTH{tag_hit[e]}} & cache_word[e][WORD_DEFAULT +: STATE_WIDTH];
-      cached_default_bank |= {8{tag_hit[e]}} & bank_of(cache_word[e][WORD_DEFAULT +: 3]);
-      cached_has_default |= tag_hit[e] && cache_word[e][WORD_HAS_DEFAULT];
+      cached_next |= {STATE_WIDTH{hit_a[e]}} & entry[WORD_NEXT_A +: STATE_WIDTH];
+      cached_next |= {STATE_WIDTH{hit_b[e]}} & entry[WORD_NEXT_B +: STATE_WIDTH];
+      cached_next_bank |= {8{hit_a[e]}} & (8'd1 << entry[WORD_NEXT_A +: 3]);
+      cached_next_bank |= {8{hit_b[e]}} & (8'd1 << entry[WORD_NEXT_B +: 3]);
+      cached_mask |= {2{hit_a[e]}} & entry[WORD_MASK_A +: 2];
+      cached_mask |= {2{hit_b[e]}} & entry[WORD_MASK_B +: 2];
+      cached_default |= {STATE_WIDTH{tag_hit[e]}} & entry[WORD_DEFAULT +: STATE_WIDTH];
+      cached_default_bank |= {8{tag_hit[e]}} & (8'd1 << entry[WORD_DEFAULT +: 3]);
+      cached_has_default |= tag_hit[e] && entry[WORD_HAS_DEFAULT];
     end
   end
 
@@ -242,19 +243,22 @@ module rex_engine_port
   assign select_second = second_hop;
   assign select_retry = compare_retry;
 
-  assign request = ({8{select_a}} & bank_of(next_a[2:0]))
-                 | ({8{select_b}} & bank_of(next_b[2:0]))
+  logic [STATE_WIDTH-1:0] idle_state;
+
+  assign idle_state = slot_state[slot];
+  assign request = ({8{select_a}} & (8'd1 << next_a[2:0]))
+                 | ({8{select_b}} & (8'd1 << next_b[2:0]))
                  | ({8{select_cached}} & cached_next_bank)
-                 | ({8{select_state}} & bank_of(slot_state[slot][2:0]))
-                 | ({8{select_default}} & bank_of(default_state[2:0]))
+                 | ({8{select_state}} & (8'd1 << idle_state[2:0]))
+                 | ({8{select_default}} & (8'd1 << default_state[2:0]))
                  | ({8{select_second}} & cached_default_bank)
-                 | ({8{select_retry}} & bank_of(compare_address[2:0]))
+                 | ({8{select_retry}} & (8'd1 << compare_address[2:0]))
                  | ({8{aux_valid}} & aux_bank);
 
   assign address = ({STATE_WIDTH{select_a}} & next_a)
                  | ({STATE_WIDTH{select_b}} & next_b)
                  | ({STATE_WIDTH{select_cached}} & cached_next)
-                 | ({STATE_WIDTH{select_state}} & slot_state[slot])
+                 | ({STATE_WIDTH{select_state}} & idle_state)
                  | ({STATE_WIDTH{select_default}} & default_state)
                  | ({STATE_WIDTH{select_second}} & cached_default)
                  | ({STATE_WIDTH{select_retry}} & compare_address)
@@ -279,13 +283,6 @@ module rex_engine_port
   assign result_hops = compare_hops + {1'b0, done_cached || fail_cached};
   assign result_error = (fail_word && has_default) || (fail_cached && cached_has_default);
 
-  for (genvar i = 0; i < 4; i++) begin : g_slot_control
-    assign step_issue[i] = issue_new && (slot == 2'(i));
-    assign step_done[i] = complete && (slot == 2'(i));
-  end
-
-  assign step_state = result_state;
-  assign step_at_start = fail;
 
   // Read cycle: crossbar into the word register, cache label compares for the next compare cycle
   logic [63:0] crossbar;
@@ -300,14 +297,25 @@ module rex_engine_port
     end
   end
 
+  logic [7:0]  match_a_next;
+  logic [7:0]  match_b_next;
+  logic [61:0] compared;
+
+  always_comb begin
+    compared = '0;
+    for (int e = 0; e < 8; e++) begin
+      compared = cache_word[e];
+      match_a_next[e] = (compared[WORD_LABEL_A +: LABEL_WIDTH] == read_label);
+      match_b_next[e] = (compared[WORD_LABEL_B +: LABEL_WIDTH] == read_label);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (((read_busy && !read_retry) || read_aux)) begin
+    if ((read_busy && !lost) || read_aux) begin
       word_q <= crossbar;
     end
-    for (int e = 0; e < 8; e++) begin
-      cached_match_a[e] <= (cache_word[e][WORD_LABEL_A +: LABEL_WIDTH] == read_label);
-      cached_match_b[e] <= (cache_word[e][WORD_LABEL_B +: LABEL_WIDTH] == read_label);
-    end
+    cached_match_a <= match_a_next;
+    cached_match_b <= match_b_next;
     cached_stable <= ~cache_write;
   end
 
@@ -316,7 +324,6 @@ module rex_engine_port
     if (!rst_n) begin
       read_pair <= 1'b1;
       read_busy <= 1'b0;
-      read_retry <= 1'b0;
       read_aux <= 1'b0;
       read_bank <= '0;
       read_start <= '0;
@@ -329,15 +336,14 @@ module rex_engine_port
     end else begin
       read_pair <= compare_pair;
       read_busy <= issue_new || hop_bank || second_hop || compare_retry;
-      read_retry <= (request != 8'd0) && !aux_valid && lost;
       read_aux <= aux_valid && !aux_write;
-      read_bank <= lost ? 8'd0 : request;
+      read_bank <= request;
       read_start <= {GROUPS{select_start}} & GROUPS'(1 << slot_group[slot]);
 
       compare_pair <= read_pair;
       compare_busy <= read_busy;
-      compare_word <= read_busy && !read_retry;
-      compare_retry <= read_retry;
+      compare_word <= read_busy && !lost;
+      compare_retry <= read_busy && lost;
       compare_aux <= read_aux;
 
       for (int k = 0; k < 2; k++) begin
@@ -378,20 +384,26 @@ module rex_engine_port
     compare_insert <= read_insert;
   end
 
-  // Completion stage: message byte count and match record
+  // Completion stage: slot updates, message byte count and match record. The slot sees its label taken
+  // and its step finished a cycle late, in time for the pair's next compare cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q <= 1'b0;
+      issue_q <= '0;
     end else begin
       done_q <= complete;
+      for (int i = 0; i < 4; i++) begin
+        issue_q[i] <= issue_new && (slot == 2'(i));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     done_slot <= slot;
+    done_fail <= fail;
+    done_base <= compare_first ? 24'd0 : slot_count[slot];
     done_state <= result_state;
     done_mask <= result_mask;
-    done_first <= compare_first;
     done_pad <= compare_pad;
     done_byte0 <= compare_byte0;
     done_byte1 <= compare_byte1;
@@ -401,11 +413,23 @@ module rex_engine_port
 
   logic [23:0] message_count;
 
-  assign message_count = (done_first ? 24'd0 : slot_count[done_slot]) + (done_pad ? 24'd1 : 24'd2);
+  // Add one or two bytes: each bit above the added one flips when every bit between them is set. Written
+  // as wide ANDs, so synthesis builds no carry chain here.
+  always_comb begin
+    message_count[0] = done_base[0] ^ done_pad;
+    for (int i = 1; i < 24; i++) begin
+      message_count[i] = done_base[i] ^ (&(done_base | ~(24'((1 << i) - 1) & (done_pad ? 24'hffffff : 24'hfffffe))));
+    end
+  end
 
   for (genvar i = 0; i < 4; i++) begin : g_count
     assign count_write[i] = done_q && (done_slot == 2'(i));
   end
+
+  assign step_issue = issue_q;
+  assign step_done = count_write;
+  assign step_state = done_state;
+  assign step_at_start = done_fail;
 
   assign count_value = message_count;
 

@@ -29,9 +29,9 @@ module rex_engine_slot
 
   // Byte fetch
   input  logic                     fetch_issue,
-  input  logic [3:0]               fetch_bytes,
   input  logic                     fetch_merge,
   input  logic [3:0]               merge_bytes,
+  input  logic [15:0]              merge_window,
   input  logic [63:0]              merge_data,
   input  logic [7:0]               merge_marks,
 
@@ -65,6 +65,7 @@ module rex_engine_slot
   output logic [23:0]              message_count,
   output logic                     next_first,
   output logic [4:0]               staged,
+  output logic [3:0]               tail,
   output logic [7:0]               head_byte0,
   output logic [7:0]               head_byte1,
   output logic                     head_end,
@@ -72,7 +73,9 @@ module rex_engine_slot
   output logic [COUNT_WIDTH-1:0]   unfetched,
   output logic [OFFSET_WIDTH-1:0]  fetch_offset,
   output logic                     fetching,
-  output logic [1:0]               reserved,
+  output logic [3:0]               fetch_size,
+  output logic                     empty_queue,
+  output logic                     one_queued,
   output logic                     queue_valid,
   output logic [LABEL_WIDTH-1:0]   queue_label,
   output logic                     queue_first,
@@ -107,51 +110,46 @@ module rex_engine_slot
   logic [1:0]                  reserved_q;
   logic [STEP_COUNT_WIDTH-1:0] steps_q;
 
-  // Staging: merge the fetched word, then drop the labeled bytes
+  // Staging ring: a fetched word lands behind the staged bytes, each byte behind its own clock gate, and
+  // labeled bytes leave by moving the ring's first position
+  logic [3:0]       first_q;
   logic [1:0]       pop;
   logic [4:0]       merge_end;
-  logic [15:0][7:0] merged_byte;
-  logic [15:0]      merged_mark;
-  logic [15:0][7:0] shifted_byte;
-  logic [15:0]      shifted_mark;
   logic [4:0]       staged_next;
   logic [4:0]       remaining;
   logic             end_here;
   logic             end_staged;
   logic             end_consumed;
-  logic [4:0]       end_position;
+  logic [3:0]       end_position;
+  logic [3:0]       second;
 
-  assign pop = label_take ? (mark_q[0] ? 2'd1 : 2'd2) : 2'd0;
+  assign second = first_q + 4'd1;
+  assign pop = label_take ? (mark_q[first_q] ? 2'd1 : 2'd2) : 2'd0;
   assign merge_end = staged_q + {1'b0, merge_bytes};
 
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      if (fetch_merge && (5'(j) >= staged_q) && (5'(j) < merge_end)) begin
-        merged_byte[j] = merge_data[8*(j%8) +: 8];
-        merged_mark[j] = merge_marks[j%8];
-      end else begin
-        merged_byte[j] = byte_q[j];
-        merged_mark[j] = mark_q[j];
-      end
+  for (genvar j = 0; j < 16; j++) begin : g_byte
+    logic       byte_clock;
+    logic [7:0] value_q;
+
+    rex_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fetch_merge && merge_window[j]),
+      .test_enable (scan_en),
+      .clk_gated   (byte_clock)
+    );
+
+    always_ff @(posedge byte_clock) begin
+      value_q <= merge_data[8*(j%8) +: 8];
     end
+
+    assign byte_q[j] = value_q;
   end
 
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      if (pop == 2'd2 && j < 14) begin
-        shifted_byte[j] = merged_byte[j+2];
-        shifted_mark[j] = merged_mark[j+2];
-      end else if (pop == 2'd1 && j < 15) begin
-        shifted_byte[j] = merged_byte[j+1];
-        shifted_mark[j] = merged_mark[j+1];
-      end else begin
-        shifted_byte[j] = merged_byte[j];
-        shifted_mark[j] = merged_mark[j];
-      end
-    end
-  end
+  // The label choice arrives late, so both counts are formed ahead and it only selects
+  logic [4:0] staged_base;
 
-  assign staged_next = (fetch_merge ? merge_end : staged_q) - {3'b000, pop};
+  assign staged_base = fetch_merge ? merge_end : staged_q;
+  assign staged_next = label_take ? (mark_q[first_q] ? staged_base - 5'd1 : staged_base - 5'd2) : staged_base;
 
   // Late message end. The writer holds it back while a fetch is in flight, so the flow's last byte is
   // either still in the buffer (its end mark is written there), staged here, or already labeled.
@@ -159,14 +157,25 @@ module rex_engine_slot
   assign end_here = deliver && deliver_end && !loading_q && (unfetched_q == '0);
   assign end_staged = end_here && (remaining != 5'd0);
   assign end_consumed = (end_here && (remaining == 5'd0)) || (deliver && deliver_end && loading_q && (capture_bytes == '0));
-  assign end_position = remaining - 5'd1;
+  assign end_position = first_q + staged_q[3:0] - 4'd1;
 
   always_ff @(posedge clk) begin
-    byte_q <= shifted_byte;
     for (int j = 0; j < 16; j++) begin
-      mark_q[j] <= shifted_mark[j] || (end_staged && (end_position == 5'(j)));
+      if (fetch_merge && merge_window[j]) begin
+        mark_q[j] <= merge_marks[j%8];
+      end else if (end_staged && (end_position == 4'(j))) begin
+        mark_q[j] <= 1'b1;
+      end
     end
   end
+
+  // Next fetch: to the end of the buffer word, at most the bytes not yet fetched
+  logic [3:0] fetch_bytes;
+  logic [3:0] word_room;
+
+  assign word_room = 4'd8 - {1'b0, fetch_offset_q[2:0]};
+  assign fetch_bytes = (unfetched_q < COUNT_WIDTH'(word_room)) ? 4'(unfetched_q) : word_room;
+  assign fetch_size = fetch_bytes;
 
   // Occupancy, fetch bookkeeping and flags
   always_ff @(posedge clk) begin
@@ -175,6 +184,7 @@ module rex_engine_slot
       loading_q <= 1'b0;
       leaving_q <= 1'b0;
       staged_q <= '0;
+      first_q <= '0;
       unfetched_q <= '0;
       fetching_q <= 1'b0;
       queued_q <= '0;
@@ -191,6 +201,10 @@ module rex_engine_slot
         valid_q <= 1'b0;
       end
 
+      if (label_take) begin
+        first_q <= first_q + {2'b00, pop};
+      end
+
       if (loading_q) begin
         staged_q <= '0;
         unfetched_q <= capture_bytes + (deliver ? COUNT_WIDTH'(deliver_bytes) : '0);
@@ -200,7 +214,7 @@ module rex_engine_slot
         staged_q <= staged_next;
         unfetched_q <= unfetched_q + (deliver ? COUNT_WIDTH'(deliver_bytes) : '0) - (fetch_issue ? COUNT_WIDTH'(fetch_bytes) : '0);
         if (label_take) begin
-          next_first_q <= mark_q[0] || mark_q[1] || end_consumed;
+          next_first_q <= mark_q[first_q] || mark_q[second] || end_consumed;
         end else if (end_consumed) begin
           next_first_q <= 1'b1;
         end
@@ -280,15 +294,15 @@ module rex_engine_slot
 
   // Label queue: two entries, each behind its own clock gate
   logic [1:0] entry_write;
-  logic       tail;
+  logic       free_entry;
 
-  assign tail = head_q ^ queued_q[0];
+  assign free_entry = head_q ^ queued_q[0];
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic                   entry_clock;
     logic [ENTRY_WIDTH-1:0] entry_value;
 
-    assign entry_write[e] = label_push && (tail == 1'(e));
+    assign entry_write[e] = label_push && (free_entry == 1'(e));
 
     rex_clock_gate u_gate (
       .clk         (clk),
@@ -315,14 +329,16 @@ module rex_engine_slot
   assign message_count = count_q;
   assign next_first = next_first_q;
   assign staged = staged_q;
-  assign head_byte0 = byte_q[0];
-  assign head_byte1 = byte_q[1];
-  assign head_end = mark_q[0];
-  assign label_ready = (staged_q >= 5'd2) || ((staged_q == 5'd1) && mark_q[0]);
+  assign head_byte0 = byte_q[first_q];
+  assign head_byte1 = byte_q[second];
+  assign head_end = mark_q[first_q];
+  assign label_ready = (staged_q >= 5'd2) || ((staged_q == 5'd1) && mark_q[first_q]);
+  assign tail = first_q + staged_q[3:0];
   assign unfetched = unfetched_q;
   assign fetch_offset = fetch_offset_q;
   assign fetching = fetching_q;
-  assign reserved = reserved_q;
+  assign empty_queue = (reserved_q == 2'd0) || ((reserved_q == 2'd1) && step_issue);
+  assign one_queued = ((reserved_q == 2'd1) && !step_issue) || ((reserved_q == 2'd2) && step_issue);
   assign queue_valid = (queued_q != 2'd0);
   assign {queue_byte1, queue_byte0, queue_pad, queue_first, queue_label} = entry_q[head_q];
 

@@ -30,6 +30,7 @@ module rex_engine_writer
   input  logic [COUNT_WIDTH-1:0]               flow_count,
   input  logic [OFFSET_WIDTH-1:0]              flow_pointer,
   output logic                                 write_valid,
+  output logic [CONTEXT_WIDTH-1:0]             write_flow,
   output logic [3:0]                           write_bytes,
   output logic [OFFSET_WIDTH-1:0]              write_pointer,
   output logic                                 write_tail,
@@ -41,6 +42,8 @@ module rex_engine_writer
   input  logic [7:0]                           slot_valid,
   input  logic [7:0][CONTEXT_WIDTH-1:0]        slot_flow,
   input  logic [7:0]                           slot_fetching,
+  input  logic [7:0]                           slot_issue,
+  output logic [7:0]                           hold,
   output logic [7:0]                           deliver,
   output logic [3:0]                           deliver_bytes,
   output logic [1:0]                           deliver_group,
@@ -60,23 +63,9 @@ module rex_engine_writer
   localparam int BEAT_WIDTH = 128 + 5 + 1 + 2 + CONTEXT_WIDTH;
   localparam int ENTRIES = 4;
 
-  // Port register
-  logic                     port_valid;
-  logic [BEAT_WIDTH-1:0]    port_beat;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_valid <= 1'b0;
-    end else begin
-      port_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    port_beat <= {in_data, in_count, in_last, in_group, in_context};
-  end
-
-  // Queue
+  // Queue. Its entries are the port registers: the free entry that the write index points at takes the
+  // port every cycle, and a beat is kept by moving the index. A beat never arrives while all four entries
+  // are taken, because the queue holds every beat sent against a credit.
   logic [ENTRIES-1:0][BEAT_WIDTH-1:0] entry_q;
   logic [1:0]                         write_index;
   logic [1:0]                         read_index;
@@ -89,13 +78,13 @@ module rex_engine_writer
 
     rex_clock_gate u_gate (
       .clk         (clk),
-      .enable      (port_valid && (write_index == 2'(e))),
+      .enable      ((write_index == 2'(e)) && (queued != 3'(ENTRIES))),
       .test_enable (scan_en),
       .clk_gated   (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      beat_q <= port_beat;
+      beat_q <= {in_data, in_count, in_last, in_group, in_context};
     end
 
     assign entry_q[e] = beat_q;
@@ -107,13 +96,13 @@ module rex_engine_writer
       read_index <= '0;
       queued <= '0;
     end else begin
-      write_index <= write_index + {1'b0, port_valid};
+      write_index <= write_index + {1'b0, in_valid};
       read_index <= read_index + {1'b0, pop};
-      queued <= queued + {2'b00, port_valid} - {2'b00, pop};
+      queued <= queued + {2'b00, in_valid} - {2'b00, pop};
     end
   end
 
-  assign held = queued + {2'b00, port_valid};
+  assign held = queued;
 
   // Head beat
   logic [127:0]             head_data;
@@ -124,21 +113,13 @@ module rex_engine_writer
 
   assign {head_data, head_count, head_last, head_group, head_flow} = entry_q[read_index];
 
-  // Owner slot of the head flow
-  logic [7:0] owned;
-  logic       owner_fetching;
-
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      owned[s] = slot_valid[s] && (slot_flow[s] == head_flow);
-    end
-  end
-
-  assign owner_fetching = |(owned & slot_fetching);
-
-  // Chunk: bytes up to the end of the region word, the beat and the free space
+  // Chunk: bytes up to the end of the region word, the beat and the free space. The word written in the
+  // previous cycle is not yet in the flow table, so its count and pointer are forwarded.
   logic                     work;
   logic                     empty;
+  logic                     forward;
+  logic [COUNT_WIDTH-1:0]   count;
+  logic [OFFSET_WIDTH-1:0]  pointer;
   logic [COUNT_WIDTH-1:0]   free;
   logic [2:0]               first;
   logic [3:0]               room;
@@ -148,11 +129,32 @@ module rex_engine_writer
   logic                     finish;
   logic                     late;
   logic                     skip;
+  logic [7:0]               owned;
+  logic                     owner_fetching;
+
+  logic                     stage_chunk;
+  logic                     stage_late;
+  logic [CONTEXT_WIDTH-1:0] stage_flow;
+  logic [COUNT_WIDTH-1:0]   stage_count;
+  logic [OFFSET_WIDTH-1:0]  stage_pointer;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      owned[s] = slot_valid[s] && (slot_flow[s] == head_flow);
+    end
+  end
+
+  // A late end waits while the owner slot fetches, so the slot finds the flow's last byte staged or
+  // still in the buffer
+  assign owner_fetching = |(owned & (slot_fetching | slot_issue));
 
   assign work = allow && (queued != 3'd0);
   assign empty = (head_count == 5'd0);
-  assign free = COUNT_WIDTH'(REGION_BYTES) - flow_count;
-  assign first = flow_pointer[2:0];
+  assign forward = stage_chunk && (stage_flow == head_flow);
+  assign count = forward ? stage_count : flow_count;
+  assign pointer = forward ? stage_pointer : flow_pointer;
+  assign free = COUNT_WIDTH'(REGION_BYTES) - count;
+  assign first = pointer[2:0];
   assign room = 4'd8 - {1'b0, first};
   assign remain = head_count - offset_q;
 
@@ -173,6 +175,9 @@ module rex_engine_writer
   assign pop = finish || late || skip;
   assign beat_done = pop;
 
+  // The owner of a pending late end stays loaded until the end has reached it
+  assign hold = (owned & {8{work && empty && head_last}}) | deliver & {8{deliver_end}};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offset_q <= '0;
@@ -183,33 +188,53 @@ module rex_engine_writer
     end
   end
 
-  // Data and mask of the region word
+  // Region word, marks and flow table update, registered
   logic [63:0]             chunk_bytes;
-  logic [7:0]              byte_mask;
-  logic [7:0]              last_mark;
   logic [COUNT_WIDTH-1:0]  pointer_end;
   logic [OFFSET_WIDTH-1:0] previous;
   logic [7:0]              buffer_bytes;
+  logic [2:0]              stage_first;
+  logic                    stage_tail;
+  logic                    stage_marked;
+  logic [1:0]              stage_group;
+  logic [3:0]              stage_bytes;
 
   assign chunk_bytes = 64'(head_data >> (8 * offset_q));
-  assign byte_mask = 8'(((9'd1 << bytes) - 9'd1) << first);
-  assign last_mark = (finish && head_last) ? 8'(9'd1 << (first + 3'(bytes - 4'd1))) : 8'd0;
-  assign pointer_end = COUNT_WIDTH'(flow_pointer) + COUNT_WIDTH'(bytes);
-  assign previous = flow_pointer - 1'b1;
+  assign pointer_end = COUNT_WIDTH'(pointer) + COUNT_WIDTH'(bytes);
+  assign previous = pointer - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_write <= 1'b0;
+      stage_chunk <= 1'b0;
+      stage_late <= 1'b0;
     end else begin
-      buffer_write <= chunk;
+      stage_chunk <= chunk;
+      stage_late <= late;
     end
   end
 
   always_ff @(posedge clk) begin
-    buffer_word <= 7'(head_flow * REGION_WORDS) + 7'(flow_pointer[OFFSET_WIDTH-1:3]);
+    stage_flow <= head_flow;
+    stage_count <= count + COUNT_WIDTH'(bytes);
+    stage_pointer <= (pointer_end == COUNT_WIDTH'(REGION_BYTES)) ? '0 : OFFSET_WIDTH'(pointer_end);
+    stage_tail <= finish && head_last;
+    stage_marked <= (count != '0);
+    stage_group <= head_group;
+    stage_bytes <= bytes;
+    buffer_word <= 7'(head_flow * REGION_WORDS) + 7'(pointer[OFFSET_WIDTH-1:3]);
     buffer_data <= 64'({chunk_bytes, chunk_bytes} << (8 * first) >> 64);
-    buffer_bytes <= byte_mask;
+    stage_first <= chunk ? first : previous[2:0];
+    mark_word <= 7'(head_flow * REGION_WORDS) + 7'(chunk ? pointer[OFFSET_WIDTH-1:3] : previous[OFFSET_WIDTH-1:3]);
   end
+
+  // Byte masks decoded in the write cycle
+  logic [7:0] stage_end;
+
+  assign buffer_bytes = 8'(((9'd1 << stage_bytes) - 9'd1) << stage_first);
+  assign stage_end = 8'(9'd1 << (stage_first + 3'(stage_bytes - 4'd1)));
+  assign mark_mask = stage_chunk ? buffer_bytes : 8'(9'd1 << stage_first);
+  assign mark_value = stage_chunk ? (stage_tail ? stage_end : 8'd0) : 8'hff;
+  assign buffer_write = stage_chunk;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -217,25 +242,30 @@ module rex_engine_writer
     end
   end
 
-  // End marks are written at once, so a fetch chosen in the next cycle reads them
-  assign mark_write = chunk || (late && (flow_count != '0));
-  assign mark_word = 7'(head_flow * REGION_WORDS) + 7'(chunk ? flow_pointer[OFFSET_WIDTH-1:3] : previous[OFFSET_WIDTH-1:3]);
-  assign mark_mask = chunk ? byte_mask : 8'(9'd1 << previous[2:0]);
-  assign mark_value = chunk ? last_mark : 8'hff;
+  assign mark_write = stage_chunk || (stage_late && stage_marked);
 
   // Flow table and owner slot
-  assign write_valid = chunk;
-  assign write_bytes = bytes;
-  assign write_pointer = (pointer_end == COUNT_WIDTH'(REGION_BYTES)) ? '0 : OFFSET_WIDTH'(pointer_end);
-  assign write_tail = finish && head_last;
-  assign write_group = head_group;
-  assign end_marked = late && (flow_count != '0);
-  assign end_pending = late && (flow_count == '0) && !(|owned);
+  logic [7:0] owner;
 
-  assign deliver = owned & {8{chunk || late}};
-  assign deliver_bytes = chunk ? bytes : 4'd0;
-  assign deliver_group = head_group;
-  assign deliver_end = late;
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      owner[s] = slot_valid[s] && (slot_flow[s] == stage_flow);
+    end
+  end
+
+  assign write_valid = stage_chunk;
+  assign write_flow = stage_flow;
+  assign write_bytes = stage_bytes;
+  assign write_pointer = stage_pointer;
+  assign write_tail = stage_tail;
+  assign write_group = stage_group;
+  assign end_marked = stage_late && stage_marked;
+  assign end_pending = stage_late && !stage_marked && !(|owner);
+
+  assign deliver = owner & {8{stage_chunk || stage_late}};
+  assign deliver_bytes = stage_chunk ? stage_bytes : 4'd0;
+  assign deliver_group = stage_group;
+  assign deliver_end = stage_late;
 
   // Credits: four after reset, then one for every beat written
   logic [2:0] owed_q;
