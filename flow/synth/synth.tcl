@@ -123,3 +123,30 @@ puts $report [format "%-28s %9.1f%%" "RVT share of cells" [expr {100.0 * $rvt / 
 close $report
 
 write_verilog -noexpr -noattr -nohex -nodec $::env(OUTPUT)
+
+# Hardened blocks are instantiated without parameters. The frontend leaves the
+# package's values on the black box cells, which OpenSTA cannot read, so drop them.
+if {[string trim $::env(SYNTH_BLACKBOXES)] ne ""} {
+  set file [open $::env(OUTPUT)]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set skipping ""
+  foreach line $lines {
+    if {$skipping ne ""} {
+      if {[regexp {^\s*\) (\S+ \()$} $line -> rest]} {
+        lappend kept "  $skipping $rest"
+        set skipping ""
+      }
+      continue
+    }
+    if {[regexp {^\s*(\S+) #\($} $line -> module] && $module in $::env(SYNTH_BLACKBOXES)} {
+      set skipping $module
+      continue
+    }
+    lappend kept $line
+  }
+  set file [open $::env(OUTPUT) w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+}
