@@ -294,9 +294,9 @@ module rex_engine
   end
 
   // A drained slot leaves once its steps are done, unless a late message end is on its way to it
-  logic [7:0] unload_request;
+  logic [7:0] unload_ready;
 
-  assign unload_request = slot_drained & ~slot_inflight & ~writer_hold;
+  assign unload_ready = slot_drained & ~slot_inflight;
 
   // Flow table and scheduler
   logic [CONTEXT_WIDTH-1:0] taken_flow;
@@ -327,7 +327,8 @@ module rex_engine
     .slot_state     (slot_state),
     .slot_count     (slot_count),
     .slot_first     (slot_next_first),
-    .unload_request (unload_request),
+    .unload_ready   (unload_ready),
+    .unload_hold    (writer_hold),
     .load           (slot_load),
     .load_flow      (load_flow),
     .unload         (slot_unload),
@@ -370,7 +371,6 @@ module rex_engine
     .slot_valid    (slot_valid),
     .slot_flow     (slot_flow),
     .slot_fetching (slot_fetching),
-    .slot_issue    (fetch_issue),
     .hold          (writer_hold),
     .deliver       (deliver),
     .deliver_bytes (deliver_bytes),
@@ -431,7 +431,11 @@ module rex_engine
     .read_enable    (buffer_read),
     .read_word      (buffer_read_word),
     .read_data      (buffer_read_data),
-    .read_marks     (read_marks)
+    .read_marks     (read_marks),
+    .mark_write     (mark_write),
+    .mark_word      (mark_word),
+    .mark_mask      (mark_mask),
+    .mark_value     (mark_value)
   );
 
   // Label unit and class maps

@@ -30,7 +30,11 @@ module rex_engine_fetch
   output logic                                 read_enable,
   output logic [6:0]                           read_word,
   input  logic [63:0]                          read_data,
-  input  logic [7:0]                           read_marks
+  input  logic [7:0]                           read_marks,
+  input  logic                                 mark_write,
+  input  logic [6:0]                           mark_word,
+  input  logic [7:0]                           mark_mask,
+  input  logic [7:0]                           mark_value
 );
 
   // Choice: fewer than two staged bytes first, then fewer than four, then any
@@ -103,6 +107,11 @@ module rex_engine_fetch
 
   assign read_enable = read_valid;
 
+  // A mark written in the cycle its row is read reaches the merge anyway
+  logic mark_forward;
+
+  assign mark_forward = mark_write && (mark_word == read_word);
+
   // Merge
   logic       merge_valid;
   logic [2:0] merge_slot;
@@ -122,7 +131,7 @@ module rex_engine_fetch
     merge_slot <= read_slot;
     merge_first <= read_first;
     merge_bytes <= read_bytes;
-    marks_q <= read_marks;
+    marks_q <= read_marks | (mark_forward ? (mark_mask & mark_value) : 8'd0);
   end
 
   logic [3:0] tail;

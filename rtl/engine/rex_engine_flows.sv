@@ -36,7 +36,8 @@ module rex_engine_flows
   input  logic [7:0][STATE_WIDTH-1:0]      slot_state,
   input  logic [7:0][23:0]                 slot_count,
   input  logic [7:0]                       slot_first,
-  input  logic [7:0]                       unload_request,
+  input  logic [7:0]                       unload_ready,
+  input  logic [7:0]                       unload_hold,
   output logic [7:0]                       load,
   output logic [CONTEXT_WIDTH-1:0]         load_flow,
   output logic [7:0]                       unload,
@@ -235,22 +236,30 @@ module rex_engine_flows
   assign load = {8{load_now}} & choice;
   assign load_flow = candidate_q;
 
-  // Unload, one slot a cycle
+  // Unload, one slot a cycle. The slot is chosen a cycle ahead and checked again when it leaves, so the
+  // writer's hold on it only gates the final step.
+  logic [7:0] unload_choice_q;
+  logic [7:0] unload_pick;
+
   always_comb begin
-    unload = '0;
-    for (int s = 7; s >= 0; s--) begin
-      if (unload_request[s]) begin
-        unload = '0;
-        unload[s] = 1'b1;
+    unload_pick = '0;
+    for (int s = 0; s < 8; s++) begin
+      unload_pick[s] = unload_ready[s] && !unload_choice_q[s];
+      for (int t = 0; t < s; t++) begin
+        unload_pick[s] = unload_pick[s] && !(unload_ready[t] && !unload_choice_q[t]);
       end
     end
   end
+
+  assign unload = unload_choice_q & unload_ready & ~unload_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_q <= 1'b0;
       store_q <= 1'b0;
+      unload_choice_q <= '0;
     end else begin
+      unload_choice_q <= unload_pick;
       capture_q <= load_now;
       store_q <= |unload;
     end
@@ -259,7 +268,7 @@ module rex_engine_flows
   always_ff @(posedge clk) begin
     capture_flow_q <= candidate_q;
     for (int s = 0; s < 8; s++) begin
-      if (unload[s]) begin
+      if (unload_choice_q[s]) begin
         store_flow_q <= slot_flow[s];
         store_word_q <= {slot_first[s], slot_count[s], slot_state[s]};
       end

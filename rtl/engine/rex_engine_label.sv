@@ -1,7 +1,7 @@
 // Label unit: one label a cycle from a slot's next two bytes through both class maps.
 // A slot is served when it holds a complete step and has room in its label queue. Active slots with an
-// empty queue come first, in round-robin order of their pairs, then standby slots without a label, then
-// active slots that hold one label. The bytes leave the slot when they are taken, and the label reaches
+// empty queue come first, then active slots that hold one label, both in round-robin order of their
+// pairs, and then standby slots without a label. The bytes leave the slot when they are taken, and the label reaches
 // the slot's queue two cycles later.
 module rex_engine_label
   import rex_pkg::*;
@@ -86,7 +86,7 @@ module rex_engine_label
     end
   end
 
-  assign pair_request = (|urgent) ? urgent : ((|standby) ? 4'd0 : refill);
+  assign pair_request = (|urgent) ? urgent : refill;
   assign pair_after = pair_request & (4'b1111 << pointer_q);
   assign pair_grant = (|pair_after) ? lowest4(pair_after) : lowest4(pair_request);
 

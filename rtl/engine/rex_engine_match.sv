@@ -22,9 +22,9 @@ module rex_engine_match
 
   localparam int DEPTH = 16;
   localparam int WIDTH = STORED_WIDTH;
-  // Steps issue only while four more records fit besides those in the completion stage, and the flag is a
-  // cycle old, so two more may have arrived since
-  localparam int ROOM_LIMIT = DEPTH - 4 - 2;
+  // Steps issue only while eight more records fit: one step in flight for each of the four stepping slots,
+  // two in the completion stage, and two more that may arrive while the flag is a cycle old
+  localparam int ROOM_LIMIT = DEPTH - 4 - 2 - 2;
 
   logic [3:0]        write_q;
   logic [3:0]        read_q;

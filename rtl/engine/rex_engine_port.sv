@@ -299,7 +299,9 @@ module rex_engine_port
 
   logic [7:0]  match_a_next;
   logic [7:0]  match_b_next;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [61:0] compared;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     compared = '0;
@@ -413,12 +415,26 @@ module rex_engine_port
 
   logic [23:0] message_count;
 
-  // Add one or two bytes: each bit above the added one flips when every bit between them is set. Written
-  // as wide ANDs, so synthesis builds no carry chain here.
+  // Add one or two bytes. Each bit flips when every bit between it and the added one is set; the test is
+  // split into nibbles, so no carry runs through all 24 bits.
+  logic [23:0] addend_mask;
+  logic [4:0]  nibble_full;
+  logic [5:0]  carry_in;
+
+  assign addend_mask = done_pad ? 24'hffffff : 24'hfffffe;
+  assign carry_in[0] = 1'b1;
+
+  for (genvar n = 1; n < 6; n++) begin : g_carry
+    assign carry_in[n] = &nibble_full[n-1:0];
+  end
+
   always_comb begin
+    for (int n = 0; n < 5; n++) begin
+      nibble_full[n] = &(done_base[4*n +: 4] | ~addend_mask[4*n +: 4]);
+    end
     message_count[0] = done_base[0] ^ done_pad;
     for (int i = 1; i < 24; i++) begin
-      message_count[i] = done_base[i] ^ (&(done_base | ~(24'((1 << i) - 1) & (done_pad ? 24'hffffff : 24'hfffffe))));
+      message_count[i] = done_base[i] ^ (carry_in[i/4] && (&(done_base[4*(i/4) +: 4] | ~(addend_mask[4*(i/4) +: 4] & 4'((1 << (i % 4)) - 1)))));
     end
   end
 

@@ -122,9 +122,11 @@ module rex_engine_slot
   logic             end_consumed;
   logic [3:0]       end_position;
   logic [3:0]       second;
+  logic [3:0]       third;
+  logic             head_end_q;
 
   assign second = first_q + 4'd1;
-  assign pop = label_take ? (mark_q[first_q] ? 2'd1 : 2'd2) : 2'd0;
+  assign pop = label_take ? (head_end_q ? 2'd1 : 2'd2) : 2'd0;
   assign merge_end = staged_q + {1'b0, merge_bytes};
 
   for (genvar j = 0; j < 16; j++) begin : g_byte
@@ -149,23 +151,42 @@ module rex_engine_slot
   logic [4:0] staged_base;
 
   assign staged_base = fetch_merge ? merge_end : staged_q;
-  assign staged_next = label_take ? (mark_q[first_q] ? staged_base - 5'd1 : staged_base - 5'd2) : staged_base;
+  assign staged_next = label_take ? (head_end_q ? staged_base - 5'd1 : staged_base - 5'd2) : staged_base;
 
   // Late message end. The writer holds it back while a fetch is in flight, so the flow's last byte is
   // either still in the buffer (its end mark is written there), staged here, or already labeled.
   assign remaining = staged_q - {3'b000, pop};
-  assign end_here = deliver && deliver_end && !loading_q && (unfetched_q == '0);
+  assign end_here = deliver && deliver_end && !loading_q && !fetching_q && (unfetched_q == '0);
   assign end_staged = end_here && (remaining != 5'd0);
   assign end_consumed = (end_here && (remaining == 5'd0)) || (deliver && deliver_end && loading_q && (capture_bytes == '0));
   assign end_position = first_q + staged_q[3:0] - 4'd1;
 
-  always_ff @(posedge clk) begin
+  // The mark at the ring's first position is kept in its own register, so the label choice does not
+  // wait for a 16-way select
+  logic [15:0] mark_next;
+
+  always_comb begin
     for (int j = 0; j < 16; j++) begin
       if (fetch_merge && merge_window[j]) begin
-        mark_q[j] <= merge_marks[j%8];
+        mark_next[j] = merge_marks[j%8];
       end else if (end_staged && (end_position == 4'(j))) begin
-        mark_q[j] <= 1'b1;
+        mark_next[j] = 1'b1;
+      end else begin
+        mark_next[j] = mark_q[j];
       end
+    end
+  end
+
+  assign third = first_q + 4'd2;
+
+  always_ff @(posedge clk) begin
+    mark_q <= mark_next;
+    if (!label_take) begin
+      head_end_q <= mark_next[first_q];
+    end else if (head_end_q) begin
+      head_end_q <= mark_next[second];
+    end else begin
+      head_end_q <= mark_next[third];
     end
   end
 
@@ -202,7 +223,7 @@ module rex_engine_slot
       end
 
       if (label_take) begin
-        first_q <= first_q + {2'b00, pop};
+        first_q <= head_end_q ? second : third;
       end
 
       if (loading_q) begin
@@ -214,7 +235,7 @@ module rex_engine_slot
         staged_q <= staged_next;
         unfetched_q <= unfetched_q + (deliver ? COUNT_WIDTH'(deliver_bytes) : '0) - (fetch_issue ? COUNT_WIDTH'(fetch_bytes) : '0);
         if (label_take) begin
-          next_first_q <= mark_q[first_q] || mark_q[second] || end_consumed;
+          next_first_q <= head_end_q || mark_q[second] || end_consumed;
         end else if (end_consumed) begin
           next_first_q <= 1'b1;
         end
@@ -331,8 +352,8 @@ module rex_engine_slot
   assign staged = staged_q;
   assign head_byte0 = byte_q[first_q];
   assign head_byte1 = byte_q[second];
-  assign head_end = mark_q[first_q];
-  assign label_ready = (staged_q >= 5'd2) || ((staged_q == 5'd1) && mark_q[first_q]);
+  assign head_end = head_end_q;
+  assign label_ready = (staged_q >= 5'd2) || ((staged_q == 5'd1) && head_end_q);
   assign tail = first_q + staged_q[3:0];
   assign unfetched = unfetched_q;
   assign fetch_offset = fetch_offset_q;

@@ -42,7 +42,6 @@ module rex_engine_writer
   input  logic [7:0]                           slot_valid,
   input  logic [7:0][CONTEXT_WIDTH-1:0]        slot_flow,
   input  logic [7:0]                           slot_fetching,
-  input  logic [7:0]                           slot_issue,
   output logic [7:0]                           hold,
   output logic [7:0]                           deliver,
   output logic [3:0]                           deliver_bytes,
@@ -144,9 +143,9 @@ module rex_engine_writer
     end
   end
 
-  // A late end waits while the owner slot fetches, so the slot finds the flow's last byte staged or
-  // still in the buffer
-  assign owner_fetching = |(owned & (slot_fetching | slot_issue));
+  // A late end waits while the owner slot has a fetch in flight. A fetch chosen in the same cycle reads
+  // the end mark through the fetch unit's forward, and the slot leaves the end to the mark.
+  assign owner_fetching = |(owned & slot_fetching);
 
   assign work = allow && (queued != 3'd0);
   assign empty = (head_count == 5'd0);
@@ -158,18 +157,17 @@ module rex_engine_writer
   assign room = 4'd8 - {1'b0, first};
   assign remain = head_count - offset_q;
 
-  always_comb begin
-    bytes = room;
-    if (remain < {1'b0, bytes}) begin
-      bytes = remain[3:0];
-    end
-    if (free < COUNT_WIDTH'(bytes)) begin
-      bytes = 4'(free);
-    end
-  end
+  // The beat's last chunk is known from the same compares that size the chunk
+  logic fits_room;
+  logic fits_free;
+  logic room_first;
 
-  assign chunk = work && !empty && (bytes != 4'd0);
-  assign finish = chunk && ((offset_q + {1'b0, bytes}) == head_count);
+  assign fits_room = (remain <= {1'b0, room});
+  assign fits_free = (COUNT_WIDTH'(remain) <= free);
+  assign room_first = (COUNT_WIDTH'(room) <= free);
+  assign bytes = (fits_room && fits_free) ? remain[3:0] : (room_first ? room : 4'(free));
+  assign chunk = work && !empty && (free != '0);
+  assign finish = chunk && fits_room && fits_free;
   assign late = work && empty && head_last && !owner_fetching;
   assign skip = work && empty && !head_last;
   assign pop = finish || late || skip;
