@@ -6,15 +6,20 @@ module rex_record_buffer
   input  logic                    rst_n,
   input  logic                    test_enable,
   input  logic                    write,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [RECORD_WIDTH-1:0] write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                    read,
   output logic                    filled,
   output logic [RECORD_WIDTH-1:0] head
 );
 
+  // Context bits at and above CONTEXT_WIDTH are always 0, so they are not stored
+  localparam int STORED_WIDTH = RECORD_CONTEXT + CONTEXT_WIDTH;
+
   logic [2:0]              write_pointer;
   logic [2:0]              read_pointer;
-  logic [RECORD_WIDTH-1:0] entries [MATCH_CREDITS];
+  logic [STORED_WIDTH-1:0] entries [MATCH_CREDITS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -33,7 +38,7 @@ module rex_record_buffer
   for (genvar slot = 0; slot < MATCH_CREDITS; slot++) begin : g_entry
     logic                    entry_enable;
     logic                    entry_clock;
-    logic [RECORD_WIDTH-1:0] entry;
+    logic [STORED_WIDTH-1:0] entry;
 
     assign entry_enable = (write & (write_pointer[1:0] == 2'(slot))) | !rst_n;
 
@@ -45,13 +50,13 @@ module rex_record_buffer
     );
 
     always_ff @(posedge entry_clock) begin
-      entry <= write_data;
+      entry <= write_data[STORED_WIDTH-1:0];
     end
 
     assign entries[slot] = entry;
   end
 
   assign filled = write_pointer != read_pointer;
-  assign head = entries[read_pointer[1:0]];
+  assign head = RECORD_WIDTH'(entries[read_pointer[1:0]]);
 
 endmodule

@@ -1,0 +1,186 @@
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+read_liberty $::env(ENGINE_LIB)
+open_stage
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Synthesis buffers go; repair sizes and buffers from real distances.
+if {$::env(PLACE_REMOVE_BUFFERS)} {
+  remove_buffers
+}
+
+# A buffer at every port
+buffer_ports -inputs -outputs -buffer_cell $::env(PLACE_PORT_BUFFER)
+
+# Instances are spread evenly over the rows inside a box (dbu) and held
+# there through global placement.
+proc hold_in {box members} {
+  lassign $box x0 y0 x1 y1
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $y0 && [$row_box yMax] <= $y1 && [$row_box xMin] <= $x0 && [$row_box xMax] >= $x1} {
+      lappend rows $row
+    }
+  }
+  if {$rows eq {}} {
+    error "no row inside the box $box"
+  }
+  set quota [expr {int(ceil([llength $members] / double([llength $rows])))}]
+  set queue $members
+  foreach row $rows {
+    set row_box [$row getBBox]
+    set start $x0
+    set end $x1
+    set step [[$row getSite] getWidth]
+    set spacing [expr {($end - $start) / $quota}]
+    for {set i 0} {$i < $quota && $queue ne {}} {incr i} {
+      set inst [lindex $queue 0]
+      set x [expr {$start + $i * $spacing}]
+      set x [expr {[$row_box xMin] + $step * int(ceil(($x - [$row_box xMin]) / double($step)))}]
+      if {$x + [[$inst getMaster] getWidth] > $end} {
+        error "instances do not fit in the box $box"
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      set queue [lrange $queue 1 end]
+    }
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+# Engine rows and the spine between them
+set engines {}
+set south_top 0
+set north_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend engines $inst
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  } else {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  }
+}
+
+# Spine registers
+# The registers that drive an ingress or configuration broadcast to several
+# engines stand halfway between the west edge, where beats come in, and the
+# far end of the engines' spine pins, so that neither wire segment is much
+# longer than the other. They are held there while the rest is placed.
+set repeaters {}
+set far_end 0
+foreach inst $engines {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set broadcast 0
+    foreach pattern $::env(PLACE_BROADCAST_PINS) {
+      if {[string match $pattern $pin]} {
+        set broadcast 1
+      }
+    }
+    if {!$broadcast} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set sinks 0
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getMaster] eq [$inst getMaster]} {
+        incr sinks
+      }
+    }
+    if {$sinks < 2} continue
+    # The kit's flops have only QN, so a register may come through an inverter.
+    set driver [net_driver $net]
+    if {$driver ne {} && [string match INV* [[$driver getMaster] getName]]} {
+      lappend repeaters $driver
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq {} || ![string match *DFF* [[$driver getMaster] getName]]} {
+      error "broadcast net [$net getName] is not driven by a register"
+    }
+    lappend repeaters $driver
+    set far_end [expr {max($far_end, [[$iterm getBBox] xMax])}]
+  }
+}
+set repeaters [lsort -unique $repeaters]
+if {$repeaters eq {}} {
+  error "no broadcast from a register to several engines"
+}
+set middle [expr {$far_end / 2}]
+set half_width [expr {round($::env(PLACE_REPEATER_SPAN) * $dbu / 2)}]
+set spine_box [list [expr {$middle - $half_width}] $south_top [expr {$middle + $half_width}] $north_bottom]
+hold_in $spine_box $repeaters
+
+# West strip
+# The hub's registers, the ingress skid among them, stand level with the
+# ingress pins. The merger and the register block stand south of them,
+# toward the match and APB pins at the southwest corner. Their logic
+# follows them during placement.
+proc cells_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found [list [$inst getName] $inst]
+        break
+      }
+    }
+  }
+  if {$found eq {}} {
+    error "no instance matches $patterns"
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+set ingress_low [[$block getDieArea] yMax]
+set ingress_high 0
+foreach bterm [$block getBTerms] {
+  foreach pattern $::env(FLOOR_PINS_INGRESS) {
+    if {[string match $pattern [$bterm getName]]} {
+      foreach bpin [$bterm getBPins] {
+        set ingress_low [expr {min($ingress_low, [[$bpin getBBox] yMin])}]
+        set ingress_high [expr {max($ingress_high, [[$bpin getBBox] yMax])}]
+      }
+    }
+  }
+}
+set west_strip [[$block getDieArea] xMax]
+foreach inst $engines {
+  set west_strip [expr {min($west_strip, [[$inst getBBox] xMin])}]
+}
+set west_strip [expr {$west_strip - round($::env(FLOOR_HALO) * $dbu)}]
+set hub [cells_matching $::env(PLACE_HUB_CELLS)]
+set southwest [cells_matching $::env(PLACE_SOUTHWEST_CELLS)]
+set core [$block getCoreArea]
+hold_in [list [$core xMin] $ingress_low $west_strip $ingress_high] $hub
+hold_in [list [$core xMin] [$core yMin] $west_strip $ingress_low] $southwest
+set held [concat $repeaters $hub $southwest]
+
+puts [format "spine registers: %d, held from %.3f to %.3f um along the spine" [llength $repeaters] \
+  [expr {[lindex $spine_box 0] / $dbu}] [expr {[lindex $spine_box 2] / $dbu}]]
+puts [format "hub: %d, held in the west strip from %.3f to %.3f um" [llength $hub] \
+  [expr {$ingress_low / $dbu}] [expr {$ingress_high / $dbu}]]
+puts [format "merger and registers: %d, held in the west strip below %.3f um" [llength $southwest] \
+  [expr {$ingress_low / $dbu}]]
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
+save_stage
+stage_report 3_1_global

@@ -1,0 +1,194 @@
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/cluster/rows.tcl
+read_liberty $::env(ENGINE_LIB)
+open_stage
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set width [expr {[$die xMax] / $dbu}]
+set height [expr {[$die yMax] / $dbu}]
+lassign [lmap value [find_notch] {expr {$value / $dbu}}] notch_x0 notch_y0 notch_x1 notch_y1
+
+# Bump map
+# A square grid centred on the die. Columns alternate VDD and VSS, starting
+# with VDD in the west. A site over the notch, or within the keep-out of its
+# edges, gets no bump.
+set pitch $::env(PDN_BUMP_PITCH)
+set keepout $::env(PDN_BUMP_KEEPOUT)
+set columns [expr {int(floor($width / $pitch))}]
+set rows [expr {int(floor($height / $pitch))}]
+set grid 0.08
+set bump_x0 [expr {$grid * round(($width - $pitch * ($columns - 1)) / 2 / $grid)}]
+set bump_y0 [expr {$grid * round(($height - $pitch * ($rows - 1)) / 2 / $grid)}]
+set bumps {}
+for {set i 0} {$i < $columns} {incr i} {
+  set x [expr {$bump_x0 + $i * $pitch}]
+  set net [expr {$i % 2 ? "VSS" : "VDD"}]
+  for {set j 0} {$j < $rows} {incr j} {
+    set y [expr {$bump_y0 + $j * $pitch}]
+    set dx [expr {max($notch_x0 - $x, 0, $x - $notch_x1)}]
+    set dy [expr {max($notch_y0 - $y, 0, $y - $notch_y1)}]
+    if {hypot($dx, $dy) <= $keepout} continue
+    lappend bumps [list $net $x $y]
+  }
+}
+
+# Standard-cell grid in the strips and the spine
+# As in the engine: M1 and M2 rails, M5 straps sparse enough for the
+# vertical signal tracks, M6 straps dense. The engines obstruct M1 to M6,
+# so these straps stop at them.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 \
+  -pitch $::env(PDN_M5_PITCH) -offset [expr {$::env(PDN_M5_PITCH) / 2}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 \
+  -pitch $::env(PDN_M6_PITCH) -offset [expr {$::env(PDN_M6_PITCH) / 2}]
+
+# Upper grid
+# M7 runs over everything, the engines included, and meets the engines' M6
+# supply pins and the strips' M6 straps. M8 crosses it. M9 runs only in
+# bands under the bump columns, a band of several straps under each pad,
+# since no single strap may be wider than 2 um. pdngen drops a strap that
+# stands less than about 2 um from its neighbour, and takes a strap's offset
+# at its centre line.
+set m7_pitch $::env(PDN_M7_PITCH)
+add_pdn_stripe -grid top -layer M7 -width $::env(PDN_M7_WIDTH) \
+  -spacing [expr {$m7_pitch / 2 - $::env(PDN_M7_WIDTH)}] -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+set m8_pitch $::env(PDN_M8_PITCH)
+add_pdn_stripe -grid top -layer M8 -width $::env(PDN_M8_WIDTH) \
+  -spacing [expr {$m8_pitch / 2 - $::env(PDN_M8_WIDTH)}] -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+set m9_width $::env(PDN_M9_WIDTH)
+set band $::env(PDN_M9_BAND)
+set band_pitch $::env(PDN_M9_BAND_PITCH)
+set band_offsets {}
+for {set k 0} {$k < $band} {incr k} {
+  set centre [expr {$bump_x0 + ($k - ($band - 1) / 2.0) * $band_pitch}]
+  lappend band_offsets $centre
+  add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$pitch - $m9_width}] \
+    -pitch [expr {2 * $pitch}] -offset $centre
+}
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Engines
+# Their M6 supply pins meet the top's M7 straps; nothing else is added over
+# them.
+set masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend masters [[$inst getMaster] getName]
+  }
+}
+set halo $::env(FLOOR_HALO)
+define_pdn_grid -name engines -macro -cells [lsort -unique $masters] -voltage_domains CORE \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# Supply pins at the bumps
+# Each bump lands on the M9 straps of its band: one pin a strap, as long as
+# the pad, so that sign-off feeds each rail at its bump sites.
+set pad $::env(PDN_BUMP_PAD)
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+  }
+}
+set m9 [[ord::get_db_tech] findLayer M9]
+set sources {}
+foreach bump $bumps {
+  lassign $bump net_name x y
+  set bterm [$block findBTerm $net_name]
+  foreach offset $band_offsets {
+    set centre [expr {$x + $offset - $bump_x0}]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m9 [expr {round(($centre - $m9_width / 2) * $dbu)}] \
+      [expr {round(($y - $pad / 2) * $dbu)}] [expr {round(($centre + $m9_width / 2) * $dbu)}] \
+      [expr {round(($y + $pad / 2) * $dbu)}]
+    $bpin setPlacementStatus FIRM
+    foreach step {-0.25 0 0.25} {
+      lappend sources [list $net_name $centre [expr {$y + $step * $pad}]]
+    }
+  }
+}
+
+# Checks
+# Every bump's pins must lie on metal of its own net, and the straps must
+# stay out of the notch.
+set problems {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire xMax] > [expr {round($notch_x0 * $dbu)}] && [$wire yMax] > [expr {round($notch_y0 * $dbu)}]} {
+        lappend problems "$net_name [[$wire getTechLayer] getName] wire over the notch"
+      }
+    }
+  }
+}
+if {$problems ne {}} {
+  error "power grid:\n[join [lrange [lsort -unique $problems] 0 9] \n]"
+}
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $::env(REPORT_DIR)/2_4_pdn_$net.txt
+}
+
+# Bump map and feed points
+file mkdir $::env(REPORT_DIR)
+set file [open $::env(REPORT_DIR)/2_4_bumps.txt w]
+puts $file "# net x_um y_um"
+foreach bump $bumps {
+  puts $file [format "%s %.3f %.3f" {*}$bump]
+}
+close $file
+set file [open $::env(REPORT_DIR)/2_4_sources.toml w]
+foreach net_name {VDD VSS} {
+  set points {}
+  foreach source $sources {
+    lassign $source name x y
+    if {$name eq $net_name} {
+      lappend points [format {["M9", %.3f, %.3f]} $x $y]
+    }
+  }
+  puts $file "sources.$net_name = \[[join $points {, }]\]"
+}
+close $file
+
+set counts [dict create VDD 0 VSS 0]
+foreach bump $bumps {
+  dict incr counts [lindex $bump 0]
+}
+set lines [list \
+  [format "%-44s %10s" "bump grid" [format "%d x %d at %.1f um" $columns $rows $pitch]] \
+  [format "%-44s %10s um" "first bump" [format "%.3f, %.3f" $bump_x0 $bump_y0]] \
+  [format "%-44s %10d" "VDD bumps" [dict get $counts VDD]] \
+  [format "%-44s %10d" "VSS bumps" [dict get $counts VSS]] \
+  [format "%-44s %10d" "sites dropped at the notch" [expr {$columns * $rows - [llength $bumps]}]] \
+  [format "%-44s %10s" "M7 straps, width at pitch a net" [format "%.3f @ %.2f um" $::env(PDN_M7_WIDTH) $m7_pitch]] \
+  [format "%-44s %10s" "M8 straps, width at pitch a net" [format "%.3f @ %.2f um" $::env(PDN_M8_WIDTH) $m8_pitch]] \
+  [format "%-44s %10s" "M9 bands, straps x width at pitch a net" \
+     [format "%d x %.3f @ %.1f um" $band $m9_width [expr {2 * $pitch}]]]]
+set file [open $::env(REPORT_DIR)/2_4_grid.rpt w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+
+save_stage
+stage_report 2_4_pdn
