@@ -8,8 +8,8 @@ CI_STEP := scripts/ci/step.sh $(CI_STATUS)
 CI_JOBS ?= 3
 CI_CORES ?= 4
 
-# Function checks; mutants join once the bench passes
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# Function checks, mutants included now that the bench passes
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # Flow products that CI judges
 CI_ENGINE_PLACE_GOAL ?= engine-place
