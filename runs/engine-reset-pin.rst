@@ -56,9 +56,17 @@ register beside each engine, so the engine now leaves reset one cycle later.
      - -1.0
      - 60
      - 50.0%
+   * - 21:26
+     - match FIFO limit, writer and slot work (commit 21a63d2)
+     - 38,554
+     - +18.0
+     - 0.0
+     - 0
+     - 49.8%
 
-The worst path is now `u_writer.read_index` to `u_flows.store_word_q`, 22 cells, and the compare loop (bank word
-register to bank address pins) reads -7.9 ps. With `scan_en` timed as an ordinary input rather than held at 0
+At 19:39 the worst path was `u_writer.read_index` to `u_flows.store_word_q`, 22 cells. After the writer and slot
+changes the 21:26 run meets the clock, and its worst path is the compare loop itself, from a port's registered
+default pointer to bank 0's address pins, at +18.0 ps. With `scan_en` timed as an ordinary input rather than held at 0
 the figure is -150 ps, all on the scan enable's fan-out; the clock tree and hold stages have not been run, so
 hold is not measured yet.
 

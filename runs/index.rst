@@ -69,4 +69,23 @@ the die.
      - not run
      - 120.5 x 209.5
      - engine-reset-pin.rst
-__ROWS__
+   * - 21:26
+     - engine
+     - detailed placement
+     - +18.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 120.96 x 211.68
+     - engine-reset-pin.rst
+   * - 21:51
+     - top
+     - detailed placement
+     - -149.9 (functional), -489.3 (scan enable timed)
+     - -10.8
+     - not run
+     - not run
+     - not run
+     - 704.70 x 469.80, notch 234.90 x 234.90
+     - cluster-placed.rst

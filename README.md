@@ -6,7 +6,7 @@ bytes to them, merges their 64-bit match records into one AXI4-Stream, and gives
 for the rule tables and counters. Each engine runs a two-byte-stride DFA with default transitions over 16
 interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![placed engine](runs/engine-placed.png)
+![placed block: eight engines in two rows, the top's logic in the west strip, the notch at the northeast](runs/cluster-placed.png)
 
 The design is **not signed off**. It is placed at both levels; clock trees, routing, the power grid from the
 bumps and the whole sign-off run are still to come (see Status).
@@ -19,6 +19,7 @@ bumps and the whole sign-off run are still to come (see Status).
 | top cells | about 17,000 (estimate) | 31,292 at synthesis (29,400 without buffers) | cluster synthesis, commit 21a63d2 |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
 | engine placed setup WNS, SS, 5% OCV, macros +10%, 30 ps | no worse than -50 ps at placement; 0 at sign-off | +18.0 ps, TNS 0 | 21:26 placement, commit 21a63d2, runs/engine-reset-pin.rst |
+| top placed setup WNS, SS, 5% OCV, 30 ps | 0 at sign-off | -149.9 ps functional (`s_axis_tvalid` fan-out), TNS -10.8 ns with the scan enable timed | 21:51 placement, commit 21a63d2, runs/cluster-placed.rst |
 | engine utilization | 53% | 49.8% placed, 52.8% projected after the tree and repair | 21:26 placement, `scripts/check/floorplan.tcl` |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | 21:26 placement |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | cluster floorplan, commit 21a63d2 |
@@ -45,8 +46,9 @@ Closed so far:
 Open (each miss is listed in signoff/pending once a whole sign-off run has measured it):
 
 - Clock trees, hold repair, routing, GDS and the whole sign-off run at both levels have not been run.
-- The top's scan chains are not stitched yet, and the top placement has one functional path at -95 ps, from the
-  north row's match outputs to the merger (about 750 um).
+- The top's scan chains are not stitched yet, and two functional paths of the placed top miss: `s_axis_tvalid` to
+  the ingress skid's data enables (-150 ps) and the north row's match outputs to the merger (-95 ps, about 750 um).
+  Both need RTL changes, described in runs/cluster-placed.rst.
 - Power and IR drop have not been analysed; the engine grid's own drop is estimated above its 0.6% share.
 - Mutant and coverage runs are not in CI yet.
 - The cell counts are above the specification's estimates at both levels (signoff/pending, limits/cells).
