@@ -168,9 +168,9 @@ Match FIFO and event counts
 A step that takes a transition with a non-zero match mask produces one record. Both ports can finish a matching
 step in one cycle, so the 16-entry match FIFO is built as two banks of eight, for even and odd positions, and
 takes two records a cycle. No record may be dropped, so a full FIFO must stall the steps. The engine lets
-steps issue only while at most 10 records are held, meant to leave room for the four steps in flight and for
-two records that can arrive while the flag is a cycle old, but the testbench shows that this is not enough
-(see Verification). Records leave the engine one a cycle against the merger's four credits.
+steps issue only while at most 8 records are held. That leaves room for one step in flight in each of the four
+stepping slots, two in the completion stage, and two more that can arrive while the room flag is a cycle old.
+Records leave the engine one a cycle against the merger's four credits.
 
 The event outputs (`evt_`) carry counts for the cycle rather than single strobes, for the same reason. The
 top adds them into the engine's counters.
@@ -817,7 +817,7 @@ The engine is tested where it stands, inside the block.
      - pass
    * - stalls
      - back-pressure on `m_axis`, a credit stall behind one engine, back-to-back beats
-     - fail, listed as a miss
+     - pass
    * - resets
      - each reset alone and both, at 100 ns, in every `pclk` cycle of a register transfer, in mid-traffic
      - pass
@@ -825,9 +825,9 @@ The engine is tested where it stands, inside the block.
      - random tables, groups, traffic and back-pressure, two seeds
      - pass
 
-The `stalls` run finds a fault in the engine. Under back-pressure the match FIFO count reaches 17, because
-the room flag does not cover every record that can still arrive once it falls, and a record is overwritten
-before it is sent. The steps must stall before that happens.
+The `stalls` run found a fault in the first engine RTL. Under back-pressure the match FIFO count reached 17,
+because the room flag let steps issue while only six entries were free, and a record was overwritten before it
+was sent. With eight entries kept free the run passes at seeds 1 to 5.
 
 In the workload and the seven-flow run the ingress, not the engines, sets the rate. One 16-byte beat a cycle
 for eight engines feeds each engine two bytes, or one step, a cycle, and the engines take 0.97 of that. The
@@ -850,23 +850,30 @@ Sizes so far
      - built, FLOWS = 16
    * - engine cells at synthesis
      - 26,000
-     - 39,762 (6,932 flops, 173 clock gates)
+     - 38,554 (6,924 flops, 301 clock gates)
    * - top cells, engines as black boxes
      - 17,000
-     - 31,679 (9,243 flops, 418 clock gates)
+     - 31,292 (9,175 flops, 418 clock gates)
    * - engine die
      - 104 x 182 um
-     - 121.4 x 211.7 um
+     - 120.96 x 211.68 um
    * - engine placed utilization
      - 53%
-     - 50.4%, about 52% expected after the tree and repair
+     - 49.8%, 52.8% expected after the tree and repair
    * - engine placed setup WNS, SS
      - within -50 ps
-     - -84.2 ps (TNS -81.3 ns)
+     - +18.0 ps (TNS 0)
+   * - top outline
+     - 615 x 410 um
+     - 704.70 x 469.80 um, notch 234.90 x 234.90 um
+   * - top placed setup WNS, SS
+     - 0 at sign-off
+     - -149.9 ps (functional)
 
-The engine figures are from its first placed run at FLOWS = 16, at the slow corner with 5% OCV, the macros'
-10% derate, 30 ps uncertainty, placement parasitics and an ideal clock. Its worst paths start at the `rst_n`
-port, which reaches about 7,000 flops straight after its 0.70 ns of external delay, and at the byte writer's
-read index. The top's flops are mostly the steering table (3,072), the counters (2,145) and the merger's
-buffers (1,952). Both levels are well above the first cell estimates, and the top has not been placed with
-the real engine yet.
+The figures are from the engine's placement of 21:26 and the top's of 21:51 (both on 2026-12-23, commit 21a63d2),
+at the slow corner with 5% OCV, the macros' 10% derate, 30 ps uncertainty, placement parasitics and an ideal
+clock. The engine's worst path is the compare loop itself. An earlier run showed the `rst_n` port reaching about
+7,000 flops straight after its 0.70 ns of external delay, so the engine now registers its reset at the pin. The
+top's flops are mostly the steering table (3,072), the counters (2,145) and the merger's buffers. Both levels are
+well above the first cell estimates. The top misses on the fan-out of `s_axis_tvalid` into the ingress skid and on
+the north row's match path to the merger.
