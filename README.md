@@ -50,7 +50,7 @@ Open (each miss is listed in signoff/pending once a whole sign-off run has measu
   the ingress skid's data enables (-150 ps) and the north row's match outputs to the merger (-95 ps, about 750 um).
   Both need RTL changes, described in runs/cluster-placed.rst.
 - Power and IR drop have not been analysed; the engine grid's own drop is estimated above its 0.6% share.
-- Mutant and coverage runs are not in CI yet.
+- Mutants run in CI with survivors at both levels (signoff/pending); coverage is not in CI yet.
 - The cell counts are above the specification's estimates at both levels (signoff/pending, limits/cells).
 
 ## Building and testing
@@ -59,10 +59,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, elaborates the RTL with Verilator at 16, 32 and 48
+It runs `signoff run --only lock,design,bench,mutants` at both levels, elaborates the RTL with Verilator at 16, 32 and 48
 flows, takes the engine through placement, runs `signoff run --early` on the placed engine and on the top's
 netlist, and holds the placed engine to the floorplan and scan targets with `scripts/check/floorplan.tcl`, whose
-ten fault cases must each fail. It takes about 10 minutes on 15 cores.
+ten fault cases must each fail. Without the mutants it takes about 10 minutes on 15 cores; the mutant run of the
+top takes about 42 minutes and sets the total.
 
 Other targets:
 
