@@ -24,7 +24,8 @@ are placed, and how its main sizes and margins follow from the requirements.
               +--------------------------+------------+------------+
               |  in_, cfg_               match_, evt_              |
               v                                                    v
-        rex_engine 0 ... rex_engine 7 (match_ and evt_ back along the strips)
+        rex_engine 0 ... rex_engine 7 (match_ and evt_ back along the strips,
+                                      the north row's through a relay register)
 
 Engine
 ------
@@ -280,7 +281,10 @@ Ingress and steering
 ~~~~~~~~~~~~~~~~~~~~
 
 Every beat enters a two-entry skid register at the pins (`rex_ingress`). `s_axis_tready` is the skid's
-registered ready, so no ingress input reaches it in the same cycle. Behind the skid, the hub looks the beat's
+registered ready, so no ingress input reaches it in the same cycle. The skid's data registers load in every
+cycle in which their entry is free, the first entry from the pins or from the second entry, and the second
+from the pins. `s_axis_tvalid` only sets the valid flops, because its 450 ps input budget leaves too little
+of the cycle to drive the enables of all 153 data flops. Behind the skid, the hub looks the beat's
 tag up in the steering table, 256 entries of 12 bits in flops (mapped, engine, context, group), and registers
 the entry with the beat. The reset map sends tag t to engine t[2:0] and context t[7:3], group 0, for every tag
 whose t[7:3] is below FLOWS. At FLOWS = 16 this maps tags 0 to 127 and leaves 128 to 255 unmapped. An APB
@@ -301,8 +305,9 @@ The send stage broadcasts the beat to all eight engines with its context, group,
 raises `in_valid` only for the target. The spine stage, placed halfway along the spine, registers every
 broadcast (beats, engine enables and table accesses) on its way out, and the input credits, idle flags, the
 OR of the table acknowledges and the OR of the table read data on their way back. Each engine's reset takes
-one more register of its own, placed beside that engine. Match records and events are not relayed. They run
-in one segment along the strips to the merger and the counters (see Boundary timing budget).
+one more register of its own, placed beside that engine. The south row's match records and events run in one
+segment along the south strip to the merger and the counters. Those of the north row pass one relay register
+(see Merger and Boundary timing budget).
 
 Each engine holds four input credits and returns them only after its own reset has ended, one a cycle. An
 input credit is usable at the hub two cycles after the engine returns it. The engine enables travel with the
@@ -312,11 +317,20 @@ falls one cycle after the last beat sent under the old one.
 Merger
 ~~~~~~
 
-Each engine sends its records straight into its own four-entry buffer in the merger, against four credits. A
+Each engine sends its records into its own four-entry buffer in the merger, against four credits. The south
+row's records go straight into their buffers. The north row's records and events pass a relay register
+(`rex_match_relay`) in the north strip on the way, because their run to the west strip is too long for one
+cycle. The relay needs no flow control. A record is sent only against a credit, which already holds its
+place in the buffer, so the relay passes every record once and in order, one cycle later. A
 round-robin arbiter, which starts above the engine it served last, moves one record a cycle into the output
 skid register and adds the engine number in bits 63:61. `m_axis_tdata` comes from that register. Every record
 taken from a buffer returns its credit from a merger flop. The first four credits of each engine are granted
 eight cycles after the merger leaves reset, by which time the engines have left reset too.
+
+The relay adds a cycle to the north row's credit loop (see Latencies). With four credits, one engine alone
+can therefore send at most 0.8 records a cycle in the south row and 0.67 in the north row. The merger's
+output takes one record a cycle for all eight engines together, and the workload produces one record every
+eight steps.
 
 Register block and APB handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,7 +348,7 @@ registered in the spine, is high. A table access is passed on the spine to the a
 only while that bit is set, and the response waits for the engine's `cfg_ack`, without a time-out. Each
 counter is 32 bits in two clock-gated halves of 16. The carry out of the low half is registered and added to
 the high half a cycle later, and a read adds a pending carry, so the register shows the exact count. An event
-at an engine's port is counted two cycles later.
+at an engine's port is counted after the delay given in Latencies.
 
 Latencies
 ~~~~~~~~~
@@ -349,6 +363,13 @@ Latencies
      - 5 `clk`
    * - input credit returned by an engine to its use at the hub
      - 2 `clk`
+   * - record at an engine's `match_` ports to its buffer in the merger
+     - 1 `clk`, north row 2 `clk`
+   * - event at an engine's `evt_` ports to its counter
+     - 2 `clk`, north row 3 `clk`
+   * - record credit loop, from a record at the `match_` ports to the next record on its credit, with the
+       record taken at once
+     - 5 `clk`, north row 6 `clk`
    * - `cfg_request` to `cfg_ack` at the engine's pins
      - 5 `clk`
    * - table access, register block to response
@@ -645,12 +666,15 @@ margin:
 The spine runs from the west strip to the east end of the south row, about 555 um with the estimated engines and
 640 um with the trial engine. Its register stage halfway keeps a broadcast segment to about half that length
 plus the drop to an engine pin, and the top's placement holds those registers in a window 60 um wide at the
-middle of the spine. Match records and events are not relayed, so their longest segment, from the farthest
-engine along a strip to the west strip, is about 560 um with the estimated engines and 580 um with the trial
-engine. On M6 with repeaters we
-estimate 0.4 to 0.5 ns for it, inside the 0.67 ns left, and the top's placed timing will show whether it
-holds. Every top-level port is also registered next to its pin, so the requirements'
-port budgets (450 ps in, 500 ps out) meet only a short wire.
+middle of the spine. The south row's match records and events are not relayed. Their longest segment, from
+the farthest engine along the south strip to the west strip, is about 560 um with the estimated engines and
+580 um with the trial engine, and on M6 with repeaters we estimate 0.4 to 0.5 ns for it, inside the 0.67 ns
+left. The north row's run is longer, because it also turns down the west strip to the merger near the
+southwest corner. The top's placement measured about 750 um for it, and the path missed by 95 ps at the
+merger buffers' clock-gate enables. The north row's records and events therefore pass a relay register, to
+be placed in the north strip about halfway along the run, which leaves two segments of about 375 um. Every
+top-level port is also registered next to its pin, so the requirements' port budgets (450 ps in, 500 ps out)
+meet only a short wire.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -876,4 +900,5 @@ clock. The engine's worst path is the compare loop itself. An earlier run showed
 7,000 flops straight after its 0.70 ns of external delay, so the engine now registers its reset at the pin. The
 top's flops are mostly the steering table (3,072), the counters (2,145) and the merger's buffers. Both levels are
 well above the first cell estimates. The top misses on the fan-out of `s_axis_tvalid` into the ingress skid and on
-the north row's match path to the merger.
+the north row's match path to the merger. The RTL has since been changed for both (see Ingress and steering and
+Merger), and the top has not been placed again.

@@ -230,10 +230,54 @@ module rex_cluster
     .event_errors       (evt_errors)
   );
 
-  // Merger
+  // Match relay
+  // The north row's records and events pass a relay register in the north strip, because their run
+  // down the west strip to the merger is too long for one cycle. The south row's go straight.
+  localparam int NORTH_FIRST = 5;
+
+  logic [ENGINES-1:0]                   engine_match_valid;
+  logic [ENGINES-1:0][RECORD_WIDTH-1:0] engine_match_data;
+  logic [ENGINES-1:0][2:0]              engine_evt_bytes;
+  logic [ENGINES-1:0][1:0]              engine_evt_steps;
+  logic [ENGINES-1:0][2:0]              engine_evt_hops;
+  logic [ENGINES-1:0][1:0]              engine_evt_matches;
+  logic [ENGINES-1:0][1:0]              engine_evt_errors;
   logic [ENGINES-1:0]                   match_valid;
   logic [ENGINES-1:0][RECORD_WIDTH-1:0] match_data;
-  logic [ENGINES-1:0]                   match_credit;
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_match
+    if (engine >= NORTH_FIRST) begin : g_relay
+      rex_match_relay u_relay (
+        .clk           (core_clock),
+        .rst_n         (core_rst_n),
+        .match_valid   (engine_match_valid[engine]),
+        .match_data    (engine_match_data[engine]),
+        .evt_bytes     (engine_evt_bytes[engine]),
+        .evt_steps     (engine_evt_steps[engine]),
+        .evt_hops      (engine_evt_hops[engine]),
+        .evt_matches   (engine_evt_matches[engine]),
+        .evt_errors    (engine_evt_errors[engine]),
+        .record_valid  (match_valid[engine]),
+        .record_data   (match_data[engine]),
+        .event_bytes   (evt_bytes[engine]),
+        .event_steps   (evt_steps[engine]),
+        .event_hops    (evt_hops[engine]),
+        .event_matches (evt_matches[engine]),
+        .event_errors  (evt_errors[engine])
+      );
+    end else begin : g_direct
+      assign match_valid[engine] = engine_match_valid[engine];
+      assign match_data[engine] = engine_match_data[engine];
+      assign evt_bytes[engine] = engine_evt_bytes[engine];
+      assign evt_steps[engine] = engine_evt_steps[engine];
+      assign evt_hops[engine] = engine_evt_hops[engine];
+      assign evt_matches[engine] = engine_evt_matches[engine];
+      assign evt_errors[engine] = engine_evt_errors[engine];
+    end
+  end
+
+  // Merger
+  logic [ENGINES-1:0] match_credit;
 
   rex_merger u_merger (
     .clk           (core_clock),
@@ -328,14 +372,14 @@ module rex_cluster
     .cfg_write_data (cfg_write_data),
     .cfg_ack        (cfg_ack[0]),
     .cfg_read_data  (cfg_read_data[0]),
-    .match_valid    (match_valid[0]),
-    .match_data     (match_data[0]),
+    .match_valid    (engine_match_valid[0]),
+    .match_data     (engine_match_data[0]),
     .match_credit   (match_credit[0]),
-    .evt_bytes      (evt_bytes[0]),
-    .evt_steps      (evt_steps[0]),
-    .evt_hops       (evt_hops[0]),
-    .evt_matches    (evt_matches[0]),
-    .evt_errors     (evt_errors[0]),
+    .evt_bytes      (engine_evt_bytes[0]),
+    .evt_steps      (engine_evt_steps[0]),
+    .evt_hops       (engine_evt_hops[0]),
+    .evt_matches    (engine_evt_matches[0]),
+    .evt_errors     (engine_evt_errors[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[0+:2]),
     .scan_out       (unused_scan_out[0])
@@ -360,14 +404,14 @@ module rex_cluster
     .cfg_write_data (cfg_write_data),
     .cfg_ack        (cfg_ack[1]),
     .cfg_read_data  (cfg_read_data[1]),
-    .match_valid    (match_valid[1]),
-    .match_data     (match_data[1]),
+    .match_valid    (engine_match_valid[1]),
+    .match_data     (engine_match_data[1]),
     .match_credit   (match_credit[1]),
-    .evt_bytes      (evt_bytes[1]),
-    .evt_steps      (evt_steps[1]),
-    .evt_hops       (evt_hops[1]),
-    .evt_matches    (evt_matches[1]),
-    .evt_errors     (evt_errors[1]),
+    .evt_bytes      (engine_evt_bytes[1]),
+    .evt_steps      (engine_evt_steps[1]),
+    .evt_hops       (engine_evt_hops[1]),
+    .evt_matches    (engine_evt_matches[1]),
+    .evt_errors     (engine_evt_errors[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[2+:2]),
     .scan_out       (unused_scan_out[1])
@@ -392,14 +436,14 @@ module rex_cluster
     .cfg_write_data (cfg_write_data),
     .cfg_ack        (cfg_ack[2]),
     .cfg_read_data  (cfg_read_data[2]),
-    .match_valid    (match_valid[2]),
-    .match_data     (match_data[2]),
+    .match_valid    (engine_match_valid[2]),
+    .match_data     (engine_match_data[2]),
     .match_credit   (match_credit[2]),
-    .evt_bytes      (evt_bytes[2]),
-    .evt_steps      (evt_steps[2]),
-    .evt_hops       (evt_hops[2]),
-    .evt_matches    (evt_matches[2]),
-    .evt_errors     (evt_errors[2]),
+    .evt_bytes      (engine_evt_bytes[2]),
+    .evt_steps      (engine_evt_steps[2]),
+    .evt_hops       (engine_evt_hops[2]),
+    .evt_matches    (engine_evt_matches[2]),
+    .evt_errors     (engine_evt_errors[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[4+:2]),
     .scan_out       (unused_scan_out[2])
@@ -424,14 +468,14 @@ module rex_cluster
     .cfg_write_data (cfg_write_data),
     .cfg_ack        (cfg_ack[3]),
     .cfg_read_data  (cfg_read_data[3]),
-    .match_valid    (match_valid[3]),
-    .match_data     (match_data[3]),
+    .match_valid    (engine_match_valid[3]),
+    .match_data     (engine_match_data[3]),
     .match_credit   (match_credit[3]),
-    .evt_bytes      (evt_bytes[3]),
-    .evt_steps      (evt_steps[3]),
-    .evt_hops       (evt_hops[3]),
-    .evt_matches    (evt_matches[3]),
-    .evt_errors     (evt_errors[3]),
+    .evt_bytes      (engine_evt_bytes[3]),
+    .evt_steps      (engine_evt_steps[3]),
+    .evt_hops       (engine_evt_hops[3]),
+    .evt_matches    (engine_evt_matches[3]),
+    .evt_errors     (engine_evt_errors[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[6+:2]),
     .scan_out       (unused_scan_out[3])
@@ -456,14 +500,14 @@ module rex_cluster
     .cfg_write_data (cfg_write_data),
     .cfg_ack        (cfg_ack[4]),
     .cfg_read_data  (cfg_read_data[4]),
-    .match_valid    (match_valid[4]),
-    .match_data     (match_data[4]),
+    .match_valid    (engine_match_valid[4]),
+    .match_data     (engine_match_data[4]),
     .match_credit   (match_credit[4]),
-    .evt_bytes      (evt_bytes[4]),
-    .evt_steps      (evt_steps[4]),
-    .evt_hops       (evt_hops[4]),
-    .evt_matches    (evt_matches[4]),
-    .evt_errors     (evt_errors[4]),
+    .evt_bytes      (engine_evt_bytes[4]),
+    .evt_steps      (engine_evt_steps[4]),
+    .evt_hops       (engine_evt_hops[4]),
+    .evt_matches    (engine_evt_matches[4]),
+    .evt_errors     (engine_evt_errors[4]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[8+:2]),
     .scan_out       (unused_scan_out[4])
@@ -488,14 +532,14 @@ module rex_cluster
     .cfg_write_data (cfg_write_data),
     .cfg_ack        (cfg_ack[5]),
     .cfg_read_data  (cfg_read_data[5]),
-    .match_valid    (match_valid[5]),
-    .match_data     (match_data[5]),
+    .match_valid    (engine_match_valid[5]),
+    .match_data     (engine_match_data[5]),
     .match_credit   (match_credit[5]),
-    .evt_bytes      (evt_bytes[5]),
-    .evt_steps      (evt_steps[5]),
-    .evt_hops       (evt_hops[5]),
-    .evt_matches    (evt_matches[5]),
-    .evt_errors     (evt_errors[5]),
+    .evt_bytes      (engine_evt_bytes[5]),
+    .evt_steps      (engine_evt_steps[5]),
+    .evt_hops       (engine_evt_hops[5]),
+    .evt_matches    (engine_evt_matches[5]),
+    .evt_errors     (engine_evt_errors[5]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[10+:2]),
     .scan_out       (unused_scan_out[5])
@@ -520,14 +564,14 @@ module rex_cluster
     .cfg_write_data (cfg_write_data),
     .cfg_ack        (cfg_ack[6]),
     .cfg_read_data  (cfg_read_data[6]),
-    .match_valid    (match_valid[6]),
-    .match_data     (match_data[6]),
+    .match_valid    (engine_match_valid[6]),
+    .match_data     (engine_match_data[6]),
     .match_credit   (match_credit[6]),
-    .evt_bytes      (evt_bytes[6]),
-    .evt_steps      (evt_steps[6]),
-    .evt_hops       (evt_hops[6]),
-    .evt_matches    (evt_matches[6]),
-    .evt_errors     (evt_errors[6]),
+    .evt_bytes      (engine_evt_bytes[6]),
+    .evt_steps      (engine_evt_steps[6]),
+    .evt_hops       (engine_evt_hops[6]),
+    .evt_matches    (engine_evt_matches[6]),
+    .evt_errors     (engine_evt_errors[6]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[12+:2]),
     .scan_out       (unused_scan_out[6])
@@ -552,14 +596,14 @@ module rex_cluster
     .cfg_write_data (cfg_write_data),
     .cfg_ack        (cfg_ack[7]),
     .cfg_read_data  (cfg_read_data[7]),
-    .match_valid    (match_valid[7]),
-    .match_data     (match_data[7]),
+    .match_valid    (engine_match_valid[7]),
+    .match_data     (engine_match_data[7]),
     .match_credit   (match_credit[7]),
-    .evt_bytes      (evt_bytes[7]),
-    .evt_steps      (evt_steps[7]),
-    .evt_hops       (evt_hops[7]),
-    .evt_matches    (evt_matches[7]),
-    .evt_errors     (evt_errors[7]),
+    .evt_bytes      (engine_evt_bytes[7]),
+    .evt_steps      (engine_evt_steps[7]),
+    .evt_hops       (engine_evt_hops[7]),
+    .evt_matches    (engine_evt_matches[7]),
+    .evt_errors     (engine_evt_errors[7]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[14+:2]),
     .scan_out       (unused_scan_out[7])

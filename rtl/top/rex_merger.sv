@@ -65,7 +65,11 @@ module rex_merger
   end
 
   // Selected record
-  logic [RECORD_WIDTH-1:0] selected_data;
+  // Only the context bits in use go on to the output register. Its data follows the selected record
+  // while an entry is free, and synthesis would keep flops for the constant bits.
+  localparam int STORED_WIDTH = RECORD_CONTEXT + CONTEXT_WIDTH;
+
+  logic [STORED_WIDTH-1:0] selected_data;
   logic [2:0]              selected_engine;
   logic                    selected_valid;
 
@@ -74,7 +78,7 @@ module rex_merger
     selected_engine = 3'd0;
     for (int engine = 0; engine < ENGINES; engine++) begin
       if (grant[engine]) begin
-        selected_data = selected_data | head[engine];
+        selected_data = selected_data | head[engine][STORED_WIDTH-1:0];
         selected_engine = selected_engine | 3'(engine);
       end
     end
@@ -83,10 +87,12 @@ module rex_merger
   assign selected_valid = grant != '0;
 
   // Output register
-  logic output_valid;
+  logic                    output_valid;
+  logic [2:0]              output_engine;
+  logic [STORED_WIDTH-1:0] output_record;
 
   rex_skid_buffer #(
-    .WIDTH (64)
+    .WIDTH (3 + STORED_WIDTH)
   ) u_output (
     .clk       (clk),
     .rst_n     (reset_n),
@@ -94,11 +100,12 @@ module rex_merger
     .in_data   ({selected_engine, selected_data}),
     .in_ready  (output_ready),
     .out_valid (output_valid),
-    .out_data  (m_axis_tdata),
+    .out_data  ({output_engine, output_record}),
     .out_ready (m_axis_tready)
   );
 
   assign m_axis_tvalid = output_valid & rst_n_hold;
+  assign m_axis_tdata = {output_engine, RECORD_WIDTH'(output_record)};
 
   // Record credits: four per engine after reset, then one per record taken
   logic [3:0] startup;

@@ -1,7 +1,8 @@
 // Two-entry skid buffer with a registered ready.
 // The downstream side is driven straight from the main register. A transfer that arrives while the
 // main register is held goes to the skid register, and ready falls until the skid register drains,
-// so the upstream ready never depends on the downstream ready in the same cycle.
+// so the upstream ready never depends on the downstream ready in the same cycle. Each data register
+// loads whenever its entry is free, so in_valid reaches only the occupancy flops.
 module rex_skid_buffer #(
   parameter int WIDTH = 8
 ) (
@@ -44,11 +45,13 @@ module rex_skid_buffer #(
   end
 
   // Data
+  // Neither enable uses in_valid. At the ingress pins it could not drive the enables of all the data
+  // flops within its input budget.
   always_ff @(posedge clk) begin
     if (main_free) begin
       main_data <= skid_valid ? skid_data : in_data;
     end
-    if (accept & !main_free) begin
+    if (!skid_valid) begin
       skid_data <= in_data;
     end
   end
