@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(KIT_THREADS) -exit
 # NAME='value' for every variable with one of the given prefixes
 settings = $(foreach v,$(sort $(filter $(addsuffix %,$(1)),$(.VARIABLES))),$(v)='$($(v))')
 # a level's settings with the level prefix taken off, for a tool's environment
-STAGES := SYNTH FLOOR SCAN PDN PLACE
+STAGES := SYNTH FLOOR SCAN PDN PLACE CTS ROUTE FINISH
 level_env = $(foreach v,$(filter $(addprefix $(1),$(addsuffix _%,$(STAGES))),$(.VARIABLES)),$(patsubst $(1)%,%,$(v))='$($(v))')
 # run a tool into a log, and show the log's end when it fails
 logged = mkdir -p $(dir $(1)) && { $(2); } > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
@@ -119,30 +119,47 @@ engine-floorplan: $(E)/2_floorplan.odb
 engine-place: $(E)/3_place.odb
 engine: engine-place
 
-# Views for the top: abstract and one timing model a corner, from the placed
-# engine with an estimated clock tree
-VIEW_CORNERS := slow:SS typical:TT fast:FF
-VIEW_ENV = $(ENGINE_ENV) VIEW_CLOCK_ROOT='$(ENGINE_VIEW_CLOCK_ROOT)' VIEW_CLOCK_BUFFERS='$(ENGINE_VIEW_CLOCK_BUFFERS)'
+# Clock tree, routing and the final database
+$(eval $(call engine_stage,4_1_cts,$(E)/3_place.odb,flow/common/clock_tree.tcl,ENGINE_CTS_ ENGINE_SCAN_))
+$(eval $(call engine_stage,5_1_grt,$(E)/4_1_cts.odb,flow/common/global_route.tcl,ENGINE_ROUTE_ ENGINE_SCAN_))
+$(eval $(call engine_stage,5_2_route,$(E)/5_1_grt.odb,flow/common/detail_route.tcl,ENGINE_ROUTE_))
+$(eval $(call engine_stage,6_final,$(E)/5_2_route.odb,flow/common/finish.tcl,ENGINE_FINISH_ ENGINE_SCAN_))
 
-$(E)/stamps/4_views: $(E)/3_place.odb FORCE
-	@printf '%s\n' $(call settings,KIT_ ENGINE_SCAN_EN_FREE ENGINE_VIEW_) \
-	  | $(STAMP) $@ $< flow/engine/views.tcl $(ENGINE_SDC) $(ENGINE_SCRIPTS)
+$(E)/6_final.gds: $(E)/6_final.odb flow/common/gds.sh
+	@echo "gds: rex_engine"
+	@$(call logged,$(E)/logs/6_gds.log, \
+	  flow/common/gds.sh rex_engine $(E)/6_final.def $@ $(E)/work/gds "$(KIT_MACRO_LEFS)" "")
+
+.PHONY: engine-cts engine-grt engine-route engine-final engine-gds
+engine-cts: $(E)/4_1_cts.odb
+engine-grt: $(E)/5_1_grt.odb
+engine-route: $(E)/5_2_route.odb
+engine-final: $(E)/6_final.odb
+engine-gds: $(E)/6_final.gds
+
+# Views for the top: the abstract, and one timing model a corner, each in a
+# session of its own. They come from the final database with its extracted
+# parasitics; ENGINE_VIEW_STAGE=4_1_cts gives earlier ones on estimates.
+ENGINE_VIEW_STAGE ?= 6_final
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+VIEW_SOURCE := $(E)/$(ENGINE_VIEW_STAGE).odb
+VIEW_SPEF := $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),$(E)/6_final.spef)
+
+$(E)/stamps/4_views: $(VIEW_SOURCE) FORCE
+	@printf '%s\n' $(call settings,KIT_ ENGINE_VIEW_) \
+	  | $(STAMP) $@ $< $(VIEW_SPEF) flow/engine/views.tcl $(ENGINE_SDC) $(ENGINE_SCRIPTS)
 
 $(E)/views/rex_engine.lef: $(E)/stamps/4_views
 	@mkdir -p $(dir $@)
 	@$(call logged,$(E)/logs/4_views_lef.log, \
-	  env $(VIEW_ENV) VIEW=lef INPUT=$(E)/3_place.odb OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
+	  env $(ENGINE_ENV) VIEW=lef VIEW_TOP_LAYER=$(ENGINE_VIEW_TOP_LAYER) INPUT=$(VIEW_SOURCE) OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
 	@echo "view: $@"
 
-$(E)/work/4_tree.odb: $(E)/stamps/4_views
-	@$(call logged,$(E)/logs/4_views_tree.log, \
-	  env $(VIEW_ENV) VIEW=tree INPUT=$(E)/3_place.odb OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
-
-$(E)/views/rex_engine_%.lib: $(E)/work/4_tree.odb
+$(E)/views/rex_engine_%.lib: $(E)/stamps/4_views
 	@mkdir -p $(dir $@)
 	@$(call logged,$(E)/logs/4_views_$*.log, \
-	  env $(VIEW_ENV) VIEW=$(word 2,$(subst :, ,$(filter $*:%,$(VIEW_CORNERS)))) VIEW_NAME=$* \
-	    INPUT=$< OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
+	  env $(ENGINE_ENV) VIEW=$(word 2,$(subst :, ,$(filter $*:%,$(VIEW_CORNERS)))) VIEW_NAME=$* \
+	    VIEW_SPEF='$(VIEW_SPEF)' INPUT=$(VIEW_SOURCE) OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
 	@echo "view: $@"
 
 .PHONY: engine-views
@@ -168,6 +185,8 @@ engine-picture: $(E)/reports/3_4_detail.png
 clean-engine:
 	rm -rf $(E)
 
-# The top's floorplan and placement, and continuous integration
+# The top's flow, continuous integration, our own checks and the whole sign-off
 -include flow/cluster/cluster.mk
 -include mk/ci.mk
+-include mk/checks.mk
+-include mk/signoff.mk

@@ -67,7 +67,11 @@ if {$mode eq "shift"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+# The engine's timing views are written without port drivers, since a driver on
+# the clock port would add its delay to every arc of the model.
+if {![info exists ::env(VIEW_MODEL)]} {
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
 set_load $port_load [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers

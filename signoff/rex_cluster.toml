@@ -92,6 +92,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops to scan flops and stitches the sixteen chains after placement"
 
+# Lockup latches on either side of the APB domain's scan segment, put in by the chain stitcher
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches on either side of the APB segment of chain 0, so that shift crosses between the two clock trees safely"
+
 [power]
 mode = "func"
 workload = "test=workload"

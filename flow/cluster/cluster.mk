@@ -38,7 +38,17 @@ CLUSTER_FLOOR_PINS_CORNER := 2.16
 
 # Scan
 # The scan enable is timed and buffered in the flow, like any other input.
+# Only the reset synchronizers' flops with an asynchronous reset stay off the
+# chains. The APB flops form a segment of their own between lockup latches.
 CLUSTER_SCAN_EN_FREE := 1
+CLUSTER_SCAN_IN := scan_in
+CLUSTER_SCAN_OUT := scan_out
+CLUSTER_SCAN_PLAIN := *_reset_sync.meta* *_reset_sync.released*
+CLUSTER_SCAN_NO_END := *_sync.meta*
+CLUSTER_SCAN_SEGMENT_CLOCKS := pclk
+CLUSTER_SCAN_LOCKUP := DLLx1_ASAP7_75t_L
+CLUSTER_SCAN_PORT_BUFFER := BUFx4_ASAP7_75t_L
+CLUSTER_SCAN_ENGINE_REPORT ?= build/rex_engine/reports/3_2_chains.rpt
 
 # Power grid
 # Bumps on a 50 um grid with none within 25 um of the notch. M8 and M9 carry
@@ -65,6 +75,8 @@ CLUSTER_PLACE_REPEATER_SPAN := 60
 CLUSTER_PLACE_HUB_CELLS := u_ingress.* u_hub.*
 CLUSTER_PLACE_SOUTHWEST_CELLS := u_merger.* u_regs.* u_apb_front.*
 CLUSTER_PLACE_MAX_DISPLACEMENT := 100
+CLUSTER_PLACE_RELAY_CELLS := g_match*.g_relay.*
+CLUSTER_PLACE_RELAY_HEIGHT := 20
 
 CL_SCRIPTS := flow/common/open.tcl flow/common/report.tcl flow/common/checks.tcl flow/cluster/rows.tcl
 CL_VIEWS = $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB)
@@ -72,11 +84,11 @@ CL_ENV = $(call level_env,CLUSTER_) DESIGN=rex_cluster SDC=$(CLUSTER_SDC) \
   ENGINE_LEF=$(CLUSTER_ENGINE_LEF) ENGINE_LIB=$(CLUSTER_ENGINE_LIB) \
   FLOW_DIR=$(CURDIR)/flow REPORT_DIR=$(CL)/reports
 
-# $(1) stage, $(2) input, $(3) script, $(4) settings prefixes
+# $(1) stage, $(2) input, $(3) script, $(4) settings prefixes, $(5) more inputs
 define cluster_stage
 $(CL)/stamps/$(1): $(2) $(CL_VIEWS) FORCE
 	@printf '%s\n' $$(call settings,KIT_ CLUSTER_SCAN_EN_FREE $(4)) \
-	  | $$(STAMP) $$@ $(2) $(3) $$(CLUSTER_SDC) $$(CL_VIEWS) $$(CL_SCRIPTS)
+	  | $$(STAMP) $$@ $(2) $(3) $(5) $$(CLUSTER_SDC) $$(CL_VIEWS) $$(CL_SCRIPTS)
 
 $(CL)/$(1).odb: $(CL)/stamps/$(1)
 	@echo "$(1): rex_cluster"
@@ -88,13 +100,15 @@ $(eval $(call cluster_stage,2_1_floorplan,$(CLUSTER_NETLIST),flow/cluster/floorp
 $(eval $(call cluster_stage,2_2_engines,$(CL)/2_1_floorplan.odb,flow/cluster/engines.tcl,CLUSTER_FLOOR_))
 $(eval $(call cluster_stage,2_3_pins,$(CL)/2_2_engines.odb,flow/cluster/pins.tcl,CLUSTER_FLOOR_))
 $(eval $(call cluster_stage,2_4_pdn,$(CL)/2_3_pins.odb,flow/cluster/pdn.tcl,CLUSTER_PDN_ CLUSTER_FLOOR_))
+$(eval $(call cluster_stage,2_5_scan,$(CL)/2_4_pdn.odb,flow/cluster/scan_swap.tcl,CLUSTER_SCAN_))
 
 # The floorplan's database is that of its last step.
-$(CL)/2_floorplan.odb: $(CL)/2_4_pdn.odb
+$(CL)/2_floorplan.odb: $(CL)/2_5_scan.odb
 	cp $< $@
 
 $(eval $(call cluster_stage,3_1_global,$(CL)/2_floorplan.odb,flow/cluster/global_place.tcl,CLUSTER_PLACE_ CLUSTER_FLOOR_))
-$(eval $(call cluster_stage,3_2_resize,$(CL)/3_1_global.odb,flow/cluster/resize.tcl,CLUSTER_PLACE_))
+$(eval $(call cluster_stage,3_2_chains,$(CL)/3_1_global.odb,flow/cluster/scan_chains.tcl,CLUSTER_SCAN_,$(CLUSTER_SCAN_ENGINE_REPORT)))
+$(eval $(call cluster_stage,3_2_resize,$(CL)/3_2_chains.odb,flow/cluster/resize.tcl,CLUSTER_PLACE_))
 $(eval $(call cluster_stage,3_3_detail,$(CL)/3_2_resize.odb,flow/cluster/detail_place.tcl,CLUSTER_PLACE_))
 
 # The placement's database is that of its last step.
@@ -119,3 +133,67 @@ cluster-picture: $(CL)/reports/3_3_detail.png
 .PHONY: cluster-run
 cluster-run:
 	env $(CL_ENV) INPUT=$(CL)/$(STAGE).odb OUTPUT=/dev/null $(OPENROAD) $(SCRIPT)
+
+# ---------------------------------------------------------------------------
+# rex_cluster, clock tree to GDS
+
+# Clock tree
+# The engines keep their clock pins on the tree, which balances them against
+# the latency that their timing views give.
+CLUSTER_CTS_DETACH_MACROS :=
+CLUSTER_CTS_WIRE_LAYER := M5
+CLUSTER_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
+CLUSTER_CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CLUSTER_CTS_SETUP_MARGIN := 10
+CLUSTER_CTS_HOLD_MARGIN := 10
+CLUSTER_CTS_SCAN_HOLD_MARGIN := 2
+CLUSTER_CTS_MAX_UTILIZATION := 70
+CLUSTER_SCAN_ENABLE := scan_en
+
+# Routing
+# Signals on M2 to M7, so that they cross the engines on M7; M8 and M9 carry
+# power only.
+CLUSTER_ROUTE_SIGNAL_LAYERS := M2-M7
+CLUSTER_ROUTE_CLOCK_LAYERS := M4-M7
+CLUSTER_ROUTE_ADJUSTMENT := 0.25
+CLUSTER_ROUTE_REPAIR := 1
+CLUSTER_ROUTE_SETUP_MARGIN := 5
+CLUSTER_ROUTE_HOLD_MARGIN := 5
+CLUSTER_ROUTE_SCAN_HOLD_MARGIN := 2
+CLUSTER_ROUTE_ITERATIONS := 64
+
+# Final database
+CLUSTER_FINISH_FILLERS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+CLUSTER_ENGINE_LIB_FAST ?= build/rex_engine/views/rex_engine_fast.lib
+CLUSTER_ENGINE_GDS ?= build/rex_engine/6_final.gds
+CL_CORNER_ENV = $(CL_ENV) BLOCK_LIBS_SS=$(CLUSTER_ENGINE_LIB) BLOCK_LIBS_FF=$(CLUSTER_ENGINE_LIB_FAST)
+
+# $(1) stage, $(2) input, $(3) script, $(4) settings prefixes
+define cluster_late_stage
+$(CL)/stamps/$(1): $(2) $(CL_VIEWS) $(CLUSTER_ENGINE_LIB_FAST) FORCE
+	@printf '%s\n' $$(call settings,KIT_ CLUSTER_SCAN_EN_FREE $(4)) \
+	  | $$(STAMP) $$@ $(2) $(3) $$(CLUSTER_SDC) $$(CL_VIEWS) $$(CLUSTER_ENGINE_LIB_FAST) $$(CL_SCRIPTS)
+
+$(CL)/$(1).odb: $(CL)/stamps/$(1)
+	@echo "$(1): rex_cluster"
+	@$$(call logged,$(CL)/logs/$(1).log, env $$(CL_CORNER_ENV) INPUT=$(2) OUTPUT=$$@ $$(OPENROAD) $(3))
+	@cat $(CL)/reports/$(1).rpt
+endef
+
+$(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tree.tcl,CLUSTER_CTS_ CLUSTER_SCAN_))
+$(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_))
+$(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_))
+$(eval $(call cluster_late_stage,6_final,$(CL)/5_2_route.odb,flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_))
+
+$(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
+	@echo "gds: rex_cluster"
+	@$(call logged,$(CL)/logs/6_gds.log, \
+	  flow/common/gds.sh rex_cluster $(CL)/6_final.def $@ $(CL)/work/gds "$(CLUSTER_ENGINE_LEF)" "$(CLUSTER_ENGINE_GDS)")
+
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-gds
+cluster-cts: $(CL)/4_1_cts.odb
+cluster-grt: $(CL)/5_1_grt.odb
+cluster-route: $(CL)/5_2_route.odb
+cluster-final: $(CL)/6_final.odb
+cluster-gds: $(CL)/6_final.gds

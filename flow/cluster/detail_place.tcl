@@ -64,7 +64,7 @@ proc centre_of {insts} {
 array set units {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match *DFF* [[$inst getMaster] getName]]} continue
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
   set unit [lindex [split $name .] 0]
   if {![string match u_* $unit] || $unit eq $name} {
     set unit top

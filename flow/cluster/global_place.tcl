@@ -108,7 +108,7 @@ foreach inst $engines {
       lappend repeaters $driver
       set driver [net_driver [[$driver findITerm A] getNet]]
     }
-    if {$driver eq {} || ![string match *DFF* [[$driver getMaster] getName]]} {
+    if {$driver eq {} || ![regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} {
       error "broadcast net [$net getName] is not driven by a register"
     }
     lappend repeaters $driver
@@ -167,7 +167,53 @@ set southwest [cells_matching $::env(PLACE_SOUTHWEST_CELLS)]
 set core [$block getCoreArea]
 hold_in [list [$core xMin] $ingress_low $west_strip $ingress_high] $hub
 hold_in [list [$core xMin] [$core yMin] $west_strip $ingress_low] $southwest
-set held [concat $repeaters $hub $southwest]
+
+# Match relays
+# A north-row engine's records run west along its north edge and down the
+# west strip to the merger. Its relay register stands in the west strip at
+# the point that halves that run, or at the strip's top where the run west
+# is the longer leg.
+set merger_y [expr {([$core yMin] + $ingress_low) / 2}]
+set relay_height [expr {round($::env(PLACE_RELAY_HEIGHT) * $dbu)}]
+set relays [dict create]
+foreach inst [cells_matching $::env(PLACE_RELAY_CELLS)] {
+  # Database names keep the escapes of the netlist (g_match\[5\])
+  if {![regexp {^g_match\\?\[(\d+)\\?\]} [$inst getName] -> engine]} {
+    error "relay cell [$inst getName] names no engine"
+  }
+  dict lappend relays $engine $inst
+}
+set relay_boxes {}
+dict for {engine members} $relays {
+  set engine_inst [$block findInst "u_engine_$engine"]
+  if {$engine_inst eq "NULL"} {
+    error "no engine u_engine_$engine for its relay"
+  }
+  set pin_x 0
+  set pin_y 0
+  set pins 0
+  foreach iterm [$engine_inst getITerms] {
+    if {![string match match_valid [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr pins
+  }
+  if {!$pins} {
+    error "u_engine_$engine has no match_valid pin"
+  }
+  set west_leg [expr {$pin_x - $west_strip}]
+  set half [expr {($west_leg + $pin_y - $merger_y) / 2}]
+  set y [expr {$pin_y - max(0, $half - $west_leg)}]
+  set y [expr {min(max($y, $ingress_high + $relay_height), [$core yMax] - $relay_height / 2)}]
+  set box [list [$core xMin] [expr {$y - $relay_height / 2}] $west_strip [expr {$y + $relay_height / 2}]]
+  hold_in $box $members
+  lappend relay_boxes $box
+  puts [format "relay of engine %d: %d cells, held in the west strip at %.3f um" $engine \
+    [llength $members] [expr {$y / $dbu}]]
+}
+
+set held [concat $repeaters $hub $southwest {*}[dict values $relays]]
 
 puts [format "spine registers: %d, held from %.3f to %.3f um along the spine" [llength $repeaters] \
   [expr {[lindex $spine_box 0] / $dbu}] [expr {[lindex $spine_box 2] / $dbu}]]

@@ -50,8 +50,33 @@ proc open_stage {} {
   read_constraints $::env(SDC)
   set_wire_parasitics
   set_dont_use $::env(KIT_DONT_USE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {} {
   write_db $::env(OUTPUT)
 }
+
+# Slow and fast corners in one session, for the stages that repair hold
+proc open_stage_corners {} {
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    set blocks {}
+    if {[info exists ::env(BLOCK_LIBS_$tag)]} {
+      set blocks $::env(BLOCK_LIBS_$tag)
+    }
+    foreach lib [concat $::env(KIT_LIBS_$tag) $::env(KIT_MACRO_LIBS) $blocks] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::env(INPUT)
+  read_constraints $::env(SDC)
+  set_wire_parasitics
+  set_dont_use $::env(KIT_DONT_USE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+

@@ -53,7 +53,13 @@ proc buffer_port {bterm inside_net} {
   set block [ord::get_db_block]
   set name [$bterm getName]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] "$name.buffer"]
-  set port_net [odb::dbNet_create $block "$name.port"]
+  # The port's net carries the port's name, or write_verilog leaves the port
+  # unconnected.
+  set old_net [$block findNet $name]
+  if {$old_net ne "NULL"} {
+    $old_net rename "$name.rtl"
+  }
+  set port_net [odb::dbNet_create $block $name]
   $bterm connect $port_net
   if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $port_net

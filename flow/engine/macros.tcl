@@ -84,12 +84,15 @@ proc place_engine_macros {} {
   }
   puts [format "front-end channels %.2f um" $channel]
 
+  # The north pins sit over these memories, which block M1 to M4, so a band
+  # of rows is left above them for the pins' wires to reach the channels.
+  set ceiling [expr {$top - $::env(FLOOR_PIN_BAND)}]
   set x [expr {$left + $bank_width + $channel}]
-  place_at $buffer $x down [expr {$top - [height_um $buffer]}] down R0
+  place_at $buffer $x down [expr {$ceiling - [height_um $buffer]}] down R0
   set x [expr {$x + [width_um $buffer]}]
-  place_at [lindex $maps 0] $x up [expr {$top - [height_um [lindex $maps 0]]}] down MY
+  place_at [lindex $maps 0] $x up [expr {$ceiling - [height_um [lindex $maps 0]]}] down MY
   set x [expr {$x + $map_width + $channel}]
-  place_at [lindex $maps 1] $x down [expr {$top - [height_um [lindex $maps 1]]}] down R0
+  place_at [lindex $maps 1] $x down [expr {$ceiling - [height_um [lindex $maps 1]]}] down R0
   set x [expr {$x + $map_width}]
-  place_at $store $x up [expr {$top - [height_um $store]}] down MY
+  place_at $store $x up [expr {$ceiling - [height_um $store]}] down MY
 }

@@ -16,6 +16,9 @@ ENGINE_FLOOR_ASPECT := 1.75
 ENGINE_FLOOR_MARGIN := 1.08
 ENGINE_FLOOR_HALO := 2.16
 ENGINE_FLOOR_CHANNEL := 10.8
+# About 250 north pins over the front-end memories: the first global route
+# overflowed 1,007 times in the gcells over them, where only M5 was left.
+ENGINE_FLOOR_PIN_BAND := 8.64
 ENGINE_FLOOR_NORTH_PINS := in_* cfg_* clk rst_n scan_*
 ENGINE_FLOOR_SOUTH_PINS := match_* evt_*
 ENGINE_FLOOR_PIN_LAYER := M5
@@ -42,6 +45,35 @@ ENGINE_PLACE_DENSITY := 0.60
 ENGINE_PLACE_REMOVE_BUFFERS := 1
 ENGINE_PLACE_PORT_BUFFER := BUFx4_ASAP7_75t_L
 
+# Clock tree
+# The SRAMs' clock pins are hung on the register tree's leaves. Clock wires
+# are estimated on M5, which the tree's upper levels use. SLVT buffers took
+# the registers' mean latency from 328 to 286 ps, and with it the on-chip
+# variation that hold repair has to cover.
+ENGINE_CTS_DETACH_MACROS := fake*
+ENGINE_CTS_WIRE_LAYER := M5
+ENGINE_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
+ENGINE_CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+ENGINE_CTS_SETUP_MARGIN := 10
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
+ENGINE_CTS_HOLD_MARGIN := 10
+ENGINE_CTS_SCAN_HOLD_MARGIN := 2
+ENGINE_CTS_MAX_UTILIZATION := 70
+
+# Routing
+# Signals on M2 to M5 (M1 for pin access only), the clock on M4 and M5
+ENGINE_ROUTE_SIGNAL_LAYERS := M2-M5
+ENGINE_ROUTE_CLOCK_LAYERS := M4-M5
+ENGINE_ROUTE_ADJUSTMENT := 0.25
+ENGINE_ROUTE_REPAIR := 1
+ENGINE_ROUTE_SETUP_MARGIN := 5
+ENGINE_ROUTE_HOLD_MARGIN := 10
+ENGINE_ROUTE_SCAN_HOLD_MARGIN := 2
+ENGINE_ROUTE_ITERATIONS := 64
+
+# Final database
+ENGINE_FINISH_FILLERS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
 # Views
-ENGINE_VIEW_CLOCK_ROOT := BUFx12f_ASAP7_75t_L
-ENGINE_VIEW_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The abstract blocks M1 to M6 whole: the engine's signals and its grid.
+ENGINE_VIEW_TOP_LAYER := M6

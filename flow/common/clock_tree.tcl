@@ -1,0 +1,133 @@
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+open_stage_corners
+
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocked them well
+# ahead of the registers. They are hung on the register tree's leaves instead.
+set detached {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match $::env(CTS_DETACH_MACROS) [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lappend detached [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "clock pins detached: [llength $detached]"
+
+# Clock tree
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -repair_clock_nets
+
+# Each detached pin gets a buffer of its own beside the pin, driven from the
+# input of the nearest leaf buffer of its clock net. It then sees the leaves'
+# latency without loading a leaf net with the pin and its wire.
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> root]} {
+    dict lappend leaves $root $inst
+  }
+}
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set count 0
+foreach pair $detached {
+  lassign $pair iterm root
+  lassign [center [$iterm getBBox]] x y
+
+  # The builder splits the root net into a register part (ROOT_regs) and one
+  # for the clock gates, whose leaves run about 150 ps early.
+  set candidates {}
+  foreach key [list ${root}_regs $root] {
+    if {[dict exists $leaves $key]} {
+      set candidates [dict get $leaves $key]
+      break
+    }
+  }
+  if {![llength $candidates]} {
+    error "no leaf buffer of clock net $root for [[$iterm getInst] getName]"
+  }
+  set nearest ""
+  set best inf
+  foreach leaf $candidates {
+    lassign [center [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$count"]
+  set net [odb::dbNet_create $block "clknet_macro_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # The pins face the logic, so the buffer goes just outside the macro's edge
+  # and is legalized with the rest.
+  set box [[$iterm getInst] getBBox]
+  set buffer_x [expr {$x <= ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2 * $row_height : [$box xMax] + $row_height}]
+  set buffer_x [expr {min(max($buffer_x, [$core xMin]), [$core xMax] - 2 * $row_height)}]
+  $buffer setLocation $buffer_x [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s from %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  incr count
+}
+detailed_placement
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup repair with the scan enable held low, as the functional mode has it
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -allow_setup_violations \
+  -max_buffer_percent 30 -max_utilization $::env(CTS_MAX_UTILIZATION)
+
+# Then with the scan enable free, for the paths that start at it. The scan
+# inputs' hold checks stay active under the case analysis, so the chains
+# are repaired in the first pass, with the full margin.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+repair_timing -hold -hold_margin $::env(CTS_SCAN_HOLD_MARGIN) -allow_setup_violations \
+  -max_buffer_percent 30 -max_utilization $::env(CTS_MAX_UTILIZATION)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+save_stage
+
+# Tree and slack
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+report_clock_skew -setup > $::env(REPORT_DIR)/4_1_cts_clock.rpt
+report_clock_skew -hold >> $::env(REPORT_DIR)/4_1_cts_clock.rpt
+report_clock_min_period >> $::env(REPORT_DIR)/4_1_cts_clock.rpt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format summary \
+  > $::env(REPORT_DIR)/4_1_cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format summary \
+  >> $::env(REPORT_DIR)/4_1_cts_paths.rpt
+report_checks -path_delay max -digits 1 -fields {fanout capacitance slew} >> $::env(REPORT_DIR)/4_1_cts_paths.rpt
+report_checks -path_delay min -digits 1 -fields {fanout capacitance slew} >> $::env(REPORT_DIR)/4_1_cts_paths.rpt
+stage_report 4_1_cts [list "hold WNS (SS and FF)" [format "%.1f ps" [worst_slack -min]]]

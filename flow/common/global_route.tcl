@@ -1,0 +1,65 @@
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+set ::clock_tree_built 1
+open_stage_corners
+
+# Layers
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+set_macro_extension 2
+
+# The total overflow of a routing pass, from the last congestion table that
+# it prints; its marker file can also hold gcells that later iterations freed.
+proc routed_overflow {args} {
+  utl::teeStringBegin
+  global_route {*}$args
+  set text [utl::teeStringEnd]
+  set tables [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text]
+  if {![llength $tables]} {
+    error "no congestion table in the output of global_route $args"
+  }
+  return [lindex $tables end]
+}
+
+set overflow [routed_overflow -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt]
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+if {$::env(ROUTE_REPAIR)} {
+  global_route -start_incremental
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  repair_design
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -allow_setup_violations
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  repair_timing -hold -hold_margin $::env(ROUTE_SCAN_HOLD_MARGIN) -allow_setup_violations
+  detailed_placement
+  global_route -end_incremental
+
+  # A full pass after the repair, whose overflow is read from its table. The
+  # incremental pass prints none, and left 2 gcells over capacity in the
+  # engine's first run.
+  set overflow [routed_overflow -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt]
+  estimate_parasitics -global_routing
+}
+check_placement -verbose
+global_connect
+
+save_stage
+
+# Timing on global-route parasitics
+set notes [list "hold WNS (SS and FF)" [format "%.1f ps" [worst_slack -min]]]
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format summary \
+  > $::env(REPORT_DIR)/5_1_grt_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format summary \
+  >> $::env(REPORT_DIR)/5_1_grt_paths.rpt
+report_checks -path_delay max -digits 1 -fields {fanout capacitance slew} >> $::env(REPORT_DIR)/5_1_grt_paths.rpt
+report_checks -path_delay min -digits 1 -fields {fanout capacitance slew} >> $::env(REPORT_DIR)/5_1_grt_paths.rpt
+set file [open $::env(REPORT_DIR)/5_1_overflow.txt w]
+puts $file $overflow
+close $file
+lappend notes "global route overflow" $overflow
+stage_report 5_1_grt $notes
