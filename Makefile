@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(KIT_THREADS) -exit
 # NAME='value' for every variable with one of the given prefixes
 settings = $(foreach v,$(sort $(filter $(addsuffix %,$(1)),$(.VARIABLES))),$(v)='$($(v))')
 # a level's settings with the level prefix taken off, for a tool's environment
-STAGES := SYNTH FLOOR SCAN PDN PLACE CTS ROUTE FINISH
+STAGES := SYNTH FLOOR SCAN PDN PLACE CTS ROUTE ECO FINISH
 level_env = $(foreach v,$(filter $(addprefix $(1),$(addsuffix _%,$(STAGES))),$(.VARIABLES)),$(patsubst $(1)%,%,$(v))='$($(v))')
 # run a tool into a log, and show the log's end when it fails
 logged = mkdir -p $(dir $(1)) && { $(2); } > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
@@ -119,21 +119,23 @@ engine-floorplan: $(E)/2_floorplan.odb
 engine-place: $(E)/3_place.odb
 engine: engine-place
 
-# Clock tree, routing and the final database
+# Clock tree, routing, the ECO on the routed database and the final database
 $(eval $(call engine_stage,4_1_cts,$(E)/3_place.odb,flow/common/clock_tree.tcl,ENGINE_CTS_ ENGINE_SCAN_))
 $(eval $(call engine_stage,5_1_grt,$(E)/4_1_cts.odb,flow/common/global_route.tcl,ENGINE_ROUTE_ ENGINE_SCAN_))
 $(eval $(call engine_stage,5_2_route,$(E)/5_1_grt.odb,flow/common/detail_route.tcl,ENGINE_ROUTE_))
-$(eval $(call engine_stage,6_final,$(E)/5_2_route.odb,flow/common/finish.tcl,ENGINE_FINISH_ ENGINE_SCAN_))
+$(eval $(call engine_stage,5_3_eco,$(E)/5_2_route.odb,flow/common/eco.tcl,ENGINE_ECO_ ENGINE_ROUTE_ ENGINE_SCAN_))
+$(eval $(call engine_stage,6_final,$(E)/5_3_eco.odb,flow/common/finish.tcl,ENGINE_FINISH_ ENGINE_SCAN_))
 
 $(E)/6_final.gds: $(E)/6_final.odb flow/common/gds.sh
 	@echo "gds: rex_engine"
 	@$(call logged,$(E)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_engine $(E)/6_final.def $@ $(E)/work/gds "$(KIT_MACRO_LEFS)" "")
 
-.PHONY: engine-cts engine-grt engine-route engine-final engine-gds
+.PHONY: engine-cts engine-grt engine-route engine-eco engine-final engine-gds
 engine-cts: $(E)/4_1_cts.odb
 engine-grt: $(E)/5_1_grt.odb
 engine-route: $(E)/5_2_route.odb
+engine-eco: $(E)/5_3_eco.odb
 engine-final: $(E)/6_final.odb
 engine-gds: $(E)/6_final.gds
 

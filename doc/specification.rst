@@ -410,8 +410,12 @@ reset status seen by the APB side. Each crossing goes through a two-flop synchro
 by a `set_max_delay` of one core period. The held address and data are not synchronized, because they are
 stable for at least two cycles of the receiving clock before the synchronized request samples them.
 
-The engine builds its own clock tree. The top balances its tree to the eight engine clock pins using the
-insertion delay that the engine's timing views give.
+The engine builds its own clock tree from SLVT buffers. Its SRAM clock pins are taken off the net before the
+tree is built, and each then gets a buffer of its own beside the pin, driven from the nearest leaf buffer's
+input, so that the memories are clocked with the registers rather than by a tree of their own. The top
+balances its tree to the eight engine clock pins using the insertion delay that the engine's timing views give
+(about 275 ps at the slow corner), and each clock mux is sized up to the strongest SLVT variant of its gate
+before the tree is built.
 
 Resets
 ~~~~~~
@@ -461,10 +465,16 @@ maps the flops to a scannable master, and our placement script swaps them to SDF
 the chains in placement order. No scan flop has an asynchronous reset, so only the reset synchronizers use
 reset flops, and they stay off the chains.
 
-The engine has two chains, stitched in its placed database (3,587 flops each in its first placed run). The
-top has sixteen (`scan_in[15:0]`), and `scan_in[2e+1:2e]` enters engine e. Each top chain is planned as one
-engine chain followed by a share of the top's own flops, with the APB domain's flops on their own segment
-behind a lockup latch. The top's chains are not stitched yet.
+The engine has two chains of 3,462 flops, stitched in its placed database. The top has sixteen
+(`scan_in[15:0]`), and `scan_in[2e+1:2e]` enters engine e. Chain k runs through engine k/2's chain k mod 2,
+leaves it at that engine's `scan_out`, and goes on through 586 or 587 of the top's own flops, taken near that
+engine and then in a compact block of the west strip, to `scan_out[k]`. Every chain is 4,048 or 4,049 flops
+long. The APB domain's 133 flops form one segment near the end of chain 0, between two lockup latches (DLLx1).
+The first holds the core flop's data for the APB flop, and the second lets the chain end on a core flop again,
+so every `scan_out` keeps its budget on the core clock. No chain ends on a synchronizer's first stage.
+
+The chains invert at every flop, because SDFH has only a QN output, so a pattern comes out inverted from a
+chain of 4,049 flops and unchanged from one of 4,048.
 
 Throughput
 ----------

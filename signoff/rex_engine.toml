@@ -62,6 +62,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops to scan flops and stitches the two chains after placement"
 
+# The record's context field is sized for the largest FLOWS; at 16 flows its upper bits are always 0
+[[allow]]
+what = "constant_output"
+names = ["match_data[59]", "match_data[60]"]
+reason = "context bits 4 and 5 of the match record are 0 at FLOWS = 16, since the field is sized for 48 flows"
+
 [power]
 mode = "func"
 workload = "test=workload"

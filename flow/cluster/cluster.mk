@@ -77,6 +77,7 @@ CLUSTER_PLACE_SOUTHWEST_CELLS := u_merger.* u_regs.* u_apb_front.*
 CLUSTER_PLACE_MAX_DISPLACEMENT := 100
 CLUSTER_PLACE_RELAY_CELLS := g_match*.g_relay.*
 CLUSTER_PLACE_RELAY_HEIGHT := 20
+CLUSTER_PLACE_CLOCK_MUX_NETS := core_clock apb_clock
 
 CL_SCRIPTS := flow/common/open.tcl flow/common/report.tcl flow/common/checks.tcl flow/cluster/rows.tcl
 CL_VIEWS = $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB)
@@ -162,8 +163,14 @@ CLUSTER_ROUTE_HOLD_MARGIN := 5
 CLUSTER_ROUTE_SCAN_HOLD_MARGIN := 2
 CLUSTER_ROUTE_ITERATIONS := 64
 
+# ECO on the routed database
+# Slew, setup and hold repair on extracted parasitics; the nets that it
+# touches are routed again.
+CLUSTER_ECO_SETUP_MARGIN := 0
+CLUSTER_ECO_HOLD_MARGIN := 5
+
 # Final database
-CLUSTER_FINISH_FILLERS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+CLUSTER_FINISH_FILLERS := $(foreach t,$(KIT_VT_TAGS),FILLERxp5_ASAP7_75t_$(t) FILLER_ASAP7_75t_$(t))
 
 CLUSTER_ENGINE_LIB_FAST ?= build/rex_engine/views/rex_engine_fast.lib
 CLUSTER_ENGINE_GDS ?= build/rex_engine/6_final.gds
@@ -184,16 +191,18 @@ endef
 $(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tree.tcl,CLUSTER_CTS_ CLUSTER_SCAN_))
 $(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_))
 $(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_))
-$(eval $(call cluster_late_stage,6_final,$(CL)/5_2_route.odb,flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_))
+$(eval $(call cluster_late_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_))
+$(eval $(call cluster_late_stage,6_final,$(CL)/5_3_eco.odb,flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_))
 
 $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
 	@echo "gds: rex_cluster"
 	@$(call logged,$(CL)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_cluster $(CL)/6_final.def $@ $(CL)/work/gds "$(CLUSTER_ENGINE_LEF)" "$(CLUSTER_ENGINE_GDS)")
 
-.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-gds
+.PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-gds
 cluster-cts: $(CL)/4_1_cts.odb
 cluster-grt: $(CL)/5_1_grt.odb
 cluster-route: $(CL)/5_2_route.odb
+cluster-eco: $(CL)/5_3_eco.odb
 cluster-final: $(CL)/6_final.odb
 cluster-gds: $(CL)/6_final.gds

@@ -4,6 +4,38 @@ source $::env(FLOW_DIR)/common/checks.tcl
 read_liberty $::env(ENGINE_LIB)
 open_stage
 
+set block [ord::get_db_block]
+
+# Clock muxes
+# Synthesis maps each clock mux to a small logic gate sized for data, which
+# put 127 ps and a 240 ps slew at the root of the tree. Each one takes the
+# strongest SLVT variant of its gate before the tree is built.
+foreach name $::env(PLACE_CLOCK_MUX_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no clock mux output net $name"
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(.+)x[0-9p]+_ASAP7_75t_\w+$} [[$driver getMaster] getName] -> gate]} {
+    error "clock mux output net $name has no driving gate"
+  }
+  set stronger "NULL"
+  foreach drive {4 3 2} {
+    set stronger [[ord::get_db] findMaster ${gate}x${drive}_ASAP7_75t_SL]
+    if {$stronger ne "NULL"} break
+  }
+  if {$stronger eq "NULL"} {
+    error "no stronger SLVT variant of [[$driver getMaster] getName]"
+  }
+  puts "clock mux [$driver getName]: [[$driver getMaster] getName] to [$stronger getName]"
+  $driver swapMaster $stronger
+}
+
 # Repair buffers on a wire that crosses an engine stand on the engine, up to
 # half its height from the nearest row, and must still be legalized.
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
@@ -11,7 +43,6 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
-set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Keep-outs

@@ -496,8 +496,10 @@ foreach chain $chains {
     }
     # The port's net carries the port's name, or write_verilog leaves the
     # port unconnected.
+    # The buffer's name carries no bus index, which SPEF would not map back.
     set name [$output getName]
-    set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_PORT_BUFFER)] "$name.buffer"]
+    set buffer_name "[string map {[ _ ] {}} $name]_buffer"
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_PORT_BUFFER)] $buffer_name]
     set old [$block findNet $name]
     if {$old ne "NULL"} {
       $old rename "$name.rtl"

@@ -71,8 +71,15 @@ ENGINE_ROUTE_HOLD_MARGIN := 10
 ENGINE_ROUTE_SCAN_HOLD_MARGIN := 2
 ENGINE_ROUTE_ITERATIONS := 64
 
+# ECO on the routed database
+# Slew, setup and hold repair on extracted parasitics; the nets that it
+# touches are routed again. The hold margin covers flat timing.
+ENGINE_ECO_SETUP_MARGIN := 0
+ENGINE_ECO_HOLD_MARGIN := 5
+
 # Final database
-ENGINE_FINISH_FILLERS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# Each row is filled with fillers of its own threshold flavour.
+ENGINE_FINISH_FILLERS := $(foreach t,$(KIT_VT_TAGS),FILLERxp5_ASAP7_75t_$(t) FILLER_ASAP7_75t_$(t))
 
 # Views
 # The abstract blocks M1 to M6 whole: the engine's signals and its grid.

@@ -1,0 +1,112 @@
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+set ::clock_tree_built 1
+open_stage_corners
+
+set block [ord::get_db_block]
+
+# Plain names for the scan port buffers
+# A name with a bare bus index inside it (scan_out[1].buffer) is written to
+# SPEF in a form that the timer does not match to the instance, which left
+# every pin of those buffers without parasitics.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {(^|[^\\])\[} $name]} continue
+  set plain [string map {. _} [regsub -all {\[(\d+)\]} $name {_\1}]]
+  if {[$block findInst $plain] ne "NULL"} {
+    error "cannot rename $name: $plain exists"
+  }
+  $inst rename $plain
+  puts "renamed $name to $plain"
+}
+
+# Parasitics of the routed layout
+extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+set spef [file rootname $::env(OUTPUT)]_start.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+set start_setup [worst_slack -max]
+set start_hold [worst_slack -min]
+puts [format "start: setup %.1f ps, hold %.1f ps" $start_setup $start_hold]
+
+# Places and connections before the repair
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+lassign [snapshot] cells_before nets_before
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+detailed_placement
+check_placement -verbose
+
+# Every net with a new, moved or resized pin loses its wires and is routed again.
+lassign [snapshot] cells_after nets_after
+set changed_cells {}
+dict for {name place} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+    lappend changed_cells $name
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] in $changed_cells} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "cells added, moved or resized: [llength $changed_cells]; nets rerouted: $rerouted"
+global_route -end_incremental
+
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+global_connect
+
+save_stage
+
+set violations 0
+if {[file exists $::env(REPORT_DIR)/5_3_eco_drc.rpt]} {
+  set file [open $::env(REPORT_DIR)/5_3_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+stage_report 5_3_eco [list \
+  "start setup WNS" [format "%.1f ps" $start_setup] \
+  "start hold WNS" [format "%.1f ps" $start_hold] \
+  "cells changed" [llength $changed_cells] \
+  "nets rerouted" $rerouted \
+  "router violations" $violations]

@@ -1,0 +1,133 @@
+Engine clock tree and routing
+=============================
+
+These runs took the placed engine (commit 21a63d2's RTL and placement scripts) through its clock tree, global
+and detailed routing to the final database, on 2026-12-24. Times are UTC. Slack is at the slow corner with 5%
+OCV, the macros' 10% derate and 30 ps of setup uncertainty; hold is the worst of the slow and fast corners with
+10 ps of uncertainty. Both are the flow's own figures on estimated (placement or global-route) parasitics.
+
+Clock tree
+----------
+
+The first tree (02:35) used LVT buffers and hung each SRAM clock pin straight on the nearest leaf net of the
+root clock. The tree builder splits the root net into a register part (`clk_regs`) and a part for the clock
+gates, and the nearest leaf was often one of the gate tree's, about 150 ps early:
+
+::
+
+    357.64 source latency g_port[1].u_port.done_mask[1]$_DFF_P_/CLK ^
+   -186.43 target latency u_match.g_entry[4].u_gate.cell/CLK ^
+    233.97 source latency u_buffer.u_macro/rclk ^
+   -400.82 target latency g_slot[5].u_slot.byte_q[110]$_DFF_P_/CLK ^
+   -190.60 hold skew
+   [INFO RSZ-0032] Inserted 9412 hold buffers.
+
+We compared four trees on the placed database before repair (register latency at the slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - min ps
+     - 5% ps
+     - median ps
+     - 95% ps
+     - max ps
+   * - LVT buffers, sink clustering
+     - 247
+     - 310
+     - 330
+     - 347
+     - 380
+   * - LVT, sink clustering and level balancing
+     - 247
+     - 310
+     - 330
+     - 347
+     - 380
+   * - LVT, SRAM pins on the register tree only
+     - 303
+     - 309
+     - 328
+     - 338
+     - 400
+   * - SLVT buffers, SRAM pins on the register tree only
+     - 268
+     - 272
+     - 286
+     - 296
+     - 346
+
+Level balancing changed nothing. SLVT clock buffers took 42 ps off the median, and with it a part of the on-chip
+variation that hold repair has to cover. Each SRAM clock pin now gets a buffer of its own beside the pin, driven
+from the input of the nearest register-tree leaf buffer, so the pin's load and wire stay off the leaf net. With
+both changes the hold buffers fell to 5,857 (run of 03:14). Of the endpoints that needed one, 3,640 were scan
+inputs: the SI hold check of SDFH stays active when `scan_en` is held low, and clock-to-QN at the fast corner is
+shorter than the hold time, the 10 ps uncertainty and the OCV together, so nearly every chain link takes a hold
+buffer.
+
+Global route
+------------
+
+The first global route (03:08) overflowed 1,007 times, all in the north 20 um of the central column where the
+ingress and configuration pins come in:
+
+::
+
+    M2              465904        121662           26.11%             7 /  0 / 362
+    M3              614064        303595           49.44%             0 /  8 / 396
+    M4              475766         82305           17.30%             5 /  1 / 159
+    M5              452618         97488           21.54%             0 /  3 / 90
+
+The 659 markers name 994 nets, 790 of them `cfg_read_data` bits. The front-end memories stood flush with the north
+edge, under the pins, and they block M1 to M4, so the pins' wires had only M5 over them to reach the channels.
+The memories now stand 8.64 um below the core's north edge, and the band of rows above them carries the pins'
+wires to the channels. The next global route (03:17) had no overflow. The incremental route after repair can
+leave a few gcells over (2 in that run), so the stage now ends with a full pass and reads the overflow from its
+table, and detailed routing refuses to start on any overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS ps
+     - hold WNS ps
+     - hold buffers
+     - overflow
+     - utilization
+   * - 02:35
+     - clock tree, LVT
+     - +0.3
+     - +11.0
+     - 9,412
+     - 
+     - 54.3%
+   * - 02:57
+     - clock tree, SLVT, SRAM buffers
+     - +13.2
+     - +6.7
+     - 6,006
+     - 
+     - 53.3%
+   * - 03:08
+     - global route
+     - 
+     - 
+     - 
+     - 1,007
+     - 53.4%
+   * - 03:14
+     - clock tree, pin band
+     - +34.2
+     - -1.2
+     - 5,857
+     - 
+     - 53.3%
+   * - 03:21
+     - global route and repair
+     - +5.3
+     - +3.8
+     - 540 more
+     - 0
+     - 53.4%
