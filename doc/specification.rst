@@ -828,29 +828,33 @@ The engine is tested where it stands, inside the block.
      - result, RTL at FLOWS = 16
    * - workload
      - every flow of every engine busy, one hop a step, a match every eighth step, `m_axis_tready` high,
-       and the activity window for power
-     - pass, 0.970 steps and 15.69 bytes per cycle
+       and the activity window for power; fails below 0.85 steps or 13.6 bytes per cycle
+     - pass, 0.979 steps and 15.76 bytes per cycle
    * - seven_flows
-     - as the workload with seven flows per engine
-     - pass, 0.966 steps and 15.59 bytes per cycle
+     - as the workload with seven flows per engine, then a drain, an enable during the drain and mixed
+       beats on every engine
+     - pass, 0.972 steps and 15.66 bytes per cycle
    * - crowded
      - one engine, every hop target in bank 0, more targets than the cache holds
-     - pass, 0.985 steps per cycle
+     - pass, 0.998 steps per cycle
    * - hop_runs
-     - 100 steps without a hop, then two-hop steps, on every flow of two engines
-     - pass, 0.978 steps per cycle
+     - 100 steps without a hop, then two-hop steps, on every flow of two engines, and the default-target
+       cache cases (hops back to a cached START, stale entries after a re-enable); fails below 0.85
+     - pass, 0.969 steps per cycle
    * - fairness
-     - step interval of one flow alone, short messages against four endless streams
+     - step interval of one flow alone, two short messages against ten endless streams, bank collisions
      - pass, worst interval 6 cycles
    * - messages
-     - TKEEP patterns, odd and even lengths, late message ends, messages queued in one region, dense
-       matches, a third hop, unmapped tags, group changes
+     - TKEEP patterns, odd and even lengths, late message ends (also on eight stalled flows), messages queued
+       in one region, round-robin loading of waiting flows, dense matches, a third hop, unmapped tags and
+       their counter cleared, group changes
      - pass
    * - reload
      - registers and errors, a reload of one engine during traffic, a disable in mid-message
      - pass
    * - stalls
-     - back-pressure on `m_axis`, a credit stall behind one engine, back-to-back beats
+     - back-pressure on `m_axis`, a credit stall behind one engine, back-to-back beats, steering entries
+       read back while waiting
      - pass
    * - resets
      - each reset alone and both, at 100 ns, in every `pclk` cycle of a register transfer, in mid-traffic
@@ -865,8 +869,17 @@ was sent. With eight entries kept free the run passes at seeds 1 to 5.
 
 In the workload and the seven-flow run the ingress, not the engines, sets the rate. One 16-byte beat a cycle
 for eight engines feeds each engine two bytes, or one step, a cycle, and the engines take 0.97 of that. The
-crowded run, which feeds one engine at full rate, shows that the engine itself reaches 0.985 even with every
+crowded run, which feeds one engine at full rate, shows that the engine itself reaches 0.998 even with every
 hop target in one bank.
+
+Sign-off's mutant check catches 26 of 30 mutants over all modules at both levels, and 19 of 20 (engine) and
+15 of 20 (top) in control logic. Coverage is 99.7% of lines and 99.6% of branches in the engine and 99.7% and
+99.1% at the top. The surviving mutants change only scan or test-mode logic, the APB request fields that a
+master holds anyway, an always-valid START cache entry, or timing by a few cycles, and two in the engine's
+context store and in-flight flag had no effect that we could find. The uncovered lines are the enable check
+of an idle, disabled engine (unreachable, because the enable travels with the beats), the clock mux's test
+branch, an APB acknowledge still high at the next access (impossible with these clock ratios) and the high
+half of a counter, which needs 65,536 events.
 
 Two things are not checked at the ports. The seven-cycle step interval is checked only for one flow alone,
 because the merger's latency hides it for several flows, and two records finishing in one cycle are exercised

@@ -8,8 +8,8 @@ CI_STEP := scripts/ci/step.sh $(CI_STATUS)
 CI_JOBS ?= 3
 CI_CORES ?= 4
 
-# Function checks, mutants included now that the bench passes
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Function checks: mutants since the bench first passed, coverage since RTL freeze
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Flow products that CI judges
 CI_ENGINE_PLACE_GOAL ?= engine-place

@@ -184,6 +184,59 @@ package rex_cluster_rules_pkg;
     rules.push_back(map_entry(1'b1, "f", all_lanes(1)));
   endfunction
 
+  // Default-target cache cases. Group g starts at S(g); W(g) hops back to S(g) on "aa" (label A there) and
+  // on "ca" (label B there, except in S(0), whose label B equals its label A). V(g) hops to N(g), which
+  // differs from S(g) only in bit 10. R(i) hops to T(i), and the T states, whose mask the variant changes,
+  // lead on from R(i) to R(i+1) and back to W(0).
+  function automatic bit [10:0] cache_state(string kind, int number);
+    bit [10:0] start;
+    start = 11'(number == 0 ? 'h011 : number == 1 ? 'h02A : number == 2 ? 'h033 : 'h04C);
+    case (kind)
+      "S": return start;
+      "N": return start ^ 11'h400;
+      "W": return 11'('h0C0 + 9 * number);
+      "V": return 11'('h104 + 9 * number);
+      "R": return 11'('h142 + 9 * number);
+      default: return 11'('h186 + 9 * number);
+    endcase
+  endfunction
+
+  function automatic void cache_targets(ref table_entry_t rules[$], input bit variant);
+    rules.delete();
+    for (int i = 0; i < 4; i++) begin
+      rules.push_back(state_entry(cache_state("T", i),
+                                  bank_word(label(1, 1), i == 3 ? cache_state("W", 0) : cache_state("R", i + 1),
+                                            variant ? 2'd2 : 2'd1, NEVER_B, 11'd0, 2'd0, 1'b0, 11'd0)));
+    end
+  endfunction
+
+  function automatic void cache_rules(ref table_entry_t rules[$]);
+    table_entry_t targets[$];
+    cache_targets(targets, 1'b0);
+    rules = targets;
+    for (int g = 0; g < 4; g++) begin
+      rules.push_back(state_entry(cache_state("S", g), bank_word(label(1, 1), cache_state("W", g), 2'd1,
+                                                                   label(g == 0 ? 1 : 3, 1),
+                                                                   cache_state(g == 0 ? "V" : "W", g), 2'd3,
+                                                                   1'b0, 11'd0)));
+      rules.push_back(state_entry(cache_state("W", g), bank_word(label(2, 1), cache_state("V", g), 2'd0,
+                                                                   label(4, 1), cache_state("R", 0), 2'd0,
+                                                                   1'b1, cache_state("S", g))));
+      rules.push_back(state_entry(cache_state("V", g), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0,
+                                                                   1'b1, cache_state("N", g))));
+      rules.push_back(state_entry(cache_state("N", g), bank_word(label(1, 1), cache_state("W", g), 2'd2,
+                                                                   NEVER_B, 11'd0, 2'd0, 1'b0, 11'd0)));
+      rules.push_back(state_entry(cache_state("R", g), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0,
+                                                                   1'b1, cache_state("T", g))));
+      rules.push_back(start_entry(g, cache_state("S", g)));
+    end
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b0, "c", all_lanes(3)));
+    rules.push_back(map_entry(1'b0, "d", all_lanes(4)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
   // Random tables over a few states and bytes, so that labels, hops, errors and matches all occur
   function automatic void random_rules(ref table_entry_t rules[$], ref bit [7:0] alphabet[$]);
     bit [10:0] states[$];

@@ -145,6 +145,8 @@ module rex_cluster_tb;
   longint stall_cycles = 0;
   longint engine_first_cycle[ENGINES];
   longint tag_accept_cycle[256];
+  // Bytes delivered to each flow since the core reset, which place the write pointer of its region
+  int     flow_bytes[ENGINES][FLOWS];
   bit [7:0] used_engines = '0;
 
   // Record sink and its checks
@@ -171,6 +173,11 @@ module rex_cluster_tb;
   int       interval_context = 0;
   longint   interval_worst = 0;
   longint   interval_samples = 0;
+
+  // Record times of one flow of engine 0, for step timing
+  bit       probe_on = 1'b0;
+  int       probe_context = 0;
+  longint   probe_cycles[$];
 
   function automatic bit next_ready();
     case (ready_mode)
@@ -199,6 +206,7 @@ module rex_cluster_tb;
     tag_accept_cycle[beat.tag] = cycle;
     if (entry[STEER_MAPPED] && entry[13:8] < FLOWS) used_engines[e] = 1'b1;
     if (entry[STEER_MAPPED] && entry[13:8] < FLOWS && engine_first_cycle[e] < 0) engine_first_cycle[e] = cycle;
+    if (delivered(beat.tag) && (beat.keep != 0 || beat.last)) flow_bytes[e][entry[13:8]] += $countones(beat.keep);
     model.beat(beat.tag, beat.data, beat.keep, beat.last);
     if (model.unknown_reads > 0) begin
       fail({"bench fault: ", model.last_problem});
@@ -219,6 +227,7 @@ module rex_cluster_tb;
     c = record[RECORD_CONTEXT +: 6];
     if (c >= FLOWS) return;
     engine_last_record_cycle[e] = cycle;
+    if (probe_on && e == 0 && c == probe_context) probe_cycles.push_back(cycle);
     if (interval_check && e == interval_engine && c == interval_context && flow_records[e][c] > 0 &&
         record[RECORD_COUNT +: 24] == flow_record_count[e][c] + 24'd2) begin
       gap = cycle - flow_record_cycle[e][c];
@@ -306,6 +315,7 @@ module rex_cluster_tb;
   int       late_end_percent = 0;
   int       messages_per_tag = 0;
   bit       empty_beats = 1'b1;
+  bit       wide_bytes = 1'b0;
   int       message_left[256];
   int       message_position[256];
   int       messages_sent[256];
@@ -316,7 +326,12 @@ module rex_cluster_tb;
     step_number = position / 2;
     case (payload_mode)
       PAYLOAD_AB: return $urandom_range(0, 1) ? "a" : "b";
-      PAYLOAD_FIRST_AB: return position % 2 == 1 ? "a" : $urandom_range(0, 1) ? "a" : "b";
+      PAYLOAD_FIRST_AB: begin
+        bit [7:0] value;
+        value = position % 2 == 1 ? "a" : $urandom_range(0, 1) ? "a" : "b";
+        if (wide_bytes && $urandom_range(0, 1)) value = value == "a" ? 8'hFD : 8'h9E;
+        return value;
+      end
       PAYLOAD_ALPHABET: return alphabet[$urandom_range(0, alphabet.size() - 1)];
       PAYLOAD_H: return "h";
       default: begin
@@ -414,6 +429,7 @@ module rex_cluster_tb;
     late_end_percent = 0;
     messages_per_tag = 0;
     empty_beats = 1'b1;
+    wide_bytes = 1'b0;
     for (int t = 0; t < 256; t++) begin
       message_left[t] = 0;
       message_position[t] = 0;
@@ -491,21 +507,43 @@ module rex_cluster_tb;
     apb_penable = 1'b0;
   endtask
 
-  // One transfer; at_once starts its setup phase now instead of at the next falling pclk edge
+  // One transfer; at_once starts its setup phase now instead of at the next falling pclk edge. The
+  // transfer itself is made by the driver below, so that its steps are not repeated at every call.
+  bit        apb_busy = 1'b0;
+  bit        apb_write_request = 1'b0;
+  bit [11:0] apb_address_request = '0;
+  bit [31:0] apb_data_request = '0;
+  bit        apb_at_once = 1'b0;
+  bit [31:0] apb_read_result = '0;
+  int        apb_result = APB_OK;
+
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] write_data,
                             output bit [31:0] read_data, output int result, input bit at_once = 1'b0);
+    wait (!apb_busy);
+    apb_write_request = write;
+    apb_address_request = address;
+    apb_data_request = write_data;
+    apb_at_once = at_once;
+    apb_busy = 1'b1;
+    wait (!apb_busy);
+    read_data = apb_read_result;
+    result = apb_result;
+  endtask
+
+  // APB driver
+  task automatic apb_transfer();
     int waited;
-    read_data = '0;
-    result = APB_ABANDONED;
-    if (!at_once) begin
+    apb_read_result = '0;
+    apb_result = APB_ABANDONED;
+    if (!apb_at_once) begin
       while (!presetn) @(posedge pclk);
       if ($realtime != apb_release_time) @(negedge pclk);
     end
     apb_psel = 1'b1;
     apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    if (write) apb_pwdata = write_data;
+    apb_pwrite = apb_write_request;
+    apb_paddr = apb_address_request;
+    if (apb_write_request) apb_pwdata = apb_data_request;
     apb_setup_cycle = cycle;
     ->apb_setup;
     @(posedge pclk or negedge presetn);
@@ -529,19 +567,25 @@ module rex_cluster_tb;
       waited++;
       if (apb_pready === 1'b1) break;
       if (waited > 400) begin
-        fail($sformatf("APB access to %03x got no pready", address));
+        fail($sformatf("APB access to %03x got no pready", apb_address_request));
         apb_abandon();
         return;
       end
     end
     apb_last_length = waited + 1;
-    read_data = apb_prdata;
-    result = apb_pslverr === 1'b1 ? APB_ERROR : APB_OK;
+    apb_read_result = apb_prdata;
+    apb_result = apb_pslverr === 1'b1 ? APB_ERROR : APB_OK;
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_release_time = $realtime;
   endtask
+
+  always begin
+    wait (apb_busy);
+    apb_transfer();
+    apb_busy = 1'b0;
+  end
 
   task automatic apb_write(bit [11:0] address, bit [31:0] data);
     bit [31:0] unused;
@@ -681,6 +725,23 @@ module rex_cluster_tb;
     apb_read_expect(REG_STATUS, expected, "STATUS");
   endtask
 
+  // Steering entries read back while a run waits on traffic, for about the given number of cycles. Each
+  // run starts at its own tag, so that the runs together read every entry that no traffic uses.
+  int audit_tag = 0;
+
+  task automatic steer_audit(int cycles);
+    longint finish;
+    int first;
+    first = audit_tag;
+    finish = cycle + cycles;
+    while (cycle + 100 < finish) begin
+      apb_read_expect(steer_address(audit_tag), model.steer[audit_tag], $sformatf("STEER %0d", audit_tag));
+      audit_tag = (audit_tag + 1) % 256;
+    end
+    while (cycle < finish) @(posedge clk);
+    if (audit_tag != first) $display("  steering entries %0d to %0d read back", first, (audit_tag + 255) % 256);
+  endtask
+
   // Poll STATUS until the engine is disabled and idle
   task automatic wait_idle(int e, int limit_cycles);
     bit [31:0] value;
@@ -745,6 +806,7 @@ module rex_cluster_tb;
 
   always @(negedge rst_n) begin
     model.core_reset();
+    foreach (flow_bytes[e, c]) flow_bytes[e][c] = 0;
     shadow_wdata_lo = '0;
     shadow_wdata_hi = '0;
     shadow_table_addr = '0;
@@ -870,6 +932,14 @@ module rex_cluster_tb;
 
     start_run(workload ? "workload" : "seven flows");
     workload_rules(rules);
+
+    // Bytes 8'hFD and 8'h9E step as "a" and "b", so that every bit of a byte takes both values
+    if (!workload) begin
+      rules.push_back(map_entry(1'b0, 8'hFD, all_lanes(1)));
+      rules.push_back(map_entry(1'b1, 8'hFD, all_lanes(1)));
+      rules.push_back(map_entry(1'b0, 8'h9E, all_lanes(2)));
+      wide_bytes = 1'b1;
+    end
     load_rules(rules, 8'hFF);
     write_control(8'hFF);
     payload_mode = PAYLOAD_FIRST_AB;
@@ -878,7 +948,152 @@ module rex_cluster_tb;
     throughput_phase(contexts, workload, steps, bytes);
     $display("FIGURE bytes_per_cycle %0.3f", bytes);
     $display("FIGURE steps_per_cycle %0.3f", steps);
+    if (steps < 0.85) fail($sformatf("lowest engine took %0.3f steps per cycle, below 0.85", steps));
+    if (bytes < 13.6) fail($sformatf("block took %0.3f bytes per cycle, below 13.6", bytes));
+
+    // One counter of each engine cleared while the engines are quiet, a different one in each engine and
+    // in each of the two runs
+    wait_source_empty();
+    settle_steps(8'hFF);
+    for (int e = 0; e < ENGINES; e++) begin
+      apb_write(counter_address(e, (e + (workload ? 0 : 4)) % COUNTERS), $urandom);
+      model.clear_counter(e, (e + (workload ? 0 : 4)) % COUNTERS);
+    end
+    if (!workload) begin
+      run_drain_check();
+      run_enable_in_drain();
+      run_mixed_beats();
+    end
     finish_run();
+  endtask
+
+  // The enable set again while every engine still drains. With m_axis held, contexts 7 and 8 fill the
+  // match path and context 15 gets one region of bytes and four beats more, which fill the input queue.
+  // CONTROL is cleared and set again at once; the held beats are stepped under the old setting, and the
+  // messages sent after the enable must then start afresh and be stepped whole.
+  task automatic run_enable_in_drain();
+    bit [7:0] matching[$];
+    bit [7:0] last[$];
+
+    for (int e = 0; e < ENGINES; e++) begin
+      matching.push_back(tag_of(e, 7));
+      matching.push_back(tag_of(e, 8));
+      last.push_back(tag_of(e, 15));
+    end
+    wait_source_empty();
+    settle_steps(8'hFF);
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 3; i++) foreach (matching[j]) send(matching[j], "aabaaabaaabaaaba", 1'b0);
+    for (int i = 0; i < REGION_BYTES / 16 + 4; i++) foreach (last[j]) send(last[j], "aaaaaaaaaaaaaaaa", 1'b0);
+    wait_source_empty();
+    repeat (40) @(posedge clk);
+
+    write_control(8'h00);
+    write_control(8'hFF);
+    foreach (last[j]) send(last[j], "baaab", 1'b1);
+    foreach (matching[j]) send(matching[j], "ba", 1'b1);
+    repeat (100) @(posedge clk);
+    ready_mode = READY_ALWAYS;
+    wait_records(10000, "enable set again during a drain");
+  endtask
+
+  // Every engine gets beats of any TKEEP pattern, empty ones among them, and late message ends, first
+  // from all engines at once and then back to back for one engine at a time, which runs out of credits
+  task automatic run_mixed_beats();
+    longint stalls_start;
+    bit [7:0] ends[$];
+
+    keep_mode = KEEP_MIXED;
+    message_min = 1;
+    message_max = 60;
+    even_messages = 1'b0;
+    late_end_percent = 20;
+    traffic_on = 1'b1;
+    repeat (600) @(posedge clk);
+    stalls_start = stall_cycles;
+    for (int e = 0; e < ENGINES; e++) begin
+      traffic_tags.delete();
+      for (int c = 0; c < 7; c++) traffic_tags.push_back(tag_of(e, c));
+      repeat (60) @(posedge clk);
+    end
+    traffic_on = 1'b0;
+    $display("  one engine at a time: ingress stalled in %0d of 480 cycles", stall_cycles - stalls_start);
+    if (stall_cycles - stalls_start < 100) fail("ingress not held up by one engine's credits");
+
+    // A message end that arrives late while the message's bytes are being fetched into the sixth slot
+    // loaded. Five flows of each engine take longer messages and the first slots, a sixth gets two bytes,
+    // and its empty TLAST beat follows after a gap of 0 to 15 cycles. A lost end would show in the next
+    // message, which then does not start from the start state.
+    for (int i = 0; i < 16 * ENGINES; i++) ends.push_back(tag_of(i % ENGINES, 13));
+    wait_source_empty();
+    repeat (100) @(posedge clk);
+    foreach (ends[i]) begin
+      for (int c = 8; c < 13; c++) send(tag_of(i % ENGINES, c), "aaaaaaaaaaaaaaaa", 1'b1);
+      send(ends[i], "aa", 1'b0);
+      send(ends[i], "", 1'b1, i / ENGINES);
+      send(ends[i], "aaaa", 1'b1);
+    end
+  endtask
+
+  // Every engine disabled while its regions are full and m_axis holds its steps back. An engine may show
+  // idle in STATUS only once it has taken every step. Contexts 7 and 8 match on every second step and fill
+  // the match path; the others never match, so the match FIFOs run empty long before the drain ends. All
+  // slots are taken before context 3 queues messages that end at the first byte of seven region words, so
+  // that the bytes of each later message land beside an end mark that is still in the buffer.
+  task automatic run_drain_check();
+    bit [7:0] waiting;
+    bit [31:0] value;
+    bit [31:0] steps;
+    longint started;
+    bit [7:0] tags[$];
+    bit [7:0] matching[$];
+    bit [7:0] quiet[$];
+    string first;
+
+    // Beats are queued from lists of tags, because Verilator would unroll loops with constant bounds
+    // around every send and the bench would take much longer to compile
+    for (int t = 0; t < ENGINES * TAGGED_FLOWS; t++) begin
+      tags.push_back(8'(t));
+      if (t / 8 == 7 || t / 8 == 8) matching.push_back(8'(t));
+      else if (t / 8 != 3) quiet.push_back(8'(t));
+    end
+    close_messages(tags);
+    wait_source_empty();
+    settle_steps(8'hFF);
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 3; i++) foreach (matching[j]) send(matching[j], "aabaaabaaabaaaba", 1'b0);
+    for (int i = 0; i < 4; i++) foreach (quiet[j]) send(quiet[j], "aaaaaaaaaaaaaaaa", 1'b0);
+    first = "baaabaaa";
+    foreach (tags[t]) begin
+      if (t / 8 != 3) continue;
+      send(tags[t], first.substr(0, (8 - flow_bytes[t % 8][3] % 8) % 8), 1'b1);
+      for (int i = 0; i < 7; i++) send(tags[t], "baaabaaa", 1'b1);
+    end
+    wait_source_empty();
+    repeat (40) @(posedge clk);
+
+    write_control(8'h00);
+    ready_mode = READY_ALWAYS;
+    waiting = 8'hFF;
+    started = cycle;
+    while (waiting != 0) begin
+      apb_read(REG_STATUS, value);
+      if (value[15:8] != 8'h00) fail($sformatf("STATUS %08x shows an engine enabled after CONTROL was cleared", value));
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!waiting[e] || !value[e]) continue;
+        apb_read(counter_address(e, COUNTER_STEPS), steps);
+        if (steps != model.counter[e][COUNTER_STEPS])
+          fail($sformatf("engine %0d showed idle after %0d of its %0d steps", e, steps, model.counter[e][COUNTER_STEPS]));
+        waiting[e] = 1'b0;
+      end
+      if (cycle - started > 20000) begin
+        fail($sformatf("engines %s not idle 20000 cycles after they were disabled", engine_list(waiting)));
+        break;
+      end
+    end
+    $display("  disabled with full regions: every engine idle after %0d cycles", cycle - started);
+    wait_records(5000, "drain of every engine");
+    write_control(8'hFF);
   endtask
 
   // Every hop target in bank 0, more of them than the cache holds
@@ -895,9 +1110,10 @@ module rex_cluster_tb;
     message_min = 96;
     message_max = 512;
     traffic_on = 1'b1;
-    repeat (600) @(posedge clk);
+    audit_tag = 128;
+    steer_audit(600);
     take_snapshot(8'h01, first);
-    repeat (2000) @(posedge clk);
+    steer_audit(2000);
     take_snapshot(8'h01, second);
     $display("  %0.2f hops per step", real'(model.counter[0][COUNTER_HOPS]) / real'(model.counter[0][COUNTER_STEPS]));
     $display("FIGURE crowded_steps_per_cycle %0.3f", lowest_steps(8'h01, first, second));
@@ -927,6 +1143,8 @@ module rex_cluster_tb;
     $display("  engine 0: %0d steps, %0d hops in %0d cycles", model.counter[0][COUNTER_STEPS],
              model.counter[0][COUNTER_HOPS], elapsed);
     $display("FIGURE runs_steps_per_cycle %0.3f", rate);
+    if (rate < 0.85) fail($sformatf("%0.3f steps per cycle with hops in runs, below 0.85", rate));
+    cache_cases();
     finish_run();
   endtask
 
@@ -960,25 +1178,147 @@ module rex_cluster_tb;
     message_max = 1000000;
     traffic_on = 1'b1;
     repeat (300) @(posedge clk);
-    foreach (waiting[i]) begin
-      longint sent_at;
-      bit [7:0] tag;
-      tag = tag_of(e, waiting[i]);
-      flow_records[e][waiting[i]] = 0;
-      tag_accept_cycle[tag] = -1;
-      send(tag, "hhhhhhhhhhhhhhhh", 1'b1);
-      while (tag_accept_cycle[tag] < 0) @(posedge clk);
-      sent_at = tag_accept_cycle[tag];
-      while (flow_records[e][waiting[i]] < 8 && cycle - sent_at < 2000) @(posedge clk);
-      $display("  context %0d: its 8 records took %0d cycles against four streams", waiting[i], cycle - sent_at);
-      if (flow_records[e][waiting[i]] < 8)
-        fail($sformatf("context %0d: short message not served within 2000 cycles", waiting[i]));
-      repeat (100) @(posedge clk);
-    end
+    foreach (waiting[i]) serve_short_message(e, waiting[i], "four streams");
+
+    // Ten streams, more than the slots. A stream that gives up its slot after 64 steps is ready again at
+    // once. The short messages of the two highest contexts must still be served, and no stream may wait
+    // longer than about three turns of 64 steps at six cycles a step.
+    for (int c = 4; c < 10; c++) streams.push_back(tag_of(e, c));
+    traffic_tags = streams;
+    repeat (300) @(posedge clk);
+    fork
+      serve_short_message(e, TAGGED_FLOWS - 2, "ten streams");
+      serve_short_message(e, TAGGED_FLOWS - 1, "ten streams");
+      watch_streams(streams, 1500, 1200);
+    join
     traffic_on = 1'b0;
     wait_source_empty();
     close_messages(streams);
+    wait_records(5000, "streams");
+    run_collisions();
     finish_run();
+  endtask
+
+  // Bank collisions on engine 6. Two flows loop on one word of bank 0 from the first slots of the two
+  // read ports, which share a phase, so both ports want bank 0 in every turn; a short message between
+  // them takes the pair in between and leaves at once. Priority changes on every collision, so a read
+  // loses at most once and each flow takes a step at least every other turn.
+  task automatic run_collisions();
+    table_entry_t collide[$];
+    bit [7:0] flows[$];
+
+    collide.push_back(state_entry(11'd32, bank_word(label(1, 1), 11'd32, 2'd1, NEVER_B, 11'd0, 2'd0, 1'b0, 11'd0)));
+    collide.push_back(start_entry(1, 11'd32));
+    collide.push_back(map_entry(1'b0, "h", all_lanes(1)));
+    collide.push_back(map_entry(1'b1, "h", all_lanes(1)));
+    load_rules(collide, 8'h40);
+    for (int c = 0; c < 3; c++) write_steer(tag_of(6, c), {1'b1, 12'h0, 3'd6, 2'b00, 6'(c), 6'h0, 2'd1});
+    write_control(8'h41);
+    flows.push_back(tag_of(6, 0));
+    flows.push_back(tag_of(6, 2));
+    flow_records[6][0] = 0;
+    flow_records[6][2] = 0;
+    send(flows[0], "hhhhhhhhhhhhhhhh", 1'b0);
+    send(tag_of(6, 1), "hh", 1'b1);
+    send(flows[1], "hhhhhhhhhhhhhhhh", 1'b0);
+    foreach (flows[i]) send(flows[i], "hhhhhhhhhhhhhhhh", 1'b0);
+    foreach (flows[i]) send(flows[i], "hhhhhhhhhhhhhhhh", 1'b1);
+    for (int waited = 0; (flow_records[6][0] < 2 || flow_records[6][2] < 2) && waited < 1000; waited++)
+      @(posedge clk);
+    watch_streams(flows, 40, 6);
+    wait_records(2000, "bank collisions");
+  endtask
+
+  // A 16-byte message on a context that waits among busy streams must be served within 2000 cycles
+  task automatic serve_short_message(int e, int flow_context, string against);
+    longint sent_at;
+    bit [7:0] tag;
+
+    tag = tag_of(e, flow_context);
+    flow_records[e][flow_context] = 0;
+    tag_accept_cycle[tag] = -1;
+    send(tag, "hhhhhhhhhhhhhhhh", 1'b1);
+    sent_at = cycle;
+    while (tag_accept_cycle[tag] < 0 && cycle - sent_at < 2000) @(posedge clk);
+    sent_at = tag_accept_cycle[tag];
+    while (flow_records[e][flow_context] < 8 && cycle - sent_at < 2000) @(posedge clk);
+    $display("  context %0d: its 8 records took %0d cycles against %s", flow_context, cycle - sent_at, against);
+    if (sent_at < 0 || flow_records[e][flow_context] < 8)
+      fail($sformatf("context %0d: short message not served within 2000 cycles against %s", flow_context, against));
+    repeat (100) @(posedge clk);
+  endtask
+
+  // Every stream, which takes a record at every step, must have one at least every limit cycles
+  task automatic watch_streams(bit [7:0] streams[$], int cycles, int limit);
+    bit [7:0] late[$];
+    longint worst;
+
+    worst = 0;
+    foreach (streams[i]) flow_record_cycle[streams[i] % 8][streams[i] / 8] = cycle;
+    repeat (cycles) begin
+      @(posedge clk);
+      foreach (streams[i]) begin
+        longint waited;
+        waited = cycle - flow_record_cycle[streams[i] % 8][streams[i] / 8];
+        if (waited > worst) worst = waited;
+        if (waited == limit) late.push_back(streams[i]);
+      end
+    end
+    $display("  %0d streams: longest wait for a step %0d cycles", streams.size(), worst);
+    foreach (late[i])
+      fail($sformatf("engine %0d context %0d: no step for %0d cycles among %0d streams", late[i] % 8, late[i] / 8,
+                     limit, streams.size()));
+  endtask
+
+  // Default-target cache on engine 0, one flow at a time unless stated
+  task automatic cache_cases();
+    table_entry_t targets[$];
+
+    write_control(8'h00);
+    wait_idle(0, 3000);
+    cache_rules(rules);
+    load_rules(rules, 8'h01);
+    for (int c = 1; c < 12; c++)
+      if (c < 4 || c % 2 == 1) write_steer(tag_of(0, c), {1'b1, 12'h0, 3'd0, 2'b00, 6'(c), 6'h0, 2'(c < 4 ? c : 1)});
+    write_control(8'h01);
+
+    // Hops back to the start state are served by its cached word, so every step takes one turn
+    for (int g = 0; g < 4; g++) begin
+      probe_cycles.delete();
+      probe_context = g;
+      probe_on = 1'b1;
+      send(tag_of(0, g), "aaaaaaaaaaaa", 1'b1);
+      wait_records(1000, $sformatf("hops to the start state of group %0d", g));
+      probe_on = 1'b0;
+      if (probe_cycles.size() != 6) fail($sformatf("group %0d: %0d records of 6", g, probe_cycles.size()));
+      for (int i = 1; i < probe_cycles.size(); i++)
+        if (probe_cycles[i] - probe_cycles[i - 1] != 2)
+          fail($sformatf("group %0d: step %0d ended %0d cycles after the one before, not one turn", g, i + 1,
+                         probe_cycles[i] - probe_cycles[i - 1]));
+    end
+
+    // Hops to a state that differs from a start state in bit 10 only
+    for (int g = 0; g < 4; g++) send(tag_of(0, g), "aabaaa", 1'b1);
+    wait_records(2000, "start-state neighbours");
+
+    // Label B of a cached start word, and label A where both labels match, on both read ports (contexts 4
+    // to 11 are in groups 0 and 1 by turns)
+    for (int c = 4; c < 12; c++) send(tag_of(0, c), c % 2 ? "aacacacacacacaca" : "aaaaaaaaaaaaaaaa", 1'b1);
+    wait_records(3000, "label B of a cached word");
+
+    // Four hop targets fill the recent entries in turn. Their words change while the engine is disabled,
+    // and after the enable the same hops, in the same order, must read the new words.
+    for (int round = 0; round < 2; round++) begin
+      write_control(8'h00);
+      wait_idle(0, 3000);
+      if (round == 1) begin
+        cache_targets(targets, 1'b1);
+        load_rules(targets, 8'h01);
+      end
+      write_control(8'h01);
+      send(tag_of(0, 0), "aadaaaaaaaaa", 1'b1);
+      wait_records(1000, $sformatf("recent targets, round %0d", round));
+    end
   endtask
 
   // Model sanity against steps worked out by hand from the interface document
@@ -1007,6 +1347,8 @@ module rex_cluster_tb;
   // Directed message cases on engine 0
   task automatic run_messages();
     int e;
+    bit [7:0] late_tags[$];
+    int order[$] = '{2, 3, 4, 1, 5, 6, 7};
 
     start_run("messages");
     e = 0;
@@ -1067,6 +1409,55 @@ module rex_cluster_tb;
       wait_records(1000, $sformatf("late end, gap %0d", gap));
     end
 
+    // Late message ends for eight stalled flows, one in every slot. Each message has an even length and
+    // matches at every step after the first, so m_axis held low soon stops the steps, and the end finds
+    // an even number of bytes staged in the slot. The first four flows take the stepping slots and get
+    // longer messages. The next message must start afresh, and its length moves the ends of the next
+    // round to other places in the slots' staging rings.
+    late_tags.delete();
+    for (int c = 1; c < 9; c++) late_tags.push_back(tag_of(e, c));
+    for (int round = 0; round < 12; round++) begin
+      string text;
+      text = "aaaaaaaaaaaaaaaa";
+      ready_mode = READY_LOW;
+      foreach (late_tags[i]) begin
+        if (i < 4) send(late_tags[i], text, 1'b0);
+        send(late_tags[i], text.substr(0, (i < 4 ? 13 : 15) - 2 * ((round * 3 + i) % 7)), 1'b0);
+      end
+      repeat (100) @(posedge clk);
+      foreach (late_tags[i]) send(late_tags[i], "", 1'b1);
+      repeat (30) @(posedge clk);
+      foreach (late_tags[i]) send(late_tags[i], text.substr(0, 2 + round % 5), 1'b1);
+      ready_mode = READY_ALWAYS;
+      wait_records(3000, $sformatf("late ends on stalled flows, round %0d", round));
+    end
+
+    // Round-robin order of waiting flows. With m_axis held low, context 9 fills the match path and stalls
+    // in the first slot; contexts 2 to 4 and 5 to 7 take the other pairs with long messages, and context 1,
+    // with a short one, the second slot of the first pair. Contexts 0 and 14 then wait together, and after
+    // context 7, the last one loaded, the order is 14 before 0. The first pair frees its slots first, one
+    // after the other, so all records of context 14 must come before those of context 0.
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 3; i++) send(tag_of(e, 9), "aaaaaaaaaaaaaaaa", i == 2);
+    repeat (100) @(posedge clk);
+    foreach (order[i]) begin
+      if (order[i] != 1) send(tag_of(e, order[i]), "aaaaaaaaaaaaaaaa", 1'b0);
+      if (order[i] != 1) send(tag_of(e, order[i]), "aaaaaaaaaaaaaaaa", 1'b0);
+      send(tag_of(e, order[i]), "aaaaaaaa", 1'b1);
+      wait_source_empty();
+      repeat (10) @(posedge clk);
+    end
+    flow_records[e][0] = 0;
+    flow_records[e][14] = 0;
+    send(tag_of(e, 0), "aaaaaaaa", 1'b1);
+    send(tag_of(e, 14), "aaaaaaaa", 1'b1);
+    repeat (50) @(posedge clk);
+    ready_mode = READY_ALWAYS;
+    for (int waited = 0; flow_records[e][0] == 0 && flow_records[e][14] < 3 && waited < 3000; waited++)
+      @(posedge clk);
+    if (flow_records[e][14] < 3) fail("context 0 stepped before context 14, which was ahead of it in round-robin order");
+    wait_records(3000, "round-robin order");
+
     // Two matches in one cycle: eight flows that match on every step
     for (int c = 0; c < 8; c++)
       for (int i = 0; i < 3; i++) send(tag_of(e, c), "aaaaaaaaaaaaaaaa", i == 2);
@@ -1084,6 +1475,15 @@ module rex_cluster_tb;
     send(200, "", 1'b1);
     send(201, "abab", 1'b1);
     send(201, "ab", 1'b0, 3);
+    wait_source_empty();
+    repeat (20) @(posedge clk);
+
+    // UNMAPPED_DROPS cleared by a write, then counting again
+    apb_read_expect(REG_UNMAPPED_DROPS, model.unmapped_drops, "UNMAPPED_DROPS");
+    apb_write(REG_UNMAPPED_DROPS, 32'h0000_0001);
+    model.unmapped_drops = '0;
+    apb_read_expect(REG_UNMAPPED_DROPS, 32'h0, "UNMAPPED_DROPS after a clear");
+    send(200, "ab", 1'b1);
     wait_source_empty();
     repeat (20) @(posedge clk);
     write_steer(200, steer_reset_value(200));
@@ -1225,20 +1625,22 @@ module rex_cluster_tb;
     message_max = 300;
     even_messages = 1'b0;
     keep_mode = KEEP_MIXED;
+    late_end_percent = 15;
 
     // Records held back until every match path is full and the ingress stops
     ready_mode = READY_LOW;
     traffic_on = 1'b1;
     stalls_start = stall_cycles;
-    repeat (1000) @(posedge clk);
+    audit_tag = 158;
+    steer_audit(1000);
     $display("  m_axis held: ingress stalled in %0d of 1000 cycles", stall_cycles - stalls_start);
     if (records_seen != 0) fail("records taken while m_axis_tready was low");
     if (stall_cycles - stalls_start < 300) fail("ingress not held up by a full match path");
     ready_mode = READY_RANDOM;
     ready_percent = 30;
-    repeat (1000) @(posedge clk);
+    steer_audit(1000);
     ready_mode = READY_BURSTS;
-    repeat (1000) @(posedge clk);
+    steer_audit(1000);
     ready_mode = READY_ALWAYS;
     traffic_on = 1'b0;
     wait_records(10000, "back-pressure");
@@ -1251,7 +1653,7 @@ module rex_cluster_tb;
     message_max = 400;
     stalls_start = stall_cycles;
     traffic_on = 1'b1;
-    repeat (800) @(posedge clk);
+    steer_audit(800);
     $display("  one engine: ingress stalled in %0d of 800 cycles", stall_cycles - stalls_start);
     if (stall_cycles - stalls_start < 300) fail("ingress not held up by one engine's credits");
 
@@ -1262,7 +1664,7 @@ module rex_cluster_tb;
     idle_percent = 20;
     ready_mode = READY_RANDOM;
     ready_percent = 70;
-    repeat (1000) @(posedge clk);
+    steer_audit(1000);
     finish_run();
   endtask
 
@@ -1293,7 +1695,8 @@ module rex_cluster_tb;
     traffic_random_order = 1'b1;
     ready_mode = READY_BURSTS;
     traffic_on = 1'b1;
-    repeat (1500) @(posedge clk);
+    audit_tag = (213 + 35 * (seed - 1)) % 256;
+    steer_audit(1500);
 
     // The engine off and on again in mid-traffic
     traffic_on = 1'b0;
@@ -1309,7 +1712,7 @@ module rex_cluster_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 60;
     traffic_on = 1'b1;
-    repeat (1500) @(posedge clk);
+    steer_audit(1500);
     finish_run();
   endtask
 
@@ -1339,8 +1742,10 @@ module rex_cluster_tb;
     even_messages = 1'b0;
     traffic_on = 1'b1;
 
+    // A core reset alone gets three more slots in the first cycle of the transfer, where the APB side can
+    // see the reset just as it passes the access on
     for (int kind = 0; kind < 3; kind++) begin
-      for (int slot = 0; slot < transfer_cycles; slot++) begin
+      for (int slot = 0; slot < transfer_cycles + (kind == 0 ? 3 : 0); slot++) begin
         bit core;
         bit apb;
         bit write;
@@ -1363,6 +1768,7 @@ module rex_cluster_tb;
         old_low = shadow_wdata_lo;
         new_low = $urandom;
         offset = (slot + 0.05 + 0.9 * $urandom_range(0, 1000) / 1000.0) * PCLK_PERIOD_NS;
+        if (slot >= transfer_cycles) offset = 0.3 * (slot - transfer_cycles + 1) * PCLK_PERIOD_NS;
         repeat ($urandom_range(60, 160)) @(posedge clk);
 
         // A transfer, the reset asserted in one of its cycles, and a transfer in the first cycle after

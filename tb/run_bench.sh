@@ -20,6 +20,8 @@ status=0
 start=$(date +%s.%N)
 while read -r run; do
   [ -z "$run" ] && continue
+  # ONLY=REGEX picks some runs while working
+  if [ -n "${ONLY:-}" ] && ! echo "$run" | grep -q -E -- "$ONLY"; then continue; fi
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/$name.log"
   t0=$(date +%s.%N)

@@ -78,7 +78,7 @@ module rex_merger
     selected_engine = 3'd0;
     for (int engine = 0; engine < ENGINES; engine++) begin
       if (grant[engine]) begin
-        selected_data = selected_data | head[engine][STORED_WIDTH-1:0];
+        selected_data = selected_data | STORED_WIDTH'(head[engine]);
         selected_engine = selected_engine | 3'(engine);
       end
     end
