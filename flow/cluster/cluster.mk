@@ -176,11 +176,11 @@ CLUSTER_ENGINE_LIB_FAST ?= build/rex_engine/views/rex_engine_fast.lib
 CLUSTER_ENGINE_GDS ?= build/rex_engine/6_final.gds
 CL_CORNER_ENV = $(CL_ENV) BLOCK_LIBS_SS=$(CLUSTER_ENGINE_LIB) BLOCK_LIBS_FF=$(CLUSTER_ENGINE_LIB_FAST)
 
-# $(1) stage, $(2) input, $(3) script, $(4) settings prefixes
+# $(1) stage, $(2) input, $(3) script, $(4) settings prefixes, $(5) more scripts
 define cluster_late_stage
 $(CL)/stamps/$(1): $(2) $(CL_VIEWS) $(CLUSTER_ENGINE_LIB_FAST) FORCE
 	@printf '%s\n' $$(call settings,KIT_ CLUSTER_SCAN_EN_FREE $(4)) \
-	  | $$(STAMP) $$@ $(2) $(3) $$(CLUSTER_SDC) $$(CL_VIEWS) $$(CLUSTER_ENGINE_LIB_FAST) $$(CL_SCRIPTS)
+	  | $$(STAMP) $$@ $(2) $(3) $(5) $$(CLUSTER_SDC) $$(CL_VIEWS) $$(CLUSTER_ENGINE_LIB_FAST) $$(CL_SCRIPTS)
 
 $(CL)/$(1).odb: $(CL)/stamps/$(1)
 	@echo "$(1): rex_cluster"
@@ -191,7 +191,7 @@ endef
 $(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tree.tcl,CLUSTER_CTS_ CLUSTER_SCAN_))
 $(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_))
 $(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_))
-$(eval $(call cluster_late_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_))
+$(eval $(call cluster_late_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl))
 $(eval $(call cluster_late_stage,6_final,$(CL)/5_3_eco.odb,flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_))
 
 $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh

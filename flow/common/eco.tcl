@@ -21,9 +21,9 @@ foreach inst [$block getInsts] {
 }
 
 # Parasitics of the routed layout
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 set spef [file rootname $::env(OUTPUT)]_start.spef
-write_spef $spef
+exec env SPEF=$spef openroad -no_init -no_splash -threads $::env(KIT_THREADS) -exit \
+  $::env(FLOW_DIR)/common/extract.tcl >@ stdout 2>@ stderr
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 

@@ -120,6 +120,10 @@ set fixed_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Fill and decap cells of the finished layout take up the free area
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {
@@ -321,36 +325,65 @@ proc output_net {inst {pin ""}} {
   return ""
 }
 
+# The stage after a net on a chain: a scan input, an engine's scan input or an output port, reached
+# directly or through buffers, inverters, delay cells and lockup latches. A flop's output also feeds
+# functional logic, some of it through buffers to ports, so a port ends the chain only when no scan input
+# lies behind the net.
+proc next_stage {net} {
+  set nets [list $net]
+  set port {}
+  for {set depth 0} {$depth < 8 && $nets ne {}} {incr depth} {
+    set through {}
+    foreach net $nets {
+      foreach load [next_loads $net] {
+        if {[string match "*dbBTerm*" $load]} {
+          if {$port eq {}} {
+            set port [list port $load]
+          }
+          continue
+        }
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$load getMTerm] getName]
+        if {[string match SDF* $master] && $pin eq "SI"} {
+          return [list flop [output_net $inst]]
+        } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+          return [list block [output_net $inst "scan_out\[$index\]"]]
+        } elseif {[regexp {^(BUF|INV|HB|DLL)} $master] && $pin in {A D}} {
+          lappend through [output_net $inst]
+        }
+      }
+    }
+    set nets [lmap net $through {expr {$net eq "NULL" ? [continue] : $net}}]
+  }
+  return $port
+}
+
 proc trace_chain {bterm} {
   set net [$bterm getNet]
   set flops 0
-  set visited {}
+  set visited [dict create]
   while {$net ne "" && $net ne "NULL"} {
-    if {[lsearch -exact $visited [$net getName]] >= 0} {
+    if {[dict exists $visited [$net getName]]} {
       return [list loop $flops]
     }
-    lappend visited [$net getName]
-    set next ""
-    foreach load [next_loads $net] {
-      if {[string match "*dbBTerm*" $load]} {
-        return [list [$load getName] $flops]
+    dict set visited [$net getName] 1
+    lassign [next_stage $net] kind next
+    switch $kind {
+      port {
+        return [list [$next getName] $flops]
       }
-      set inst [$load getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$load getMTerm] getName]
-      if {[string match SDF* $master] && $pin eq "SI"} {
+      flop {
         incr flops
-        set next [output_net $inst]
-      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
-        set next [output_net $inst "scan_out\[$index\]"]
-      } elseif {[regexp {^(BUF|INV|HB|DLL)} $master] && $pin in {A D}} {
-        set next [output_net $inst]
+        set net $next
       }
-      if {$next ne ""} {
-        break
+      block {
+        set net $next
+      }
+      default {
+        set net ""
       }
     }
-    set net $next
   }
   return [list open $flops]
 }

@@ -78,6 +78,39 @@ switch $fault {
                                        && [[$inst findITerm SI] getNet] ne "NULL"}}}]
     [$flop findITerm SI] disconnect
   }
+  slvt {
+    # Every LVT logic cell swapped to its SLVT twin, well over the share of SLVT cells allowed
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {[[$inst getMaster] getType] eq "CORE" && [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+        set master [[ord::get_db] findMaster $twin]
+        if {$master ne "NULL" && [$inst swapMaster $master]} {
+          incr swapped
+        }
+      }
+    }
+    puts "fault: $swapped cells swapped to SLVT"
+  }
+  channel_wide {
+    # The westmost engine of the top moved 5 um further west, which widens its channel past 12 um
+    set west ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && ($west eq "" || [[$inst getBBox] xMin] < [[$west getBBox] xMin])} {
+        set west $inst
+      }
+    }
+    if {$west eq ""} {
+      error "no engine to move"
+    }
+    lassign [$west getLocation] x y
+    $west setPlacementStatus PLACED
+    $west setLocation [expr {$x - 5 * [$block getDbUnitsPerMicron]}] $y
+  }
+  clock_open {
+    # The clock port cut from its tree
+    [$block findBTerm clk] disconnect
+  }
   default {
     error "unknown fault $fault"
   }

@@ -1,0 +1,6 @@
+# Parasitics of a routed database, in a session of its own: extraction drops
+# the router's patches from the database that it reads, so the session that
+# edits and saves a database must not extract.
+read_db $::env(INPUT)
+extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+write_spef $::env(SPEF)
