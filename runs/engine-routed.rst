@@ -131,3 +131,36 @@ table, and detailed routing refuses to start on any overflow.
      - 540 more
      - 0
      - 53.4%
+
+Detailed route and the first sign-off run
+-----------------------------------------
+
+Detailed routing (03:47 to 04:59, 8 threads on a shared machine) started with 15,272 violations and ended
+with none after seven stubborn-tile iterations. On extracted parasitics the final database (05:05) had
++8.8 ps of setup and -4.2 ps of hold, with a few SRAM write-data inputs of bank 0 short of hold.
+
+The first whole sign-off run (05:10) passed 21 checks, DRC and LVS among them, and failed these:
+
+::
+
+    FAIL  structure    fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": match_data[59], match_data[60]
+    FAIL  parasitics   fail SS: 8 of 47032 loaded nets have no or partial parasitics (unrouted or open?): _02395_, _04406_, scan_chain_1_in, scan_chain_0_in, scan_out[0] and 3 more
+    FAIL  slack        fail hold/func/FF: -0.006848 ns (at least 0), cfg_write_data[51] to u_control.write_data[51]$_DFF_P_/D; 9 of 15015 endpoints miss
+    FAIL  electrical   fail slew/func/FF: 12 pins over; worst _42145_/B 0.3272 ns (at most 0.32)
+    ERROR power        error run: the parasitics do not fit the layout (instance scan_out\[1\].buffer:A not found)
+
+The two record bits are the top bits of the six-bit context field, which are 0 at 16 flows; they are listed
+under [[allow]] with that reason. The eight nets are every net of the four scan port buffers, which the
+stitcher named `scan_in[0].buffer` and so on. OpenROAD's SPEF gives such a name in a form that the timer
+does not match back to the instance (STA-1648), so those pins had no parasitics and the power run stopped.
+The ECO stage now renames them (`scan_in_0_buffer`), and the top's stitcher names its port buffers that way
+from the start. The hold and slew misses are for the ECO.
+
+ECO
+---
+
+The ECO extracts the routed database, repairs slew, setup and hold (5 ps of hold margin), destroys the wires
+of every net whose pins were added, moved or resized, and routes again. Its first version extracted in the
+same session that it saved, and extraction drops the router's patches from the database: the following
+detailed route began with 1.5 million violations. Extraction now runs in a session of its own. On the
+engine the repair changed 97 cells (31 hold buffers) and rerouted 142 nets.

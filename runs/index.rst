@@ -3,13 +3,14 @@ Runs
 
 One row for each run that decided something. Slack is setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
 the macros' 10% derate and 30 ps of uncertainty, from the project's SDC; placement runs have ideal clocks, so hold
-is not measured before the clock tree. Nothing has been routed yet, so overflow and DRC are not measured. Area is
-the die.
+is not measured before the clock tree. Hold is the worst of the slow and fast corners with 10 ps of uncertainty.
+Flow figures use the flow's own parasitics (placement or global-route estimates, or extraction after routing);
+rows marked sign-off come from `signoff run`. DRC is the router's violation count. Area is the die.
 
 .. list-table::
    :header-rows: 1
 
-   * - run (2026-12-23, UTC)
+   * - run (UTC)
      - level
      - stage reached
      - WNS ps
@@ -89,3 +90,83 @@ the die.
      - not run
      - 704.70 x 469.80, notch 234.90 x 234.90
      - cluster-placed.rst
+   * - 12-24 02:35
+     - engine
+     - clock tree, LVT buffers
+     - +0.3
+     - 0.0
+     - +11.0 (9,412 hold buffers)
+     - 
+     - 
+     - 120.96 x 211.68
+     - engine-routed.rst
+   * - 12-24 03:08
+     - engine
+     - global route
+     - 
+     - 
+     - 
+     - 1,007
+     - 
+     - 120.96 x 211.68
+     - engine-routed.rst
+   * - 12-24 03:21
+     - engine
+     - global route, pin band above the front-end memories
+     - +5.3
+     - 0.0
+     - +3.8
+     - 0
+     - 
+     - 120.96 x 211.68
+     - engine-routed.rst
+   * - 12-24 05:05
+     - engine
+     - detailed route and final database
+     - +8.8 (extracted)
+     - 0.0
+     - -4.2
+     - 0
+     - 0
+     - 120.96 x 211.68
+     - engine-routed.rst
+   * - 12-24 05:10
+     - engine
+     - whole sign-off run (before the ECO)
+     - +8.8
+     - 0.0
+     - -6.8 (9 endpoints)
+     - 0
+     - 0
+     - 120.96 x 211.68
+     - engine-routed.rst
+   * - 12-24 05:39
+     - top
+     - detailed placement, sixteen scan chains
+     - +50.1 (scan enable low)
+     - 
+     - 
+     - 
+     - 
+     - 704.70 x 469.80
+     - cluster-routing.rst
+   * - 12-24 05:48
+     - top
+     - clock tree
+     - -141.6
+     - -6.4
+     - +6.6 (12,265 hold buffers)
+     - 
+     - 
+     - 704.70 x 469.80
+     - cluster-routing.rst
+   * - 12-24 06:15
+     - top
+     - global route, no extra iterations
+     - 
+     - 
+     - 
+     - 249,766 (spine)
+     - 
+     - 704.70 x 469.80
+     - cluster-routing.rst

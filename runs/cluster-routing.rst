@@ -1,0 +1,97 @@
+Top clock tree and first global route
+=====================================
+
+These runs took the top, with the RTL of commit 8366e2f and its sixteen scan chains, from placement through its
+clock tree to a first global route, against the routed engine's views (before the engine's ECO), on
+2026-12-24. Times are UTC. Slack is the flow's own, at the slow corner on placement parasitics.
+
+Placement and scan
+------------------
+
+The ingress skid no longer loads its data on `s_axis_tvalid`, and the north row's records pass a relay register
+held in the west strip. Both misses of the previous placement are gone: the functional worst path at
+placement is +50.1 ps (scan enable held low). The chains are 4,048 or 4,049 flops long, with the APB segment
+between two lockup latches on chain 0 (`reports/3_2_chain_table.rpt`).
+
+Clock tree
+----------
+
+The first tree (04:36) put 127 ps and a 240 ps slew at the root, in the AO21x1 that synthesis made of the core
+clock mux. Both clock muxes are now sized up to AO21x2 SLVT before the tree is built. The tree balances the
+registers against the engines' insertion delay (275 ps at the slow corner), so the tree builder adds a chain of
+30 delay buffers (435 ps) at the root of the register tree:
+
+::
+
+     1    2.7   20.6   29.6  316.2 ^ delaybuf_112_clk/Y (BUFx12f_ASAP7_75t_SL)
+     ...
+     1    2.6    8.0   14.4  738.2 ^ delaybuf_141_clk/Y (BUFx12f_ASAP7_75t_SL)
+     1    2.7    8.1   14.5  752.7 ^ clkbuf_regs_0_clk/Y (BUFx12f_ASAP7_75t_SL)
+
+The top's flops then see about 1.07 ns of latency at the slow corner and the engines' clock pins about 0.74 ns.
+Hold repair inserted 12,265 buffers, which took the top from 35,390 to 50,450 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS ps
+     - hold WNS ps
+     - cells
+     - worst path
+   * - 05:39
+     - detailed placement
+     - +50.1 (scan enable low)
+     - 
+     - 35,390
+     - 
+   * - 04:36
+     - clock tree, AO21x1 clock mux, views of the engine's clock-tree stage
+     - -100.0
+     - +5.9
+     - 49,285
+     - `m_axis_tready` to the output skid
+   * - 05:48
+     - clock tree, AO21x2 SLVT clock mux, routed engine's views
+     - -141.6
+     - +6.6
+     - 50,450
+     - `m_axis_tready` to `m_axis_tdata` enables
+
+The setup miss is the mirror image of the ingress one: `m_axis_tready` (500 ps input delay) enables the 64
+data flops of the merger's output skid. At placement it had 50 ps to spare. After the tree, the port budget
+counts from the registers' mean arrival, and these registers, near the clock root in the southwest corner,
+are clocked earlier than the mean. Loading the output skid's data independently of `m_axis_tready`, as the
+ingress skid now does, is the fix to make.
+
+Global route
+------------
+
+The global router did not converge: after 14 of its 50 extra iterations (about 20 minutes) it was stopped. A
+pass without extra iterations on the same database (06:15) shows where:
+
+::
+
+    M2             2065417        524239           25.38%            18 /  1 / 90202
+    M3             2487014        392207           15.77%             2 /  5 / 8292
+    M4             1901385        540593           28.43%            44 /  2 / 109607
+    M5             1828503        193298           10.57%             2 /  6 / 5818
+    M6             1153287        204978           17.77%             6 /  1 / 35829
+    M7             1147967         17895            1.56%             0 /  1 / 18
+
+All of the overflow lies in the spine (y from 200 to 250 um), along its whole length, and 13,616 of the
+markers name `cfg_read_data` bits. The engines block M1 to M6 and M7 runs north and south, so the 11 um
+spine is the only horizontal path between the rows. It carries the ingress and configuration broadcasts
+and, on the way back, every engine's 64-bit `cfg_read_data` to the OR in the spine stage, 512 wires in all.
+On M2, M4 and M6 the spine has about 710 horizontal tracks, about 530 after the 25% layer adjustment and fewer
+again beside the power straps. The requirements cap a channel
+between engines at 12 um, so the spine cannot be made much wider. The read data must be combined along the
+spine (an OR chain that passes 64 wires from engine to engine, or a narrower read path), and the broadcasts
+counted against the spine's tracks. The west strip is also dense after the hold buffers (up to 89% of the
+area of a 20 um tile), but it did not overflow.
+
+Not run
+-------
+
+Detailed routing, the ECO, GDS and sign-off of the top were not reached in this pass.

@@ -8,49 +8,66 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 
 ![placed block: eight engines in two rows, the top's logic in the west strip, the notch at the northeast](runs/cluster-placed.png)
 
-The design is **not signed off**. It is placed at both levels; clock trees, routing, the power grid from the
-bumps and the whole sign-off run are still to come (see Status).
+The design is **not signed off**. The engine is routed, has been through its ECO and a whole sign-off run
+(see Status); the top is placed with its scan chains and clock tree, and its first global route showed that
+the spine between the engine rows cannot carry the engines' read-data returns.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| engine cells | about 26,000 (estimate) | 38,554 at synthesis, 38,173 placed | 21:21 synthesis, commit 21a63d2 |
-| top cells | about 17,000 (estimate) | 31,292 at synthesis (29,400 without buffers) | cluster synthesis, commit 21a63d2 |
+| engine cells | about 26,000 (estimate) | 38,554 at synthesis; 46,700 routed (about 5,900 hold buffers) | engine route of 2026-12-24, runs/engine-routed.rst |
+| top cells | about 17,000 (estimate) | 31,596 at synthesis; 50,450 after the clock tree (12,265 hold buffers) | top clock tree of 05:48, runs/cluster-routing.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
-| engine placed setup WNS, SS, 5% OCV, macros +10%, 30 ps | no worse than -50 ps at placement; 0 at sign-off | +18.0 ps, TNS 0 | 21:26 placement, commit 21a63d2, runs/engine-reset-pin.rst |
-| top placed setup WNS, SS, 5% OCV, 30 ps | 0 at sign-off | -149.9 ps functional (`s_axis_tvalid` fan-out), TNS -10.8 ns with the scan enable timed | 21:51 placement, commit 21a63d2, runs/cluster-placed.rst |
-| engine utilization | 53% | 49.8% placed, 52.8% projected after the tree and repair | 21:26 placement, `scripts/check/floorplan.tcl` |
-| engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | 21:26 placement |
-| top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | cluster floorplan, commit 21a63d2 |
-| channels between engines | at most 12 um | 9.07 um (all six), spine 11.07 um | cluster floorplan, 2_2_columns report |
-| SLVT share | at most 32% per level | engine 6.0% placed; top 14.2% at synthesis | 21:26 placement; cluster synthesis |
-| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.952 (workload), 0.965 (seven flows) | bench at commit c685c99 |
-| block bytes per cycle | at least 13.6 | 15.55 (workload) | bench at commit c685c99 |
-| bench runs | all pass | 11 of 11 pass, 28.7 s | bench at commit c685c99 |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | not run | |
-| timing closed at both levels, both modes, SS and FF | sign-off | not run (no clock tree or routing yet) | |
+| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +8.8 ps; hold -6.8 ps at FF on 9 endpoints (before the ECO) | engine sign-off run of 05:10, commit e929513 |
+| top setup, SS, 5% OCV, 30 ps | 0 at sign-off | -141.6 ps after the clock tree (`m_axis_tready` into the output skid) | top clock tree of 05:48 |
+| engine utilization | 53% | 53.4% routed (fill left out) | `make check-floorplan-engine` on the final database |
+| engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
+| top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
+| channels between engines | at most 12 um | 9.07 um (all six), spine 11.07 um | top floorplan, 2_2_columns report |
+| SLVT share | at most 32% per level | engine 9.0% of cells (10.5% of area) routed; top 10.9% after the clock tree | `make check-threshold-engine`, checks on the top's clock-tree database |
+| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.979 (workload), 0.972 (seven flows) | bench at commit 909d8f5 |
+| block bytes per cycle | at least 13.6 | 15.76 (workload) | bench at commit 909d8f5 |
+| bench runs | all pass | 11 of 11 pass, 43 s | bench at commit 909d8f5 |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | signoff --only mutants on the bench of commit 909d8f5 |
+| coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | signoff --only coverage, same bench |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine not measured: the power run stopped on the scan port buffers' SPEF names; top not run | engine sign-off run of 05:10, commit e929513 |
+| peak-workload power | recorded | not measured; top not run | engine sign-off run of 05:10, commit e929513 |
 
 ## Status
+
+RTL freeze is declared at commit 909d8f5. Later RTL changes need a reason from a report, a review or a failing
+test; the top's runs give two (see below).
 
 Closed so far:
 
 - Specification, interface and review table (doc/), reference model, RTL of both levels and the self-checking
-  bench with its eleven runs, all passing, with both throughput goals met with margin.
-- Constraints for `func` and `shift` at both levels, sign-off configurations, and CI.
-- The engine placed at full size with timing met at placement (+18 ps), its scan flops swapped and stitched into
-  two chains, its grid built, and its abstract and timing views written.
-- The top floorplanned from the stack under the notch, with the bump map and its M7 to M9 grid, and placed with the
-  engines' views.
+  bench with its eleven runs, all passing, with both throughput goals met with margin, the mutant bars met at
+  both levels and coverage above 99%.
+- Constraints for `func` and `shift` at both levels, sign-off configurations, and CI (coverage included since
+  the freeze).
+- The engine from synthesis to GDS: scan swapped and stitched into two chains, SLVT clock tree with the SRAM
+  clock pins hung on the register tree, global and detailed routing without violation, an ECO stage on the
+  routed database, fill, GDS, and its abstract and one timing view per corner from the routed database.
+- The top floorplanned from the stack under the notch, with the bump map and its M7 to M9 grid, placed with the
+  engines' views, its sixteen scan chains stitched (each an engine chain and 586 or 587 top flops, the APB
+  segment between two lockup latches), and its clock tree built against the engines' insertion delay.
+- Our own checks beside sign-off (`make checks`, `make checks-faults`): scan shift through every chain, the
+  four-state reset simulation, flat timing, utilization and channels, SLVT share, clock insertion and skew.
 
-Open (each miss is listed in signoff/pending once a whole sign-off run has measured it):
+Open (each miss that a sign-off run measured is listed in signoff/pending with its figure):
 
-- Clock trees, hold repair, routing, GDS and the whole sign-off run at both levels have not been run.
-- The top's scan chains are not stitched yet, and two functional paths of the placed top miss: `s_axis_tvalid` to
-  the ingress skid's data enables (-150 ps) and the north row's match outputs to the merger (-95 ps, about 750 um).
-  Both need RTL changes, described in runs/cluster-placed.rst.
-- Power and IR drop have not been analysed; the engine grid's own drop is estimated above its 0.6% share.
-- Mutants run in CI with survivors at both levels (signoff/pending); coverage is not in CI yet.
+- The engine's first whole sign-off run (05:10, before its ECO) failed structure (two constant record bits, now
+  listed), parasitics, power and IR (the scan port buffers' names, now renamed by the ECO), hold (-6.8 ps at the
+  fast corner on 9 endpoints) and slew (12 pins up to 7 ps over 320 ps at the fast corner). The ECO stage repairs
+  the last two; a run on the ECO's database is the next step (runs/engine-routed.rst).
+- The top is not routed. Its global route overflows in the spine, which carries every engine's 64-bit
+  `cfg_read_data` back to the spine stage (512 wires) beside the broadcasts; the read data must be combined
+  along the spine. After the clock tree, `m_axis_tready` misses by 142 ps into the enables of the merger's
+  output skid, which must load its data like the ingress skid does. Both are RTL changes, described in
+  runs/cluster-routing.rst. The top's detailed routing, ECO, GDS, power, IR drop and sign-off run have not
+  been reached, nor have flat timing and the top's checks on a routed top.
+- `make signoff` (below) has not yet run from a clean checkout to the end.
 - The cell counts are above the specification's estimates at both levels (signoff/pending, limits/cells).
 
 ## Building and testing
@@ -59,28 +76,39 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, elaborates the RTL with Verilator at 16, 32 and 48
-flows, takes the engine through placement, runs `signoff run --early` on the placed engine and on the top's
-netlist, and holds the placed engine to the floorplan and scan targets with `scripts/check/floorplan.tcl`, whose
-ten fault cases must each fail. Without the mutants it takes about 10 minutes on 15 cores; the mutant run of the
-top takes about 42 minutes and sets the total.
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, elaborates the RTL with Verilator
+at 16, 32 and 48 flows, takes the engine through placement, runs `signoff run --early` on the placed engine and
+on the top's netlist, and holds the placed engine to the floorplan and scan targets with
+`scripts/check/floorplan.tcl`, whose ten fault cases must each fail. The mutant run of the top sets its length,
+about 40 minutes on 15 cores.
+
+The whole sign-off, outside CI, is
+
+    make signoff
+
+It builds the engine to GDS (ECO included) and its views, runs `signoff run signoff/rex_engine.toml`, builds the
+top to GDS, runs `signoff run signoff/rex_cluster.toml`, then our own checks (`make checks`), and ends with a
+summary that fails if either level failed. It takes hours. `make checks-faults` plants a fault for each of our
+own checks and expects each to fail.
 
 Other targets:
 
 | target | result |
 | --- | --- |
 | `make engine-synth`, `make cluster-synth` | synthesized netlists in build/rex_engine and build/rex_cluster/synth |
-| `make engine-place` | the placed engine, build/rex_engine/3_place.odb, with reports and a picture |
-| `make engine-views` | the placed engine's abstract LEF and one Liberty view per corner |
-| `make cluster-place` | the placed top, build/rex_cluster/3_place.odb |
+| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final`, `engine-gds` | the engine up to each stage, build/rex_engine/STAGE.odb |
+| `make engine-views` | the routed engine's abstract LEF and one Liberty view per corner |
+| `make cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-eco`, `cluster-final`, `cluster-gds` | the top up to each stage, build/rex_cluster/STAGE.odb |
+| `make checks` | our own checks, reports in build/checks |
 | `bash tb/run_bench.sh` | every bench run, as sign-off runs them |
 
 Stages rerun when the content of their inputs changes. Each stage saves its database under build/.
 
 Required tools, all as installed on the ASAP7 design machines: `signoff` (the project's sign-off command), Yosys
 with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, GNU make and jq, and the
-ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME` (default /opt/orfs/flow). `.ci/run` installs the
-system packages that CI needs.
+ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME` (default /opt/orfs/flow), whose KLayout scripts
+(`util/def2stream.py`, `util/generate_klayout_tech.py`) make the GDS. `.ci/run` installs the system packages
+that CI needs.
 
 ## Contents
 
@@ -91,9 +119,10 @@ system packages that CI needs.
 | doc/design_review.rst | the review findings, their fixes and the runs that cover them |
 | rtl/ | SystemVerilog: rex_pkg, wrappers (rtl/lib), the engine (rtl/engine) and the top (rtl/top) |
 | model/ | the reference model |
-| tb/ | the top-level testbench, our own models of the kit macros (tb/macros) and the open bench items (tb/pending) |
+| tb/ | the top-level testbench and our own models of the kit macros (tb/macros) |
 | constraints/ | SDC of both levels, modes `func` and `shift` |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | signoff/ | sign-off configurations, the locked limits and the open items (signoff/pending) |
-| scripts/ | CI steps and the floorplan and scan target check |
+| scripts/ | CI steps, the floorplan and scan target check and our own checks beside sign-off (scripts/check) |
+| mk/ | make fragments for CI, our own checks and the whole sign-off |
 | runs/ | the table of runs, their records and layout pictures |
