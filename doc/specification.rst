@@ -898,30 +898,39 @@ Sizes so far
    * - engine cells at synthesis
      - 26,000
      - 38,554 (6,924 flops, 301 clock gates)
+   * - engine cells routed
+     - 
+     - 46,621, of which about 5,900 hold buffers
    * - top cells, engines as black boxes
      - 17,000
-     - 31,292 (9,175 flops, 418 clock gates)
+     - 31,596 at synthesis (9,394 flops, 418 clock gates), 50,450 after the clock tree
    * - engine die
      - 104 x 182 um
      - 120.96 x 211.68 um
-   * - engine placed utilization
+   * - engine utilization
      - 53%
-     - 49.8%, 52.8% expected after the tree and repair
-   * - engine placed setup WNS, SS
-     - within -50 ps
-     - +18.0 ps (TNS 0)
+     - 53.4% routed, fill left out
+   * - engine setup and hold, SS and FF, extracted
+     - 0 at sign-off
+     - +8.8 ps and -6.8 ps (9 endpoints) before the ECO
    * - top outline
      - 615 x 410 um
      - 704.70 x 469.80 um, notch 234.90 x 234.90 um
-   * - top placed setup WNS, SS
+   * - top setup WNS after the clock tree, SS
      - 0 at sign-off
-     - -149.9 ps (functional)
+     - -141.6 ps (`m_axis_tready`)
 
-The figures are from the engine's placement of 21:26 and the top's of 21:51 (both on 2026-12-23, commit 21a63d2),
-at the slow corner with 5% OCV, the macros' 10% derate, 30 ps uncertainty, placement parasitics and an ideal
-clock. The engine's worst path is the compare loop itself. An earlier run showed the `rst_n` port reaching about
-7,000 flops straight after its 0.70 ns of external delay, so the engine now registers its reset at the pin. The
-top's flops are mostly the steering table (3,072), the counters (2,145) and the merger's buffers. Both levels are
-well above the first cell estimates. The top misses on the fan-out of `s_axis_tvalid` into the ingress skid and on
-the north row's match path to the merger. The RTL has since been changed for both (see Ingress and steering and
-Merger), and the top has not been placed again.
+The engine figures are from its route and first sign-off run of 2026-12-24 (runs/engine-routed.rst), the top's
+from its clock tree of the same day (runs/cluster-routing.rst), at the slow corner with 5% OCV, the macros' 10%
+derate and 30 ps uncertainty. Most of the growth after synthesis is hold buffers: nearly every scan link takes
+one, because the SI hold check of SDFH stays active in functional mode and the fast corner's clock-to-QN is
+shorter than the hold time, the uncertainty and the OCV together. The top's flops are mostly the steering table
+(3,072), the counters (2,145) and the merger's buffers. Both levels are well above the first cell estimates.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 909d8f5. A later change needs a reason from a report, a review or a failing test.
+The top's first runs give two: the merger's output skid must load its data independently of `m_axis_tready`,
+as the ingress skid does, and the engines' read data must be combined along the spine rather than carried to
+the spine stage on 512 wires (runs/cluster-routing.rst).
