@@ -720,15 +720,56 @@ the macros' own models. No power run has been made on a placed design yet.
 Grid
 ~~~~
 
-Inside the engine, M1 and M2 rails follow the rows. M5 straps run at a pitch of 10.8 um over the logic, sparse
-enough to leave the crossbar its vertical tracks, and at 2.16 um over the macros, where they pick up the
-macros' M4 supply rails. M6 carries no signal, so its straps are dense (4.32 um pitch), and they are the
-engine's supply pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 48
+
+   * - level
+     - layer
+     - width at pitch (a net)
+     - role
+   * - engine
+     - M1, M2
+     - 0.018 um rails on every row
+     - the cells' rails
+   * - engine
+     - M5
+     - 0.12 um at 5.4 um, 0.12 um at 2.16 um over the macros
+     - joins the rails to M6; over the macros it picks up their M4 supply rails
+   * - engine
+     - M6
+     - 0.288 um at 4.32 um
+     - the engine's supply pins
+   * - top
+     - M1, M2, M5, M6
+     - as in the engine, M5 at 10.8 um
+     - the strips' and the spine's own grid
+   * - top
+     - M7
+     - 0.544 um at 10.8 um
+     - over everything, the engines included, meeting their M6 pins
+   * - top
+     - M8
+     - 1.6 um at 8 um
+     - across M7
+   * - top
+     - M9
+     - four straps of 1.6 um under each bump column, columns 50 um apart
+     - from the bumps
+
+The straps follow from the current and the drop budget below. An engine draws about 50 mW, or 80 mA at 0.63 V,
+spread over its 25,600 um2. Between two M5 straps of one net (5.4 um apart) a row's rails carry the current
+of the cells between them, and the drop along them grows with the square of that spacing; at 10.8 um the
+estimated drop was 1.7 times that at 5.4 um, which is above the engine's 0.6% share, so the straps were
+halved in pitch, leaving 93% of the M5 tracks to the crossbar. M6 carries no signal, so it is dense. At the
+top the whole block's 0.6 to 0.75 A enters through about 50 bumps of each net, some 15 mA a bump, and M9 is
+thin, so each bump lands on four straps under its pad and M8 spreads the current across. These are estimates:
+no IR-drop run of either level has been completed yet, and the strap sizes will be set again from its
+per-rail figures.
 
 At the top, bumps lie on a 50 um grid with columns alternating VDD and VSS. None is placed over the notch or
-within 25 um of its edges, which thins the row and the column beside it. M9 straps run under the bump columns,
-M8 straps across them, and M7 straps reach the engines' M6 pins and the strips' own grid. The top's grid is
-planned but not yet built.
+within 25 um of its edges, which thins the row and the column beside it. Each bump is a supply pin on its four
+M9 straps, as long as the pad, so that sign-off feeds each rail at its bump sites.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
