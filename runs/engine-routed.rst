@@ -164,3 +164,16 @@ of every net whose pins were added, moved or resized, and routes again. Its firs
 same session that it saved, and extraction drops the router's patches from the database: the following
 detailed route began with 1.5 million violations. Extraction now runs in a session of its own. On the
 engine the repair changed 97 cells (31 hold buffers) and rerouted 142 nets.
+
+The ECO's detailed route (06:12 to 07:15) went from 1,282 violations after its first pass to 978 after its
+second, and then stopped on a net that the repair had not touched:
+
+::
+
+    [ERROR DRT-1231] Pin g_slot\[2\].u_slot.byte_q\[23\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 96 DRT-1231
+
+The stage now catches this error, destroys the wires of the nets whose pins it names, and routes again, up to
+five times. That version was started at 07:16 and had not finished when this record was written, so the
+engine's final database, GDS and views in the flow are still those before the ECO, and no sign-off run of an
+ECO'd engine exists yet.
