@@ -1,6 +1,9 @@
 Top clock tree and first global route
 =====================================
 
+.. image:: cluster-cts.png
+   :alt: the top after its clock tree
+
 These runs took the top, with the RTL of commit 8366e2f and its sixteen scan chains, from placement through its
 clock tree to a first global route, against the routed engine's views (before the engine's ECO), on
 2026-12-24. Times are UTC. Slack is the flow's own, at the slow corner on placement parasitics.

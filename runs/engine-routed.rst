@@ -1,6 +1,9 @@
 Engine clock tree and routing
 =============================
 
+.. image:: engine-routed.png
+   :alt: the routed engine
+
 These runs took the placed engine (commit 21a63d2's RTL and placement scripts) through its clock tree, global
 and detailed routing to the final database, on 2026-12-24. Times are UTC. Slack is at the slow corner with 5%
 OCV, the macros' 10% derate and 30 ps of setup uncertainty; hold is the worst of the slow and fast corners with

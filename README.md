@@ -6,7 +6,7 @@ bytes to them, merges their 64-bit match records into one AXI4-Stream, and gives
 for the rule tables and counters. Each engine runs a two-byte-stride DFA with default transitions over 16
 interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![placed block: eight engines in two rows, the top's logic in the west strip, the notch at the northeast](runs/cluster-placed.png)
+![the top after its clock tree: eight engines in two rows, the top's logic in the west strip and the spine, the notch at the northeast](runs/cluster-cts.png)
 
 The design is **not signed off**. The engine is routed, has been through its ECO and a whole sign-off run
 (see Status); the top is placed with its scan chains and clock tree, and its first global route showed that
@@ -58,9 +58,11 @@ Closed so far:
 Open (each miss that a sign-off run measured is listed in signoff/pending with its figure):
 
 - The engine's first whole sign-off run (05:10, before its ECO) failed structure (two constant record bits, now
-  listed), parasitics, power and IR (the scan port buffers' names, now renamed by the ECO), hold (-6.8 ps at the
-  fast corner on 9 endpoints) and slew (12 pins up to 7 ps over 320 ps at the fast corner). The ECO stage repairs
-  the last two; a run on the ECO's database is the next step (runs/engine-routed.rst).
+  listed), parasitics, power and IR (the scan port buffers' names, which the ECO renames), hold (-6.8 ps at the
+  fast corner on 9 endpoints) and slew (12 pins up to 7 ps over 320 ps at the fast corner). The ECO's first
+  detailed route stopped on DRT-1231 after an hour; its retry was still running when this landed, so the
+  engine's GDS and views in build/ are those before the ECO, and power and IR drop are not yet measured at
+  either level (runs/engine-routed.rst).
 - The top is not routed. Its global route overflows in the spine, which carries every engine's 64-bit
   `cfg_read_data` back to the spine stage (512 wires) beside the broadcasts; the read data must be combined
   along the spine. After the clock tree, `m_axis_tready` misses by 142 ps into the enables of the merger's
