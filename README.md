@@ -47,8 +47,9 @@ Closed so far:
 - Constraints for `func` and `shift` at both levels, sign-off configurations, and CI (coverage included since
   the freeze).
 - The engine from synthesis to GDS: scan swapped and stitched into two chains, SLVT clock tree with the SRAM
-  clock pins hung on the register tree, global and detailed routing without violation, an ECO stage on the
-  routed database, fill, GDS, and its abstract and one timing view per corner from the routed database.
+  clock pins hung on the register tree, global and detailed routing without violation, fill, GDS, and its
+  abstract and one timing view per corner from the routed database. The ECO stage on the routed database is
+  written; it has not yet completed on the engine.
 - The top floorplanned from the stack under the notch, with the bump map and its M7 to M9 grid, placed with the
   engines' views, its sixteen scan chains stitched (each an engine chain and 586 or 587 top flops, the APB
   segment between two lockup latches), and its clock tree built against the engines' insertion delay.
