@@ -281,10 +281,12 @@ Ingress and steering
 ~~~~~~~~~~~~~~~~~~~~
 
 Every beat enters a two-entry skid register at the pins (`rex_ingress`). `s_axis_tready` is the skid's
-registered ready, so no ingress input reaches it in the same cycle. The skid's data registers load in every
-cycle in which their entry is free, the first entry from the pins or from the second entry, and the second
-from the pins. `s_axis_tvalid` only sets the valid flops, because its 450 ps input budget leaves too little
-of the cycle to drive the enables of all 153 data flops. Behind the skid, the hub looks the beat's
+registered ready, so no ingress input reaches it in the same cycle. The two entries are filled and emptied in
+turn, a write pointer naming the entry that the next beat fills and a read pointer the entry that the hub
+sees. Each entry's data register loads from the pins in every cycle in which that entry is free.
+`s_axis_tvalid` only sets the valid flops and the write pointer, because its 450 ps input budget leaves too
+little of the cycle to drive the enables of all 153 data flops, and the hub's ready only clears them and
+moves the read pointer. Behind the skid, the hub looks the beat's
 tag up in the steering table, 256 entries of 12 bits in flops (mapped, engine, context, group), and registers
 the entry with the beat. The reset map sends tag t to engine t[2:0] and context t[7:3], group 0, for every tag
 whose t[7:3] is below FLOWS. At FLOWS = 16 this maps tags 0 to 127 and leaves 128 to 255 unmapped. An APB
@@ -303,8 +305,12 @@ at and above the byte count are sent as zero.
 
 The send stage broadcasts the beat to all eight engines with its context, group, byte count and TLAST, and
 raises `in_valid` only for the target. The spine stage, placed halfway along the spine, registers every
-broadcast (beats, engine enables and table accesses) on its way out, and the input credits, idle flags, the
-OR of the table acknowledges and the OR of the table read data on their way back. Each engine's reset takes
+broadcast (beats, engine enables and table accesses) on its way out, and the input credits and idle flags on
+their way back. The table acknowledges and read data return through a chain of registers, one for each
+engine, that runs west along each row: each register ORs its engine's `cfg_ack` and `cfg_read_data`, which
+are zero but in the acknowledge's cycle, into what the register of the next engine east passes on, and the
+ends of the two rows meet in one more register at the west end of the spine. Only 64 read wires then run
+along the spine between two engines of a row, where 512 ran to the spine stage before. Each engine's reset takes
 one more register of its own, placed beside that engine. The south row's match records and events run in one
 segment along the south strip to the merger and the counters. Those of the north row pass one relay register
 (see Merger and Boundary timing budget).
@@ -323,7 +329,9 @@ row's records go straight into their buffers. The north row's records and events
 cycle. The relay needs no flow control. A record is sent only against a credit, which already holds its
 place in the buffer, so the relay passes every record once and in order, one cycle later. A
 round-robin arbiter, which starts above the engine it served last, moves one record a cycle into the output
-skid register and adds the engine number in bits 63:61. `m_axis_tdata` comes from that register. Every record
+skid register and adds the engine number in bits 63:61. `m_axis_tdata` comes from that skid's read entry.
+The output skid is built like the ingress skid, so `m_axis_tready` reaches only its read pointer and valid
+flops and no data enable. Every record
 taken from a buffer returns its credit from a merger flop. The first four credits of each engine are granted
 eight cycles after the merger leaves reset, by which time the engines have left reset too.
 
@@ -373,11 +381,12 @@ Latencies
    * - `cfg_request` to `cfg_ack` at the engine's pins
      - 5 `clk`
    * - table access, register block to response
-     - engine's 5 + 2 `clk`
+     - engine's 5 + 3 `clk` for engines 0 and 5, one more for each engine between the engine and the west
+       end of its row (engine 4: 5 + 7)
    * - APB register or steering access, setup cycle to `apb_pready`
      - 7 `pclk`
    * - APB table access, setup cycle to `apb_pready`
-     - 8 `pclk`
+     - 8 `pclk` before the read chain; the chain adds 1 to 5 `clk`, which can add one `pclk` (not measured)
    * - APB access refused during a core reset
      - 3 `pclk`
 
@@ -633,8 +642,9 @@ Strips and channels
 
 The top routes over the engines on M7 only, which is vertical, so its horizontal wires use the spine and the
 strips on M2, M4 and M6. A 12 um strip offers about 333 M2, 250 M4 and 187 M6 tracks, 770 in all, against
-about 375 match and event nets of the five south engines. The 11 um spine offers about 700 tracks for the
-ingress and configuration broadcasts and the OR-combined read data. Every channel between engines, and the
+about 375 match and event nets of the five south engines. The 11 um spine offers about 700 tracks (about 530 after the
+router's layer adjustment) for the ingress and configuration broadcasts and the read chain's 64 wires for each
+row. Every channel between engines, and the
 spine, is at most 12 um wide.
 
 Boundary timing budget
@@ -972,6 +982,7 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 909d8f5. A later change needs a reason from a report, a review or a failing test.
-The top's first runs give two: the merger's output skid must load its data independently of `m_axis_tready`,
-as the ingress skid does, and the engines' read data must be combined along the spine rather than carried to
-the spine stage on 512 wires (runs/cluster-routing.rst).
+The top's first runs gave two (runs/cluster-routing.rst), both now made: the
+merger's output skid loads its data independently of `m_axis_tready`, as the ingress skid does (both skids are
+now built with a write and a read pointer), and the engines' read data is combined along each row of engines
+by a chain of registers rather than carried to the spine stage on 512 wires.

@@ -53,13 +53,31 @@ lassign [snapshot] cells_before nets_before
 
 # Repair
 global_route -start_incremental
-repair_design
+# Sign-off extracts each corner on its own and read slews at the fast corner
+# up to 7 ps over the limit where this session, with one extraction for both
+# corners, saw one; the margins leave room for that difference.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+
+# Only new and resized cells move: the rest stay locked while they are legalized,
+# so that no routed cell leaves its wires behind.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Every net with a new, moved or resized pin loses its wires and is routed again.

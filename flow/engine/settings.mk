@@ -73,9 +73,13 @@ ENGINE_ROUTE_ITERATIONS := 64
 
 # ECO on the routed database
 # Slew, setup and hold repair on extracted parasitics; the nets that it
-# touches are routed again. The hold margin covers flat timing.
+# touches are routed again. The hold margin covers flat timing, which read
+# hold 4 to 6 ps worse inside a block than the block alone, and sign-off's
+# own extraction (-6.8 ps at FF where the flow read -4.2 before this stage).
+# The slew margin (percent) covers the fast corner's extraction in sign-off.
 ENGINE_ECO_SETUP_MARGIN := 0
-ENGINE_ECO_HOLD_MARGIN := 5
+ENGINE_ECO_HOLD_MARGIN := 12
+ENGINE_ECO_SLEW_MARGIN := 10
 
 # Final database
 # Each row is filled with fillers of its own threshold flavour.

@@ -1,8 +1,10 @@
 // Two-entry skid buffer with a registered ready.
-// The downstream side is driven straight from the main register. A transfer that arrives while the
-// main register is held goes to the skid register, and ready falls until the skid register drains,
-// so the upstream ready never depends on the downstream ready in the same cycle. Each data register
-// loads whenever its entry is free, so in_valid reaches only the occupancy flops.
+// The two entries are used in turn: a write pointer names the entry that the next transfer fills and
+// a read pointer the entry that the downstream side sees. Ready falls when both entries are full, so
+// the upstream ready never depends on the downstream ready in the same cycle. Each entry's data
+// register loads whenever that entry is free. Neither in_valid nor out_ready reaches a data enable:
+// in_valid drives only the write side's occupancy flops and out_ready only the read side's, so at
+// the ingress pins and at m_axis_tready each drives a handful of flops, not one enable a data bit.
 module rex_skid_buffer #(
   parameter int WIDTH = 8
 ) (
@@ -16,48 +18,60 @@ module rex_skid_buffer #(
   input  logic             out_ready
 );
 
-  logic             main_valid;
-  logic [WIDTH-1:0] main_data;
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
+  logic [1:0]       entry_valid;
+  logic [WIDTH-1:0] entry_data [2];
+  logic             write_pointer;
+  logic             read_pointer;
   logic             ready;
   logic             accept;
-  logic             main_free;
-  logic             skid_valid_next;
+  logic             release_entry;
+  logic [1:0]       entry_valid_next;
 
   assign accept = in_valid & ready;
-  assign main_free = !main_valid | out_ready;
-  assign skid_valid_next = !main_free & (skid_valid | accept);
+  assign release_entry = entry_valid[read_pointer] & out_ready;
+
+  // An accepted transfer always finds its entry free (ready is low while both are full), and a
+  // released entry is always full, so the two updates never meet on one entry in one cycle.
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (accept) begin
+      entry_valid_next[write_pointer] = 1'b1;
+    end
+    if (release_entry) begin
+      entry_valid_next[read_pointer] = 1'b0;
+    end
+  end
 
   // Occupancy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      entry_valid <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       ready <= 1'b0;
     end else begin
-      if (main_free) begin
-        main_valid <= skid_valid | accept;
+      entry_valid <= entry_valid_next;
+      if (accept) begin
+        write_pointer <= !write_pointer;
       end
-      skid_valid <= skid_valid_next;
-      ready <= !skid_valid_next;
+      if (release_entry) begin
+        read_pointer <= !read_pointer;
+      end
+      ready <= !(&entry_valid_next);
     end
   end
 
   // Data
-  // Neither enable uses in_valid. At the ingress pins it could not drive the enables of all the data
-  // flops within its input budget.
   always_ff @(posedge clk) begin
-    if (main_free) begin
-      main_data <= skid_valid ? skid_data : in_data;
-    end
-    if (!skid_valid) begin
-      skid_data <= in_data;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (!entry_valid[entry]) begin
+        entry_data[entry] <= in_data;
+      end
     end
   end
 
   assign in_ready = ready;
-  assign out_valid = main_valid;
-  assign out_data = main_data;
+  assign out_valid = entry_valid[read_pointer];
+  assign out_data = entry_data[read_pointer];
 
 endmodule

@@ -1,9 +1,13 @@
 // Spine stage halfway between the hub and the engines. The beats, enables and table accesses pass one
-// register here on their way out, and the input credits, idle flags and table read data on their way
-// back. Each engine's reset takes one more register of its own, which is placed beside that engine.
+// register here on their way out, and the input credits and idle flags on their way back. The table
+// read data and acknowledges come back through a chain of registers, one beside each engine. Each
+// engine's reset takes one more register of its own, which is placed beside that engine.
 module rex_spine
   import rex_pkg::*;
-(
+#(
+  // Engines in the south row of the floorplan; the rest stand in the north row
+  parameter int SOUTH_ROW = 5
+) (
   input  logic                                 clk,
   input  logic                                 rst_n,
 
@@ -89,31 +93,63 @@ module rex_spine
     cfg_write_data <= table_write_data;
   end
 
-  // Read data is zero from every engine that did not acknowledge
-  logic [63:0] read_data_any;
-
-  always_comb begin
-    read_data_any = '0;
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      read_data_any = read_data_any | cfg_read_data[engine];
-    end
-  end
-
   // Toward the top's units
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_return <= '0;
       engine_idle <= '0;
-      table_ack <= 1'b0;
     end else begin
       credit_return <= in_credit;
       engine_idle <= cfg_idle;
-      table_ack <= |cfg_ack;
+    end
+  end
+
+  // Table read data and acknowledges
+  // An engine's read data is zero in every cycle but that of its acknowledge, so OR-ing is enough to
+  // combine them. They are combined along each row of engines rather than at this stage: each engine
+  // has one register of its own, which ORs the engine's read data and acknowledge into what comes from
+  // the next engine east in its row, so only 64 read wires run along the spine between two engines of
+  // a row. Engines 0 to SOUTH_ROW-1 form the south row, from west to east, and the rest the north row.
+  // The two row ends meet in the last register, at the west end of the spine.
+  logic [ENGINES-1:0][63:0] read_chain;
+  logic [ENGINES-1:0]       ack_chain;
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_read
+    localparam bit ROW_END = engine == SOUTH_ROW - 1 || engine == ENGINES - 1;
+    logic [63:0] read_east;
+    logic        ack_east;
+
+    if (ROW_END) begin : g_end
+      assign read_east = '0;
+      assign ack_east = 1'b0;
+    end else begin : g_link
+      assign read_east = read_chain[engine + 1];
+      assign ack_east = ack_chain[engine + 1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        ack_chain[engine] <= 1'b0;
+      end else begin
+        ack_chain[engine] <= cfg_ack[engine] | ack_east;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_chain[engine] <= cfg_read_data[engine] | read_east;
     end
   end
 
   always_ff @(posedge clk) begin
-    table_read_data <= read_data_any;
+    if (!reset_n) begin
+      table_ack <= 1'b0;
+    end else begin
+      table_ack <= ack_chain[0] | ack_chain[SOUTH_ROW];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_read_data <= read_chain[0] | read_chain[SOUTH_ROW];
   end
 
 endmodule
