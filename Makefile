@@ -124,18 +124,20 @@ $(eval $(call engine_stage,4_1_cts,$(E)/3_place.odb,flow/common/clock_tree.tcl,E
 $(eval $(call engine_stage,5_1_grt,$(E)/4_1_cts.odb,flow/common/global_route.tcl,ENGINE_ROUTE_ ENGINE_SCAN_))
 $(eval $(call engine_stage,5_2_route,$(E)/5_1_grt.odb,flow/common/detail_route.tcl,ENGINE_ROUTE_))
 $(eval $(call engine_stage,5_3_eco,$(E)/5_2_route.odb,flow/common/eco.tcl,ENGINE_ECO_ ENGINE_ROUTE_ ENGINE_SCAN_,flow/common/extract.tcl))
-$(eval $(call engine_stage,6_final,$(E)/5_3_eco.odb,flow/common/finish.tcl,ENGINE_FINISH_ ENGINE_SCAN_))
+$(eval $(call engine_stage,5_4_reroute,$(E)/5_3_eco.odb,flow/common/route_again.tcl,ENGINE_ROUTE_))
+$(eval $(call engine_stage,6_final,$(E)/5_4_reroute.odb,flow/common/finish.tcl,ENGINE_FINISH_ ENGINE_SCAN_))
 
 $(E)/6_final.gds: $(E)/6_final.odb flow/common/gds.sh
 	@echo "gds: rex_engine"
 	@$(call logged,$(E)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_engine $(E)/6_final.def $@ $(E)/work/gds "$(KIT_MACRO_LEFS)" "")
 
-.PHONY: engine-cts engine-grt engine-route engine-eco engine-final engine-gds
+.PHONY: engine-cts engine-grt engine-route engine-eco engine-reroute engine-final engine-gds
 engine-cts: $(E)/4_1_cts.odb
 engine-grt: $(E)/5_1_grt.odb
 engine-route: $(E)/5_2_route.odb
 engine-eco: $(E)/5_3_eco.odb
+engine-reroute: $(E)/5_4_reroute.odb
 engine-final: $(E)/6_final.odb
 engine-gds: $(E)/6_final.gds
 
@@ -154,7 +156,7 @@ $(E)/stamps/4_views: $(VIEW_SOURCE) FORCE
 $(E)/views/rex_engine.lef: $(E)/stamps/4_views
 	@mkdir -p $(dir $@)
 	@$(call logged,$(E)/logs/4_views_lef.log, \
-	  env $(ENGINE_ENV) VIEW=lef VIEW_TOP_LAYER=$(ENGINE_VIEW_TOP_LAYER) INPUT=$(VIEW_SOURCE) OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
+	  env $(ENGINE_ENV) VIEW=lef VIEW_OPEN_LAYER=$(ENGINE_VIEW_OPEN_LAYER) INPUT=$(VIEW_SOURCE) OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
 	@echo "view: $@"
 
 $(E)/views/rex_engine_%.lib: $(E)/stamps/4_views

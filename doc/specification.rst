@@ -304,7 +304,7 @@ engine and then goes on. Its valid bytes are packed from lane 0 by a four-step c
 at and above the byte count are sent as zero.
 
 The send stage broadcasts the beat to all eight engines with its context, group, byte count and TLAST, and
-raises `in_valid` only for the target. The spine stage, placed halfway along the spine, registers every
+raises `in_valid` only for the target. The spine stage, placed at the west end of the spine, registers every
 broadcast (beats, engine enables and table accesses) on its way out, and the input credits and idle flags on
 their way back. The table acknowledges and read data return through a chain of registers, one for each
 engine, that runs west along each row: each register ORs its engine's `cfg_ack` and `cfg_read_data`, which
@@ -640,8 +640,9 @@ the notch's south edge.
 Strips and channels
 ~~~~~~~~~~~~~~~~~~~
 
-The top routes over the engines on M7 only, which is vertical, so its horizontal wires use the spine and the
-strips on M2, M4 and M6. A 12 um strip offers about 333 M2, 250 M4 and 187 M6 tracks, 770 in all, against
+The top routes over the engines on M6 and M7. The engine's abstract obstructs M1 to M5 whole and leaves M6
+open but for its supply straps, so the top's horizontal wires use the spine and the strips on M2, M4 and M6,
+and M6 over the engines where the spine is full. A 12 um strip offers about 333 M2, 250 M4 and 187 M6 tracks, 770 in all, against
 about 375 match and event nets of the five south engines. The 11 um spine offers about 700 tracks (about 530 after the
 router's layer adjustment) for the ingress and configuration broadcasts and the read chain's 64 wires for each
 row. Every channel between engines, and the
@@ -684,9 +685,11 @@ margin:
      - 0.670
 
 The spine runs from the west strip to the east end of the south row, about 555 um with the estimated engines and
-640 um with the trial engine. Its register stage halfway keeps a broadcast segment to about half that length
-plus the drop to an engine pin, and the top's placement holds those registers in a window 60 um wide at the
-middle of the spine. The south row's match records and events are not relayed. Their longest segment, from
+640 um with the trial engine. Its register stage stands at the west end, next to the hub, and the
+placement holds those registers in a window 60 um wide there. A stage halfway would have halved the longest
+broadcast segment, but each broadcast bit would then take two tracks west of it (one in from the hub and one
+back out to the western engines), which the spine cannot carry. Repeaters along the spine carry each bit over
+the whole run instead. The south row's match records and events are not relayed. Their longest segment, from
 the farthest engine along the south strip to the west strip, is about 560 um with the estimated engines and
 580 um with the trial engine, and on M6 with repeaters we estimate 0.4 to 0.5 ns for it, inside the 0.67 ns
 left. The north row's run is longer, because it also turns down the west strip to the merger near the

@@ -94,7 +94,58 @@ spine (an OR chain that passes 64 wires from engine to engine, or a narrower rea
 counted against the spine's tracks. The west strip is also dense after the hold buffers (up to 89% of the
 area of a 20 um tile), but it did not overflow.
 
-Not run
--------
+That pass ended there; the top's detailed routing and sign-off were left to the runs below.
 
-Detailed routing, the ECO, GDS and sign-off of the top were not reached in this pass.
+The spine after the read chain
+------------------------------
+
+Commit b127637 returns the table reads through a register chain along each engine row, so the spine carries
+64 read wires for each row instead of 512, and loads the output skid's data independently of
+`m_axis_tready`. The top was placed again with it (09:10), against the engine's views from before its ECO,
+with the spine registers still halfway along the spine. After the clock tree the worst path was -108.9 ps,
+from `steer_index` through the steering table's lookup into `u_hub.decide_mapped`. A global route without
+extra iterations still overflowed 222,683 times. Its markers showed two causes:
+
+- Halfway along the spine, each broadcast bit took two tracks west of the registers, one in from the hub and
+  one back out to the western engines.
+- The engines' abstract obstructed M1 to M6, so the top had no horizontal layer over them, and the router's
+  two gcells of macro extension took four of the spine's nineteen gcell rows.
+
+Three changes followed, none of them in the RTL. The spine registers are held at the west end of the spine
+(51.4 to 111.4 um). The engine's abstract leaves M6 open but for its supply straps, so the top can route
+horizontally over the engines. The top's global route uses no macro extension and a layer adjustment of 0.15.
+The same pass without extra iterations then overflowed 58,014 times on the new placement (10:12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS ps
+     - hold WNS ps
+     - overflow
+   * - 09:10
+     - clock tree, spine stage halfway
+     - -108.9
+     - 
+     - 222,683 (no extra iterations); 155,987 with the new adjustment and no extension
+   * - 10:12
+     - clock tree, spine stage at the west end, M6 open over the engines
+     - -92.3 (56 endpoints, TNS -1.48 ns)
+     - +4.6
+     - 58,014 (no extra iterations)
+   * - 10:12
+     - global route, 50 extra iterations
+     - 
+     - 
+     - 50 (M2 5, M4 29, M5 1, M6 14, M7 1)
+
+The full global route of the 10:12 placement took about an hour to bring the overflow down to 50. The repair
+on its parasitics then began at -380.5 ps on 746 endpoints and stopped in the incremental router:
+
+::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (650, 392) usage=65535 limit=3400
+
+The edge usage of 65535 is an unsigned count gone below zero in the spine. The top's global route no longer
+repairs. Its timing is repaired in the ECO on the routed database instead.

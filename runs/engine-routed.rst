@@ -177,6 +177,27 @@ second, and then stopped on a net that the repair had not touched:
     Error: eco.tcl, 96 DRT-1231
 
 The stage now catches this error, destroys the wires of the nets whose pins it names, and routes again, up to
-five times. That version was started at 07:16 and had not finished when this record was written, so the
-engine's final database, GDS and views in the flow are still those before the ECO, and no sign-off run of an
-ECO'd engine exists yet.
+five times.
+
+The next ECO (ended 10:41) repaired with a hold margin of 12 ps, because the sign-off's flat hold inside the
+engine came out 2.6 ps worse than the flow's (-6.8 against -4.2 ps). It added 883 hold buffers on 841
+endpoints and rerouted 863 nets, met DRT-1231 on the same pin, routed again, and stopped at 1,100 markers
+through 64 iterations:
+
+::
+
+    531  Metal Spacing  M2  a clock net against VDD or VSS
+    254  Metal Spacing  M2  signal nets
+    182  Metal Spacing  M1
+     64  Short          M2
+
+The clock nets named were the roots of the gated clocks (`clknet_0_*entry_clock`, `*row_clock`), whose wires
+the ECO had not touched. The tree builder gives them a rule of double spacing (36 nm on M2 against the 18 nm
+default). The first detailed route left them 27 nm from the M2 rails, which the second pass then counted as
+violations. A pass of the router over that database with the rule removed from the clock nets ended its
+first iteration without a marker. The ECO now removes the rule from every net before it routes, and the
+clock nets keep wires that meet the default rules.
+
+With that change the ECO (ended 15:24) reached 110 markers after its DRT-1231 restart and kept them for 60
+iterations, mostly M2 shorts between signal nets. A fresh detailed route over the saved database cleared
+them in its first iteration, so the stage now routes a second time when markers remain.

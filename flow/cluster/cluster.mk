@@ -72,6 +72,7 @@ CLUSTER_PLACE_REMOVE_BUFFERS := 1
 CLUSTER_PLACE_PORT_BUFFER := BUFx4_ASAP7_75t_L
 CLUSTER_PLACE_BROADCAST_PINS := in_* cfg_*
 CLUSTER_PLACE_REPEATER_SPAN := 60
+CLUSTER_PLACE_REPEATER_POSITION := 0
 CLUSTER_PLACE_HUB_CELLS := u_ingress.* u_hub.*
 CLUSTER_PLACE_SOUTHWEST_CELLS := u_merger.* u_regs.* u_apb_front.*
 CLUSTER_PLACE_MAX_DISPLACEMENT := 100
@@ -156,12 +157,23 @@ CLUSTER_SCAN_ENABLE := scan_en
 # power only.
 CLUSTER_ROUTE_SIGNAL_LAYERS := M2-M7
 CLUSTER_ROUTE_CLOCK_LAYERS := M4-M7
-CLUSTER_ROUTE_ADJUSTMENT := 0.25
-CLUSTER_ROUTE_REPAIR := 1
+# The spine is the top's only horizontal path between the engine rows. Its
+# first global routes, at an adjustment of 0.25 and a macro extension of two
+# gcells, overflowed there (runs/cluster-routing.rst); 0.15 and none gave it
+# about a third more tracks.
+CLUSTER_ROUTE_ADJUSTMENT := 0.15
+CLUSTER_ROUTE_MACRO_EXTENSION := 0
+# The incremental router stopped on GRT-0229 (an edge usage of 65535 in the
+# spine) while the repair moved nets, so the top's repair waits for the ECO.
+CLUSTER_ROUTE_REPAIR := 0
 CLUSTER_ROUTE_SETUP_MARGIN := 5
 CLUSTER_ROUTE_HOLD_MARGIN := 5
 CLUSTER_ROUTE_SCAN_HOLD_MARGIN := 2
 CLUSTER_ROUTE_ITERATIONS := 64
+# The spine kept about 50 gcells over capacity after 50 rerouting passes
+# (runs/cluster-routing.rst). The top is routed with them, and the overflow
+# is listed among the misses.
+CLUSTER_ROUTE_OVERFLOW_LIMIT := 100
 
 # ECO on the routed database
 # Slew, setup and hold repair on extracted parasitics; the nets that it
@@ -193,17 +205,21 @@ $(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tre
 $(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_))
 $(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_))
 $(eval $(call cluster_late_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl))
-$(eval $(call cluster_late_stage,6_final,$(CL)/5_3_eco.odb,flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_))
+$(eval $(call cluster_late_stage,5_4_reroute,$(CL)/5_3_eco.odb,flow/common/route_again.tcl,CLUSTER_ROUTE_))
+# CLUSTER_FINAL_INPUT=$(CL)/5_2_route.odb finishes the routed top without its ECO.
+CLUSTER_FINAL_INPUT ?= $(CL)/5_4_reroute.odb
+$(eval $(call cluster_late_stage,6_final,$(CLUSTER_FINAL_INPUT),flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_))
 
 $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
 	@echo "gds: rex_cluster"
 	@$(call logged,$(CL)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_cluster $(CL)/6_final.def $@ $(CL)/work/gds "$(CLUSTER_ENGINE_LEF)" "$(CLUSTER_ENGINE_GDS)")
 
-.PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-gds
+.PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-reroute cluster-final cluster-gds
 cluster-cts: $(CL)/4_1_cts.odb
 cluster-grt: $(CL)/5_1_grt.odb
 cluster-route: $(CL)/5_2_route.odb
 cluster-eco: $(CL)/5_3_eco.odb
+cluster-reroute: $(CL)/5_4_reroute.odb
 cluster-final: $(CL)/6_final.odb
 cluster-gds: $(CL)/6_final.gds

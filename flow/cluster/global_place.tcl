@@ -77,9 +77,12 @@ foreach inst [$block getInsts] {
 
 # Spine registers
 # The registers that drive an ingress or configuration broadcast to several
-# engines stand halfway between the west edge, where beats come in, and the
-# far end of the engines' spine pins, so that neither wire segment is much
-# longer than the other. They are held there while the rest is placed.
+# engines stand at PLACE_REPEATER_POSITION along the spine, as a fraction of
+# the run from the engines' west edge to the far end of their spine pins,
+# and are held there while the rest is placed. At the west end (0) each
+# broadcast bit takes one track along the spine; halfway (0.5) it takes two
+# west of the registers, one in from the hub and one back out to the
+# western engines, which the spine's tracks could not carry.
 set repeaters {}
 set far_end 0
 foreach inst $engines {
@@ -119,8 +122,13 @@ set repeaters [lsort -unique $repeaters]
 if {$repeaters eq {}} {
   error "no broadcast from a register to several engines"
 }
-set middle [expr {$far_end / 2}]
+set west_edge $far_end
+foreach inst $engines {
+  set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+}
 set half_width [expr {round($::env(PLACE_REPEATER_SPAN) * $dbu / 2)}]
+set middle [expr {round($west_edge + $::env(PLACE_REPEATER_POSITION) * ($far_end - $west_edge))}]
+set middle [expr {max($middle, $west_edge + $half_width)}]
 set spine_box [list [expr {$middle - $half_width}] $south_top [expr {$middle + $half_width}] $north_bottom]
 hold_in $spine_box $repeaters
 

@@ -38,8 +38,8 @@ for {set i 0} {$i < $columns} {incr i} {
 
 # Standard-cell grid in the strips and the spine
 # As in the engine: M1 and M2 rails, M5 straps sparse enough for the
-# vertical signal tracks, M6 straps dense. The engines obstruct M1 to M6,
-# so these straps stop at them.
+# vertical signal tracks, M6 straps dense. The engines obstruct M1 to M5
+# and have their own M6 straps, so these straps stop at them.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

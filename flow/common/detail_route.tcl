@@ -3,12 +3,14 @@ source $::env(FLOW_DIR)/common/report.tcl
 set ::clock_tree_built 1
 open_stage
 
-# Detailed routing starts only from a global route without overflow.
+# Overflow left by the global route
+# A level may set a limit above zero only for a run whose overflow is listed
+# as a miss.
 set file [open $::env(REPORT_DIR)/5_1_overflow.txt]
 set overflow [string trim [read $file]]
 close $file
-if {![string is integer -strict $overflow] || $overflow > 0} {
-  error "global route left an overflow of '$overflow'"
+if {![string is integer -strict $overflow] || $overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
+  error "global route left an overflow of '$overflow' (limit $::env(ROUTE_OVERFLOW_LIMIT))"
 }
 
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)

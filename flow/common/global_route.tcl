@@ -6,7 +6,10 @@ open_stage_corners
 # Layers
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-set_macro_extension 2
+# Gcells added around each macro's blockage. The top's engines have their
+# pins on their edge and the spine between them is 11 um, so there the
+# extension would take four of its nineteen gcell rows.
+set_macro_extension $::env(ROUTE_MACRO_EXTENSION)
 
 # The total overflow of a routing pass, from the last congestion table that
 # it prints; its marker file can also hold gcells that later iterations freed.

@@ -65,11 +65,13 @@ ENGINE_CTS_MAX_UTILIZATION := 70
 ENGINE_ROUTE_SIGNAL_LAYERS := M2-M5
 ENGINE_ROUTE_CLOCK_LAYERS := M4-M5
 ENGINE_ROUTE_ADJUSTMENT := 0.25
+ENGINE_ROUTE_MACRO_EXTENSION := 2
 ENGINE_ROUTE_REPAIR := 1
 ENGINE_ROUTE_SETUP_MARGIN := 5
 ENGINE_ROUTE_HOLD_MARGIN := 10
 ENGINE_ROUTE_SCAN_HOLD_MARGIN := 2
 ENGINE_ROUTE_ITERATIONS := 64
+ENGINE_ROUTE_OVERFLOW_LIMIT := 0
 
 # ECO on the routed database
 # Slew, setup and hold repair on extracted parasitics; the nets that it
@@ -86,5 +88,7 @@ ENGINE_ECO_SLEW_MARGIN := 10
 ENGINE_FINISH_FILLERS := $(foreach t,$(KIT_VT_TAGS),FILLERxp5_ASAP7_75t_$(t) FILLER_ASAP7_75t_$(t))
 
 # Views
-# The abstract blocks M1 to M6 whole: the engine's signals and its grid.
-ENGINE_VIEW_TOP_LAYER := M6
+# The abstract blocks M1 to M5 whole, the engine's signal layers. On M6, its
+# supply layer, it keeps only the straps as supply pins, so that the top can
+# route across the engines between them.
+ENGINE_VIEW_OPEN_LAYER := M6

@@ -99,9 +99,9 @@ Other targets:
 | target | result |
 | --- | --- |
 | `make engine-synth`, `make cluster-synth` | synthesized netlists in build/rex_engine and build/rex_cluster/synth |
-| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final`, `engine-gds` | the engine up to each stage, build/rex_engine/STAGE.odb |
+| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-reroute`, `engine-final`, `engine-gds` | the engine up to each stage, build/rex_engine/STAGE.odb |
 | `make engine-views` | the routed engine's abstract LEF and one Liberty view per corner |
-| `make cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-eco`, `cluster-final`, `cluster-gds` | the top up to each stage, build/rex_cluster/STAGE.odb |
+| `make cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-eco`, `cluster-reroute`, `cluster-final`, `cluster-gds` | the top up to each stage, build/rex_cluster/STAGE.odb |
 | `make checks` | our own checks, reports in build/checks |
 | `bash tb/run_bench.sh` | every bench run, as sign-off runs them |
 
