@@ -107,6 +107,16 @@ check-fault-channel: $(CHECKS_DIR)/cluster.settings
 	  CHECK_ODB=$(CHECKS_DIR)/fault-channel/faulty.odb CHECK_SETTINGS=$< \
 	  $(CHECK_OPENROAD) scripts/check/floorplan.tcl
 
+# A signal wire added on M6 in a copy of the routed engine
+.PHONY: check-fault-wire-layer
+check-fault-wire-layer: $(CHECKS_DIR)/engine.settings
+	@mkdir -p $(CHECKS_DIR)/fault-wire-layer
+	FAULT=wire_layer FAULT_IN=$(CHECKS_ENGINE_ODB) FAULT_OUT=$(CHECKS_DIR)/fault-wire-layer/faulty.odb \
+	  $(CHECK_OPENROAD) scripts/check/plant_fault.tcl
+	$(EXPECT_FAILURE) "FAIL layers/wires" env CHECK_LEVEL=engine CHECK_STAGE=final \
+	  CHECK_ODB=$(CHECKS_DIR)/fault-wire-layer/faulty.odb CHECK_SETTINGS=$< \
+	  $(CHECK_OPENROAD) scripts/check/floorplan.tcl
+
 # ---------------------------------------------------------------------------
 # SLVT share of each level
 
@@ -165,4 +175,4 @@ checks: check-scan-engine check-scan-cluster \
   check-threshold-engine check-threshold-cluster check-clock-engine check-clock-cluster
 
 checks-faults: check-fault-scan check-fault-reset-engine check-fault-reset-cluster check-fault-flat \
-  check-fault-channel check-fault-threshold check-fault-clock
+  check-fault-channel check-fault-wire-layer check-fault-threshold check-fault-clock

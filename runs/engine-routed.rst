@@ -199,5 +199,65 @@ first iteration without a marker. The ECO now removes the rule from every net be
 clock nets keep wires that meet the default rules.
 
 With that change the ECO (ended 15:24) reached 110 markers after its DRT-1231 restart and kept them for 60
-iterations, mostly M2 shorts between signal nets. A fresh detailed route over the saved database cleared
-them in its first iteration, so the stage now routes a second time when markers remain.
+iterations, 82 of them M2 and M3 shorts between signal nets. A detailed route over the saved database in a
+new session cleared them in its first iteration, while a second pass in the ECO's own session (16:28) kept
+all 110. A new stage, 5_4_reroute, now routes the ECO's database again in a session of its own, and the
+final database comes from it. Its run (16:40) ended without a marker. The ECO database that it started from
+was made by a version of the ECO that still ran that second pass in its own session, which changed no
+count; the pass has been taken out of the ECO, and that database was kept (`make -o`) rather than made
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS ps
+     - hold WNS ps
+     - router markers
+   * - 05:05
+     - final, before the ECO (flow, extracted)
+     - +8.8
+     - -4.2
+     - 0
+   * - 10:41
+     - ECO, hold margin 12 ps, clock spacing rule kept
+     - 
+     - 
+     - 1,100
+   * - 15:24
+     - ECO, clock spacing rule removed
+     - 
+     - 
+     - 110
+   * - 16:40
+     - 5_4_reroute and final (flow, extracted)
+     - +8.7
+     - +6.4
+     - 0
+
+Sign-off after the ECO
+----------------------
+
+The whole sign-off run of 16:43, on the final database of 16:40 (the tree of commit 2718da8), passed 27
+checks and failed one:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        3 of 3 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 1.4421 % (at most 0.6), 10.1 mV at u_flows.u_context.g_32x46.u_macro (82.096, 193.68)
+            fail drop/VSS: 1.214 % (at most 0.6), 8.5 mV at u_flows.u_context.g_32x46.u_macro (82.096, 192.912)
+
+Setup slack is +8.7 ps at the slow corner and hold slack +3.0 ps at the fast corner. The power at the
+workload is 74.6 mW, 65.2 mW of it in the macros, whose power is only what their Liberty states. Its figures
+are in runs/signoff.csv.
+
+The drop is at one node. The next worst VDD node of the engine, a clock buffer near the same macro, is 3.9 mV
+down, so the context store's regfile (`fakeregfile_32x46`, near the north edge) draws its current through too
+few connections from the M5 straps. We have not yet looked at the straps and vias over that macro. Mending
+them changes the engine's grid, and the engine must then be placed and routed again.

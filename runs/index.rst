@@ -170,3 +170,63 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
+   * - 12-24 09:10
+     - top
+     - clock tree, RTL of b127637, spine stage halfway
+     - -108.9
+     - 
+     - 
+     - 222,683 (no extra iterations)
+     - 
+     - 704.70 x 469.80
+     - cluster-routing.rst
+   * - 12-24 10:33
+     - top
+     - clock tree, spine stage at the west end, M6 open over the engines
+     - -92.3
+     - -1.48
+     - +4.6
+     - 58,014 (no extra iterations)
+     - 
+     - 704.70 x 469.80
+     - cluster-routing.rst
+   * - 12-24 10:41
+     - engine
+     - ECO, clock spacing rule kept
+     - 
+     - 
+     - 
+     - 
+     - 1,100
+     - 120.96 x 211.68
+     - engine-routed.rst
+   * - 12-24 15:57
+     - top
+     - global route, 50 extra iterations, no repair
+     - -577.6
+     - -124.4
+     - -298.2
+     - 50
+     - 
+     - 704.70 x 469.80
+     - cluster-routing.rst
+   * - 12-24 16:40
+     - engine
+     - ECO, 5_4_reroute and final database (extracted)
+     - +8.7
+     - 0.0
+     - +6.4
+     - 0
+     - 0
+     - 120.96 x 211.68
+     - engine-routed.rst
+   * - 12-24 16:43
+     - engine
+     - whole sign-off run after the ECO (fails IR drop only)
+     - +8.7
+     - 0.0
+     - +3.0
+     - 0
+     - 0
+     - 120.96 x 211.68
+     - engine-routed.rst

@@ -456,8 +456,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {!$supply && $wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
         lappend high_wires "[$net getName] [$layer getName]"
         break

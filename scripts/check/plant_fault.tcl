@@ -107,6 +107,26 @@ switch $fault {
     $west setPlacementStatus PLACED
     $west setLocation [expr {$x - 5 * [$block getDbUnitsPerMicron]}] $y
   }
+  wire_layer {
+    # A signal wire on M6, above the engine's signal layers, on a routed copy
+    set net ""
+    foreach candidate [$block getNets] {
+      if {![$candidate isSpecial] && [$candidate getWire] ne "NULL"} {
+        set net $candidate
+        break
+      }
+    }
+    if {$net eq ""} {
+      error "no routed net for the fault"
+    }
+    set box [$net getTermBBox]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath [$tech findLayer M6] ROUTED
+    $encoder addPoint [$box xMin] [$box yMin]
+    $encoder addPoint [expr {[$box xMin] + 1000}] [$box yMin]
+    $encoder end
+  }
   clock_open {
     # The clock port cut from its tree
     [$block findBTerm clk] disconnect

@@ -16,23 +16,23 @@ the spine between the engine rows cannot carry the engines' read-data returns.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| engine cells | about 26,000 (estimate) | 38,554 at synthesis; 46,700 routed (about 5,900 hold buffers) | engine route of 2026-12-24, runs/engine-routed.rst |
+| engine cells | about 26,000 (estimate) | 38,554 at synthesis; 47,508 after the ECO, fill left out | engine ECO of 2026-12-24 16:28, runs/engine-routed.rst |
 | top cells | about 17,000 (estimate) | 31,596 at synthesis; 50,450 after the clock tree (12,265 hold buffers) | top clock tree of 05:48, runs/cluster-routing.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
-| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +8.8 ps; hold -6.8 ps at FF on 9 endpoints (before the ECO) | engine sign-off run of 05:10, commit e929513 |
+| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +8.7 ps at SS, hold +3.0 ps at FF | engine sign-off run of 16:43, commit 2718da8 |
 | top setup, SS, 5% OCV, 30 ps | 0 at sign-off | -141.6 ps after the clock tree (`m_axis_tready` into the output skid) | top clock tree of 05:48 |
-| engine utilization | 53% | 53.4% routed (fill left out) | `make check-floorplan-engine` on the final database |
+| engine utilization | 53% | 53.7% after the ECO (fill left out) | `make check-floorplan-engine` on the final database of 16:40 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 9.07 um (all six), spine 11.07 um | top floorplan, 2_2_columns report |
-| SLVT share | at most 32% per level | engine 9.0% of cells (10.5% of area) routed; top 10.9% after the clock tree | `make check-threshold-engine`, checks on the top's clock-tree database |
-| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.979 (workload), 0.972 (seven flows) | bench at commit 909d8f5 |
-| block bytes per cycle | at least 13.6 | 15.76 (workload) | bench at commit 909d8f5 |
-| bench runs | all pass | 11 of 11 pass, 43 s | bench at commit 909d8f5 |
+| SLVT share | at most 32% per level | engine 8.9% of cells (10.4% of area) after the ECO; top 11.4% after the clock tree | `make check-threshold-engine`; the top's clock-tree stage report of 10:33 |
+| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.979 (workload), 0.972 (seven flows) | bench at commit b127637 |
+| block bytes per cycle | at least 13.6 | 15.76 (workload) | bench at commit b127637; engine sign-off run of 16:43 |
+| bench runs | all pass | 11 of 11 pass, 30 s | bench at commit b127637 |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | signoff --only mutants on the bench of commit 909d8f5 |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | signoff --only coverage, same bench |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine not measured: the power run stopped on the scan port buffers' SPEF names; top not run | engine sign-off run of 05:10, commit e929513 |
-| peak-workload power | recorded | not measured; top not run | engine sign-off run of 05:10, commit e929513 |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine 1.44% VDD, 1.21% VSS, at one macro (miss); top not run | engine sign-off run of 16:43, commit 2718da8 |
+| peak-workload power | recorded | engine 74.6 mW (65.2 mW of it in the macros, from their Liberty); top not run | engine sign-off run of 16:43, commit 2718da8 |
 
 ## Status
 
