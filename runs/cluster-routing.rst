@@ -149,3 +149,34 @@ on its parasitics then began at -380.5 ps on 746 endpoints and stopped in the in
 
 The edge usage of 65535 is an unsigned count gone below zero in the spine. The top's global route no longer
 repairs. Its timing is repaired in the ECO on the routed database instead.
+
+Global route without the repair
+-------------------------------
+
+The same clock-tree database was routed again without the repair (15:00 to 15:57). The overflow ended at 50
+again, and on global-route parasitics the top was far from closed:
+
+::
+
+    setup WNS (SS)                     -577.6 ps
+    setup TNS (SS)                  -124397.9 ps
+    failing endpoints                     955
+    hold WNS (SS and FF)            -298.2 ps
+    global route overflow                  50
+
+The worst setup paths run from `steer_index`, the register block's access address near the southwest corner,
+through the steering lookup into the hub's decision registers. These registers load only when `beat_ready`
+is high, and `beat_ready` is low in every cycle in which a steering read gives the lookup `steer_index`
+instead of the beat's tag, so these paths can never be exercised. A false path for them needs that argument
+written as an assertion first. The next endpoints, which we have not yet read, make up most of the 955.
+
+The worst hold paths are scan shifts into the steering table's entries at the fast corner. Their clock,
+gated for each entry, arrives 1,089 ps after the edge against 715 ps at the launching register, while the
+clock tree had balanced them (+4.6 ps). The global route changed the entry clocks' wires by far more than
+their estimates, which points at the clock nets in the hub, where the west strip is dense. This was not
+investigated further.
+
+Detailed routing of this database started at 16:00 with an overflow limit of 100. Its first iteration had
+reached 70% of the die with 46,361 markers after 54 minutes (the engine's whole first iteration ended at
+15,272). It was still running when this record was written.
+

@@ -8,19 +8,19 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 
 ![the top after its clock tree: eight engines in two rows, the top's logic in the west strip and the spine, the notch at the northeast](runs/cluster-cts.png)
 
-The design is **not signed off**. The engine is routed, has been through its ECO and a whole sign-off run
-(see Status); the top is placed with its scan chains and clock tree, and its first global route showed that
-the spine between the engine rows cannot carry the engines' read-data returns.
+The design is **not signed off**. The engine is routed, through its ECO, and passes every check of its whole
+sign-off run but the IR drop (see Status). The top is placed with its scan chains and clock tree and globally
+routed; its detailed route has not finished.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
 | engine cells | about 26,000 (estimate) | 38,554 at synthesis; 47,508 after the ECO, fill left out | engine ECO of 2026-12-24 16:28, runs/engine-routed.rst |
-| top cells | about 17,000 (estimate) | 31,596 at synthesis; 50,450 after the clock tree (12,265 hold buffers) | top clock tree of 05:48, runs/cluster-routing.rst |
+| top cells | about 17,000 (estimate) | 33,315 at synthesis (RTL of b127637); 49,019 after the clock tree | top synthesis of 09:10 and clock tree of 10:33, runs/cluster-routing.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
 | engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +8.7 ps at SS, hold +3.0 ps at FF | engine sign-off run of 16:43, commit 2718da8 |
-| top setup, SS, 5% OCV, 30 ps | 0 at sign-off | -141.6 ps after the clock tree (`m_axis_tready` into the output skid) | top clock tree of 05:48 |
+| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | setup -92.3 ps after the clock tree, -577.6 ps on global-route parasitics; hold -298.2 ps at FF on global-route parasitics | top clock tree of 10:33 and global route of 15:57 |
 | engine utilization | 53% | 53.7% after the ECO (fill left out) | `make check-floorplan-engine` on the final database of 16:40 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
@@ -36,8 +36,11 @@ the spine between the engine rows cannot carry the engines' read-data returns.
 
 ## Status
 
-RTL freeze is declared at commit 909d8f5. Later RTL changes need a reason from a report, a review or a failing
-test; the top's runs give two (see below).
+RTL freeze is declared at commit 909d8f5. Commit b127637 changed the top's RTL for two reasons from its
+runs: the table reads now return through a register chain along each engine row, which the spine's tracks
+could not carry as 512 wires, and the output skid loads its data independently of `m_axis_tready`, which
+missed by 142 ps after the clock tree. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 Closed so far:
 
@@ -47,29 +50,27 @@ Closed so far:
 - Constraints for `func` and `shift` at both levels, sign-off configurations, and CI (coverage included since
   the freeze).
 - The engine from synthesis to GDS: scan swapped and stitched into two chains, SLVT clock tree with the SRAM
-  clock pins hung on the register tree, global and detailed routing without violation, fill, GDS, and its
-  abstract and one timing view per corner from the routed database. The ECO stage on the routed database is
-  written; it has not yet completed on the engine.
+  clock pins hung on the register tree, global and detailed routing, the ECO on the routed database (883 hold
+  buffers) and a second detailed route in a session of its own that leaves no violation, fill, GDS, and its
+  abstract and one timing view per corner from the final database. Its whole sign-off run (16:43) passes 27
+  checks, DRC, LVS, setup (+8.7 ps) and hold (+3.0 ps) among them, and our own checks pass on it.
 - The top floorplanned from the stack under the notch, with the bump map and its M7 to M9 grid, placed with the
-  engines' views, its sixteen scan chains stitched (each an engine chain and 586 or 587 top flops, the APB
-  segment between two lockup latches), and its clock tree built against the engines' insertion delay.
+  engines' views, its sixteen scan chains stitched, its clock tree built against the engines' insertion delay,
+  and globally routed to 50 gcells of overflow (runs/cluster-routing.rst).
 - Our own checks beside sign-off (`make checks`, `make checks-faults`): scan shift through every chain, the
-  four-state reset simulation, flat timing, utilization and channels, SLVT share, clock insertion and skew.
+  four-state reset simulation, flat timing, utilization and channels, routed wires against the layer plan,
+  SLVT share, clock insertion and skew.
 
-Open (each miss that a sign-off run measured is listed in signoff/pending with its figure):
+Open (each miss is listed in signoff/pending with its figure):
 
-- The engine's first whole sign-off run (05:10, before its ECO) failed structure (two constant record bits, now
-  listed), parasitics, power and IR (the scan port buffers' names, which the ECO renames), hold (-6.8 ps at the
-  fast corner on 9 endpoints) and slew (12 pins up to 7 ps over 320 ps at the fast corner). The ECO's first
-  detailed route stopped on DRT-1231 after an hour; its retry was still running when this landed, so the
-  engine's GDS and views in build/ are those before the ECO, and power and IR drop are not yet measured at
-  either level (runs/engine-routed.rst).
-- The top is not routed. Its global route overflows in the spine, which carries every engine's 64-bit
-  `cfg_read_data` back to the spine stage (512 wires) beside the broadcasts; the read data must be combined
-  along the spine. After the clock tree, `m_axis_tready` misses by 142 ps into the enables of the merger's
-  output skid, which must load its data like the ingress skid does. Both are RTL changes, described in
-  runs/cluster-routing.rst. The top's detailed routing, ECO, GDS, power, IR drop and sign-off run have not
-  been reached, nor have flat timing and the top's checks on a routed top.
+- The engine's static IR drop is 1.44% on VDD and 1.21% on VSS against 0.6%, at one node, the context store's
+  32x46 regfile, whose connections to the M5 straps are too few. Mending them changes the engine's grid.
+- The top's spine is still at the limit of its tracks. The global route leaves 50 gcells of overflow after
+  an hour of rerouting, and the detailed route's first iteration had 46,361 markers at 70% of the die after
+  54 minutes. On global-route parasitics the top misses setup by 578 ps (955 endpoints) and hold by 298 ps.
+  The worst setup paths start at `steer_index` and cannot be exercised; the rest have not been read.
+- The top's detailed route, ECO, GDS, power, IR drop and whole sign-off run, and flat timing and our own checks
+  on a routed top, have not been reached.
 - `make signoff` (below) has not yet run from a clean checkout to the end.
 - The cell counts are above the specification's estimates at both levels (signoff/pending, limits/cells).
 
