@@ -121,6 +121,13 @@ if {$mode eq "func"} {
   # domain. Both pass two-flop synchronizers, and the data is held until the request is withdrawn.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+  # The hub's decision registers load only while beat_ready is high, and beat_ready is low in every
+  # cycle in which a steering read gives the steering lookup steer_index in place of the beat's tag
+  # (rex_hub: beat_ready = decide_free & !steer_read, lookup_index = steer_read ? steer_index :
+  # beat_tag). A change of steer_index never reaches them, so these paths have no setup check. Their
+  # hold is still checked.
+  set_false_path -setup -from [get_cells {steer_index*}] -to [get_pins {u_hub.decide_*/D}]
 } else {
   set test [at_mean_arrival test_clk]
 

@@ -68,7 +68,9 @@ Open (each miss is listed in signoff/pending with its figure):
 - The top's spine is still at the limit of its tracks. The global route leaves 50 gcells of overflow after
   an hour of rerouting, and the detailed route's first iteration had 46,361 markers at 70% of the die after
   54 minutes. On global-route parasitics the top misses setup by 578 ps (955 endpoints) and hold by 298 ps.
-  The worst setup paths start at `steer_index` and cannot be exercised; the rest have not been read.
+  The worst setup paths start at `steer_index` and cannot be exercised. The SDC now drops their setup check,
+  which leaves the clock-tree database with +169 ps on placement parasitics; no top run has used it yet, and
+  the rest of the endpoints that fail on global-route parasitics have not been read.
 - The top's detailed route, ECO, GDS, power, IR drop and whole sign-off run, and flat timing and our own checks
   on a routed top, have not been reached.
 - `make signoff` (below) has not yet run from a clean checkout to the end.
