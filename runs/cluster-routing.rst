@@ -179,6 +179,50 @@ clock tree had balanced them (+4.6 ps). The global route changed the entry clock
 their estimates, which points at the clock nets in the hub, where the west strip is dense. This was not
 investigated further.
 
+The spine itself is not full. We counted the nets whose global-route guides on M2, M4 and M6 cross a
+vertical cut through the spine (y from 195 to 240 um) at several places along it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut x um
+     - M2
+     - M4
+     - M6
+     - over the engines
+     - largest groups
+   * - 150
+     - 190
+     - 172
+     - 103
+     - 7
+     - 128-bit beat and 64-bit write data, and 304 other nets of the hub
+   * - 300
+     - 187
+     - 143
+     - 79
+     - 3
+     - beat 128, write data 64
+   * - 520
+     - 101
+     - 134
+     - 81
+     - 1
+     - beat 128, write data 64
+   * - 620
+     - 52
+     - 62
+     - 38
+     - 1
+     - write data 55, read chain 20
+
+The spine has about 700 horizontal tracks, so at 520 um it carries less than half of what it could, yet
+the overflow before rerouting was largest between 500 and 600 um (22,930 of 55,274 in the marker file) and in
+the gcells just inside the south engines' north edge (18,051 between 210 and 220 um). Each engine has its
+128 beat pins within 22 um and all its spine pins within 80 um of its west corner, on M5 at its edge, so the
+overflow is where these pins are reached, not along the spine. Spreading the engine's spine pins along its
+whole edge is the change we expect to help most; it has not been tried.
+
 Detailed routing of this database started at 16:00 with an overflow limit of 100. Its first iteration had
 reached 70% of the die with 46,361 markers after 54 minutes (the engine's whole first iteration ended at
 15,272). It was still running when this record was written.
