@@ -259,5 +259,7 @@ are in runs/signoff.csv.
 
 The drop is at one node. The next worst VDD node of the engine, a clock buffer near the same macro, is 3.9 mV
 down, so the context store's regfile (`fakeregfile_32x46`, near the north edge) draws its current through too
-few connections from the M5 straps. We have not yet looked at the straps and vias over that macro. Mending
-them changes the engine's grid, and the engine must then be placed and routed again.
+few connections from the M5 straps. Over that macro, which is 6.08 um wide, the final database has two VDD
+straps on M5, 22 M4-to-M5 vias and eight M5-to-M6 via arrays, against eight straps, 440 and 72 over a bank's
+256x64 SRAM (counted in the database of 16:40). Mending them changes the engine's grid, and the engine must
+then be placed and routed again.
