@@ -29,8 +29,8 @@ routed; its detailed route has not finished.
 | engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.979 (workload), 0.972 (seven flows) | bench at commit b127637 |
 | block bytes per cycle | at least 13.6 | 15.76 (workload) | bench at commit b127637; engine sign-off run of 16:43 |
 | bench runs | all pass | 11 of 11 pass, 30 s | bench at commit b127637 |
-| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | signoff --only mutants on the bench of commit 909d8f5 |
-| coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | signoff --only coverage, same bench |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | engine: sign-off run of 16:43 (RTL of 909d8f5); top: CI's signoff --only mutants at commit 70a35b1 (RTL of b127637) |
+| coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | engine: sign-off run of 16:43; top: CI's signoff --only coverage at commit 70a35b1 |
 | static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine 1.44% VDD, 1.21% VSS, at one macro (miss); top not run | engine sign-off run of 16:43, commit 2718da8 |
 | peak-workload power | recorded | engine 74.6 mW (65.2 mW of it in the macros, from their Liberty); top not run | engine sign-off run of 16:43, commit 2718da8 |
 
