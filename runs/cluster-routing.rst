@@ -219,9 +219,34 @@ vertical cut through the spine (y from 195 to 240 um) at several places along it
 The spine has about 700 horizontal tracks, so at 520 um it carries less than half of what it could, yet
 the overflow before rerouting was largest between 500 and 600 um (22,930 of 55,274 in the marker file) and in
 the gcells just inside the south engines' north edge (18,051 between 210 and 220 um). Each engine has its
-128 beat pins within 22 um and all its spine pins within 80 um of its west corner, on M5 at its edge, so the
-overflow is where these pins are reached, not along the spine. Spreading the engine's spine pins along its
-whole edge is the change we expect to help most; it has not been tried.
+128 beat pins within 22 um and all its spine pins within 80 um of its west corner, on M5 at its edge, so we
+took the overflow to be where these pins are reached, not along the spine.
+
+A trial outside the flow tested that (18:38 to 19:15): the engine placed again with its pins at least five
+M5 tracks apart, which spreads the beat pins over 34 um and the rest over the whole central column, its
+abstract written from the placed database, and the top placed against it. A global route without extra
+iterations on each top's placement gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top placement
+     - overflow
+     - 500 to 600 um
+     - y 220 to 230 um
+   * - 10:22, pins as placed by the flow
+     - 56,083
+     - 23,988
+     - 37,282
+   * - 19:13, pins at least five tracks apart
+     - 66,905
+     - 24,244
+     - 47,710
+
+Spreading the pins made it worse, so pin density alone is not the cause. The overflow stays in the lower
+half of the spine and the gcells just inside the south engines' north edge, largest east of 470 um, where
+the notch closes the spine to the north. What fills
+those gcells has not yet been found; the next step is to read the marker file by layer and net there.
 
 Detailed routing of this database started at 16:00 with an overflow limit of 100. Its first iteration had
 reached 70% of the die with 46,361 markers after 54 minutes (the engine's whole first iteration ended at
