@@ -230,3 +230,13 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 120.96 x 211.68
      - engine-routed.rst
+   * - 12-24 19:13
+     - top
+     - placement against an engine with its spine pins spread (trial outside the flow)
+     - 
+     - 
+     - 
+     - 66,905 (no extra iterations; 56,083 without the spread)
+     - 
+     - 704.70 x 469.80
+     - cluster-routing.rst
