@@ -248,7 +248,8 @@ half of the spine and the gcells just inside the south engines' north edge, larg
 the notch closes the spine to the north. What fills
 those gcells has not yet been found; the next step is to read the marker file by layer and net there.
 
-Detailed routing of this database started at 16:00 with an overflow limit of 100. Its first iteration had
-reached 70% of the die with 46,361 markers after 54 minutes (the engine's whole first iteration ended at
-15,272). It was still running when this record was written.
+Detailed routing of this database started at 16:00 with an overflow limit of 100, on 8 threads. Its first
+iteration ended at about 17:30 with 64,170 markers (the engine's ended at 15,272), and its second at about
+19:45 with 31,936. It was still running when this record was written, so the top has no routed database,
+GDS or sign-off run yet.
 

@@ -240,3 +240,13 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
+   * - 12-24 19:45
+     - top
+     - detailed route, second iteration of 64 (still running)
+     - 
+     - 
+     - 
+     - 50
+     - 31,936
+     - 704.70 x 469.80
+     - cluster-routing.rst

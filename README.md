@@ -66,8 +66,8 @@ Open (each miss is listed in signoff/pending with its figure):
 - The engine's static IR drop is 1.44% on VDD and 1.21% on VSS against 0.6%, at one node, the context store's
   32x46 regfile, whose connections to the M5 straps are too few. Mending them changes the engine's grid.
 - The top's spine is still at the limit of its tracks. The global route leaves 50 gcells of overflow after
-  an hour of rerouting, and the detailed route's first iteration had 46,361 markers at 70% of the die after
-  54 minutes. On global-route parasitics the top misses setup by 578 ps (955 endpoints) and hold by 298 ps.
+  an hour of rerouting, and the detailed route, started at 16:00, had 64,170 markers after its first iteration
+  and 31,936 after its second (about 19:45), and had not finished. On global-route parasitics the top misses setup by 578 ps (955 endpoints) and hold by 298 ps.
   The worst setup paths start at `steer_index` and cannot be exercised. The SDC now drops their setup check,
   which leaves the clock-tree database with +169 ps on placement parasitics; no top run has used it yet, and
   the rest of the endpoints that fail on global-route parasitics have not been read.
