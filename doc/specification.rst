@@ -747,7 +747,7 @@ Grid
      - the cells' rails
    * - engine
      - M5
-     - 0.12 um at 5.4 um, 0.12 um at 2.16 um over the macros
+     - 0.12 um at 5.4 um, 0.12 um at 2.16 um over the macros (1.08 um over the 6 um context regfile)
      - joins the rails to M6; over the macros it picks up their M4 supply rails
    * - engine
      - M6
@@ -774,7 +774,10 @@ The straps follow from the current and the drop budget below. An engine draws ab
 spread over its 25,600 um2. Between two M5 straps of one net (5.4 um apart) a row's rails carry the current
 of the cells between them, and the drop along them grows with the square of that spacing; at 10.8 um the
 estimated drop was 1.7 times that at 5.4 um, which is above the engine's 0.6% share, so the straps were
-halved in pitch, leaving 93% of the M5 tracks to the crossbar. M6 carries no signal, so it is dense. At the
+halved in pitch, leaving 93% of the M5 tracks to the crossbar. Over the macros the straps run at 2.16 um,
+with no halo around the macros' grids; over the context store's regfile, only 6.08 um wide, at 1.08 um. With
+a halo of 2.16 um that regfile, standing 64 nm from its neighbour, kept two straps of each net and dropped
+10.1 mV at its centre in the sign-off run of the earlier grid. M6 carries no signal, so it is dense. At the
 top the whole block's 0.6 to 0.75 A enters through about 50 bumps of each net, some 15 mA a bump, and M9 is
 thin, so each bump lands on four straps under its pad and M8 spreads the current across. These are estimates:
 no IR-drop run of either level has been completed yet, and the strap sizes will be set again from its

@@ -38,19 +38,40 @@ add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.078 0.078}
 # Macro grid
 # The memories' supply rails run across them on M4. Dense M5 straps over each
 # macro, starting near its west edge, pick them up and reach the M6 straps
-# above; at this pitch even the narrowest macro (6 um) gets two of each.
+# above. The narrow macros named in PDN_DENSE_MACROS get straps at a finer
+# pitch: at the common pitch the context store's 6 um regfile had two straps
+# of each net, and its centre dropped 10.1 mV at sign-off. The macro grids
+# have no halo: with the rows' halo of 2.16 um, a macro standing 64 nm from
+# its neighbour lost every strap within that neighbour's halo, the west 2.4 um
+# of the regfile among them. The rows keep their halo, so the core grid still
+# stops short of the macros wherever there are no rows.
 set masters {}
+set dense {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend masters [[$inst getMaster] getName]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    if {[lsearch -exact $::env(PDN_DENSE_MACROS) [$master getName]] >= 0} {
+      lappend dense [$master getName]
+    } else {
+      lappend masters [$master getName]
+    }
   }
 }
-define_pdn_grid -name memories -macro -cells [lsort -unique $masters] \
-  -voltage_domains CORE -halo [list $halo $halo $halo $halo]
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 \
-  -pitch $::env(PDN_M5_MACRO_PITCH) -offset 1.08
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6} -cut_pitch {0.078 0.078}
+set macro_grids {}
+if {[llength $masters]} {
+  lappend macro_grids memories [lsort -unique $masters] $::env(PDN_M5_MACRO_PITCH)
+}
+if {[llength $dense]} {
+  lappend macro_grids dense_memories [lsort -unique $dense] $::env(PDN_M5_DENSE_PITCH)
+}
+foreach {grid cells pitch} $macro_grids {
+  define_pdn_grid -name $grid -macro -cells $cells \
+    -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 \
+    -pitch $pitch -offset [expr {$pitch / 2}]
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6} -cut_pitch {0.078 0.078}
+}
 
 pdngen
 

@@ -38,6 +38,10 @@ ENGINE_SCAN_PORT_BUFFER := BUFx4_ASAP7_75t_L
 ENGINE_PDN_TAP_DISTANCE := 25
 ENGINE_PDN_M5_PITCH := 5.4
 ENGINE_PDN_M5_MACRO_PITCH := 2.16
+# The context store's regfile, 6.08 um wide, dropped 10.1 mV at its centre
+# with two straps of each net; at half the pitch it gets five.
+ENGINE_PDN_DENSE_MACROS := fakeregfile_32x46
+ENGINE_PDN_M5_DENSE_PITCH := 1.08
 ENGINE_PDN_M6_PITCH := 4.32
 
 # Placement
