@@ -253,3 +253,89 @@ iteration ended at about 17:30 with 64,170 markers (the engine's ended at 15,272
 19:45 with 31,936. It was still running when this record was written, so the top has no routed database,
 GDS or sign-off run yet.
 
+
+Placement again, and the first pass of the detailed router
+----------------------------------------------------------
+
+On a new machine the top was built again from its synthesis (RTL of commit b127637, the SDC with the
+`steer_index` false path) to its global route, against views written from the engine's clock-tree database
+(`ENGINE_VIEW_STAGE=4_1_cts`, placement estimates), since the engine's routed database was not yet rebuilt.
+The engine's abstract from that stage is the same as from the routed engine; its timing views are not. These
+runs used `make cluster-final CL=build/trial` with the engine's views given on the command line, and stamps,
+scripts and settings of commit c458cdf with the one-pass route below. Times are UTC, 2026-12-24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS ps (SS)
+     - hold WNS ps
+     - cells
+     - overflow
+   * - 21:16
+     - detailed placement
+     - 
+     - 
+     - 36,724
+     - 64,730 without rerouting passes (probe)
+   * - 21:36
+     - clock tree
+     - -117.5 (38 endpoints)
+     - +6.5
+     - 51,921
+     - 
+   * - 22:10
+     - global route, 50 rerouting passes allowed
+     - -316.8 (274 endpoints, TNS -16.2 ns)
+     - -175.5 at FF
+     - 51,921
+     - 0 (wire length 1,123,603 um)
+
+The global route reached no overflow, where the run of 15:57 had kept 50 gcells. The overflow of a pass
+without rerouting on the placed database (our own probe, `global_route -congestion_iterations 0`) lay, as
+before, in the spine's lower rows and the top 14 um of the south engines (y 210 to 230 um), most of it east
+of 450 um. Its nets are the broadcast repeaters that repair put into the spine's lowest eight rows, beside
+the south engines' pins, each driving one north and one south engine:
+
+::
+
+    net14469 drv=place14469/Y(BUFx2_ASAP7_75t_L) n=2 bbox=430.215,223.788-602.028,225.585
+      sinks={u_engine_4/in_data[111]} {u_engine_3/in_data[111]}
+
+Their first routes follow the pins' rows, so they overflow there until the rerouting passes spread them
+over the spine and over the engines on M6.
+
+Worst setup on global-route parasitics is a broadcast register at the west end of the spine, 600 um from
+the far east engines, launched with 1,078 ps of clock latency against 614 ps at the engine's clock pin:
+
+::
+
+     2   28.8  370.4  202.1 1279.9 ^ cfg_write_data[61]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     3   27.9   68.3  309.3 1703.1 v place14805/Y (BUFx5_ASAP7_75t_L)
+               279.7   81.3 2041.0 v u_engine_4/cfg_write_data[61] (rex_engine)
+                            -316.8   slack (VIOLATED)
+
+Worst hold is a scan shift into a steering-table entry, whose gated clock arrives 958.6 ps after the edge
+at the fast corner against 645.6 ps at the launching register. The entry clock nets
+(`u_hub.u_table.g_entry[*].entry_clock`) are among the nets named in the congested gcells of the probe.
+
+The detailed router's first pass started at 22:14. The router reports its progress in bands of the die
+from south to north:
+
+::
+
+    Completing 20% with 12105 violations.   elapsed time = 00:13:34
+    Completing 30% with 12155 violations.   elapsed time = 00:41:15
+    Completing 40% with 22954 violations.   elapsed time = 00:45:30
+    Completing 50% with 22984 violations.   elapsed time = 00:46:39
+
+The band from 20% to 30% (y 94 to 141 um, where the west strip holds the hub) took 28 minutes, and the pass
+then stood at 50%, the band of the spine (y 224 to 235 um), for a further 30 minutes. It was stopped at 23:41,
+77 minutes in, so that the engine's route had the machine; it wrote no marker file.
+
+A detailed route of the top does not fit in a working session this way. The flow now routes the top in one
+pass and finishes it without its ECO, so that `make signoff` reaches the top's GDS and a whole sign-off run
+with the misses of that pass listed. The work that restores a full route is in the two slow bands: the
+spine's broadcast, now a tree of two-sink repeaters in its lowest rows, and the hub's density in the west
+strip, where hold repair adds most of the top's 20,387 buffers.

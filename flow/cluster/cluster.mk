@@ -169,7 +169,13 @@ CLUSTER_ROUTE_REPAIR := 0
 CLUSTER_ROUTE_SETUP_MARGIN := 5
 CLUSTER_ROUTE_HOLD_MARGIN := 5
 CLUSTER_ROUTE_SCAN_HOLD_MARGIN := 2
-CLUSTER_ROUTE_ITERATIONS := 64
+# One pass of the detailed router. The top's first detailed route took about
+# 90 minutes for its first pass (64,170 markers) and 135 for its second
+# (31,936), and had not finished when it was stopped, so a full route does
+# not fit in a working session. With one pass the top reaches its final
+# database, its GDS and a whole sign-off run, whose routing and DRC misses are
+# listed; the spine's congestion is the work that will restore the full route.
+CLUSTER_ROUTE_ITERATIONS := 1
 # The spine kept about 50 gcells over capacity after 50 rerouting passes
 # (runs/cluster-routing.rst). The top is routed with them, and the overflow
 # is listed among the misses.
@@ -206,8 +212,11 @@ $(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_ro
 $(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_))
 $(eval $(call cluster_late_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl))
 $(eval $(call cluster_late_stage,5_4_reroute,$(CL)/5_3_eco.odb,flow/common/route_again.tcl,CLUSTER_ROUTE_))
-# CLUSTER_FINAL_INPUT=$(CL)/5_2_route.odb finishes the routed top without its ECO.
-CLUSTER_FINAL_INPUT ?= $(CL)/5_4_reroute.odb
+# The top is finished from its detailed route, without the ECO: an ECO's
+# repair and reroute on a route that still has its markers would take longer
+# than the route itself. CLUSTER_FINAL_INPUT=$(CL)/5_4_reroute.odb takes the
+# ECO's database once the top routes clean.
+CLUSTER_FINAL_INPUT ?= $(CL)/5_2_route.odb
 $(eval $(call cluster_late_stage,6_final,$(CLUSTER_FINAL_INPUT),flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_))
 
 $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
