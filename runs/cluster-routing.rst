@@ -320,8 +320,7 @@ Worst hold is a scan shift into a steering-table entry, whose gated clock arrive
 at the fast corner against 645.6 ps at the launching register. The entry clock nets
 (`u_hub.u_table.g_entry[*].entry_clock`) are among the nets named in the congested gcells of the probe.
 
-The detailed router's first pass started at 22:14. The router reports its progress in bands of the die
-from south to north:
+The detailed router's first pass started at 22:14. Its progress lines:
 
 ::
 
@@ -330,12 +329,14 @@ from south to north:
     Completing 40% with 22954 violations.   elapsed time = 00:45:30
     Completing 50% with 22984 violations.   elapsed time = 00:46:39
 
-The band from 20% to 30% (y 94 to 141 um, where the west strip holds the hub) took 28 minutes, and the pass
-then stood at 50%, the band of the spine (y 224 to 235 um), for a further 30 minutes. It was stopped at 23:41,
-77 minutes in, so that the engine's route had the machine; it wrote no marker file.
+The step from 20% to 30% took 28 minutes, and the pass then stood at 50% for a further 30 minutes. It was
+stopped at 23:41, 77 minutes in, so that the engine's route had the machine; it wrote no marker file, so where
+the router spent that time was not read. If its progress runs across the die from south to north, as we
+assume but have not checked, the slow steps are the band from y 94 to 141 um, where the west strip holds the
+hub, and the band of the spine (y 224 to 235 um), with 10,800 new markers.
 
 A detailed route of the top does not fit in a working session this way. The flow now routes the top in one
 pass and finishes it without its ECO, so that `make signoff` reaches the top's GDS and a whole sign-off run
-with the misses of that pass listed. The work that restores a full route is in the two slow bands: the
-spine's broadcast, now a tree of two-sink repeaters in its lowest rows, and the hub's density in the west
-strip, where hold repair adds most of the top's 20,387 buffers.
+with the misses of that pass listed. The candidates for the work that restores a full route are the spine's
+broadcast, now a tree of two-sink repeaters in its lowest rows, and the hub's density in the west strip,
+where the clock tree's hold repair put most of the top's 20,387 buffers.
