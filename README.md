@@ -8,9 +8,10 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 
 ![the top after its clock tree: eight engines in two rows, the top's logic in the west strip and the spine, the notch at the northeast](runs/cluster-cts.png)
 
-The design is **not signed off**. The engine is routed, through its ECO, and passes every check of its whole
-sign-off run but the IR drop (see Status). The top is placed with its scan chains and clock tree and globally
-routed; its detailed route has not finished.
+The design is **not signed off**. The engine, routed through its ECO, passed every check of its whole
+sign-off run but the IR drop; its grid has since been changed to mend that drop, and it has not been signed
+off again with the new grid (see Status). The top is placed with its scan chains and clock tree and globally
+routed without overflow; its detailed route has not finished.
 
 ## Targets and results
 
@@ -20,7 +21,7 @@ routed; its detailed route has not finished.
 | top cells | about 17,000 (estimate) | 33,315 at synthesis (RTL of b127637); 49,019 after the clock tree | top synthesis of 09:10 and clock tree of 10:33, runs/cluster-routing.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
 | engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +8.7 ps at SS, hold +3.0 ps at FF | engine sign-off run of 16:43, commit 2718da8 |
-| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | setup -92.3 ps after the clock tree, -577.6 ps on global-route parasitics; hold -298.2 ps at FF on global-route parasitics | top clock tree of 10:33 and global route of 15:57 |
+| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | setup -117.5 ps after the clock tree, -316.8 ps on global-route parasitics; hold -175.5 ps at FF on global-route parasitics | top clock tree of 2026-12-24 21:36 and global route of 22:10 (engine views of its clock-tree stage), runs/cluster-routing.rst |
 | engine utilization | 53% | 53.7% after the ECO (fill left out) | `make check-floorplan-engine` on the final database of 16:40 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
@@ -31,7 +32,7 @@ routed; its detailed route has not finished.
 | bench runs | all pass | 11 of 11 pass, 30 s | bench at commit b127637 |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | engine: sign-off run of 16:43 (RTL of 909d8f5); top: CI's signoff --only mutants at commit 70a35b1 (RTL of b127637) |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | engine: sign-off run of 16:43; top: CI's signoff --only coverage at commit 70a35b1 |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine 1.44% VDD, 1.21% VSS, at one macro (miss); top not run | engine sign-off run of 16:43, commit 2718da8 |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine 1.44% VDD, 1.21% VSS, at one macro (miss, before the grid change of commit c458cdf); top not run | engine sign-off run of 16:43, commit 2718da8 |
 | peak-workload power | recorded | engine 74.6 mW (65.2 mW of it in the macros, from their Liberty); top not run | engine sign-off run of 16:43, commit 2718da8 |
 
 ## Status
@@ -52,27 +53,30 @@ Closed so far:
 - The engine from synthesis to GDS: scan swapped and stitched into two chains, SLVT clock tree with the SRAM
   clock pins hung on the register tree, global and detailed routing, the ECO on the routed database (883 hold
   buffers) and a second detailed route in a session of its own that leaves no violation, fill, GDS, and its
-  abstract and one timing view per corner from the final database. Its whole sign-off run (16:43) passes 27
+  abstract and one timing view per corner from the final database. Its whole sign-off run (16:43, with the
+  grid before commit c458cdf) passes 27
   checks, DRC, LVS, setup (+8.7 ps) and hold (+3.0 ps) among them, and our own checks pass on it.
 - The top floorplanned from the stack under the notch, with the bump map and its M7 to M9 grid, placed with the
   engines' views, its sixteen scan chains stitched, its clock tree built against the engines' insertion delay,
-  and globally routed to 50 gcells of overflow (runs/cluster-routing.rst).
+  and globally routed without overflow (runs/cluster-routing.rst).
 - Our own checks beside sign-off (`make checks`, `make checks-faults`): scan shift through every chain, the
   four-state reset simulation, flat timing, utilization and channels, routed wires against the layer plan,
   SLVT share, clock insertion and skew.
 
 Open (each miss is listed in signoff/pending with its figure):
 
-- The engine's static IR drop is 1.44% on VDD and 1.21% on VSS against 0.6%, at one node, the context store's
-  32x46 regfile, whose connections to the M5 straps are too few. Mending them changes the engine's grid.
-- The top's spine is still at the limit of its tracks. The global route leaves 50 gcells of overflow after
-  an hour of rerouting, and the detailed route, started at 16:00, had 64,170 markers after its first iteration
-  and 31,936 after its second (about 19:45), and had not finished. On global-route parasitics the top misses setup by 578 ps (955 endpoints) and hold by 298 ps.
-  The worst setup paths start at `steer_index` and cannot be exercised. The SDC now drops their setup check,
-  which leaves the clock-tree database with +169 ps on placement parasitics; no top run has used it yet, and
-  the rest of the endpoints that fail on global-route parasitics have not been read.
-- The top's detailed route, ECO, GDS, power, IR drop and whole sign-off run, and flat timing and our own checks
-  on a routed top, have not been reached.
+- The engine's static IR drop was 1.44% on VDD and 1.21% on VSS against 0.6%, at one node, the context
+  store's 32x46 regfile, which had two M5 straps of each net: a neighbour's grid halo took the rest. Commit
+  c458cdf gives that macro straps at 1.08 um and the macro grids no halo (five straps of each net). The
+  engine has not yet been routed and signed off with it.
+- The top's detailed route does not finish in a working session. Placed again (runs/cluster-routing.rst), its
+  global route reached no overflow, but the detailed router's first pass stood at 50% with 22,984 markers
+  after 77 minutes and was stopped. The flow now routes the top in one pass and finishes it without its ECO,
+  so its final database will carry that pass's markers. On global-route parasitics the top misses setup by
+  317 ps (274 endpoints; spine broadcasts from the west end to the far east engines) and hold by 176 ps
+  (scan shifts into the steering table's gated entries).
+- The top's GDS, power, IR drop and whole sign-off run, and flat timing and our own checks on a routed top,
+  have not been reached.
 - `make signoff` (below) has not yet run from a clean checkout to the end.
 - The cell counts are above the specification's estimates at both levels (signoff/pending, limits/cells).
 
