@@ -250,3 +250,33 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 31,936
      - 704.70 x 469.80
      - cluster-routing.rst
+   * - 12-24 21:36
+     - top
+     - clock tree, placed again against the engine's clock-tree views
+     - -117.5
+     - -1.4
+     - +6.5
+     - 
+     - 
+     - 704.70 x 469.80
+     - cluster-routing.rst
+   * - 12-24 22:10
+     - top
+     - global route, 50 extra iterations allowed
+     - -316.8
+     - -16.2
+     - -175.5
+     - 0
+     - 
+     - 704.70 x 469.80
+     - cluster-routing.rst
+   * - 12-24 23:41
+     - top
+     - detailed route, first pass stopped at 50% after 77 minutes
+     - 
+     - 
+     - 
+     - 0
+     - 22,984 at 50%
+     - 704.70 x 469.80
+     - cluster-routing.rst
