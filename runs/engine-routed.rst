@@ -263,3 +263,94 @@ few connections from the M5 straps. Over that macro, which is 6.08 um wide, the 
 straps on M5, 22 M4-to-M5 vias and eight M5-to-M6 via arrays, against eight straps, 440 and 72 over a bank's
 256x64 SRAM (counted in the database of 16:40). Mending them changes the engine's grid, and the engine must
 then be placed and routed again.
+
+Grid over the context regfile, and the engine built again
+---------------------------------------------------------
+
+The sign-off run of 16:43 put the engine's worst static drop at the centre of the context store's
+`fakeregfile_32x46`. The grid over that macro had two M5 straps of each net, although its macro grid asks for
+one every 2.16 um: the macro stands 64 nm east of `u_label.u_map_second`, and pdngen left out every strap of
+the regfile's grid within that neighbour's 2.16 um halo, the regfile's west 2.4 um. Trials of the power grid
+stage alone on the scan database (2026-12-24, 20:35 to 20:43) counted the straps over the regfile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - regfile pitch
+     - macro grid halo
+     - VDD straps
+     - VSS straps
+   * - 1.08 um
+     - 2.16 um (all)
+     - 3
+     - 4
+   * - 1.08 um
+     - 0 on the regfile, 2.16 on the others
+     - 3
+     - 4
+   * - 1.08 um
+     - 1.08 um (all)
+     - 4
+     - 5
+   * - 1.08 um
+     - 0 (all)
+     - 5
+     - 6
+
+Commit c458cdf takes the last: the regfile's straps at 1.08 um and no halo on any macro grid. Near the banks
+this lets one core strap segment run along a bank's pin edge where the halo had cut it. On a new machine the
+engine was then built from a clean build folder with `make engine-gds engine-views` (times UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS ps (SS)
+     - hold WNS ps
+     - other
+   * - 12-24 20:50
+     - detailed placement
+     - +29.7
+     - 
+     - 
+   * - 12-24 20:54
+     - clock tree
+     - +34.2
+     - -1.2
+     - 46,075 cells
+   * - 12-24 20:59
+     - global route and repair
+     - +2.0
+     - -5.6
+     - no overflow
+   * - 12-25 00:41
+     - detailed route
+     - 
+     - 
+     - no violation, after 3 h 42 min
+   * - 12-25 01:0x
+     - ECO, start on extracted parasitics
+     - -8.7
+     - -5.9
+     - 918 hold buffers inserted; its detailed route had 401 markers after its first pass (01:36)
+
+The detailed route took 3 hours 42 minutes with eight threads, 77 minutes of it beside the top's detailed
+route. The ECO's route and the later stages were still running when this record was written, so the engine
+has not been signed off with the new grid.
+
+To see the drop sooner, the routed database of 00:41 was finished outside the flow, in a separate clone: the
+scan port buffers renamed as the ECO renames them, then the flow's finish script, then
+`signoff run signoff/rex_engine.toml --only power,ir` (no sign-off, no ECO, 918 hold buffers fewer):
+
+::
+
+    PASS  power        figures: power_mw=74.624
+    FAIL  ir           0 of 2 items passed, 1374 s
+            fail drop/VDD: 0.601 % (at most 0.6), 4.21 mV at u_flows.u_context.g_32x46.u_macro (82.096, 193.68)
+            fail drop/VSS: 0.68014 % (at most 0.6), 4.76 mV at u_flows.u_context.g_32x46.u_macro (82.096, 192.912)
+
+The drop at the regfile fell from 10.1 to 4.21 mV on VDD and from 8.5 to 4.76 mV on VSS, still at the
+macro's centre, and still over the limit of 0.6% (4.2 mV at 0.7 V). A first attempt on the same database
+without the renaming stopped in the power check, whose parasitics did not fit the instances named
+`scan_out[1].buffer`, as the ECO's comment describes.
