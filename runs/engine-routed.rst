@@ -329,14 +329,14 @@ engine was then built from a clean build folder with `make engine-gds engine-vie
      - 
      - 
      - no violation, after 3 h 42 min
-   * - 12-25 01:0x
+   * - 12-25 00:45
      - ECO, start on extracted parasitics
      - -8.7
      - -5.9
      - 918 hold buffers inserted; its detailed route had 401 markers after its first pass (01:36)
 
-The detailed route took 3 hours 42 minutes with eight threads, 77 minutes of it beside the top's detailed
-route. The ECO's route and the later stages were still running when this record was written, so the engine
+The detailed route took 3 hours 42 minutes with eight threads, with the top's global and detailed routes
+(eight threads more) running beside it from 21:37 to 23:41. The ECO's route and the later stages were still running when this record was written, so the engine
 has not been signed off with the new grid.
 
 To see the drop sooner, the routed database of 00:41 was finished outside the flow, in a separate clone: the

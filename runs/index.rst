@@ -280,3 +280,23 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 22,984 at 50%
      - 704.70 x 469.80
      - cluster-routing.rst
+   * - 12-25 00:41
+     - engine
+     - detailed route with the grid of c458cdf, clean build
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 120.96 x 211.68
+     - engine-routed.rst
+   * - 12-25 01:36
+     - engine
+     - power and IR only, on that route without the ECO (no sign-off): IR 0.601% VDD, 0.680% VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 120.96 x 211.68
+     - engine-routed.rst

@@ -32,7 +32,7 @@ routed without overflow; its detailed route has not finished.
 | bench runs | all pass | 11 of 11 pass, 30 s | bench at commit b127637 |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | engine: sign-off run of 16:43 (RTL of 909d8f5); top: CI's signoff --only mutants at commit 70a35b1 (RTL of b127637) |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | engine: sign-off run of 16:43; top: CI's signoff --only coverage at commit 70a35b1 |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine 1.44% VDD, 1.21% VSS, at one macro (miss, before the grid change of commit c458cdf); top not run | engine sign-off run of 16:43, commit 2718da8 |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine 1.44% VDD, 1.21% VSS, at one macro (miss); with the grid of commit c458cdf 0.601% VDD, 0.680% VSS at the same macro (miss, ECO left out); top not run | engine sign-off run of 16:43, commit 2718da8; `signoff --only power,ir` on the route of 2026-12-25 00:41, runs/engine-routed.rst |
 | peak-workload power | recorded | engine 74.6 mW (65.2 mW of it in the macros, from their Liberty); top not run | engine sign-off run of 16:43, commit 2718da8 |
 
 ## Status
@@ -67,8 +67,10 @@ Open (each miss is listed in signoff/pending with its figure):
 
 - The engine's static IR drop was 1.44% on VDD and 1.21% on VSS against 0.6%, at one node, the context
   store's 32x46 regfile, which had two M5 straps of each net: a neighbour's grid halo took the rest. Commit
-  c458cdf gives that macro straps at 1.08 um and the macro grids no halo (five straps of each net). The
-  engine has not yet been routed and signed off with it.
+  c458cdf gives that macro straps at 1.08 um and the macro grids no halo (five straps of each net). On the
+  engine routed with it, a power and IR run without the ECO read 0.601% on VDD and 0.680% on VSS at the same
+  macro, still over the limit. The engine has not been signed off with the new grid: its detailed route from
+  a clean build took 3 hours 42 minutes.
 - The top's detailed route does not finish in a working session. Placed again (runs/cluster-routing.rst), its
   global route reached no overflow, but the detailed router's first pass stood at 50% with 22,984 markers
   after 77 minutes and was stopped. The flow now routes the top in one pass and finishes it without its ECO,
