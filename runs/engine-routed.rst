@@ -333,11 +333,17 @@ engine was then built from a clean build folder with `make engine-gds engine-vie
      - ECO, start on extracted parasitics
      - -8.7
      - -5.9
-     - 918 hold buffers inserted; its detailed route had 401 markers after its first pass (01:36)
+     - 918 hold buffers inserted
+   * - 12-25 01:32
+     - ECO database
+     - +4.6
+     - 
+     - 921 cells changed, 901 nets rerouted, 401 router violations left
 
 The detailed route took 3 hours 42 minutes with eight threads, with the top's global and detailed routes
-(eight threads more) running beside it from 21:37 to 23:41. The ECO's route and the later stages were still running when this record was written, so the engine
-has not been signed off with the new grid.
+(eight threads more) running beside it from 21:37 to 23:41. The second detailed route (5_4_reroute), which
+cleared the ECO's 110 markers in the earlier build, was started at 01:32 and stopped at 01:37 to leave the
+machine to CI before the end of the session, so the engine has not been signed off with the new grid.
 
 To see the drop sooner, the routed database of 00:41 was finished outside the flow, in a separate clone: the
 scan port buffers renamed as the ECO renames them, then the flow's finish script, then
