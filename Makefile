@@ -124,20 +124,24 @@ $(eval $(call engine_stage,4_1_cts,$(E)/3_place.odb,flow/common/clock_tree.tcl,E
 $(eval $(call engine_stage,5_1_grt,$(E)/4_1_cts.odb,flow/common/global_route.tcl,ENGINE_ROUTE_ ENGINE_SCAN_))
 $(eval $(call engine_stage,5_2_route,$(E)/5_1_grt.odb,flow/common/detail_route.tcl,ENGINE_ROUTE_))
 $(eval $(call engine_stage,5_3_eco,$(E)/5_2_route.odb,flow/common/eco.tcl,ENGINE_ECO_ ENGINE_ROUTE_ ENGINE_SCAN_,flow/common/extract.tcl))
-$(eval $(call engine_stage,5_4_reroute,$(E)/5_3_eco.odb,flow/common/route_again.tcl,ENGINE_ROUTE_))
-$(eval $(call engine_stage,6_final,$(E)/5_4_reroute.odb,flow/common/finish.tcl,ENGINE_FINISH_ ENGINE_SCAN_))
+$(eval $(call engine_stage,5_4_reroute,$(E)/5_3_eco.odb,flow/common/route_again.tcl,ENGINE_ROUTE_,flow/common/route_retry.tcl))
+# A second strap beside each strap over the dense macros, on the routed
+# database (flow/engine/power_eco.tcl)
+$(eval $(call engine_stage,5_5_power,$(E)/5_4_reroute.odb,flow/engine/power_eco.tcl,ENGINE_PDN_))
+$(eval $(call engine_stage,6_final,$(E)/5_5_power.odb,flow/common/finish.tcl,ENGINE_FINISH_ ENGINE_SCAN_))
 
 $(E)/6_final.gds: $(E)/6_final.odb flow/common/gds.sh
 	@echo "gds: rex_engine"
 	@$(call logged,$(E)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_engine $(E)/6_final.def $@ $(E)/work/gds "$(KIT_MACRO_LEFS)" "")
 
-.PHONY: engine-cts engine-grt engine-route engine-eco engine-reroute engine-final engine-gds
+.PHONY: engine-cts engine-grt engine-route engine-eco engine-reroute engine-power engine-final engine-gds
 engine-cts: $(E)/4_1_cts.odb
 engine-grt: $(E)/5_1_grt.odb
 engine-route: $(E)/5_2_route.odb
 engine-eco: $(E)/5_3_eco.odb
 engine-reroute: $(E)/5_4_reroute.odb
+engine-power: $(E)/5_5_power.odb
 engine-final: $(E)/6_final.odb
 engine-gds: $(E)/6_final.gds
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/route_retry.tcl
 set ::clock_tree_built 1
 open_stage
 
@@ -8,8 +9,7 @@ open_stage
 # through 64 iterations, a second pass in the same session kept them too, and
 # a pass in a new session cleared them in its first iteration.
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-detailed_route -output_drc $::env(REPORT_DIR)/5_4_reroute_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set removed [detailed_route_retrying $::env(REPORT_DIR)/5_4_reroute_drc.rpt]
 
 save_stage
 
@@ -19,4 +19,4 @@ if {[file exists $::env(REPORT_DIR)/5_4_reroute_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
-stage_report 5_4_reroute [list "router violations" $violations]
+stage_report 5_4_reroute [list "nets routed again after DRT-1231" $removed "router violations" $violations]
