@@ -163,6 +163,57 @@ proc nearest_walk {flops entry} {
   return $order
 }
 
+# Flops grouped by the net at their clock pin: the core clock itself, or the
+# output of one clock gate. A chain that steps between flops of different
+# gates crosses branches of the tree whose arrivals the tree builder balances
+# only coarsely, and the top's first tree needed 12,329 hold buffers, two
+# thirds of them on scan inputs, 1,378 of those between entries of the
+# steering table, each behind a gate of its own (runs/cluster-routing.rst).
+# The groups are walked nearest first from the entry point, by their
+# centroids, and each group's flops in the order that the walker gives, from
+# where the last group ended.
+proc by_clock {walker flops entry} {
+  set groups [dict create]
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $flop
+  }
+  if {[dict size $groups] <= 1} {
+    return [$walker $flops $entry]
+  }
+  set left {}
+  dict for {name members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [center $flop] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend left [list $members [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]]
+  }
+  set order {}
+  set point $entry
+  while {$left ne {}} {
+    set best 0
+    set best_gap {}
+    set i 0
+    foreach pair $left {
+      set gap [distance $point [lindex $pair 1]]
+      if {$best_gap eq {} || $gap < $best_gap} {
+        set best $i
+        set best_gap $gap
+      }
+      incr i
+    }
+    set members [$walker [lindex $left $best 0] $point]
+    lappend order {*}$members
+    set point [center [lindex $members end]]
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
 # No segment may end on a synchronizer's first stage, because that flop
 # would then drive a port or a latch beside the second stage. The last flop
 # that may end it is moved to the end.
@@ -444,12 +495,12 @@ foreach chain $chains {
   # nearest the port unless the segment comes next
   set entry [dict get $anchor $chain]
   set port [box_center [[lindex [$output getBPins] 0] getBBox]]
-  set order [nearest_walk [dict get $field_of $chain] $entry]
+  set order [by_clock nearest_walk [dict get $field_of $chain] $entry]
   set point [expr {$order eq {} ? $entry : [center [lindex $order end]]}]
   if {$chain eq $segment_chain} {
-    lappend order {*}[serpentine [dict get $strip_of $chain] $point]
+    lappend order {*}[by_clock serpentine [dict get $strip_of $chain] $point]
   } else {
-    lappend order {*}[lreverse [serpentine [dict get $strip_of $chain] $port]]
+    lappend order {*}[lreverse [by_clock serpentine [dict get $strip_of $chain] $port]]
   }
   set order [settle_end $order]
   set latch_at "-"
