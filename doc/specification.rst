@@ -747,7 +747,8 @@ Grid
      - the cells' rails
    * - engine
      - M5
-     - 0.12 um at 5.4 um, 0.12 um at 2.16 um over the macros (1.08 um over the 6 um context regfile)
+     - 0.12 um at 5.4 um, 0.12 um at 2.16 um over the macros (1.08 um over the 6 um context regfile, each
+       strap there with a twin 0.192 um away)
      - joins the rails to M6; over the macros it picks up their M4 supply rails
    * - engine
      - M6
@@ -777,11 +778,16 @@ estimated drop was 1.7 times that at 5.4 um, which is above the engine's 0.6% sh
 halved in pitch, leaving 93% of the M5 tracks to the crossbar. Over the macros the straps run at 2.16 um,
 with no halo around the macros' grids; over the context store's regfile, only 6.08 um wide, at 1.08 um. With
 a halo of 2.16 um that regfile, standing 64 nm from its neighbour, kept two straps of each net and dropped
-10.1 mV at its centre in the sign-off run of the earlier grid. M6 carries no signal, so it is dense. At the
-top the whole block's 0.6 to 0.75 A enters through about 50 bumps of each net, some 15 mA a bump, and M9 is
-thin, so each bump lands on four straps under its pad and M8 spreads the current across. These are estimates:
-no IR-drop run of either level has been completed yet, and the strap sizes will be set again from its
-per-rail figures.
+10.1 mV at its centre in the sign-off run of the earlier grid, and 4.76 mV with five straps of each net.
+Sign-off's drop analysis puts a macro's whole current, about 10 mA for this regfile, on the one rail node
+nearest its centre, so the two-cut vias between that rail, the nearest strap and M6 set the drop, not the
+strap pitch. Each of the regfile's straps therefore has a twin of the same width 0.192 um beside it, with
+copies of its vias, added by a power ECO on the routed database (flow/engine/power_eco.tcl); the engine's
+whole sign-off run of 2026-12-25 04:28 then read 0.553% (3.87 mV) on VDD and 0.529% (3.71 mV) on VSS, both
+at SRAM clock buffers near the north edge. M6 carries no signal, so it is dense. At the top the whole
+block's 0.6 to 0.75 A enters through about 50 bumps of each net, some 15 mA a bump, and M9 is thin, so each
+bump lands on four straps under its pad and M8 spreads the current across. The top's sizes are estimates:
+no IR-drop run of the top has been made yet.
 
 At the top, bumps lie on a 50 um grid with columns alternating VDD and VSS. None is placed over the notch or
 within 25 um of its edges, which thins the row and the column beside it. Each bump is a supply pin on its four
@@ -798,7 +804,9 @@ which is what sign-off measures. The drops of the two levels add, so we share th
 inside an engine, from its M6 pins to the cells, and 1.8% at the top, from the bumps to the engines' M6 pins.
 At 0.63 V these are 3.8 mV and 11.3 mV. The top takes the larger share because it carries the whole block's
 current over longer paths and its bumps are thinned beside the notch, while an engine draws less than an
-eighth of it from M6 straps 4.32 um apart. Neither share has been analysed yet.
+eighth of it from M6 straps 4.32 um apart. Sign-off reads the drop at 0.7 V, where 0.6% is 4.2 mV; the
+engine's share was met at 0.553% in its sign-off run of 2026-12-25 04:28, and the top's has not been
+analysed yet.
 
 Special cases
 -------------

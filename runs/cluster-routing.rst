@@ -340,3 +340,66 @@ pass and finishes it without its ECO, so that `make signoff` reaches the top's G
 with the misses of that pass listed. The candidates for the work that restores a full route are the spine's
 broadcast, now a tree of two-sink repeaters in its lowest rows, and the hub's density in the west strip,
 where the clock tree's hold repair put most of the top's 20,387 buffers.
+
+
+Chains by clock gate
+--------------------
+
+The clock tree's hold repair of 21:36 inserted 12,327 buffers. With those buffers taken out of that database
+again (our own probe, outside the flow), 3,333 endpoints missed hold at the fast corner on placement
+parasitics, and 2,700 of them were scan inputs: 1,378 between entries of the steering table
+(`u_hub.u_table -> u_hub.u_table /SI`, worst -77 ps), 264 in the register block (worst -128 ps) and 228 in
+the merger (worst -160 ps). Each table entry has a clock gate of its own, and the chains walked the west
+strip in bands, from one entry's flops to another's. A functional path read in full at the fast corner shows
+the size of the skew between a gated branch and the free register tree:
+
+::
+
+     51.4  528.5 ^ clkbuf_leaf_39_core_clock/Y (BUFx8_ASAP7_75t_SL)
+     17.0  545.5 ^ u_regs.g_engine[7].g_counter[6].u_counter.u_low_gate.cell/GCLK (ICGx1_ASAP7_75t_R)
+     ...
+      0.3  567.6 ^ u_regs.counter_low[1007]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+     ...
+     95.4  735.5 ^ clkbuf_leaf_46_core_clock_regs/Y (BUFx8_ASAP7_75t_SL)
+      0.3  735.7 ^ u_regs.g_engine[7].g_counter[6].u_counter.carry$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The top's chains now take the flops that share a clock net (the core clock, or one gate's output) together:
+the groups are walked nearest first by their centroids, and each group's flops in the old order
+(flow/cluster/scan_chains.tcl). The top was built again with it from its floorplan (build folder of our own,
+engine views of the engine's clock-tree stage as before, 2026-12-25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - chain order
+     - scan wire (estimate)
+     - hold endpoints before repair
+     - hold buffers
+     - cells after the tree
+     - setup WNS ps (SS)
+   * - 12-24 21:36
+     - bands across the strip
+     - 20,990 um
+     - 3,347
+     - 12,327
+     - 51,921
+     - -117.5
+   * - 12-25 03:52
+     - by clock net
+     - 34,388 um
+     - 2,476
+     - 6,979
+     - 46,588
+     - -192.1
+
+The worst setup path after the tree is still `steer_read` into `u_hub.decide_mapped`, now through 22 hold
+buffers (about 480 ps), which the hold repair put on logic that it shares with short paths from the table
+entries. The skew between gated and free branches, not the chains, is the cause left to remove.
+
+Our scan shift simulation (scripts/check/scan_shift.sh) was run on netlists written from both clock-tree
+databases. On the database of 21:36 chains 12 and 13 never followed their input; on that of 03:52, chain
+14. Chain 14 traces in the database from `u_engine_7/scan_out[0]` through 619 top flops to
+`scan_out[14]`, and the flops sampled along it have their scan enable on the `scan_en` port and their clock
+from the core clock through their gates, whose test enables are `scan_en` too. The cause was not found; it is
+listed in signoff/pending (check/scan_cluster).

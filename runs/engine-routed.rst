@@ -2,7 +2,7 @@ Engine clock tree and routing
 =============================
 
 .. image:: engine-routed.png
-   :alt: the routed engine
+   :alt: the final engine of 2026-12-25 03:54: the banks east and west, the label and buffer macros at the north edge, the context regfile (dark) with its dense straps
 
 These runs took the placed engine (commit 21a63d2's RTL and placement scripts) through its clock tree, global
 and detailed routing to the final database, on 2026-12-24. Times are UTC. Slack is at the slow corner with 5%
@@ -360,3 +360,47 @@ The drop at the regfile fell from 10.1 to 4.21 mV on VDD and from 8.5 to 4.76 mV
 macro's centre, and still over the limit of 0.6% (4.2 mV at 0.7 V). A first attempt on the same database
 without the renaming stopped in the power check, whose parasitics did not fit the instances named
 `scan_out[1].buffer`, as the ECO's comment describes.
+
+The reroute, a power ECO, and the engine signed off
+---------------------------------------------------
+
+On 2026-12-25 the same build was taken on from the ECO's database of 01:32 (times UTC):
+
+- The second detailed route (5_4_reroute) stopped nine minutes in with DRT-1231, a pin without an access
+  point (`u_marks.g_row[127].row_q[5]$_DFFE_PP_/SE`), on a net that the ECO had not touched. The stage now
+  removes the wires of each net so named and routes again (flow/common/route_retry.tcl). It did so once, and
+  the route ended at 03:50 with no violation after two iterations of about ten minutes each.
+- The drop analysis that sign-off runs gives each macro its whole current at one node, the node of its supply
+  rails nearest its centre. In the current file of the power and IR run of 01:36 the context regfile's 1.4 mA on its middle VDD
+  rail leave through the two-cut M4-M5 via of the nearest strap (0.57 mA) and along the rail to the next
+  straps, and 1.1 mA rise through the two-cut M5-M6 via above it: those cuts, not the strap pitch, set the
+  drop. With the macros' power alone the same analysis (our own script, outside the flow) on the power
+  grid stage's database reproduced that run's figures exactly (4.21 and 4.76 mV), and read 2.15 and 2.78 mV with the regfile's straps 0.216 um wide. A
+  new stage, 5_5_power (flow/engine/power_eco.tcl), adds on the routed database a twin strap of the same
+  width 0.192 um from each of the regfile's eleven straps, on the side away from its partner of the other
+  net, with copies of each strap's vias (154 in all): the same analysis on the ECO's database with the twins
+  read 2.66 and 3.34 mV. M5 had
+  three signal wires over the regfile, all at its east edge, and no twin came near them.
+- The final database (03:54, +2.9 ps setup and +10.5 ps hold on extracted parasitics, the flow's own
+  figures), its GDS and its views followed.
+
+The whole sign-off run (`signoff run signoff/rex_engine.toml -j 7 --record`, 03:57 to 04:28, commit 0bb93b5)
+passed:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 0.55271 % (at most 0.6), 3.87 mV at clkbuf_macro_11 (87.75, 200.61)
+            drop/VSS: 0.52929 % (at most 0.6), 3.71 mV at clkbuf_macro_13 (68.04, 201.42)
+    PASS  mutants      2 of 2 items passed
+            all: 86.667 % (at least 85), 26 of 30 caught; control: 95 % (at least 70), 19 of 20 caught
+    SIGNOFF PASS rex_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in runs/signoff.csv: setup +2.9 ps at SS, hold +7.9 ps, 74.63 mW at the peak workload,
+345,019 um of wire. The worst drop no longer lies at the regfile but at two of the SRAM clock buffers near the
+engine's north edge, with 0.05 and 0.07 points to spare. Setup has 2.9 ps to spare.

@@ -300,3 +300,33 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-routed.rst
+   * - 12-25 03:52
+     - top
+     - clock tree, flops of one clock gate together on the chains (engine views of its clock-tree stage): 6,979 hold buffers, against 12,327
+     - -192.1
+     - -1.64
+     - +6.8
+     - 
+     - 
+     - 704.70 x 469.80
+     - cluster-routing.rst
+   * - 12-25 03:54
+     - engine
+     - reroute (no violation), power ECO over the context regfile, final database
+     - +2.9
+     - 0.0
+     - +10.5
+     - 0
+     - 0
+     - 120.96 x 211.68
+     - engine-routed.rst
+   * - 12-25 04:28
+     - engine
+     - whole sign-off run: SIGNOFF PASS, IR 0.553% VDD, 0.529% VSS
+     - +2.9 (sign-off)
+     - 0.0
+     - +7.9 (sign-off)
+     - 
+     - sign-off pass
+     - 120.96 x 211.68
+     - engine-routed.rst

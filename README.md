@@ -8,32 +8,32 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 
 ![the top after its clock tree: eight engines in two rows, the top's logic in the west strip and the spine, the notch at the northeast](runs/cluster-cts.png)
 
-The design is **not signed off**. The engine, routed through its ECO, passed every check of its whole
-sign-off run but the IR drop; its grid has since been changed to mend that drop, and it has not been signed
-off again with the new grid (see Status). The top is placed with its scan chains and clock tree and globally
-routed without overflow; its detailed route has not finished.
+The design is **not signed off** as a whole. The engine is signed off: its whole sign-off run of
+2026-12-25 04:28 ended in SIGNOFF PASS (runs/engine-routed.rst). The top is placed with its scan chains and
+clock tree and globally routed without overflow; its detailed route has not finished, and it has no sign-off
+run.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| engine cells | about 26,000 (estimate) | 38,554 at synthesis; 47,508 after the ECO, fill left out | engine ECO of 2026-12-24 16:28, runs/engine-routed.rst |
+| engine cells | about 26,000 (estimate) | 38,554 at synthesis; 47,354 in the final database, fill left out | engine final database of 2026-12-25 03:54, runs/engine-routed.rst |
 | top cells | about 17,000 (estimate) | 33,315 at synthesis (RTL of b127637); 49,019 after the clock tree | top synthesis of 09:10 and clock tree of 10:33, runs/cluster-routing.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
-| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +8.7 ps at SS, hold +3.0 ps at FF | engine sign-off run of 16:43, commit 2718da8 |
+| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +2.9 ps at SS, hold +7.9 ps | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
 | top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | setup -117.5 ps after the clock tree, -316.8 ps on global-route parasitics; hold -175.5 ps at FF on global-route parasitics | top clock tree of 2026-12-24 21:36 and global route of 22:10 (engine views of its clock-tree stage), runs/cluster-routing.rst |
-| engine utilization | 53% | 53.7% after the ECO (fill left out) | `make check-floorplan-engine` on the final database of 16:40 |
+| engine utilization | 53% | 53.6% in the final database (fill left out) | `make check-floorplan-engine` on the final database of 2026-12-25 03:54 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 9.07 um (all six), spine 11.07 um | top floorplan, 2_2_columns report |
-| SLVT share | at most 32% per level | engine 8.9% of cells (10.4% of area) after the ECO; top 11.4% after the clock tree | `make check-threshold-engine`; the top's clock-tree stage report of 10:33 |
+| SLVT share | at most 32% per level | engine 8.9% of cells (10.4% of area) in the final database; top 11.4% after the clock tree | `make check-threshold-engine` on the final database of 2026-12-25 03:54; the top's clock-tree stage report of 10:33 |
 | engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.979 (workload), 0.972 (seven flows) | bench at commit b127637 |
 | block bytes per cycle | at least 13.6 | 15.76 (workload) | bench at commit b127637; engine sign-off run of 16:43 |
 | bench runs | all pass | 11 of 11 pass, 30 s | bench at commit b127637 |
-| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | engine: sign-off run of 16:43 (RTL of 909d8f5); top: CI's signoff --only mutants at commit 70a35b1 (RTL of b127637) |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | engine: sign-off run of 2026-12-25 04:28 (engine RTL unchanged since 909d8f5); top: CI's signoff --only mutants at commit 70a35b1 (RTL of b127637) |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | engine: sign-off run of 16:43; top: CI's signoff --only coverage at commit 70a35b1 |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine 1.44% VDD, 1.21% VSS, at one macro (miss); with the grid of commit c458cdf 0.601% VDD, 0.680% VSS at the same macro (miss, ECO left out); top not run | engine sign-off run of 16:43, commit 2718da8; `signoff --only power,ir` on the route of 2026-12-25 00:41, runs/engine-routed.rst |
-| peak-workload power | recorded | engine 74.6 mW (65.2 mW of it in the macros, from their Liberty); top not run | engine sign-off run of 16:43, commit 2718da8 |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine 0.553% VDD (3.87 mV), 0.529% VSS (3.71 mV), at SRAM clock buffers; top not run | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
+| peak-workload power | recorded | engine 74.6 mW (65.2 mW of it in the macros, from their Liberty); top not run | engine sign-off run of 2026-12-25 04:28 |
 
 ## Status
 
@@ -51,11 +51,12 @@ Closed so far:
 - Constraints for `func` and `shift` at both levels, sign-off configurations, and CI (coverage included since
   the freeze).
 - The engine from synthesis to GDS: scan swapped and stitched into two chains, SLVT clock tree with the SRAM
-  clock pins hung on the register tree, global and detailed routing, the ECO on the routed database (883 hold
-  buffers) and a second detailed route in a session of its own that leaves no violation, fill, GDS, and its
-  abstract and one timing view per corner from the final database. Its whole sign-off run (16:43, with the
-  grid before commit c458cdf) passes 27
-  checks, DRC, LVS, setup (+8.7 ps) and hold (+3.0 ps) among them, and our own checks pass on it.
+  clock pins hung on the register tree, global and detailed routing, the ECO on the routed database (918 hold
+  buffers), a second detailed route in a session of its own that leaves no violation, a power ECO that doubles
+  the straps over the context regfile, fill, GDS, and its abstract and one timing view per corner from the
+  final database. Its whole sign-off run (2026-12-25 04:28, commit 0bb93b5) ends in SIGNOFF PASS: 28 checks
+  pass, DRC, LVS, setup (+2.9 ps), hold (+7.9 ps) and IR drop (0.553%) among them, and our own engine checks
+  (scan shift, reset in RTL and netlist, floorplan, SLVT share, clock insertion and skew) pass on it.
 - The top floorplanned from the stack under the notch, with the bump map and its M7 to M9 grid, placed with the
   engines' views, its sixteen scan chains stitched, its clock tree built against the engines' insertion delay,
   and globally routed without overflow (runs/cluster-routing.rst).
@@ -65,12 +66,6 @@ Closed so far:
 
 Open (each miss is listed in signoff/pending with its figure):
 
-- The engine's static IR drop was 1.44% on VDD and 1.21% on VSS against 0.6%, at one node, the context
-  store's 32x46 regfile, which had two M5 straps of each net: a neighbour's grid halo took the rest. Commit
-  c458cdf gives that macro straps at 1.08 um and the macro grids no halo (five straps of each net). On the
-  engine routed with it, a power and IR run without the ECO read 0.601% on VDD and 0.680% on VSS at the same
-  macro, still over the limit. The engine has not been signed off with the new grid: its detailed route from
-  a clean build took 3 hours 42 minutes.
 - The top's detailed route does not finish in a working session. Placed again (runs/cluster-routing.rst), its
   global route reached no overflow, but the detailed router's first pass stood at 50% with 22,984 markers
   after 77 minutes and was stopped. The flow now routes the top in one pass and finishes it without its ECO,
@@ -79,6 +74,10 @@ Open (each miss is listed in signoff/pending with its figure):
   (scan shifts into the steering table's gated entries).
 - The top's GDS, power, IR drop and whole sign-off run, and flat timing and our own checks on a routed top,
   have not been reached.
+- Our scan shift simulation fails on the top's clock-tree netlists, the only top netlists with a tree so
+  far: on 2026-12-25 chains 12 and 13 never followed their input on the placement of 2026-12-24 21:36, and
+  chain 14 on that of 03:52 with the new chain order, though each chain traces from its engine's exit to
+  its port in the database. The cause has not been found (signoff/pending, check/scan_cluster).
 - `make signoff` (below) has not yet run from a clean checkout to the end.
 - The cell counts are above the specification's estimates at both levels (signoff/pending, limits/cells).
 
@@ -108,7 +107,7 @@ Other targets:
 | target | result |
 | --- | --- |
 | `make engine-synth`, `make cluster-synth` | synthesized netlists in build/rex_engine and build/rex_cluster/synth |
-| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-reroute`, `engine-final`, `engine-gds` | the engine up to each stage, build/rex_engine/STAGE.odb |
+| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-reroute`, `engine-power`, `engine-final`, `engine-gds` | the engine up to each stage, build/rex_engine/STAGE.odb |
 | `make engine-views` | the routed engine's abstract LEF and one Liberty view per corner |
 | `make cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-eco`, `cluster-reroute`, `cluster-final`, `cluster-gds` | the top up to each stage, build/rex_cluster/STAGE.odb |
 | `make checks` | our own checks, reports in build/checks |
