@@ -195,7 +195,13 @@ CLUSTER_ENGINE_LIB_FAST ?= build/rex_engine/views/rex_engine_fast.lib
 CLUSTER_ENGINE_GDS ?= build/rex_engine/6_final.gds
 CL_CORNER_ENV = $(CL_ENV) BLOCK_LIBS_SS=$(CLUSTER_ENGINE_LIB) BLOCK_LIBS_FF=$(CLUSTER_ENGINE_LIB_FAST)
 
-# $(1) stage, $(2) input, $(3) script, $(4) settings prefixes, $(5) more scripts
+# The top's detailed route runs alone on the machine, so it takes more threads
+# than the other stages. Like every thread count it is fixed, so that a run
+# repeats.
+CLUSTER_DETAIL_THREADS := 14
+
+# $(1) stage, $(2) input, $(3) script, $(4) settings prefixes, $(5) more scripts,
+# $(6) more environment
 define cluster_late_stage
 $(CL)/stamps/$(1): $(2) $(CL_VIEWS) $(CLUSTER_ENGINE_LIB_FAST) FORCE
 	@printf '%s\n' $$(call settings,KIT_ CLUSTER_SCAN_EN_FREE $(4)) \
@@ -203,13 +209,13 @@ $(CL)/stamps/$(1): $(2) $(CL_VIEWS) $(CLUSTER_ENGINE_LIB_FAST) FORCE
 
 $(CL)/$(1).odb: $(CL)/stamps/$(1)
 	@echo "$(1): rex_cluster"
-	@$$(call logged,$(CL)/logs/$(1).log, env $$(CL_CORNER_ENV) INPUT=$(2) OUTPUT=$$@ $$(OPENROAD) $(3))
+	@$$(call logged,$(CL)/logs/$(1).log, env $$(CL_CORNER_ENV) $(6) INPUT=$(2) OUTPUT=$$@ $$(OPENROAD) $(3))
 	@cat $(CL)/reports/$(1).rpt
 endef
 
 $(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tree.tcl,CLUSTER_CTS_ CLUSTER_SCAN_))
 $(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_))
-$(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_))
+$(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_ CLUSTER_DETAIL_THREADS,,KIT_THREADS=$(CLUSTER_DETAIL_THREADS)))
 $(eval $(call cluster_late_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl))
 $(eval $(call cluster_late_stage,5_4_reroute,$(CL)/5_3_eco.odb,flow/common/route_again.tcl,CLUSTER_ROUTE_,flow/common/route_retry.tcl))
 # The top is finished from its detailed route, without the ECO: an ECO's
