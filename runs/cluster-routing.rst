@@ -403,3 +403,67 @@ databases. On the database of 21:36 chains 12 and 13 never followed their input;
 `scan_out[14]`, and the flops sampled along it have their scan enable on the `scan_en` port and their clock
 from the core clock through their gates, whose test enables are `scan_en` too. The cause was not found; it is
 listed in signoff/pending (check/scan_cluster).
+
+The top against the signed-off engine
+-------------------------------------
+
+With the engine signed off, the top was built from its floorplan in the flow's own build folder against the
+final engine's views (`make cluster-gds` from 04:15, flow of commit 0bb93b5, 2026-12-25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS ps (SS)
+     - hold WNS ps
+     - cells
+     - other
+   * - 04:45
+     - clock tree
+     - -163.2 (25 endpoints)
+     - -5.7
+     - 46,064
+     - 6,486 hold buffers (2,007 endpoints before repair), 14,506 buffers in all; scan wire 34.5 mm
+
+The worst setup path is still `steer_read` into `u_hub.decide_mapped`. The hold miss that the repair left is
+a scan shift inside the ingress skid.
+
+The skew inside the core clock's own tree was surveyed on this database at the slow corner (our own probe:
+the rising clock arrival at each of the 9,773 core-clock flops, placement parasitics): 931 to 1,094 ps, 955
+to 1,047 ps between the 5th and 95th percentiles. The free register tree (2,745 flops) spans the whole range.
+By place, the west strip between y 150 and 200 um (894 flops, the hub and the table) has a mean of 1,049 to
+1,059 ps against 955 to 995 ps elsewhere in the strip and along the spine. The latest flop's clock path ends
+in a BUFx16f long-wire repeater (`wire18093`) that drives 21 leaf buffers (41.6 fF), and the leaf buffer
+behind it adds 91 ps including that net's wire:
+
+::
+
+     1   12.4   16.9   28.1 1831.4 ^ wire18094/Y (BUFx12f_ASAP7_75t_SL)
+    21   41.6   17.9   29.3 1860.7 ^ wire18093/Y (BUFx16f_ASAP7_75t_SL)
+     9    5.3   25.4   91.0 1951.7 ^ clkbuf_leaf_62_core_clock_regs/Y (BUFx8_ASAP7_75t_SL)
+                25.4    0.2 1952.0 ^ u_hub.credit[4]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+
+So the tree's last level, not the gates, sets most of the skew: the builder's top levels end in long nets to
+many leaf buffers where the flops are densest. Clock-tree runs alone on the placement of 03:52 (our own
+script, the flow's tree command with options added, the same survey) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree options added
+     - arrival, min to max ps
+     - 5th to 95th percentile ps
+   * - none (the flow's)
+     - 925 to 1,120
+     - 944 to 1,050
+   * - `-sink_clustering_max_diameter 30 -sink_clustering_size 12`
+     - 939 to 1,138
+     - 944 to 1,023
+   * - `-distance_between_buffers 60`
+     - 908 to 1,127
+     - 917 to 1,034
+
+Smaller clusters narrowed the bulk of the spread but not its ends, so none of these went into the flow. A
+tree whose last levels are built for the strip's density, or balanced by hand after the builder, is the work
+that this points to.
