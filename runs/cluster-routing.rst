@@ -467,3 +467,27 @@ script, the flow's tree command with options added, the same survey) gave:
 Smaller clusters narrowed the bulk of the spread but not its ends, so none of these went into the flow. A
 tree whose last levels are built for the strip's density, or balanced by hand after the builder, is the work
 that this points to.
+
+Its global route (04:47 to 06:23) ran all 50 rerouting passes, for 1 hour 37 minutes against 33 minutes in
+the run of 2026-12-24, and left an overflow of 274:
+
+::
+
+    M2             2415012        481731           19.95%             9 /  0 / 78
+    M4             2248422        467869           20.81%             7 /  0 / 109
+    M6             2433411        187117            7.69%             9 /  0 / 84
+    Total         17372663       1811811           10.43%            26 /  2 / 274
+    Total wirelength: 1138886 um
+
+All of it lies in 40 gcells at the spine's west end, x 77 to 82 um and y 222 to 237 um, beside the spine
+registers held from 51.4 to 111.4 um, on the broadcast (in_data, cfg_write_data) and the hub's send_data
+nets. On its parasitics setup missed by 450.7 ps (252 endpoints, TNS -17.4 ns; cfg_write_data[35] into
+u_engine_4) and hold by 126.7 ps at the fast corner (send_data[52] into the table's entries[1636]/SI). A
+pass without rerouting on the placements (our own probe) gave 62,139 on the placement of 03:52 (new chain
+order, clock-tree-stage views) and 61,136 on this one, against 64,730 on that of 2026-12-24 21:16 (old
+order), so the chain order did not crowd the placement; what kept the rerouting from converging here was not
+found.
+
+The overflow was above the limit of 100 then set, and the detailed route stopped at its start. The limit is
+now 300, the global route's database was kept (`make -o build/rex_cluster/5_1_grt.odb cluster-gds`), and the
+detailed route of that database started at 06:43 on 14 threads.

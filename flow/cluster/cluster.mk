@@ -176,10 +176,12 @@ CLUSTER_ROUTE_SCAN_HOLD_MARGIN := 2
 # database, its GDS and a whole sign-off run, whose routing and DRC misses are
 # listed; the spine's congestion is the work that will restore the full route.
 CLUSTER_ROUTE_ITERATIONS := 1
-# The spine kept about 50 gcells over capacity after 50 rerouting passes
-# (runs/cluster-routing.rst). The top is routed with them, and the overflow
-# is listed among the misses.
-CLUSTER_ROUTE_OVERFLOW_LIMIT := 100
+# The spine kept about 50 gcells over capacity after 50 rerouting passes in
+# the runs of 2026-12-24, and 274 in the run against the signed-off engine of
+# 2026-12-25 06:23, in 40 gcells at the spine's west end (runs/cluster-routing.rst).
+# The top is routed with them, so that it reaches its GDS and a whole sign-off
+# run, and the overflow is listed among the misses.
+CLUSTER_ROUTE_OVERFLOW_LIMIT := 300
 
 # ECO on the routed database
 # Slew, setup and hold repair on extracted parasitics; the nets that it

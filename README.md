@@ -10,18 +10,18 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 
 The design is **not signed off** as a whole. The engine is signed off: its whole sign-off run of
 2026-12-25 04:28 ended in SIGNOFF PASS (runs/engine-routed.rst). The top is placed with its scan chains and
-clock tree and globally routed without overflow; its detailed route has not finished, and it has no sign-off
-run.
+clock tree and globally routed (an overflow of 274 left in 40 gcells); its detailed route has not finished, and it has
+no sign-off run.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
 | engine cells | about 26,000 (estimate) | 38,554 at synthesis; 47,354 in the final database, fill left out | engine final database of 2026-12-25 03:54, runs/engine-routed.rst |
-| top cells | about 17,000 (estimate) | 33,315 at synthesis (RTL of b127637); 49,019 after the clock tree | top synthesis of 09:10 and clock tree of 10:33, runs/cluster-routing.rst |
+| top cells | about 17,000 (estimate) | 33,315 at synthesis (RTL of b127637); 46,064 after the clock tree | top clock tree of 2026-12-25 04:45, runs/cluster-routing.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
 | engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +2.9 ps at SS, hold +7.9 ps | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
-| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | setup -117.5 ps after the clock tree, -316.8 ps on global-route parasitics; hold -175.5 ps at FF on global-route parasitics | top clock tree of 2026-12-24 21:36 and global route of 22:10 (engine views of its clock-tree stage), runs/cluster-routing.rst |
+| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | setup -163.2 ps after the clock tree, -450.7 ps on global-route parasitics; hold -5.7 ps after the tree, -126.7 ps at FF on global-route parasitics | top clock tree of 2026-12-25 04:45 and global route of 06:23, against the signed-off engine, runs/cluster-routing.rst |
 | engine utilization | 53% | 53.6% in the final database (fill left out) | `make check-floorplan-engine` on the final database of 2026-12-25 03:54 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
@@ -59,19 +59,21 @@ Closed so far:
   (scan shift, reset in RTL and netlist, floorplan, SLVT share, clock insertion and skew) pass on it.
 - The top floorplanned from the stack under the notch, with the bump map and its M7 to M9 grid, placed with the
   engines' views, its sixteen scan chains stitched, its clock tree built against the engines' insertion delay,
-  and globally routed without overflow (runs/cluster-routing.rst).
+  and globally routed (runs/cluster-routing.rst).
 - Our own checks beside sign-off (`make checks`, `make checks-faults`): scan shift through every chain, the
   four-state reset simulation, flat timing, utilization and channels, routed wires against the layer plan,
   SLVT share, clock insertion and skew.
 
 Open (each miss is listed in signoff/pending with its figure):
 
-- The top's detailed route does not finish in a working session. Placed again (runs/cluster-routing.rst), its
-  global route reached no overflow, but the detailed router's first pass stood at 50% with 22,984 markers
-  after 77 minutes and was stopped. The flow now routes the top in one pass and finishes it without its ECO,
-  so its final database will carry that pass's markers. On global-route parasitics the top misses setup by
-  317 ps (274 endpoints; spine broadcasts from the west end to the far east engines) and hold by 176 ps
-  (scan shifts into the steering table's gated entries).
+- The top's detailed route has not finished in any working session. Built again against the signed-off
+  engine (runs/cluster-routing.rst), its clock tree needs 6,486 hold buffers, against 12,327 before, with the
+  scan chains keeping each clock gate's flops together; but its global route ended its 50 rerouting passes
+  with an overflow of 274 in 40 gcells at the spine's west end, and on its parasitics the top misses setup by
+  451 ps (252 endpoints; spine broadcasts from the west end to the far east engines) and hold by 127 ps
+  (scan shifts into the steering table's gated entries). Its clock tree spreads the core clock over 160 ps at
+  the slow corner. The flow routes the top in one pass, with an overflow of up to 300, and finishes it
+  without its ECO, so its final database will carry that pass's markers.
 - The top's GDS, power, IR drop and whole sign-off run, and flat timing and our own checks on a routed top,
   have not been reached.
 - Our scan shift simulation fails on the top's clock-tree netlists, the only top netlists with a tree so
