@@ -490,4 +490,4 @@ found.
 
 The overflow was above the limit of 100 then set, and the detailed route stopped at its start. The limit is
 now 300, the global route's database was kept (`make -o build/rex_cluster/5_1_grt.odb cluster-gds`), and the
-detailed route of that database started at 06:43 on 14 threads.
+detailed route of that database started at 06:32 on 14 threads.

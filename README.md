@@ -6,7 +6,7 @@ bytes to them, merges their 64-bit match records into one AXI4-Stream, and gives
 for the rule tables and counters. Each engine runs a two-byte-stride DFA with default transitions over 16
 interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![the top after its clock tree: eight engines in two rows, the top's logic in the west strip and the spine, the notch at the northeast](runs/cluster-cts.png)
+![the top after its clock tree of 2026-12-25 04:45: eight engines in two rows with their M6 supply straps, the top's logic in the west strip and the spine, the notch at the northeast](runs/cluster-cts.png)
 
 The design is **not signed off** as a whole. The engine is signed off: its whole sign-off run of
 2026-12-25 04:28 ended in SIGNOFF PASS (runs/engine-routed.rst). The top is placed with its scan chains and
