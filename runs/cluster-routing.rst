@@ -491,3 +491,14 @@ found.
 The overflow was above the limit of 100 then set, and the detailed route stopped at its start. The limit is
 now 300, the global route's database was kept (`make -o build/rex_cluster/5_1_grt.odb cluster-gds`), and the
 detailed route of that database started at 06:32 on 14 threads.
+
+Our own checks were run on the top's clock-tree database of 04:45 (`make check-floorplan-cluster
+check-threshold-cluster check-clock-cluster CHECKS_CLUSTER_ODB=build/rex_cluster/4_1_cts.odb`, placement
+parasitics, no sign-off folder). The floorplan check first called 14 of the 16 chains open: its search for
+the next scan input stopped at eight buffers, and hold repair strings up to about twenty on a shift path.
+With the search 64 deep (scripts/check/floorplan.tcl; its planted chain break still fails on the placed and on
+the final engine) every item passes: 16 chains from scan_in to scan_out holding all 9,916 top scan flops,
+channels at most 12 um, no cell within 1.08 um of an engine, ports on their edges and layers. SLVT is 11.6%
+of the top's cells (12.2% of their area). The core clock reaches the top's flops at 931.4 to 1,093.5 ps at
+the slow corner and 632.7 to 763.5 ps at the fast one, and the engines' clock pins at 645.7 to 698.6 ps and
+470.2 to 524.3 ps.

@@ -328,11 +328,12 @@ proc output_net {inst {pin ""}} {
 # The stage after a net on a chain: a scan input, an engine's scan input or an output port, reached
 # directly or through buffers, inverters, delay cells and lockup latches. A flop's output also feeds
 # functional logic, some of it through buffers to ports, so a port ends the chain only when no scan input
-# lies behind the net.
+# lies behind the net. Hold repair strings up to about twenty buffers on one shift path at the top (the
+# search stopped at eight until 2026-12-25 and called such chains open), so it goes 64 deep.
 proc next_stage {net} {
   set nets [list $net]
   set port {}
-  for {set depth 0} {$depth < 8 && $nets ne {}} {incr depth} {
+  for {set depth 0} {$depth < 64 && $nets ne {}} {incr depth} {
     set through {}
     foreach net $nets {
       foreach load [next_loads $net] {
