@@ -123,7 +123,7 @@ engine: engine-place
 $(eval $(call engine_stage,4_1_cts,$(E)/3_place.odb,flow/common/clock_tree.tcl,ENGINE_CTS_ ENGINE_SCAN_))
 $(eval $(call engine_stage,5_1_grt,$(E)/4_1_cts.odb,flow/common/global_route.tcl,ENGINE_ROUTE_ ENGINE_SCAN_))
 $(eval $(call engine_stage,5_2_route,$(E)/5_1_grt.odb,flow/common/detail_route.tcl,ENGINE_ROUTE_))
-$(eval $(call engine_stage,5_3_eco,$(E)/5_2_route.odb,flow/common/eco.tcl,ENGINE_ECO_ ENGINE_ROUTE_ ENGINE_SCAN_,flow/common/extract.tcl))
+$(eval $(call engine_stage,5_3_eco,$(E)/5_2_route.odb,flow/common/eco.tcl,ENGINE_ECO_ ENGINE_ROUTE_ ENGINE_SCAN_,flow/common/extract.tcl flow/common/route_retry.tcl))
 $(eval $(call engine_stage,5_4_reroute,$(E)/5_3_eco.odb,flow/common/route_again.tcl,ENGINE_ROUTE_,flow/common/route_retry.tcl))
 # A second strap beside each strap over the dense macros, on the routed
 # database (flow/engine/power_eco.tcl)

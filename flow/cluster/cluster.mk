@@ -218,7 +218,7 @@ endef
 $(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tree.tcl,CLUSTER_CTS_ CLUSTER_SCAN_))
 $(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_))
 $(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_ CLUSTER_DETAIL_THREADS,,KIT_THREADS=$(CLUSTER_DETAIL_THREADS)))
-$(eval $(call cluster_late_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl))
+$(eval $(call cluster_late_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl flow/common/route_retry.tcl))
 $(eval $(call cluster_late_stage,5_4_reroute,$(CL)/5_3_eco.odb,flow/common/route_again.tcl,CLUSTER_ROUTE_,flow/common/route_retry.tcl))
 # The top is finished from its detailed route, without the ECO: an ECO's
 # repair and reroute on a route that still has its markers would take longer

@@ -139,23 +139,30 @@ proc serpentine {flops entry} {
   return $order
 }
 
+# Index of the pair nearest a point in a list of {item point} pairs, the first
+# of equals
+proc nearest_index {point pairs} {
+  set best 0
+  set best_gap {}
+  set i 0
+  foreach pair $pairs {
+    set gap [distance $point [lindex $pair 1]]
+    if {$best_gap eq {} || $gap < $best_gap} {
+      set best $i
+      set best_gap $gap
+    }
+    incr i
+  }
+  return $best
+}
+
 # Flops in nearest-neighbour order from the entry point
 proc nearest_walk {flops entry} {
   set order {}
   set point $entry
   set left [lmap flop $flops {list $flop [center $flop]}]
   while {$left ne {}} {
-    set best 0
-    set best_gap {}
-    set i 0
-    foreach pair $left {
-      set gap [distance $point [lindex $pair 1]]
-      if {$best_gap eq {} || $gap < $best_gap} {
-        set best $i
-        set best_gap $gap
-      }
-      incr i
-    }
+    set best [nearest_index $point $left]
     lassign [lindex $left $best] flop point
     lappend order $flop
     set left [lreplace $left $best $best]
@@ -195,17 +202,7 @@ proc by_clock {walker flops entry} {
   set order {}
   set point $entry
   while {$left ne {}} {
-    set best 0
-    set best_gap {}
-    set i 0
-    foreach pair $left {
-      set gap [distance $point [lindex $pair 1]]
-      if {$best_gap eq {} || $gap < $best_gap} {
-        set best $i
-        set best_gap $gap
-      }
-      incr i
-    }
+    set best [nearest_index $point $left]
     set members [$walker [lindex $left $best 0] $point]
     lappend order {*}$members
     set point [center [lindex $members end]]

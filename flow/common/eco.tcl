@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/route_retry.tcl
 set ::clock_tree_built 1
 open_stage_corners
 
@@ -123,37 +124,10 @@ foreach net [$block getNets] {
 puts "clock nets without their spacing rule: $relaxed"
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the repair never touched, as it did on the engine's first ECO. That
-# net loses its wires too, and routing starts again, a few times at most.
+# that the repair never touched, as it did on the engine's first ECO
+# (flow/common/route_retry.tcl).
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt \
-                       -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 5 || ![regexp {DRT-1231} $message]} {
-    error $message
-  }
-  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {![llength $blocked]} {
-    error "no pin named with $message"
-  }
-  foreach {match pin} $blocked {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "pin $pin of DRT-1231 not found"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-    puts "routing again without the wires of [$net getName] ($pin)"
-  }
-}
+incr rerouted [detailed_route_retrying $::env(REPORT_DIR)/5_3_eco_drc.rpt]
 
 global_connect
 
