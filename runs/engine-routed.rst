@@ -404,3 +404,7 @@ passed:
 Its figures are in runs/signoff.csv: setup +2.9 ps at SS, hold +7.9 ps, 74.63 mW at the peak workload,
 345,019 um of wire. The worst drop no longer lies at the regfile but at two of the SRAM clock buffers near the
 engine's north edge, with 0.05 and 0.07 points to spare. Setup has 2.9 ps to spare.
+
+After this run the ECO's own DRT-1231 loop was replaced by the one in flow/common/route_retry.tcl (commit
+3be4f16). The ECO has not been run with that text, so a build at that commit or later redoes the engine from its
+ECO; the signed-off database is that of commit 0bb93b5's flow.
