@@ -62,7 +62,9 @@ Closed so far:
   and globally routed (runs/cluster-routing.rst).
 - Our own checks beside sign-off (`make checks`, `make checks-faults`): scan shift through every chain, the
   four-state reset simulation, flat timing, utilization and channels, routed wires against the layer plan,
-  SLVT share, clock insertion and skew.
+  SLVT share, clock insertion and skew, each with a planted fault that it fails on. They pass on the signed-off
+  engine. On the top's clock-tree database the floorplan, scan-target, SLVT and clock checks pass; flat timing
+  and the reset simulation of the top's netlist wait for a routed top, and the scan shift fails (Open).
 
 Open (each miss is listed in signoff/pending with its figure):
 
