@@ -502,3 +502,30 @@ channels at most 12 um, no cell within 1.08 um of an engine, ports on their edge
 of the top's cells (12.2% of their area). The core clock reaches the top's flops at 931.4 to 1,093.5 ps at
 the slow corner and 632.7 to 763.5 ps at the fast one, and the engines' clock pins at 645.7 to 698.6 ps and
 470.2 to 524.3 ps.
+
+A clock gate that the tree left unclocked
+-----------------------------------------
+
+The scan shift failures above were found by cutting chain 14 in copies of the netlist of 04:45 (its scan
+output taken from the k-th top flop, our own script): the chain shifted with k = 0, 310 and 368 and lost its
+input with k = 387 and more. Flop 380 is the first of the steering table's entry 54, and that entry's clock
+gate, `u_hub.u_table.g_entry[54].u_gate.cell`, has no net on its CLK pin in the database. No cell's clock pin
+is open in the placed database; the flow's tree command alone, run again on it, left the same pin open. Its
+latency balancing inserted 155 delay buffers (`CTS-0036`), some at the clock gates' inputs
+(`delaynet_40_clk` drives entry 57's gate), and one of these left entry 54's gate unconnected. On the clock-tree
+database of 2026-12-24 the gates of entries 110 and 120 were left open, which is why chains 12 and 13 failed
+there.
+
+The clock-tree stage (flow/common/clock_tree.tcl) now records every connected clock pin before the tree,
+finds those that the tree left open, and hangs each on the nearest leaf of the clock gates' tree of its
+former net through a buffer of its own, as it hangs the engine's SRAM clock pins. The stage's steps up to that
+point, run on the placement of 04:15 (our own harness), found the one pin and hung it from
+`clkbuf_leaf_90_core_clock`, 0.7 um away, the leaf that drives the gates of entries 52 and 55 too.
+A netlist written from that harness's database passed our scan shift simulation on all 16 chains and all
+65,308 scan flops (`scripts/check/scan_shift.sh cluster`, with the signed-off engine's netlist). The top has
+not yet been built through the stage with the change, and the signed-off engine was built before it (its
+tree dropped no pin: no clock pin is open in its final database).
+
+The four-state reset simulation (scripts/check/reset_x.sh) passed on the top's RTL (4 control outputs, none
+unknown after reset, 8 s) and, with GATE=1, on the netlist of the clock-tree database of 04:45 with the
+signed-off engine's netlist (the same 4 outputs, 66 s).

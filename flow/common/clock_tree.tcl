@@ -24,10 +24,42 @@ foreach inst [$block getInsts] {
 }
 puts "clock pins detached: [llength $detached]"
 
+# Clock pins, before the tree: every connected input whose pin is a clock
+# (CLK of the kit's flops, latches and clock gates, clk of a hardened block)
+set clock_pins {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set mterm [$iterm getMTerm]
+    if {$net ne "NULL" && [$iterm isInputSignal]
+        && ([$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK clk})} {
+      lappend clock_pins [list $iterm [$net getName]]
+    }
+  }
+}
+puts "clock pins before the tree: [llength $clock_pins]"
+
 # Clock tree
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets
+
+# Pins that the tree left without a net
+# The builder's latency balancing can leave a clock gate's clock pin
+# unconnected: at the top, on 2026-12-25, the gate of the steering table's
+# entry 54 (one of 155 delay buffers' places), so that the entry's flops had no
+# clock and our scan shift simulation lost chain 14 there; on the placement of
+# 2026-12-24 the gates of entries 110 and 120. Such a pin is hung on the tree
+# like a detached macro pin below, from the leaves that drive the other pins
+# of its net, the clock gates' leaves first.
+set dropped {}
+foreach pair $clock_pins {
+  lassign $pair iterm root
+  if {[$iterm getNet] eq "NULL"} {
+    lappend dropped [list $iterm $root]
+    puts "clock pin left unconnected by the tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] (was on $root)"
+  }
+}
 
 # Each detached pin gets a buffer of its own beside the pin, driven from the
 # input of the nearest leaf buffer of its clock net. It then sees the leaves'
@@ -45,14 +77,17 @@ set core [$block getCoreArea]
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 set count 0
-foreach pair $detached {
+foreach pair [concat $detached $dropped] {
   lassign $pair iterm root
+  set is_dropped [expr {[lsearch -exact $dropped $pair] >= 0}]
   lassign [center [$iterm getBBox]] x y
 
   # The builder splits the root net into a register part (ROOT_regs) and one
-  # for the clock gates, whose leaves run about 150 ps early.
+  # for the clock gates, whose leaves run about 150 ps early. A macro hangs on
+  # the registers' leaves, a dropped clock gate on the gates' leaves.
   set candidates {}
-  foreach key [list ${root}_regs $root] {
+  set keys [expr {$is_dropped ? [list $root ${root}_regs] : [list ${root}_regs $root]}]
+  foreach key $keys {
     if {[dict exists $leaves $key]} {
       set candidates [dict get $leaves $key]
       break
@@ -72,8 +107,9 @@ foreach pair $detached {
     }
   }
 
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$count"]
-  set net [odb::dbNet_create $block "clknet_macro_$count"]
+  set kind [expr {$is_dropped ? "dropped" : "macro"}]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_${kind}_$count"]
+  set net [odb::dbNet_create $block "clknet_${kind}_$count"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
@@ -130,4 +166,5 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
   >> $::env(REPORT_DIR)/4_1_cts_paths.rpt
 report_checks -path_delay max -digits 1 -fields {fanout capacitance slew} >> $::env(REPORT_DIR)/4_1_cts_paths.rpt
 report_checks -path_delay min -digits 1 -fields {fanout capacitance slew} >> $::env(REPORT_DIR)/4_1_cts_paths.rpt
-stage_report 4_1_cts [list "hold WNS (SS and FF)" [format "%.1f ps" [worst_slack -min]]]
+stage_report 4_1_cts [list "hold WNS (SS and FF)" [format "%.1f ps" [worst_slack -min]] \
+  "clock pins the tree dropped" [llength $dropped]]

@@ -63,8 +63,9 @@ Closed so far:
 - Our own checks beside sign-off (`make checks`, `make checks-faults`): scan shift through every chain, the
   four-state reset simulation, flat timing, utilization and channels, routed wires against the layer plan,
   SLVT share, clock insertion and skew, each with a planted fault that it fails on. They pass on the signed-off
-  engine. On the top's clock-tree database the floorplan, scan-target, SLVT and clock checks pass; flat timing
-  and the reset simulation of the top's netlist wait for a routed top, and the scan shift fails (Open).
+  engine. On the top's clock-tree database of 2026-12-25 04:45 the floorplan, scan-target, SLVT and clock
+  checks pass, and the reset simulation passes on the top's RTL and on that database's netlist; flat timing
+  waits for a routed top, and the scan shift failed there (Open).
 
 Open (each miss is listed in signoff/pending with its figure):
 
@@ -78,10 +79,10 @@ Open (each miss is listed in signoff/pending with its figure):
   without its ECO, so its final database will carry that pass's markers.
 - The top's GDS, power, IR drop and whole sign-off run, and flat timing and our own checks on a routed top,
   have not been reached.
-- Our scan shift simulation fails on the top's clock-tree netlists, the only top netlists with a tree so
-  far: on 2026-12-25 chains 12 and 13 never followed their input on the placement of 2026-12-24 21:36, and
-  chain 14 on that of 03:52 with the new chain order, though each chain traces from its engine's exit to
-  its port in the database. The cause has not been found (signoff/pending, check/scan_cluster).
+- Our scan shift simulation failed on the top's clock-tree netlists: the tree command left one or two clock
+  gates' clock pins unconnected (the steering table's entries 54, 110 and 120 in two builds). The clock-tree
+  stage now hangs such pins on the tree, and all 16 chains then shift in a netlist of that stage's steps, but
+  the top has not yet been built through the changed stage (signoff/pending, check/scan_cluster).
 - `make signoff` (below) has not yet run from a clean checkout to the end.
 - The cell counts are above the specification's estimates at both levels (signoff/pending, limits/cells).
 
