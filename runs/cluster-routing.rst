@@ -529,3 +529,20 @@ tree dropped no pin: no clock pin is open in its final database).
 The four-state reset simulation (scripts/check/reset_x.sh) passed on the top's RTL (4 control outputs, none
 unknown after reset, 8 s) and, with GATE=1, on the netlist of the clock-tree database of 04:45 with the
 signed-off engine's netlist (the same 4 outputs, 66 s).
+
+The detailed route of the global route of 06:23 (one pass, 14 threads, started 06:32) read:
+
+::
+
+    Completing 10% with 10878 violations.   elapsed time = 00:05:23
+    Completing 20% with 11424 violations.   elapsed time = 00:06:37
+    Completing 30% with 11474 violations.   elapsed time = 00:20:15
+    Completing 40% with 21960 violations.   elapsed time = 00:22:38
+    Completing 50% with 21979 violations.   elapsed time = 00:23:09
+    Completing 60% with 30076 violations.   elapsed time = 00:47:59
+    Completing 70% with 30347 violations.   elapsed time = 00:50:11
+
+It reached 50% in half the time of the run of 2026-12-24 on eight threads, then spent 25 minutes between 50
+and 60%, where the earlier run had stood for 30 minutes when it was stopped. It was stopped at 07:29, 53
+minutes into its pass, to leave the machine to CI before the end of the session; it wrote no marker file. The
+steps from 20 to 30% and from 50 to 60% are the slow ones in both runs.

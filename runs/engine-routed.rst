@@ -407,4 +407,6 @@ engine's north edge, with 0.05 and 0.07 points to spare. Setup has 2.9 ps to spa
 
 After this run the ECO's own DRT-1231 loop was replaced by the one in flow/common/route_retry.tcl (commit
 3be4f16). The ECO has not been run with that text, so a build at that commit or later redoes the engine from its
-ECO; the signed-off database is that of commit 0bb93b5's flow.
+ECO; the signed-off database is that of commit 0bb93b5's flow. The clock-tree stage changed later the same
+day (clock pins that the tree command leaves open are hung on the tree; runs/cluster-routing.rst), so a build
+at commit bc5ef68 or later redoes the engine from its tree. The engine's final database has no open clock pin.

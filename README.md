@@ -77,8 +77,9 @@ Open (each miss is listed in signoff/pending with its figure):
   (scan shifts into the steering table's gated entries). Its clock tree spreads the core clock over 160 ps at
   the slow corner. The flow routes the top in one pass, with an overflow of up to 300, and finishes it
   without its ECO, so its final database will carry that pass's markers.
-- The top's GDS, power, IR drop and whole sign-off run, and flat timing and our own checks on a routed top,
-  have not been reached.
+- The top's detailed route reached 70% of its one pass (30,347 markers) after 50 minutes on 14 threads and
+  was stopped for the end of the session. The top's GDS, power, IR drop and whole sign-off run, and flat
+  timing and our own checks on a routed top, have not been reached.
 - Our scan shift simulation failed on the top's clock-tree netlists: the tree command left one or two clock
   gates' clock pins unconnected (the steering table's entries 54, 110 and 120 in two builds). The clock-tree
   stage now hangs such pins on the tree, and all 16 chains then shift in a netlist of that stage's steps, but
