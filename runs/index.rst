@@ -330,3 +330,33 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - sign-off pass
      - 120.96 x 211.68
      - engine-routed.rst
+   * - 12-25 04:45
+     - top
+     - clock tree against the signed-off engine: 6,486 hold buffers, 46,064 cells; entry 54's clock gate left unclocked by the tree
+     - -163.2
+     - -1.72
+     - -5.7
+     - 
+     - 
+     - 704.70 x 469.80
+     - cluster-routing.rst
+   * - 12-25 06:23
+     - top
+     - global route, 50 rerouting passes
+     - -450.7
+     - -17.37
+     - -126.7
+     - 274
+     - 
+     - 704.70 x 469.80
+     - cluster-routing.rst
+   * - 12-25 07:29
+     - top
+     - detailed route, one pass on 14 threads, stopped at 70% after 53 minutes
+     - 
+     - 
+     - 
+     - 274
+     - 30,347 at 70%
+     - 704.70 x 469.80
+     - cluster-routing.rst
