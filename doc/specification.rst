@@ -424,7 +424,10 @@ tree is built, and each then gets a buffer of its own beside the pin, driven fro
 input, so that the memories are clocked with the registers rather than by a tree of their own. The top
 balances its tree to the eight engine clock pins using the insertion delay that the engine's timing views give
 (about 275 ps at the slow corner), and each clock mux is sized up to the strongest SLVT variant of its gate
-before the tree is built.
+before the tree is built. The tree command's latency balancing has left a clock gate's clock pin
+unconnected at the top (one or two of the steering table's entries in each build of 2026-12-24 and 25), so
+the clock-tree stage records every clock pin before the tree and hangs any pin that the tree left open on the
+nearest leaf of the clock gates' tree of its net, through a buffer of its own.
 
 Resets
 ~~~~~~
@@ -471,19 +474,20 @@ Test
 In `shift` mode `test_mode` switches both clock muxes to `test_clk` (100 MHz) and holds the reset
 synchronizers' outputs inactive, and `scan_en` opens the clock gates through their test enables. Synthesis
 maps the flops to a scannable master, and our placement script swaps them to SDFH scan flops and stitches
-the chains in placement order. No scan flop has an asynchronous reset, so only the reset synchronizers use
-reset flops, and they stay off the chains.
+the chains in placement order; at the top a chain takes the flops behind one clock gate together, so that it
+crosses between branches of the tree as seldom as it can. No scan flop has an asynchronous reset, so only the
+reset synchronizers use reset flops, and they stay off the chains.
 
 The engine has two chains of 3,462 flops, stitched in its placed database. The top has sixteen
 (`scan_in[15:0]`), and `scan_in[2e+1:2e]` enters engine e. Chain k runs through engine k/2's chain k mod 2,
-leaves it at that engine's `scan_out`, and goes on through 586 or 587 of the top's own flops, taken near that
-engine and then in a compact block of the west strip, to `scan_out[k]`. Every chain is 4,048 or 4,049 flops
-long. The APB domain's 133 flops form one segment near the end of chain 0, between two lockup latches (DLLx1).
+leaves it at that engine's `scan_out`, and goes on through 619 or 620 of the top's own flops, taken near that
+engine and then in a compact block of the west strip, to `scan_out[k]`. Every chain is 4,081 or 4,082 flops
+long (placement of 2026-12-25 04:15). The APB domain's 133 flops form one segment near the end of chain 0, between two lockup latches (DLLx1).
 The first holds the core flop's data for the APB flop, and the second lets the chain end on a core flop again,
 so every `scan_out` keeps its budget on the core clock. No chain ends on a synchronizer's first stage.
 
 The chains invert at every flop, because SDFH has only a QN output, so a pattern comes out inverted from a
-chain of 4,049 flops and unchanged from one of 4,048.
+chain of 4,081 flops and unchanged from one of 4,082.
 
 Throughput
 ----------
