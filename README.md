@@ -26,12 +26,12 @@ no sign-off run.
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 9.07 um (all six), spine 11.07 um | top floorplan, 2_2_columns report |
-| SLVT share | at most 32% per level | engine 8.9% of cells (10.4% of area) in the final database; top 11.4% after the clock tree | `make check-threshold-engine` on the final database of 2026-12-25 03:54; the top's clock-tree stage report of 10:33 |
+| SLVT share | at most 32% per level | engine 8.9% of cells (10.4% of area) in the final database; top 11.6% of cells (12.2% of area) after the clock tree | `make check-threshold-engine` on the engine's final database of 2026-12-25 03:54; `make check-threshold-cluster` on the top's clock-tree database of 04:45 |
 | engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.979 (workload), 0.972 (seven flows) | bench at commit b127637 |
-| block bytes per cycle | at least 13.6 | 15.76 (workload) | bench at commit b127637; engine sign-off run of 16:43 |
+| block bytes per cycle | at least 13.6 | 15.76 (workload) | bench at commit b127637; engine sign-off run of 2026-12-25 04:28 |
 | bench runs | all pass | 11 of 11 pass, 30 s | bench at commit b127637 |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | engine: sign-off run of 2026-12-25 04:28 (engine RTL unchanged since 909d8f5); top: CI's signoff --only mutants at commit 70a35b1 (RTL of b127637) |
-| coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | engine: sign-off run of 16:43; top: CI's signoff --only coverage at commit 70a35b1 |
+| coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | engine: sign-off run of 2026-12-25 04:28; top: CI's signoff --only coverage at commit 70a35b1 |
 | static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine 0.553% VDD (3.87 mV), 0.529% VSS (3.71 mV), at SRAM clock buffers; top not run | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
 | peak-workload power | recorded | engine 74.6 mW (65.2 mW of it in the macros, from their Liberty); top not run | engine sign-off run of 2026-12-25 04:28 |
 
