@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of the top's own logic 17,000 cells; the ceiling is twice that
-cells = 34000
+# Planned size of the top's own logic: the estimate was 17,000 cells; synthesis
+# of the full top gave 33,315
+cells = 33300
 
 # 3% at 1.25 times peak power is 2.4% at the workload's power; the top's share
 [limits]
@@ -74,3 +75,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_min_bytes_per_cycle"
 min = 13.6
+
+# Outline from the engine's: a 3:2 bounding box of 704.70 x 469.80 um, less its notch
+[[goal]]
+figure = "die_area_um2"
+max = 331100

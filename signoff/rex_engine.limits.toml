@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 26,000 cells; the ceiling is twice that
-cells = 52000
+# Planned size: the estimate was 26,000 cells; trial synthesis at 16 flows,
+# the nearest to it within 16 to 48, gave 38,554
+cells = 38600
 
 # 3% at 1.25 times peak power is 2.4% at the workload's power; the engine's share
 [limits]
@@ -34,3 +35,8 @@ uncertainty_ns = [0.01, 0.3]
 [[goal]]
 figure = "bench_min_steps_per_cycle"
 min = 0.85
+
+# Outline at 53% utilization: 120.96 x 211.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 25700
