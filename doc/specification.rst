@@ -303,22 +303,137 @@ engine and then goes on. Its valid bytes are packed from lane 0 by a four-step c
 1, 2, 4 and 8 lanes, two steps in each of two stages), which handles any TKEEP pattern, zero included. Lanes
 at and above the byte count are sent as zero.
 
-The send stage broadcasts the beat to all eight engines with its context, group, byte count and TLAST, and
-raises `in_valid` only for the target. The spine stage, placed at the west end of the spine, registers every
-broadcast (beats, engine enables and table accesses) on its way out, and the input credits and idle flags on
-their way back. The table acknowledges and read data return through a chain of registers, one for each
-engine, that runs west along each row: each register ORs its engine's `cfg_ack` and `cfg_read_data`, which
-are zero but in the acknowledge's cycle, into what the register of the next engine east passes on, and the
-ends of the two rows meet in one more register at the west end of the spine. Only 64 read wires then run
-along the spine between two engines of a row, where 512 ran to the spine stage before. Each engine's reset takes
-one more register of its own, placed beside that engine. The south row's match records and events run in one
-segment along the south strip to the merger and the counters. Those of the north row pass one relay register
-(see Merger and Boundary timing budget).
+The send stage passes the beat on with its context, group, byte count and TLAST, and raises `in_valid` only
+for the target. Two register stages carry every broadcast (beats, engine enables and table accesses) along
+the spine. The first stands in the west strip beside the hub, west of every engine pin, and drives the engines
+of columns 0 and 1 (`u_engine_0`, `u_engine_1`, `u_engine_5` and `u_engine_6`). The second stands in the spine
+just west of column 2 (x about 290 to 310 um), registers the first stage's outputs again and drives the
+engines of columns 2 to 4 (`u_engine_2`, `u_engine_3`, `u_engine_4` and `u_engine_7`). Every broadcast bit
+therefore runs east only and takes one track along the spine. The first stage's wire passes the western
+engines' pins on its way to the second stage, and the second stage's wire serves the eastern engines. An
+eastern engine sees each beat, enable change and table access one cycle after a western engine would, and in
+the same order. The stages' registers keep their names through synthesis, so that the placement can find
+each stage by name (in the netlist, for example, `u_spine.east_data[18]$_DFF_P_`):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 58 8 24
+
+   * - stage
+     - registers in `u_spine`
+     - flops
+     - drives
+   * - first
+     - `west_valid`, `west_enable` and `west_request` (bit e for engine e), `west_context`, `west_group`,
+       `west_count`, `west_last`, `west_data`, `west_write`, `west_table`, `west_index`, `west_write_data`
+     - 241
+     - engines 0, 1, 5 and 6, and the second stage
+   * - second
+     - `east_valid`, `east_enable` and `east_request` (bits 2, 3, 4 and 7), `east_context`, `east_group`,
+       `east_count`, `east_last`, `east_data`, `east_write`, `east_table`, `east_index`, `east_write_data`
+     - 229
+     - engines 2, 3, 4 and 7
+
+The input credits and idle flags come back through one register at the west end of the spine. The table
+acknowledges and read data return through a chain of registers, one for each engine, that runs west along
+each row: each register ORs its engine's `cfg_ack` and `cfg_read_data`, which are zero but in the
+acknowledge's cycle, into what the register of the next engine east passes on, and the ends of the two rows
+meet in one more register at the west end of the spine. Only 64 read wires then run along the spine between
+two engines of a row, where 512 ran to the spine stage before. These return paths keep one segment, because
+each is a single wire from one engine rather than a broadcast. On the global route of 2026-12-25 06:23, where
+the broadcasts from the west end to `u_engine_4` missed setup by up to 450.7 ps, that engine's `in_credit` and
+`cfg_idle` kept +363.2 and +312.9 ps at the slow corner, and no acknowledge of the chain less than +563 ps
+(our own timing probe on that database). Each engine's reset takes one more register of its own, placed beside
+that engine. The south row's match records and events run in one segment along the south strip to the merger
+and the counters. Those of the north row pass one relay register (see Merger and Boundary timing budget).
 
 Each engine holds four input credits and returns them only after its own reset has ended, one a cycle. An
-input credit is usable at the hub two cycles after the engine returns it. The engine enables travel with the
-beats, so an engine's enable rises one cycle before the first beat sent under the new setting reaches it and
-falls one cycle after the last beat sent under the old one.
+input credit is usable at the hub two cycles after the engine returns it. A beat that takes a credit in the
+hub's decision cycle D is at a western engine's `in_` ports in cycle D+3 and at an eastern engine's in D+4.
+The engine returns the credit three cycles later at the soonest, so the hub can use it again in D+8 for a
+western engine and in D+9 for an eastern one. Four credits thus carry up to four beats in nine cycles, 7.1
+bytes a cycle in full beats, while an engine consumes at most two bytes a cycle (one label a cycle) and the
+block's 13.6 bytes a cycle come to 1.7 for each engine. The bench's throughput runs gave the same figures with
+the second stage as with the spine's single stage before it (`tb/run_bench.sh` of 2026-12-25 at commits 9d18026
+and 9a44e66):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - run
+     - bytes a cycle, one stage
+     - bytes a cycle, two stages
+     - steps a cycle, one stage
+     - steps a cycle, two stages
+   * - workload
+     - 15.758
+     - 15.760
+     - 0.979
+     - 0.978
+   * - seven flows
+     - 15.664
+     - 15.666
+     - 0.972
+     - 0.972
+
+The engine enables travel with the beats through the same stages, so at every engine the enable rises one
+cycle before the first beat sent under the new setting and falls one cycle after the last beat sent under the
+old one. The cases in which the extra cycle could change an outcome are worked through below. Cycles are
+counted from cycle C, the first in which CONTROL holds its new value, and a western engine sees everything one
+cycle earlier than the eastern figures given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - cycles at an eastern engine
+     - outcome
+   * - the engine is enabled
+     - `cfg_enable` rises at its pins in C+3. The first beat under the new setting is decided in C at the
+       soonest and reaches the pins in C+4.
+     - the beat is taken under the new setting
+   * - the engine is disabled while a beat for it is in the second stage
+     - the last beat sent under the old setting was decided in C-1 and is at the pins in C+3. `cfg_enable`
+       falls there in C+4.
+     - the engine takes the beat as part of its drain
+   * - the engine is enabled again after a disable
+     - the hub sends a disabled engine no beat, so a beat in the second stage is one sent before the disable.
+       It reaches the pins before the enable falls, and the next CONTROL write changes CONTROL in C+9 at the
+       soonest (see below).
+     - the engine sees the old beats, the low enable, the high enable and the new beats in that order, as a
+       western engine does
+   * - the core reset asserts while a beat is in the second stage
+     - the spine's timed reset clears the valid, enable and request flags of both stages at the edge at which
+       each engine's reset register falls. A beat at the pins in the cycle before is still captured, and the
+       engine's own reset clears it two cycles later.
+     - no beat survives the reset. After it the hub holds no credit until the engines grant theirs, so both
+       stages stay empty. Engines are reset only with the core domain.
+   * - a table access right after an enable
+     - STATUS bit e needs CONTROL bit e clear, so it falls in C
+     - the access completes with PSLVERR
+   * - an enable, a disable and a table access, each as soon as the last
+     - the idle flag falls in the spine in C+6. The disable is decoded in C+8 at the soonest, so STATUS never
+       shows the flag from before the enable. The flag rises again only after the engine has drained.
+     - the access completes with PSLVERR until the engine is idle, then it is carried out
+
+The last row rests on the register handshake. A CONTROL write is decoded in C-1 and acknowledged in C+2.
+Even when the APB side reacts at once, the request's fall passes the core's two-flop synchronizer by C+4, the
+register block drops the acknowledge in C+5, and the next request passes the synchronizer again before its
+decode in C+8. The idle flag's round trip (C+6 for an eastern engine) is shorter, so STATUS needs no hold after
+a CONTROL change. A further register on the enable or idle path must keep that round trip below eight cycles,
+or STATUS must be held low for the round trip after every CONTROL write. A simulation probe outside the bench
+(2026-12-25, `pclk` at 10 GHz) wrote CONTROL to enable engine 4, then to disable it, then TABLE_WRITE as fast
+as the handshake allowed. Each access was decoded 8 cycles after the CONTROL change before it, the idle flag
+of engine 4 fell in the spine 6 cycles after the enable, and the table write completed with PSLVERR. At
+100 MHz the next decode came 89 cycles after the CONTROL change.
+
+A table access is passed on only while STATUS shows the engine disabled and idle. By then its enable has
+fallen at the engine and it holds no beat, the hub sends it no new beat, and CONTROL cannot change before the
+access's response, because the register block carries out one access at a time. The request and its fields
+pass the same stages as the beats and enables, so no access meets a beat or an enable change at an engine,
+and no table is written while it is in use.
 
 Merger
 ~~~~~~
@@ -368,9 +483,15 @@ Latencies
    * - path
      - cycles
    * - beat taken at `s_axis` to its capture at the engine's `in_` ports
-     - 5 `clk`
+     - 5 `clk`, 6 `clk` for engines 2, 3, 4 and 7
    * - input credit returned by an engine to its use at the hub
      - 2 `clk`
+   * - input credit round trip, from the hub's decision to the credit's next use, at the soonest
+     - 8 `clk`, 9 `clk` for engines 2, 3, 4 and 7
+   * - CONTROL change to the engine's idle flag in the spine
+     - 5 `clk`, 6 `clk` for engines 2, 3, 4 and 7
+   * - CONTROL change to the register block's decode of the next access, at the soonest
+     - 8 `clk`
    * - record at an engine's `match_` ports to its buffer in the merger
      - 1 `clk`, north row 2 `clk`
    * - event at an engine's `evt_` ports to its counter
@@ -382,11 +503,13 @@ Latencies
      - 5 `clk`
    * - table access, register block to response
      - engine's 5 + 3 `clk` for engines 0 and 5, one more for each engine between the engine and the west
-       end of its row (engine 4: 5 + 7)
+       end of its row, and one more for the second stage at engines 2, 3, 4 and 7 (engine 2: 5 + 6, engine 4:
+       5 + 8, engine 7: 5 + 6)
    * - APB register or steering access, setup cycle to `apb_pready`
      - 7 `pclk`
    * - APB table access, setup cycle to `apb_pready`
-     - 8 `pclk` before the read chain; the chain adds 1 to 5 `clk`, which can add one `pclk` (not measured)
+     - 8 `pclk` before the read chain; the chain and the second stage add 1 to 6 `clk`, which can add one
+       `pclk` (not measured)
    * - APB access refused during a core reset
      - 3 `pclk`
 
@@ -689,11 +812,21 @@ margin:
      - 0.670
 
 The spine runs from the west strip to the east end of the south row, about 555 um with the estimated engines and
-640 um with the trial engine. Its register stage stands at the west end, next to the hub, and the
-placement holds those registers in a window 60 um wide there. A stage halfway would have halved the longest
-broadcast segment, but each broadcast bit would then take two tracks west of it (one in from the hub and one
-back out to the western engines), which the spine cannot carry. Repeaters along the spine carry each bit over
-the whole run instead. The south row's match records and events are not relayed. Their longest segment, from
+640 um with the trial engine. One segment over that run does not fit. With a single register stage at the
+west end, held from 51.4 to 111.4 um, the global route of 2026-12-25 06:23 missed setup at the slow corner by
+450.7 ps (`cfg_write_data[35]` into `u_engine_4`) and 344.7 ps (`in_data[18]` into `u_engine_4`), and that
+window also stood over the pins of engines 0 and 5, which start at about 71 um, so some bits ran west and
+back east where the route overflowed. The broadcasts therefore take two segments. The first stage stands in
+the west strip (x below 51 um), west of every engine pin, and its segment runs east past the pins of columns
+0 and 1 to the second stage, just west of column 2 (x about 290 to 310 um), about 250 um. The second stage's
+segment runs from there past the pins of columns 2 to 4, whose far end lies at about 650 um, so about 350 um.
+A single stage halfway would also have halved the run, but each bit would then take two tracks west of it
+(one in from the hub and one back out to the western engines), which the spine cannot carry. With the
+western engines on the first stage and the eastern ones on the second, every bit keeps one track. The input
+credits, idle flags and read chain keep one segment (see Hub and spine). The worst path of that route was
+also launched with 1,047.7 ps of clock latency against 628.2 ps at the engine's clock pin, so part of its
+miss is the top's clock skew, which the second stage does not change. The south row's match records and
+events are not relayed. Their longest segment, from
 the farthest engine along the south strip to the west strip, is about 560 um with the estimated engines and
 580 um with the trial engine, and on M6 with repeaters we estimate 0.4 to 0.5 ns for it, inside the 0.67 ns
 left. The north row's run is longer, because it also turns down the west strip to the merger near the
