@@ -198,3 +198,4 @@ clean-engine:
 -include mk/ci.mk
 -include mk/checks.mk
 -include mk/signoff.mk
+-include mk/handoff.mk
