@@ -1,0 +1,642 @@
+Jedburgh-REX integration notes
+==============================
+
+Jedburgh-REX is a hard block of 704.70 x 469.80 um less its northeast notch of 234.90 x 234.90 um, which the
+crypto cluster holds. It contains eight hardened regex engines (`rex_engine`, 120.96 x 211.68 um each) and
+the top's own logic (`rex_cluster`) in the strips around them. The ingress stream enters on the west edge, the
+match stream and APB leave on the south edge, and supply enters from the bumps on M9. The core runs at 1.0 GHz
+at the slow corner (SS, 0.63 V, 100 C).
+
+These notes give what the chip's integrator needs to place, connect, power and time the block. They go with
+*Jedburgh-REX specification* and *Jedburgh-REX interface*, which remain the reference for behaviour, sizes
+and margins. Every figure names the run, report or script that gave it. A figure that exists only for the
+engine so far is marked, and the top's figure is given as not yet available with the run that will give it.
+
+The engine is signed off (SIGNOFF PASS in its whole sign-off run of 2026-12-25 04:28, commit 0bb93b5). The
+top is placed with its clock tree and globally routed, but it has no detailed route, final database or
+sign-off run yet (see What is not signed off).
+
+Outline and notch
+-----------------
+
+The die is the bounding rectangle, 704.70 x 469.80 um, with the notch from (469.80, 234.90) to the northeast
+corner. The top's floorplan keeps the notch empty: it has no row, every routing layer M1 to M9 is obstructed
+there, a placement blockage marks it, and the row just below it is removed too. No bump lies over the notch or
+within 25 um of its edges, and no supply strap of the top enters it, which the power grid stage checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - beside the notch
+     - what the block has there
+   * - south edge of the notch (y 234.90)
+     - the spine, 11.07 um high (y 223.83 to 234.90), carrying the ingress and configuration broadcasts
+       east on M2, M4 and M6, with its repeaters in the spine's rows
+   * - below the notch
+     - `u_engine_3` (x 441.50 to 562.46, partly under it) and `u_engine_4` (x 571.54 to 692.50), with the
+       east strip (12.20 um) beside `u_engine_4`
+   * - west edge of the notch (x 469.80)
+     - a gap of 37.37 um without rows between `u_engine_7` (north row, x 311.47 to 432.43) and the notch,
+       crossed only by the top's wires
+
+The engine positions are those of the top's floorplan stage (report `2_2_columns`, 2026-12-25 04:15). Each
+engine draws 106.6 mA a rail at the workload (see Power), so the two engines under the notch draw about 213 mA
+a rail together. The bump row at y 234.88 um, over the spine, has no site east of x 469.8 um, so these engines
+and the spine's east end are fed from the four bump rows below them.
+
+Pins
+----
+
+Every signal pin lies on the west edge on M4 or the south edge on M5, at least 0.768 um apart. Positions are
+along the edge in um, from the southwest corner. They come from `flow/handoff/pins.tcl` on the top's clock-tree
+database of 2026-12-25 04:44. The pins are placed at the floorplan, and no later stage moves them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 8 22 24
+
+   * - port
+     - dir
+     - bits
+     - edge
+     - layer
+     - from to (um)
+     - clock
+   * - clk, rst_n
+     - in
+     - 1, 1
+     - west
+     - M4
+     - 163.45, 164.22
+     - (clock, reset)
+   * - s_axis_tvalid, s_axis_tready, s_axis_tlast
+     - in, out, in
+     - 1 each
+     - west
+     - M4
+     - 171.13 to 172.67
+     - clk
+   * - s_axis_tuser
+     - in
+     - 8
+     - west
+     - M4
+     - 173.44 to 178.81
+     - clk
+   * - s_axis_tkeep
+     - in
+     - 16
+     - west
+     - M4
+     - 179.58 to 191.10
+     - clk
+   * - s_axis_tdata
+     - in
+     - 128
+     - west
+     - M4
+     - 191.87 to 289.40
+     - clk
+   * - test_clk, test_mode, scan_en
+     - in
+     - 1 each
+     - west
+     - M4
+     - 295.55 to 297.08
+     - (shift clock and two static pins)
+   * - scan_out
+     - out
+     - 16
+     - west
+     - M4
+     - 297.85 to 309.37
+     - clk (func), test_clk (shift)
+   * - m_axis_tvalid, m_axis_tready
+     - out, in
+     - 1, 1
+     - south
+     - M5
+     - 2.17, 2.94
+     - clk
+   * - m_axis_tdata
+     - out
+     - 64
+     - south
+     - M5
+     - 3.71 to 52.09
+     - clk
+   * - pclk, presetn
+     - in
+     - 1, 1
+     - south
+     - M5
+     - 59.00, 59.77
+     - (clock, reset)
+   * - apb_psel, apb_penable, apb_pwrite, apb_pready, apb_pslverr
+     - in, in, in, out, out
+     - 1 each
+     - south
+     - M5
+     - 60.54 to 63.61
+     - pclk
+   * - apb_paddr
+     - in
+     - 12
+     - south
+     - M5
+     - 64.38 to 72.83
+     - pclk
+   * - apb_pwdata
+     - in
+     - 32
+     - south
+     - M5
+     - 73.60 to 97.40
+     - pclk
+   * - apb_prdata
+     - out
+     - 32
+     - south
+     - M5
+     - 98.17 to 121.98
+     - pclk
+   * - scan_in
+     - in
+     - 16
+     - south
+     - M5
+     - 163.45 to 686.46, in groups under the engine columns
+     - clk (func), test_clk (shift)
+
+The scan inputs stand under the engines that they feed, because each goes straight to an engine's pin: four
+at 163.4 to 168.0 um (engines 0 and 5), four at 293.5 to 298.1 (engines 1 and 6), four at 423.5 to 428.1
+(engines 2 and 7), two at 555.1 to 558.1 (engine 3) and two at 685.1 to 688.2 (engine 4). The supply pins are
+the bump sites, four M9 shapes of 1.6 x 16 um under each bump (212 for VDD, 192 for VSS).
+
+The engine's own pins, for a reader of its views, are all on M5: `in_`, `cfg_`, `clk`, `rst_n` and `scan_`
+on its north edge (x 20.0 to 101.0 um in engine coordinates) and `match_` and `evt_` on its south edge (x 21.4
+to 101.0 um), from the same script on the engine's final database of 2026-12-25 03:52. Its supply pins are its
+M6 straps, 48 of VDD and 49 of VSS.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - clock
+     - period
+     - mode
+     - drives
+   * - clk
+     - 1.0 ns
+     - func
+     - the engines, hub, merger and register block, and every chain's ends in func
+   * - pclk
+     - 10 ns
+     - func
+     - the APB front end only, asynchronous to `clk`
+   * - test_clk
+     - 10 ns
+     - shift
+     - both domains, through the clock muxes that `test_mode` switches
+
+Every port budget counts from the clock edge as it reaches the block's registers (the register nearest the
+mean clock arrival is the reference pin of each `set_input_delay` and `set_output_delay`), not from the edge at
+the clock pin. The insertion delay inside the block is therefore the chip's to balance: the block's
+registers see the edge one insertion delay after the chip's clock reaches the `clk` pin, and a neighbour that
+launches into the block or captures from it must be clocked accordingly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - insertion, pin to registers
+     - slow corner (SS)
+     - fast corner (FF)
+   * - engine `clk`, flops
+     - 267.3 to 316.6 ps, mean 288.4 ps
+     - 170.4 to 207.6 ps, mean 183.4 ps
+   * - engine `clk`, its Liberty's clock tree path
+     - 205.4 (min) to 272.0 ps (max)
+     - 141.4 to 193.4 ps
+   * - top `clk`, flops
+     - not yet available
+     - not yet available
+   * - top `pclk`, flops
+     - not yet available
+     - not yet available
+   * - top `test_clk`
+     - not yet available
+     - not yet available
+
+The engine's flop figures come from `make check-clock-engine` on its final database with sign-off's
+extraction (2026-12-25 04:35), and the Liberty figures from its hand-off views (rising edge, final database
+of 03:52). The top's figures will come from its sign-off run (the clock check) and from
+`make check-clock-cluster` on its routed database. On its clock-tree database of 2026-12-25 04:45, with
+placement parasitics, the same check read 931.4 to 1,093.5 ps (mean 996.9 ps) for `clk` at the top's flops
+and a mean of 186.2 ps for `pclk` at the slow corner, which shows the size to expect but is not the figure to
+design to.
+
+`clk` and `pclk` may run in any phase relation. The two domains exchange only a four-phase handshake with held
+data and the core's reset status, through two-flop synchronizers, and each crossing is bounded by a
+`set_max_delay` of one core period.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a reset synchronizer in their own
+domain, so the chip may drive them from any clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - reset
+     - minimum length
+     - release
+   * - rst_n
+     - 100 ns
+     - the core domain leaves reset 3 `clk` cycles after `rst_n` rises, `s_axis_tready` rises after 5 and
+       the engines give their first credit after 6. An APB access within 4 `pclk` cycles may still end
+       with PSLVERR.
+   * - presetn
+     - 100 ns
+     - `apb_pready` stays low while it is low. An APB access started in the first `pclk` cycle after it rises
+       is carried out normally, and the core domain carries on unchanged.
+   * - both
+     - 100 ns
+     - as both above
+
+The lengths and the events after release are those of *Jedburgh-REX interface*, section Clocks and resets,
+and *Jedburgh-REX specification*, section Resets. The SDC bounds each reset's path from its pin to the
+synchronizer to one core period and does not check its hold, so the chip has no timing budget to meet on
+them. Inside the block, each engine's `rst_n` is a synchronous reset driven from a register of the top beside
+it.
+
+Port budgets
+------------
+
+The block's SDC states what the chip must meet outside each port. Every input is driven by a
+BUFx4_ASAP7_75t_R and every output loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 14 14 24
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - mode
+   * - s_axis_tvalid, tdata, tkeep, tlast, tuser (in), s_axis_tready (out)
+     - clk
+     - 450 ps
+     - 450 ps
+     - func
+   * - m_axis_tready (in), m_axis_tvalid, tdata (out)
+     - clk
+     - 500 ps
+     - 500 ps
+     - func
+   * - apb_psel, penable, pwrite, paddr, pwdata (in), apb_prdata, pready, pslverr (out)
+     - pclk
+     - 4.0 ns
+     - 4.0 ns
+     - func
+   * - scan_in (in), scan_out (out)
+     - clk
+     - 400 ps
+     - 400 ps
+     - func (idle)
+   * - every port but `test_mode` and `scan_en`
+     - test_clk
+     - 4.0 ns
+     - 4.0 ns
+     - shift
+
+The minimum delay of every budget is 0. In func `test_mode` and `scan_en` are held at 0, and in shift both
+at 1. Setup uncertainty is 30 ps on `clk` and 300 ps on `pclk` and `test_clk`, hold uncertainty 10 ps, and
+the SDC derates every path by 5% (early 0.95, late 1.05). Every port is registered next to its pin, so each
+budget meets only a short wire inside the block. The engine's own SDC gives every engine port 700 ps outside
+it in func and 4.0 ns in shift, which are the top's wire budgets, not the chip's.
+
+Test
+----
+
+In shift mode `test_mode` is high, which switches both clock muxes to `test_clk` and holds both reset
+synchronizers inactive, and `scan_en` is high, which opens every clock gate through its test enable. Both are
+static in each mode: `test_mode` and `scan_en` must be 0 in functional use. Capture is not a timed mode, so the
+SDC covers shift alone.
+
+The block has sixteen chains, `scan_in[k]` to `scan_out[k]`. Chain k first runs through engine k/2's chain
+k mod 2 (3,462 flops, so `scan_in[2e+1:2e]` enter engine e), leaves at that engine's `scan_out` and goes on
+through 619 or 620 of the top's flops to `scan_out[k]`. Each chain is 4,081 or 4,082 flops long (chains 0 to
+11 have 4,082 and 12 to 15 have 4,081 in the chain table of the top's placement, 2026-12-25 04:15). Chain 0 carries the
+APB domain's 133 flops between two lockup latches, so every `scan_out` is launched by a core flop. The scan
+flops have only an inverted output, so a pattern leaves a chain of 4,081 flops inverted and one of 4,082
+unchanged.
+
+Power
+-----
+
+Bump map
+~~~~~~~~
+
+Bumps stand on a 50 um grid of 14 columns and 9 rows, the first at (27.36, 34.88) um. Columns alternate
+VDD and VSS, starting with VDD in the west. The 25 sites over the notch or within 25 um of it are left out, so
+the block has 53 VDD and 48 VSS bumps. Each bump is a pad of 16 um on four M9 straps. The map is that of the
+top's power grid stage (report `2_4_bumps`, 2026-12-25 04:19), north at the top (D for VDD, S for VSS, a dot
+for no bump):
+
+.. code-block:: text
+
+     y um    x: 27  77 127 177 227 277 327 377 427 477 527 577 627 677
+    434.88       D   S   D   S   D   S   D   S   D   .   .   .   .   .
+    384.88       D   S   D   S   D   S   D   S   D   .   .   .   .   .
+    334.88       D   S   D   S   D   S   D   S   D   .   .   .   .   .
+    284.88       D   S   D   S   D   S   D   S   D   .   .   .   .   .
+    234.88       D   S   D   S   D   S   D   S   D   .   .   .   .   .
+    184.88       D   S   D   S   D   S   D   S   D   S   D   S   D   S
+    134.88       D   S   D   S   D   S   D   S   D   S   D   S   D   S
+     84.88       D   S   D   S   D   S   D   S   D   S   D   S   D   S
+     34.88       D   S   D   S   D   S   D   S   D   S   D   S   D   S
+
+Current per rail
+~~~~~~~~~~~~~~~~
+
+Sign-off's power check runs the workload (every flow busy, every step with a default hop, matches at the full
+output rate) at the typical corner, 0.70 V. The current of a rail is that power over 0.70 V, and VSS returns
+what VDD brings in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - 
+     - power at the workload
+     - current a rail
+     - at 1.25 times
+   * - one engine
+     - 74.63 mW (65.2 mW in its macros)
+     - 106.6 mA
+     - 133.3 mA
+   * - eight engines
+     - 597.0 mW
+     - 852.9 mA
+     - 1,066 mA
+   * - top's own logic
+     - not yet available
+     - not yet available
+     - not yet available
+   * - block
+     - not yet available
+     - at least 852.9 mA
+     - at least 1,066 mA
+
+The engine's power is that of its sign-off run of 2026-12-25 04:28. Its macros' share rests on the specified
+SRAM figures (2.5 mW a bank, 1.5 mW for each other macro), so it is an estimate. The top's power will come from
+its sign-off run's power check. With the engines alone, each VDD bump carries at least 16.1 mA (852.9 mA over
+53 bumps), against the specification's estimate of about 15 mA.
+
+Static drop
+~~~~~~~~~~~
+
+The requirement is 3% per rail at 1.25 times the workload's power, which is 2.4% at the workload's own power.
+The levels' drops add, so the specification shares it: 0.6% inside an engine (from its M6 pins to its cells)
+and 1.8% at the top (from the bumps to the engines' M6 pins). Sign-off reads the drop at 0.70 V, where these
+are 4.2 mV and 12.6 mV. The engine read 0.553% (3.87 mV) on VDD and 0.529% (3.71 mV) on VSS in its sign-off
+run of 2026-12-25 04:28. The top's drop is not yet available, and it will come from the top's sign-off run.
+
+Power grid by layer
+~~~~~~~~~~~~~~~~~~~
+
+Widths, pitches and offsets are in um and come from `flow/engine/pdn.tcl`, `flow/engine/power_eco.tcl`,
+`flow/cluster/pdn.tcl` and their settings. The pitch is that of one net, and the offset is the first strap's
+centre line from the core's west or south edge, which lies 1.08 um inside the die. The net order was read
+from the databases by `flow/handoff/grid.tcl` (the engine's final database of 2026-12-25 03:52, the top's
+clock-tree database of 04:44): the engine's grid starts with VSS, the top's with VDD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 11 10 10 51
+
+   * - level
+     - layer
+     - width
+     - pitch
+     - offset
+     - net order and extent
+   * - engine
+     - M1, M2
+     - 0.018
+     - 0.54
+     - on the rows
+     - rails on every row, VSS on the core's south edge, nets alternating every 0.27
+   * - engine
+     - M5
+     - 0.12
+     - 5.4
+     - 2.7
+     - over the logic, VSS first and VDD 0.192 east
+   * - engine
+     - M5
+     - 0.12
+     - 2.16
+     - 1.08 from each macro's west edge
+     - over the banks, class maps and byte buffer, VSS first and VDD 0.192 east
+   * - engine
+     - M5
+     - 0.12
+     - 1.08
+     - 0.54 from the macro's west edge
+     - over the context store's regfile, each strap with a twin 0.192 away on the side away from its
+       partner of the other net, added on the routed database with copies of its vias
+   * - engine
+     - M6
+     - 0.288
+     - 4.32
+     - 2.16
+     - across the whole engine, VSS first and VDD 0.384 north. These straps are the engine's supply pins
+   * - top
+     - M1, M2
+     - 0.018
+     - 0.54
+     - on the rows
+     - in the strips and the spine, VSS on the first row
+   * - top
+     - M5
+     - 0.12
+     - 10.8
+     - 5.4
+     - in the strips and the spine, VDD first and VSS 0.192 east
+   * - top
+     - M6
+     - 0.288
+     - 4.32
+     - 2.16
+     - in the strips and the spine, VDD first and VSS 0.384 north
+   * - top
+     - M7
+     - 0.544
+     - 10.8
+     - 2.7
+     - over the whole block and the engines, meeting their M6 pins, VDD first and VSS 5.4 east
+   * - top
+     - M8
+     - 1.6
+     - 8.0
+     - 2.0
+     - across M7, VDD first and VSS 4.0 north
+   * - top
+     - M9
+     - 1.6
+     - 100 (a band)
+     - 27.36 (the band's centre)
+     - bands of four straps 4.0 apart, one under each bump column, VDD in the west band, bands alternating
+       every 50
+
+The straps follow from the current and the drop budget, as *Jedburgh-REX specification*, section Grid,
+derives them. An engine was estimated at about 50 mW, 80 mA at 0.63 V, over 25,600 um2. Its M1 and M2 rails
+carry the current of the cells between two M5 straps of a net, and the drop along them grows with the square
+of that spacing: at 10.8 um the estimated drop was 1.7 times that at 5.4 um and above the engine's 0.6%, so
+the straps went to 5.4 um, which leaves 93% of the M5 tracks to the crossbar. Over the macros the straps are
+denser (2.16 um), because they pick up the macros' own M4 rails. Sign-off's analysis puts a macro's whole
+current on the rail node nearest its centre, so for the 6.08 um context regfile the vias at that node set the
+drop: at 1.08 um its straps read 4.21 and 4.76 mV, and the twins with their vias took the engine to the figures
+above. M6 carries no signal, so its straps are dense. At the top the whole block's current, estimated at 0.6
+to 0.75 A, enters through about 50 bumps of each net, some 15 mA a bump. No strap may be wider than 2 um, so
+each bump lands on a band of four M9 straps, and M8 at 8 um spreads the current across to M7, which reaches
+every engine's M6 pins at 10.8 um.
+
+Note that pdngen counts each strap's offset from the core's corner, while the bump pins are placed from the
+die's: the M9 bands are centred 27.36 um from the core's edge, and the bump columns 27.36 um from the die's
+edge, so every band lies 1.08 um east of its bump column. Each bump's pin shapes overlap their straps by
+0.52 um of their 1.6 um width (our own probe on the top's clock-tree database of 2026-12-25 04:44). The pins
+are on their straps' metal, but a bump pad drawn at the pin lies off the centre of its band.
+
+Views
+-----
+
+`make handoff` writes the views of both levels from the final databases of the flow into
+build/handoff/LEVEL/, copies the flow's own files where they are at least as new as the final database, and
+writes the rest. build/handoff/manifest.json names every file with its size, checksum, the stage that made it,
+whether it was copied or written and by which script, the commit of the checkout and whether its tree was
+clean, and each level's read-back result. Nothing under build/ is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - file
+     - content
+     - made by
+   * - LEVEL.gds
+     - layout, kit cells and the engine's layout merged
+     - the flow's GDS stage, copied
+   * - LEVEL.lef
+     - abstract
+     - engine by flow/engine/views.tcl, copied, top by flow/handoff/abstract.tcl
+   * - LEVEL_slow.lib, _typical.lib, _fast.lib
+     - timing model at SS, TT and FF, mode func
+     - engine by flow/engine/views.tcl, copied, top by flow/handoff/liberty.tcl
+   * - LEVEL.v
+     - final netlist without fill, taps kept
+     - the final stage, copied
+   * - LEVEL_slow.spef, _typical.spef, _fast.spef
+     - extracted parasitics, one file under three names
+     - the final stage, copied
+   * - LEVEL_func.sdc, LEVEL_shift.sdc
+     - each mode's constraints as plain SDC
+     - flow/handoff/sdc.tcl
+   * - LEVEL_pins.txt, LEVEL_grid.txt
+     - the pin and strap tables behind these notes
+     - flow/handoff/pins.tcl, grid.tcl
+
+The abstracts block every layer that carries the level's shapes over the whole die. The engine's keeps M6 open
+but for its supply straps, which are its supply pins, so that the top can route over the engines on M6. The
+top's abstract blocks M1 to M9 and keeps the notch out of every obstruction, but the kit's technology has no
+overlap layer. Its macro is therefore still a rectangle of 704.70 x 469.80 um, and a placer must be told that
+the crypto cluster may overlap the notch. Its supply pins are the bump sites on M9.
+
+The timing models are written one corner to a session, because with several corners loaded every view takes
+the slow corner's clock-to-output times, and from an SDC without its port drivers, because a driving cell on
+the clock port would be counted into every arc. They model mode func with `scan_en` timed as an input. Note
+that `write_timing_model` gives the supply pins VDD and VSS as plain input pins without arcs, not as
+`pg_pin`. A reader that checks pins against the abstract finds them there as supply pins. The SRAM
+macros have typical timing views only, so every arc through a macro is an estimate.
+
+The kit has one extraction model, so the slow, typical and fast SPEF are the same extraction. The SDC files
+are written by OpenSTA's `write_sdc` after the project's SDC was read on the final database with its
+parasitics, in sign-off's reading of each mode (`scan_en` held at 0 in func). Their units are ps and fF, set
+by the `set_units` line at their head, and their port budgets name their reference register by instance pin,
+so they fit that database's netlist only.
+
+To time the block as a macro, read the block's model of a corner after the kit's Liberty of that corner, for
+example in OpenSTA:
+
+.. code-block:: tcl
+
+    read_liberty rex_cluster_slow.lib
+    read_verilog chip.v
+    link_design chip
+
+To time the block from its netlist, read the kit's and the macros' Liberty of a corner and the engine's view
+of the same corner, then the netlist, its parasitics and a mode's SDC:
+
+.. code-block:: tcl
+
+    read_liberty rex_engine_slow.lib
+    read_verilog rex_cluster.v
+    link_design rex_cluster
+    read_spef rex_cluster_slow.spef
+    read_sdc rex_cluster_func.sdc
+
+For a flat run across both levels, read rex_engine.v as well, link `rex_cluster`, read the top's SPEF and the
+engine's under each instance (`read_spef -path u_engine_0 rex_engine_slow.spef`, and so on), and repeat the
+engine SDC's 10% cell derate on the SRAM macros, which the top's SDC does not carry
+(`scripts/check/flat_timing.tcl` does all of this).
+
+Read-back
+~~~~~~~~~
+
+`make handoff` also reads every level's views back (`flow/handoff/readback.sh`, report in
+build/handoff/check/LEVEL.txt), and fails on any warning or error in a session but the kit's known ones
+(output-port timing groups in its Liberty, and black boxes in OpenSTA for the taps, which have no timing
+view):
+
+- The netlist links in OpenROAD against the kit's LEF and Liberty and, at the top, the engine's hand-off views,
+  with no missing master, and every instance with a signal pin has a Liberty cell.
+- A shell that instantiates the level once, with every port of the netlist connected, links against the
+  level's abstract and each corner's Liberty, and both have exactly the netlist's ports with the same
+  directions.
+- Each mode's SDC loads in OpenSTA on the netlist with the slow corner's parasitics, with no object unmatched.
+
+`make handoff-faults` plants a port name that the engine lacks in a copy of its func SDC, and a master that
+no LEF has in a copy of its netlist, and expects each read-back to fail.
+
+On the engine's views of the final database of 2026-12-25 03:52 the read-back passed: 50,629 instances (12
+macros, 3,263 taps) linked with no missing master, the abstract and every Liberty showed the netlist's 369
+port bits, and both SDC files loaded without a warning on the SPEF, which left 501 drivers without a load
+(clock-tree dummy loads and unused macro outputs) unannotated.
+
+What is not signed off
+----------------------
+
+- The top has no detailed route and no final database, so its hand-off views do not exist yet and
+  `make handoff` fails for it with that message. Its GDS, abstract, timing models, netlist, SPEF and SDC will
+  come from its final database of a `make signoff` run, and its timing, power, static drop and pin insertion
+  from that run's top-level sign-off. The flow routes the top in one pass and finishes it without its ECO, so
+  that final database will carry the pass's router markers.
+- On its global-route parasitics (2026-12-25 06:23) the top missed setup by 450.7 ps at the slow corner and
+  hold by 126.7 ps at the fast corner. Flat timing across both levels has not run on a routed top.
+- Our scan shift simulation failed on the top's clock-tree netlists, and the changed clock-tree stage that
+  fixes the cause has not yet been run on the top. The shift of the engine's two chains passes.
+- Capture is not a timed mode, so no SDC covers it.
+- The SRAM macros have typical timing views only, and their power for the drop analysis is the specified
+  figure, so every timing figure through a macro and the engine's power and drop are estimates.
+- The timing models give VDD and VSS as input pins, and the top's abstract is a rectangle over its notch (see
+  Views).
+- The bump pads lie 1.08 um west of the centres of their M9 bands (see Power grid by layer).
