@@ -617,10 +617,11 @@ view):
 `make handoff-faults` plants a port name that the engine lacks in a copy of its func SDC, and a master that
 no LEF has in a copy of its netlist, and expects each read-back to fail.
 
-On the engine's views of the final database of 2026-12-25 03:52 the read-back passed: 50,629 instances (12
-macros, 3,263 taps) linked with no missing master, the abstract and every Liberty showed the netlist's 369
-port bits, and both SDC files loaded without a warning on the SPEF, which left 501 drivers without a load
-(clock-tree dummy loads and unused macro outputs) unannotated.
+The read-back of `make handoff` at commit 0c6f7cd (2026-12-25 10:18, clean tree) passed on the engine's
+views of its final database of 03:52. Its 50,629 instances (12 macros and 3,263 taps among them) linked with
+no missing master, the abstract and every Liberty showed the netlist's 369 port bits, and both SDC files
+loaded without a warning on the SPEF. The SPEF left 501 drivers without a load unannotated (the clock tree's
+dummy loads and unused macro outputs). The same run failed for the top, which has no final database.
 
 What is not signed off
 ----------------------
