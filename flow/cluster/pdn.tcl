@@ -66,11 +66,14 @@ set m9_width $::env(PDN_M9_WIDTH)
 set band $::env(PDN_M9_BAND)
 set band_pitch $::env(PDN_M9_BAND_PITCH)
 set band_offsets {}
+# pdngen counts a strap's offset from the core's edge, and the bumps stand on
+# the die's grid.
+set core_x0 [expr {[[$block getCoreArea] xMin] / $dbu}]
 for {set k 0} {$k < $band} {incr k} {
   set centre [expr {$bump_x0 + ($k - ($band - 1) / 2.0) * $band_pitch}]
   lappend band_offsets $centre
   add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$pitch - $m9_width}] \
-    -pitch [expr {2 * $pitch}] -offset $centre
+    -pitch [expr {2 * $pitch}] -offset [expr {$centre - $core_x0}]
 }
 
 add_pdn_connect -grid top -layers {M1 M2}
@@ -138,6 +141,33 @@ foreach net_name {VDD VSS} {
     foreach wire [$swire getWires] {
       if {[$wire xMax] > [expr {round($notch_x0 * $dbu)}] && [$wire yMax] > [expr {round($notch_y0 * $dbu)}]} {
         lappend problems "$net_name [[$wire getTechLayer] getName] wire over the notch"
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $m9} {
+        lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      set covered 0
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {$x0 <= [$box xMin] && [$box xMax] <= $x1 && $y0 <= [$box yMin] && [$box yMax] <= $y1} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend problems [format "%s bump pin at %.3f, %.3f not inside an M9 strap of its net" $net_name \
+          [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
       }
     }
   }
