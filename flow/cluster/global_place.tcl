@@ -76,15 +76,21 @@ foreach inst [$block getInsts] {
 }
 
 # Spine registers
-# The registers that drive an ingress or configuration broadcast to several
-# engines stand at PLACE_REPEATER_POSITION along the spine, as a fraction of
-# the run from the engines' west edge to the far end of their spine pins,
-# and are held there while the rest is placed. At the west end (0) each
-# broadcast bit takes one track along the spine; halfway (0.5) it takes two
-# west of the registers, one in from the hub and one back out to the
-# western engines, which the spine's tracks could not carry.
-set repeaters {}
-set far_end 0
+# Every register that drives an ingress or configuration broadcast to several
+# engines stands west of the westmost engine pin that it drives, so that its
+# bits run east only. The first stage, whose bits reach the western engines'
+# pins, stands at the east edge of the west strip, level with the spine. A
+# later stage stands in the spine just west of the first column that it
+# serves. Each group is held in bit order, in the order of the pins that it
+# drives, while the rest is placed.
+set west_edge [[$block getDieArea] xMax]
+foreach inst $engines {
+  set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+}
+set west_strip [expr {$west_edge - round($::env(FLOOR_HALO) * $dbu)}]
+set core [$block getCoreArea]
+
+set stages [dict create]
 foreach inst $engines {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
@@ -99,38 +105,66 @@ foreach inst $engines {
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     set sinks 0
+    set first_pin inf
     foreach other [$net getITerms] {
       if {[[$other getInst] getMaster] eq [$inst getMaster]} {
         incr sinks
+        set first_pin [expr {min($first_pin, [[$other getBBox] xMin])}]
       }
     }
     if {$sinks < 2} continue
     # The kit's flops have only QN, so a register may come through an inverter.
+    set cells {}
     set driver [net_driver $net]
     if {$driver ne {} && [string match INV* [[$driver getMaster] getName]]} {
-      lappend repeaters $driver
+      lappend cells $driver
       set driver [net_driver [[$driver findITerm A] getNet]]
     }
     if {$driver eq {} || ![regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} {
       error "broadcast net [$net getName] is not driven by a register"
     }
-    lappend repeaters $driver
-    set far_end [expr {max($far_end, [[$iterm getBBox] xMax])}]
+    lappend cells $driver
+    # A stage is known by the engine column where its bits first land.
+    set column_x $west_edge
+    foreach other $engines {
+      set box [$other getBBox]
+      if {[$box xMin] <= $first_pin} {
+        set column_x [expr {max($column_x, [$box xMin])}]
+      }
+    }
+    foreach cell $cells {
+      dict set stages $column_x [$cell getName] [list $first_pin $cell]
+    }
   }
 }
-set repeaters [lsort -unique $repeaters]
-if {$repeaters eq {}} {
+if {![dict size $stages]} {
   error "no broadcast from a register to several engines"
 }
-set west_edge $far_end
-foreach inst $engines {
-  set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+
+set spine_band [expr {round($::env(PLACE_SPINE_STAGE_HEIGHT) * $dbu)}]
+set stage_width [expr {round($::env(PLACE_SPINE_STAGE_WIDTH) * $dbu)}]
+set spine_middle [expr {($south_top + $north_bottom) / 2}]
+set repeaters {}
+set stage_boxes {}
+foreach column_x [lsort -integer [dict keys $stages]] {
+  set members [lsort -real -index 0 [dict values [dict get $stages $column_x]]]
+  set pin_x [lindex $members 0 0]
+  set cells [lmap pair $members {lindex $pair 1}]
+  if {$column_x == $west_edge} {
+    set box [list [expr {$west_strip - $stage_width}] [expr {$spine_middle - $spine_band / 2}] \
+      $west_strip [expr {$spine_middle + $spine_band / 2}]]
+  } else {
+    set east [expr {$pin_x - round($::env(FLOOR_HALO) * $dbu)}]
+    set box [list [expr {$east - $stage_width}] $south_top $east $north_bottom]
+  }
+  hold_in $box $cells
+  lappend repeaters {*}$cells
+  lappend stage_boxes $box
+  puts [format "spine stage for the column at %.3f um: %d cells, held from %.3f to %.3f um, first pin at %.3f um" \
+    [expr {$column_x / $dbu}] [llength $cells] [expr {[lindex $box 0] / $dbu}] [expr {[lindex $box 2] / $dbu}] \
+    [expr {$pin_x / $dbu}]]
 }
-set half_width [expr {round($::env(PLACE_REPEATER_SPAN) * $dbu / 2)}]
-set middle [expr {round($west_edge + $::env(PLACE_REPEATER_POSITION) * ($far_end - $west_edge))}]
-set middle [expr {max($middle, $west_edge + $half_width)}]
-set spine_box [list [expr {$middle - $half_width}] $south_top [expr {$middle + $half_width}] $north_bottom]
-hold_in $spine_box $repeaters
+set stage_one [lindex $stage_boxes 0]
 
 # West strip
 # The hub's registers, the ingress skid among them, stand level with the
@@ -165,15 +199,14 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set west_strip [[$block getDieArea] xMax]
-foreach inst $engines {
-  set west_strip [expr {min($west_strip, [[$inst getBBox] xMin])}]
-}
-set west_strip [expr {$west_strip - round($::env(FLOOR_HALO) * $dbu)}]
 set hub [cells_matching $::env(PLACE_HUB_CELLS)]
 set southwest [cells_matching $::env(PLACE_SOUTHWEST_CELLS)]
-set core [$block getCoreArea]
-hold_in [list [$core xMin] $ingress_low $west_strip $ingress_high] $hub
+# The first spine stage takes the strip's east side beside the hub.
+set hub_east $west_strip
+if {[lindex $stage_one 1] < $ingress_high && [lindex $stage_one 3] > $ingress_low} {
+  set hub_east [lindex $stage_one 0]
+}
+hold_in [list [$core xMin] $ingress_low $hub_east $ingress_high] $hub
 hold_in [list [$core xMin] [$core yMin] $west_strip $ingress_low] $southwest
 
 # Match relays
@@ -223,8 +256,6 @@ dict for {engine members} $relays {
 
 set held [concat $repeaters $hub $southwest {*}[dict values $relays]]
 
-puts [format "spine registers: %d, held from %.3f to %.3f um along the spine" [llength $repeaters] \
-  [expr {[lindex $spine_box 0] / $dbu}] [expr {[lindex $spine_box 2] / $dbu}]]
 puts [format "hub: %d, held in the west strip from %.3f to %.3f um" [llength $hub] \
   [expr {$ingress_low / $dbu}] [expr {$ingress_high / $dbu}]]
 puts [format "merger and registers: %d, held in the west strip below %.3f um" [llength $southwest] \
