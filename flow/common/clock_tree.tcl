@@ -133,6 +133,20 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance of the tree, where the level asks for it. The port budgets count
+# from the registers' mean arrival, which it moves, so the SDC is read again.
+set balance_report {}
+if {[info exists ::env(CTS_BALANCE_SPREAD)]} {
+  source $::env(FLOW_DIR)/cluster/clock_balance.tcl
+  detailed_placement
+  read_constraints $::env(SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set balance_report [list "clock balance buffers" $balance_added \
+    "register clock arrival before balance" [format "%.1f to %.1f ps" {*}$balance_before] \
+    "register clock arrival after balance" [format "%.1f to %.1f ps" {*}$balance_after]]
+}
+
 # Setup repair with the scan enable held low, as the functional mode has it
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
@@ -166,5 +180,5 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
   >> $::env(REPORT_DIR)/4_1_cts_paths.rpt
 report_checks -path_delay max -digits 1 -fields {fanout capacitance slew} >> $::env(REPORT_DIR)/4_1_cts_paths.rpt
 report_checks -path_delay min -digits 1 -fields {fanout capacitance slew} >> $::env(REPORT_DIR)/4_1_cts_paths.rpt
-stage_report 4_1_cts [list "hold WNS (SS and FF)" [format "%.1f ps" [worst_slack -min]] \
-  "clock pins the tree dropped" [llength $dropped]]
+stage_report 4_1_cts [concat [list "hold WNS (SS and FF)" [format "%.1f ps" [worst_slack -min]] \
+  "clock pins the tree dropped" [llength $dropped]] $balance_report]
