@@ -140,6 +140,9 @@ check-fault-threshold:
 # ---------------------------------------------------------------------------
 # Clock insertion and skew of each level, with sign-off's parasitics where they exist
 
+# The specification's target for the top: the core clock's flops within 60 ps
+# of each other at the slow corner
+CHECKS_CLUSTER_CLOCK_SPREAD := 60
 clock_spef = $(wildcard $(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef)
 
 CHECKS_CLOCK := $(foreach c,$(CHECKS_CORNERS),check-clock-engine-$(c) check-clock-cluster-$(c))
@@ -156,15 +159,20 @@ $(addprefix check-clock-cluster-,$(CHECKS_CORNERS)): check-clock-cluster-%:
 	@$(call check_report,clock-cluster-$*,env CHECK_LEVEL=cluster CHECK_CORNER=$* CHECK_ODB=$(CHECKS_CLUSTER_ODB) \
 	  CHECK_SDC=$(CLUSTER_SDC) CHECK_SPEF=$(call clock_spef,$(CHECKS_CLUSTER_SIGNOFF),$*) \
 	  BLOCK_LIBS_SS=$(CHECKS_ENGINE_VIEWS)/rex_engine_slow.lib BLOCK_LIBS_FF=$(CHECKS_ENGINE_VIEWS)/rex_engine_fast.lib \
+	  $(if $(filter slow,$*),CHECK_SPREAD_CLOCK=clk CHECK_SPREAD_LIMIT=$(CHECKS_CLUSTER_CLOCK_SPREAD)) \
 	  $(CHECK_OPENROAD) scripts/check/clock_tree.tcl)
 
-# The engine's clock port cut from its tree
+# The engine's clock port cut from its tree, and the engine's flops held to a
+# spread of 1 ps
 check-fault-clock:
 	@mkdir -p $(CHECKS_DIR)/fault-clock
 	FAULT=clock_open FAULT_IN=$(CHECKS_ENGINE_ODB) FAULT_OUT=$(CHECKS_DIR)/fault-clock/faulty.odb \
 	  $(CHECK_OPENROAD) scripts/check/plant_fault.tcl
 	$(EXPECT_FAILURE) "CLOCK clk FAIL" env CHECK_LEVEL=engine CHECK_CORNER=slow \
 	  CHECK_ODB=$(CHECKS_DIR)/fault-clock/faulty.odb CHECK_SDC=$(ENGINE_SDC) \
+	  $(CHECK_OPENROAD) scripts/check/clock_tree.tcl
+	$(EXPECT_FAILURE) "flop spread over the limit" env CHECK_LEVEL=engine CHECK_CORNER=slow \
+	  CHECK_ODB=$(CHECKS_ENGINE_ODB) CHECK_SDC=$(ENGINE_SDC) CHECK_SPREAD_CLOCK=clk CHECK_SPREAD_LIMIT=1 \
 	  $(CHECK_OPENROAD) scripts/check/clock_tree.tcl
 
 # ---------------------------------------------------------------------------

@@ -111,6 +111,32 @@ foreach clock [get_clocks *] {
     puts [format "CLOCK %s %s %d, late arrival %.1f to %.1f ps, mean %.1f ps" $name $kind [llength $arrivals] \
       [lindex $sorted 0] [lindex $sorted end] $mean]
   }
+
+  # Spread of the flops and latches alone (clock gates left out), against the level's target
+  if {[info exists ::env(CHECK_SPREAD_CLOCK)] && $name eq $::env(CHECK_SPREAD_CLOCK)} {
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+      if {[regexp {^(DFF|SDF|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend sinks $arrival
+      }
+    }
+    if {$sinks eq {}} {
+      puts "CLOCK $name FAIL no flop of the clock has an arrival"
+      incr failures
+    } else {
+      set sorted [lsort -real $sinks]
+      set spread [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+      set verdict [expr {$spread <= $::env(CHECK_SPREAD_LIMIT) ? "within" : "FAIL over"}]
+      puts [format "CLOCK %s flop spread %.1f ps over %d flops and latches, %s the limit of %s ps" $name $spread \
+        [llength $sinks] $verdict $::env(CHECK_SPREAD_LIMIT)]
+      if {$spread > $::env(CHECK_SPREAD_LIMIT)} {
+        puts "CLOCK $name FAIL flop spread over the limit"
+        incr failures
+      }
+    }
+  }
   if {$longest <= 0.0 || $flops eq {}} {
     puts "CLOCK $name FAIL no propagated latency at the flops"
     incr failures
@@ -121,6 +147,6 @@ if {[llength [get_clocks *]] == 0} {
   incr failures
 }
 
-# No insertion or skew target is given for either level, so only the measurement can fail
+# The top's flops of the core clock have a spread target (CHECK_SPREAD_CLOCK, CHECK_SPREAD_LIMIT)
 puts [expr {$failures ? "CLOCK FAIL" : "CLOCK PASS"}]
 exit [expr {$failures ? 1 : 0}]
