@@ -15,7 +15,10 @@ CLUSTER_FLOOR_SOUTH_ROW := 5
 CLUSTER_FLOOR_NORTH_ROW := 3
 CLUSTER_FLOOR_SOUTH_STRIP := 12
 CLUSTER_FLOOR_SPINE := 11
-CLUSTER_FLOOR_WEST_STRIP := 50
+# The west strip holds the hub, the merger and the register block. At 50 um
+# the hub's densest 20 um tile reached 89%; at 70 um the channels between the
+# south engines narrow to about 4.5 um, which is all the width they need.
+CLUSTER_FLOOR_WEST_STRIP := 70
 CLUSTER_FLOOR_EAST_STRIP := 12
 CLUSTER_FLOOR_CHANNEL_MIN := 2.16
 CLUSTER_FLOOR_CHANNEL_MAX := 12
@@ -71,8 +74,8 @@ CLUSTER_PLACE_DENSITY := 0.60
 CLUSTER_PLACE_REMOVE_BUFFERS := 1
 CLUSTER_PLACE_PORT_BUFFER := BUFx4_ASAP7_75t_L
 CLUSTER_PLACE_BROADCAST_PINS := in_* cfg_*
-CLUSTER_PLACE_REPEATER_SPAN := 60
-CLUSTER_PLACE_REPEATER_POSITION := 0
+CLUSTER_PLACE_SPINE_STAGE_WIDTH := 20
+CLUSTER_PLACE_SPINE_STAGE_HEIGHT := 40
 CLUSTER_PLACE_HUB_CELLS := u_ingress.* u_hub.*
 CLUSTER_PLACE_SOUTHWEST_CELLS := u_merger.* u_regs.* u_apb_front.*
 CLUSTER_PLACE_MAX_DISPLACEMENT := 100
@@ -150,6 +153,15 @@ CLUSTER_CTS_SETUP_MARGIN := 10
 CLUSTER_CTS_HOLD_MARGIN := 10
 CLUSTER_CTS_SCAN_HOLD_MARGIN := 2
 CLUSTER_CTS_MAX_UTILIZATION := 70
+# Balance after the tree (flow/cluster/clock_balance.tcl): every flop of the
+# core clock within 50 ps of the latest at the slow corner, inside the
+# specification's 60 ps, with delay chains of LVT buffers.
+CLUSTER_CTS_BALANCE_CLOCK := clk
+CLUSTER_CTS_BALANCE_ROOT := core_clock
+CLUSTER_CTS_BALANCE_SPREAD := 50
+CLUSTER_CTS_BALANCE_ROUNDS := 8
+CLUSTER_CTS_BALANCE_BUFFER := BUFx2_ASAP7_75t_L
+CLUSTER_CTS_BALANCE_BLOCK_CLOCK := clk
 CLUSTER_SCAN_ENABLE := scan_en
 
 # Routing
@@ -163,25 +175,17 @@ CLUSTER_ROUTE_CLOCK_LAYERS := M4-M7
 # about a third more tracks.
 CLUSTER_ROUTE_ADJUSTMENT := 0.15
 CLUSTER_ROUTE_MACRO_EXTENSION := 0
-# The incremental router stopped on GRT-0229 (an edge usage of 65535 in the
-# spine) while the repair moved nets, so the top's repair waits for the ECO.
-CLUSTER_ROUTE_REPAIR := 0
+# Timing repair on the global route's parasitics, as at the engine. The
+# incremental router once stopped on GRT-0229 (an edge usage of 65535 in the
+# spine) while the repair moved nets, on a spine that was over capacity.
+CLUSTER_ROUTE_REPAIR := 1
 CLUSTER_ROUTE_SETUP_MARGIN := 5
 CLUSTER_ROUTE_HOLD_MARGIN := 5
 CLUSTER_ROUTE_SCAN_HOLD_MARGIN := 2
-# One pass of the detailed router. The top's first detailed route took about
-# 90 minutes for its first pass (64,170 markers) and 135 for its second
-# (31,936), and had not finished when it was stopped, so a full route does
-# not fit in a working session. With one pass the top reaches its final
-# database, its GDS and a whole sign-off run, whose routing and DRC misses are
-# listed; the spine's congestion is the work that will restore the full route.
-CLUSTER_ROUTE_ITERATIONS := 1
-# The spine kept about 50 gcells over capacity after 50 rerouting passes in
-# the runs of 2026-12-24, and 274 in the run against the signed-off engine of
-# 2026-12-25 06:23, in 40 gcells at the spine's west end (runs/cluster-routing.rst).
-# The top is routed with them, so that it reaches its GDS and a whole sign-off
-# run, and the overflow is listed among the misses.
-CLUSTER_ROUTE_OVERFLOW_LIMIT := 300
+# The detailed router runs until it leaves no violation, and starts only from
+# a global route without overflow.
+CLUSTER_ROUTE_ITERATIONS := 64
+CLUSTER_ROUTE_OVERFLOW_LIMIT := 0
 
 # ECO on the routed database
 # Slew, setup and hold repair on extracted parasitics; the nets that it
@@ -215,16 +219,13 @@ $(CL)/$(1).odb: $(CL)/stamps/$(1)
 	@cat $(CL)/reports/$(1).rpt
 endef
 
-$(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tree.tcl,CLUSTER_CTS_ CLUSTER_SCAN_))
+$(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tree.tcl,CLUSTER_CTS_ CLUSTER_SCAN_,flow/cluster/clock_balance.tcl))
 $(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_))
 $(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_ CLUSTER_DETAIL_THREADS,,KIT_THREADS=$(CLUSTER_DETAIL_THREADS)))
 $(eval $(call cluster_late_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl flow/common/route_retry.tcl))
 $(eval $(call cluster_late_stage,5_4_reroute,$(CL)/5_3_eco.odb,flow/common/route_again.tcl,CLUSTER_ROUTE_,flow/common/route_retry.tcl))
-# The top is finished from its detailed route, without the ECO: an ECO's
-# repair and reroute on a route that still has its markers would take longer
-# than the route itself. CLUSTER_FINAL_INPUT=$(CL)/5_4_reroute.odb takes the
-# ECO's database once the top routes clean.
-CLUSTER_FINAL_INPUT ?= $(CL)/5_2_route.odb
+# The top is finished from its ECO's second detailed route.
+CLUSTER_FINAL_INPUT ?= $(CL)/5_4_reroute.odb
 $(eval $(call cluster_late_stage,6_final,$(CLUSTER_FINAL_INPUT),flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_))
 
 $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
