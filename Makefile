@@ -100,10 +100,10 @@ $(E)/$(1).odb: $(E)/stamps/$(1)
 	@cat $(E)/reports/$(1).rpt
 endef
 
-$(eval $(call engine_stage,2_1_floorplan,$(E)/1_synth.v,flow/engine/floorplan.tcl,ENGINE_FLOOR_ ENGINE_PDN_TAP_DISTANCE,flow/engine/macros.tcl flow/engine/pins.tcl))
+$(eval $(call engine_stage,2_1_floorplan,$(E)/1_synth.v,flow/engine/floorplan.tcl,ENGINE_FLOOR_ ENGINE_PDN_TAP_DISTANCE,flow/engine/macros.tcl flow/engine/pins.tcl flow/engine/outline.tcl))
 $(eval $(call engine_stage,2_2_scan,$(E)/2_1_floorplan.odb,flow/common/scan_swap.tcl,ENGINE_SCAN_))
 $(eval $(call engine_stage,2_3_pdn,$(E)/2_2_scan.odb,flow/engine/pdn.tcl,ENGINE_PDN_ ENGINE_FLOOR_))
-$(eval $(call engine_stage,3_1_global,$(E)/2_3_pdn.odb,flow/engine/global_place.tcl,ENGINE_PLACE_ ENGINE_FLOOR_,flow/engine/pins.tcl))
+$(eval $(call engine_stage,3_1_global,$(E)/2_3_pdn.odb,flow/engine/global_place.tcl,ENGINE_PLACE_ ENGINE_FLOOR_,flow/engine/pins.tcl flow/engine/outline.tcl))
 $(eval $(call engine_stage,3_2_chains,$(E)/3_1_global.odb,flow/common/scan_stitch.tcl,ENGINE_SCAN_))
 $(eval $(call engine_stage,3_3_resize,$(E)/3_2_chains.odb,flow/engine/resize.tcl,ENGINE_PLACE_))
 $(eval $(call engine_stage,3_4_detail,$(E)/3_3_resize.odb,flow/engine/detail_place.tcl,ENGINE_PLACE_ ENGINE_SCAN_))
@@ -113,6 +113,14 @@ $(E)/2_floorplan.odb: $(E)/2_3_pdn.odb
 	ln -f $< $@
 $(E)/3_place.odb: $(E)/3_4_detail.odb
 	ln -f $< $@
+
+# The committed outline and pins, written again from an engine database, e.g.
+# make engine-outline OUTLINE_SOURCE=build/rex_engine/3_place.odb
+OUTLINE_SOURCE ?= $(E)/3_place.odb
+
+.PHONY: engine-outline
+engine-outline:
+	env INPUT=$(OUTLINE_SOURCE) OUTPUT=flow/engine/outline.tcl $(OPENROAD) flow/engine/write_outline.tcl
 
 .PHONY: engine engine-floorplan engine-place
 engine-floorplan: $(E)/2_floorplan.odb

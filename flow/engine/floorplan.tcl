@@ -16,10 +16,14 @@ proc um2 {master} {
   return [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
 
-# Core size
-# Flops grow when the scan swap turns DFFHQNxN into SDFHxN, and every cell
-# area grows again with the clock tree, hold buffers and repair. The core is
-# sized for the grown area, so the utilization after routing is the target.
+# Outline
+# The die, core and pins are committed inputs, so that the top, which is
+# placed against the engine's abstract, stays valid when the engine changes.
+# The cells must still fit. Flops grow when the scan swap turns DFFHQNxN into
+# SDFHxN, and every cell area grows again with the clock tree, hold buffers
+# and repair, so the grown area is held to the target utilization.
+source $::env(FLOW_DIR)/engine/outline.tcl
+
 set cell_area 0.0
 set scan_growth 0.0
 set macro_area 0.0
@@ -37,27 +41,20 @@ foreach inst [$block getInsts] {
 }
 set growth $::env(FLOOR_GROWTH)
 set utilization $::env(FLOOR_UTILIZATION)
-set aspect $::env(FLOOR_ASPECT)
 set final_cells [expr {($cell_area + $scan_growth) * $growth}]
+
+lassign $outline_die die_x0 die_y0 die_x1 die_y1
+lassign $outline_core core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set core_area [expr {$core_width * $core_height}]
 
 # Taps are about one 0.108 um cell every 25 um of row, plus two endcaps a row.
 set tap_master [$db findMaster $::env(KIT_TAP)]
-set core_area [expr {($final_cells + $macro_area) / $utilization}]
-for {set i 0} {$i < 3} {incr i} {
-  set height [expr {sqrt($core_area * $aspect)}]
-  set rows [expr {$height / 0.27}]
-  set taps [expr {$rows * (2 + sqrt($core_area / $aspect) / $::env(PDN_TAP_DISTANCE))}]
-  set tap_area [expr {$taps * [um2 $tap_master]}]
-  set core_area [expr {($final_cells + $macro_area + $tap_area) / $utilization}]
-}
-
-# Width on the 0.432 um grid (sites and M5 tracks), height on 2.16 um (rows
-# and M4 tracks), so that macros placed flush with an edge sit on tracks.
-set core_width [expr {0.432 * ceil(sqrt($core_area / $aspect) / 0.432)}]
-set core_height [expr {2.16 * ceil($core_width * $aspect / 2.16)}]
-set margin $::env(FLOOR_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set taps [expr {$outline_rows * (2 + $core_width / $::env(PDN_TAP_DISTANCE))}]
+set tap_area [expr {$taps * [um2 $tap_master]}]
+set expected [expr {($final_cells + $macro_area + $tap_area) / $core_area}]
+set room [expr {$utilization * $core_area - $macro_area - $tap_area}]
 
 set sizing [list \
   [format "%-40s %10.1f um2" "synthesized cells" $cell_area] \
@@ -66,26 +63,51 @@ set sizing [list \
   [format "%-40s %10.1f um2" "expected final cells" $final_cells] \
   [format "%-40s %10.1f um2" "macros" $macro_area] \
   [format "%-40s %10.1f um2" "taps, estimated" $tap_area] \
+  [format "%-40s %10s um" "core, committed" [format "%.3f x %.3f" $core_width $core_height]] \
+  [format "%-40s %10s um" "die, committed" \
+     [format "%.3f x %.3f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]] \
   [format "%-40s %10.2f" "target utilization" $utilization] \
-  [format "%-40s %10.1f um2" "core area needed" $core_area] \
-  [format "%-40s %10.2f" "aspect, height over width" $aspect] \
-  [format "%-40s %10s um" "core" [format "%.3f x %.3f" $core_width $core_height]] \
-  [format "%-40s %10s um" "die" [format "%.3f x %.3f" $die_width $die_height]] \
+  [format "%-40s %10.1f um2" "room for final cells at the target" $room] \
   [format "%-40s %9.1f%%" "utilization at synthesis" \
-     [expr {100 * ($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]] \
-  [format "%-40s %9.1f%%" "utilization expected after routing" \
-     [expr {100 * ($final_cells + $macro_area + $tap_area) / ($core_width * $core_height)}]]]
+     [expr {100 * ($cell_area + $macro_area + $tap_area) / $core_area}]] \
+  [format "%-40s %9.1f%%" "utilization expected after routing" [expr {100 * $expected}]]]
 file mkdir $::env(REPORT_DIR)
 set file [open $::env(REPORT_DIR)/2_1_sizing.rpt w]
 puts $file [join $sizing \n]
 close $file
 puts [join $sizing \n]
+if {$expected > $utilization} {
+  error [format "expected final cells of %.1f um2 do not fit the committed core: %.1f um2 fit at %.0f%% utilization" \
+    $final_cells $room [expr {100 * $utilization}]]
+}
 
 initialize_floorplan \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -die_area $outline_die \
+  -core_area $outline_core \
   -site $::env(KIT_SITE)
 source $::env(KIT_DIR)/openRoad/make_tracks.tcl
+
+# Rows as committed
+set sites {}
+set lefts {}
+set bottoms {}
+set rights {}
+set tops {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set sites [[$row getSite] getName] 1
+  lappend lefts [$box xMin]
+  lappend bottoms [$box yMin]
+  lappend rights [$box xMax]
+  lappend tops [$box yMax]
+}
+set row_box [lmap value [list [tcl::mathfunc::min {*}$lefts] [tcl::mathfunc::min {*}$bottoms] \
+  [tcl::mathfunc::max {*}$rights] [tcl::mathfunc::max {*}$tops]] {format %.3f [expr {$value / double($dbu)}]}]
+set rows [list [llength [lsort -unique $bottoms]] [dict keys $sites] $row_box]
+set committed [list $outline_rows $outline_site $outline_row_box]
+if {$rows ne $committed} {
+  error "rows (count, site, extent) are $rows, committed $committed"
+}
 
 # Tie cells
 # Synthesis leaves one tie cell of each kind; give every load its own. The
@@ -104,6 +126,7 @@ place_engine_macros
 check_macros
 
 source $::env(FLOW_DIR)/engine/pins.tcl
+place_committed_pins
 
 save_stage
 stage_report 2_1_floorplan
