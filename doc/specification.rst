@@ -567,6 +567,15 @@ The first cell area was an estimate. The trial synthesis has 53% more cells than
 them flops, so the engine comes out 121.4 x 211.7 um instead of 104 x 182 um. Its placed utilization is
 50.4%, which the clock tree and repair are expected to bring to about 52%.
 
+Since the engine was signed off, its outline and pins are fixed inputs of its floorplan, because the top is
+placed against the engine's abstract. They are kept in a generated file, written from the signed-off engine's
+placed database of 2026-12-24 20:50, whose pins are those of its final database. The die is 120.96 x 211.68 um,
+the core 118.80 x 209.52 um in 776 rows, and all 369 signal pins are on M5. An engine change must keep its
+ports, and its expected final cell area, found as above, must fit the fixed core at 53% with the macros and
+the estimated taps. That leaves 6,336 um2 for the final cells against 6,222 um2 for the RTL of commit 9d18026,
+so the synthesized area with the scan swap can grow by about 100 um2 (2%). The floorplan stage stops when the
+cells do not fit, or when a port has no committed pin or a committed pin no port.
+
 The banks stand in two columns of four on the west and east edges, which take 168 um of the height
 (4 x 42.00 um). They are mirrored so that every bank's pin edge faces the central column, where the compare,
 crossbar and slots sit. The class maps, byte buffer and context store lie across the north end of that
