@@ -168,11 +168,31 @@ check-fault-clock:
 	  $(CHECK_OPENROAD) scripts/check/clock_tree.tcl
 
 # ---------------------------------------------------------------------------
+# Cell density of the top in 20 um tiles
+
+.PHONY: check-density-cluster check-fault-density
+check-density-cluster:
+	@$(call check_report,density-cluster,env CHECK_ODB=$(CHECKS_CLUSTER_ODB) \
+	  $(CHECK_OPENROAD) scripts/check/density.tcl)
+
+# Cells moved into one tile of the top until they cover it one and a half times.
+# The check must name that tile as its worst.
+check-fault-density:
+	@mkdir -p $(CHECKS_DIR)/fault-density
+	tile=$$(FAULT=dense_tile FAULT_IN=$(CHECKS_CLUSTER_ODB) FAULT_OUT=$(CHECKS_DIR)/fault-density/faulty.odb \
+	    $(CHECK_OPENROAD) scripts/check/plant_fault.tcl | sed -n 's/^fault: dense tile at //p') \
+	  && test -n "$$tile" \
+	  && $(EXPECT_FAILURE) "% at $$tile" env CHECK_ODB=$(CHECKS_DIR)/fault-density/faulty.odb \
+	    $(CHECK_OPENROAD) scripts/check/density.tcl
+
+# ---------------------------------------------------------------------------
 
 checks: check-scan-engine check-scan-cluster \
   check-reset-engine check-reset-cluster check-reset-engine-netlist check-reset-cluster-netlist \
   check-flat check-floorplan-engine check-floorplan-cluster \
-  check-threshold-engine check-threshold-cluster check-clock-engine check-clock-cluster
+  check-threshold-engine check-threshold-cluster check-clock-engine check-clock-cluster \
+  check-density-cluster
 
 checks-faults: check-fault-scan check-fault-reset-engine check-fault-reset-cluster check-fault-flat \
-  check-fault-channel check-fault-wire-layer check-fault-threshold check-fault-clock
+  check-fault-channel check-fault-wire-layer check-fault-threshold check-fault-clock \
+  check-fault-density

@@ -1,4 +1,4 @@
-# Deliberate fault in a copy of a placed engine, for the floorplan check's own test
+# Deliberate fault in a copy of a database, for the checks' own tests
 
 read_db $::env(FAULT_IN)
 set block [[[ord::get_db] getChip] getBlock]
@@ -126,6 +126,38 @@ switch $fault {
     $encoder addPoint [$box xMin] [$box yMin]
     $encoder addPoint [expr {[$box xMin] + 1000}] [$box yMin]
     $encoder end
+  }
+  dense_tile {
+    # Cells of the top moved from elsewhere into the 20 um tile of its first
+    # cell, half again as much area as the whole tile
+    set dbu [$block getDbUnitsPerMicron]
+    set tile [expr {20 * $dbu}]
+    set first [first_inst {inst {expr {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]}}}]
+    lassign [$first getLocation] x y
+    set tile_x [expr {[$die xMin] + ($x - [$die xMin]) / $tile * $tile}]
+    set tile_y [expr {[$die yMin] + ($y - [$die yMin]) / $tile * $tile}]
+    set goal [expr {1.5 * $tile * $tile}]
+    set step_x [expr {round(0.3 * $dbu)}]
+    set step_y [expr {round(0.27 * $dbu)}]
+    set moved 0
+    set area 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || ![$inst isPlaced] || [$master getWidth] > 2 * $dbu} continue
+      set box [$inst getBBox]
+      if {[$box xMin] >= $tile_x && [$box xMax] <= $tile_x + $tile
+          && [$box yMin] >= $tile_y && [$box yMax] <= $tile_y + $tile} continue
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$tile_x + $moved % 50 * $step_x}] [expr {$tile_y + $moved / 50 % 60 * $step_y}]
+      incr moved
+      incr area [expr {[$master getWidth] * [$master getHeight]}]
+      if {$area >= $goal} break
+    }
+    if {$area < $goal} {
+      error "too few cells to fill a tile"
+    }
+    puts [format "fault: %d cells (%.1f um2) moved" $moved [expr {$area / double($dbu) / $dbu}]]
+    puts [format "fault: dense tile at %.1f, %.1f um" [expr {$tile_x / double($dbu)}] [expr {$tile_y / double($dbu)}]]
   }
   clock_open {
     # The clock port cut from its tree
