@@ -544,13 +544,25 @@ stable for at least two cycles of the receiving clock before the synchronized re
 
 The engine builds its own clock tree from SLVT buffers. Its SRAM clock pins are taken off the net before the
 tree is built, and each then gets a buffer of its own beside the pin, driven from the nearest leaf buffer's
-input, so that the memories are clocked with the registers rather than by a tree of their own. The top
-balances its tree to the eight engine clock pins using the insertion delay that the engine's timing views give
-(about 275 ps at the slow corner), and each clock mux is sized up to the strongest SLVT variant of its gate
-before the tree is built. The tree command's latency balancing has left a clock gate's clock pin
-unconnected at the top (one or two of the steering table's entries in each build of 2026-12-24 and 25), so
-the clock-tree stage records every clock pin before the tree and hangs any pin that the tree left open on the
-nearest leaf of the clock gates' tree of its net, through a buffer of its own.
+input, so that the memories are clocked with the registers rather than by a tree of their own. Each clock mux
+at the top is sized up to the strongest SLVT variant of its gate before the tree is built. The tree command's
+latency balancing has left a clock gate's clock pin unconnected at the top (one or two of the steering table's
+entries in each build of 2026-12-24 and 25), so the clock-tree stage records every clock pin before the tree
+and hangs any pin that the tree left open on the nearest leaf of the clock gates' tree of its net, through a
+buffer of its own.
+
+At the top, the tree command alone spread the core clock's arrival at the flops over 931 to 1,094 ps at the
+slow corner (tree of 2026-12-25 04:45). The steering table's gated entries came out earliest, because the
+command starts the clock gates' part of the tree earlier than their own subtrees need, and leaves in the west
+strip around y = 170 um came out latest. So the top's clock-tree stage balances the tree it gets before any
+timing repair. It walks the tree from the clock mux and delays every subtree whose flops all arrive more than
+50 ps before the latest flop, at the subtree's highest input, with a chain of LVT buffers (BUFx2), and repeats
+until every flop and latch of the core clock lies within 50 ps of the latest. The target for the top's
+core-clock flops is a spread of at most 60 ps at the slow corner, which our clock check holds. Then each
+engine's clock pin gets a chain of its own, so that the middle of the engine's clock-tree arcs (its timing
+view's `min_clock_tree_path` and `max_clock_tree_path` on `clk`, 205.4 and 272.0 ps at the slow corner) lands
+on the top flops' mean arrival. An engine's registers then see the clock within about 33 ps of the top's mean,
+so paths into and out of the engine see the same clock as paths inside the top.
 
 Resets
 ~~~~~~
@@ -744,15 +756,16 @@ engine and the spine must all fit below the notch. With heights in whole rows of
      - 23.2
    * - west strip, east strip
      - 51.0, 12.2
-     - 51.0, 12.2
+     - 70.4, 12.2
    * - channels
      - 8.4
-     - 8.6
+     - 4.3
 
-The top's floorplan has so far been run only with a stand-in abstract of the estimated engine size, which gave
-the first column. The second column is the same arithmetic for the engine of the trial synthesis. In both,
-the width across the south row is not binding: five engines, four channels of 2.16 um and the two strips need
-less than 3 x H/2, so the channels take the room that is left, up to the limit of 12 um.
+The first column was the floorplan's first run, with a stand-in abstract of the estimated engine size and a
+west strip of 51 um. The second column is the floorplan of the signed-off engine (floorplan stage of
+2026-12-25, report `2_2_columns`). In both, the width across the south row is not binding: five engines, four
+channels of 2.16 um and the two strips need less than 3 x H/2. The west strip takes 70 um for the hub's room
+(see Strips and channels), and the channels take what is left, up to the limit of 12 um.
 
 .. code-block:: text
 
@@ -783,6 +796,11 @@ about 375 match and event nets of the five south engines. The 11 um spine offers
 router's layer adjustment) for the ingress and configuration broadcasts and the read chain's 64 wires for each
 row. Every channel between engines, and the
 spine, is at most 12 um wide.
+
+The west strip is 70 um wide, so the channels between the south row's engines narrow to about 4.5 um, above
+the 2.16 um minimum. At 50 um the hub's densest 20 um tile held 89% of its free row area after the clock tree's
+repair. After repair, every 20 um x 20 um tile of the top may hold at most 70% of its free row area in standard
+cells, which our density check holds.
 
 Boundary timing budget
 ~~~~~~~~~~~~~~~~~~~~~~
