@@ -76,6 +76,9 @@ CLUSTER_PLACE_PORT_BUFFER := BUFx4_ASAP7_75t_L
 CLUSTER_PLACE_BROADCAST_PINS := in_* cfg_*
 CLUSTER_PLACE_SPINE_STAGE_WIDTH := 20
 CLUSTER_PLACE_SPINE_STAGE_HEIGHT := 40
+CLUSTER_PLACE_SPINE_REPEATER := BUFx4_ASAP7_75t_L
+CLUSTER_PLACE_SPINE_REPEATER_WIDTH := 20
+CLUSTER_PLACE_SPINE_EDGE_ROWS := 6
 CLUSTER_PLACE_HUB_CELLS := u_ingress.* u_hub.*
 CLUSTER_PLACE_SOUTHWEST_CELLS := u_merger.* u_regs.* u_apb_front.*
 CLUSTER_PLACE_MAX_DISPLACEMENT := 100
@@ -113,7 +116,7 @@ $(CL)/2_floorplan.odb: $(CL)/2_5_scan.odb
 
 $(eval $(call cluster_stage,3_1_global,$(CL)/2_floorplan.odb,flow/cluster/global_place.tcl,CLUSTER_PLACE_ CLUSTER_FLOOR_))
 $(eval $(call cluster_stage,3_2_chains,$(CL)/3_1_global.odb,flow/cluster/scan_chains.tcl,CLUSTER_SCAN_,$(CLUSTER_SCAN_ENGINE_REPORT)))
-$(eval $(call cluster_stage,3_2_resize,$(CL)/3_2_chains.odb,flow/cluster/resize.tcl,CLUSTER_PLACE_))
+$(eval $(call cluster_stage,3_2_resize,$(CL)/3_2_chains.odb,flow/cluster/resize.tcl,CLUSTER_PLACE_,flow/cluster/spine_repeaters.tcl))
 $(eval $(call cluster_stage,3_3_detail,$(CL)/3_2_resize.odb,flow/cluster/detail_place.tcl,CLUSTER_PLACE_))
 
 # The placement's database is that of its last step.

@@ -91,6 +91,7 @@ set west_strip [expr {$west_edge - round($::env(FLOOR_HALO) * $dbu)}]
 set core [$block getCoreArea]
 
 set stages [dict create]
+set broadcast_nets {}
 foreach inst $engines {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
@@ -124,6 +125,7 @@ foreach inst $engines {
       error "broadcast net [$net getName] is not driven by a register"
     }
     lappend cells $driver
+    lappend broadcast_nets [$net getName]
     # A stage is known by the engine column where its bits first land.
     set column_x $west_edge
     foreach other $engines {
@@ -261,7 +263,16 @@ puts [format "hub: %d, held in the west strip from %.3f to %.3f um" [llength $hu
 puts [format "merger and registers: %d, held in the west strip below %.3f um" [llength $southwest] \
   [expr {$ingress_low / $dbu}]]
 
+# The broadcasts get their repeaters by plan in the resize stage, so the
+# placer's timing repair leaves them whole.
+set broadcast_nets [lsort -unique $broadcast_nets]
+foreach name $broadcast_nets {
+  set_dont_touch [sta::find_net $name]
+}
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+foreach name $broadcast_nets {
+  unset_dont_touch [sta::find_net $name]
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
