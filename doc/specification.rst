@@ -19,7 +19,7 @@ are placed, and how its main sizes and margins follow from the requirements.
      skid register -> steering table -> hub         merger |   APB front end (pclk)
                                          |            ^            |
                                          |            |      register block
-                                  spine, one repeater |            |
+                                  spine, two stages   |            |
                                          |            |            |
               +--------------------------+------------+------------+
               |  in_, cfg_               match_, evt_              |
@@ -855,10 +855,14 @@ The spine runs from the west strip to the east end of the south row, about 555 u
 west end, held from 51.4 to 111.4 um, the global route of 2026-12-25 06:23 missed setup at the slow corner by
 450.7 ps (`cfg_write_data[35]` into `u_engine_4`) and 344.7 ps (`in_data[18]` into `u_engine_4`), and that
 window also stood over the pins of engines 0 and 5, which start at about 71 um, so some bits ran west and
-back east where the route overflowed. The broadcasts therefore take two segments. The first stage stands in
-the west strip (x below 51 um), west of every engine pin, and its segment runs east past the pins of columns
-0 and 1 to the second stage, just west of column 2 (x about 290 to 310 um), about 250 um. The second stage's
-segment runs from there past the pins of columns 2 to 4, whose far end lies at about 650 um, so about 350 um.
+back east where the route overflowed. The broadcasts therefore take two segments. The first stage stands at the east edge of
+the west strip (x 49 to 69 um), west of every engine pin, and its segment runs east past the pins of columns
+0 and 1 to the second stage, just west of column 2's first pin (x 320 to 340 um), about 270 um. The second
+stage's segment runs from there past the pins of columns 2 to 4, whose far end lies at about 690 um, so about
+350 um. Each bit of a segment has one repeater before every engine column after the first that it serves,
+placed by the flow in the spine's middle rows, in the order of the pins (flow/cluster/spine_repeaters.tcl),
+so that the rows beside the pins stay free for reaching them. Left to timing repair, these nets became trees
+of two-sink repeaters in the spine's lowest rows, where every global route of the top first overflowed.
 A single stage halfway would also have halved the run, but each bit would then take two tracks west of it
 (one in from the hub and one back out to the western engines), which the spine cannot carry. With the
 western engines on the first stage and the eastern ones on the second, every bit keeps one track. The input
