@@ -44,6 +44,7 @@
       "+test=reload",
       "+test=stalls",
       "+test=resets",
+      "+test=spine",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

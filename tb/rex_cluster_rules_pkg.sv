@@ -86,6 +86,23 @@ package rex_cluster_rules_pkg;
     rules.push_back(map_entry(1'b1, "b", variant ? 32'h4141_4141 : all_lanes(1)));
   endfunction
 
+  // Spine cases: "a" and "b" in either place, with a record on three steps of four. START (state 0) and
+  // S2 (state 2) swap on "aa", so a record shows whether its step started from the start state; a
+  // second byte "b" hops to S1 (state 1), and a pad step hops there and ends without a transition.
+  function automatic void spine_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    rules.push_back(state_entry(11'd0, bank_word(label(1, 1), 11'd2, 2'd0, label(2, 1), 11'd0, 2'd1, 1'b1,
+                                                 11'd1)));
+    rules.push_back(state_entry(11'd2, bank_word(label(1, 1), 11'd0, 2'd2, label(2, 1), 11'd2, 2'd0, 1'b1,
+                                                 11'd1)));
+    rules.push_back(state_entry(11'd1, bank_word(label(1, 2), 11'd2, 2'd2, label(2, 2), 11'd0, 2'd3, 1'b0,
+                                                 11'd0)));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b1, "b", all_lanes(2)));
+  endfunction
+
   // Crowded bank: ten hop targets D0-D9, all in bank 0, more than the eight-word cache can hold.
   // X(m) in banks 1-7 falls back to D(m), and D(i) leads on to X(2i) or X(2i+1) mod 10.
   function automatic bit [10:0] crowded_x(int m);

@@ -179,6 +179,22 @@ module rex_cluster_tb;
   int       probe_context = 0;
   longint   probe_cycles[$];
 
+  // Beats and records of engines whose enable is being changed. A beat accepted before the CONTROL
+  // write's pready may go either way, so the model takes these beats only once the BEATS counters show
+  // where the change fell.
+  typedef struct {
+    beat_t  beat;
+    longint at;
+  } held_beat_t;
+
+  bit [7:0]   held_engines = '0;
+  held_beat_t held_beats[ENGINES][$];
+  bit [63:0]  held_records[ENGINES][$];
+
+  // Engine of the last accepted beat, for resets timed from a beat
+  event       beat_taken;
+  int         taken_engine = -1;
+
   function automatic bit next_ready();
     case (ready_mode)
       READY_ALWAYS: return 1'b1;
@@ -204,9 +220,22 @@ module rex_cluster_tb;
     accepted_beats++;
     accepted_bytes += $countones(beat.keep);
     tag_accept_cycle[beat.tag] = cycle;
+    taken_engine = entry[STEER_MAPPED] && entry[13:8] < FLOWS ? e : -1;
+    ->beat_taken;
     if (entry[STEER_MAPPED] && entry[13:8] < FLOWS) used_engines[e] = 1'b1;
     if (entry[STEER_MAPPED] && entry[13:8] < FLOWS && engine_first_cycle[e] < 0) engine_first_cycle[e] = cycle;
-    if (delivered(beat.tag) && (beat.keep != 0 || beat.last)) flow_bytes[e][entry[13:8]] += $countones(beat.keep);
+    if (entry[STEER_MAPPED] && entry[13:8] < FLOWS && held_engines[e]) begin
+      held_beats[e].push_back('{beat: beat, at: cycle});
+      return;
+    end
+    model_beat(beat);
+  endfunction
+
+  function automatic void model_beat(beat_t beat);
+    bit [31:0] entry;
+    entry = model.steer[beat.tag];
+    if (delivered(beat.tag) && (beat.keep != 0 || beat.last))
+      flow_bytes[entry[18:16]][entry[13:8]] += $countones(beat.keep);
     model.beat(beat.tag, beat.data, beat.keep, beat.last);
     if (model.unknown_reads > 0) begin
       fail({"bench fault: ", model.last_problem});
@@ -220,11 +249,15 @@ module rex_cluster_tb;
     int c;
     longint gap;
 
+    e = record[63:61];
+    c = record[RECORD_CONTEXT +: 6];
+    if (held_engines[e]) begin
+      held_records[e].push_back(record);
+      return;
+    end
     problem = model.take_record(record);
     if (problem != "") fail(problem);
     records_seen++;
-    e = record[63:61];
-    c = record[RECORD_CONTEXT +: 6];
     if (c >= FLOWS) return;
     engine_last_record_cycle[e] = cycle;
     if (probe_on && e == 0 && c == probe_context) probe_cycles.push_back(cycle);
@@ -496,6 +529,7 @@ module rex_cluster_tb;
 
   event      apb_setup;
   longint    apb_setup_cycle = 0;
+  longint    apb_ready_cycle = 0;
   realtime   apb_release_time = -1.0;
   int        apb_last_length = 0;
   bit [31:0] shadow_wdata_lo = '0;
@@ -573,6 +607,7 @@ module rex_cluster_tb;
       end
     end
     apb_last_length = waited + 1;
+    apb_ready_cycle = cycle;
     apb_read_result = apb_prdata;
     apb_result = apb_pslverr === 1'b1 ? APB_ERROR : APB_OK;
     @(negedge pclk);
@@ -1716,6 +1751,234 @@ module rex_cluster_tb;
     finish_run();
   endtask
 
+  //--------------------------------------------------------------------------------------------------
+  // Spine stages
+
+  // Engines 4 (south row) and 7 (north row) are the farthest from the hub, and 5 is one of those next to
+  // it. Their beats take turns, one a cycle, so that the three BEATS counters together place an enable
+  // change between two accepted beats.
+  int       spine_engines[3] = '{4, 7, 5};
+  bit [7:0] spine_mask = 8'hB0;
+  bit       spine_covered[2][ENGINES][7];
+  int       spine_idle_accesses = 0;
+  int       spine_busy_accesses = 0;
+  bit [15:0] spine_refused[$];
+
+  // Short beats, the spine engines in turn and four contexts each; empty beats carry TLAST
+  task automatic queue_spine_stream(int beats);
+    for (int i = 0; i < beats; i++) begin
+      string text;
+      int count;
+      count = $urandom_range(0, 3);
+      text = "";
+      for (int j = 0; j < count; j++) text = {text, $urandom_range(0, 1) ? "a" : "b"};
+      send(tag_of(spine_engines[i % 3], (i / 3) % 4), text, count == 0 || $urandom_range(0, 3) == 0);
+    end
+  endtask
+
+  // Where the held beats went. The hub takes beats in order, so one enable change splits each engine's
+  // held beats into those under the old setting and those under the new one, at the same cycle for every
+  // engine. Beats accepted after the write's pready follow the new setting.
+  task automatic settle_held(bit [7:0] new_control, longint ready);
+    bit [31:0] value;
+    int split[ENGINES];
+    int delivered_count;
+    int beats;
+    longint last_old;
+    longint first_new;
+    bit seen[longint];
+    bit whole;
+    int direction;
+
+    wait_source_empty();
+    repeat (10) @(posedge clk);
+    last_old = -1;
+    first_new = 64'h7FFF_FFFF_FFFF_FFFF;
+    direction = new_control & held_engines ? 1 : 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!held_engines[e]) continue;
+      apb_read(counter_address(e, COUNTER_BEATS), value);
+      beats = held_beats[e].size();
+      delivered_count = int'(value - model.counter[e][COUNTER_BEATS]);
+      if (delivered_count < 0 || delivered_count > beats) begin
+        fail($sformatf("engine %0d: BEATS grew by %0d over %0d held beats", e, delivered_count, beats));
+        delivered_count = delivered_count < 0 ? 0 : beats;
+      end
+      split[e] = new_control[e] ? beats - delivered_count : delivered_count;
+      foreach (held_beats[e][i]) begin
+        seen[held_beats[e][i].at] = 1'b1;
+        if (i < split[e] && held_beats[e][i].at > last_old) last_old = held_beats[e][i].at;
+        if (i >= split[e] && held_beats[e][i].at < first_new) first_new = held_beats[e][i].at;
+        if (i < split[e] && held_beats[e][i].at > ready)
+          fail($sformatf("engine %0d: beat accepted %0d cycles after the CONTROL write's pready took the old setting",
+                         e, held_beats[e][i].at - ready));
+      end
+    end
+    if (last_old >= first_new)
+      fail($sformatf("the enable change fell at different beats for different engines (old up to cycle %0d, new from %0d)",
+                     last_old, first_new));
+
+    // Offset of each beat under the old setting: cycles from its acceptance to that of the last such beat
+    whole = 1'b1;
+    for (longint at = first_new - 7; at <= first_new; at++) if (!seen.exists(at)) whole = 1'b0;
+    for (int e = 0; e < ENGINES && whole; e++) begin
+      if (!held_engines[e]) continue;
+      for (int i = 0; i < split[e]; i++)
+        if (first_new - 1 - held_beats[e][i].at < 7) spine_covered[direction][e][first_new - 1 - held_beats[e][i].at] = 1'b1;
+    end
+
+    // The model takes the beats in that order, and then the records that were held back
+    for (int e = 0; e < ENGINES; e++)
+      if (held_engines[e]) for (int i = 0; i < split[e]; i++) model_beat(held_beats[e][i].beat);
+    model.write_control(new_control);
+    used_engines |= new_control;
+    for (int e = 0; e < ENGINES; e++)
+      if (held_engines[e]) for (int i = split[e]; i < held_beats[e].size(); i++) model_beat(held_beats[e][i].beat);
+    held_engines = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      foreach (held_records[e][i]) take_record(held_records[e][i]);
+      held_records[e].delete();
+      held_beats[e].delete();
+    end
+  endtask
+
+  // One enable change of the spine engines while their beats stream in. A table access to engine 4 or 7
+  // follows at once: refused while the engine is enabled, and carried out only once it is idle. With
+  // m_axis held and more records than the merger takes, the engine is still busy when the access arrives.
+  // The stream starts at a distance from the pclk edges that differs from trial to trial, so that the
+  // change falls next to each engine's beats in turn.
+  task automatic spine_toggle(int trial, bit enable, bit hold);
+    bit [7:0] new_control;
+    int target;
+    int table_number;
+    int index;
+    bit [31:0] unused;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [63:0] expected;
+    int write_result;
+    int read_result;
+    longint ready;
+
+    new_control = enable ? model.control | spine_mask : model.control & ~spine_mask;
+    target = trial % 2 == 0 ? 4 : 7;
+    table_number = trial % 3 == 2 ? (trial % 2 == 1 ? TABLE_MAP_SECOND : TABLE_MAP_FIRST) : trial % 8;
+    index = table_number < 8 ? 8'h80 + trial : 8'hC0 + trial;
+
+    // Address and data go first, so that only TABLE_WRITE remains after the change
+    write_table_addr(target, table_number, index);
+    shadow_wdata_lo = $urandom;
+    apb_write(REG_TABLE_WDATA_LO, shadow_wdata_lo);
+    if (table_number < 8) begin
+      shadow_wdata_hi = $urandom;
+      apb_write(REG_TABLE_WDATA_HI, shadow_wdata_hi);
+    end
+    wait_records(3000, "spine beats before an enable change");
+
+    held_engines = spine_mask;
+    if (hold) begin
+      ready_mode = READY_LOW;
+      for (int i = 0; i < 3; i++) send(tag_of(target, 5), "babababababababa", 1'b0);
+    end
+    repeat (trial / 2) @(posedge clk);
+    queue_spine_stream(100);
+    apb_write(REG_CONTROL, {24'h0, new_control});
+    ready = apb_ready_cycle;
+
+    apb_access(1'b1, REG_TABLE_WRITE, $urandom, unused, write_result);
+    apb_access(1'b0, REG_TABLE_RDATA_LO, 32'h0, low, read_result);
+    high = '0;
+    if (read_result == APB_OK && table_number < 8) apb_read(REG_TABLE_RDATA_HI, high);
+    ready_mode = READY_ALWAYS;
+    if (hold && write_result != APB_ERROR) fail($sformatf("engine %0d took a table write while it held records", target));
+    if (enable) begin
+      if (write_result != APB_ERROR) fail($sformatf("table write to engine %0d just after its enable: no PSLVERR", target));
+      if (read_result != APB_ERROR || low !== 32'h0)
+        fail($sformatf("table read from engine %0d just after its enable: result %0d, data %08x", target, read_result, low));
+      spine_refused.push_back({target[3:0], table_number[3:0], index[7:0]});
+    end else begin
+      if (write_result == APB_OK) begin
+        model.write_table(target, table_number, index, table_number < 8 ? {shadow_wdata_hi, shadow_wdata_lo}
+                                                                        : {32'h0, shadow_wdata_lo});
+        spine_idle_accesses++;
+      end else begin
+        spine_busy_accesses++;
+      end
+      if (write_result == APB_ABANDONED || read_result == APB_ABANDONED) fail("table access abandoned");
+      if (read_result == APB_OK) begin
+        expected = model.read_table(target, table_number, index);
+        if ((({high, low} ^ expected) & 64'h3FFF_FFFF_FFFF_FFFF) != 0)
+          fail($sformatf("engine %0d table %0d index %0d reads %016x just after its disable, expected %016x", target,
+                         table_number, index, {high, low}, expected));
+      end else begin
+        if (low !== 32'h0) fail($sformatf("refused table read gave %08x", low));
+        if (write_result == APB_OK) fail($sformatf("engine %0d took a table write but refused the read after it", target));
+      end
+    end
+    settle_held(new_control, ready);
+  endtask
+
+  // Beats, enables, table accesses and resets on their way to the farthest engines of both rows
+  task automatic run_spine();
+    start_run("spine stages");
+    spine_rules(rules);
+    load_rules(rules, spine_mask);
+    for (int i = 0; i < 2; i++)
+      for (int c = 1; c < 4; c++)
+        write_steer(tag_of(spine_engines[i], c), {1'b1, 12'h0, 3'(spine_engines[i]), 2'b00, 6'(c), 6'h0, 2'(c)});
+    write_control(spine_mask);
+    foreach (spine_covered[d, e, k]) spine_covered[d][e][k] = 1'b0;
+
+    // Enable changes in turn, each at its own distance from the stream's start, and then two with the
+    // records held back
+    for (int trial = 0; trial < 18; trial++) spine_toggle(trial, trial % 2 == 1, trial >= 14);
+    $display("  table access just after a disable: engine idle %0d times, still busy %0d times", spine_idle_accesses,
+             spine_busy_accesses);
+    for (int d = 0; d < 2; d++) begin
+      foreach (spine_engines[i]) begin
+        string offsets;
+        int e;
+        e = spine_engines[i];
+        offsets = "";
+        for (int k = 0; k < 7; k++) if (spine_covered[d][e][k]) offsets = {offsets, $sformatf(" %0d", k)};
+        $display("  engine %0d %s with beats in flight at offsets%s", e, d ? "enabled" : "disabled", offsets);
+        for (int k = 0; k < 7; k++)
+          if (!spine_covered[d][e][k] && i < 2)
+            fail($sformatf("engine %0d never %s with a beat accepted %0d cycles before", e, d ? "enabled" : "disabled", k));
+      end
+    end
+
+    // The refused writes changed nothing
+    wait_records(3000, "spine beats");
+    write_control(8'h00);
+    wait_idle(4, 3000);
+    wait_idle(7, 3000);
+    foreach (spine_refused[i]) check_table_word(spine_refused[i][15:12], spine_refused[i][11:8], spine_refused[i][7:0]);
+    write_control(spine_mask);
+
+    // A core reset 0 to 6 cycles after a beat for engine 4, with beats of every spine engine behind it
+    for (int k = 0; k < 7; k++) begin
+      queue_spine_stream(60);
+      repeat (20) @(posedge clk);
+      do @(beat_taken); while (taken_engine != 4);
+      repeat (k) @(posedge clk);
+      #(0.3 * period_ns);
+      avoid_edges();
+      rst_n = 1'b0;
+      source_queue.delete();
+      #(RESET_NS);
+      avoid_edges();
+      rst_n = 1'b1;
+      wait_source_empty();
+      repeat (20) @(posedge clk);
+      check_status();
+      write_control(spine_mask);
+      queue_spine_stream(45);
+      wait_records(3000, $sformatf("spine beats after a reset %0d cycles behind a beat", k));
+    end
+    finish_run();
+  endtask
+
   // Each reset alone and both together, at the minimum length, asserted in every cycle of a transfer
   task automatic run_resets();
     int transfer_cycles;
@@ -1906,6 +2169,7 @@ module rex_cluster_tb;
       "stalls": run_stalls();
       "random": run_random();
       "resets": run_resets();
+      "spine": run_spine();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

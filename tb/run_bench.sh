@@ -45,6 +45,7 @@ done <<RUNS
 +test=reload
 +test=stalls
 +test=resets
++test=spine
 +test=random +seed=1
 +test=random +seed=2
 
