@@ -323,6 +323,41 @@ module rex_cluster_tb;
     if (checks_armed && !presetn && apb_pready !== 1'b0) fail("apb_pready not low in APB reset");
   end
 
+`ifdef REX_BENCH_PROBES
+  //--------------------------------------------------------------------------------------------------
+  // Probes inside the design, built by tb/run_bench.sh only, because sign-off's bench keeps to the ports
+
+  // Steering false path. The SDC takes the paths from steer_index to the hub's decision registers out of
+  // setup timing: those registers load only while beat_ready is high, and a steering read holds
+  // beat_ready low in every cycle in which the lookup takes steer_index instead of the beat's tag. So in
+  // every cycle the lookup index must be the beat's tag, or steer_index with beat_ready low.
+  longint steer_read_cycles = 0;
+  longint steer_read_same = 0;
+  longint steer_read_other = 0;
+
+  always @(negedge clk) begin
+    if (checks_armed) begin
+      if (dut.u_hub.lookup_index !== (dut.u_hub.steer_read ? dut.u_hub.steer_index : dut.u_hub.beat_tag))
+        fail("steering false path: the lookup index is neither the beat's tag nor, in a steering read, steer_index");
+      if (dut.u_hub.steer_read === 1'b1) begin
+        steer_read_cycles++;
+        if (dut.u_hub.beat_valid === 1'b1 && dut.u_hub.beat_tag == dut.u_hub.steer_index) steer_read_same++;
+        if (dut.u_hub.beat_valid === 1'b1 && dut.u_hub.beat_tag != dut.u_hub.steer_index) steer_read_other++;
+        if (dut.u_hub.beat_ready !== 1'b0)
+          fail($sformatf("steering false path: the decision registers load while the lookup takes steer_index %0d",
+                         dut.u_hub.steer_index));
+      end
+    end
+  end
+
+  function automatic void probe_report();
+    $display("  steering reads: %0d cycles, %0d with a beat of the tag read waiting, %0d with another tag's",
+             steer_read_cycles, steer_read_same, steer_read_other);
+    if (steer_read_same == 0 || steer_read_other == 0)
+      fail("steering false path: the run made no steering read with beats of the tag read and of other tags waiting");
+  endfunction
+`endif
+
   //--------------------------------------------------------------------------------------------------
   // Traffic generator
 
@@ -810,10 +845,45 @@ module rex_cluster_tb;
     end
   endtask
 
+  // Steering reads while beats wait at the hub, first beats of the tag that is read and then beats of
+  // other tags. Beats of an unmapped tag or a disabled engine leave the hub one a cycle; a mapped tag of
+  // an enabled engine gets empty TLAST beats, which wait for credits and read no table.
+  task automatic steer_reads_in_traffic();
+    int fillers[$];
+    int mapped;
+    bit [31:0] entry;
+
+    mapped = -1;
+    for (int t = 255; t >= 0; t--) begin
+      entry = model.steer[t];
+      if (!entry[STEER_MAPPED] || entry[13:8] >= FLOWS || !model.control[entry[18:16]]) fillers.push_back(t);
+      else if (mapped < 0) mapped = t;
+    end
+    if (fillers.size() < 2) begin
+      fail("bench fault: no two tags whose beats the hub drops");
+      return;
+    end
+    for (int read = 0; read < 3; read++) begin
+      int tag;
+      tag = read == 1 && mapped >= 0 ? mapped : fillers[0];
+      for (int i = 0; i < 150; i++) begin
+        if (read == 2) send(fillers[1 + i % (fillers.size() - 1)], "0123456789abcdef", 1'b0);
+        else if (tag == mapped) send(tag, "", 1'b1);
+        else send(tag, "0123456789abcdef", i % 2 == 1);
+      end
+      repeat (4) @(posedge clk);
+      apb_read_expect(steer_address(tag), model.steer[tag], $sformatf("STEER %0d with beats waiting", tag));
+      source_queue.delete();
+      wait_source_empty();
+    end
+  endtask
+
   // Drain the traffic, then compare every counter and STATUS with the model
   task automatic finish_run(int limit_cycles = 10000);
     traffic_on = 1'b0;
     ready_mode = READY_ALWAYS;
+    wait_source_empty();
+    steer_reads_in_traffic();
     wait_records(limit_cycles, "end of run");
     repeat (20) @(posedge clk);
     check_counters();
@@ -2173,6 +2243,9 @@ module rex_cluster_tb;
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
+`ifdef REX_BENCH_PROBES
+    probe_report();
+`endif
     $display("%0d records checked, %0d lost to core resets, %0d beats taken, %0d cycles", model.records_checked,
              model.records_lost, accepted_beats, cycle);
     if (failures == 0) begin

@@ -7,8 +7,9 @@ threads=${THREADS:-2}
 mkdir -p "$build"
 
 if [ "${SKIP_BUILD:-0}" != 1 ]; then
-  # Same build options as the sign-off bench check (-O1, random initial values)
-  verilator --cc --main --exe --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  # Build options of the sign-off bench check (-O1, random initial values), and the probes inside the
+  # design, which sign-off leaves out because its bench keeps to the ports
+  verilator --cc --main --exe --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+REX_BENCH_PROBES \
     --x-initial unique --x-assign unique --Mdir "$build" --top-module rex_cluster_tb -o rex_cluster_tb \
     rtl/rex_pkg.sv rtl/lib/*.sv rtl/engine/*.sv rtl/top/*.sv tb/macros/*.v model/*.sv tb/*.sv \
     > "$build/build.log" 2>&1 &&
