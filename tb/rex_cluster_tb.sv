@@ -350,7 +350,78 @@ module rex_cluster_tb;
     end
   end
 
+  // Step intervals of every engine
+  `define REX_STEP_MONITOR(N) \
+    rex_step_monitor u_step_monitor_``N ( \
+      .clk          (clk), \
+      .armed        (checks_armed && rst_n), \
+      .engine       (N), \
+      .run          (dut.u_engine_``N.run), \
+      .room         (dut.u_engine_``N.match_room), \
+      .issue        ({dut.u_engine_``N.g_port[1].u_port.issue_new, dut.u_engine_``N.g_port[0].u_port.issue_new}), \
+      .issue_slot   ({dut.u_engine_``N.g_port[1].u_port.slot, dut.u_engine_``N.g_port[0].u_port.slot}), \
+      .read_busy    ({dut.u_engine_``N.g_port[1].u_port.read_busy, dut.u_engine_``N.g_port[0].u_port.read_busy}), \
+      .read_pair    ({dut.u_engine_``N.g_port[1].u_port.read_pair, dut.u_engine_``N.g_port[0].u_port.read_pair}), \
+      .active       ({dut.u_engine_``N.g_port[1].u_port.active_q, dut.u_engine_``N.g_port[0].u_port.active_q}), \
+      .lost         (dut.u_engine_``N.bank_lost), \
+      .slot_valid   (dut.u_engine_``N.slot_valid), \
+      .slot_loading (dut.u_engine_``N.slot_loading), \
+      .slot_leaving (dut.u_engine_``N.slot_leaving), \
+      .slot_flow    (dut.u_engine_``N.slot_flow), \
+      .label_ready  (dut.u_engine_``N.slot_label_ready), \
+      .reserved     ({dut.u_engine_``N.g_slot[7].u_slot.reserved_q, dut.u_engine_``N.g_slot[6].u_slot.reserved_q, \
+                      dut.u_engine_``N.g_slot[5].u_slot.reserved_q, dut.u_engine_``N.g_slot[4].u_slot.reserved_q, \
+                      dut.u_engine_``N.g_slot[3].u_slot.reserved_q, dut.u_engine_``N.g_slot[2].u_slot.reserved_q, \
+                      dut.u_engine_``N.g_slot[1].u_slot.reserved_q, dut.u_engine_``N.g_slot[0].u_slot.reserved_q}) \
+    );
+
+  `REX_STEP_MONITOR(0)
+  `REX_STEP_MONITOR(1)
+  `REX_STEP_MONITOR(2)
+  `REX_STEP_MONITOR(3)
+  `REX_STEP_MONITOR(4)
+  `REX_STEP_MONITOR(5)
+  `REX_STEP_MONITOR(6)
+  `REX_STEP_MONITOR(7)
+
+  `define REX_STEP_TOTALS(N) \
+    if (u_step_monitor_``N.worst > worst) worst = u_step_monitor_``N.worst; \
+    if (u_step_monitor_``N.worst_contended > worst_contended) worst_contended = u_step_monitor_``N.worst_contended; \
+    checked += u_step_monitor_``N.checked; \
+    shared += u_step_monitor_``N.shared; \
+    contended += u_step_monitor_``N.contended; \
+    held += u_step_monitor_``N.held; \
+    violations += u_step_monitor_``N.violations;
+
   function automatic void probe_report();
+    int worst;
+    int worst_contended;
+    longint checked;
+    longint shared;
+    longint contended;
+    longint held;
+    int violations;
+
+    worst = 0;
+    worst_contended = 0;
+    checked = 0;
+    shared = 0;
+    contended = 0;
+    held = 0;
+    violations = 0;
+    `REX_STEP_TOTALS(0)
+    `REX_STEP_TOTALS(1)
+    `REX_STEP_TOTALS(2)
+    `REX_STEP_TOTALS(3)
+    `REX_STEP_TOTALS(4)
+    `REX_STEP_TOTALS(5)
+    `REX_STEP_TOTALS(6)
+    `REX_STEP_TOTALS(7)
+    failures += violations;
+    $display("  step intervals: %0d checked (%0d with both pairs of the port stepping), worst %0d cycles; %0d after bank contention (worst %0d), %0d held by a full match path or a drain",
+             checked, shared, worst, contended, worst_contended, held);
+    $display("FIGURE step_interval_worst %0d", worst);
+
     $display("  steering reads: %0d cycles, %0d with a beat of the tag read waiting, %0d with another tag's",
              steer_read_cycles, steer_read_same, steer_read_other);
     if (steer_read_same == 0 || steer_read_other == 0)
