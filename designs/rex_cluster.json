@@ -43,6 +43,9 @@
       "tb/*.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases/hop_runs"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=seven_flows",

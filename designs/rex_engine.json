@@ -33,6 +33,9 @@
       "tb/*.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases/hop_runs"
+    ],
     "instance": "dut.u_engine_0",
     "plusargs": [
       "+test=workload",

@@ -149,6 +149,27 @@ package rex_cluster_rules_pkg;
     rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
   endfunction
 
+  // The hop-run table with its ten states numbered as given (P0-P7, Y1, Y2), as the committed cases of
+  // tests/cases/hop_runs hold it
+  function automatic void hop_run_numbered(ref table_entry_t rules[$], input bit [10:0] state[10]);
+    rules.delete();
+    rules.push_back(state_entry(state[0], bank_word(label(1, 1), state[1], 2'd0, label(2, 1), state[8], 2'd0,
+                                                    1'b0, 11'd0)));
+    for (int i = 1; i < 8; i++) begin
+      rules.push_back(state_entry(state[i], bank_word(label(1, 1), state[(i + 1) % 8], 2'd0,
+                                                      label(4, 1), state[(i + 1) % 8], 2'd1, 1'b1, state[0])));
+    end
+    rules.push_back(state_entry(state[8], bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1, state[9])));
+    rules.push_back(state_entry(state[9], bank_word(label(5, 1), state[0], 2'd2, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                    state[0])));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b0, "d", all_lanes(4)));
+    rules.push_back(map_entry(1'b0, "z", all_lanes(5)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+    rules.push_back(start_entry(0, state[0]));
+  endfunction
+
   // Two hops a step that miss the cache: five chains A(k) -> B(k) -> C(k), and C(k) matches "h" into
   // A(k+1). The ten hop targets rotate, so the four recent-target entries never hold the next one.
   function automatic void hop_chain_rules(ref table_entry_t rules[$]);

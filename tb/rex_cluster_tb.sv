@@ -393,6 +393,29 @@ module rex_cluster_tb;
     held += u_step_monitor_``N.held; \
     violations += u_step_monitor_``N.violations;
 
+  `define REX_STEP_PART(N) \
+    if (u_step_monitor_``N.part_worst > worst) worst = u_step_monitor_``N.part_worst; \
+    checked += u_step_monitor_``N.part_checked; \
+    u_step_monitor_``N.part_worst = 0; \
+    u_step_monitor_``N.part_checked = 0;
+
+  // Step intervals since the last call, printed unless the name is empty
+  function automatic void step_interval_part(string name);
+    int worst;
+    longint checked;
+    worst = 0;
+    checked = 0;
+    `REX_STEP_PART(0)
+    `REX_STEP_PART(1)
+    `REX_STEP_PART(2)
+    `REX_STEP_PART(3)
+    `REX_STEP_PART(4)
+    `REX_STEP_PART(5)
+    `REX_STEP_PART(6)
+    `REX_STEP_PART(7)
+    if (name != "") $display("  %s: %0d step intervals checked, worst %0d cycles", name, checked, worst);
+  endfunction
+
   function automatic void probe_report();
     int worst;
     int worst_contended;
@@ -1321,7 +1344,165 @@ module rex_cluster_tb;
     $display("FIGURE runs_steps_per_cycle %0.3f", rate);
     if (rate < 0.85) fail($sformatf("%0.3f steps per cycle with hops in runs, below 0.85", rate));
     cache_cases();
+    hop_case_files();
     finish_run();
+  endtask
+
+  // Steering entries of one engine's tags back to their reset values
+  task automatic restore_steering(int e);
+    for (int c = 0; c < TAGGED_FLOWS; c++)
+      if (model.steer[tag_of(e, c)] != steer_reset_value(tag_of(e, c))) write_steer(tag_of(e, c), steer_reset_value(tag_of(e, c)));
+  endtask
+
+  // Hops in runs on engine 0 with the given table and one message per flow, timed from the first beat to
+  // the last record and held to 0.85 steps per cycle
+  task automatic hop_case(string name, table_entry_t case_rules[$], string messages[FLOWS]);
+    table_entry_t fresh[$];
+    bit [31:0] steps_before;
+    longint elapsed;
+    real rate;
+    int longest;
+
+    if (model.control[0]) begin
+      write_control(model.control & 8'hFE);
+      wait_idle(0, 5000);
+    end
+    restore_steering(0);
+
+    // Words that the engine already holds are not written again
+    foreach (case_rules[i])
+      if (!model.table_known(0, case_rules[i].table_number, case_rules[i].index) ||
+          model.read_table(0, case_rules[i].table_number, case_rules[i].index) != case_rules[i].data)
+        fresh.push_back(case_rules[i]);
+    load_rules(fresh, 8'h01);
+    write_control(model.control | 8'h01);
+
+    longest = 0;
+    foreach (messages[c]) if (messages[c].len() > longest) longest = messages[c].len();
+`ifdef REX_BENCH_PROBES
+    step_interval_part("");
+`endif
+    engine_first_cycle[0] = -1;
+    steps_before = model.counter[0][COUNTER_STEPS];
+    for (int position = 0; position < longest; position += 16) begin
+      for (int c = 0; c < FLOWS; c++) begin
+        if (position >= messages[c].len()) continue;
+        send(tag_of(0, c), messages[c].substr(position, position + 15 < messages[c].len() ? position + 15 : messages[c].len() - 1),
+             position + 16 >= messages[c].len());
+      end
+    end
+    wait_records(20000, name);
+    elapsed = engine_last_record_cycle[0] - engine_first_cycle[0];
+    rate = real'(model.counter[0][COUNTER_STEPS] - steps_before) / real'(elapsed);
+    $display("  %s: %0d steps, %0d flows, in %0d cycles", name, model.counter[0][COUNTER_STEPS] - steps_before, FLOWS,
+             elapsed);
+    $display("FIGURE runs_steps_per_cycle_%s %0.3f", name, rate);
+`ifdef REX_BENCH_PROBES
+    step_interval_part(name);
+`endif
+    if (rate < 0.85) fail($sformatf("%s: %0.3f steps per cycle with hops in runs, below 0.85", name, rate));
+  endtask
+
+  // The committed cases of tests/cases/hop_runs, one table seed each; +hop_case=FILE runs one file alone
+  task automatic hop_case_files();
+    string names[$];
+    string path;
+    string line;
+    string name;
+    int index;
+
+    if ($value$plusargs("hop_case=%s", path)) begin
+      names.push_back(path);
+    end else begin
+      index = $fopen("tests/cases/hop_runs/index.txt", "r");
+      if (index == 0) begin
+        fail("tests/cases/hop_runs/index.txt cannot be read");
+        return;
+      end
+      while ($fgets(line, index) != 0) begin
+        if (line.len() == 0 || line[0] == "#") continue;
+        if ($sscanf(line, "%s", name) == 1) names.push_back({"tests/cases/hop_runs/", name});
+      end
+      $fclose(index);
+      if (names.size() < 5) fail($sformatf("tests/cases/hop_runs/index.txt names %0d cases", names.size()));
+    end
+    foreach (names[i]) begin
+      table_entry_t case_rules[$];
+      string messages[FLOWS];
+      int file;
+      int table_seed;
+      int flows;
+
+      file = $fopen(names[i], "r");
+      if (file == 0) begin
+        fail($sformatf("%s cannot be read", names[i]));
+        continue;
+      end
+      table_seed = -1;
+      flows = 0;
+      while ($fgets(line, file) != 0) begin
+        string kind;
+        string which;
+        int number;
+        bit [63:0] value;
+        string text;
+        if (line.len() == 0 || line[0] == "#" || $sscanf(line, "%s", kind) != 1) continue;
+        case (kind)
+          "seed": void'($sscanf(line, "%s %d", kind, table_seed));
+          "bank": begin
+            void'($sscanf(line, "%s %h %h", kind, number, value));
+            case_rules.push_back(state_entry(11'(number), value));
+          end
+          "map": begin
+            void'($sscanf(line, "%s %s %h %h", kind, which, number, value));
+            case_rules.push_back(map_entry(which == "second", 8'(number), value[31:0]));
+          end
+          "start": begin
+            int group;
+            void'($sscanf(line, "%s %d %h", kind, group, number));
+            case_rules.push_back(start_entry(group, 11'(number)));
+          end
+          "message": begin
+            int context_number;
+            void'($sscanf(line, "%s %d %s", kind, context_number, text));
+            if (context_number < FLOWS) messages[context_number] = text;
+            flows++;
+          end
+          default: fail($sformatf("%s: unknown line %s", names[i], line));
+        endcase
+      end
+      $fclose(file);
+      if (table_seed < 0 || flows != FLOWS || case_rules.size() < 10) begin
+        fail($sformatf("%s: table seed %0d, %0d messages, %0d table words", names[i], table_seed, flows, case_rules.size()));
+        continue;
+      end
+      hop_case($sformatf("seed%0d", table_seed), case_rules, messages);
+    end
+  endtask
+
+  // Hops in runs on a table numbered at random, for the random runs
+  task automatic random_hop_case();
+    bit [10:0] state[10];
+    bit used[2048];
+    string messages[FLOWS];
+    string text;
+
+    foreach (used[i]) used[i] = 1'b0;
+    for (int i = 0; i < 10; i++) begin
+      do state[i] = 11'($urandom_range(0, 2047)); while (used[state[i]]);
+      used[state[i]] = 1'b1;
+    end
+    $display("  hop run table: P0-P7 %03x %03x %03x %03x %03x %03x %03x %03x, Y1 %03x, Y2 %03x", state[0], state[1],
+             state[2], state[3], state[4], state[5], state[6], state[7], state[8], state[9]);
+    hop_run_numbered(rules, state);
+    text = "";
+    for (int step = 0; step < 200; step++) begin
+      text = {text, "aa"};
+      if (step < 100 && step % 8 == 5) text.putc(2 * step, "d");
+      else if (step >= 100) text.putc(2 * step, step < 199 ? "b" : "z");
+    end
+    foreach (messages[c]) messages[c] = text;
+    hop_case($sformatf("random%0d", seed), rules, messages);
   endtask
 
   // A short message against four endless streams, and the step interval of a single flow
@@ -1889,6 +2070,10 @@ module rex_cluster_tb;
     ready_percent = 60;
     traffic_on = 1'b1;
     steer_audit(1500);
+    traffic_on = 1'b0;
+    ready_mode = READY_ALWAYS;
+    wait_records(10000, "random traffic");
+    random_hop_case();
     finish_run();
   endtask
 

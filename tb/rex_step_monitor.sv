@@ -52,6 +52,10 @@ module rex_step_monitor
   longint held = 0;
   int     violations = 0;
 
+  // The same over a part of a run, cleared by the bench
+  int     part_worst = 0;
+  longint part_checked = 0;
+
   always @(negedge clk) begin
     now++;
     if (!armed) begin
@@ -86,8 +90,10 @@ module rex_step_monitor
             if (gap > worst_contended) worst_contended = int'(gap);
           end else begin
             checked++;
+            part_checked++;
             if (shared_step[s]) shared++;
             if (gap > worst) worst = int'(gap);
+            if (gap > part_worst) part_worst = int'(gap);
             if (gap > LIMIT) begin
               violations++;
               if (violations <= 10)
