@@ -441,8 +441,10 @@ module rex_cluster_tb;
     `REX_STEP_TOTALS(6)
     `REX_STEP_TOTALS(7)
     failures += violations;
-    $display("  step intervals: %0d checked (%0d with both pairs of the port stepping), worst %0d cycles; %0d after bank contention (worst %0d), %0d held by a full match path or a drain",
-             checked, shared, worst, contended, worst_contended, held);
+    $display("  step intervals: %0d checked (%0d with both pairs of the port stepping), worst %0d cycles", checked,
+             shared, worst);
+    $display("  step intervals not checked: %0d after bank contention (worst %0d), %0d held by the match path or a drain",
+             contended, worst_contended, held);
     $display("FIGURE step_interval_worst %0d", worst);
 
     $display("  steering reads: %0d cycles, %0d with a beat of the tag read waiting, %0d with another tag's",
@@ -1351,7 +1353,8 @@ module rex_cluster_tb;
   // Steering entries of one engine's tags back to their reset values
   task automatic restore_steering(int e);
     for (int c = 0; c < TAGGED_FLOWS; c++)
-      if (model.steer[tag_of(e, c)] != steer_reset_value(tag_of(e, c))) write_steer(tag_of(e, c), steer_reset_value(tag_of(e, c)));
+      if (model.steer[tag_of(e, c)] != steer_reset_value(tag_of(e, c)))
+        write_steer(tag_of(e, c), steer_reset_value(tag_of(e, c)));
   endtask
 
   // Hops in runs on engine 0 with the given table and one message per flow, timed from the first beat to
@@ -1362,6 +1365,7 @@ module rex_cluster_tb;
     longint elapsed;
     real rate;
     int longest;
+    bit last;
 
     if (model.control[0]) begin
       write_control(model.control & 8'hFE);
@@ -1387,8 +1391,8 @@ module rex_cluster_tb;
     for (int position = 0; position < longest; position += 16) begin
       for (int c = 0; c < FLOWS; c++) begin
         if (position >= messages[c].len()) continue;
-        send(tag_of(0, c), messages[c].substr(position, position + 15 < messages[c].len() ? position + 15 : messages[c].len() - 1),
-             position + 16 >= messages[c].len());
+        last = position + 16 >= messages[c].len();
+        send(tag_of(0, c), messages[c].substr(position, last ? messages[c].len() - 1 : position + 15), last);
       end
     end
     wait_records(20000, name);
@@ -1473,7 +1477,8 @@ module rex_cluster_tb;
       end
       $fclose(file);
       if (table_seed < 0 || flows != FLOWS || case_rules.size() < 10) begin
-        fail($sformatf("%s: table seed %0d, %0d messages, %0d table words", names[i], table_seed, flows, case_rules.size()));
+        fail($sformatf("%s: table seed %0d, %0d messages, %0d table words", names[i], table_seed, flows,
+                       case_rules.size()));
         continue;
       end
       hop_case($sformatf("seed%0d", table_seed), case_rules, messages);
@@ -2141,7 +2146,7 @@ module rex_cluster_tb;
       end
     end
     if (last_old >= first_new)
-      fail($sformatf("the enable change fell at different beats for different engines (old up to cycle %0d, new from %0d)",
+      fail($sformatf("the enable change fell at different beats for different engines (old to cycle %0d, new from %0d)",
                      last_old, first_new));
 
     // Offset of each beat under the old setting: cycles from its acceptance to that of the last such beat
@@ -2150,7 +2155,8 @@ module rex_cluster_tb;
     for (int e = 0; e < ENGINES && whole; e++) begin
       if (!held_engines[e]) continue;
       for (int i = 0; i < split[e]; i++)
-        if (first_new - 1 - held_beats[e][i].at < 7) spine_covered[direction][e][first_new - 1 - held_beats[e][i].at] = 1'b1;
+        if (first_new - 1 - held_beats[e][i].at < 7)
+          spine_covered[direction][e][first_new - 1 - held_beats[e][i].at] = 1'b1;
     end
 
     // The model takes the beats in that order, and then the records that were held back
@@ -2216,11 +2222,14 @@ module rex_cluster_tb;
     high = '0;
     if (read_result == APB_OK && table_number < 8) apb_read(REG_TABLE_RDATA_HI, high);
     ready_mode = READY_ALWAYS;
-    if (hold && write_result != APB_ERROR) fail($sformatf("engine %0d took a table write while it held records", target));
+    if (hold && write_result != APB_ERROR)
+      fail($sformatf("engine %0d took a table write while it held records", target));
     if (enable) begin
-      if (write_result != APB_ERROR) fail($sformatf("table write to engine %0d just after its enable: no PSLVERR", target));
+      if (write_result != APB_ERROR)
+        fail($sformatf("table write to engine %0d just after its enable: no PSLVERR", target));
       if (read_result != APB_ERROR || low !== 32'h0)
-        fail($sformatf("table read from engine %0d just after its enable: result %0d, data %08x", target, read_result, low));
+        fail($sformatf("table read from engine %0d just after its enable: result %0d, data %08x", target, read_result,
+                       low));
       spine_refused.push_back({target[3:0], table_number[3:0], index[7:0]});
     end else begin
       if (write_result == APB_OK) begin
@@ -2238,7 +2247,8 @@ module rex_cluster_tb;
                          table_number, index, {high, low}, expected));
       end else begin
         if (low !== 32'h0) fail($sformatf("refused table read gave %08x", low));
-        if (write_result == APB_OK) fail($sformatf("engine %0d took a table write but refused the read after it", target));
+        if (write_result == APB_OK)
+          fail($sformatf("engine %0d took a table write but refused the read after it", target));
       end
     end
     settle_held(new_control, ready);
@@ -2270,7 +2280,8 @@ module rex_cluster_tb;
         $display("  engine %0d %s with beats in flight at offsets%s", e, d ? "enabled" : "disabled", offsets);
         for (int k = 0; k < 7; k++)
           if (!spine_covered[d][e][k] && i < 2)
-            fail($sformatf("engine %0d never %s with a beat accepted %0d cycles before", e, d ? "enabled" : "disabled", k));
+            fail($sformatf("engine %0d never %s with a beat accepted %0d cycles before", e,
+                           d ? "enabled" : "disabled", k));
       end
     end
 

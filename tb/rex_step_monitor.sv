@@ -97,7 +97,7 @@ module rex_step_monitor
             if (gap > LIMIT) begin
               violations++;
               if (violations <= 10)
-                $display("ERROR at %0.3f ns: engine %0d context %0d, slot %0d: %0d cycles between steps without bank contention",
+                $display("ERROR at %0.3f ns: engine %0d context %0d, slot %0d: %0d cycles between steps, no contention",
                          $realtime, engine, slot_flow[s], s, gap);
             end
           end
@@ -116,7 +116,7 @@ module rex_step_monitor
         if (tracking[s] && entitled[s] && !contended_step[s] && !held_step[s] && now - last_issue[s] > LIMIT) begin
           violations++;
           if (violations <= 10)
-            $display("ERROR at %0.3f ns: engine %0d context %0d, slot %0d: no step for %0d cycles without bank contention",
+            $display("ERROR at %0.3f ns: engine %0d context %0d, slot %0d: no step for %0d cycles, no contention",
                      $realtime, engine, slot_flow[s], s, now - last_issue[s]);
           tracking[s] = 1'b0;
         end
