@@ -43,6 +43,9 @@
       "tb/*.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases/hop_runs"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=seven_flows",
@@ -53,6 +56,7 @@
       "+test=reload",
       "+test=stalls",
       "+test=resets",
+      "+test=spine",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

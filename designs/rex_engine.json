@@ -33,6 +33,9 @@
       "tb/*.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases/hop_runs"
+    ],
     "instance": "dut.u_engine_0",
     "plusargs": [
       "+test=workload",
@@ -44,6 +47,7 @@
       "+test=reload",
       "+test=stalls",
       "+test=resets",
+      "+test=spine",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

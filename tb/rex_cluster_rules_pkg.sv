@@ -86,6 +86,23 @@ package rex_cluster_rules_pkg;
     rules.push_back(map_entry(1'b1, "b", variant ? 32'h4141_4141 : all_lanes(1)));
   endfunction
 
+  // Spine cases: "a" and "b" in either place, with a record on three steps of four. START (state 0) and
+  // S2 (state 2) swap on "aa", so a record shows whether its step started from the start state; a
+  // second byte "b" hops to S1 (state 1), and a pad step hops there and ends without a transition.
+  function automatic void spine_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    rules.push_back(state_entry(11'd0, bank_word(label(1, 1), 11'd2, 2'd0, label(2, 1), 11'd0, 2'd1, 1'b1,
+                                                 11'd1)));
+    rules.push_back(state_entry(11'd2, bank_word(label(1, 1), 11'd0, 2'd2, label(2, 1), 11'd2, 2'd0, 1'b1,
+                                                 11'd1)));
+    rules.push_back(state_entry(11'd1, bank_word(label(1, 2), 11'd2, 2'd2, label(2, 2), 11'd0, 2'd3, 1'b0,
+                                                 11'd0)));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b1, "b", all_lanes(2)));
+  endfunction
+
   // Crowded bank: ten hop targets D0-D9, all in bank 0, more than the eight-word cache can hold.
   // X(m) in banks 1-7 falls back to D(m), and D(i) leads on to X(2i) or X(2i+1) mod 10.
   function automatic bit [10:0] crowded_x(int m);
@@ -130,6 +147,27 @@ package rex_cluster_rules_pkg;
     rules.push_back(map_entry(1'b0, "d", all_lanes(4)));
     rules.push_back(map_entry(1'b0, "z", all_lanes(5)));
     rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
+  // The hop-run table with its ten states numbered as given (P0-P7, Y1, Y2), as the committed cases of
+  // tests/cases/hop_runs hold it
+  function automatic void hop_run_numbered(ref table_entry_t rules[$], input bit [10:0] state[10]);
+    rules.delete();
+    rules.push_back(state_entry(state[0], bank_word(label(1, 1), state[1], 2'd0, label(2, 1), state[8], 2'd0,
+                                                    1'b0, 11'd0)));
+    for (int i = 1; i < 8; i++) begin
+      rules.push_back(state_entry(state[i], bank_word(label(1, 1), state[(i + 1) % 8], 2'd0,
+                                                      label(4, 1), state[(i + 1) % 8], 2'd1, 1'b1, state[0])));
+    end
+    rules.push_back(state_entry(state[8], bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1, state[9])));
+    rules.push_back(state_entry(state[9], bank_word(label(5, 1), state[0], 2'd2, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                    state[0])));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b0, "d", all_lanes(4)));
+    rules.push_back(map_entry(1'b0, "z", all_lanes(5)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+    rules.push_back(start_entry(0, state[0]));
   endfunction
 
   // Two hops a step that miss the cache: five chains A(k) -> B(k) -> C(k), and C(k) matches "h" into

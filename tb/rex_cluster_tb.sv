@@ -179,6 +179,22 @@ module rex_cluster_tb;
   int       probe_context = 0;
   longint   probe_cycles[$];
 
+  // Beats and records of engines whose enable is being changed. A beat accepted before the CONTROL
+  // write's pready may go either way, so the model takes these beats only once the BEATS counters show
+  // where the change fell.
+  typedef struct {
+    beat_t  beat;
+    longint at;
+  } held_beat_t;
+
+  bit [7:0]   held_engines = '0;
+  held_beat_t held_beats[ENGINES][$];
+  bit [63:0]  held_records[ENGINES][$];
+
+  // Engine of the last accepted beat, for resets timed from a beat
+  event       beat_taken;
+  int         taken_engine = -1;
+
   function automatic bit next_ready();
     case (ready_mode)
       READY_ALWAYS: return 1'b1;
@@ -204,9 +220,22 @@ module rex_cluster_tb;
     accepted_beats++;
     accepted_bytes += $countones(beat.keep);
     tag_accept_cycle[beat.tag] = cycle;
+    taken_engine = entry[STEER_MAPPED] && entry[13:8] < FLOWS ? e : -1;
+    ->beat_taken;
     if (entry[STEER_MAPPED] && entry[13:8] < FLOWS) used_engines[e] = 1'b1;
     if (entry[STEER_MAPPED] && entry[13:8] < FLOWS && engine_first_cycle[e] < 0) engine_first_cycle[e] = cycle;
-    if (delivered(beat.tag) && (beat.keep != 0 || beat.last)) flow_bytes[e][entry[13:8]] += $countones(beat.keep);
+    if (entry[STEER_MAPPED] && entry[13:8] < FLOWS && held_engines[e]) begin
+      held_beats[e].push_back('{beat: beat, at: cycle});
+      return;
+    end
+    model_beat(beat);
+  endfunction
+
+  function automatic void model_beat(beat_t beat);
+    bit [31:0] entry;
+    entry = model.steer[beat.tag];
+    if (delivered(beat.tag) && (beat.keep != 0 || beat.last))
+      flow_bytes[entry[18:16]][entry[13:8]] += $countones(beat.keep);
     model.beat(beat.tag, beat.data, beat.keep, beat.last);
     if (model.unknown_reads > 0) begin
       fail({"bench fault: ", model.last_problem});
@@ -220,11 +249,15 @@ module rex_cluster_tb;
     int c;
     longint gap;
 
+    e = record[63:61];
+    c = record[RECORD_CONTEXT +: 6];
+    if (held_engines[e]) begin
+      held_records[e].push_back(record);
+      return;
+    end
     problem = model.take_record(record);
     if (problem != "") fail(problem);
     records_seen++;
-    e = record[63:61];
-    c = record[RECORD_CONTEXT +: 6];
     if (c >= FLOWS) return;
     engine_last_record_cycle[e] = cycle;
     if (probe_on && e == 0 && c == probe_context) probe_cycles.push_back(cycle);
@@ -289,6 +322,137 @@ module rex_cluster_tb;
   always @(posedge pclk) begin
     if (checks_armed && !presetn && apb_pready !== 1'b0) fail("apb_pready not low in APB reset");
   end
+
+`ifdef REX_BENCH_PROBES
+  //--------------------------------------------------------------------------------------------------
+  // Probes inside the design, built by tb/run_bench.sh only, because sign-off's bench keeps to the ports
+
+  // Steering false path. The SDC takes the paths from steer_index to the hub's decision registers out of
+  // setup timing: those registers load only while beat_ready is high, and a steering read holds
+  // beat_ready low in every cycle in which the lookup takes steer_index instead of the beat's tag. So in
+  // every cycle the lookup index must be the beat's tag, or steer_index with beat_ready low.
+  longint steer_read_cycles = 0;
+  longint steer_read_same = 0;
+  longint steer_read_other = 0;
+
+  always @(negedge clk) begin
+    if (checks_armed) begin
+      if (dut.u_hub.lookup_index !== (dut.u_hub.steer_read ? dut.u_hub.steer_index : dut.u_hub.beat_tag))
+        fail("steering false path: the lookup index is neither the beat's tag nor, in a steering read, steer_index");
+      if (dut.u_hub.steer_read === 1'b1) begin
+        steer_read_cycles++;
+        if (dut.u_hub.beat_valid === 1'b1 && dut.u_hub.beat_tag == dut.u_hub.steer_index) steer_read_same++;
+        if (dut.u_hub.beat_valid === 1'b1 && dut.u_hub.beat_tag != dut.u_hub.steer_index) steer_read_other++;
+        if (dut.u_hub.beat_ready !== 1'b0)
+          fail($sformatf("steering false path: the decision registers load while the lookup takes steer_index %0d",
+                         dut.u_hub.steer_index));
+      end
+    end
+  end
+
+  // Step intervals of every engine
+  `define REX_STEP_MONITOR(N) \
+    rex_step_monitor u_step_monitor_``N ( \
+      .clk          (clk), \
+      .armed        (checks_armed && rst_n), \
+      .engine       (N), \
+      .run          (dut.u_engine_``N.run), \
+      .room         (dut.u_engine_``N.match_room), \
+      .issue        ({dut.u_engine_``N.g_port[1].u_port.issue_new, dut.u_engine_``N.g_port[0].u_port.issue_new}), \
+      .issue_slot   ({dut.u_engine_``N.g_port[1].u_port.slot, dut.u_engine_``N.g_port[0].u_port.slot}), \
+      .read_busy    ({dut.u_engine_``N.g_port[1].u_port.read_busy, dut.u_engine_``N.g_port[0].u_port.read_busy}), \
+      .read_pair    ({dut.u_engine_``N.g_port[1].u_port.read_pair, dut.u_engine_``N.g_port[0].u_port.read_pair}), \
+      .active       ({dut.u_engine_``N.g_port[1].u_port.active_q, dut.u_engine_``N.g_port[0].u_port.active_q}), \
+      .lost         (dut.u_engine_``N.bank_lost), \
+      .slot_valid   (dut.u_engine_``N.slot_valid), \
+      .slot_loading (dut.u_engine_``N.slot_loading), \
+      .slot_leaving (dut.u_engine_``N.slot_leaving), \
+      .slot_flow    (dut.u_engine_``N.slot_flow), \
+      .label_ready  (dut.u_engine_``N.slot_label_ready), \
+      .reserved     ({dut.u_engine_``N.g_slot[7].u_slot.reserved_q, dut.u_engine_``N.g_slot[6].u_slot.reserved_q, \
+                      dut.u_engine_``N.g_slot[5].u_slot.reserved_q, dut.u_engine_``N.g_slot[4].u_slot.reserved_q, \
+                      dut.u_engine_``N.g_slot[3].u_slot.reserved_q, dut.u_engine_``N.g_slot[2].u_slot.reserved_q, \
+                      dut.u_engine_``N.g_slot[1].u_slot.reserved_q, dut.u_engine_``N.g_slot[0].u_slot.reserved_q}) \
+    );
+
+  `REX_STEP_MONITOR(0)
+  `REX_STEP_MONITOR(1)
+  `REX_STEP_MONITOR(2)
+  `REX_STEP_MONITOR(3)
+  `REX_STEP_MONITOR(4)
+  `REX_STEP_MONITOR(5)
+  `REX_STEP_MONITOR(6)
+  `REX_STEP_MONITOR(7)
+
+  `define REX_STEP_TOTALS(N) \
+    if (u_step_monitor_``N.worst > worst) worst = u_step_monitor_``N.worst; \
+    if (u_step_monitor_``N.worst_contended > worst_contended) worst_contended = u_step_monitor_``N.worst_contended; \
+    checked += u_step_monitor_``N.checked; \
+    shared += u_step_monitor_``N.shared; \
+    contended += u_step_monitor_``N.contended; \
+    held += u_step_monitor_``N.held; \
+    violations += u_step_monitor_``N.violations;
+
+  `define REX_STEP_PART(N) \
+    if (u_step_monitor_``N.part_worst > worst) worst = u_step_monitor_``N.part_worst; \
+    checked += u_step_monitor_``N.part_checked; \
+    u_step_monitor_``N.part_worst = 0; \
+    u_step_monitor_``N.part_checked = 0;
+
+  // Step intervals since the last call, printed unless the name is empty
+  function automatic void step_interval_part(string name);
+    int worst;
+    longint checked;
+    worst = 0;
+    checked = 0;
+    `REX_STEP_PART(0)
+    `REX_STEP_PART(1)
+    `REX_STEP_PART(2)
+    `REX_STEP_PART(3)
+    `REX_STEP_PART(4)
+    `REX_STEP_PART(5)
+    `REX_STEP_PART(6)
+    `REX_STEP_PART(7)
+    if (name != "") $display("  %s: %0d step intervals checked, worst %0d cycles", name, checked, worst);
+  endfunction
+
+  function automatic void probe_report();
+    int worst;
+    int worst_contended;
+    longint checked;
+    longint shared;
+    longint contended;
+    longint held;
+    int violations;
+
+    worst = 0;
+    worst_contended = 0;
+    checked = 0;
+    shared = 0;
+    contended = 0;
+    held = 0;
+    violations = 0;
+    `REX_STEP_TOTALS(0)
+    `REX_STEP_TOTALS(1)
+    `REX_STEP_TOTALS(2)
+    `REX_STEP_TOTALS(3)
+    `REX_STEP_TOTALS(4)
+    `REX_STEP_TOTALS(5)
+    `REX_STEP_TOTALS(6)
+    `REX_STEP_TOTALS(7)
+    failures += violations;
+    $display("  step intervals: %0d checked (%0d with both pairs of the port stepping), worst %0d cycles", checked,
+             shared, worst);
+    $display("  step intervals not checked: %0d after bank contention (worst %0d), %0d held by the match path or a drain",
+             contended, worst_contended, held);
+    $display("FIGURE step_interval_worst %0d", worst);
+
+    $display("  steering reads: %0d cycles, %0d with a beat of the tag read waiting, %0d with another tag's",
+             steer_read_cycles, steer_read_same, steer_read_other);
+    if (steer_read_same == 0 || steer_read_other == 0)
+      fail("steering false path: the run made no steering read with beats of the tag read and of other tags waiting");
+  endfunction
+`endif
 
   //--------------------------------------------------------------------------------------------------
   // Traffic generator
@@ -496,6 +660,7 @@ module rex_cluster_tb;
 
   event      apb_setup;
   longint    apb_setup_cycle = 0;
+  longint    apb_ready_cycle = 0;
   realtime   apb_release_time = -1.0;
   int        apb_last_length = 0;
   bit [31:0] shadow_wdata_lo = '0;
@@ -573,6 +738,7 @@ module rex_cluster_tb;
       end
     end
     apb_last_length = waited + 1;
+    apb_ready_cycle = cycle;
     apb_read_result = apb_prdata;
     apb_result = apb_pslverr === 1'b1 ? APB_ERROR : APB_OK;
     @(negedge pclk);
@@ -775,10 +941,45 @@ module rex_cluster_tb;
     end
   endtask
 
+  // Steering reads while beats wait at the hub, first beats of the tag that is read and then beats of
+  // other tags. Beats of an unmapped tag or a disabled engine leave the hub one a cycle; a mapped tag of
+  // an enabled engine gets empty TLAST beats, which wait for credits and read no table.
+  task automatic steer_reads_in_traffic();
+    int fillers[$];
+    int mapped;
+    bit [31:0] entry;
+
+    mapped = -1;
+    for (int t = 255; t >= 0; t--) begin
+      entry = model.steer[t];
+      if (!entry[STEER_MAPPED] || entry[13:8] >= FLOWS || !model.control[entry[18:16]]) fillers.push_back(t);
+      else if (mapped < 0) mapped = t;
+    end
+    if (fillers.size() < 2) begin
+      fail("bench fault: no two tags whose beats the hub drops");
+      return;
+    end
+    for (int read = 0; read < 3; read++) begin
+      int tag;
+      tag = read == 1 && mapped >= 0 ? mapped : fillers[0];
+      for (int i = 0; i < 150; i++) begin
+        if (read == 2) send(fillers[1 + i % (fillers.size() - 1)], "0123456789abcdef", 1'b0);
+        else if (tag == mapped) send(tag, "", 1'b1);
+        else send(tag, "0123456789abcdef", i % 2 == 1);
+      end
+      repeat (4) @(posedge clk);
+      apb_read_expect(steer_address(tag), model.steer[tag], $sformatf("STEER %0d with beats waiting", tag));
+      source_queue.delete();
+      wait_source_empty();
+    end
+  endtask
+
   // Drain the traffic, then compare every counter and STATUS with the model
   task automatic finish_run(int limit_cycles = 10000);
     traffic_on = 1'b0;
     ready_mode = READY_ALWAYS;
+    wait_source_empty();
+    steer_reads_in_traffic();
     wait_records(limit_cycles, "end of run");
     repeat (20) @(posedge clk);
     check_counters();
@@ -1145,7 +1346,168 @@ module rex_cluster_tb;
     $display("FIGURE runs_steps_per_cycle %0.3f", rate);
     if (rate < 0.85) fail($sformatf("%0.3f steps per cycle with hops in runs, below 0.85", rate));
     cache_cases();
+    hop_case_files();
     finish_run();
+  endtask
+
+  // Steering entries of one engine's tags back to their reset values
+  task automatic restore_steering(int e);
+    for (int c = 0; c < TAGGED_FLOWS; c++)
+      if (model.steer[tag_of(e, c)] != steer_reset_value(tag_of(e, c)))
+        write_steer(tag_of(e, c), steer_reset_value(tag_of(e, c)));
+  endtask
+
+  // Hops in runs on engine 0 with the given table and one message per flow, timed from the first beat to
+  // the last record and held to 0.85 steps per cycle
+  task automatic hop_case(string name, table_entry_t case_rules[$], string messages[FLOWS]);
+    table_entry_t fresh[$];
+    bit [31:0] steps_before;
+    longint elapsed;
+    real rate;
+    int longest;
+    bit last;
+
+    if (model.control[0]) begin
+      write_control(model.control & 8'hFE);
+      wait_idle(0, 5000);
+    end
+    restore_steering(0);
+
+    // Words that the engine already holds are not written again
+    foreach (case_rules[i])
+      if (!model.table_known(0, case_rules[i].table_number, case_rules[i].index) ||
+          model.read_table(0, case_rules[i].table_number, case_rules[i].index) != case_rules[i].data)
+        fresh.push_back(case_rules[i]);
+    load_rules(fresh, 8'h01);
+    write_control(model.control | 8'h01);
+
+    longest = 0;
+    foreach (messages[c]) if (messages[c].len() > longest) longest = messages[c].len();
+`ifdef REX_BENCH_PROBES
+    step_interval_part("");
+`endif
+    engine_first_cycle[0] = -1;
+    steps_before = model.counter[0][COUNTER_STEPS];
+    for (int position = 0; position < longest; position += 16) begin
+      for (int c = 0; c < FLOWS; c++) begin
+        if (position >= messages[c].len()) continue;
+        last = position + 16 >= messages[c].len();
+        send(tag_of(0, c), messages[c].substr(position, last ? messages[c].len() - 1 : position + 15), last);
+      end
+    end
+    wait_records(20000, name);
+    elapsed = engine_last_record_cycle[0] - engine_first_cycle[0];
+    rate = real'(model.counter[0][COUNTER_STEPS] - steps_before) / real'(elapsed);
+    $display("  %s: %0d steps, %0d flows, in %0d cycles", name, model.counter[0][COUNTER_STEPS] - steps_before, FLOWS,
+             elapsed);
+    $display("FIGURE runs_steps_per_cycle_%s %0.3f", name, rate);
+`ifdef REX_BENCH_PROBES
+    step_interval_part(name);
+`endif
+    if (rate < 0.85) fail($sformatf("%s: %0.3f steps per cycle with hops in runs, below 0.85", name, rate));
+  endtask
+
+  // The committed cases of tests/cases/hop_runs, one table seed each; +hop_case=FILE runs one file alone
+  task automatic hop_case_files();
+    string names[$];
+    string path;
+    string line;
+    string name;
+    int index;
+
+    if ($value$plusargs("hop_case=%s", path)) begin
+      names.push_back(path);
+    end else begin
+      index = $fopen("tests/cases/hop_runs/index.txt", "r");
+      if (index == 0) begin
+        fail("tests/cases/hop_runs/index.txt cannot be read");
+        return;
+      end
+      while ($fgets(line, index) != 0) begin
+        if (line.len() == 0 || line[0] == "#") continue;
+        if ($sscanf(line, "%s", name) == 1) names.push_back({"tests/cases/hop_runs/", name});
+      end
+      $fclose(index);
+      if (names.size() < 5) fail($sformatf("tests/cases/hop_runs/index.txt names %0d cases", names.size()));
+    end
+    foreach (names[i]) begin
+      table_entry_t case_rules[$];
+      string messages[FLOWS];
+      int file;
+      int table_seed;
+      int flows;
+
+      file = $fopen(names[i], "r");
+      if (file == 0) begin
+        fail($sformatf("%s cannot be read", names[i]));
+        continue;
+      end
+      table_seed = -1;
+      flows = 0;
+      while ($fgets(line, file) != 0) begin
+        string kind;
+        string which;
+        int number;
+        bit [63:0] value;
+        string text;
+        if (line.len() == 0 || line[0] == "#" || $sscanf(line, "%s", kind) != 1) continue;
+        case (kind)
+          "seed": void'($sscanf(line, "%s %d", kind, table_seed));
+          "bank": begin
+            void'($sscanf(line, "%s %h %h", kind, number, value));
+            case_rules.push_back(state_entry(11'(number), value));
+          end
+          "map": begin
+            void'($sscanf(line, "%s %s %h %h", kind, which, number, value));
+            case_rules.push_back(map_entry(which == "second", 8'(number), value[31:0]));
+          end
+          "start": begin
+            int group;
+            void'($sscanf(line, "%s %d %h", kind, group, number));
+            case_rules.push_back(start_entry(group, 11'(number)));
+          end
+          "message": begin
+            int context_number;
+            void'($sscanf(line, "%s %d %s", kind, context_number, text));
+            if (context_number < FLOWS) messages[context_number] = text;
+            flows++;
+          end
+          default: fail($sformatf("%s: unknown line %s", names[i], line));
+        endcase
+      end
+      $fclose(file);
+      if (table_seed < 0 || flows != FLOWS || case_rules.size() < 10) begin
+        fail($sformatf("%s: table seed %0d, %0d messages, %0d table words", names[i], table_seed, flows,
+                       case_rules.size()));
+        continue;
+      end
+      hop_case($sformatf("seed%0d", table_seed), case_rules, messages);
+    end
+  endtask
+
+  // Hops in runs on a table numbered at random, for the random runs
+  task automatic random_hop_case();
+    bit [10:0] state[10];
+    bit used[2048];
+    string messages[FLOWS];
+    string text;
+
+    foreach (used[i]) used[i] = 1'b0;
+    for (int i = 0; i < 10; i++) begin
+      do state[i] = 11'($urandom_range(0, 2047)); while (used[state[i]]);
+      used[state[i]] = 1'b1;
+    end
+    $display("  hop run table: P0-P7 %03x %03x %03x %03x %03x %03x %03x %03x, Y1 %03x, Y2 %03x", state[0], state[1],
+             state[2], state[3], state[4], state[5], state[6], state[7], state[8], state[9]);
+    hop_run_numbered(rules, state);
+    text = "";
+    for (int step = 0; step < 200; step++) begin
+      text = {text, "aa"};
+      if (step < 100 && step % 8 == 5) text.putc(2 * step, "d");
+      else if (step >= 100) text.putc(2 * step, step < 199 ? "b" : "z");
+    end
+    foreach (messages[c]) messages[c] = text;
+    hop_case($sformatf("random%0d", seed), rules, messages);
   endtask
 
   // A short message against four endless streams, and the step interval of a single flow
@@ -1713,6 +2075,244 @@ module rex_cluster_tb;
     ready_percent = 60;
     traffic_on = 1'b1;
     steer_audit(1500);
+    traffic_on = 1'b0;
+    ready_mode = READY_ALWAYS;
+    wait_records(10000, "random traffic");
+    random_hop_case();
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Spine stages
+
+  // Engines 4 (south row) and 7 (north row) are the farthest from the hub, and 5 is one of those next to
+  // it. Their beats take turns, one a cycle, so that the three BEATS counters together place an enable
+  // change between two accepted beats.
+  int       spine_engines[3] = '{4, 7, 5};
+  bit [7:0] spine_mask = 8'hB0;
+  bit       spine_covered[2][ENGINES][7];
+  int       spine_idle_accesses = 0;
+  int       spine_busy_accesses = 0;
+  bit [15:0] spine_refused[$];
+
+  // Short beats, the spine engines in turn and four contexts each; empty beats carry TLAST
+  task automatic queue_spine_stream(int beats);
+    for (int i = 0; i < beats; i++) begin
+      string text;
+      int count;
+      count = $urandom_range(0, 3);
+      text = "";
+      for (int j = 0; j < count; j++) text = {text, $urandom_range(0, 1) ? "a" : "b"};
+      send(tag_of(spine_engines[i % 3], (i / 3) % 4), text, count == 0 || $urandom_range(0, 3) == 0);
+    end
+  endtask
+
+  // Where the held beats went. The hub takes beats in order, so one enable change splits each engine's
+  // held beats into those under the old setting and those under the new one, at the same cycle for every
+  // engine. Beats accepted after the write's pready follow the new setting.
+  task automatic settle_held(bit [7:0] new_control, longint ready);
+    bit [31:0] value;
+    int split[ENGINES];
+    int delivered_count;
+    int beats;
+    longint last_old;
+    longint first_new;
+    bit seen[longint];
+    bit whole;
+    int direction;
+
+    wait_source_empty();
+    repeat (10) @(posedge clk);
+    last_old = -1;
+    first_new = 64'h7FFF_FFFF_FFFF_FFFF;
+    direction = new_control & held_engines ? 1 : 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!held_engines[e]) continue;
+      apb_read(counter_address(e, COUNTER_BEATS), value);
+      beats = held_beats[e].size();
+      delivered_count = int'(value - model.counter[e][COUNTER_BEATS]);
+      if (delivered_count < 0 || delivered_count > beats) begin
+        fail($sformatf("engine %0d: BEATS grew by %0d over %0d held beats", e, delivered_count, beats));
+        delivered_count = delivered_count < 0 ? 0 : beats;
+      end
+      split[e] = new_control[e] ? beats - delivered_count : delivered_count;
+      foreach (held_beats[e][i]) begin
+        seen[held_beats[e][i].at] = 1'b1;
+        if (i < split[e] && held_beats[e][i].at > last_old) last_old = held_beats[e][i].at;
+        if (i >= split[e] && held_beats[e][i].at < first_new) first_new = held_beats[e][i].at;
+        if (i < split[e] && held_beats[e][i].at > ready)
+          fail($sformatf("engine %0d: beat accepted %0d cycles after the CONTROL write's pready took the old setting",
+                         e, held_beats[e][i].at - ready));
+      end
+    end
+    if (last_old >= first_new)
+      fail($sformatf("the enable change fell at different beats for different engines (old to cycle %0d, new from %0d)",
+                     last_old, first_new));
+
+    // Offset of each beat under the old setting: cycles from its acceptance to that of the last such beat
+    whole = 1'b1;
+    for (longint at = first_new - 7; at <= first_new; at++) if (!seen.exists(at)) whole = 1'b0;
+    for (int e = 0; e < ENGINES && whole; e++) begin
+      if (!held_engines[e]) continue;
+      for (int i = 0; i < split[e]; i++)
+        if (first_new - 1 - held_beats[e][i].at < 7)
+          spine_covered[direction][e][first_new - 1 - held_beats[e][i].at] = 1'b1;
+    end
+
+    // The model takes the beats in that order, and then the records that were held back
+    for (int e = 0; e < ENGINES; e++)
+      if (held_engines[e]) for (int i = 0; i < split[e]; i++) model_beat(held_beats[e][i].beat);
+    model.write_control(new_control);
+    used_engines |= new_control;
+    for (int e = 0; e < ENGINES; e++)
+      if (held_engines[e]) for (int i = split[e]; i < held_beats[e].size(); i++) model_beat(held_beats[e][i].beat);
+    held_engines = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      foreach (held_records[e][i]) take_record(held_records[e][i]);
+      held_records[e].delete();
+      held_beats[e].delete();
+    end
+  endtask
+
+  // One enable change of the spine engines while their beats stream in. A table access to engine 4 or 7
+  // follows at once: refused while the engine is enabled, and carried out only once it is idle. With
+  // m_axis held and more records than the merger takes, the engine is still busy when the access arrives.
+  // The stream starts at a distance from the pclk edges that differs from trial to trial, so that the
+  // change falls next to each engine's beats in turn.
+  task automatic spine_toggle(int trial, bit enable, bit hold);
+    bit [7:0] new_control;
+    int target;
+    int table_number;
+    int index;
+    bit [31:0] unused;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [63:0] expected;
+    int write_result;
+    int read_result;
+    longint ready;
+
+    new_control = enable ? model.control | spine_mask : model.control & ~spine_mask;
+    target = trial % 2 == 0 ? 4 : 7;
+    table_number = trial % 3 == 2 ? (trial % 2 == 1 ? TABLE_MAP_SECOND : TABLE_MAP_FIRST) : trial % 8;
+    index = table_number < 8 ? 8'h80 + trial : 8'hC0 + trial;
+
+    // Address and data go first, so that only TABLE_WRITE remains after the change
+    write_table_addr(target, table_number, index);
+    shadow_wdata_lo = $urandom;
+    apb_write(REG_TABLE_WDATA_LO, shadow_wdata_lo);
+    if (table_number < 8) begin
+      shadow_wdata_hi = $urandom;
+      apb_write(REG_TABLE_WDATA_HI, shadow_wdata_hi);
+    end
+    wait_records(3000, "spine beats before an enable change");
+
+    held_engines = spine_mask;
+    if (hold) begin
+      ready_mode = READY_LOW;
+      for (int i = 0; i < 3; i++) send(tag_of(target, 5), "babababababababa", 1'b0);
+    end
+    repeat (trial / 2) @(posedge clk);
+    queue_spine_stream(100);
+    apb_write(REG_CONTROL, {24'h0, new_control});
+    ready = apb_ready_cycle;
+
+    apb_access(1'b1, REG_TABLE_WRITE, $urandom, unused, write_result);
+    apb_access(1'b0, REG_TABLE_RDATA_LO, 32'h0, low, read_result);
+    high = '0;
+    if (read_result == APB_OK && table_number < 8) apb_read(REG_TABLE_RDATA_HI, high);
+    ready_mode = READY_ALWAYS;
+    if (hold && write_result != APB_ERROR)
+      fail($sformatf("engine %0d took a table write while it held records", target));
+    if (enable) begin
+      if (write_result != APB_ERROR)
+        fail($sformatf("table write to engine %0d just after its enable: no PSLVERR", target));
+      if (read_result != APB_ERROR || low !== 32'h0)
+        fail($sformatf("table read from engine %0d just after its enable: result %0d, data %08x", target, read_result,
+                       low));
+      spine_refused.push_back({target[3:0], table_number[3:0], index[7:0]});
+    end else begin
+      if (write_result == APB_OK) begin
+        model.write_table(target, table_number, index, table_number < 8 ? {shadow_wdata_hi, shadow_wdata_lo}
+                                                                        : {32'h0, shadow_wdata_lo});
+        spine_idle_accesses++;
+      end else begin
+        spine_busy_accesses++;
+      end
+      if (write_result == APB_ABANDONED || read_result == APB_ABANDONED) fail("table access abandoned");
+      if (read_result == APB_OK) begin
+        expected = model.read_table(target, table_number, index);
+        if ((({high, low} ^ expected) & 64'h3FFF_FFFF_FFFF_FFFF) != 0)
+          fail($sformatf("engine %0d table %0d index %0d reads %016x just after its disable, expected %016x", target,
+                         table_number, index, {high, low}, expected));
+      end else begin
+        if (low !== 32'h0) fail($sformatf("refused table read gave %08x", low));
+        if (write_result == APB_OK)
+          fail($sformatf("engine %0d took a table write but refused the read after it", target));
+      end
+    end
+    settle_held(new_control, ready);
+  endtask
+
+  // Beats, enables, table accesses and resets on their way to the farthest engines of both rows
+  task automatic run_spine();
+    start_run("spine stages");
+    spine_rules(rules);
+    load_rules(rules, spine_mask);
+    for (int i = 0; i < 2; i++)
+      for (int c = 1; c < 4; c++)
+        write_steer(tag_of(spine_engines[i], c), {1'b1, 12'h0, 3'(spine_engines[i]), 2'b00, 6'(c), 6'h0, 2'(c)});
+    write_control(spine_mask);
+    foreach (spine_covered[d, e, k]) spine_covered[d][e][k] = 1'b0;
+
+    // Enable changes in turn, each at its own distance from the stream's start, and then two with the
+    // records held back
+    for (int trial = 0; trial < 18; trial++) spine_toggle(trial, trial % 2 == 1, trial >= 14);
+    $display("  table access just after a disable: engine idle %0d times, still busy %0d times", spine_idle_accesses,
+             spine_busy_accesses);
+    for (int d = 0; d < 2; d++) begin
+      foreach (spine_engines[i]) begin
+        string offsets;
+        int e;
+        e = spine_engines[i];
+        offsets = "";
+        for (int k = 0; k < 7; k++) if (spine_covered[d][e][k]) offsets = {offsets, $sformatf(" %0d", k)};
+        $display("  engine %0d %s with beats in flight at offsets%s", e, d ? "enabled" : "disabled", offsets);
+        for (int k = 0; k < 7; k++)
+          if (!spine_covered[d][e][k] && i < 2)
+            fail($sformatf("engine %0d never %s with a beat accepted %0d cycles before", e,
+                           d ? "enabled" : "disabled", k));
+      end
+    end
+
+    // The refused writes changed nothing
+    wait_records(3000, "spine beats");
+    write_control(8'h00);
+    wait_idle(4, 3000);
+    wait_idle(7, 3000);
+    foreach (spine_refused[i]) check_table_word(spine_refused[i][15:12], spine_refused[i][11:8], spine_refused[i][7:0]);
+    write_control(spine_mask);
+
+    // A core reset 0 to 6 cycles after a beat for engine 4, with beats of every spine engine behind it
+    for (int k = 0; k < 7; k++) begin
+      queue_spine_stream(60);
+      repeat (20) @(posedge clk);
+      do @(beat_taken); while (taken_engine != 4);
+      repeat (k) @(posedge clk);
+      #(0.3 * period_ns);
+      avoid_edges();
+      rst_n = 1'b0;
+      source_queue.delete();
+      #(RESET_NS);
+      avoid_edges();
+      rst_n = 1'b1;
+      wait_source_empty();
+      repeat (20) @(posedge clk);
+      check_status();
+      write_control(spine_mask);
+      queue_spine_stream(45);
+      wait_records(3000, $sformatf("spine beats after a reset %0d cycles behind a beat", k));
+    end
     finish_run();
   endtask
 
@@ -1906,9 +2506,13 @@ module rex_cluster_tb;
       "stalls": run_stalls();
       "random": run_random();
       "resets": run_resets();
+      "spine": run_spine();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
+`ifdef REX_BENCH_PROBES
+    probe_report();
+`endif
     $display("%0d records checked, %0d lost to core resets, %0d beats taken, %0d cycles", model.records_checked,
              model.records_lost, accepted_beats, cycle);
     if (failures == 0) begin
