@@ -4,9 +4,15 @@ CI_DIR := build/ci
 CI_STATUS := $(CI_DIR)/status
 CI_STEP := scripts/ci/step.sh $(CI_STATUS)
 
-# Parallel steps, and the cores that each signoff run or flow step may use
-CI_JOBS ?= 3
-CI_CORES ?= 4
+# Steps side by side, and the cores of each signoff run
+# Both function runs may take every core, because their mutants keep busy all the cores that they
+# are given and the top's run sets the length of CI. They run at a lower priority, so that the
+# placement chain, which is mostly one thread, is not slowed down behind them.
+CI_JOBS ?= 8
+CI_CORES ?= $(shell nproc)
+CI_FUNCTION_CORES ?= $(CI_CORES)
+CI_FUNCTION_PRIORITY ?= nice -n 5
+CI_EARLY_CORES ?= 4
 
 # Function checks: mutants since the bench first passed, coverage since RTL freeze
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
@@ -20,10 +26,10 @@ CI_CLUSTER_NETLIST ?= build/rex_cluster/synth/1_synth.v
 CI_FLOWS := 16 32 48
 CI_FAULTS := pin_side bank_orientation front_end keepout unplaced scan_break pin_layer utilization scan_setting stale_pending
 
-CI_STEPS := function-engine function-cluster \
+# Longest first, since make starts them in this order
+CI_STEPS := function-cluster engine-place function-engine cluster-synth \
   $(addprefix elaborate-,$(CI_FLOWS)) elaborate-fault \
-  engine-place early-engine cluster-synth early-cluster \
-  floorplan-engine $(addprefix fault-,$(CI_FAULTS))
+  early-cluster early-engine floorplan-engine $(addprefix fault-,$(CI_FAULTS))
 
 ci_settings = $(foreach v,$(sort $(filter $(addsuffix %,$(1)),$(.VARIABLES))),$(v)='$($(v))')
 
@@ -37,14 +43,14 @@ ci:
 
 ci-steps: $(addprefix ci-,$(CI_STEPS))
 
-# Function: lock, design and bench at both levels
-ci-function-engine:
-	@$(CI_STEP) function-engine signoff run signoff/rex_engine.toml --only $(CI_FUNCTION_CHECKS) \
-	  -j $(CI_CORES) --out $(CI_DIR)/signoff/engine-function
-
+# Function checks at both levels
 ci-function-cluster:
-	@$(CI_STEP) function-cluster signoff run signoff/rex_cluster.toml --only $(CI_FUNCTION_CHECKS) \
-	  -j $(CI_CORES) --out $(CI_DIR)/signoff/cluster-function
+	@$(CI_STEP) function-cluster $(CI_FUNCTION_PRIORITY) signoff run signoff/rex_cluster.toml \
+	  --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) --out $(CI_DIR)/signoff/cluster-function
+
+ci-function-engine:
+	@$(CI_STEP) function-engine $(CI_FUNCTION_PRIORITY) signoff run signoff/rex_engine.toml \
+	  --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) --out $(CI_DIR)/signoff/engine-function
 
 # RTL elaborated at the ends and middle of the FLOWS range
 $(addprefix ci-elaborate-,$(CI_FLOWS)): ci-elaborate-%:
@@ -58,20 +64,21 @@ ci-elaborate-fault:
 	  scripts/ci/elaborate.sh 32 $(CI_DIR)/faults/rex_pkg_broken.sv
 
 # Engine flow through global placement, and the top's synthesis
+# Their thread count is the kit's own (KIT_THREADS), since placement repeats only with the same count.
 ci-engine-place:
-	@$(CI_STEP) engine-place $(MAKE) --no-print-directory KIT_THREADS=$(CI_CORES) $(CI_ENGINE_PLACE_GOAL)
+	@$(CI_STEP) engine-place $(MAKE) --no-print-directory $(CI_ENGINE_PLACE_GOAL)
 
 ci-cluster-synth:
-	@$(CI_STEP) cluster-synth $(MAKE) --no-print-directory KIT_THREADS=$(CI_CORES) $(CI_CLUSTER_SYNTH_GOAL)
+	@$(CI_STEP) cluster-synth $(MAKE) --no-print-directory $(CI_CLUSTER_SYNTH_GOAL)
 
 # Constraints and taps before routing
 ci-early-engine: ci-engine-place
 	@$(CI_STEP) early-engine signoff run signoff/rex_engine.toml --early $(CI_ENGINE_PLACED) \
-	  -j $(CI_CORES) --out $(CI_DIR)/signoff/engine-early
+	  -j $(CI_EARLY_CORES) --out $(CI_DIR)/signoff/engine-early
 
 ci-early-cluster: ci-cluster-synth
 	@$(CI_STEP) early-cluster signoff run signoff/rex_cluster.toml --early $(CI_CLUSTER_NETLIST) \
-	  -j $(CI_CORES) --out $(CI_DIR)/signoff/cluster-early
+	  -j $(CI_EARLY_CORES) --out $(CI_DIR)/signoff/cluster-early
 
 # Floorplan and scan targets on the placed engine
 $(CI_DIR)/engine.settings: FORCE
