@@ -94,10 +94,14 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, elaborates the RTL with Verilator
-at 16, 32 and 48 flows, takes the engine through placement, runs `signoff run --early` on the placed engine and
-on the top's netlist, and holds the placed engine to the floorplan and scan targets with
-`scripts/check/floorplan.tcl`, whose ten fault cases must each fail. The mutant run of the top sets its length,
-about 40 minutes on 15 cores.
+at 16, 32 and 48 flows, takes the engine through placement, runs `signoff run --early` on the placed engine and on
+the top's netlist, and holds the placed engine to the floorplan and scan targets with
+`scripts/check/floorplan.tcl`, whose ten fault cases must each fail. Up to eight steps run side by side, the
+longest started first. The top's mutant simulations set the length of CI, so both function runs may use every core
+(`CI_FUNCTION_CORES`, by default all that `nproc` reports) at a lower priority than the engine's placement, which
+runs mostly on one thread. With four cores for each run, CI took 32 minutes on 15 cores (2026-12-25 07:30). The
+present arrangement has not yet run on the CI machine. From that run and from the function runs of 2026-12-25 09:29
+to 11:30, each measured alone on four cores, it is estimated at 15 to 17 minutes there.
 
 The whole sign-off, outside CI, is
 
