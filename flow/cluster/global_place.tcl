@@ -203,12 +203,38 @@ foreach bterm [$block getBTerms] {
 }
 set hub [cells_matching $::env(PLACE_HUB_CELLS)]
 set southwest [cells_matching $::env(PLACE_SOUTHWEST_CELLS)]
-# The first spine stage takes the strip's east side beside the hub.
-set hub_east $west_strip
-if {[lindex $stage_one 1] < $ingress_high && [lindex $stage_one 3] > $ingress_low} {
-  set hub_east [lindex $stage_one 0]
+# The first spine stage takes the strip's east side beside the hub, which
+# keeps the strip's whole width above and below it. The hub's registers are
+# shared among these boxes by their area.
+lassign $stage_one stage_x0 stage_y0 stage_x1 stage_y1
+set hub_boxes {}
+if {$stage_y0 < $ingress_high && $stage_y1 > $ingress_low} {
+  if {$stage_y0 > $ingress_low} {
+    lappend hub_boxes [list [$core xMin] $ingress_low $west_strip $stage_y0]
+  }
+  lappend hub_boxes [list [$core xMin] [expr {max($stage_y0, $ingress_low)}] $stage_x0 \
+    [expr {min($stage_y1, $ingress_high)}]]
+  if {$stage_y1 < $ingress_high} {
+    lappend hub_boxes [list [$core xMin] $stage_y1 $west_strip $ingress_high]
+  }
+} else {
+  lappend hub_boxes [list [$core xMin] $ingress_low $west_strip $ingress_high]
 }
-hold_in [list [$core xMin] $ingress_low $hub_east $ingress_high] $hub
+set hub_area 0.0
+foreach box $hub_boxes {
+  lassign $box x0 y0 x1 y1
+  set hub_area [expr {$hub_area + double($x1 - $x0) * ($y1 - $y0)}]
+}
+set start 0
+foreach box $hub_boxes {
+  lassign $box x0 y0 x1 y1
+  set share [expr {round([llength $hub] * double($x1 - $x0) * ($y1 - $y0) / $hub_area)}]
+  if {$box eq [lindex $hub_boxes end]} {
+    set share [expr {[llength $hub] - $start}]
+  }
+  hold_in $box [lrange $hub $start [expr {$start + $share - 1}]]
+  incr start $share
+}
 hold_in [list [$core xMin] [$core yMin] $west_strip $ingress_low] $southwest
 
 # Match relays
