@@ -307,7 +307,7 @@ The send stage passes the beat on with its context, group, byte count and TLAST,
 for the target. Two register stages carry every broadcast (beats, engine enables and table accesses) along
 the spine. The first stands in the west strip beside the hub, west of every engine pin, and drives the engines
 of columns 0 and 1 (`u_engine_0`, `u_engine_1`, `u_engine_5` and `u_engine_6`). The second stands in the spine
-just west of column 2 (x about 290 to 310 um), registers the first stage's outputs again and drives the
+just west of column 2's first pin (x 320 to 340 um, east of column 1's last pin), registers the first stage's outputs again and drives the
 engines of columns 2 to 4 (`u_engine_2`, `u_engine_3`, `u_engine_4` and `u_engine_7`). Every broadcast bit
 therefore runs east only and takes one track along the spine. The first stage's wire passes the western
 engines' pins on its way to the second stage, and the second stage's wire serves the eastern engines. An
@@ -381,7 +381,10 @@ The engine enables travel with the beats through the same stages, so at every en
 cycle before the first beat sent under the new setting and falls one cycle after the last beat sent under the
 old one. The cases in which the extra cycle could change an outcome are worked through below. Cycles are
 counted from cycle C, the first in which CONTROL holds its new value, and a western engine sees everything one
-cycle earlier than the eastern figures given.
+cycle earlier than the eastern figures given. The rise and the fall take the same path, but the hub raises
+an engine's enable in the cycle in which CONTROL sets it and lowers it only in the cycle after CONTROL clears
+it, so that the last beat decided under the old setting goes out with the enable still high. At the pins the
+enable therefore rises in C+3 and falls in C+4.
 
 .. list-table::
    :header-rows: 1
