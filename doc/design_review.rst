@@ -4,7 +4,10 @@ Jedburgh-REX design review
 Before design work began, the plan was reviewed from the requirements and the plan alone. The reviewers
 worked concrete cases through it and reported only faults that they could show. The first nine rows below are
 the findings of that review. A second reading of the plan found six more cases, and each of them held, so
-they follow as rows 10 to 15. No requirement was eased for any of them. Run names are those of the top-level
+they follow as rows 10 to 15. Rows 16 to 24 come from a review, from the requirements and the
+specification alone, of the spine's second register stage, the top's clock balance and the hop-run miss on
+crowded banks; the global route and clock figures that they name are those of the top's runs of
+2026-12-25 (runs/cluster-spine.rst). No requirement was eased for any of them. Run names are those of the top-level
 testbench (`rex_cluster_tb`, selected by `+test=`). Every run checks every record against the reference model
 and, after draining, the counters of every engine that it used.
 
@@ -137,3 +140,65 @@ and, after draining, the counters of every engine that it used.
      - The read cycle compares the cached words with the slot's label and registers the results, so a
        cached hop costs no turn of the loop.
      - run `hop_runs`, which prints `FIGURE runs_steps_per_cycle`
+   * - 16
+     - The boundary budget's skew and on-chip-variation lines were 0.07 ns each. The balance keeps the flops
+       within 50 ps of the latest but does not centre their mean, so a top flop may lie up to 50 ps from it,
+       and the tree below the clock mux is about 1.0 ns on each side, so 5% each way costs about 0.1 ns.
+       The south row's 580 um record run (0.4 to 0.5 ns estimated) may then not fit.
+     - serious
+     - The budget takes the worst case: 0.093 ns of skew and 0.105 ns of on-chip variation, which leaves
+       0.40 ns (top to engine) and 0.47 ns (engine to top). The south row's record run is listed as at risk,
+       with a relay register like the north row's as its fix if the route misses.
+     - the top's global route on the balanced tree (worst paths of `u_engine_4`'s `match_` and of `in_data`
+       into `u_engine_2` and `u_engine_4`), and our clock check, which prints the spread
+   * - 17
+     - The return paths' slacks (`in_credit` +363.2 ps, `cfg_idle` +312.9 ps into the west end) were
+       measured before the balance, when the launching engine was clocked earlier than the top.
+     - serious (open)
+     - If they miss, a register on the idle path (round trip 6 to 7 cycles, under the 8 the register
+       handshake allows) or on the credit path (9 to 10 cycles, 6.4 bytes a cycle against 1.7 needed).
+     - the top's global route on the balanced tree
+   * - 18
+     - After the balance the port registers are clocked about 1.0 ns after the `clk` pin, and the port
+       budgets do not say what clock they count from.
+     - serious
+     - The SDC counts every port's budget from the registers' mean clock arrival (`at_mean_arrival`), so the
+       chip must deliver `clk` that much earlier than the data, and the hand-off gives the latency with the
+       views.
+     - sign-off's port budgets at SS and FF; the clock insertion in the integration notes
+   * - 19
+     - The balance and the engine taps are set at the slow corner only; the LVT chains may scale
+       differently from the SLVT trees at FF.
+     - minor (open)
+     - Check the spread and the engine taps at FF as well.
+     - our clock check at FF, and FF hold in flat timing
+   * - 20
+     - Hold on short paths after the balance: the hub's send stage into the first stage, and scan links
+       across subtrees, each need the skew of up to 50 ps covered by buffers.
+     - holds at a cost
+     - Hold repair, with its buffers counted against the 70% tile density.
+     - the clock-tree stage's hold figures and our density check
+   * - 21
+     - An eastern engine's enable rises in C+3 but falls in C+4, though both take the same path.
+     - minor
+     - The specification explains it: the hub raises the enable with CONTROL and lowers it a cycle later.
+     - run `spine`
+   * - 22
+     - The second stage's window was given as x 290 to 310 um in one place and 320 to 340 um in another; the
+       first would stand west of some of column 1's pins.
+     - minor
+     - One window, east of column 1's last pin.
+     - the placement stage's log of each stage's window
+   * - 23
+     - The interface gives no outcome for an enable during a drain.
+     - minor (open)
+     - A row in the interface's table of conflicts.
+     - run `seven_flows`
+   * - 24
+     - A legal table may number every state after START into START's bank. One bank serves one read a cycle,
+       so such a table allows at most 0.50 steps per cycle with one uncached hop a step, and 0.67 on the hop
+       runs.
+     - serious (open)
+     - No state-to-bank mapping fixed in the engine removes it. Listed as a miss (one_bank_throughput); the
+       bench holds it with table seeds 19 and 52 of `hop_runs`.
+     - run `hop_runs` on the committed table seeds (tests/cases/hop_runs)

@@ -813,13 +813,13 @@ the uncertainty, 1.000 - 0.030 = 0.970 ns. The engine keeps 0.27 ns for its side
 the port flop, and gives the top 0.70 ns, which its SDC states as the external delay of every port. At the slow
 corner an RVT DFFHQNx1 flop takes about 0.10 ns from clock to output (20 ps slew, 6 fF) and needs about 0.03 ns
 of setup. The LVT scan flops of the placed engine are faster (about 0.07 ns), so these figures leave a little
-margin. The clock takes two lines of its own. The top's flops lie within 50 ps of each other after the
-clock-tree stage's balance (see Clocks, resets and test), so a top flop may be clocked up to 25 ps after their
-mean. Each engine's clock pin is set within about 10 ps of the mean less the middle of the engine's clock-tree
-arcs, which span 205 to 272 ps, so an engine register may be clocked up to about 43 ps before the mean. That
-gives 0.07 ns of skew in either direction. The SDC's on-chip variation derates the late clock path by 5% up
-and the early one by 5% down below their common point at the clock mux, about 0.7 ns of tree on each side,
-which costs another 0.07 ns:
+margin. The clock takes two lines of its own. The top's flops lie within 50 ps of the latest after the
+clock-tree stage's balance (see Clocks, resets and test), which does not centre their mean, so a top flop may
+be clocked up to 50 ps from the mean. Each engine's clock pin is set within about 10 ps of the mean less the
+middle of the engine's clock-tree arcs, which span 205 to 272 ps, so an engine register may be clocked up to
+about 43 ps from the mean. That gives 0.093 ns of skew in either direction. The SDC's on-chip variation
+derates the late clock path by 5% up and the early one by 5% down below their common point at the clock mux,
+about 1.05 ns of tree on each side after the balance, which costs another 0.105 ns:
 
 .. list-table::
    :header-rows: 1
@@ -844,14 +844,14 @@ which costs another 0.07 ns:
      - (engine side)
      - 0.030
    * - clock skew between the top's flops and the engine's registers
-     - 0.070
-     - 0.070
+     - 0.093
+     - 0.093
    * - on-chip variation on the clock paths below their common point
-     - 0.070
-     - 0.070
+     - 0.105
+     - 0.105
    * - left for the top's wire and buffers
-     - 0.460
-     - 0.530
+     - 0.402
+     - 0.472
 
 The spine runs from the west strip to the east end of the south row, about 555 um with the estimated engines and
 640 um with the trial engine. One segment over that run does not fit. With a single register stage at the
@@ -874,8 +874,9 @@ also launched with 1,047.7 ps of clock latency against 628.2 ps at the engine's 
 miss is the top's clock skew, which the second stage does not change. The south row's match records and
 events are not relayed. Their longest segment, from
 the farthest engine along the south strip to the west strip, is about 560 um with the estimated engines and
-580 um with the trial engine, and on M6 with repeaters we estimate 0.4 to 0.5 ns for it, inside the 0.53 ns
-left after skew and on-chip variation, so that segment has the least margin of the top's boundary paths. The north row's run is longer, because it also turns down the west strip to the merger near the
+580 um with the trial engine, and on M6 with repeaters we estimate 0.4 to 0.5 ns for it, against the 0.47 ns
+left after skew and on-chip variation, so that segment may not fit. Its fix, if the route misses, is a relay
+register like the north row's. The north row's run is longer, because it also turns down the west strip to the merger near the
 southwest corner. The top's placement measured about 750 um for it, and the path missed by 95 ps at the
 merger buffers' clock-gate enables. The north row's records and events therefore pass a relay register, to
 be placed in the north strip about halfway along the run, which leaves two segments of about 375 um. Every
