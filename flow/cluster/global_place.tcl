@@ -78,10 +78,10 @@ foreach inst [$block getInsts] {
 # Spine registers
 # Every register that drives an ingress or configuration broadcast to several
 # engines stands west of the westmost engine pin that it drives, so that its
-# bits run east only. The first stage, whose bits reach the western engines'
-# pins, stands at the east edge of the west strip, level with the spine. A
-# later stage stands in the spine just west of the first column that it
-# serves. Each group is held in bit order, in the order of the pins that it
+# bits run east only. Each stage takes the spine's rows, so that its bits
+# leave it along the spine without narrowing into it: the first stage, whose
+# bits reach the western engines' pins, at the east end of the west strip,
+# and a later stage just west of the first column that it serves. Each group is held in bit order, in the order of the pins that it
 # drives, while the rest is placed.
 set west_edge [[$block getDieArea] xMax]
 foreach inst $engines {
@@ -143,22 +143,18 @@ if {![dict size $stages]} {
   error "no broadcast from a register to several engines"
 }
 
-set spine_band [expr {round($::env(PLACE_SPINE_STAGE_HEIGHT) * $dbu)}]
 set stage_width [expr {round($::env(PLACE_SPINE_STAGE_WIDTH) * $dbu)}]
-set spine_middle [expr {($south_top + $north_bottom) / 2}]
 set repeaters {}
 set stage_boxes {}
 foreach column_x [lsort -integer [dict keys $stages]] {
   set members [lsort -real -index 0 [dict values [dict get $stages $column_x]]]
   set pin_x [lindex $members 0 0]
   set cells [lmap pair $members {lindex $pair 1}]
+  set east [expr {$pin_x - round($::env(FLOOR_HALO) * $dbu)}]
   if {$column_x == $west_edge} {
-    set box [list [expr {$west_strip - $stage_width}] [expr {$spine_middle - $spine_band / 2}] \
-      $west_strip [expr {$spine_middle + $spine_band / 2}]]
-  } else {
-    set east [expr {$pin_x - round($::env(FLOOR_HALO) * $dbu)}]
-    set box [list [expr {$east - $stage_width}] $south_top $east $north_bottom]
+    set east $west_strip
   }
+  set box [list [expr {$east - $stage_width}] $south_top $east $north_bottom]
   hold_in $box $cells
   lappend repeaters {*}$cells
   lappend stage_boxes $box
