@@ -34,13 +34,13 @@ within 25 um of its edges, and no supply strap of the top enters it, which the p
      - the spine, 11.07 um high (y 223.83 to 234.90), carrying the ingress and configuration broadcasts
        east on M2, M4 and M6, with its repeaters in the spine's rows
    * - below the notch
-     - `u_engine_3` (x 441.50 to 562.46, partly under it) and `u_engine_4` (x 571.54 to 692.50), with the
+     - `u_engine_3` (x 446.26 to 567.22, partly under it) and `u_engine_4` (x 571.54 to 692.50), with the
        east strip (12.20 um) beside `u_engine_4`
    * - west edge of the notch (x 469.80)
-     - a gap of 37.37 um without rows between `u_engine_7` (north row, x 311.47 to 432.43) and the notch,
+     - a gap of 27.86 um without rows between `u_engine_7` (north row, x 320.98 to 441.94) and the notch,
        crossed only by the top's wires
 
-The engine positions are those of the top's floorplan stage (report `2_2_columns`, 2026-12-25 04:15). Each
+The engine positions are those of the top's floorplan stage (report `2_2_columns`, 2026-12-25 10:12, west strip 70.42 um, channels 4.32 um). Each
 engine draws 106.6 mA a rail at the workload (see Power), so the two engines under the notch draw about 213 mA
 a rail together. The bump row at y 234.88 um, over the spine, has no site east of x 469.8 um, so these engines
 and the spine's east end are fed from the four bump rows below them.
@@ -511,11 +511,11 @@ to 0.75 A, enters through about 50 bumps of each net, some 15 mA a bump. No stra
 each bump lands on a band of four M9 straps, and M8 at 8 um spreads the current across to M7, which reaches
 every engine's M6 pins at 10.8 um.
 
-Note that pdngen counts each strap's offset from the core's corner, while the bump pins are placed from the
-die's: the M9 bands are centred 27.36 um from the core's edge, and the bump columns 27.36 um from the die's
-edge, so every band lies 1.08 um east of its bump column. Each bump's pin shapes overlap their straps by
-0.52 um of their 1.6 um width (our own probe on the top's clock-tree database of 2026-12-25 04:44). The pins
-are on their straps' metal, but a bump pad drawn at the pin lies off the centre of its band.
+Each bump lands on the middle of its band. pdngen counts a strap's offset from the core's edge, which lies
+1.08 um inside the die's, and the power grid stage gives the M9 bands their offsets from the core's edge
+accordingly; it stops if any bump pin is not inside an M9 strap of its net (grid stage of 2026-12-25 10:26).
+Before that fix the bands lay 1.08 um east of their bump columns and each pin overlapped its strap by
+0.52 um of 1.6 um.
 
 Views
 -----
