@@ -218,6 +218,7 @@ module rex_engine
   logic [7:0]                      cache_valid;
   logic [7:0][STATE_WIDTH-1:0]     cache_tag;
   logic [7:0][61:0]                cache_word;
+  logic [7:0][GROUPS-1:0]          cache_to_start;
   logic [7:0]                      cache_write;
 
   // Slots
@@ -513,6 +514,7 @@ module rex_engine
       .cache_valid    (cache_valid),
       .cache_tag      (cache_tag),
       .cache_word     (cache_word),
+      .cache_to_start (cache_to_start),
       .cache_write    (cache_write),
       .bank_request   (bank_request[p]),
       .bank_address   (bank_address[p]),
@@ -575,6 +577,7 @@ module rex_engine
     .valid        (cache_valid),
     .tag          (cache_tag),
     .word         (cache_word),
+    .to_start     (cache_to_start),
     .write        (cache_write)
   );
 

@@ -18,6 +18,7 @@ module rex_engine_cache
   output logic [7:0]                         valid,
   output logic [7:0][STATE_WIDTH-1:0]        tag,
   output logic [7:0][61:0]                   word,
+  output logic [7:0][GROUPS-1:0]             to_start,
   output logic [7:0]                         write
 );
 
@@ -49,6 +50,16 @@ module rex_engine_cache
   assign source_tag = fill ? start_state[fill_group] : (take1 ? insert1_tag : insert0_tag);
   assign source_word = take1 ? insert1_word : insert0_word;
 
+  // Start states that a target's default pointer names, for a second hop served by the cache. Start states
+  // change only while the engine is disabled, and every enable empties the cache, so the flags are formed
+  // once as the word is written.
+  logic [GROUPS-1:0] source_to_start;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_start_link
+    assign source_to_start[g] = source_word[WORD_HAS_DEFAULT]
+                             && (source_word[WORD_DEFAULT +: STATE_WIDTH] == start_state[g]);
+  end
+
   for (genvar e = 0; e < 8; e++) begin : g_entry
     logic                   entry_clock;
     logic [STATE_WIDTH-1:0] tag_q;
@@ -56,8 +67,17 @@ module rex_engine_cache
 
     if (e < GROUPS) begin : g_start
       assign write[e] = fill && (fill_group == 2'(e));
+      assign to_start[e] = '0;
     end else begin : g_target
+      logic [GROUPS-1:0] to_start_q;
+
       assign write[e] = insert && (victim_q == 2'(e - GROUPS));
+
+      always_ff @(posedge entry_clock) begin
+        to_start_q <= source_to_start;
+      end
+
+      assign to_start[e] = to_start_q;
     end
 
     rex_clock_gate u_gate (

@@ -3,7 +3,8 @@
 // chosen and its bank request goes straight to the bank pins; in the read cycle the word comes back through
 // the crossbar. The two pairs of slots of this port take turns, one in each phase, and each pair steps only
 // its active slot. A default hop whose target sits in the default-target cache is resolved in the same
-// compare cycle from label compares made during the read cycle.
+// compare cycle from label compares made during the read cycle, and so is a second hop from a cached word to
+// the start state of the step's group.
 module rex_engine_port
   import rex_pkg::*;
 (
@@ -32,6 +33,7 @@ module rex_engine_port
   input  logic [7:0]                          cache_valid,
   input  logic [7:0][STATE_WIDTH-1:0]         cache_tag,
   input  logic [7:0][61:0]                    cache_word,
+  input  logic [7:0][GROUPS-1:0]              cache_to_start,
   input  logic [7:0]                          cache_write,
 
   // Banks
@@ -154,10 +156,37 @@ module rex_engine_port
   assign next_a = word_q[WORD_NEXT_A +: STATE_WIDTH];
   assign next_b = word_q[WORD_NEXT_B +: STATE_WIDTH];
 
+  // Second hop to the group's start state. A cached word that misses the label and whose default is that
+  // start state takes the cached start word's transition. Every term comes from registers, so the tag hit
+  // only selects it like a transition of the cached word itself.
+  logic [2:0]             start_entry;
+  logic                   start_a;
+  logic                   start_ready;
+  logic [STATE_WIDTH-1:0] start_next;
+  logic [1:0]             start_mask;
+  logic [7:0]             start_link;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [61:0]            start_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign start_entry = {1'b0, slot_group[slot]};
+  assign start_word = cache_word[start_entry];
+  assign start_a = cached_match_a[start_entry];
+  assign start_ready = (cached_match_a[start_entry] || cached_match_b[start_entry]) && cache_valid[start_entry]
+                    && cached_stable[start_entry] && (compare_hops == 2'd0);
+  assign start_next = start_a ? start_word[WORD_NEXT_A +: STATE_WIDTH] : start_word[WORD_NEXT_B +: STATE_WIDTH];
+  assign start_mask = start_a ? start_word[WORD_MASK_A +: 2] : start_word[WORD_MASK_B +: 2];
+
+  for (genvar e = 0; e < 8; e++) begin : g_start_link
+    assign start_link[e] = start_ready && cache_to_start[e][slot_group[slot]]
+                        && !cached_match_a[e] && !cached_match_b[e];
+  end
+
   // Default pointer against the cache tags, beside the label compares
   logic [7:0]              tag_hit;
   logic [7:0]              hit_a;
   logic [7:0]              hit_b;
+  logic [7:0]              hit_start;
   logic                    cached;
   logic                    cached_take;
   logic                    cached_has_default;
@@ -182,12 +211,16 @@ module rex_engine_port
       tag_hit[e] = cache_valid[e] && cached_stable[e] && (cache_tag[e] == default_state);
       hit_a[e] = tag_hit[e] && cached_match_a[e];
       hit_b[e] = tag_hit[e] && !cached_match_a[e] && cached_match_b[e];
+      hit_start[e] = tag_hit[e] && start_link[e];
       cached_next |= {STATE_WIDTH{hit_a[e]}} & entry[WORD_NEXT_A +: STATE_WIDTH];
       cached_next |= {STATE_WIDTH{hit_b[e]}} & entry[WORD_NEXT_B +: STATE_WIDTH];
+      cached_next |= {STATE_WIDTH{hit_start[e]}} & start_next;
       cached_next_bank |= {8{hit_a[e]}} & (8'd1 << entry[WORD_NEXT_A +: 3]);
       cached_next_bank |= {8{hit_b[e]}} & (8'd1 << entry[WORD_NEXT_B +: 3]);
+      cached_next_bank |= {8{hit_start[e]}} & (8'd1 << start_next[2:0]);
       cached_mask |= {2{hit_a[e]}} & entry[WORD_MASK_A +: 2];
       cached_mask |= {2{hit_b[e]}} & entry[WORD_MASK_B +: 2];
+      cached_mask |= {2{hit_start[e]}} & start_mask;
       cached_default |= {STATE_WIDTH{tag_hit[e]}} & entry[WORD_DEFAULT +: STATE_WIDTH];
       cached_default_bank |= {8{tag_hit[e]}} & (8'd1 << entry[WORD_DEFAULT +: 3]);
       cached_has_default |= tag_hit[e] && entry[WORD_HAS_DEFAULT];
@@ -195,7 +228,7 @@ module rex_engine_port
   end
 
   assign cached = |tag_hit;
-  assign cached_take = |(hit_a | hit_b);
+  assign cached_take = |(hit_a | hit_b | hit_start);
 
   // Outcome of the compare cycle
   logic miss;
@@ -280,7 +313,7 @@ module rex_engine_port
   assign result_mask = ({2{match_a}} & word_q[WORD_MASK_A +: 2])
                      | ({2{!match_a && match_b}} & word_q[WORD_MASK_B +: 2])
                      | ({2{done_cached}} & cached_mask);
-  assign result_hops = compare_hops + {1'b0, done_cached || fail_cached};
+  assign result_hops = compare_hops + {1'b0, done_cached || fail_cached} + {1'b0, via_cache && (|hit_start)};
   assign result_error = (fail_word && has_default) || (fail_cached && cached_has_default);
 
 
