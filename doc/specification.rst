@@ -52,8 +52,8 @@ Two read ports share the eight banks through a crossbar. Each port runs a loop o
 
 1. Compare cycle. The port's registered bank word is compared with the step's label (two 12-bit compares).
    The next address is selected from transition A, transition B, the default pointer, a cached word's
-   transition and the state of a newly issued step, its bank is decoded, and the address goes straight to
-   the address pins of that bank.
+   transition (or the cached start word's transition that it leads to) and the state of a newly issued step,
+   its bank is decoded, and the address goes straight to the address pins of that bank.
 2. Read cycle. The bank reads the word, and the word crosses the 8-to-1 crossbar into the port's word
    register. The label, the two bytes and the hop count move in registers beside it.
 
@@ -80,9 +80,17 @@ both ports read in one cycle is kept once.
 In every read cycle the port compares all eight cached words with the step's label and registers the results.
 In the following compare cycle, when the registered word misses both labels and has a default, its default
 pointer is compared with the cache tags. On a hit the step takes the cached word's transition in that same
-cycle, so a cached hop costs neither a bank read nor a turn of the loop. When the cached word misses as well
-and has a default of its own, the second hop reads that target from the bank. A hop whose target is not
-cached reads the bank and costs one turn.
+cycle, so a cached hop costs neither a bank read nor a turn of the loop. A hop whose target is not cached
+reads the bank and costs one turn.
+
+A default chain often ends at the start state of its group, so the cache also serves a second hop to that
+start state. Each of the four recent entries carries one flag per rule group, set as the word is written
+when its default pointer is that group's start state. When the cached word misses the label, its flag for
+the step's group is set and the start word (whose label compares were registered with the others) takes the
+label, the step takes the start word's transition in the same compare cycle, with two hops. Say group 0
+starts at 0x092, and state 0x02A misses "ba" and falls back to 0x05D, which is cached, misses too and falls
+back to 0x092. The start word takes "ba" back to 0x02A, so the whole step is one bank read and one turn. Any
+other second hop from a cached word reads its target from the bank.
 
 .. list-table::
    :header-rows: 1
@@ -91,23 +99,32 @@ cached reads the bank and costs one turn.
    * - step
      - bank reads
      - loop turns
-   * - no hop, or one hop to a cached target
+   * - no hop, one hop to a cached target, or two hops through a cached target to the group's start state
      - 1
      - 1
    * - one hop to a target that is not cached
      - 2
      - 2
-   * - two hops, one or both cached
+   * - two hops otherwise, one or both targets cached
      - 2
      - 2
    * - two hops, neither cached
      - 3
      - 3
 
-A step that starts from a start state takes that first word from the cache, one bank read fewer. A cached
-word that misses the label sends its own default hop to the bank even when that target is cached too, which
-keeps the compare cycle to one cache lookup. A turn is two cycles, so a flow's next step issues at most six
-cycles after its previous one, unless a bank read lost a collision. The requirements allow seven.
+A step that starts from a start state takes that first word from the cache, one bank read fewer. Apart from
+the start state, a cached word that misses the label sends its own default hop to the bank even when that
+target is cached too, which keeps the compare cycle to one tag lookup. The start state needs no second
+lookup, because the flags are kept with the cached word. A turn is two cycles, so a flow's next step issues
+at most six cycles after its previous one, unless a bank read lost a collision. The requirements allow seven.
+
+In the compare cycle the start word's transition, its bank and the flags all come from registers, and a tag
+hit selects them as it selects the cached word's own transitions, so the step loop keeps its length. In the
+placed engines of 2026-12-25 (slow corner, estimated parasitics, ideal clocks) the loop's worst path, from a
+port's default pointer to a bank's address pins, arrives at 890.4 ps with the start flags and at 890.3 ps
+without them, leaving 29.6 and 29.7 ps of slack. The flags add 535 cells (16 of them flops) to the engine's
+synthesis, 39,089 against 38,554, and the floorplan's sizing then widens the die by one 0.432 um step, to
+121.392 x 211.680 um.
 
 Tables change only while the engine is disabled. The cache is emptied each time the engine is enabled, and
 port 0 reads the four start-state words from the banks into it before the first step.
@@ -510,11 +527,22 @@ queued labels. In the second part a step takes three turns, or six cycles, so 40
 is 800 steps in 992 cycles, or 0.81.
 
 The built loop resolves a cached hop in the compare cycle that finds it (see Default-target cache). A hop to a
-start state, or to another hot target, then costs no turn, and a two-hop step whose first target is cached
-takes two turns instead of three. In the example above the second part takes four cycles a step, so four
-slots still give one step a cycle, and both parts are held only by the label unit. Hops that the cache serves
-read no bank, so they do not collide either. These are estimates. The testbench measures the rate in the
-runs listed under Verification, and it stays above 0.96 in all of them.
+start state, or to another hot target, then costs no turn, and neither does a second hop from a cached
+target to the group's start state. In the example above both hops are of these kinds, so the second part
+takes one turn a step, and both parts are held only by the label unit, with half of the loop's turns to
+spare. Hops that the cache serves read no bank, so they do not collide either. These are estimates. The
+testbench measures the rate in the runs listed under Verification, and it stays above 0.96 in all of them.
+
+The spare turns matter when the states of a run share banks. Before the cache served the second hop, every
+two-hop step read the start word from its bank, so the second part took two turns a step, exactly the label
+unit's rate, and every collision cost a step. We probed that traffic outside the testbench on 2026-12-25: the
+payload of the hop_runs run on all 16 flows of one engine, over 16 tables whose ten states took random
+numbers. Twelve tables gave 0.97 steps per cycle, but the four whose start state shares a bank with the state
+after it gave 0.67. In the worst of them 38% of the reads collided, half of them between two reads of one
+word, and the retries cost about 1,480 of its 1,570 lost cycles. With the second hop served by the cache
+every table gives at least 0.987, and a collision costs a spare turn rather than a step. A second probe on
+random default trees of one and of four rule groups (16 tables each) went from at worst 0.79 and 0.87 to at
+least 0.984.
 
 Floorplan
 ---------
@@ -876,8 +904,9 @@ Default hops in runs
 ~~~~~~~~~~~~~~~~~~~~
 
 Steps may average one hop while the hops come in runs. The example in Throughput gives 0.81 steps per cycle
-for a loop without the cached-hop compare. The built loop resolves cached hops without a turn. The testbench
-runs this traffic and prints its rate as a figure of its own (see Verification).
+for a loop without the cached-hop compare. The built loop resolves cached hops, and a second hop from a
+cached target to the group's start state, without a turn. The testbench runs this traffic and prints its
+rate as a figure of its own (see Verification).
 
 Verification
 ------------
