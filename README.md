@@ -6,30 +6,34 @@ bytes to them, merges their 64-bit match records into one AXI4-Stream, and gives
 for the rule tables and counters. Each engine runs a two-byte-stride DFA with default transitions over 16
 interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![the top after its clock tree of 2026-12-25 04:45: eight engines in two rows with their M6 supply straps, the top's logic in the west strip and the spine, the notch at the northeast](runs/cluster-cts.png)
+![the top after its clock tree of 2026-12-25 12:18: eight engines in two rows with their M6 supply straps, the top's logic in the 70 um west strip and the spine, the notch at the northeast](runs/cluster-spine.png)
 
-The design is **not signed off** as a whole. The engine is signed off: its whole sign-off run of
-2026-12-25 04:28 ended in SIGNOFF PASS (runs/engine-routed.rst). The top is placed with its scan chains and
-clock tree and globally routed (an overflow of 274 left in 40 gcells); its detailed route has not finished, and it has
-no sign-off run.
+The design is **not signed off**. The engine's whole sign-off run of 2026-12-25 04:28 ended in SIGNOFF PASS
+(runs/engine-routed.rst), but the engine's RTL has changed since (commit af0abf1, the cache's second hop to the
+start state, which the bench's crowded hop-run tables needed), so the engine must be placed, routed and
+signed off again. The top now has a second spine stage, planned repeaters on the spine and a balanced clock
+tree; it is placed and has its clock tree, and its global route is the next step (runs/cluster-spine.rst).
+Its detailed route and sign-off have not been reached.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| engine cells | about 26,000 (estimate) | 38,554 at synthesis; 47,354 in the final database, fill left out | engine final database of 2026-12-25 03:54, runs/engine-routed.rst |
-| top cells | about 17,000 (estimate) | 33,315 at synthesis (RTL of b127637); 46,064 after the clock tree | top clock tree of 2026-12-25 04:45, runs/cluster-routing.rst |
+| engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 39,089 at synthesis (RTL of af0abf1); the signed-off engine had 38,554 at synthesis and 47,354 in its final database, fill left out | engine synthesis of 2026-12-25 12:10; final database of 03:54, runs/engine-routed.rst |
+| top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,773 at synthesis (RTL of 91b74bb); 46,939 after the clock tree | top clock tree of 2026-12-25 12:18 (trial-d), runs/cluster-spine.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
 | engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +2.9 ps at SS, hold +7.9 ps | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
-| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | setup -163.2 ps after the clock tree, -450.7 ps on global-route parasitics; hold -5.7 ps after the tree, -126.7 ps at FF on global-route parasitics | top clock tree of 2026-12-25 04:45 and global route of 06:23, against the signed-off engine, runs/cluster-routing.rst |
+| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | setup -83.0 ps after the clock tree (5 endpoints, all `m_axis_tready` into the output skid), hold +4.9 ps; no global route finished yet | top clock tree of 2026-12-25 12:18 (trial-d), against the signed-off engine, runs/cluster-spine.rst |
+| top core-clock flops, spread at SS | at most 60 ps | 50.0 ps (1,117.9 to 1,167.9 ps) after the balance, 216 ps from the tree command alone | top clock tree of 2026-12-25 12:18 (trial-d) |
+| top tile density after repair | at most 70% of a 20 um tile | 66.9% (x 20 to 40, y 180 to 200 um) | `make check-density-cluster` on the top's clock-tree database of 2026-12-25 12:18 (trial-d) |
 | engine utilization | 53% | 53.6% in the final database (fill left out) | `make check-floorplan-engine` on the final database of 2026-12-25 03:54 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
-| channels between engines | at most 12 um | 9.07 um (all six), spine 11.07 um | top floorplan, 2_2_columns report |
-| SLVT share | at most 32% per level | engine 8.9% of cells (10.4% of area) in the final database; top 11.6% of cells (12.2% of area) after the clock tree | `make check-threshold-engine` on the engine's final database of 2026-12-25 03:54; `make check-threshold-cluster` on the top's clock-tree database of 04:45 |
-| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.979 (workload), 0.972 (seven flows) | bench at commit b127637 |
-| block bytes per cycle | at least 13.6 | 15.76 (workload) | bench at commit b127637; engine sign-off run of 2026-12-25 04:28 |
-| bench runs | all pass | 11 of 11 pass, 30 s | bench at commit b127637 |
+| channels between engines | at most 12 um | 4.32 um (all six), spine 11.07 um, west strip 70.42 um | top floorplan of 2026-12-25 10:12, 2_2_columns report |
+| SLVT share | at most 32% per level | engine 8.9% of cells (10.4% of area) in the final database; top 11.8% of cells after the clock tree | `make check-threshold-engine` on the engine's final database of 2026-12-25 03:54; the top's clock-tree stage report of 12:18 (trial-d) |
+| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.978 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds, 0.983 and 0.987 in the random runs | bench at commit af0abf1 |
+| block bytes per cycle | at least 13.6 | 15.76 (workload) | bench at commit af0abf1 |
+| bench runs | all pass | 12 of 12 pass, 65 s | `tb/run_bench.sh` at commit af0abf1 |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | engine: sign-off run of 2026-12-25 04:28 (engine RTL unchanged since 909d8f5); top: CI's signoff --only mutants at commit 70a35b1 (RTL of b127637) |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | engine: sign-off run of 2026-12-25 04:28; top: CI's signoff --only coverage at commit 70a35b1 |
 | static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine 0.553% VDD (3.87 mV), 0.529% VSS (3.71 mV), at SRAM clock buffers; top not run | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
@@ -37,55 +41,48 @@ no sign-off run.
 
 ## Status
 
-RTL freeze is declared at commit 909d8f5. Commit b127637 changed the top's RTL for two reasons from its
-runs: the table reads now return through a register chain along each engine row, which the spine's tracks
-could not carry as 512 wires, and the output skid loads its data independently of `m_axis_tready`, which
-missed by 142 ps after the clock tree. Later RTL changes need a reason from a report, a review or a failing
-test.
+RTL freeze is declared at commit 909d8f5. Later RTL changes, each with its reason:
+
+- b127637 (top): the table reads return through a register chain along each engine row, which the spine's
+  tracks could not carry as 512 wires, and the output skid loads its data independently of `m_axis_tready`.
+- 9a44e66 (top): a second spine stage west of engine column 2 for engines 2, 3, 4 and 7. The single stage at
+  the spine's west end missed setup by 450.7 ps into `u_engine_4` on global-route parasitics.
+- 0cf5545 (engine): the default-target cache serves a second hop to the start state. On tables whose states
+  after START share START's bank the hop runs fell to 0.673 steps per cycle, against 0.85.
 
 Closed so far:
 
-- Specification, interface and review table (doc/), reference model, RTL of both levels and the self-checking
-  bench with its eleven runs, all passing, with both throughput goals met with margin, the mutant bars met at
-  both levels and coverage above 99%.
-- Constraints for `func` and `shift` at both levels, sign-off configurations, and CI (coverage included since
-  the freeze).
-- The engine from synthesis to GDS: scan swapped and stitched into two chains, SLVT clock tree with the SRAM
-  clock pins hung on the register tree, global and detailed routing, the ECO on the routed database (918 hold
-  buffers), a second detailed route in a session of its own that leaves no violation, a power ECO that doubles
-  the straps over the context regfile, fill, GDS, and its abstract and one timing view per corner from the
-  final database. Its whole sign-off run (2026-12-25 04:28, commit 0bb93b5) ends in SIGNOFF PASS: 28 checks
-  pass, DRC, LVS, setup (+2.9 ps), hold (+7.9 ps) and IR drop (0.553%) among them, and our own engine checks
-  (scan shift, reset in RTL and netlist, floorplan, SLVT share, clock insertion and skew) pass on it.
-- The top floorplanned from the stack under the notch, with the bump map and its M7 to M9 grid, placed with the
-  engines' views, its sixteen scan chains stitched, its clock tree built against the engines' insertion delay,
-  and globally routed (runs/cluster-routing.rst).
+- Specification, interface and review table (doc/, with nine findings from the review of the second spine
+  stage, the clock balance and the crowded-bank miss), reference model, RTL of both levels and the
+  self-checking bench with its twelve runs, all passing: the hop runs on five committed table seeds
+  (tests/cases/hop_runs), the spine run with enable changes and resets while beats are in flight, a probe
+  of the steering false path and a per-flow check of the seven-cycle step interval.
+- Constraints for `func` and `shift` at both levels, sign-off configurations, and CI, whose steps now share
+  the cores so that the long mutant runs start first.
+- The engine from synthesis to GDS and its whole sign-off run (2026-12-25 04:28, commit 0bb93b5, SIGNOFF
+  PASS), for the RTL before af0abf1. Its outline and pins are now committed floorplan inputs
+  (flow/engine/outline.tcl), which the engine of af0abf1 fits at its floorplan, so the top is not placed
+  again for that change.
+- The top, on the 2026-12-25 runs (runs/cluster-spine.rst): the floorplan with a 70 um west strip and the
+  bump bands on their bump columns; the placement with both spine stages and planned repeaters on the
+  broadcasts, which took the global-route probe on the placement from 67,672 to 1,183; the clock tree, balanced
+  to 50 ps at the slow corner with each engine's clock pin set from its view; 66.9% in its densest tile.
+- `make handoff`, which writes and reads back the views of a level from its final database; it has run on
+  the signed-off engine (doc/integration.rst).
 - Our own checks beside sign-off (`make checks`, `make checks-faults`): scan shift through every chain, the
   four-state reset simulation, flat timing, utilization and channels, routed wires against the layer plan,
-  SLVT share, clock insertion and skew, each with a planted fault that it fails on. They pass on the signed-off
-  engine. On the top's clock-tree database of 2026-12-25 04:45 the floorplan, scan-target, SLVT and clock
-  checks pass, and the reset simulation passes on the top's RTL and on that database's netlist; flat timing
-  waits for a routed top, and the scan shift failed there (Open).
+  SLVT share, clock insertion and skew with the top's 60 ps spread target, tile density, each with a planted
+  fault that it fails on. They pass on the signed-off engine.
 
 Open (each miss is listed in signoff/pending with its figure):
 
-- The top's detailed route has not finished in any working session. Built again against the signed-off
-  engine (runs/cluster-routing.rst), its clock tree needs 6,486 hold buffers, against 12,327 before, with the
-  scan chains keeping each clock gate's flops together; but its global route ended its 50 rerouting passes
-  with an overflow of 274 in 40 gcells at the spine's west end, and on its parasitics the top misses setup by
-  451 ps (252 endpoints; spine broadcasts from the west end to the far east engines) and hold by 127 ps
-  (scan shifts into the steering table's gated entries). Its clock tree spreads the core clock over 160 ps at
-  the slow corner. The flow routes the top in one pass, with an overflow of up to 300, and finishes it
-  without its ECO, so its final database will carry that pass's markers.
-- The top's detailed route reached 70% of its one pass (30,347 markers) after 50 minutes on 14 threads and
-  was stopped for the end of the session. The top's GDS, power, IR drop and whole sign-off run, and flat
-  timing and our own checks on a routed top, have not been reached.
-- Our scan shift simulation failed on the top's clock-tree netlists: the tree command left one or two clock
-  gates' clock pins unconnected (the steering table's entries 54, 110 and 120 in two builds). The clock-tree
-  stage now hangs such pins on the tree, and all 16 chains then shift in a netlist of that stage's steps, but
-  the top has not yet been built through the changed stage (signoff/pending, check/scan_cluster).
-- `make signoff` (below) has not yet run from a clean checkout to the end.
-- The cell counts are above the specification's estimates at both levels (signoff/pending, limits/cells).
+- The engine must be placed, routed and signed off again for the RTL of af0abf1 (engine/rebuild).
+- The top's global route, detailed route, ECO, GDS and whole sign-off run; setup after its clock tree misses by
+  83 ps at `m_axis_tready` (top/route, top/setup, top/hold, top/signoff).
+- A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
+  (one_bank_throughput).
+- `make signoff` has not run from a clean checkout to the end, and at the engine's present route times it
+  does not fit in one session (flow/make_signoff).
 
 ## Building and testing
 
