@@ -360,3 +360,63 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 30,347 at 70%
      - 704.70 x 469.80
      - cluster-routing.rst
+   * - 12-25 10:18
+     - top
+     - clock tree with balance (trial-a: one spine stage, west strip 70 um)
+     - -43.7
+     - -0.14
+     - +6.0
+     - 
+     - 
+     - 704.70 x 469.80
+     - cluster-spine.rst
+   * - 12-25 10:46
+     - top
+     - detailed placement, two spine stages, repair's repeaters
+     - 
+     - 
+     - 
+     - 67,672 (probe)
+     - 
+     - 704.70 x 469.80
+     - cluster-spine.rst
+   * - 12-25 11:07
+     - top
+     - clock tree with balance, the placement of 10:46
+     - -43.8
+     - -0.10
+     - +5.2
+     - 
+     - 
+     - 704.70 x 469.80
+     - cluster-spine.rst
+   * - 12-25 11:33
+     - top
+     - clock tree with balance (trial-b: planned repeaters)
+     - -60.2
+     - -0.32
+     - +6.5
+     - 2,004 placed, 3,099 after the tree (probe)
+     - 
+     - 704.70 x 469.80
+     - cluster-spine.rst
+   * - 12-25 11:52
+     - top
+     - clock tree with balance (trial-c: hub over the whole strip)
+     - -97.9
+     - -0.34
+     - 
+     - 
+     - 
+     - 704.70 x 469.80
+     - cluster-spine.rst
+   * - 12-25 12:18
+     - top
+     - clock tree with balance (trial-d: stages in the spine's rows over 40 um)
+     - -83.0
+     - -0.22
+     - +4.9
+     - 1,183 placed, 1,859 after the tree (probe)
+     - 
+     - 704.70 x 469.80
+     - cluster-spine.rst
