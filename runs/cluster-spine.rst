@@ -53,6 +53,19 @@ one track along the spine and 651 repeaters in all (217 before each of columns 1
      - the same after the clock tree
      - 3,099
      - the same, and the hub (x 20 to 40, y 180 to 200 um)
+   * - 12:05 (trial-d)
+     - each stage in the spine's rows over 40 um, hub over the whole strip
+     - 1,183
+     - around the second stage (x 300 to 340 um) and column 1's pins
+   * - 12:18 (trial-d)
+     - the same after the clock tree
+     - 1,859
+     - the same
+
+In trial-b the first stage stood in a box 20 um wide and 40 um tall at the strip's east edge, so its 217 bits
+narrowed from 40 um of height into the 11 um spine at x 70 um, and the probe overflowed there. In trial-d each
+stage takes the spine's own rows over 40 um (the first at x 29 to 69 um, the second at x 300 to 340 um,
+between column 1's last pin and column 2's first), and the west end no longer overflows.
 
 The earlier runs' probes on placements with one stage gave 61,136 to 64,730 (runs/cluster-routing.rst).
 
@@ -114,6 +127,14 @@ and latches at the slow corner, from the stage's report:
      - 6,866
      - -97.9
      - 47,989
+   * - 12:18 (trial-d)
+     - stages in the spine's rows, hub over the whole strip
+     - 962.6 to 1,178.6
+     - 1,117.9 to 1,167.9
+     - 577
+     - 5,673
+     - -83.0
+     - 46,939
 
 The balance's buffers include each engine's tap chain. After it, every engine's clock pin lay within 3.7 to
 13.9 ps of its target (the top flops' mean less 238.7 ps, the middle of the view's clock-tree arcs) in the
@@ -139,9 +160,19 @@ Our density check (scripts/check/density.tcl, 20 um tiles, at most 70% of the fr
      - 72.9% at x 20 to 40, y 180 to 200 um
    * - 11:52 (trial-c), hub over the whole strip above and below the first stage
      - 66.9% at x 320 to 340, y 220 to 240 um (the second stage); 64.0% in the hub
+   * - 12:18 (trial-d), the same hub boxes, stages in the spine's rows
+     - 66.9% at x 20 to 40, y 180 to 200 um; 66.4% at x 140 to 160, y 220 to 240 um
+
+Scan shift
+----------
+
+Our scan shift simulation (`make check-scan-cluster`) on the netlist of trial-d's clock-tree database
+(written by `write_verilog`, with the signed-off engine's netlist) shifted all 16 chains, 65,537 scan flops,
+in 5,120 cycles: SCAN PASS. This is the first full top netlist built through the clock-tree stage that hangs
+the clock pins that the tree command leaves open; the stage found none open in this build.
 
 Global route
 ------------
 
-The global route of trial-b (from 11:35) was still in its rerouting passes, at the 21st of 50, at 12:03, about
-two and a half minutes a pass.
+The global route of trial-b (from 11:35) was still in its rerouting passes, at the 32nd of 50, at 12:20, when
+it was stopped for trial-d's. That of trial-d started at 12:20 and was at its 16th pass at 12:34.
