@@ -405,7 +405,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - clock tree with balance (trial-c: hub over the whole strip)
      - -97.9
      - -0.34
-     - 
+     - +6.7
      - 
      - 
      - 704.70 x 469.80
