@@ -34,8 +34,8 @@ Its detailed route and sign-off have not been reached.
 | engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.978 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds, 0.983 and 0.987 in the random runs | bench at commit af0abf1 |
 | block bytes per cycle | at least 13.6 | 15.76 (workload) | bench at commit af0abf1 |
 | bench runs | all pass | 12 of 12 pass, 65 s | `tb/run_bench.sh` at commit af0abf1 |
-| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | engine: sign-off run of 2026-12-25 04:28 (engine RTL unchanged since 909d8f5); top: CI's signoff --only mutants at commit 70a35b1 (RTL of b127637) |
-| coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | engine: sign-off run of 2026-12-25 04:28; top: CI's signoff --only coverage at commit 70a35b1 |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | CI on a clean clone at commit 5056e94 (RTL of af0abf1), 2026-12-25 12:15 |
+| coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
 | static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine 0.553% VDD (3.87 mV), 0.529% VSS (3.71 mV), at SRAM clock buffers; top not run | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
 | peak-workload power | recorded | engine 74.6 mW (65.2 mW of it in the macros, from their Liberty); top not run | engine sign-off run of 2026-12-25 04:28 |
 
@@ -96,9 +96,10 @@ the top's netlist, and holds the placed engine to the floorplan and scan targets
 `scripts/check/floorplan.tcl`, whose ten fault cases must each fail. Up to eight steps run side by side, the
 longest started first. The top's mutant simulations set the length of CI, so both function runs may use every core
 (`CI_FUNCTION_CORES`, by default all that `nproc` reports) at a lower priority than the engine's placement, which
-runs mostly on one thread. With four cores for each run, CI took 32 minutes on 15 cores (2026-12-25 07:30). The
-present arrangement has not yet run on the CI machine. From that run and from the function runs of 2026-12-25 09:29
-to 11:30, each measured alone on four cores, it is estimated at 15 to 17 minutes there.
+runs mostly on one thread. With four cores for each run, CI took 32 minutes on 15 cores (2026-12-25 07:30). In the
+present arrangement it took 21 minutes 20 seconds on a clean clone at commit 5056e94 (2026-12-25 12:15), on a
+machine that was also running a global route of the top; the top's function run (mutants and coverage) took
+1,274 s of it.
 
 The whole sign-off, outside CI, is
 
