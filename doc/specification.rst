@@ -123,8 +123,8 @@ hit selects them as it selects the cached word's own transitions, so the step lo
 placed engines of 2026-12-25 (slow corner, estimated parasitics, ideal clocks) the loop's worst path, from a
 port's default pointer to a bank's address pins, arrives at 890.4 ps with the start flags and at 890.3 ps
 without them, leaving 29.6 and 29.7 ps of slack. The flags add 535 cells (16 of them flops) to the engine's
-synthesis, 39,089 against 38,554, and the floorplan's sizing then widens the die by one 0.432 um step, to
-121.392 x 211.680 um.
+synthesis, 39,089 against 38,554, which still fits the engine's committed outline of 120.96 x 211.68 um at its
+floorplan (floorplan stage of 2026-12-25 12:10).
 
 Tables change only while the engine is disabled. The cache is emptied each time the engine is enabled, and
 port 0 reads the four start-state words from the banks into it before the first step.
@@ -1117,8 +1117,10 @@ The engine is tested where it stands, inside the block.
      - pass, 0.998 steps per cycle
    * - hop_runs
      - 100 steps without a hop, then two-hop steps, on every flow of two engines, and the default-target
-       cache cases (hops back to a cached START, stale entries after a re-enable); fails below 0.85
-     - pass, 0.969 steps per cycle
+       cache cases (hops back to a cached START, stale entries after a re-enable); then the same on five
+       committed table seeds (tests/cases/hop_runs), two of which (19 and 52) put the state after START in
+       START's bank; fails below 0.85 on any of them
+     - pass, 0.988 steps per cycle; 0.986 to 0.991 on the five seeds
    * - fairness
      - step interval of one flow alone, two short messages against ten endless streams, bank collisions
      - pass, worst interval 6 cycles
@@ -1137,9 +1139,14 @@ The engine is tested where it stands, inside the block.
    * - resets
      - each reset alone and both, at 100 ns, in every `pclk` cycle of a register transfer, in mid-traffic
      - pass
-   * - random
-     - random tables, groups, traffic and back-pressure, two seeds
+   * - spine
+     - short beats in turn to engines 4, 7 (two registers from the hub) and 5 (one register), their enables
+       toggled 18 times with each change's cycle checked on all three, a table write and read-back right
+       after each change, and core resets 0 to 6 cycles after a beat for engine 4
      - pass
+   * - random
+     - random tables, groups, traffic and back-pressure, two seeds, with hop runs on new table seeds
+     - pass, 0.983 and 0.987 steps per cycle in the hop runs
 
 The `stalls` run found a fault in the first engine RTL. Under back-pressure the match FIFO count reached 17,
 because the room flag let steps issue while only six entries were free, and a record was overwritten before it
@@ -1152,16 +1159,19 @@ hop target in one bank.
 
 Sign-off's mutant check catches 26 of 30 mutants over all modules at both levels, and 19 of 20 (engine) and
 15 of 20 (top) in control logic. Coverage is 99.7% of lines and 99.6% of branches in the engine and 99.7% and
-99.1% at the top. The surviving mutants change only scan or test-mode logic, the APB request fields that a
+99.1% at the top (CI at commit 5056e94). The surviving mutants change only scan or test-mode logic, the APB request fields that a
 master holds anyway, an always-valid START cache entry, or timing by a few cycles, and two in the engine's
 context store and in-flight flag had no effect that we could find. The uncovered lines are the enable check
 of an idle, disabled engine (unreachable, because the enable travels with the beats), the clock mux's test
 branch, an APB acknowledge still high at the next access (impossible with these clock ratios) and the high
 half of a counter, which needs 65,536 events.
 
-Two things are not checked at the ports. The seven-cycle step interval is checked only for one flow alone,
-because the merger's latency hides it for several flows, and two records finishing in one cycle are exercised
-but not seen as such. Scan is tied off in every run.
+Two things are not visible at the ports. The seven-cycle step interval is checked per flow on the engines'
+issue events by a monitor (tb/rex_step_monitor.sv), and the steering false path by a probe that fails if the
+decision registers load in a cycle whose lookup takes `steer_index`. Both reach into the design, so they run
+only in `tb/run_bench.sh` builds (the define `REX_BENCH_PROBES`), not in sign-off's bench. The worst interval
+in any run is 6 cycles. Two records finishing in one cycle are exercised but not seen as such. Scan is tied
+off in every run.
 
 Sizes so far
 ~~~~~~~~~~~~
@@ -1175,13 +1185,13 @@ Sizes so far
      - built, FLOWS = 16
    * - engine cells at synthesis
      - 26,000
-     - 38,554 (6,924 flops, 301 clock gates)
+     - 39,089 (RTL of af0abf1); 38,554 (6,924 flops, 301 clock gates) before
    * - engine cells routed
      - 
      - 46,621, of which about 5,900 hold buffers
    * - top cells, engines as black boxes
      - 17,000
-     - 31,596 at synthesis (9,394 flops, 418 clock gates), 50,450 after the clock tree
+     - 33,773 at synthesis (10,149 flops), 46,939 after the clock tree (2026-12-25 12:18)
    * - engine die
      - 104 x 182 um
      - 120.96 x 211.68 um
@@ -1196,7 +1206,7 @@ Sizes so far
      - 704.70 x 469.80 um, notch 234.90 x 234.90 um
    * - top setup WNS after the clock tree, SS
      - 0 at sign-off
-     - -141.6 ps (`m_axis_tready`)
+     - -83.0 ps (`m_axis_tready`, 2026-12-25 12:18)
 
 The engine figures are from its route and first sign-off run of 2026-12-24 (runs/engine-routed.rst), the top's
 from its clock tree of the same day (runs/cluster-routing.rst), at the slow corner with 5% OCV, the macros' 10%
