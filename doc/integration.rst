@@ -380,7 +380,8 @@ what VDD brings in.
      - current a rail
      - at 1.25 times
    * - one engine
-     - 74.63 mW (65.2 mW in its macros)
+     - 74.63 mW (65.2 mW in its macros: 39.2 mW of Liberty power and the specified 26.0 mW); 35.4 mW with
+       the macros at the specified figures alone
      - 106.6 mA
      - 133.3 mA
    * - eight engines
@@ -396,8 +397,11 @@ what VDD brings in.
      - at least 852.9 mA
      - at least 1,066 mA
 
-The engine's power is that of its sign-off run of 2026-12-25 04:28. Its macros' share rests on the specified
-SRAM figures (2.5 mW a bank, 1.5 mW for each other macro), so it is an estimate. The top's power will come from
+The engine's power is that of its sign-off run of 2026-12-25 04:28. Sign-off adds the specified SRAM figures
+(2.5 mW for each of the 8 banks, 1.5 mW for each of the 4 other macros, 26.0 mW an engine) to each macro's own
+Liberty power, so its macros' 65.2 mW is 39.2 mW from their Liberty and 26.0 mW specified, and the figure is
+an estimate. With the macros at the specified figures alone an engine takes 35.4 mW, and the eight engines
+283.4 mW. The top's power will come from
 its sign-off run's power check. With the engines alone, each VDD bump carries at least 16.1 mA (852.9 mA over
 53 bumps), against the specification's estimate of about 15 mA.
 

@@ -254,7 +254,8 @@ checks and failed one:
             fail drop/VSS: 1.214 % (at most 0.6), 8.5 mV at u_flows.u_context.g_32x46.u_macro (82.096, 192.912)
 
 Setup slack is +8.7 ps at the slow corner and hold slack +3.0 ps at the fast corner. The power at the
-workload is 74.6 mW, 65.2 mW of it in the macros, whose power is only what their Liberty states. Its figures
+workload is 74.6 mW, 65.2 mW of it in the macros: sign-off adds the specified 2.5 mW a bank and 1.5 mW for
+each other macro (26.0 mW for the engine's twelve) to the macros' own Liberty power (39.2 mW). Its figures
 are in runs/signoff.csv.
 
 The drop is at one node. The next worst VDD node of the engine, a clock buffer near the same macro, is 3.9 mV

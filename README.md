@@ -37,7 +37,7 @@ Its detailed route and sign-off have not been reached.
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | CI on a clean clone at commit 5056e94 (RTL of af0abf1), 2026-12-25 12:15 |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
 | static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine 0.553% VDD (3.87 mV), 0.529% VSS (3.71 mV), at SRAM clock buffers; top not run | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
-| peak-workload power | recorded | engine 74.6 mW (65.2 mW of it in the macros, from their Liberty); top not run | engine sign-off run of 2026-12-25 04:28 |
+| peak-workload power | recorded | engine 74.6 mW, of which 65.2 mW in its twelve macros: their Liberty power (39.2 mW) plus the specified 2.5 mW for each of the 8 banks and 1.5 mW for each of the 4 other macros (26.0 mW), which sign-off adds; with the macros at the specified figures alone, 35.4 mW an engine and 283.4 mW for the eight engines; the top's own logic not run | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
 
 ## Status
 
