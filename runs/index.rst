@@ -420,3 +420,13 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-spine.rst
+   * - 12-25 13:02
+     - engine
+     - clock tree, RTL of af0abf1 (second hop to the start state), committed outline
+     - +26.9
+     - 0.0
+     - +2.3
+     - 
+     - 
+     - 120.96 x 211.68
+     - engine-throughput.rst
