@@ -235,10 +235,11 @@ launches into the block or captures from it must be clocked accordingly.
 The engine's flop figures come from `make check-clock-engine` on its final database with sign-off's
 extraction (2026-12-25 04:35), and the Liberty figures from its hand-off views (rising edge, final database
 of 03:52). The top's figures will come from its sign-off run (the clock check) and from
-`make check-clock-cluster` on its routed database. On its clock-tree database of 2026-12-25 04:45, with
-placement parasitics, the same check read 931.4 to 1,093.5 ps (mean 996.9 ps) for `clk` at the top's flops
-and a mean of 186.2 ps for `pclk` at the slow corner, which shows the size to expect but is not the figure to
-design to.
+`make check-clock-cluster` on its routed database. On its clock-tree database of 2026-12-25 12:18 (trial-d, with the
+clock balance), with placement parasitics, the clock-tree stage read 1,117.9 to 1,167.9 ps for `clk` at the
+top's flops and latches at the slow corner, with each engine's clock pin about 239 ps ahead of their mean. The
+port budgets count from the registers' mean arrival, so the chip must deliver `clk` at the pin about that much
+ahead of the data at the ports. These show the size to expect but are not the figures to design to.
 
 `clk` and `pclk` may run in any phase relation. The two domains exchange only a four-phase handshake with held
 data and the core's reset status, through two-flop synchronizers, and each crossing is bounded by a
