@@ -175,4 +175,14 @@ Global route
 ------------
 
 The global route of trial-b (from 11:35) was still in its rerouting passes, at the 32nd of 50, at 12:20, when
-it was stopped for trial-d's. That of trial-d started at 12:20 and was at its 16th pass at 12:34.
+it was stopped for trial-d's. The flow's global route of trial-d started at 12:20. Its passes took about a
+minute each at first and three to five minutes from the 30th on: the 16th began at 12:34, the 30th at 13:04, the
+40th at 13:41 and the 43rd at 13:54. A stage that has not ended its first 50 passes after an hour and a half
+has overflow left, so the router keeps rerouting nets, and the repair and the second full pass that the stage
+runs after them come on top. The stage had not ended when the session's runs were stopped, so no overflow or
+timing figure of a global route exists for this build.
+
+A probe of five passes on the same database (13:18 to 13:54) showed the router, after its five passes,
+disabling the non-default rule of a clock net in the west strip to reduce congestion
+(`GRT-0273 ... clknet_0_u_regs.g_engine[5].g_counter[3].u_counter.high_clock`) and starting its passes again,
+so overflow is left there as well as around the spine stages.

@@ -81,8 +81,11 @@ Cost and placement
    * - cells after the clock tree
      - 46,075, utilization 53.3%, SLVT 9.1% of cells
      - 47,092, utilization 53.7%, SLVT 9.1% of cells
+   * - global route with repair: overflow, setup and hold WNS
+     - 0, +2.0 ps, -5.6 ps (2026-12-24 20:59)
+     - 0, +4.5 ps, +3.8 ps (13:22), 47,746 cells
 
-The engine of af0abf1 was taken through its clock tree and into its global route in a build folder of its own
+The engine of af0abf1 was taken through its global route in a build folder of its own
 (engine-af0), so that the signed-off engine's views, which the top is built against, stay as they are. Its
 detailed route, ECO and sign-off have not been run; the engine's detailed route took 3 hours 42 minutes in
 its last build (runs/engine-routed.rst).

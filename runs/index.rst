@@ -430,3 +430,13 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-throughput.rst
+   * - 12-25 13:22
+     - engine
+     - global route with repair, RTL of af0abf1
+     - +4.5
+     - 0.0
+     - +3.8
+     - 0
+     - 
+     - 120.96 x 211.68
+     - engine-throughput.rst
