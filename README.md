@@ -12,8 +12,8 @@ The design is **not signed off**. The engine's whole sign-off run of 2026-12-25 
 (runs/engine-routed.rst), but the engine's RTL has changed since (commit af0abf1, the cache's second hop to the
 start state, which the bench's crowded hop-run tables needed), so the engine must be placed, routed and
 signed off again. The top now has a second spine stage, planned repeaters on the spine and a balanced clock
-tree; it is placed and has its clock tree, and its global route is the next step (runs/cluster-spine.rst).
-Its detailed route and sign-off have not been reached.
+tree; it is placed and has its clock tree, but its global route did not end its rerouting passes within the
+session, and its detailed route and sign-off have not been reached (runs/cluster-spine.rst).
 
 ## Targets and results
 
@@ -77,8 +77,10 @@ Closed so far:
 Open (each miss is listed in signoff/pending with its figure):
 
 - The engine must be placed, routed and signed off again for the RTL of af0abf1 (engine/rebuild).
-- The top's global route, detailed route, ECO, GDS and whole sign-off run; setup after its clock tree misses by
-  83 ps at `m_axis_tready` (top/route, top/setup, top/hold, top/signoff).
+- The top's global route still leaves overflow after its rerouting passes, which take three to five minutes
+  each, around the spine stages and in the west strip; its detailed route, ECO, GDS, IR drop and whole
+  sign-off run have not been reached, and setup after its clock tree misses by 83 ps at `m_axis_tready`
+  (top/route, top/setup, top/hold, top/signoff).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
 - `make signoff` has not run from a clean checkout to the end, and at the engine's present route times it
