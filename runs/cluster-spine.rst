@@ -4,8 +4,9 @@ Top with two spine stages, planned repeaters and a balanced clock
 These runs of 2026-12-25 took the top, with the second spine stage (RTL of commit 91b74bb), from synthesis
 to its global route against the signed-off engine's views. Times are UTC. Slack is the flow's own, at the
 slow corner; hold is at both corners. Trials a to d are builds of the top in folders of their own (the flow's
-make with `CL` set), each from the floorplan of 10:26, with the flow's scripts as they stood then; trial-d's
-are those of commit 1f891d6.
+make with `CL` set), with the flow's scripts as they stood then. Trial-a has the RTL before the second stage
+and a floorplan of its own; trials b to d start from the floorplan of 10:26, and trial-d's scripts are those of
+commit 1f891d6.
 
 Synthesis
 ---------
