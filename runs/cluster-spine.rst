@@ -185,7 +185,24 @@ has overflow left, so the router keeps rerouting nets, and the repair and the se
 runs after them come on top. The stage had not ended when the session's runs were stopped, so no overflow or
 timing figure of a global route exists for this build.
 
-A probe of five passes on the same database (13:18 to 13:54) showed the router, after its five passes,
-disabling the non-default rule of a clock net in the west strip to reduce congestion
-(`GRT-0273 ... clknet_0_u_regs.g_engine[5].g_counter[3].u_counter.high_clock`) and starting its passes again,
-so overflow is left there as well as around the spine stages.
+A probe of five passes on the same database (13:18 to 13:57) showed where the overflow stays. After its five
+passes the router disabled the non-default rule of a clock net in the west strip to reduce congestion
+(`GRT-0273 ... clknet_0_u_regs.g_engine[5].g_counter[3].u_counter.high_clock`) and ran five more. It ended
+with an overflow of 240, and 208 of its 216 congested gcells lie in the second stage's box (x 300 to 340 um,
+y 220 to 240 um), on the nets into and out of that stage:
+
+::
+
+    M2             2382968        556188           23.34%             2 /  0 / 96
+    M4             2239373        522788           23.35%             3 /  0 / 70
+    M6             2429737        185326            7.63%             2 /  0 / 71
+    Total         17321802       1906186           11.00%             8 /  0 / 240
+
+    top net groups: net# 938, spine_net_# 571, u_spine.east_data[#] 381, u_spine.east_write_data[#] 222
+
+The second stage's 229 flops and 205 inverters, their 217 nets in and 217 nets out, stand in 40 um of the
+11 um spine. The stage may stand anywhere west of column 2's first pin. A placement with 60 um for each stage
+(trial-f, 14:18, `CLUSTER_PLACE_SPINE_STAGE_WIDTH=60` on make's command line, not in the flow) lowered the probe
+on the placement from 1,183 to 948, and around the second stage (x 260 to 340 um) from about 860 to 620, but
+the first stage's wider box crowded the hub (184 in the strip at y 170 to 200 um). The second stage's box is
+the place to work on next; the setting was left at 40 um.
