@@ -440,3 +440,13 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-throughput.rst
+   * - 12-25 14:18
+     - top
+     - detailed placement (trial-f: 60 um for each spine stage, command line only)
+     - 
+     - 
+     - 
+     - 948 (probe)
+     - 
+     - 704.70 x 469.80
+     - cluster-spine.rst

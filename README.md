@@ -141,9 +141,10 @@ that CI needs.
 | rtl/ | SystemVerilog: rex_pkg, wrappers (rtl/lib), the engine (rtl/engine) and the top (rtl/top) |
 | model/ | the reference model |
 | tb/ | the top-level testbench and our own models of the kit macros (tb/macros) |
+| tests/cases/ | committed inputs of bench runs (the hop runs' table seeds) with their generator |
 | constraints/ | SDC of both levels, modes `func` and `shift` |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | signoff/ | sign-off configurations, the locked limits and the open items (signoff/pending) |
 | scripts/ | CI steps, the floorplan and scan target check and our own checks beside sign-off (scripts/check) |
-| mk/ | make fragments for CI, our own checks and the whole sign-off |
+| mk/ | make fragments for CI, our own checks, the whole sign-off and the hand-off views (`make handoff`) |
 | runs/ | the table of runs, their records and layout pictures |
