@@ -180,10 +180,11 @@ Global route
 The global route of trial-b (from 11:35) was still in its rerouting passes, at the 32nd of 50, at 12:20, when
 it was stopped for trial-d's. The flow's global route of trial-d started at 12:20. Its passes took about a
 minute each at first and three to five minutes from the 30th on: the 16th began at 12:34, the 30th at 13:04, the
-40th at 13:41 and the 43rd at 13:54. A stage that has not ended its first 50 passes after an hour and a half
-has overflow left, so the router keeps rerouting nets, and the repair and the second full pass that the stage
-runs after them come on top. The stage had not ended when the session's runs were stopped, so no overflow or
-timing figure of a global route exists for this build.
+40th at 13:41 and the 43rd at 13:54. The 50 passes ended at about 14:30 with overflow left: the router
+then disabled the non-default rule of `core_clock` to reduce congestion (GRT-0273) and began another 50
+passes, and it was at the 12th of those at 14:38. The stage's repair and second full pass would come after
+them. The stage had not ended when the session's runs were stopped, so no overflow or timing figure of a
+global route exists for this build.
 
 A probe of five passes on the same database (13:18 to 13:57) showed where the overflow stays. After its five
 passes the router disabled the non-default rule of a clock net in the west strip to reduce congestion
