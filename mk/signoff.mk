@@ -28,7 +28,14 @@ signoff-checks: signoff-cluster
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory checks 2>&1 | tee $(SIGNOFF_STATUS)/checks.log || true
 
+# The global route's own verdict at each level: overflow or a dropped
+# non-default rule fails the summary, though the flow went on to GDS.
+GRT_VERDICTS := $(E)/reports/5_1_verdict.txt $(CL)/reports/5_1_verdict.txt
+
 signoff-summary:
+	@for verdict in $(GRT_VERDICTS); do \
+	  if [ -f $$verdict ]; then echo "$$(cat $$verdict) ($$verdict)"; else echo "FAIL global route: no verdict ($$verdict)"; fi; \
+	done
 	@for level in rex_engine rex_cluster; do \
 	  if [ -f $(SIGNOFF_STATUS)/$$level.log ]; then tail -n 1 $(SIGNOFF_STATUS)/$$level.log; \
 	  else echo "$$level: not run"; fi; \
@@ -36,5 +43,6 @@ signoff-summary:
 	@if [ -f $(SIGNOFF_STATUS)/checks.log ]; then grep -E '^(PASS|FAIL)' $(SIGNOFF_STATUS)/checks.log || true; \
 	  else echo "checks: not run"; fi
 	@! grep -qs 'SIGNOFF FAIL\|SIGNOFF ERROR' $(SIGNOFF_STATUS)/rex_engine.log $(SIGNOFF_STATUS)/rex_cluster.log
+	@grep -qsx 'PASS .*' $(word 1,$(GRT_VERDICTS)) && grep -qsx 'PASS .*' $(word 2,$(GRT_VERDICTS))
 	@grep -qs 'SIGNOFF' $(SIGNOFF_STATUS)/rex_engine.log
 	@grep -qs 'SIGNOFF' $(SIGNOFF_STATUS)/rex_cluster.log

@@ -3,15 +3,17 @@ source $::env(FLOW_DIR)/common/report.tcl
 set ::clock_tree_built 1
 open_stage
 
-# Overflow left by the global route
-# A level may set a limit above zero only for a run whose overflow is listed
-# as a miss.
-set file [open $::env(REPORT_DIR)/5_1_overflow.txt]
-set overflow [string trim [read $file]]
+# The global route's verdict
+# Overflow or a dropped non-default rule fails the global route stage, in
+# its own verdict file; the detailed route still runs, so that a routed
+# database and its GDS exist for sign-off to judge.
+set file [open $::env(REPORT_DIR)/5_1_verdict.txt]
+set verdict [string trim [read $file]]
 close $file
-if {![string is integer -strict $overflow] || $overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
-  error "global route left an overflow of '$overflow' (limit $::env(ROUTE_OVERFLOW_LIMIT))"
+if {![regexp {^(PASS|FAIL) } $verdict]} {
+  error "unreadable global route verdict: '$verdict'"
 }
+puts "global route: $verdict"
 
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt \

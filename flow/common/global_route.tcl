@@ -13,6 +13,9 @@ set_macro_extension $::env(ROUTE_MACRO_EXTENSION)
 
 # The total overflow of a routing pass, from the last congestion table that
 # it prints; its marker file can also hold gcells that later iterations freed.
+# A pass that gives up a clock net's non-default rule to relieve congestion
+# (GRT-0273) counts against the stage like overflow.
+set dropped_rules {}
 proc routed_overflow {args} {
   utl::teeStringBegin
   global_route {*}$args
@@ -21,10 +24,14 @@ proc routed_overflow {args} {
   if {![llength $tables]} {
     error "no congestion table in the output of global_route $args"
   }
+  lappend ::dropped_rules {*}[regexp -all -inline -line {^\[WARNING GRT-0273\].*$} $text]
   return [lindex $tables end]
 }
 
-set overflow [routed_overflow -congestion_iterations 50 -allow_congestion -verbose \
+# The passes are bounded, so that a route that does not converge ends the
+# stage in reasonable time; the detailed route goes on from it all the same.
+set passes $::env(ROUTE_CONGESTION_ITERATIONS)
+set overflow [routed_overflow -congestion_iterations $passes -allow_congestion -verbose \
   -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt]
 
 # Repair on global-route parasitics
@@ -43,7 +50,7 @@ if {$::env(ROUTE_REPAIR)} {
   # A full pass after the repair, whose overflow is read from its table. The
   # incremental pass prints none, and left 2 gcells over capacity in the
   # engine's first run.
-  set overflow [routed_overflow -congestion_iterations 50 -allow_congestion -verbose \
+  set overflow [routed_overflow -congestion_iterations $passes -allow_congestion -verbose \
     -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt]
   estimate_parasitics -global_routing
 }
@@ -64,5 +71,16 @@ report_checks -path_delay min -digits 1 -fields {fanout capacitance slew} >> $::
 set file [open $::env(REPORT_DIR)/5_1_overflow.txt w]
 puts $file $overflow
 close $file
-lappend notes "global route overflow" $overflow
+set dropped_rules [lsort -unique $dropped_rules]
+set file [open $::env(REPORT_DIR)/5_1_dropped_rules.txt w]
+puts -nonewline $file [join $dropped_rules \n]
+close $file
+
+# The stage's verdict, which make signoff's summary counts
+set verdict [expr {$overflow <= $::env(ROUTE_OVERFLOW_LIMIT) && ![llength $dropped_rules] ? "PASS" : "FAIL"}]
+set file [open $::env(REPORT_DIR)/5_1_verdict.txt w]
+puts $file [format "%s global route: overflow %d (limit %d), non-default rules dropped %d" \
+  $verdict $overflow $::env(ROUTE_OVERFLOW_LIMIT) [llength $dropped_rules]]
+close $file
+lappend notes "global route overflow" $overflow "non-default rules dropped" [llength $dropped_rules]
 stage_report 5_1_grt $notes
