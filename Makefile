@@ -21,8 +21,11 @@ settings = $(foreach v,$(sort $(filter $(addsuffix %,$(1)),$(.VARIABLES))),$(v)=
 # a level's settings with the level prefix taken off, for a tool's environment
 STAGES := SYNTH FLOOR SCAN PDN PLACE CTS ROUTE ECO FINISH
 level_env = $(foreach v,$(filter $(addprefix $(1),$(addsuffix _%,$(STAGES))),$(.VARIABLES)),$(patsubst $(1)%,%,$(v))='$($(v))')
-# run a tool into a log, and show the log's end when it fails
-logged = mkdir -p $(dir $(1)) && { $(2); } > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
+# run a tool into a log, and show the log's end when it fails; each run's
+# start and end go to times.txt beside the logs' folder
+stage_time = echo "$$(date -u '+%F %T') $(1) $(notdir $(basename $(2)))" >> $(dir $(2))../times.txt
+logged = mkdir -p $(dir $(1)) && $(call stage_time,start,$(1)) && { $(2); } > $(1) 2>&1 \
+  && $(call stage_time,end,$(1)) || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
 
 # RTL file lists, from the design descriptions once they exist; an entry
 # may be a pattern, expanded in place so that the order holds
@@ -180,6 +183,38 @@ $(E)/views/rex_engine_%.lib: $(E)/stamps/4_views
 
 .PHONY: engine-views
 engine-views: $(E)/views/rex_engine.lef $(foreach c,$(VIEW_CORNERS),$(E)/views/rex_engine_$(word 1,$(subst :, ,$(c))).lib)
+
+# Early views, so that the top need not wait for the routed engine: the
+# abstract from the power grid stage (outline, pins, obstructions and M6
+# straps are fixed there) and the timing models from the clock tree, on
+# estimated parasitics. The top uses them up to its detailed route, and its
+# ECO checks that the final abstract is the same.
+EARLY_LEF_SOURCE := $(E)/2_3_pdn.odb
+EARLY_LIB_SOURCE := $(E)/4_1_cts.odb
+
+$(E)/stamps/4_views_early_lef: $(EARLY_LEF_SOURCE) FORCE
+	@printf '%s\n' $(call settings,KIT_ ENGINE_VIEW_) \
+	  | $(STAMP) $@ $< flow/engine/views.tcl $(ENGINE_SDC) $(ENGINE_SCRIPTS)
+
+$(E)/stamps/4_views_early_lib: $(EARLY_LIB_SOURCE) FORCE
+	@printf '%s\n' $(call settings,KIT_ ENGINE_VIEW_) \
+	  | $(STAMP) $@ $< flow/engine/views.tcl $(ENGINE_SDC) $(ENGINE_SCRIPTS)
+
+$(E)/views/early/rex_engine.lef: $(E)/stamps/4_views_early_lef
+	@mkdir -p $(dir $@)
+	@$(call logged,$(E)/logs/4_views_early_lef.log, \
+	  env $(ENGINE_ENV) VIEW=lef VIEW_OPEN_LAYER=$(ENGINE_VIEW_OPEN_LAYER) INPUT=$(EARLY_LEF_SOURCE) OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
+	@echo "view: $@"
+
+$(E)/views/early/rex_engine_%.lib: $(E)/stamps/4_views_early_lib
+	@mkdir -p $(dir $@)
+	@$(call logged,$(E)/logs/4_views_early_$*.log, \
+	  env $(ENGINE_ENV) VIEW=$(word 2,$(subst :, ,$(filter $*:%,$(VIEW_CORNERS)))) VIEW_NAME=$* \
+	    VIEW_SPEF= INPUT=$(EARLY_LIB_SOURCE) OUTPUT=$@ $(OPENROAD) flow/engine/views.tcl)
+	@echo "view: $@"
+
+.PHONY: engine-early-views
+engine-early-views: $(E)/views/early/rex_engine.lef $(foreach c,$(VIEW_CORNERS),$(E)/views/early/rex_engine_$(word 1,$(subst :, ,$(c))).lib)
 
 # A script of one's own on a stage's database, e.g.
 # make engine-run STAGE=3_4_detail SCRIPT=/tmp/paths.tcl

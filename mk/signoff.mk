@@ -1,11 +1,16 @@
 # Whole sign-off of both levels, outside CI: make signoff
 #
-# Every level is built to GDS, the engine's views come from its routed
-# database, and the command runs whole at the engine, then at the top, then
-# our own checks. A level that fails does not stop the rest; the summary at
-# the end fails if either level failed.
+# The two levels are built side by side: the top places and routes on the
+# engine's early views while the engine routes, and takes the final views
+# from its ECO on. The engine's stages take eight threads and the top's
+# seven, and each sign-off run takes as many, so that the two chains never
+# ask for more than the machine's fifteen cores. Our own checks follow. A
+# level that fails does not stop the rest; the summary at the end fails if
+# either level failed. Every stage's start and end are in the build folder's
+# times.txt.
 
-SIGNOFF_CORES ?= 8
+SIGNOFF_ENGINE_CORES ?= 8
+SIGNOFF_CLUSTER_CORES ?= 7
 SIGNOFF_STATUS := build/signoff/status
 
 .PHONY: signoff signoff-engine signoff-cluster signoff-checks signoff-summary
@@ -13,18 +18,25 @@ SIGNOFF_STATUS := build/signoff/status
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	@mkdir -p $(SIGNOFF_STATUS)
-	@$(MAKE) --no-print-directory -k signoff-engine signoff-cluster signoff-checks || true
+	@date -u '+%F %T start make signoff' > $(SIGNOFF_STATUS)/times.txt
+	@$(MAKE) --no-print-directory -k -j 2 signoff-engine signoff-cluster || true
+	@$(MAKE) --no-print-directory -k signoff-checks || true
+	@date -u '+%F %T end make signoff' >> $(SIGNOFF_STATUS)/times.txt
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-engine: engine-gds engine-views
 	@mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/rex_engine.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_STATUS)/rex_engine.log || true
+	@date -u '+%F %T start signoff rex_engine' >> $(SIGNOFF_STATUS)/times.txt
+	signoff run signoff/rex_engine.toml -j $(SIGNOFF_ENGINE_CORES) 2>&1 | tee $(SIGNOFF_STATUS)/rex_engine.log || true
+	@date -u '+%F %T end signoff rex_engine' >> $(SIGNOFF_STATUS)/times.txt
 
-signoff-cluster: signoff-engine cluster-gds
+signoff-cluster: cluster-gds engine-views
 	@mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/rex_cluster.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_STATUS)/rex_cluster.log || true
+	@date -u '+%F %T start signoff rex_cluster' >> $(SIGNOFF_STATUS)/times.txt
+	signoff run signoff/rex_cluster.toml -j $(SIGNOFF_CLUSTER_CORES) 2>&1 | tee $(SIGNOFF_STATUS)/rex_cluster.log || true
+	@date -u '+%F %T end signoff rex_cluster' >> $(SIGNOFF_STATUS)/times.txt
 
-signoff-checks: signoff-cluster
+signoff-checks:
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory checks 2>&1 | tee $(SIGNOFF_STATUS)/checks.log || true
 
@@ -33,6 +45,10 @@ signoff-checks: signoff-cluster
 GRT_VERDICTS := $(E)/reports/5_1_verdict.txt $(CL)/reports/5_1_verdict.txt
 
 signoff-summary:
+	@cat $(SIGNOFF_STATUS)/times.txt 2>/dev/null || true
+	@for times in $(E)/times.txt $(CL)/times.txt; do \
+	  [ -f $$times ] && sed "s|$$| ($$(dirname $$times))|" $$times | tail -n 40 || true; \
+	done
 	@for verdict in $(GRT_VERDICTS); do \
 	  if [ -f $$verdict ]; then echo "$$(cat $$verdict) ($$verdict)"; else echo "FAIL global route: no verdict ($$verdict)"; fi; \
 	done
