@@ -5,8 +5,11 @@ CL ?= build/rex_cluster
 # Inputs
 CLUSTER_NETLIST ?= $(CL)/synth/1_synth.v
 CLUSTER_SDC ?= constraints/rex_cluster.sdc
-CLUSTER_ENGINE_LEF ?= build/rex_engine/views/rex_engine.lef
-CLUSTER_ENGINE_LIB ?= build/rex_engine/views/rex_engine_slow.lib
+# The engine's early views (from its power grid and clock tree stages) serve
+# the top up to its detailed route; its ECO and everything after it take the
+# final views of the routed engine.
+CLUSTER_ENGINE_LEF ?= $(E)/views/early/rex_engine.lef
+CLUSTER_ENGINE_LIB ?= $(E)/views/early/rex_engine_slow.lib
 
 # Floorplan
 # Strips and the spine are the only room for the top's own cells. The
@@ -16,12 +19,22 @@ CLUSTER_FLOOR_NORTH_ROW := 3
 CLUSTER_FLOOR_SOUTH_STRIP := 12
 CLUSTER_FLOOR_SPINE := 11
 # The west strip holds the hub, the merger and the register block. At 50 um
-# the hub's densest 20 um tile reached 89%; at 70 um the channels between the
-# south engines narrow to about 4.5 um, which is all the width they need.
-CLUSTER_FLOOR_WEST_STRIP := 70
+# the hub's densest 20 um tile reached 89%; about 70 um serves. It takes
+# what the channels leave: with the stage's channel at 27 steps of the
+# 0.432 um engine grid and the other three at the 2.16 um minimum, that is
+# 69.552 um.
+CLUSTER_FLOOR_WEST_STRIP := 69.552
 CLUSTER_FLOOR_EAST_STRIP := 12
 CLUSTER_FLOOR_CHANNEL_MIN := 2.16
 CLUSTER_FLOOR_CHANNEL_MAX := 12
+# The spine's second register stage stands off the spine's through path, in
+# the channel west of engine column 2 (counted from 0), widened for it, in
+# rows up to 20 um north and south of the spine. In the spine itself the
+# stage's 434 cells, hold and repair buffers had left 208 of the 216
+# congested gcells of a global-route probe (runs/cluster-spine.rst).
+CLUSTER_FLOOR_STAGE_COLUMN := 2
+CLUSTER_FLOOR_STAGE_CHANNEL := 11.664
+CLUSTER_FLOOR_POCKET_DEPTH := 20
 CLUSTER_FLOOR_HALO := 1.08
 CLUSTER_FLOOR_MARGIN := 1.08
 CLUSTER_FLOOR_TAP_DISTANCE := 25
@@ -85,21 +98,28 @@ CLUSTER_PLACE_RELAY_CELLS := g_match*.g_relay.*
 CLUSTER_PLACE_RELAY_HEIGHT := 20
 CLUSTER_PLACE_CLOCK_MUX_NETS := core_clock apb_clock
 
+# Threads
+# In make signoff the top's stages run beside the engine's, which take eight:
+# seven here keep the two chains within the machine's fifteen cores. Like
+# every thread count it is fixed, so that a run repeats.
+CLUSTER_THREADS := 7
+CL_OPENROAD = openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
+
 CL_SCRIPTS := flow/common/open.tcl flow/common/report.tcl flow/common/checks.tcl flow/cluster/rows.tcl
 CL_VIEWS = $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB)
-CL_ENV = $(call level_env,CLUSTER_) DESIGN=rex_cluster SDC=$(CLUSTER_SDC) \
+CL_ENV = $(call level_env,CLUSTER_) KIT_THREADS=$(CLUSTER_THREADS) DESIGN=rex_cluster SDC=$(CLUSTER_SDC) \
   ENGINE_LEF=$(CLUSTER_ENGINE_LEF) ENGINE_LIB=$(CLUSTER_ENGINE_LIB) \
   FLOW_DIR=$(CURDIR)/flow REPORT_DIR=$(CL)/reports
 
 # $(1) stage, $(2) input, $(3) script, $(4) settings prefixes, $(5) more inputs
 define cluster_stage
 $(CL)/stamps/$(1): $(2) $(CL_VIEWS) FORCE
-	@printf '%s\n' $$(call settings,KIT_ CLUSTER_SCAN_EN_FREE $(4)) \
+	@printf '%s\n' $$(call settings,KIT_ CLUSTER_THREADS CLUSTER_SCAN_EN_FREE $(4)) \
 	  | $$(STAMP) $$@ $(2) $(3) $(5) $$(CLUSTER_SDC) $$(CL_VIEWS) $$(CL_SCRIPTS)
 
 $(CL)/$(1).odb: $(CL)/stamps/$(1)
 	@echo "$(1): rex_cluster"
-	@$$(call logged,$(CL)/logs/$(1).log, env $$(CL_ENV) INPUT=$(2) OUTPUT=$$@ $$(OPENROAD) $(3))
+	@$$(call logged,$(CL)/logs/$(1).log, env $$(CL_ENV) INPUT=$(2) OUTPUT=$$@ $$(CL_OPENROAD) $(3))
 	@cat $(CL)/reports/$(1).rpt
 endef
 
@@ -126,7 +146,7 @@ $(CL)/3_place.odb: $(CL)/3_3_detail.odb
 $(CL)/reports/3_3_detail.png: $(CL)/3_3_detail.odb flow/common/picture.tcl flow/common/picture.py
 	@$(call logged,$(CL)/logs/picture.log, \
 	  mkdir -p $(CL)/work \
-	  && env INPUT=$< SHAPES=$(CL)/work/picture.txt $(OPENROAD) flow/common/picture.tcl \
+	  && env INPUT=$< SHAPES=$(CL)/work/picture.txt $(CL_OPENROAD) flow/common/picture.tcl \
 	  && $(PYTHON_EXE) flow/common/picture.py $(CL)/work/picture.txt $@ 480)
 	@echo "picture: $@"
 
@@ -139,7 +159,7 @@ cluster-picture: $(CL)/reports/3_3_detail.png
 # make cluster-run STAGE=3_3_detail SCRIPT=/tmp/paths.tcl
 .PHONY: cluster-run
 cluster-run:
-	env $(CL_ENV) INPUT=$(CL)/$(STAGE).odb OUTPUT=/dev/null $(OPENROAD) $(SCRIPT)
+	env $(CL_ENV) INPUT=$(CL)/$(STAGE).odb OUTPUT=/dev/null $(CL_OPENROAD) $(SCRIPT)
 
 # ---------------------------------------------------------------------------
 # rex_cluster, clock tree to GDS
@@ -184,9 +204,12 @@ CLUSTER_ROUTE_REPAIR := 1
 CLUSTER_ROUTE_SETUP_MARGIN := 5
 CLUSTER_ROUTE_HOLD_MARGIN := 5
 CLUSTER_ROUTE_SCAN_HOLD_MARGIN := 2
-# The detailed router runs until it leaves no violation, and starts only from
-# a global route without overflow.
+# The detailed router runs until it leaves no violation. The global route's
+# rerouting passes took 1 to 5 minutes each on a congested spine, so ten
+# bound the stage to about half an hour; overflow or a dropped non-default
+# rule then fails the stage in make signoff's summary.
 CLUSTER_ROUTE_ITERATIONS := 64
+CLUSTER_ROUTE_CONGESTION_ITERATIONS := 10
 CLUSTER_ROUTE_OVERFLOW_LIMIT := 0
 
 # ECO on the routed database
@@ -199,41 +222,66 @@ CLUSTER_ECO_SLEW_MARGIN := 10
 # Final database
 CLUSTER_FINISH_FILLERS := $(foreach t,$(KIT_VT_TAGS),FILLERxp5_ASAP7_75t_$(t) FILLER_ASAP7_75t_$(t))
 
-CLUSTER_ENGINE_LIB_FAST ?= build/rex_engine/views/rex_engine_fast.lib
-CLUSTER_ENGINE_GDS ?= build/rex_engine/6_final.gds
+CLUSTER_ENGINE_LIB_FAST ?= $(E)/views/early/rex_engine_fast.lib
+CLUSTER_ENGINE_FINAL_LEF ?= $(E)/views/rex_engine.lef
+CLUSTER_ENGINE_FINAL_LIB ?= $(E)/views/rex_engine_slow.lib
+CLUSTER_ENGINE_FINAL_LIB_FAST ?= $(E)/views/rex_engine_fast.lib
+CLUSTER_ENGINE_GDS ?= $(E)/6_final.gds
 CL_CORNER_ENV = $(CL_ENV) BLOCK_LIBS_SS=$(CLUSTER_ENGINE_LIB) BLOCK_LIBS_FF=$(CLUSTER_ENGINE_LIB_FAST)
+CL_FINAL_VIEWS = $(CLUSTER_ENGINE_FINAL_LEF) $(CLUSTER_ENGINE_FINAL_LIB) $(CLUSTER_ENGINE_FINAL_LIB_FAST)
+CL_FINAL_ENV = $(call level_env,CLUSTER_) KIT_THREADS=$(CLUSTER_THREADS) DESIGN=rex_cluster SDC=$(CLUSTER_SDC) \
+  ENGINE_LEF=$(CLUSTER_ENGINE_FINAL_LEF) ENGINE_LIB=$(CLUSTER_ENGINE_FINAL_LIB) \
+  FLOW_DIR=$(CURDIR)/flow REPORT_DIR=$(CL)/reports \
+  BLOCK_LIBS_SS=$(CLUSTER_ENGINE_FINAL_LIB) BLOCK_LIBS_FF=$(CLUSTER_ENGINE_FINAL_LIB_FAST)
 
-# The top's detailed route runs alone on the machine, so it takes more threads
-# than the other stages. Like every thread count it is fixed, so that a run
-# repeats.
-CLUSTER_DETAIL_THREADS := 14
+# The final abstract must be the early one, on which the top was placed and
+# routed: any difference stops the top's ECO.
+$(CL)/stamps/abstract_match: $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_FINAL_LEF)
+	@mkdir -p $(dir $@)
+	@if ! cmp -s $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_FINAL_LEF); then \
+	  diff $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_FINAL_LEF) | head -n 20; \
+	  echo "the engine's final abstract differs from the early one that the top used"; exit 1; fi
+	@echo "engine abstract: final equals early" > $@
+
 
 # $(1) stage, $(2) input, $(3) script, $(4) settings prefixes, $(5) more scripts,
 # $(6) more environment
 define cluster_late_stage
 $(CL)/stamps/$(1): $(2) $(CL_VIEWS) $(CLUSTER_ENGINE_LIB_FAST) FORCE
-	@printf '%s\n' $$(call settings,KIT_ CLUSTER_SCAN_EN_FREE $(4)) \
+	@printf '%s\n' $$(call settings,KIT_ CLUSTER_THREADS CLUSTER_SCAN_EN_FREE $(4)) \
 	  | $$(STAMP) $$@ $(2) $(3) $(5) $$(CLUSTER_SDC) $$(CL_VIEWS) $$(CLUSTER_ENGINE_LIB_FAST) $$(CL_SCRIPTS)
 
 $(CL)/$(1).odb: $(CL)/stamps/$(1)
 	@echo "$(1): rex_cluster"
-	@$$(call logged,$(CL)/logs/$(1).log, env $$(CL_CORNER_ENV) $(6) INPUT=$(2) OUTPUT=$$@ $$(OPENROAD) $(3))
+	@$$(call logged,$(CL)/logs/$(1).log, env $$(CL_CORNER_ENV) $(6) INPUT=$(2) OUTPUT=$$@ $$(CL_OPENROAD) $(3))
+	@cat $(CL)/reports/$(1).rpt
+endef
+
+# The same, on the engine's final views, from the ECO on
+define cluster_final_stage
+$(CL)/stamps/$(1): $(2) $(CL_FINAL_VIEWS) $(CL)/stamps/abstract_match FORCE
+	@printf '%s\n' $$(call settings,KIT_ CLUSTER_THREADS CLUSTER_SCAN_EN_FREE $(4)) \
+	  | $$(STAMP) $$@ $(2) $(3) $(5) $$(CLUSTER_SDC) $$(CL_FINAL_VIEWS) $$(CL_SCRIPTS)
+
+$(CL)/$(1).odb: $(CL)/stamps/$(1)
+	@echo "$(1): rex_cluster"
+	@$$(call logged,$(CL)/logs/$(1).log, env $$(CL_FINAL_ENV) $(6) INPUT=$(2) OUTPUT=$$@ $$(CL_OPENROAD) $(3))
 	@cat $(CL)/reports/$(1).rpt
 endef
 
 $(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tree.tcl,CLUSTER_CTS_ CLUSTER_SCAN_,flow/cluster/clock_balance.tcl))
 $(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_))
-$(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_ CLUSTER_DETAIL_THREADS,,KIT_THREADS=$(CLUSTER_DETAIL_THREADS)))
-$(eval $(call cluster_late_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl flow/common/route_retry.tcl))
-$(eval $(call cluster_late_stage,5_4_reroute,$(CL)/5_3_eco.odb,flow/common/route_again.tcl,CLUSTER_ROUTE_,flow/common/route_retry.tcl))
+$(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_))
+$(eval $(call cluster_final_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl flow/common/route_retry.tcl))
+$(eval $(call cluster_final_stage,5_4_reroute,$(CL)/5_3_eco.odb,flow/common/route_again.tcl,CLUSTER_ROUTE_,flow/common/route_retry.tcl))
 # The top is finished from its ECO's second detailed route.
 CLUSTER_FINAL_INPUT ?= $(CL)/5_4_reroute.odb
-$(eval $(call cluster_late_stage,6_final,$(CLUSTER_FINAL_INPUT),flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_))
+$(eval $(call cluster_final_stage,6_final,$(CLUSTER_FINAL_INPUT),flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_))
 
 $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
 	@echo "gds: rex_cluster"
 	@$(call logged,$(CL)/logs/6_gds.log, \
-	  flow/common/gds.sh rex_cluster $(CL)/6_final.def $@ $(CL)/work/gds "$(CLUSTER_ENGINE_LEF)" "$(CLUSTER_ENGINE_GDS)")
+	  flow/common/gds.sh rex_cluster $(CL)/6_final.def $@ $(CL)/work/gds "$(CLUSTER_ENGINE_FINAL_LEF)" "$(CLUSTER_ENGINE_GDS)")
 
 .PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-reroute cluster-final cluster-gds
 cluster-cts: $(CL)/4_1_cts.odb
@@ -243,3 +291,12 @@ cluster-eco: $(CL)/5_3_eco.odb
 cluster-reroute: $(CL)/5_4_reroute.odb
 cluster-final: $(CL)/6_final.odb
 cluster-gds: $(CL)/6_final.gds
+
+# Global-route probe of a stage's database (flow/common/route_probe.tcl), e.g.
+# make cluster-probe STAGE=3_place PROBE_PASSES=10
+PROBE_PASSES ?= 10
+.PHONY: cluster-probe
+cluster-probe:
+	@mkdir -p $(CL)/reports
+	env $(CL_ENV) INPUT=$(CL)/$(STAGE).odb PROBE_PASSES=$(PROBE_PASSES) \
+	  PROBE_REPORT=$(CL)/reports/probe_$(STAGE).rpt $(CL_OPENROAD) flow/common/route_probe.tcl

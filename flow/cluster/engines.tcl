@@ -53,17 +53,41 @@ while {$step % $m5_pitch} {
 set grid [um $step]
 
 # Columns
-# Channels are as wide as the south row allows, up to the limit. The west
-# strip takes whatever the channels don't, and the east strip is kept.
+# One channel of the south row, the one west of the column named by
+# FLOOR_STAGE_COLUMN, is as wide as FLOOR_STAGE_CHANNEL: the spine's later
+# register stage stands in it, in rows north and south of the spine (the
+# stage's pocket). The other channels are as wide as the south row allows
+# with that one, up to the limit. The west strip takes whatever the channels
+# don't, and the east strip is kept. Every width lies on the engine grid.
 set west_min $::env(FLOOR_WEST_STRIP)
 set east $::env(FLOOR_EAST_STRIP)
-set room [expr {$width - $west_min - $east - $south_count * $engine_width}]
-set channel [expr {min($::env(FLOOR_CHANNEL_MAX), $room / ($south_count - 1))}]
-set pitch [expr {$grid * floor(($engine_width + $channel) / $grid + 1e-9)}]
-set channel [expr {$pitch - $engine_width}]
-set west [expr {$grid * floor(($width - $east - ($south_count - 1) * $pitch - $engine_width) / $grid + 1e-9)}]
-if {$channel < $::env(FLOOR_CHANNEL_MIN) || $west < $west_min - $grid} {
-  error [format "south row does not fit: channel %.3f um, west strip %.3f um" $channel $west]
+set stage_column $::env(FLOOR_STAGE_COLUMN)
+if {$stage_column < 1 || $stage_column >= $south_count} {
+  error "the stage's column $stage_column has no channel west of it in the south row"
+}
+set stage_channel [expr {$grid * round($::env(FLOOR_STAGE_CHANNEL) / $grid)}]
+if {abs($stage_channel - $::env(FLOOR_STAGE_CHANNEL)) > 1e-6} {
+  error "the stage's channel of $::env(FLOOR_STAGE_CHANNEL) um is off the $grid um engine grid"
+}
+set room [expr {$width - $west_min - $east - $south_count * $engine_width - $stage_channel}]
+set channel [expr {min($::env(FLOOR_CHANNEL_MAX), $room / ($south_count - 2))}]
+set channel [expr {$grid * floor($channel / $grid + 1e-9)}]
+set channels {}
+for {set i 1} {$i < $south_count} {incr i} {
+  lappend channels [expr {$i == $stage_column ? $stage_channel : $channel}]
+}
+set used [expr {$south_count * $engine_width}]
+foreach gap $channels {
+  set used [expr {$used + $gap}]
+}
+set west [expr {$grid * floor(($width - $east - $used) / $grid + 1e-9)}]
+if {$channel < $::env(FLOOR_CHANNEL_MIN) || $stage_channel > $::env(FLOOR_CHANNEL_MAX)
+    || $west < $west_min - 1e-6} {
+  error [format "south row does not fit: channels %s um, west strip %.3f um" $channels $west]
+}
+set columns [list $west]
+foreach gap $channels {
+  lappend columns [expr {[lindex $columns end] + $engine_width + $gap}]
 }
 
 # Rows of engines
@@ -74,10 +98,10 @@ set south_y [expr {$row * ceil($::env(FLOOR_SOUTH_STRIP) / $row - 1e-9)}]
 set north_y $notch_y
 set slots {}
 for {set i 0} {$i < $south_count} {incr i} {
-  lappend slots [list [expr {$west + $i * $pitch}] $south_y R0]
+  lappend slots [list [lindex $columns $i] $south_y R0]
 }
 for {set i 0} {$i < $north_count} {incr i} {
-  lappend slots [list [expr {$west + $i * $pitch}] $north_y MX]
+  lappend slots [list [lindex $columns $i] $north_y MX]
 }
 foreach inst $engines slot $slots {
   lassign $slot x y orientation
@@ -87,8 +111,8 @@ foreach inst $engines slot $slots {
 
 set south_top [expr {$south_y + $engine_height}]
 set spine [expr {$north_y - $south_top}]
-set north_end [expr {$west + ($north_count - 1) * $pitch + $engine_width}]
-set east_strip [expr {$width - ($west + ($south_count - 1) * $pitch + $engine_width)}]
+set north_end [expr {[lindex $columns [expr {$north_count - 1}]] + $engine_width}]
+set east_strip [expr {$width - ([lindex $columns end] + $engine_width)}]
 set north_strip [expr {$height - $north_y - $engine_height}]
 set notch_gap [expr {$notch_x - $north_end}]
 if {$notch_gap < 0} {
@@ -99,16 +123,39 @@ if {$spine > $::env(FLOOR_CHANNEL_MAX)} {
 }
 
 # Keep-outs
-# Top cells stand only in the strips and the spine. Rows are taken out of
-# the channels between engines and of the gap between the north row and the
-# notch, and a placement blockage marks each of them.
+# Top cells stand only in the strips, the spine and the stage's pocket. Rows
+# are taken out of the channels between engines and of the gap between the
+# north row and the notch, and a placement blockage marks each of them. In
+# the stage's channel the rows within FLOOR_POCKET_DEPTH of the spine stay,
+# in both rows of engines.
+set depth [expr {$row * round($::env(FLOOR_POCKET_DEPTH) / $row)}]
 set keepouts {}
+set channel_boxes {}
+set pockets {}
 foreach first [list 0 $south_count] count [list $south_count $north_count] {
   for {set i 0} {$i < $count - 1} {incr i} {
     set box [[lindex $engines [expr {$first + $i}]] getBBox]
     set next [[lindex $engines [expr {$first + $i + 1}]] getBBox]
-    lappend keepouts [list [$box xMax] [$box yMin] [$next xMin] [$box yMax]]
+    set channel_box [list [$box xMax] [$box yMin] [$next xMin] [$box yMax]]
+    lappend channel_boxes $channel_box
+    if {$i + 1 != $stage_column} {
+      lappend keepouts $channel_box
+      continue
+    }
+    # The pocket: the part of the channel next to the spine
+    if {[$box yMax] <= [dbu $south_top] + 1} {
+      set edge [expr {[$box yMax] - [dbu $depth]}]
+      lappend keepouts [list [$box xMax] [$box yMin] [$next xMin] $edge]
+      lappend pockets [list [$box xMax] $edge [$next xMin] [$box yMax]]
+    } else {
+      set edge [expr {[$box yMin] + [dbu $depth]}]
+      lappend keepouts [list [$box xMax] $edge [$next xMin] [$box yMax]]
+      lappend pockets [list [$box xMax] [$box yMin] [$next xMin] $edge]
+    }
   }
+}
+if {[llength $pockets] != 2} {
+  error "the stage's channel gives [llength $pockets] pockets, not one in each row"
 }
 set box [[lindex $engines end] getBBox]
 lappend keepouts [list [$box xMax] [$box yMin] [dbu $notch_x] [$box yMax]]
@@ -153,8 +200,8 @@ foreach inst $engines {
   }
 }
 set channels {}
-foreach keepout [lrange $keepouts 0 end-1] {
-  lassign $keepout x0 y0 x1 y1
+foreach channel_box $channel_boxes {
+  lassign $channel_box x0 y0 x1 y1
   lappend channels [um [expr {$x1 - $x0}]]
 }
 foreach gap [concat $channels [list $spine]] {
@@ -177,7 +224,6 @@ set lines [list \
   [format "%-44s %10s um" "notch corner" [format "%.3f, %.3f" $notch_x $notch_y]] \
   [format "%-44s %10s um" "engine abstract" [format "%.3f x %.3f" $engine_width $engine_height]] \
   [format "%-44s %10.3f um" "engine placement grid" $grid] \
-  [format "%-44s %10.3f um" "column pitch" $pitch] \
   [format "%-44s %10.3f um" "west strip" $west] \
   [format "%-44s %10s um" "channels" [join [lmap gap $channels {format %.3f $gap}] " "]] \
   [format "%-44s %10.3f um" "east strip, south row" $east_strip] \
@@ -185,7 +231,13 @@ set lines [list \
   [format "%-44s %10.3f um" "spine" $spine] \
   [format "%-44s %10.3f um" "north strip" $north_strip] \
   [format "%-44s %10.3f um" "gap between north row and notch (no rows)" $notch_gap] \
+  [format "%-44s %10.3f um" "stage pocket depth from the spine" $depth] \
   [format "%-44s %10.1f um2" "row area for the top's cells" $row_area]]
+foreach pocket $pockets {
+  lassign $pocket x0 y0 x1 y1
+  lappend lines [format "%-44s %10s um" "stage pocket" [format "%.3f, %.3f to %.3f, %.3f" \
+    [um $x0] [um $y0] [um $x1] [um $y1]]]
+}
 foreach inst $engines {
   lassign [$inst getLocation] x y
   lappend lines [format "%-44s %10s" [$inst getName] [format "%.3f, %.3f %s" [um $x] [um $y] [$inst getOrient]]]

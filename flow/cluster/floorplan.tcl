@@ -54,11 +54,12 @@ if {$spine > $::env(FLOOR_CHANNEL_MAX)} {
 set stack [expr {$south_strip + $engine_rows + $spine}]
 
 # Width for the south row
-# Five engines, four channels, the west strip and the east strip must fit
-# across. The outline is 3:2, so the width is three times the half height.
+# Five engines, four channels (one of them the stage's, the rest at their
+# narrowest), the west strip and the east strip must fit across. The outline
+# is 3:2, so the width is three times the half height.
 set row_width [expr {$::env(FLOOR_WEST_STRIP) + $::env(FLOOR_EAST_STRIP)
-  + $::env(FLOOR_SOUTH_ROW) * $engine_width
-  + ($::env(FLOOR_SOUTH_ROW) - 1) * $::env(FLOOR_CHANNEL_MIN)}]
+  + $::env(FLOOR_SOUTH_ROW) * $engine_width + $::env(FLOOR_STAGE_CHANNEL)
+  + ($::env(FLOOR_SOUTH_ROW) - 2) * $::env(FLOOR_CHANNEL_MIN)}]
 set half [snap_up [expr {max($stack, $row_width / 3.0)}] $row]
 set binding [expr {$stack >= $row_width / 3.0 ? "stack under the notch" : "width of the south row"}]
 
@@ -107,7 +108,7 @@ set sizing [list \
   [format "%-44s %10.3f um" "engine height, whole rows" $engine_rows] \
   [format "%-44s %10.3f um" "spine" $spine] \
   [format "%-44s %10.3f um" "stack under the notch" $stack] \
-  [format "%-44s %10.3f um" "south row width, at the narrowest channel" $row_width] \
+  [format "%-44s %10.3f um" "south row width, other channels narrowest" $row_width] \
   [format "%-44s %10.3f um" "half height" $half] \
   [format "%-44s %10s" "half height set by" $binding] \
   [format "%-44s %10s um" "outline, 3:2" [format "%.3f x %.3f" $width $height]] \

@@ -78,11 +78,12 @@ foreach inst [$block getInsts] {
 # Spine registers
 # Every register that drives an ingress or configuration broadcast to several
 # engines stands west of the westmost engine pin that it drives, so that its
-# bits run east only. Each stage takes the spine's rows, so that its bits
-# leave it along the spine without narrowing into it: the first stage, whose
-# bits reach the western engines' pins, at the east end of the west strip,
-# and a later stage just west of the first column that it serves. Each group is held in bit order, in the order of the pins that it
-# drives, while the rest is placed.
+# bits run east only. The first stage, whose bits reach the western engines'
+# pins, takes the spine's rows at the east end of the west strip, so that its
+# bits leave it along the spine without narrowing into it. A later stage
+# stands in the pocket of the channel just west of the first column that it
+# serves, off the spine's through path. Each group is held in bit order, in
+# the order of the pins that it drives, while the rest is placed.
 set west_edge [[$block getDieArea] xMax]
 foreach inst $engines {
   set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
@@ -154,13 +155,50 @@ foreach column_x [lsort -integer [dict keys $stages]] {
   if {$column_x == $west_edge} {
     set east $west_strip
   }
-  set box [list [expr {$east - $stage_width}] $south_top $east $north_bottom]
-  hold_in $box $cells
+  if {$column_x == $west_edge} {
+    set box [list [expr {$east - $stage_width}] $south_top $east $north_bottom]
+    hold_in $box $cells
+    lappend repeaters {*}$cells
+    lappend stage_boxes $box
+    puts [format "spine stage for the column at %.3f um: %d cells, held from %.3f to %.3f um, first pin at %.3f um" \
+      [expr {$column_x / $dbu}] [llength $cells] [expr {[lindex $box 0] / $dbu}] [expr {[lindex $box 2] / $dbu}] \
+      [expr {$pin_x / $dbu}]]
+    continue
+  }
+  # A later stage stands in the pocket of the channel west of its column,
+  # half in the rows south of the spine and half north, in bit order, so
+  # that the spine at the crossing carries only wires. Each box keeps clear
+  # of the engines' halos and of the rows' end caps.
+  set channel_x $west_edge
+  foreach other $engines {
+    set other_east [[$other getBBox] xMax]
+    if {$other_east <= $column_x} {
+      set channel_x [expr {max($channel_x, $other_east)}]
+    }
+  }
+  set inset [expr {round(($::env(FLOOR_HALO) + 0.54) * $dbu)}]
+  set depth [expr {round($::env(FLOOR_POCKET_DEPTH) * $dbu)}]
+  set x0 [expr {$channel_x + $inset}]
+  set x1 [expr {$column_x - $inset}]
+  if {$x1 - $x0 < round(2 * $dbu)} {
+    error [format "the channel west of the column at %.3f um has no room for its stage" [expr {$column_x / $dbu}]]
+  }
+  # Split between two bits, never between a register and its inverter
+  set split [expr {[llength $members] / 2}]
+  while {$split < [llength $members] && [lindex $members $split 0] == [lindex $members [expr {$split - 1}] 0]} {
+    incr split
+  }
+  set south_cells [lrange $cells 0 [expr {$split - 1}]]
+  set north_cells [lrange $cells $split end]
+  set south_box [list $x0 [expr {$south_top - $depth}] $x1 $south_top]
+  set north_box [list $x0 $north_bottom $x1 [expr {$north_bottom + $depth}]]
+  hold_in $south_box $south_cells
+  hold_in $north_box $north_cells
   lappend repeaters {*}$cells
-  lappend stage_boxes $box
-  puts [format "spine stage for the column at %.3f um: %d cells, held from %.3f to %.3f um, first pin at %.3f um" \
-    [expr {$column_x / $dbu}] [llength $cells] [expr {[lindex $box 0] / $dbu}] [expr {[lindex $box 2] / $dbu}] \
-    [expr {$pin_x / $dbu}]]
+  lappend stage_boxes $south_box $north_box
+  puts [format "spine stage for the column at %.3f um: %d cells, held in its pocket from %.3f to %.3f um (%d south, %d north of the spine), first pin at %.3f um" \
+    [expr {$column_x / $dbu}] [llength $cells] [expr {$x0 / $dbu}] [expr {$x1 / $dbu}] \
+    [llength $south_cells] [llength $north_cells] [expr {$pin_x / $dbu}]]
 }
 set stage_one [lindex $stage_boxes 0]
 

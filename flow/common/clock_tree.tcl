@@ -84,9 +84,11 @@ foreach pair [concat $detached $dropped] {
 
   # The builder splits the root net into a register part (ROOT_regs) and one
   # for the clock gates, whose leaves run about 150 ps early. A macro hangs on
-  # the registers' leaves, a dropped clock gate on the gates' leaves.
+  # the registers' leaves, a dropped clock gate on the gates' leaves, and so
+  # does a macro where DETACH_LEAVES asks for the earlier ones.
   set candidates {}
-  set keys [expr {$is_dropped ? [list $root ${root}_regs] : [list ${root}_regs $root]}]
+  set early [expr {$is_dropped || ([info exists ::env(CTS_DETACH_LEAVES)] && $::env(CTS_DETACH_LEAVES) eq "gates")}]
+  set keys [expr {$early ? [list $root ${root}_regs] : [list ${root}_regs $root]}]
   foreach key $keys {
     if {[dict exists $leaves $key]} {
       set candidates [dict get $leaves $key]
@@ -144,7 +146,8 @@ if {[info exists ::env(CTS_BALANCE_SPREAD)]} {
   estimate_parasitics -placement
   set balance_report [list "clock balance buffers" $balance_added \
     "register clock arrival before balance" [format "%.1f to %.1f ps" {*}$balance_before] \
-    "register clock arrival after balance" [format "%.1f to %.1f ps" {*}$balance_after]]
+    "register clock arrival after balance" [format "%.1f to %.1f ps" {*}$balance_after] \
+    "engine clock taps moved up the tree" $balance_engine_moves]
 }
 
 # Setup repair with the scan enable held low, as the functional mode has it
