@@ -323,8 +323,9 @@ at and above the byte count are sent as zero.
 The send stage passes the beat on with its context, group, byte count and TLAST, and raises `in_valid` only
 for the target. Two register stages carry every broadcast (beats, engine enables and table accesses) along
 the spine. The first stands in the west strip beside the hub, west of every engine pin, and drives the engines
-of columns 0 and 1 (`u_engine_0`, `u_engine_1`, `u_engine_5` and `u_engine_6`). The second stands in the spine
-just west of column 2's first pin (x 320 to 340 um, east of column 1's last pin), registers the first stage's outputs again and drives the
+of columns 0 and 1 (`u_engine_0`, `u_engine_1`, `u_engine_5` and `u_engine_6`). The second stands between columns 1 and 2,
+east of column 1's last pin and west of column 2's first, in a pocket of the channel there, 20 um north and
+south of the spine (see Strips and channels). It registers the first stage's outputs again and drives the
 engines of columns 2 to 4 (`u_engine_2`, `u_engine_3`, `u_engine_4` and `u_engine_7`). Every broadcast bit
 therefore runs east only and takes one track along the spine. The first stage's wire passes the western
 engines' pins on its way to the second stage, and the second stage's wire serves the eastern engines. An
@@ -770,51 +771,66 @@ engine and the spine must all fit below the notch. With heights in whole rows of
    * - item (um)
      - estimated engine
      - trial engine
+     - with the stage pocket
    * - engine
      - 104.0 x 182.3
-     - 121.4 x 211.7
+     - 121.0 x 211.7
+     - 121.0 x 211.7
    * - south strip + engine + spine
      - 12.2 + 182.3 + 11.1 = 205.5
+     - 12.2 + 211.7 + 11.1 = 234.9
      - 12.2 + 211.7 + 11.1 = 234.9
    * - outline, 3:2
      - 616.4 x 410.9
      - 704.7 x 469.8
+     - 704.7 x 469.8
    * - notch
      - 205.5 x 205.5
      - 234.9 x 234.9
+     - 234.9 x 234.9
    * - north strip
+     - 23.2
      - 23.2
      - 23.2
    * - west strip, east strip
      - 51.0, 12.2
      - 70.4, 12.2
-   * - channels
+     - 69.552, 12.204
+   * - channels, west to east
      - 8.4
-     - 4.3
+     - 4.32 each
+     - 2.16, 11.664, 2.16, 2.16
 
 The first column was the floorplan's first run, with a stand-in abstract of the estimated engine size and a
 west strip of 51 um. The second column is the floorplan of the signed-off engine (floorplan stage of
-2026-12-25, report `2_2_columns`). In both, the width across the south row is not binding: five engines, four
-channels of 2.16 um and the two strips need less than 3 x H/2. The west strip takes 70 um for the hub's room
-(see Strips and channels), and the channels take what is left, up to the limit of 12 um.
+2026-12-25, report `2_2_columns`), and the third that of the stage pocket (trial floorplan of 2026-12-25
+15:31, same report). In every column the width across the south row is not binding: five engines, the four
+channels and the two strips need less than 3 x H/2 (702.8 um against 704.7 um in the third). The channel
+west of column 2 is 27 steps of the 0.432 um engine grid (11.664 um, inside the 12 um limit) for the spine's
+second register stage (see Strips and channels), the other three are at the 2.16 um minimum, and the west
+strip takes what is left, 161 steps or 69.552 um. Engine x positions stay on that grid, which is the common
+multiple of the site width and the M5 pitch, so that the engines' M5 pins stay on the top's tracks.
 
 .. code-block:: text
 
-          0       50                                 2W/3             W
+          0       70                                 2W/3             W
      H    +-------+-----------------------------------+
           |       |  north strip                      |
-          |       |  [ 5 ]    [ 6 ]    [ 7 ]   (MX)   |   notch
+          |       |  [ 5 ]   [ 6 ] P [ 7 ]   (MX)     |   notch
           |  west |                                   |   W/3 x H/2
-    H/2   | strip +============ spine ================+================+
+    H/2   | strip +=========== spine =================+================+
           |       |                                                    |
-          |       |  [ 0 ]    [ 1 ]    [ 2 ]    [ 3 ]    [ 4 ]   (R0)  |
+          |       |  [ 0 ]   [ 1 ] P [ 2 ]   [ 3 ]   [ 4 ]   (R0)      |
           |       |  south strip                                       |
       0   +-------+----------------------------------------------------+
 
+    P: the second spine stage's pocket, 20 um deep on each side of the spine
+
 The west strip holds the ingress hub, with the ingress pins on the west edge, and the merger and register
 block, with the match and APB pins on the south edge near the southwest corner. Top cells stand only in the
-strips and the spine. Rows are removed from the channels between engines and from the gap between the north
-row and the notch, and the notch itself is obstructed on every layer. Under the notch the spine runs along
+strips, the spine and the stage pocket. Rows are removed from the channels between engines and from the gap
+between the north row and the notch, except in the channel west of column 2 within 20 um (74 rows) of the
+spine on either side, and the notch itself is obstructed on every layer. Under the notch the spine runs along
 the notch's south edge.
 
 Strips and channels
@@ -828,9 +844,23 @@ router's layer adjustment) for the ingress and configuration broadcasts and the 
 row. Every channel between engines, and the
 spine, is at most 12 um wide.
 
-The west strip is 70 um wide, so the channels between the south row's engines narrow to about 4.5 um, above
-the 2.16 um minimum. At 50 um the hub's densest 20 um tile held 89% of its free row area after the clock tree's
-repair. After repair, every 20 um x 20 um tile of the top may hold at most 70% of its free row area in standard
+The west strip is about 70 um wide (69.552 um on the engine grid). At 50 um the hub's densest 20 um tile held
+89% of its free row area after the clock tree's repair.
+
+The second spine stage (217 flops and their 217 output inverters, since the kit's scan flops give only QN)
+stands in the pocket, off the spine's through path. In the spine, in a 40 um box west of column 2, the stage,
+its hold and repair buffers and the read chain's cells had taken 671 cells and 27.6% of the box's area, and
+208 of the 216 gcells that a ten-pass global-route probe left congested lay in that box, nearly all on M2,
+M4 and M6 (clock-tree database of trial-d, 2026-12-25 12:18; box count by flow/cluster/box_count.tcl). Without
+the stage the spine there carries about 147 nets that pass through and the stage's 217 outputs, about 364
+in all, against about 670 free horizontal tracks (290 on M2, 230 on M4 and 150 on M6 between the straps), so
+the spine itself has room and the broadcast fields stay as they are. The pocket is the channel's 9.5 um of
+rows between the engines' 1.08 um halos, 20 um north and south of the spine, 380 um2 against the stage's
+about 98 um2 of cells. Each bit turns off the spine on a vertical layer (M3 or M5, about 260 and 200 tracks
+across the pocket), passes its flop and inverter and turns back, so the spine at the crossing carries only
+wires. The pocket has the top's own grid: M1 and M2 rails on its rows, one M5 pair of the top's 10.8 um
+pitch (at x = 319.6 um), and the M6 straps that join that pair to the M7 grid, because the top's M5 straps
+reach M7 only through M6. After repair, every 20 um x 20 um tile of the top may hold at most 70% of its free row area in standard
 cells, which our density check holds.
 
 Boundary timing budget
@@ -888,9 +918,13 @@ west end, held from 51.4 to 111.4 um, the global route of 2026-12-25 06:23 misse
 window also stood over the pins of engines 0 and 5, which start at about 71 um, so some bits ran west and
 back east where the route overflowed. The broadcasts therefore take two segments. The first stage stands at the east edge of
 the west strip (x 49 to 69 um), west of every engine pin, and its segment runs east past the pins of columns
-0 and 1 to the second stage, just west of column 2's first pin (x 320 to 340 um), about 270 um. The second
-stage's segment runs from there past the pins of columns 2 to 4, whose far end lies at about 690 um, so about
-350 um. Each bit of a segment has one repeater before every engine column after the first that it serves,
+0 and 1 to the second stage in the pocket west of column 2 (x 315 to 324 um, up to 20 um off the spine),
+about 250 um along the spine and up to 20 um into the pocket. That segment runs between two top flops, so it
+has the whole period less uncertainty, clock to output, setup, 0.05 ns of skew and 0.105 ns of on-chip
+variation, 0.685 ns, for about 270 um. The second stage's segment runs from the pocket, back up to 20 um to
+the spine, past the pins of columns 2 to 4, whose far end lies at about 690 um, so about 390 um. On M6 with
+the planned repeaters before columns 3 and 4 we estimate about 0.35 ns for it, inside the 0.402 ns left to the
+top for a path into an engine. Each bit of a segment has one repeater before every engine column after the first that it serves,
 placed by the flow in the spine's middle rows, in the order of the pins (flow/cluster/spine_repeaters.tcl),
 so that the rows beside the pins stay free for reaching them. Left to timing repair, these nets became trees
 of two-sink repeaters in the spine's lowest rows, where every global route of the top first overflowed.
