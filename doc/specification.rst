@@ -766,7 +766,7 @@ engine and the spine must all fit below the notch. With heights in whole rows of
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 24 24
+   :widths: 28 24 24 24
 
    * - item (um)
      - estimated engine
@@ -805,7 +805,8 @@ The first column was the floorplan's first run, with a stand-in abstract of the 
 west strip of 51 um. The second column is the floorplan of the signed-off engine (floorplan stage of
 2026-12-25, report `2_2_columns`), and the third that of the stage pocket (trial floorplan of 2026-12-25
 15:31, same report). In every column the width across the south row is not binding: five engines, the four
-channels and the two strips need less than 3 x H/2 (702.8 um against 704.7 um in the third). The channel
+channels and the two strips need less than 3 x H/2 (704.5 um against 704.7 um in the third, with the
+west strip at its 69.552 um setting and the east strip at 12 um). The channel
 west of column 2 is 27 steps of the 0.432 um engine grid (11.664 um, inside the 12 um limit) for the spine's
 second register stage (see Strips and channels), the other three are at the 2.16 um minimum, and the west
 strip takes what is left, 161 steps or 69.552 um. Engine x positions stay on that grid, which is the common
@@ -847,20 +848,23 @@ spine, is at most 12 um wide.
 The west strip is about 70 um wide (69.552 um on the engine grid). At 50 um the hub's densest 20 um tile held
 89% of its free row area after the clock tree's repair.
 
-The second spine stage (217 flops and their 217 output inverters, since the kit's scan flops give only QN)
-stands in the pocket, off the spine's through path. In the spine, in a 40 um box west of column 2, the stage,
+The second spine stage's 217 broadcast flops and their 217 output inverters (the kit's scan flops give only
+QN) stand in the pocket, off the spine's through path. The stage's 12 flops for one engine each (valid,
+enable and request bits) are placed with the rest of the logic. In the spine, in a 40 um box west of column 2, the stage,
 its hold and repair buffers and the read chain's cells had taken 671 cells and 27.6% of the box's area, and
 208 of the 216 gcells that a ten-pass global-route probe left congested lay in that box, nearly all on M2,
 M4 and M6 (clock-tree database of trial-d, 2026-12-25 12:18; box count by flow/cluster/box_count.tcl). Without
 the stage the spine there carries about 147 nets that pass through and the stage's 217 outputs, about 364
-in all, against about 670 free horizontal tracks (290 on M2, 230 on M4 and 150 on M6 between the straps), so
-the spine itself has room and the broadcast fields stay as they are. The pocket is the channel's 9.5 um of
+in all, against about 670 free horizontal tracks (290 on M2, 230 on M4 and 150 on M6 between the straps),
+about 570 after the router's layer adjustment of 0.15, so the spine itself has room and the broadcast fields
+stay as they are. The pocket is the channel's 9.5 um of
 rows between the engines' 1.08 um halos, 20 um north and south of the spine, 380 um2 against the stage's
 about 98 um2 of cells. Each bit turns off the spine on a vertical layer (M3 or M5, about 260 and 200 tracks
 across the pocket), passes its flop and inverter and turns back, so the spine at the crossing carries only
-wires. The pocket has the top's own grid: M1 and M2 rails on its rows, one M5 pair of the top's 10.8 um
-pitch (at x = 319.6 um), and the M6 straps that join that pair to the M7 grid, because the top's M5 straps
-reach M7 only through M6. After repair, every 20 um x 20 um tile of the top may hold at most 70% of its free row area in standard
+wires. The pocket has the top's own grid: M1 and M2 rails on its rows, the M5 pair of the top's 10.8 um
+pitch that falls in the channel (at x = 319.6 um) and a pair 1.6 um inside each halo, so that no rail runs
+more than about 3.3 um from a strap, as in the engine's 5.4 um pitch, and the M6 straps that join them to
+the M7 grid across the channel's whole width, because the top's M5 straps reach M7 only through M6. After repair, every 20 um x 20 um tile of the top may hold at most 70% of its free row area in standard
 cells, which our density check holds.
 
 Boundary timing budget
@@ -960,7 +964,8 @@ Routing layers
      - M1 and M2 rails, M5 straps, M6 straps (the engine's supply pins)
    * - top
      - M1 to M7
-     - M7 straps to the engines' M6 pins, M8 and M9 from the bumps
+     - M1 and M2 rails, M5 and M6 straps in the strips, the spine and the stage pocket, M7 straps to the
+       engines' M6 pins, M8 and M9 from the bumps
 
 Power
 -----

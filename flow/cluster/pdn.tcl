@@ -49,6 +49,25 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 \
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 \
   -pitch $::env(PDN_M6_PITCH) -offset [expr {$::env(PDN_M6_PITCH) / 2}]
 
+# Stage pocket
+# Its rows lie between the halos of two engines, 9.5 um across, where the
+# 10.8 um pitch leaves one M5 pair. A pair 1.6 um inside each halo keeps
+# every rail within about 3.3 um of a strap.
+set south_engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] ne "MX"} {
+    lappend south_engines [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set south_engines [lmap pair [lsort -integer -index 0 $south_engines] {lindex $pair 1}]
+set stage_column $::env(FLOOR_STAGE_COLUMN)
+set pocket_x0 [expr {[[[lindex $south_engines [expr {$stage_column - 1}]] getBBox] xMax] / $dbu + $::env(FLOOR_HALO)}]
+set pocket_x1 [expr {[[[lindex $south_engines $stage_column] getBBox] xMin] / $dbu - $::env(FLOOR_HALO)}]
+set pocket_core_x0 [expr {[[$block getCoreArea] xMin] / $dbu}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 \
+  -pitch [expr {$pocket_x1 - $pocket_x0 - 2 * 1.6 - 0.312}] -number_of_straps 2 \
+  -offset [expr {$pocket_x0 + 1.6 - $pocket_core_x0}]
+
 # Upper grid
 # M7 runs over everything, the engines included, and meets the engines' M6
 # supply pins and the strips' M6 straps. M8 crosses it. M9 runs only in
