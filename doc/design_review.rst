@@ -7,7 +7,10 @@ the findings of that review. A second reading of the plan found six more cases, 
 they follow as rows 10 to 15. Rows 16 to 24 come from a review, from the requirements and the
 specification alone, of the spine's second register stage, the top's clock balance and the hop-run miss on
 crowded banks; the global route and clock figures that they name are those of the top's runs of
-2026-12-25 (runs/cluster-spine.rst). No requirement was eased for any of them. Run names are those of the top-level
+2026-12-25 (runs/cluster-spine.rst). Rows 25 to 32 come from a review of the second stage's pocket in the
+channel west of column 2, again from the requirements and the specification alone, and rows 33 to 35 from
+a reading of the closure plan (make signoff, the route probes and the pocket's floorplan) against the
+requirements, the specification, the top's run record and the floorplan scripts. No requirement was eased for any of them. Run names are those of the top-level
 testbench (`rex_cluster_tb`, selected by `+test=`). Every run checks every record against the reference model
 and, after draining, the counters of every engine that it used.
 
@@ -202,3 +205,76 @@ and, after draining, the counters of every engine that it used.
      - No state-to-bank mapping fixed in the engine removes it. Listed as a miss (one_bank_throughput); the
        bench holds it with table seeds 19 and 52 of `hop_runs`.
      - run `hop_runs` on the committed table seeds (tests/cases/hop_runs)
+   * - 25
+     - The pocket's rows, 9.5 um across, were fed by the one M5 pair of the top's 10.8 um pitch in the
+       channel, leaving 4.6 to 4.9 um rail ends: about 3.3 times the rail drop of the engine's 5.4 um pitch,
+       and the specification gave the top's cells no share of the drop below M7.
+     - serious
+     - A pair 1.6 um inside each halo (flow/cluster/pdn.tcl), so that no rail end exceeds about 3.3 um.
+     - the top's IR run per rail, with the worst instance in the pocket's rows (not yet run)
+   * - 26
+     - The second segment, about 390 um from the pocket to column 4's far pin, was estimated at 0.35 ns
+       against 0.402 ns without a measured rate; an earlier route read 1.1 to 1.4 ps/um, which would miss.
+     - serious (open)
+     - Time it on the pocket floorplan's global route and extracted parasitics; fall back to another
+       repeater or a wide-spaced M6 rule on the trunk.
+     - slow-corner setup at `u_engine_4`'s `in_` and `cfg_` pins in the pocket trial's global route
+   * - 27
+     - Hold from the second stage to column 2's first pins (about 40 to 50 um) may take buffers at the net's
+       root, which would add to the second segment's delay.
+     - minor (open)
+     - Hold repair only on the stubs to engines 2 and 7.
+     - fast-corner hold at those pins, and the hold census (flow/cluster/hold_census.tcl) for buffers on
+       the trunk
+   * - 28
+     - The pocket was said to hold 217 flops where the hub and spine table gives 229.
+     - minor
+     - The specification now says that the 217 broadcast flops stand in the pocket and the 12 single-engine
+       flops are placed freely.
+     - the placement stage's log (434 cells held in the pocket)
+   * - 29
+     - The spine's capacity was given as about 530 tracks in one place and 670 in another.
+     - minor
+     - One basis: 670 free tracks, about 570 after the router's adjustment of 0.15.
+     - the box count (flow/cluster/box_count.tcl) and the global-route probe of the pocket trial
+   * - 30
+     - The south row's width, said to be 702.8 um, did not follow from the widths given.
+     - minor
+     - 704.5 um, with the west strip at its setting and the east strip at 12 um.
+     - the floorplan stage's outline report (`2_1_outline`)
+   * - 31
+     - The top outline table gave three column widths for four columns, so it was dropped when rendered.
+     - minor
+     - Four widths.
+     - a docutils parse of the specification with warnings as errors
+   * - 32
+     - The routing layers table left out the top's M1 and M2 rails and M5 and M6 straps.
+     - minor
+     - Added.
+     - the grid stage's report and the layout picture
+   * - 33
+     - make signoff could not fit six hours: the engine's and the top's stages asked for 22 threads on 15
+       cores, the top waited for the routed engine's final views, and the engine's detailed route took
+       3 h 42 min beside the top's.
+     - serious (open)
+     - The engine's stages take 8 threads and the top's 7; the top runs on the engine's early views (its
+       grid stage's abstract, its tree's timing models) up to its detailed route, and its ECO stops if the
+       final abstract differs; the engine repairs hold to 18 ps before its route, so that its ECO has
+       less to reroute.
+     - the stage times of one make signoff run (times.txt of each build, runs/)
+   * - 34
+     - A probe of zero or ten passes can pass a database that the route stage fails, and the route stage
+       once dropped the core clock's non-default rule (GRT-0273) without failing.
+     - serious
+     - The probe (flow/common/route_probe.tcl) is judged by the route stage's rule, no overflow and no rule
+       dropped, and the route stage writes that verdict, which make signoff's summary counts.
+     - the probe figures of each top placement trial, before and after repair, in runs/, and make signoff's
+       summary
+   * - 35
+     - The new channels trip the floorplan's west-strip check (69.552 um against 70 um), and the pocket's
+       rows need the top's grid up to M6.
+     - minor
+     - The west strip setting follows the channels (69.552 um); the pocket has rails, three M5 pairs and the
+       M6 straps to M7.
+     - the floorplan stage's outline report, the pocket's straps on the layout picture and its drop in the
+       top's IR report (not yet run)
