@@ -40,9 +40,15 @@ foreach inst [$block getInsts] {
 puts "clock pins before the tree: [llength $clock_pins]"
 
 # Clock tree
+# A level may build its tree without the macros' own insertion delay
+# (INSERTION_DELAY of 0) and set its blocks' clock pins afterwards.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set insertion {}
+if {[info exists ::env(CTS_INSERTION_DELAY)] && !$::env(CTS_INSERTION_DELAY)} {
+  set insertion -no_insertion_delay
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$insertion
 
 # Pins that the tree left without a net
 # The builder's latency balancing can leave a clock gate's clock pin

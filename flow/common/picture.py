@@ -6,6 +6,8 @@ import klayout.lay as lay
 
 shapes_file, png_file = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 480
+# An optional window, "x0,y0,x1,y1" in um, for a detail
+window = [float(value) for value in sys.argv[4].split(",")] if len(sys.argv) > 4 else None
 
 # Drawing order and colours, last on top
 styles = [
@@ -53,8 +55,11 @@ for number, (kind, fill, frame, filled) in enumerate(styles):
         props.dither_pattern = 5
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
-view.zoom_fit()
-
-box = layout.top_cell().bbox()
+if window:
+    box = db.Box(*[round(value / layout.dbu) for value in window])
+    view.zoom_box(db.DBox(*window))
+else:
+    view.zoom_fit()
+    box = layout.top_cell().bbox()
 height = int(width * box.height() / max(box.width(), 1))
 view.save_image(png_file, width, height)
