@@ -216,40 +216,10 @@ foreach inst [$balance_block getInsts] {
   }
   lappend balance_taps $iterm
 }
-# An engine that the tree clocks late is moved up its tree instead: the input
-# of its own clock buffer (or the pin itself) is taken to the net that feeds
-# the driver of its net, one buffer nearer the root a round, as long as the
-# engine stays late. Only buffers are passed, never a gate or the clock mux.
-proc balance_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
-}
-
-proc balance_move_up {iterm} {
-  set tap $iterm
-  set driver [balance_driver [$iterm getNet]]
-  if {$driver ne {} && [string match clkbuf_macro_* [$driver getName]]} {
-    set tap [$driver findITerm A]
-  }
-  set upper [balance_driver [$tap getNet]]
-  if {$upper eq {} || ![string match BUF* [[$upper getMaster] getName]]} {
-    return 0
-  }
-  set net [[$upper findITerm A] getNet]
-  $tap disconnect
-  $tap connect $net
-  return 1
-}
-
 set balance_engine_buffers 0
-set balance_engine_moves 0
 if {[llength $balance_taps]} {
   set balance_latency [balance_view_latency $::env(ENGINE_LIB) $::env(CTS_BALANCE_BLOCK_CLOCK)]
-  for {set round 0} {$round < 8} {incr round} {
+  for {set round 0} {$round < 4} {incr round} {
     set mean [balance_mean $balance_clock]
     set added 0
     foreach iterm $balance_taps {
@@ -258,13 +228,6 @@ if {[llength $balance_taps]} {
       set deficit [expr {$mean - $balance_latency - $arrival}]
       puts [format "engine tap round %d: %s at %.1f ps, view latency %.1f ps, registers' mean %.1f ps, %.1f ps early" \
         $round [$iterm getName] $arrival $balance_latency $mean $deficit]
-      if {$deficit < -$balance_spread / 2.0} {
-        if {[balance_move_up $iterm]} {
-          incr added
-          incr balance_engine_moves
-        }
-        continue
-      }
       set count [expr {max(0, round(2.0 / 3.0 * $deficit / $balance_unit))}]
       lassign [[$iterm getInst] getLocation] x y
       set box [$iterm getBBox]

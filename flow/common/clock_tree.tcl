@@ -40,15 +40,9 @@ foreach inst [$block getInsts] {
 puts "clock pins before the tree: [llength $clock_pins]"
 
 # Clock tree
-# A level may build its tree without the macros' own insertion delay
-# (INSERTION_DELAY of 0) and set its blocks' clock pins afterwards.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-set insertion {}
-if {[info exists ::env(CTS_INSERTION_DELAY)] && !$::env(CTS_INSERTION_DELAY)} {
-  set insertion -no_insertion_delay
-}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets {*}$insertion
+  -sink_clustering_enable -repair_clock_nets
 
 # Pins that the tree left without a net
 # The builder's latency balancing can leave a clock gate's clock pin
@@ -90,11 +84,9 @@ foreach pair [concat $detached $dropped] {
 
   # The builder splits the root net into a register part (ROOT_regs) and one
   # for the clock gates, whose leaves run about 150 ps early. A macro hangs on
-  # the registers' leaves, a dropped clock gate on the gates' leaves, and so
-  # does a macro where DETACH_LEAVES asks for the earlier ones.
+  # the registers' leaves, a dropped clock gate on the gates' leaves.
   set candidates {}
-  set early [expr {$is_dropped || ([info exists ::env(CTS_DETACH_LEAVES)] && $::env(CTS_DETACH_LEAVES) eq "gates")}]
-  set keys [expr {$early ? [list $root ${root}_regs] : [list ${root}_regs $root]}]
+  set keys [expr {$is_dropped ? [list $root ${root}_regs] : [list ${root}_regs $root]}]
   foreach key $keys {
     if {[dict exists $leaves $key]} {
       set candidates [dict get $leaves $key]
@@ -152,8 +144,7 @@ if {[info exists ::env(CTS_BALANCE_SPREAD)]} {
   estimate_parasitics -placement
   set balance_report [list "clock balance buffers" $balance_added \
     "register clock arrival before balance" [format "%.1f to %.1f ps" {*}$balance_before] \
-    "register clock arrival after balance" [format "%.1f to %.1f ps" {*}$balance_after] \
-    "engine clock taps moved up the tree" $balance_engine_moves]
+    "register clock arrival after balance" [format "%.1f to %.1f ps" {*}$balance_after]]
 }
 
 # Setup repair with the scan enable held low, as the functional mode has it
