@@ -24,23 +24,28 @@ module rex_skid_buffer #(
   logic             read_pointer;
   logic             ready;
   logic             accept;
-  logic             release_entry;
-  logic [1:0]       entry_valid_next;
+  logic             can_release;
+  logic [1:0]       held_valid;
+  logic [1:0]       released_valid;
+  logic [1:0]       valid_if_ready;
 
   assign accept = in_valid & ready;
-  assign release_entry = entry_valid[read_pointer] & out_ready;
+  assign can_release = entry_valid[read_pointer];
 
-  // An accepted transfer always finds its entry free (ready is low while both are full), and a
-  // released entry is always full, so the two updates never meet on one entry in one cycle.
+  // Next occupancy without a release, and with the read entry released. An accepted transfer always finds
+  // its entry free (ready is low while both are full), and a released entry is always full, so the two
+  // updates never meet on one entry in one cycle. out_ready arrives late from the pins, so it only picks
+  // between the two at the end of each next-state path.
   always_comb begin
-    entry_valid_next = entry_valid;
+    held_valid = entry_valid;
     if (accept) begin
-      entry_valid_next[write_pointer] = 1'b1;
+      held_valid[write_pointer] = 1'b1;
     end
-    if (release_entry) begin
-      entry_valid_next[read_pointer] = 1'b0;
-    end
+    released_valid = held_valid;
+    released_valid[read_pointer] = 1'b0;
   end
+
+  assign valid_if_ready = can_release ? released_valid : held_valid;
 
   // Occupancy
   always_ff @(posedge clk) begin
@@ -50,14 +55,12 @@ module rex_skid_buffer #(
       read_pointer <= 1'b0;
       ready <= 1'b0;
     end else begin
-      entry_valid <= entry_valid_next;
+      entry_valid <= out_ready ? valid_if_ready : held_valid;
       if (accept) begin
         write_pointer <= !write_pointer;
       end
-      if (release_entry) begin
-        read_pointer <= !read_pointer;
-      end
-      ready <= !(&entry_valid_next);
+      read_pointer <= out_ready ? read_pointer ^ can_release : read_pointer;
+      ready <= out_ready ? !(&valid_if_ready) : !(&held_valid);
     end
   end
 
