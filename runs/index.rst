@@ -20,7 +20,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - DRC
      - area um
      - record
-   * - 17:32
+   * - 2026-12-23 17:32
      - engine
      - detailed placement
      - -118.6
@@ -30,7 +30,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - not run
      - 123.6 x 216.0
      - engine-reset-pin.rst
-   * - 17:50
+   * - 2026-12-23 17:50
      - engine
      - generic synthesis at 16, 32, 48 flows
      - 
@@ -40,7 +40,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 
      - flows-trial.rst
-   * - 18:38
+   * - 2026-12-23 18:38
      - engine
      - detailed placement
      - -84.2
@@ -50,7 +50,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - not run
      - 121.4 x 211.7
      - engine-reset-pin.rst
-   * - 19:18
+   * - 2026-12-23 19:18
      - engine
      - detailed placement
      - -69.6
@@ -60,7 +60,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - not run
      - 121.8 x 211.7
      - engine-reset-pin.rst
-   * - 19:39
+   * - 2026-12-23 19:39
      - engine
      - detailed placement
      - -40.0
@@ -70,7 +70,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - not run
      - 120.5 x 209.5
      - engine-reset-pin.rst
-   * - 21:26
+   * - 2026-12-23 21:26
      - engine
      - detailed placement
      - +18.0
@@ -80,7 +80,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - not run
      - 120.96 x 211.68
      - engine-reset-pin.rst
-   * - 21:51
+   * - 2026-12-23 21:51
      - top
      - detailed placement
      - -149.9 (functional), -489.3 (scan enable timed)
@@ -90,7 +90,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - not run
      - 704.70 x 469.80, notch 234.90 x 234.90
      - cluster-placed.rst
-   * - 12-24 02:35
+   * - 2026-12-24 02:35
      - engine
      - clock tree, LVT buffers
      - +0.3
@@ -100,7 +100,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-routed.rst
-   * - 12-24 03:08
+   * - 2026-12-24 03:08
      - engine
      - global route
      - 
@@ -110,7 +110,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-routed.rst
-   * - 12-24 03:21
+   * - 2026-12-24 03:21
      - engine
      - global route, pin band above the front-end memories
      - +5.3
@@ -120,7 +120,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-routed.rst
-   * - 12-24 05:05
+   * - 2026-12-24 05:05
      - engine
      - detailed route and final database
      - +8.8 (extracted)
@@ -130,7 +130,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 120.96 x 211.68
      - engine-routed.rst
-   * - 12-24 05:10
+   * - 2026-12-24 05:10
      - engine
      - whole sign-off run (before the ECO)
      - +8.8
@@ -140,7 +140,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 120.96 x 211.68
      - engine-routed.rst
-   * - 12-24 05:39
+   * - 2026-12-24 05:39
      - top
      - detailed placement, sixteen scan chains
      - +50.1 (scan enable low)
@@ -150,7 +150,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-24 05:48
+   * - 2026-12-24 05:48
      - top
      - clock tree
      - -141.6
@@ -160,7 +160,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-24 06:15
+   * - 2026-12-24 06:15
      - top
      - global route, no extra iterations
      - 
@@ -170,7 +170,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-24 09:10
+   * - 2026-12-24 09:10
      - top
      - clock tree, RTL of b127637, spine stage halfway
      - -108.9
@@ -180,7 +180,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-24 10:33
+   * - 2026-12-24 10:33
      - top
      - clock tree, spine stage at the west end, M6 open over the engines
      - -92.3
@@ -190,7 +190,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-24 10:41
+   * - 2026-12-24 10:41
      - engine
      - ECO, clock spacing rule kept
      - 
@@ -200,7 +200,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 1,100
      - 120.96 x 211.68
      - engine-routed.rst
-   * - 12-24 15:57
+   * - 2026-12-24 15:57
      - top
      - global route, 50 extra iterations, no repair
      - -577.6
@@ -210,7 +210,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-24 16:40
+   * - 2026-12-24 16:40
      - engine
      - ECO, 5_4_reroute and final database (extracted)
      - +8.7
@@ -220,7 +220,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 120.96 x 211.68
      - engine-routed.rst
-   * - 12-24 16:43
+   * - 2026-12-24 16:43
      - engine
      - whole sign-off run after the ECO (fails IR drop only)
      - +8.7
@@ -230,7 +230,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 120.96 x 211.68
      - engine-routed.rst
-   * - 12-24 19:13
+   * - 2026-12-24 19:13
      - top
      - placement against an engine with its spine pins spread (trial outside the flow)
      - 
@@ -240,7 +240,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-24 19:45
+   * - 2026-12-24 19:45
      - top
      - detailed route, second iteration of 64 (still running)
      - 
@@ -250,7 +250,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 31,936
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-24 21:36
+   * - 2026-12-24 21:36
      - top
      - clock tree, placed again against the engine's clock-tree views
      - -117.5
@@ -260,7 +260,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-24 22:10
+   * - 2026-12-24 22:10
      - top
      - global route, 50 extra iterations allowed
      - -316.8
@@ -270,7 +270,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-24 23:41
+   * - 2026-12-24 23:41
      - top
      - detailed route, first pass stopped at 50% after 77 minutes
      - 
@@ -280,7 +280,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 22,984 at 50%
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-25 00:41
+   * - 2026-12-25 00:41
      - engine
      - detailed route with the grid of c458cdf, clean build
      - 
@@ -290,7 +290,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 120.96 x 211.68
      - engine-routed.rst
-   * - 12-25 01:36
+   * - 2026-12-25 01:36
      - engine
      - power and IR only, on that route without the ECO (no sign-off): IR 0.601% VDD, 0.680% VSS
      - 
@@ -300,7 +300,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-routed.rst
-   * - 12-25 03:52
+   * - 2026-12-25 03:52
      - top
      - clock tree, flops of one clock gate together on the chains (engine views of its clock-tree stage): 6,979 hold buffers, against 12,327
      - -192.1
@@ -310,7 +310,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-25 03:54
+   * - 2026-12-25 03:54
      - engine
      - reroute (no violation), power ECO over the context regfile, final database
      - +2.9
@@ -320,7 +320,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 120.96 x 211.68
      - engine-routed.rst
-   * - 12-25 04:28
+   * - 2026-12-25 04:28
      - engine
      - whole sign-off run: SIGNOFF PASS, IR 0.553% VDD, 0.529% VSS
      - +2.9 (sign-off)
@@ -330,7 +330,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - sign-off pass
      - 120.96 x 211.68
      - engine-routed.rst
-   * - 12-25 04:45
+   * - 2026-12-25 04:45
      - top
      - clock tree against the signed-off engine: 6,486 hold buffers, 46,064 cells; entry 54's clock gate left unclocked by the tree
      - -163.2
@@ -340,7 +340,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-25 06:23
+   * - 2026-12-25 06:23
      - top
      - global route, 50 rerouting passes
      - -450.7
@@ -350,7 +350,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-25 07:29
+   * - 2026-12-25 07:29
      - top
      - detailed route, one pass on 14 threads, stopped at 70% after 53 minutes
      - 
@@ -360,7 +360,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 30,347 at 70%
      - 704.70 x 469.80
      - cluster-routing.rst
-   * - 12-25 10:18
+   * - 2026-12-25 10:18
      - top
      - clock tree with balance (trial-a: one spine stage, west strip 70 um)
      - -43.7
@@ -370,7 +370,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-spine.rst
-   * - 12-25 10:46
+   * - 2026-12-25 10:46
      - top
      - detailed placement, two spine stages, repair's repeaters
      - 
@@ -380,7 +380,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-spine.rst
-   * - 12-25 11:07
+   * - 2026-12-25 11:07
      - top
      - clock tree with balance, the placement of 10:46
      - -43.8
@@ -390,7 +390,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-spine.rst
-   * - 12-25 11:33
+   * - 2026-12-25 11:33
      - top
      - clock tree with balance (trial-b: planned repeaters)
      - -60.2
@@ -400,7 +400,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-spine.rst
-   * - 12-25 11:52
+   * - 2026-12-25 11:52
      - top
      - clock tree with balance (trial-c: hub over the whole strip)
      - -97.9
@@ -410,7 +410,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-spine.rst
-   * - 12-25 12:18
+   * - 2026-12-25 12:18
      - top
      - clock tree with balance (trial-d: stages in the spine's rows over 40 um)
      - -83.0
@@ -420,7 +420,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-spine.rst
-   * - 12-25 13:02
+   * - 2026-12-25 13:02
      - engine
      - clock tree, RTL of af0abf1 (second hop to the start state), committed outline
      - +26.9
@@ -430,7 +430,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-throughput.rst
-   * - 12-25 13:22
+   * - 2026-12-25 13:22
      - engine
      - global route with repair, RTL of af0abf1
      - +4.5
@@ -440,7 +440,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-throughput.rst
-   * - 12-25 14:18
+   * - 2026-12-25 14:18
      - top
      - detailed placement (trial-f: 60 um for each spine stage, command line only)
      - 
