@@ -374,6 +374,27 @@ returns 0. A table number above 10, or an index above 3 for START, also complete
 words keep their contents through every reset, and START is cleared by the core reset. Class bits 7:6 of a map
 lane are ignored.
 
+The rates given under Throughput rest on two properties of the tables, which the rule compiler sets and the
+engine does not check. The first is the length of default chains. The rule compiler caps them at two hops,
+and the engine serves a hop to a word in its default-target cache (the words of the four start states and of
+the four most recent targets), and a second hop from such a word to the group's start state, without a turn of
+its two-cycle loop. Every other hop reads its bank and adds a turn, so a table whose chains need more hops than
+the cache serves runs slower. A step whose two hops both read a bank takes six cycles, and four stepping slots then give at most
+0.67 such steps a cycle. The measured rates (0.978 steps per cycle in the workload, 0.972 with seven flows and
+0.986 to 0.991 in the hop runs on five table seeds, bench at commit af0abf1) come from tables whose chains end
+at start states or at targets that the cache holds.
+
+The second is the state numbering, which the architecture leaves to the rule compiler. A state's bank is its
+low three bits, so the numbering decides which banks a table reads, and two reads of one bank in the same cycle
+collide. The crowded run, with every hop target in bank 0 and more targets than the cache holds, still gives
+0.998 steps per cycle, and the table seeds 19 and 52, which put the state after START in START's bank, give
+0.986 and 0.991 (0.673 and 0.678 before the cache served the second hop, see the run record *Engine: the second
+hop to the start state, and the hop-run seeds*). A table that numbers every state after START into START's bank
+is bounded lower. With one hop a step to targets that the cache does not hold, each step reads two words from
+that bank, which serves one read a cycle, so the engine takes at most 0.50 steps per cycle, below the 0.85 given
+under Throughput. This bound is arithmetic and has not been run, and no fixed mapping of states to banks in the
+engine removes it.
+
 Enabling and disabling an engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
