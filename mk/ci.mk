@@ -14,6 +14,11 @@ CI_FUNCTION_CORES ?= $(CI_CORES)
 CI_FUNCTION_PRIORITY ?= nice -n 5
 CI_EARLY_CORES ?= 4
 
+# The bench with its probes inside the design. One generated file takes most of its build on one core,
+# so two cores are enough, and it runs below the function runs so that it does not slow them.
+CI_BENCH_CORES ?= 2
+CI_BENCH_PRIORITY ?= nice -n 10
+
 # Function checks: mutants since the bench first passed, coverage since RTL freeze
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -27,7 +32,7 @@ CI_FLOWS := 16 32 48
 CI_FAULTS := pin_side bank_orientation front_end keepout unplaced scan_break pin_layer utilization scan_setting stale_pending
 
 # Longest first, since make starts them in this order
-CI_STEPS := function-cluster engine-place function-engine cluster-synth \
+CI_STEPS := function-cluster engine-place function-engine bench-probes cluster-synth \
   $(addprefix elaborate-,$(CI_FLOWS)) elaborate-fault \
   early-cluster early-engine floorplan-engine $(addprefix fault-,$(CI_FAULTS))
 
@@ -51,6 +56,10 @@ ci-function-cluster:
 ci-function-engine:
 	@$(CI_STEP) function-engine $(CI_FUNCTION_PRIORITY) signoff run signoff/rex_engine.toml \
 	  --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) --out $(CI_DIR)/signoff/engine-function
+
+# Step-interval monitor and steering false-path probe, which sign-off's bench leaves out
+ci-bench-probes:
+	@$(CI_STEP) bench-probes $(CI_BENCH_PRIORITY) scripts/ci/bench_probes.sh $(CI_BENCH_CORES)
 
 # RTL elaborated at the ends and middle of the FLOWS range
 $(addprefix ci-elaborate-,$(CI_FLOWS)): ci-elaborate-%:

@@ -92,16 +92,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, elaborates the RTL with Verilator
-at 16, 32 and 48 flows, takes the engine through placement, runs `signoff run --early` on the placed engine and on
-the top's netlist, and holds the placed engine to the floorplan and scan targets with
-`scripts/check/floorplan.tcl`, whose ten fault cases must each fail. Up to eight steps run side by side, the
-longest started first. The top's mutant simulations set the length of CI, so both function runs may use every core
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, elaborates the RTL with Verilator at
+16, 32 and 48 flows, takes the engine through placement, runs `signoff run --early` on the placed engine and on the
+top's netlist, and holds the placed engine to the floorplan and scan targets with `scripts/check/floorplan.tcl`,
+whose ten fault cases must each fail. It also builds and runs the bench with `tb/run_bench.sh`, whose build adds the
+probes inside the design that sign-off's bench leaves out: the per-flow check of the seven-cycle step interval and
+the steering false-path probe. That step fails when its build fails, when a run fails, or when a run prints no
+step-interval figure, which would mean the probes were not built. Up to eight steps run side by side, the longest
+started first. The top's mutant simulations set the length of CI, so both function runs may use every core
 (`CI_FUNCTION_CORES`, by default all that `nproc` reports) at a lower priority than the engine's placement, which
-runs mostly on one thread. With four cores for each run, CI took 32 minutes on 15 cores (2026-12-25 07:30). In the
-present arrangement it took 21 minutes 20 seconds on a clean clone at commit 5056e94 (2026-12-25 12:15), on a
-machine that was also running a global route of the top; the top's function run (mutants and coverage) took
-1,274 s of it.
+runs mostly on one thread. The bench step takes two cores (`CI_BENCH_CORES`) below the function runs' priority,
+because one generated file takes most of its build on one core. It took 564 s on four cores (2026-12-25 15:40) and
+462 s on two (16:35), about a minute of it in the twelve runs, so it ends well inside the top's function run. With
+four cores for each run, CI took 32 minutes on 15 cores (2026-12-25 07:30). Before the bench step was added, it took
+21 minutes 20 seconds on a clean clone at commit 5056e94 (2026-12-25 12:15), on a machine that was also running a
+global route of the top; the top's function run (mutants and coverage) took 1,274 s of it.
 
 The whole sign-off, outside CI, is
 
