@@ -1208,8 +1208,9 @@ half of a counter, which needs 65,536 events.
 Two things are not visible at the ports. The seven-cycle step interval is checked per flow on the engines'
 issue events by a monitor (tb/rex_step_monitor.sv), and the steering false path by a probe that fails if the
 decision registers load in a cycle whose lookup takes `steer_index`. Both reach into the design, so they run
-only in `tb/run_bench.sh` builds (the define `REX_BENCH_PROBES`), not in sign-off's bench. The worst interval
-in any run is 6 cycles. Two records finishing in one cycle are exercised but not seen as such. Scan is tied
+only in `tb/run_bench.sh` builds (the define `REX_BENCH_PROBES`), not in sign-off's bench, and CI runs those
+builds as a step of its own. The worst interval in any run is 6 cycles. The monitor counts a flow as held
+only while its next byte is in its slot, not while it still waits in the byte buffer. Two records finishing in one cycle are exercised but not seen as such. Scan is tied
 off in every run.
 
 Sizes so far

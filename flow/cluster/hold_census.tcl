@@ -131,8 +131,18 @@ foreach inst [$block getInsts] {
   }
   dict lappend members [$cell getName] $inst
 }
+# With BOX (x0 y0 x1 y1 um), only the chains whose head stands in it
+set box {}
+if {[info exists ::env(BOX)] && [llength $::env(BOX)] == 4} {
+  set box [lmap value $::env(BOX) {expr {round($value * $dbu)}}]
+}
 dict for {head chain} $members {
   set inst [$block findInst $head]
+  if {$box ne {}} {
+    lassign [$inst getLocation] x y
+    lassign $box x0 y0 x1 y1
+    if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+  }
   set from [driver_class [input_net $inst]]
   set sinks [sink_classes [output_net $inst]]
   set to [lsort -unique [lmap sink $sinks {lindex $sink 0}]]
@@ -145,7 +155,7 @@ dict for {head chain} $members {
   dict set classes $key [list [incr chains] [expr {$buffers + [llength $chain]}]]
 }
 
-set lines [list "hold buffers in $::env(INPUT): $total" "" \
+set lines [list "hold buffers in $::env(INPUT): $total[expr {$box ne {} ? ", chains headed in $::env(BOX)" : ""}]" "" \
   [format "%-10s %-22s %-11s %8s %8s" "from" "to" "kind" "chains" "buffers"]]
 foreach entry [lsort -integer -decreasing -index 1 [lmap {key value} $classes {list $key [lindex $value 1] [lindex $value 0]}]] {
   lassign $entry key buffers chains
