@@ -194,8 +194,12 @@ CLUSTER_ROUTE_CLOCK_LAYERS := M4-M7
 # The spine is the top's only horizontal path between the engine rows. Its
 # first global routes, at an adjustment of 0.25 and a macro extension of two
 # gcells, overflowed there (runs/cluster-routing.rst); 0.15 and none gave it
-# about a third more tracks.
-CLUSTER_ROUTE_ADJUSTMENT := 0.15
+# about a third more tracks. With the stage pocket, a ten-pass probe of the
+# clock-tree database still left overflow at 0.15 (the spine west of the
+# pocket, mostly M6 and M4, after the tree's hold buffers), dropped a clock
+# net's non-default rule and stopped on GRT-0183; M2 and M3, where the pins
+# are reached, keep 0.15, and the upper layers take 0.05, which passed.
+CLUSTER_ROUTE_ADJUSTMENT := M2-M3 0.15 M4-M7 0.05
 CLUSTER_ROUTE_MACRO_EXTENSION := 0
 # Timing repair on the global route's parasitics, as at the engine. The
 # incremental router once stopped on GRT-0229 (an edge usage of 65535 in the

@@ -5,7 +5,14 @@ open_stage_corners
 
 # Layers
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+# One adjustment for every signal layer, or pairs of layers and adjustments
+if {[llength $::env(ROUTE_ADJUSTMENT)] == 1} {
+  set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+} else {
+  foreach {layers adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
 # Gcells added around each macro's blockage. The top's engines have their
 # pins on their edge and the spine between them is 11 um, so there the
 # extension would take four of its nineteen gcell rows.

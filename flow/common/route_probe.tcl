@@ -9,7 +9,14 @@ if {[info exists ::env(ENGINE_LIB)]} {
 open_stage
 
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+# One adjustment for every signal layer, or pairs of layers and adjustments
+if {[llength $::env(ROUTE_ADJUSTMENT)] == 1} {
+  set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+} else {
+  foreach {layers adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
 set_macro_extension $::env(ROUTE_MACRO_EXTENSION)
 
 set passes $::env(PROBE_PASSES)
