@@ -112,9 +112,15 @@ The whole sign-off, outside CI, is
 
     make signoff
 
-It builds the engine to GDS (ECO included) and its views, runs `signoff run signoff/rex_engine.toml`, builds the
-top to GDS, runs `signoff run signoff/rex_cluster.toml`, then our own checks (`make checks`), and ends with a
-summary that fails if either level failed. It takes hours. `make checks-faults` plants a fault for each of our
+It builds the two levels side by side. The engine goes to GDS (ECO included), its views and
+`signoff run signoff/rex_engine.toml` on eight threads. The top places and routes on seven threads against the
+engine's early views (the abstract from the engine's power grid stage and timing models from its clock tree,
+`make engine-early-views`), takes the final views from its ECO on, which stops if the final abstract differs
+from the early one, and goes to GDS and `signoff run signoff/rex_cluster.toml`. Our own checks
+(`make checks`) follow, and a summary that fails if either level failed or if either level's global route
+left overflow or dropped a clock net's non-default rule (each route stage's `5_1_verdict.txt`); the detailed
+route goes on from such a route, so that sign-off still judges a routed database. Every stage's start and end
+are in each build folder's `times.txt`. It takes hours. `make checks-faults` plants a fault for each of our
 own checks and expects each to fail.
 
 Other targets:
@@ -124,6 +130,8 @@ Other targets:
 | `make engine-synth`, `make cluster-synth` | synthesized netlists in build/rex_engine and build/rex_cluster/synth |
 | `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-reroute`, `engine-power`, `engine-final`, `engine-gds` | the engine up to each stage, build/rex_engine/STAGE.odb |
 | `make engine-views` | the routed engine's abstract LEF and one Liberty view per corner |
+| `make engine-early-views` | the same from the power grid stage (abstract) and the clock tree (timing), for the top's early stages |
+| `make cluster-probe STAGE=3_place` | a global-route probe of at most ten passes on a top database, judged by the route stage's rule |
 | `make cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-eco`, `cluster-reroute`, `cluster-final`, `cluster-gds` | the top up to each stage, build/rex_cluster/STAGE.odb |
 | `make checks` | our own checks, reports in build/checks |
 | `bash tb/run_bench.sh` | every bench run, as sign-off runs them |
