@@ -215,10 +215,12 @@ and, after draining, the counters of every engine that it used.
    * - 26
      - The second segment, about 390 um from the pocket to column 4's far pin, was estimated at 0.35 ns
        against 0.402 ns without a measured rate; an earlier route read 1.1 to 1.4 ps/um, which would miss.
-     - serious (open)
+     - serious (holds on estimates)
      - Time it on the pocket floorplan's global route and extracted parasitics; fall back to another
        repeater or a wide-spaced M6 rule on the trunk.
-     - slow-corner setup at `u_engine_4`'s `in_` and `cfg_` pins in the pocket trial's global route
+     - slow-corner setup at `u_engine_4`'s `in_` and `cfg_` pins in the pocket trial's global route:
+       +166.7 ps into `u_engine_4` (trial-g's global-route database of 2026-12-25 17:33, placement
+       estimates for the wires, runs/cluster-pocket.rst); extracted figures not yet
    * - 27
      - Hold from the second stage to column 2's first pins (about 40 to 50 um) may take buffers at the net's
        root, which would add to the second segment's delay.

@@ -188,3 +188,24 @@ without a release and lets `out_ready` only choose between them at the end (rtl/
 The new version is sequentially equivalent to the old one (scripts/check/equiv_rtl.sh at WIDTH 4 and 77,
 16:27; the same check fails on a copy whose ready ignores a release). Trial-j is the top with that change
 (synthesis of 16:29, 33,798 cells).
+
+Global route
+------------
+
+The flow's global route of trial-g's clock-tree database (17:07 to 17:33, ten rerouting passes a round,
+adjustment 0.15 on M2 and M3 and 0.05 above) ended its first round without overflow after seven passes,
+repaired setup from -80.3 to +5.2 ps and hold with 341 buffers, and ended its second round without overflow
+after nine passes, with no non-default rule dropped (verdict `PASS global route: overflow 0 (limit 0),
+non-default rules dropped 0`). On the second round's parasitics setup reads -73.3 ps (23 endpoints, all
+`m_axis_tready` of the skid before its change) and hold -20.3 ps, on engine read data into the read chain
+(`u_engine_5/cfg_read_data[49]` into `u_spine.read_chain[369]`): the round moved wires after the repair,
+and the ECO on the routed database is there for such misses.
+
+The second segment (review row 26) holds on that database with placement estimates for its wires: the
+worst path into `u_engine_4` has +166.7 ps (`u_spine.east_valid[4]` through three placement buffers to
+`in_valid`), into `u_engine_3` +238.0 ps and into `u_engine_2` +320.5 ps, at the slow corner.
+
+Trial-j's clock tree (17:23, with the skid change) misses setup by 17.2 ps at the slow corner on five
+paths from `steer_read` into the hub's decision registers, and `m_axis_tready` is no longer among the
+misses; hold +6.0 ps, 46,840 cells, 879 balance buffers, registers from 1,052.2 to 1,102.2 ps. Its probe
+passed after eight passes.
