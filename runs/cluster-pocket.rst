@@ -141,33 +141,43 @@ buffers and inverters, and the pin that it feeds:
    * - from, to, kind
      - trial-d, buffers
      - trial-g, buffers
+     - trial-j, buffers
    * - register to register, shift
      - 1,236
      - 1,329
+     - 1,543
    * - engine to logic, functional
      - 1,088
      - 966
+     - 895
    * - port to logic, functional
      - 951
      - 868
+     - 826
    * - logic to register, functional
      - 693
      - 683
+     - 624
    * - register to logic, functional
      - 680
      - 635
+     - 537
    * - logic to logic, functional
      - 620
      - 550
+     - 295
    * - engine to register, functional and shift
      - 301
      - 270
+     - 129
    * - other
      - 112
      - 132
+     - 303
    * - all
      - 5,681
      - 5,433
+     - 5,152
 
 The shift links already run through the flops of one clock gate together. What is left comes from the
 tree's on-chip variation: the registers and the engines' internal registers are clocked through about a
@@ -209,3 +219,18 @@ Trial-j's clock tree (17:23, with the skid change) misses setup by 17.2 ps at th
 paths from `steer_read` into the hub's decision registers, and `m_axis_tready` is no longer among the
 misses; hold +6.0 ps, 46,840 cells, 879 balance buffers, registers from 1,052.2 to 1,102.2 ps. Its probe
 passed after eight passes.
+
+Trial-j's global route (17:33 to 17:59) passed its verdict too: no overflow after six passes in the first
+round and nine in the second, no rule dropped, 554 hold buffers in its repair. On the second round's
+parasitics setup reads -45.8 ps (24 endpoints: `steer_read` into the hub's decision registers, up to
+-45.8 ps, and `u_engine_4`'s `evt_hops` into its counters, up to -28.5 ps) and hold -33.7 ps (engine read
+data into the read chain, and `u_engine_1/cfg_idle`). Its detailed route started at 18:00 on seven threads,
+beside the engine's.
+
+The early views
+---------------
+
+The engine of af0abf1's early abstract, written from its power grid stage (`make engine-early-views`,
+2026-12-25 17:33, build of its own), is byte for byte the signed-off engine's final abstract, on which every
+trial above was placed. The top's check of the final abstract against the early one
+(`$(CL)/stamps/abstract_match`) passes on that pair and fails on a copy whose outline is one grid step wider.
