@@ -450,3 +450,63 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-spine.rst
+   * - 2026-12-25 16:07
+     - top
+     - detailed placement (trial-g: second stage in the pocket west of column 2)
+     - -748.7
+     - -2,625.3
+     - 
+     - 0 after 4 passes (probe)
+     - 
+     - 704.70 x 469.80
+     - cluster-pocket.rst
+   * - 2026-12-25 16:28
+     - engine
+     - global route with repair, hold margin 18 ps before the route (build of its own)
+     - -7.9
+     - -0.01
+     - +5.0
+     - 0
+     - 
+     - 120.96 x 211.68
+     - engine-rebuild.rst
+   * - 2026-12-25 16:41
+     - top
+     - clock tree with balance (trial-g)
+     - -61.7
+     - -0.10
+     - +5.8
+     - 0 after 7 passes at the new adjustment (probe)
+     - 
+     - 704.70 x 469.80
+     - cluster-pocket.rst
+   * - 2026-12-25 17:23
+     - top
+     - clock tree with balance (trial-j: skid buffer's ready at the end)
+     - -17.2
+     - -0.05
+     - +6.0
+     - 0 after 8 passes (probe)
+     - 
+     - 704.70 x 469.80
+     - cluster-pocket.rst
+   * - 2026-12-25 17:33
+     - top
+     - global route with repair (trial-g)
+     - -73.3
+     - -0.53
+     - -20.3
+     - 0
+     - 
+     - 704.70 x 469.80
+     - cluster-pocket.rst
+   * - 2026-12-25 17:59
+     - top
+     - global route with repair (trial-j)
+     - -45.8
+     - -0.26
+     - -33.7
+     - 0
+     - 
+     - 704.70 x 469.80
+     - cluster-pocket.rst

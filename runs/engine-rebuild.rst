@@ -1,0 +1,57 @@
+The engine of af0abf1 toward sign-off
+=====================================
+
+The engine with the cache's second hop to the start state (RTL of commit af0abf1) is being built again
+from its floorplan in a build folder of its own (`make ENGINE_BUILD=build/engine-af0 engine-gds
+engine-views`, eight threads pinned to cores 0 to 7), with the flow of commit 4e75ea2 for every engine
+stage. Times are UTC, 2026-12-25, from the build's `times.txt` where it has them.
+
+Hold before the route
+---------------------
+
+In the last build (runs/engine-routed.rst) the global route repaired hold to 10 ps, its full second
+routing pass then took the worst endpoint to -5.6 ps on estimates, the ECO started at -5.9 ps on
+extracted parasitics with a margin of 12 ps (sign-off's flat hold had read 2.6 ps worse than the flow's),
+and it inserted 918 hold buffers and rerouted 901 nets in 47 minutes. The global route now repairs hold
+to 18 ps before its second pass, the ECO's 12 ps plus the 6 ps that the second pass took off in this
+engine's first global route (10.0 to 3.8 ps, 13:22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - start
+     - end
+     - figures
+   * - floorplan to detailed placement
+     - 15:26
+     - 15:38
+     - 
+   * - clock tree
+     - 15:39
+     - 15:44
+     - setup +26.9 ps, hold +2.3 ps, 47,092 cells
+   * - global route with repair
+     - 15:47
+     - 16:28
+     - no overflow and no rule dropped (verdict PASS); 4,751 endpoints under the 18 ps margin, repaired
+       to +15.4 ps (RSZ-0064: not all within the margin), 4,096 more buffers (area +2.6%); after the
+       second pass setup -7.9 ps on 2 endpoints (bank 5's address), hold +5.0 ps; 51,842 cells,
+       utilization 55.1%
+   * - detailed route
+     - 16:29
+     - 
+     - first pass 16,497 violations after 39 min (pin access 6 min before it); the first optimization
+       pass began at 17:15
+
+The hold repair took 41 minutes of the global route stage against 20 for the whole stage at 13:22.
+
+Detailed route time
+-------------------
+
+The detailed route of the earlier build, with the top's routes beside it, took 3 hours 36 minutes: 35
+minutes for the first pass (15,104 violations), then 61, 57 and 30 minutes for the first three
+optimization passes (2,518, 2,069 and 85 violations left), and 34 minutes for the rest. Each of those
+passes ran about 7.5 threads busy on average (cpu time over elapsed time), so the route was bound by its
+own work, not by the top's runs beside it. This build's first pass took about as long (39 minutes,
+16,497 violations).
