@@ -46,7 +46,10 @@ engines' 1.08 um halos), and the stage's 434 cells are held there in bit order, 
 the spine (placement log of 15:52). The pocket's grid has M1 and M2 rails, the M5 pair of the top's 10.8 um
 pitch that falls there and, since the review of the pocket (doc/design_review.rst row 25), a pair 1.6 um
 inside each halo, with the M6 straps that join them to M7 (grid stage of 16:00 in a scratch build; trial-g
-itself has only the middle pair).
+itself has only the middle pair, trial-j all three). The picture is trial-j's global-route database around
+the pocket (x 290 to 350 um, y 190 to 270 um): the engines in grey with their M6 straps, the stage's flops
+in green in three columns on each side of the spine, buffers in orange, and the pocket's three M5 pairs in
+red.
 
 .. image:: cluster-pocket.png
 
