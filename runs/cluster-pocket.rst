@@ -237,3 +237,15 @@ The engine of af0abf1's early abstract, written from its power grid stage (`make
 2026-12-25 17:33, build of its own), is byte for byte the signed-off engine's final abstract, on which every
 trial above was placed. The top's check of the final abstract against the early one
 (`$(CL)/stamps/abstract_match`) passes on that pair and fails on a copy whose outline is one grid step wider.
+
+The south row's record run and the return paths
+-----------------------------------------------
+
+On trial-j's global-route database, with placement estimates for the wires (our timing probe, slow corner
+for setup, both corners for hold), the south row's longest run, from `u_engine_4` along the south strip to
+the merger and the counters, keeps +9.7 ps into the merger's buffer gates (`match_*`) and +13.4 ps into
+the counters (`evt_*`); `u_engine_3` keeps +15.7 and +106.5 ps. The global route stage's own report, on
+its second round's parasitics, has `u_engine_4/evt_hops[2]` into its counter missing by 28.5 ps. The return
+paths hold with room: `in_credit` and `cfg_idle` of `u_engine_4` keep +165.3 and +172.8 ps, and the read
+chain's acknowledges and data more than +500 ps, with hold between +11.1 and +96.7 ps. The relay register
+for the south row is not added on estimates that meet; the routed top's extracted figures decide it.
