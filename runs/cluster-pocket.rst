@@ -200,7 +200,10 @@ logic, in which `out_ready` entered at the start. The skid buffer now computes e
 without a release and lets `out_ready` only choose between them at the end (rtl/top/rex_skid_buffer.sv).
 The new version is sequentially equivalent to the old one (scripts/check/equiv_rtl.sh at WIDTH 4 and 77,
 16:27; the same check fails on a copy whose ready ignores a release). Trial-j is the top with that change
-(synthesis of 16:29, 33,798 cells).
+(synthesis of 16:29, 33,798 cells). On trial-j's global-route database, with placement estimates,
+`m_axis_tready` keeps +6.7 ps of setup into `u_merger.output_ready` and +4.0 ps of hold: the path has five
+hold buffers and four gates after the port buffer (OA21, OR3, OA21, OA211), since synthesis does not see the
+port's late arrival, and the budget of 500 ps is unchanged.
 
 Global route
 ------------
