@@ -6,31 +6,32 @@ bytes to them, merges their 64-bit match records into one AXI4-Stream, and gives
 for the rule tables and counters. Each engine runs a two-byte-stride DFA with default transitions over 16
 interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![the top after its clock tree of 2026-12-25 12:18: eight engines in two rows with their M6 supply straps, the top's logic in the 70 um west strip and the spine, the notch at the northeast](runs/cluster-spine.png)
+![the top's second spine stage in its pocket between engine columns 1 and 2, from the global route of 2026-12-25 17:59 (trial-j): engines in grey with their M6 straps, the stage's flops in green north and south of the spine, buffers in orange, the pocket's M5 straps in red](runs/cluster-pocket.png)
 
 The design is **not signed off**. The engine's whole sign-off run of 2026-12-25 04:28 ended in SIGNOFF PASS
 (runs/engine-routed.rst), but the engine's RTL has changed since (commit af0abf1, the cache's second hop to the
-start state, which the bench's crowded hop-run tables needed), so the engine must be placed, routed and
-signed off again. The top now has a second spine stage, planned repeaters on the spine and a balanced clock
-tree; it is placed and has its clock tree, but its global route did not end its rerouting passes within the
-session, and its detailed route and sign-off have not been reached (runs/cluster-spine.rst).
+start state), and the new engine, rebuilt in a build of its own, was still in its detailed route when this
+session ended (runs/engine-rebuild.rst). The top's second spine stage now stands in a pocket of the channel
+west of engine column 2; the top's global route ends without overflow and without dropping a clock net's
+non-default rule, but its detailed route had not ended either, so neither level has a sign-off run of the
+current design (runs/cluster-pocket.rst).
 
 ## Targets and results
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
 | engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 39,089 at synthesis (RTL of af0abf1); the signed-off engine had 38,554 at synthesis and 47,354 in its final database, fill left out | engine synthesis of 2026-12-25 12:10; final database of 03:54, runs/engine-routed.rst |
-| top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,773 at synthesis (RTL of 91b74bb); 46,939 after the clock tree | top clock tree of 2026-12-25 12:18 (trial-d), runs/cluster-spine.rst |
+| top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 46,840 after the clock tree, 47,457 after the global route | top synthesis of 2026-12-25 16:29, clock tree of 17:23 and global route of 17:59 (trial-j), runs/cluster-pocket.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
 | engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +2.9 ps at SS, hold +7.9 ps | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
-| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | setup -83.0 ps after the clock tree (5 endpoints, all `m_axis_tready` into the output skid), hold +4.9 ps; no global route finished yet | top clock tree of 2026-12-25 12:18 (trial-d), against the signed-off engine, runs/cluster-spine.rst |
-| top core-clock flops, spread at SS | at most 60 ps | 50.0 ps (1,117.9 to 1,167.9 ps) after the balance, 216 ps from the tree command alone | top clock tree of 2026-12-25 12:18 (trial-d) |
-| top tile density after repair | at most 70% of a 20 um tile | 66.9% (x 20 to 40, y 180 to 200 um) | `make check-density-cluster` on the top's clock-tree database of 2026-12-25 12:18 (trial-d) |
+| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | after the global route setup -45.8 ps (24 endpoints: `steer_read` into the hub's decisions, `u_engine_4`'s events into its counters), hold -33.7 ps (engine read data into the read chain); `m_axis_tready` +6.7 ps on estimates; no ECO or extracted figure yet | top global route of 2026-12-25 17:59 (trial-j), against the signed-off engine's views, runs/cluster-pocket.rst |
+| top core-clock flops, spread at SS | at most 60 ps | 50.0 ps (1,052.2 to 1,102.2 ps) after the balance, 178.3 ps from the tree command alone | top clock tree of 2026-12-25 17:23 (trial-j) |
+| top tile density after repair | at most 70% of a 20 um tile | 64.7% (x 140 to 160, y 220 to 240 um, the spine) after the global route, 63.9% after the tree | scripts/check/density.tcl on the top's databases of 2026-12-25 17:23 and 17:59 (trial-j) |
 | engine utilization | 53% | 53.6% in the final database (fill left out) | `make check-floorplan-engine` on the final database of 2026-12-25 03:54 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
-| channels between engines | at most 12 um | 4.32 um (all six), spine 11.07 um, west strip 70.42 um | top floorplan of 2026-12-25 10:12, 2_2_columns report |
-| SLVT share | at most 32% per level | engine 8.9% of cells (10.4% of area) in the final database; top 11.8% of cells after the clock tree | `make check-threshold-engine` on the engine's final database of 2026-12-25 03:54; the top's clock-tree stage report of 12:18 (trial-d) |
+| channels between engines | at most 12 um | 2.16, 11.664 (the stage pocket), 2.16 and 2.16 um in the south row, the same west of the north row's engines, spine 11.07 um, west strip 69.552 um | top floorplan of 2026-12-25 15:31, 2_2_columns report |
+| SLVT share | at most 32% per level | engine 8.9% of cells (10.4% of area) in the final database; top 11.4% of cells after the global route | `make check-threshold-engine` on the engine's final database of 2026-12-25 03:54; the top's global-route stage report of 17:59 (trial-j) |
 | engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.978 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds, 0.983 and 0.987 in the random runs | bench at commit af0abf1 |
 | block bytes per cycle | at least 13.6 | 15.76 (workload) | bench at commit af0abf1 |
 | bench runs | all pass | 12 of 12 pass, 65 s | `tb/run_bench.sh` at commit af0abf1 |
@@ -49,6 +50,9 @@ RTL freeze is declared at commit 909d8f5. Later RTL changes, each with its reaso
   the spine's west end missed setup by 450.7 ps into `u_engine_4` on global-route parasitics.
 - 0cf5545 (engine): the default-target cache serves a second hop to the start state. On tables whose states
   after START share START's bank the hop runs fell to 0.673 steps per cycle, against 0.85.
+- ebe282a (top): the skid buffer's `out_ready` only chooses between precomputed next states. `m_axis_tready`
+  missed setup by 83.0 ps after the top's clock tree; the new version is sequentially equivalent to the old
+  (scripts/check/equiv_rtl.sh) and meets on the global route.
 
 Closed so far:
 
@@ -63,10 +67,14 @@ Closed so far:
   PASS), for the RTL before af0abf1. Its outline and pins are now committed floorplan inputs
   (flow/engine/outline.tcl), which the engine of af0abf1 fits at its floorplan, so the top is not placed
   again for that change.
-- The top, on the 2026-12-25 runs (runs/cluster-spine.rst): the floorplan with a 70 um west strip and the
-  bump bands on their bump columns; the placement with both spine stages and planned repeaters on the
-  broadcasts, which took the global-route probe on the placement from 67,672 to 1,183; the clock tree, balanced
-  to 50 ps at the slow corner with each engine's clock pin set from its view; 66.9% in its densest tile.
+- The top, on the 2026-12-25 runs (runs/cluster-spine.rst, runs/cluster-pocket.rst): the floorplan with
+  the bump bands on their bump columns and the second spine stage in a pocket of a widened channel, with its
+  own grid; the placement with planned repeaters on the broadcasts; the clock tree, balanced to 50 ps at the
+  slow corner with each engine's clock pin set from its view; a global route that ends both rounds without
+  overflow and without a dropped non-default rule, judged by ten-pass probes first.
+- `make signoff` builds the levels side by side on 8 and 7 threads, the top on the engine's early views
+  (whose abstract equals the final one), with each level's global-route verdict in its summary and every
+  stage's times in the build's times.txt.
 - `make handoff`, which writes and reads back the views of a level from its final database; it has run on
   the signed-off engine (doc/integration.rst).
 - Our own checks beside sign-off (`make checks`, `make checks-faults`): scan shift through every chain, the
@@ -76,15 +84,16 @@ Closed so far:
 
 Open (each miss is listed in signoff/pending with its figure):
 
-- The engine must be placed, routed and signed off again for the RTL of af0abf1 (engine/rebuild).
-- The top's global route still leaves overflow after its rerouting passes, which take three to five minutes
-  each, around the spine stages and in the west strip; its detailed route, ECO, GDS, IR drop and whole
-  sign-off run have not been reached, and setup after its clock tree misses by 83 ps at `m_axis_tready`
-  (top/route, top/setup, top/hold, top/signoff).
+- The engine of af0abf1 was still in its detailed route when the session ended; its ECO, GDS, views and
+  sign-off run are not reached (engine/rebuild).
+- The top's detailed route had not ended; its ECO (setup -45.8 ps and hold -33.7 ps after the global route),
+  GDS, IR drop (the pocket's included) and whole sign-off run are not reached (top/route, top/setup,
+  top/hold, top/signoff). The tree's on-chip variation over about 1 ns of insertion calls for 5,152 hold
+  buffers after the tree.
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
-- `make signoff` has not run from a clean checkout to the end, and at the engine's present route times it
-  does not fit in one session (flow/make_signoff).
+- `make signoff` has not run from a clean checkout to the end; the engine's detailed route alone takes about
+  3.5 hours on eight threads, which sets the run's length beyond six hours (flow/make_signoff).
 
 ## Building and testing
 
