@@ -55,3 +55,12 @@ optimization passes (2,518, 2,069 and 85 violations left), and 34 minutes for th
 passes ran about 7.5 threads busy on average (cpu time over elapsed time), so the route was bound by its
 own work, not by the top's runs beside it. This build's first pass took about as long (39 minutes,
 16,497 violations).
+
+The same engine's detailed route of 2026-12-24 03:47 took 1 hour 12 minutes on eight threads from 15,272
+violations (runs/engine-routed.rst). Between the two, the engine's grid gained M5 straps at 1.08 um over the
+context regfile and lost the macros' grid halos (commit c458cdf), which took M5 tracks over and beside the
+regfile, and the first passes' violation counts stayed alike (15,272, 15,104, 16,497). We take the denser
+grid as the likely cause of the longer optimization passes; it has not been tried apart, since the
+regfile's drop needs those straps (4.21 mV against 0.6%), and a grid that meets the drop with fewer M5
+tracks (twin straps on M6 over the regfile, or vias of more cuts, which the earlier analysis found to set
+the drop) would need its own IR run.
