@@ -252,3 +252,12 @@ its second round's parasitics, has `u_engine_4/evt_hops[2]` into its counter mis
 paths hold with room: `in_credit` and `cfg_idle` of `u_engine_4` keep +165.3 and +172.8 ps, and the read
 chain's acknowledges and data more than +500 ps, with hold between +11.1 and +96.7 ps. The relay register
 for the south row is not added on estimates that meet; the routed top's extracted figures decide it.
+
+The detailed route
+------------------
+
+Trial-j's detailed route (seven threads, beside the engine's on eight) spent 8 minutes on pin access and
+then began its first pass at about 18:09: 10% of it done after 16 minutes with 13,510 violations, 20% after
+19 minutes with 14,140, and no further step reported in the next 42 minutes, with its threads about two
+thirds busy and 20 GB of memory. It was stopped at 19:04 to leave the machine to CI, so the top has still
+not been detail-routed; its first pass alone was heading for well over an hour.
