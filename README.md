@@ -13,8 +13,9 @@ The design is **not signed off**. The engine's whole sign-off run of 2026-12-25 
 start state), and the new engine, rebuilt in a build of its own, was still in its detailed route when this
 session ended (runs/engine-rebuild.rst). The top's second spine stage now stands in a pocket of the channel
 west of engine column 2; the top's global route ends without overflow and without dropping a clock net's
-non-default rule, but its detailed route had not ended either, so neither level has a sign-off run of the
-current design (runs/cluster-pocket.rst).
+non-default rule, but its first detailed route, started beside the engine's, reached only a fifth of its
+first pass in an hour and was stopped, so neither level has a sign-off run of the current design
+(runs/cluster-pocket.rst).
 
 ## Targets and results
 
@@ -86,7 +87,7 @@ Open (each miss is listed in signoff/pending with its figure):
 
 - The engine of af0abf1 was still in its detailed route when the session ended; its ECO, GDS, views and
   sign-off run are not reached (engine/rebuild).
-- The top's detailed route had not ended; its ECO (setup -45.8 ps and hold -33.7 ps after the global route),
+- The top's detailed route was stopped unfinished (a fifth of its first pass in an hour); its ECO (setup -45.8 ps and hold -33.7 ps after the global route),
   GDS, IR drop (the pocket's included) and whole sign-off run are not reached (top/route, top/setup,
   top/hold, top/signoff). The tree's on-chip variation over about 1 ns of insertion calls for 5,152 hold
   buffers after the tree.
