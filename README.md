@@ -116,7 +116,9 @@ because one generated file takes most of its build on one core. It took 564 s on
 462 s on two (16:35), about a minute of it in the twelve runs, so it ends well inside the top's function run. With
 four cores for each run, CI took 32 minutes on 15 cores (2026-12-25 07:30). Before the bench step was added, it took
 21 minutes 20 seconds on a clean clone at commit 5056e94 (2026-12-25 12:15), on a machine that was also running a
-global route of the top; the top's function run (mutants and coverage) took 1,274 s of it.
+global route of the top; the top's function run (mutants and coverage) took 1,274 s of it. With the bench step, CI
+passed 22 of 22 steps in 28 minutes 55 seconds on a clean clone at commit 055585f (2026-12-25 19:03), beside the
+engine's detailed route on eight threads: the top's function run took 1,731 s and the bench step 1,688 s.
 
 The whole sign-off, outside CI, is
 
