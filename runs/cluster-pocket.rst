@@ -261,3 +261,10 @@ then began its first pass at about 18:09: 10% of it done after 16 minutes with 1
 19 minutes with 14,140, and no further step reported in the next 42 minutes, with its threads about two
 thirds busy and 20 GB of memory. It was stopped at 19:04 to leave the machine to CI, so the top has still
 not been detail-routed; its first pass alone was heading for well over an hour.
+
+Scan shift
+----------
+
+Our scan shift simulation (`make check-scan-cluster`) on the netlist of trial-j's global-route database
+(written by `write_verilog`, with the signed-off engine's netlist) shifted all 16 chains, 65,537 scan flops,
+in 5,120 cycles: SCAN PASS (2026-12-25 19:47), so the chains run through the pocket's flops intact.

@@ -40,9 +40,11 @@ engine's first global route (10.0 to 3.8 ps, 13:22).
        utilization 55.1%
    * - detailed route
      - 16:29
-     - 
-     - first pass 16,497 violations after 39 min (pin access 6 min before it); the first optimization
-       pass began at 17:15
+     - 19:44
+     - no violation left; first pass 16,497 violations after 39 min (pin access 6 min before it), then
+       2,947, 2,409, 114 and 1 after optimization passes of 78, 46, 26 and 5 minutes, and the last
+       violation cleared in the remaining 10 minutes; 3 hours 15 minutes on eight threads, with the top's
+       trials and its detailed route (18:00 to 19:04) and then CI beside it
 
 The hold repair took 41 minutes of the global route stage against 20 for the whole stage at 13:22.
 
