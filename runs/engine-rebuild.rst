@@ -46,7 +46,15 @@ engine's first global route (10.0 to 3.8 ps, 13:22).
        violation cleared in the remaining 10 minutes; 3 hours 15 minutes on eight threads, with the top's
        trials and its detailed route (18:00 to 19:04) and then CI beside it
 
-The hold repair took 41 minutes of the global route stage against 20 for the whole stage at 13:22.
+   * - ECO on extracted parasitics
+     - 19:44
+     - 
+     - start: setup -4.2 ps, hold +1.1 ps (the earlier build's ECO started at -8.7 and -5.9 ps); 43 and
+       17 endpoints under its 12 ps hold margin, 45 hold buffers, one cell resized for setup, 6 slew
+       buffers: 52 cells added or changed and 52 nets rerouted, against 921 and 901 in the earlier build
+
+The hold repair took 41 minutes of the global route stage against 20 for the whole stage at 13:22, and it
+took the ECO's work from 901 rerouted nets to 52.
 
 Detailed route time
 -------------------
