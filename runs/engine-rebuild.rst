@@ -48,8 +48,8 @@ engine's first global route (10.0 to 3.8 ps, 13:22).
 
    * - ECO on extracted parasitics
      - 19:44
-     - 
-     - start: setup -4.2 ps, hold +1.1 ps (the earlier build's ECO started at -8.7 and -5.9 ps); 43 and
+     - 20:10
+     - setup +2.3 ps after it, no router violation; start: setup -4.2 ps, hold +1.1 ps (the earlier build's ECO started at -8.7 and -5.9 ps); 43 and
        17 endpoints under its 12 ps hold margin, 45 hold buffers, one cell resized for setup, 6 slew
        buffers: 52 cells added or changed and 52 nets rerouted, against 921 and 901 in the earlier build
 
