@@ -53,6 +53,17 @@ engine's first global route (10.0 to 3.8 ps, 13:22).
        17 endpoints under its 12 ps hold margin, 45 hold buffers, one cell resized for setup, 6 slew
        buffers: 52 cells added or changed and 52 nets rerouted, against 921 and 901 in the earlier build
 
+   * - second detailed route (5_4_reroute)
+     - 20:10
+     - 20:25
+     - no violation, no net routed again after DRT-1231
+   * - power ECO, final database, GDS, views
+     - 20:25
+     - 20:31
+     - final database on extracted parasitics: setup +2.2 ps, hold +12.0 ps (the flow's own figures); the
+       final abstract is byte for byte the early one from the power grid stage
+
+From floorplan to views the chain took 5 hours 5 minutes, 3 hours 15 minutes of it in the detailed route.
 The hold repair took 41 minutes of the global route stage against 20 for the whole stage at 13:22, and it
 took the ECO's work from 901 rerouted nets to 52.
 
