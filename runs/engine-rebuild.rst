@@ -85,3 +85,27 @@ grid as the likely cause of the longer optimization passes; it has not been trie
 regfile's drop needs those straps (4.21 mV against 0.6%), and a grid that meets the drop with fewer M5
 tracks (twin straps on M6 over the regfile, or vias of more cuts, which the earlier analysis found to set
 the drop) would need its own IR run.
+
+Sign-off run
+------------
+
+The whole sign-off run of the rebuilt engine (`signoff run signoff/rex_engine.toml -j 14 --record` in a
+worktree at commit 4e75ea2 whose build folder is this build, 20:33 to 20:54) failed three checks:
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/FF: 34 pins over; worst u_writer.entry_q[435]$_DFF_P_/SE 0.3587 ns (at most 0.32)
+    FAIL  gatesim      22 of 24 items passed
+            fail synth/test=spine: ... engine 7 table 1 index 129 reads 71a4cf5a50c34fb5, expected 0000000000000000
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 0.60671 % (at most 0.6), 4.25 mV at clkbuf_macro_11 (87.75, 200.61)
+            fail drop/VSS: 0.66514 % (at most 0.6), 4.66 mV at delaybuf_48_clk (81.756, 159.84)
+    SIGNOFF FAIL rex_engine (not signed off): 25 passed; failed: gatesim, ir, electrical
+
+Slack passed at every corner and mode (setup +0.7 ps, hold +12.0 ps), as did DRC, LVS, power (74.71 mW),
+mutants and the other 20. The slew misses are on the scan enable's fan-out, which the ECO does not see
+because it repairs with the scan enable held by case analysis. The gate-level miss is the bench's: the
+spine run reads table entries that it never wrote and expects the zeros that RTL simulation starts with.
+The drop rose from 0.553% and 0.529% at the same SRAM clock buffers near the north edge, with the hold
+buffers' current. Its figures were not written into runs/signoff.csv, which keeps the signed-off engine's.
