@@ -10,8 +10,11 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 
 The design is **not signed off**. The engine's whole sign-off run of 2026-12-25 04:28 ended in SIGNOFF PASS
 (runs/engine-routed.rst), but the engine's RTL has changed since (commit af0abf1, the cache's second hop to the
-start state), and the new engine, rebuilt in a build of its own, was still in its detailed route when this
-session ended (runs/engine-rebuild.rst). The top's second spine stage now stands in a pocket of the channel
+start state). The new engine was rebuilt from its floorplan to GDS and views in a build of its own
+(2026-12-25 15:26 to 20:31, no router violation, its ECO rerouting 52 nets), and its whole sign-off run
+(20:33, flow of commit 4e75ea2) ended in SIGNOFF FAIL on three checks: the scan enable's slew at 32 to 34
+pins, a bench run that reads unwritten table entries at gate level, and 0.61% and 0.67% of drop against
+0.6% (runs/engine-rebuild.rst). The top's second spine stage now stands in a pocket of the channel
 west of engine column 2; the top's global route ends without overflow and without dropping a clock net's
 non-default rule, but its first detailed route, started beside the engine's, reached only a fifth of its
 first pass in an hour and was stopped, so neither level has a sign-off run of the current design
@@ -85,8 +88,8 @@ Closed so far:
 
 Open (each miss is listed in signoff/pending with its figure):
 
-- The engine of af0abf1 was still in its detailed route when the session ended; its ECO, GDS, views and
-  sign-off run are not reached (engine/rebuild).
+- The engine of af0abf1 is routed and finished, but its sign-off run fails electrical, gatesim and ir
+  (engine/rebuild, engine/scan_enable_slew, engine/gatesim_spine, engine/ir).
 - The top's detailed route was stopped unfinished (a fifth of its first pass in an hour); its ECO (setup -45.8 ps and hold -33.7 ps after the global route),
   GDS, IR drop (the pocket's included) and whole sign-off run are not reached (top/route, top/setup,
   top/hold, top/signoff). The tree's on-chip variation over about 1 ns of insertion calls for 5,152 hold
