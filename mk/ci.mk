@@ -34,7 +34,7 @@ CI_FAULTS := pin_side bank_orientation front_end keepout unplaced scan_break pin
 # Longest first, since make starts them in this order
 CI_STEPS := function-cluster engine-place function-engine bench-probes cluster-synth \
   $(addprefix elaborate-,$(CI_FLOWS)) elaborate-fault \
-  early-cluster early-engine floorplan-engine $(addprefix fault-,$(CI_FAULTS))
+  early-cluster early-engine floorplan-engine macro-lib-timing macro-lib-fault $(addprefix fault-,$(CI_FAULTS))
 
 ci_settings = $(foreach v,$(sort $(filter $(addsuffix %,$(1)),$(.VARIABLES))),$(v)='$($(v))')
 
@@ -49,11 +49,11 @@ ci:
 ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 # Function checks at both levels
-ci-function-cluster:
+ci-function-cluster: macro-libs
 	@$(CI_STEP) function-cluster $(CI_FUNCTION_PRIORITY) signoff run signoff/rex_cluster.toml \
 	  --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) --out $(CI_DIR)/signoff/cluster-function
 
-ci-function-engine:
+ci-function-engine: macro-libs
 	@$(CI_STEP) function-engine $(CI_FUNCTION_PRIORITY) signoff run signoff/rex_engine.toml \
 	  --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) --out $(CI_DIR)/signoff/engine-function
 
@@ -102,3 +102,15 @@ ci-floorplan-engine: ci-engine-place $(CI_DIR)/engine.settings
 # Each fault is planted in a copy of the placed engine or its settings, and the check must fail on its item
 $(addprefix ci-fault-,$(CI_FAULTS)): ci-fault-%: ci-engine-place $(CI_DIR)/engine.settings
 	@$(CI_STEP) fault-$* scripts/check/fault.sh $* $(CI_ENGINE_PLACED) $(CI_DIR)/engine.settings $(CI_DIR)/faults/$*
+
+# The memories' power-free Liberty: the same timing through every memory of the placed engine as with the
+# kit's files, and a copy that lost a timing statement as well as its power must fail the check
+ci-macro-lib-timing: ci-engine-place macro-libs
+	@$(CI_STEP) macro-lib-timing scripts/check/macro_lib_timing.sh $(CI_ENGINE_PLACED) constraints/rex_engine.sdc \
+	  $(MACRO_LIB_DIR) $(CI_DIR)/macro_lib_timing
+
+ci-macro-lib-fault: macro-libs
+	@mkdir -p $(CI_DIR)/faults
+	@sed '0,/timing_type/{/timing_type/d}' $(MACRO_LIB_DIR)/fakeram_256x64.lib > $(CI_DIR)/faults/fakeram_256x64.lib
+	@$(CI_STEP) macro-lib-fault scripts/ci/expect_failure.sh "differs from" \
+	  $(PYTHON_EXE) flow/common/macro_lib.py check $(KIT_LIB_DIR)/fakeram_256x64.lib $(CI_DIR)/faults/fakeram_256x64.lib

@@ -24,13 +24,20 @@ signoff:
 	@date -u '+%F %T end make signoff' >> $(SIGNOFF_STATUS)/times.txt
 	@$(MAKE) --no-print-directory signoff-summary
 
-signoff-engine: engine-gds engine-views
+# The memories' power-free Liberty, which both levels' configurations name
+.PHONY: macro-libs
+macro-libs: $(MACRO_LIB_COPIES)
+$(MACRO_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib flow/common/macro_lib.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) flow/common/macro_lib.py write $< $@
+
+signoff-engine: engine-gds engine-views macro-libs
 	@mkdir -p $(SIGNOFF_STATUS)
 	@date -u '+%F %T start signoff rex_engine' >> $(SIGNOFF_STATUS)/times.txt
 	signoff run signoff/rex_engine.toml -j $(SIGNOFF_ENGINE_CORES) 2>&1 | tee $(SIGNOFF_STATUS)/rex_engine.log || true
 	@date -u '+%F %T end signoff rex_engine' >> $(SIGNOFF_STATUS)/times.txt
 
-signoff-cluster: cluster-gds engine-views
+signoff-cluster: cluster-gds engine-views macro-libs
 	@mkdir -p $(SIGNOFF_STATUS)
 	@date -u '+%F %T start signoff rex_cluster' >> $(SIGNOFF_STATUS)/times.txt
 	signoff run signoff/rex_cluster.toml -j $(SIGNOFF_CLUSTER_CORES) 2>&1 | tee $(SIGNOFF_STATUS)/rex_cluster.log || true

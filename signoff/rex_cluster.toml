@@ -15,26 +15,34 @@ lib = { slow = "build/rex_engine/views/rex_engine_slow.lib", typical = "build/re
 report = "build/signoff/rex_engine/report.json"
 
 # Kit macros inside the engine, simulated by our own models
+# Their Liberty is the kit's typical view less its internal and leakage
+# power (flow/common/macro_lib.py, make macro-libs), as at the engine: the
+# specification's fixed memory power is added as power.macro_mw instead.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
+lib = { slow = "build/macro_libs/fakeram_256x64.lib", typical = "build/macro_libs/fakeram_256x64.lib", fast = "build/macro_libs/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
+lib = { slow = "build/macro_libs/fakeram7_256x32.lib", typical = "build/macro_libs/fakeram7_256x32.lib", fast = "build/macro_libs/fakeram7_256x32.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+lib = { slow = "build/macro_libs/fakeregfile_128x64.lib", typical = "build/macro_libs/fakeregfile_128x64.lib", fast = "build/macro_libs/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
+lib = { slow = "build/macro_libs/fakeregfile_32x46.lib", typical = "build/macro_libs/fakeregfile_32x46.lib", fast = "build/macro_libs/fakeregfile_32x46.lib" }
 
 # The context store above 32 flows
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+lib = { slow = "build/macro_libs/fakeregfile_64x64.lib", typical = "build/macro_libs/fakeregfile_64x64.lib", fast = "build/macro_libs/fakeregfile_64x64.lib" }
 
 [[mode]]
 name = "func"

@@ -7,26 +7,35 @@ odb = "build/rex_engine/6_final.odb"
 gds = "build/rex_engine/6_final.gds"
 
 # Kit macros, simulated by our own models
+# Their Liberty is the kit's typical view less its internal and leakage
+# power (flow/common/macro_lib.py, make macro-libs): the specification's
+# fixed memory power is added to each instance as power.macro_mw, and the
+# kit's figures would count a second time on top of it.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
+lib = { slow = "build/macro_libs/fakeram_256x64.lib", typical = "build/macro_libs/fakeram_256x64.lib", fast = "build/macro_libs/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
+lib = { slow = "build/macro_libs/fakeram7_256x32.lib", typical = "build/macro_libs/fakeram7_256x32.lib", fast = "build/macro_libs/fakeram7_256x32.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+lib = { slow = "build/macro_libs/fakeregfile_128x64.lib", typical = "build/macro_libs/fakeregfile_128x64.lib", fast = "build/macro_libs/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
+lib = { slow = "build/macro_libs/fakeregfile_32x46.lib", typical = "build/macro_libs/fakeregfile_32x46.lib", fast = "build/macro_libs/fakeregfile_32x46.lib" }
 
 # The context store above 32 flows
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+lib = { slow = "build/macro_libs/fakeregfile_64x64.lib", typical = "build/macro_libs/fakeregfile_64x64.lib", fast = "build/macro_libs/fakeregfile_64x64.lib" }
 
 [[mode]]
 name = "func"

@@ -28,6 +28,12 @@ export KIT_MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfi
 export KIT_MACRO_LEFS := $(foreach m,$(KIT_MACROS),$(KIT_DIR)/lef/$(m).lef)
 export KIT_MACRO_LIBS := $(foreach m,$(KIT_MACROS),$(KIT_LIB_DIR)/$(m).lib)
 
+# The memories' Liberty less its internal and leakage power, written at run
+# time for sign-off's power and IR (the specified fixed memory power is added
+# there as power.macro_mw): make macro-libs, flow/common/macro_lib.py.
+MACRO_LIB_DIR := build/macro_libs
+MACRO_LIB_COPIES := $(foreach m,$(KIT_MACROS),$(MACRO_LIB_DIR)/$(m).lib)
+
 # Cells kept out of mapping and repair
 # DFFHQx4 is the one flop without a scan twin, and the fractional sizes crowd
 # the pins. RVT logic is left out as well: given all three flavours, ABC put

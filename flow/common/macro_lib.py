@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+"""A memory macro's Liberty on the specified power basis.
+
+The specification replaces the memories' power by fixed figures (2.5 mW per
+table bank, 1.5 mW per other memory), which sign-off adds to each instance as
+power.macro_mw. The kit's Liberty also carries internal and leakage power for
+each memory, which would then count twice. This script writes a run-time copy
+of the kit's file with the power taken out, and checks such a copy.
+
+  macro_lib.py write KIT_LIB COPY   write COPY, then check it against KIT_LIB
+  macro_lib.py check KIT_LIB COPY   fail unless COPY is KIT_LIB less its power
+
+Taken out: every internal_power and leakage_power group, and the
+cell_leakage_power attribute. Everything else (timing arcs, constraints,
+capacitances, templates, units) must be the same, statement by statement, or
+the check fails. Nothing of the kit is kept in the repository: the copy is
+written into the build folder.
+"""
+
+import re
+import sys
+
+POWER_GROUPS = {"internal_power", "leakage_power"}
+POWER_ATTRIBUTES = {"cell_leakage_power"}
+
+TOKEN = re.compile(r'"(?:\\.|[^"\\])*"|/\*.*?\*/|\\\n|[{};]|[^\s{};"]+|\s+', re.S)
+
+
+class LibError(Exception):
+    pass
+
+
+def tokens(text):
+    """Liberty tokens without comments, line continuations or white space."""
+    pos = 0
+    out = []
+    for m in TOKEN.finditer(text):
+        if m.start() != pos:
+            raise LibError(f"unreadable text at offset {pos}")
+        pos = m.end()
+        tok = m.group(0)
+        if tok.isspace() or tok.startswith("/*") or tok == "\\\n":
+            continue
+        out.append(tok)
+    if pos != len(text):
+        raise LibError(f"unreadable text at offset {pos}")
+    return out
+
+
+def parse(text):
+    """A tree of statements: ('group', head, children) or ('stmt', text)."""
+    toks = tokens(text)
+    stack = [[]]
+    heads = []
+    current = []
+    for tok in toks:
+        if tok == "{":
+            if not current:
+                raise LibError("a group without a name")
+            heads.append(" ".join(current))
+            stack.append([])
+            current = []
+        elif tok == "}":
+            if current:
+                stack[-1].append(("stmt", " ".join(current)))
+                current = []
+            if not heads:
+                raise LibError("an unmatched '}'")
+            children = stack.pop()
+            stack[-1].append(("group", heads.pop(), children))
+        elif tok == ";":
+            if current:
+                stack[-1].append(("stmt", " ".join(current)))
+            current = []
+        else:
+            current.append(tok)
+    if heads or current:
+        raise LibError("the file ends inside a group or a statement")
+    if len(stack[0]) != 1 or stack[0][0][0] != "group" or not stack[0][0][1].startswith("library"):
+        raise LibError("the file is not one library group")
+    return stack[0]
+
+
+def name_of(head):
+    return re.split(r"[\s(]", head.strip(), 1)[0]
+
+
+def is_power(node):
+    if node[0] == "group":
+        return name_of(node[1]) in POWER_GROUPS
+    attr = re.split(r"[\s:]", node[1].strip(), 1)[0]
+    return attr in POWER_ATTRIBUTES
+
+
+def strip(nodes):
+    out = []
+    for node in nodes:
+        if is_power(node):
+            continue
+        if node[0] == "group":
+            out.append(("group", node[1], strip(node[2])))
+        else:
+            out.append(node)
+    return out
+
+
+def count_power(nodes):
+    n = 0
+    for node in nodes:
+        if is_power(node):
+            n += 1
+        elif node[0] == "group":
+            n += count_power(node[2])
+    return n
+
+
+def canonical(nodes, depth=0):
+    lines = []
+    for node in nodes:
+        if node[0] == "group":
+            lines.append("  " * depth + node[1] + " {")
+            lines.extend(canonical(node[2], depth + 1))
+            lines.append("  " * depth + "}")
+        else:
+            lines.append("  " * depth + node[1] + " ;")
+    return lines
+
+
+def diff_first(a, b):
+    for i, (x, y) in enumerate(zip(a, b)):
+        if x != y:
+            return f"statement {i + 1}: kit '{x.strip()}' against copy '{y.strip()}'"
+    return f"the kit has {len(a)} statements and the copy {len(b)}"
+
+
+def check(kit_path, copy_path):
+    with open(kit_path) as f:
+        kit = parse(f.read())
+    with open(copy_path) as f:
+        copy = parse(f.read())
+    left = count_power(copy)
+    if left:
+        raise LibError(f"{copy_path} still has {left} power statements")
+    taken = count_power(kit)
+    if taken == 0:
+        raise LibError(f"{kit_path} has no power statements to take out")
+    want = canonical(strip(kit))
+    got = canonical(copy)
+    if want != got:
+        raise LibError(f"{copy_path} differs from {kit_path} in more than power: " + diff_first(want, got))
+    print(f"{copy_path}: the kit's Liberty less {taken} power statements, the rest unchanged "
+          f"({len(got)} lines)")
+
+
+def write(kit_path, copy_path):
+    with open(kit_path) as f:
+        kit = parse(f.read())
+    lines = [
+        "/* Generated by flow/common/macro_lib.py from the kit's Liberty: internal and",
+        "   leakage power taken out, since the specification's fixed macro power is",
+        "   added by sign-off (power.macro_mw). Do not edit. */",
+    ]
+    lines.extend(canonical(strip(kit)))
+    with open(copy_path, "w") as f:
+        f.write("\n".join(lines) + "\n")
+    check(kit_path, copy_path)
+
+
+def main(argv):
+    if len(argv) != 4 or argv[1] not in ("write", "check"):
+        print("usage: macro_lib.py write|check KIT_LIB COPY", file=sys.stderr)
+        return 2
+    try:
+        (write if argv[1] == "write" else check)(argv[2], argv[3])
+    except (LibError, OSError) as e:
+        print(f"macro_lib.py: FAIL: {e}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
