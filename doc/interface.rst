@@ -179,7 +179,9 @@ or when its one byte is the last byte of its message. A flow whose message conti
 waits for the next beat.
 
 Default hops read the same banks as steps, and change no state other than the step's own result. Tables are
-constant while an engine is enabled.
+constant while an engine is enabled. No reset initializes the bank and map words: an entry that has never been
+written since power-up reads an undefined value, so software writes every entry that a flow can reach, or that it
+reads back, before it enables the engine.
 
 Match records
 -------------

@@ -2174,6 +2174,13 @@ module rex_cluster_tb;
     end
   endtask
 
+  // The table entry that an enable change's access reaches
+  function automatic void spine_access(int trial, output int target, output int table_number, output int index);
+    target = trial % 2 == 0 ? 4 : 7;
+    table_number = trial % 3 == 2 ? (trial % 2 == 1 ? TABLE_MAP_SECOND : TABLE_MAP_FIRST) : trial % 8;
+    index = table_number < 8 ? 8'h80 + trial : 8'hC0 + trial;
+  endfunction
+
   // One enable change of the spine engines while their beats stream in. A table access to engine 4 or 7
   // follows at once: refused while the engine is enabled, and carried out only once it is idle. With
   // m_axis held and more records than the merger takes, the engine is still busy when the access arrives.
@@ -2193,9 +2200,7 @@ module rex_cluster_tb;
     longint ready;
 
     new_control = enable ? model.control | spine_mask : model.control & ~spine_mask;
-    target = trial % 2 == 0 ? 4 : 7;
-    table_number = trial % 3 == 2 ? (trial % 2 == 1 ? TABLE_MAP_SECOND : TABLE_MAP_FIRST) : trial % 8;
-    index = table_number < 8 ? 8'h80 + trial : 8'hC0 + trial;
+    spine_access(trial, target, table_number, index);
 
     // Address and data go first, so that only TABLE_WRITE remains after the change
     write_table_addr(target, table_number, index);
@@ -2258,6 +2263,15 @@ module rex_cluster_tb;
   task automatic run_spine();
     start_run("spine stages");
     spine_rules(rules);
+    // Every entry that the enable changes read is loaded first, as software loads a table before it
+    // enables the engine: the specification leaves the content of a never-written entry undefined.
+    for (int trial = 0; trial < 18; trial++) begin
+      int target;
+      int table_number;
+      int index;
+      spine_access(trial, target, table_number, index);
+      rules.push_back('{table_number: 4'(table_number), index: 8'(index), data: 64'h0});
+    end
     load_rules(rules, spine_mask);
     for (int i = 0; i < 2; i++)
       for (int c = 1; c < 4; c++)

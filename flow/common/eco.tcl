@@ -56,8 +56,13 @@ lassign [snapshot] cells_before nets_before
 global_route -start_incremental
 # Sign-off extracts each corner on its own and read slews at the fast corner
 # up to 7 ps over the limit where this session, with one extraction for both
-# corners, saw one; the margins leave room for that difference.
+# corners, saw one; the margins leave room for that difference. The scan
+# enable is free during this repair: held at 0 by case analysis, its net is
+# constant and repair_design passes it by, which left 0.336 ns (SS) and
+# 0.359 ns (FF) at write-buffer SE pins against the 0.32 ns limit.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]

@@ -45,8 +45,10 @@ set overflow [routed_overflow -congestion_iterations $passes -allow_congestion -
 estimate_parasitics -global_routing
 if {$::env(ROUTE_REPAIR)} {
   global_route -start_incremental
-  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  # The scan enable is repaired for slew and load while it is free: held at
+  # 0 by case analysis, its net is constant and repair_design passes it by.
   repair_design
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -allow_setup_violations
   unset_case_analysis [get_ports $::env(SCAN_ENABLE)]

@@ -22,6 +22,8 @@ styles = [
     ("M5", 0xc04040, 0xc04040, True),
     ("M6", 0x8040c0, 0x8040c0, True),
     ("pin", 0x000000, 0x000000, True),
+    # Router markers (flow/common/drc_census.py), when their file is appended
+    ("marker", 0xff2020, 0xa00000, True),
 ]
 
 layout = db.Layout()

@@ -20,6 +20,19 @@ read_db $::env(INPUT)
 # a twin that would come within 0.072 um of any other M5 shape, or whose
 # M4-M5 vias would leave the macro's rails, is left out and counted.
 
+# With no macro named, the database passes through unchanged: on the
+# specified memory power (1.5 mW for the regfile, against about 7 mW when the
+# kit's Liberty power was counted as well) the regfile's own drop was 0.57 mV
+# with straps at 1.08 um, so it keeps the common macro pitch and needs no twin.
+if {![llength $::env(PDN_DENSE_MACROS)]} {
+  save_stage
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::env(REPORT_DIR)/5_5_power_$net.txt
+  }
+  stage_report 5_5_power [list "dense macros" "none named, database unchanged"]
+  exit
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set offset [expr {round(0.192 * $dbu)}]

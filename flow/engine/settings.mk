@@ -38,10 +38,17 @@ ENGINE_SCAN_PORT_BUFFER := BUFx4_ASAP7_75t_L
 ENGINE_PDN_TAP_DISTANCE := 25
 ENGINE_PDN_M5_PITCH := 5.4
 ENGINE_PDN_M5_MACRO_PITCH := 2.16
-# The context store's regfile, 6.08 um wide, dropped 10.1 mV at its centre
-# with two straps of each net; at half the pitch it gets five.
-ENGINE_PDN_DENSE_MACROS := fakeregfile_32x46
+# Macros whose straps run at a finer pitch, with a twin beside each after
+# the route (flow/engine/power_eco.tcl). The context store's 6.08 um regfile
+# needed both while its power was counted with the kit's Liberty power on top
+# of the specified 1.5 mW (10.1 mV, then 4.21 mV at its centre); on the
+# specified power alone it dropped 0.57 mV with straps at 1.08 um, so no
+# macro is named and the M5 tracks over it return to the crossbar.
+ENGINE_PDN_DENSE_MACROS :=
 ENGINE_PDN_M5_DENSE_PITCH := 1.08
+# Rows beside a macro whose end lies more than this beyond the lattice's last
+# M5 pair get a pair of their own just inside the end (flow/engine/pdn.tcl)
+ENGINE_PDN_ROW_END_REACH := 1.35
 ENGINE_PDN_M6_PITCH := 4.32
 
 # Placement
