@@ -222,6 +222,16 @@ engine-early-views: $(E)/views/early/rex_engine.lef $(foreach c,$(VIEW_CORNERS),
 engine-run:
 	env $(ENGINE_ENV) INPUT=$(E)/$(STAGE).odb OUTPUT=/dev/null $(OPENROAD) $(SCRIPT)
 
+# Our own static drop estimate on the placed engine, for judging a grid before
+# the route (flow/common/ir_estimate.tcl): relative figures only, the
+# memories at the specified power
+ENGINE_IR_MACRO_MW := fakeram_256x64 2.5 fakeram7_256x32 1.5 fakeregfile_128x64 1.5 fakeregfile_32x46 1.5 fakeregfile_64x64 1.5
+.PHONY: engine-ir-estimate
+engine-ir-estimate: $(E)/3_place.odb
+	env $(ENGINE_ENV) INPUT=$< OUTPUT=/dev/null IR_MACRO_MW='$(ENGINE_IR_MACRO_MW)' \
+	  IR_REPORT=$(E)/reports/3_place_ir_estimate.txt $(OPENROAD) flow/common/ir_estimate.tcl
+	@cat $(E)/reports/3_place_ir_estimate.txt
+
 # Layout picture of the placed engine
 $(E)/reports/3_4_detail.png: $(E)/3_4_detail.odb flow/common/picture.tcl flow/common/picture.py
 	@$(call logged,$(E)/logs/picture.log, \

@@ -280,3 +280,18 @@ and, after draining, the counters of every engine that it used.
        M6 straps to M7.
      - the floorplan stage's outline report, the pocket's straps on the layout picture and its drop in the
        top's IR report (not yet run)
+   * - 36
+     - Every engine power and drop figure counted the kit's Liberty power of the twelve memories (39.2 mW an
+       engine) on top of the specified 26.0 mW, which sign-off adds as each memory's fixed power: 74.7 mW an
+       engine where the specification's basis gives 35.5 mW, and the regfile's drop four to five times too high.
+     - serious
+     - Sign-off and our own estimates read a run-time copy of each memory's Liberty with its internal and
+       leakage power taken out (flow/common/macro_lib.py), whose timing equals the kit's; the regfile's denser
+       straps, sized on the double-counted power, are dropped.
+     - the engine's power and drop run on that basis (runs/power-basis.rst) and CI's macro-lib steps
+   * - 37
+     - The engine's worst drops were at row ends cut off by a macro's halo after the M5 lattice's last strap,
+       whose rails were fed from one side only, with clock buffers on them.
+     - serious
+     - A strap pair just inside each such row end (flow/engine/pdn.tcl).
+     - the drop estimate before the route (runs/power-basis.rst) and the rebuilt engine's sign-off drop

@@ -381,30 +381,31 @@ what VDD brings in.
      - current a rail
      - at 1.25 times
    * - one engine
-     - 74.63 mW (65.2 mW in its macros: 39.2 mW of Liberty power and the specified 26.0 mW); 35.4 mW with
-       the macros at the specified figures alone
-     - 106.6 mA
-     - 133.3 mA
+     - 35.50 mW (26.00 mW in its twelve memories at the specified figures, 9.50 mW of logic and clock);
+       estimate
+     - 50.7 mA
+     - 63.4 mA
    * - eight engines
-     - 597.0 mW
-     - 852.9 mA
-     - 1,066 mA
+     - 284.0 mW; estimate
+     - 405.7 mA
+     - 507.1 mA
    * - top's own logic
      - not yet available
      - not yet available
      - not yet available
    * - block
      - not yet available
-     - at least 852.9 mA
-     - at least 1,066 mA
+     - at least 405.7 mA
+     - at least 507.1 mA
 
-The engine's power is that of its sign-off run of 2026-12-25 04:28. Sign-off adds the specified SRAM figures
-(2.5 mW for each of the 8 banks, 1.5 mW for each of the 4 other macros, 26.0 mW an engine) to each macro's own
-Liberty power, so its macros' 65.2 mW is 39.2 mW from their Liberty and 26.0 mW specified, and the figure is
-an estimate. With the macros at the specified figures alone an engine takes 35.4 mW, and the eight engines
-283.4 mW. The top's power will come from
-its sign-off run's power check. With the engines alone, each VDD bump carries at least 16.1 mA (852.9 mA over
-53 bumps), against the specification's estimate of about 15 mA.
+The engine's power is that of the power run of 2026-12-25 21:37 on the rebuilt engine of af0abf1
+(runs/power-basis.rst), on the specification's basis: each memory's Liberty is read without its internal and
+leakage power (flow/common/macro_lib.py), and sign-off adds the specified 2.5 mW for each of the 8 banks and
+1.5 mW for each of the 4 other memories (26.0 mW an engine). The figures are estimates: the memories' share is
+specified, not modelled, and the activity comes from a simulation without cell delays. For comparison once: the
+earlier runs also counted the kit's Liberty power of the memories (39.2 mW an engine), 74.7 mW an engine in all.
+The top's power will come from its sign-off run's power check. With the engines alone, each VDD bump carries at
+least 7.7 mA (405.7 mA over 53 bumps), against the specification's estimate of about 15 mA.
 
 Static drop
 ~~~~~~~~~~~
@@ -412,8 +413,10 @@ Static drop
 The requirement is 3% per rail at 1.25 times the workload's power, which is 2.4% at the workload's own power.
 The levels' drops add, so the specification shares it: 0.6% inside an engine (from its M6 pins to its cells)
 and 1.8% at the top (from the bumps to the engines' M6 pins). Sign-off reads the drop at 0.70 V, where these
-are 4.2 mV and 12.6 mV. The engine read 0.553% (3.87 mV) on VDD and 0.529% (3.71 mV) on VSS in its sign-off
-run of 2026-12-25 04:28. The top's drop is not yet available, and it will come from the top's sign-off run.
+are 4.2 mV and 12.6 mV. The rebuilt engine of af0abf1 read 0.607% (4.25 mV) on VDD and 0.665% (4.66 mV) on
+VSS, on either power basis, at row ends fed from one side (runs/power-basis.rst); the grid now has a strap pair
+at each such row end, and the engine built with it has not yet had its sign-off drop run. The top's drop is not
+yet available, and it will come from the top's sign-off run.
 
 Power grid by layer
 ~~~~~~~~~~~~~~~~~~~

@@ -979,7 +979,16 @@ first estimate gave each engine 40 to 45 mW. Of this, 26 mW is in the macros, fr
 The trial synthesis has 39,762 cells, and if the logic power grows with the cell count, an engine comes to
 about 47 to 55 mW. With 10 to 20 mW in the top, the block comes to roughly 390 to 460 mW, or about 0.6 to
 0.75 A at 0.63 V. All of these are estimates, and the macro part rests on the specified figures rather than on
-the macros' own models. No power run has been made on a placed design yet.
+the macros' own models.
+
+Sign-off adds the specified memory figures (`power.macro_mw`) to each memory instance's own Liberty power. So
+that they are not counted twice, sign-off reads a run-time copy of each memory's Liberty with its internal and
+leakage power taken out (flow/common/macro_lib.py, `make macro-libs`); the copy's timing is the kit's, which CI
+checks. On that basis the rebuilt engine's power run of 2026-12-25 21:37 (runs/power-basis.rst) gave 35.50 mW
+an engine at the workload: 26.00 mW in its memories and 9.50 mW of logic and clock, 284.0 mW for the eight.
+These are estimates, resting on the specified memory figures and on activity without cell delays. The runs
+before it counted the kit's Liberty power of the memories as well (74.7 mW an engine); that figure is kept in
+the records for comparison only.
 
 Grid
 ~~~~
@@ -998,8 +1007,8 @@ Grid
      - the cells' rails
    * - engine
      - M5
-     - 0.12 um at 5.4 um, 0.12 um at 2.16 um over the macros (1.08 um over the 6 um context regfile, each
-       strap there with a twin 0.192 um away)
+     - 0.12 um at 5.4 um, 0.12 um at 2.16 um over the macros, and one pair just inside each row end beside a
+       macro that the lattice leaves more than 1.35 um from its last pair (five in the engine)
      - joins the rails to M6; over the macros it picks up their M4 supply rails
    * - engine
      - M6
@@ -1027,15 +1036,22 @@ spread over its 25,600 um2. Between two M5 straps of one net (5.4 um apart) a ro
 of the cells between them, and the drop along them grows with the square of that spacing; at 10.8 um the
 estimated drop was 1.7 times that at 5.4 um, which is above the engine's 0.6% share, so the straps were
 halved in pitch, leaving 93% of the M5 tracks to the crossbar. Over the macros the straps run at 2.16 um,
-with no halo around the macros' grids; over the context store's regfile, only 6.08 um wide, at 1.08 um. With
-a halo of 2.16 um that regfile, standing 64 nm from its neighbour, kept two straps of each net and dropped
-10.1 mV at its centre in the sign-off run of the earlier grid, and 4.76 mV with five straps of each net.
-Sign-off's drop analysis puts a macro's whole current, about 10 mA for this regfile, on the one rail node
-nearest its centre, so the two-cut vias between that rail, the nearest strap and M6 set the drop, not the
-strap pitch. Each of the regfile's straps therefore has a twin of the same width 0.192 um beside it, with
-copies of its vias, added by a power ECO on the routed database (flow/engine/power_eco.tcl); the engine's
-whole sign-off run of 2026-12-25 04:28 then read 0.553% (3.87 mV) on VDD and 0.529% (3.71 mV) on VSS, both
-at SRAM clock buffers near the north edge. M6 carries no signal, so it is dense. At the top the whole
+with no halo around the macros' grids.
+
+A row that a macro's halo cuts ends wherever the macro stands, and where its end lies beyond the lattice's last
+pair, the rails of that stretch are fed from one side only. The rebuilt engine's sign-off run of 2026-12-25
+(runs/power-basis.rst) found its worst drops there: 0.607% on VDD and 0.665% on VSS, at clock buffers in the last
+3 to 5 um of rows beside the map tables, against 0.6%. Such a row end now gets a pair of its own two sites
+inside it, the core's whole height and cut at the macros like the lattice, wherever the lattice's last pair is
+more than 1.35 um away (a quarter of the pitch, so that no rail end is fed over a longer cantilever than half a
+lattice bay). Our own estimate before the route (flow/common/ir_estimate.tcl, relative figures) put the worst
+drop 31% (VDD) and 40% (VSS) lower with these pairs, and moved it into the rows' interior.
+
+The context store's regfile, 6.08 um wide, had straps at 1.08 um and a twin beside each after the route while
+its power counted the kit's Liberty power on top of the specified 1.5 mW (about 7 mW in all, 10.1 mV and then
+4.21 mV at its centre). On the specified power alone it dropped 0.57 mV with those straps, so it is back on the
+common macro pitch and its twins are no longer added; the power ECO stage (flow/engine/power_eco.tcl) passes
+the database through when no macro is named. M6 carries no signal, so it is dense. At the top the whole
 block's 0.6 to 0.75 A enters through about 50 bumps of each net, some 15 mA a bump, and M9 is thin, so each
 bump lands on four straps under its pad and M8 spreads the current across. The top's sizes are estimates:
 no IR-drop run of the top has been made yet.

@@ -510,3 +510,23 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-pocket.rst
+   * - 2026-12-25 21:26
+     - top
+     - detailed route, first pass alone on 14 threads (trial-j's global route), stopped at the second pass
+     - 
+     - 
+     - 
+     - 
+     - 47,396 after pass 1 (1 h 24 min)
+     - 704.70 x 469.80
+     - cluster-detail-route.rst
+   * - 2026-12-25 21:37
+     - engine
+     - sign-off power and ir on the specified memory basis (engine-af0), sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 120.96 x 211.68
+     - power-basis.rst

@@ -83,7 +83,14 @@ CLUSTER_PDN_M9_BAND := 4
 CLUSTER_PDN_M9_BAND_PITCH := 4
 
 # Placement
-CLUSTER_PLACE_DENSITY := 0.60
+# The west strip holds nearly all of the top's logic (6,700 of 7,650 um2 of
+# cells in trial-j), and at a target density of 0.60 the placer packed its
+# 20 um tiles up to 60% along x 20 to 40 um and left its east side nearly
+# empty. The first detailed-route pass of that placement left 47,396
+# markers, nearly all of them from the router's tiles west of x = 140 um
+# (runs/cluster-detail-route.rst); at 0.40 the strip's logic spreads over
+# its width.
+CLUSTER_PLACE_DENSITY := 0.40
 CLUSTER_PLACE_REMOVE_BUFFERS := 1
 CLUSTER_PLACE_PORT_BUFFER := BUFx4_ASAP7_75t_L
 CLUSTER_PLACE_BROADCAST_PINS := in_* cfg_*
@@ -149,6 +156,19 @@ $(CL)/reports/3_3_detail.png: $(CL)/3_3_detail.odb flow/common/picture.tcl flow/
 	  && env INPUT=$< SHAPES=$(CL)/work/picture.txt $(CL_OPENROAD) flow/common/picture.tcl \
 	  && $(PYTHON_EXE) flow/common/picture.py $(CL)/work/picture.txt $@ 480)
 	@echo "picture: $@"
+
+# The detailed router's markers: a census by type, layer, 20 um region and
+# source objects, and a picture of the markers over the routed layout.
+# DRC names the marker file (the stage's own, or one pass's, 5_2_route_drc.rpt-N).
+DRC ?= $(CL)/reports/5_2_route_drc.rpt
+.PHONY: cluster-drc-census
+cluster-drc-census:
+	@mkdir -p $(CL)/work
+	$(PYTHON_EXE) flow/common/drc_census.py $(DRC) $(DRC).census.txt $(CL)/work/markers.txt
+	env INPUT=$(CL)/5_1_grt.odb SHAPES=$(CL)/work/drc_shapes.txt $(CL_OPENROAD) flow/common/picture.tcl > $(CL)/logs/drc_picture.log
+	cat $(CL)/work/drc_shapes.txt $(CL)/work/markers.txt > $(CL)/work/drc_picture.txt
+	$(PYTHON_EXE) flow/common/picture.py $(CL)/work/drc_picture.txt $(DRC).png 640
+	@head -40 $(DRC).census.txt
 
 .PHONY: cluster-floorplan cluster-place cluster-picture
 cluster-floorplan: $(CL)/2_floorplan.odb

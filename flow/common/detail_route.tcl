@@ -16,8 +16,15 @@ if {![regexp {^(PASS|FAIL) } $verdict]} {
 puts "global route: $verdict"
 
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+# ROUTE_DRC_REPORT_STEP, when set, writes the markers after every so many
+# passes as well (5_2_route_drc.rpt-N), so that a first pass can be read
+# while the router goes on.
+set report_step {}
+if {[info exists ::env(ROUTE_DRC_REPORT_STEP)] && $::env(ROUTE_DRC_REPORT_STEP) ne ""} {
+  set report_step [list -drc_report_iter_step $::env(ROUTE_DRC_REPORT_STEP)]
+}
 detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 {*}$report_step
 
 save_stage
 

@@ -1,6 +1,6 @@
 # Static drop estimate on a placed database, to judge a grid before routing
 #
-#   make engine-run STAGE=3_place SCRIPT=flow/common/ir_estimate.tcl IR_REPORT=<file>
+#   make engine-ir-estimate (the placed engine; IR_MACRO_MW and IR_REPORT set there)
 #
 # Cell power comes from the timer at the typical corner with the default
 # vectorless activity (the SDC's clocks at their period, 10% toggle on other
