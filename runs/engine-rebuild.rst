@@ -109,3 +109,66 @@ because it repairs with the scan enable held by case analysis. The gate-level mi
 spine run reads table entries that it never wrote and expects the zeros that RTL simulation starts with.
 The drop rose from 0.553% and 0.529% at the same SRAM clock buffers near the north edge, with the hold
 buffers' current. Its figures were not written into runs/signoff.csv, which keeps the signed-off engine's.
+
+Fixes of the three failing checks
+---------------------------------
+
+- gatesim: the spine run now loads every table entry that its enable changes read back (zeros, as the RTL's
+  memories start), before it enables the engines, as software loads a table before enabling it; the interface
+  now says that a never-written entry reads an undefined value. `signoff run --only gatesim` on this build's
+  netlists with that bench (commit 64ae3d7, 2026-12-25 22:57 to 23:10): PASS, 24 of 24 (synthesized and final
+  netlists, every run from every start).
+- ir: the two worst points are not at the SRAM clock buffers' own current but at row ends beside the map tables,
+  fed from one side by the M5 lattice (runs/power-basis.rst; the sentence above that puts the rise on the hold
+  buffers was a guess that the voltage map does not bear out). The grid now has a strap pair inside each such row
+  end, and the context regfile is back on the common macro pitch.
+- electrical: the route and ECO stages now repair slew and load with the scan enable free, then hold it at 0 for
+  timing repair.
+
+Second rebuild (engine-b2)
+--------------------------
+
+The engine of af0abf1 again, from its grid stage, with the flow of commit 64ae3d7, in a build of its own on
+cores 0 to 7, beside the top's trial-k and, from 00:17 to 00:45, CI:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (2026-12-25/26)
+     - result
+   * - grid, placement
+     - 22:56 to 23:04
+     - five row-end strap pairs (x = 33.276, 54.918, 68.052, 81.270, 87.426 um); utilization 50.0%; the
+       placement equals engine-af0's (the drop estimate on both gives the same figures)
+   * - clock tree
+     - 23:04 to 23:10
+     - setup +26.9 ps, hold +2.3 ps, 47,092 cells, as in engine-af0
+   * - global route with repair
+     - 23:10 to 23:50
+     - verdict PASS (no overflow, no rule dropped); 4,803 endpoints under the 18 ps hold margin, 4,797 hold
+       buffers; second round setup -11.1 ps (20 endpoints), hold +5.0 ps; 51,923 cells
+   * - detailed route
+     - 23:50 to 01:54, stopped
+     - first pass 45 min 20 s, 16,915 markers after it (engine-af0: 39 min 7 s, 16,497; this one had CI beside
+       it for its last 28 minutes); second pass 1 h 5 min 34 s, 3,474 markers (engine-af0: 1 h 9 min 41 s,
+       2,947); stopped 4 minutes into the third, so that CI and the top's first pass had the machine for the
+       rest of the session
+
+The route was stopped because its remaining passes (about 1 h 20 min in engine-af0), the ECO, the second route
+and the views would not have ended in time for a sign-off run in this session. The engine of af0abf1 with the
+new grid has therefore no routed database, and its sign-off checks of slew and drop have not run.
+
+Why the route takes three hours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The denser M5 straps over the context regfile were the suspected cause of the longer route (3 h 15 min against
+1 h 12 min on 2026-12-24). This build has the regfile back on the common macro pitch, and its passes took as long
+as engine-af0's: 45 and 66 minutes against 39 and 70, with alike counts (16,915 and 3,474 against 16,497 and
+2,947). So the regfile's straps are not the cause. This first pass's markers are on the lowest layers:
+5,451 end-of-line keep-out and 1,841 recheck markers on M2, 1,656 spacing markers on M3, out of 16,915. The
+signed-off engine of 0bb93b5 (RTL before af0abf1, hold repaired to 10 ps before its route) also took 3 h 42 min,
+with the top's routes beside it (runs/engine-routed.rst), so neither the RTL of af0abf1 nor the 18 ps hold margin is the cause. Of c458cdf's two
+changes, the macro grids without a halo (core straps up to the macros' edges, beside their pins) remain, and
+three other commits changed the engine's flow between the 1 h 12 min route and c458cdf (2718da8 among them,
+with the engine's settings and views); these have not been tried apart, so the cause is not yet found.

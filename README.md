@@ -9,16 +9,18 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 ![the top's second spine stage in its pocket between engine columns 1 and 2, from the global route of 2026-12-25 17:59 (trial-j): engines in grey with their M6 straps, the stage's flops in green north and south of the spine, buffers in orange, the pocket's M5 straps in red](runs/cluster-pocket.png)
 
 The design is **not signed off**. The engine's whole sign-off run of 2026-12-25 04:28 ended in SIGNOFF PASS
-(runs/engine-routed.rst), but the engine's RTL has changed since (commit af0abf1, the cache's second hop to the
-start state). The new engine was rebuilt from its floorplan to GDS and views in a build of its own
-(2026-12-25 15:26 to 20:31, no router violation, its ECO rerouting 52 nets), and its whole sign-off run
-(20:33, flow of commit 4e75ea2) ended in SIGNOFF FAIL on three checks: the scan enable's slew at 32 to 34
-pins, a bench run that reads unwritten table entries at gate level, and 0.61% and 0.67% of drop against
-0.6% (runs/engine-rebuild.rst). The top's second spine stage now stands in a pocket of the channel
-west of engine column 2; the top's global route ends without overflow and without dropping a clock net's
-non-default rule, but its first detailed route, started beside the engine's, reached only a fifth of its
-first pass in an hour and was stopped, so neither level has a sign-off run of the current design
-(runs/cluster-pocket.rst).
+(runs/engine-routed.rst), but the engine's RTL has changed since (commit af0abf1). The engine of af0abf1, built
+in a build of its own, failed three sign-off checks on 2026-12-25 (runs/engine-rebuild.rst): the scan enable's
+slew, a bench run reading unwritten table entries at gate level, and a static drop of 0.607% and 0.665% against
+0.6%. The bench now loads every entry that it reads back (gate-level runs pass, 24 of 24), the route and ECO
+stages repair the scan enable's slew while it is free, and the drop's cause, rail ends beside the SRAMs fed from
+one side, has a strap pair of its own in the grid (runs/power-basis.rst); the engine rebuilt with these changes
+(engine-b2) was in its detailed route at the time of writing. Power and drop now rest on the specified memory
+power alone (35.50 mW an engine, an estimate; 74.7 mW when the kit's Liberty power of the memories was counted
+as well). The top's first detailed-route pass on the whole machine left 47,396 markers in 1 hour 24 minutes,
+from the router's tiles nearest the west strip, whose logic the placer had packed into its west half
+(runs/cluster-detail-route.rst); the top's placement is now spread at a density of 0.40, and neither level has
+a sign-off run of the current design.
 
 ## Targets and results
 
@@ -28,7 +30,7 @@ first pass in an hour and was stopped, so neither level has a sign-off run of th
 | top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 46,840 after the clock tree, 47,457 after the global route | top synthesis of 2026-12-25 16:29, clock tree of 17:23 and global route of 17:59 (trial-j), runs/cluster-pocket.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
 | engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +2.9 ps at SS, hold +7.9 ps | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
-| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | after the global route setup -45.8 ps (24 endpoints: `steer_read` into the hub's decisions, `u_engine_4`'s events into its counters), hold -33.7 ps (engine read data into the read chain); `m_axis_tready` +6.7 ps on estimates; no ECO or extracted figure yet | top global route of 2026-12-25 17:59 (trial-j), against the signed-off engine's views, runs/cluster-pocket.rst |
+| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | after the global route of the placement spread at 0.40 setup -25.4 ps (5 endpoints, `steer_read` into the hub), hold -26.7 ps (`m_axis_tready` into the merger's output registers); before it (trial-j) -45.8 ps and -33.7 ps; no ECO or extracted figure yet | top global routes of 2026-12-25 23:58 (trial-k) and 17:59 (trial-j), against the signed-off engine's views |
 | top core-clock flops, spread at SS | at most 60 ps | 50.0 ps (1,052.2 to 1,102.2 ps) after the balance, 178.3 ps from the tree command alone | top clock tree of 2026-12-25 17:23 (trial-j) |
 | top tile density after repair | at most 70% of a 20 um tile | 64.7% (x 140 to 160, y 220 to 240 um, the spine) after the global route, 63.9% after the tree | scripts/check/density.tcl on the top's databases of 2026-12-25 17:23 and 17:59 (trial-j) |
 | engine utilization | 53% | 53.6% in the final database (fill left out) | `make check-floorplan-engine` on the final database of 2026-12-25 03:54 |
@@ -41,8 +43,8 @@ first pass in an hour and was stopped, so neither level has a sign-off run of th
 | bench runs | all pass | 12 of 12 pass, 65 s | `tb/run_bench.sh` at commit af0abf1 |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | CI on a clean clone at commit 5056e94 (RTL of af0abf1), 2026-12-25 12:15 |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine 0.553% VDD (3.87 mV), 0.529% VSS (3.71 mV), at SRAM clock buffers; top not run | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
-| peak-workload power | recorded | engine 74.6 mW, of which 65.2 mW in its twelve macros: their Liberty power (39.2 mW) plus the specified 2.5 mW for each of the 8 banks and 1.5 mW for each of the 4 other macros (26.0 mW), which sign-off adds; with the macros at the specified figures alone, 35.4 mW an engine and 283.4 mW for the eight engines; the top's own logic not run | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine of af0abf1: 0.607% VDD (4.25 mV), 0.665% VSS (4.66 mV) at the workload's power, at row ends beside the map tables fed from one side, on either memory power basis; the grid now has a strap pair at such row ends (our own estimate before the route: 31% and 40% lower), not yet run at sign-off; the signed-off engine of 0bb93b5 read 0.553% and 0.529%; top not run | engine power and drop runs of 2026-12-25 20:33 and 21:37 (engine-af0), runs/power-basis.rst |
+| peak-workload power | recorded | engine 35.50 mW (estimate): 26.00 mW in its twelve memories at the specified 2.5 mW a bank and 1.5 mW for each other memory, 9.50 mW of logic and clock; 284.0 mW for the eight engines; once for comparison, 74.7 mW when the kit's Liberty power of the memories was counted as well; the top's own logic not run | engine power run of 2026-12-25 21:37 on the specified basis (engine-af0, commit 0dc01db), runs/power-basis.rst |
 
 ## Status
 
@@ -88,16 +90,18 @@ Closed so far:
 
 Open (each miss is listed in signoff/pending with its figure):
 
-- The engine of af0abf1 is routed and finished, but its sign-off run fails electrical, gatesim and ir
-  (engine/rebuild, engine/scan_enable_slew, engine/gatesim_spine, engine/ir).
-- The top's detailed route was stopped unfinished (a fifth of its first pass in an hour); its ECO (setup -45.8 ps and hold -33.7 ps after the global route),
-  GDS, IR drop (the pocket's included) and whole sign-off run are not reached (top/route, top/setup,
-  top/hold, top/signoff). The tree's on-chip variation over about 1 ns of insertion calls for 5,152 hold
-  buffers after the tree.
+- No engine of af0abf1 is signed off. The one built on 2026-12-25 failed electrical, gatesim and ir; the bench
+  fault is fixed (gate-level runs pass on that engine's netlists), and the scan enable's slew and the drop at row
+  ends have fixes in the flow that the rebuilt engine (engine-b2) has not yet shown at sign-off (engine/rebuild,
+  engine/scan_enable_slew, engine/ir).
+- The top has no finished detailed route. Its first pass on the whole machine left 47,396 markers from the west
+  strip's crowded tiles; with the placement spread at 0.40 the first pass left about a quarter fewer by its middle.
+  Its ECO, GDS, drop (the pocket's included) and whole sign-off run are not reached (top/route, top/setup,
+  top/hold, top/signoff).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
 - `make signoff` has not run from a clean checkout to the end; the engine's detailed route alone takes about
-  3.5 hours on eight threads, which sets the run's length beyond six hours (flow/make_signoff).
+  3 hours on eight threads, which sets the run's length beyond six hours (flow/make_signoff).
 
 ## Building and testing
 
@@ -108,7 +112,9 @@ The test command, which CI runs, is
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, elaborates the RTL with Verilator at
 16, 32 and 48 flows, takes the engine through placement, runs `signoff run --early` on the placed engine and on the
 top's netlist, and holds the placed engine to the floorplan and scan targets with `scripts/check/floorplan.tcl`,
-whose ten fault cases must each fail. It also builds and runs the bench with `tb/run_bench.sh`, whose build adds the
+whose ten fault cases must each fail. It writes the memories' power-free Liberty copies that sign-off reads
+(`make macro-libs`), shows on the placed engine that they time as the kit's files do
+(scripts/check/macro_lib_timing.sh), and that the copy check fails on a copy that lost a timing statement. It also builds and runs the bench with `tb/run_bench.sh`, whose build adds the
 probes inside the design that sign-off's bench leaves out: the per-flow check of the seven-cycle step interval and
 the steering false-path probe. That step fails when its build fails, when a run fails, or when a run prints no
 step-interval figure, which would mean the probes were not built. Up to eight steps run side by side, the longest
@@ -148,6 +154,9 @@ Other targets:
 | `make engine-early-views` | the same from the power grid stage (abstract) and the clock tree (timing), for the top's early stages |
 | `make cluster-probe STAGE=3_place` | a global-route probe of at most ten passes on a top database, judged by the route stage's rule |
 | `make cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-eco`, `cluster-reroute`, `cluster-final`, `cluster-gds` | the top up to each stage, build/rex_cluster/STAGE.odb |
+| `make macro-libs` | the memories' Liberty less its internal and leakage power, in build/macro_libs, which sign-off reads |
+| `make engine-ir-estimate` | our own static drop estimate on the placed engine, to compare grids before the route |
+| `make cluster-drc-census CL=... DRC=...` | the detailed router's markers by type, layer, 20 um region and source, and a picture of them |
 | `make checks` | our own checks, reports in build/checks |
 | `bash tb/run_bench.sh` | every bench run, as sign-off runs them |
 
