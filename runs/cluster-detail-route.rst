@@ -100,7 +100,81 @@ Fix and the next first pass
 ---------------------------
 
 The top's placement target density is 0.40 (`CLUSTER_PLACE_DENSITY`), so that the strip's logic spreads over
-its whole width. The global route's adjustments stay as they were (M2 and M3 at 0.15, M4 to M7 at 0.05), since
-the markers are on the layers where the pins are, and the spine's overflow set those values. The change is
-judged on trial-k, from placement to the first pass, with the first pass's marker file read by
-`flow/common/drc_census.py` (types, layers, 20 um regions, source objects) and drawn over the layout.
+more of its width. The global route's adjustments stay as they were (M2 and M3 at 0.15, M4 to M7 at 0.05).
+
+Trial-k, from the same floorplan: placement 23:02 to 23:24 (the fullest 20 um tile of the placed logic at 42%,
+against up to 60% in trial-j after its route; still little logic at x 60 to 70 um), clock tree to 23:40 (4,548
+hold buffers, setup -34.3 ps), global route to 23:58 (verdict PASS; setup -25.4 ps on 5 endpoints, hold -26.7 ps),
+then the first pass on seven threads (cores 8 to 14) beside the engine's route and CI, 2026-12-26 00:04 to 02:33:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workers done
+     - elapsed
+     - markers (trial-j, 14 threads)
+   * - 10%
+     - 0:09:54
+     - 10,044 (13,510)
+   * - 20%
+     - 0:11:47
+     - 10,644 (14,140)
+   * - 30%
+     - 0:40:37
+     - 10,684 (14,168)
+   * - 40%
+     - 0:44:01
+     - 20,900 (27,963)
+   * - 50%
+     - 0:45:22
+     - 20,992 (28,036)
+   * - 60%
+     - 1:30:46
+     - 26,237 (35,955)
+   * - 70%
+     - 1:34:27
+     - 26,517 (36,266)
+   * - 80%
+     - 2:21:36
+     - 26,565 (36,287)
+   * - 90%
+     - 2:27:07
+     - 31,771 (43,790)
+   * - 100%
+     - 2:28:32
+     - 31,761, and 35,822 after the pass's own check (47,396)
+
+::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0   1452      0    709      0     88      0     10      0
+    EOL                  0      0   1467      0    595      0    631      0     89      0     10      0      3
+    Metal Spacing      169      0   1096      0   2689      0   2755      0    226      0     66      0      5
+    Recheck              0      0   1606      0   1175      0    864      0    336      0     76      0      4
+    Short                0      1   3119    163   1107     36   2432     68    180     25    226      4      6
+    eolKeepOut           0      0   6624      0   2039      0   3170      0    441      0     48      0     12
+
+The spread placement left 24% fewer markers (35,822 against 47,396: M2 13,912 against 18,948, M3 7,605 against
+10,714, M4 9,852 against 12,223) and took 15 h 51 min of CPU against 18 h 37 min. The pattern is the same: the
+same stretches are slow (20 to 30%, 50 to 60% and 70 to 80% took 29, 45 and 47 minutes) and the markers arrive at
+the same progress lines, each about a quarter fewer. So the spread helps, but the west tiles' cost is not the
+cells' density alone.
+
+The placement itself shows why the spread was small (`cluster-west-strip.png`, trial-k's global-route
+database, x 0 to 160 um: logic in blue, flops in green, buffers in orange, the first engine column in grey).
+The placement script holds the hub's 4,073 cells in the strip between the ingress pins' band, y 171.1 to
+289.4 um, and the merger's and register block's 4,759 below 171.1 um, so all of the strip's logic stands in its
+lower 290 um; the strip's upper 180 um, beside the north row, holds only the three north relays (61 cells each
+at y 309, 367 and 433 um). A lower target density can only spread the logic within those boxes. Letting the hub
+and the register block use the strip's whole height, with the ingress band as a preference rather than a fence,
+is the next placement change; it has not been made.
+
+.. image:: cluster-west-strip.png
+
+The marker file was not read this time either: with `-drc_report_iter_step 1` the router wrote no file after
+its first pass (none in the build folder or elsewhere when the second pass had started, 02:34), and the run was
+stopped at 02:35, at the start of its second pass, for the session's end. The places of the markers therefore
+remain the inference above. What is left to try, in order: read a first pass's markers (a run whose last pass is
+the first, with the option's behaviour checked on a small block first), then, by what they show, the pin access
+at the west edge's 300-odd M4 ports, the strip's M2 and M3 adjustment, and the M2 to M5 via stacks of the
+strip's grid.

@@ -530,3 +530,43 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - power-basis.rst
+   * - 2026-12-25 23:58
+     - top
+     - global route with repair, placement at density 0.40 (trial-k)
+     - -25.4
+     - -0.05
+     - -26.7
+     - 0
+     - 
+     - 704.70 x 469.80
+     - cluster-detail-route.rst
+   * - 2026-12-26 00:04
+     - top
+     - detailed route, first pass on 7 threads (trial-k), stopped at the second pass
+     - 
+     - 
+     - 
+     - 
+     - 35,822 after pass 1 (2 h 29 min)
+     - 704.70 x 469.80
+     - cluster-detail-route.rst
+   * - 2026-12-25 23:50
+     - engine
+     - global route (engine-b2: row-end straps, regfile on the common pitch)
+     - -11.1
+     - -0.10
+     - +5.0
+     - 0
+     - 
+     - 120.96 x 211.68
+     - engine-rebuild.rst
+   * - 2026-12-26 01:54
+     - engine
+     - detailed route (engine-b2), stopped in its third pass
+     - 
+     - 
+     - 
+     - 
+     - 3,474 after pass 2
+     - 120.96 x 211.68
+     - engine-rebuild.rst

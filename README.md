@@ -15,12 +15,14 @@ slew, a bench run reading unwritten table entries at gate level, and a static dr
 0.6%. The bench now loads every entry that it reads back (gate-level runs pass, 24 of 24), the route and ECO
 stages repair the scan enable's slew while it is free, and the drop's cause, rail ends beside the SRAMs fed from
 one side, has a strap pair of its own in the grid (runs/power-basis.rst); the engine rebuilt with these changes
-(engine-b2) was in its detailed route at the time of writing. Power and drop now rest on the specified memory
+(engine-b2) passed its global route and two detailed-route passes, as slow as before (45 and 66 minutes), and
+was stopped in its third for the session's end, so these fixes are not yet shown at sign-off. Power and drop now rest on the specified memory
 power alone (35.50 mW an engine, an estimate; 74.7 mW when the kit's Liberty power of the memories was counted
 as well). The top's first detailed-route pass on the whole machine left 47,396 markers in 1 hour 24 minutes,
 from the router's tiles nearest the west strip, whose logic the placer had packed into its west half
-(runs/cluster-detail-route.rst); the top's placement is now spread at a density of 0.40, and neither level has
-a sign-off run of the current design.
+(runs/cluster-detail-route.rst). Spread at a density of 0.40, the placement's first pass left 35,822 markers, a
+quarter fewer, from the same tiles; the placement script holds all of the strip's logic in its lower 290 um, which
+is the next change. Neither level has a sign-off run of the current design.
 
 ## Targets and results
 
@@ -95,7 +97,8 @@ Open (each miss is listed in signoff/pending with its figure):
   ends have fixes in the flow that the rebuilt engine (engine-b2) has not yet shown at sign-off (engine/rebuild,
   engine/scan_enable_slew, engine/ir).
 - The top has no finished detailed route. Its first pass on the whole machine left 47,396 markers from the west
-  strip's crowded tiles; with the placement spread at 0.40 the first pass left about a quarter fewer by its middle.
+  strip's crowded tiles; with the placement spread at 0.40 it left 35,822; the strip's logic is still held in its
+  lower 290 um.
   Its ECO, GDS, drop (the pocket's included) and whole sign-off run are not reached (top/route, top/setup,
   top/hold, top/signoff).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
