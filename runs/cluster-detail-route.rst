@@ -171,6 +171,10 @@ is the next placement change; it has not been made.
 
 .. image:: cluster-west-strip.png
 
+The whole top of trial-k after its global route, for its place in the die (`cluster-spread.png`):
+
+.. image:: cluster-spread.png
+
 The marker file was not read this time either: with `-drc_report_iter_step 1` the router wrote no file after
 its first pass (none in the build folder or elsewhere when the second pass had started, 02:34), and the run was
 stopped at 02:35, at the start of its second pass, for the session's end. The places of the markers therefore
