@@ -131,6 +131,8 @@ four cores for each run, CI took 32 minutes on 15 cores (2026-12-25 07:30). Befo
 global route of the top; the top's function run (mutants and coverage) took 1,274 s of it. With the bench step, CI
 passed 22 of 22 steps in 28 minutes 55 seconds on a clean clone at commit 055585f (2026-12-25 19:03), beside the
 engine's detailed route on eight threads: the top's function run took 1,731 s and the bench step 1,688 s.
+With the two memory-Liberty steps added, CI passed 24 of 24 steps in 18 minutes 43 seconds on a clean clone at
+commit e139820 (2026-12-26 02:41), alone on the machine.
 
 The whole sign-off, outside CI, is
 
