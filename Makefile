@@ -91,15 +91,16 @@ ENGINE_SCRIPTS := flow/common/open.tcl flow/common/report.tcl flow/common/checks
 ENGINE_ENV = $(call level_env,ENGINE_) DESIGN=rex_engine SDC=$(ENGINE_SDC) \
   FLOW_DIR=$(CURDIR)/flow REPORT_DIR=$(E)/reports
 
-# $(1) stage, $(2) input, $(3) script, $(4) settings prefixes, $(5) more scripts
+# $(1) stage, $(2) input, $(3) script, $(4) settings prefixes, $(5) more scripts,
+# $(6) more environment
 define engine_stage
 $(E)/stamps/$(1): $(2) FORCE
-	@printf '%s\n' $$(call settings,KIT_ ENGINE_SCAN_EN_FREE $(4)) \
+	@printf '%s\n' $$(call settings,KIT_ ENGINE_SCAN_EN_FREE $(4)) $(6) \
 	  | $$(STAMP) $$@ $(2) $(3) $(5) $$(ENGINE_SDC) $$(ENGINE_SCRIPTS)
 
 $(E)/$(1).odb: $(E)/stamps/$(1)
 	@echo "$(1): rex_engine"
-	@$$(call logged,$(E)/logs/$(1).log, env $$(ENGINE_ENV) INPUT=$(2) OUTPUT=$$@ $$(OPENROAD) $(3))
+	@$$(call logged,$(E)/logs/$(1).log, env $$(ENGINE_ENV) $(6) INPUT=$(2) OUTPUT=$$@ $$(OPENROAD) $(3))
 	@cat $(E)/reports/$(1).rpt
 endef
 
@@ -134,6 +135,8 @@ engine: engine-place
 $(eval $(call engine_stage,4_1_cts,$(E)/3_place.odb,flow/common/clock_tree.tcl,ENGINE_CTS_ ENGINE_SCAN_))
 $(eval $(call engine_stage,5_1_grt,$(E)/4_1_cts.odb,flow/common/global_route.tcl,ENGINE_ROUTE_ ENGINE_SCAN_))
 $(eval $(call engine_stage,5_2_route,$(E)/5_1_grt.odb,flow/common/detail_route.tcl,ENGINE_ROUTE_))
+# The first pass alone, on which a placement or grid trial is judged
+$(eval $(call engine_stage,5_2_first,$(E)/5_1_grt.odb,flow/common/detail_route.tcl,ENGINE_ROUTE_,,ROUTE_FIRST_PASS=1))
 $(eval $(call engine_stage,5_3_eco,$(E)/5_2_route.odb,flow/common/eco.tcl,ENGINE_ECO_ ENGINE_ROUTE_ ENGINE_SCAN_,flow/common/extract.tcl flow/common/route_retry.tcl))
 $(eval $(call engine_stage,5_4_reroute,$(E)/5_3_eco.odb,flow/common/route_again.tcl,ENGINE_ROUTE_,flow/common/route_retry.tcl))
 # A second strap beside each strap over the dense macros, on the routed
@@ -146,10 +149,11 @@ $(E)/6_final.gds: $(E)/6_final.odb flow/common/gds.sh
 	@$(call logged,$(E)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_engine $(E)/6_final.def $@ $(E)/work/gds "$(KIT_MACRO_LEFS)" "")
 
-.PHONY: engine-cts engine-grt engine-route engine-eco engine-reroute engine-power engine-final engine-gds
+.PHONY: engine-cts engine-grt engine-route engine-route-first engine-eco engine-reroute engine-power engine-final engine-gds
 engine-cts: $(E)/4_1_cts.odb
 engine-grt: $(E)/5_1_grt.odb
 engine-route: $(E)/5_2_route.odb
+engine-route-first: $(E)/5_2_first.odb
 engine-eco: $(E)/5_3_eco.odb
 engine-reroute: $(E)/5_4_reroute.odb
 engine-power: $(E)/5_5_power.odb
@@ -241,6 +245,20 @@ $(E)/reports/3_4_detail.png: $(E)/3_4_detail.odb flow/common/picture.tcl flow/co
 
 .PHONY: engine-picture
 engine-picture: $(E)/reports/3_4_detail.png
+
+# The detailed router's markers: a census by type, layer, 20 um region and
+# source objects, and a picture of them over the global route's layout.
+# ENGINE_DRC names the marker file (5_2_first_drc.rpt of a first pass, the
+# route stage's own, or one later pass's 5_2_route_drc.rpt-N.rpt).
+ENGINE_DRC ?= $(E)/reports/5_2_first_drc.rpt
+.PHONY: engine-drc-census
+engine-drc-census:
+	@mkdir -p $(E)/work
+	$(PYTHON_EXE) flow/common/drc_census.py $(ENGINE_DRC) $(ENGINE_DRC).census.txt $(E)/work/markers.txt
+	env INPUT=$(E)/5_1_grt.odb SHAPES=$(E)/work/drc_shapes.txt $(OPENROAD) flow/common/picture.tcl > $(E)/logs/drc_picture.log
+	cat $(E)/work/drc_shapes.txt $(E)/work/markers.txt > $(E)/work/drc_picture.txt
+	$(PYTHON_EXE) flow/common/picture.py $(E)/work/drc_picture.txt $(ENGINE_DRC).png 640
+	@head -40 $(ENGINE_DRC).census.txt
 
 .PHONY: clean-engine
 clean-engine:

@@ -176,11 +176,20 @@ check-fault-clock:
 	  $(CHECK_OPENROAD) scripts/check/clock_tree.tcl
 
 # ---------------------------------------------------------------------------
-# Cell density of the top in 20 um tiles
+# Cell density in 20 um tiles
 
-.PHONY: check-density-cluster check-fault-density
+# Ceiling in percent of a tile's free row area. The engine of af0abf1 routed
+# to no violation with its densest tile at 84.3% after the global route's
+# repair, so a top tile up to 85% has a cleanly routed match.
+CHECKS_DENSITY_LIMIT := 85
+
+.PHONY: check-density-cluster check-density-engine check-fault-density
 check-density-cluster:
-	@$(call check_report,density-cluster,env CHECK_ODB=$(CHECKS_CLUSTER_ODB) \
+	@$(call check_report,density-cluster,env CHECK_ODB=$(CHECKS_CLUSTER_ODB) CHECK_DENSITY_LIMIT=$(CHECKS_DENSITY_LIMIT) \
+	  $(CHECK_OPENROAD) scripts/check/density.tcl)
+
+check-density-engine:
+	@$(call check_report,density-engine,env CHECK_ODB=$(CHECKS_ENGINE_ODB) CHECK_DENSITY_LIMIT=$(CHECKS_DENSITY_LIMIT) \
 	  $(CHECK_OPENROAD) scripts/check/density.tcl)
 
 # Cells moved into one tile of the top until they cover it one and a half times.
@@ -191,7 +200,7 @@ check-fault-density:
 	    $(CHECK_OPENROAD) scripts/check/plant_fault.tcl | sed -n 's/^fault: dense tile at //p') \
 	  && test -n "$$tile" \
 	  && $(EXPECT_FAILURE) "% at $$tile" env CHECK_ODB=$(CHECKS_DIR)/fault-density/faulty.odb \
-	    $(CHECK_OPENROAD) scripts/check/density.tcl
+	    CHECK_DENSITY_LIMIT=$(CHECKS_DENSITY_LIMIT) $(CHECK_OPENROAD) scripts/check/density.tcl
 
 # ---------------------------------------------------------------------------
 
@@ -199,7 +208,7 @@ checks: check-scan-engine check-scan-cluster \
   check-reset-engine check-reset-cluster check-reset-engine-netlist check-reset-cluster-netlist \
   check-flat check-floorplan-engine check-floorplan-cluster \
   check-threshold-engine check-threshold-cluster check-clock-engine check-clock-cluster \
-  check-density-cluster
+  check-density-engine check-density-cluster
 
 checks-faults: check-fault-scan check-fault-reset-engine check-fault-reset-cluster check-fault-flat \
   check-fault-channel check-fault-wire-layer check-fault-threshold check-fault-clock \

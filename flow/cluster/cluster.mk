@@ -91,6 +91,12 @@ CLUSTER_PDN_M9_BAND_PITCH := 4
 # (runs/cluster-detail-route.rst); at 0.40 the strip's logic spreads over
 # its width.
 CLUSTER_PLACE_DENSITY := 0.40
+# Two free sites on each side of a cell in global placement and one in every
+# legalization, for pin access on M1 and M2 between neighbours; the first
+# detailed-route passes of abutted placements left most of their markers on
+# M2 to M4 (end-of-line keep-out, shorts, spacing).
+CLUSTER_PLACE_PAD_GLOBAL := 2
+CLUSTER_PLACE_PAD_DETAIL := 1
 CLUSTER_PLACE_REMOVE_BUFFERS := 1
 CLUSTER_PLACE_PORT_BUFFER := BUFx4_ASAP7_75t_L
 CLUSTER_PLACE_BROADCAST_PINS := in_* cfg_*
@@ -98,8 +104,7 @@ CLUSTER_PLACE_SPINE_STAGE_WIDTH := 40
 CLUSTER_PLACE_SPINE_REPEATER := BUFx4_ASAP7_75t_L
 CLUSTER_PLACE_SPINE_REPEATER_WIDTH := 20
 CLUSTER_PLACE_SPINE_EDGE_ROWS := 6
-CLUSTER_PLACE_HUB_CELLS := u_ingress.* u_hub.*
-CLUSTER_PLACE_SOUTHWEST_CELLS := u_merger.* u_regs.* u_apb_front.*
+CLUSTER_PLACE_INGRESS_CELLS := u_ingress.*
 CLUSTER_PLACE_MAX_DISPLACEMENT := 100
 CLUSTER_PLACE_RELAY_CELLS := g_match*.g_relay.*
 CLUSTER_PLACE_RELAY_HEIGHT := 20
@@ -159,8 +164,9 @@ $(CL)/reports/3_3_detail.png: $(CL)/3_3_detail.odb flow/common/picture.tcl flow/
 
 # The detailed router's markers: a census by type, layer, 20 um region and
 # source objects, and a picture of the markers over the routed layout.
-# DRC names the marker file (the stage's own, or one pass's, 5_2_route_drc.rpt-N).
-DRC ?= $(CL)/reports/5_2_route_drc.rpt
+# DRC names the marker file (5_2_first_drc.rpt of a first pass, the route
+# stage's own, or one later pass's 5_2_route_drc.rpt-N.rpt).
+DRC ?= $(CL)/reports/5_2_first_drc.rpt
 .PHONY: cluster-drc-census
 cluster-drc-census:
 	@mkdir -p $(CL)/work
@@ -296,6 +302,8 @@ endef
 $(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tree.tcl,CLUSTER_CTS_ CLUSTER_SCAN_,flow/cluster/clock_balance.tcl))
 $(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_))
 $(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_))
+# The first pass alone, on which a placement trial is judged
+$(eval $(call cluster_late_stage,5_2_first,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_,,ROUTE_FIRST_PASS=1))
 $(eval $(call cluster_final_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl flow/common/route_retry.tcl))
 $(eval $(call cluster_final_stage,5_4_reroute,$(CL)/5_3_eco.odb,flow/common/route_again.tcl,CLUSTER_ROUTE_,flow/common/route_retry.tcl))
 # The top is finished from its ECO's second detailed route.
@@ -307,10 +315,11 @@ $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
 	@$(call logged,$(CL)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_cluster $(CL)/6_final.def $@ $(CL)/work/gds "$(CLUSTER_ENGINE_FINAL_LEF)" "$(CLUSTER_ENGINE_GDS)")
 
-.PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-reroute cluster-final cluster-gds
+.PHONY: cluster-cts cluster-grt cluster-route cluster-route-first cluster-eco cluster-reroute cluster-final cluster-gds
 cluster-cts: $(CL)/4_1_cts.odb
 cluster-grt: $(CL)/5_1_grt.odb
 cluster-route: $(CL)/5_2_route.odb
+cluster-route-first: $(CL)/5_2_first.odb
 cluster-eco: $(CL)/5_3_eco.odb
 cluster-reroute: $(CL)/5_4_reroute.odb
 cluster-final: $(CL)/6_final.odb

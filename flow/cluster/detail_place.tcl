@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 read_liberty $::env(ENGINE_LIB)
 open_stage
+pad_cells
 
 set block [ord::get_db_block]
 

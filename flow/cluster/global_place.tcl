@@ -203,10 +203,11 @@ foreach column_x [lsort -integer [dict keys $stages]] {
 set stage_one [lindex $stage_boxes 0]
 
 # West strip
-# The hub's registers, the ingress skid among them, stand level with the
-# ingress pins. The merger and the register block stand south of them,
-# toward the match and APB pins at the southwest corner. Their logic
-# follows them during placement.
+# The ingress skid's registers start level with the ingress pins. The rest
+# of the hub, the merger and the register block are placed freely over the
+# whole strip: held in boxes below the pins' band, they had packed the
+# strip's lower 290 um and left its upper 180 um empty, and the detailed
+# router's markers came from those tiles.
 proc cells_matching {patterns} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -235,41 +236,39 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set hub [cells_matching $::env(PLACE_HUB_CELLS)]
-set southwest [cells_matching $::env(PLACE_SOUTHWEST_CELLS)]
-# The first spine stage takes the strip's east side beside the hub, which
-# keeps the strip's whole width above and below it. The hub's registers are
+set ingress [cells_matching $::env(PLACE_INGRESS_CELLS)]
+# The first spine stage takes the strip's east side beside the band, which
+# keeps the strip's whole width above and below it. The skid's cells are
 # shared among these boxes by their area.
 lassign $stage_one stage_x0 stage_y0 stage_x1 stage_y1
-set hub_boxes {}
+set ingress_boxes {}
 if {$stage_y0 < $ingress_high && $stage_y1 > $ingress_low} {
   if {$stage_y0 > $ingress_low} {
-    lappend hub_boxes [list [$core xMin] $ingress_low $west_strip $stage_y0]
+    lappend ingress_boxes [list [$core xMin] $ingress_low $west_strip $stage_y0]
   }
-  lappend hub_boxes [list [$core xMin] [expr {max($stage_y0, $ingress_low)}] $stage_x0 \
+  lappend ingress_boxes [list [$core xMin] [expr {max($stage_y0, $ingress_low)}] $stage_x0 \
     [expr {min($stage_y1, $ingress_high)}]]
   if {$stage_y1 < $ingress_high} {
-    lappend hub_boxes [list [$core xMin] $stage_y1 $west_strip $ingress_high]
+    lappend ingress_boxes [list [$core xMin] $stage_y1 $west_strip $ingress_high]
   }
 } else {
-  lappend hub_boxes [list [$core xMin] $ingress_low $west_strip $ingress_high]
+  lappend ingress_boxes [list [$core xMin] $ingress_low $west_strip $ingress_high]
 }
-set hub_area 0.0
-foreach box $hub_boxes {
+set band_area 0.0
+foreach box $ingress_boxes {
   lassign $box x0 y0 x1 y1
-  set hub_area [expr {$hub_area + double($x1 - $x0) * ($y1 - $y0)}]
+  set band_area [expr {$band_area + double($x1 - $x0) * ($y1 - $y0)}]
 }
 set start 0
-foreach box $hub_boxes {
+foreach box $ingress_boxes {
   lassign $box x0 y0 x1 y1
-  set share [expr {round([llength $hub] * double($x1 - $x0) * ($y1 - $y0) / $hub_area)}]
-  if {$box eq [lindex $hub_boxes end]} {
-    set share [expr {[llength $hub] - $start}]
+  set share [expr {round([llength $ingress] * double($x1 - $x0) * ($y1 - $y0) / $band_area)}]
+  if {$box eq [lindex $ingress_boxes end]} {
+    set share [expr {[llength $ingress] - $start}]
   }
-  hold_in $box [lrange $hub $start [expr {$start + $share - 1}]]
+  hold_in $box [lrange $ingress $start [expr {$start + $share - 1}]]
   incr start $share
 }
-hold_in [list [$core xMin] [$core yMin] $west_strip $ingress_low] $southwest
 
 # Match relays
 # A north-row engine's records run west along its north edge and down the
@@ -316,12 +315,10 @@ dict for {engine members} $relays {
     [llength $members] [expr {$y / $dbu}]]
 }
 
-set held [concat $repeaters $hub $southwest {*}[dict values $relays]]
+set held [concat $repeaters $ingress {*}[dict values $relays]]
 
-puts [format "hub: %d, held in the west strip from %.3f to %.3f um" [llength $hub] \
+puts [format "ingress skid: %d, held in the west strip from %.3f to %.3f um" [llength $ingress] \
   [expr {$ingress_low / $dbu}] [expr {$ingress_high / $dbu}]]
-puts [format "merger and registers: %d, held in the west strip below %.3f um" [llength $southwest] \
-  [expr {$ingress_low / $dbu}]]
 
 # The broadcasts get their repeaters by plan in the resize stage, so the
 # placer's timing repair leaves them whole.
@@ -329,7 +326,8 @@ set broadcast_nets [lsort -unique $broadcast_nets]
 foreach name $broadcast_nets {
   set_dont_touch [sta::find_net $name]
 }
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  {*}[global_padding]
 foreach name $broadcast_nets {
   unset_dont_touch [sta::find_net $name]
 }

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 open_stage_corners
+pad_cells
 
 set block [ord::get_db_block]
 

@@ -16,22 +16,30 @@ if {![regexp {^(PASS|FAIL) } $verdict]} {
 puts "global route: $verdict"
 
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-# ROUTE_DRC_REPORT_STEP, when set, writes the markers after every so many
-# passes as well (5_2_route_drc.rpt-N), so that a first pass can be read
-# while the router goes on.
+
+# The marker file takes the stage's name (5_2_route_drc.rpt). ROUTE_FIRST_PASS
+# stops the router after its first pass (-droute_end_iter 0), which writes
+# the markers of that pass; a trial is judged on them. ROUTE_DRC_REPORT_STEP
+# also writes the markers after every so many later passes, as
+# 5_2_route_drc.rpt-N.rpt; the router writes none after the first pass.
+set stage [file rootname [file tail $::env(OUTPUT)]]
+set markers $::env(REPORT_DIR)/${stage}_drc.rpt
+set passes $::env(ROUTE_ITERATIONS)
+if {[info exists ::env(ROUTE_FIRST_PASS)] && $::env(ROUTE_FIRST_PASS)} {
+  set passes 0
+}
 set report_step {}
 if {[info exists ::env(ROUTE_DRC_REPORT_STEP)] && $::env(ROUTE_DRC_REPORT_STEP) ne ""} {
   set report_step [list -drc_report_iter_step $::env(ROUTE_DRC_REPORT_STEP)]
 }
-detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 {*}$report_step
+detailed_route -output_drc $markers -droute_end_iter $passes -verbose 1 {*}$report_step
 
 save_stage
 
-set violations 0
-if {[file exists $::env(REPORT_DIR)/5_2_route_drc.rpt]} {
-  set file [open $::env(REPORT_DIR)/5_2_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
+if {![file exists $markers]} {
+  error "the router wrote no marker file $markers"
 }
-stage_report 5_2_route [list "router violations" $violations]
+set file [open $markers]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+stage_report $stage [list "router violations" $violations]

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/route_retry.tcl
 set ::clock_tree_built 1
 open_stage_corners
+pad_cells
 
 set block [ord::get_db_block]
 

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 set ::clock_tree_built 1
 open_stage_corners
+pad_cells
 
 # Layers
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)

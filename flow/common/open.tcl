@@ -55,6 +55,20 @@ proc open_stage {} {
   }
 }
 
+# Placement padding
+# Every cell keeps PLACE_PAD_DETAIL free sites on each side whenever it is
+# legalized. Abutted cells left most of the detailed router's markers on M2
+# to M4 at both levels, where the pins of neighbouring cells compete for
+# the same access points. Padding changes spacing only, not cell area.
+proc pad_cells {} {
+  set_placement_padding -global -left $::env(PLACE_PAD_DETAIL) -right $::env(PLACE_PAD_DETAIL)
+}
+
+# The wider padding of global placement, as global_placement arguments
+proc global_padding {} {
+  return [list -pad_left $::env(PLACE_PAD_GLOBAL) -pad_right $::env(PLACE_PAD_GLOBAL)]
+}
+
 proc save_stage {} {
   write_db $::env(OUTPUT)
 }

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 open_stage
+pad_cells
 
 detailed_placement
 optimize_mirroring

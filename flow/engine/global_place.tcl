@@ -19,9 +19,9 @@ if {$::env(PLACE_REMOVE_BUFFERS)} {
 buffer_ports -inputs -outputs -buffer_cell $::env(PLACE_PORT_BUFFER)
 
 # A first spread, then the timing-driven placement against the committed pins
-global_placement -skip_io -density $::env(PLACE_DENSITY)
+global_placement -skip_io -density $::env(PLACE_DENSITY) {*}[global_padding]
 place_committed_pins
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}[global_padding]
 estimate_parasitics -placement
 
 save_stage

@@ -53,6 +53,12 @@ ENGINE_PDN_M6_PITCH := 4.32
 
 # Placement
 ENGINE_PLACE_DENSITY := 0.60
+# Two free sites on each side of a cell in global placement and one in every
+# legalization. Abutted, the engine's first detailed-route pass left 16,915
+# markers, most of them end-of-line keep-out and spacing on M2, where
+# neighbouring cells' pins compete for access points.
+ENGINE_PLACE_PAD_GLOBAL := 2
+ENGINE_PLACE_PAD_DETAIL := 1
 ENGINE_PLACE_REMOVE_BUFFERS := 1
 ENGINE_PLACE_PORT_BUFFER := BUFx4_ASAP7_75t_L
 

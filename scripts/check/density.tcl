@@ -1,9 +1,14 @@
-# Standard-cell density of the top in 20 um tiles
+# Standard-cell density in 20 um tiles
 
-# After repair no tile may hold more than 70% of its free row area in cells.
 set tile_um 20.0
-set limit 70.0
 set shown 10
+
+# Ceiling in percent of a tile's free row area, from the make target
+if {![info exists ::env(CHECK_DENSITY_LIMIT)] || ![string is double -strict $::env(CHECK_DENSITY_LIMIT)]} {
+  puts "DENSITY FAIL no ceiling given (CHECK_DENSITY_LIMIT)"
+  exit 1
+}
+set limit $::env(CHECK_DENSITY_LIMIT)
 
 if {[catch {read_db $::env(CHECK_ODB)} message]} {
   puts "DENSITY FAIL cannot read $::env(CHECK_ODB): $message"
@@ -121,16 +126,24 @@ foreach row [$block getRows] {
 }
 
 # Cell area of each tile, split by overlap. Fill is left out, so that the
-# check reads the same before and after the final stage.
+# check reads the same before and after the final stage. Well taps are left
+# out too. They end every row, and the engine's rows east of its west banks
+# start 20 nm before a tile edge, so the tile west of that edge would read
+# 100% from row ends alone.
 set used [dict create]
 set cells 0
 set fill 0
+set taps 0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   if {[$master getType] eq "CORE_SPACER"} {
     incr fill
+    continue
+  }
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    incr taps
     continue
   }
   if {![$inst isPlaced]} {
@@ -171,7 +184,7 @@ for {set j 0} {$j < $tile_rows} {incr j} {
 }
 
 puts "[file tail $::env(CHECK_ODB)]: $cells placed cells in $row_count rows, $macros macros, $blockages placement blockages"
-puts "left out: $fill fill cells, $unplaced unplaced cells"
+puts "left out: $fill fill cells, $taps well taps, $unplaced unplaced cells"
 puts [format "%d tiles of %.0f um, %d skipped with no free area" [expr {$columns * $tile_rows}] $tile_um $skipped]
 if {$stray > 0} {
   puts [format "note: %.1f um2 of cells stand in tiles with no free row area" $stray]
@@ -182,6 +195,37 @@ if {$results eq {}} {
 }
 
 set results [lsort -real -decreasing -index 0 $results]
+
+# Tiles by share, in bands of 10%, and the shares at which the densest half
+# and tenth of the free row area begin. Weighting by free area keeps the
+# slivers beside macros from pulling the figures down.
+set bands [lrepeat 11 0]
+set total 0.0
+foreach result $results {
+  set band [expr {min(10, int([lindex $result 0] / 10.0))}]
+  lset bands $band [expr {[lindex $bands $band] + 1}]
+  set total [expr {$total + [lindex $result 4]}]
+}
+set counts {}
+foreach count [lrange $bands 0 9] low {0 10 20 30 40 50 60 70 80 90} {
+  lappend counts "$low-[expr {$low + 10}]% $count"
+}
+lappend counts "100% and over [lindex $bands 10]"
+puts "tiles by share: [join $counts {, }]"
+set reach 0.0
+set tenth {}
+set half {}
+foreach result $results {
+  set reach [expr {$reach + [lindex $result 4]}]
+  if {$tenth eq {} && $reach >= 0.1 * $total} {
+    set tenth [lindex $result 0]
+  }
+  if {$half eq {} && $reach >= 0.5 * $total} {
+    set half [lindex $result 0]
+  }
+}
+puts [format "free row area %.0f um2: densest tenth from %.1f%%, densest half from %.1f%%" $total $tenth $half]
+
 puts [format "%-28s %12s %12s %8s" "tile (um)" "cells um2" "free um2" "share"]
 foreach result [lrange $results 0 [expr {$shown - 1}]] {
   lassign $result share i j cell_area area
