@@ -179,7 +179,7 @@ and, after draining, the counters of every engine that it used.
      - Hold on short paths after the balance: the hub's send stage into the first stage, and scan links
        across subtrees, each need the skew of up to 50 ps covered by buffers.
      - holds at a cost
-     - Hold repair, with its buffers counted against the 70% tile density.
+     - Hold repair, with its buffers counted against the tile density ceiling (85%, from the engine's cleanly routed tiles; runs/tile-density.rst).
      - the clock-tree stage's hold figures and our density check
    * - 21
      - An eastern engine's enable rises in C+3 but falls in C+4, though both take the same path.
@@ -295,3 +295,12 @@ and, after draining, the counters of every engine that it used.
      - serious
      - A strap pair just inside each such row end (flow/engine/pdn.tcl).
      - the drop estimate before the route (runs/power-basis.rst) and the rebuilt engine's sign-off drop
+   * - 38
+     - Both levels place their cells abutted, and their first detailed-route passes leave most of their
+       markers on M2 to M4 (the engine 15,000 to 17,000 in 35 to 45 minutes, the top 36,000 to 47,000 in up
+       to 2.5 hours on seven threads), where neighbouring cells' pins compete for access points.
+     - serious (open)
+     - Every cell is padded by one site on each side in each legalization and two in global placement. On
+       the engine this took a quarter off the first pass's time and 6% off its markers, but left the M2
+       end-of-line markers as they were, so the padding is not the whole remedy.
+     - the first passes of engine-p1 and trial-l against engine-b2 and trial-k (runs/pin-access.rst)

@@ -8,13 +8,16 @@ match stream and APB leave on the south edge, and supply enters from the bumps o
 at the slow corner (SS, 0.63 V, 100 C).
 
 These notes give what the chip's integrator needs to place, connect, power and time the block. They go with
-*Jedburgh-REX specification* and *Jedburgh-REX interface*, which remain the reference for behaviour, sizes
-and margins. Every figure names the run, report or script that gave it. A figure that exists only for the
-engine so far is marked, and the top's figure is given as not yet available with the run that will give it.
+*Jedburgh-REX specification*, *Jedburgh-REX interface* and *Jedburgh-REX power grid*, which remain the
+reference for behaviour, sizes, margins and the supply grid. Every figure names the run, report or script
+that gave it. A figure that exists only for the engine so far is marked, and the top's figure is given as not
+yet available with the run that will give it.
 
-The engine is signed off (SIGNOFF PASS in its whole sign-off run of 2026-12-25 04:28, commit 0bb93b5). The
-top is placed with its clock tree and globally routed, but it has no detailed route, final database or
-sign-off run yet (see What is not signed off).
+Neither level of the current design is signed off. The engine of commit 0bb93b5, whose RTL is older than the
+current one, passed its whole sign-off run on 2026-12-25 04:28; the current engine's last sign-off run failed
+three checks whose fixes are in the flow but not yet shown at sign-off. The top is placed with its clock tree
+and globally routed, but it has no detailed route, final database or sign-off run yet (see What is not signed
+off).
 
 Outline and notch
 -----------------
@@ -34,16 +37,18 @@ within 25 um of its edges, and no supply strap of the top enters it, which the p
      - the spine, 11.07 um high (y 223.83 to 234.90), carrying the ingress and configuration broadcasts
        east on M2, M4 and M6, with its repeaters in the spine's rows
    * - below the notch
-     - `u_engine_3` (x 446.26 to 567.22, partly under it) and `u_engine_4` (x 571.54 to 692.50), with the
+     - `u_engine_3` (x 448.42 to 569.38, partly under it) and `u_engine_4` (x 571.54 to 692.50), with the
        east strip (12.20 um) beside `u_engine_4`
    * - west edge of the notch (x 469.80)
-     - a gap of 27.86 um without rows between `u_engine_7` (north row, x 320.98 to 441.94) and the notch,
+     - a gap of 23.54 um without rows between `u_engine_7` (north row, x 325.30 to 446.26) and the notch,
        crossed only by the top's wires
 
-The engine positions are those of the top's floorplan stage (report `2_2_columns`, 2026-12-25 10:12, west strip 70.42 um, channels 4.32 um). Each
-engine draws 106.6 mA a rail at the workload (see Power), so the two engines under the notch draw about 213 mA
-a rail together. The bump row at y 234.88 um, over the spine, has no site east of x 469.8 um, so these engines
-and the spine's east end are fed from the four bump rows below them.
+The engine positions are those of the top's floorplan in trial-k (engine placement of 2026-12-25 22:57,
+report `2_2_columns`), with a west strip of 69.552 um, a channel of 11.664 um for the stage pocket west of
+column 2 and 2.16 um channels elsewhere. Each engine draws 50.7 mA a rail at the workload (an estimate, see
+Power), so the two engines under the notch draw about 101 mA a rail together. The bump row at y 234.88 um, over
+the spine, has no site east of x 469.8 um, so these engines and the spine's east end are fed from the four bump
+rows below them.
 
 Pins
 ----
@@ -347,10 +352,12 @@ Bump map
 ~~~~~~~~
 
 Bumps stand on a 50 um grid of 14 columns and 9 rows, the first at (27.36, 34.88) um. Columns alternate
-VDD and VSS, starting with VDD in the west. The 25 sites over the notch or within 25 um of it are left out, so
-the block has 53 VDD and 48 VSS bumps. Each bump is a pad of 16 um on four M9 straps. The map is that of the
-top's power grid stage (report `2_4_bumps`, 2026-12-25 04:19), north at the top (D for VDD, S for VSS, a dot
-for no bump):
+VDD and VSS, starting with VDD in the west. Twenty sites lie over the notch, and the 25 um keep-out around it
+removes five more, those of the row at y 234.88 um east of x 469.8 um, which stands 0.02 um below the notch's
+south edge. No column loses a site to the keep-out, since the nearest column west of the notch (x 427.36 um) is
+42.44 um from it. The block has 53 VDD and 48 VSS bumps. Each bump is a pad of 16 um, centred on a band of
+four M9 straps, with one supply pin of 1.6 x 16 um on each strap. The map is that of the top's power grid stage
+in trial-k (report `2_4_bumps`, 2026-12-25 23:01), north at the top (D for VDD, S for VSS, a dot for no bump):
 
 .. code-block:: text
 
@@ -381,12 +388,12 @@ what VDD brings in.
      - current a rail
      - at 1.25 times
    * - one engine
-     - 35.50 mW (26.00 mW in its twelve memories at the specified figures, 9.50 mW of logic and clock);
-       estimate
+     - 35.50 mW (26.00 mW in its twelve memories at the specified figures, 9.50 mW of logic and clock),
+       an estimate
      - 50.7 mA
      - 63.4 mA
    * - eight engines
-     - 284.0 mW; estimate
+     - 284.0 mW, an estimate
      - 405.7 mA
      - 507.1 mA
    * - top's own logic
@@ -401,11 +408,15 @@ what VDD brings in.
 The engine's power is that of the power run of 2026-12-25 21:37 on the rebuilt engine of af0abf1
 (runs/power-basis.rst), on the specification's basis: each memory's Liberty is read without its internal and
 leakage power (flow/common/macro_lib.py), and sign-off adds the specified 2.5 mW for each of the 8 banks and
-1.5 mW for each of the 4 other memories (26.0 mW an engine). The figures are estimates: the memories' share is
-specified, not modelled, and the activity comes from a simulation without cell delays. For comparison once: the
-earlier runs also counted the kit's Liberty power of the memories (39.2 mW an engine), 74.7 mW an engine in all.
-The top's power will come from its sign-off run's power check. With the engines alone, each VDD bump carries at
-least 7.7 mA (405.7 mA over 53 bumps), against the specification's estimate of about 15 mA.
+1.5 mW for each of the 4 other memories (26.0 mW an engine). The figures are estimates, because the memories'
+share is specified, not modelled, and the activity comes from a simulation without cell delays. For comparison,
+the earlier runs also counted the kit's Liberty power of the memories (39.2 mW an engine) and came to 74.7 mW an
+engine. The top's power will come from its sign-off run's power check. The specification's first estimate of
+the top's own logic, 10 to 20 mW, would add 14 to 29 mA a rail.
+
+With the engines alone, a VDD bump carries 7.7 mA on average (405.7 mA over 53 bumps) and a VSS bump 8.5 mA
+(over 48), or 9.6 and 10.6 mA at 1.25 times the workload. These are estimates from the same run, and the top's
+own logic will add to them.
 
 Static drop
 ~~~~~~~~~~~
@@ -413,117 +424,71 @@ Static drop
 The requirement is 3% per rail at 1.25 times the workload's power, which is 2.4% at the workload's own power.
 The levels' drops add, so the specification shares it: 0.6% inside an engine (from its M6 pins to its cells)
 and 1.8% at the top (from the bumps to the engines' M6 pins). Sign-off reads the drop at 0.70 V, where these
-are 4.2 mV and 12.6 mV. The rebuilt engine of af0abf1 read 0.607% (4.25 mV) on VDD and 0.665% (4.66 mV) on
-VSS, on either power basis, at row ends fed from one side (runs/power-basis.rst); the grid now has a strap pair
-at each such row end, and the engine built with it has not yet had its sign-off drop run. The top's drop is not
-yet available, and it will come from the top's sign-off run.
+are 4.2 mV and 12.6 mV. The rebuilt engine of af0abf1 (engine-af0) read 0.607% (4.25 mV) on VDD and 0.665%
+(4.66 mV) on VSS in its sign-off run of 2026-12-25 20:33 and in the power and ir run of 21:37 on the specified
+basis, at row ends fed from one side (runs/power-basis.rst). Both are estimates, since they rest on the
+specified memory power and on the memories' typical-only views. The grid now has a strap pair at each such row
+end, and no engine built with it has had a sign-off drop run yet. The top's drop is not yet available, and it
+will come from the top's sign-off run.
 
 Power grid by layer
 ~~~~~~~~~~~~~~~~~~~
 
-Widths, pitches and offsets are in um and come from `flow/engine/pdn.tcl`, `flow/engine/power_eco.tcl`,
-`flow/cluster/pdn.tcl` and their settings. The pitch is that of one net, and the offset is the first strap's
-centre line from the core's west or south edge, which lies 1.08 um inside the die. The net order was read
-from the databases by `flow/handoff/grid.tcl` (the engine's final database of 2026-12-25 03:52, the top's
-clock-tree database of 04:44): the engine's grid starts with VSS, the top's with VDD.
+The grid as built, layer by layer with its vias and the derivation of its sizes, is given in *Jedburgh-REX
+power grid*, whose tables are printed from the engine's grid stage (engine-p1, 2026-12-26 03:33) and the top's
+(trial-k, 2026-12-25 23:01). The chip's supply meets the block only at its bumps, so only the top's upper
+layers are listed here. Positions are die coordinates in um (the core's edge lies 1.08 um inside the die),
+and the pitch is that of one net.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 9 11 10 10 51
+   :widths: 8 12 14 14 26 26
 
-   * - level
-     - layer
+   * - layer
+     - direction
      - width
      - pitch
-     - offset
-     - net order and extent
-   * - engine
-     - M1, M2
-     - 0.018
-     - 0.54
-     - on the rows
-     - rails on every row, VSS on the core's south edge, nets alternating every 0.27
-   * - engine
-     - M5
-     - 0.12
-     - 5.4
-     - 2.7
-     - over the logic, VSS first and VDD 0.192 east
-   * - engine
-     - M5
-     - 0.12
-     - 2.16
-     - 1.08 from each macro's west edge
-     - over the banks, class maps and byte buffer, VSS first and VDD 0.192 east
-   * - engine
-     - M5
-     - 0.12
-     - 1.08
-     - 0.54 from the macro's west edge
-     - over the context store's regfile, each strap with a twin 0.192 away on the side away from its
-       partner of the other net, added on the routed database with copies of its vias
-   * - engine
-     - M6
-     - 0.288
-     - 4.32
-     - 2.16
-     - across the whole engine, VSS first and VDD 0.384 north. These straps are the engine's supply pins
-   * - top
-     - M1, M2
-     - 0.018
-     - 0.54
-     - on the rows
-     - in the strips and the spine, VSS on the first row
-   * - top
-     - M5
-     - 0.12
-     - 10.8
-     - 5.4
-     - in the strips and the spine, VDD first and VSS 0.192 east
-   * - top
-     - M6
-     - 0.288
-     - 4.32
-     - 2.16
-     - in the strips and the spine, VDD first and VSS 0.384 north
-   * - top
-     - M7
+     - first strap
+     - extent
+   * - M7
+     - vertical
      - 0.544
      - 10.8
-     - 2.7
-     - over the whole block and the engines, meeting their M6 pins, VDD first and VSS 5.4 east
-   * - top
-     - M8
+     - VDD at x 3.78, VSS 5.4 east
+     - the whole block, over the engines too, ending below the notch
+   * - M8
+     - horizontal
      - 1.6
      - 8.0
-     - 2.0
-     - across M7, VDD first and VSS 4.0 north
-   * - top
-     - M9
-     - 1.6
+     - VDD at y 3.08, VSS 4.0 north
+     - the whole width in the south half, up to x 468.45 (VDD) and 463.05 (VSS) in the north half
+   * - M9
+     - vertical
+     - 1.6, in bands of four 4.0 apart
      - 100 (a band)
-     - 27.36 (the band's centre)
-     - bands of four straps 4.0 apart, one under each bump column, VDD in the west band, bands alternating
-       every 50
+     - VDD band centred at x 27.36 (26.28 from the core's edge), VSS 50 east
+     - one band under each bump column, ending at y 227.88 (VDD) and 231.88 (VSS) east of the notch's west
+       edge
 
-The straps follow from the current and the drop budget, as *Jedburgh-REX specification*, section Grid,
-derives them. An engine was estimated at about 50 mW, 80 mA at 0.63 V, over 25,600 um2. Its M1 and M2 rails
-carry the current of the cells between two M5 straps of a net, and the drop along them grows with the square
-of that spacing: at 10.8 um the estimated drop was 1.7 times that at 5.4 um and above the engine's 0.6%, so
-the straps went to 5.4 um, which leaves 93% of the M5 tracks to the crossbar. Over the macros the straps are
-denser (2.16 um), because they pick up the macros' own M4 rails. Sign-off's analysis puts a macro's whole
-current on the rail node nearest its centre, so for the 6.08 um context regfile the vias at that node set the
-drop: at 1.08 um its straps read 4.21 and 4.76 mV, and the twins with their vias took the engine to the figures
-above. M6 carries no signal, so its straps are dense. At the top the whole block's current, estimated at 0.6
-to 0.75 A, enters through about 50 bumps of each net, some 15 mA a bump. No strap may be wider than 2 um, so
-each bump lands on a band of four M9 straps, and M8 at 8 um spreads the current across to M7, which reaches
-every engine's M6 pins at 10.8 um.
+M8 and M9 carry power only. Below M7 the top has M1 and M2 rails on its own rows, M5 pairs every 10.8 um in the
+strips and the spine, and M6 pairs every 4.32 um. The stage pocket west of engine column 2 has two more M5
+pairs 1.6 um inside its rows' ends (VDD at x 316.312 and 322.304, VSS 0.192 um east), which run the core's
+whole height in that channel.
 
-Each bump lands on the middle of its band. pdngen counts a strap's offset from the core's edge, which lies
-1.08 um inside the die's, and the power grid stage gives the M9 bands their offsets from the core's edge
-accordingly; it stops if any bump pin is not inside an M9 strap of its net (grid stage of 2026-12-25 10:26).
-Before that fix the bands lay 1.08 um east of their bump columns and each pin overlapped its strap by
-0.52 um of 1.6 um.
+Note that the top's M6 straps do not all stop at the engines. In the grid stage's database, 99 of the 108 VSS
+straps run across the engines of both rows (one of them along the south row's north edge), and 50 of the 108
+VDD straps run across engines, 49 over the north row's three and one along the south row's north edge at
+y 223.56. The other VDD straps of the south row are cut at its engines and remain only in the west strip, the
+stage pocket's channel and the east strip. Over an engine these straps lie between the engine's own M6 pins,
+0.252 to 0.636 um from the nearest one, and they take M6 room over the engines that the engine's abstract
+leaves to the top's wires. Why pdngen keeps some and cuts others has not been found.
+
+The engine's supply pins are its M6 straps (48 of VDD and 49 of VSS, 118.80 x 0.288 um every 4.32 um), which
+the top's M7 straps meet. Inside the engine, M5 pairs stand every 5.4 um over the logic and every 2.16 um over
+each memory, the context store's regfile included (three straps of each net, with no twin straps, since
+`ENGINE_PDN_DENSE_MACROS` in flow/engine/settings.mk is empty). Five more M5 pairs stand two sites inside the
+row ends beside the memories where the 5.4 um lattice ends more than 1.35 um short (VSS at x 33.336, 54.978,
+68.112, 81.330 and 87.486 um in engine coordinates, VDD 0.192 um east).
 
 Views
 -----
@@ -648,4 +613,5 @@ What is not signed off
   figure, so every timing figure through a macro and the engine's power and drop are estimates.
 - The timing models give VDD and VSS as input pins, and the top's abstract is a rectangle over its notch (see
   Views).
-- The bump pads lie 1.08 um west of the centres of their M9 bands (see Power grid by layer).
+- The top's M6 straps run across some of the engines and not others, for a reason not yet found (see Power
+  grid by layer).

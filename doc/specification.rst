@@ -686,6 +686,14 @@ least 0.984.
 Floorplan
 ---------
 
+Placement
+~~~~~~~~~
+
+Cells are not placed abutted at either level. Every cell keeps one free site (54 nm) on each side whenever it
+is legalized, and two in global placement, so that neighbouring cells' pins do not compete for the same M1 and
+M2 access points. The padding changes spacing, not cell area, so utilization is counted as before. At the
+engine it takes the rows from about 42% to about 52% of their length after the global route.
+
 Engine outline
 ~~~~~~~~~~~~~~
 
@@ -864,8 +872,11 @@ across the pocket), passes its flop and inverter and turns back, so the spine at
 wires. The pocket has the top's own grid: M1 and M2 rails on its rows, the M5 pair of the top's 10.8 um
 pitch that falls in the channel (at x = 319.6 um) and a pair 1.6 um inside each halo, so that no rail runs
 more than about 3.3 um from a strap, as in the engine's 5.4 um pitch, and the M6 straps that join them to
-the M7 grid across the channel's whole width, because the top's M5 straps reach M7 only through M6. After repair, every 20 um x 20 um tile of the top may hold at most 70% of its free row area in standard
-cells, which our density check holds.
+the M7 grid across the channel's whole width, because the top's M5 straps reach M7 only through M6. After repair, every 20 um x 20 um tile of either level may hold at most 85% of its free row area in standard
+cells, which our density check holds. The ceiling is the engine's densest tile after its global route's repair
+(84.3%), which the router cleared. The top's west strip, whose first detailed-route passes left tens of
+thousands of markers, never came near it (51.4% at most in trial-k), so the strip's markers are not a matter of
+cell density.
 
 Boundary timing budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -973,22 +984,51 @@ Power
 Power estimate
 ~~~~~~~~~~~~~~
 
-At the peak workload (every flow busy, every step taking a default hop, matches at the full output rate) the
-first estimate gave each engine 40 to 45 mW. Of this, 26 mW is in the macros, from the specified figures (8 x
-2.5 mW for the banks and 4 x 1.5 mW for the others), and 14 to 19 mW is logic and clock for 26,000 cells.
-The trial synthesis has 39,762 cells, and if the logic power grows with the cell count, an engine comes to
-about 47 to 55 mW. With 10 to 20 mW in the top, the block comes to roughly 390 to 460 mW, or about 0.6 to
-0.75 A at 0.63 V. All of these are estimates, and the macro part rests on the specified figures rather than on
-the macros' own models.
+At the peak workload (every flow busy, every step taking a default hop, matches at the full output rate) an
+engine takes 35.50 mW, in the power run of 2026-12-25 21:37 on the rebuilt engine of af0abf1 (engine-af0,
+runs/power-basis.rst). Of this, 26.00 mW is in its twelve memories at the specified figures (8 x 2.5 mW for
+the banks and 4 x 1.5 mW for the others) and 9.50 mW is logic and clock. The eight engines take 284.0 mW.
+These are estimates, because the memories' share is specified rather than modelled and the activity comes
+from a simulation without cell delays. The top's own logic has not been run yet, and our first estimate for
+it is 10 to 20 mW.
 
 Sign-off adds the specified memory figures (`power.macro_mw`) to each memory instance's own Liberty power. So
 that they are not counted twice, sign-off reads a run-time copy of each memory's Liberty with its internal and
-leakage power taken out (flow/common/macro_lib.py, `make macro-libs`); the copy's timing is the kit's, which CI
-checks. On that basis the rebuilt engine's power run of 2026-12-25 21:37 (runs/power-basis.rst) gave 35.50 mW
-an engine at the workload: 26.00 mW in its memories and 9.50 mW of logic and clock, 284.0 mW for the eight.
-These are estimates, resting on the specified memory figures and on activity without cell delays. The runs
-before it counted the kit's Liberty power of the memories as well (74.7 mW an engine); that figure is kept in
-the records for comparison only.
+leakage power taken out (flow/common/macro_lib.py, `make macro-libs`). The copy's timing is the kit's, which CI
+checks. The runs before this basis counted the kit's Liberty power of the memories as well (74.7 mW an engine),
+and that figure is kept in the records for comparison only.
+
+Sign-off's power check runs at the typical corner, 0.70 V, so a rail's current is the power over 0.70 V, and
+VSS returns what VDD brings in. A bump's share assumes an even spread over the 53 VDD and 48 VSS bumps. Every
+figure below is an estimate, the engines' and the bumps' from the same run and the top's from our first
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - current a rail
+     - at the workload
+     - at 1.25 times
+   * - one engine
+     - 50.7 mA
+     - 63.4 mA
+   * - eight engines
+     - 405.7 mA
+     - 507.1 mA
+   * - top's own logic (first estimate, 10 to 20 mW)
+     - 14 to 29 mA
+     - 18 to 36 mA
+   * - a VDD bump, engines only
+     - 7.7 mA
+     - 9.6 mA
+   * - a VSS bump, engines only
+     - 8.5 mA
+     - 10.6 mA
+
+Our first estimate was 40 to 45 mW an engine for 26,000 cells, about 47 to 55 mW when scaled to the
+trial synthesis's 39,762 cells, and 0.6 to 0.75 A for the block at 0.63 V. It came before any power run and
+is kept only because the first grid was sized from it.
 
 Grid
 ~~~~
@@ -1007,17 +1047,18 @@ Grid
      - the cells' rails
    * - engine
      - M5
-     - 0.12 um at 5.4 um, 0.12 um at 2.16 um over the macros, and one pair just inside each row end beside a
-       macro that the lattice leaves more than 1.35 um from its last pair (five in the engine)
-     - joins the rails to M6; over the macros it picks up their M4 supply rails
+     - 0.12 um at 5.4 um, 0.12 um at 2.16 um over every memory, the context regfile included, and one pair
+       two sites inside each row end beside a memory that the lattice leaves more than 1.35 um from its last
+       pair (five in the engine)
+     - joins the rails to M6; over the memories it picks up their M4 supply rails
    * - engine
      - M6
      - 0.288 um at 4.32 um
      - the engine's supply pins
    * - top
      - M1, M2, M5, M6
-     - as in the engine, M5 at 10.8 um
-     - the strips' and the spine's own grid
+     - as in the engine, M5 at 10.8 um, with two more M5 pairs in the stage pocket
+     - the strips', the spine's and the pocket's own grid (most M6 straps also cross the engines, see below)
    * - top
      - M7
      - 0.544 um at 10.8 um
@@ -1028,37 +1069,58 @@ Grid
      - across M7
    * - top
      - M9
-     - four straps of 1.6 um under each bump column, columns 50 um apart
+     - four straps of 1.6 um, 4 um apart, under each bump column, columns 50 um apart
      - from the bumps
 
-The straps follow from the current and the drop budget below. An engine draws about 50 mW, or 80 mA at 0.63 V,
-spread over its 25,600 um2. Between two M5 straps of one net (5.4 um apart) a row's rails carry the current
-of the cells between them, and the drop along them grows with the square of that spacing; at 10.8 um the
-estimated drop was 1.7 times that at 5.4 um, which is above the engine's 0.6% share, so the straps were
-halved in pitch, leaving 93% of the M5 tracks to the crossbar. Over the macros the straps run at 2.16 um,
-with no halo around the macros' grids.
+*Jedburgh-REX power grid* gives every layer as built, with its offsets, vias and pins, from the engine's grid
+stage of 2026-12-26 03:33 (engine-p1) and the top's of 2026-12-25 23:01 (trial-k).
+
+The straps follow from the current and the drop budget below. An engine draws 50.7 mA a rail at the workload
+(an estimate, see Power estimate) over its 25,605 um2, but its drop is set by the resistance that a single cell
+sees to the nearest M5 strap of its net rather than by that mean. With the database's layer and via
+resistances, a cell in the middle of a bay between straps 5.4 um apart sees about 48 ohm, and one between
+straps 10.8 um apart about 85 ohm, 1.8 times as much (estimates, *Jedburgh-REX power grid*, section
+Derivation). At 10.8 um the engine's drop would exceed its 0.6% share, so the straps stand every 5.4 um,
+which still leaves 93% of the M5 tracks to the crossbar. Over the memories the straps run at 2.16 um, with no
+halo around the memories' grids, because each memory's current enters its own M4 rails.
 
 A row that a macro's halo cuts ends wherever the macro stands, and where its end lies beyond the lattice's last
 pair, the rails of that stretch are fed from one side only. The rebuilt engine's sign-off run of 2026-12-25
-(runs/power-basis.rst) found its worst drops there: 0.607% on VDD and 0.665% on VSS, at clock buffers in the last
-3 to 5 um of rows beside the map tables, against 0.6%. Such a row end now gets a pair of its own two sites
-inside it, the core's whole height and cut at the macros like the lattice, wherever the lattice's last pair is
-more than 1.35 um away (a quarter of the pitch, so that no rail end is fed over a longer cantilever than half a
-lattice bay). Our own estimate before the route (flow/common/ir_estimate.tcl, relative figures) put the worst
-drop 31% (VDD) and 40% (VSS) lower with these pairs, and moved it into the rows' interior.
+20:33 (runs/power-basis.rst) found its worst drops there: 0.607% on VDD and 0.665% on VSS, at clock buffers in
+the last 3 to 5 um of rows beside the map tables, against 0.6%. Such a row end now gets a pair of its own two
+sites inside it, the core's whole height and cut at the macros like the lattice, wherever the lattice's last
+pair is more than 1.35 um away (a quarter of the pitch, so that no rail end is fed over a longer cantilever
+than half a lattice bay). Our own estimate before the route (flow/common/ir_estimate.tcl, relative figures)
+put the worst drop 31% (VDD) and 40% (VSS) lower with these pairs, and moved it into the rows' interior. No
+sign-off run has measured the engine with these pairs yet.
 
 The context store's regfile, 6.08 um wide, had straps at 1.08 um and a twin beside each after the route while
 its power counted the kit's Liberty power on top of the specified 1.5 mW (about 7 mW in all, 10.1 mV and then
-4.21 mV at its centre). On the specified power alone it dropped 0.57 mV with those straps, so it is back on the
-common macro pitch and its twins are no longer added; the power ECO stage (flow/engine/power_eco.tcl) passes
-the database through when no macro is named. M6 carries no signal, so it is dense. At the top the whole
-block's 0.6 to 0.75 A enters through about 50 bumps of each net, some 15 mA a bump, and M9 is thin, so each
-bump lands on four straps under its pad and M8 spreads the current across. The top's sizes are estimates:
-no IR-drop run of the top has been made yet.
+4.21 mV at its centre). On the specified power alone it dropped 0.57 mV with those straps (run of 2026-12-25
+21:37), so it is back on the common macro pitch with three straps of each net, and its twins are no longer
+added (`ENGINE_PDN_DENSE_MACROS` is empty). The power ECO stage (flow/engine/power_eco.tcl) passes the
+database through when no macro is named. M6 carries no signal inside the engine, so its straps are dense.
 
-At the top, bumps lie on a 50 um grid with columns alternating VDD and VSS. None is placed over the notch or
-within 25 um of its edges, which thins the row and the column beside it. Each bump is a supply pin on its four
-M9 straps, as long as the pad, so that sign-off feeds each rail at its bump sites.
+In the strips and the spine the top has the engine's rails and M6 pairs, with M5 pairs at 10.8 um, since its
+cells there are sparse. The stage pocket adds a pair 1.6 um inside each end of its rows (see Strips and
+channels). The top's M6 straps were meant to stop at the engines, which carry their own. In the grid stage's
+database of trial-k, however, 99 of the 108 VSS straps run across the engines of both rows, and 50 of the 108
+VDD straps run across engines (49 over the north row and one along the south row's north edge), while the other
+VDD straps of the south row are cut at its engines. Over an engine these straps lie between its own M6 pins,
+0.252 to 0.636 um from the nearest one, and they take M6 room that the engine's abstract leaves to the top's
+wires. Why pdngen keeps some and cuts others has not been found.
+
+At the top the engines' 405.7 mA a rail (an estimate, without the top's own logic) enters through 53 VDD and
+48 VSS bumps, 7.7 and 8.5 mA a bump on average. No strap may be wider than 2 um, so each bump lands on four
+M9 straps under its pad, and M8 spreads the current across to M7. The top's sizes are estimates, since no
+IR-drop run of the top has been made yet.
+
+Bumps lie on a 50 um grid centred on the die, with columns alternating VDD and VSS from the west and the first
+VDD column at die x 27.36 um. None is placed over the notch or within 25 um of its edges. Twenty sites
+lie over the notch, and the keep-out removes five more, those of the bump row at y 234.88 um east of the
+notch's west edge, 0.02 um below its south edge. No column loses a site, because the nearest column west of the
+notch is 42.44 um from it. Each bump has a supply pin on each of its four M9 straps, as long as the pad, so
+that sign-off feeds each rail at its bump sites.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
@@ -1070,10 +1132,12 @@ Static drop is proportional to current, so the limit of 3% at 1.25 times peak-wo
 which is what sign-off measures. The drops of the two levels add, so we share the 2.4% between them: 0.6%
 inside an engine, from its M6 pins to the cells, and 1.8% at the top, from the bumps to the engines' M6 pins.
 At 0.63 V these are 3.8 mV and 11.3 mV. The top takes the larger share because it carries the whole block's
-current over longer paths and its bumps are thinned beside the notch, while an engine draws less than an
-eighth of it from M6 straps 4.32 um apart. Sign-off reads the drop at 0.7 V, where 0.6% is 4.2 mV; the
-engine's share was met at 0.553% in its sign-off run of 2026-12-25 04:28, and the top's has not been
-analysed yet.
+current over longer paths and the bump row beside the notch loses five sites, while an engine draws less than
+an eighth of it from M6 straps 4.32 um apart. Sign-off reads the drop at 0.7 V, where the shares are 4.2 mV
+and 12.6 mV. The engine of commit 0bb93b5 met its share at 0.553% in its sign-off run of 2026-12-25 04:28. The
+engine of af0abf1 read 0.607% (VDD) and 0.665% (VSS) in its sign-off run of 20:33 (see Grid), and the engine
+with the row-end pairs has not had a sign-off drop run. These engine figures are estimates, since they rest on
+the specified memory power and on the memories' typical-only views. The top's drop has not been analysed yet.
 
 Special cases
 -------------

@@ -203,11 +203,14 @@ foreach column_x [lsort -integer [dict keys $stages]] {
 set stage_one [lindex $stage_boxes 0]
 
 # West strip
-# The ingress skid's registers start level with the ingress pins. The rest
-# of the hub, the merger and the register block are placed freely over the
-# whole strip: held in boxes below the pins' band, they had packed the
-# strip's lower 290 um and left its upper 180 um empty, and the detailed
-# router's markers came from those tiles.
+# The ingress skid's registers start level with the ingress pins, and the
+# rest of the hub is placed freely: held in a box between the pins' band and
+# the merger, it had packed the strip's lower 290 um and left its upper
+# 180 um empty. The merger and the register block stay in the strip below
+# the band, toward the match and APB pins at the southwest corner. Placed
+# freely, the merger's per-engine record buffers moved out along the south
+# strip toward their engines, and its round-robin select into the output
+# register missed setup by 395 ps after the clock tree.
 proc cells_matching {patterns} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -269,6 +272,8 @@ foreach box $ingress_boxes {
   hold_in $box [lrange $ingress $start [expr {$start + $share - 1}]]
   incr start $share
 }
+set southwest [cells_matching $::env(PLACE_SOUTHWEST_CELLS)]
+hold_in [list [$core xMin] [$core yMin] $west_strip $ingress_low] $southwest
 
 # Match relays
 # A north-row engine's records run west along its north edge and down the
@@ -315,10 +320,12 @@ dict for {engine members} $relays {
     [llength $members] [expr {$y / $dbu}]]
 }
 
-set held [concat $repeaters $ingress {*}[dict values $relays]]
+set held [concat $repeaters $ingress $southwest {*}[dict values $relays]]
 
 puts [format "ingress skid: %d, held in the west strip from %.3f to %.3f um" [llength $ingress] \
   [expr {$ingress_low / $dbu}] [expr {$ingress_high / $dbu}]]
+puts [format "merger and registers: %d, held in the west strip below %.3f um" [llength $southwest] \
+  [expr {$ingress_low / $dbu}]]
 
 # The broadcasts get their repeaters by plan in the resize stage, so the
 # placer's timing repair leaves them whole.

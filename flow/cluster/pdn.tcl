@@ -38,8 +38,10 @@ for {set i 0} {$i < $columns} {incr i} {
 
 # Standard-cell grid in the strips and the spine
 # As in the engine: M1 and M2 rails, M5 straps sparse enough for the
-# vertical signal tracks, M6 straps dense. The engines obstruct M1 to M5
-# and have their own M6 straps, so these straps stop at them.
+# vertical signal tracks, M6 straps dense. The rails and M5 straps stop at
+# the engines, but pdngen runs the VSS straps and the north row's VDD straps
+# across them, between the engines' own M6 pins, and cuts the south row's
+# VDD straps at them, for a reason not yet found.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

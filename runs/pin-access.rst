@@ -1,0 +1,157 @@
+Pin access: padded placement and the router's first pass
+=========================================================
+
+Both levels' first detailed-route passes leave most of their markers on M2 to M4 (end-of-line keep-out,
+shorts, spacing), and both levels placed their cells abutted. These runs pad every cell in placement and judge
+the result on a first pass. Times are UTC, 2026-12-26, from each build's `times.txt` and the router's own
+progress lines.
+
+The router's first pass alone
+-----------------------------
+
+`detailed_route -droute_end_iter N` runs passes 0 to N, so `-droute_end_iter 0` is the first pass alone, and
+the marker file of `-output_drc` is written when the router stops. `-drc_report_iter_step 1` writes
+`FILE-N.rpt` after each pass N from 1 on, never after pass 0. We checked both on the flow scripts' small
+example design in a scratch folder outside the project (4 threads, 03:27 to 03:31):
+
+::
+
+    -droute_end_iter 0                           [INFO DRT-0195] Start 0th optimization iteration.
+                                                 [INFO DRT-0199]   Number of violations = 63.
+                                                 [INFO DRT-0198] Complete detail routing.       drc.rpt: 63 markers
+    -droute_end_iter 1                           passes 0 and 1, 63 and 9                       drc.rpt: 9 markers
+    -droute_end_iter 3 -drc_report_iter_step 1   passes 0 to 3, 63, 9, 8 and 0                  drc.rpt-1.rpt: 9,
+                                                                                                drc.rpt-2.rpt: 8,
+                                                                                                drc.rpt-3.rpt: 0
+
+A second `detailed_route` on the saved first pass starts again at its own pass 0 with the wires in place (63
+markers, then 49, 49, 49 and 0), so a first pass does not shorten a full route that follows it. The route stage
+therefore stays one run, and the first pass is a stage of its own for trials: `ROUTE_FIRST_PASS=1` stops the
+router after pass 0 (`make engine-route-first`, `make cluster-route-first`, database `5_2_first.odb`, markers
+`5_2_first_drc.rpt`). `make engine-drc-census` and `make cluster-drc-census` count a marker file by type,
+layer, 20 um region and source and draw the markers over the global route's layout. The route stage's markers
+after each later pass come from `ROUTE_DRC_REPORT_STEP=1`. The detailed-route stage now fails when the router
+wrote no marker file, where it used to count none.
+
+Padding
+-------
+
+Every cell keeps one free site (54 nm) on each side whenever it is legalized, in detailed placement, after the
+clock tree, in the global route's repair and in the ECO (`PLACE_PAD_DETAIL`), and two in global placement
+(`PLACE_PAD_GLOBAL`), at both levels. Padding changes spacing, not area: the engine's utilization stays at its
+target. With the engine's mean cell of about 9 sites after the global route, one site each side takes the rows
+from 42% to about 52% of their length.
+
+The engine
+----------
+
+Build engine-p1: the engine of af0abf1 with the flow of commit c672060 (64ae3d7's grid, scan-enable and bench
+fixes, and the padding), from its floorplan, on eight threads pinned to cores 0 to 7, beside the top's trial
+on cores 8 to 14. engine-b2 is the same engine and flow without the padding (2026-12-25 22:56 on, the same
+cores).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - engine-b2 (abutted)
+     - engine-p1 (padded)
+   * - detailed placement, setup (ideal clocks)
+     - +2.1 ps
+     - -87.5 ps (`u_writer.read_index` into `held` and the write control)
+   * - clock tree, setup / hold
+     - +26.9 / +2.3 ps, 47,092 cells
+     - +13.2 / +6.5 ps, 46,909 cells
+   * - global route, setup / hold
+     - -11.1 / +5.0 ps, 20 endpoints
+     - -63.9 / +3.2 ps, 224 endpoints
+   * - global route's hold buffers (18 ps margin)
+     - 4,793 for 4,803 endpoints
+     - 4,419 for 4,575 endpoints
+   * - global route, overflow / verdict
+     - 0 / PASS
+     - 0 / PASS
+   * - cells after the global route, utilization
+     - 51,923, 55.1%
+     - 51,644, 55.0%
+   * - global route stage
+     - 40 min
+     - 34 min
+   * - first pass
+     - 45 min 15 s, 16,915 markers
+     - 34 min 28 s, 15,842 markers
+
+The padding took the first pass's time down by a quarter and its markers by 6%. By type and layer (the router's
+table, DRT-0199), the markers that padding should have removed, end-of-line keep-out on M2, did not move:
+
+::
+
+    engine-b2       M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl        0      0      0      0    196      0    219      0
+    EOL              0    881      0    281      0     92      0     11
+    Metal Spacing   66    470      0   1656      0    249      0    210
+    Recheck          6   1841      0   1155      0    381      0     66
+    Short            0   1351     56    458     17    207     28    132
+    eolKeepOut       0   5451      0    910      0    489      0     36
+
+    engine-p1       M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl        0      0      0      0    152      0    189      0
+    EOL              0    952      0    221      0     67      0      3
+    Metal Spacing   59    470      0   1508      0    201      0    184
+    Recheck          3   1733      0   1164      0    367      0     45
+    Short            0   1269     47    419     12    112     24    116
+    eolKeepOut       0   5406      0    755      0    346      0     18
+
+M3 and M4 lost 10 to 30% of their markers and M2 lost 3%. So the M2 end-of-line markers are not made by
+neighbouring cells' pins. The engine's first pass writes no marker file in a full route, so their places are
+read from the file after the second pass (below).
+
+The setup cost is real. The global route's worst paths are the configuration inputs into `u_control`
+(`cfg_write_data[59]` at -63.9 ps), which carry eight hold buffers each: the input's minimum delay of 0 counts
+from the registers' mean clock arrival, the port flops' clocks arrive later than the mean, and the 18 ps route
+margin calls for about 70 ps of delay at the fast corner, which is about 240 ps at the slow one. The padded
+placement's longer wires took the last 50 ps of setup from these paths. The hold census of the same engine
+(record "Engine hold buffers by cause") counts 1,119 hold buffers on port paths and proposes no change for them.
+
+The top
+-------
+
+Build trial-l: the top with the flow of commit c672060 (padding, and a placement that held only the ingress
+skid's cells at the ingress pins, leaving the hub, the merger and the register block to the placer), against
+the engine views of engine-af0, on seven threads pinned to cores 8 to 14. trial-k is the same top without
+padding, with the hub, merger and register block held in boxes in the strip's lower 290 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - trial-k (abutted, boxes)
+     - trial-l (padded, placed freely)
+   * - detailed placement, setup (ideal clocks)
+     - -744.2 ps
+     - -434.9 ps
+   * - clock tree, setup / hold
+     - -34.3 ps / after repair
+     - -332.8 / +1.4 ps
+   * - global route
+     - -25.4 / -26.7 ps, verdict PASS
+     - stopped in its repair (GRT-0229); again without repair: -347.6 / -158.4 ps, overflow 41, verdict FAIL
+   * - first pass
+     - 2 h 28 min, 35,822 markers
+     - (running)
+
+Placed freely, the merger's per-engine record buffers moved out along the south strip toward their engines
+(the merger's registers from x 7.8 to 537.3 um, against 1.9 to 60.7 um in trial-k), and the round-robin select
+into the merger's output register missed setup by 395 ps after the tree, which repair took only to 230 ps. The
+global route's repair then stopped the stage:
+
+::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (79, 391) usage=65535 limit=3400
+    Error: global_route.tcl, 66 GRT-0229
+
+This is the error that the route settings' comment records from an earlier spine. For the marker question
+alone, the global route was run again without its repair (`CLUSTER_ROUTE_REPAIR=0`, 04:38 to 04:44), and the
+first pass went on from it. Its timing is not a candidate. The placement script now holds the merger and the
+register block in the strip below the ingress band again, and leaves only the hub free; that version has not
+been run.
