@@ -1,10 +1,9 @@
-# Scan chains by placement
-# The scan flops are split into equal chains, west to east. Each chain runs
-# down the outer half of its strip and back up the inner half, in bands that
-# are walked alternately east and west, so that it starts and ends near the
-# north edge where the scan pins are. SDFH has only QN, so every stage
-# inverts: the data on scan_out is the shifted pattern, inverted once per
-# flop it passed.
+# Scan chains by clock gate and placement
+# The scan flops are split into equal chains, west to east. Within a chain
+# the flops of one clock net are stitched together, group after group, and
+# each group is walked in bands alternately east and west. SDFH has only QN,
+# so every stage inverts: the data on scan_out is the shifted pattern,
+# inverted once per flop it passed.
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
@@ -79,6 +78,51 @@ proc by_x {flops} {
   return [lmap pair [lsort -integer -index 0 $pairs] {lindex $pair 1}]
 }
 
+# Flops grouped by the net at their clock pin (the clock itself or one clock
+# gate's output), nearest group first, each walked from the side nearer the
+# last flop. A link between two groups crosses branches of the tree that are
+# balanced only coarsely, and most such links took hold buffers when the
+# chains followed placement alone.
+proc by_clock {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $flop
+  }
+  set left {}
+  dict for {name members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [center $flop] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend left [list $members [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+
+  lassign [center [lindex $flops 0]] point_x point_y
+  set order {}
+  while {$left ne {}} {
+    set best 0
+    set best_distance {}
+    for {set index 0} {$index < [llength $left]} {incr index} {
+      lassign [lindex $left $index] members x y
+      set distance [expr {abs($x - $point_x) + abs($y - $point_y)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $left $best] members x y
+    set members [walk $members [expr {$point_y > $y}]]
+    lappend order {*}$members
+    lassign [center [lindex $members end]] point_x point_y
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -106,6 +150,7 @@ for {set chain 0} {$chain < $count} {incr chain} {
   } else {
     set order [concat [walk $east 1] [walk $west 0]]
   }
+  set order [by_clock $order]
 
   # No chain ends on a synchronizer's first stage: move such a flop back
   # past the last one that may end the chain.
