@@ -570,3 +570,103 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 3,474 after pass 2
      - 120.96 x 211.68
      - engine-rebuild.rst
+   * - 2026-12-26 03:38
+     - engine
+     - detailed placement, cells padded (engine-p1)
+     - -87.5
+     - -1.16
+     - not run
+     - not run
+     - not run
+     - 120.96 x 211.68
+     - pin-access.rst
+   * - 2026-12-26 03:40
+     - engine
+     - tile density of engine-af0's placement and global route, our density check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 120.96 x 211.68
+     - tile-density.rst
+   * - 2026-12-26 03:42
+     - engine
+     - clock tree, cells padded (engine-p1)
+     - +13.2
+     - 0
+     - +6.5
+     - 
+     - 
+     - 120.96 x 211.68
+     - pin-access.rst
+   * - 2026-12-26 04:16
+     - engine
+     - global route with repair, cells padded (engine-p1)
+     - -63.9
+     - -3.31
+     - +3.2
+     - 0
+     - 
+     - 120.96 x 211.68
+     - pin-access.rst
+   * - 2026-12-26 04:24
+     - engine
+     - hold-buffer census of engine-b2's clock tree and global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 120.96 x 211.68
+     - engine-hold.rst
+   * - 2026-12-26 04:10
+     - top
+     - clock tree, cells padded, hub, merger and register block placed freely (trial-l)
+     - -332.8
+     - -40.2
+     - +1.4
+     - 
+     - 
+     - 704.70 x 469.80
+     - pin-access.rst
+   * - 2026-12-26 04:37
+     - top
+     - global route with repair (trial-l), stopped by GRT-0229 in the repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 704.70 x 469.80
+     - pin-access.rst
+   * - 2026-12-26 04:44
+     - top
+     - global route without repair (trial-l), for the first pass only
+     - -347.6
+     - -49.5
+     - -158.4
+     - 41
+     - 
+     - 704.70 x 469.80
+     - pin-access.rst
+   * - 2026-12-26 04:51
+     - engine
+     - detailed route, first pass, cells padded (engine-p1)
+     - 
+     - 
+     - 
+     - 
+     - 15,842 after pass 1 (34 min)
+     - 120.96 x 211.68
+     - pin-access.rst
+   * - 2026-12-26 05:04
+     - engine
+     - clock tree with scan chains stitched by clock net, one thread (engine-s1)
+     - +13.2
+     - 0
+     - +5.8
+     - 
+     - 
+     - 120.96 x 211.68
+     - engine-scan-order.rst

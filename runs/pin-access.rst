@@ -155,3 +155,39 @@ alone, the global route was run again without its repair (`CLUSTER_ROUTE_REPAIR=
 first pass went on from it. Its timing is not a candidate. The placement script now holds the merger and the
 register block in the strip below the ingress band again, and leaves only the hub free; that version has not
 been run.
+
+Where the engine's slow passes leave their markers
+---------------------------------------------------
+
+The engine's second pass took 57 min 40 s and left 2,495 markers (engine-b2: 65 min 34 s, 3,474). Its marker
+file (`5_2_route_drc.rpt-1.rpt`, `make engine-drc-census ENGINE_DRC=...`) puts them here:
+
+::
+
+    Lef58EolKeepOut on M2        840   33.7%        x 60-80, y 40-60       255   10.2%
+    Metal Spacing on M3          479   19.2%        x 60-80, y 60-80       186    7.5%
+    Lef58SpacingEndOfLine on M2  167    6.7%        x 40-60, y 40-60       162    6.5%
+    Lef58EolKeepOut on M3        148    5.9%        x 0-20, y 200-220      105    4.2%
+    Recheck on M2                142    5.7%        x 60-80, y 20-40        89    3.6%
+
+    source objects: signal nets only 1,974 (79.1%), a signal net and a supply net 490 (19.6%)
+
+Only 88 of the 2,495 lie within 2.5 um of a memory (65 within 1 um), so the markers that the slow passes work
+on are not at the memories' pins, and the macro grids' missing halo (commit c458cdf), which puts core straps
+beside those pins, is not their cause. A quarter of them sit in one 40 x 40 um region of the central column
+(x 40 to 80, y 40 to 80 um), and a line of them follows one M5 strap pair at x = 68 um, where a fifth of all
+markers involve a supply net: the pairs' via stacks to the rails (a landing pad on M3 at every row) take M2 and
+M3 tracks. The region holds 3,100 cells, 2,154 of them unnamed logic of the two read ports' compare and
+crossbar, 157 port registers, 260 hold and 184 placement buffers (`engine-p1/5_1_grt.odb`, cell centres in
+x 50 to 78, y 40 to 75 um). That is the step loop's crossbar, the engine's densest wiring, and the engine's
+global placement is timing-driven but not routability-driven.
+
+.. image:: engine-markers-pass2.png
+
+The region at x 40 to 90, y 30 to 90 um:
+
+.. image:: engine-markers-loop.png
+
+The next engine trial therefore spreads the crossbar by routability-driven placement, with the scan chains
+stitched by clock net (record "Engine scan chains by clock gate"), which removes about 4,000 hold buffers from
+the same rows.
