@@ -136,9 +136,9 @@ padding, with the hub, merger and register block held in boxes in the strip's lo
    * - global route
      - -25.4 / -26.7 ps, verdict PASS
      - stopped in its repair (GRT-0229); again without repair: -347.6 / -158.4 ps, overflow 41, verdict FAIL
-   * - first pass
-     - 2 h 28 min, 35,822 markers
-     - (running)
+   * - first pass (seven threads)
+     - 2 h 28 min (15 h 51 min of CPU), 35,822 markers
+     - 1 h 31 min (10 h 06 min of CPU), 21,692 markers
 
 Placed freely, the merger's per-engine record buffers moved out along the south strip toward their engines
 (the merger's registers from x 7.8 to 537.3 um, against 1.9 to 60.7 um in trial-k), and the round-robin select
@@ -191,3 +191,90 @@ The region at x 40 to 90, y 30 to 90 um:
 The next engine trial therefore spreads the crossbar by routability-driven placement, with the scan chains
 stitched by clock net (record "Engine scan chains by clock gate"), which removes about 4,000 hold buffers from
 the same rows.
+
+The top's first pass
+--------------------
+
+The first pass on trial-l's global route (without repair) ran from 04:44 to 06:18 on seven threads, with the
+engine's route on the other eight (peak 26.2 GB, beside the engine's 19.9 GB). It left 39% fewer markers than
+trial-k's in 62% of the time, and its slow stretches shrank alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workers done
+     - trial-k elapsed, markers
+     - trial-l elapsed, markers
+   * - 10%
+     - 0:09:54, 10,044
+     - 0:08:31, 5,262
+   * - 30%
+     - 0:40:37, 10,684
+     - 0:20:42, 6,173
+   * - 50%
+     - 0:45:22, 20,992
+     - 0:29:22, 10,914
+   * - 70%
+     - 1:34:27, 26,517
+     - 0:57:13, 13,502
+   * - 90%
+     - 2:27:07, 31,771
+     - 1:28:59, 15,921
+   * - 100%
+     - 2:28:32, 35,822 after the pass's check
+     - 1:31:34, 21,692 after the pass's check
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    380      0    324      0     31      0      3      0
+    EOL                  0   1051      0    183      0    235      0     12      0      5      0      0
+    Metal Spacing      118    560      0    917      0    939      0     88      0     12      0      0
+    Recheck              9   2532      0   2017      0    824      0    203      0    120      0     49
+    Short                0   2140     62    451     12    828     31    103      8    111      3      1
+    eolKeepOut           0   5397      0    715      0   1101      0     99      0     18      0      0
+
+Against trial-k, M2 fell from 13,912 to 11,680, M3 from 7,605 to 4,283 and M4 from 9,852 to 3,927. This time
+the marker file was written (`5_2_first_drc.rpt`) and read (`make cluster-drc-census`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - markers
+     - share
+   * - west strip (x below 70 um)
+     - 11,926
+     - 55.0%
+   * - spine east of the strip (y 215 to 240 um)
+     - 7,372
+     - 34.0%
+   * - south strip
+     - 2,314
+     - 10.7%
+   * - elsewhere (channels, the pocket, over the engines)
+     - 80
+     - 0.4%
+
+In the strip the markers spread evenly over its width (1,191 to 2,081 in each 10 um column, none crowded at the
+west edge's ports) and gather in its middle height, y 200 to 320 um, where the hub now stands, level with and
+just above the spine. The fullest 20 um regions are in the spine, x 120 to 240 um (1,523 at x 160 to 180 um), and
+in the strip at y 240 to 300 um (about 500 each). Only 6% of the markers involve a supply net, so the strip's
+M2 to M5 via stacks are not the main cause there, and the west edge's M4 ports are not either. The densest 20 um
+tile of trial-l's global route holds 50.8% of its free rows in cells (x 0 to 20, y 240 to 260 um; our density
+check, record "Tile density ceiling from the engine"), against the engine's 84.3% that routed cleanly. What the top's wiring in
+these regions has that the engine's lacks is the global route's layer adjustment: the engine's router leaves a
+quarter of every layer's tracks unused (0.25), the top's 15% on M2 and M3 and 5% above, set so that the spine's
+global route fits. The global route then packs wires that the detailed router cannot realize; shorts (3,634) and
+rechecks (5,754) are where it failed to. The spine east of the strip, with about a fifth of the strip's area,
+holds as many shorts as the strip (1,601 against 1,572) and 2,072 of the rechecks.
+
+.. image:: cluster-markers-first.png
+
+The strip and the spine's west half (x 0 to 280, y 120 to 340 um):
+
+.. image:: cluster-markers-west.png
+
+Next changes, in order: the merger and register block held in the strip again (done in the placement script,
+not yet run), the spine's and the strip's layer adjustment raised toward the engine's with the spine's demand
+lowered to fit, and the pocket's lesson applied to the spine west of column 1, where most of its markers lie.

@@ -9,20 +9,16 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 ![the top's second spine stage in its pocket between engine columns 1 and 2, from the global route of 2026-12-25 17:59 (trial-j): engines in grey with their M6 straps, the stage's flops in green north and south of the spine, buffers in orange, the pocket's M5 straps in red](runs/cluster-pocket.png)
 
 The design is **not signed off**. The engine's whole sign-off run of 2026-12-25 04:28 ended in SIGNOFF PASS
-(runs/engine-routed.rst), but the engine's RTL has changed since (commit af0abf1). The engine of af0abf1, built
-in a build of its own, failed three sign-off checks on 2026-12-25 (runs/engine-rebuild.rst): the scan enable's
-slew, a bench run reading unwritten table entries at gate level, and a static drop of 0.607% and 0.665% against
-0.6%. The bench now loads every entry that it reads back (gate-level runs pass, 24 of 24), the route and ECO
-stages repair the scan enable's slew while it is free, and the drop's cause, rail ends beside the SRAMs fed from
-one side, has a strap pair of its own in the grid (runs/power-basis.rst); the engine rebuilt with these changes
-(engine-b2) passed its global route and two detailed-route passes, as slow as before (45 and 66 minutes), and
-was stopped in its third for the session's end, so these fixes are not yet shown at sign-off. Power and drop now rest on the specified memory
-power alone (35.50 mW an engine, an estimate; 74.7 mW when the kit's Liberty power of the memories was counted
-as well). The top's first detailed-route pass on the whole machine left 47,396 markers in 1 hour 24 minutes,
-from the router's tiles nearest the west strip, whose logic the placer had packed into its west half
-(runs/cluster-detail-route.rst). Spread at a density of 0.40, the placement's first pass left 35,822 markers, a
-quarter fewer, from the same tiles; the placement script holds all of the strip's logic in its lower 290 um, which
-is the next change. Neither level has a sign-off run of the current design.
+(runs/engine-routed.rst), but the engine's RTL has changed since (commit af0abf1), and the engine of af0abf1 has
+not yet passed a sign-off run: its last one failed three checks whose fixes are in the flow (runs/engine-rebuild.rst).
+Both levels now pad every cell by a site on each side in placement, and their first detailed-route passes are
+judged on a stage of their own that writes the pass's markers (runs/pin-access.rst). With padding the engine's
+first pass took 34 minutes and left 15,842 markers (45 minutes and 16,915 abutted), and the top's took 1 hour
+31 minutes on seven threads and left 21,692 (2 hours 28 minutes and 35,822), 55% of them in the west strip and
+34% in the spine just east of it, at tile densities that the engine routes cleanly. The engine's slow later
+passes work on markers in the read ports' crossbar, not at the memories' pins. The engine's scan chains are now
+stitched by clock net, which took its clock tree's hold buffers from 5,981 to 1,806 (runs/engine-scan-order.rst).
+Neither level has a sign-off run of the current design.
 
 ## Targets and results
 
@@ -34,7 +30,7 @@ is the next change. Neither level has a sign-off run of the current design.
 | engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +2.9 ps at SS, hold +7.9 ps | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
 | top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | after the global route of the placement spread at 0.40 setup -25.4 ps (5 endpoints, `steer_read` into the hub), hold -26.7 ps (`m_axis_tready` into the merger's output registers); before it (trial-j) -45.8 ps and -33.7 ps; no ECO or extracted figure yet | top global routes of 2026-12-25 23:58 (trial-k) and 17:59 (trial-j), against the signed-off engine's views |
 | top core-clock flops, spread at SS | at most 60 ps | 50.0 ps (1,052.2 to 1,102.2 ps) after the balance, 178.3 ps from the tree command alone | top clock tree of 2026-12-25 17:23 (trial-j) |
-| top tile density after repair | at most 70% of a 20 um tile | 64.7% (x 140 to 160, y 220 to 240 um, the spine) after the global route, 63.9% after the tree | scripts/check/density.tcl on the top's databases of 2026-12-25 17:23 and 17:59 (trial-j) |
+| tile density after repair (our own ceiling, from the engine's cleanly routed tiles) | at most 85% of a 20 um tile's free rows | engine 84.3% (engine-af0, routed without a marker); top 51.4% (trial-k) and 50.8% (trial-l, padded, no repair) after the global route | scripts/check/density.tcl on the databases of 2026-12-25 16:28 (engine-af0), 23:58 (trial-k) and 2026-12-26 04:44 (trial-l), runs/tile-density.rst |
 | engine utilization | 53% | 53.6% in the final database (fill left out) | `make check-floorplan-engine` on the final database of 2026-12-25 03:54 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
@@ -83,6 +79,13 @@ Closed so far:
 - `make signoff` builds the levels side by side on 8 and 7 threads, the top on the engine's early views
   (whose abstract equals the final one), with each level's global-route verdict in its summary and every
   stage's times in the build's times.txt.
+- The detailed router's first pass as a stage of its own (`make engine-route-first`, `cluster-route-first`)
+  whose markers are counted by type, layer and 20 um region and drawn over the layout, and every cell padded
+  by a site on each side at both levels (runs/pin-access.rst).
+- The engine's hold buffers counted by cause (runs/engine-hold.rst), and its scan chains stitched by clock net,
+  which removes most of the clock tree's share (runs/engine-scan-order.rst).
+- The power grid's straps per layer at both levels, generated from the grid databases, with their derivation
+  (doc/power_grid.rst).
 - `make handoff`, which writes and reads back the views of a level from its final database; it has run on
   the signed-off engine (doc/integration.rst).
 - Our own checks beside sign-off (`make checks`, `make checks-faults`): scan shift through every chain, the
@@ -92,19 +95,20 @@ Closed so far:
 
 Open (each miss is listed in signoff/pending with its figure):
 
-- No engine of af0abf1 is signed off. The one built on 2026-12-25 failed electrical, gatesim and ir; the bench
-  fault is fixed (gate-level runs pass on that engine's netlists), and the scan enable's slew and the drop at row
-  ends have fixes in the flow that the rebuilt engine (engine-b2) has not yet shown at sign-off (engine/rebuild,
-  engine/scan_enable_slew, engine/ir).
-- The top has no finished detailed route. Its first pass on the whole machine left 47,396 markers from the west
-  strip's crowded tiles; with the placement spread at 0.40 it left 35,822; the strip's logic is still held in its
-  lower 290 um.
-  Its ECO, GDS, drop (the pocket's included) and whole sign-off run are not reached (top/route, top/setup,
-  top/hold, top/signoff).
+- No engine of af0abf1 is signed off. The fixes of its last sign-off run's three failures (the scan enable's
+  slew, a bench fault, the drop at row ends) are in the flow; the padded rebuild (engine-p1) passed its global
+  route with setup at -63.9 ps on port paths loaded with hold buffers and is being routed (engine/rebuild,
+  engine/scan_enable_slew, engine/ir). Its route database carries about a fifth of its cells as hold buffers
+  (engine/hold_buffers), and its route's slow passes sit in the crossbar (engine/route_markers).
+- The top has no finished detailed route. Its padded first pass left 21,692 markers in the west strip and the
+  spine, where the global route's layer adjustment is far below the engine's (top/route). Its placement with
+  the merger held in the strip again has not run, its global route's repair stopped on GRT-0229 once the merger
+  was placed freely, and its ECO, GDS, drop (the pocket's included) and whole sign-off run are not reached
+  (top/setup, top/hold, top/signoff).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
-- `make signoff` has not run from a clean checkout to the end; the engine's detailed route alone takes about
-  3 hours on eight threads, which sets the run's length beyond six hours (flow/make_signoff).
+- `make signoff` has not run from a clean checkout to the end; the two detailed routes set its length
+  (flow/make_signoff).
 
 ## Building and testing
 
@@ -161,7 +165,8 @@ Other targets:
 | `make cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-eco`, `cluster-reroute`, `cluster-final`, `cluster-gds` | the top up to each stage, build/rex_cluster/STAGE.odb |
 | `make macro-libs` | the memories' Liberty less its internal and leakage power, in build/macro_libs, which sign-off reads |
 | `make engine-ir-estimate` | our own static drop estimate on the placed engine, to compare grids before the route |
-| `make cluster-drc-census CL=... DRC=...` | the detailed router's markers by type, layer, 20 um region and source, and a picture of them |
+| `make engine-route-first`, `make cluster-route-first` | the detailed router's first pass alone, build/.../5_2_first.odb and its markers 5_2_first_drc.rpt, on which placement trials are judged |
+| `make engine-drc-census`, `make cluster-drc-census CL=... DRC=...` | the detailed router's markers by type, layer, 20 um region and source, and a picture of them |
 | `make checks` | our own checks, reports in build/checks |
 | `bash tb/run_bench.sh` | every bench run, as sign-off runs them |
 
@@ -180,6 +185,8 @@ that CI needs.
 | doc/specification.rst | the specification: design, floorplan, clocking, derivations of sizes and margins |
 | doc/interface.rst | ports, registers, match records and reset behaviour of both levels |
 | doc/design_review.rst | the review findings, their fixes and the runs that cover them |
+| doc/power_grid.rst | the power grid's straps per layer at both levels, generated by flow/handoff/straps.tcl, with their derivation |
+| doc/integration.rst | integration notes: pins, clocks, resets, scan, bumps, current per rail, views and what is not signed off |
 | rtl/ | SystemVerilog: rex_pkg, wrappers (rtl/lib), the engine (rtl/engine) and the top (rtl/top) |
 | model/ | the reference model |
 | tb/ | the top-level testbench and our own models of the kit macros (tb/macros) |
