@@ -80,6 +80,15 @@ cores).
    * - first pass
      - 45 min 15 s, 16,915 markers
      - 34 min 28 s, 15,842 markers
+   * - second pass
+     - 65 min 34 s, 3,474 markers
+     - 57 min 40 s, 2,495 markers
+   * - later passes
+     - stopped in the third (engine-af0, the same engine with the older grid: 46, 26 and 5 minutes, to 0)
+     - 37 min 45 s (1,928), 22 min 47 s (40), then four of under 2 minutes each (5, 4, 4, 0)
+   * - whole detailed route
+     - about 3 h 15 min (engine-af0)
+     - 2 h 35 min 46 s (19 h 25 min of CPU), no violation left
 
 The padding took the first pass's time down by a quarter and its markers by 6%. By type and layer (the router's
 table, DRT-0199), the markers that padding should have removed, end-of-line keep-out on M2, did not move:

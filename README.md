@@ -136,7 +136,9 @@ global route of the top; the top's function run (mutants and coverage) took 1,27
 passed 22 of 22 steps in 28 minutes 55 seconds on a clean clone at commit 055585f (2026-12-25 19:03), beside the
 engine's detailed route on eight threads: the top's function run took 1,731 s and the bench step 1,688 s.
 With the two memory-Liberty steps added, CI passed 24 of 24 steps in 18 minutes 43 seconds on a clean clone at
-commit e139820 (2026-12-26 02:41), alone on the machine.
+commit e139820 (2026-12-26 02:41), alone on the machine. With padded placement, CI passed 24 of 24 steps in 38
+minutes on a clean clone at commit 275506c with an empty HOME (2026-12-26 06:24 to 07:02), pinned to seven cores
+beside the engine's detailed route on the other eight.
 
 The whole sign-off, outside CI, is
 
