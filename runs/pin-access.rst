@@ -284,6 +284,50 @@ The strip and the spine's west half (x 0 to 280, y 120 to 340 um):
 
 .. image:: cluster-markers-west.png
 
+A ten-pass probe of trial-l's clock-tree database at the engine's adjustment, 0.25 on every layer (`make
+cluster-probe STAGE=4_1_cts CLUSTER_ROUTE_ADJUSTMENT=0.25`, one thread, 06:29 to 07:24), was still removing
+overflow after 55 minutes, nine rounds into its extra iterations, and had given up the non-default rule of eight
+clock nets (seven of them the register block's counter clocks, GRT-0273); it was stopped there without its
+report. So the top's demand does not fit the engine's adjustment as placed, and the adjustment cannot simply be
+raised.
+
 Next changes, in order: the merger and register block held in the strip again (done in the placement script,
 not yet run), the spine's and the strip's layer adjustment raised toward the engine's with the spine's demand
 lowered to fit, and the pocket's lesson applied to the spine west of column 1, where most of its markers lie.
+
+The padded engine to sign-off
+-----------------------------
+
+engine-p1 went on from its route, in a worktree at commit 3962b22 (the engine's flow of c672060) on cores 0 to
+7: the ECO (06:53 to 07:21) started from setup -66.5 ps and hold +2.0 ps on its extraction, resized 454 cells
+(251 of them to a faster threshold), added 16 slew and 78 hold buffers, changed 345 cells and rerouted 518 nets
+with no violation left; then the reroute (11 min), the power ECO, the final database, GDS and views (07:40).
+From floorplan to views the chain took 4 hours 8 minutes, 2 hours 36 minutes of it in the detailed route.
+Its whole sign-off run (`signoff run signoff/rex_engine.toml -j 8`, 07:40 to 08:15, cores 0 to 7) ended:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 4 pins over; worst _44549_/B 0.3599 ns (at most 0.32), _44480_/B2 0.3367 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.045108 ns (at least 0), in_data[55] to u_writer.entry_q[347]$_DFF_P_/D; 57 of 15047 endpoints miss, by 0.5656 ns in all
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  record       15 of 20 items passed
+    SIGNOFF FAIL rex_engine (not signed off): 25 passed; failed: slack, electrical, record
+
+Three of the four failures of the last sign-off run are gone: the scan enable's pins are no longer over the slew
+limit, the bench passes at gate level, and the static drop is 0.417% (2.92 mV) against 0.6%, with the row-end
+strap pairs. Hold is +7.3 ps at FF, power 35.52 mW on the specified memory basis (an estimate), mutants 86.7% and
+95% in control. The record check fails because this run's figures were not written to runs/signoff.csv, which
+holds the engine signed off at 0bb93b5; a passing run would record them.
+
+The setup miss is the port paths of the global route again. `in_data[55]` fans out to entries of the write
+buffer whose clocks arrive from 233 ps (this one, 52 ps before the registers' mean of 285.5 ps, from which the
+input delay counts) to later ones, for which the route stage's hold repair put five buffers on the shared input
+wire. The ECO met setup on its own extraction (+0.1 ps), but its hold pass, which may break setup, and the
+reroute of 518 nets left 57 endpoints over. The four slew misses are x1 gates (AND3x1, OR3x1) whose nets the
+reroute lengthened. Neither is caught because the flow's last repair comes before the reroute. The port
+flops' clock spread, against a minimum input delay of 0 from the mean, is the cause to remove: the hold
+buffers that it calls for sit on inputs that also have to meet 0.70 ns of external delay.

@@ -10,7 +10,9 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 
 The design is **not signed off**. The engine's whole sign-off run of 2026-12-25 04:28 ended in SIGNOFF PASS
 (runs/engine-routed.rst), but the engine's RTL has changed since (commit af0abf1), and the engine of af0abf1 has
-not yet passed a sign-off run: its last one failed three checks whose fixes are in the flow (runs/engine-rebuild.rst).
+not yet passed a sign-off run. Its padded rebuild's run of 2026-12-26 07:40 passed 25 checks, the scan enable's
+slew, the gate-level bench and the static drop (0.417%) among them, and failed setup by 45.1 ps on input ports
+whose wires carry hold buffers, and slew on four pins after the ECO's reroute (runs/pin-access.rst).
 Both levels now pad every cell by a site on each side in placement, and their first detailed-route passes are
 judged on a stage of their own that writes the pass's markers (runs/pin-access.rst). With padding the engine's
 first pass took 34 minutes and left 15,842 markers (45 minutes and 16,915 abutted), and the top's took 1 hour
@@ -27,7 +29,7 @@ Neither level has a sign-off run of the current design.
 | engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 39,089 at synthesis (RTL of af0abf1); the signed-off engine had 38,554 at synthesis and 47,354 in its final database, fill left out | engine synthesis of 2026-12-25 12:10; final database of 03:54, runs/engine-routed.rst |
 | top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 46,840 after the clock tree, 47,457 after the global route | top synthesis of 2026-12-25 16:29, clock tree of 17:23 and global route of 17:59 (trial-j), runs/cluster-pocket.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
-| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +2.9 ps at SS, hold +7.9 ps | engine sign-off run of 2026-12-25 04:28, commit 0bb93b5 |
+| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | engine of af0abf1, padded (engine-p1): setup -45.1 ps at SS on 57 input-port endpoints, hold +7.3 ps; the engine of 0bb93b5: setup +2.9 ps, hold +7.9 ps | sign-off runs of 2026-12-26 07:40 (engine-p1, commit c672060's flow, SIGNOFF FAIL) and 2026-12-25 04:28 (commit 0bb93b5, SIGNOFF PASS) |
 | top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | after the global route of the placement spread at 0.40 setup -25.4 ps (5 endpoints, `steer_read` into the hub), hold -26.7 ps (`m_axis_tready` into the merger's output registers); before it (trial-j) -45.8 ps and -33.7 ps; no ECO or extracted figure yet | top global routes of 2026-12-25 23:58 (trial-k) and 17:59 (trial-j), against the signed-off engine's views |
 | top core-clock flops, spread at SS | at most 60 ps | 50.0 ps (1,052.2 to 1,102.2 ps) after the balance, 178.3 ps from the tree command alone | top clock tree of 2026-12-25 17:23 (trial-j) |
 | tile density after repair (our own ceiling, from the engine's cleanly routed tiles) | at most 85% of a 20 um tile's free rows | engine 84.3% (engine-af0, routed without a marker); top 51.4% (trial-k) and 50.8% (trial-l, padded, no repair) after the global route | scripts/check/density.tcl on the databases of 2026-12-25 16:28 (engine-af0), 23:58 (trial-k) and 2026-12-26 04:44 (trial-l), runs/tile-density.rst |
@@ -41,8 +43,8 @@ Neither level has a sign-off run of the current design.
 | bench runs | all pass | 12 of 12 pass, 65 s | `tb/run_bench.sh` at commit af0abf1 |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | CI on a clean clone at commit 5056e94 (RTL of af0abf1), 2026-12-25 12:15 |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine of af0abf1: 0.607% VDD (4.25 mV), 0.665% VSS (4.66 mV) at the workload's power, at row ends beside the map tables fed from one side, on either memory power basis; the grid now has a strap pair at such row ends (our own estimate before the route: 31% and 40% lower), not yet run at sign-off; the signed-off engine of 0bb93b5 read 0.553% and 0.529%; top not run | engine power and drop runs of 2026-12-25 20:33 and 21:37 (engine-af0), runs/power-basis.rst |
-| peak-workload power | recorded | engine 35.50 mW (estimate): 26.00 mW in its twelve memories at the specified 2.5 mW a bank and 1.5 mW for each other memory, 9.50 mW of logic and clock; 284.0 mW for the eight engines; once for comparison, 74.7 mW when the kit's Liberty power of the memories was counted as well; the top's own logic not run | engine power run of 2026-12-25 21:37 on the specified basis (engine-af0, commit 0dc01db), runs/power-basis.rst |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine of af0abf1 with the row-end strap pairs: 0.417% (2.92 mV) at the workload's power on the specified memory basis (an estimate), against 0.607% and 0.665% before them; the signed-off engine of 0bb93b5 read 0.553% and 0.529%; top not run | engine-p1's sign-off run of 2026-12-26 07:40; engine-af0's of 2026-12-25 20:33 and 21:37, runs/power-basis.rst |
+| peak-workload power | recorded | engine 35.52 mW (estimate): 26.00 mW in its twelve memories at the specified 2.5 mW a bank and 1.5 mW for each other memory, 9.52 mW of logic and clock; 284.2 mW for the eight engines; the top's own logic not run | engine-p1's sign-off run of 2026-12-26 07:40 (35.50 mW in engine-af0's run of 2026-12-25 21:37, runs/power-basis.rst) |
 
 ## Status
 
@@ -95,11 +97,11 @@ Closed so far:
 
 Open (each miss is listed in signoff/pending with its figure):
 
-- No engine of af0abf1 is signed off. The fixes of its last sign-off run's three failures (the scan enable's
-  slew, a bench fault, the drop at row ends) are in the flow; the padded rebuild (engine-p1) passed its global
-  route with setup at -63.9 ps on port paths loaded with hold buffers and is being routed (engine/rebuild,
-  engine/scan_enable_slew, engine/ir). Its route database carries about a fifth of its cells as hold buffers
-  (engine/hold_buffers), and its route's slow passes sit in the crossbar (engine/route_markers).
+- No engine of af0abf1 is signed off. The padded rebuild (engine-p1) failed setup by 45.1 ps on input ports
+  whose wires carry hold buffers for flops clocked later than the mean, and slew on four pins that the ECO's
+  reroute lengthened (engine/rebuild, engine/setup_ports, engine/slew_after_reroute). Its route database
+  carries about a fifth of its cells as hold buffers (engine/hold_buffers), and its route's slow passes sit in
+  the crossbar (engine/route_markers).
 - The top has no finished detailed route. Its padded first pass left 21,692 markers in the west strip and the
   spine, where the global route's layer adjustment is far below the engine's (top/route). Its placement with
   the merger held in the strip again has not run, its global route's repair stopped on GRT-0229 once the merger
