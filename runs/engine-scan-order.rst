@@ -116,3 +116,51 @@ and sign-off were not run, so the route database's share (the census estimated a
 there instead of 8,601), the route's congestion with the longer scan wire and shift-mode timing are not known.
 No run separates the thread count's share, which would take the old stitch at one thread. The other two
 proposed changes (a scan-link margin of its own at the route, earlier taps for four memories) were not tried.
+
+Through the global route (engine-s2)
+------------------------------------
+
+engine-s2 is the engine of af0abf1 with the flow of commit c3529ad (padded cells and the chains by clock net)
+plus routability-driven global placement (`-routability_driven` on the engine's second global placement, not
+committed), built from its floorplan through make on
+eight threads pinned to seven cores (8 to 14), 07:02 to 08:13, beside engine-p1's sign-off run. Against
+engine-p1 (old stitch, timing-driven placement only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine-p1
+     - engine-s2
+   * - hold buffers, clock tree (10 ps)
+     - 5,981 for 4,386 endpoints
+     - 1,817 for 1,240 endpoints
+   * - hold buffers, global route (18 ps)
+     - 4,419 for 4,575 endpoints
+     - 2,973 for 4,684 endpoints
+   * - cells after the global route, utilization
+     - 51,644, 55.0%
+     - 47,511, 53.8%
+   * - global route, setup / hold
+     - -63.9 / +3.2 ps
+     - -67.6 / +7.3 ps
+   * - global route stage
+     - 34 min
+     - 59 min (on seven cores, beside a sign-off run)
+   * - detailed placement, setup (ideal clocks)
+     - -87.5 ps
+     - -64.3 ps
+   * - first pass
+     - 34 min 28 s (eight cores), 15,842 markers
+     - 39 min 52 s (seven cores), 16,427 markers
+
+The route stage's own repair still finds as many endpoints as before (4,684): at its 18 ps margin even a link
+within one leaf needs a buffer (record "Engine hold buffers by cause"), but it needs fewer buffers for them.
+In all the route database carries 4,790 hold buffers against 10,400, and 4,133 fewer cells. The setup miss
+after the global route is the input-port paths' again (record "Pin access: padded placement and the router's
+first pass", section The padded engine to sign-off).
+
+The routability-driven placement was tried for the crossbar's markers (record "Pin access: padded placement
+and the router's first pass"). Its first pass left as many markers as engine-p1's (16,427 against 15,842; M2
+end-of-line keep-out 5,379 against 5,406, M3 spacing 1,595 against 1,508), so it is not kept in the flow, and the
+crossbar's markers remain open. engine-s2 was stopped after its first pass.

@@ -670,3 +670,73 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-scan-order.rst
+   * - 2026-12-26 06:18
+     - top
+     - detailed route, first pass alone on 7 threads, cells padded (trial-l)
+     - 
+     - 
+     - 
+     - 
+     - 21,692 after pass 1 (1 h 31 min)
+     - 704.70 x 469.80
+     - pin-access.rst
+   * - 2026-12-26 06:53
+     - engine
+     - detailed route, cells padded (engine-p1)
+     - 
+     - 
+     - 
+     - 
+     - 0 after 8 passes (2 h 36 min)
+     - 120.96 x 211.68
+     - pin-access.rst
+   * - 2026-12-26 07:24
+     - top
+     - global-route probe at 0.25 on every layer (trial-l's tree), stopped unfinished after 55 min
+     - 
+     - 
+     - 
+     - not read
+     - 
+     - 704.70 x 469.80
+     - pin-access.rst
+   * - 2026-12-26 07:40
+     - engine
+     - ECO, reroute, final database, GDS and views (engine-p1)
+     - -44.4
+     - -0.53
+     - +7.3
+     - 
+     - 0
+     - 120.96 x 211.68
+     - pin-access.rst
+   * - 2026-12-26 08:15
+     - engine
+     - whole sign-off run (engine-p1), SIGNOFF FAIL: slack, electrical, record; sign-off
+     - -45.1
+     - -0.57
+     - +7.3
+     - 
+     - 0
+     - 120.96 x 211.68
+     - pin-access.rst
+   * - 2026-12-26 08:13
+     - engine
+     - global route, chains by clock net and routability-driven placement (engine-s2)
+     - -67.6
+     - -3.99
+     - +7.3
+     - 0
+     - 
+     - 120.96 x 211.68
+     - engine-scan-order.rst
+   * - 2026-12-26 08:54
+     - engine
+     - detailed route, first pass alone (engine-s2)
+     - 
+     - 
+     - 
+     - 
+     - 16,427 after pass 1 (40 min on 7 cores)
+     - 120.96 x 211.68
+     - engine-scan-order.rst

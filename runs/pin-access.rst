@@ -197,9 +197,10 @@ The region at x 40 to 90, y 30 to 90 um:
 
 .. image:: engine-markers-loop.png
 
-The next engine trial therefore spreads the crossbar by routability-driven placement, with the scan chains
-stitched by clock net (record "Engine scan chains by clock gate"), which removes about 4,000 hold buffers from
-the same rows.
+The next engine trial (engine-s2, record "Engine scan chains by clock gate") spread the crossbar by
+routability-driven placement, with the scan chains stitched by clock net, which removed about 5,600 hold
+buffers. Its first pass left as many markers as this one (16,427), so routability-driven placement is not the
+remedy and was not kept.
 
 The top's first pass
 --------------------
