@@ -140,7 +140,8 @@ engine's detailed route on eight threads: the top's function run took 1,731 s an
 With the two memory-Liberty steps added, CI passed 24 of 24 steps in 18 minutes 43 seconds on a clean clone at
 commit e139820 (2026-12-26 02:41), alone on the machine. With padded placement, CI passed 24 of 24 steps in 38
 minutes on a clean clone at commit 275506c with an empty HOME (2026-12-26 06:24 to 07:02), pinned to seven cores
-beside the engine's detailed route on the other eight.
+beside the engine's detailed route on the other eight, and again at commit 70a6c51, 24 of 24 in 20 minutes
+(2026-12-26 08:57 to 09:17), alone on the machine.
 
 The whole sign-off, outside CI, is
 
