@@ -137,26 +137,35 @@ $(eval $(call engine_stage,5_1_grt,$(E)/4_1_cts.odb,flow/common/global_route.tcl
 $(eval $(call engine_stage,5_2_route,$(E)/5_1_grt.odb,flow/common/detail_route.tcl,ENGINE_ROUTE_))
 # The first pass alone, on which a placement or grid trial is judged
 $(eval $(call engine_stage,5_2_first,$(E)/5_1_grt.odb,flow/common/detail_route.tcl,ENGINE_ROUTE_,,ROUTE_FIRST_PASS=1))
-$(eval $(call engine_stage,5_3_eco,$(E)/5_2_route.odb,flow/common/eco.tcl,ENGINE_ECO_ ENGINE_ROUTE_ ENGINE_SCAN_,flow/common/extract.tcl flow/common/route_retry.tcl))
+ENGINE_FILES_ECO := flow/common/extract.tcl flow/common/cut_resistance.tcl flow/common/route_retry.tcl \
+  flow/common/unbuffer.tcl
+$(eval $(call engine_stage,5_3_eco,$(E)/5_2_route.odb,flow/common/eco.tcl,ENGINE_ECO_ ENGINE_ROUTE_ ENGINE_SCAN_,$(ENGINE_FILES_ECO)))
 $(eval $(call engine_stage,5_4_reroute,$(E)/5_3_eco.odb,flow/common/route_again.tcl,ENGINE_ROUTE_,flow/common/route_retry.tcl))
+# A second ECO round on the first one's rerouted database. The first round
+# repairs on global-route estimates of the nets that it reroutes, and their
+# detailed routes came out longer: engine-p1's first round ended at +0.1 ps
+# on its estimates and at -44.4 ps extracted, with four pins over the slew
+# limit. The second round starts from an extraction of those routes.
+$(eval $(call engine_stage,5_5_eco2,$(E)/5_4_reroute.odb,flow/common/eco.tcl,ENGINE_ECO_ ENGINE_ROUTE_ ENGINE_SCAN_,$(ENGINE_FILES_ECO),ECO_SETUP_MARGIN=$(ENGINE_ECO2_SETUP_MARGIN)))
 # A second strap beside each strap over the dense macros, on the routed
 # database (flow/engine/power_eco.tcl)
-$(eval $(call engine_stage,5_5_power,$(E)/5_4_reroute.odb,flow/engine/power_eco.tcl,ENGINE_PDN_))
-$(eval $(call engine_stage,6_final,$(E)/5_5_power.odb,flow/common/finish.tcl,ENGINE_FINISH_ ENGINE_SCAN_))
+$(eval $(call engine_stage,5_6_power,$(E)/5_5_eco2.odb,flow/engine/power_eco.tcl,ENGINE_PDN_))
+$(eval $(call engine_stage,6_final,$(E)/5_6_power.odb,flow/common/finish.tcl,ENGINE_FINISH_ ENGINE_SCAN_,flow/common/cut_resistance.tcl))
 
 $(E)/6_final.gds: $(E)/6_final.odb flow/common/gds.sh
 	@echo "gds: rex_engine"
 	@$(call logged,$(E)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_engine $(E)/6_final.def $@ $(E)/work/gds "$(KIT_MACRO_LEFS)" "")
 
-.PHONY: engine-cts engine-grt engine-route engine-route-first engine-eco engine-reroute engine-power engine-final engine-gds
+.PHONY: engine-cts engine-grt engine-route engine-route-first engine-eco engine-reroute engine-eco2 engine-power engine-final engine-gds
 engine-cts: $(E)/4_1_cts.odb
 engine-grt: $(E)/5_1_grt.odb
 engine-route: $(E)/5_2_route.odb
 engine-route-first: $(E)/5_2_first.odb
 engine-eco: $(E)/5_3_eco.odb
 engine-reroute: $(E)/5_4_reroute.odb
-engine-power: $(E)/5_5_power.odb
+engine-eco2: $(E)/5_5_eco2.odb
+engine-power: $(E)/5_6_power.odb
 engine-final: $(E)/6_final.odb
 engine-gds: $(E)/6_final.gds
 

@@ -9,7 +9,8 @@ HANDOFF_TAKE := flow/handoff/take.sh
 HANDOFF_CORNERS := slow:SS typical:TT fast:FF
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := $(addprefix flow/handoff/,abstract.tcl extract.tcl grid.tcl layout.tcl liberty.tcl pins.tcl sdc.tcl \
-  gds.sh take.sh) flow/common/open.tcl flow/common/gds.sh flow/engine/views.tcl
+  gds.sh take.sh) flow/common/open.tcl flow/common/gds.sh flow/common/cut_resistance.tcl \
+  flow/engine/views.tcl
 
 # Each level is taken from one stage of its build, the final database unless
 # a stage is named (HANDOFF_STAGE_rex_cluster=4_1_cts).

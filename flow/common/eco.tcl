@@ -1,10 +1,30 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/route_retry.tcl
+source $::env(FLOW_DIR)/common/unbuffer.tcl
 set ::clock_tree_built 1
-open_stage_corners
-pad_cells
 
+# The stage's name, from its database: the first round (5_3_eco) and the
+# second, which starts from the first round's rerouted database
+set stage [file rootname [file tail $::env(OUTPUT)]]
+
+# Both corners, as open_stage_corners reads them, but with the extracted
+# parasitics read between the database and the SDC: the port budgets count
+# from the registers' mean clock arrival, which the SDC measures as it is
+# read. Read before the parasitics, the reference register was chosen on
+# the pins' loads alone, 4.5 ps from sign-off's at the fast corner
+# (engine-p1's routed database).
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  set blocks {}
+  if {[info exists ::env(BLOCK_LIBS_$tag)]} {
+    set blocks $::env(BLOCK_LIBS_$tag)
+  }
+  foreach lib [concat $::env(KIT_LIBS_$tag) $::env(KIT_MACRO_LIBS) $blocks] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(INPUT)
 set block [ord::get_db_block]
 
 # Plain names for the scan port buffers
@@ -28,6 +48,11 @@ exec env SPEF=$spef openroad -no_init -no_splash -threads $::env(KIT_THREADS) -e
   $::env(FLOW_DIR)/common/extract.tcl >@ stdout 2>@ stderr
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+read_constraints $::env(SDC)
+set_wire_parasitics
+set_dont_use $::env(KIT_DONT_USE)
+set_propagated_clock [all_clocks]
+pad_cells
 
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 set start_setup [worst_slack -max]
@@ -53,7 +78,10 @@ proc snapshot {} {
 }
 lassign [snapshot] cells_before nets_before
 
-# Repair
+# Repair. Hold buffers come out before the incremental global route starts,
+# which stops on a net whose wires no longer reach its pins (GRT-0703).
+set unbuffered [remove_unneeded_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
+lassign [retap_setup_endpoints $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)] retapped unloaded
 global_route -start_incremental
 # Sign-off extracts each corner on its own and read slews at the fast corner
 # up to 7 ps over the limit where this session, with one extraction for both
@@ -113,7 +141,17 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "cells added, moved or resized: [llength $changed_cells]; nets rerouted: $rerouted"
+# The resizer's own edits in this session can leave nets without wires too
+# (the second round's resized cells' nets had none left here), and the
+# router routes every such net: count them all.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unrouted
+  }
+}
+puts "cells added, moved or resized: [llength $changed_cells]; wires removed here: $rerouted; nets without wires before the router: $unrouted"
 global_route -end_incremental
 
 # Clock nets drop their double-spacing rule before the router runs again. The
@@ -133,21 +171,25 @@ puts "clock nets without their spacing rule: $relaxed"
 # that the repair never touched, as it did on the engine's first ECO
 # (flow/common/route_retry.tcl).
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-incr rerouted [detailed_route_retrying $::env(REPORT_DIR)/5_3_eco_drc.rpt]
+incr rerouted [detailed_route_retrying $::env(REPORT_DIR)/${stage}_drc.rpt]
 
 global_connect
 
 save_stage
 
 set violations 0
-if {[file exists $::env(REPORT_DIR)/5_3_eco_drc.rpt]} {
-  set file [open $::env(REPORT_DIR)/5_3_eco_drc.rpt]
+if {[file exists $::env(REPORT_DIR)/${stage}_drc.rpt]} {
+  set file [open $::env(REPORT_DIR)/${stage}_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
-stage_report 5_3_eco [list \
+stage_report $stage [list \
   "start setup WNS" [format "%.1f ps" $start_setup] \
   "start hold WNS" [format "%.1f ps" $start_hold] \
+  "hold buffers removed" $unbuffered \
+  "registers moved ahead of hold buffers" $retapped \
+  "hold buffers left without a load, removed" $unloaded \
   "cells changed" [llength $changed_cells] \
-  "nets rerouted" $rerouted \
+  "wires removed" $rerouted \
+  "nets routed again" $unrouted \
   "router violations" $violations]

@@ -14,6 +14,8 @@ set base [file rootname $::env(OUTPUT)]
 write_def $base.def
 write_verilog -remove_cells $::env(FINISH_FILLERS) $base.v
 
+source $::env(FLOW_DIR)/common/cut_resistance.tcl
+set_cut_resistance
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $base.spef
 

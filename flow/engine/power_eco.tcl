@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 read_db $::env(INPUT)
+set stage [file rootname [file tail $::env(OUTPUT)]]
 
 # Power ECO on the routed database: a second M5 strap beside each strap over
 # the macros named in PDN_DENSE_MACROS.
@@ -27,9 +28,9 @@ read_db $::env(INPUT)
 if {![llength $::env(PDN_DENSE_MACROS)]} {
   save_stage
   foreach net {VDD VSS} {
-    check_power_grid -net $net -error_file $::env(REPORT_DIR)/5_5_power_$net.txt
+    check_power_grid -net $net -error_file $::env(REPORT_DIR)/${stage}_$net.txt
   }
-  stage_report 5_5_power [list "dense macros" "none named, database unchanged"]
+  stage_report $stage [list "dense macros" "none named, database unchanged"]
   exit
 }
 
@@ -207,9 +208,9 @@ if {![llength $straps]} {
 
 save_stage
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $::env(REPORT_DIR)/5_5_power_$net.txt
+  check_power_grid -net $net -error_file $::env(REPORT_DIR)/${stage}_$net.txt
 }
-stage_report 5_5_power [list \
+stage_report $stage [list \
   "dense macros" [llength $macros] \
   "straps over them" [llength $straps] \
   "twins added" $added \

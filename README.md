@@ -163,7 +163,7 @@ Other targets:
 | target | result |
 | --- | --- |
 | `make engine-synth`, `make cluster-synth` | synthesized netlists in build/rex_engine and build/rex_cluster/synth |
-| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-reroute`, `engine-power`, `engine-final`, `engine-gds` | the engine up to each stage, build/rex_engine/STAGE.odb |
+| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-reroute`, `engine-eco2`, `engine-power`, `engine-final`, `engine-gds` | the engine up to each stage, build/rex_engine/STAGE.odb |
 | `make engine-views` | the routed engine's abstract LEF and one Liberty view per corner |
 | `make engine-early-views` | the same from the power grid stage (abstract) and the clock tree (timing), for the top's early stages |
 | `make cluster-probe STAGE=3_place` | a global-route probe of at most ten passes on a top database, judged by the route stage's rule |
