@@ -138,7 +138,7 @@ $(eval $(call engine_stage,5_2_route,$(E)/5_1_grt.odb,flow/common/detail_route.t
 # The first pass alone, on which a placement or grid trial is judged
 $(eval $(call engine_stage,5_2_first,$(E)/5_1_grt.odb,flow/common/detail_route.tcl,ENGINE_ROUTE_,,ROUTE_FIRST_PASS=1))
 ENGINE_FILES_ECO := flow/common/extract.tcl flow/common/cut_resistance.tcl flow/common/route_retry.tcl \
-  flow/common/unbuffer.tcl
+  flow/common/unbuffer.tcl flow/common/slew_drivers.tcl
 $(eval $(call engine_stage,5_3_eco,$(E)/5_2_route.odb,flow/common/eco.tcl,ENGINE_ECO_ ENGINE_ROUTE_ ENGINE_SCAN_,$(ENGINE_FILES_ECO)))
 $(eval $(call engine_stage,5_4_reroute,$(E)/5_3_eco.odb,flow/common/route_again.tcl,ENGINE_ROUTE_,flow/common/route_retry.tcl))
 # A second ECO round on the first one's rerouted database. The first round

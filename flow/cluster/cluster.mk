@@ -249,6 +249,8 @@ CLUSTER_ROUTE_OVERFLOW_LIMIT := 0
 CLUSTER_ECO_SETUP_MARGIN := 0
 CLUSTER_ECO_HOLD_MARGIN := 5
 CLUSTER_ECO_SLEW_MARGIN := 10
+# The libraries' max_transition (320 ps), which sign-off's slew check holds
+CLUSTER_ECO_SLEW_LIMIT := 320
 
 # Final database
 CLUSTER_FINISH_FILLERS := $(foreach t,$(KIT_VT_TAGS),FILLERxp5_ASAP7_75t_$(t) FILLER_ASAP7_75t_$(t))
@@ -305,7 +307,7 @@ $(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_ro
 $(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_))
 # The first pass alone, on which a placement trial is judged
 $(eval $(call cluster_late_stage,5_2_first,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_,,ROUTE_FIRST_PASS=1))
-$(eval $(call cluster_final_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl flow/common/cut_resistance.tcl flow/common/route_retry.tcl flow/common/unbuffer.tcl))
+$(eval $(call cluster_final_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl flow/common/cut_resistance.tcl flow/common/route_retry.tcl flow/common/unbuffer.tcl flow/common/slew_drivers.tcl))
 $(eval $(call cluster_final_stage,5_4_reroute,$(CL)/5_3_eco.odb,flow/common/route_again.tcl,CLUSTER_ROUTE_,flow/common/route_retry.tcl))
 # The top is finished from its ECO's second detailed route.
 CLUSTER_FINAL_INPUT ?= $(CL)/5_4_reroute.odb

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/route_retry.tcl
 source $::env(FLOW_DIR)/common/unbuffer.tcl
+source $::env(FLOW_DIR)/common/slew_drivers.tcl
 set ::clock_tree_built 1
 
 # The stage's name, from its database: the first round (5_3_eco) and the
@@ -91,6 +92,7 @@ global_route -start_incremental
 # 0.359 ns (FF) at write-buffer SE pins against the 0.32 ns limit.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+lassign [upsize_slew_drivers $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN)] upsized slew_swapped
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
@@ -186,6 +188,8 @@ if {[file exists $::env(REPORT_DIR)/${stage}_drc.rpt]} {
 stage_report $stage [list \
   "start setup WNS" [format "%.1f ps" $start_setup] \
   "start hold WNS" [format "%.1f ps" $start_hold] \
+  "slew drivers upsized" $upsized \
+  "slew drivers made SLVT" $slew_swapped \
   "hold buffers removed" $unbuffered \
   "registers moved ahead of hold buffers" $retapped \
   "hold buffers left without a load, removed" $unloaded \

@@ -100,6 +100,8 @@ ENGINE_ROUTE_OVERFLOW_LIMIT := 0
 ENGINE_ECO_SETUP_MARGIN := 0
 ENGINE_ECO_HOLD_MARGIN := 12
 ENGINE_ECO_SLEW_MARGIN := 10
+# The libraries' max_transition (320 ps), which sign-off's slew check holds
+ENGINE_ECO_SLEW_LIMIT := 320
 # The second round's setup margin covers the detailed routes of the nets that
 # it reroutes, which it sees only as global-route estimates.
 ENGINE_ECO2_SETUP_MARGIN := 5
