@@ -740,3 +740,93 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 16,427 after pass 1 (40 min on 7 cores)
      - 120.96 x 211.68
      - engine-scan-order.rst
+   * - 2026-12-26 10:53
+     - engine
+     - second ECO round without the new moves, cut resistances set (engine-p1e)
+     - +5.0 (its own view)
+     - 0
+     - +7.3
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-eco-rounds.rst
+   * - 2026-12-26 11:46
+     - top
+     - global route, merger and register block held below the ingress band, hub free, cells padded, engine-p1's views (trial-m)
+     - -98.3
+     - -1.99
+     - -161.7
+     - 0
+     - 
+     - 704.70 x 469.80
+     - pin-access.rst
+   * - 2026-12-26 12:00
+     - engine
+     - second ECO round with 99 hold buffers taken out, power ECO, final database (engine-p1e)
+     - -7.6
+     - -0.01
+     - +10.2
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-eco-rounds.rst
+   * - 2026-12-26 12:35
+     - engine
+     - whole sign-off run (engine-p1e), SIGNOFF FAIL: slack, electrical, record; sign-off
+     - -11.0
+     - -0.02
+     - +12.0
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-eco-rounds.rst
+   * - 2026-12-26 14:04
+     - top
+     - detailed route on 7 threads (trial-m), stopped at 80% of its first pass to leave memory to the engine's ECO
+     - 
+     - 
+     - 
+     - 
+     - 18,126 at 80% of pass 1 (1 h 21 min)
+     - 704.70 x 469.80
+     - pin-access.rst
+   * - 2026-12-26 11:40
+     - engine
+     - global route, chains by clock net, cells padded (engine-h1, commit 93d439b)
+     - -152.7
+     - 
+     - -0.3
+     - 0
+     - 
+     - 120.96 x 211.68
+     - engine-eco-rounds.rst
+   * - 2026-12-26 13:51
+     - engine
+     - detailed route (engine-h1)
+     - 
+     - 
+     - 
+     - 
+     - 0 after 7 passes (2 h 11 min)
+     - 120.96 x 211.68
+     - engine-eco-rounds.rst
+   * - 2026-12-26 14:55
+     - engine
+     - two ECO rounds with hold buffers taken out, final database (engine-h1, flow of e089c49)
+     - +4.8
+     - 0
+     - +8.1
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-eco-rounds.rst
+   * - 2026-12-26 15:34
+     - engine
+     - whole sign-off run (engine-h1), SIGNOFF FAIL: electrical (slew on 4 pins) alone; sign-off
+     - +2.2
+     - 0
+     - +12.4
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-eco-rounds.rst

@@ -296,6 +296,49 @@ Next changes, in order: the merger and register block held in the strip again (d
 not yet run), the spine's and the strip's layer adjustment raised toward the engine's with the spine's demand
 lowered to fit, and the pocket's lesson applied to the spine west of column 1, where most of its markers lie.
 
+The merger held again, the hub free (trial-m)
+---------------------------------------------
+
+trial-m is the top with the placement of commit 3962b22 (the ingress skid held at its pins, the merger and
+register block held below the ingress band, the hub free), on engine-p1's final views, in a worktree at commit
+93d439b on cores 8 to 14 (2026-12-26 10:34 to 11:46 to its global route). Its global route ended both rounds
+without overflow and without a dropped non-default rule (trial-l's repair had stopped on GRT-0229), with setup
+-98.3 ps (`steer_read` into the hub's decision registers, a path that carries ten hold buffers and whose capture
+clock arrives 176 ps before its launch clock on the second round's parasitics) and hold -161.7 ps (`s_axis_tdata`
+into the ingress skid, whose clock the second round puts 195 ps after the reference register at the fast corner).
+Its full detailed route started at 12:37 on seven threads beside the engine's and was stopped at 14:04, at 80% of
+its first pass, to leave the memory to the engine's ECO (the two took 47 GB of 47). Its first pass against
+trial-l's, same thread count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workers done
+     - trial-l elapsed, markers
+     - trial-m elapsed, markers
+   * - 10%
+     - 0:08:31, 5,262
+     - 0:08:44, 7,133
+   * - 30%
+     - 0:20:42, 6,173
+     - 0:23:27, 7,757
+   * - 50%
+     - 0:29:22, 10,914
+     - 0:27:38, 14,524
+   * - 70%
+     - 0:57:13, 13,502
+     - 0:54:27, 18,116
+   * - 80%
+     - not printed
+     - 1:21:19, 18,126
+   * - 90%
+     - 1:28:59, 15,921
+     - stopped
+
+At each point trial-m holds a third more markers than trial-l, so holding the merger and register block below the
+band again, with the hub placed freely, does not relieve the strip; its marker file was not written, since the
+pass did not end. The spine's and strip's layer adjustment remains the next change (top/route).
+
 The padded engine to sign-off
 -----------------------------
 

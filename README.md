@@ -10,17 +10,18 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 
 The design is **not signed off**. The engine's whole sign-off run of 2026-12-25 04:28 ended in SIGNOFF PASS
 (runs/engine-routed.rst), but the engine's RTL has changed since (commit af0abf1), and the engine of af0abf1 has
-not yet passed a sign-off run. Its padded rebuild's run of 2026-12-26 07:40 passed 25 checks, the scan enable's
-slew, the gate-level bench and the static drop (0.417%) among them, and failed setup by 45.1 ps on input ports
-whose wires carry hold buffers, and slew on four pins after the ECO's reroute (runs/pin-access.rst).
-Both levels now pad every cell by a site on each side in placement, and their first detailed-route passes are
-judged on a stage of their own that writes the pass's markers (runs/pin-access.rst). With padding the engine's
-first pass took 34 minutes and left 15,842 markers (45 minutes and 16,915 abutted), and the top's took 1 hour
-31 minutes on seven threads and left 21,692 (2 hours 28 minutes and 35,822), 55% of them in the west strip and
-34% in the spine just east of it, at tile densities that the engine routes cleanly. The engine's slow later
-passes work on markers in the read ports' crossbar, not at the memories' pins. The engine's scan chains are now
-stitched by clock net, which took its clock tree's hold buffers from 5,981 to 1,806 (runs/engine-scan-order.rst).
-Neither level has a sign-off run of the current design.
+not yet passed a sign-off run. Its build of the current flow (engine-h1, 2026-12-26 09:51 to 14:58: chains
+stitched by clock net, cells padded, detailed route in 2 h 11 min, two ECO rounds) reached +4.8 ps setup and
++8.1 ps hold on its final extraction, with four pins over the slew limit on nets that the router took the long
+way round. Its whole sign-off run (14:58 to 15:34) ended in SIGNOFF FAIL with 26 checks passed and only
+electrical failed (those four pins); setup +2.2 ps and hold +12.4 ps at sign-off, drop 0.424%, gatesim 24 of 24,
+mutants 26 of 30 and 19 of 20 (runs/engine-eco-rounds.rst).
+The ECO now runs in two rounds and takes out the hold buffers that the clock-tree and global-route stages put in
+on estimates and that the extraction does not need: on a copy of the earlier padded engine it took setup at
+sign-off from -45.1 ps to -11.0 ps. The top has no finished detailed route: its padded first pass left 21,692
+markers, most in the west strip and the spine (trial-l), and holding the merger and register block in the strip
+again gave a third more at each point of the pass (trial-m, stopped at 80%; runs/pin-access.rst). Neither level has a sign-off run of the
+current design that passes.
 
 ## Targets and results
 
@@ -29,7 +30,7 @@ Neither level has a sign-off run of the current design.
 | engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 39,089 at synthesis (RTL of af0abf1); the signed-off engine had 38,554 at synthesis and 47,354 in its final database, fill left out | engine synthesis of 2026-12-25 12:10; final database of 03:54, runs/engine-routed.rst |
 | top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 46,840 after the clock tree, 47,457 after the global route | top synthesis of 2026-12-25 16:29, clock tree of 17:23 and global route of 17:59 (trial-j), runs/cluster-pocket.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
-| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | engine of af0abf1, padded (engine-p1): setup -45.1 ps at SS on 57 input-port endpoints, hold +7.3 ps; the engine of 0bb93b5: setup +2.9 ps, hold +7.9 ps | sign-off runs of 2026-12-26 07:40 (engine-p1, commit c672060's flow, SIGNOFF FAIL) and 2026-12-25 04:28 (commit 0bb93b5, SIGNOFF PASS) |
+| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | engine of af0abf1 in the current flow (engine-h1): setup +2.2 ps, hold +12.4 ps at every corner and mode (slew on 4 pins fails, see electrical); the padded engine-p1 missed setup by 45.1 ps; the engine of 0bb93b5: setup +2.9 ps, hold +7.9 ps | sign-off runs of 2026-12-26 14:58 (engine-h1, flow of e089c49, SIGNOFF FAIL on electrical), 07:40 (engine-p1) and 2026-12-25 04:28 (commit 0bb93b5, SIGNOFF PASS) |
 | top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | after the global route of the placement spread at 0.40 setup -25.4 ps (5 endpoints, `steer_read` into the hub), hold -26.7 ps (`m_axis_tready` into the merger's output registers); before it (trial-j) -45.8 ps and -33.7 ps; no ECO or extracted figure yet | top global routes of 2026-12-25 23:58 (trial-k) and 17:59 (trial-j), against the signed-off engine's views |
 | top core-clock flops, spread at SS | at most 60 ps | 50.0 ps (1,052.2 to 1,102.2 ps) after the balance, 178.3 ps from the tree command alone | top clock tree of 2026-12-25 17:23 (trial-j) |
 | tile density after repair (our own ceiling, from the engine's cleanly routed tiles) | at most 85% of a 20 um tile's free rows | engine 84.3% (engine-af0, routed without a marker); top 51.4% (trial-k) and 50.8% (trial-l, padded, no repair) after the global route | scripts/check/density.tcl on the databases of 2026-12-25 16:28 (engine-af0), 23:58 (trial-k) and 2026-12-26 04:44 (trial-l), runs/tile-density.rst |
@@ -43,8 +44,8 @@ Neither level has a sign-off run of the current design.
 | bench runs | all pass | 12 of 12 pass, 65 s | `tb/run_bench.sh` at commit af0abf1 |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | CI on a clean clone at commit 5056e94 (RTL of af0abf1), 2026-12-25 12:15 |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine of af0abf1 with the row-end strap pairs: 0.417% (2.92 mV) at the workload's power on the specified memory basis (an estimate), against 0.607% and 0.665% before them; the signed-off engine of 0bb93b5 read 0.553% and 0.529%; top not run | engine-p1's sign-off run of 2026-12-26 07:40; engine-af0's of 2026-12-25 20:33 and 21:37, runs/power-basis.rst |
-| peak-workload power | recorded | engine 35.52 mW (estimate): 26.00 mW in its twelve memories at the specified 2.5 mW a bank and 1.5 mW for each other memory, 9.52 mW of logic and clock; 284.2 mW for the eight engines; the top's own logic not run | engine-p1's sign-off run of 2026-12-26 07:40 (35.50 mW in engine-af0's run of 2026-12-25 21:37, runs/power-basis.rst) |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine of af0abf1 (engine-h1): 0.424% on VDD (2.97 mV) and 0.195% on VSS at the workload's power on the specified memory basis (an estimate); engine-p1 0.417%; the signed-off engine of 0bb93b5 read 0.553% and 0.529%; top not run | engine-h1's sign-off run of 2026-12-26 14:58; engine-p1's of 07:40, runs/power-basis.rst |
+| peak-workload power | recorded | engine 35.44 mW (estimate, specified memory basis: 26.00 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); 283.5 mW for the eight engines; the top's own logic not run | engine-h1's sign-off run of 2026-12-26 14:58 (35.52 mW in engine-p1's of 07:40, runs/power-basis.rst) |
 
 ## Status
 
@@ -86,6 +87,10 @@ Closed so far:
   by a site on each side at both levels (runs/pin-access.rst).
 - The engine's hold buffers counted by cause (runs/engine-hold.rst), and its scan chains stitched by clock net,
   which removes most of the clock tree's share (runs/engine-scan-order.rst).
+- The ECO in two rounds (5_3_eco, then 5_5_eco2 on the first round's rerouted database). Each round takes out
+  the hold buffers that the extraction shows not needed on setup-failing paths, moves a register ahead of a
+  shared string of hold buffers where its own hold slack allows, and gives the drivers of nets over the slew
+  limit a larger size; extraction counts each via's resistance, as sign-off does (runs/engine-eco-rounds.rst).
 - The power grid's straps per layer at both levels, generated from the grid databases, with their derivation
   (doc/power_grid.rst).
 - `make handoff`, which writes and reads back the views of a level from its final database; it has run on
@@ -97,16 +102,17 @@ Closed so far:
 
 Open (each miss is listed in signoff/pending with its figure):
 
-- No engine of af0abf1 is signed off. The padded rebuild (engine-p1) failed setup by 45.1 ps on input ports
-  whose wires carry hold buffers for flops clocked later than the mean, and slew on four pins that the ECO's
-  reroute lengthened (engine/rebuild, engine/setup_ports, engine/slew_after_reroute). Its route database
-  carries about a fifth of its cells as hold buffers (engine/hold_buffers), and its route's slow passes sit in
-  the crossbar (engine/route_markers).
+- No engine of af0abf1 is signed off. engine-h1, the build of the current flow, met setup and hold on its
+  final extraction but left four pins over the slew limit on long, detoured nets that the ECO's driver
+  upsizing cannot fix (engine/rebuild, engine/slew_after_reroute); the clock-tree and global-route stages still
+  put in hold buffers that the routed engine does not need (engine/hold_buffers), which the ECO takes out
+  again; its route's slow passes sit in the crossbar (engine/route_markers).
 - The top has no finished detailed route. Its padded first pass left 21,692 markers in the west strip and the
-  spine, where the global route's layer adjustment is far below the engine's (top/route). Its placement with
-  the merger held in the strip again has not run, its global route's repair stopped on GRT-0229 once the merger
-  was placed freely, and its ECO, GDS, drop (the pocket's included) and whole sign-off run are not reached
-  (top/setup, top/hold, top/signoff).
+  spine, where the global route's layer adjustment is far below the engine's (top/route). With the merger held
+  in the strip again its global route ends without overflow (trial-m), but its first pass held more markers,
+  and its timing after the global route (setup -98.3 ps, hold -161.7 ps) follows clock arrivals that the
+  global route's parasitics move by up to 195 ps from the tree's. Its ECO, GDS, drop (the pocket's included)
+  and whole sign-off run are not reached (top/setup, top/hold, top/signoff).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
 - `make signoff` has not run from a clean checkout to the end; the two detailed routes set its length
