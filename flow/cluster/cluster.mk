@@ -251,6 +251,12 @@ CLUSTER_ECO_HOLD_MARGIN := 5
 CLUSTER_ECO_SLEW_MARGIN := 10
 # The libraries' max_transition (320 ps), which sign-off's slew check holds
 CLUSTER_ECO_SLEW_LIMIT := 320
+# The buffer that takes a net's violating loads where the slew comes from the
+# wire or from a driver that cannot grow (flow/common/slew_drivers.tcl)
+CLUSTER_ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_L
+# The second round's setup margin covers the detailed routes of the nets that
+# it reroutes, which it sees only as global-route estimates.
+CLUSTER_ECO2_SETUP_MARGIN := 5
 
 # Final database
 CLUSTER_FINISH_FILLERS := $(foreach t,$(KIT_VT_TAGS),FILLERxp5_ASAP7_75t_$(t) FILLER_ASAP7_75t_$(t))
@@ -307,10 +313,16 @@ $(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_ro
 $(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_))
 # The first pass alone, on which a placement trial is judged
 $(eval $(call cluster_late_stage,5_2_first,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_,,ROUTE_FIRST_PASS=1))
-$(eval $(call cluster_final_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl flow/common/cut_resistance.tcl flow/common/route_retry.tcl flow/common/unbuffer.tcl flow/common/slew_drivers.tcl))
+CLUSTER_FILES_ECO := flow/common/extract.tcl flow/common/cut_resistance.tcl flow/common/route_retry.tcl \
+  flow/common/unbuffer.tcl flow/common/slew_drivers.tcl
+$(eval $(call cluster_final_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,$(CLUSTER_FILES_ECO)))
 $(eval $(call cluster_final_stage,5_4_reroute,$(CL)/5_3_eco.odb,flow/common/route_again.tcl,CLUSTER_ROUTE_,flow/common/route_retry.tcl))
-# The top is finished from its ECO's second detailed route.
-CLUSTER_FINAL_INPUT ?= $(CL)/5_4_reroute.odb
+# A second ECO round on the first one's rerouted database, as at the engine:
+# the first round repairs on global-route estimates of the nets that it
+# reroutes, and the second starts from an extraction of their routes.
+$(eval $(call cluster_final_stage,5_5_eco2,$(CL)/5_4_reroute.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,$(CLUSTER_FILES_ECO),ECO_SETUP_MARGIN=$(CLUSTER_ECO2_SETUP_MARGIN)))
+# The top is finished from its second ECO round.
+CLUSTER_FINAL_INPUT ?= $(CL)/5_5_eco2.odb
 $(eval $(call cluster_final_stage,6_final,$(CLUSTER_FINAL_INPUT),flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_,flow/common/cut_resistance.tcl))
 
 $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
@@ -318,13 +330,14 @@ $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
 	@$(call logged,$(CL)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_cluster $(CL)/6_final.def $@ $(CL)/work/gds "$(CLUSTER_ENGINE_FINAL_LEF)" "$(CLUSTER_ENGINE_GDS)")
 
-.PHONY: cluster-cts cluster-grt cluster-route cluster-route-first cluster-eco cluster-reroute cluster-final cluster-gds
+.PHONY: cluster-cts cluster-grt cluster-route cluster-route-first cluster-eco cluster-reroute cluster-eco2 cluster-final cluster-gds
 cluster-cts: $(CL)/4_1_cts.odb
 cluster-grt: $(CL)/5_1_grt.odb
 cluster-route: $(CL)/5_2_route.odb
 cluster-route-first: $(CL)/5_2_first.odb
 cluster-eco: $(CL)/5_3_eco.odb
 cluster-reroute: $(CL)/5_4_reroute.odb
+cluster-eco2: $(CL)/5_5_eco2.odb
 cluster-final: $(CL)/6_final.odb
 cluster-gds: $(CL)/6_final.gds
 

@@ -92,7 +92,7 @@ global_route -start_incremental
 # 0.359 ns (FF) at write-buffer SE pins against the 0.32 ns limit.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-lassign [upsize_slew_drivers $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN)] upsized slew_swapped
+lassign [repair_extracted_slew $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN) $::env(ECO_SLEW_BUFFER)] upsized slew_swapped slew_buffered
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
@@ -190,6 +190,7 @@ stage_report $stage [list \
   "start hold WNS" [format "%.1f ps" $start_hold] \
   "slew drivers upsized" $upsized \
   "slew drivers made SLVT" $slew_swapped \
+  "slew loads buffered" $slew_buffered \
   "hold buffers removed" $unbuffered \
   "registers moved ahead of hold buffers" $retapped \
   "hold buffers left without a load, removed" $unloaded \

@@ -102,6 +102,9 @@ ENGINE_ECO_HOLD_MARGIN := 12
 ENGINE_ECO_SLEW_MARGIN := 10
 # The libraries' max_transition (320 ps), which sign-off's slew check holds
 ENGINE_ECO_SLEW_LIMIT := 320
+# The buffer that takes a net's violating loads where the slew comes from the
+# wire or from a driver that cannot grow (flow/common/slew_drivers.tcl)
+ENGINE_ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_L
 # The second round's setup margin covers the detailed routes of the nets that
 # it reroutes, which it sees only as global-route estimates.
 ENGINE_ECO2_SETUP_MARGIN := 5
