@@ -202,9 +202,96 @@ The worktree lies outside the project's parent folder, so the lock check found n
 the run's 25 figures to runs/signoff.csv (committed with this record). Setup, which failed by 45.1 ps in
 engine-p1's run, passes at every corner and mode.
 
+Loads buffered where the wire sets the slew (engine-h2)
+-------------------------------------------------------
+
+The worst of engine-h1's four pins was read on its final database and extraction (6_final.odb, 6_final.spef)
+with the kit's SS libraries and the sign-off SDC:
+
+::
+
+    net aux_data[52]   driver _67555_ INVx6 at (100.4, 199.1) um, output slew 36 ps
+                       loads hold9344/A at (60.3, 183.5) um (0.589 ns), place5965/A at (100.5, 167.5) um
+                       wire: M2 74.9 um, M3 139.1 um, M4 42.4 um, M5 5.4 um; 142 VIA23, 34 VIA34
+    net net5414        driver place5415 BUFx5 at (72, 100) um, load cfg_read_data[50] D at (72, 206) um (0.429 ns)
+    net _04562_        driver u_writer.entry_q[282] QN (SDFHx1), load u_writer.entry_q[416] SI 29 um away (0.339 ns)
+
+The first net has 261 um of wire, most of it a staircase of M2 and M3 with 142 cuts, for pins whose box is 40 by
+32 um: the wire's resistance sets the slew, and no driver size changes that. The second is a straight 106 um
+wire, the third a register's output, which the ECO does not resize.
+
+Fix (commit 5fc5111, flow/common/slew_drivers.tcl): the ECO reads the violators on the extraction as before. Where
+the driver's own output slew is below half the load's, or the driver is a register, or a cell without a larger
+size or faster flavour, the violating loads of the net move to a new net, driven by a BUFx4 placed half way
+between the driver and the loads (legalized with the ECO's other new cells); both nets lose their wires and are
+routed again. A driver that sets the slew itself is still given the next size. On a probe of engine-h1's final
+database the rule put the four sign-off pins and seven marginal ones (288 to 313 ps, within the 10% margin) on
+nine buffers.
+
+Build engine-h2 is a copy of engine-h1 up to its detailed route (5_2_route.odb of 13:51), taken on from the
+first ECO round by the flow of commit 5fc5111, in a worktree at that content, on cores 0 to 7 (`make -o
+5_2_route.odb engine-gds engine-views`, 2026-12-26 16:13 to 17:25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (times UTC)
+     - start setup / hold
+     - slew repair
+     - hold buffers removed
+     - nets routed again
+     - end
+   * - 5_3_eco (16:13 to 16:39)
+     - -175.9 / +0.8 ps
+     - 16 loads buffered, 10 drivers upsized, 2 made SLVT
+     - 146
+     - 299, 0 router violations
+     - +0.2 ps on its view
+   * - 5_4_reroute (to 16:52)
+     -
+     -
+     -
+     -
+     - 0 violations
+   * - 5_5_eco2 (16:52 to 17:18)
+     - -10.9 / +8.1 ps
+     - 1 load buffered (_54149_/B, behind an OAI22x1), 1 driver upsized
+     - 15
+     - 34, 0 router violations
+     - +5.1 ps on its view
+   * - 6_final (to 17:21), GDS and views (to 17:25)
+     -
+     -
+     -
+     -
+     - setup +5.8 ps, hold +8.1 ps, no pin over the slew limit in 6_final_electrical.rpt
+
+The first round's loads over the limit (less the 10% margin) at its start were 20, all taken as wire-driven:
+hold9344/A (633 ps, driver at 113 ps), hold9327/A, hold9410/A, cfg_read_data[50]'s D pin, three write-data pins
+of the second map table's memory (456 to 473 ps behind BUFx buffers of the global route's repair) and
+scan links behind registers among them.
+
+engine-h2's whole sign-off run (`signoff run signoff/rex_engine.toml -j 8 --record`, in the project's own tree
+at commit 5fc5111 with build/rex_engine linked to engine-h2, cores 0 to 7, 17:25 to 17:59)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  electrical   13 of 13 items passed     slew: 0 pins over; worst _54021_/B 0.2855 ns at SS
+    PASS  slack        36 of 36 items passed     setup +4.9 ps at SS (in_data[0] to u_writer.entry_q[292]),
+                                                 hold +12.5 ps
+    PASS  ir           drop/VDD 0.42371 % (2.97 mV at clkbuf_macro_6), drop/VSS 0.19486 % (at most 0.6)
+    PASS  power        35.44 mW (workload, TT; memories on the specified basis, an estimate)
+    PASS  gatesim 24 of 24, mutants 86.7 % (26 of 30) and 95 % (19 of 20), drc, lvs, equiv, rtl, bench,
+          routing, macros and the rest
+    SIGNOFF PASS rex_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+This is the first SIGNOFF PASS of the engine of af0abf1. Its 25 figures were written to runs/signoff.csv by the
+run and are committed with this record.
+
 Not done here
 -------------
 
 engine-p1e is not the engine of the current flow (its chains are stitched by placement, as before commit
-84e1407) and was not taken through a third round. The causes above also mean that the clock-tree and global-route stages put in more
+84e1407) and was not taken through a third round. engine-h2 was not built from its floorplan in one run: its
+stages to the detailed route are engine-h1's (commit 93d439b), the rest commit 5fc5111's; the commits between
+the two change only the stages from the ECO on. The causes above also mean that the clock-tree and global-route stages put in more
 hold buffers than the routed engine needs; changing those stages' estimates has not been tried.

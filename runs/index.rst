@@ -830,3 +830,23 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 120.96 x 211.68
      - engine-eco-rounds.rst
+   * - 2026-12-26 17:21
+     - engine
+     - two ECO rounds with wire-driven slew loads buffered, final database (engine-h2: engine-h1 to its route, commit 5fc5111 from the ECO on)
+     - +5.8
+     - 0
+     - +8.1
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-eco-rounds.rst
+   * - 2026-12-26 17:59
+     - engine
+     - whole sign-off run (engine-h2), SIGNOFF PASS, 28 passed; our own engine checks pass
+     - +4.9
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-eco-rounds.rst

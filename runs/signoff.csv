@@ -12,15 +12,15 @@ rex_engine,bench_runs_steps_per_cycle_seed60,0.988
 rex_engine,bench_steps_per_cycle,0.978
 rex_engine,bench_window_end_ns,26505.6
 rex_engine,bench_window_start_ns,24357.5
-rex_engine,cell_area_um2,6597.87
+rex_engine,cell_area_um2,6599.49
 rex_engine,core_area_um2,24891
 rex_engine,die_area_um2,25604.8
 rex_engine,excepted_endpoints,0
 rex_engine,exceptions,2
-rex_engine,hold_slack_ns,0.012372
+rex_engine,hold_slack_ns,0.01249
 rex_engine,period_ns,1
-rex_engine,power_mw,35.4427
-rex_engine,setup_slack_ns,0.002187
+rex_engine,power_mw,35.441
+rex_engine,setup_slack_ns,0.004915
 rex_engine,synth_cells,39089
 rex_engine,timed_endpoints,30376
-rex_engine,wire_length_um,406942
+rex_engine,wire_length_um,406146

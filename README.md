@@ -8,20 +8,16 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 
 ![the top's second spine stage in its pocket between engine columns 1 and 2, from the global route of 2026-12-25 17:59 (trial-j): engines in grey with their M6 straps, the stage's flops in green north and south of the spine, buffers in orange, the pocket's M5 straps in red](runs/cluster-pocket.png)
 
-The design is **not signed off**. The engine's whole sign-off run of 2026-12-25 04:28 ended in SIGNOFF PASS
-(runs/engine-routed.rst), but the engine's RTL has changed since (commit af0abf1), and the engine of af0abf1 has
-not yet passed a sign-off run. Its build of the current flow (engine-h1, 2026-12-26 09:51 to 14:58: chains
-stitched by clock net, cells padded, detailed route in 2 h 11 min, two ECO rounds) reached +4.8 ps setup and
-+8.1 ps hold on its final extraction, with four pins over the slew limit on nets that the router took the long
-way round. Its whole sign-off run (14:58 to 15:34) ended in SIGNOFF FAIL with 26 checks passed and only
-electrical failed (those four pins); setup +2.2 ps and hold +12.4 ps at sign-off, drop 0.424%, gatesim 24 of 24,
-mutants 26 of 30 and 19 of 20 (runs/engine-eco-rounds.rst).
-The ECO now runs in two rounds and takes out the hold buffers that the clock-tree and global-route stages put in
-on estimates and that the extraction does not need: on a copy of the earlier padded engine it took setup at
-sign-off from -45.1 ps to -11.0 ps. The top has no finished detailed route: its padded first pass left 21,692
+The design is **not signed off**: the engine is, the top is not. The engine of the current RTL (af0abf1) passed
+its whole sign-off run on 2026-12-26 (17:25 to 17:59, SIGNOFF PASS with 28 checks passed, commit 5fc5111, build
+engine-h2): setup +4.9 ps and hold +12.5 ps at sign-off, no pin over the slew limit, drop 0.424%, power
+35.44 mW on the specified memory basis (an estimate), gatesim 24 of 24, mutants 26 of 30 and 19 of 20, and our
+own engine checks pass on it (runs/engine-eco-rounds.rst). Its stages to the detailed route are those of
+engine-h1 (commit 93d439b); the ECO stages after them are commit 5fc5111's, which buffers the loads of nets whose
+wire, not their driver, sets the slew. The top has no finished detailed route: its padded first pass left 21,692
 markers, most in the west strip and the spine (trial-l), and holding the merger and register block in the strip
-again gave a third more at each point of the pass (trial-m, stopped at 80%; runs/pin-access.rst). Neither level has a sign-off run of the
-current design that passes.
+again gave a third more at each point of the pass (trial-m; runs/pin-access.rst). No `make signoff` run has
+covered both levels.
 
 ## Targets and results
 
@@ -30,22 +26,22 @@ current design that passes.
 | engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 39,089 at synthesis (RTL of af0abf1); the signed-off engine had 38,554 at synthesis and 47,354 in its final database, fill left out | engine synthesis of 2026-12-25 12:10; final database of 03:54, runs/engine-routed.rst |
 | top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 46,840 after the clock tree, 47,457 after the global route | top synthesis of 2026-12-25 16:29, clock tree of 17:23 and global route of 17:59 (trial-j), runs/cluster-pocket.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
-| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | engine of af0abf1 in the current flow (engine-h1): setup +2.2 ps, hold +12.4 ps at every corner and mode (slew on 4 pins fails, see electrical); the padded engine-p1 missed setup by 45.1 ps; the engine of 0bb93b5: setup +2.9 ps, hold +7.9 ps | sign-off runs of 2026-12-26 14:58 (engine-h1, flow of e089c49, SIGNOFF FAIL on electrical), 07:40 (engine-p1) and 2026-12-25 04:28 (commit 0bb93b5, SIGNOFF PASS) |
+| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | engine of af0abf1 (engine-h2): setup +4.9 ps, hold +12.5 ps at every corner and mode, no pin over the 0.32 ns slew limit (worst 0.286 ns); engine-h1, the same engine before the ECO buffered wire-driven loads: setup +2.2 ps, hold +12.4 ps, slew over on 4 pins | sign-off run of 2026-12-26 17:25 (engine-h2, commit 5fc5111, SIGNOFF PASS); engine-h1's of 14:58 (SIGNOFF FAIL on electrical) |
 | top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | after the global route of the placement spread at 0.40 setup -25.4 ps (5 endpoints, `steer_read` into the hub), hold -26.7 ps (`m_axis_tready` into the merger's output registers); before it (trial-j) -45.8 ps and -33.7 ps; no ECO or extracted figure yet | top global routes of 2026-12-25 23:58 (trial-k) and 17:59 (trial-j), against the signed-off engine's views |
 | top core-clock flops, spread at SS | at most 60 ps | 50.0 ps (1,052.2 to 1,102.2 ps) after the balance, 178.3 ps from the tree command alone | top clock tree of 2026-12-25 17:23 (trial-j) |
 | tile density after repair (our own ceiling, from the engine's cleanly routed tiles) | at most 85% of a 20 um tile's free rows | engine 84.3% (engine-af0, routed without a marker); top 51.4% (trial-k) and 50.8% (trial-l, padded, no repair) after the global route | scripts/check/density.tcl on the databases of 2026-12-25 16:28 (engine-af0), 23:58 (trial-k) and 2026-12-26 04:44 (trial-l), runs/tile-density.rst |
-| engine utilization | 53% | 53.6% in the final database (fill left out) | `make check-floorplan-engine` on the final database of 2026-12-25 03:54 |
+| engine utilization | 53% | 53.8% in the final database (fill left out) | `make check-floorplan-engine` on engine-h2's final database of 2026-12-26 17:21 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 2.16, 11.664 (the stage pocket), 2.16 and 2.16 um in the south row, the same west of the north row's engines, spine 11.07 um, west strip 69.552 um | top floorplan of 2026-12-25 15:31, 2_2_columns report |
-| SLVT share | at most 32% per level | engine 8.9% of cells (10.4% of area) in the final database; top 11.4% of cells after the global route | `make check-threshold-engine` on the engine's final database of 2026-12-25 03:54; the top's global-route stage report of 17:59 (trial-j) |
+| SLVT share | at most 32% per level | engine 9.0% of cells (10.4% of area) in the final database; top 11.4% of cells after the global route | `make check-threshold-engine` on engine-h2's final database of 2026-12-26 17:21; the top's global-route stage report of 2026-12-25 17:59 (trial-j) |
 | engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.978 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds, 0.983 and 0.987 in the random runs | bench at commit af0abf1 |
 | block bytes per cycle | at least 13.6 | 15.76 (workload) | bench at commit af0abf1 |
 | bench runs | all pass | 12 of 12 pass, 65 s | `tb/run_bench.sh` at commit af0abf1 |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | CI on a clean clone at commit 5056e94 (RTL of af0abf1), 2026-12-25 12:15 |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine of af0abf1 (engine-h1): 0.424% on VDD (2.97 mV) and 0.195% on VSS at the workload's power on the specified memory basis (an estimate); engine-p1 0.417%; the signed-off engine of 0bb93b5 read 0.553% and 0.529%; top not run | engine-h1's sign-off run of 2026-12-26 14:58; engine-p1's of 07:40, runs/power-basis.rst |
-| peak-workload power | recorded | engine 35.44 mW (estimate, specified memory basis: 26.00 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); 283.5 mW for the eight engines; the top's own logic not run | engine-h1's sign-off run of 2026-12-26 14:58 (35.52 mW in engine-p1's of 07:40, runs/power-basis.rst) |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine of af0abf1 (engine-h2): 0.424% on VDD (2.97 mV) and 0.195% on VSS at the workload's power on the specified memory basis (an estimate); the engine of 0bb93b5 read 0.553% and 0.529%; top not run | engine-h2's sign-off run of 2026-12-26 17:25; runs/power-basis.rst |
+| peak-workload power | recorded | engine 35.44 mW (estimate, specified memory basis: 26.00 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); 283.5 mW for the eight engines; the top's own logic not run | engine-h2's sign-off run of 2026-12-26 17:25 (35.44 mW in engine-h1's of 14:58, runs/power-basis.rst) |
 
 ## Status
 
@@ -70,8 +66,10 @@ Closed so far:
   of the steering false path and a per-flow check of the seven-cycle step interval.
 - Constraints for `func` and `shift` at both levels, sign-off configurations, and CI, whose steps now share
   the cores so that the long mutant runs start first.
-- The engine from synthesis to GDS and its whole sign-off run (2026-12-25 04:28, commit 0bb93b5, SIGNOFF
-  PASS), for the RTL before af0abf1. Its outline and pins are now committed floorplan inputs
+- The engine of af0abf1 to its whole sign-off run (engine-h2, 2026-12-26 17:25, commit 5fc5111, SIGNOFF PASS,
+  28 checks passed, lock included), with our own engine checks passing on it: scan shift through both chains,
+  four-state reset on the RTL and the final netlist, floorplan and scan targets, SLVT share, clock insertion
+  and skew, tile density (runs/engine-eco-rounds.rst). The engine of 0bb93b5 had passed on 2026-12-25. Its outline and pins are now committed floorplan inputs
   (flow/engine/outline.tcl), which the engine of af0abf1 fits at its floorplan, so the top is not placed
   again for that change.
 - The top, on the 2026-12-25 runs (runs/cluster-spine.rst, runs/cluster-pocket.rst): the floorplan with
@@ -90,7 +88,8 @@ Closed so far:
 - The ECO in two rounds (5_3_eco, then 5_5_eco2 on the first round's rerouted database). Each round takes out
   the hold buffers that the extraction shows not needed on setup-failing paths, moves a register ahead of a
   shared string of hold buffers where its own hold slack allows, and gives the drivers of nets over the slew
-  limit a larger size; extraction counts each via's resistance, as sign-off does (runs/engine-eco-rounds.rst).
+  limit a larger size, or, where the wire or a register sets the slew, a buffer half way along; extraction
+  counts each via's resistance, as sign-off does (runs/engine-eco-rounds.rst).
 - The power grid's straps per layer at both levels, generated from the grid databases, with their derivation
   (doc/power_grid.rst).
 - `make handoff`, which writes and reads back the views of a level from its final database; it has run on
@@ -102,11 +101,10 @@ Closed so far:
 
 Open (each miss is listed in signoff/pending with its figure):
 
-- No engine of af0abf1 is signed off. engine-h1, the build of the current flow, met setup and hold on its
-  final extraction but left four pins over the slew limit on long, detoured nets that the ECO's driver
-  upsizing cannot fix (engine/rebuild, engine/slew_after_reroute); the clock-tree and global-route stages still
-  put in hold buffers that the routed engine does not need (engine/hold_buffers), which the ECO takes out
-  again; its route's slow passes sit in the crossbar (engine/route_markers).
+- The engine's clock-tree and global-route stages still put in hold buffers that the routed engine does not
+  need (engine/hold_buffers), which the ECO takes out again; its route's slow passes sit in the crossbar
+  (engine/route_markers). The signed-off engine-h2 was built in two parts (to its detailed route at 93d439b,
+  from its ECO at 5fc5111), not in one run.
 - The top has no finished detailed route. Its padded first pass left 21,692 markers in the west strip and the
   spine, where the global route's layer adjustment is far below the engine's (top/route). With the merger held
   in the strip again its global route ends without overflow (trial-m), but its first pass held more markers,
