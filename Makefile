@@ -133,7 +133,7 @@ engine: engine-place
 
 # Clock tree, routing, the ECO on the routed database and the final database
 $(eval $(call engine_stage,4_1_cts,$(E)/3_place.odb,flow/common/clock_tree.tcl,ENGINE_CTS_ ENGINE_SCAN_))
-$(eval $(call engine_stage,5_1_grt,$(E)/4_1_cts.odb,flow/common/global_route.tcl,ENGINE_ROUTE_ ENGINE_SCAN_))
+$(eval $(call engine_stage,5_1_grt,$(E)/4_1_cts.odb,flow/common/global_route.tcl,ENGINE_ROUTE_ ENGINE_SCAN_,flow/common/route_layers.tcl))
 $(eval $(call engine_stage,5_2_route,$(E)/5_1_grt.odb,flow/common/detail_route.tcl,ENGINE_ROUTE_))
 # The first pass alone, on which a placement or grid trial is judged
 $(eval $(call engine_stage,5_2_first,$(E)/5_1_grt.odb,flow/common/detail_route.tcl,ENGINE_ROUTE_,,ROUTE_FIRST_PASS=1))

@@ -227,6 +227,9 @@ CLUSTER_ROUTE_CLOCK_LAYERS := M4-M7
 # net's non-default rule and stopped on GRT-0183; M2 and M3, where the pins
 # are reached, keep 0.15, and the upper layers take 0.05, which passed.
 CLUSTER_ROUTE_ADJUSTMENT := M2-M3 0.15 M4-M7 0.05
+# Boxes where other adjustments hold, as groups of "x1 y1 x2 y2 layers
+# adjustment" (flow/common/route_layers.tcl); none by default.
+CLUSTER_ROUTE_REGION_ADJUSTMENT :=
 CLUSTER_ROUTE_MACRO_EXTENSION := 0
 # Timing repair on the global route's parasitics, as at the engine. The
 # incremental router once stopped on GRT-0229 (an edge usage of 65535 in the
@@ -309,7 +312,7 @@ $(CL)/$(1).odb: $(CL)/stamps/$(1)
 endef
 
 $(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tree.tcl,CLUSTER_CTS_ CLUSTER_SCAN_,flow/cluster/clock_balance.tcl))
-$(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_))
+$(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/route_layers.tcl))
 $(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_))
 # The first pass alone, on which a placement trial is judged
 $(eval $(call cluster_late_stage,5_2_first,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_,,ROUTE_FIRST_PASS=1))

@@ -5,15 +5,8 @@ open_stage_corners
 pad_cells
 
 # Layers
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-# One adjustment for every signal layer, or pairs of layers and adjustments
-if {[llength $::env(ROUTE_ADJUSTMENT)] == 1} {
-  set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-} else {
-  foreach {layers adjustment} $::env(ROUTE_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layers $adjustment
-  }
-}
+source $::env(FLOW_DIR)/common/route_layers.tcl
+set_route_layers
 # Gcells added around each macro's blockage. The top's engines have their
 # pins on their edge and the spine between them is 11 um, so there the
 # extension would take four of its nineteen gcell rows.

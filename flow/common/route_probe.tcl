@@ -8,15 +8,8 @@ if {[info exists ::env(ENGINE_LIB)]} {
 }
 open_stage
 
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-# One adjustment for every signal layer, or pairs of layers and adjustments
-if {[llength $::env(ROUTE_ADJUSTMENT)] == 1} {
-  set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-} else {
-  foreach {layers adjustment} $::env(ROUTE_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layers $adjustment
-  }
-}
+source $::env(FLOW_DIR)/common/route_layers.tcl
+set_route_layers
 set_macro_extension $::env(ROUTE_MACRO_EXTENSION)
 
 set passes $::env(PROBE_PASSES)
