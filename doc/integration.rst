@@ -13,11 +13,10 @@ reference for behaviour, sizes, margins and the supply grid. Every figure names 
 that gave it. A figure that exists only for the engine so far is marked, and the top's figure is given as not
 yet available with the run that will give it.
 
-Neither level of the current design is signed off. The engine of commit 0bb93b5, whose RTL is older than the
-current one, passed its whole sign-off run on 2026-12-25 04:28; the current engine's last sign-off run failed
-three checks whose fixes are in the flow but not yet shown at sign-off. The top is placed with its clock tree
-and globally routed, but it has no detailed route, final database or sign-off run yet (see What is not signed
-off).
+The block is not signed off: the engine is, the top is not. The engine of the current RTL passed its whole
+sign-off run on 2026-12-26 17:25 (build engine-h2, commit 5fc5111, SIGNOFF PASS). The top is placed with its
+clock tree and globally routed, but it has no finished detailed route, final database or sign-off run yet (see
+What is not signed off).
 
 Outline and notch
 -----------------
@@ -222,8 +221,8 @@ launches into the block or captures from it must be clocked accordingly.
      - slow corner (SS)
      - fast corner (FF)
    * - engine `clk`, flops
-     - 267.3 to 316.6 ps, mean 288.4 ps
-     - 170.4 to 207.6 ps, mean 183.4 ps
+     - 265.6 to 339.7 ps, mean 294.8 ps
+     - 167.7 to 234.2 ps, mean 188.7 ps
    * - engine `clk`, its Liberty's clock tree path
      - 205.4 (min) to 272.0 ps (max)
      - 141.4 to 193.4 ps
@@ -237,9 +236,10 @@ launches into the block or captures from it must be clocked accordingly.
      - not yet available
      - not yet available
 
-The engine's flop figures come from `make check-clock-engine` on its final database with sign-off's
-extraction (2026-12-25 04:35), and the Liberty figures from its hand-off views (rising edge, final database
-of 03:52). The top's figures will come from its sign-off run (the clock check) and from
+The engine's flop figures come from `make check-clock-engine` on the signed-off engine's final database with
+sign-off's extraction (engine-h2, 2026-12-26 18:02), and the Liberty figures from the hand-off views of the
+engine signed off on 2026-12-25 (rising edge, final database of 03:52); `make handoff` has not yet run on
+engine-h2. The top's figures will come from its sign-off run (the clock check) and from
 `make check-clock-cluster` on its routed database. On its clock-tree database of 2026-12-25 12:18 (trial-d, with the
 clock balance), with placement parasitics, the clock-tree stage read 1,117.9 to 1,167.9 ps for `clk` at the
 top's flops and latches at the slow corner, with each engine's clock pin about 239 ps ahead of their mean. The
@@ -388,25 +388,25 @@ what VDD brings in.
      - current a rail
      - at 1.25 times
    * - one engine
-     - 35.50 mW (26.00 mW in its twelve memories at the specified figures, 9.50 mW of logic and clock),
+     - 35.44 mW (26.00 mW in its twelve memories at the specified figures, 9.44 mW of logic and clock),
        an estimate
-     - 50.7 mA
-     - 63.4 mA
+     - 50.6 mA
+     - 63.3 mA
    * - eight engines
-     - 284.0 mW, an estimate
-     - 405.7 mA
-     - 507.1 mA
+     - 283.5 mW, an estimate
+     - 405.0 mA
+     - 506.3 mA
    * - top's own logic
      - not yet available
      - not yet available
      - not yet available
    * - block
      - not yet available
-     - at least 405.7 mA
-     - at least 507.1 mA
+     - at least 405.0 mA
+     - at least 506.3 mA
 
-The engine's power is that of the power run of 2026-12-25 21:37 on the rebuilt engine of af0abf1
-(runs/power-basis.rst), on the specification's basis: each memory's Liberty is read without its internal and
+The engine's power is that of the sign-off run of 2026-12-26 17:25 on the signed-off engine (engine-h2,
+runs/engine-eco-rounds.rst), on the specification's basis (runs/power-basis.rst): each memory's Liberty is read without its internal and
 leakage power (flow/common/macro_lib.py), and sign-off adds the specified 2.5 mW for each of the 8 banks and
 1.5 mW for each of the 4 other memories (26.0 mW an engine). The figures are estimates, because the memories'
 share is specified, not modelled, and the activity comes from a simulation without cell delays. For comparison,
@@ -414,8 +414,8 @@ the earlier runs also counted the kit's Liberty power of the memories (39.2 mW a
 engine. The top's power will come from its sign-off run's power check. The specification's first estimate of
 the top's own logic, 10 to 20 mW, would add 14 to 29 mA a rail.
 
-With the engines alone, a VDD bump carries 7.7 mA on average (405.7 mA over 53 bumps) and a VSS bump 8.5 mA
-(over 48), or 9.6 and 10.6 mA at 1.25 times the workload. These are estimates from the same run, and the top's
+With the engines alone, a VDD bump carries 7.6 mA on average (405.0 mA over 53 bumps) and a VSS bump 8.4 mA
+(over 48), or 9.6 and 10.5 mA at 1.25 times the workload. These are estimates from the same run, and the top's
 own logic will add to them.
 
 Static drop
@@ -424,11 +424,11 @@ Static drop
 The requirement is 3% per rail at 1.25 times the workload's power, which is 2.4% at the workload's own power.
 The levels' drops add, so the specification shares it: 0.6% inside an engine (from its M6 pins to its cells)
 and 1.8% at the top (from the bumps to the engines' M6 pins). Sign-off reads the drop at 0.70 V, where these
-are 4.2 mV and 12.6 mV. The rebuilt engine of af0abf1 (engine-af0) read 0.607% (4.25 mV) on VDD and 0.665%
-(4.66 mV) on VSS in its sign-off run of 2026-12-25 20:33 and in the power and ir run of 21:37 on the specified
-basis, at row ends fed from one side (runs/power-basis.rst). Both are estimates, since they rest on the
-specified memory power and on the memories' typical-only views. The grid now has a strap pair at each such row
-end, and no engine built with it has had a sign-off drop run yet. The top's drop is not yet available, and it
+are 4.2 mV and 12.6 mV. The signed-off engine (engine-h2) read 0.424% (2.97 mV, at clkbuf_macro_6) on VDD
+and 0.195% (1.36 mV) on VSS in its sign-off run of 2026-12-26 17:25, with a strap pair at each row end that
+the lattice fed from one side; the engine of af0abf1 without those pairs (engine-af0) had read 0.607% and
+0.665% at those row ends (runs/power-basis.rst). Both are estimates, since they rest on the specified memory
+power and on the memories' typical-only views. The top's drop is not yet available, and it
 will come from the top's sign-off run.
 
 Power grid by layer
@@ -602,10 +602,11 @@ What is not signed off
 - The top has no detailed route and no final database, so its hand-off views do not exist yet and
   `make handoff` fails for it with that message. Its GDS, abstract, timing models, netlist, SPEF and SDC will
   come from its final database of a `make signoff` run, and its timing, power, static drop and pin insertion
-  from that run's top-level sign-off. The flow routes the top in one pass and finishes it without its ECO, so
-  that final database will carry the pass's router markers.
-- On its global-route parasitics (2026-12-25 06:23) the top missed setup by 450.7 ps at the slow corner and
-  hold by 126.7 ps at the fast corner. Flat timing across both levels has not run on a routed top.
+  from that run's top-level sign-off. The flow takes the top, as the engine, through two ECO rounds on its
+  extracted parasitics after the detailed route; neither has run on the top.
+- On its global-route parasitics (trial-m, 2026-12-26 11:45) the top missed setup by 98.3 ps at the slow
+  corner and hold by 161.7 ps, on clock arrivals that the global route's second round moved by up to 195 ps
+  from the tree's. Flat timing across both levels has not run on a routed top.
 - Our scan shift simulation failed on the top's clock-tree netlists, and the changed clock-tree stage that
   fixes the cause has not yet been run on the top. The shift of the engine's two chains passes.
 - Capture is not a timed mode, so no SDC covers it.
