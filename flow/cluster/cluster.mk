@@ -228,7 +228,12 @@ CLUSTER_ROUTE_CLOCK_LAYERS := M4-M7
 # are reached, keep 0.15, and the upper layers take 0.05, which passed.
 CLUSTER_ROUTE_ADJUSTMENT := M2-M3 0.15 M4-M7 0.05
 # Boxes where other adjustments hold, as groups of "x1 y1 x2 y2 layers
-# adjustment" (flow/common/route_layers.tcl); none by default.
+# adjustment" (flow/common/route_layers.tcl); none by default. The west strip
+# at 0.25 on M2 to M4 (trial-n) took the whole die's derated M2 tracks from
+# 17.7% to 28.2% and M4's from 8.5% to 20.3%, more than the strip's tenth of
+# the die holds, and its global route gave up clock nets' rules four times
+# in its first 25 minutes; the command does not do what its description says
+# here, and no box is set.
 CLUSTER_ROUTE_REGION_ADJUSTMENT :=
 CLUSTER_ROUTE_MACRO_EXTENSION := 0
 # Timing repair on the global route's parasitics, as at the engine. The
