@@ -850,3 +850,23 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 120.96 x 211.68
      - engine-eco-rounds.rst
+   * - 2026-12-26 18:47
+     - top
+     - full detailed route on 7 threads (trial-m), first pass ended, stopped at 20% of its second pass
+     - 
+     - 
+     - 
+     - 
+     - 25,123 after pass 1 (1 h 49 min); 19,201 at 20% of pass 2 (40 min)
+     - 704.70 x 469.80
+     - cluster-full-route.rst
+   * - 2026-12-26 18:36
+     - top
+     - global route with the west strip's M2 to M4 at 0.25 in a box (trial-n), stopped after four dropped clock rules
+     - 
+     - 
+     - 
+     - not reached
+     - 
+     - 704.70 x 469.80
+     - cluster-full-route.rst

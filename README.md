@@ -15,9 +15,10 @@ engine-h2): setup +4.9 ps and hold +12.5 ps at sign-off, no pin over the slew li
 own engine checks pass on it (runs/engine-eco-rounds.rst). Its stages to the detailed route are those of
 engine-h1 (commit 93d439b); the ECO stages after them are commit 5fc5111's, which buffers the loads of nets whose
 wire, not their driver, sets the slew. The top has no finished detailed route: its padded first pass left 21,692
-markers, most in the west strip and the spine (trial-l), and holding the merger and register block in the strip
-again gave a third more at each point of the pass (trial-m; runs/pin-access.rst). No `make signoff` run has
-covered both levels.
+markers, most in the west strip and the spine (trial-l; runs/pin-access.rst); a full route with the merger and
+register block held in the strip (trial-m) ended its first pass at 1 h 49 min with 25,123 markers and reached
+only 20% of its second pass in 40 minutes, so it was stopped, with four fifths of its wire on M2 to M4 and 1.4%
+on M7 (runs/cluster-full-route.rst). No `make signoff` run has covered both levels.
 
 ## Targets and results
 
@@ -106,10 +107,13 @@ Open (each miss is listed in signoff/pending with its figure):
   (engine/route_markers). The signed-off engine-h2 was built in two parts (to its detailed route at 93d439b,
   from its ECO at 5fc5111), not in one run.
 - The top has no finished detailed route. Its padded first pass left 21,692 markers in the west strip and the
-  spine, where the global route's layer adjustment is far below the engine's (top/route). With the merger held
+  spine, where the global route's layer adjustment is far below the engine's and the upper layers carry little
+  (top/route); trial-m's full route was stopped in its second pass (runs/cluster-full-route.rst). With the merger held
   in the strip again its global route ends without overflow (trial-m), but its first pass held more markers,
   and its timing after the global route (setup -98.3 ps, hold -161.7 ps) follows clock arrivals that the
-  global route's parasitics move by up to 195 ps from the tree's. Its ECO, GDS, drop (the pocket's included)
+  global route's parasitics move by up to 195 ps from the tree's. The input ports' hold comes from the ingress
+  skid's clock branch arriving 144 ps after the hub's reference register at the fast corner, on branches that
+  part at the clock mux (top/hold). Its ECO, GDS, drop (the pocket's included)
   and whole sign-off run are not reached (top/setup, top/hold, top/signoff).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
