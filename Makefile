@@ -255,6 +255,18 @@ $(E)/reports/3_4_detail.png: $(E)/3_4_detail.odb flow/common/picture.tcl flow/co
 .PHONY: engine-picture
 engine-picture: $(E)/reports/3_4_detail.png
 
+# Picture of the whole routed engine from a stage's database, e.g.
+# make engine-layout-picture ENGINE_LAYOUT_STAGE=6_final
+ENGINE_LAYOUT_STAGE ?= 6_final
+.PHONY: engine-layout-picture
+engine-layout-picture:
+	@mkdir -p $(E)/work $(E)/reports
+	env INPUT=$(E)/$(ENGINE_LAYOUT_STAGE).odb OUTPUT=$(E)/work/$(ENGINE_LAYOUT_STAGE)_layout.def \
+	  $(OPENROAD) flow/common/write_def.tcl > $(E)/logs/layout_picture.log
+	$(PYTHON_EXE) flow/common/layout_picture.py $(E)/reports/$(ENGINE_LAYOUT_STAGE)_layout.png 240 \
+	  $(E)/work/$(ENGINE_LAYOUT_STAGE)_layout.def $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+	@echo "picture: $(E)/reports/$(ENGINE_LAYOUT_STAGE)_layout.png"
+
 # The detailed router's markers: a census by type, layer, 20 um region and
 # source objects, and a picture of them over the global route's layout.
 # ENGINE_DRC names the marker file (5_2_first_drc.rpt of a first pass, the

@@ -284,6 +284,12 @@ at commit 5fc5111 with build/rex_engine linked to engine-h2, cores 0 to 7, 17:25
           routing, macros and the rest
     SIGNOFF PASS rex_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The signed-off engine, drawn from its final database by `make engine-layout-picture` (flow/common/layout_picture.py;
+M2 blue, M3 red, M4 orange, M5 green, M6 purple, memories dark):
+
+.. image:: engine-signed-off.png
+   :alt: engine-h2's final layout: the M5 lattice and M6 straps over the core, the banks down both sides
+
 This is the first SIGNOFF PASS of the engine of af0abf1. Its 25 figures were written to runs/signoff.csv by the
 run and are committed with this record.
 

@@ -177,6 +177,18 @@ cluster-drc-census:
 	$(PYTHON_EXE) flow/common/picture.py $(CL)/work/drc_picture.txt $(DRC).png 640
 	@head -40 $(DRC).census.txt
 
+# Picture of a whole routed (or partly routed) top, e.g.
+# make cluster-layout-picture LAYOUT_STAGE=5_2_first
+LAYOUT_STAGE ?= 6_final
+.PHONY: cluster-layout-picture
+cluster-layout-picture:
+	@mkdir -p $(CL)/work $(CL)/reports
+	env INPUT=$(CL)/$(LAYOUT_STAGE).odb OUTPUT=$(CL)/work/$(LAYOUT_STAGE)_layout.def \
+	  $(CL_OPENROAD) flow/common/write_def.tcl > $(CL)/logs/layout_picture.log
+	$(PYTHON_EXE) flow/common/layout_picture.py $(CL)/reports/$(LAYOUT_STAGE)_layout.png 640 \
+	  $(CL)/work/$(LAYOUT_STAGE)_layout.def $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(CLUSTER_ENGINE_LEF)
+	@echo "picture: $(CL)/reports/$(LAYOUT_STAGE)_layout.png"
+
 .PHONY: cluster-floorplan cluster-place cluster-picture
 cluster-floorplan: $(CL)/2_floorplan.odb
 cluster-place: $(CL)/3_place.odb
