@@ -151,7 +151,7 @@ minutes on a clean clone at commit 275506c with an empty HOME (2026-12-26 06:24 
 beside the engine's detailed route on the other eight, and again at commit 70a6c51, 24 of 24 in 20 minutes
 (2026-12-26 08:57 to 09:17), alone on the machine. At commit 458b2b6 (the ECO's slew buffers and the engine's
 sign-off records), CI passed 24 of 24 on a clean clone with an empty HOME and an empty environment but PATH, in
-34 minutes (2026-12-26 18:37 to 19:11), pinned to eight cores beside the top's detailed route on the other seven.
+34 minutes (2026-12-26 18:37 to 19:11), pinned to eight cores beside the top's route trials on the other seven.
 
 The whole sign-off, outside CI, is
 
