@@ -123,6 +123,93 @@ non-default rule of four clock nets (GRT-0273), each after ten extra rounds, and
 verdict. So the command took more than the strip's tracks here, not a quarter of them; no box is set in the flow
 (the setting's comment says so), and the strip's layer balance is still open.
 
+The pins' layers derated die-wide (trial-o)
+-------------------------------------------
+
+trial-o raises the global route's adjustment on M2 and M3 from 0.15 to the engine's 0.25 over the whole die and
+keeps M4 to M7 at 0.05, so that the router takes through wires off the pins' layers without taking tracks from
+the spine's M4 and M6 (`CLUSTER_ROUTE_ADJUSTMENT="M2-M3 0.25 M4-M7 0.05"`), from trial-m's clock-tree database,
+in the worktree at commit 25821b6, seven threads on cores 8 to 14. With its repair on, the stage stopped in the
+setup repair's incremental routing (18:47 to 19:05)::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (9, 324) usage=65531 limit=3300
+
+the same kind of error as trial-l's GRT-0229 (a usage of 65,535 or just under it, which a count below zero
+gives), after a first round without overflow. It ran again without its repair (`CLUSTER_ROUTE_REPAIR=0`, as
+trial-l's marker trial did; 19:13 to 19:19): overflow 0, no rule dropped, verdict PASS, setup -153.6 ps and hold
+-56.0 ps before any repair. Against trial-m's first round, the guides' demand moved up a little:
+
+::
+
+                 M2        M3        M4        M5        M6        M7
+    trial-m   515,533   398,825   482,792   144,773   171,321    29,513
+    trial-o   481,575   385,773   506,940   159,364   181,778    34,586
+
+Its first pass (`make cluster-route-first`, from 19:26) against trial-m's, same thread count; trial-o's database
+lacks trial-m's repair (1,313 hold and 104 other buffers in, 201 out, 523 cells resized), so the comparison is
+close but not exact:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workers done
+     - trial-m elapsed, markers
+     - trial-o elapsed, markers
+   * - 10%
+     - 0:08:33, 7,133
+     - 0:09:20, 6,200
+   * - 30%
+     - 0:25:33, 7,757
+     - 0:28:29, 6,878
+   * - 50%
+     - 0:31:26, 14,524
+     - 0:34:47, 12,835
+   * - 60%
+     - 1:02:52, 17,943
+     - 1:07:10, 15,476
+   * - 70%
+     - 1:06:36, 18,116
+     - 1:11:48, 15,606
+   * - 80%
+     - 1:39:22, 18,126
+     - 1:50:38, 15,603
+   * - 90%
+     - 1:47:48, 21,037
+     - 2:01:13, 17,782
+   * - 100%
+     - 1:49:28, 21,041; 25,123 after the pass's check
+     - 2:03:34, 17,763; 21,916 after the pass's check
+
+::
+
+    [INFO DRT-0267] cpu time = 13:39:56, elapsed time = 02:03:40, memory = 25608.25 (MB), peak = 27481.76 (MB)
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    683      0    453      0     61      0     10      0
+    EOL                  0   1014      0    238      0    330      0     56      0     10      0      0
+    Metal Spacing      121    514      0   1044      0   1437      0    120      0     66      0      1
+    Recheck              3   1705      0   1309      0    805      0    278      0     50      0      3
+    Short                0   1701     62    459     13   1366     34    131     13    190      4      4
+    eolKeepOut           0   4980      0    854      0   1506      0    234      0     54      0      0
+
+    wire after the pass: M2 269,451 um, M3 230,682, M4 289,923, M5 89,824, M6 103,591, M7 19,750 (1,003,224)
+
+The pass left 13% fewer markers than trial-m's (M2 9,914 against 11,681; shorts on M2 1,701 against 2,291) and
+moved 38,000 um of wire off M2 and M3, but it took 14 minutes longer (2 h 03 min, 13 h 40 min of CPU against
+11 h 48 min), most of it in the same slow stretches (50 to 60% and 70 to 80% of the workers). Fewer markers
+alone do not make the pass faster. Its marker file, counted by `make cluster-drc-census` (21:27): 89.4% of the markers touch signal nets only, 7.0% a
+signal and a supply net. The fullest 20 um regions are the spine just east of the strip (x 80 to 100, y 220 to
+240 um: 1,345) and the strip's middle column (x 20 to 40 um) from y 80 to 140 um (2,918 in three regions):
+
+.. image:: cluster-markers-trial-o.png
+   :alt: trial-o's first-pass markers over its global route's layout
+
+The whole top after that pass, drawn by `make cluster-layout-picture LAYOUT_STAGE=5_2_first` (the top's M8 in pink
+and M9 in green over the signal layers; the notch white):
+
+.. image:: cluster-first-pass-layout.png
+   :alt: the whole top after trial-o's first detailed-route pass
+
 The top's port hold: where the clock arrivals part
 --------------------------------------------------
 
@@ -159,6 +246,7 @@ so that the derate on them cancels; that has not been built or tried.
 Not done here
 -------------
 
-The full route of trial-m was stopped in its second pass.
+The full route of trial-m was stopped in its second pass. trial-o went no further than its first pass, and
+its global route has no repair, so its timing is not a candidate.
 trial-n's global route was stopped without its report. The shared-chain tree is an idea from these figures, not
 a tried change.

@@ -257,6 +257,32 @@ paths stem from the port budgets, which count the minimum input delay of 0 from 
 the port flops' clocks arrive a median 31 ps later. Whether the top can give the engine a later hold budget is for
 flat timing to show, and nothing is proposed for them here.
 
+Scan links: the global route's estimate against the extraction (2026-12-26)
+---------------------------------------------------------------------------
+
+Change 2 above rests on how far a scan link's hold moves from the global route's estimate to the extraction.
+That was read on engine-h1 (the engine of the current flow, chains stitched by clock net): the hold slack of all
+6,940 SI pins at the fast corner, once on its global-route database (5_1_grt.odb, routed again globally in the
+probe, global-route parasitics) and once on its detailed route with the ECO's extraction (5_2_route.odb with
+5_3_eco_start.spef), the same netlist, both probes on four cores each (19:16 to 19:22 UTC). Extracted less
+estimated:
+
+::
+
+    mean -0.50 ps, median -0.53 ps; 1st percentile -3.03 ps, 5th -1.79 ps, 10th -1.44 ps, 90th +0.50 ps;
+    worst -14.2 ps, best +11.1 ps
+    SI pins below 18 ps: 120 estimated, 309 extracted; below 12 ps: 1 and 3; worst 11.8 and 11.2 ps
+
+So the estimate of a scan link is within 3 ps of its extraction for 99 in 100 links, and the route stage's
+18 ps margin for them is 3 ps over the ECO's 12 ps margin plus that tail. A margin of 15 ps at the route
+(`ENGINE_ROUTE_SCAN_HOLD_MARGIN=15`) was tried on engine-h1's clock-tree database in a build of its own (engine-h3,
+global route only, commit 25821b6, cores 0 to 7, from 19:23): its first hold pass, in the functional
+mode with `scan_en` held at 0, found the same 4,789 endpoints as engine-h1's and inserted the same 3,988 buffers,
+ending at 18.001 ps on u_writer.entry_q[518]'s SI pin. Holding the scan enable at 0 does not take the SI checks
+out of that pass, so they are repaired at the functional 18 ps margin before the scan pass with its own margin
+runs, and the setting alone changes nothing. The build was stopped after that pass (21:17). Change 2 needs the
+first pass to leave the SI pins out; that is not written yet.
+
 What was not checked
 --------------------
 

@@ -870,3 +870,23 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-full-route.rst
+   * - 2026-12-26 21:25
+     - top
+     - first pass on 7 threads with M2 and M3 at 0.25 die-wide, global route without repair (trial-o)
+     - 
+     - 
+     - 
+     - 0
+     - 21,916 after pass 1 (2 h 03 min)
+     - 704.70 x 469.80
+     - cluster-full-route.rst
+   * - 2026-12-26 21:17
+     - engine
+     - global route with the scan margin at 15 ps (engine-h3), stopped after its first hold pass: 3,988 buffers, as engine-h1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 120.96 x 211.68
+     - engine-hold.rst

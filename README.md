@@ -18,7 +18,8 @@ wire, not their driver, sets the slew. The top has no finished detailed route: i
 markers, most in the west strip and the spine (trial-l; runs/pin-access.rst); a full route with the merger and
 register block held in the strip (trial-m) ended its first pass at 1 h 49 min with 25,123 markers and reached
 only 20% of its second pass in 40 minutes, so it was stopped, with four fifths of its wire on M2 to M4 and 1.4%
-on M7 (runs/cluster-full-route.rst). No `make signoff` run has covered both levels.
+on M7; with M2 and M3 derated to 0.25 the first pass left 13% fewer markers but took longer (trial-o;
+runs/cluster-full-route.rst). No `make signoff` run has covered both levels.
 
 ## Targets and results
 
