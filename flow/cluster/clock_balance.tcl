@@ -11,36 +11,15 @@
 # Here every subtree whose flops all land early is delayed at its input by a
 # chain of buffers, as high in the tree as possible, so that few buffers are
 # needed. Rounds repeat until every flop and latch of the clock lies within
-# BALANCE_SPREAD of the latest. The engines' clock pins are left as the tree
-# built them.
+# BALANCE_SPREAD of the latest. The engines' clock pins, on their trunk
+# (engine_clock.tcl), are left out of that and evened afterwards (engine
+# taps, below).
 
 set balance_block [ord::get_db_block]
 set balance_clock [get_clocks $::env(CTS_BALANCE_CLOCK)]
 set balance_spread $::env(CTS_BALANCE_SPREAD)
 set balance_buffer $::env(CTS_BALANCE_BUFFER)
-
-proc balance_is_sink {inst} {
-  return [regexp {^(DFF|SDF|DLL)} [[$inst getMaster] getName]]
-}
-
-# Latest arrival at the slow corner of every flop and latch clock pin
-proc balance_arrivals {clock} {
-  set arrivals [dict create]
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
-      error "clock pin [get_full_name $pin] is not in the database"
-    }
-    if {![balance_is_sink [$iterm getInst]]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
-      dict set arrivals $iterm $arrival
-    }
-  }
-  return $arrivals
-}
+source $::env(FLOW_DIR)/cluster/clock_procs.tcl
 
 # Earliest and latest sink under each input pin of the tree. A tree cell's
 # input pin stands for its whole subtree.
@@ -183,29 +162,7 @@ puts [format "clock balance: %d buffers, sinks from %.1f to %.1f ps before, %.1f
 # registers' mean arrival, so that paths into and out of the engine see the
 # same clock as paths inside the top. An engine that the tree clocks later
 # than that is reported and left.
-proc balance_view_latency {liberty pin_name} {
-  set file [open $liberty]
-  set text [read $file]
-  close $file
-  set found [dict create]
-  set position [string first "pin(\"$pin_name\")" $text]
-  if {$position < 0} {
-    error "no pin $pin_name in $liberty"
-  }
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[-0-9.eE\]+)\"\\)"
-    if {![regexp -start $position $pattern $text -> value]} {
-      error "no $kind rise arc on $pin_name in $liberty"
-    }
-    dict set found $kind $value
-  }
-  return [expr {([dict get $found min_clock_tree_path] + [dict get $found max_clock_tree_path]) / 2.0}]
-}
 
-proc balance_mean {clock} {
-  set arrivals [dict values [balance_arrivals $clock]]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
 
 set balance_taps {}
 foreach inst [$balance_block getInsts] {

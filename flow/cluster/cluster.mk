@@ -204,9 +204,16 @@ cluster-run:
 # rex_cluster, clock tree to GDS
 
 # Clock tree
-# The engines keep their clock pins on the tree, which balances them against
-# the latency that their timing views give.
-CLUSTER_CTS_DETACH_MACROS :=
+# The engines' clock pins are taken off the tree and hung on a trunk of their
+# own from the clock mux along the spine (flow/cluster/engine_clock.tcl); the
+# register tree gets one shared delay chain behind the mux instead of the
+# builder's separate chains for its register and clock-gate parts.
+CLUSTER_CTS_DETACH_MACROS := rex_engine
+CLUSTER_CTS_ENGINE_TRUNK := 1
+CLUSTER_CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
+CLUSTER_CTS_TRUNK_CHAIN_BUFFER := BUFx12f_ASAP7_75t_SL
+CLUSTER_CTS_TRUNK_STEP := 70
+CLUSTER_CTS_TRUNK_MARGIN := 10
 CLUSTER_CTS_WIRE_LAYER := M5
 CLUSTER_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
 CLUSTER_CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
@@ -254,7 +261,9 @@ CLUSTER_ROUTE_MACRO_EXTENSION := 0
 CLUSTER_ROUTE_REPAIR := 1
 CLUSTER_ROUTE_SETUP_MARGIN := 5
 CLUSTER_ROUTE_HOLD_MARGIN := 5
-CLUSTER_ROUTE_SCAN_HOLD_MARGIN := 2
+# The scan links (SI pins) are repaired in the scan pass, at this margin, as
+# in the functional pass before (the ECO's 5 ps).
+CLUSTER_ROUTE_SCAN_HOLD_MARGIN := 5
 # The detailed router runs until it leaves no violation. The global route's
 # rerouting passes took 1 to 5 minutes each on a congested spine, so ten
 # bound the stage to about half an hour; overflow or a dropped non-default
@@ -328,14 +337,19 @@ $(CL)/$(1).odb: $(CL)/stamps/$(1)
 	@cat $(CL)/reports/$(1).rpt
 endef
 
-$(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tree.tcl,CLUSTER_CTS_ CLUSTER_SCAN_,flow/cluster/clock_balance.tcl))
+$(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tree.tcl,CLUSTER_CTS_ CLUSTER_SCAN_,flow/cluster/clock_balance.tcl flow/cluster/clock_procs.tcl flow/cluster/engine_clock.tcl))
 $(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/route_layers.tcl))
 $(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_))
 # The first pass alone, on which a placement trial is judged
 $(eval $(call cluster_late_stage,5_2_first,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_,,ROUTE_FIRST_PASS=1))
+# The passes after the first, in a session of their own over its wires (5_2_first then
+# 5_2_more, for a route longer than a session); the ECO starts from the
+# stage that CLUSTER_ROUTED names.
+CLUSTER_ROUTED := 5_2_route
+$(eval $(call cluster_late_stage,5_2_more,$(CL)/5_2_first.odb,flow/common/route_more.tcl,CLUSTER_ROUTE_,flow/common/route_retry.tcl))
 CLUSTER_FILES_ECO := flow/common/extract.tcl flow/common/cut_resistance.tcl flow/common/route_retry.tcl \
   flow/common/unbuffer.tcl flow/common/slew_drivers.tcl
-$(eval $(call cluster_final_stage,5_3_eco,$(CL)/5_2_route.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,$(CLUSTER_FILES_ECO)))
+$(eval $(call cluster_final_stage,5_3_eco,$(CL)/$(CLUSTER_ROUTED).odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,$(CLUSTER_FILES_ECO)))
 $(eval $(call cluster_final_stage,5_4_reroute,$(CL)/5_3_eco.odb,flow/common/route_again.tcl,CLUSTER_ROUTE_,flow/common/route_retry.tcl))
 # A second ECO round on the first one's rerouted database, as at the engine:
 # the first round repairs on global-route estimates of the nets that it
@@ -350,11 +364,12 @@ $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
 	@$(call logged,$(CL)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_cluster $(CL)/6_final.def $@ $(CL)/work/gds "$(CLUSTER_ENGINE_FINAL_LEF)" "$(CLUSTER_ENGINE_GDS)")
 
-.PHONY: cluster-cts cluster-grt cluster-route cluster-route-first cluster-eco cluster-reroute cluster-eco2 cluster-final cluster-gds
+.PHONY: cluster-cts cluster-grt cluster-route cluster-route-first cluster-route-more cluster-eco cluster-reroute cluster-eco2 cluster-final cluster-gds
 cluster-cts: $(CL)/4_1_cts.odb
 cluster-grt: $(CL)/5_1_grt.odb
 cluster-route: $(CL)/5_2_route.odb
 cluster-route-first: $(CL)/5_2_first.odb
+cluster-route-more: $(CL)/5_2_more.odb
 cluster-eco: $(CL)/5_3_eco.odb
 cluster-reroute: $(CL)/5_4_reroute.odb
 cluster-eco2: $(CL)/5_5_eco2.odb

@@ -77,8 +77,11 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+# With an engine trunk (CTS_ENGINE_TRUNK, flow/cluster/engine_clock.tcl) the
+# detached pins wait for the trunk instead.
+set engine_trunk [expr {[info exists ::env(CTS_ENGINE_TRUNK)] && $::env(CTS_ENGINE_TRUNK)}]
 set count 0
-foreach pair [concat $detached $dropped] {
+foreach pair [expr {$engine_trunk ? $dropped : [concat $detached $dropped]}] {
   lassign $pair iterm root
   set is_dropped [expr {[lsearch -exact $dropped $pair] >= 0}]
   lassign [center [$iterm getBBox]] x y
@@ -134,6 +137,15 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The engines' trunk and the register tree's chain, where the level has one
+set trunk_report {}
+if {$engine_trunk} {
+  source $::env(FLOW_DIR)/cluster/engine_clock.tcl
+  read_constraints $::env(SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 # Balance of the tree, where the level asks for it. The port budgets count
 # from the registers' mean arrival, which it moves, so the SDC is read again.
 set balance_report {}
@@ -182,4 +194,4 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 report_checks -path_delay max -digits 1 -fields {fanout capacitance slew} >> $::env(REPORT_DIR)/4_1_cts_paths.rpt
 report_checks -path_delay min -digits 1 -fields {fanout capacitance slew} >> $::env(REPORT_DIR)/4_1_cts_paths.rpt
 stage_report 4_1_cts [concat [list "hold WNS (SS and FF)" [format "%.1f ps" [worst_slack -min]] \
-  "clock pins the tree dropped" [llength $dropped]] $balance_report]
+  "clock pins the tree dropped" [llength $dropped]] $trunk_report $balance_report]

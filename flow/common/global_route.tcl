@@ -37,18 +37,44 @@ set overflow [routed_overflow -congestion_iterations $passes -allow_congestion -
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
+# The repair reroutes the nets that it changes as it goes (incremental
+# global routing), unless ROUTE_REPAIR_INCREMENTAL is 0: the incremental router
+# stopped on GRT-0183 (a heap underflow in its maze routing) in the engine's
+# hold repair with the SI pins left out of the functional pass (engine-h4),
+# and on GRT-0228 (an edge usage of 65,531) at the top with M2 and M3 derated
+# to 0.25 (trial-o). Without it, the nets that the repair changes have no
+# global route until the full pass below routes them all again. A level that
+# does not set it repairs incrementally.
+set incremental [expr {![info exists ::env(ROUTE_REPAIR_INCREMENTAL)] || $::env(ROUTE_REPAIR_INCREMENTAL)}]
+puts "repair with incremental global routing: $incremental"
 if {$::env(ROUTE_REPAIR)} {
-  global_route -start_incremental
+  if {$incremental} {
+    global_route -start_incremental
+  }
   # The scan enable is repaired for slew and load while it is free: held at
   # 0 by case analysis, its net is constant and repair_design passes it by.
   repair_design
   set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+  # The scan flops' SI checks stay active with the scan enable held at 0, so
+  # the functional pass would repair the scan links at its own margin. They
+  # are left out of it and repaired in the scan pass at ROUTE_SCAN_HOLD_MARGIN,
+  # with the paths from the scan enable.
+  set scan_inputs [get_pins -quiet */SI]
+  puts "scan inputs left out of the functional hold pass: [llength $scan_inputs]"
+  if {[llength $scan_inputs]} {
+    set_false_path -hold -to $scan_inputs
+  }
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -allow_setup_violations
+  if {[llength $scan_inputs]} {
+    unset_path_exceptions -hold -to $scan_inputs
+  }
   unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
   repair_timing -hold -hold_margin $::env(ROUTE_SCAN_HOLD_MARGIN) -allow_setup_violations
   detailed_placement
-  global_route -end_incremental
+  if {$incremental} {
+    global_route -end_incremental
+  }
 
   # A full pass after the repair, whose overflow is read from its table. The
   # incremental pass prints none, and left 2 gcells over capacity in the
