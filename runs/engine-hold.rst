@@ -283,6 +283,27 @@ out of that pass, so they are repaired at the functional 18 ps margin before the
 runs, and the setting alone changes nothing. The build was stopped after that pass (21:17). Change 2 needs the
 first pass to leave the SI pins out; that is not written yet.
 
+The SI pins out of the functional pass (engine-h4, engine-h5)
+-------------------------------------------------------------
+
+Commit e65a36a has the route stage's functional hold pass leave every SI pin out (`set_false_path -hold` to
+them, taken back with `unset_path_exceptions` after the pass), so that the scan pass repairs them at
+`ENGINE_ROUTE_SCAN_HOLD_MARGIN`, now 15 ps. On engine-h1's clock-tree database in a build of its own (engine-h4,
+cores 0 to 7, 22:05 to 22:35), the functional pass then found 918 endpoints with hold violations instead of
+4,789, and the incremental global router, rerouting the nets that the pass changed, stopped inside it::
+
+    scan inputs left out of the functional hold pass: 6940
+    [INFO RSZ-0046] Found 918 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -42.318 | -2829.247 | u_control.write_data[43]$_DFF_P_/D
+    [ERROR GRT-0183] Net net6184: heap underflow during 3D maze routing.
+
+The error comes from the global router while it reroutes incrementally during the repair; the top's trial-o
+stopped at the same point with GRT-0228.
+The route stage now takes `ROUTE_REPAIR_INCREMENTAL`: at 0 the repair runs without incremental routing, the
+changed nets have no global route until the stage's full second pass routes them all, and that pass's
+parasitics give the stage's report. The engine's setting is 0. engine-h5 is that global route, on one thread on
+core 0 beside the top's detailed route (from 23:17).
+
 What was not checked
 --------------------
 

@@ -890,3 +890,33 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-hold.rst
+   * - 2026-12-26 22:40
+     - top
+     - clock tree with the engines on a trunk of their own and one shared register delay chain, on trial-m's placement (trial-p)
+     - -29.6
+     - -0.065
+     - +8.5 (2,850 hold buffers; trial-m 5,605)
+     - 
+     - 
+     - 704.70 x 469.80
+     - cluster-clock-trunk.rst
+   * - 2026-12-26 23:14
+     - top
+     - global route of trial-p, engine-h2's views
+     - -58.0
+     - -0.323
+     - +4.0
+     - 0 (one clock rule given up, verdict FAIL)
+     - 
+     - 704.70 x 469.80
+     - cluster-clock-trunk.rst
+   * - 2026-12-26 22:35
+     - engine
+     - global route with the SI pins left out of the functional hold pass (engine-h4), stopped on GRT-0183 in that pass: 918 endpoints against 4,789
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 120.96 x 211.68
+     - engine-hold.rst
