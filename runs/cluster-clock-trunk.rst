@@ -127,6 +127,61 @@ clock is its budget's reference latency with no common path to share: at the slo
 850.2 ps and the capture 743.0 ps. `steer_read` into the hub's decisions, trial-m's worst path, is no longer
 among the misses.
 
+The first pass
+--------------
+
+trial-p's first pass (`make cluster-route-first`, 14 threads on cores 1 to 14, 23:16 to 00:29) against trial-m's
+and trial-o's (seven threads each, record "The top's full detailed route"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - workers done
+     - trial-m (7 threads)
+     - trial-p (14 threads)
+   * - 10%
+     - 0:08:33, 7,133
+     - 0:06:45, 7,505
+   * - 30%
+     - 0:25:33, 7,757
+     - 0:18:28, 8,060
+   * - 60%
+     - 1:02:52, 17,943
+     - 0:39:49, 19,342
+   * - 70%
+     - 1:06:36, 18,116
+     - 0:42:16, 19,474
+   * - 90%
+     - 1:47:48, 21,037
+     - 1:10:19, 22,677
+   * - 100%
+     - 1:49:28, 21,041; 25,123 after the pass's check
+     - 1:11:32, 22,690; 26,759 after the pass's check
+
+::
+
+    [INFO DRT-0267] cpu time = 14:13:18, elapsed time = 01:11:36, memory = 25125.56 (MB), peak = 30614.99 (MB)
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    816      0    458      0     72      0     22      0
+    EOL                  0   1323      0    309      0    375      0     49      0     20      0      2
+    Metal Spacing      152    978      0   1616      0   1561      0    132      0     87      0      4
+    Recheck              2   1719      0   1248      0    754      0    290      0     53      0      3
+    Short                0   2484    106    757     31   1533     32    184     22    228      3     14
+    eolKeepOut           0   6003      0   1159      0   1852      0    225      0     75      0      6
+
+    wire after the pass: M2 288,236 um, M3 243,834, M4 286,146, M5 78,875, M6 91,110, M7 15,721 (1,003,923)
+
+Twice the threads took the pass from 1 h 49 min to 1 h 12 min (1.5 times faster; 14 h 13 min of CPU against
+11 h 48 min). The tree's 2,800 fewer buffers did not lower the markers: the pass left 26,759, 6.5% more than
+trial-m's. `make cluster-drc-census` (00:31) puts the fullest 20 um regions in the strip's lower part, where the
+merger and the register block are held (x 20 to 40 um, y 20 to 140 um: 5,106 markers in five regions), in the
+spine just east of the strip (x 80 to 100, y 220 to 240 um: 1,297) and around the hub beside the ingress band
+(x 40 to 60, y 180 to 280 um: 3,636); the strip above the band is nearly empty:
+
+.. image:: cluster-markers-trial-p.png
+   :alt: trial-p's first-pass markers over its global route's layout
+
 Not done here
 -------------
 
