@@ -301,8 +301,27 @@ The error comes from the global router while it reroutes incrementally during th
 stopped at the same point with GRT-0228.
 The route stage now takes `ROUTE_REPAIR_INCREMENTAL`: at 0 the repair runs without incremental routing, the
 changed nets have no global route until the stage's full second pass routes them all, and that pass's
-parasitics give the stage's report. The engine's setting is 0. engine-h5 is that global route, on one thread on
-core 0 beside the top's detailed route (from 23:17).
+parasitics give the stage's report. engine-h5 is that global route (`ENGINE_ROUTE_REPAIR_INCREMENTAL=0`) on the
+same database, pinned to core 0 beside the top's detailed route (23:17 to 00:50)::
+
+    scan inputs left out of the functional hold pass: 6940
+    [INFO RSZ-0046] Found 918 endpoints with hold violations.
+        final |       0 |     213 |            0 |    +0.6% |  18.007 |   0.000 | u_flows.u_context.g_32x46.u_macro/wdata_in[32]
+    [INFO RSZ-0032] Inserted 213 hold buffers.
+    [INFO RSZ-0046] Found 1714 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -33.248 | -58.261 | u_control.write_data[40]$_DFF_P_/SI
+        final |       0 |       4 |            0 |    +1.0% |  -0.667 |  -0.667 | u_control.write_data[40]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+
+So the functional checks alone took 213 buffers at 18 ps, against 3,988 for them and the scan links together.
+But the scan pass stopped after four buffers, when it could not bring u_control.write_data[40]'s SI pin above
+-0.667 ps, and left the other scan links where they were: 1,714 endpoints under 15 ps, most of them above 0 ps
+(total -58.3 ps). After the stage's second full routing pass its report read setup -85.5 ps (72 endpoints;
+engine-h1 -152.7 ps) and hold -14.8 ps, with 9,264 buffers. Why the repair could not go on at that pin was not
+found. The engine therefore keeps its scan links in the functional pass (`ENGINE_ROUTE_SCAN_APART = 0`) and its
+incremental repair, as engine-h1 and engine-h2 were built; the top, whose two margins are equal, repairs them
+apart (trial-p).
 
 What was not checked
 --------------------

@@ -105,7 +105,10 @@ CLUSTER_PLACE_SPINE_REPEATER := BUFx4_ASAP7_75t_L
 CLUSTER_PLACE_SPINE_REPEATER_WIDTH := 20
 CLUSTER_PLACE_SPINE_EDGE_ROWS := 6
 CLUSTER_PLACE_INGRESS_CELLS := u_ingress.*
-CLUSTER_PLACE_SOUTHWEST_CELLS := u_merger.* u_regs.* u_apb_front.*
+# The merger and the APB front below the ingress band, toward the match and
+# APB pins; the register block above the band, between the relays
+CLUSTER_PLACE_SOUTHWEST_CELLS := u_merger.* u_apb_front.*
+CLUSTER_PLACE_NORTHWEST_CELLS := u_regs.*
 CLUSTER_PLACE_MAX_DISPLACEMENT := 100
 CLUSTER_PLACE_RELAY_CELLS := g_match*.g_relay.*
 CLUSTER_PLACE_RELAY_HEIGHT := 20
@@ -261,8 +264,10 @@ CLUSTER_ROUTE_MACRO_EXTENSION := 0
 CLUSTER_ROUTE_REPAIR := 1
 CLUSTER_ROUTE_SETUP_MARGIN := 5
 CLUSTER_ROUTE_HOLD_MARGIN := 5
-# The scan links (SI pins) are repaired in the scan pass, at this margin, as
-# in the functional pass before (the ECO's 5 ps).
+# The scan links (SI pins) are repaired in the scan pass, apart from the
+# functional pass, at the same 5 ps (the ECO's), with the paths from the scan
+# enable (trial-p: 689 and 82 buffers, hold +4.0 ps after the stage)
+CLUSTER_ROUTE_SCAN_APART := 1
 CLUSTER_ROUTE_SCAN_HOLD_MARGIN := 5
 # The detailed router runs until it leaves no violation. The global route's
 # rerouting passes took 1 to 5 minutes each on a congested spine, so ten

@@ -206,8 +206,9 @@ set stage_one [lindex $stage_boxes 0]
 # The ingress skid's registers start level with the ingress pins, and the
 # rest of the hub is placed freely: held in a box between the pins' band and
 # the merger, it had packed the strip's lower 290 um and left its upper
-# 180 um empty. The merger and the register block stay in the strip below
-# the band, toward the match and APB pins at the southwest corner. Placed
+# 180 um empty. The merger stays in the strip below the band, toward the
+# match and APB pins at the southwest corner (the register block, see below,
+# above it). Placed
 # freely, the merger's per-engine record buffers moved out along the south
 # strip toward their engines, and its round-robin select into the output
 # register missed setup by 395 ps after the clock tree.
@@ -257,21 +258,26 @@ if {$stage_y0 < $ingress_high && $stage_y1 > $ingress_low} {
 } else {
   lappend ingress_boxes [list [$core xMin] $ingress_low $west_strip $ingress_high]
 }
-set band_area 0.0
-foreach box $ingress_boxes {
-  lassign $box x0 y0 x1 y1
-  set band_area [expr {$band_area + double($x1 - $x0) * ($y1 - $y0)}]
-}
-set start 0
-foreach box $ingress_boxes {
-  lassign $box x0 y0 x1 y1
-  set share [expr {round([llength $ingress] * double($x1 - $x0) * ($y1 - $y0) / $band_area)}]
-  if {$box eq [lindex $ingress_boxes end]} {
-    set share [expr {[llength $ingress] - $start}]
+# Instances shared among boxes by the boxes' areas, each share held in its
+# box as hold_in does
+proc hold_shared {boxes members} {
+  set total 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set total [expr {$total + double($x1 - $x0) * ($y1 - $y0)}]
   }
-  hold_in $box [lrange $ingress $start [expr {$start + $share - 1}]]
-  incr start $share
+  set start 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set share [expr {round([llength $members] * double($x1 - $x0) * ($y1 - $y0) / $total)}]
+    if {$box eq [lindex $boxes end]} {
+      set share [expr {[llength $members] - $start}]
+    }
+    hold_in $box [lrange $members $start [expr {$start + $share - 1}]]
+    incr start $share
+  }
 }
+hold_shared $ingress_boxes $ingress
 set southwest [cells_matching $::env(PLACE_SOUTHWEST_CELLS)]
 hold_in [list [$core xMin] [$core yMin] $west_strip $ingress_low] $southwest
 
@@ -320,11 +326,41 @@ dict for {engine members} $relays {
     [llength $members] [expr {$y / $dbu}]]
 }
 
-set held [concat $repeaters $ingress $southwest {*}[dict values $relays]]
+# Northwest block
+# The cells of PLACE_NORTHWEST_CELLS (the register block: the engines' event
+# counters and the table and status registers) stand in the strip above the
+# ingress band, between the relays. Below the band with the merger, the two
+# filled the strip's lower 171 um with 4,759 held cells and the logic around
+# them, and the top's first pass found its densest markers there (trial-p,
+# x 20 to 40 um, y 20 to 140 um: 5,106 of 26,759), while the strip above the
+# band held only the relays. The counters take the engines' event strobes
+# from the spine, which runs just below the band's top, and talk to the APB
+# front at the APB clock.
+set northwest {}
+if {$::env(PLACE_NORTHWEST_CELLS) ne ""} {
+  set northwest [cells_matching $::env(PLACE_NORTHWEST_CELLS)]
+  set free_boxes {}
+  set y $ingress_high
+  foreach box [lsort -integer -index 1 $relay_boxes] {
+    lassign $box x0 y0 x1 y1
+    if {$y0 > $y} {
+      lappend free_boxes [list [$core xMin] $y $west_strip $y0]
+    }
+    set y [expr {max($y, $y1)}]
+  }
+  if {[$core yMax] > $y} {
+    lappend free_boxes [list [$core xMin] $y $west_strip [$core yMax]]
+  }
+  hold_shared $free_boxes $northwest
+  puts [format "northwest block: %d, held in the west strip above %.3f um, between the relays" \
+    [llength $northwest] [expr {$ingress_high / $dbu}]]
+}
+
+set held [concat $repeaters $ingress $southwest $northwest {*}[dict values $relays]]
 
 puts [format "ingress skid: %d, held in the west strip from %.3f to %.3f um" [llength $ingress] \
   [expr {$ingress_low / $dbu}] [expr {$ingress_high / $dbu}]]
-puts [format "merger and registers: %d, held in the west strip below %.3f um" [llength $southwest] \
+puts [format "southwest block: %d, held in the west strip below %.3f um" [llength $southwest] \
   [expr {$ingress_low / $dbu}]]
 
 # The broadcasts get their repeaters by plan in the resize stage, so the

@@ -57,10 +57,16 @@ if {$::env(ROUTE_REPAIR)} {
   set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
   # The scan flops' SI checks stay active with the scan enable held at 0, so
-  # the functional pass would repair the scan links at its own margin. They
-  # are left out of it and repaired in the scan pass at ROUTE_SCAN_HOLD_MARGIN,
-  # with the paths from the scan enable.
-  set scan_inputs [get_pins -quiet */SI]
+  # the functional pass repairs the scan links at its own margin. With
+  # ROUTE_SCAN_APART they are left out of it and repaired in the scan pass at
+  # ROUTE_SCAN_HOLD_MARGIN, with the paths from the scan enable. At the
+  # engine that pass gave up after four buffers (RSZ-0064 on one SI pin at
+  # -0.667 ps) and left 1,714 scan links under their margin (engine-h5), so
+  # the engine keeps them in the functional pass.
+  set scan_inputs {}
+  if {$::env(ROUTE_SCAN_APART)} {
+    set scan_inputs [get_pins -quiet */SI]
+  }
   puts "scan inputs left out of the functional hold pass: [llength $scan_inputs]"
   if {[llength $scan_inputs]} {
     set_false_path -hold -to $scan_inputs

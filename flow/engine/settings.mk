@@ -84,13 +84,19 @@ ENGINE_ROUTE_CLOCK_LAYERS := M4-M5
 ENGINE_ROUTE_ADJUSTMENT := 0.25
 ENGINE_ROUTE_MACRO_EXTENSION := 2
 ENGINE_ROUTE_REPAIR := 1
-ENGINE_ROUTE_REPAIR_INCREMENTAL := 0
+# Incremental global routing in the repair, as engine-h1 (and engine-h2, the
+# signed-off engine) were built; without the SI pins in the functional pass
+# it stopped on GRT-0183 (engine-h4).
+ENGINE_ROUTE_REPAIR_INCREMENTAL := 1
 ENGINE_ROUTE_SETUP_MARGIN := 5
 ENGINE_ROUTE_HOLD_MARGIN := 18
-# Scan links (SI pins) get a margin of their own, apart from the functional
-# pass: their global-route estimate was within 3 ps of extraction for 99 in
-# 100 links (engine-h1), so 15 ps is the ECO's 12 ps and that tail.
-ENGINE_ROUTE_SCAN_HOLD_MARGIN := 15
+# The scan links (SI pins) are repaired in the functional pass at its 18 ps.
+# Apart from it at 15 ps (the ECO's 12 ps and the 3 ps within which their
+# global-route estimate met extraction for 99 in 100 links, engine-h1), the
+# functional pass needed 213 buffers instead of 3,988, but the scan pass gave
+# up after four (RSZ-0064) and left 1,714 links under 15 ps (engine-h5).
+ENGINE_ROUTE_SCAN_APART := 0
+ENGINE_ROUTE_SCAN_HOLD_MARGIN := 18
 ENGINE_ROUTE_ITERATIONS := 64
 ENGINE_ROUTE_CONGESTION_ITERATIONS := 50
 ENGINE_ROUTE_OVERFLOW_LIMIT := 0
