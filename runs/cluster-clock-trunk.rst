@@ -182,6 +182,22 @@ spine just east of the strip (x 80 to 100, y 220 to 240 um: 1,297) and around th
 .. image:: cluster-markers-trial-p.png
    :alt: trial-p's first-pass markers over its global route's layout
 
+The later passes in a session of their own
+------------------------------------------
+
+`make cluster-route-more` (stage 5_2_more, flow/common/route_more.tcl) routes on from the first pass's database
+in a new session, so that a route longer than a session can go on from a saved pass. On trial-p, with
+`CLUSTER_ROUTE_ITERATIONS=1` (the new session's passes 0 and 1, so that it would end and save before the
+session's end), 14 threads from 00:29, it first met DRT-1231 on two of the hub table's flops
+(`u_hub.u_table.entries[1615]` and `[1981]`, D pins without an access point), and its retry took those two nets'
+wires out and started again at 00:50. Its pass 0 over the first pass's wires then ran at a third of the first
+pass's pace: 10% of its workers after 20 min 56 s with 12,569 markers, against 6 min 45 s for the first pass
+(on eleven cores, cores 4 to 14, from 00:40, since the next trial took cores 0 to 3). At that pace its two passes
+would not have ended before the session's end, so it was stopped at 01:13 and its cores went to trial-q and CI.
+A pass over a routed database with 26,759 markers is not cheap, so continuing in another session costs most of
+a pass; the 5_2_more stage stays in the flow for that, and the route of make signoff stays one session
+(5_2_route).
+
 Not done here
 -------------
 

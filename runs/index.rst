@@ -920,3 +920,33 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-hold.rst
+   * - 2026-12-27 00:29
+     - top
+     - first pass of trial-p on 14 threads
+     - 
+     - 
+     - 
+     - 0
+     - 26,759 after pass 1 (1 h 12 min)
+     - 704.70 x 469.80
+     - cluster-clock-trunk.rst
+   * - 2026-12-27 01:13
+     - top
+     - later passes of trial-p in a session of their own (5_2_more), stopped at 10% of its pass 0 (21 min, 12,569 markers)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 704.70 x 469.80
+     - cluster-clock-trunk.rst
+   * - 2026-12-27 00:50
+     - engine
+     - global route with the SI pins apart and no incremental repair (engine-h5): the scan pass gave up on RSZ-0064
+     - -85.5
+     - -1.216
+     - -14.8
+     - 0
+     - 
+     - 120.96 x 211.68
+     - engine-hold.rst
