@@ -156,7 +156,10 @@ minutes on a clean clone at commit 275506c with an empty HOME (2026-12-26 06:24 
 beside the engine's detailed route on the other eight, and again at commit 70a6c51, 24 of 24 in 20 minutes
 (2026-12-26 08:57 to 09:17), alone on the machine. At commit 458b2b6 (the ECO's slew buffers and the engine's
 sign-off records), CI passed 24 of 24 on a clean clone with an empty HOME and an empty environment but PATH, in
-34 minutes (2026-12-26 18:37 to 19:11), pinned to eight cores beside the top's route trials on the other seven.
+34 minutes (2026-12-26 18:37 to 19:11), pinned to eight cores beside the top's route trials on the other seven,
+and at commit 166e98c (the top's engine clock trunk) 24 of 24 in 27 minutes 27 seconds the same way (2026-12-27
+01:16 to 01:43), pinned to eleven cores beside a top global route on the other four; later commits change records
+only.
 
 The whole sign-off, outside CI, is
 
@@ -186,11 +189,14 @@ Other targets:
 | `make macro-libs` | the memories' Liberty less its internal and leakage power, in build/macro_libs, which sign-off reads |
 | `make engine-ir-estimate` | our own static drop estimate on the placed engine, to compare grids before the route |
 | `make engine-route-first`, `make cluster-route-first` | the detailed router's first pass alone, build/.../5_2_first.odb and its markers 5_2_first_drc.rpt, on which placement trials are judged |
+| `make cluster-route-more` | the top's later detailed-route passes over its first pass's wires, in a session of their own (5_2_more.odb); `CLUSTER_ROUTED=5_2_more` starts the ECO from it |
 | `make engine-drc-census`, `make cluster-drc-census CL=... DRC=...` | the detailed router's markers by type, layer, 20 um region and source, and a picture of them |
 | `make checks` | our own checks, reports in build/checks |
 | `bash tb/run_bench.sh` | every bench run, as sign-off runs them |
 
-Stages rerun when the content of their inputs changes. Each stage saves its database under build/.
+Stages rerun when the content of their inputs changes. Each stage saves its database under build/. OpenROAD
+reads a stage's script as it runs it, so a script edited while a stage uses it breaks that stage (a top global
+route stopped on `invalid command name "}"` after lines were added above its position, 2026-12-27 01:29).
 
 Required tools, all as installed on the ASAP7 design machines: `signoff` (the project's sign-off command), Yosys
 with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, GNU make and jq, and the
