@@ -319,7 +319,11 @@ But the scan pass stopped after four buffers, when it could not bring u_control.
 -0.667 ps, and left the other scan links where they were: 1,714 endpoints under 15 ps, most of them above 0 ps
 (total -58.3 ps). After the stage's second full routing pass its report read setup -85.5 ps (72 endpoints;
 engine-h1 -152.7 ps) and hold -14.8 ps, with 9,264 buffers. Why the repair could not go on at that pin was not
-found. The engine therefore keeps its scan links in the functional pass (`ENGINE_ROUTE_SCAN_APART = 0`) and its
+found. A probe of engine-h5's global-route database on placement estimates (core 0, 2026-12-27 01:56) reads
+that SI pin at +39.5 ps at the fast corner, with three hold buffers behind `buffer_write_word[2]`, so the stuck
+figure rests on the global-route parasitics of the repair. Without incremental routing the nets that the repair
+makes have no route while it runs, which may be why its estimate did not move; that was not checked, and engine-h5
+changed two things at once (the SI pins apart and the repair without incremental routing). The engine therefore keeps its scan links in the functional pass (`ENGINE_ROUTE_SCAN_APART = 0`) and its
 incremental repair, as engine-h1 and engine-h2 were built; the top, whose two margins are equal, repairs them
 apart (trial-p).
 
