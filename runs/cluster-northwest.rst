@@ -56,4 +56,53 @@ The wire is 9% longer.
 First pass
 ----------
 
-(the first pass of trial-q is running)
+`make cluster-route-first`, 14 threads on cores 1 to 14 (01:50 to 02:45), against trial-p's on the same thread
+count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workers done
+     - trial-p
+     - trial-q
+   * - 60%
+     - 0:39:49, 19,342
+     - 0:29:25, 16,507
+   * - 80%
+     - 1:01:46, 19,482
+     - 0:47:45, 16,722
+   * - 90%
+     - 1:10:19, 22,677
+     - 0:50:58, 19,157
+   * - 100%
+     - 1:11:32, 22,690; 26,759 after the pass's check
+     - 0:51:59, 19,175; 23,214 after the pass's check
+
+::
+
+    [INFO DRT-0267] cpu time = 11:26:22, elapsed time = 00:52:04, memory = 26612.80 (MB), peak = 30477.99 (MB)
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    622      0    435      0     41      0      5      0
+    EOL                  0   1314      0    257      0    275      0     37      0     10      0      0
+    Metal Spacing      122    765      0   1399      0   1136      0    173      0     25      0      1
+    Recheck              6   1731      0   1337      0    756      0    174      0     33      0      2
+    Short                0   2100     90    585     22   1046     36    147     13    141      3      0
+    eolKeepOut           0   5967      0    988      0   1213      0    174      0     33      0      0
+
+    wire after the pass: M2 308,944 um, M3 301,408, M4 294,574, M5 105,435, M6 77,707, M7 18,406 (1,106,475)
+
+The pass took 28% less time (52 min against 72 min, 11 h 26 min of CPU against 14 h 13 min) and left 13% fewer
+markers (23,214 against 26,759), with 10% more wire. The markers followed the register block: `make
+cluster-drc-census` (02:50) puts the fifteen fullest 20 um regions in the strip from the band's top up (x 0 to
+60 um, y 260 to 420 um: 9,690 markers), while the strip's lower part, where the merger now
+stands alone, has at most 376 in a region (x 20 to 40 um, y 80 to 100 um) and the spine east of the strip is no
+longer among the thirty fullest:
+
+.. image:: cluster-markers-trial-q.png
+   :alt: trial-q's first-pass markers over its global route's layout
+
+So the register block is dense in wires wherever it stands, and the strip routes faster with its two blocks
+apart. The block's placement is not finished: its event counters' first registers must stand near the spine,
+where the engines' strobes arrive, or the strobes miss setup by up to 183 ps, and the block could share the
+strip's height with the merger rather than fill the part above the band. Neither was tried.

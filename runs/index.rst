@@ -950,3 +950,23 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-hold.rst
+   * - 2026-12-27 01:49
+     - top
+     - global route with the register block held above the ingress band (trial-q, commit 166e98c)
+     - -183.4
+     - -2.043
+     - -7.8
+     - 0
+     - 
+     - 704.70 x 469.80
+     - cluster-northwest.rst
+   * - 2026-12-27 02:45
+     - top
+     - first pass of trial-q on 14 threads
+     - 
+     - 
+     - 
+     - 0
+     - 23,214 after pass 1 (52 min)
+     - 704.70 x 469.80
+     - cluster-northwest.rst
