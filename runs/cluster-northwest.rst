@@ -94,7 +94,7 @@ count:
 
 The pass took 28% less time (52 min against 72 min, 11 h 26 min of CPU against 14 h 13 min) and left 13% fewer
 markers (23,214 against 26,759), with 10% more wire. The markers followed the register block: `make
-cluster-drc-census` (02:50) puts the fifteen fullest 20 um regions in the strip from the band's top up (x 0 to
+cluster-drc-census` (02:46) puts the fifteen fullest 20 um regions in the strip from the band's top up (x 0 to
 60 um, y 260 to 420 um: 9,690 markers), while the strip's lower part, where the merger now
 stands alone, has at most 376 in a region (x 20 to 40 um, y 80 to 100 um) and the spine east of the strip is no
 longer among the thirty fullest:

@@ -22,8 +22,10 @@ on M7; with M2 and M3 derated to 0.25 the first pass left 13% fewer markers but 
 runs/cluster-full-route.rst). Since commit e65a36a the top's engines hang on a clock trunk of their own and its
 registers share one delay chain: on trial-m's placement (trial-p) the registers' clock arrives 270 ps earlier,
 the clock tree takes half the hold buffers, and the global route ends at setup -58.0 ps and hold +4.0 ps
-(runs/cluster-clock-trunk.rst); its detailed route is the next step. No `make signoff` run has covered both
-levels.
+(runs/cluster-clock-trunk.rst); its first pass took 1 h 12 min on 14 threads and left 26,759 markers. With the
+register block held above the ingress band, apart from the merger (trial-q, commit 166e98c), the first pass took
+52 min and left 23,214, but the engines' event strobes then miss setup by up to 183 ps into their counters
+(runs/cluster-northwest.rst). No `make signoff` run has covered both levels.
 
 ## Targets and results
 
