@@ -109,6 +109,7 @@ CLUSTER_PLACE_INGRESS_CELLS := u_ingress.*
 # APB pins; the register block above the band, between the relays
 CLUSTER_PLACE_SOUTHWEST_CELLS := u_merger.* u_apb_front.*
 CLUSTER_PLACE_NORTHWEST_CELLS := u_regs.*
+CLUSTER_PLACE_NORTHWEST_FREE :=
 CLUSTER_PLACE_MAX_DISPLACEMENT := 100
 CLUSTER_PLACE_RELAY_CELLS := g_match*.g_relay.*
 CLUSTER_PLACE_RELAY_HEIGHT := 20

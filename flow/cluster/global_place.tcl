@@ -338,7 +338,19 @@ dict for {engine members} $relays {
 # front at the APB clock.
 set northwest {}
 if {$::env(PLACE_NORTHWEST_CELLS) ne ""} {
-  set northwest [cells_matching $::env(PLACE_NORTHWEST_CELLS)]
+  # Cells of PLACE_NORTHWEST_FREE stay free, so that the placer puts them
+  # between their drivers and the block (the counters' first registers,
+  # which take the engines' strobes).
+  set northwest [lmap inst [cells_matching $::env(PLACE_NORTHWEST_CELLS)] {
+    set free 0
+    foreach pattern $::env(PLACE_NORTHWEST_FREE) {
+      if {[string match $pattern [$inst getName]]} {
+        set free 1
+      }
+    }
+    if {$free} continue
+    set inst
+  }]
   set free_boxes {}
   set y $ingress_high
   foreach box [lsort -integer -index 1 $relay_boxes] {
