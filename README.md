@@ -161,7 +161,7 @@ sign-off records), CI passed 24 of 24 on a clean clone with an empty HOME and an
 34 minutes (2026-12-26 18:37 to 19:11), pinned to eight cores beside the top's route trials on the other seven,
 and at commit 166e98c (the top's engine clock trunk) 24 of 24 in 27 minutes 27 seconds the same way (2026-12-27
 01:16 to 01:43), pinned to eleven cores beside a top global route on the other four; later commits change records
-only.
+and add one placement setting, empty by default (`CLUSTER_PLACE_NORTHWEST_FREE`).
 
 The whole sign-off, outside CI, is
 
