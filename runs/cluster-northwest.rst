@@ -106,3 +106,21 @@ So the register block is dense in wires wherever it stands, and the strip routes
 apart. The block's placement is not finished: its event counters' first registers must stand near the spine,
 where the engines' strobes arrive, or the strobes miss setup by up to 183 ps, and the block could share the
 strip's height with the merger rather than fill the part above the band. Neither was tried.
+
+The counters' first registers free (trial-r)
+--------------------------------------------
+
+`CLUSTER_PLACE_NORTHWEST_FREE=u_regs.g_engine*.u_counter.step*` leaves the 96 first registers of the event
+counters free in global placement, the rest of the block held above the band as in trial-q (commit 6fd2e9d's flow
+with the setting on the command line, placement to global route in a build of its own on 14 threads,
+from 02:49). After the clock tree's repair (03:17) setup reads -116.1 ps (13 endpoints), against -257.2 ps in
+trial-q and -29.6 ps in trial-p, worst again `u_engine_4`'s strobes into its counters' first registers
+(`evt_bytes[0]` into `g_counter[2].u_counter.step[0]`).
+
+The cause is where the strobes leave the engines: the engine's floorplan puts its `match_*` and `evt_*` pins on
+its south edge (`ENGINE_FLOOR_SOUTH_PINS`), so a south-row engine's strobes leave it along the die's south strip
+and reach the west strip at its foot, and a north-row engine's (mirrored) along the die's north edge to the strip's
+top. Below the band, beside the merger, the south row's counters stood where their strobes arrive; above it,
+their strobes climb the whole strip. The block's counters belong by engine row: those of engines 0 to 4 below the
+band, those of engines 5 to 7 above it, with the merger's per-engine buffers split the same way. That was not
+tried.

@@ -970,3 +970,13 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 23,214 after pass 1 (52 min)
      - 704.70 x 469.80
      - cluster-northwest.rst
+   * - 2026-12-27 03:17
+     - top
+     - clock tree with the counters' first registers free in placement (trial-r)
+     - -116.1
+     - -0.683
+     - +8.2
+     - 
+     - 
+     - 704.70 x 469.80
+     - cluster-northwest.rst
