@@ -115,7 +115,12 @@ counters free in global placement, the rest of the block held above the band as 
 with the setting on the command line, placement to global route in a build of its own on 14 threads,
 from 02:49). After the clock tree's repair (03:17) setup reads -116.1 ps (13 endpoints), against -257.2 ps in
 trial-q and -29.6 ps in trial-p, worst again `u_engine_4`'s strobes into its counters' first registers
-(`evt_bytes[0]` into `g_counter[2].u_counter.step[0]`).
+(`evt_bytes[0]` into `g_counter[2].u_counter.step[0]`). Its global route stopped at 03:24 in the repair's
+incremental rerouting, as trial-o's had::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (1040, 394) usage=65535 limit=3300
+
+so trial-r has no global-route figures; the stage's `ROUTE_REPAIR_INCREMENTAL=0` was not tried at the top.
 
 The cause is where the strobes leave the engines: the engine's floorplan puts its `match_*` and `evt_*` pins on
 its south edge (`ENGINE_FLOOR_SOUTH_PINS`), so a south-row engine's strobes leave it along the die's south strip

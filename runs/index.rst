@@ -972,7 +972,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - cluster-northwest.rst
    * - 2026-12-27 03:17
      - top
-     - clock tree with the counters' first registers free in placement (trial-r)
+     - clock tree with the counters' first registers free in placement (trial-r); its global route stopped on GRT-0228
      - -116.1
      - -0.683
      - +8.2
