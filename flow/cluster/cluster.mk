@@ -106,10 +106,14 @@ CLUSTER_PLACE_SPINE_REPEATER_WIDTH := 20
 CLUSTER_PLACE_SPINE_EDGE_ROWS := 6
 CLUSTER_PLACE_INGRESS_CELLS := u_ingress.*
 # The merger and the APB front below the ingress band, toward the match and
-# APB pins; the register block above the band, between the relays
+# APB pins; the register block above the band, between the relays, less the
+# cells that only the south row's event strobes reach within three register
+# stages (their counters), which join the merger below the band
 CLUSTER_PLACE_SOUTHWEST_CELLS := u_merger.* u_apb_front.*
 CLUSTER_PLACE_NORTHWEST_CELLS := u_regs.*
 CLUSTER_PLACE_NORTHWEST_FREE :=
+CLUSTER_PLACE_ROW_SOURCE_PINS := evt_*
+CLUSTER_PLACE_ROW_STAGES := 3
 CLUSTER_PLACE_MAX_DISPLACEMENT := 100
 CLUSTER_PLACE_RELAY_CELLS := g_match*.g_relay.*
 CLUSTER_PLACE_RELAY_HEIGHT := 20

@@ -279,7 +279,6 @@ proc hold_shared {boxes members} {
 }
 hold_shared $ingress_boxes $ingress
 set southwest [cells_matching $::env(PLACE_SOUTHWEST_CELLS)]
-hold_in [list [$core xMin] [$core yMin] $west_strip $ingress_low] $southwest
 
 # Match relays
 # A north-row engine's records run west along its north edge and down the
@@ -326,6 +325,78 @@ dict for {engine members} $relays {
     [llength $members] [expr {$y / $dbu}]]
 }
 
+# Cells reached forward from the output pins of one engine, through at most
+# PLACE_ROW_STAGES registers. The engines' event strobes leave on their south
+# edge, which is the north row's top edge since that row is mirrored, so a
+# south-row engine's counters are met at the strip's foot and a north-row
+# engine's at its top.
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]
+}
+
+proc forward_cone {engine_inst patterns stages} {
+  set reached [dict create]
+  set front {}
+  foreach iterm [$engine_inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set source 0
+    foreach pattern $patterns {
+      if {[string match $pattern $pin]} {
+        set source 1
+      }
+    }
+    if {$source && [$iterm getNet] ne "NULL"} {
+      lappend front [list [$iterm getNet] 0]
+    }
+  }
+  while {$front ne {}} {
+    set next {}
+    foreach item $front {
+      lassign $item net passed
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set inst [$sink getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[dict exists $reached $name] && [dict get $reached $name] <= $passed} continue
+        dict set reached $name $passed
+        set through [expr {$passed + [is_register $inst]}]
+        if {$through > $stages} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [list [$out getNet] $through]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $reached]
+}
+
+set south_row_cells [dict create]
+if {$::env(PLACE_ROW_SOURCE_PINS) ne ""} {
+  set owner [dict create]
+  foreach inst $engines {
+    set row [expr {[$inst getOrient] eq "MX" ? "north" : "south"}]
+    foreach name [forward_cone $inst $::env(PLACE_ROW_SOURCE_PINS) $::env(PLACE_ROW_STAGES)] {
+      if {[dict exists $owner $name] && [dict get $owner $name] ne $row} {
+        dict set owner $name both
+      } else {
+        dict set owner $name $row
+      }
+    }
+  }
+  dict for {name row} $owner {
+    if {$row eq "south"} {
+      dict set south_row_cells $name 1
+    }
+  }
+  puts [format "row split: %d cells reached only from the south row's %s" \
+    [dict size $south_row_cells] $::env(PLACE_ROW_SOURCE_PINS)]
+}
+
 # Northwest block
 # The cells of PLACE_NORTHWEST_CELLS (the register block: the engines' event
 # counters and the table and status registers) stand in the strip above the
@@ -349,6 +420,10 @@ if {$::env(PLACE_NORTHWEST_CELLS) ne ""} {
       }
     }
     if {$free} continue
+    if {[dict exists $south_row_cells [$inst getName]]} {
+      lappend southwest $inst
+      continue
+    }
     set inst
   }]
   set free_boxes {}
@@ -367,6 +442,8 @@ if {$::env(PLACE_NORTHWEST_CELLS) ne ""} {
   puts [format "northwest block: %d, held in the west strip above %.3f um, between the relays" \
     [llength $northwest] [expr {$ingress_high / $dbu}]]
 }
+
+hold_in [list [$core xMin] [$core yMin] $west_strip $ingress_low] $southwest
 
 set held [concat $repeaters $ingress $southwest $northwest {*}[dict values $relays]]
 
