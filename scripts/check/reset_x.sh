@@ -21,20 +21,31 @@ for source in "${sources[@]}"; do
   [ -s "$source" ] || { echo "RESET FAIL: no source $source" | tee "$report"; exit 1; }
 done
 
-# Planted fault: a control register that keeps its unknown value through reset
+# Planted fault: a control register that keeps its unknown value through reset. The planting stops
+# (exit 2) unless exactly one line leaves exactly one source, so a line gone from the RTL fails loudly.
 if [ "${RESET_FAULT:-0}" = 1 ]; then
   case $level in
     engine) target=rtl/engine/rex_engine_match.sv; line="count_q <= '0;" ;;
-    cluster) target=rtl/top/rex_skid_buffer.sv; line="main_valid <= 1'b0;" ;;
+    cluster) target=rtl/top/rex_skid_buffer.sv; line="entry_valid <= '0;" ;;
   esac
-  matches=$(grep -cF -- "$line" "$target" || true)
-  [ "$matches" -eq 1 ] || { echo "RESET FAIL: the fault's line '$line' is in $target $matches times" | tee "$report"; exit 1; }
+  statement='{ statement = $0; gsub(/^[ \t]+|[ \t]+$/, "", statement) }'
+  removed=$(awk -v line="$line" "$statement"' statement == line { count++ } END { print count + 0 }' "$target")
   copy=$folder/$(basename "$target")
-  grep -vF -- "$line" "$target" > "$copy"
-  echo "planted: '$line' removed from a copy of $target"
+  awk -v line="$line" "$statement"' statement != line { print }' "$target" > "$copy"
+
+  replaced=0
   for index in "${!sources[@]}"; do
-    [ "${sources[$index]}" = "$target" ] && sources[$index]=$copy
+    if [ "${sources[$index]}" = "$target" ]; then
+      sources[$index]=$copy
+      replaced=$((replaced + 1))
+    fi
   done
+  if [ "$removed" -ne 1 ] || [ "$replaced" -ne 1 ]; then
+    echo "fault not planted: '$line' stands on $removed lines of $target, and $target is $replaced of the sources" \
+      | tee "$report"
+    exit 2
+  fi
+  echo "planted: '$line' removed from a copy of $target"
 fi
 
 # Registers must start unknown, so the RTL may give none an initial value
