@@ -204,11 +204,17 @@ check-fault-density:
 
 # ---------------------------------------------------------------------------
 
-checks: check-scan-engine check-scan-cluster \
-  check-reset-engine check-reset-cluster check-reset-engine-netlist check-reset-cluster-netlist \
-  check-flat check-floorplan-engine check-floorplan-cluster \
-  check-threshold-engine check-threshold-cluster check-clock-engine check-clock-cluster \
-  check-density-engine check-density-cluster
+# Every check, by the folder of its report
+CHECK_NAMES := scan-engine scan-cluster \
+  reset-engine reset-cluster reset-engine-netlist reset-cluster-netlist \
+  flat floorplan-engine floorplan-cluster threshold-engine threshold-cluster \
+  $(addprefix clock-engine-,$(CHECKS_CORNERS)) $(addprefix clock-cluster-,$(CHECKS_CORNERS)) \
+  density-engine density-cluster
+
+# Verdict lines of the checks' reports: WORD PASS, WORD FAIL or, for the floorplan, CHECK OPEN
+CHECK_VERDICT_WORDS := SCAN RESET FLAT CHECK THRESHOLD CLOCK DENSITY
+
+checks: $(addprefix check-,$(CHECK_NAMES))
 
 checks-faults: check-fault-scan check-fault-reset-engine check-fault-reset-cluster check-fault-flat \
   check-fault-channel check-fault-wire-layer check-fault-threshold check-fault-clock \

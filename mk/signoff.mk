@@ -5,9 +5,10 @@
 # from its ECO on. The engine's stages take eight threads and the top's
 # seven, and each sign-off run takes as many, so that the two chains never
 # ask for more than the machine's fifteen cores. Our own checks follow. A
-# level that fails does not stop the rest; the summary at the end fails if
-# either level failed. Every stage's start and end are in the build folder's
-# times.txt.
+# level that fails does not stop the rest. The summary at the end passes only
+# when both levels end SIGNOFF PASS, both global routes pass, make checks
+# exits 0 and every check's report ends on its PASS verdict. Every stage's
+# start and end are in the build folder's times.txt.
 
 SIGNOFF_ENGINE_CORES ?= 8
 SIGNOFF_CLUSTER_CORES ?= 7
@@ -43,29 +44,53 @@ signoff-cluster: cluster-gds engine-views macro-libs
 	signoff run signoff/rex_cluster.toml -j $(SIGNOFF_CLUSTER_CORES) 2>&1 | tee $(SIGNOFF_STATUS)/rex_cluster.log || true
 	@date -u '+%F %T end signoff rex_cluster' >> $(SIGNOFF_STATUS)/times.txt
 
+# Each check's report of this run, and the exit status of make checks, go to
+# the status folder
 signoff-checks:
-	@mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory checks 2>&1 | tee $(SIGNOFF_STATUS)/checks.log || true
+	@mkdir -p $(SIGNOFF_STATUS)/checks
+	@rm -f $(foreach name,$(CHECK_NAMES),$(CHECKS_DIR)/$(name)/report.txt)
+	@status=0; \
+	$(MAKE) --no-print-directory -k checks 2>&1 | tee $(SIGNOFF_STATUS)/checks.log || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/checks.status; \
+	for name in $(CHECK_NAMES); do \
+	  if [ -f $(CHECKS_DIR)/$$name/report.txt ]; then cp $(CHECKS_DIR)/$$name/report.txt $(SIGNOFF_STATUS)/checks/$$name.txt; fi; \
+	done; \
+	exit $$status
 
 # The global route's own verdict at each level: overflow or a dropped
 # non-default rule fails the summary, though the flow went on to GDS.
 GRT_VERDICTS := $(E)/reports/5_1_verdict.txt $(CL)/reports/5_1_verdict.txt
+
+# A level passes on its log's last line alone, and a check on the last
+# verdict line of its report
+verdict_words = $(subst $() ,|,$(strip $(CHECK_VERDICT_WORDS)))
+LEVEL_PASS := ^SIGNOFF PASS( |:|$$)
+CHECK_VERDICT := ^($(verdict_words)) (PASS|FAIL|OPEN)( |:|$$)
+CHECK_PASS := ^($(verdict_words)) PASS( |$$)
 
 signoff-summary:
 	@cat $(SIGNOFF_STATUS)/times.txt 2>/dev/null || true
 	@for times in $(E)/times.txt $(CL)/times.txt; do \
 	  [ -f $$times ] && sed "s|$$| ($$(dirname $$times))|" $$times | tail -n 40 || true; \
 	done
-	@for verdict in $(GRT_VERDICTS); do \
+	@misses=0; \
+	for verdict in $(GRT_VERDICTS); do \
 	  if [ -f $$verdict ]; then echo "$$(cat $$verdict) ($$verdict)"; else echo "FAIL global route: no verdict ($$verdict)"; fi; \
-	done
-	@for level in rex_engine rex_cluster; do \
-	  if [ -f $(SIGNOFF_STATUS)/$$level.log ]; then tail -n 1 $(SIGNOFF_STATUS)/$$level.log; \
-	  else echo "$$level: not run"; fi; \
-	done
-	@if [ -f $(SIGNOFF_STATUS)/checks.log ]; then grep -E '^(PASS|FAIL)' $(SIGNOFF_STATUS)/checks.log || true; \
-	  else echo "checks: not run"; fi
-	@! grep -qs 'SIGNOFF FAIL\|SIGNOFF ERROR' $(SIGNOFF_STATUS)/rex_engine.log $(SIGNOFF_STATUS)/rex_cluster.log
-	@grep -qsx 'PASS .*' $(word 1,$(GRT_VERDICTS)) && grep -qsx 'PASS .*' $(word 2,$(GRT_VERDICTS))
-	@grep -qs 'SIGNOFF' $(SIGNOFF_STATUS)/rex_engine.log
-	@grep -qs 'SIGNOFF' $(SIGNOFF_STATUS)/rex_cluster.log
+	  grep -qsx 'PASS .*' $$verdict || misses=$$((misses + 1)); \
+	done; \
+	for level in rex_engine rex_cluster; do \
+	  last="not run"; \
+	  [ -f $(SIGNOFF_STATUS)/$$level.log ] && last=$$(tail -n 1 $(SIGNOFF_STATUS)/$$level.log); \
+	  echo "$$level: $$last"; \
+	  grep -qE '$(LEVEL_PASS)' <<< "$$last" || misses=$$((misses + 1)); \
+	done; \
+	status="no exit status, not run"; \
+	[ -f $(SIGNOFF_STATUS)/checks.status ] && status="exit $$(cat $(SIGNOFF_STATUS)/checks.status)"; \
+	echo "make checks: $$status"; \
+	[ "$$status" = "exit 0" ] || misses=$$((misses + 1)); \
+	for name in $(CHECK_NAMES); do \
+	  verdict=$$(grep -sE '$(CHECK_VERDICT)' $(SIGNOFF_STATUS)/checks/$$name.txt | tail -n 1 || true); \
+	  printf '  %-24s %s\n' "$$name" "$${verdict:-no verdict}"; \
+	  grep -qE '$(CHECK_PASS)' <<< "$$verdict" || misses=$$((misses + 1)); \
+	done; \
+	if [ $$misses -eq 0 ]; then echo "SUMMARY PASS"; else echo "SUMMARY FAIL ($$misses items)"; exit 1; fi

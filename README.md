@@ -172,11 +172,12 @@ It builds the two levels side by side. The engine goes to GDS (ECO included), it
 engine's early views (the abstract from the engine's power grid stage and timing models from its clock tree,
 `make engine-early-views`), takes the final views from its ECO on, which stops if the final abstract differs
 from the early one, and goes to GDS and `signoff run signoff/rex_cluster.toml`. Our own checks
-(`make checks`) follow, and a summary that fails if either level failed or if either level's global route
-left overflow or dropped a clock net's non-default rule (each route stage's `5_1_verdict.txt`); the detailed
-route goes on from such a route, so that sign-off still judges a routed database. Every stage's start and end
-are in each build folder's `times.txt`. It takes hours. `make checks-faults` plants a fault for each of our
-own checks and expects each to fail.
+(`make checks`) follow, and a summary that prints each level's verdict and every check's. It passes only when
+both levels end SIGNOFF PASS, `make checks` exits 0, every check's report ends on its PASS verdict, and
+neither level's global route left overflow or dropped a clock net's non-default rule (each route stage's
+`5_1_verdict.txt`). The detailed route goes on from such a route, so that sign-off still judges a routed
+database. Every stage's start and end are in each build folder's `times.txt`. It takes hours.
+`make checks-faults` plants a fault for each of our own checks and expects each to fail.
 
 Other targets:
 
