@@ -194,8 +194,8 @@ and, after draining, the counters of every engine that it used.
      - the placement stage's log of each stage's window
    * - 23
      - The interface gives no outcome for an enable during a drain.
-     - minor (open)
-     - A row in the interface's table of conflicts.
+     - minor
+     - A row in the interface's table of conflicts: the drain finishes, then the engine starts as enabled.
      - run `seven_flows`
    * - 24
      - A legal table may number every state after START into START's bank. One bank serves one read a cycle,

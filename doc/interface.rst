@@ -170,9 +170,10 @@ Engine tables. For one step from state S with bytes b0 and b1 of rule group g:
 
 A step that takes a transition with a non-zero match mask produces one match record. The flow's state becomes
 the transition's next state, or START[g] when no transition was taken. After the last step of a message (the
-step that consumes the message's last byte, or its pad step), the flow's next step starts from START[g] of the
-group in force when that step is taken, whatever state the transition gave. The first step of every message
-starts from START[g], so the group of a flow can be changed between its messages (see Steering table).
+step that consumes the message's last byte, or its pad step), the flow's next step starts from START[g], whatever
+state the transition gave. Every step of a message takes the group of the beat that carried its first byte, and
+the first step of every message starts from START[g] of that group, so the group of a flow can be changed between
+its messages (see Steering table).
 
 A message's bytes are consumed in order, two per step. A step is taken only when both its bytes are buffered,
 or when its one byte is the last byte of its message. A flow whose message continues but holds only one byte
@@ -218,13 +219,17 @@ order is free. No record is ever dropped, because a full match path stalls the e
 Throughput
 ----------
 
-An engine takes at least 0.85 steps per cycle while seven or more of its flows hold data, steps average at most
-one default hop, and the match output is not stalled. The block then takes at least 13.6 bytes per cycle. A
-flow that holds a complete step is given its step within a bounded time, however busy the other flows of its
-engine are. A flow that has stepped 64 times in a row gives its place to a waiting flow, and waiting flows are
-taken in round-robin order of their contexts.
+An engine takes at least 0.85 steps per cycle while seven or more of its flows hold data and steps average at
+most one default hop, with `m_axis_tready` high and records within what the merger takes: one a cycle for the
+block, 0.8 a cycle from one engine of the south row (engines 0 to 4) and 0.67 from one of the north row (engines
+5 to 7). The block then takes at least 13.6 bytes per cycle. These rates hold for any order of beats among the
+busy flows and among the engines.
+
 After a flow's step is issued, its next step issues within seven cycles, unless a bank read of that step lost
-to the other read port.
+to the other read port. A flow that has stepped 64 times in a row gives its place to a waiting flow, and waiting
+flows are taken in round-robin order of their contexts. With FLOWS = 16, `m_axis_tready` high and records within
+the merger's rates, a flow that holds a complete step therefore issues it within 2,400 cycles, however busy the
+other flows of its engine are, as long as the engine's steps keep the seven-cycle interval.
 
 Registers
 ---------
@@ -252,7 +257,7 @@ writes.
    * - 0x008
      - STATUS
      - RO
-     - bits 7:0: engine e is disabled and idle (bit e); bits 15:8: engine e is enabled
+     - bits 7:0: engine e is disabled and idle (bit e); bits 15:8: CONTROL bits 7:0
    * - 0x00C
      - FLOWS
      - RO
@@ -336,10 +341,12 @@ Steering table
 ~~~~~~~~~~~~~~
 
 After the core reset, tag t maps to engine t[2:0], context t[7:3] and group 0 when t[7:3] is below FLOWS, and
-every other tag is unmapped. An entry can be written at any time. Software changes a tag's entry only while its flow
-is idle (every message of the tag has ended and been consumed, as the engine's BYTES counter shows), and never
-maps two tags to one context. A beat accepted before the write's `apb_pready` may use the old or the new entry;
-every beat accepted after it uses the new one. An entry whose context is not below FLOWS is taken as unmapped.
+every other tag is unmapped and its entry reads 0. An entry can be written at any time. Software changes a tag's
+entry only while its flow is idle when the write starts (every message of the tag has ended and been consumed, as
+the engine's BYTES counter shows), and never maps two tags to one context. Beats of the tag may arrive during the
+write. A beat accepted before the `pclk` edge that raises the write's `apb_pready` may use the old or the new
+entry, and every beat accepted after that edge uses the new one. An entry whose context is not below FLOWS is
+taken as unmapped.
 
 Engine tables
 ~~~~~~~~~~~~~
@@ -406,7 +413,7 @@ records. It then discards the bytes that form no complete step, and becomes idle
 buffered, no record held. Idle is shown in STATUS.
 
 When its CONTROL bit is set, the engine starts with every flow at the start of a message and an empty buffer.
-The first beat that the hub delivers after the write's `apb_pready` is taken under the new setting.
+Every beat accepted after the `pclk` edge that raises the write's `apb_pready` follows the new setting.
 
 Conflicts on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -421,16 +428,23 @@ Conflicts on one resource
      - both records are kept; their order is free
    * - a table access while the engine is enabled or busy
      - PSLVERR, no effect
-   * - a steering write while beats for that tag arrive
-     - beats accepted before `apb_pready` use either entry, later beats the new one
+   * - a steering write while beats for that tag arrive, the flow idle when the write starts
+     - beats accepted before the `pclk` edge that raises `apb_pready` use either entry, and every beat accepted
+       after it the new one (Matching gives the group of each step)
    * - a CONTROL write while beats for that engine arrive
-     - beats accepted before `apb_pready` may be delivered or dropped; later beats follow the new setting
+     - beats accepted before the `pclk` edge that raises `apb_pready` may be delivered or dropped, and every beat
+       accepted after it follows the new setting
+   * - CONTROL sets the bit of an engine that is draining
+     - the drain still takes every complete step and reports its records, then the engine starts as enabled
    * - a counter write in the cycle in which it counts
      - the counter holds that cycle's count afterwards
    * - an empty TLAST beat while the flow's last bytes are still being stepped
      - the message ends after its last buffered byte, as if TLAST had come with that byte
    * - an APB access while the core domain is in reset
      - PSLVERR, no effect, reads 0
+   * - `rst_n` asserted during an access
+     - PSLVERR or a normal end. The reset clears what the access wrote to registers, and a table write may or may
+       not be done.
    * - `presetn` asserted during an access
      - the access is abandoned; a write already passed to the core domain is done whole or not at all
 
@@ -466,10 +480,10 @@ domains exchange a four-phase request and acknowledge with held data, and the co
 
 The minimum length covers the APB side seeing the core reset and withdrawing its request (up to 4 `pclk`
 cycles) and the core side seeing that withdrawal. A beat offered in the first cycle after `rst_n` rises is not
-taken until `s_axis_tready` rises. An APB access started in the first `pclk` cycle after `presetn` rises is
-carried out normally. An APB access that starts within 4 `pclk` cycles after `rst_n` rises may still complete with
-PSLVERR, because the APB side sees the end of the core reset through a synchronizer. Later accesses are carried out
-normally.
+taken until `s_axis_tready` rises. An APB access started in the first `pclk` cycle after `presetn` rises
+completes with the right data and no error. An APB access that starts within 4 `pclk` cycles after `rst_n` rises
+may still complete with PSLVERR, because the APB side sees the end of the core reset through a synchronizer. Later
+accesses are carried out normally.
 
 Engine ports
 ------------

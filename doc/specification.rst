@@ -211,8 +211,9 @@ new message with an empty region, and the engine fills the cache before it runs.
 Number of flows
 ~~~~~~~~~~~~~~~
 
-FLOWS, the number of contexts per engine, is the one sizing parameter of the RTL. The requirements accept 16 to
-48 with the throughput unchanged, and the RTL elaborates at 16, 32 and 48.
+FLOWS, the number of contexts per engine, is the one sizing parameter of the RTL, and the RTL elaborates at 16,
+32 and 48. The rates given under Throughput in *Jedburgh-REX interface* hold at FLOWS = 16, the built value, and
+have not been measured at 32.
 
 .. list-table::
    :header-rows: 1
@@ -527,12 +528,16 @@ Latencies
        end of its row, and one more for the second stage at engines 2, 3, 4 and 7 (engine 2: 5 + 6, engine 4:
        5 + 8, engine 7: 5 + 6)
    * - APB register or steering access, setup cycle to `apb_pready`
-     - 7 `pclk`
+     - 7 `pclk`, 8 for an access whose setup cycle is the first after `presetn` rises
    * - APB table access, setup cycle to `apb_pready`
-     - 8 `pclk` before the read chain; the chain and the second stage add 1 to 6 `clk`, which can add one
-       `pclk` (not measured)
-   * - APB access refused during a core reset
-     - 3 `pclk`
+     - 8 `pclk` without the read chain, 9 for an access whose setup cycle is the first after `presetn` rises.
+       The chain and the second stage add 1 to 6 `clk`, which can add one `pclk` (not measured).
+   * - APB access refused during a core reset, setup cycle to `apb_pready`
+     - 3 `pclk`, 4 for an access whose setup cycle is the first after `presetn` rises
+
+An APB access of n `pclk` has `apb_pready` high in the nth `pclk` cycle after its setup cycle. An access set up in
+the first cycle after `presetn` rises takes one cycle more, because the front end's port registers leave the
+timed APB reset one edge after the port hold.
 
 Clocks, resets and test
 -----------------------
@@ -1195,7 +1200,7 @@ Changing a tag's rule group
 
 Tag 8 maps to engine 0, context 1 and group 0. Its message ends, and software remaps the idle tag to group 2.
 The group travels with every beat (`in_group`) into the flow table and the slot, and the first step of every
-message starts from the start-state register of the group in force. The next message of tag 8 is therefore
+message starts from the start-state register of that message's group. The next message of tag 8 is therefore
 matched against group 2 from the start, while the engine stays enabled. The same holds after an enable, when
 every flow starts a new message.
 
