@@ -129,3 +129,58 @@ top. Below the band, beside the merger, the south row's counters stood where the
 their strobes climb the whole strip. The block's counters belong by engine row: those of engines 0 to 4 below the
 band, those of engines 5 to 7 above it, with the merger's per-engine buffers split the same way. That was not
 tried.
+
+The counters by engine row (trial-s)
+------------------------------------
+
+Commit 11bfa61 holds below the band, with the merger and the APB front, every register-block cell that only the
+south row's `evt_*` pins reach within three register stages (the strobe registers, the counters' adders, both
+halves and their clock gates), and keeps the rest of the block above it (`CLUSTER_PLACE_ROW_SOURCE_PINS`,
+`CLUSTER_PLACE_ROW_STAGES`). The merger's buffers were not split. The build is new from synthesis (RTL of
+af0abf1), on engine views made the same day from the engine's clock-tree stage of the same RTL (`make
+engine-early-views`), so its figures are not exactly comparable with trial-p's to trial-r's, which read engine-h2's
+final views. Seven threads on cores 8 to 14, placement 12:30 to 12:40, clock tree to 12:50, global route to
+13:00, first pass 13:14 to 14:04::
+
+    row split: 2965 cells reached only from the south row's evt_*
+    northwest block: 1660, held in the west strip above 289.416 um, between the relays
+    southwest block: 3099, held in the west strip below 171.120 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial-q
+     - trial-s
+   * - setup WNS after the clock tree's repair
+     - -257.2 ps
+     - -30.8 ps (9 endpoints, `steer_index[0]` through the counters' read select into `u_regs.selected_low[1]`)
+   * - setup WNS / TNS after the global route, failing endpoints
+     - -183.4 ps / -2,042.9 ps, 35
+     - -138.1 ps / -1,640.1 ps, 55
+   * - hold WNS after the global route
+     - -7.8 ps
+     - -4.5 ps (`u_engine_1` into `u_spine.g_read[0].read_east[41]`)
+   * - clock rules given up, verdict
+     - 0, PASS
+     - 0, PASS
+   * - first pass: time, threads, markers
+     - 52 min, 14, 23,214
+     - 49 min, 7, 23,183
+
+The strobes no longer fail. The global route's worst paths are now `u_engine_4`'s `match_data[55]` and
+`[58]` into the merger's buffer for engine 4 (-138.1 and -88.9 ps): four BUFx3 repeaters along the south strip,
+then a last wire of 320 ps with a 970 ps slew into the buffer's four entries. The southwest box takes its cells
+in name order, so the APB front stands at its foot (y 1 to 4 um), the merger's per-engine buffers above it in
+engine order (engine 4's at y 57 to 71 um) and the south row's counters above those (to y 171 um); the match
+buses enter the strip at its foot and climb through the block. That order, with the south row's buffers put
+first and nearest the foot, is the next change; it was not tried.
+
+The first pass took as long on seven threads as trial-q's on fourteen (CPU 5 h 30 min), so the router's first
+pass does not gain from more than seven threads here. Its markers sit in the west strip just above the band
+(y 260 to 360 um: 10,703 of 23,183, with 1,442 in x 20 to 40, y 300 to 320 um), where the north row's counters
+and the block's shared registers now stand with the ingress skid's top rows; 1,062 stand at y 140 to 160 um,
+in the south row's counters. By type 35% are M2 end-of-line keep-outs, as before.
+
+.. image:: cluster-markers-trial-s.png
+   :alt: trial-s's first-pass markers over its global route's layout

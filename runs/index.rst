@@ -980,3 +980,23 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-northwest.rst
+   * - 2026-12-27 13:00
+     - top
+     - global route with the counters held by engine row (trial-s, commit 11bfa61, engine views of the same day)
+     - -138.1
+     - -1.640
+     - -4.5
+     - 0
+     - 
+     - 704.70 x 469.80
+     - cluster-northwest.rst
+   * - 2026-12-27 14:04
+     - top
+     - first pass of trial-s on 7 threads
+     - 
+     - 
+     - 
+     - 0
+     - 23,183 after pass 1 (49 min)
+     - 704.70 x 469.80
+     - cluster-northwest.rst
