@@ -114,9 +114,9 @@ CLUSTER_PLACE_NORTHWEST_CELLS := u_regs.*
 CLUSTER_PLACE_NORTHWEST_FREE :=
 CLUSTER_PLACE_ROW_SOURCE_PINS := evt_*
 CLUSTER_PLACE_ROW_STAGES := 3
-# The south row's merger buffers, the first registers that match_* reach,
-# at the foot of the box below the band
-CLUSTER_PLACE_ROW_MATCH_PINS := match_*
+# The first registers that the south row's strobes and match buses reach
+# (strobe registers, then merger buffers) at the foot of the box below the band
+CLUSTER_PLACE_ROW_FOOT_PINS := evt_* match_*
 CLUSTER_PLACE_MAX_DISPLACEMENT := 100
 CLUSTER_PLACE_RELAY_CELLS := g_match*.g_relay.*
 CLUSTER_PLACE_RELAY_HEIGHT := 20

@@ -443,33 +443,37 @@ if {$::env(PLACE_NORTHWEST_CELLS) ne ""} {
     [llength $northwest] [expr {$ingress_high / $dbu}]]
 }
 
-# The south row's match buses enter the strip at its foot along the die's
-# south strip, so the cells that they reach first (the merger's buffers of
-# those engines) take the box's lowest rows, the farthest engine's lowest.
-# The rest follows in name order, the south row's counters last.
-if {$::env(PLACE_ROW_MATCH_PINS) ne ""} {
+# The south row's strobes and match buses enter the strip at its foot along
+# the die's south strip, so the first registers that they reach (the strobe
+# registers, then the merger's buffers of those engines) take the box's
+# lowest rows, in the order of PLACE_ROW_FOOT_PINS and the farthest engine's
+# lowest. The rest follows in name order, the south row's counters last.
+if {$::env(PLACE_ROW_FOOT_PINS) ne ""} {
   set south_engines [lsort -command {apply {{a b} {
     expr {[[$b getBBox] xMin] - [[$a getBBox] xMin]}
   }}} [lmap inst $engines {expr {[$inst getOrient] eq "MX" ? [continue] : $inst}}]]
   set first {}
   set taken [dict create]
-  foreach engine_inst $south_engines {
-    set cone [dict create]
-    foreach name [forward_cone $engine_inst $::env(PLACE_ROW_MATCH_PINS) 0] {
-      dict set cone $name 1
-    }
-    foreach inst $southwest {
-      set name [$inst getName]
-      if {[dict exists $cone $name] && ![dict exists $taken $name]} {
-        lappend first $inst
-        dict set taken $name 1
+  foreach pattern $::env(PLACE_ROW_FOOT_PINS) {
+    foreach engine_inst $south_engines {
+      set cone [dict create]
+      foreach name [forward_cone $engine_inst [list $pattern] 0] {
+        dict set cone $name 1
+      }
+      foreach inst $southwest {
+        set name [$inst getName]
+        if {[dict exists $cone $name] && ![dict exists $taken $name]} {
+          lappend first $inst
+          dict set taken $name 1
+        }
       }
     }
   }
   set southwest [concat $first [lmap inst $southwest {
     expr {[dict exists $taken [$inst getName]] ? [continue] : $inst}
   }]]
-  puts [format "southwest block: %d cells of the south row's match buses at its foot" [llength $first]]
+  puts [format "southwest block: %d cells of the south row's %s at its foot" [llength $first] \
+    $::env(PLACE_ROW_FOOT_PINS)]
 }
 hold_in [list [$core xMin] [$core yMin] $west_strip $ingress_low] $southwest
 
