@@ -50,9 +50,9 @@ module rex_engine_cache
   assign source_tag = fill ? start_state[fill_group] : (take1 ? insert1_tag : insert0_tag);
   assign source_word = take1 ? insert1_word : insert0_word;
 
-  // Start states that a target's default pointer names, for a second hop served by the cache. Start states
-  // change only while the engine is disabled, and every enable empties the cache, so the flags are formed
-  // once as the word is written.
+  // Start states that an entry's default pointer names, for a second hop served by the cache. Start states
+  // change only while the engine is disabled, and every enable empties the cache and fills the start
+  // entries again, so the flags of every entry are formed once as its word is written.
   logic [GROUPS-1:0] source_to_start;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_start_link
@@ -64,20 +64,12 @@ module rex_engine_cache
     logic                   entry_clock;
     logic [STATE_WIDTH-1:0] tag_q;
     logic [61:0]            word_q;
+    logic [GROUPS-1:0]      to_start_q;
 
     if (e < GROUPS) begin : g_start
       assign write[e] = fill && (fill_group == 2'(e));
-      assign to_start[e] = '0;
     end else begin : g_target
-      logic [GROUPS-1:0] to_start_q;
-
       assign write[e] = insert && (victim_q == 2'(e - GROUPS));
-
-      always_ff @(posedge entry_clock) begin
-        to_start_q <= source_to_start;
-      end
-
-      assign to_start[e] = to_start_q;
     end
 
     rex_clock_gate u_gate (
@@ -90,10 +82,12 @@ module rex_engine_cache
     always_ff @(posedge entry_clock) begin
       tag_q <= source_tag;
       word_q <= source_word;
+      to_start_q <= source_to_start;
     end
 
     assign tag[e] = tag_q;
     assign word[e] = word_q;
+    assign to_start[e] = to_start_q;
   end
 
   always_ff @(posedge clk) begin
