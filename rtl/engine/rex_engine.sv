@@ -86,7 +86,6 @@ module rex_engine
   logic [7:0]                      slot_loading;
   logic [7:0]                      slot_leaving;
   logic [7:0][CONTEXT_WIDTH-1:0]   slot_flow;
-  logic [7:0][1:0]                 slot_group;
   logic [7:0][STATE_WIDTH-1:0]     slot_state;
   logic [7:0]                      slot_at_start;
   logic [7:0][23:0]                slot_count;
@@ -104,6 +103,7 @@ module rex_engine
   logic [7:0]                      slot_one_queued;
   logic [7:0]                      slot_queue_valid;
   logic [7:0][LABEL_WIDTH-1:0]     slot_queue_label;
+  logic [7:0][1:0]                 slot_queue_group;
   logic [7:0]                      slot_queue_first;
   logic [7:0]                      slot_queue_pad;
   logic [7:0][7:0]                 slot_queue_byte0;
@@ -124,7 +124,6 @@ module rex_engine
   logic                            capture_first;
   logic [COUNT_WIDTH-1:0]          capture_bytes;
   logic [OFFSET_WIDTH-1:0]         capture_offset;
-  logic [1:0]                      capture_group;
   logic                            any_ready;
   logic                            any_loaded;
 
@@ -142,7 +141,6 @@ module rex_engine
   logic                            end_pending;
   logic [7:0]                      deliver;
   logic [3:0]                      deliver_bytes;
-  logic [1:0]                      deliver_group;
   logic                            deliver_end;
   logic [2:0]                      held;
   logic                            beat_done;
@@ -170,6 +168,7 @@ module rex_engine
   logic [7:0]                      label_take;
   logic [7:0]                      label_push;
   logic [LABEL_WIDTH-1:0]          push_label;
+  logic [1:0]                      push_group;
   logic                            push_first;
   logic                            push_pad;
   logic [7:0]                      push_byte0;
@@ -234,11 +233,9 @@ module rex_engine
       .capture_first  (capture_first),
       .capture_bytes  (capture_bytes),
       .capture_offset (capture_offset),
-      .capture_group  (capture_group),
       .unload         (slot_unload[s]),
       .deliver        (deliver[s]),
       .deliver_bytes  (deliver_bytes),
-      .deliver_group  (deliver_group),
       .deliver_end    (deliver_end),
       .fetch_issue    (fetch_issue[s]),
       .fetch_merge    (fetch_merge[s]),
@@ -249,6 +246,7 @@ module rex_engine
       .label_take     (label_take[s]),
       .label_push     (label_push[s]),
       .push_label     (push_label),
+      .push_group     (push_group),
       .push_first     (push_first),
       .push_pad       (push_pad),
       .push_byte0     (push_byte0),
@@ -265,7 +263,6 @@ module rex_engine
       .loading        (slot_loading[s]),
       .leaving        (slot_leaving[s]),
       .flow           (slot_flow[s]),
-      .group          (slot_group[s]),
       .state          (slot_state[s]),
       .at_start       (slot_at_start[s]),
       .message_count  (slot_count[s]),
@@ -284,6 +281,7 @@ module rex_engine
       .one_queued     (slot_one_queued[s]),
       .queue_valid    (slot_queue_valid[s]),
       .queue_label    (slot_queue_label[s]),
+      .queue_group    (slot_queue_group[s]),
       .queue_first    (slot_queue_first[s]),
       .queue_pad      (slot_queue_pad[s]),
       .queue_byte0    (slot_queue_byte0[s]),
@@ -302,6 +300,8 @@ module rex_engine
   // Flow table and scheduler
   logic [CONTEXT_WIDTH-1:0] taken_flow;
   logic                     taken_pad;
+  logic                     taken_first;
+  logic [1:0]               map_group;
 
   rex_engine_flows u_flows (
     .clk            (clk),
@@ -323,6 +323,8 @@ module rex_engine
     .pop_valid      (|label_take),
     .pop_flow       (taken_flow),
     .pop_pad        (taken_pad),
+    .pop_first      (taken_first),
+    .pop_group      (map_group),
     .slot_valid     (slot_valid),
     .slot_flow      (slot_flow),
     .slot_state     (slot_state),
@@ -338,12 +340,16 @@ module rex_engine
     .capture_first  (capture_first),
     .capture_bytes  (capture_bytes),
     .capture_offset (capture_offset),
-    .capture_group  (capture_group),
     .any_ready      (any_ready),
     .any_loaded     (any_loaded)
   );
 
-  // Byte writer, byte buffer and end marks
+  // Byte writer, byte buffer and end marks. Labels take their group from the flow table, not from the beat
+  // that the writer delivers to a slot.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] unused_deliver_group;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   rex_engine_writer u_writer (
     .clk           (clk),
     .rst_n         (reset_n),
@@ -375,7 +381,7 @@ module rex_engine
     .hold          (writer_hold),
     .deliver       (deliver),
     .deliver_bytes (deliver_bytes),
-    .deliver_group (deliver_group),
+    .deliver_group (unused_deliver_group),
     .deliver_end   (deliver_end),
     .buffer_write  (buffer_write),
     .buffer_word   (buffer_write_word),
@@ -454,13 +460,15 @@ module rex_engine
     .slot_byte1    (slot_byte1),
     .slot_end      (slot_end),
     .slot_first    (slot_next_first),
-    .slot_group    (slot_group),
     .slot_flow     (slot_flow),
     .take          (label_take),
     .take_flow     (taken_flow),
     .take_pad      (taken_pad),
+    .take_first    (taken_first),
+    .map_group     (map_group),
     .push          (label_push),
     .push_label    (push_label),
+    .push_group    (push_group),
     .push_first    (push_first),
     .push_pad      (push_pad),
     .push_byte0    (push_byte0),
@@ -501,11 +509,11 @@ module rex_engine
       .slot_loading   (slot_loading[4*p +: 4]),
       .slot_at_start  (slot_at_start[4*p +: 4]),
       .slot_state     (slot_state[4*p +: 4]),
-      .slot_group     (slot_group[4*p +: 4]),
       .slot_count     (slot_count[4*p +: 4]),
       .slot_flow      (slot_flow[4*p +: 4]),
       .queue_valid    (slot_queue_valid[4*p +: 4]),
       .queue_label    (slot_queue_label[4*p +: 4]),
+      .queue_group    (slot_queue_group[4*p +: 4]),
       .queue_first    (slot_queue_first[4*p +: 4]),
       .queue_pad      (slot_queue_pad[4*p +: 4]),
       .queue_byte0    (slot_queue_byte0[4*p +: 4]),

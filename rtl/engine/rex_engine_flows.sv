@@ -3,6 +3,7 @@
 // pointer, so the read offset of a waiting flow is the write pointer less that count. A flow with a
 // complete step that is not in a slot waits; waiting flows are loaded in round-robin order into free slots,
 // and a slot that has drained is unloaded back into the context store, one of each per cycle at most.
+// The table also gives every label its rule group, that of the beat which carried its message's first byte.
 module rex_engine_flows
   import rex_pkg::*;
 (
@@ -29,6 +30,8 @@ module rex_engine_flows
   input  logic                             pop_valid,
   input  logic [CONTEXT_WIDTH-1:0]         pop_flow,
   input  logic                             pop_pad,
+  input  logic                             pop_first,
+  output logic [1:0]                       pop_group,
 
   // Slots
   input  logic [7:0]                       slot_valid,
@@ -46,7 +49,6 @@ module rex_engine_flows
   output logic                             capture_first,
   output logic [COUNT_WIDTH-1:0]           capture_bytes,
   output logic [OFFSET_WIDTH-1:0]          capture_offset,
-  output logic [1:0]                       capture_group,
   output logic                             any_ready,
   output logic                             any_loaded
 );
@@ -57,13 +59,13 @@ module rex_engine_flows
   logic [FLOWS-1:0][OFFSET_WIDTH-1:0] pointer_q;
   logic [FLOWS-1:0]                   tail_q;
   logic [FLOWS-1:0]                   pending_q;
-  logic [FLOWS-1:0][1:0]              group_q;
   logic [FLOWS-1:0]                   loaded_q;
 
   logic                               load_now;
   logic                               popped_q;
   logic [CONTEXT_WIDTH-1:0]           popped_flow_q;
   logic                               popped_pad_q;
+  logic                               popped_first_q;
   logic [CONTEXT_WIDTH-1:0]           candidate_q;
   logic                               capture_q;
   logic [CONTEXT_WIDTH-1:0]           capture_flow_q;
@@ -89,14 +91,17 @@ module rex_engine_flows
   always_ff @(posedge clk) begin
     popped_flow_q <= pop_flow;
     popped_pad_q <= pop_pad;
+    popped_first_q <= pop_first;
   end
 
   logic [COUNT_WIDTH-1:0]   pop_bytes;
+  logic [COUNT_WIDTH-1:0] written_base;
   logic [COUNT_WIDTH-1:0] written_count;
   logic [COUNT_WIDTH-1:0] popped_count;
 
   assign pop_bytes = popped_pad_q ? COUNT_WIDTH'(1) : COUNT_WIDTH'(2);
-  assign written_count = count_q[write_flow] + COUNT_WIDTH'(write_bytes) - ((popped_q && (popped_flow_q == write_flow)) ? pop_bytes : '0);
+  assign written_base = count_q[write_flow] - ((popped_q && (popped_flow_q == write_flow)) ? pop_bytes : '0);
+  assign written_count = written_base + COUNT_WIDTH'(write_bytes);
   assign popped_count = count_q[popped_flow_q] - pop_bytes;
 
   always_ff @(posedge clk) begin
@@ -145,10 +150,55 @@ module rex_engine_flows
     end
   end
 
+  // Rule groups. Every flow keeps the group of its latest beat, the group of the message being labeled and
+  // the number of bytes to be labeled before the first byte of the latest group. A step that starts a
+  // message once those bytes are labeled takes the latest group, and every other step the group of its
+  // message. Software changes a tag's group only while its flow is idle, so a region holds at most one
+  // change of group and every byte ahead of it came under the group before it, which a beat of a new group
+  // therefore leaves as the message's group.
+  logic [FLOWS-1:0][1:0]              group_q;
+  logic [FLOWS-1:0][1:0]              message_q;
+  logic [FLOWS-1:0][OFFSET_WIDTH-1:0] ahead_q;
+  logic                               regroup;
+  logic [OFFSET_WIDTH-1:0]            popped_ahead;
+  logic                               reached;
+  logic [OFFSET_WIDTH-1:0]            ahead_left;
+
+  assign regroup = write_valid && (write_group != group_q[write_flow]);
+  assign popped_ahead = ahead_q[popped_flow_q];
+  assign reached = (popped_ahead == '0);
+  assign ahead_left = (popped_ahead > OFFSET_WIDTH'(pop_bytes)) ? popped_ahead - OFFSET_WIDTH'(pop_bytes) : '0;
+
+  // Group of the label in the map read, which follows its take by a cycle like the count
+  assign pop_group = (popped_first_q && reached) ? group_q[popped_flow_q] : message_q[popped_flow_q];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_q <= '0;
+      message_q <= '0;
+    end else begin
+      for (int f = 0; f < FLOWS; f++) begin
+        if (write_valid && (write_flow == CONTEXT_WIDTH'(f))) begin
+          group_q[f] <= write_group;
+        end
+
+        if ((regroup && (write_flow == CONTEXT_WIDTH'(f)))
+            || (popped_q && popped_first_q && reached && (popped_flow_q == CONTEXT_WIDTH'(f)))) begin
+          message_q[f] <= group_q[f];
+        end
+      end
+    end
+  end
+
+  // Discarded bytes are no longer ahead of the change
   always_ff @(posedge clk) begin
     for (int f = 0; f < FLOWS; f++) begin
-      if (write_valid && (write_flow == CONTEXT_WIDTH'(f))) begin
-        group_q[f] <= write_group;
+      if (!rst_n || discard) begin
+        ahead_q[f] <= '0;
+      end else if (regroup && (write_flow == CONTEXT_WIDTH'(f))) begin
+        ahead_q[f] <= OFFSET_WIDTH'(written_base);
+      end else if (popped_q && (popped_flow_q == CONTEXT_WIDTH'(f))) begin
+        ahead_q[f] <= ahead_left;
       end
     end
   end
@@ -296,6 +346,5 @@ module rex_engine_flows
   assign {capture_first, capture_count, capture_state} = {read_word[WORD_WIDTH-1] || pending_q[capture_flow_q], read_word[WORD_WIDTH-2:0]};
   assign capture_bytes = count_q[capture_flow_q];
   assign capture_offset = pointer_q[capture_flow_q] - OFFSET_WIDTH'(count_q[capture_flow_q]);
-  assign capture_group = group_q[capture_flow_q];
 
 endmodule

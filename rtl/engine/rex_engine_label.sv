@@ -2,7 +2,7 @@
 // A slot is served when it holds a complete step and has room in its label queue. Active slots with an
 // empty queue come first, then active slots that hold one label, both in round-robin order of their
 // pairs, and then standby slots without a label. The bytes leave the slot when they are taken, and the label reaches
-// the slot's queue two cycles later.
+// the slot's queue two cycles later with its rule group, which the flow table gives in the map read.
 module rex_engine_label
   import rex_pkg::*;
 (
@@ -21,13 +21,15 @@ module rex_engine_label
   input  logic [7:0][7:0]        slot_byte1,
   input  logic [7:0]             slot_end,
   input  logic [7:0]             slot_first,
-  input  logic [7:0][1:0]        slot_group,
   input  logic [7:0][CONTEXT_WIDTH-1:0] slot_flow,
   output logic [7:0]             take,
   output logic [CONTEXT_WIDTH-1:0] take_flow,
   output logic                   take_pad,
+  output logic                   take_first,
+  input  logic [1:0]             map_group,
   output logic [7:0]             push,
   output logic [LABEL_WIDTH-1:0] push_label,
+  output logic [1:0]             push_group,
   output logic                   push_first,
   output logic                   push_pad,
   output logic [7:0]             push_byte0,
@@ -119,14 +121,12 @@ module rex_engine_label
   logic [7:0]               taken_byte1;
   logic                     taken_end;
   logic                     taken_first;
-  logic [1:0]               taken_group;
   logic                     map_valid;
   logic [2:0] map_slot;
   logic [7:0] map_byte0;
   logic [7:0] map_byte1;
   logic       map_pad;
   logic       map_first;
-  logic [1:0] map_group;
 
   always_comb begin
     taken_slot = '0;
@@ -134,7 +134,6 @@ module rex_engine_label
     taken_byte1 = '0;
     taken_end = 1'b0;
     taken_first = 1'b0;
-    taken_group = '0;
     take_flow = '0;
     for (int s = 0; s < 8; s++) begin
       taken_slot |= {3{take[s]}} & 3'(s);
@@ -142,12 +141,12 @@ module rex_engine_label
       taken_byte1 |= {8{take[s]}} & slot_byte1[s];
       taken_end |= take[s] && slot_end[s];
       taken_first |= take[s] && slot_first[s];
-      taken_group |= {2{take[s]}} & slot_group[s];
       take_flow |= {CONTEXT_WIDTH{take[s]}} & slot_flow[s];
     end
   end
 
   assign take_pad = taken_end;
+  assign take_first = taken_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,7 +162,6 @@ module rex_engine_label
     map_byte1 <= taken_end ? 8'd0 : taken_byte1;
     map_pad <= taken_end;
     map_first <= taken_first;
-    map_group <= taken_group;
   end
 
   rex_sram_256x32 u_map_first (
@@ -216,6 +214,7 @@ module rex_engine_label
 
   assign push_label[LABEL_WIDTH-1:CLASS_WIDTH] = first_data[8*label_group +: CLASS_WIDTH];
   assign push_label[CLASS_WIDTH-1:0] = label_pad ? PAD_CLASS : second_data[8*label_group +: CLASS_WIDTH];
+  assign push_group = label_group;
   assign push_first = label_first;
   assign push_pad = label_pad;
   assign push_byte0 = label_byte0;

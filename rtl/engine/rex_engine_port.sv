@@ -18,11 +18,11 @@ module rex_engine_port
   input  logic [3:0]                          slot_loading,
   input  logic [3:0]                          slot_at_start,
   input  logic [3:0][STATE_WIDTH-1:0]         slot_state,
-  input  logic [3:0][1:0]                     slot_group,
   input  logic [3:0][23:0]                    slot_count,
   input  logic [3:0][CONTEXT_WIDTH-1:0]       slot_flow,
   input  logic [3:0]                          queue_valid,
   input  logic [3:0][LABEL_WIDTH-1:0]         queue_label,
+  input  logic [3:0][1:0]                     queue_group,
   input  logic [3:0]                          queue_first,
   input  logic [3:0]                          queue_pad,
   input  logic [3:0][7:0]                     queue_byte0,
@@ -80,6 +80,7 @@ module rex_engine_port
   logic [GROUPS-1:0]       read_start;
   logic [STATE_WIDTH-1:0]  read_address;
   logic [LABEL_WIDTH-1:0]  read_label;
+  logic [1:0]              read_group;
   logic                    read_first;
   logic                    read_pad;
   logic [7:0]              read_byte0;
@@ -95,6 +96,7 @@ module rex_engine_port
   logic                    compare_aux;
   logic [STATE_WIDTH-1:0]  compare_address;
   logic [LABEL_WIDTH-1:0]  compare_label;
+  logic [1:0]              compare_group;
   logic                    compare_first;
   logic                    compare_pad;
   logic [7:0]              compare_byte0;
@@ -110,6 +112,7 @@ module rex_engine_port
   logic                    done_q;
   logic [3:0]              issue_q;
   logic [1:0]              done_slot;
+  logic [1:0]              done_group;
   logic                    done_fail;
   logic [23:0]             done_base;
   logic [STATE_WIDTH-1:0]  done_state;
@@ -135,7 +138,7 @@ module rex_engine_port
   assign head_first = queue_first[slot];
   assign usable = slot_valid[slot] && !slot_loading[slot];
   assign take_head = run && room && usable && head_valid;
-  assign group_start = start_state[slot_group[slot]];
+  assign group_start = start_state[compare_group];
 
   // Label compares on the bank word
   logic                    match_a;
@@ -169,7 +172,7 @@ module rex_engine_port
   logic [61:0]            start_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign start_entry = {1'b0, slot_group[slot]};
+  assign start_entry = {1'b0, compare_group};
   assign start_word = cache_word[start_entry];
   assign start_a = cached_match_a[start_entry];
   assign start_ready = (cached_match_a[start_entry] || cached_match_b[start_entry]) && cache_valid[start_entry]
@@ -178,7 +181,7 @@ module rex_engine_port
   assign start_mask = start_a ? start_word[WORD_MASK_A +: 2] : start_word[WORD_MASK_B +: 2];
 
   for (genvar e = 0; e < 8; e++) begin : g_start_link
-    assign start_link[e] = start_ready && cache_to_start[e][slot_group[slot]]
+    assign start_link[e] = start_ready && cache_to_start[e][compare_group]
                         && !cached_match_a[e] && !cached_match_b[e];
   end
 
@@ -373,7 +376,7 @@ module rex_engine_port
       read_busy <= issue_new || hop_bank || second_hop || compare_retry;
       read_aux <= aux_valid && !aux_write;
       read_bank <= request;
-      read_start <= {GROUPS{select_start}} & GROUPS'(1 << slot_group[slot]);
+      read_start <= {GROUPS{select_start}} & GROUPS'(1 << queue_group[slot]);
 
       compare_pair <= read_pair;
       compare_busy <= read_busy;
@@ -393,6 +396,7 @@ module rex_engine_port
     read_address <= address;
     if (issue_new) begin
       read_label <= queue_label[slot];
+      read_group <= queue_group[slot];
       read_first <= head_first;
       read_pad <= queue_pad[slot];
       read_byte0 <= queue_byte0[slot];
@@ -401,6 +405,7 @@ module rex_engine_port
       read_insert <= 1'b0;
     end else begin
       read_label <= compare_label;
+      read_group <= compare_group;
       read_first <= compare_first;
       read_pad <= compare_pad;
       read_byte0 <= compare_byte0;
@@ -411,6 +416,7 @@ module rex_engine_port
 
     compare_address <= read_address;
     compare_label <= read_label;
+    compare_group <= read_group;
     compare_first <= read_first;
     compare_pad <= read_pad;
     compare_byte0 <= read_byte0;
@@ -435,6 +441,7 @@ module rex_engine_port
 
   always_ff @(posedge clk) begin
     done_slot <= slot;
+    done_group <= compare_group;
     done_fail <= fail;
     done_base <= compare_first ? 24'd0 : slot_count[slot];
     done_state <= result_state;
@@ -489,7 +496,7 @@ module rex_engine_port
     record[RECORD_FIRST_BYTE +: 8] = done_byte0;
     record[RECORD_MASK +: 2] = done_mask;
     record[RECORD_STATE +: STATE_WIDTH] = done_state;
-    record[RECORD_GROUP +: 2] = slot_group[done_slot];
+    record[RECORD_GROUP +: 2] = done_group;
     record[RECORD_CONTEXT +: CONTEXT_WIDTH] = slot_flow[done_slot];
   end
 

@@ -2,7 +2,8 @@
 // A slot stages up to 16 of its flow's bytes with their end marks, hands them to the label unit two at a
 // time, keeps the resulting labels in a two-entry queue for the step loop, and holds the flow's state and
 // message byte count while it steps. The bytes stay counted in the flow table until they are labeled, so a
-// slot can be emptied at any time once its queue and its steps in flight have drained.
+// slot can be emptied at any time once its queue and its steps in flight have drained. Each queued label
+// carries its step's rule group, because a queue can hold the end of one message and the start of the next.
 module rex_engine_slot
   import rex_pkg::*;
 (
@@ -18,13 +19,11 @@ module rex_engine_slot
   input  logic                     capture_first,
   input  logic [COUNT_WIDTH-1:0]   capture_bytes,
   input  logic [OFFSET_WIDTH-1:0]  capture_offset,
-  input  logic [1:0]               capture_group,
   input  logic                     unload,
 
   // Byte writer
   input  logic                     deliver,
   input  logic [3:0]               deliver_bytes,
-  input  logic [1:0]               deliver_group,
   input  logic                     deliver_end,
 
   // Byte fetch
@@ -39,6 +38,7 @@ module rex_engine_slot
   input  logic                     label_take,
   input  logic                     label_push,
   input  logic [LABEL_WIDTH-1:0]   push_label,
+  input  logic [1:0]               push_group,
   input  logic                     push_first,
   input  logic                     push_pad,
   input  logic [7:0]               push_byte0,
@@ -59,7 +59,6 @@ module rex_engine_slot
   output logic                     loading,
   output logic                     leaving,
   output logic [CONTEXT_WIDTH-1:0] flow,
-  output logic [1:0]               group,
   output logic [STATE_WIDTH-1:0]   state,
   output logic                     at_start,
   output logic [23:0]              message_count,
@@ -78,6 +77,7 @@ module rex_engine_slot
   output logic                     one_queued,
   output logic                     queue_valid,
   output logic [LABEL_WIDTH-1:0]   queue_label,
+  output logic [1:0]               queue_group,
   output logic                     queue_first,
   output logic                     queue_pad,
   output logic [7:0]               queue_byte0,
@@ -85,7 +85,7 @@ module rex_engine_slot
   output logic                     drained
 );
 
-  localparam int ENTRY_WIDTH = LABEL_WIDTH + 18;
+  localparam int ENTRY_WIDTH = LABEL_WIDTH + 20;
   localparam int PREEMPT_STEPS = 64;
   localparam int STEP_COUNT_WIDTH = $clog2(PREEMPT_STEPS) + 1;
 
@@ -93,7 +93,6 @@ module rex_engine_slot
   logic                        loading_q;
   logic                        leaving_q;
   logic [CONTEXT_WIDTH-1:0]    flow_q;
-  logic [1:0]                  group_q;
   logic [STATE_WIDTH-1:0]      state_q;
   logic                        at_start_q;
   logic [23:0]                 count_q;
@@ -280,19 +279,12 @@ module rex_engine_slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flow_q <= '0;
-      group_q <= '0;
       state_q <= '0;
       count_q <= '0;
       fetch_offset_q <= '0;
     end else begin
       if (load) begin
         flow_q <= load_flow;
-      end
-
-      if (deliver) begin
-        group_q <= deliver_group;
-      end else if (loading_q) begin
-        group_q <= capture_group;
       end
 
       if (loading_q) begin
@@ -333,7 +325,7 @@ module rex_engine_slot
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_value <= {push_byte1, push_byte0, push_pad, push_first, push_label};
+      entry_value <= {push_group, push_byte1, push_byte0, push_pad, push_first, push_label};
     end
 
     assign entry_q[e] = entry_value;
@@ -344,7 +336,6 @@ module rex_engine_slot
   assign loading = loading_q;
   assign leaving = leaving_q;
   assign flow = flow_q;
-  assign group = group_q;
   assign state = state_q;
   assign at_start = at_start_q;
   assign message_count = count_q;
@@ -361,7 +352,7 @@ module rex_engine_slot
   assign empty_queue = (reserved_q == 2'd0) || ((reserved_q == 2'd1) && step_issue);
   assign one_queued = ((reserved_q == 2'd1) && !step_issue) || ((reserved_q == 2'd2) && step_issue);
   assign queue_valid = (queued_q != 2'd0);
-  assign {queue_byte1, queue_byte0, queue_pad, queue_first, queue_label} = entry_q[head_q];
+  assign {queue_group, queue_byte1, queue_byte0, queue_pad, queue_first, queue_label} = entry_q[head_q];
 
   // Nothing left to label and nothing queued; a leaving slot drops its staged bytes
   assign drained = valid_q && !loading_q && !fetching_q && (reserved_q == 2'd0)
