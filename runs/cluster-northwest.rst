@@ -184,3 +184,46 @@ in the south row's counters. By type 35% are M2 end-of-line keep-outs, as before
 
 .. image:: cluster-markers-trial-s.png
    :alt: trial-s's first-pass markers over its global route's layout
+
+The box's order below the band (trial-t, trial-u)
+-------------------------------------------------
+
+Both start from trial-s's floorplan database, seven threads on cores 8 to 14, the same engine views.
+trial-t (commit 3ee35f9) gives the lowest rows of the box below the band to the first registers that the
+south row's `match_*` pins reach (the merger's per-engine buffers, 1,215 cells), the farthest engine's lowest.
+Engine 4's buffer then met, but its strobe registers, now above the buffers, missed by 126.1 ps. trial-u
+(commit 76d8f0f, `CLUSTER_PLACE_ROW_FOOT_PINS := evt_* match_*`) puts the strobe registers (60 cells) lowest,
+then the buffers::
+
+    southwest block: 1275 cells of the south row's evt_* match_* at its foot
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial-s
+     - trial-t
+     - trial-u
+   * - setup WNS after the clock tree, failing endpoints
+     - -30.8 ps, 9
+     - -18.5 ps, 11
+     - -44.3 ps, 14
+   * - setup WNS / TNS after the global route, failing endpoints
+     - -138.1 ps / -1,640.1 ps, 55
+     - -126.1 ps / -375.2 ps, 9
+     - -32.5 ps / -430.5 ps, 43
+   * - worst setup path after the global route
+     - engine 4's `match_data[55]` into its merger buffer
+     - engine 4's `evt_steps[1]` into its strobe register
+     - the merger's buffer 1 write pointer into the output register's `entry_data[1][0]`
+   * - hold WNS after the global route
+     - -4.5 ps
+     - -0.2 ps
+     - -31.3 ps (`u_merger.priority_mask[3]` into `match_credit[1]`)
+
+In trial-u no port-to-register path from the south row misses. The setup misses are inside the merger, whose
+buffers now stand 60 to 100 um below its output register; the clock tree's misses are the counters' read select
+(`steer_index` into `u_regs.selected_low`), which spans both parts of the split block. The hold miss is a clock
+skew of 215 ps at the fast corner between the merger's priority register (531.5 ps) and the match credit
+register of engine 1 (746.5 ps), which the route stage's repair did not close; it was not looked into further.
+Neither trial went on to a detailed route.

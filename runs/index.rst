@@ -1000,3 +1000,23 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 23,183 after pass 1 (49 min)
      - 704.70 x 469.80
      - cluster-northwest.rst
+   * - 2026-12-27 14:33
+     - top
+     - global route (trial-t, commit 3ee35f9, the south row's merger buffers at the foot of the box below the band)
+     - -126.1
+     - -0.375
+     - -0.2
+     - 0
+     - 
+     - 704.70 x 469.80
+     - cluster-northwest.rst
+   * - 2026-12-27 15:00
+     - top
+     - global route (trial-u, commit 76d8f0f, the south row's strobe registers and then its merger buffers at the foot)
+     - -32.5
+     - -0.431
+     - -31.3
+     - 0
+     - 
+     - 704.70 x 469.80
+     - cluster-northwest.rst
