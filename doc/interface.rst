@@ -345,8 +345,10 @@ every other tag is unmapped and its entry reads 0. An entry can be written at an
 entry only while its flow is idle when the write starts (every message of the tag has ended and been consumed, as
 the engine's BYTES counter shows), and never maps two tags to one context. Beats of the tag may arrive during the
 write. A beat accepted before the `pclk` edge that raises the write's `apb_pready` may use the old or the new
-entry, and every beat accepted after that edge uses the new one. An entry whose context is not below FLOWS is
-taken as unmapped.
+entry, and every beat accepted after that edge uses the new one. A message that begins in a beat under the old
+entry is matched wholly under it, even when its later beats take the new one. If software changes an entry
+while its flow is not idle, every step still takes the group of one of the tag's beats, but a message may take
+a later group than its first beat's. An entry whose context is not below FLOWS is taken as unmapped.
 
 Engine tables
 ~~~~~~~~~~~~~

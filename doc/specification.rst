@@ -84,13 +84,15 @@ cycle, so a cached hop costs neither a bank read nor a turn of the loop. A hop w
 reads the bank and costs one turn.
 
 A default chain often ends at the start state of its group, so the cache also serves a second hop to that
-start state. Each of the four recent entries carries one flag per rule group, set as the word is written
-when its default pointer is that group's start state. When the cached word misses the label, its flag for
+start state. Every entry carries one flag per rule group, set as its word is written (a start word at the
+fill, a recent target when it is inserted) when its default pointer is that group's start state. When the cached word misses the label, its flag for
 the step's group is set and the start word (whose label compares were registered with the others) takes the
 label, the step takes the start word's transition in the same compare cycle, with two hops. Say group 0
 starts at 0x092, and state 0x02A misses "ba" and falls back to 0x05D, which is cached, misses too and falls
 back to 0x092. The start word takes "ba" back to 0x02A, so the whole step is one bank read and one turn. Any
-other second hop from a cached word reads its target from the bank.
+other second hop from a cached word reads its target from the bank. A start word can be the first hop too:
+with START[0] = S0 and START[1] = S1, a step of group 0 whose word falls back to S1, whose word falls back
+to S0, takes S0's transition in the same compare cycle. The start entries' flags take 16 flops.
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +134,9 @@ port 0 reads the four start-state words from the banks into it before the first 
 Slots and flow scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Eight slots each hold the working state of one loaded flow: its context, group, state and message byte count,
-up to 16 staged bytes with their end marks, a two-entry label queue and a count of its steps. Four slots step,
+Eight slots each hold the working state of one loaded flow: its context, state and message byte count,
+up to 16 staged bytes with their end marks, a two-entry label queue whose labels carry their own group, and
+a count of its steps. Four slots step,
 one in each pair. The other four stand by and are filled like the active ones, so a standby slot has its
 first label ready when its pair turns to it.
 
@@ -146,7 +149,11 @@ reaches the slot's queue two cycles later. Active slots with an empty queue are 
 order, then standby slots without a label, then active slots that hold one label.
 
 A flow table in flops keeps, for every flow, the region's write pointer, the number of buffered bytes not yet
-labeled, its group and a pending message end. A flow that is not in a slot and holds a complete step (two
+labeled, a pending message end and three group fields: the group of its latest beat, the group of the
+message being labeled, and the number of bytes to be labeled before the latest group takes effect. A beat
+whose group differs from the latest one sets that number to the flow's unlabeled bytes in front of it. A step
+that starts a message once the number is zero takes the latest group, and every other step takes its
+message's group, which the label carries through the slot and the read port to the record. A flow that is not in a slot and holds a complete step (two
 bytes, or one byte with an end mark) waits. Waiting flows are loaded in round-robin order of their contexts,
 into a free slot of an empty pair where there is one. A slot that has no complete step left is unloaded, and
 its state, message byte count and first-step flag (36 bits) are written to the context store. At most one
@@ -1199,8 +1206,11 @@ Changing a tag's rule group
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Tag 8 maps to engine 0, context 1 and group 0. Its message ends, and software remaps the idle tag to group 2.
-The group travels with every beat (`in_group`) into the flow table and the slot, and the first step of every
-message starts from the start-state register of that message's group. The next message of tag 8 is therefore
+The group travels with every beat (`in_group`) into the flow table, every step of a message takes the group
+of the beat that carried its first byte, and the first step of every message starts from the start-state
+register of that group. Beats of the tag may still arrive while the write is in progress: say a 10-byte
+message of tag 8 is accepted under group 0 and a 5-byte message behind it under group 2, both buffered
+together. Every step of the first message takes group 0 and every step of the second group 2. The next message of tag 8 is therefore
 matched against group 2 from the start, while the engine stays enabled. The same holds after an enable, when
 every flow starts a new message.
 
