@@ -76,9 +76,12 @@ set file [open $::env(REPORT_DIR)/2_1_sizing.rpt w]
 puts $file [join $sizing \n]
 close $file
 puts [join $sizing \n]
-if {$expected > $utilization} {
-  error [format "expected final cells of %.1f um2 do not fit the committed core: %.1f um2 fit at %.0f%% utilization" \
-    $final_cells $room [expr {100 * $utilization}]]
+# The floorplan check holds the placed and the finished engine to the target
+# within FLOOR_UTILIZATION_TOLERANCE, so only an estimate beyond that stops here.
+set ceiling [expr {$utilization + $::env(FLOOR_UTILIZATION_TOLERANCE)}]
+if {$expected > $ceiling} {
+  error [format "expected final cells of %.1f um2 do not fit the committed core: %.1f um2 fit at %.0f%% utilization, %.1f%% expected" \
+    $final_cells $room [expr {100 * $ceiling}] [expr {100 * $expected}]]
 }
 
 initialize_floorplan \

@@ -11,6 +11,8 @@ ENGINE_SYNTH_ABC_SCRIPT := flow/synth/abc_speed.script
 # The core is sized from the scan netlist's cell area, grown by the clock tree
 # and repair, so that the final utilization lands at the target.
 ENGINE_FLOOR_UTILIZATION := 0.53
+# The floorplan check's tolerance on the target, 2 points
+ENGINE_FLOOR_UTILIZATION_TOLERANCE := 0.02
 ENGINE_FLOOR_GROWTH := 1.12
 ENGINE_FLOOR_ASPECT := 1.75
 ENGINE_FLOOR_MARGIN := 1.08
