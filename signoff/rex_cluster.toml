@@ -106,6 +106,24 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches on either side of the APB segment of chain 0, so that shift crosses between the two clock trees safely"
 
+# Rate runs under any beat order, beyond the twelve runs that the bench check takes; tb/run_bench.sh runs
+# them with the others
+[[extra_bench]]
+top = "rex_cluster_tb"
+files = ["model/*.sv", "tb/*.sv"]
+plusargs = [
+  "+test=any_order +seed=1",
+  "+test=any_order +seed=2",
+  "+test=any_order +seed=3",
+  "+test=hop_order +seed=1",
+  "+test=hop_order +seed=2",
+  "+test=hop_order +seed=3",
+  "+test=block_order +seed=1",
+  "+test=block_order +seed=2",
+  "+test=block_order +seed=3",
+  "+test=block_order +seed=4",
+]
+
 [power]
 mode = "func"
 workload = "test=workload"

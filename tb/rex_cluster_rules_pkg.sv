@@ -275,6 +275,91 @@ package rex_cluster_rules_pkg;
     rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
   endfunction
 
+  // One hop a step that the cache does not serve. Four start states T0-T3 (states 0-3); twelve states
+  // X0-X11 (16-27) where steps begin, whose words have no label that the traffic makes and hop to a target
+  // Y(k) of their own (36-47); Y(k) takes the step to X(k+1) on "aa" and X(k+2) on "ba", modulo 12. The
+  // walk visits the X states evenly and only moves forward, so a flow meets its own recent targets again
+  // only after six steps or more, when the four recent entries of the cache have moved on. Three of the
+  // 24 Y transitions match, one step in eight.
+  function automatic void order_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    for (int g = 0; g < 4; g++)
+      rules.push_back(state_entry(11'(g), bank_word(label(1, 1), 11'd16, 2'd0, label(2, 1), 11'd17, 2'd0, 1'b0,
+                                                    11'd0)));
+    for (int k = 0; k < 12; k++) begin
+      rules.push_back(state_entry(11'(16 + k), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                          11'(36 + k))));
+      rules.push_back(state_entry(11'(36 + k), bank_word(label(1, 1), 11'(16 + (k + 1) % 12), k == 1 ? 2'd1 : 2'd0,
+                                                          label(2, 1), 11'(16 + (k + 2) % 12),
+                                                          k == 5 ? 2'd2 : k == 9 ? 2'd3 : 2'd0, 1'b0, 11'd0)));
+    end
+    for (int g = 0; g < 4; g++) rules.push_back(start_entry(g, 11'(g)));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
+  // Hops in runs of 100 steps. START (T0, state 0) and the ring M1-M7 (states 9-15) take "aa" in their own
+  // word ("aa" from M5 matches); "ba" leads into H(k) (states 16-31). H(k) and its first target A(k)
+  // (32-47) have no label that the traffic makes, so every step from H(k) hops twice, through A(k) to
+  // B(k) (48-63), which takes "ba" to H(k+1) and "aa" back to M1. Two of the B transitions match.
+  function automatic bit [10:0] hop_order_state(string kind, int number);
+    case (kind)
+      "M": return 11'(number == 0 ? 0 : 8 + number);
+      "H": return 11'(16 + number);
+      "A": return 11'(32 + (number + 3) % 16);
+      default: return 11'(48 + (number + 6) % 16);
+    endcase
+  endfunction
+
+  function automatic void hop_order_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    for (int i = 0; i < 8; i++)
+      rules.push_back(state_entry(hop_order_state("M", i),
+                                  bank_word(label(1, 1), hop_order_state("M", (i + 1) % 8), i == 5 ? 2'd1 : 2'd0,
+                                            label(2, 1), hop_order_state("H", i), 2'd0, 1'b0, 11'd0)));
+    for (int g = 1; g < 4; g++)
+      rules.push_back(state_entry(11'(g), bank_word(label(1, 1), hop_order_state("M", 1), 2'd0, label(2, 1),
+                                                    hop_order_state("H", 0), 2'd0, 1'b0, 11'd0)));
+    for (int k = 0; k < 16; k++) begin
+      rules.push_back(state_entry(hop_order_state("H", k), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                                     hop_order_state("A", k))));
+      rules.push_back(state_entry(hop_order_state("A", k), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                                     hop_order_state("B", k))));
+      rules.push_back(state_entry(hop_order_state("B", k),
+                                  bank_word(label(2, 1), hop_order_state("H", (k + 1) % 16), k % 8 == 3 ? 2'd2 : 2'd0,
+                                            label(1, 1), hop_order_state("M", 1), 2'd0, 1'b0, 11'd0)));
+    end
+    for (int g = 0; g < 4; g++) rules.push_back(start_entry(g, 11'(g)));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
+  // Block tables for one engine, with or without hops. With hops, the workload's walk: the start states
+  // T0-T3 (states 0-3) lead to X0-X7 (8-15), and X(k) hops to T(k mod 4), whose cached word takes the
+  // step. Without hops, a ring R0-R15 (states 0-15) walked by "aa" and "ba". A rare first byte "c"
+  // matches, in X(k)'s own word or from R5.
+  function automatic void block_rules(ref table_entry_t rules[$], input bit hops);
+    rules.delete();
+    for (int i = 0; i < 16; i++) begin
+      if (hops && i < 4)
+        rules.push_back(state_entry(11'(i), bank_word(label(1, 1), 11'(8 + 2 * i), 2'd0, label(2, 1),
+                                                      11'(9 + 2 * i), 2'd0, 1'b0, 11'd0)));
+      else if (hops && i >= 8)
+        rules.push_back(state_entry(11'(i), bank_word(label(3, 1), 11'(i % 4), 2'(1 + i % 3), NEVER_B, 11'd0,
+                                                      2'd0, 1'b1, 11'(i % 4))));
+      else if (!hops)
+        rules.push_back(state_entry(11'(i), bank_word(label(1, 1), 11'((2 * i) % 16), i == 5 ? 2'd1 : 2'd0,
+                                                      label(2, 1), 11'((2 * i + 1) % 16), 2'd0, 1'b0, 11'd0)));
+    end
+    for (int g = 0; g < 4; g++) rules.push_back(start_entry(g, 11'(g)));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b0, "c", all_lanes(3)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
   // Random tables over a few states and bytes, so that labels, hops, errors and matches all occur
   function automatic void random_rules(ref table_entry_t rules[$], ref bit [7:0] alphabet[$]);
     bit [10:0] states[$];

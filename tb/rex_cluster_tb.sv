@@ -93,6 +93,7 @@ module rex_cluster_tb;
 
   // Run state
   string       test_name = "workload";
+  string       order_name = "random";
   int unsigned seed = 1;
   real         period_ns = 1.0;
   real         watchdog_us = 150.0;
@@ -462,6 +463,8 @@ module rex_cluster_tb;
   localparam int PAYLOAD_H = 2;
   localparam int PAYLOAD_RUNS = 3;
   localparam int PAYLOAD_FIRST_AB = 4;
+  localparam int PAYLOAD_ALTERNATE = 6;
+  localparam int PAYLOAD_RARE = 7;
   localparam int KEEP_FULL = 0;
   localparam int KEEP_MIXED = 1;
 
@@ -482,14 +485,23 @@ module rex_cluster_tb;
   bit       wide_bytes = 1'b0;
   int       message_left[256];
   int       message_position[256];
+  // Bytes of each tag since the run began, across messages, and its first step in the pattern
+  int       stream_position[256];
+  int       stream_offset[256];
   int       messages_sent[256];
   bit       late_end[256];
 
-  function automatic bit [7:0] payload_byte(int position);
+  function automatic bit [7:0] payload_byte(int tag, int position);
     int step_number;
     step_number = position / 2;
     case (payload_mode)
       PAYLOAD_AB: return $urandom_range(0, 1) ? "a" : "b";
+      PAYLOAD_RARE: return position % 2 == 1 ? "a" : $urandom_range(0, 31) == 0 ? "c" : $urandom_range(0, 1) ? "a" : "b";
+      PAYLOAD_ALTERNATE: begin
+        // Runs of 100 steps, first "aa" and then "ba", over the tag's whole stream
+        if (stream_position[tag] % 2 == 1) return "a";
+        return ((stream_offset[tag] + stream_position[tag] / 2) / 100) % 2 == 1 ? "b" : "a";
+      end
       PAYLOAD_FIRST_AB: begin
         bit [7:0] value;
         value = position % 2 == 1 ? "a" : $urandom_range(0, 1) ? "a" : "b";
@@ -564,8 +576,9 @@ module rex_cluster_tb;
     beat.keep = pick_lanes(count, keep_mode == KEEP_MIXED);
     for (int lane = 0; lane < 16; lane++) begin
       if (beat.keep[lane]) begin
-        beat.data[8*lane +: 8] = payload_byte(message_position[tag]);
+        beat.data[8*lane +: 8] = payload_byte(tag, message_position[tag]);
         message_position[tag]++;
+        stream_position[tag]++;
       end
     end
     message_left[tag] -= count;
@@ -597,6 +610,8 @@ module rex_cluster_tb;
     for (int t = 0; t < 256; t++) begin
       message_left[t] = 0;
       message_position[t] = 0;
+      stream_position[t] = 0;
+      stream_offset[t] = 0;
       messages_sent[t] = 0;
       late_end[t] = 1'b0;
     end
@@ -1051,15 +1066,20 @@ module rex_cluster_tb;
   typedef struct {
     bit [31:0] steps [ENGINES];
     longint    at [ENGINES];
+    bit [31:0] bytes [ENGINES];
+    longint    bytes_at [ENGINES];
   } snapshot_t;
 
   // The sampling cycle of a read is unknown within the transfer, but its offset from the setup phase is
   // about the same for every read, so differences between two snapshots keep only a few cycles of error.
-  task automatic take_snapshot(bit [7:0] engines, output snapshot_t snapshot);
+  task automatic take_snapshot(bit [7:0] engines, output snapshot_t snapshot, input bit with_bytes = 1'b0);
     for (int e = 0; e < ENGINES; e++) begin
       if (!engines[e]) continue;
       apb_read(counter_address(e, COUNTER_STEPS), snapshot.steps[e]);
       snapshot.at[e] = apb_setup_cycle;
+      if (!with_bytes) continue;
+      apb_read(counter_address(e, COUNTER_BYTES), snapshot.bytes[e]);
+      snapshot.bytes_at[e] = apb_setup_cycle;
     end
   endtask
 
@@ -1295,6 +1315,123 @@ module rex_cluster_tb;
     $display("  disabled with full regions: every engine idle after %0d cycles", cycle - started);
     wait_records(5000, "drain of every engine");
     write_control(8'hFF);
+  endtask
+
+  // Rates under any beat order: a full 16-byte beat in every cycle but the last of a message, each for a
+  // random tag unless +order=turns sends them in turn, and messages of 200 to 800 bytes. STEPS and BYTES
+  // are read after 3,000 cycles of traffic and again 10,000 cycles later.
+  bit  order_random = 1'b1;
+  real rate_steps[ENGINES];
+  real rate_bytes[ENGINES];
+
+  task automatic measure_rates(bit [7:0] engines);
+    snapshot_t first;
+    snapshot_t second;
+    longint started;
+    longint accepted_start;
+    longint stalls_start;
+    string order;
+
+    traffic_random_order = order_random;
+    message_min = 200;
+    message_max = 800;
+    traffic_on = 1'b1;
+    repeat (3000) @(posedge clk);
+    started = cycle;
+    accepted_start = accepted_bytes;
+    stalls_start = stall_cycles;
+    take_snapshot(engines, first, 1'b1);
+    while (cycle < started + 10000) @(posedge clk);
+    take_snapshot(engines, second, 1'b1);
+    traffic_on = 1'b0;
+    order = order_random ? "in random order" : "in turn";
+    $display("  %0d tags, beats %s: ingress took %0.2f bytes per cycle, stalled in %0.1f%% of cycles",
+             traffic_tags.size(), order,
+             real'(accepted_bytes - accepted_start) / real'(cycle - started),
+             100.0 * real'(stall_cycles - stalls_start) / real'(cycle - started));
+    for (int e = 0; e < ENGINES; e++) begin
+      rate_steps[e] = 0.0;
+      rate_bytes[e] = 0.0;
+      if (!engines[e]) continue;
+      rate_steps[e] = steps_rate(e, first, second);
+      rate_bytes[e] = real'(second.bytes[e] - first.bytes[e]) / real'(second.bytes_at[e] - first.bytes_at[e]);
+    end
+  endtask
+
+  // Engine 0's steps per cycle, held to 0.85
+  task automatic report_engine_rate(string what);
+    $display("  engine 0: %0.3f steps and %0.3f bytes per cycle, %0.2f hops a step", rate_steps[0], rate_bytes[0],
+             real'(model.counter[0][COUNTER_HOPS]) / real'(model.counter[0][COUNTER_STEPS]));
+    $display("FIGURE steps_per_cycle %0.3f", rate_steps[0]);
+    if (rate_steps[0] < 0.85) fail($sformatf("%s: %0.3f steps per cycle, below 0.85", what, rate_steps[0]));
+  endtask
+
+  // Seven tags of engine 0, one hop a step to targets that the cache does not hold
+  task automatic run_any_order();
+    start_run("one hop a step, beats in any order");
+    order_rules(rules);
+    load_rules(rules, 8'h01);
+    write_control(8'h01);
+    for (int c = 0; c < 7; c++) traffic_tags.push_back(tag_of(0, c));
+    payload_mode = PAYLOAD_FIRST_AB;
+    measure_rates(8'h01);
+    report_engine_rate("one hop a step");
+    finish_run();
+  endtask
+
+  // Seven tags of engine 0, runs of 100 steps without a hop and 100 with two, each tag starting at a
+  // random step of its first run
+  task automatic run_hop_order();
+    start_run("hops in runs, beats in any order");
+    hop_order_rules(rules);
+    load_rules(rules, 8'h01);
+    write_control(8'h01);
+    for (int c = 0; c < 7; c++) begin
+      traffic_tags.push_back(tag_of(0, c));
+      stream_offset[tag_of(0, c)] = $urandom_range(0, 99);
+    end
+    payload_mode = PAYLOAD_ALTERNATE;
+    measure_rates(8'h01);
+    report_engine_rate("hops in runs");
+    finish_run();
+  endtask
+
+  // Every engine with 7 to 9 tags and a table with or without hops, held to 13.6 bytes per cycle
+  task automatic run_block_order();
+    string layout;
+    bit [7:0] hopping;
+    real total;
+    real lowest;
+
+    start_run("the block, beats in any order");
+    layout = "";
+    hopping = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      int tags;
+      hopping[e] = $urandom_range(0, 1);
+      tags = $urandom_range(7, 9);
+      for (int c = 0; c < tags; c++) traffic_tags.push_back(tag_of(e, c));
+      layout = {layout, $sformatf(" %0d%s", tags, hopping[e] ? "h" : "")};
+    end
+    $display("  tags per engine (h: one hop a step):%s", layout);
+    block_rules(rules, 1'b1);
+    if (hopping != 0) load_rules(rules, hopping);
+    block_rules(rules, 1'b0);
+    if (hopping != 8'hFF) load_rules(rules, ~hopping);
+    write_control(8'hFF);
+    payload_mode = PAYLOAD_RARE;
+    measure_rates(8'hFF);
+    total = 0.0;
+    lowest = 1.0e9;
+    for (int e = 0; e < ENGINES; e++) begin
+      $display("  engine %0d: %0.3f steps and %0.3f bytes per cycle", e, rate_steps[e], rate_bytes[e]);
+      total += rate_bytes[e];
+      if (rate_steps[e] < lowest) lowest = rate_steps[e];
+    end
+    $display("  lowest engine %0.3f steps per cycle", lowest);
+    $display("FIGURE bytes_per_cycle %0.3f", total);
+    if (total < 13.6) fail($sformatf("block took %0.3f bytes per cycle, below 13.6", total));
+    finish_run();
   endtask
 
   // Every hop target in bank 0, more of them than the cache holds
@@ -2484,6 +2621,7 @@ module rex_cluster_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    if ($value$plusargs("order=%s", order_name)) order_random = order_name != "turns";
     void'($urandom(seed));
     model = new();
     for (int e = 0; e < ENGINES; e++) begin
@@ -2521,6 +2659,9 @@ module rex_cluster_tb;
       "random": run_random();
       "resets": run_resets();
       "spine": run_spine();
+      "any_order": run_any_order();
+      "hop_order": run_hop_order();
+      "block_order": run_block_order();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

@@ -2,19 +2,53 @@
 # Build rex_cluster_tb with Verilator and run every bench run the way sign-off does
 set -u
 cd "$(dirname "$0")/.."
-build=build/tb/sim
 threads=${THREADS:-2}
+
+# FLOWS=48 (or 32) builds the bench in a folder of its own and runs only the one-hop rate run there
+flows=${FLOWS:-16}
+build=build/tb/sim
+[ "$flows" = 16 ] || build=build/tb/sim-flows$flows
 mkdir -p "$build"
 
 if [ "${SKIP_BUILD:-0}" != 1 ]; then
   # Build options of the sign-off bench check (-O1, random initial values), and the probes inside the
   # design, which sign-off leaves out because its bench keeps to the ports
   verilator --cc --main --exe --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+REX_BENCH_PROBES \
+    +define+REX_FLOWS="$flows" \
     --x-initial unique --x-assign unique --Mdir "$build" --top-module rex_cluster_tb -o rex_cluster_tb \
     rtl/rex_pkg.sv rtl/lib/*.sv rtl/engine/*.sv rtl/top/*.sv tb/macros/*.v model/*.sv tb/*.sv \
     > "$build/build.log" 2>&1 &&
   make -s -C "$build" -f Vrex_cluster_tb.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1 ||
     { tail -40 "$build/build.log"; exit 1; }
+fi
+
+if [ "$flows" = 16 ]; then
+  runs='+test=workload
++test=seven_flows
++test=crowded
++test=hop_runs
++test=fairness
++test=messages
++test=reload
++test=stalls
++test=resets
++test=spine
++test=random +seed=1
++test=random +seed=2
++test=any_order +seed=1
++test=any_order +seed=2
++test=any_order +seed=3
++test=hop_order +seed=1
++test=hop_order +seed=2
++test=hop_order +seed=3
++test=block_order +seed=1
++test=block_order +seed=2
++test=block_order +seed=3
++test=block_order +seed=4'
+else
+  runs='+test=any_order +seed=1
++test=any_order +seed=2
++test=any_order +seed=3'
 fi
 
 status=0
@@ -34,22 +68,10 @@ while read -r run; do
     status=1
     verdict="${verdict:-no verdict} (see $log)"
   fi
-  printf '%-28s %6.1f s  %s\n' "$name" "$(echo "$t1 - $t0" | bc)" "$verdict"
+  printf '%-32s %6.1f s  %s\n' "$name" "$(echo "$t1 - $t0" | bc)" "$verdict"
   grep '^FIGURE' "$log" | sed 's/^/    /'
 done <<RUNS
-+test=workload
-+test=seven_flows
-+test=crowded
-+test=hop_runs
-+test=fairness
-+test=messages
-+test=reload
-+test=stalls
-+test=resets
-+test=spine
-+test=random +seed=1
-+test=random +seed=2
-
+$runs
 RUNS
 printf 'all runs: %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
 exit $status
