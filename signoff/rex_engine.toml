@@ -94,6 +94,8 @@ plusargs = [
   "+test=block_order +seed=2",
   "+test=block_order +seed=3",
   "+test=block_order +seed=4",
+  "+test=start_hops +seed=1",
+  "+test=start_hops +seed=2",
 ]
 
 [power]

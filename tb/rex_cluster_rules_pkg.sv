@@ -336,6 +336,38 @@ package rex_cluster_rules_pkg;
     rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
   endfunction
 
+  // A second hop from another group's start word to the group's own start. START[0] is S0 (state 0x010,
+  // bank 0) and START[1] is S1 (0x021). Runs of "aa" steps match in their own word on S0 and the ring
+  // M1-M7 (0x081-0x087, "aa" from M5 matches). "ba" leads to Q (0x108, in S0's bank), whose word misses
+  // and hops to S1, whose word misses and hops to S0, which takes "ba" back to Q and "aa" to M1.
+  function automatic bit [10:0] start_hop_state(string kind, int number);
+    case (kind)
+      "S": return 11'('h010 + 'h011 * number);
+      "M": return number == 0 ? 11'h010 : 11'('h080 + number);
+      default: return 11'h108;
+    endcase
+  endfunction
+
+  function automatic void start_hop_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    for (int i = 0; i < 8; i++)
+      rules.push_back(state_entry(start_hop_state("M", i),
+                                  bank_word(label(1, 1), start_hop_state("M", i == 7 ? 0 : i + 1),
+                                            i == 5 ? 2'd1 : 2'd0, label(2, 1), start_hop_state("Q", 0), 2'd0,
+                                            1'b0, 11'd0)));
+    rules.push_back(state_entry(start_hop_state("Q", 0), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                                   start_hop_state("S", 1))));
+    rules.push_back(state_entry(start_hop_state("S", 1), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                                   start_hop_state("S", 0))));
+    for (int g = 2; g < 4; g++)
+      rules.push_back(state_entry(start_hop_state("S", g), bank_word(label(1, 1), start_hop_state("M", 1), 2'd0,
+                                                                     NEVER_B, 11'd0, 2'd0, 1'b0, 11'd0)));
+    for (int g = 0; g < 4; g++) rules.push_back(start_entry(g, start_hop_state("S", g)));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
   // Block tables for one engine, with or without hops. With hops, the workload's walk: the start states
   // T0-T3 (states 0-3) lead to X0-X7 (8-15), and X(k) hops to T(k mod 4), whose cached word takes the
   // step. Without hops, a ring R0-R15 (states 0-15) walked by "aa" and "ba". A rare first byte "c"

@@ -1396,6 +1396,22 @@ module rex_cluster_tb;
     finish_run();
   endtask
 
+  // Seven tags of engine 0 in group 0, hop runs whose second hop goes from START[1]'s word to START[0]
+  task automatic run_start_hops();
+    start_run("second hop from a start word");
+    start_hop_rules(rules);
+    load_rules(rules, 8'h01);
+    write_control(8'h01);
+    for (int c = 0; c < 7; c++) begin
+      traffic_tags.push_back(tag_of(0, c));
+      stream_offset[tag_of(0, c)] = $urandom_range(0, 99);
+    end
+    payload_mode = PAYLOAD_ALTERNATE;
+    measure_rates(8'h01);
+    report_engine_rate("second hop from a start word");
+    finish_run();
+  endtask
+
   // Every engine with 7 to 9 tags and a table with or without hops, held to 13.6 bytes per cycle
   task automatic run_block_order();
     string layout;
@@ -2662,6 +2678,7 @@ module rex_cluster_tb;
       "any_order": run_any_order();
       "hop_order": run_hop_order();
       "block_order": run_block_order();
+      "start_hops": run_start_hops();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
