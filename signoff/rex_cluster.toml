@@ -106,8 +106,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches on either side of the APB segment of chain 0, so that shift crosses between the two clock trees safely"
 
-# Rate runs under any beat order, beyond the twelve runs that the bench check takes; tb/run_bench.sh runs
-# them with the others
+# Rate runs under any beat order and steering writes that race their tag's beats, beyond the twelve
+# runs that the bench check takes; tb/run_bench.sh runs them with the others
 [[extra_bench]]
 top = "rex_cluster_tb"
 files = ["model/*.sv", "tb/*.sv"]
@@ -124,6 +124,9 @@ plusargs = [
   "+test=block_order +seed=4",
   "+test=start_hops +seed=1",
   "+test=start_hops +seed=2",
+  "+test=group_race",
+  "+test=group_race_random +seed=1",
+  "+test=group_race_random +seed=2",
 ]
 
 [power]

@@ -77,8 +77,8 @@ what = "constant_output"
 names = ["match_data[59]", "match_data[60]"]
 reason = "context bits 4 and 5 of the match record are 0 at FLOWS = 16, since the field is sized for 48 flows"
 
-# Rate runs under any beat order, beyond the twelve runs that the bench check takes; tb/run_bench.sh runs
-# them with the others
+# Rate runs under any beat order and steering writes that race their tag's beats, beyond the twelve
+# runs that the bench check takes; tb/run_bench.sh runs them with the others
 [[extra_bench]]
 top = "rex_cluster_tb"
 files = ["rtl/lib/rex_clock_mux.sv", "rtl/lib/rex_reset_sync.sv", "rtl/lib/rex_sync.sv", "rtl/top/*.sv",
@@ -96,6 +96,9 @@ plusargs = [
   "+test=block_order +seed=4",
   "+test=start_hops +seed=1",
   "+test=start_hops +seed=2",
+  "+test=group_race",
+  "+test=group_race_random +seed=1",
+  "+test=group_race_random +seed=2",
 ]
 
 [power]

@@ -392,6 +392,53 @@ package rex_cluster_rules_pkg;
     rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
   endfunction
 
+  // Group change against its tag's beats. Every byte of the case maps to class 1 as a first byte and
+  // class 2 as a second byte in every group. START[1] (P, 0x011) and START[3] (R, 0x023) loop on
+  // themselves and report every step, full and pad, with masks that tell them apart; START[0] (Z, state
+  // 0) and START[2] (0x032) loop without records.
+  function automatic void race_rules(ref table_entry_t rules[$], input bit [7:0] bytes[$]);
+    rules.delete();
+    rules.push_back(state_entry(11'h000, bank_word(label(1, 2), 11'h000, 2'd0, label(1, 63), 11'h000, 2'd0, 1'b0,
+                                                   11'd0)));
+    rules.push_back(state_entry(11'h011, bank_word(label(1, 2), 11'h011, 2'd1, label(1, 63), 11'h011, 2'd2, 1'b0,
+                                                   11'd0)));
+    rules.push_back(state_entry(11'h032, bank_word(label(1, 2), 11'h032, 2'd0, label(1, 63), 11'h032, 2'd0, 1'b0,
+                                                   11'd0)));
+    rules.push_back(state_entry(11'h023, bank_word(label(1, 2), 11'h023, 2'd2, label(1, 63), 11'h023, 2'd1, 1'b0,
+                                                   11'd0)));
+    rules.push_back(start_entry(0, 11'h000));
+    rules.push_back(start_entry(1, 11'h011));
+    rules.push_back(start_entry(2, 11'h032));
+    rules.push_back(start_entry(3, 11'h023));
+    foreach (bytes[i]) rules.push_back(map_entry(1'b0, bytes[i], all_lanes(1)));
+    foreach (bytes[i]) rules.push_back(map_entry(1'b1, bytes[i], all_lanes(2)));
+  endfunction
+
+  // Groups that differ in classes and start state, for random group changes. Group g maps every byte of
+  // the alphabet to class 1 + g as a first byte and 5 + g as a second byte, and walks two states of its
+  // own, U(g) (0x100 + 0x11g) and V(g) (0x205 + 0x11g), which alternate and report every step, full and
+  // pad. A step taken with another group's classes finds no label and leaves no record.
+  function automatic void race_group_rules(ref table_entry_t rules[$], input bit [7:0] bytes[$]);
+    bit [31:0] first;
+    bit [31:0] second;
+    rules.delete();
+    for (int g = 0; g < 4; g++) begin
+      bit [10:0] u;
+      bit [10:0] v;
+      u = 11'('h100 + 'h11 * g);
+      v = 11'('h205 + 'h11 * g);
+      rules.push_back(state_entry(u, bank_word(label(1 + g, 5 + g), v, 2'd1, label(1 + g, 63), u, 2'd3, 1'b0,
+                                               11'd0)));
+      rules.push_back(state_entry(v, bank_word(label(1 + g, 5 + g), u, 2'd2, label(1 + g, 63), v, 2'd3, 1'b0,
+                                               11'd0)));
+      rules.push_back(start_entry(g, u));
+      first[8*g +: 8] = 8'(1 + g);
+      second[8*g +: 8] = 8'(5 + g);
+    end
+    foreach (bytes[i]) rules.push_back(map_entry(1'b0, bytes[i], first));
+    foreach (bytes[i]) rules.push_back(map_entry(1'b1, bytes[i], second));
+  endfunction
+
   // Random tables over a few states and bytes, so that labels, hops, errors and matches all occur
   function automatic void random_rules(ref table_entry_t rules[$], ref bit [7:0] alphabet[$]);
     bit [10:0] states[$];

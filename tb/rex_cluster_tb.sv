@@ -192,6 +192,21 @@ module rex_cluster_tb;
   held_beat_t held_beats[ENGINES][$];
   bit [63:0]  held_records[ENGINES][$];
 
+  // Beats and records of one tag whose steering entry is written while its beats arrive. A beat accepted
+  // between the write's setup phase and its pready may take either entry, and its message then takes
+  // that entry's group, so the model takes these beats once the flow's records show the group of each
+  // message.
+  bit         race_on = 1'b0;
+  int         race_tag = 0;
+  int         race_engine = 0;
+  int         race_context = 0;
+  bit [31:0]  race_old = '0;
+  bit [31:0]  race_new = '0;
+  longint     race_setup = 0;
+  longint     race_ready = 0;
+  held_beat_t race_beats[$];
+  bit [63:0]  race_records[$];
+
   // Engine of the last accepted beat, for resets timed from a beat
   event       beat_taken;
   int         taken_engine = -1;
@@ -229,6 +244,10 @@ module rex_cluster_tb;
       held_beats[e].push_back('{beat: beat, at: cycle});
       return;
     end
+    if (race_on && beat.tag == race_tag) begin
+      race_beats.push_back('{beat: beat, at: cycle});
+      return;
+    end
     model_beat(beat);
   endfunction
 
@@ -245,6 +264,20 @@ module rex_cluster_tb;
   endfunction
 
   function automatic void take_record(bit [63:0] record);
+    int e;
+    e = record[63:61];
+    if (held_engines[e]) begin
+      held_records[e].push_back(record);
+      return;
+    end
+    if (race_on && e == race_engine && record[RECORD_CONTEXT +: 6] == race_context) begin
+      race_records.push_back(record);
+      return;
+    end
+    check_record(record);
+  endfunction
+
+  function automatic void check_record(bit [63:0] record);
     string problem;
     int e;
     int c;
@@ -252,10 +285,6 @@ module rex_cluster_tb;
 
     e = record[63:61];
     c = record[RECORD_CONTEXT +: 6];
-    if (held_engines[e]) begin
-      held_records[e].push_back(record);
-      return;
-    end
     problem = model.take_record(record);
     if (problem != "") fail(problem);
     records_seen++;
@@ -1447,6 +1476,354 @@ module rex_cluster_tb;
     $display("  lowest engine %0.3f steps per cycle", lowest);
     $display("FIGURE bytes_per_cycle %0.3f", total);
     if (total < 13.6) fail($sformatf("block took %0.3f bytes per cycle, below 13.6", total));
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Steering writes that race their tag's beats
+
+  // Beats at given cycles from now: beat i is accepted at[i] cycles after the first while
+  // s_axis_tready stays high
+  task automatic send_timed(beat_t beats[$], int at[$]);
+    foreach (beats[i]) begin
+      beats[i].idle = i == 0 ? at[0] : at[i] - at[i - 1] - 1;
+      source_queue.push_back(beats[i]);
+    end
+  endtask
+
+  function automatic beat_t make_beat(int tag, bit [7:0] bytes[$], bit last, bit spread = 1'b0);
+    beat_t beat;
+    int lane;
+    beat.tag = 8'(tag);
+    for (int i = 0; i < 4; i++) beat.data[32*i +: 32] = $urandom;
+    beat.keep = pick_lanes(bytes.size(), spread);
+    beat.last = last;
+    beat.idle = 0;
+    lane = 0;
+    foreach (bytes[i]) begin
+      while (!beat.keep[lane]) lane++;
+      beat.data[8*lane +: 8] = bytes[i];
+      lane++;
+    end
+    return beat;
+  endfunction
+
+  // Hold the beats and records of a tag before its steering entry is written
+  function automatic void race_start(int tag);
+    bit [31:0] entry;
+    entry = model.steer[tag];
+    race_on = 1'b1;
+    race_tag = tag;
+    race_engine = entry[18:16];
+    race_context = entry[13:8];
+    race_beats.delete();
+    race_records.delete();
+  endfunction
+
+  // The steering write itself, with its setup and pready cycles
+  task automatic race_write(bit [31:0] value);
+    race_old = model.steer[race_tag];
+    race_new = value & 32'h8007_3F03;
+    fork
+      begin
+        @(apb_setup);
+        race_setup = apb_setup_cycle;
+      end
+      write_steer(race_tag, value);
+    join
+    race_ready = apb_ready_cycle;
+  endtask
+
+  // Give the model the held beats once the records show which entry each message took. A beat that
+  // starts a message takes the old entry when it was accepted before the write's setup phase, the new
+  // one after its pready, and in between the group of the message's first record, which must be the old
+  // or the new one. Every step of the tables used here reports, so each message with bytes has a record.
+  task automatic race_settle(int limit_cycles, output string groups);
+    int e;
+    int c;
+    int waited;
+    bit [31:0] entry;
+
+    e = race_engine;
+    c = race_context;
+    groups = "";
+    waited = 0;
+    while (race_beats.size() > 0 || model.outstanding_flow(e, c) > 0) begin
+      held_beat_t held;
+      bit [1:0] group;
+      bit starts;
+      bit free;
+
+      // Records of the messages that the model already has
+      if (model.outstanding_flow(e, c) > 0 && race_records.size() > 0) begin
+        check_record(race_records.pop_front());
+        continue;
+      end
+
+      // The next beat, once the group of a message that it starts is known
+      if (model.outstanding_flow(e, c) == 0) begin
+        held = race_beats[0];
+        starts = held.beat.keep != 0 && !model.flow[e][c].in_message && !model.holds_byte(e, c);
+        free = starts && held.at >= race_setup && held.at <= race_ready;
+        if (!free || race_records.size() > 0) begin
+          group = held.at < race_setup ? race_old[1:0] : race_new[1:0];
+          if (free) begin
+            group = race_records[0][RECORD_GROUP +: 2];
+            if (group != race_old[1:0] && group != race_new[1:0]) begin
+              fail($sformatf("tag %0d: a message accepted during its steering write took group %0d, neither %0d nor %0d",
+                             race_tag, group, race_old[1:0], race_new[1:0]));
+              group = race_old[1:0];
+            end
+          end
+          if (starts) groups = {groups, $sformatf(" %0d", group)};
+          entry = race_new;
+          entry[1:0] = group;
+          model.steer[race_tag] = entry;
+          model_beat(held.beat);
+          void'(race_beats.pop_front());
+          continue;
+        end
+      end
+      @(posedge clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("tag %0d: %0d beats and %0d records of the steering race not settled after %0d cycles",
+                       race_tag, race_beats.size(), model.outstanding_flow(e, c), limit_cycles));
+        break;
+      end
+    end
+    model.steer[race_tag] = race_new;
+    race_on = 1'b0;
+    while (race_records.size() > 0) check_record(race_records.pop_front());
+  endtask
+
+  function automatic bit tag_queued(int tag);
+    if (source_busy && source_beat.tag == tag) return 1'b1;
+    foreach (source_queue[i]) if (source_queue[i].tag == tag) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Wait until a tag's beats have left the source and its flow has taken every step of its messages;
+  // every step of the tables used here reports
+  task automatic wait_flow_idle(int tag, int limit_cycles);
+    int waited;
+    int e;
+    int c;
+    e = model.steer[tag][18:16];
+    c = model.steer[tag][13:8];
+    waited = 0;
+    while (tag_queued(tag) || model.outstanding_flow(e, c) > 0 || model.flow[e][c].in_message ||
+           model.holds_byte(e, c)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("tag %0d not idle after %0d cycles", tag, limit_cycles));
+        break;
+      end
+    end
+  endtask
+
+  // Engine 3: tag 3 (context 0) in group 1 and idle, tags 11 and 19 busy with a 16-byte beat every ten
+  // cycles, about what two flows step. STEER[3] is written to group 3 while one-beat messages of tag 3 are
+  // accepted 0, 3, 6, 10 and 13 cycles after the first, which comes 0 to 75 cycles after the write's
+  // setup phase in steps of three, so that the entry changes between two of them in some trials. Every
+  // message must be matched wholly in one group, and after pready in the new one.
+  task automatic run_group_race();
+    bit [7:0] values[$] = '{8'h30, 8'hb9, 8'he5, 8'h60, 8'h5e, 8'hc4};
+    bit [7:0] messages[5][$];
+    int offsets[5] = '{0, 3, 6, 10, 13};
+    int lengths[5] = '{10, 5, 2, 3, 14};
+    bit [31:0] entry;
+    int straddled;
+
+    start_run("group change racing its tag's beats");
+    race_rules(rules, values);
+    load_rules(rules, 8'h08);
+    write_control(8'h08);
+    messages[0] = '{8'h30, 8'hb9, 8'he5, 8'h60, 8'hb9, 8'h30, 8'h5e, 8'h60, 8'h5e, 8'hc4};
+    for (int m = 1; m < 5; m++)
+      for (int i = 0; i < lengths[m]; i++) messages[m].push_back(values[(3 * m + i) % values.size()]);
+
+    straddled = 0;
+    for (int trial = 0; trial < 26; trial++) begin
+      beat_t beats[$];
+      int at[$];
+      int m;
+      int i;
+      longint first;
+      bit [7:0] busy[$];
+      string groups;
+      string accepted;
+
+      // Tag 3 idle in group 1, and the engine busy with the other two
+      entry = {1'b1, 12'h0, 3'd3, 2'b00, 6'd0, 6'h0, 2'd1};
+      if (model.steer[3] != entry) write_steer(3, entry);
+      for (int k = 0; k < 16; k++) busy.push_back(values[$urandom_range(0, values.size() - 1)]);
+      for (int k = 0; k < 12; k++) begin
+        beats.push_back(make_beat(k % 2 ? 19 : 11, busy, 1'b0));
+        at.push_back(10 * k);
+      end
+      send_timed(beats, at);
+      wait_source_empty();
+      wait_flow_idle(3, 2000);
+
+      // The five messages and the busy beats around them, from the write's setup phase
+      beats.delete();
+      at.delete();
+      m = 0;
+      i = 0;
+      for (int slot = 0; slot < 3 * trial + 60; slot++) begin
+        if (m < 5 && slot == 3 * trial + offsets[m]) begin
+          beats.push_back(make_beat(3, messages[m], 1'b1));
+          at.push_back(slot);
+          m++;
+        end else if (slot % 10 == 0) begin
+          beats.push_back(make_beat(i % 2 ? 19 : 11, busy, 1'b0));
+          at.push_back(slot);
+          i++;
+        end
+      end
+      race_start(3);
+      fork
+        race_write({1'b1, 12'h0, 3'd3, 2'b00, 6'd0, 6'h0, 2'd3});
+        begin
+          @(apb_setup);
+          send_timed(beats, at);
+        end
+      join
+      wait_source_empty();
+
+      accepted = "";
+      foreach (race_beats[k]) begin
+        accepted = {accepted, $sformatf(" +%0d", race_beats[k].at - race_beats[0].at)};
+        if (k >= 5 || race_beats[k].at - race_beats[0].at != offsets[k])
+          fail($sformatf("bench fault: trial %0d: tag 3 beat %0d accepted %0d cycles after the first", trial, k,
+                         race_beats[k].at - race_beats[0].at));
+      end
+      if (race_beats.size() != 5) fail($sformatf("bench fault: trial %0d: %0d beats of tag 3 held", trial,
+                                                  race_beats.size()));
+      first = race_beats.size() > 0 ? race_beats[0].at - race_setup : -1;
+      race_settle(3000, groups);
+      $display("  trial %0d: beats of tag 3 at%s from cycle %0d of the write (pready at %0d), groups%s", trial,
+               accepted, first, race_ready - race_setup, groups);
+      if (groups.len() != 10) fail($sformatf("trial %0d: %0d messages settled, not 5", trial, groups.len() / 2));
+      else if (groups.substr(1, 1) != groups.substr(9, 9)) straddled++;
+    end
+    $display("  %0d of 26 trials changed the entry between two messages of tag 3", straddled);
+    if (straddled == 0) fail("no trial changed the entry between two messages of tag 3");
+    send(11, "", 1'b1);
+    send(19, "", 1'b1);
+    finish_run();
+  endtask
+
+  // Random group changes on engine 3: twelve tags, messages of 1 to 100 bytes and beats of any TKEEP,
+  // back-pressure on m_axis, so that flows are loaded, wait in the context store and are loaded again. In
+  // each round one tag is left idle, and its entry is written to another group while a burst of its
+  // messages, short and long, arrives.
+  task automatic run_group_race_random();
+    bit [7:0] tags[$];
+    int changes;
+    int straddled;
+
+    start_run("group changes racing their tags' beats");
+    alphabet.delete();
+    while (alphabet.size() < 6) begin
+      bit [7:0] value;
+      bit seen;
+      value = 8'($urandom_range(0, 255));
+      seen = 1'b0;
+      foreach (alphabet[i]) if (alphabet[i] == value) seen = 1'b1;
+      if (!seen) alphabet.push_back(value);
+    end
+    race_group_rules(rules, alphabet);
+    load_rules(rules, 8'h08);
+    for (int c = 0; c < 12; c++) begin
+      tags.push_back(tag_of(3, c));
+      write_steer(tag_of(3, c), {1'b1, 12'h0, 3'd3, 2'b00, 6'(c), 6'h0, 2'($urandom_range(0, 3))});
+    end
+    write_control(8'h08);
+    traffic_tags = tags;
+    payload_mode = PAYLOAD_ALPHABET;
+    keep_mode = KEEP_MIXED;
+    message_min = 1;
+    message_max = 100;
+    even_messages = 1'b0;
+    late_end_percent = 10;
+    idle_percent = 10;
+    traffic_random_order = 1'b1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    traffic_on = 1'b1;
+    repeat (500) @(posedge clk);
+
+    changes = 0;
+    straddled = 0;
+    for (int round = 0; round < 10; round++) begin
+      int pick;
+      int tag;
+      int c;
+      bit [1:0] group;
+      bit [7:0] closing[$];
+      beat_t burst[$];
+      int gaps[$];
+      string groups;
+
+      pick = $urandom_range(0, traffic_tags.size() - 1);
+      tag = traffic_tags[pick];
+      c = tag / 8;
+      traffic_tags.delete(pick);
+      closing.push_back(8'(tag));
+      close_messages(closing);
+      wait_flow_idle(tag, 5000);
+
+      // Messages of 1 to 40 bytes in beats of 0 to 16, with gaps that spread them over the write
+      while (burst.size() < 24) begin
+        int left;
+        left = $urandom_range(1, 40);
+        while (left > 0) begin
+          bit [7:0] bytes[$];
+          int count;
+          count = $urandom_range(0, 7) == 0 ? 0 : $urandom_range(1, left < 16 ? left : 16);
+          for (int i = 0; i < count; i++) bytes.push_back(alphabet[$urandom_range(0, alphabet.size() - 1)]);
+          left -= count;
+          burst.push_back(make_beat(tag, bytes, left == 0, 1'b1));
+          gaps.push_back($urandom_range(0, 8));
+        end
+      end
+
+      // The first beats go to the head of the source queue, so that they reach the ingress within the
+      // first few cycles of the write, where the entry may still be the old one
+      gaps[0] = round % 5;
+      for (int i = 1; i < 4 && i < gaps.size(); i++) gaps[i] = 0;
+      group = 2'(model.steer[tag][1:0] + $urandom_range(1, 3));
+      race_start(tag);
+      fork
+        race_write({1'b1, 12'h0, 3'd3, 2'b00, 6'(c), 6'h0, group});
+        begin
+          @(apb_setup);
+          foreach (burst[i]) begin
+            repeat (gaps[i]) @(negedge clk);
+            if (i < 4) source_queue.insert(i, burst[i]);
+            else source_queue.push_back(burst[i]);
+          end
+        end
+      join
+      while (tag_queued(tag)) @(posedge clk);
+      race_settle(5000, groups);
+      for (int i = 1; i + 2 <= groups.len(); i += 2) if (groups.substr(i, i) != groups.substr(1, 1)) begin
+        straddled++;
+        break;
+      end
+      changes++;
+      $display("  round %0d: tag %0d to group %0d, %0d beats, messages took groups%s", round, tag, group, burst.size(),
+               groups);
+      traffic_tags.push_back(8'(tag));
+    end
+    $display("  %0d of %0d group changes fell between two messages of their tag", straddled, changes);
+    if (straddled == 0) fail("no group change fell between two messages of its tag");
+    traffic_on = 1'b0;
+    wait_source_empty();
+    close_messages(tags);
     finish_run();
   endtask
 
@@ -2679,6 +3056,8 @@ module rex_cluster_tb;
       "hop_order": run_hop_order();
       "block_order": run_block_order();
       "start_hops": run_start_hops();
+      "group_race": run_group_race();
+      "group_race_random": run_group_race_random();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

@@ -46,7 +46,10 @@ if [ "$flows" = 16 ]; then
 +test=block_order +seed=3
 +test=block_order +seed=4
 +test=start_hops +seed=1
-+test=start_hops +seed=2'
++test=start_hops +seed=2
++test=group_race
++test=group_race_random +seed=1
++test=group_race_random +seed=2'
 else
   runs='+test=any_order +seed=1
 +test=any_order +seed=2
