@@ -129,6 +129,10 @@ plusargs = [
   "+test=group_race_random +seed=2",
 ]
 
+# Activity of the workload run's traffic window, which the bench marks with two FIGURE lines; the rest of
+# the run loads tables and drains
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -275,6 +275,29 @@ package rex_cluster_rules_pkg;
     rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
   endfunction
 
+  // Every byte value in the workload, classed as "a" (class 1) or "b" (class 2) by its bit 1. The 256
+  // values fall into eight sets of 32 (wide_set), and each set toggles every bit. Engine e takes its first
+  // bytes from set e and its second bytes from set e + 4, so every ingress lane carries all 256 values
+  // while each engine loads 64 map words rather than 512.
+  function automatic bit [7:0] wide_byte(int set, int number);
+    bit [7:0] value;
+    value[7:3] = 5'(number);
+    value[2:0] = 3'(set) ^ value[5:3] ^ {1'b0, value[7:6]};
+    return value;
+  endfunction
+
+  function automatic void wide_map_rules(ref table_entry_t rules[$], input int e);
+    rules.delete();
+    for (int pass = 1; pass <= 2; pass++) begin
+      for (int i = 0; i < 32; i++) begin
+        bit [7:0] first;
+        first = wide_byte(e, i);
+        if (1 + first[1] == pass) rules.push_back(map_entry(1'b0, first, all_lanes(pass)));
+        if (pass == 1) rules.push_back(map_entry(1'b1, wide_byte((e + 4) % 8, i), all_lanes(1)));
+      end
+    end
+  endfunction
+
   // One hop a step that the cache does not serve. Four start states T0-T3 (states 0-3); twelve states
   // X0-X11 (16-27) where steps begin, whose words have no label that the traffic makes and hop to a target
   // Y(k) of their own (36-47); Y(k) takes the step to X(k+1) on "aa" and X(k+2) on "ba", modulo 12. The

@@ -207,6 +207,10 @@ module rex_cluster_tb;
   held_beat_t race_beats[$];
   bit [63:0]  race_records[$];
 
+  // Byte values that each ingress lane carried in the workload's power window
+  bit         lane_watch = 1'b0;
+  bit         lane_values[16][256];
+
   // Engine of the last accepted beat, for resets timed from a beat
   event       beat_taken;
   int         taken_engine = -1;
@@ -236,6 +240,8 @@ module rex_cluster_tb;
     accepted_beats++;
     accepted_bytes += $countones(beat.keep);
     tag_accept_cycle[beat.tag] = cycle;
+    if (lane_watch)
+      for (int lane = 0; lane < 16; lane++) if (beat.keep[lane]) lane_values[lane][beat.data[8*lane +: 8]] = 1'b1;
     taken_engine = entry[STEER_MAPPED] && entry[13:8] < FLOWS ? e : -1;
     ->beat_taken;
     if (entry[STEER_MAPPED] && entry[13:8] < FLOWS) used_engines[e] = 1'b1;
@@ -492,6 +498,7 @@ module rex_cluster_tb;
   localparam int PAYLOAD_H = 2;
   localparam int PAYLOAD_RUNS = 3;
   localparam int PAYLOAD_FIRST_AB = 4;
+  localparam int PAYLOAD_WIDE = 5;
   localparam int PAYLOAD_ALTERNATE = 6;
   localparam int PAYLOAD_RARE = 7;
   localparam int KEEP_FULL = 0;
@@ -525,6 +532,8 @@ module rex_cluster_tb;
     step_number = position / 2;
     case (payload_mode)
       PAYLOAD_AB: return $urandom_range(0, 1) ? "a" : "b";
+      PAYLOAD_WIDE: return position % 2 == 0 ? wide_byte(tag % 8, $urandom_range(0, 31))
+                                             : wide_byte((tag + 4) % 8, $urandom_range(0, 31));
       PAYLOAD_RARE: return position % 2 == 1 ? "a" : $urandom_range(0, 31) == 0 ? "c" : $urandom_range(0, 1) ? "a" : "b";
       PAYLOAD_ALTERNATE: begin
         // Runs of 100 steps, first "aa" and then "ba", over the tag's whole stream
@@ -1163,10 +1172,35 @@ module rex_cluster_tb;
     stalls_start = stall_cycles;
     window_start = cycle;
     if (power_window) $display("FIGURE window_start_ns %0.1f", $realtime);
+    foreach (lane_values[lane, value]) lane_values[lane][value] = 1'b0;
+    lane_watch = power_window;
     repeat (1500) @(posedge clk);
     take_snapshot(8'hFF, second);
     if (power_window) $display("FIGURE window_end_ns %0.1f", $realtime);
+    lane_watch = 1'b0;
     traffic_on = 1'b0;
+
+    // Every byte value on the ingress in the power window, so that its data toggles as in real traffic
+    if (power_window) begin
+      int fewest;
+      int all;
+      fewest = 256;
+      all = 0;
+      for (int value = 0; value < 256; value++) begin
+        bit any;
+        any = 1'b0;
+        for (int lane = 0; lane < 16; lane++) any |= lane_values[lane][value];
+        all += any;
+      end
+      for (int lane = 0; lane < 16; lane++) begin
+        int count;
+        count = 0;
+        for (int value = 0; value < 256; value++) count += lane_values[lane][value];
+        if (count < fewest) fewest = count;
+      end
+      $display("  power window: %0d byte values on the ingress, at least %0d in every lane", all, fewest);
+      if (all < 256) fail($sformatf("power window carried %0d of the 256 byte values", all));
+    end
 
     $display("  %0d flows per engine: ingress took %0.2f bytes per cycle, stalled in %0.1f%% of cycles", contexts,
              real'(accepted_bytes - accepted_start) / real'(cycle - window_start),
@@ -1179,6 +1213,7 @@ module rex_cluster_tb;
   task automatic run_throughput(int contexts, bit workload);
     real steps;
     real bytes;
+    table_entry_t maps[$];
 
     start_run(workload ? "workload" : "seven flows");
     workload_rules(rules);
@@ -1191,8 +1226,17 @@ module rex_cluster_tb;
       wide_bytes = 1'b1;
     end
     load_rules(rules, 8'hFF);
+
+    // The workload's bytes take every value, in the classes of "a" and "b", so that the ingress, hub,
+    // spine and engine inputs toggle as with real traffic while hops and matches stay as they are
+    if (workload) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        wide_map_rules(maps, e);
+        load_rules(maps, 8'(1 << e));
+      end
+    end
     write_control(8'hFF);
-    payload_mode = PAYLOAD_FIRST_AB;
+    payload_mode = workload ? PAYLOAD_WIDE : PAYLOAD_FIRST_AB;
     message_min = 96;
     message_max = 512;
     throughput_phase(contexts, workload, steps, bytes);
@@ -3013,6 +3057,8 @@ module rex_cluster_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    // The workload loads 64 map words into each engine
+    if (test_name == "workload") watchdog_us = 400.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     if ($value$plusargs("order=%s", order_name)) order_random = order_name != "turns";
     void'($urandom(seed));
