@@ -79,8 +79,9 @@ package rex_model_pkg;
 
     flow_t flow [ENGINES][FLOWS];
 
-    // Records not yet seen at the port, per flow in step order
-    bit [63:0] expected [ENGINES][FLOWS][$];
+    // Records not yet seen at the port, per flow in step order. Verilator 5.046 loses the entries of a
+    // queue in an array dimension that is not a power of two (48 flows), so that dimension is rounded up.
+    bit [63:0] expected [ENGINES][1 << CONTEXT_WIDTH][$];
     longint    records_checked;
     longint    records_lost;
 
