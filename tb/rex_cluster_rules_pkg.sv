@@ -275,6 +275,193 @@ package rex_cluster_rules_pkg;
     rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
   endfunction
 
+  // Every byte value in the workload, classed as "a" (class 1) or "b" (class 2) by its bit 1. The 256
+  // values fall into eight sets of 32 (wide_set), and each set toggles every bit. Engine e takes its first
+  // bytes from set e and its second bytes from set e + 4, so every ingress lane carries all 256 values
+  // while each engine loads 64 map words rather than 512.
+  function automatic bit [7:0] wide_byte(int set, int number);
+    bit [7:0] value;
+    value[7:3] = 5'(number);
+    value[2:0] = 3'(set) ^ value[5:3] ^ {1'b0, value[7:6]};
+    return value;
+  endfunction
+
+  function automatic void wide_map_rules(ref table_entry_t rules[$], input int e);
+    rules.delete();
+    for (int pass = 1; pass <= 2; pass++) begin
+      for (int i = 0; i < 32; i++) begin
+        bit [7:0] first;
+        first = wide_byte(e, i);
+        if (1 + first[1] == pass) rules.push_back(map_entry(1'b0, first, all_lanes(pass)));
+        if (pass == 1) rules.push_back(map_entry(1'b1, wide_byte((e + 4) % 8, i), all_lanes(1)));
+      end
+    end
+  endfunction
+
+  // One hop a step that the cache does not serve. Four start states T0-T3 (states 0-3); twelve states
+  // X0-X11 (16-27) where steps begin, whose words have no label that the traffic makes and hop to a target
+  // Y(k) of their own (36-47); Y(k) takes the step to X(k+1) on "aa" and X(k+2) on "ba", modulo 12. The
+  // walk visits the X states evenly and only moves forward, so a flow meets its own recent targets again
+  // only after six steps or more, when the four recent entries of the cache have moved on. Three of the
+  // 24 Y transitions match, one step in eight.
+  function automatic void order_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    for (int g = 0; g < 4; g++)
+      rules.push_back(state_entry(11'(g), bank_word(label(1, 1), 11'd16, 2'd0, label(2, 1), 11'd17, 2'd0, 1'b0,
+                                                    11'd0)));
+    for (int k = 0; k < 12; k++) begin
+      rules.push_back(state_entry(11'(16 + k), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                          11'(36 + k))));
+      rules.push_back(state_entry(11'(36 + k), bank_word(label(1, 1), 11'(16 + (k + 1) % 12), k == 1 ? 2'd1 : 2'd0,
+                                                          label(2, 1), 11'(16 + (k + 2) % 12),
+                                                          k == 5 ? 2'd2 : k == 9 ? 2'd3 : 2'd0, 1'b0, 11'd0)));
+    end
+    for (int g = 0; g < 4; g++) rules.push_back(start_entry(g, 11'(g)));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
+  // Hops in runs of 100 steps. START (T0, state 0) and the ring M1-M7 (states 9-15) take "aa" in their own
+  // word ("aa" from M5 matches); "ba" leads into H(k) (states 16-31). H(k) and its first target A(k)
+  // (32-47) have no label that the traffic makes, so every step from H(k) hops twice, through A(k) to
+  // B(k) (48-63), which takes "ba" to H(k+1) and "aa" back to M1. Two of the B transitions match.
+  function automatic bit [10:0] hop_order_state(string kind, int number);
+    case (kind)
+      "M": return 11'(number == 0 ? 0 : 8 + number);
+      "H": return 11'(16 + number);
+      "A": return 11'(32 + (number + 3) % 16);
+      default: return 11'(48 + (number + 6) % 16);
+    endcase
+  endfunction
+
+  function automatic void hop_order_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    for (int i = 0; i < 8; i++)
+      rules.push_back(state_entry(hop_order_state("M", i),
+                                  bank_word(label(1, 1), hop_order_state("M", (i + 1) % 8), i == 5 ? 2'd1 : 2'd0,
+                                            label(2, 1), hop_order_state("H", i), 2'd0, 1'b0, 11'd0)));
+    for (int g = 1; g < 4; g++)
+      rules.push_back(state_entry(11'(g), bank_word(label(1, 1), hop_order_state("M", 1), 2'd0, label(2, 1),
+                                                    hop_order_state("H", 0), 2'd0, 1'b0, 11'd0)));
+    for (int k = 0; k < 16; k++) begin
+      rules.push_back(state_entry(hop_order_state("H", k), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                                     hop_order_state("A", k))));
+      rules.push_back(state_entry(hop_order_state("A", k), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                                     hop_order_state("B", k))));
+      rules.push_back(state_entry(hop_order_state("B", k),
+                                  bank_word(label(2, 1), hop_order_state("H", (k + 1) % 16), k % 8 == 3 ? 2'd2 : 2'd0,
+                                            label(1, 1), hop_order_state("M", 1), 2'd0, 1'b0, 11'd0)));
+    end
+    for (int g = 0; g < 4; g++) rules.push_back(start_entry(g, 11'(g)));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
+  // A second hop from another group's start word to the group's own start. START[0] is S0 (state 0x010,
+  // bank 0) and START[1] is S1 (0x021). Runs of "aa" steps match in their own word on S0 and the ring
+  // M1-M7 (0x081-0x087, "aa" from M5 matches). "ba" leads to Q (0x108, in S0's bank), whose word misses
+  // and hops to S1, whose word misses and hops to S0, which takes "ba" back to Q and "aa" to M1.
+  function automatic bit [10:0] start_hop_state(string kind, int number);
+    case (kind)
+      "S": return 11'('h010 + 'h011 * number);
+      "M": return number == 0 ? 11'h010 : 11'('h080 + number);
+      default: return 11'h108;
+    endcase
+  endfunction
+
+  function automatic void start_hop_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    for (int i = 0; i < 8; i++)
+      rules.push_back(state_entry(start_hop_state("M", i),
+                                  bank_word(label(1, 1), start_hop_state("M", i == 7 ? 0 : i + 1),
+                                            i == 5 ? 2'd1 : 2'd0, label(2, 1), start_hop_state("Q", 0), 2'd0,
+                                            1'b0, 11'd0)));
+    rules.push_back(state_entry(start_hop_state("Q", 0), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                                   start_hop_state("S", 1))));
+    rules.push_back(state_entry(start_hop_state("S", 1), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                                   start_hop_state("S", 0))));
+    for (int g = 2; g < 4; g++)
+      rules.push_back(state_entry(start_hop_state("S", g), bank_word(label(1, 1), start_hop_state("M", 1), 2'd0,
+                                                                     NEVER_B, 11'd0, 2'd0, 1'b0, 11'd0)));
+    for (int g = 0; g < 4; g++) rules.push_back(start_entry(g, start_hop_state("S", g)));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
+  // Block tables for one engine, with or without hops. With hops, the workload's walk: the start states
+  // T0-T3 (states 0-3) lead to X0-X7 (8-15), and X(k) hops to T(k mod 4), whose cached word takes the
+  // step. Without hops, a ring R0-R15 (states 0-15) walked by "aa" and "ba". A rare first byte "c"
+  // matches, in X(k)'s own word or from R5.
+  function automatic void block_rules(ref table_entry_t rules[$], input bit hops);
+    rules.delete();
+    for (int i = 0; i < 16; i++) begin
+      if (hops && i < 4)
+        rules.push_back(state_entry(11'(i), bank_word(label(1, 1), 11'(8 + 2 * i), 2'd0, label(2, 1),
+                                                      11'(9 + 2 * i), 2'd0, 1'b0, 11'd0)));
+      else if (hops && i >= 8)
+        rules.push_back(state_entry(11'(i), bank_word(label(3, 1), 11'(i % 4), 2'(1 + i % 3), NEVER_B, 11'd0,
+                                                      2'd0, 1'b1, 11'(i % 4))));
+      else if (!hops)
+        rules.push_back(state_entry(11'(i), bank_word(label(1, 1), 11'((2 * i) % 16), i == 5 ? 2'd1 : 2'd0,
+                                                      label(2, 1), 11'((2 * i + 1) % 16), 2'd0, 1'b0, 11'd0)));
+    end
+    for (int g = 0; g < 4; g++) rules.push_back(start_entry(g, 11'(g)));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b0, "c", all_lanes(3)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
+  // Group change against its tag's beats. Every byte of the case maps to class 1 as a first byte and
+  // class 2 as a second byte in every group. START[1] (P, 0x011) and START[3] (R, 0x023) loop on
+  // themselves and report every step, full and pad, with masks that tell them apart; START[0] (Z, state
+  // 0) and START[2] (0x032) loop without records.
+  function automatic void race_rules(ref table_entry_t rules[$], input bit [7:0] bytes[$]);
+    rules.delete();
+    rules.push_back(state_entry(11'h000, bank_word(label(1, 2), 11'h000, 2'd0, label(1, 63), 11'h000, 2'd0, 1'b0,
+                                                   11'd0)));
+    rules.push_back(state_entry(11'h011, bank_word(label(1, 2), 11'h011, 2'd1, label(1, 63), 11'h011, 2'd2, 1'b0,
+                                                   11'd0)));
+    rules.push_back(state_entry(11'h032, bank_word(label(1, 2), 11'h032, 2'd0, label(1, 63), 11'h032, 2'd0, 1'b0,
+                                                   11'd0)));
+    rules.push_back(state_entry(11'h023, bank_word(label(1, 2), 11'h023, 2'd2, label(1, 63), 11'h023, 2'd1, 1'b0,
+                                                   11'd0)));
+    rules.push_back(start_entry(0, 11'h000));
+    rules.push_back(start_entry(1, 11'h011));
+    rules.push_back(start_entry(2, 11'h032));
+    rules.push_back(start_entry(3, 11'h023));
+    foreach (bytes[i]) rules.push_back(map_entry(1'b0, bytes[i], all_lanes(1)));
+    foreach (bytes[i]) rules.push_back(map_entry(1'b1, bytes[i], all_lanes(2)));
+  endfunction
+
+  // Groups that differ in classes and start state, for random group changes. Group g maps every byte of
+  // the alphabet to class 1 + g as a first byte and 5 + g as a second byte, and walks two states of its
+  // own, U(g) (0x100 + 0x11g) and V(g) (0x205 + 0x11g), which alternate and report every step, full and
+  // pad. A step taken with another group's classes finds no label and leaves no record.
+  function automatic void race_group_rules(ref table_entry_t rules[$], input bit [7:0] bytes[$]);
+    bit [31:0] first;
+    bit [31:0] second;
+    rules.delete();
+    for (int g = 0; g < 4; g++) begin
+      bit [10:0] u;
+      bit [10:0] v;
+      u = 11'('h100 + 'h11 * g);
+      v = 11'('h205 + 'h11 * g);
+      rules.push_back(state_entry(u, bank_word(label(1 + g, 5 + g), v, 2'd1, label(1 + g, 63), u, 2'd3, 1'b0,
+                                               11'd0)));
+      rules.push_back(state_entry(v, bank_word(label(1 + g, 5 + g), u, 2'd2, label(1 + g, 63), v, 2'd3, 1'b0,
+                                               11'd0)));
+      rules.push_back(start_entry(g, u));
+      first[8*g +: 8] = 8'(1 + g);
+      second[8*g +: 8] = 8'(5 + g);
+    end
+    foreach (bytes[i]) rules.push_back(map_entry(1'b0, bytes[i], first));
+    foreach (bytes[i]) rules.push_back(map_entry(1'b1, bytes[i], second));
+  endfunction
+
   // Random tables over a few states and bytes, so that labels, hops, errors and matches all occur
   function automatic void random_rules(ref table_entry_t rules[$], ref bit [7:0] alphabet[$]);
     bit [10:0] states[$];

@@ -93,6 +93,7 @@ module rex_cluster_tb;
 
   // Run state
   string       test_name = "workload";
+  string       order_name = "random";
   int unsigned seed = 1;
   real         period_ns = 1.0;
   real         watchdog_us = 150.0;
@@ -191,6 +192,25 @@ module rex_cluster_tb;
   held_beat_t held_beats[ENGINES][$];
   bit [63:0]  held_records[ENGINES][$];
 
+  // Beats and records of one tag whose steering entry is written while its beats arrive. A beat accepted
+  // between the write's setup phase and its pready may take either entry, and its message then takes
+  // that entry's group, so the model takes these beats once the flow's records show the group of each
+  // message.
+  bit         race_on = 1'b0;
+  int         race_tag = 0;
+  int         race_engine = 0;
+  int         race_context = 0;
+  bit [31:0]  race_old = '0;
+  bit [31:0]  race_new = '0;
+  longint     race_setup = 0;
+  longint     race_ready = 0;
+  held_beat_t race_beats[$];
+  bit [63:0]  race_records[$];
+
+  // Byte values that each ingress lane carried in the workload's power window
+  bit         lane_watch = 1'b0;
+  bit         lane_values[16][256];
+
   // Engine of the last accepted beat, for resets timed from a beat
   event       beat_taken;
   int         taken_engine = -1;
@@ -220,12 +240,18 @@ module rex_cluster_tb;
     accepted_beats++;
     accepted_bytes += $countones(beat.keep);
     tag_accept_cycle[beat.tag] = cycle;
+    if (lane_watch)
+      for (int lane = 0; lane < 16; lane++) if (beat.keep[lane]) lane_values[lane][beat.data[8*lane +: 8]] = 1'b1;
     taken_engine = entry[STEER_MAPPED] && entry[13:8] < FLOWS ? e : -1;
     ->beat_taken;
     if (entry[STEER_MAPPED] && entry[13:8] < FLOWS) used_engines[e] = 1'b1;
     if (entry[STEER_MAPPED] && entry[13:8] < FLOWS && engine_first_cycle[e] < 0) engine_first_cycle[e] = cycle;
     if (entry[STEER_MAPPED] && entry[13:8] < FLOWS && held_engines[e]) begin
       held_beats[e].push_back('{beat: beat, at: cycle});
+      return;
+    end
+    if (race_on && beat.tag == race_tag) begin
+      race_beats.push_back('{beat: beat, at: cycle});
       return;
     end
     model_beat(beat);
@@ -244,6 +270,20 @@ module rex_cluster_tb;
   endfunction
 
   function automatic void take_record(bit [63:0] record);
+    int e;
+    e = record[63:61];
+    if (held_engines[e]) begin
+      held_records[e].push_back(record);
+      return;
+    end
+    if (race_on && e == race_engine && record[RECORD_CONTEXT +: 6] == race_context) begin
+      race_records.push_back(record);
+      return;
+    end
+    check_record(record);
+  endfunction
+
+  function automatic void check_record(bit [63:0] record);
     string problem;
     int e;
     int c;
@@ -251,10 +291,6 @@ module rex_cluster_tb;
 
     e = record[63:61];
     c = record[RECORD_CONTEXT +: 6];
-    if (held_engines[e]) begin
-      held_records[e].push_back(record);
-      return;
-    end
     problem = model.take_record(record);
     if (problem != "") fail(problem);
     records_seen++;
@@ -462,6 +498,9 @@ module rex_cluster_tb;
   localparam int PAYLOAD_H = 2;
   localparam int PAYLOAD_RUNS = 3;
   localparam int PAYLOAD_FIRST_AB = 4;
+  localparam int PAYLOAD_WIDE = 5;
+  localparam int PAYLOAD_ALTERNATE = 6;
+  localparam int PAYLOAD_RARE = 7;
   localparam int KEEP_FULL = 0;
   localparam int KEEP_MIXED = 1;
 
@@ -482,14 +521,25 @@ module rex_cluster_tb;
   bit       wide_bytes = 1'b0;
   int       message_left[256];
   int       message_position[256];
+  // Bytes of each tag since the run began, across messages, and its first step in the pattern
+  int       stream_position[256];
+  int       stream_offset[256];
   int       messages_sent[256];
   bit       late_end[256];
 
-  function automatic bit [7:0] payload_byte(int position);
+  function automatic bit [7:0] payload_byte(int tag, int position);
     int step_number;
     step_number = position / 2;
     case (payload_mode)
       PAYLOAD_AB: return $urandom_range(0, 1) ? "a" : "b";
+      PAYLOAD_WIDE: return position % 2 == 0 ? wide_byte(tag % 8, $urandom_range(0, 31))
+                                             : wide_byte((tag + 4) % 8, $urandom_range(0, 31));
+      PAYLOAD_RARE: return position % 2 == 1 ? "a" : $urandom_range(0, 31) == 0 ? "c" : $urandom_range(0, 1) ? "a" : "b";
+      PAYLOAD_ALTERNATE: begin
+        // Runs of 100 steps, first "aa" and then "ba", over the tag's whole stream
+        if (stream_position[tag] % 2 == 1) return "a";
+        return ((stream_offset[tag] + stream_position[tag] / 2) / 100) % 2 == 1 ? "b" : "a";
+      end
       PAYLOAD_FIRST_AB: begin
         bit [7:0] value;
         value = position % 2 == 1 ? "a" : $urandom_range(0, 1) ? "a" : "b";
@@ -564,8 +614,9 @@ module rex_cluster_tb;
     beat.keep = pick_lanes(count, keep_mode == KEEP_MIXED);
     for (int lane = 0; lane < 16; lane++) begin
       if (beat.keep[lane]) begin
-        beat.data[8*lane +: 8] = payload_byte(message_position[tag]);
+        beat.data[8*lane +: 8] = payload_byte(tag, message_position[tag]);
         message_position[tag]++;
+        stream_position[tag]++;
       end
     end
     message_left[tag] -= count;
@@ -597,6 +648,8 @@ module rex_cluster_tb;
     for (int t = 0; t < 256; t++) begin
       message_left[t] = 0;
       message_position[t] = 0;
+      stream_position[t] = 0;
+      stream_offset[t] = 0;
       messages_sent[t] = 0;
       late_end[t] = 1'b0;
     end
@@ -1051,15 +1104,20 @@ module rex_cluster_tb;
   typedef struct {
     bit [31:0] steps [ENGINES];
     longint    at [ENGINES];
+    bit [31:0] bytes [ENGINES];
+    longint    bytes_at [ENGINES];
   } snapshot_t;
 
   // The sampling cycle of a read is unknown within the transfer, but its offset from the setup phase is
   // about the same for every read, so differences between two snapshots keep only a few cycles of error.
-  task automatic take_snapshot(bit [7:0] engines, output snapshot_t snapshot);
+  task automatic take_snapshot(bit [7:0] engines, output snapshot_t snapshot, input bit with_bytes = 1'b0);
     for (int e = 0; e < ENGINES; e++) begin
       if (!engines[e]) continue;
       apb_read(counter_address(e, COUNTER_STEPS), snapshot.steps[e]);
       snapshot.at[e] = apb_setup_cycle;
+      if (!with_bytes) continue;
+      apb_read(counter_address(e, COUNTER_BYTES), snapshot.bytes[e]);
+      snapshot.bytes_at[e] = apb_setup_cycle;
     end
   endtask
 
@@ -1114,10 +1172,35 @@ module rex_cluster_tb;
     stalls_start = stall_cycles;
     window_start = cycle;
     if (power_window) $display("FIGURE window_start_ns %0.1f", $realtime);
+    foreach (lane_values[lane, value]) lane_values[lane][value] = 1'b0;
+    lane_watch = power_window;
     repeat (1500) @(posedge clk);
     take_snapshot(8'hFF, second);
     if (power_window) $display("FIGURE window_end_ns %0.1f", $realtime);
+    lane_watch = 1'b0;
     traffic_on = 1'b0;
+
+    // Every byte value on the ingress in the power window, so that its data toggles as in real traffic
+    if (power_window) begin
+      int fewest;
+      int all;
+      fewest = 256;
+      all = 0;
+      for (int value = 0; value < 256; value++) begin
+        bit any;
+        any = 1'b0;
+        for (int lane = 0; lane < 16; lane++) any |= lane_values[lane][value];
+        all += any;
+      end
+      for (int lane = 0; lane < 16; lane++) begin
+        int count;
+        count = 0;
+        for (int value = 0; value < 256; value++) count += lane_values[lane][value];
+        if (count < fewest) fewest = count;
+      end
+      $display("  power window: %0d byte values on the ingress, at least %0d in every lane", all, fewest);
+      if (all < 256) fail($sformatf("power window carried %0d of the 256 byte values", all));
+    end
 
     $display("  %0d flows per engine: ingress took %0.2f bytes per cycle, stalled in %0.1f%% of cycles", contexts,
              real'(accepted_bytes - accepted_start) / real'(cycle - window_start),
@@ -1130,6 +1213,7 @@ module rex_cluster_tb;
   task automatic run_throughput(int contexts, bit workload);
     real steps;
     real bytes;
+    table_entry_t maps[$];
 
     start_run(workload ? "workload" : "seven flows");
     workload_rules(rules);
@@ -1142,8 +1226,17 @@ module rex_cluster_tb;
       wide_bytes = 1'b1;
     end
     load_rules(rules, 8'hFF);
+
+    // The workload's bytes take every value, in the classes of "a" and "b", so that the ingress, hub,
+    // spine and engine inputs toggle as with real traffic while hops and matches stay as they are
+    if (workload) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        wide_map_rules(maps, e);
+        load_rules(maps, 8'(1 << e));
+      end
+    end
     write_control(8'hFF);
-    payload_mode = PAYLOAD_FIRST_AB;
+    payload_mode = workload ? PAYLOAD_WIDE : PAYLOAD_FIRST_AB;
     message_min = 96;
     message_max = 512;
     throughput_phase(contexts, workload, steps, bytes);
@@ -1295,6 +1388,487 @@ module rex_cluster_tb;
     $display("  disabled with full regions: every engine idle after %0d cycles", cycle - started);
     wait_records(5000, "drain of every engine");
     write_control(8'hFF);
+  endtask
+
+  // Rates under any beat order: a full 16-byte beat in every cycle but the last of a message, each for a
+  // random tag unless +order=turns sends them in turn, and messages of 200 to 800 bytes. STEPS and BYTES
+  // are read after 3,000 cycles of traffic and again 10,000 cycles later.
+  bit  order_random = 1'b1;
+  real rate_steps[ENGINES];
+  real rate_bytes[ENGINES];
+
+  task automatic measure_rates(bit [7:0] engines);
+    snapshot_t first;
+    snapshot_t second;
+    longint started;
+    longint accepted_start;
+    longint stalls_start;
+    string order;
+
+    traffic_random_order = order_random;
+    message_min = 200;
+    message_max = 800;
+    traffic_on = 1'b1;
+    repeat (3000) @(posedge clk);
+    started = cycle;
+    accepted_start = accepted_bytes;
+    stalls_start = stall_cycles;
+    take_snapshot(engines, first, 1'b1);
+    while (cycle < started + 10000) @(posedge clk);
+    take_snapshot(engines, second, 1'b1);
+    traffic_on = 1'b0;
+    order = order_random ? "in random order" : "in turn";
+    $display("  %0d tags, beats %s: ingress took %0.2f bytes per cycle, stalled in %0.1f%% of cycles",
+             traffic_tags.size(), order,
+             real'(accepted_bytes - accepted_start) / real'(cycle - started),
+             100.0 * real'(stall_cycles - stalls_start) / real'(cycle - started));
+    for (int e = 0; e < ENGINES; e++) begin
+      rate_steps[e] = 0.0;
+      rate_bytes[e] = 0.0;
+      if (!engines[e]) continue;
+      rate_steps[e] = steps_rate(e, first, second);
+      rate_bytes[e] = real'(second.bytes[e] - first.bytes[e]) / real'(second.bytes_at[e] - first.bytes_at[e]);
+    end
+  endtask
+
+  // Engine 0's steps per cycle, held to 0.85
+  task automatic report_engine_rate(string what);
+    $display("  engine 0: %0.3f steps and %0.3f bytes per cycle, %0.2f hops a step", rate_steps[0], rate_bytes[0],
+             real'(model.counter[0][COUNTER_HOPS]) / real'(model.counter[0][COUNTER_STEPS]));
+    $display("FIGURE steps_per_cycle %0.3f", rate_steps[0]);
+    if (rate_steps[0] < 0.85) fail($sformatf("%s: %0.3f steps per cycle, below 0.85", what, rate_steps[0]));
+  endtask
+
+  // Seven tags of engine 0, one hop a step to targets that the cache does not hold
+  task automatic run_any_order();
+    start_run("one hop a step, beats in any order");
+    order_rules(rules);
+    load_rules(rules, 8'h01);
+    write_control(8'h01);
+    for (int c = 0; c < 7; c++) traffic_tags.push_back(tag_of(0, c));
+    payload_mode = PAYLOAD_FIRST_AB;
+    measure_rates(8'h01);
+    report_engine_rate("one hop a step");
+    finish_run();
+  endtask
+
+  // Seven tags of engine 0, runs of 100 steps without a hop and 100 with two, each tag starting at a
+  // random step of its first run
+  task automatic run_hop_order();
+    start_run("hops in runs, beats in any order");
+    hop_order_rules(rules);
+    load_rules(rules, 8'h01);
+    write_control(8'h01);
+    for (int c = 0; c < 7; c++) begin
+      traffic_tags.push_back(tag_of(0, c));
+      stream_offset[tag_of(0, c)] = $urandom_range(0, 99);
+    end
+    payload_mode = PAYLOAD_ALTERNATE;
+    measure_rates(8'h01);
+    report_engine_rate("hops in runs");
+    finish_run();
+  endtask
+
+  // Seven tags of engine 0 in group 0, hop runs whose second hop goes from START[1]'s word to START[0]
+  task automatic run_start_hops();
+    start_run("second hop from a start word");
+    start_hop_rules(rules);
+    load_rules(rules, 8'h01);
+    write_control(8'h01);
+    for (int c = 0; c < 7; c++) begin
+      traffic_tags.push_back(tag_of(0, c));
+      stream_offset[tag_of(0, c)] = $urandom_range(0, 99);
+    end
+    payload_mode = PAYLOAD_ALTERNATE;
+    measure_rates(8'h01);
+    report_engine_rate("second hop from a start word");
+    finish_run();
+  endtask
+
+  // Every engine with 7 to 9 tags and a table with or without hops, held to 13.6 bytes per cycle
+  task automatic run_block_order();
+    string layout;
+    bit [7:0] hopping;
+    real total;
+    real lowest;
+
+    start_run("the block, beats in any order");
+    layout = "";
+    hopping = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      int tags;
+      hopping[e] = $urandom_range(0, 1);
+      tags = $urandom_range(7, 9);
+      for (int c = 0; c < tags; c++) traffic_tags.push_back(tag_of(e, c));
+      layout = {layout, $sformatf(" %0d%s", tags, hopping[e] ? "h" : "")};
+    end
+    $display("  tags per engine (h: one hop a step):%s", layout);
+    block_rules(rules, 1'b1);
+    if (hopping != 0) load_rules(rules, hopping);
+    block_rules(rules, 1'b0);
+    if (hopping != 8'hFF) load_rules(rules, ~hopping);
+    write_control(8'hFF);
+    payload_mode = PAYLOAD_RARE;
+    measure_rates(8'hFF);
+    total = 0.0;
+    lowest = 1.0e9;
+    for (int e = 0; e < ENGINES; e++) begin
+      $display("  engine %0d: %0.3f steps and %0.3f bytes per cycle", e, rate_steps[e], rate_bytes[e]);
+      total += rate_bytes[e];
+      if (rate_steps[e] < lowest) lowest = rate_steps[e];
+    end
+    $display("  lowest engine %0.3f steps per cycle", lowest);
+    $display("FIGURE bytes_per_cycle %0.3f", total);
+    if (total < 13.6) fail($sformatf("block took %0.3f bytes per cycle, below 13.6", total));
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Steering writes that race their tag's beats
+
+  // Beats at given cycles from now: beat i is accepted at[i] cycles after the first while
+  // s_axis_tready stays high
+  task automatic send_timed(beat_t beats[$], int at[$]);
+    foreach (beats[i]) begin
+      beats[i].idle = i == 0 ? at[0] : at[i] - at[i - 1] - 1;
+      source_queue.push_back(beats[i]);
+    end
+  endtask
+
+  function automatic beat_t make_beat(int tag, bit [7:0] bytes[$], bit last, bit spread = 1'b0);
+    beat_t beat;
+    int lane;
+    beat.tag = 8'(tag);
+    for (int i = 0; i < 4; i++) beat.data[32*i +: 32] = $urandom;
+    beat.keep = pick_lanes(bytes.size(), spread);
+    beat.last = last;
+    beat.idle = 0;
+    lane = 0;
+    foreach (bytes[i]) begin
+      while (!beat.keep[lane]) lane++;
+      beat.data[8*lane +: 8] = bytes[i];
+      lane++;
+    end
+    return beat;
+  endfunction
+
+  // Hold the beats and records of a tag before its steering entry is written
+  function automatic void race_start(int tag);
+    bit [31:0] entry;
+    entry = model.steer[tag];
+    race_on = 1'b1;
+    race_tag = tag;
+    race_engine = entry[18:16];
+    race_context = entry[13:8];
+    race_beats.delete();
+    race_records.delete();
+  endfunction
+
+  // The steering write itself, with its setup and pready cycles
+  task automatic race_write(bit [31:0] value);
+    race_old = model.steer[race_tag];
+    race_new = value & 32'h8007_3F03;
+    fork
+      begin
+        @(apb_setup);
+        race_setup = apb_setup_cycle;
+      end
+      write_steer(race_tag, value);
+    join
+    race_ready = apb_ready_cycle;
+  endtask
+
+  // Give the model the held beats once the records show which entry each message took. A beat that
+  // starts a message takes the old entry when it was accepted before the write's setup phase, the new
+  // one after its pready, and in between the group of the message's first record, which must be the old
+  // or the new one. Every step of the tables used here reports, so each message with bytes has a record.
+  task automatic race_settle(int limit_cycles, output string groups);
+    int e;
+    int c;
+    int waited;
+    bit [31:0] entry;
+
+    e = race_engine;
+    c = race_context;
+    groups = "";
+    waited = 0;
+    while (race_beats.size() > 0 || model.outstanding_flow(e, c) > 0) begin
+      held_beat_t held;
+      bit [1:0] group;
+      bit starts;
+      bit free;
+
+      // Records of the messages that the model already has
+      if (model.outstanding_flow(e, c) > 0 && race_records.size() > 0) begin
+        check_record(race_records.pop_front());
+        continue;
+      end
+
+      // The next beat, once the group of a message that it starts is known
+      if (model.outstanding_flow(e, c) == 0) begin
+        held = race_beats[0];
+        starts = held.beat.keep != 0 && !model.flow[e][c].in_message && !model.holds_byte(e, c);
+        free = starts && held.at >= race_setup && held.at <= race_ready;
+        if (!free || race_records.size() > 0) begin
+          group = held.at < race_setup ? race_old[1:0] : race_new[1:0];
+          if (free) begin
+            group = race_records[0][RECORD_GROUP +: 2];
+            if (group != race_old[1:0] && group != race_new[1:0]) begin
+              fail($sformatf("tag %0d: a message accepted during its steering write took group %0d, neither %0d nor %0d",
+                             race_tag, group, race_old[1:0], race_new[1:0]));
+              group = race_old[1:0];
+            end
+          end
+          if (starts) groups = {groups, $sformatf(" %0d", group)};
+          entry = race_new;
+          entry[1:0] = group;
+          model.steer[race_tag] = entry;
+          model_beat(held.beat);
+          void'(race_beats.pop_front());
+          continue;
+        end
+      end
+      @(posedge clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("tag %0d: %0d beats and %0d records of the steering race not settled after %0d cycles",
+                       race_tag, race_beats.size(), model.outstanding_flow(e, c), limit_cycles));
+        break;
+      end
+    end
+    model.steer[race_tag] = race_new;
+    race_on = 1'b0;
+    while (race_records.size() > 0) check_record(race_records.pop_front());
+  endtask
+
+  function automatic bit tag_queued(int tag);
+    if (source_busy && source_beat.tag == tag) return 1'b1;
+    foreach (source_queue[i]) if (source_queue[i].tag == tag) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Wait until a tag's beats have left the source and its flow has taken every step of its messages;
+  // every step of the tables used here reports
+  task automatic wait_flow_idle(int tag, int limit_cycles);
+    int waited;
+    int e;
+    int c;
+    e = model.steer[tag][18:16];
+    c = model.steer[tag][13:8];
+    waited = 0;
+    while (tag_queued(tag) || model.outstanding_flow(e, c) > 0 || model.flow[e][c].in_message ||
+           model.holds_byte(e, c)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("tag %0d not idle after %0d cycles", tag, limit_cycles));
+        break;
+      end
+    end
+  endtask
+
+  // Engine 3: tag 3 (context 0) in group 1 and idle, tags 11 and 19 busy with a 16-byte beat every ten
+  // cycles, about what two flows step. STEER[3] is written to group 3 while one-beat messages of tag 3 are
+  // accepted 0, 3, 6, 10 and 13 cycles after the first, which comes 0 to 75 cycles after the write's
+  // setup phase in steps of three, so that the entry changes between two of them in some trials. Every
+  // message must be matched wholly in one group, and after pready in the new one.
+  task automatic run_group_race();
+    bit [7:0] values[$] = '{8'h30, 8'hb9, 8'he5, 8'h60, 8'h5e, 8'hc4};
+    bit [7:0] messages[5][$];
+    int offsets[5] = '{0, 3, 6, 10, 13};
+    int lengths[5] = '{10, 5, 2, 3, 14};
+    bit [31:0] entry;
+    int straddled;
+
+    start_run("group change racing its tag's beats");
+    race_rules(rules, values);
+    load_rules(rules, 8'h08);
+    write_control(8'h08);
+    messages[0] = '{8'h30, 8'hb9, 8'he5, 8'h60, 8'hb9, 8'h30, 8'h5e, 8'h60, 8'h5e, 8'hc4};
+    for (int m = 1; m < 5; m++)
+      for (int i = 0; i < lengths[m]; i++) messages[m].push_back(values[(3 * m + i) % values.size()]);
+
+    straddled = 0;
+    for (int trial = 0; trial < 26; trial++) begin
+      beat_t beats[$];
+      int at[$];
+      int m;
+      int i;
+      longint first;
+      bit [7:0] busy[$];
+      string groups;
+      string accepted;
+
+      // Tag 3 idle in group 1, and the engine busy with the other two
+      entry = {1'b1, 12'h0, 3'd3, 2'b00, 6'd0, 6'h0, 2'd1};
+      if (model.steer[3] != entry) write_steer(3, entry);
+      for (int k = 0; k < 16; k++) busy.push_back(values[$urandom_range(0, values.size() - 1)]);
+      for (int k = 0; k < 12; k++) begin
+        beats.push_back(make_beat(k % 2 ? 19 : 11, busy, 1'b0));
+        at.push_back(10 * k);
+      end
+      send_timed(beats, at);
+      wait_source_empty();
+      wait_flow_idle(3, 2000);
+
+      // The five messages and the busy beats around them, from the write's setup phase
+      beats.delete();
+      at.delete();
+      m = 0;
+      i = 0;
+      for (int slot = 0; slot < 3 * trial + 60; slot++) begin
+        if (m < 5 && slot == 3 * trial + offsets[m]) begin
+          beats.push_back(make_beat(3, messages[m], 1'b1));
+          at.push_back(slot);
+          m++;
+        end else if (slot % 10 == 0) begin
+          beats.push_back(make_beat(i % 2 ? 19 : 11, busy, 1'b0));
+          at.push_back(slot);
+          i++;
+        end
+      end
+      race_start(3);
+      fork
+        race_write({1'b1, 12'h0, 3'd3, 2'b00, 6'd0, 6'h0, 2'd3});
+        begin
+          @(apb_setup);
+          send_timed(beats, at);
+        end
+      join
+      wait_source_empty();
+
+      accepted = "";
+      foreach (race_beats[k]) begin
+        accepted = {accepted, $sformatf(" +%0d", race_beats[k].at - race_beats[0].at)};
+        if (k >= 5 || race_beats[k].at - race_beats[0].at != offsets[k])
+          fail($sformatf("bench fault: trial %0d: tag 3 beat %0d accepted %0d cycles after the first", trial, k,
+                         race_beats[k].at - race_beats[0].at));
+      end
+      if (race_beats.size() != 5) fail($sformatf("bench fault: trial %0d: %0d beats of tag 3 held", trial,
+                                                  race_beats.size()));
+      first = race_beats.size() > 0 ? race_beats[0].at - race_setup : -1;
+      race_settle(3000, groups);
+      $display("  trial %0d: beats of tag 3 at%s from cycle %0d of the write (pready at %0d), groups%s", trial,
+               accepted, first, race_ready - race_setup, groups);
+      if (groups.len() != 10) fail($sformatf("trial %0d: %0d messages settled, not 5", trial, groups.len() / 2));
+      else if (groups.substr(1, 1) != groups.substr(9, 9)) straddled++;
+    end
+    $display("  %0d of 26 trials changed the entry between two messages of tag 3", straddled);
+    if (straddled == 0) fail("no trial changed the entry between two messages of tag 3");
+    send(11, "", 1'b1);
+    send(19, "", 1'b1);
+    finish_run();
+  endtask
+
+  // Random group changes on engine 3: twelve tags, messages of 1 to 100 bytes and beats of any TKEEP,
+  // back-pressure on m_axis, so that flows are loaded, wait in the context store and are loaded again. In
+  // each round one tag is left idle, and its entry is written to another group while a burst of its
+  // messages, short and long, arrives.
+  task automatic run_group_race_random();
+    bit [7:0] tags[$];
+    int changes;
+    int straddled;
+
+    start_run("group changes racing their tags' beats");
+    alphabet.delete();
+    while (alphabet.size() < 6) begin
+      bit [7:0] value;
+      bit seen;
+      value = 8'($urandom_range(0, 255));
+      seen = 1'b0;
+      foreach (alphabet[i]) if (alphabet[i] == value) seen = 1'b1;
+      if (!seen) alphabet.push_back(value);
+    end
+    race_group_rules(rules, alphabet);
+    load_rules(rules, 8'h08);
+    for (int c = 0; c < 12; c++) begin
+      tags.push_back(tag_of(3, c));
+      write_steer(tag_of(3, c), {1'b1, 12'h0, 3'd3, 2'b00, 6'(c), 6'h0, 2'($urandom_range(0, 3))});
+    end
+    write_control(8'h08);
+    traffic_tags = tags;
+    payload_mode = PAYLOAD_ALPHABET;
+    keep_mode = KEEP_MIXED;
+    message_min = 1;
+    message_max = 100;
+    even_messages = 1'b0;
+    late_end_percent = 10;
+    idle_percent = 10;
+    traffic_random_order = 1'b1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    traffic_on = 1'b1;
+    repeat (500) @(posedge clk);
+
+    changes = 0;
+    straddled = 0;
+    for (int round = 0; round < 10; round++) begin
+      int pick;
+      int tag;
+      int c;
+      bit [1:0] group;
+      bit [7:0] closing[$];
+      beat_t burst[$];
+      int gaps[$];
+      string groups;
+
+      pick = $urandom_range(0, traffic_tags.size() - 1);
+      tag = traffic_tags[pick];
+      c = tag / 8;
+      traffic_tags.delete(pick);
+      closing.push_back(8'(tag));
+      close_messages(closing);
+      wait_flow_idle(tag, 5000);
+
+      // Messages of 1 to 40 bytes in beats of 0 to 16, with gaps that spread them over the write
+      while (burst.size() < 24) begin
+        int left;
+        left = $urandom_range(1, 40);
+        while (left > 0) begin
+          bit [7:0] bytes[$];
+          int count;
+          count = $urandom_range(0, 7) == 0 ? 0 : $urandom_range(1, left < 16 ? left : 16);
+          for (int i = 0; i < count; i++) bytes.push_back(alphabet[$urandom_range(0, alphabet.size() - 1)]);
+          left -= count;
+          burst.push_back(make_beat(tag, bytes, left == 0, 1'b1));
+          gaps.push_back($urandom_range(0, 8));
+        end
+      end
+
+      // The first beats go to the head of the source queue, so that they reach the ingress within the
+      // first few cycles of the write, where the entry may still be the old one
+      gaps[0] = round % 5;
+      for (int i = 1; i < 4 && i < gaps.size(); i++) gaps[i] = 0;
+      group = 2'(model.steer[tag][1:0] + $urandom_range(1, 3));
+      race_start(tag);
+      fork
+        race_write({1'b1, 12'h0, 3'd3, 2'b00, 6'(c), 6'h0, group});
+        begin
+          @(apb_setup);
+          foreach (burst[i]) begin
+            repeat (gaps[i]) @(negedge clk);
+            if (i < 4) source_queue.insert(i, burst[i]);
+            else source_queue.push_back(burst[i]);
+          end
+        end
+      join
+      while (tag_queued(tag)) @(posedge clk);
+      race_settle(5000, groups);
+      for (int i = 1; i + 2 <= groups.len(); i += 2) if (groups.substr(i, i) != groups.substr(1, 1)) begin
+        straddled++;
+        break;
+      end
+      changes++;
+      $display("  round %0d: tag %0d to group %0d, %0d beats, messages took groups%s", round, tag, group, burst.size(),
+               groups);
+      traffic_tags.push_back(8'(tag));
+    end
+    $display("  %0d of %0d group changes fell between two messages of their tag", straddled, changes);
+    if (straddled == 0) fail("no group change fell between two messages of its tag");
+    traffic_on = 1'b0;
+    wait_source_empty();
+    close_messages(tags);
+    finish_run();
   endtask
 
   // Every hop target in bank 0, more of them than the cache holds
@@ -2483,7 +3057,10 @@ module rex_cluster_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    // The workload loads 64 map words into each engine
+    if (test_name == "workload") watchdog_us = 400.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    if ($value$plusargs("order=%s", order_name)) order_random = order_name != "turns";
     void'($urandom(seed));
     model = new();
     for (int e = 0; e < ENGINES; e++) begin
@@ -2521,6 +3098,12 @@ module rex_cluster_tb;
       "random": run_random();
       "resets": run_resets();
       "spine": run_spine();
+      "any_order": run_any_order();
+      "hop_order": run_hop_order();
+      "block_order": run_block_order();
+      "start_hops": run_start_hops();
+      "group_race": run_group_race();
+      "group_race_random": run_group_race_random();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
