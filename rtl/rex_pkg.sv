@@ -14,6 +14,7 @@ package rex_pkg;
   localparam int OFFSET_WIDTH = $clog2(REGION_BYTES);
   localparam int COUNT_WIDTH = $clog2(REGION_BYTES + 1);
   localparam int INPUT_CREDITS = 4;
+  localparam int CREDIT_WIDTH = $clog2(INPUT_CREDITS + 1);
   localparam int MATCH_CREDITS = 4;
 
   // State and label

@@ -129,6 +129,7 @@ module rex_engine
   logic                            any_loaded;
 
   logic [CONTEXT_WIDTH-1:0]        head_flow;
+  logic [FLOWS-1:0]                flow_room;
   logic [COUNT_WIDTH-1:0]          flow_count;
   logic [OFFSET_WIDTH-1:0]         flow_pointer;
   logic                            write_valid;
@@ -144,7 +145,7 @@ module rex_engine
   logic [3:0]                      deliver_bytes;
   logic [1:0]                      deliver_group;
   logic                            deliver_end;
-  logic [2:0]                      held;
+  logic [CREDIT_WIDTH-1:0]         held;
   logic                            beat_done;
   logic                            buffer_write;
   logic [6:0]                      buffer_write_word;
@@ -310,6 +311,7 @@ module rex_engine
     .restart        (restart),
     .discard        (discard),
     .head_flow      (head_flow),
+    .flow_room      (flow_room),
     .flow_count     (flow_count),
     .flow_pointer   (flow_pointer),
     .write_valid    (write_valid),
@@ -356,9 +358,11 @@ module rex_engine
     .in_data       (in_data),
     .in_credit     (in_credit),
     .allow         (writer_allow),
+    .enable        (enable_q),
     .held          (held),
     .beat_done     (beat_done),
     .head_flow     (head_flow),
+    .flow_room     (flow_room),
     .flow_count    (flow_count),
     .flow_pointer  (flow_pointer),
     .write_valid   (write_valid),

@@ -25,7 +25,7 @@ module rex_engine_control
   output logic                               writer_allow,
   output logic                               restart,
   output logic                               discard,
-  input  logic [2:0]                         held,
+  input  logic [CREDIT_WIDTH-1:0]            held,
   input  logic                               beat_done,
   input  logic                               any_loaded,
   input  logic                               any_ready,
@@ -69,13 +69,13 @@ module rex_engine_control
 
   mode_t      mode_q;
   logic [2:0] hold_q;
-  logic [2:0] old_q;
+  logic [CREDIT_WIDTH-1:0] old_q;
   logic [2:0] issued_q;
   logic [2:0] captured_q;
   logic       beats_left;
   logic       drained;
 
-  assign beats_left = enable ? (old_q != 3'd0) : (held != 3'd0);
+  assign beats_left = enable ? (old_q != '0) : (held != '0);
   assign drained = (hold_q == 3'(DRAIN_HOLD)) && !beats_left && !any_loaded && !any_ready && slots_empty;
   assign restart = ((mode_q == MODE_IDLE) && enable) || ((mode_q == MODE_DRAIN) && drained && enable);
   assign discard = (mode_q == MODE_DRAIN) && drained;
@@ -92,7 +92,7 @@ module rex_engine_control
         MODE_IDLE: begin
           if (enable) begin
             mode_q <= MODE_FILL;
-          end else if (held != 3'd0) begin
+          end else if (held != '0) begin
             mode_q <= MODE_DRAIN;
           end
         end
@@ -122,9 +122,9 @@ module rex_engine_control
       end
 
       if (!enable) begin
-        old_q <= held - {2'b00, beat_done};
-      end else if (beat_done && (old_q != 3'd0)) begin
-        old_q <= old_q - 3'd1;
+        old_q <= held - CREDIT_WIDTH'(beat_done);
+      end else if (beat_done && (old_q != '0)) begin
+        old_q <= old_q - 1'b1;
       end
 
       if (restart) begin
@@ -260,7 +260,7 @@ module rex_engine_control
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= (mode_q == MODE_IDLE) && !enable && (held == 3'd0) && match_empty;
+      idle <= (mode_q == MODE_IDLE) && !enable && (held == '0) && match_empty;
     end
   end
 

@@ -14,6 +14,7 @@ module rex_engine_flows
 
   // Byte writer
   input  logic [CONTEXT_WIDTH-1:0]         head_flow,
+  output logic [FLOWS-1:0]                 flow_room,
   output logic [COUNT_WIDTH-1:0]           flow_count,
   output logic [OFFSET_WIDTH-1:0]          flow_pointer,
   input  logic                             write_valid,
@@ -73,6 +74,13 @@ module rex_engine_flows
 
   assign flow_count = count_q[head_flow];
   assign flow_pointer = pointer_q[head_flow];
+
+  // Regions with free space, for the writer's choice of its next beat
+  always_comb begin
+    for (int f = 0; f < FLOWS; f++) begin
+      flow_room[f] = (count_q[f] < COUNT_WIDTH'(REGION_BYTES));
+    end
+  end
 
   // Table: at most the writer's flow and the label unit's flow change in a cycle, so both new counts are
   // formed once and each flow only selects. Labeled bytes leave the count a cycle late to keep the label

@@ -1,7 +1,8 @@
 // Byte writer: the input port, a four-beat queue and the writes into each flow's byte-buffer region.
-// The head beat is written one region word a cycle, as many bytes as the word, the beat and the free space
-// of the region allow, so a nearly full region takes part of a beat and the rest follows when steps have
-// consumed bytes. Each written byte gets its end mark. A beat with no bytes and TLAST ends the message
+// One beat at a time is written, a region word a cycle, with as many bytes as the word, the beat and the
+// region's free space allow, so a nearly full region takes part of a beat and the rest follows once steps
+// have consumed bytes. Beats of one flow are written in their order, while a beat whose region is full is
+// put aside for the oldest beat of another flow with room. A beat with no bytes and TLAST ends the message
 // after the flow's last written byte: it marks that byte, tells the slot that holds the flow, or leaves a
 // pending end for the next load.
 module rex_engine_writer
@@ -22,11 +23,13 @@ module rex_engine_writer
 
   // Mode
   input  logic                                 allow,
-  output logic [2:0]                           held,
+  input  logic                                 enable,
+  output logic [CREDIT_WIDTH-1:0]              held,
   output logic                                 beat_done,
 
   // Flow table
   output logic [CONTEXT_WIDTH-1:0]             head_flow,
+  input  logic [FLOWS-1:0]                     flow_room,
   input  logic [COUNT_WIDTH-1:0]               flow_count,
   input  logic [OFFSET_WIDTH-1:0]              flow_pointer,
   output logic                                 write_valid,
@@ -60,15 +63,19 @@ module rex_engine_writer
 );
 
   localparam int BEAT_WIDTH = 128 + 5 + 1 + 2 + CONTEXT_WIDTH;
-  localparam int ENTRIES = 4;
+  localparam int ENTRIES = INPUT_CREDITS;
+  localparam int INDEX_WIDTH = $clog2(ENTRIES);
 
   // Queue. Its entries are the port registers: the free entry that the write index points at takes the
-  // port every cycle, and a beat is kept by moving the index. A beat never arrives while all four entries
-  // are taken, because the queue holds every beat sent against a credit.
+  // port every cycle, and a beat is kept by moving the index. A beat never arrives while every entry is
+  // taken, because the queue holds every beat sent against a credit.
   logic [ENTRIES-1:0][BEAT_WIDTH-1:0] entry_q;
-  logic [1:0]                         write_index;
-  logic [1:0]                         read_index;
-  logic [2:0]                         queued;
+  logic [ENTRIES-1:0]                 taken_q;
+  logic [ENTRIES-1:0]                 present;
+  logic [INDEX_WIDTH-1:0]             write_index;
+  logic [ENTRIES-1:0]                 arrival;
+  logic [ENTRIES-1:0]                 leave;
+  logic [CREDIT_WIDTH-1:0]            queued;
   logic                               pop;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -77,7 +84,7 @@ module rex_engine_writer
 
     rex_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((write_index == 2'(e)) && (queued != 3'(ENTRIES))),
+      .enable      ((write_index == INDEX_WIDTH'(e)) && !present[e]),
       .test_enable (scan_en),
       .clk_gated   (entry_clock)
     );
@@ -89,28 +96,113 @@ module rex_engine_writer
     assign entry_q[e] = beat_q;
   end
 
+  // A beat is booked into the queue's state in the cycle after the port took it, so that in_valid drives
+  // only a few flops beside its pin. Until then the entry counts as present.
+  logic                   arrived_q;
+  logic [INDEX_WIDTH-1:0] arrived_index_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= '0;
-      read_index <= '0;
+      arrived_q <= 1'b0;
+    end else begin
+      arrived_q <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_index_q <= write_index;
+  end
+
+  assign arrival = {ENTRIES{arrived_q}} & (ENTRIES'(1) << arrived_index_q);
+  assign present = taken_q | arrival;
+
+  // Fields of every entry
+  logic [ENTRIES-1:0][CONTEXT_WIDTH-1:0]          entry_flow;
+  logic [ENTRIES-1:0][BEAT_WIDTH-CONTEXT_WIDTH-1:0] entry_body;
+  logic [ENTRIES-1:0]                             entry_empty;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_field
+    assign entry_flow[e] = entry_q[e][CONTEXT_WIDTH-1:0];
+    assign entry_body[e] = entry_q[e][BEAT_WIDTH-1:CONTEXT_WIDTH];
+    assign entry_empty[e] = (entry_q[e][CONTEXT_WIDTH+3 +: 5] == 5'd0);
+  end
+
+  // Arrival order: earlier[e][k] is set when entry k already held a beat as entry e took its own
+  logic [ENTRIES-1:0][ENTRIES-1:0] earlier_q;
+  logic [ENTRIES-1:0][ENTRIES-1:0] earlier;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      earlier[e] = arrival[e] ? taken_q : (earlier_q[e] & ~arrival);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    earlier_q <= earlier;
+  end
+
+  // Beats held while the engine was disabled go first. A drain that meets a new enable then writes
+  // exactly the beats that the control counts as old, and the new ones wait for the restart.
+  logic [ENTRIES-1:0] old_q;
+  logic               old_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      old_q <= '0;
+    end else begin
+      old_q <= present & ~leave & (old_q | {ENTRIES{!enable}});
+    end
+  end
+
+  assign old_held = |old_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= '0;
       queued <= '0;
     end else begin
-      write_index <= write_index + {1'b0, in_valid};
-      read_index <= read_index + {1'b0, pop};
-      queued <= queued + {2'b00, in_valid} - {2'b00, pop};
+      taken_q <= present & ~leave;
+      queued <= queued + CREDIT_WIDTH'(in_valid) - CREDIT_WIDTH'(pop);
     end
   end
 
   assign held = queued;
 
-  // Head beat
+  // Next free entry for the port: any other free entry, or the same one when it is the only one. This
+  // needs no in_valid, because an entry that takes a beat is present in the next cycle, and an entry
+  // freed in this cycle is left out, which is safe because its credit reaches the hub several cycles
+  // later.
+  logic [INDEX_WIDTH-1:0] free_other;
+
+  always_comb begin
+    free_other = write_index;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!present[e] && (write_index != INDEX_WIDTH'(e))) begin
+        free_other = INDEX_WIDTH'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+    end else begin
+      write_index <= free_other;
+    end
+  end
+
+  // Current beat, chosen a cycle ahead
+  logic [INDEX_WIDTH-1:0]   current_q;
+  logic                     current_valid_q;
   logic [127:0]             head_data;
   logic [4:0]               head_count;
   logic                     head_last;
   logic [1:0]               head_group;
-  logic [4:0]               offset_q;
+  logic [ENTRIES-1:0][3:0]  offset_q;
+  logic [4:0]               offset;
 
-  assign {head_data, head_count, head_last, head_group, head_flow} = entry_q[read_index];
+  assign {head_data, head_count, head_last, head_group} = entry_body[current_q];
+  assign offset = {1'b0, offset_q[current_q]};
 
   // Chunk: bytes up to the end of the region word, the beat and the free space. The word written in the
   // previous cycle is not yet in the flow table, so its count and pointer are forwarded.
@@ -147,7 +239,7 @@ module rex_engine_writer
   // the end mark through the fetch unit's forward, and the slot leaves the end to the mark.
   assign owner_fetching = |(owned & slot_fetching);
 
-  assign work = allow && (queued != 3'd0);
+  assign work = allow && current_valid_q;
   assign empty = (head_count == 5'd0);
   assign forward = stage_chunk && (stage_flow == head_flow);
   assign count = forward ? stage_count : flow_count;
@@ -155,7 +247,7 @@ module rex_engine_writer
   assign free = COUNT_WIDTH'(REGION_BYTES) - count;
   assign first = pointer[2:0];
   assign room = 4'd8 - {1'b0, first};
-  assign remain = head_count - offset_q;
+  assign remain = head_count - offset;
 
   // The beat's last chunk is known from the same compares that size the chunk
   logic fits_room;
@@ -176,13 +268,107 @@ module rex_engine_writer
   // The owner of a pending late end stays loaded until the end has reached it
   assign hold = (owned & {8{work && empty && head_last}}) | deliver & {8{deliver_end}};
 
+  // Bytes of each beat already written; a beat put aside with a full region keeps its place
+  logic [3:0] offset_next;
+
+  assign offset_next = pop ? 4'd0 : offset[3:0] + bytes;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_offset
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        offset_q[e] <= '0;
+      end else if ((current_q == INDEX_WIDTH'(e)) && (chunk || pop)) begin
+        offset_q[e] <= offset_next;
+      end
+    end
+  end
+
+  assign leave = {ENTRIES{pop}} & (ENTRIES'(1) << current_q);
+
+  // Next beat, registered. A candidate is the oldest beat of its flow and has no bytes or a region with
+  // room, which the flow table gives for every flow and the word written in the previous cycle corrects.
+  // The current beat is kept until it leaves, and put aside when its region is full and a candidate waits.
+  logic [ENTRIES-1:0] first_of_flow;
+  logic [ENTRIES-1:0] has_room;
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] pick;
+  logic [INDEX_WIDTH-1:0] pick_index;
+  logic               any_candidate;
+  logic               region_full;
+  logic               keep;
+  logic               alone;
+  logic               stage_room;
+
+  logic [ENTRIES-1:0][ENTRIES-1:0] same_flow;
+
+  assign stage_room = (stage_count != COUNT_WIDTH'(REGION_BYTES));
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_same
+    for (genvar k = 0; k < ENTRIES; k++) begin : g_other
+      if (k < e) begin : g_compare
+        assign same_flow[e][k] = (entry_flow[e] == entry_flow[k]);
+      end else if (k > e) begin : g_mirror
+        assign same_flow[e][k] = same_flow[k][e];
+      end else begin : g_self
+        assign same_flow[e][k] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      first_of_flow[e] = present[e] && !(|(present & earlier[e] & same_flow[e]));
+      has_room[e] = (stage_chunk && (stage_flow == entry_flow[e])) ? stage_room : flow_room[entry_flow[e]];
+      candidate[e] = first_of_flow[e] && (old_q[e] || !old_held) && (entry_empty[e] || has_room[e])
+                  && !(current_valid_q && (current_q == INDEX_WIDTH'(e)));
+    end
+    pick_index = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      pick[e] = candidate[e] && !(|(earlier[e] & candidate));
+      if (pick[e]) begin
+        pick_index = INDEX_WIDTH'(e);
+      end
+    end
+  end
+
+  assign any_candidate = |candidate;
+  assign region_full = (work && !empty && (free == '0)) || (chunk && !finish && !room_first);
+  assign keep = current_valid_q && !pop && !(region_full && any_candidate);
+  assign alone = ((present & ~leave) == '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offset_q <= '0;
-    end else if (pop) begin
-      offset_q <= '0;
-    end else if (chunk) begin
-      offset_q <= offset_q + {1'b0, bytes};
+      current_q <= '0;
+      current_valid_q <= 1'b0;
+    end else if (keep) begin
+      current_q <= current_q;
+      current_valid_q <= 1'b1;
+    end else if (any_candidate) begin
+      current_q <= pick_index;
+      current_valid_q <= 1'b1;
+    end else begin
+      current_q <= write_index;
+      current_valid_q <= in_valid && alone;
+    end
+  end
+
+  // The current beat's flow has a register of its own, so that the flow table read starts from a flop
+  logic [CONTEXT_WIDTH-1:0] pick_flow;
+
+  always_comb begin
+    pick_flow = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      pick_flow |= {CONTEXT_WIDTH{pick[e]}} & entry_flow[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep) begin
+      head_flow <= head_flow;
+    end else if (any_candidate) begin
+      head_flow <= pick_flow;
+    end else begin
+      head_flow <= in_context;
     end
   end
 
@@ -197,7 +383,7 @@ module rex_engine_writer
   logic [1:0]              stage_group;
   logic [3:0]              stage_bytes;
 
-  assign chunk_bytes = 64'(head_data >> (8 * offset_q));
+  assign chunk_bytes = 64'(head_data >> (8 * offset));
   assign pointer_end = COUNT_WIDTH'(pointer) + COUNT_WIDTH'(bytes);
   assign previous = pointer - 1'b1;
 
@@ -265,17 +451,17 @@ module rex_engine_writer
   assign deliver_group = stage_group;
   assign deliver_end = stage_late;
 
-  // Credits: four after reset, then one for every beat written
-  logic [2:0] owed_q;
-  logic       credit_q;
+  // Credits: one for every entry after reset, then one for every beat that leaves
+  logic [CREDIT_WIDTH-1:0] owed_q;
+  logic                    credit_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed_q <= 3'(INPUT_CREDITS);
+      owed_q <= CREDIT_WIDTH'(INPUT_CREDITS);
       credit_q <= 1'b0;
     end else begin
-      owed_q <= owed_q + {2'b00, pop} - {2'b00, owed_q != 3'd0};
-      credit_q <= (owed_q != 3'd0);
+      owed_q <= owed_q + CREDIT_WIDTH'(pop) - CREDIT_WIDTH'(owed_q != '0);
+      credit_q <= (owed_q != '0);
     end
   end
 

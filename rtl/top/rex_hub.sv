@@ -128,7 +128,7 @@ module rex_hub
   logic [CONTEXT_WIDTH-1:0] decide_context;
   logic [1:0]               decide_group;
 
-  logic [ENGINES-1:0][2:0]  credit;
+  logic [ENGINES-1:0][CREDIT_WIDTH-1:0] credit;
   logic [ENGINES-1:0]       credit_available;
   logic [ENGINES-1:0]       engine_select;
   logic                     target_enabled;
@@ -142,7 +142,7 @@ module rex_hub
   logic                     decide_free;
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_credit_available
-    assign credit_available[engine] = credit[engine] != 3'd0;
+    assign credit_available[engine] = credit[engine] != '0;
   end
 
   assign engine_select = ENGINES'(1) << decide_engine;
@@ -193,11 +193,11 @@ module rex_hub
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        credit[engine] <= 3'd0;
+        credit[engine] <= '0;
       end else if (credit_return[engine] & !taken) begin
-        credit[engine] <= credit[engine] + 3'd1;
+        credit[engine] <= credit[engine] + 1'b1;
       end else if (taken & !credit_return[engine]) begin
-        credit[engine] <= credit[engine] - 3'd1;
+        credit[engine] <= credit[engine] - 1'b1;
       end
     end
   end
