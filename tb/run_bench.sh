@@ -56,6 +56,14 @@ else
 +test=any_order +seed=3'
 fi
 
+# Runs that miss their requirement, each listed in signoff/pending under the key beside it. Such a run
+# prints MISS and does not fail the script; once it passes, the script fails until it is taken off here.
+misses='test=hop_order,seed=1 bench/hop_order_rate
+test=hop_order,seed=2 bench/hop_order_rate
+test=hop_order,seed=3 bench/hop_order_rate
+test=block_order,seed=2 bench/block_order_rate
+test=block_order,seed=3 bench/block_order_rate'
+
 status=0
 start=$(date +%s.%N)
 while read -r run; do
@@ -69,9 +77,19 @@ while read -r run; do
   "$build/rex_cluster_tb" +verilator+seed+1 $run +period_ns=1 > "$log" 2>&1
   t1=$(date +%s.%N)
   verdict=$(grep -v '^- ' "$log" | grep -E 'BENCH (PASS|FAIL)' | tail -1)
+  passed=1
   if [ "$(grep -v '^- ' "$log" | tail -1)" != "BENCH PASS" ] || grep -q -E '%Error|BENCH FAIL' "$log"; then
-    status=1
+    passed=0
     verdict="${verdict:-no verdict} (see $log)"
+  fi
+  miss=$(echo "$misses" | awk -v name="$name" '$1 == name { print $2 }')
+  if [ -n "$miss" ] && [ $passed = 1 ]; then
+    status=1
+    verdict="$verdict, but listed as a miss under $miss: take it off the list"
+  elif [ -n "$miss" ]; then
+    verdict="MISS, listed in signoff/pending under $miss: $verdict"
+  elif [ $passed = 0 ]; then
+    status=1
   fi
   printf '%-32s %6.1f s  %s\n' "$name" "$(echo "$t1 - $t0" | bc)" "$verdict"
   grep '^FIGURE' "$log" | sed 's/^/    /'

@@ -20,4 +20,5 @@ if [ "$runs" -eq 0 ] || [ "$probed" -ne "$runs" ]; then
   echo "$probed of $runs runs printed FIGURE step_interval_worst, so the probes were not built into the bench"
   exit 1
 fi
-echo "$runs runs passed with the probes"
+misses=$(grep -c '^test=.* MISS, listed in signoff/pending' <<< "$output")
+echo "$((runs - misses)) runs passed and $misses listed misses failed, with the probes"
