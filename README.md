@@ -8,30 +8,27 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 
 ![the top's second spine stage in its pocket between engine columns 1 and 2, from the global route of 2026-12-25 17:59 (trial-j): engines in grey with their M6 straps, the stage's flops in green north and south of the spine, buffers in orange, the pocket's M5 straps in red](runs/cluster-pocket.png)
 
-The design is **not signed off**: the engine is, the top is not. The engine of the current RTL (af0abf1) passed
-its whole sign-off run on 2026-12-26 (17:25 to 17:59, SIGNOFF PASS with 28 checks passed, commit 5fc5111, build
-engine-h2): setup +4.9 ps and hold +12.5 ps at sign-off, no pin over the slew limit, drop 0.424%, power
-35.44 mW on the specified memory basis (an estimate), gatesim 24 of 24, mutants 26 of 30 and 19 of 20, and our
-own engine checks pass on it (runs/engine-eco-rounds.rst). Its stages to the detailed route are those of
-engine-h1 (commit 93d439b); the ECO stages after them are commit 5fc5111's, which buffers the loads of nets whose
-wire, not their driver, sets the slew. The top has no finished detailed route: its padded first pass left 21,692
-markers, most in the west strip and the spine (trial-l; runs/pin-access.rst); a full route with the merger and
-register block held in the strip (trial-m) ended its first pass at 1 h 49 min with 25,123 markers and reached
-only 20% of its second pass in 40 minutes, so it was stopped, with four fifths of its wire on M2 to M4 and 1.4%
-on M7; with M2 and M3 derated to 0.25 the first pass left 13% fewer markers but took longer (trial-o;
-runs/cluster-full-route.rst). Since commit e65a36a the top's engines hang on a clock trunk of their own and its
-registers share one delay chain: on trial-m's placement (trial-p) the registers' clock arrives 270 ps earlier,
-the clock tree takes half the hold buffers, and the global route ends at setup -58.0 ps and hold +4.0 ps
-(runs/cluster-clock-trunk.rst); its first pass took 1 h 12 min on 14 threads and left 26,759 markers. With the
-register block held above the ingress band, apart from the merger (trial-q, commit 166e98c), the first pass took
-52 min and left 23,214, but the engines' event strobes then miss setup by up to 183 ps into their counters
-(runs/cluster-northwest.rst). No `make signoff` run has covered both levels.
+The design is **not signed off**, at either level. The engine of RTL af0abf1 passed its whole sign-off run on
+2026-12-26 (17:25 to 17:59, SIGNOFF PASS with 28 checks passed, commit 5fc5111, build engine-h2): setup +4.9 ps
+and hold +12.5 ps at sign-off, no pin over the slew limit, drop 0.424%, power 35.44 mW on the specified memory
+basis (an estimate), gatesim 24 of 24, mutants 26 of 30 and 19 of 20 (runs/engine-eco-rounds.rst). The RTL has
+changed since in three repairs of the engine (the writer lets other flows' beats pass a beat whose region is
+full, the cache serves a second hop from a start word, every step of a message takes the group of its first
+beat), and the engine of the current RTL has not been laid out to its end, so no engine of the current RTL is
+signed off. The top has no finished detailed route. Its best global route so far holds the register block's
+counters by engine row, with the south row's strobe registers and merger buffers at the foot of the west strip
+(trial-u, commit 76d8f0f): setup -32.5 ps and hold -31.3 ps, no overflow and no dropped clock rule; with the
+counters so split its first pass took 49 minutes on seven threads and left 23,183 markers (trial-s,
+runs/cluster-northwest.rst). Earlier routes are in runs/cluster-full-route.rst and
+runs/cluster-clock-trunk.rst. Two of the bench's rate cases miss the requirement and are listed in
+signoff/pending (hops in runs, and the block with beats for random tags on two of four seeds). No `make
+signoff` run has covered both levels.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 39,089 at synthesis (RTL of af0abf1); the signed-off engine had 38,554 at synthesis and 47,354 in its final database, fill left out | engine synthesis of 2026-12-25 12:10; final database of 03:54, runs/engine-routed.rst |
+| engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 40,559 at synthesis (current RTL, 7,153 flops), 39,089 at af0abf1; the signed-off engine had 38,554 at synthesis and 47,354 in its final database, fill left out | engine synthesis of 2026-12-27 15:56 (engine-n1); final database of 2026-12-26 03:54, runs/engine-routed.rst |
 | top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 46,840 after the clock tree, 47,457 after the global route | top synthesis of 2026-12-25 16:29, clock tree of 17:23 and global route of 17:59 (trial-j), runs/cluster-pocket.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
 | engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | engine of af0abf1 (engine-h2): setup +4.9 ps, hold +12.5 ps at every corner and mode, no pin over the 0.32 ns slew limit (worst 0.286 ns); engine-h1, the same engine before the ECO buffered wire-driven loads: setup +2.2 ps, hold +12.4 ps, slew over on 4 pins | sign-off run of 2026-12-26 17:25 (engine-h2, commit 5fc5111, SIGNOFF PASS); engine-h1's of 14:58 (SIGNOFF FAIL on electrical) |
@@ -43,13 +40,13 @@ register block held above the ingress band, apart from the merger (trial-q, comm
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 2.16, 11.664 (the stage pocket), 2.16 and 2.16 um in the south row, the same west of the north row's engines, spine 11.07 um, west strip 69.552 um | top floorplan of 2026-12-25 15:31, 2_2_columns report |
 | SLVT share | at most 32% per level | engine 9.0% of cells (10.4% of area) in the final database; top 11.4% of cells after the global route | `make check-threshold-engine` on engine-h2's final database of 2026-12-26 17:21; the top's global-route stage report of 2026-12-25 17:59 (trial-j) |
-| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.978 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds, 0.983 and 0.987 in the random runs | bench at commit af0abf1 |
-| block bytes per cycle | at least 13.6 | 15.76 (workload) | bench at commit af0abf1 |
-| bench runs | all pass | 12 of 12 pass, 65 s | `tb/run_bench.sh` at commit af0abf1 |
+| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.973 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds; beats for random tags with one uncached hop a step 0.888, 0.881 and 0.860 (any_order); a second hop from a start word 0.987 and 0.978 (start_hops); **missed** with hops in runs and beats for random tags: 0.750, 0.759 and 0.773 (hop_order, listed) | `tb/run_bench.sh` at the commit that adds this row |
+| block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 13.723 and 13.812 on seeds 1 and 4, **missed** on seeds 2 and 3 with 12.508 and 13.543 (block_order, listed) | `tb/run_bench.sh` at the commit that adds this row |
+| bench runs | all pass | 22 of 27 pass, 5 are listed misses (hop_order seeds 1 to 3, block_order seeds 2 and 3), 122 s | `tb/run_bench.sh` at the commit that adds this row |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | CI on a clean clone at commit 5056e94 (RTL of af0abf1), 2026-12-25 12:15 |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
 | static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine of af0abf1 (engine-h2): 0.424% on VDD (2.97 mV) and 0.195% on VSS at the workload's power on the specified memory basis (an estimate); the engine of 0bb93b5 read 0.553% and 0.529%; top not run | engine-h2's sign-off run of 2026-12-26 17:25; runs/power-basis.rst |
-| peak-workload power | recorded | engine 35.44 mW (estimate, specified memory basis: 26.00 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); 283.5 mW for the eight engines; the top's own logic not run | engine-h2's sign-off run of 2026-12-26 17:25 (35.44 mW in engine-h1's of 14:58, runs/power-basis.rst) |
+| peak-workload power | recorded | engine 35.44 mW (estimate, specified memory basis: 26.00 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); 283.5 mW for the eight engines; the top's own logic not run; both figures rest on the workload's earlier traffic of two byte values over the whole run, while sign-off now takes its activity from the workload's traffic window with bytes of all 256 values, not yet run | engine-h2's sign-off run of 2026-12-26 17:25 (35.44 mW in engine-h1's of 14:58, runs/power-basis.rst) |
 
 ## Status
 
@@ -64,12 +61,19 @@ RTL freeze is declared at commit 909d8f5. Later RTL changes, each with its reaso
 - ebe282a (top): the skid buffer's `out_ready` only chooses between precomputed next states. `m_axis_tready`
   missed setup by 83.0 ps after the top's clock tree; the new version is sequentially equivalent to the old
   (scripts/check/equiv_rtl.sh) and meets on the global route.
+- c41c4cb (engine, the writer): beats of different flows may pass one another in the writer's four-beat queue, so a
+  beat whose region is full no longer holds the beats of the other flows (and, through the credits, the hub's
+  whole ingress). With beats for random tags one engine took 0.82 steps per cycle against 0.85.
+- 9768be8 (engine, the cache): the start entries form their second-hop flags as the fill writes them. A second hop from
+  another group's start word to the group's own start read the bank (0.74 to 0.76 steps per cycle).
+- 04f4712 (engine, the groups): the flow table gives every step of a message the group of the beat that carried its
+  first byte. A steering write racing its tag's beats split a message between two groups.
 
 Closed so far:
 
 - Specification, interface and review table (doc/, with nine findings from the review of the second spine
   stage, the clock balance and the crowded-bank miss), reference model, RTL of both levels and the
-  self-checking bench with its twelve runs, all passing: the hop runs on five committed table seeds
+  self-checking bench with its 27 runs, 22 passing and five listed misses (signoff/pending): the hop runs on five committed table seeds
   (tests/cases/hop_runs), the spine run with enable changes and resets while beats are in flight, a probe
   of the steering false path and a per-flow check of the seven-cycle step interval.
 - Constraints for `func` and `shift` at both levels, sign-off configurations, and CI, whose steps now share
