@@ -169,9 +169,16 @@ Byte buffer, end marks and contexts
 
 The byte buffer (128 words of eight bytes) is split into one region per context, floor(128/FLOWS) words each,
 which is eight words or 64 bytes at FLOWS = 16. Beats arrive in a four-entry input queue. The byte writer writes
-the head beat into its flow's region one word a cycle, as many bytes as the word, the beat and the region's
-free space allow, so a nearly full region takes part of a beat and the rest follows once steps have consumed
-bytes. The engine returns one input credit for every beat that leaves the queue, and four after reset.
+one beat at a time into its flow's region, one word a cycle, as many bytes as the word, the beat and the
+region's free space allow, so a nearly full region takes part of a beat and the rest follows once steps have
+consumed bytes. Beats of one flow are written in their order, while beats of different flows may pass one
+another. The writer chooses its next beat a cycle ahead: the oldest queued beat of its flow whose region has
+room (or which carries no byte), oldest first. A beat whose region fills is put aside, with its write offset,
+while another beat can go, and resumes where it stopped. Beats held while the engine is disabled go first, so
+that a drain writes exactly the beats that were queued before the disable. Say flow 3's region is full and
+its beat heads the queue, with a beat of flow 5 behind it: flow 5's beat is written at once, and flow 3's
+follows as its steps free room. The engine returns one input credit for every beat that leaves the queue, and
+four after reset.
 
 Every buffered byte has an end mark, held in 1,024 flops beside the byte buffer (a row of eight behind one
 clock gate) and written with the bytes. The last byte of a TLAST beat is marked. Because the marks travel with
