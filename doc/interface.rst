@@ -222,8 +222,11 @@ Throughput
 An engine takes at least 0.85 steps per cycle while seven or more of its flows hold data and steps average at
 most one default hop, with `m_axis_tready` high and records within what the merger takes: one a cycle for the
 block, 0.8 a cycle from one engine of the south row (engines 0 to 4) and 0.67 from one of the north row (engines
-5 to 7). The block then takes at least 13.6 bytes per cycle. These rates hold for any order of beats among the
-busy flows and among the engines.
+5 to 7). The block then takes at least 13.6 bytes per cycle. These rates are required for any order of beats among
+the busy flows and among the engines. The built block meets them with one default hop a step and beats for
+random tags of one engine (0.86 to 0.89 steps per cycle), but not yet when the hops come in runs of 100 steps
+with two hops each (0.75 to 0.77 steps per cycle), nor on two of four seeds of beats for random tags of every
+engine (12.5 and 13.5 bytes per cycle); both are open items of sign-off.
 
 After a flow's step is issued, its next step issues within seven cycles, unless a bank read of that step lost
 to the other read port. A flow that has stepped 64 times in a row gives its place to a waiting flow, and waiting
