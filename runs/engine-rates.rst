@@ -1,0 +1,59 @@
+Engine: beats in any order, a hop from a start word, and a group change racing its beats
+=======================================================================================
+
+Three cases that the bench did not have were added as runs, each at FLOWS = 16 with `m_axis_tready` high,
+tables loaded while the engines are disabled and rates read from the STEPS and BYTES counters over 10,000
+cycles after 3,000 cycles of traffic, records checked against the reference model (`tb/run_bench.sh`, 27 runs).
+Each failed on the RTL of af0abf1, and the engine was repaired in three commits. Figures are steps per cycle for
+one engine, bytes per cycle for the block, with beats for random tags unless noted; the seeds were fixed before
+any run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (seeds)
+     - RTL of af0abf1
+     - with the repairs (bench at the commit that adds this record)
+     - requirement
+   * - `any_order`: one uncached hop a step, seven tags of one engine (1, 2, 3)
+     - 0.817, 0.828, 0.818 (in turn 0.914)
+     - 0.888, 0.881, 0.860
+     - 0.85
+   * - `hop_order`: runs of 100 steps in their own word and 100 with two hops (1, 2, 3)
+     - 0.695, 0.708, 0.684 (in turn 0.753)
+     - 0.750, 0.759, 0.773, **missed**
+     - 0.85
+   * - `block_order`: every engine, 56 to 72 tags (1, 2, 3, 4)
+     - 13.228, 12.148, 13.058, 13.394
+     - 13.723, 12.508, 13.543, 13.812, **missed on 2 and 3**
+     - 13.6
+   * - `start_hops`: a second hop from START[1]'s word to START[0] (1, 2)
+     - 0.760, 0.735
+     - 0.987, 0.978
+     - 0.85
+   * - `group_race`, `group_race_random` (1, 2): a STEER write racing its tag's beats
+     - records of one message in two groups
+     - every message in one group
+     - one group a message
+
+The writer (commit c41c4cb) keeps the arrival order of its four beats and chooses its next beat a cycle ahead,
+the oldest of its flow whose region has room, so a full region no longer holds the other flows' beats. It costs
+43 flops (39,603 cells at synthesis against 39,089). The cache (commit 9768be8) forms the start entries'
+second-hop flags at the fill, 16 flops. The flow table (commit 04f4712) keeps each flow's latest group, the
+group of the message being labeled and the bytes to label before the latest group takes effect, and each label
+carries its group to the record, 154 flops. The twelve earlier runs pass with their figures unchanged, except
+the workload, whose traffic window now carries bytes of all 256 values (0.973 steps and 15.721 bytes per cycle
+against 0.978 and 15.760).
+
+What is still missed
+--------------------
+
+With an eight-beat queue in the writer (a trial, not kept) `hop_order` read 0.773, 0.760 and 0.785 and
+`block_order` seed 2 12.921, for about 2,500 more cells, which the engine's committed outline cannot take at
+its 53% utilization. With beats in turn `hop_order` read 0.753 even before the repair, so the order of beats is
+not its whole cause: a flow in its two-hop run consumes its 64-byte region slowly, and its next beat holds the
+single ingress stream until the region has room, while the flows in their 200-byte match runs drain. The five
+runs stay in the bench as listed misses (signoff/pending: bench/hop_order_rate, bench/block_order_rate);
+`tb/run_bench.sh` prints them as MISS, and fails if one of them passes while still listed. They stand outside
+sign-off's extra bench, whose runs must all pass for the mutants to count. Sign-off's bench check takes twelve
+runs and has twelve, so none of the new runs reaches its rate goals.
