@@ -227,7 +227,10 @@ Number of flows
 
 FLOWS, the number of contexts per engine, is the one sizing parameter of the RTL, and the RTL elaborates at 16,
 32 and 48. The rates given under Throughput in *Jedburgh-REX interface* hold at FLOWS = 16, the built value, and
-have not been measured at 32.
+have not been measured at 32. At FLOWS = 48 a region holds one 16-byte beat, and one engine with seven busy
+flows whose full beats arrive in random order, one uncached hop a step, takes 0.77 to 0.80 steps per cycle with
+`m_axis_tready` high (three seeds, run record *Engine: beats in any order, a hop from a start word, and a group
+change racing its beats*), below the 0.85 given under Throughput.
 
 .. list-table::
    :header-rows: 1

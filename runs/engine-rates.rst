@@ -57,3 +57,7 @@ runs stay in the bench as listed misses (signoff/pending: bench/hop_order_rate, 
 `tb/run_bench.sh` prints them as MISS, and fails if one of them passes while still listed. They stand outside
 sign-off's extra bench, whose runs must all pass for the mutants to count. Sign-off's bench check takes twelve
 runs and has twelve, so none of the new runs reaches its rate goals.
+
+At FLOWS = 48, where a region holds one beat, `FLOWS=48 tb/run_bench.sh` builds a bench of its own and runs
+`any_order` alone: 0.800, 0.768 and 0.797 on seeds 1 to 3, against 0.616, 0.627 and 0.613 on the RTL of
+af0abf1. The built engine has FLOWS = 16, and CI does not run this build.
