@@ -52,7 +52,15 @@ With an eight-beat queue in the writer (a trial, not kept) `hop_order` read 0.77
 `block_order` seed 2 12.921, for about 2,500 more cells, which the engine's committed outline cannot take at
 its 53% utilization. With beats in turn `hop_order` read 0.753 even before the repair, so the order of beats is
 not its whole cause: a flow in its two-hop run consumes its 64-byte region slowly, and its next beat holds the
-single ingress stream until the region has room, while the flows in their 200-byte match runs drain. The five
+single ingress stream until the region has room, while the flows in their 200-byte match runs drain. A step with two uncached hops takes about six cycles, so at 0.85 steps per
+cycle each flow in its hop run needs about three quarters of a stepping slot, while a stepping slot belongs to
+its pair and alternates between the pair's two flows. In trials sixteen queued beats gave 0.815 and 0.848, and
+giving way after 16 steps instead of 64 gave 0.789 to 0.819, so the limit of `hop_order` is in how flows take
+the stepping slots. `block_order` seed 2 cannot reach 13.6 with any engine: engines 4 and 5 each hold 9 of its
+61 tags, and an engine takes at most two bytes a cycle, which bounds the block at 2 x 61 / 9 = 13.56 bytes a
+cycle (engine 4 ran at 0.996 steps per cycle). A probe of `any_order` on five seeds other than the bench's read
+0.837 to 0.877 with four queued beats, so some draws fall below 0.85 (signoff/pending: bench/any_order_margin).
+The five
 runs stay in the bench as listed misses (signoff/pending: bench/hop_order_rate, bench/block_order_rate);
 `tb/run_bench.sh` prints them as MISS, and fails if one of them passes while still listed. They stand outside
 sign-off's extra bench, whose runs must all pass for the mutants to count. Sign-off's bench check takes twelve
