@@ -69,3 +69,15 @@ runs and has twelve, so none of the new runs reaches its rate goals.
 At FLOWS = 48, where a region holds one beat, `FLOWS=48 tb/run_bench.sh` builds a bench of its own and runs
 `any_order` alone: 0.800, 0.768 and 0.797 on seeds 1 to 3, against 0.616, 0.627 and 0.613 on the RTL of
 af0abf1. The built engine has FLOWS = 16, and CI does not run this build.
+
+Layout of the repaired engine
+-----------------------------
+
+The engine of the repaired RTL (engine-n1, `make engine-gds engine-views` on eight threads, cores 7 to 14, from
+15:56) passed its floorplan's sizing at 53.7% expected (6,517.9 um2 of final cells against 6,336.2 um2 of room
+at exactly 53%; the stage now stops only past the floorplan check's two points). After the clock tree (16:01)
+setup was +10.6 ps and hold +8.6 ps at 53.3% utilization; its global route (16:25, 24 minutes) ended without
+overflow or a dropped clock rule at setup -18.6 ps (`g_port[1].u_port.compare_group[1]` into bank 0's address,
+and the `in_valid` input into the writer's `held`), hold -7.3 ps on a scan link, 4,502 hold buffers, 54.6%
+utilization. Its detailed route started at 16:25; the run was ended with the session, so the repaired engine has
+no routed database, ECO or sign-off run.

@@ -1020,3 +1020,23 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-northwest.rst
+   * - 2026-12-27 16:01
+     - engine
+     - clock tree of the current RTL (engine-n1, the three repairs, 40,559 cells at synthesis)
+     - +10.6
+     - 0.000
+     - +8.6
+     - 
+     - 
+     - 120.96 x 211.68
+     - engine-rates.rst
+   * - 2026-12-27 16:25
+     - engine
+     - global route of engine-n1 (utilization 54.6% before the ECO)
+     - -18.6
+     - -0.057
+     - -7.3
+     - 0
+     - 
+     - 120.96 x 211.68
+     - engine-rates.rst
