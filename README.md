@@ -32,7 +32,7 @@ signoff` run has covered both levels.
 | top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 46,840 after the clock tree, 47,457 after the global route | top synthesis of 2026-12-25 16:29, clock tree of 17:23 and global route of 17:59 (trial-j), runs/cluster-pocket.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
 | engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | engine of af0abf1 (engine-h2): setup +4.9 ps, hold +12.5 ps at every corner and mode, no pin over the 0.32 ns slew limit (worst 0.286 ns); engine-h1, the same engine before the ECO buffered wire-driven loads: setup +2.2 ps, hold +12.4 ps, slew over on 4 pins | sign-off run of 2026-12-26 17:25 (engine-h2, commit 5fc5111, SIGNOFF PASS); engine-h1's of 14:58 (SIGNOFF FAIL on electrical) |
-| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | after the global route with the engine clock trunk setup -58.0 ps (15 endpoints, the `m_axis_tready` input into the merger's output control), hold +4.0 ps; the placement spread at 0.40 with the old tree: setup -25.4 ps (`steer_read` into the hub), hold -26.7 ps; no ECO or extracted figure yet | top global routes of 2026-12-26 23:14 (trial-p, commit e65a36a, engine-h2's views) and 2026-12-25 23:58 (trial-k) |
+| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | after the global route with the counters by engine row and the south row's strobe registers and merger buffers at the strip's foot setup -32.5 ps (43 endpoints, inside the merger) and hold -31.3 ps (trial-u, engine views of 2026-12-27); with the engine clock trunk alone setup -58.0 ps (15 endpoints, the `m_axis_tready` input into the merger's output control), hold +4.0 ps; the placement spread at 0.40 with the old tree: setup -25.4 ps (`steer_read` into the hub), hold -26.7 ps; no ECO or extracted figure yet | top global routes of 2026-12-27 15:00 (trial-u, commit 76d8f0f), 2026-12-26 23:14 (trial-p, commit e65a36a, engine-h2's views) and 2026-12-25 23:58 (trial-k) |
 | top core-clock flops, spread at SS | at most 60 ps | 50.0 ps (827.7 to 877.7 ps) after the balance, 175.8 ps from the tree command alone; the engines' clock pins at 577 to 585 ps | top clock tree of 2026-12-26 22:40 (trial-p) |
 | tile density after repair (our own ceiling, from the engine's cleanly routed tiles) | at most 85% of a 20 um tile's free rows | engine 84.3% (engine-af0, routed without a marker); top 51.4% (trial-k) and 50.8% (trial-l, padded, no repair) after the global route | scripts/check/density.tcl on the databases of 2026-12-25 16:28 (engine-af0), 23:58 (trial-k) and 2026-12-26 04:44 (trial-l), runs/tile-density.rst |
 | engine utilization | 53% | 53.8% in the final database (fill left out) | `make check-floorplan-engine` on engine-h2's final database of 2026-12-26 17:21 |
