@@ -10,7 +10,7 @@ crowded banks; the global route and clock figures that they name are those of th
 2026-12-25 (runs/cluster-spine.rst). Rows 25 to 32 come from a review of the second stage's pocket in the
 channel west of column 2, again from the requirements and the specification alone, and rows 33 to 35 from
 a reading of the closure plan (make signoff, the route probes and the pocket's floorplan) against the
-requirements, the specification, the top's run record and the floorplan scripts. No requirement was eased for any of them. Run names are those of the top-level
+requirements, the specification, the top's run record and the floorplan scripts. Rows 39 to 42 are cases of rate and matching that were worked through the built RTL after the engine's sign-off and are now bench runs. No requirement was eased for any of them. Run names are those of the top-level
 testbench (`rex_cluster_tb`, selected by `+test=`). Every run checks every record against the reference model
 and, after draining, the counters of every engine that it used.
 
@@ -304,3 +304,28 @@ and, after draining, the counters of every engine that it used.
        the engine this took a quarter off the first pass's time and 6% off its markers, but left the M2
        end-of-line markers as they were, so the padding is not the whole remedy.
      - the first passes of engine-p1 and trial-l against engine-b2 and trial-k (runs/pin-access.rst)
+   * - 39
+     - Seven tags of one engine with full beats for random tags, one uncached hop a step: the writer wrote
+       only its head beat, so a beat whose region was full held the other flows' beats and, through the
+       credits, the hub's ingress (0.82 steps per cycle).
+     - serious
+     - Beats of different flows pass one another in the writer's queue, one flow's beats in order.
+     - `any_order` (0.86 to 0.89)
+   * - 40
+     - Hops in runs of 100 steps with two uncached hops each, seven tags: a two-hop step takes about six
+       cycles, and a stepping slot alternates between its pair's two flows (0.75 to 0.77 steps per cycle).
+     - serious (open)
+     - None yet; deeper writer queues and a shorter give-way count were tried and did not reach 0.85.
+     - `hop_order`, a listed miss
+   * - 41
+     - A second hop from START[1]'s word to group 0's start read the bank, because the start entries' flags
+       were tied low (0.74 to 0.76 steps per cycle).
+     - serious
+     - The start entries form their flags at the fill.
+     - `start_hops` (0.98 and 0.99)
+   * - 42
+     - A STEER write racing its tag's beats: every delivered beat overwrote the flow's group while earlier
+       bytes were buffered, so one message was matched in two groups.
+     - serious
+     - The flow table gives every step of a message the group of the beat that carried its first byte.
+     - `group_race`, `group_race_random`
