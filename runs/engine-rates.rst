@@ -1,5 +1,5 @@
 Engine: beats in any order, a hop from a start word, and a group change racing its beats
-=======================================================================================
+========================================================================================
 
 Three cases that the bench did not have were added as runs, each at FLOWS = 16 with `m_axis_tready` high,
 tables loaded while the engines are disabled and rates read from the STEPS and BYTES counters over 10,000
