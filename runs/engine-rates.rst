@@ -81,3 +81,16 @@ overflow or a dropped clock rule at setup -18.6 ps (`g_port[1].u_port.compare_gr
 and the `in_valid` input into the writer's `held`), hold -7.3 ps on a scan link, 4,502 hold buffers, 54.6%
 utilization. Its detailed route started at 16:25; the run was ended with the session, so the repaired engine has
 no routed database, ECO or sign-off run.
+
+Mutants of the top
+------------------
+
+With the repairs the top's draw of 30 mutants changed, and CI's run (clean clone at commit a437207) caught 25
+of them against the 85% bar: survivors were the engine's idle flag with its match FIFO stuck empty, the APB
+reset synchronizer's first stage stuck at 1, the test clock inverted in the clock mux, a start entry's valid
+bit of the cache stuck at 1 (no step runs between an enable's clear and the fill, so it shows nowhere) and the
+APB front's request capture enable stuck at 1. A new run, `test_clock`, takes traffic with `test_mode` high and
+both domains on `test_clk` (a copy of `clk`, no APB access meanwhile) and checks every record: it passes on
+the design (1,684 records) and fails with the test clock inverted in `rex_clock_mux.sv`, 1,900 errors
+beginning "m_axis_tdata changed before its record was taken" (a copy of the RTL with that one change, built
+and run by `tb/run_bench.sh`). It stands in both levels' extra bench and in `tb/run_bench.sh`.

@@ -77,7 +77,8 @@ what = "constant_output"
 names = ["match_data[59]", "match_data[60]"]
 reason = "context bits 4 and 5 of the match record are 0 at FLOWS = 16, since the field is sized for 48 flows"
 
-# Rate runs under any beat order and steering writes that race their tag's beats, beyond the twelve
+# Rate runs under any beat order, steering writes that race their tag's beats and capture on the test
+# clock, beyond the twelve
 # runs that the bench check takes; tb/run_bench.sh runs them with the others. The runs that miss their
 # rate (hop_order, block_order seeds 2 and 3, listed in signoff/pending) stand only there, since every
 # run here must pass for the mutants to count.
@@ -96,6 +97,7 @@ plusargs = [
   "+test=group_race",
   "+test=group_race_random +seed=1",
   "+test=group_race_random +seed=2",
+  "+test=test_clock",
 ]
 
 # Activity of the workload run's traffic window, which the bench marks with two FIGURE lines; the rest of

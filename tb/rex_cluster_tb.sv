@@ -57,6 +57,7 @@ module rex_cluster_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic         test_clk = 1'b0;
+  bit           test_clock_follows = 1'b0;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
@@ -2085,6 +2086,43 @@ module rex_cluster_tb;
   endtask
 
   // A short message against four endless streams, and the step interval of a single flow
+  // Capture in test mode: with test_mode high both domains run on test_clk, here a copy of clk, and the
+  // engines match as in functional use. No APB access is made while the APB front runs on test_clk.
+  always @(clk or test_clock_follows) test_clk = test_clock_follows & clk;
+
+  task automatic run_test_clock();
+    longint records_before;
+    start_run("test_clock");
+    small_rules(rules, 1'b0);
+    load_rules(rules, 8'h01);
+    write_control(8'h01);
+    for (int c = 0; c < TAGGED_FLOWS; c++) traffic_tags.push_back(tag_of(0, c));
+    payload_mode = PAYLOAD_AB;
+    message_min = 8;
+    message_max = 200;
+    even_messages = 1'b0;
+    keep_mode = KEEP_MIXED;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+
+    @(negedge clk);
+    records_before = records_seen;
+    test_clock_follows = 1'b1;
+    test_mode = 1'b1;
+    traffic_on = 1'b1;
+    repeat (3000) @(posedge clk);
+    traffic_on = 1'b0;
+    ready_mode = READY_ALWAYS;
+    wait_source_empty();
+    wait_records(10000, "test mode");
+    if (records_seen == records_before) fail("no record in test mode");
+    @(negedge clk);
+    test_mode = 1'b0;
+    test_clock_follows = 1'b0;
+    repeat (10) @(posedge clk);
+    finish_run();
+  endtask
+
   task automatic run_fairness();
     bit [7:0] streams[$];
     int waiting[2] = '{4, TAGGED_FLOWS - 1};
@@ -3104,6 +3142,7 @@ module rex_cluster_tb;
       "start_hops": run_start_hops();
       "group_race": run_group_race();
       "group_race_random": run_group_race_random();
+      "test_clock": run_test_clock();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

@@ -49,7 +49,8 @@ if [ "$flows" = 16 ]; then
 +test=start_hops +seed=2
 +test=group_race
 +test=group_race_random +seed=1
-+test=group_race_random +seed=2'
++test=group_race_random +seed=2
++test=test_clock'
 else
   runs='+test=any_order +seed=1
 +test=any_order +seed=2

@@ -42,7 +42,7 @@ signoff` run has covered both levels.
 | SLVT share | at most 32% per level | engine 9.0% of cells (10.4% of area) in the final database; top 11.4% of cells after the global route | `make check-threshold-engine` on engine-h2's final database of 2026-12-26 17:21; the top's global-route stage report of 2026-12-25 17:59 (trial-j) |
 | engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.973 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds; beats for random tags with one uncached hop a step 0.888, 0.881 and 0.860 (any_order); a second hop from a start word 0.987 and 0.978 (start_hops); **missed** with hops in runs and beats for random tags: 0.750, 0.759 and 0.773 (hop_order, listed) | `tb/run_bench.sh` at the commit that adds this row |
 | block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 13.723 and 13.812 on seeds 1 and 4, **missed** on seeds 2 and 3 with 12.508 and 13.543 (block_order, listed) | `tb/run_bench.sh` at the commit that adds this row |
-| bench runs | all pass | 22 of 27 pass, 5 are listed misses (hop_order seeds 1 to 3, block_order seeds 2 and 3), 122 s | `tb/run_bench.sh` at the commit that adds this row |
+| bench runs | all pass | 23 of 28 pass, 5 are listed misses (hop_order seeds 1 to 3, block_order seeds 2 and 3), 122 s | `tb/run_bench.sh` at the commit that adds this row |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | CI on a clean clone at commit 5056e94 (RTL of af0abf1), 2026-12-25 12:15 |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
 | static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine of af0abf1 (engine-h2): 0.424% on VDD (2.97 mV) and 0.195% on VSS at the workload's power on the specified memory basis (an estimate); the engine of 0bb93b5 read 0.553% and 0.529%; top not run | engine-h2's sign-off run of 2026-12-26 17:25; runs/power-basis.rst |
@@ -73,7 +73,7 @@ Closed so far:
 
 - Specification, interface and review table (doc/, with nine findings from the review of the second spine
   stage, the clock balance and the crowded-bank miss), reference model, RTL of both levels and the
-  self-checking bench with its 27 runs, 22 passing and five listed misses (signoff/pending): the hop runs on five committed table seeds
+  self-checking bench with its 28 runs, 23 passing and five listed misses (signoff/pending): the hop runs on five committed table seeds
   (tests/cases/hop_runs), the spine run with enable changes and resets while beats are in flight, a probe
   of the steering false path and a per-flow check of the seven-cycle step interval.
 - Constraints for `func` and `shift` at both levels, sign-off configurations, and CI, whose steps now share
