@@ -79,8 +79,9 @@ at exactly 53%; the stage now stops only past the floorplan check's two points).
 setup was +10.6 ps and hold +8.6 ps at 53.3% utilization; its global route (16:25, 24 minutes) ended without
 overflow or a dropped clock rule at setup -18.6 ps (`g_port[1].u_port.compare_group[1]` into bank 0's address,
 and the `in_valid` input into the writer's `held`), hold -7.3 ps on a scan link, 4,502 hold buffers, 54.6%
-utilization. Its detailed route started at 16:25; the run was ended with the session, so the repaired engine has
-no routed database, ECO or sign-off run.
+utilization. Its detailed route (16:25 to 17:28, eight threads at the lowest priority beside CI) left 15,544, 2,398
+and 1,664 markers after its first three passes and none at its end. The run then went on into its first ECO
+round and was ended with the session, so the repaired engine has no final database, GDS or sign-off run.
 
 Mutants of the top
 ------------------
@@ -94,3 +95,6 @@ both domains on `test_clk` (a copy of `clk`, no APB access meanwhile) and checks
 the design (1,684 records) and fails with the test clock inverted in `rex_clock_mux.sv`, 1,900 errors
 beginning "m_axis_tdata changed before its record was taken" (a copy of the RTL with that one change, built
 and run by `tb/run_bench.sh`). It stands in both levels' extra bench and in `tb/run_bench.sh`.
+
+CI on a clean clone at commit 393da9b caught 26 of the top's 30 mutants (15 of 20 in control) and 26 of the
+engine's (17 of 20).

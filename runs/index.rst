@@ -1040,3 +1040,13 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-rates.rst
+   * - 2026-12-27 17:28
+     - engine
+     - detailed route of engine-n1 (eight threads, 63 minutes)
+     - 
+     - 
+     - 
+     - 0
+     - 0 after the last pass (15,544, 2,398, 1,664 after passes 0 to 2)
+     - 120.96 x 211.68
+     - engine-rates.rst

@@ -43,7 +43,7 @@ signoff` run has covered both levels.
 | engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.973 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds; beats for random tags with one uncached hop a step 0.888, 0.881 and 0.860 (any_order); a second hop from a start word 0.987 and 0.978 (start_hops); **missed** with hops in runs and beats for random tags: 0.750, 0.759 and 0.773 (hop_order, listed) | `tb/run_bench.sh` at the commit that adds this row |
 | block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 13.723 and 13.812 on seeds 1 and 4, **missed** on seeds 2 and 3 with 12.508 and 13.543 (block_order, listed) | `tb/run_bench.sh` at the commit that adds this row |
 | bench runs | all pass | 23 of 28 pass, 5 are listed misses (hop_order seeds 1 to 3, block_order seeds 2 and 3), 122 s | `tb/run_bench.sh` at the commit that adds this row |
-| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 19/20; top 26/30, 15/20 | CI on a clean clone at commit 5056e94 (RTL of af0abf1), 2026-12-25 12:15 |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 17/20; top 26/30, 15/20 (the top's 26th from the new `test_clock` run) | CI on a clean clone at commit 393da9b, 2026-12-27 17:38 |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
 | static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine of af0abf1 (engine-h2): 0.424% on VDD (2.97 mV) and 0.195% on VSS at the workload's power on the specified memory basis (an estimate); the engine of 0bb93b5 read 0.553% and 0.529%; top not run | engine-h2's sign-off run of 2026-12-26 17:25; runs/power-basis.rst |
 | peak-workload power | recorded | engine 35.44 mW (estimate, specified memory basis: 26.00 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); 283.5 mW for the eight engines; the top's own logic not run; both figures rest on the workload's earlier traffic of two byte values over the whole run, while sign-off now takes its activity from the workload's traffic window with bytes of all 256 values, not yet run | engine-h2's sign-off run of 2026-12-26 17:25 (35.44 mW in engine-h1's of 14:58, runs/power-basis.rst) |
@@ -164,8 +164,11 @@ beside the engine's detailed route on the other eight, and again at commit 70a6c
 sign-off records), CI passed 24 of 24 on a clean clone with an empty HOME and an empty environment but PATH, in
 34 minutes (2026-12-26 18:37 to 19:11), pinned to eight cores beside the top's route trials on the other seven,
 and at commit 166e98c (the top's engine clock trunk) 24 of 24 in 27 minutes 27 seconds the same way (2026-12-27
-01:16 to 01:43), pinned to eleven cores beside a top global route on the other four; later commits change records
-and add one placement setting, empty by default (`CLUSTER_PLACE_NORTHWEST_FREE`).
+01:16 to 01:43), pinned to eleven cores beside a top global route on the other four. With the engine's three
+repairs, the bench's 28 runs and the new sign-off summary, CI passed 24 of 24 on a clean clone with an empty HOME
+and environment at commit 393da9b in 30 minutes (2026-12-27 17:08 to 17:38), on all fifteen cores beside the
+engine's detailed route at the lowest priority: the top's function run (mutants 26 of 30 and 15 of 20,
+coverage) took 1,777 s and the bench step 1,782 s; later commits change records and the README.
 
 The whole sign-off, outside CI, is
 
