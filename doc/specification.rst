@@ -554,7 +554,11 @@ Latencies
 
 An APB access of n `pclk` has `apb_pready` high in the nth `pclk` cycle after its setup cycle. An access set up in
 the first cycle after `presetn` rises takes one cycle more, because the front end's port registers leave the
-timed APB reset one edge after the port hold.
+timed APB reset one edge after the port hold. The first of those cycles begins at the first rising edge of
+`pclk` after `presetn` rises. A master that starts the setup phase as `presetn` rises, between two edges, makes
+the cycle in which the reset ends its setup cycle, and that access takes 9 `pclk`, because the port registers
+take their first value at the third rising edge after `presetn` rises. The `apb_timing` run measures 7, 8 and 9
+for these three cases, and 3 for an access refused during a core reset.
 
 Clocks, resets and test
 -----------------------
@@ -1291,6 +1295,11 @@ The engine is tested where it stands, inside the block.
    * - random
      - random tables, groups, traffic and back-pressure, two seeds, with hop runs on new table seeds
      - pass, 0.983 and 0.987 steps per cycle in the hop runs
+   * - apb_timing
+     - the length of register and steering accesses, of the first access after eight APB resets (setup
+       cycle the first after `presetn` rises, or the one in which it rises) and of accesses refused in a
+       core reset, against Latencies
+     - pass, 7, 8, 9 and 3 `pclk`
 
 The `stalls` run found a fault in the first engine RTL. Under back-pressure the match FIFO count reached 17,
 because the room flag let steps issue while only six entries were free, and a record was overwritten before it

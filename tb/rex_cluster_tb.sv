@@ -717,6 +717,9 @@ module rex_cluster_tb;
   longint    apb_ready_cycle = 0;
   realtime   apb_release_time = -1.0;
   int        apb_last_length = 0;
+  // pclk edges from the end of the setup cycle to the one that samples apb_pready high, which the
+  // specification gives as the access length
+  int        apb_access_cycles = 0;
   bit [31:0] shadow_wdata_lo = '0;
   bit [31:0] shadow_wdata_hi = '0;
   bit [31:0] shadow_table_addr = '0;
@@ -792,6 +795,7 @@ module rex_cluster_tb;
       end
     end
     apb_last_length = waited + 1;
+    apb_access_cycles = waited;
     apb_ready_cycle = cycle;
     apb_read_result = apb_prdata;
     apb_result = apb_pslverr === 1'b1 ? APB_ERROR : APB_OK;
@@ -3089,6 +3093,86 @@ module rex_cluster_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // APB access length
+
+  task automatic expect_access_length(string what, int expected);
+    if (apb_access_cycles != expected)
+      fail($sformatf("%s took %0d pclk, the specification gives %0d", what, apb_access_cycles, expected));
+  endtask
+
+  // Register and steering accesses at drifting phases to clk, the first access after each of eight APB
+  // resets, and accesses refused in a core reset, each measured from the end of its setup cycle
+  task automatic run_apb_timing();
+    bit [31:0] value;
+    int result;
+    int lengths[4];
+
+    start_run("APB access length");
+
+    // Ordinary accesses
+    for (int i = 0; i < 12; i++) begin
+      case (i % 4)
+        0: apb_read_expect(REG_ID, ID_VALUE, "ID");
+        1: begin
+          shadow_wdata_lo = $urandom;
+          apb_write(REG_TABLE_WDATA_LO, shadow_wdata_lo);
+        end
+        2: apb_read_expect(REG_TABLE_WDATA_LO, shadow_wdata_lo, "TABLE_WDATA_LO");
+        default: apb_read_expect(steer_address(i), model.steer[i], $sformatf("STEER %0d", i));
+      endcase
+      lengths[3] = apb_access_cycles;
+      expect_access_length($sformatf("register access %0d", i), 7);
+      repeat ($urandom_range(3, 40)) @(posedge clk);
+    end
+
+    // The first access after an APB reset. Odd trials start the setup phase as presetn rises, so that the
+    // setup cycle is the one in which it rises; even trials start it at the first rising pclk edge after.
+    for (int trial = 0; trial < 8; trial++) begin
+      bit in_rise;
+      string setup;
+      in_rise = trial % 2 == 1;
+      if (in_rise) setup = "the one in which presetn rises";
+      else setup = "the first after presetn rises";
+      repeat ($urandom_range(20, 200)) @(posedge clk);
+      avoid_edges();
+      presetn = 1'b0;
+      #(RESET_NS);
+      @(posedge pclk);
+      #(PCLK_PERIOD_NS * (0.05 + 0.9 * $urandom_range(0, 1000) / 1000.0));
+      avoid_edges();
+      presetn = 1'b1;
+      if (!in_rise) @(posedge pclk);
+      apb_access(1'b0, REG_ID, 32'h0, value, result, in_rise);
+      if (result != APB_OK || value !== ID_VALUE)
+        fail($sformatf("first ID read after APB reset %0d: result %0d, data %08x", trial, result, value));
+      lengths[in_rise] = apb_access_cycles;
+      expect_access_length($sformatf("first access after APB reset %0d, setup cycle %s", trial, setup),
+                           in_rise ? 9 : 8);
+    end
+
+    // Accesses refused while the core domain is in reset
+    for (int trial = 0; trial < 2; trial++) begin
+      repeat (50) @(posedge clk);
+      avoid_edges();
+      rst_n = 1'b0;
+      #(4.0 * PCLK_PERIOD_NS);
+      apb_access(1'b0, REG_ID, 32'h0, value, result);
+      if (result != APB_ERROR || value !== 32'h0) fail("ID read in core reset not refused");
+      lengths[2] = apb_access_cycles;
+      expect_access_length("access refused in core reset", 3);
+      #(RESET_NS);
+      avoid_edges();
+      rst_n = 1'b1;
+      repeat (100) @(posedge clk);
+    end
+    $display("FIGURE apb_access_pclk %0d", lengths[3]);
+    $display("FIGURE apb_first_access_pclk %0d", lengths[0]);
+    $display("FIGURE apb_first_access_in_rise_pclk %0d", lengths[1]);
+    $display("FIGURE apb_refused_access_pclk %0d", lengths[2]);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -3143,6 +3227,7 @@ module rex_cluster_tb;
       "group_race": run_group_race();
       "group_race_random": run_group_race_random();
       "test_clock": run_test_clock();
+      "apb_timing": run_apb_timing();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
