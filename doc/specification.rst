@@ -1300,6 +1300,9 @@ The engine is tested where it stands, inside the block.
        cycle the first after `presetn` rises, or the one in which it rises) and of accesses refused in a
        core reset, against Latencies
      - pass, 7, 8, 9 and 3 `pclk`
+   * - idle_records
+     - every engine disabled with twelve records held back by `m_axis_tready`, STATUS read until they leave
+     - pass
 
 The `stalls` run found a fault in the first engine RTL. Under back-pressure the match FIFO count reached 17,
 because the room flag let steps issue while only six entries were free, and a record was overwritten before it

@@ -462,6 +462,22 @@ package rex_cluster_rules_pkg;
     foreach (bytes[i]) rules.push_back(map_entry(1'b1, bytes[i], second));
   endfunction
 
+  // A record at every step of "a" bytes. START[0] (state 0) takes every full step back to itself with mask 1
+  // and every pad step with mask 2. With the second group, START[2] (state 0x032) does the same with the
+  // masks swapped, so that a record shows the group of its step.
+  function automatic void report_rules(ref table_entry_t rules[$], input bit second_group);
+    rules.delete();
+    rules.push_back(state_entry(11'h000, bank_word(label(1, 2), 11'h000, 2'd1, label(1, 63), 11'h000, 2'd2, 1'b0,
+                                                   11'd0)));
+    if (second_group) begin
+      rules.push_back(state_entry(11'h032, bank_word(label(1, 2), 11'h032, 2'd2, label(1, 63), 11'h032, 2'd1, 1'b0,
+                                                     11'd0)));
+      rules.push_back(start_entry(2, 11'h032));
+    end
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(2)));
+  endfunction
+
   // Random tables over a few states and bytes, so that labels, hops, errors and matches all occur
   function automatic void random_rules(ref table_entry_t rules[$], ref bit [7:0] alphabet[$]);
     bit [10:0] states[$];

@@ -3173,6 +3173,52 @@ module rex_cluster_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // Idle with records held
+
+  // Records of one engine that the top can hold beyond the engine's match FIFO: its four-entry buffer in
+  // the merger and the two-entry output skid
+  localparam int TOP_RECORDS = 6;
+
+  // Every engine takes twelve steps that report while m_axis holds the records, and is then disabled. It
+  // has drained once its steps are done, but at least six records still wait in its match FIFO, so
+  // STATUS must not show it idle until m_axis takes them.
+  task automatic run_idle_records();
+    bit [31:0] value;
+    longint started;
+    int polls;
+
+    start_run("idle with records held");
+    report_rules(rules, 1'b0);
+    load_rules(rules, 8'hFF);
+    write_control(8'hFF);
+    ready_mode = READY_LOW;
+    for (int e = 0; e < ENGINES; e++) begin
+      send(tag_of(e, 1), "aaaaaaaaaaaaaaaa", 1'b0);
+      send(tag_of(e, 1), "aaaaaaaa", 1'b1);
+    end
+    wait_source_empty();
+    settle_steps(8'hFF);
+
+    write_control(8'h00);
+    started = cycle;
+    polls = 0;
+    while (cycle - started < 600) begin
+      apb_read(REG_STATUS, value);
+      polls++;
+      for (int e = 0; e < ENGINES; e++)
+        if (value[e] && model.outstanding_engine(e) > TOP_RECORDS)
+          fail($sformatf("STATUS %08x shows engine %0d idle while %0d of its records are held", value, e,
+                         model.outstanding_engine(e)));
+    end
+    $display("  STATUS read %0d times with the records held", polls);
+    ready_mode = READY_ALWAYS;
+    wait_records(2000, "records held at disabled engines");
+    repeat (20) @(posedge clk);
+    check_status();
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -3228,6 +3274,7 @@ module rex_cluster_tb;
       "group_race_random": run_group_race_random();
       "test_clock": run_test_clock();
       "apb_timing": run_apb_timing();
+      "idle_records": run_idle_records();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

@@ -51,7 +51,8 @@ if [ "$flows" = 16 ]; then
 +test=group_race_random +seed=1
 +test=group_race_random +seed=2
 +test=test_clock
-+test=apb_timing'
++test=apb_timing
++test=idle_records'
 else
   runs='+test=any_order +seed=1
 +test=any_order +seed=2
