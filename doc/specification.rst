@@ -1303,6 +1303,10 @@ The engine is tested where it stands, inside the block.
    * - idle_records
      - every engine disabled with twelve records held back by `m_axis_tready`, STATUS read until they leave
      - pass
+   * - give_way
+     - ten endless streams on every engine, two engines at a time, every step reporting; no flow may step
+       more than 64 times in a row and the two labels in its queue
+     - pass, longest turn 66 steps
 
 The `stalls` run found a fault in the first engine RTL. Under back-pressure the match FIFO count reached 17,
 because the room flag let steps issue while only six entries were free, and a record was overwritten before it

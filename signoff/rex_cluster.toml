@@ -107,8 +107,8 @@ names = ["scan_lockup_*"]
 reason = "scan lockup latches on either side of the APB segment of chain 0, so that shift crosses between the two clock trees safely"
 
 # Rate runs under any beat order, steering writes that race their tag's beats, capture on the test
-# clock, the APB access length and idle with records held, beyond the twelve runs that the bench check
-# takes; tb/run_bench.sh runs them with the others. The runs that miss their
+# clock, the APB access length, idle with records held and turns of 64 steps, beyond the twelve runs
+# that the bench check takes; tb/run_bench.sh runs them with the others. The runs that miss their
 # rate (hop_order, block_order seeds 2 and 3, listed in signoff/pending) stand only there, since every
 # run here must pass for the mutants to count.
 [[extra_bench]]
@@ -128,6 +128,7 @@ plusargs = [
   "+test=test_clock",
   "+test=apb_timing",
   "+test=idle_records",
+  "+test=give_way",
 ]
 
 # Activity of the workload run's traffic window, which the bench marks with two FIGURE lines; the rest of

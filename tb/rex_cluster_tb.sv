@@ -176,6 +176,16 @@ module rex_cluster_tb;
   longint   interval_worst = 0;
   longint   interval_samples = 0;
 
+  // Steps in a row of every flow of the watched engines, seen through their records when every step
+  // reports. A gap of more than TURN_GAP cycles ends a turn: a flow that gave way waits at least for its
+  // partner slot's 64 steps.
+  localparam int TURN_STEPS = 64;
+  localparam int TURN_GAP = 40;
+
+  bit [7:0] turn_watch = '0;
+  int       turn_length[ENGINES][FLOWS];
+  int       turn_longest[ENGINES];
+
   // Record times of one flow of engine 0, for step timing
   bit       probe_on = 1'b0;
   int       probe_context = 0;
@@ -304,6 +314,16 @@ module rex_cluster_tb;
       interval_samples++;
       if (gap > interval_worst) interval_worst = gap;
       if (gap > 7) fail($sformatf("engine %0d context %0d: %0d cycles between consecutive steps", e, c, gap));
+    end
+    // A slot gives way after 64 steps once its partner holds a flow, and issues at most the two labels
+    // in its queue after that
+    if (turn_watch[e]) begin
+      if (flow_records[e][c] > 0 && cycle - flow_record_cycle[e][c] <= TURN_GAP) turn_length[e][c]++;
+      else turn_length[e][c] = 1;
+      if (turn_length[e][c] > turn_longest[e]) turn_longest[e] = turn_length[e][c];
+      if (turn_length[e][c] == TURN_STEPS + 3)
+        fail($sformatf("engine %0d context %0d: %0d steps in a row while other flows waited", e, c,
+                       turn_length[e][c]));
     end
     flow_record_cycle[e][c] = cycle;
     flow_record_count[e][c] = record[RECORD_COUNT +: 24];
@@ -3219,6 +3239,73 @@ module rex_cluster_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // Turns of 64 steps
+
+  // Endless messages on ten contexts of each given engine, every step reporting. A flow is sent a beat
+  // only while at most 48 of its bytes are unconsumed, as its records show, so that no beat waits for
+  // room and a stepping flow never runs dry.
+  task automatic feed_streams(bit [7:0] engines, int contexts, int cycles);
+    int sent[ENGINES][FLOWS];
+    bit [7:0] tags[$];
+    longint finish;
+    int next;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!engines[e]) continue;
+      for (int c = 0; c < contexts; c++) begin
+        tags.push_back(tag_of(e, c));
+        sent[e][c] = 0;
+      end
+    end
+    next = 0;
+    finish = cycle + cycles;
+    while (cycle < finish) begin
+      @(negedge clk);
+      if (source_queue.size() > 1) continue;
+      for (int tries = 0; tries < tags.size(); tries++) begin
+        int e;
+        int c;
+        e = tags[next] % 8;
+        c = tags[next] / 8;
+        next = (next + 1) % tags.size();
+        if (sent[e][c] - int'(flow_record_count[e][c]) > REGION_BYTES - 16) continue;
+        send(tag_of(e, c), "aaaaaaaaaaaaaaaa", 1'b0);
+        sent[e][c] += 16;
+        break;
+      end
+    end
+    foreach (tags[i]) send(tags[i], "", 1'b1);
+  endtask
+
+  // Two engines at a time, ten busy flows each, so that every slot holds a flow and two more wait. No
+  // flow may step more than 64 times in a row, plus the two labels already in its queue.
+  task automatic run_give_way();
+    start_run("turns of 64 steps");
+    report_rules(rules, 1'b0);
+    load_rules(rules, 8'hFF);
+    write_control(8'hFF);
+    for (int e = 0; e < ENGINES; e++) begin
+      turn_longest[e] = 0;
+      for (int c = 0; c < FLOWS; c++) turn_length[e][c] = 0;
+    end
+    for (int first = 0; first < 4; first++) begin
+      bit [7:0] engines;
+      engines = 8'((1 << first) | (1 << (first + 4)));
+      turn_watch = engines;
+      feed_streams(engines, 10, 1300);
+      wait_records(5000, $sformatf("streams of engines %s", engine_list(engines)));
+      turn_watch = '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!engines[e]) continue;
+        $display("  engine %0d: longest turn %0d steps", e, turn_longest[e]);
+        if (turn_longest[e] < TURN_STEPS) fail($sformatf("engine %0d: no flow stepped %0d times in a row", e,
+                                                          TURN_STEPS));
+      end
+    end
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -3275,6 +3362,7 @@ module rex_cluster_tb;
       "test_clock": run_test_clock();
       "apb_timing": run_apb_timing();
       "idle_records": run_idle_records();
+      "give_way": run_give_way();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

@@ -52,7 +52,8 @@ if [ "$flows" = 16 ]; then
 +test=group_race_random +seed=2
 +test=test_clock
 +test=apb_timing
-+test=idle_records'
++test=idle_records
++test=give_way'
 else
   runs='+test=any_order +seed=1
 +test=any_order +seed=2
