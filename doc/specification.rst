@@ -1307,6 +1307,10 @@ The engine is tested where it stands, inside the block.
      - ten endless streams on every engine, two engines at a time, every step reporting; no flow may step
        more than 64 times in a row and the two labels in its queue
      - pass, longest turn 66 steps
+   * - group_queued
+     - a steering write from group 0 to group 2 while eight stalled flows hold every slot, with a message
+       accepted at the write's setup phase and one after its `apb_pready`, on every context once
+     - pass, 16 of 16 changes met bytes of the old group
 
 The `stalls` run found a fault in the first engine RTL. Under back-pressure the match FIFO count reached 17,
 because the room flag let steps issue while only six entries were free, and a record was overwritten before it

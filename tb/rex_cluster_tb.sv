@@ -3306,6 +3306,60 @@ module rex_cluster_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // Group change behind buffered bytes
+
+  // Eight flows of one engine take every slot and stall on the held match path. The steering entry of a
+  // ninth, idle tag is written from group 0 to group 2; a message of the tag is accepted at the start of
+  // the write, and another after its pready. Both wait in the region, so the change meets the first
+  // message's bytes not yet labeled, and the second message must still take group 2. Trial t takes
+  // context t of engine t mod 8.
+  task automatic run_group_queued();
+    int straddled;
+
+    start_run("group change behind buffered bytes");
+    report_rules(rules, 1'b1);
+    load_rules(rules, 8'hFF);
+    write_control(8'hFF);
+    straddled = 0;
+    for (int trial = 0; trial < FLOWS; trial++) begin
+      int e;
+      int c;
+      int tag;
+      string groups;
+
+      e = trial % ENGINES;
+      c = trial;
+      tag = tag_of(e, c);
+      ready_mode = READY_LOW;
+      for (int k = 1; k <= 8; k++)
+        for (int i = 0; i < 3; i++) send(tag_of(e, (c + k) % FLOWS), "aaaaaaaaaaaaaaaa", i == 2);
+      wait_source_empty();
+      repeat (100) @(posedge clk);
+
+      race_start(tag);
+      fork
+        race_write({1'b1, 12'h0, 3'(e), 2'b00, 6'(c), 6'h0, 2'd2});
+        begin
+          @(apb_setup);
+          send(tag, "aaaaaaaaaa", 1'b1);
+        end
+      join
+      send(tag, "aaaaaa", 1'b1);
+      wait_source_empty();
+      repeat (30) @(posedge clk);
+      ready_mode = READY_ALWAYS;
+      race_settle(5000, groups);
+      wait_records(3000, $sformatf("trial %0d", trial));
+      $display("  trial %0d: engine %0d context %0d, messages took groups%s", trial, e, c, groups);
+      if (groups == " 0 2") straddled++;
+      else if (groups != " 2 2") fail($sformatf("trial %0d: messages took groups%s", trial, groups));
+    end
+    $display("  %0d of %0d group changes met bytes of the old group in the region", straddled, FLOWS);
+    if (straddled == 0) fail("no group change met bytes of the old group in the region");
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -3363,6 +3417,7 @@ module rex_cluster_tb;
       "apb_timing": run_apb_timing();
       "idle_records": run_idle_records();
       "give_way": run_give_way();
+      "group_queued": run_group_queued();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

@@ -53,7 +53,8 @@ if [ "$flows" = 16 ]; then
 +test=test_clock
 +test=apb_timing
 +test=idle_records
-+test=give_way'
++test=give_way
++test=group_queued'
 else
   runs='+test=any_order +seed=1
 +test=any_order +seed=2
