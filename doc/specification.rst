@@ -1311,6 +1311,10 @@ The engine is tested where it stands, inside the block.
      - a steering write from group 0 to group 2 while eight stalled flows hold every slot, with a message
        accepted at the write's setup phase and one after its `apb_pready`, on every context once
      - pass, 16 of 16 changes met bytes of the old group
+   * - end_marks
+     - messages that end at byte 0 of every region word while the next message's bytes are written beside
+       the mark, on every context of every engine
+     - pass
 
 The `stalls` run found a fault in the first engine RTL. Under back-pressure the match FIFO count reached 17,
 because the room flag let steps issue while only six entries were free, and a record was overwritten before it

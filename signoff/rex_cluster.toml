@@ -107,9 +107,9 @@ names = ["scan_lockup_*"]
 reason = "scan lockup latches on either side of the APB segment of chain 0, so that shift crosses between the two clock trees safely"
 
 # Rate runs under any beat order, steering writes that race their tag's beats, capture on the test
-# clock, the APB access length, idle with records held, turns of 64 steps and a group change behind
-# buffered bytes, beyond the twelve runs that the bench check takes; tb/run_bench.sh runs them with the
-# others. The runs that miss their
+# clock, the APB access length, idle with records held, turns of 64 steps, a group change behind
+# buffered bytes and end marks beside later bytes, beyond the twelve runs that the bench check takes;
+# tb/run_bench.sh runs them with the others. The runs that miss their
 # rate (hop_order, block_order seeds 2 and 3, listed in signoff/pending) stand only there, since every
 # run here must pass for the mutants to count.
 [[extra_bench]]
@@ -131,6 +131,7 @@ plusargs = [
   "+test=idle_records",
   "+test=give_way",
   "+test=group_queued",
+  "+test=end_marks",
 ]
 
 # Activity of the workload run's traffic window, which the bench marks with two FIGURE lines; the rest of

@@ -78,9 +78,9 @@ names = ["match_data[59]", "match_data[60]"]
 reason = "context bits 4 and 5 of the match record are 0 at FLOWS = 16, since the field is sized for 48 flows"
 
 # Rate runs under any beat order, steering writes that race their tag's beats, capture on the test
-# clock, the APB access length, idle with records held, turns of 64 steps and a group change behind
-# buffered bytes, beyond the twelve runs that the bench check takes; tb/run_bench.sh runs them with the
-# others. The runs that miss their
+# clock, the APB access length, idle with records held, turns of 64 steps, a group change behind
+# buffered bytes and end marks beside later bytes, beyond the twelve runs that the bench check takes;
+# tb/run_bench.sh runs them with the others. The runs that miss their
 # rate (hop_order, block_order seeds 2 and 3, listed in signoff/pending) stand only there, since every
 # run here must pass for the mutants to count.
 [[extra_bench]]
@@ -103,6 +103,7 @@ plusargs = [
   "+test=idle_records",
   "+test=give_way",
   "+test=group_queued",
+  "+test=end_marks",
 ]
 
 # Activity of the workload run's traffic window, which the bench marks with two FIGURE lines; the rest of

@@ -3360,6 +3360,58 @@ module rex_cluster_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // End marks beside later bytes
+
+  // All eight engines, half of the contexts at a time. The other half take every slot and stall on the
+  // held match path, so the bytes of the tested flows stay in the byte buffer. Each tested flow gets a
+  // one-byte message at byte 0 of a region word, seven of eight bytes that each end at byte 0 of the next
+  // word, and one of seven bytes. That fills the region, and every word's byte 0 carries an end mark
+  // while the next message's bytes are written beside it.
+  task automatic run_end_marks();
+    string aligned;
+
+    start_run("end marks beside later bytes");
+    report_rules(rules, 1'b0);
+    load_rules(rules, 8'hFF);
+    write_control(8'hFF);
+    aligned = "aaaaaaaa";
+    for (int half = 0; half < 2; half++) begin
+      bit [7:0] tested[$];
+      bit [7:0] stalled[$];
+
+      for (int t = 0; t < ENGINES * FLOWS; t++) begin
+        if ((t / 8 < FLOWS / 2) == (half == 0)) tested.push_back(8'(t));
+        else stalled.push_back(8'(t));
+      end
+
+      // Write pointers to the start of a region word
+      foreach (tested[i]) begin
+        int offset;
+        offset = flow_bytes[tested[i] % 8][tested[i] / 8] % 8;
+        if (offset != 0) send(tested[i], aligned.substr(0, 7 - offset), 1'b1);
+      end
+      wait_records(3000, "messages to align the write pointers");
+
+      ready_mode = READY_LOW;
+      foreach (stalled[i])
+        for (int k = 0; k < 3; k++) send(stalled[i], "aaaaaaaaaaaaaaaa", k == 2);
+      wait_source_empty();
+      repeat (100) @(posedge clk);
+      foreach (tested[i]) begin
+        send(tested[i], "a", 1'b1);
+        for (int k = 0; k < 7; k++) send(tested[i], "aaaaaaaa", 1'b1);
+        send(tested[i], "aaaaaaa", 1'b1);
+      end
+      wait_source_empty();
+      repeat (50) @(posedge clk);
+      ready_mode = READY_ALWAYS;
+      wait_records(10000, $sformatf("messages at every region word, contexts %0d to %0d", half * FLOWS / 2,
+                                    half * FLOWS / 2 + FLOWS / 2 - 1));
+    end
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -3418,6 +3470,7 @@ module rex_cluster_tb;
       "idle_records": run_idle_records();
       "give_way": run_give_way();
       "group_queued": run_group_queued();
+      "end_marks": run_end_marks();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

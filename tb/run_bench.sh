@@ -54,7 +54,8 @@ if [ "$flows" = 16 ]; then
 +test=apb_timing
 +test=idle_records
 +test=give_way
-+test=group_queued'
++test=group_queued
++test=end_marks'
 else
   runs='+test=any_order +seed=1
 +test=any_order +seed=2
