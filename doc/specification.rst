@@ -1334,6 +1334,54 @@ of an idle, disabled engine (unreachable, because the enable travels with the be
 branch, an APB acknowledge still high at the next access (impossible with these clock ratios) and the high
 half of a counter, which needs 65,536 events.
 
+Sixteen mutants survived CI at commit 393da9b. Five of them now fail a run of their own, and we found no
+port at which the other eleven can be seen. We applied each one by hand to a copy of the RTL and ran the
+bench on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - outcome
+   * - an engine's idle flag without the match FIFO's empty term
+     - `idle_records` fails: STATUS shows the engine idle while twelve of its records are held
+   * - the APB reset synchronizer's first flop stuck at 1
+     - `apb_timing` fails: the first access after an APB reset takes 7 `pclk` instead of 8
+   * - bit 5 of a slot's step count held at 0, so the count never reaches 64
+     - `give_way` fails: a flow steps 67 times in a row while other flows wait
+   * - an end-mark row that writes byte 0 on every write to the row
+     - `end_marks` fails: a message ending at byte 0 of that word runs on into the next one
+   * - one flow's count of bytes ahead of a group change that no longer counts down
+     - `group_queued` fails: the message after the change takes the old group
+   * - the valid flag of the group-3 start entry in the cache stuck at 1, or the tag hit of that entry
+       ignoring its valid and stable flags
+     - no effect. The entry is filled at every enable before any step can issue, and steps issue only after
+       the fill, so the flags are set whenever a compare reads them.
+   * - the read-cycle term of a slot's in-flight flag removed (either of its two factors)
+     - no effect. A slot is unloaded only when it is ready in two cycles in a row, and every read cycle is
+       followed by the compare cycle of the same step, whose term holds the slot.
+   * - the context store written in every cycle
+     - no effect. The store's registers hold the word of the last slot chosen to leave, so the extra writes
+       repeat what the store already holds, or write the word of a flow that is still in its slot and is
+       written again when it leaves.
+   * - the drain's discard without its drain-mode term
+     - no effect. The only other cycle in which it can fire is the first after a drain ends, when the flow
+       table is already empty and no write, late end or label can reach it.
+   * - the APB request fields loaded in every `pclk` cycle instead of once per access
+     - no effect while the master keeps PADDR, PWRITE and PWDATA stable through the transfer, as APB
+       requires. The core takes the fields within three `clk` cycles of the request, and the request can
+       only rise one `pclk` edge after a reset lets the master move them, when the fields still hold the
+       access's values.
+   * - the test enable of one end-mark row's clock gate ignored
+     - no effect while `scan_en` is low. The RTL has no scan chain, so the scan simulation of the stitched
+       netlist is where this shows.
+   * - writes held while the engine fills its cache after an enable (two forms), and the writer putting a
+       beat aside for another flow's whenever one waits
+     - timing only. The first beats after an enable are written up to seven cycles later, and the writer
+       interleaves the chunks of different flows' beats, with each flow's bytes still in order. The
+       interface sets no bound that these delays break.
+
 Two things are not visible at the ports. The seven-cycle step interval is checked per flow on the engines'
 issue events by a monitor (tb/rex_step_monitor.sv), and the steering false path by a probe that fails if the
 decision registers load in a cycle whose lookup takes `steer_index`. Both reach into the design, so they run
