@@ -554,7 +554,11 @@ Latencies
 
 An APB access of n `pclk` has `apb_pready` high in the nth `pclk` cycle after its setup cycle. An access set up in
 the first cycle after `presetn` rises takes one cycle more, because the front end's port registers leave the
-timed APB reset one edge after the port hold.
+timed APB reset one edge after the port hold. The first of those cycles begins at the first rising edge of
+`pclk` after `presetn` rises. A master that starts the setup phase as `presetn` rises, between two edges, makes
+the cycle in which the reset ends its setup cycle, and that access takes 9 `pclk`, because the port registers
+take their first value at the third rising edge after `presetn` rises. The `apb_timing` run measures 7, 8 and 9
+for these three cases, and 3 for an access refused during a core reset.
 
 Clocks, resets and test
 -----------------------
@@ -1291,6 +1295,26 @@ The engine is tested where it stands, inside the block.
    * - random
      - random tables, groups, traffic and back-pressure, two seeds, with hop runs on new table seeds
      - pass, 0.983 and 0.987 steps per cycle in the hop runs
+   * - apb_timing
+     - the length of register and steering accesses, of the first access after eight APB resets (setup
+       cycle the first after `presetn` rises, or the one in which it rises) and of accesses refused in a
+       core reset, against Latencies
+     - pass, 7, 8, 9 and 3 `pclk`
+   * - idle_records
+     - every engine disabled with twelve records held back by `m_axis_tready`, STATUS read until they leave
+     - pass
+   * - give_way
+     - ten endless streams on every engine, two engines at a time, every step reporting; no flow may step
+       more than 64 times in a row and the two labels in its queue
+     - pass, longest turn 66 steps
+   * - group_queued
+     - a steering write from group 0 to group 2 while eight stalled flows hold every slot, with a message
+       accepted at the write's setup phase and one after its `apb_pready`, on every context once
+     - pass, 16 of 16 changes met bytes of the old group
+   * - end_marks
+     - messages that end at byte 0 of every region word while the next message's bytes are written beside
+       the mark, on every context of every engine
+     - pass
 
 The `stalls` run found a fault in the first engine RTL. Under back-pressure the match FIFO count reached 17,
 because the room flag let steps issue while only six entries were free, and a record was overwritten before it
@@ -1309,6 +1333,54 @@ context store and in-flight flag had no effect that we could find. The uncovered
 of an idle, disabled engine (unreachable, because the enable travels with the beats), the clock mux's test
 branch, an APB acknowledge still high at the next access (impossible with these clock ratios) and the high
 half of a counter, which needs 65,536 events.
+
+Sixteen mutants survived CI at commit 393da9b. Five of them now fail a run of their own, and we found no
+port at which the other eleven can be seen. We applied each one by hand to a copy of the RTL and ran the
+bench on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - outcome
+   * - an engine's idle flag without the match FIFO's empty term
+     - `idle_records` fails: STATUS shows the engine idle while twelve of its records are held
+   * - the APB reset synchronizer's first flop stuck at 1
+     - `apb_timing` fails: the first access after an APB reset takes 7 `pclk` instead of 8
+   * - bit 5 of a slot's step count held at 0, so the count never reaches 64
+     - `give_way` fails: a flow steps 67 times in a row while other flows wait
+   * - an end-mark row that writes byte 0 on every write to the row
+     - `end_marks` fails: a message ending at byte 0 of that word runs on into the next one
+   * - one flow's count of bytes ahead of a group change that no longer counts down
+     - `group_queued` fails: the message after the change takes the old group
+   * - the valid flag of the group-3 start entry in the cache stuck at 1, or the tag hit of that entry
+       ignoring its valid and stable flags
+     - no effect. The entry is filled at every enable before any step can issue, and steps issue only after
+       the fill, so the flags are set whenever a compare reads them.
+   * - the read-cycle term of a slot's in-flight flag removed (either of its two factors)
+     - no effect. A slot is unloaded only when it is ready in two cycles in a row, and every read cycle is
+       followed by the compare cycle of the same step, whose term holds the slot.
+   * - the context store written in every cycle
+     - no effect. The store's registers hold the word of the last slot chosen to leave, so the extra writes
+       repeat what the store already holds, or write the word of a flow that is still in its slot and is
+       written again when it leaves.
+   * - the drain's discard without its drain-mode term
+     - no effect. The only other cycle in which it can fire is the first after a drain ends, when the flow
+       table is already empty and no write, late end or label can reach it.
+   * - the APB request fields loaded in every `pclk` cycle instead of once per access
+     - no effect while the master keeps PADDR, PWRITE and PWDATA stable through the transfer, as APB
+       requires. The core takes the fields within three `clk` cycles of the request, and the request can
+       only rise one `pclk` edge after a reset lets the master move them, when the fields still hold the
+       access's values.
+   * - the test enable of one end-mark row's clock gate ignored
+     - no effect while `scan_en` is low. The RTL has no scan chain, so the scan simulation of the stitched
+       netlist is where this shows.
+   * - writes held while the engine fills its cache after an enable (two forms), and the writer putting a
+       beat aside for another flow's whenever one waits
+     - timing only. The first beats after an enable are written up to seven cycles later, and the writer
+       interleaves the chunks of different flows' beats, with each flow's bytes still in order. The
+       interface sets no bound that these delays break.
 
 Two things are not visible at the ports. The seven-cycle step interval is checked per flow on the engines'
 issue events by a monitor (tb/rex_step_monitor.sv), and the steering false path by a probe that fails if the

@@ -176,6 +176,16 @@ module rex_cluster_tb;
   longint   interval_worst = 0;
   longint   interval_samples = 0;
 
+  // Steps in a row of every flow of the watched engines, seen through their records when every step
+  // reports. A gap of more than TURN_GAP cycles ends a turn: a flow that gave way waits at least for its
+  // partner slot's 64 steps.
+  localparam int TURN_STEPS = 64;
+  localparam int TURN_GAP = 40;
+
+  bit [7:0] turn_watch = '0;
+  int       turn_length[ENGINES][FLOWS];
+  int       turn_longest[ENGINES];
+
   // Record times of one flow of engine 0, for step timing
   bit       probe_on = 1'b0;
   int       probe_context = 0;
@@ -304,6 +314,16 @@ module rex_cluster_tb;
       interval_samples++;
       if (gap > interval_worst) interval_worst = gap;
       if (gap > 7) fail($sformatf("engine %0d context %0d: %0d cycles between consecutive steps", e, c, gap));
+    end
+    // A slot gives way after 64 steps once its partner holds a flow, and issues at most the two labels
+    // in its queue after that
+    if (turn_watch[e]) begin
+      if (flow_records[e][c] > 0 && cycle - flow_record_cycle[e][c] <= TURN_GAP) turn_length[e][c]++;
+      else turn_length[e][c] = 1;
+      if (turn_length[e][c] > turn_longest[e]) turn_longest[e] = turn_length[e][c];
+      if (turn_length[e][c] == TURN_STEPS + 3)
+        fail($sformatf("engine %0d context %0d: %0d steps in a row while other flows waited", e, c,
+                       turn_length[e][c]));
     end
     flow_record_cycle[e][c] = cycle;
     flow_record_count[e][c] = record[RECORD_COUNT +: 24];
@@ -717,6 +737,9 @@ module rex_cluster_tb;
   longint    apb_ready_cycle = 0;
   realtime   apb_release_time = -1.0;
   int        apb_last_length = 0;
+  // pclk edges from the end of the setup cycle to the one that samples apb_pready high, which the
+  // specification gives as the access length
+  int        apb_access_cycles = 0;
   bit [31:0] shadow_wdata_lo = '0;
   bit [31:0] shadow_wdata_hi = '0;
   bit [31:0] shadow_table_addr = '0;
@@ -792,6 +815,7 @@ module rex_cluster_tb;
       end
     end
     apb_last_length = waited + 1;
+    apb_access_cycles = waited;
     apb_ready_cycle = cycle;
     apb_read_result = apb_prdata;
     apb_result = apb_pslverr === 1'b1 ? APB_ERROR : APB_OK;
@@ -3089,6 +3113,305 @@ module rex_cluster_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // APB access length
+
+  task automatic expect_access_length(string what, int expected);
+    if (apb_access_cycles != expected)
+      fail($sformatf("%s took %0d pclk, the specification gives %0d", what, apb_access_cycles, expected));
+  endtask
+
+  // Register and steering accesses at drifting phases to clk, the first access after each of eight APB
+  // resets, and accesses refused in a core reset, each measured from the end of its setup cycle
+  task automatic run_apb_timing();
+    bit [31:0] value;
+    int result;
+    int lengths[4];
+
+    start_run("APB access length");
+
+    // Ordinary accesses
+    for (int i = 0; i < 12; i++) begin
+      case (i % 4)
+        0: apb_read_expect(REG_ID, ID_VALUE, "ID");
+        1: begin
+          shadow_wdata_lo = $urandom;
+          apb_write(REG_TABLE_WDATA_LO, shadow_wdata_lo);
+        end
+        2: apb_read_expect(REG_TABLE_WDATA_LO, shadow_wdata_lo, "TABLE_WDATA_LO");
+        default: apb_read_expect(steer_address(i), model.steer[i], $sformatf("STEER %0d", i));
+      endcase
+      lengths[3] = apb_access_cycles;
+      expect_access_length($sformatf("register access %0d", i), 7);
+      repeat ($urandom_range(3, 40)) @(posedge clk);
+    end
+
+    // The first access after an APB reset. Odd trials start the setup phase as presetn rises, so that the
+    // setup cycle is the one in which it rises; even trials start it at the first rising pclk edge after.
+    for (int trial = 0; trial < 8; trial++) begin
+      bit in_rise;
+      string setup;
+      in_rise = trial % 2 == 1;
+      if (in_rise) setup = "the one in which presetn rises";
+      else setup = "the first after presetn rises";
+      repeat ($urandom_range(20, 200)) @(posedge clk);
+      avoid_edges();
+      presetn = 1'b0;
+      #(RESET_NS);
+      @(posedge pclk);
+      #(PCLK_PERIOD_NS * (0.05 + 0.9 * $urandom_range(0, 1000) / 1000.0));
+      avoid_edges();
+      presetn = 1'b1;
+      if (!in_rise) @(posedge pclk);
+      apb_access(1'b0, REG_ID, 32'h0, value, result, in_rise);
+      if (result != APB_OK || value !== ID_VALUE)
+        fail($sformatf("first ID read after APB reset %0d: result %0d, data %08x", trial, result, value));
+      lengths[in_rise] = apb_access_cycles;
+      expect_access_length($sformatf("first access after APB reset %0d, setup cycle %s", trial, setup),
+                           in_rise ? 9 : 8);
+    end
+
+    // Accesses refused while the core domain is in reset
+    for (int trial = 0; trial < 2; trial++) begin
+      repeat (50) @(posedge clk);
+      avoid_edges();
+      rst_n = 1'b0;
+      #(4.0 * PCLK_PERIOD_NS);
+      apb_access(1'b0, REG_ID, 32'h0, value, result);
+      if (result != APB_ERROR || value !== 32'h0) fail("ID read in core reset not refused");
+      lengths[2] = apb_access_cycles;
+      expect_access_length("access refused in core reset", 3);
+      #(RESET_NS);
+      avoid_edges();
+      rst_n = 1'b1;
+      repeat (100) @(posedge clk);
+    end
+    $display("FIGURE apb_access_pclk %0d", lengths[3]);
+    $display("FIGURE apb_first_access_pclk %0d", lengths[0]);
+    $display("FIGURE apb_first_access_in_rise_pclk %0d", lengths[1]);
+    $display("FIGURE apb_refused_access_pclk %0d", lengths[2]);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Idle with records held
+
+  // Records of one engine that the top can hold beyond the engine's match FIFO: its four-entry buffer in
+  // the merger and the two-entry output skid
+  localparam int TOP_RECORDS = 6;
+
+  // Every engine takes twelve steps that report while m_axis holds the records, and is then disabled. It
+  // has drained once its steps are done, but at least six records still wait in its match FIFO, so
+  // STATUS must not show it idle until m_axis takes them.
+  task automatic run_idle_records();
+    bit [31:0] value;
+    longint started;
+    int polls;
+
+    start_run("idle with records held");
+    report_rules(rules, 1'b0);
+    load_rules(rules, 8'hFF);
+    write_control(8'hFF);
+    ready_mode = READY_LOW;
+    for (int e = 0; e < ENGINES; e++) begin
+      send(tag_of(e, 1), "aaaaaaaaaaaaaaaa", 1'b0);
+      send(tag_of(e, 1), "aaaaaaaa", 1'b1);
+    end
+    wait_source_empty();
+    settle_steps(8'hFF);
+
+    write_control(8'h00);
+    started = cycle;
+    polls = 0;
+    while (cycle - started < 600) begin
+      apb_read(REG_STATUS, value);
+      polls++;
+      for (int e = 0; e < ENGINES; e++)
+        if (value[e] && model.outstanding_engine(e) > TOP_RECORDS)
+          fail($sformatf("STATUS %08x shows engine %0d idle while %0d of its records are held", value, e,
+                         model.outstanding_engine(e)));
+    end
+    $display("  STATUS read %0d times with the records held", polls);
+    ready_mode = READY_ALWAYS;
+    wait_records(2000, "records held at disabled engines");
+    repeat (20) @(posedge clk);
+    check_status();
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Turns of 64 steps
+
+  // Endless messages on ten contexts of each given engine, every step reporting. A flow is sent a beat
+  // only while at most 48 of its bytes are unconsumed, as its records show, so that no beat waits for
+  // room and a stepping flow never runs dry.
+  task automatic feed_streams(bit [7:0] engines, int contexts, int cycles);
+    int sent[ENGINES][FLOWS];
+    bit [7:0] tags[$];
+    longint finish;
+    int next;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!engines[e]) continue;
+      for (int c = 0; c < contexts; c++) begin
+        tags.push_back(tag_of(e, c));
+        sent[e][c] = 0;
+      end
+    end
+    next = 0;
+    finish = cycle + cycles;
+    while (cycle < finish) begin
+      @(negedge clk);
+      if (source_queue.size() > 1) continue;
+      for (int tries = 0; tries < tags.size(); tries++) begin
+        int e;
+        int c;
+        e = tags[next] % 8;
+        c = tags[next] / 8;
+        next = (next + 1) % tags.size();
+        if (sent[e][c] - int'(flow_record_count[e][c]) > REGION_BYTES - 16) continue;
+        send(tag_of(e, c), "aaaaaaaaaaaaaaaa", 1'b0);
+        sent[e][c] += 16;
+        break;
+      end
+    end
+    foreach (tags[i]) send(tags[i], "", 1'b1);
+  endtask
+
+  // Two engines at a time, ten busy flows each, so that every slot holds a flow and two more wait. No
+  // flow may step more than 64 times in a row, plus the two labels already in its queue.
+  task automatic run_give_way();
+    start_run("turns of 64 steps");
+    report_rules(rules, 1'b0);
+    load_rules(rules, 8'hFF);
+    write_control(8'hFF);
+    for (int e = 0; e < ENGINES; e++) begin
+      turn_longest[e] = 0;
+      for (int c = 0; c < FLOWS; c++) turn_length[e][c] = 0;
+    end
+    for (int first = 0; first < 4; first++) begin
+      bit [7:0] engines;
+      engines = 8'((1 << first) | (1 << (first + 4)));
+      turn_watch = engines;
+      feed_streams(engines, 10, 1300);
+      wait_records(5000, $sformatf("streams of engines %s", engine_list(engines)));
+      turn_watch = '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!engines[e]) continue;
+        $display("  engine %0d: longest turn %0d steps", e, turn_longest[e]);
+        if (turn_longest[e] < TURN_STEPS) fail($sformatf("engine %0d: no flow stepped %0d times in a row", e,
+                                                          TURN_STEPS));
+      end
+    end
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Group change behind buffered bytes
+
+  // Eight flows of one engine take every slot and stall on the held match path. The steering entry of a
+  // ninth, idle tag is written from group 0 to group 2; a message of the tag is accepted at the start of
+  // the write, and another after its pready. Both wait in the region, so the change meets the first
+  // message's bytes not yet labeled, and the second message must still take group 2. Trial t takes
+  // context t of engine t mod 8.
+  task automatic run_group_queued();
+    int straddled;
+
+    start_run("group change behind buffered bytes");
+    report_rules(rules, 1'b1);
+    load_rules(rules, 8'hFF);
+    write_control(8'hFF);
+    straddled = 0;
+    for (int trial = 0; trial < FLOWS; trial++) begin
+      int e;
+      int c;
+      int tag;
+      string groups;
+
+      e = trial % ENGINES;
+      c = trial;
+      tag = tag_of(e, c);
+      ready_mode = READY_LOW;
+      for (int k = 1; k <= 8; k++)
+        for (int i = 0; i < 3; i++) send(tag_of(e, (c + k) % FLOWS), "aaaaaaaaaaaaaaaa", i == 2);
+      wait_source_empty();
+      repeat (100) @(posedge clk);
+
+      race_start(tag);
+      fork
+        race_write({1'b1, 12'h0, 3'(e), 2'b00, 6'(c), 6'h0, 2'd2});
+        begin
+          @(apb_setup);
+          send(tag, "aaaaaaaaaa", 1'b1);
+        end
+      join
+      send(tag, "aaaaaa", 1'b1);
+      wait_source_empty();
+      repeat (30) @(posedge clk);
+      ready_mode = READY_ALWAYS;
+      race_settle(5000, groups);
+      wait_records(3000, $sformatf("trial %0d", trial));
+      $display("  trial %0d: engine %0d context %0d, messages took groups%s", trial, e, c, groups);
+      if (groups == " 0 2") straddled++;
+      else if (groups != " 2 2") fail($sformatf("trial %0d: messages took groups%s", trial, groups));
+    end
+    $display("  %0d of %0d group changes met bytes of the old group in the region", straddled, FLOWS);
+    if (straddled == 0) fail("no group change met bytes of the old group in the region");
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // End marks beside later bytes
+
+  // All eight engines, half of the contexts at a time. The other half take every slot and stall on the
+  // held match path, so the bytes of the tested flows stay in the byte buffer. Each tested flow gets a
+  // one-byte message at byte 0 of a region word, seven of eight bytes that each end at byte 0 of the next
+  // word, and one of seven bytes. That fills the region, and every word's byte 0 carries an end mark
+  // while the next message's bytes are written beside it.
+  task automatic run_end_marks();
+    string aligned;
+
+    start_run("end marks beside later bytes");
+    report_rules(rules, 1'b0);
+    load_rules(rules, 8'hFF);
+    write_control(8'hFF);
+    aligned = "aaaaaaaa";
+    for (int half = 0; half < 2; half++) begin
+      bit [7:0] tested[$];
+      bit [7:0] stalled[$];
+
+      for (int t = 0; t < ENGINES * FLOWS; t++) begin
+        if ((t / 8 < FLOWS / 2) == (half == 0)) tested.push_back(8'(t));
+        else stalled.push_back(8'(t));
+      end
+
+      // Write pointers to the start of a region word
+      foreach (tested[i]) begin
+        int offset;
+        offset = flow_bytes[tested[i] % 8][tested[i] / 8] % 8;
+        if (offset != 0) send(tested[i], aligned.substr(0, 7 - offset), 1'b1);
+      end
+      wait_records(3000, "messages to align the write pointers");
+
+      ready_mode = READY_LOW;
+      foreach (stalled[i])
+        for (int k = 0; k < 3; k++) send(stalled[i], "aaaaaaaaaaaaaaaa", k == 2);
+      wait_source_empty();
+      repeat (100) @(posedge clk);
+      foreach (tested[i]) begin
+        send(tested[i], "a", 1'b1);
+        for (int k = 0; k < 7; k++) send(tested[i], "aaaaaaaa", 1'b1);
+        send(tested[i], "aaaaaaa", 1'b1);
+      end
+      wait_source_empty();
+      repeat (50) @(posedge clk);
+      ready_mode = READY_ALWAYS;
+      wait_records(10000, $sformatf("messages at every region word, contexts %0d to %0d", half * FLOWS / 2,
+                                    half * FLOWS / 2 + FLOWS / 2 - 1));
+    end
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -3143,6 +3466,11 @@ module rex_cluster_tb;
       "group_race": run_group_race();
       "group_race_random": run_group_race_random();
       "test_clock": run_test_clock();
+      "apb_timing": run_apb_timing();
+      "idle_records": run_idle_records();
+      "give_way": run_give_way();
+      "group_queued": run_group_queued();
+      "end_marks": run_end_marks();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

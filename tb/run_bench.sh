@@ -50,7 +50,12 @@ if [ "$flows" = 16 ]; then
 +test=group_race
 +test=group_race_random +seed=1
 +test=group_race_random +seed=2
-+test=test_clock'
++test=test_clock
++test=apb_timing
++test=idle_records
++test=give_way
++test=group_queued
++test=end_marks'
 else
   runs='+test=any_order +seed=1
 +test=any_order +seed=2
