@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(KIT_THREADS) -exit
 # NAME='value' for every variable with one of the given prefixes
 settings = $(foreach v,$(sort $(filter $(addsuffix %,$(1)),$(.VARIABLES))),$(v)='$($(v))')
 # a level's settings with the level prefix taken off, for a tool's environment
-STAGES := SYNTH FLOOR SCAN PDN PLACE CTS ROUTE ECO FINISH
+STAGES := SYNTH FLOOR SCAN PDN PLACE CTS ROUTE ECO SWAP FINISH
 level_env = $(foreach v,$(filter $(addprefix $(1),$(addsuffix _%,$(STAGES))),$(.VARIABLES)),$(patsubst $(1)%,%,$(v))='$($(v))')
 # run a tool into a log, and show the log's end when it fails; each run's
 # start and end go to times.txt beside the logs' folder
@@ -150,14 +150,16 @@ $(eval $(call engine_stage,5_5_eco2,$(E)/5_4_reroute.odb,flow/common/eco.tcl,ENG
 # A second strap beside each strap over the dense macros, on the routed
 # database (flow/engine/power_eco.tcl)
 $(eval $(call engine_stage,5_6_power,$(E)/5_5_eco2.odb,flow/engine/power_eco.tcl,ENGINE_PDN_))
-$(eval $(call engine_stage,6_final,$(E)/5_6_power.odb,flow/common/finish.tcl,ENGINE_FINISH_ ENGINE_SCAN_,flow/common/cut_resistance.tcl))
+# The last setup misses, by threshold flavour alone (flow/common/vt_swap.tcl)
+$(eval $(call engine_stage,5_7_swap,$(E)/5_6_power.odb,flow/common/vt_swap.tcl,ENGINE_SWAP_,flow/common/extract.tcl flow/common/cut_resistance.tcl))
+$(eval $(call engine_stage,6_final,$(E)/5_7_swap.odb,flow/common/finish.tcl,ENGINE_FINISH_ ENGINE_SCAN_,flow/common/cut_resistance.tcl))
 
 $(E)/6_final.gds: $(E)/6_final.odb flow/common/gds.sh
 	@echo "gds: rex_engine"
 	@$(call logged,$(E)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_engine $(E)/6_final.def $@ $(E)/work/gds "$(KIT_MACRO_LEFS)" "")
 
-.PHONY: engine-cts engine-grt engine-route engine-route-first engine-eco engine-reroute engine-eco2 engine-power engine-final engine-gds
+.PHONY: engine-cts engine-grt engine-route engine-route-first engine-eco engine-reroute engine-eco2 engine-power engine-swap engine-final engine-gds
 engine-cts: $(E)/4_1_cts.odb
 engine-grt: $(E)/5_1_grt.odb
 engine-route: $(E)/5_2_route.odb
@@ -166,6 +168,7 @@ engine-eco: $(E)/5_3_eco.odb
 engine-reroute: $(E)/5_4_reroute.odb
 engine-eco2: $(E)/5_5_eco2.odb
 engine-power: $(E)/5_6_power.odb
+engine-swap: $(E)/5_7_swap.odb
 engine-final: $(E)/6_final.odb
 engine-gds: $(E)/6_final.gds
 

@@ -121,6 +121,15 @@ ENGINE_ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_L
 # it reroutes, which it sees only as global-route estimates.
 ENGINE_ECO2_SETUP_MARGIN := 5
 
+# Threshold swap on the routed database
+# Logic cells on paths under the setup margin take their SLVT flavour, which
+# leaves every wire in place. The second ECO round's view read +7.1 ps on the
+# repaired engine, its final extraction -2.1 ps; a swap is undone where it
+# takes hold below the ECO's hold margin.
+ENGINE_SWAP_SETUP_MARGIN := 5
+ENGINE_SWAP_HOLD_MARGIN := 12
+ENGINE_SWAP_ROUNDS := 6
+
 # Final database
 # Each row is filled with fillers of its own threshold flavour.
 ENGINE_FINISH_FILLERS := $(foreach t,$(KIT_VT_TAGS),FILLERxp5_ASAP7_75t_$(t) FILLER_ASAP7_75t_$(t))
