@@ -441,6 +441,45 @@ module rex_cluster_tb;
   `REX_STEP_MONITOR(6)
   `REX_STEP_MONITOR(7)
 
+  // Port use of engine 0 in the measured window of the rate runs
+  bit port_probe_on = 1'b0;
+
+  `define REX_PROBE_SLOTS(NAME) {dut.u_engine_0.g_slot[7].u_slot.NAME, dut.u_engine_0.g_slot[6].u_slot.NAME, \
+                                 dut.u_engine_0.g_slot[5].u_slot.NAME, dut.u_engine_0.g_slot[4].u_slot.NAME, \
+                                 dut.u_engine_0.g_slot[3].u_slot.NAME, dut.u_engine_0.g_slot[2].u_slot.NAME, \
+                                 dut.u_engine_0.g_slot[1].u_slot.NAME, dut.u_engine_0.g_slot[0].u_slot.NAME}
+  `define REX_PROBE_PORTS(NAME) {dut.u_engine_0.g_port[1].u_port.NAME, dut.u_engine_0.g_port[0].u_port.NAME}
+
+  rex_port_probe u_port_probe (
+    .clk              (clk),
+    .armed            (port_probe_on),
+    .run              (dut.u_engine_0.run),
+    .room             (dut.u_engine_0.match_room),
+    .compare_pair     (`REX_PROBE_PORTS(compare_pair)),
+    .active           (`REX_PROBE_PORTS(active_q)),
+    .compare_retry    (`REX_PROBE_PORTS(compare_retry)),
+    .compare_aux      (`REX_PROBE_PORTS(compare_aux)),
+    .issue            (`REX_PROBE_PORTS(issue_new)),
+    .use_start        (`REX_PROBE_PORTS(use_start)),
+    .hop_bank         (`REX_PROBE_PORTS(hop_bank)),
+    .second_hop       (`REX_PROBE_PORTS(second_hop)),
+    .slot_valid       (dut.u_engine_0.slot_valid),
+    .slot_loading     (dut.u_engine_0.slot_loading),
+    .slot_leaving     (dut.u_engine_0.slot_leaving),
+    .slot_drained     (dut.u_engine_0.slot_drained),
+    .slot_label_ready (dut.u_engine_0.slot_label_ready),
+    .slot_fetching    (dut.u_engine_0.slot_fetching),
+    .slot_unfetched   (dut.u_engine_0.slot_unfetched),
+    .reserved         (`REX_PROBE_SLOTS(reserved_q)),
+    .queued           (`REX_PROBE_SLOTS(queued_q)),
+    .label_take       (dut.u_engine_0.label_take),
+    .label_push       (dut.u_engine_0.label_push),
+    .label_eligible   (dut.u_engine_0.u_label.eligible),
+    .any_ready        (dut.u_engine_0.any_ready),
+    .writer_held      (dut.u_engine_0.held),
+    .writer_write     (dut.u_engine_0.write_valid)
+  );
+
   `define REX_STEP_TOTALS(N) \
     if (u_step_monitor_``N.worst > worst) worst = u_step_monitor_``N.worst; \
     if (u_step_monitor_``N.worst_contended > worst_contended) worst_contended = u_step_monitor_``N.worst_contended; \
@@ -1439,8 +1478,16 @@ module rex_cluster_tb;
     accepted_start = accepted_bytes;
     stalls_start = stall_cycles;
     take_snapshot(engines, first, 1'b1);
+`ifdef REX_BENCH_PROBES
+    u_port_probe.clear();
+    port_probe_on = 1'b1;
+`endif
     while (cycle < started + 10000) @(posedge clk);
     take_snapshot(engines, second, 1'b1);
+`ifdef REX_BENCH_PROBES
+    port_probe_on = 1'b0;
+    u_port_probe.report("engine 0");
+`endif
     traffic_on = 1'b0;
     order = order_random ? "in random order" : "in turn";
     $display("  %0d tags, beats %s: ingress took %0.2f bytes per cycle, stalled in %0.1f%% of cycles",
