@@ -70,6 +70,69 @@ At FLOWS = 48, where a region holds one beat, `FLOWS=48 tb/run_bench.sh` builds 
 `any_order` alone: 0.800, 0.768 and 0.797 on seeds 1 to 3, against 0.616, 0.627 and 0.613 on the RTL of
 af0abf1. The built engine has FLOWS = 16, and CI does not run this build.
 
+Where the read ports' cycles go in hop_order
+--------------------------------------------
+
+A probe of engine 0's read ports (tb/rex_port_probe.sv, built with the bench's probes) counts each port's
+compare cycle by what its pair did then, over the 10,008 measured cycles (20,016 port cycles) of `hop_order`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - compare cycle
+     - seed 1
+     - seed 2
+     - seed 3
+   * - step read (with those from a cached start word)
+     - 37.8%
+     - 37.9%
+     - 38.4%
+   * - hop read
+     - 37.2%
+     - 37.3%
+     - 37.8%
+   * - retry after a lost collision
+     - 1.5%
+     - 1.3%
+     - 1.9%
+   * - idle, pair empty
+     - 10.8%
+     - 9.9%
+     - 10.4%
+   * - idle, label still in the class maps
+     - 7.9%
+     - 9.9%
+     - 7.5%
+   * - idle, no complete step left, unloading, fetch, switch, give-way and loading
+     - 4.9%
+     - 3.7%
+     - 4.0%
+   * - steps per cycle
+     - 0.750
+     - 0.759
+     - 0.773
+
+Nearly all of the empty-pair cycles are on port 1. A new flow goes into the lowest free slot, so one pair often
+holds a single flow, and when that flow runs dry the pair stands empty while the other pairs hold standby flows
+with full regions (about 1,600 of some 2,000 such cycles). Those full regions also keep the writer's queue full
+and not writing in 31 to 35% of the cycles. In about 60% of the label cycles the label was pushed in that same
+cycle and reaches the port a cycle later. While the active slots of several pairs are in their hop runs at once
+(13 to 34% of the window), the ports are 98% busy at 0.667 steps per cycle, and no schedule that keeps the
+seven-cycle step bound can use those turns for a standby flow.
+
+A trial of four changes together (not landed; the patch is runs/hop-order-trial.patch against commit 37c30d0)
+let a label pushed into an empty queue issue from the push, moved the active slot of a full pair into an empty
+pair when no flow waits (standby slots without a label first), switched a pair as soon as its active slot was
+drained, and gave the label unit's first choice to pairs in their compare cycle by a turn bit per phase. It read
+0.842, 0.832 and 0.849 steps per cycle on hop_order seeds 1 to 3 (0.865, 0.849 and 0.853 on seeds 4 to 6),
+still below 0.85, with the worst step interval at six cycles, 40,665 cells at synthesis (106 more) and every
+other run passing: any_order 0.973, 0.969 and 0.978, block_order 13.917, 12.660, 13.545 and 14.052. Single
+changes gave less: the label bypass alone 0.760 to 0.785, with the move 0.801 to 0.824, a give-way after 32
+steps 0.818 to 0.847. The largest remaining loss is the move's own latency, since the leaving slot first steps
+its two queued labels (about 18 cycles in a hop run) and the moved flow then reloads, fetches and labels; some
+560 to 930 empty-pair cycles remain. Starting the move once the lone flow has no bytes left to fetch was not
+tried. The engine that was laid out is the RTL without these changes.
+
 Layout of the repaired engine
 -----------------------------
 
@@ -80,8 +143,66 @@ setup was +10.6 ps and hold +8.6 ps at 53.3% utilization; its global route (16:2
 overflow or a dropped clock rule at setup -18.6 ps (`g_port[1].u_port.compare_group[1]` into bank 0's address,
 and the `in_valid` input into the writer's `held`), hold -7.3 ps on a scan link, 4,502 hold buffers, 54.6%
 utilization. Its detailed route (16:25 to 17:28, eight threads at the lowest priority beside CI) left 15,544, 2,398
-and 1,664 markers after its first three passes and none at its end. The run then went on into its first ECO
-round and was ended with the session, so the repaired engine has no final database, GDS or sign-off run.
+and 1,664 markers after its first three passes and none at its end.
+
+Its ECO went on from that route in the next session (`make engine-gds engine-views` again in the same tree and
+build, eight threads on cores 0 to 7, 18:05 to 18:19 on 2026-12-27, after the first round's database of the
+session before)::
+
+    5_3_eco     start setup -48.1 ps, hold -7.6 ps; 89 cells changed, 192 nets routed again, 0 violations
+    5_5_eco2    start setup  -8.2 ps, hold 11.4 ps;  7 cells changed,  20 nets routed again, 0 violations
+                setup +7.1 ps on the round's view (global-route estimates on the rerouted nets)
+    6_final     setup -2.1 ps (1 endpoint: compare_group[1] into bank 0's addr_in[7]), hold +11.8 ps
+
+The whole sign-off run (`signoff run signoff/rex_engine.toml -j 8`, in a tree at commit 37c30d0 with
+build/rex_engine linked to engine-n1, 18:34 to 18:59) read the same slack::
+
+    FAIL  slack        35 of 36 items passed     setup -2.066 ps at SS, hold +12.2 ps
+    PASS  ir           drop 0.476% (3.33 mV), at most 0.6
+    PASS  power        41.53 mW (workload's traffic window, TT; memories on the specified basis, an estimate)
+    PASS  mutants      26 of 30 (86.7%), 17 of 20 (85%)
+    FAIL  record       the figures of runs/signoff.csv are engine-h2's
+    SIGNOFF FAIL rex_engine: 27 passed; failed: slack, record
+
+Every other check passed, gatesim 24 of 24, drc, lvs and equiv among them. The power rose from engine-h2's
+35.44 mW to 41.53 mW because sign-off now takes the workload's traffic window, whose bytes take all 256 values
+(pending row power/workload_window), and the drop from 0.424% to 0.476%. The miss is left by the second ECO round,
+whose view, with its rerouted nets on global-route estimates, read +7.1 ps against the 5 ps margin, 9.2 ps above
+the final extraction. Which of its seven changed cells' nets lost the time was not traced.
+
+A second round's larger margin would have cost another detailed route of the engine, whose 20 GB did not fit
+beside the top's route. The new stage 5_7_swap (flow/common/vt_swap.tcl, commit 7ca1ee9) takes the last setup
+misses of the routed database by threshold flavour alone: on every path under its 5 ps margin the logic cells
+take their SLVT flavour, whose footprint and pin shapes the script checks are those of the LVT cell, so no
+wire moves, and a swap that takes hold below 12 ps is undone. On engine-n1 (20:04 to 20:08, then 6_final, GDS
+and views again)::
+
+    start: setup -2.1 ps, hold 12.2 ps
+    round 1: 9 cells, setup 8.7 ps, hold 12.2 ps
+    cells made SLVT 9, swaps undone for hold 0, SLVT share of cells 10.5%
+
+The nine are the buffers and gates of the bank address path (BUFx6f, AO21x1, AND2x4, BUFx3, AO33x2, OA21x2,
+OA211x2, NAND2x1, BUFx3). The whole sign-off run again, recording its figures (`signoff run
+signoff/rex_engine.toml -j 8 --record --out build/signoff/rex_engine`, in a tree at commit 7ca1ee9 with
+build/rex_engine linked to engine-n1, cores 0 to 7, 20:09 to 20:36)::
+
+    PASS  slack        36 of 36 items passed     setup +8.7 ps at SS (default_state[10] into bank 4's addr_in[0]),
+                                                 hold +12.2 ps
+    PASS  electrical   worst slew place7152/A 0.283 ns (at most 0.32)
+    PASS  ir           drop/VDD 0.476% (3.33 mV at clkbuf_macro_6), drop/VSS 0.230% (at most 0.6)
+    PASS  power        41.53 mW (workload's traffic window, TT; memories on the specified basis, an estimate)
+    PASS  mutants      26 of 30 (86.7%), 18 of 20 (90%)
+    PASS  gatesim 24 of 24, drc, lvs, equiv, rtl, bench, routing, macros and the rest
+    SIGNOFF PASS rex_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+This is the first SIGNOFF PASS of the engine of the current RTL. Its figures are in runs/signoff.csv. Our own
+engine checks passed on it the same evening (`make check-scan-engine check-reset-engine
+check-reset-engine-netlist check-floorplan-engine check-threshold-engine check-clock-engine
+check-density-engine`): both chains shift (3,577 and 3,576 flops), every output is known after reset in the RTL
+and the final netlist, and the densest tile is at 66.3% of the 85% ceiling.
+
+.. image:: engine-repaired.png
+   :alt: engine-n1's final layout, drawn by make engine-layout-picture
 
 Mutants of the top
 ------------------

@@ -1050,3 +1050,23 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0 after the last pass (15,544, 2,398, 1,664 after passes 0 to 2)
      - 120.96 x 211.68
      - engine-rates.rst
+   * - 2026-12-27 18:17
+     - engine
+     - final database of engine-n1 after two ECO rounds (second round's setup margin 5 ps)
+     - -2.1
+     - -0.002
+     - +11.8
+     - 0
+     - 0
+     - 120.96 x 211.68
+     - engine-rates.rst
+   * - 2026-12-27 18:59
+     - engine
+     - sign-off of engine-n1 (SIGNOFF FAIL on slack and record)
+     - -2.066 (sign-off)
+     - 
+     - +12.2 (sign-off)
+     - 
+     - 
+     - 120.96 x 211.68
+     - engine-rates.rst

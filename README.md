@@ -101,7 +101,9 @@ Closed so far:
   the hold buffers that the extraction shows not needed on setup-failing paths, moves a register ahead of a
   shared string of hold buffers where its own hold slack allows, and gives the drivers of nets over the slew
   limit a larger size, or, where the wire or a register sets the slew, a buffer half way along; extraction
-  counts each via's resistance, as sign-off does (runs/engine-eco-rounds.rst).
+  counts each via's resistance, as sign-off does (runs/engine-eco-rounds.rst). After them, the engine's last
+  setup misses are taken by threshold flavour alone (5_7_swap, flow/common/vt_swap.tcl): logic cells on paths
+  under a 5 ps margin take their SLVT flavour, whose footprint and pins are the same, so no wire moves.
 - The power grid's straps per layer at both levels, generated from the grid databases, with their derivation
   (doc/power_grid.rst).
 - `make handoff`, which writes and reads back the views of a level from its final database; it has run on
@@ -191,7 +193,7 @@ Other targets:
 | target | result |
 | --- | --- |
 | `make engine-synth`, `make cluster-synth` | synthesized netlists in build/rex_engine and build/rex_cluster/synth |
-| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-reroute`, `engine-eco2`, `engine-power`, `engine-final`, `engine-gds` | the engine up to each stage, build/rex_engine/STAGE.odb |
+| `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-reroute`, `engine-eco2`, `engine-power`, `engine-swap`, `engine-final`, `engine-gds` | the engine up to each stage, build/rex_engine/STAGE.odb |
 | `make engine-views` | the routed engine's abstract LEF and one Liberty view per corner |
 | `make engine-early-views` | the same from the power grid stage (abstract) and the clock tree (timing), for the top's early stages |
 | `make cluster-probe STAGE=3_place` | a global-route probe of at most ten passes on a top database, judged by the route stage's rule |
