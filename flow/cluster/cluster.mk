@@ -300,6 +300,15 @@ CLUSTER_ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_L
 # it reroutes, which it sees only as global-route estimates.
 CLUSTER_ECO2_SETUP_MARGIN := 5
 
+# Threshold swap on the routed database
+# As at the engine: logic cells on paths under the setup margin take their
+# SLVT flavour and no wire moves. After the second round, whose view read
+# +5.1 ps, the top's final extraction read -22.4 ps in the counters' read
+# select.
+CLUSTER_SWAP_SETUP_MARGIN := 5
+CLUSTER_SWAP_HOLD_MARGIN := 5
+CLUSTER_SWAP_ROUNDS := 6
+
 # Final database
 CLUSTER_FINISH_FILLERS := $(foreach t,$(KIT_VT_TAGS),FILLERxp5_ASAP7_75t_$(t) FILLER_ASAP7_75t_$(t))
 
@@ -368,8 +377,10 @@ $(eval $(call cluster_final_stage,5_4_reroute,$(CL)/5_3_eco.odb,flow/common/rout
 # the first round repairs on global-route estimates of the nets that it
 # reroutes, and the second starts from an extraction of their routes.
 $(eval $(call cluster_final_stage,5_5_eco2,$(CL)/5_4_reroute.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,$(CLUSTER_FILES_ECO),ECO_SETUP_MARGIN=$(CLUSTER_ECO2_SETUP_MARGIN)))
-# The top is finished from its second ECO round.
-CLUSTER_FINAL_INPUT ?= $(CL)/5_5_eco2.odb
+# The last setup misses, by threshold flavour alone (flow/common/vt_swap.tcl)
+$(eval $(call cluster_final_stage,5_7_swap,$(CL)/5_5_eco2.odb,flow/common/vt_swap.tcl,CLUSTER_SWAP_,flow/common/extract.tcl flow/common/cut_resistance.tcl))
+# The top is finished from its threshold swap.
+CLUSTER_FINAL_INPUT ?= $(CL)/5_7_swap.odb
 $(eval $(call cluster_final_stage,6_final,$(CLUSTER_FINAL_INPUT),flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_,flow/common/cut_resistance.tcl))
 
 $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
@@ -377,7 +388,7 @@ $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
 	@$(call logged,$(CL)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_cluster $(CL)/6_final.def $@ $(CL)/work/gds "$(CLUSTER_ENGINE_FINAL_LEF)" "$(CLUSTER_ENGINE_GDS)")
 
-.PHONY: cluster-cts cluster-grt cluster-route cluster-route-first cluster-route-more cluster-eco cluster-reroute cluster-eco2 cluster-final cluster-gds
+.PHONY: cluster-cts cluster-grt cluster-route cluster-route-first cluster-route-more cluster-eco cluster-reroute cluster-eco2 cluster-swap cluster-final cluster-gds
 cluster-cts: $(CL)/4_1_cts.odb
 cluster-grt: $(CL)/5_1_grt.odb
 cluster-route: $(CL)/5_2_route.odb
@@ -386,6 +397,7 @@ cluster-route-more: $(CL)/5_2_more.odb
 cluster-eco: $(CL)/5_3_eco.odb
 cluster-reroute: $(CL)/5_4_reroute.odb
 cluster-eco2: $(CL)/5_5_eco2.odb
+cluster-swap: $(CL)/5_7_swap.odb
 cluster-final: $(CL)/6_final.odb
 cluster-gds: $(CL)/6_final.gds
 
