@@ -106,6 +106,18 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches on either side of the APB segment of chain 0, so that shift crosses between the two clock trees safely"
 
+# The record's context field is sized for the largest FLOWS; at 16 flows its upper bits are always 0
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[59]", "m_axis_tdata[60]"]
+reason = "context bits 4 and 5 of the match record are 0 at FLOWS = 16, since the field is sized for 48 flows"
+
+# Registers are 32 bits at word-aligned byte addresses, and the interface ignores the byte offset
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "bits 1:0 of the APB byte address select a byte within a 32-bit register and are ignored, since every access is a whole word"
+
 # Rate runs under any beat order, steering writes that race their tag's beats, capture on the test
 # clock, the APB access length, idle with records held, turns of 64 steps, a group change behind
 # buffered bytes and end marks beside later bytes, beyond the twelve runs that the bench check takes;
