@@ -308,6 +308,9 @@ CLUSTER_ECO2_SETUP_MARGIN := 5
 CLUSTER_SWAP_SETUP_MARGIN := 5
 CLUSTER_SWAP_HOLD_MARGIN := 5
 CLUSTER_SWAP_ROUNDS := 6
+# With every logic cell of the read select already SLVT the path still missed
+# by 8.3 ps, so its launch register takes the SLVT flavour too.
+CLUSTER_SWAP_REGISTERS := 1
 
 # Final database
 CLUSTER_FINISH_FILLERS := $(foreach t,$(KIT_VT_TAGS),FILLERxp5_ASAP7_75t_$(t) FILLER_ASAP7_75t_$(t))

@@ -30,6 +30,8 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 
+# SWAP_REGISTERS also gives a failing path's launch register its SLVT flavour
+set registers [expr {[info exists ::env(SWAP_REGISTERS)] && $::env(SWAP_REGISTERS)}]
 set setup_margin $::env(SWAP_SETUP_MARGIN)
 set hold_margin $::env(SWAP_HOLD_MARGIN)
 set start_setup [worst_slack -max]
@@ -79,11 +81,14 @@ for {set round 1} {$round <= $::env(SWAP_ROUNDS)} {incr round} {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {$inst eq "NULL"} continue
       set master [$inst getMaster]
-      if {[$master isBlock] || [$master isSequential]} continue
+      if {[$master isBlock]} continue
+      set register [$master isSequential]
+      if {$register && !($registers && [regexp {^(SDF|DFF)} [$master getName]])} continue
       if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} continue
       set faster [[ord::get_db] findMaster ${stem}SL]
       if {$faster eq "NULL" || ![same_footprint $master $faster]} continue
-      if {[llength [lmap pattern $::env(KIT_DONT_USE) {if {[string match $pattern ${stem}SL]} {set pattern} else continue}]]} continue
+      # The scan flops are barred from synthesis only, so a register keeps its own family
+      if {!$register && [llength [lmap pattern $::env(KIT_DONT_USE) {if {[string match $pattern ${stem}SL]} {set pattern} else continue}]]} continue
       set name [$inst getName]
       if {[dict exists $round_swaps $name]} continue
       replace_cell [get_cells $name] [lindex [get_lib_cells */${stem}SL] 0]
