@@ -59,12 +59,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the two-flop reset synchronizer of each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode holds both reset synchronizers inactive during shift, so neither reset reaches a register"
-
 # APB request into the core domain: a four-phase handshake whose address and data are held
 # from before the request rises until the acknowledge is seen
 [[crossing]]
