@@ -1070,3 +1070,63 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-rates.rst
+   * - 2026-12-27 20:36
+     - engine
+     - sign-off of engine-n1 after the threshold swap (SIGNOFF PASS)
+     - +8.7 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-rates.rst
+   * - 2026-12-27 18:28
+     - top
+     - global route on engine-n1's early views (counters by engine row, foot order)
+     - -31.8
+     - -0.175
+     - -2.8
+     - 0
+     - 
+     - 704.70 x 469.80
+     - cluster-routed.rst
+   * - 2026-12-27 20:34
+     - top
+     - detailed route, seven threads, 2 h 06 min (the top's first finished route)
+     - 
+     - 
+     - 
+     - 
+     - 0 (22,524, 3,978, 2,696, 155, 1 after passes 0 to 4)
+     - 704.70 x 469.80
+     - cluster-routed.rst
+   * - 2026-12-27 21:58
+     - top
+     - final database after two ECO rounds on engine-n1's final views
+     - -22.4
+     - -0.078
+     - +1.9
+     - 
+     - 0
+     - 704.70 x 469.80
+     - cluster-routed.rst
+   * - 2026-12-27 22:12
+     - top
+     - final database after the threshold swap
+     - +6.4
+     - 0
+     - +1.9
+     - 
+     - 0
+     - 704.70 x 469.80
+     - cluster-routed.rst
+   * - 2026-12-27 23:13
+     - top
+     - first whole sign-off run (SIGNOFF FAIL on electrical, slack and clocks in shift, ir)
+     - +6.4 func (sign-off)
+     - 
+     - +1.9 func, -682 shift (sign-off)
+     - 
+     - 0
+     - 704.70 x 469.80
+     - cluster-routed.rst

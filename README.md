@@ -8,45 +8,45 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 
 ![the top's second spine stage in its pocket between engine columns 1 and 2, from the global route of 2026-12-25 17:59 (trial-j): engines in grey with their M6 straps, the stage's flops in green north and south of the spine, buffers in orange, the pocket's M5 straps in red](runs/cluster-pocket.png)
 
-The design is **not signed off**, at either level. The engine of RTL af0abf1 passed its whole sign-off run on
-2026-12-26 (17:25 to 17:59, SIGNOFF PASS with 28 checks passed, commit 5fc5111, build engine-h2): setup +4.9 ps
-and hold +12.5 ps at sign-off, no pin over the slew limit, drop 0.424%, power 35.44 mW on the specified memory
-basis (an estimate), gatesim 24 of 24, mutants 26 of 30 and 19 of 20 (runs/engine-eco-rounds.rst). The RTL has
-changed since in three repairs of the engine (the writer lets other flows' beats pass a beat whose region is
-full, the cache serves a second hop from a start word, every step of a message takes the group of its first
-beat), and the engine of the current RTL has not been laid out to its end, so no engine of the current RTL is
-signed off. The top has no finished detailed route. Its best global route so far holds the register block's
-counters by engine row, with the south row's strobe registers and merger buffers at the foot of the west strip
-(trial-u, commit 76d8f0f): setup -32.5 ps and hold -31.3 ps, no overflow and no dropped clock rule; with the
-counters so split its first pass took 49 minutes on seven threads and left 23,183 markers (trial-s,
-runs/cluster-northwest.rst). Earlier routes are in runs/cluster-full-route.rst and
-runs/cluster-clock-trunk.rst. Two of the bench's rate cases miss the requirement and are listed in
-signoff/pending (hops in runs, and the block with beats for random tags on two of four seeds). No `make
-signoff` run has covered both levels.
+The design is **not signed off**: the engine is, the top is not. The engine of the current RTL (build engine-n1)
+passed its whole sign-off run on 2026-12-27 (20:09 to 20:36, SIGNOFF PASS with 28 checks passed, commit
+7ca1ee9): setup +8.7 ps and hold +12.2 ps at sign-off, no pin over the slew limit, drop 0.476%, power 41.53 mW
+at the workload's traffic window on the specified memory basis (an estimate), gatesim 24 of 24, mutants 26 of
+30 and 18 of 20 (runs/engine-rates.rst). Its last setup miss (-2.1 ps after the second ECO round) was taken by
+a threshold swap on the routed database that moves no wire (5_7_swap). The top, built on that engine, finished
+its detailed route for the first time (2 h 06 min on seven threads, no marker, runs/cluster-routed.rst), went
+through both ECO rounds and the threshold swap, and reached its final database and GDS with setup +6.4 ps and
+hold +1.9 ps on the flow's extraction. Its first whole sign-off run ended SIGNOFF FAIL: the functional mode
+meets setup and hold at every corner, but four pins at the clock muxes' inputs exceed the slew limit (0.628 ns
+at SS against 0.32), and in the shift mode, where both clock trees hang under `test_clk` with about 800 ps
+between them, functional register-to-register paths from the APB domain into the core domain and the APB
+outputs miss hold (signoff/pending: top/signoff, top/slew, top/hold). Two of the bench's rate cases miss the
+requirement and are listed in signoff/pending (hops in runs, and the block with beats for random tags on two of
+four seeds). No single `make signoff` run has covered both levels.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 40,559 at synthesis (current RTL, 7,153 flops), 39,089 at af0abf1; the signed-off engine had 38,554 at synthesis and 47,354 in its final database, fill left out | engine synthesis of 2026-12-27 15:56 (engine-n1); final database of 2026-12-26 03:54, runs/engine-routed.rst |
-| top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 46,840 after the clock tree, 47,457 after the global route | top synthesis of 2026-12-25 16:29, clock tree of 17:23 and global route of 17:59 (trial-j), runs/cluster-pocket.rst |
+| engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 40,559 at synthesis (7,153 flops); 48,900 in the signed-off final database, fill left out | engine-n1: synthesis of 2026-12-27 15:56, final database of 20:08, runs/engine-rates.rst |
+| top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 46,310 after the global route, 47,789 in the final database, fill left out | top synthesis of 2026-12-27 18:05 and final database of 22:12 (build on engine-n1), runs/cluster-routed.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
-| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | engine of af0abf1 (engine-h2): setup +4.9 ps, hold +12.5 ps at every corner and mode, no pin over the 0.32 ns slew limit (worst 0.286 ns); engine-h1, the same engine before the ECO buffered wire-driven loads: setup +2.2 ps, hold +12.4 ps, slew over on 4 pins | sign-off run of 2026-12-26 17:25 (engine-h2, commit 5fc5111, SIGNOFF PASS); engine-h1's of 14:58 (SIGNOFF FAIL on electrical) |
-| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | after the global route with the counters by engine row and the south row's strobe registers and merger buffers at the strip's foot setup -32.5 ps (43 endpoints, inside the merger) and hold -31.3 ps (trial-u, engine views of 2026-12-27); with the engine clock trunk alone setup -58.0 ps (15 endpoints, the `m_axis_tready` input into the merger's output control), hold +4.0 ps; the placement spread at 0.40 with the old tree: setup -25.4 ps (`steer_read` into the hub), hold -26.7 ps; no ECO or extracted figure yet | top global routes of 2026-12-27 15:00 (trial-u, commit 76d8f0f), 2026-12-26 23:14 (trial-p, commit e65a36a, engine-h2's views) and 2026-12-25 23:58 (trial-k) |
+| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +8.7 ps, hold +12.2 ps at every corner and mode, no pin over the 0.32 ns slew limit (worst 0.283 ns); before the threshold swap setup -2.1 ps | sign-off run of 2026-12-27 20:09 (engine-n1, commit 7ca1ee9, SIGNOFF PASS); the run of 18:34 before the swap (SIGNOFF FAIL on slack) |
+| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | functional mode met at every corner in sign-off; **missed** in the shift mode, hold -682 ps (APB-domain registers into core-domain registers) and -500 ps at 34 outputs, from about 800 ps between the two trees under `test_clk`; flow extraction of the final database setup +6.4 ps, hold +1.9 ps (functional) | top sign-off run of 2026-12-27 22:22 (SIGNOFF FAIL), runs/cluster-routed.rst |
 | top core-clock flops, spread at SS | at most 60 ps | 50.0 ps (827.7 to 877.7 ps) after the balance, 175.8 ps from the tree command alone; the engines' clock pins at 577 to 585 ps | top clock tree of 2026-12-26 22:40 (trial-p) |
 | tile density after repair (our own ceiling, from the engine's cleanly routed tiles) | at most 85% of a 20 um tile's free rows | engine 84.3% (engine-af0, routed without a marker); top 51.4% (trial-k) and 50.8% (trial-l, padded, no repair) after the global route | scripts/check/density.tcl on the databases of 2026-12-25 16:28 (engine-af0), 23:58 (trial-k) and 2026-12-26 04:44 (trial-l), runs/tile-density.rst |
-| engine utilization | 53% | 53.8% in the final database (fill left out) | `make check-floorplan-engine` on engine-h2's final database of 2026-12-26 17:21 |
+| engine utilization | 53% | 54.6% in the final database (fill left out), within the check's 2 points | `make check-floorplan-engine` on engine-n1's final database, 2026-12-27 20:39 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 2.16, 11.664 (the stage pocket), 2.16 and 2.16 um in the south row, the same west of the north row's engines, spine 11.07 um, west strip 69.552 um | top floorplan of 2026-12-25 15:31, 2_2_columns report |
-| SLVT share | at most 32% per level | engine 9.0% of cells (10.4% of area) in the final database; top 11.4% of cells after the global route | `make check-threshold-engine` on engine-h2's final database of 2026-12-26 17:21; the top's global-route stage report of 2026-12-25 17:59 (trial-j) |
+| SLVT share | at most 32% per level | engine 10.5% of cells (11.6% of area) in the final database; top 11.7% of cells in the final database | `make check-threshold-engine` on engine-n1's final database (2026-12-27 20:39); the top's 5_7_swap stage report of 22:10 |
 | engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.973 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds; beats for random tags with one uncached hop a step 0.888, 0.881 and 0.860 (any_order); a second hop from a start word 0.987 and 0.978 (start_hops); **missed** with hops in runs and beats for random tags: 0.750, 0.759 and 0.773 (hop_order, listed) | `tb/run_bench.sh` at the commit that adds this row |
 | block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 13.723 and 13.812 on seeds 1 and 4, **missed** on seeds 2 and 3 with 12.508 and 13.543 (block_order, listed) | `tb/run_bench.sh` at the commit that adds this row |
-| bench runs | all pass | 23 of 28 pass, 5 are listed misses (hop_order seeds 1 to 3, block_order seeds 2 and 3), 122 s | `tb/run_bench.sh` at the commit that adds this row |
-| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 17/20; top 26/30, 15/20 (the top's 26th from the new `test_clock` run) | CI on a clean clone at commit 393da9b, 2026-12-27 17:38 |
+| bench runs | all pass | 28 of 33 pass, 5 are listed misses (hop_order seeds 1 to 3, block_order seeds 2 and 3), 126 s | `tb/run_bench.sh` in CI on a clean clone at commit 512095d, 2026-12-27 21:35 |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 18/20; top 28/30, 17/20, with the extra bench; by the designs' own twelve runs alone, which bind at a release, engine 83.3% and top 80.0% of the 30 (**missed**, bench/release_mutants) | sign-off runs of 2026-12-27 20:09 (engine-n1) and 22:22 (top) |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine of af0abf1 (engine-h2): 0.424% on VDD (2.97 mV) and 0.195% on VSS at the workload's power on the specified memory basis (an estimate); the engine of 0bb93b5 read 0.553% and 0.529%; top not run | engine-h2's sign-off run of 2026-12-26 17:25; runs/power-basis.rst |
-| peak-workload power | recorded | engine 35.44 mW (estimate, specified memory basis: 26.00 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); 283.5 mW for the eight engines; the top's own logic not run; both figures rest on the workload's earlier traffic of two byte values over the whole run, while sign-off now takes its activity from the workload's traffic window with bytes of all 256 values, not yet run | engine-h2's sign-off run of 2026-12-26 17:25 (35.44 mW in engine-h1's of 14:58, runs/power-basis.rst) |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine (engine-n1): 0.476% on VDD (3.33 mV) and 0.230% on VSS at the workload's power on the specified memory basis (an estimate); top **missed**: 52.4% on VDD and 20.1% on VSS, all on two rows that border the south row's engines (top/ir) | sign-off runs of 2026-12-27 20:09 (engine-n1) and 22:22 (top) |
+| peak-workload power | recorded | engine 41.53 mW (estimate, specified memory basis: 26.0 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); block 356.4 mW, of which 332.3 mW in the eight engines and about 24 mW in the top's own logic, at the workload's traffic window with bytes of all 256 values | sign-off runs of 2026-12-27 20:09 (engine-n1) and 22:22 (top, which failed on other checks) |
 
 ## Status
 
