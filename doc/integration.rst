@@ -14,9 +14,9 @@ that gave it. A figure that exists only for the engine so far is marked, and the
 yet available with the run that will give it.
 
 The block is not signed off: the engine is, the top is not. The engine of the current RTL passed its whole
-sign-off run on 2026-12-26 17:25 (build engine-h2, commit 5fc5111, SIGNOFF PASS). The top is placed with its
-clock tree and globally routed, but it has no finished detailed route, final database or sign-off run yet (see
-What is not signed off).
+sign-off run on 2026-12-27 20:09 (build engine-n1, commit 7ca1ee9, SIGNOFF PASS). The top is routed, with its
+final database and GDS, but its first whole sign-off run (2026-12-27 22:22) failed on the clock muxes' input
+slew, on hold and port skew in the shift mode and on static drop (see What is not signed off).
 
 Outline and notch
 -----------------
@@ -221,8 +221,8 @@ launches into the block or captures from it must be clocked accordingly.
      - slow corner (SS)
      - fast corner (FF)
    * - engine `clk`, flops
-     - 265.6 to 339.7 ps, mean 294.8 ps
-     - 167.7 to 234.2 ps, mean 188.7 ps
+     - 271.7 to 335.5 ps, mean 303.0 ps
+     - 172.1 to 223.0 ps, mean 194.3 ps
    * - engine `clk`, its Liberty's clock tree path
      - 205.4 (min) to 272.0 ps (max)
      - 141.4 to 193.4 ps
@@ -237,10 +237,12 @@ launches into the block or captures from it must be clocked accordingly.
      - not yet available
 
 The engine's flop figures come from `make check-clock-engine` on the signed-off engine's final database with
-sign-off's extraction (engine-h2, 2026-12-26 18:02), and the Liberty figures from the hand-off views of the
+sign-off's extraction (engine-n1, 2026-12-27 20:40), and the Liberty figures from the hand-off views of the
 engine signed off on 2026-12-25 (rising edge, final database of 03:52); `make handoff` has not yet run on
-engine-h2. The top's figures will come from its sign-off run (the clock check) and from
-`make check-clock-cluster` on its routed database. On its clock-tree database of 2026-12-25 12:18 (trial-d, with the
+the signed-off engine. The top's figures will come from a passing sign-off run (the clock check) and from
+`make check-clock-cluster` on its routed database. Its first whole sign-off run (2026-12-27 22:22, which failed)
+read the registers' mean clock arrival at 0.757 ns for `clk` and 0.180 ns for `pclk` at SS in the functional
+mode, and 0.993 ns for `test_clk` in the shift mode. On its clock-tree database of 2026-12-25 12:18 (trial-d, with the
 clock balance), with placement parasitics, the clock-tree stage read 1,117.9 to 1,167.9 ps for `clk` at the
 top's flops and latches at the slow corner, with each engine's clock pin about 239 ps ahead of their mean. The
 port budgets count from the registers' mean arrival, so the chip must deliver `clk` at the pin about that much
@@ -388,35 +390,34 @@ what VDD brings in.
      - current a rail
      - at 1.25 times
    * - one engine
-     - 35.44 mW (26.00 mW in its twelve memories at the specified figures, 9.44 mW of logic and clock),
+     - 41.53 mW (26.03 mW in its twelve memories at the specified figures, 15.50 mW of logic and clock),
        an estimate
-     - 50.6 mA
-     - 63.3 mA
+     - 59.3 mA
+     - 74.2 mA
    * - eight engines
-     - 283.5 mW, an estimate
-     - 405.0 mA
-     - 506.3 mA
+     - 332.3 mW, an estimate
+     - 474.7 mA
+     - 593.4 mA
    * - top's own logic
-     - not yet available
-     - not yet available
-     - not yet available
+     - 24.1 mW, from a sign-off run that failed on other checks
+     - 34.4 mA
+     - 43.0 mA
    * - block
-     - not yet available
-     - at least 405.0 mA
-     - at least 506.3 mA
+     - 356.4 mW, an estimate
+     - 509.1 mA
+     - 636.4 mA
 
-The engine's power is that of the sign-off run of 2026-12-26 17:25 on the signed-off engine (engine-h2,
-runs/engine-eco-rounds.rst), on the specification's basis (runs/power-basis.rst): each memory's Liberty is read without its internal and
-leakage power (flow/common/macro_lib.py), and sign-off adds the specified 2.5 mW for each of the 8 banks and
-1.5 mW for each of the 4 other memories (26.0 mW an engine). The figures are estimates, because the memories'
-share is specified, not modelled, and the activity comes from a simulation without cell delays. For comparison,
-the earlier runs also counted the kit's Liberty power of the memories (39.2 mW an engine) and came to 74.7 mW an
-engine. The top's power will come from its sign-off run's power check. The specification's first estimate of
-the top's own logic, 10 to 20 mW, would add 14 to 29 mA a rail.
+The engine's power is that of the sign-off run of 2026-12-27 20:09 on the signed-off engine (engine-n1,
+runs/engine-rates.rst), and the block's that of the top's first whole sign-off run of 22:22, which counts each
+engine at that figure (runs/cluster-routed.rst). Both take their activity from the workload's traffic window,
+whose bytes take all 256 values. They are on the specification's basis (runs/power-basis.rst): each memory's
+Liberty is read without its internal and leakage power (flow/common/macro_lib.py), and sign-off adds the
+specified 2.5 mW for each of the 8 banks and 1.5 mW for each of the 4 other memories (26.0 mW an engine). The
+figures are estimates, because the memories' share is specified, not modelled, and the activity comes from a
+simulation without cell delays. Currents are the power over the 0.70 V at which sign-off reads the drop.
 
-With the engines alone, a VDD bump carries 7.6 mA on average (405.0 mA over 53 bumps) and a VSS bump 8.4 mA
-(over 48), or 9.6 and 10.5 mA at 1.25 times the workload. These are estimates from the same run, and the top's
-own logic will add to them.
+With the whole block, a VDD bump carries 9.6 mA on average (509.1 mA over 53 bumps) and a VSS bump 10.6 mA
+(over 48), or 12.0 and 13.3 mA at 1.25 times the workload. These are estimates from the same runs.
 
 Static drop
 ~~~~~~~~~~~
@@ -424,12 +425,13 @@ Static drop
 The requirement is 3% per rail at 1.25 times the workload's power, which is 2.4% at the workload's own power.
 The levels' drops add, so the specification shares it: 0.6% inside an engine (from its M6 pins to its cells)
 and 1.8% at the top (from the bumps to the engines' M6 pins). Sign-off reads the drop at 0.70 V, where these
-are 4.2 mV and 12.6 mV. The signed-off engine (engine-h2) read 0.424% (2.97 mV, at clkbuf_macro_6) on VDD
-and 0.195% (1.36 mV) on VSS in its sign-off run of 2026-12-26 17:25, with a strap pair at each row end that
-the lattice fed from one side; the engine of af0abf1 without those pairs (engine-af0) had read 0.607% and
-0.665% at those row ends (runs/power-basis.rst). Both are estimates, since they rest on the specified memory
-power and on the memories' typical-only views. The top's drop is not yet available, and it
-will come from the top's sign-off run.
+are 4.2 mV and 12.6 mV. The signed-off engine (engine-n1) read 0.476% (3.33 mV, at clkbuf_macro_6) on VDD
+and 0.230% (1.61 mV) on VSS in its sign-off run of 2026-12-27 20:09, with a strap pair at each row end that
+the lattice fed from one side (runs/power-basis.rst). Both are estimates, since they rest on the specified
+memory power and on the memories' typical-only views. The top's first whole sign-off run (2026-12-27 22:22)
+read 52.4% on VDD and 20.1% on VSS, on two rows of cells that border the south row's engines (y = 11.07 and
+224.91 um), whose rails are fed only from far along their length; no other row exceeds 1.8%. That grid is not yet mended,
+so the top's drop is not a figure to design to.
 
 Power grid by layer
 ~~~~~~~~~~~~~~~~~~~
@@ -599,16 +601,18 @@ dummy loads and unused macro outputs). The same run failed for the top, which ha
 What is not signed off
 ----------------------
 
-- The top has no detailed route and no final database, so its hand-off views do not exist yet and
-  `make handoff` fails for it with that message. Its GDS, abstract, timing models, netlist, SPEF and SDC will
-  come from its final database of a `make signoff` run, and its timing, power, static drop and pin insertion
-  from that run's top-level sign-off. The flow takes the top, as the engine, through two ECO rounds on its
-  extracted parasitics after the detailed route; neither has run on the top.
-- On its global-route parasitics (trial-m, 2026-12-26 11:45) the top missed setup by 98.3 ps at the slow
-  corner and hold by 161.7 ps, on clock arrivals that the global route's second round moved by up to 195 ps
-  from the tree's. Flat timing across both levels has not run on a routed top.
-- Our scan shift simulation failed on the top's clock-tree netlists, and the changed clock-tree stage that
-  fixes the cause has not yet been run on the top. The shift of the engine's two chains passes.
+- The top is routed and has a final database and GDS (build on engine-n1, 2026-12-27 22:12), but its first
+  whole sign-off run failed. Four pins at the clock muxes' inputs exceed the slew limit (0.628 ns at SS). In
+  the shift mode, where both clock trees hang under `test_clk` about 800 ps apart, APB-to-core register paths
+  and 34 outputs miss hold and the port registers' skew is 0.697 ns against 0.5 ns. The static drop reaches
+  52.4% on two rows beside the south row's engines. The functional mode meets setup (+6.4 ps) and hold
+  (+1.9 ps) at every corner, and drc, lvs, gatesim and the rest passed (runs/cluster-routed.rst).
+- Our own top checks on that database: scan shift passes through all 16 chains (67,369 scan flops with the
+  engines'), the four-state reset passes on the RTL and the final netlist, and the floorplan, SLVT and density
+  checks pass. Flat timing across both levels reads functional hold at the fast corner 13.2 ps short (engine
+  4's read data into the spine's read chain), which the engines' views hid, and the core clock's spread at
+  the top's flops is 113.3 ps at SS against the 60 ps target.
+- `make handoff` has not run on the top's final database, so its hand-off views do not exist yet.
 - Capture is not a timed mode, so no SDC covers it.
 - The SRAM macros have typical timing views only, and their power for the drop analysis is the specified
   figure, so every timing figure through a macro and the engine's power and drop are estimates.

@@ -169,3 +169,24 @@ None of the three has been mended. The planned changes are repeaters for the clo
 muxes beside their ports), a delay on the test clock's input into the APB clock mux, which leaves the
 functional clocks as they are, and a supply path into the rails of the two rows that border the south row's
 engines.
+
+Our own checks
+--------------
+
+On the two sign-off folders (`make -k check-scan-cluster check-reset-cluster check-reset-cluster-netlist
+check-flat check-floorplan-cluster check-threshold-cluster check-clock-cluster check-density-cluster`, 23:13
+to 23:32)::
+
+    SCAN PASS          16 chains, 4,210 or 4,211 flops each, 909 or 910 cycles followed
+    RESET PASS         RTL and final netlist
+    CHECK PASS         floorplan and scan targets (16 chains, 10,145 of 10,145 scan flops)
+    THRESHOLD PASS
+    DENSITY PASS       worst 20 um tile 49.3% (at most 85%)
+    FLAT FAIL          func fast hold -13.2 ps (u_engine_4/cfg_read_data[38] into u_spine.g_read[3].read_east[38]),
+                       shift hold -682.0 ps (slow) and -486.8 ps (fast); func setup +6.4 ps
+    CLOCK FAIL         clk at the flops and latches 781.0 to 894.3 ps at SS, spread 113.3 ps (at most 60)
+
+The flat timing's functional hold miss is 15 ps below the top's own sign-off on the engines' views (+1.9 ps),
+on paths out of an engine's read-data registers, so the top's hold repair needs a margin over the views there.
+The core clock's spread at the final database is more than twice the 50 ps that the tree stage balanced on
+placement parasitics, latest at the spine's read chain; that has not been traced.

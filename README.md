@@ -33,7 +33,7 @@ four seeds). No single `make signoff` run has covered both levels.
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
 | engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +8.7 ps, hold +12.2 ps at every corner and mode, no pin over the 0.32 ns slew limit (worst 0.283 ns); before the threshold swap setup -2.1 ps | sign-off run of 2026-12-27 20:09 (engine-n1, commit 7ca1ee9, SIGNOFF PASS); the run of 18:34 before the swap (SIGNOFF FAIL on slack) |
 | top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | functional mode met at every corner in sign-off; **missed** in the shift mode, hold -682 ps (APB-domain registers into core-domain registers) and -500 ps at 34 outputs, from about 800 ps between the two trees under `test_clk`; flow extraction of the final database setup +6.4 ps, hold +1.9 ps (functional) | top sign-off run of 2026-12-27 22:22 (SIGNOFF FAIL), runs/cluster-routed.rst |
-| top core-clock flops, spread at SS | at most 60 ps | 50.0 ps (827.7 to 877.7 ps) after the balance, 175.8 ps from the tree command alone; the engines' clock pins at 577 to 585 ps | top clock tree of 2026-12-26 22:40 (trial-p) |
+| top core-clock flops, spread at SS | at most 60 ps | **missed** in the final database: 113.3 ps (781.0 to 894.3 ps over 10,015 flops and latches, sign-off's extraction); 50.0 ps (785.4 to 835.4 ps) after the clock tree's balance on placement parasitics | `make check-clock-cluster` on the top's final database, 2026-12-27 23:30; clock tree of 18:23 (build on engine-n1) |
 | tile density after repair (our own ceiling, from the engine's cleanly routed tiles) | at most 85% of a 20 um tile's free rows | engine 84.3% (engine-af0, routed without a marker); top 51.4% (trial-k) and 50.8% (trial-l, padded, no repair) after the global route | scripts/check/density.tcl on the databases of 2026-12-25 16:28 (engine-af0), 23:58 (trial-k) and 2026-12-26 04:44 (trial-l), runs/tile-density.rst |
 | engine utilization | 53% | 54.6% in the final database (fill left out), within the check's 2 points | `make check-floorplan-engine` on engine-n1's final database, 2026-12-27 20:39 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
