@@ -133,6 +133,54 @@ its two queued labels (about 18 cycles in a hop run) and the moved flow then rel
 560 to 930 empty-pair cycles remain. Starting the move once the lone flow has no bytes left to fetch was not
 tried. The engine that was laid out is the RTL without these changes.
 
+A second trial (runs/hop-order-ports.patch, against commit 3fb92ac, not landed) keeps the label bypass and the
+label priority and lets each read port's two phases step any of its four slots: a phase whose slot has no
+label or complete step left takes another loaded slot of its port that the other phase is not using, a new
+flow goes into the port with fewer busy slots, a port with fewer than two busy slots takes a flow from one
+with three or more, the two ports run their loops in opposite phases, and the 64-step give-way counts any
+standby slot of the port. The step monitor and the port probe were rebound to the new signals with the same
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - hop_order seeds 1 to 3
+     - seeds 4 to 6
+     - other runs
+     - cells at synthesis
+   * - the RTL
+     - 0.750, 0.759, 0.773
+     -
+     -
+     - 40,559
+   * - first trial
+     - 0.842, 0.832, 0.849
+     - 0.865, 0.849, 0.853
+     - pass
+     - 40,665
+   * - port-wide phases, without opposite phases
+     - 0.876, 0.855, 0.865
+     - 0.881, 0.875, 0.887
+     - group_race fails (68 errors)
+     -
+   * - port-wide phases with opposite phases (the patch)
+     - 0.864, 0.856, 0.876
+     - 0.876, 0.856, 0.867
+     - pass, but for block_order seeds 2 and 3 (12.529, 13.565)
+     - 41,226
+   * - the same with registered move and load choices
+     - 0.865, 0.860, 0.883
+     -
+     - block_order seed 1 fails (13.565), hop_runs 0.968
+     - 40,971
+
+The patch meets the rate on all six seeds with the worst step interval at six cycles, but it adds 667 cells
+against the outline's room of about 300, and OpenSTA on its synthesis netlist (slow corner, ideal clocks, no
+wires) puts the compare cycle's worst path at 636.9 ps and 21 cells against 605.3 ps and 19 for the RTL (word
+register, tag compare, select, bank address), so it is not landed. Replacing the pairs by port-wide phases
+also changes the engine's architecture, which the design review would take up first.
+
 Layout of the repaired engine
 -----------------------------
 

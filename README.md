@@ -73,15 +73,16 @@ Closed so far:
 
 - Specification, interface and review table (doc/, with nine findings from the review of the second spine
   stage, the clock balance and the crowded-bank miss), reference model, RTL of both levels and the
-  self-checking bench with its 28 runs, 23 passing and five listed misses (signoff/pending): the hop runs on five committed table seeds
+  self-checking bench with its 33 runs, 28 passing and five listed misses (signoff/pending): the hop runs on five committed table seeds
   (tests/cases/hop_runs), the spine run with enable changes and resets while beats are in flight, a probe
   of the steering false path and a per-flow check of the seven-cycle step interval.
 - Constraints for `func` and `shift` at both levels, sign-off configurations, and CI, whose steps now share
   the cores so that the long mutant runs start first.
-- The engine of af0abf1 to its whole sign-off run (engine-h2, 2026-12-26 17:25, commit 5fc5111, SIGNOFF PASS,
-  28 checks passed, lock included), with our own engine checks passing on it: scan shift through both chains,
-  four-state reset on the RTL and the final netlist, floorplan and scan targets, SLVT share, clock insertion
-  and skew, tile density (runs/engine-eco-rounds.rst). The engine of 0bb93b5 had passed on 2026-12-25. Its outline and pins are now committed floorplan inputs
+- The engine of the current RTL to its whole sign-off run (engine-n1, 2026-12-27 20:09, commit 7ca1ee9,
+  SIGNOFF PASS, 28 checks passed, lock included), built in one build from synthesis to views, with our own
+  engine checks passing on it: scan shift through both chains, four-state reset on the RTL and the final
+  netlist, floorplan and scan targets, SLVT share, clock insertion and skew, tile density
+  (runs/engine-rates.rst). The engines of af0abf1 (engine-h2) and 0bb93b5 had passed on 2026-12-26 and 25. Its outline and pins are now committed floorplan inputs
   (flow/engine/outline.tcl), which the engine of af0abf1 fits at its floorplan, so the top is not placed
   again for that change.
 - The top, on the 2026-12-25 runs (runs/cluster-spine.rst, runs/cluster-pocket.rst): the floorplan with
@@ -117,21 +118,20 @@ Open (each miss is listed in signoff/pending with its figure):
 
 - The engine's clock-tree and global-route stages still put in hold buffers that the routed engine does not
   need (engine/hold_buffers), which the ECO takes out again; its route's slow passes sit in the crossbar
-  (engine/route_markers). The signed-off engine-h2 was built in two parts (to its detailed route at 93d439b,
-  from its ECO at 5fc5111), not in one run.
-- The top has no finished detailed route. Its padded first pass left 21,692 markers in the west strip and the
-  spine, where the global route's layer adjustment is far below the engine's and the upper layers carry little
-  (top/route); trial-m's full route was stopped in its second pass (runs/cluster-full-route.rst). With the merger held
-  in the strip again its global route ends without overflow (trial-m), but its first pass held more markers,
-  and its timing after the global route (setup -98.3 ps, hold -161.7 ps) follows clock arrivals that the
-  global route's parasitics move by up to 195 ps from the tree's. The input ports' hold comes from the ingress
-  skid's clock branch arriving 144 ps after the hub's reference register at the fast corner, on branches that
-  part at the clock mux (top/hold). Its ECO, GDS, drop (the pocket's included)
-  and whole sign-off run are not reached (top/setup, top/hold, top/signoff).
+  (engine/route_markers).
+- The top is routed, through both ECO rounds and the threshold swap, with a final database and GDS
+  (runs/cluster-routed.rst), but its first whole sign-off run failed on four checks with three causes: the
+  clock ports' nets into the clock muxes have no repeater (top/slew); in the shift mode the APB and core trees
+  reach their registers about 800 ps apart under `test_clk`, so register paths between the domains and 34
+  outputs miss hold and the port skew is 0.697 ns (top/hold); and two rows of cells beside the south row's
+  engines drop 52% (top/ir). Flat timing reads functional hold 13.2 ps short at the engines' read data, and the
+  core clock's spread at the final database is 113.3 ps against 60 (top/hold, top/clock_spread).
+- By the designs' own twelve bench runs alone, which bind at a release, the mutants fall short at both levels
+  (bench/release_mutants).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
-- `make signoff` has not run from a clean checkout to the end; the two detailed routes set its length
-  (flow/make_signoff).
+- `make signoff` has not run from a clean checkout to the end; by the stages' times measured on 2026-12-27 one
+  run would take about five hours before its two sign-off runs (flow/make_signoff).
 
 ## Building and testing
 
@@ -170,7 +170,9 @@ and at commit 166e98c (the top's engine clock trunk) 24 of 24 in 27 minutes 27 s
 repairs, the bench's 28 runs and the new sign-off summary, CI passed 24 of 24 on a clean clone with an empty HOME
 and environment at commit 393da9b in 30 minutes (2026-12-27 17:08 to 17:38), on all fifteen cores beside the
 engine's detailed route at the lowest priority: the top's function run (mutants 26 of 30 and 15 of 20,
-coverage) took 1,777 s and the bench step 1,782 s; later commits change records and the README.
+coverage) took 1,777 s and the bench step 1,782 s. With the five new bench runs, the threshold swap stage and
+the read-port probe, CI passed 24 of 24 the same way at commit 512095d in 37 minutes (2026-12-27 20:58 to
+21:35), pinned to seven cores beside the top's ECO on the other seven.
 
 The whole sign-off, outside CI, is
 
