@@ -20,7 +20,9 @@ hold +1.9 ps on the flow's extraction. Its first whole sign-off run ended SIGNOF
 meets setup and hold at every corner, but four pins at the clock muxes' inputs exceed the slew limit (0.628 ns
 at SS against 0.32), and in the shift mode, where both clock trees hang under `test_clk` with about 800 ps
 between them, functional register-to-register paths from the APB domain into the core domain and the APB
-outputs miss hold (signoff/pending: top/signoff, top/slew, top/hold). Two of the bench's rate cases miss the
+outputs miss hold and the port registers' skew exceeds 0.5 ns, and the static drop reaches 52.4% on two rows of
+cells beside the south row's engines (signoff/pending: top/signoff, top/slew, top/hold, top/ir). Drc, lvs,
+gatesim, mutants and the other checks passed. Two of the bench's rate cases miss the
 requirement and are listed in signoff/pending (hops in runs, and the block with beats for random tags on two of
 four seeds). No single `make signoff` run has covered both levels.
 
