@@ -308,9 +308,10 @@ and, after draining, the counters of every engine that it used.
      - Seven tags of one engine with full beats for random tags, one uncached hop a step: the writer wrote
        only its head beat, so a beat whose region was full held the other flows' beats and, through the
        credits, the hub's ingress (0.82 steps per cycle).
-     - serious
-     - Beats of different flows pass one another in the writer's queue, one flow's beats in order.
-     - `any_order` (0.86 to 0.89)
+     - serious (open)
+     - Beats of different flows pass one another in the writer's queue, one flow's beats in order. Some
+       draws of the case still fall below 0.85 (Throughput, in the interface).
+     - `any_order` (0.860 to 0.888 on the bench's three draws)
    * - 40
      - Hops in runs of 100 steps with two uncached hops each, seven tags: a two-hop step takes about six
        cycles, and a stepping slot alternates between its pair's two flows (0.75 to 0.77 steps per cycle).

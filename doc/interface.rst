@@ -223,10 +223,19 @@ An engine takes at least 0.85 steps per cycle while seven or more of its flows h
 most one default hop, with `m_axis_tready` high and records within what the merger takes: one a cycle for the
 block, 0.8 a cycle from one engine of the south row (engines 0 to 4) and 0.67 from one of the north row (engines
 5 to 7). The block then takes at least 13.6 bytes per cycle. These rates are required for any order of beats among
-the busy flows and among the engines. The built block meets them with one default hop a step and beats for
-random tags of one engine (0.86 to 0.89 steps per cycle), but not yet when the hops come in runs of 100 steps
-with two hops each (0.75 to 0.77 steps per cycle), nor on two of four seeds of beats for random tags of every
-engine (12.5 and 13.5 bytes per cycle); both are open items of sign-off.
+the busy flows and among the engines. The built block does not yet meet them in three cases, all with
+FLOWS = 16, each beat for a random one of the busy tags, and all open items of sign-off:
+
+- one engine, seven tags, one default hop a step to targets that the default-target cache does not hold:
+  some draws of tables and beat order fall below 0.85 steps per cycle: 0.837 in a probe of five draws
+  outside the bench (0.837 to 0.877), and 0.8434 to 0.846 on four of nine further draws outside the bench
+  (0.851 to 0.886 on the rest), while the bench's three draws give 0.860 to 0.888;
+- one engine, seven tags, hops in runs of 100 steps with two hops each: 0.750, 0.759 and 0.773 steps per cycle
+  on the bench's three draws;
+- every engine enabled, beats for a random one of all the tags: 13.515 and 13.557 bytes per cycle on two of
+  sixteen draws outside the bench with the same number of tags (7 to 10) on every engine (13.69 to 14.52 on
+  the rest), and 13.723 and 13.812 on two of the bench's four draws with 7 to 9 tags on each engine, but
+  12.508 and 13.543 on the other two.
 
 After a flow's step is issued, its next step issues within seven cycles, unless a bank read of that step lost
 to the other read port. A flow that has stepped 64 times in a row gives its place to a waiting flow, and waiting

@@ -42,8 +42,8 @@ four seeds). No single `make signoff` run has covered both levels.
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 2.16, 11.664 (the stage pocket), 2.16 and 2.16 um in the south row, the same west of the north row's engines, spine 11.07 um, west strip 69.552 um | top floorplan of 2026-12-25 15:31, 2_2_columns report |
 | SLVT share | at most 32% per level | engine 10.5% of cells (11.6% of area) in the final database; top 11.7% of cells in the final database | `make check-threshold-engine` on engine-n1's final database (2026-12-27 20:39); the top's 5_7_swap stage report of 22:10 |
-| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.973 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds; beats for random tags with one uncached hop a step 0.888, 0.881 and 0.860 (any_order); a second hop from a start word 0.987 and 0.978 (start_hops); **missed** with hops in runs and beats for random tags: 0.750, 0.759 and 0.773 (hop_order, listed) | `tb/run_bench.sh` at the commit that adds this row |
-| block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 13.723 and 13.812 on seeds 1 and 4, **missed** on seeds 2 and 3 with 12.508 and 13.543 (block_order, listed) | `tb/run_bench.sh` at the commit that adds this row |
+| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.973 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds; a second hop from a start word 0.987 and 0.978 (start_hops); beats for random tags with one uncached hop a step 0.888, 0.881 and 0.860 on the bench's draws (any_order), **missed** on other draws of that case: 0.837 to 0.877 on five (a probe, bench/any_order_margin) and 0.8434 to 0.846 on four of nine more; **missed** with hops in runs and beats for random tags: 0.750, 0.759 and 0.773 (hop_order, listed) | `tb/run_bench.sh` at the commit that adds this row |
+| block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 13.723 and 13.812 on seeds 1 and 4, **missed** on seeds 2 and 3 with 12.508 and 13.543 (block_order, listed), and **missed** with the same number of tags (7 to 10) on every engine on two of sixteen draws, 13.515 and 13.557 (13.69 to 14.52 on the rest) | `tb/run_bench.sh` at the commit that adds this row |
 | bench runs | all pass | 28 of 33 pass, 5 are listed misses (hop_order seeds 1 to 3, block_order seeds 2 and 3), 126 s | `tb/run_bench.sh` in CI on a clean clone at commit 512095d, 2026-12-27 21:35 |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 18/20; top 28/30, 17/20, with the extra bench; by the designs' own twelve runs alone, which bind at a release, engine 83.3% and top 80.0% of the 30 (**missed**, bench/release_mutants) | sign-off runs of 2026-12-27 20:09 (engine-n1) and 22:22 (top) |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
