@@ -50,15 +50,15 @@
       "+test=workload",
       "+test=seven_flows",
       "+test=crowded",
-      "+test=hop_runs",
+      "+test=test_clock",
       "+test=fairness",
-      "+test=messages",
+      "+test=apb_timing",
       "+test=reload",
       "+test=stalls",
       "+test=resets",
       "+test=spine",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=idle_records"
     ]
   },
   "spec": "doc/specification.rst",

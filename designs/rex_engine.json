@@ -49,7 +49,7 @@
       "+test=resets",
       "+test=spine",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=group_race_random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

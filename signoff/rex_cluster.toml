@@ -114,8 +114,11 @@ reason = "bits 1:0 of the APB byte address select a byte within a 32-bit registe
 
 # Rate runs under any beat order, steering writes that race their tag's beats, capture on the test
 # clock, the APB access length, idle with records held, turns of 64 steps, a group change behind
-# buffered bytes and end marks beside later bytes, beyond the twelve runs that the bench check takes;
-# tb/run_bench.sh runs them with the others. The runs that miss their
+# buffered bytes and end marks beside later bytes, and the hop runs, the message run and the second random
+# seed, beyond the twelve runs that the bench check takes. Only those twelve count at a release, so at this
+# level they take the runs of the top's own logic (the test clock, the APB access length, idle with records
+# held) in place of the hop runs, the message run and the second random seed, which the engine's twelve
+# keep and which stand here. tb/run_bench.sh runs them all. The runs that miss their
 # rate (hop_order, block_order seeds 2 and 3, listed in signoff/pending) stand only there, since every
 # run here must pass for the mutants to count.
 [[extra_bench]]
@@ -132,9 +135,9 @@ plusargs = [
   "+test=group_race",
   "+test=group_race_random +seed=1",
   "+test=group_race_random +seed=2",
-  "+test=test_clock",
-  "+test=apb_timing",
-  "+test=idle_records",
+  "+test=hop_runs",
+  "+test=messages",
+  "+test=random +seed=2",
   "+test=give_way",
   "+test=group_queued",
   "+test=end_marks",

@@ -79,8 +79,10 @@ reason = "context bits 4 and 5 of the match record are 0 at FLOWS = 16, since th
 
 # Rate runs under any beat order, steering writes that race their tag's beats, capture on the test
 # clock, the APB access length, idle with records held, turns of 64 steps, a group change behind
-# buffered bytes and end marks beside later bytes, beyond the twelve runs that the bench check takes;
-# tb/run_bench.sh runs them with the others. The runs that miss their
+# buffered bytes and end marks beside later bytes, and the second random seed, beyond the twelve runs
+# that the bench check takes. Only those twelve count at a release, so they take the second draw of
+# steering writes racing random beats in place of the second random seed, which stands here. tb/run_bench.sh
+# runs them all. The runs that miss their
 # rate (hop_order, block_order seeds 2 and 3, listed in signoff/pending) stand only there, since every
 # run here must pass for the mutants to count.
 [[extra_bench]]
@@ -97,7 +99,7 @@ plusargs = [
   "+test=start_hops +seed=2",
   "+test=group_race",
   "+test=group_race_random +seed=1",
-  "+test=group_race_random +seed=2",
+  "+test=random +seed=2",
   "+test=test_clock",
   "+test=apb_timing",
   "+test=idle_records",
