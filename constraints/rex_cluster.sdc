@@ -48,6 +48,12 @@ if {$mode eq "func"} {
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The flow's stages alone may take the engines' early cell delays lower (ENGINE_EARLY_DERATE), so
+# that their hold repair leaves a margin at the engines' outputs over what the engines' timing views
+# give; sign-off reads the SDC without it.
+if {[info exists ::env(ENGINE_EARLY_DERATE)] && $::env(ENGINE_EARLY_DERATE) ne ""} {
+  set_timing_derate -early -cell_delay $::env(ENGINE_EARLY_DERATE) [get_cells u_engine_*]
+}
 
 # test_mode selects the test clock for both domains and holds the reset synchronizers inactive.
 # It is static in each mode, and scan_en is high throughout shift, since capture is not a timed mode.

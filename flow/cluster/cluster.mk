@@ -72,6 +72,10 @@ CLUSTER_SCAN_ENGINE_REPORT ?= build/rex_engine/reports/3_2_chains.rpt
 CLUSTER_PDN_BUMP_PITCH := 50
 CLUSTER_PDN_BUMP_KEEPOUT := 25
 CLUSTER_PDN_BUMP_PAD := 16
+# The straps stop this far from the engines (flow/cluster/pdn.tcl): a row
+# inside the rows' halo, so that they reach the rails of the rows beside
+# the engines.
+CLUSTER_PDN_MACRO_HALO := 0.81
 CLUSTER_PDN_M5_PITCH := 10.8
 CLUSTER_PDN_M6_PITCH := 4.32
 CLUSTER_PDN_M7_WIDTH := 0.544
@@ -132,13 +136,14 @@ CL_OPENROAD = openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
 CL_SCRIPTS := flow/common/open.tcl flow/common/report.tcl flow/common/checks.tcl flow/cluster/rows.tcl
 CL_VIEWS = $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB)
 CL_ENV = $(call level_env,CLUSTER_) KIT_THREADS=$(CLUSTER_THREADS) DESIGN=rex_cluster SDC=$(CLUSTER_SDC) \
+  ENGINE_EARLY_DERATE=$(CLUSTER_ENGINE_EARLY_DERATE) \
   ENGINE_LEF=$(CLUSTER_ENGINE_LEF) ENGINE_LIB=$(CLUSTER_ENGINE_LIB) \
   FLOW_DIR=$(CURDIR)/flow REPORT_DIR=$(CL)/reports
 
 # $(1) stage, $(2) input, $(3) script, $(4) settings prefixes, $(5) more inputs
 define cluster_stage
 $(CL)/stamps/$(1): $(2) $(CL_VIEWS) FORCE
-	@printf '%s\n' $$(call settings,KIT_ CLUSTER_THREADS CLUSTER_SCAN_EN_FREE $(4)) \
+	@printf '%s\n' $$(call settings,KIT_ CLUSTER_THREADS CLUSTER_SCAN_EN_FREE CLUSTER_ENGINE_EARLY_DERATE $(4)) \
 	  | $$(STAMP) $$@ $(2) $(3) $(5) $$(CLUSTER_SDC) $$(CL_VIEWS) $$(CL_SCRIPTS)
 
 $(CL)/$(1).odb: $(CL)/stamps/$(1)
@@ -242,6 +247,29 @@ CLUSTER_CTS_BALANCE_ROUNDS := 8
 CLUSTER_CTS_BALANCE_BUFFER := BUFx2_ASAP7_75t_L
 CLUSTER_CTS_BALANCE_BLOCK_CLOCK := clk
 CLUSTER_SCAN_ENABLE := scan_en
+# Clock ports to clock muxes, and the test clock's branches, in a stage of
+# their own after the tree (flow/cluster/clock_ports.tcl): repeaters on every
+# net of the muxes' fan-in longer than the step, and a chain on the APB mux's
+# test-clock input that brings the APB registers to the core registers' mean
+# in shift, with the buffer of the core tree's own chain; the stage then
+# repairs the shift mode's hold at the clock tree's margin.
+CLUSTER_CTS_PORT_STEP := 60
+CLUSTER_CTS_PORT_BUFFER := BUFx8_ASAP7_75t_SL
+CLUSTER_CTS_TEST_MATCH_ROOT := apb_clock
+CLUSTER_CTS_TEST_MATCH_CLOCK := test_clk
+CLUSTER_CTS_TEST_MATCH_PORT := test_clk
+CLUSTER_CTS_TEST_MATCH_BUFFER := $(CLUSTER_CTS_TRUNK_CHAIN_BUFFER)
+CLUSTER_CTS_TEST_MATCH_MARGIN := 10
+
+# Hold margin at the engines' outputs
+# Flat timing across both levels (make check-flat, 2026-12-27) read
+# functional hold at FF 13.2 ps short at the engines' read data into the
+# spine, where the top on the engines' views read +1.9 ps. The flow's stages
+# (never sign-off, which reads the SDC without it) derate the engines' early
+# cell delays to this, against sign-off's 0.95: about 19 ps more hold margin
+# on the 233 ps of an engine's FF clock-to-output, on the paths from the
+# engines' outputs alone.
+CLUSTER_ENGINE_EARLY_DERATE := 0.87
 
 # Routing
 # Signals on M2 to M7, so that they cross the engines on M7; M8 and M9 carry
@@ -323,6 +351,7 @@ CLUSTER_ENGINE_GDS ?= $(E)/6_final.gds
 CL_CORNER_ENV = $(CL_ENV) BLOCK_LIBS_SS=$(CLUSTER_ENGINE_LIB) BLOCK_LIBS_FF=$(CLUSTER_ENGINE_LIB_FAST)
 CL_FINAL_VIEWS = $(CLUSTER_ENGINE_FINAL_LEF) $(CLUSTER_ENGINE_FINAL_LIB) $(CLUSTER_ENGINE_FINAL_LIB_FAST)
 CL_FINAL_ENV = $(call level_env,CLUSTER_) KIT_THREADS=$(CLUSTER_THREADS) DESIGN=rex_cluster SDC=$(CLUSTER_SDC) \
+  ENGINE_EARLY_DERATE=$(CLUSTER_ENGINE_EARLY_DERATE) \
   ENGINE_LEF=$(CLUSTER_ENGINE_FINAL_LEF) ENGINE_LIB=$(CLUSTER_ENGINE_FINAL_LIB) \
   FLOW_DIR=$(CURDIR)/flow REPORT_DIR=$(CL)/reports \
   BLOCK_LIBS_SS=$(CLUSTER_ENGINE_FINAL_LIB) BLOCK_LIBS_FF=$(CLUSTER_ENGINE_FINAL_LIB_FAST)
@@ -341,7 +370,7 @@ $(CL)/stamps/abstract_match: $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_FINAL_LEF)
 # $(6) more environment
 define cluster_late_stage
 $(CL)/stamps/$(1): $(2) $(CL_VIEWS) $(CLUSTER_ENGINE_LIB_FAST) FORCE
-	@printf '%s\n' $$(call settings,KIT_ CLUSTER_THREADS CLUSTER_SCAN_EN_FREE $(4)) \
+	@printf '%s\n' $$(call settings,KIT_ CLUSTER_THREADS CLUSTER_SCAN_EN_FREE CLUSTER_ENGINE_EARLY_DERATE $(4)) \
 	  | $$(STAMP) $$@ $(2) $(3) $(5) $$(CLUSTER_SDC) $$(CL_VIEWS) $$(CLUSTER_ENGINE_LIB_FAST) $$(CL_SCRIPTS)
 
 $(CL)/$(1).odb: $(CL)/stamps/$(1)
@@ -353,7 +382,7 @@ endef
 # The same, on the engine's final views, from the ECO on
 define cluster_final_stage
 $(CL)/stamps/$(1): $(2) $(CL_FINAL_VIEWS) $(CL)/stamps/abstract_match FORCE
-	@printf '%s\n' $$(call settings,KIT_ CLUSTER_THREADS CLUSTER_SCAN_EN_FREE $(4)) \
+	@printf '%s\n' $$(call settings,KIT_ CLUSTER_THREADS CLUSTER_SCAN_EN_FREE CLUSTER_ENGINE_EARLY_DERATE $(4)) \
 	  | $$(STAMP) $$@ $(2) $(3) $(5) $$(CLUSTER_SDC) $$(CL_FINAL_VIEWS) $$(CL_SCRIPTS)
 
 $(CL)/$(1).odb: $(CL)/stamps/$(1)
@@ -363,7 +392,8 @@ $(CL)/$(1).odb: $(CL)/stamps/$(1)
 endef
 
 $(eval $(call cluster_late_stage,4_1_cts,$(CL)/3_place.odb,flow/common/clock_tree.tcl,CLUSTER_CTS_ CLUSTER_SCAN_,flow/cluster/clock_balance.tcl flow/cluster/clock_procs.tcl flow/cluster/engine_clock.tcl))
-$(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_1_cts.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/route_layers.tcl))
+$(eval $(call cluster_late_stage,4_2_clock_ports,$(CL)/4_1_cts.odb,flow/cluster/clock_ports.tcl,CLUSTER_CTS_ CLUSTER_PLACE_CLOCK_MUX_NETS,flow/cluster/clock_procs.tcl,SIGNOFF_MODE=shift))
+$(eval $(call cluster_late_stage,5_1_grt,$(CL)/4_2_clock_ports.odb,flow/common/global_route.tcl,CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/route_layers.tcl))
 $(eval $(call cluster_late_stage,5_2_route,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_))
 # The first pass alone, on which a placement trial is judged
 $(eval $(call cluster_late_stage,5_2_first,$(CL)/5_1_grt.odb,flow/common/detail_route.tcl,CLUSTER_ROUTE_,,ROUTE_FIRST_PASS=1))
@@ -391,8 +421,9 @@ $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
 	@$(call logged,$(CL)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_cluster $(CL)/6_final.def $@ $(CL)/work/gds "$(CLUSTER_ENGINE_FINAL_LEF)" "$(CLUSTER_ENGINE_GDS)")
 
-.PHONY: cluster-cts cluster-grt cluster-route cluster-route-first cluster-route-more cluster-eco cluster-reroute cluster-eco2 cluster-swap cluster-final cluster-gds
+.PHONY: cluster-cts cluster-clock-ports cluster-grt cluster-route cluster-route-first cluster-route-more cluster-eco cluster-reroute cluster-eco2 cluster-swap cluster-final cluster-gds
 cluster-cts: $(CL)/4_1_cts.odb
+cluster-clock-ports: $(CL)/4_2_clock_ports.odb
 cluster-grt: $(CL)/5_1_grt.odb
 cluster-route: $(CL)/5_2_route.odb
 cluster-route-first: $(CL)/5_2_first.odb

@@ -113,7 +113,16 @@ foreach inst [$block getInsts] {
     lappend masters [[$inst getMaster] getName]
   }
 }
-set halo $::env(FLOOR_HALO)
+# The grid's halo round them is one row narrower than the rows' (FLOOR_HALO):
+# the outermost rows' rails lie on the rows' halo edge, and at the same halo
+# pdngen stopped the M5 straps one rail short of them. The top's first whole
+# sign-off run (2026-12-27) read a drop of 52.4% on VDD and 20.1% on VSS on
+# those two rows, y = 11.07 um below the south row's engines and y = 224.91 um
+# above them, fed along their rails from the channels.
+set halo $::env(PDN_MACRO_HALO)
+if {$halo > $::env(FLOOR_HALO) - 0.27 + 1e-6} {
+  error "the power grid's macro halo ($halo um) must lie a row inside the rows' halo ($::env(FLOOR_HALO) um)"
+}
 define_pdn_grid -name engines -macro -cells [lsort -unique $masters] -voltage_domains CORE \
   -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.078 0.078}
