@@ -410,8 +410,13 @@ $(eval $(call cluster_final_stage,5_4_reroute,$(CL)/5_3_eco.odb,flow/common/rout
 # the first round repairs on global-route estimates of the nets that it
 # reroutes, and the second starts from an extraction of their routes.
 $(eval $(call cluster_final_stage,5_5_eco2,$(CL)/5_4_reroute.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,$(CLUSTER_FILES_ECO),ECO_SETUP_MARGIN=$(CLUSTER_ECO2_SETUP_MARGIN)))
+# A round in the shift mode's constraints, which repairs hold alone: the
+# rounds before it, like every stage since the clock ports' (4_2), judge the
+# functional mode. The top's first whole sign-off run missed hold in shift by
+# up to 682 ps between the APB and core domains and at 34 outputs.
+$(eval $(call cluster_final_stage,5_6_shift,$(CL)/5_5_eco2.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,$(CLUSTER_FILES_ECO),ECO_MODE=shift))
 # The last setup misses, by threshold flavour alone (flow/common/vt_swap.tcl)
-$(eval $(call cluster_final_stage,5_7_swap,$(CL)/5_5_eco2.odb,flow/common/vt_swap.tcl,CLUSTER_SWAP_,flow/common/extract.tcl flow/common/cut_resistance.tcl))
+$(eval $(call cluster_final_stage,5_7_swap,$(CL)/5_6_shift.odb,flow/common/vt_swap.tcl,CLUSTER_SWAP_,flow/common/extract.tcl flow/common/cut_resistance.tcl))
 # The top is finished from its threshold swap.
 CLUSTER_FINAL_INPUT ?= $(CL)/5_7_swap.odb
 $(eval $(call cluster_final_stage,6_final,$(CLUSTER_FINAL_INPUT),flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_,flow/common/cut_resistance.tcl))
@@ -421,7 +426,7 @@ $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
 	@$(call logged,$(CL)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_cluster $(CL)/6_final.def $@ $(CL)/work/gds "$(CLUSTER_ENGINE_FINAL_LEF)" "$(CLUSTER_ENGINE_GDS)")
 
-.PHONY: cluster-cts cluster-clock-ports cluster-grt cluster-route cluster-route-first cluster-route-more cluster-eco cluster-reroute cluster-eco2 cluster-swap cluster-final cluster-gds
+.PHONY: cluster-cts cluster-clock-ports cluster-grt cluster-route cluster-route-first cluster-route-more cluster-eco cluster-reroute cluster-eco2 cluster-shift cluster-swap cluster-final cluster-gds
 cluster-cts: $(CL)/4_1_cts.odb
 cluster-clock-ports: $(CL)/4_2_clock_ports.odb
 cluster-grt: $(CL)/5_1_grt.odb
@@ -431,6 +436,7 @@ cluster-route-more: $(CL)/5_2_more.odb
 cluster-eco: $(CL)/5_3_eco.odb
 cluster-reroute: $(CL)/5_4_reroute.odb
 cluster-eco2: $(CL)/5_5_eco2.odb
+cluster-shift: $(CL)/5_6_shift.odb
 cluster-swap: $(CL)/5_7_swap.odb
 cluster-final: $(CL)/6_final.odb
 cluster-gds: $(CL)/6_final.gds

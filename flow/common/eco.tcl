@@ -9,6 +9,25 @@ set ::clock_tree_built 1
 # second, which starts from the first round's rerouted database
 set stage [file rootname [file tail $::env(OUTPUT)]]
 
+# The mode whose constraints the round repairs. The functional mode (the
+# default) repairs slew, setup and hold. A level with a shift mode can add a
+# round in it (ECO_MODE=shift), which repairs hold alone: its SDC holds the
+# scan enable high itself.
+set shift_round [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"}]
+if {$shift_round} {
+  set ::env(SIGNOFF_MODE) shift
+}
+proc hold_scan_enable {} {
+  if {!$::shift_round} {
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  }
+}
+proc free_scan_enable {} {
+  if {!$::shift_round} {
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  }
+}
+
 # Both corners, as open_stage_corners reads them, but with the extracted
 # parasitics read between the database and the SDC: the port budgets count
 # from the registers' mean clock arrival, which the SDC measures as it is
@@ -55,7 +74,7 @@ set_dont_use $::env(KIT_DONT_USE)
 set_propagated_clock [all_clocks]
 pad_cells
 
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+hold_scan_enable
 set start_setup [worst_slack -max]
 set start_hold [worst_slack -min]
 puts [format "start: setup %.1f ps, hold %.1f ps" $start_setup $start_hold]
@@ -81,8 +100,14 @@ lassign [snapshot] cells_before nets_before
 
 # Repair. Hold buffers come out before the incremental global route starts,
 # which stops on a net whose wires no longer reach its pins (GRT-0703).
-set unbuffered [remove_unneeded_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
-lassign [retap_setup_endpoints $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)] retapped unloaded
+if {$shift_round} {
+  set unbuffered 0
+  set retapped 0
+  set unloaded 0
+} else {
+  set unbuffered [remove_unneeded_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
+  lassign [retap_setup_endpoints $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)] retapped unloaded
+}
 global_route -start_incremental
 # Sign-off extracts each corner on its own and read slews at the fast corner
 # up to 7 ps over the limit where this session, with one extraction for both
@@ -90,15 +115,35 @@ global_route -start_incremental
 # enable is free during this repair: held at 0 by case analysis, its net is
 # constant and repair_design passes it by, which left 0.336 ns (SS) and
 # 0.359 ns (FF) at write-buffer SE pins against the 0.32 ns limit.
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-lassign [repair_extracted_slew $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN) $::env(ECO_SLEW_BUFFER)] upsized slew_swapped slew_buffered
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+if {$shift_round} {
+  # With the scan enable high, OpenSTA passes no clock edge through a clock
+  # gate whose test enable is held at 1, which leaves the gated registers
+  # untimed here while sign-off times them. The gates' test enables are set
+  # to 0 for this repair alone, so that their enables, which are not
+  # constant, let the clock through.
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set_case_analysis 0 [get_pins [$inst getName]/SE]
+      incr gates
+    }
+  }
+  puts "clock gates timed through in the shift round: $gates"
+  set upsized 0
+  set slew_swapped 0
+  set slew_buffered 0
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+} else {
+  free_scan_enable
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  lassign [repair_extracted_slew $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN) $::env(ECO_SLEW_BUFFER)] upsized slew_swapped slew_buffered
+  hold_scan_enable
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+  free_scan_enable
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+  hold_scan_enable
+}
 
 # Only new and resized cells move: the rest stay locked while they are legalized,
 # so that no routed cell leaves its wires behind.
