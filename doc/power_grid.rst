@@ -152,8 +152,8 @@ log warns of three removed vias over the context regfile (PDN-0195).
 The top's grid
 --------------
 
-The tables below were printed by `flow/handoff/straps.tcl` from the top's grid stage of 2026-12-25 23:01
-(build trial-k, `2_4_pdn.odb`). The top is 704.70 x 469.80 um with its core from (1.08, 1.08). The engines
+The tables below were printed by `flow/handoff/straps.tcl` from the top's grid stage of 2026-12-28 01:17
+(build top-n2, `2_4_pdn.odb`). The top is 704.70 x 469.80 um with its core from (1.08, 1.08). The engines
 are the top's eight macros, from the engine abstract that its floorplan read, which is byte for byte the
 signed-off engine's abstract and engine-af0's.
 
@@ -177,6 +177,12 @@ between the engines' 1.08 um halos. Besides the lattice pair that falls there (V
 pair 1.6 um inside each end of its rows, VDD at 316.312 and 322.304 with VSS 0.192 east. No point of a pocket
 rail is then more than 1.91 um from a strap of its net. The M6 pairs join the pocket's M5 straps to M7.
 
+The top's M5 straps stop 0.81 um from the engines (`CLUSTER_PDN_MACRO_HALO`), one row inside the rows' 1.08 um
+halo, so that they reach the rails on the halo's edge: the top rail of the south strip's top row (y 11.07 um),
+the bottom rail of the spine's lowest row (y 224.91 um) and the top rail of its highest (y 233.82 um). At the
+rows' own halo, pdngen stopped the straps one rail short of those, and the top's first whole sign-off run
+read a drop of 52.4% on VDD along the first two.
+
 M7 pairs of 0.544 um straps stand every 10.8 um over the whole block, the engines included, with VSS 5.4 um
 east of VDD, so the nets alternate every 5.4 um. M8 pairs of 1.6 um straps cross them every 8 um, VSS 4 um
 north of VDD. On M9 each bump column has a band of four 1.6 um straps, 4 um apart and centred on the column.
@@ -195,9 +201,9 @@ some and cuts others.
 layers  via        cut (nm)  cut pitch x, y  cuts                  vias                 over macros  on another
 ======  =========  ========  ==============  ====================  ===================  ===========  ==========
 M1-M2   generated  18 x 18   0.036, -        1 x 264 to 1 x 19515  VDD 1347, VSS 1349   0            0
-M2-M3   generated  18 x 18   0.036, -        1 x 3                 VDD 9492, VSS 9562   0            0
-M3-M4   generated  18 x 24   0.052, -        1 x 2                 VDD 9492, VSS 9562   0            0
-M4-M5   generated  24 x 24   0.058, -        1 x 2                 VDD 9492, VSS 9562   0            0
+M2-M3   generated  18 x 18   0.036, -        1 x 3                 VDD 9606, VSS 9630   0            0
+M3-M4   generated  18 x 24   0.052, -        1 x 2                 VDD 9606, VSS 9630   0            0
+M4-M5   generated  24 x 24   0.058, -        1 x 2                 VDD 9606, VSS 9630   0            0
 M5-M6   generated  24 x 288  0.078, -        1 x 2                 VDD 1532, VSS 1532   0            0
 M6-M7   generated  32 x 32   0.078, 0.078    4 x 7                 VDD 9094, VSS 14610  20700        6138
 M7-M8   generated  32 x 32   0.078, 0.078    21 x 7                VDD 3205, VSS 3132   4717         0

@@ -3,7 +3,6 @@ rex_engine,bench_bytes_per_cycle,15.721
 rex_engine,bench_crowded_steps_per_cycle,0.999
 rex_engine,bench_runs_steps_per_cycle,0.985
 rex_engine,bench_runs_steps_per_cycle_random1,0.976
-rex_engine,bench_runs_steps_per_cycle_random2,0.989
 rex_engine,bench_runs_steps_per_cycle_seed1,0.986
 rex_engine,bench_runs_steps_per_cycle_seed19,0.988
 rex_engine,bench_runs_steps_per_cycle_seed2,0.985
