@@ -20,7 +20,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 1.0,
       "target_ns": 10.0
     }
   ],
