@@ -60,7 +60,7 @@ $$($(1)_DIR)/stamps/source: FORCE
 	@test -f $$($(1)_ODB) || { echo "handoff: $(1) has no database $$($(1)_ODB) (stage $$(HANDOFF_STAGE_$(1))); $$(HANDOFF_MAKE_$(1)) builds it"; exit 1; }
 	@printf '%s\n' $(1) $$(HANDOFF_STAGE_$(1)) | $$(STAMP) $$@ $$($(1)_ODB) \
 	  $$(wildcard $$($(1)_SOURCE).gds $$($(1)_SOURCE).v $$($(1)_SOURCE).spef \
-	    $$(addsuffix /*,$$(HANDOFF_FLOW_VIEWS_$(1)))) \
+	    $$(addsuffix /*.lef,$$(HANDOFF_FLOW_VIEWS_$(1))) $$(addsuffix /*.lib,$$(HANDOFF_FLOW_VIEWS_$(1)))) \
 	  $$(HANDOFF_SDC_$(1)) $$(HANDOFF_SCRIPTS)
 
 $$($(1)_DIR)/$(1).gds: $$($(1)_DIR)/stamps/source $$(HANDOFF_BLOCK_VIEWS_$(1))

@@ -414,11 +414,32 @@ $(eval $(call cluster_final_stage,5_5_eco2,$(CL)/5_4_reroute.odb,flow/common/eco
 # rounds before it, like every stage since the clock ports' (4_2), judge the
 # functional mode. The top's first whole sign-off run missed hold in shift by
 # up to 682 ps between the APB and core domains and at 34 outputs.
-$(eval $(call cluster_final_stage,5_6_shift,$(CL)/5_5_eco2.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_,$(CLUSTER_FILES_ECO),ECO_MODE=shift))
+# Its hold margin is wider than the functional rounds': on the second layout
+# (top-n2) the round repaired shift hold to +5.0 ps on its view at 5 ps, and
+# sign-off then read -4.2 ps at FF on ingress inputs (s_axis_tkeep[7] into
+# the ingress skid). There sign-off's input budget counts from a register
+# behind a clock gate (u_regs.counter_high[47]), which the round, timing the
+# gated registers only after its SDC has chosen the reference, cannot choose.
+CLUSTER_SHIFT_HOLD_MARGIN := 15
+$(eval $(call cluster_final_stage,5_6_shift,$(CL)/5_5_eco2.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_ CLUSTER_SHIFT_,$(CLUSTER_FILES_ECO),ECO_MODE=shift ECO_HOLD_MARGIN=$(CLUSTER_SHIFT_HOLD_MARGIN)))
 # The last setup misses, by threshold flavour alone (flow/common/vt_swap.tcl)
 $(eval $(call cluster_final_stage,5_7_swap,$(CL)/5_6_shift.odb,flow/common/vt_swap.tcl,CLUSTER_SWAP_,flow/common/extract.tcl flow/common/cut_resistance.tcl))
-# The top is finished from its threshold swap.
-CLUSTER_FINAL_INPUT ?= $(CL)/5_7_swap.odb
+# Register clock pins over the slew limit get a buffer of their own
+# (flow/cluster/clock_sinks.tcl): sign-off's limit at the registers' clock
+# pins is 60 ps at TT, and on top-n2's extraction the one pin over it (124.75
+# ps at TT) was the only register pin over 80 ps at SS.
+CLUSTER_SINK_SLEW_LIMIT := 80
+CLUSTER_SINK_BUFFER := BUFx8_ASAP7_75t_SL
+$(eval $(call cluster_final_stage,5_8_sinks,$(CL)/5_7_swap.odb,flow/cluster/clock_sinks.tcl,CLUSTER_SINK_ CLUSTER_ROUTE_ CLUSTER_SCAN_,flow/common/extract.tcl flow/common/cut_resistance.tcl flow/common/route_retry.tcl,SINK_SLEW_LIMIT=$(CLUSTER_SINK_SLEW_LIMIT) SINK_BUFFER=$(CLUSTER_SINK_BUFFER)))
+# M8 and M9, which carry power only, widened on the routed top
+# (flow/cluster/grid_widen.tcl): top-n2's sign-off read 1.844% of drop on VDD
+# against 1.8% at the middle of engine 2, between two VDD bump columns.
+CLUSTER_GRID_M8_WIDTH := 1.92
+CLUSTER_GRID_M9_WIDTH := 1.92
+CLUSTER_GRID_SPACING := 0.5
+$(eval $(call cluster_final_stage,5_9_grid,$(CL)/5_8_sinks.odb,flow/cluster/grid_widen.tcl,CLUSTER_GRID_ CLUSTER_PDN_,,GRID_M8_WIDTH=$(CLUSTER_GRID_M8_WIDTH) GRID_M9_WIDTH=$(CLUSTER_GRID_M9_WIDTH) GRID_SPACING=$(CLUSTER_GRID_SPACING)))
+# The top is finished from its widened grid.
+CLUSTER_FINAL_INPUT ?= $(CL)/5_9_grid.odb
 $(eval $(call cluster_final_stage,6_final,$(CLUSTER_FINAL_INPUT),flow/common/finish.tcl,CLUSTER_FINISH_ CLUSTER_SCAN_,flow/common/cut_resistance.tcl))
 
 $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
@@ -426,7 +447,7 @@ $(CL)/6_final.gds: $(CL)/6_final.odb $(CLUSTER_ENGINE_GDS) flow/common/gds.sh
 	@$(call logged,$(CL)/logs/6_gds.log, \
 	  flow/common/gds.sh rex_cluster $(CL)/6_final.def $@ $(CL)/work/gds "$(CLUSTER_ENGINE_FINAL_LEF)" "$(CLUSTER_ENGINE_GDS)")
 
-.PHONY: cluster-cts cluster-clock-ports cluster-grt cluster-route cluster-route-first cluster-route-more cluster-eco cluster-reroute cluster-eco2 cluster-shift cluster-swap cluster-final cluster-gds
+.PHONY: cluster-cts cluster-clock-ports cluster-grt cluster-route cluster-route-first cluster-route-more cluster-eco cluster-reroute cluster-eco2 cluster-shift cluster-swap cluster-sinks cluster-grid cluster-final cluster-gds
 cluster-cts: $(CL)/4_1_cts.odb
 cluster-clock-ports: $(CL)/4_2_clock_ports.odb
 cluster-grt: $(CL)/5_1_grt.odb
@@ -438,6 +459,8 @@ cluster-reroute: $(CL)/5_4_reroute.odb
 cluster-eco2: $(CL)/5_5_eco2.odb
 cluster-shift: $(CL)/5_6_shift.odb
 cluster-swap: $(CL)/5_7_swap.odb
+cluster-sinks: $(CL)/5_8_sinks.odb
+cluster-grid: $(CL)/5_9_grid.odb
 cluster-final: $(CL)/6_final.odb
 cluster-gds: $(CL)/6_final.gds
 
