@@ -14,9 +14,10 @@ that gave it. A figure that exists only for the engine so far is marked, and the
 yet available with the run that will give it.
 
 The block is not signed off: the engine is, the top is not. The engine of the current RTL passed its whole
-sign-off run on 2026-12-27 20:09 (build engine-n1, commit 7ca1ee9, SIGNOFF PASS). The top is routed, with its
-final database and GDS, but its first whole sign-off run (2026-12-27 22:22) failed on the clock muxes' input
-slew, on hold and port skew in the shift mode and on static drop (see What is not signed off).
+sign-off run on 2026-12-27 20:09 (build engine-n1, commit 7ca1ee9, SIGNOFF PASS) and again on 2026-12-28 02:15
+(commit 60aa5a4). The top's second layout (top-n2) is routed, with its final database and GDS, but its first
+whole sign-off run (2026-12-28 04:59) failed on shift-mode hold at ten ingress inputs, on the slew at one
+register's clock pin and on static drop at the middle of engine 2 (see What is not signed off).
 
 Outline and notch
 -----------------
@@ -240,9 +241,10 @@ The engine's flop figures come from `make check-clock-engine` on the signed-off 
 sign-off's extraction (engine-n1, 2026-12-27 20:40), and the Liberty figures from the hand-off views of the
 engine signed off on 2026-12-25 (rising edge, final database of 03:52); `make handoff` has not yet run on
 the signed-off engine. The top's figures will come from a passing sign-off run (the clock check) and from
-`make check-clock-cluster` on its routed database. Its first whole sign-off run (2026-12-27 22:22, which failed)
-read the registers' mean clock arrival at 0.757 ns for `clk` and 0.180 ns for `pclk` at SS in the functional
-mode, and 0.993 ns for `test_clk` in the shift mode. On its clock-tree database of 2026-12-25 12:18 (trial-d, with the
+`make check-clock-cluster` on its routed database. On top-n2's first sign-off folder (2026-12-28, a run that
+failed), flat timing read the top registers' mean late clock arrival at SS at 0.902 ns for `clk` and 0.216 ns
+for `pclk` in the functional mode, and 1.150 ns for `test_clk` in the shift mode, where the APB registers now
+stand with the core registers. On its clock-tree database of 2026-12-25 12:18 (trial-d, with the
 clock balance), with placement parasitics, the clock-tree stage read 1,117.9 to 1,167.9 ps for `clk` at the
 top's flops and latches at the slow corner, with each engine's clock pin about 239 ps ahead of their mean. The
 port budgets count from the registers' mean arrival, so the chip must deliver `clk` at the pin about that much
@@ -399,24 +401,24 @@ what VDD brings in.
      - 474.7 mA
      - 593.4 mA
    * - top's own logic
-     - 24.1 mW, from a sign-off run that failed on other checks
-     - 34.4 mA
-     - 43.0 mA
+     - 24.2 mW, from a sign-off run that failed on other checks
+     - 34.6 mA
+     - 43.2 mA
    * - block
-     - 356.4 mW, an estimate
-     - 509.1 mA
-     - 636.4 mA
+     - 356.5 mW, an estimate
+     - 509.2 mA
+     - 636.5 mA
 
 The engine's power is that of the sign-off run of 2026-12-27 20:09 on the signed-off engine (engine-n1,
-runs/engine-rates.rst), and the block's that of the top's first whole sign-off run of 22:22, which counts each
-engine at that figure (runs/cluster-routed.rst). Both take their activity from the workload's traffic window,
+runs/engine-rates.rst), and the block's that of top-n2's first sign-off run of 2026-12-28 04:59, which counts
+each engine at that figure (runs/cluster-second-layout.rst). Both take their activity from the workload's traffic window,
 whose bytes take all 256 values. They are on the specification's basis (runs/power-basis.rst): each memory's
 Liberty is read without its internal and leakage power (flow/common/macro_lib.py), and sign-off adds the
 specified 2.5 mW for each of the 8 banks and 1.5 mW for each of the 4 other memories (26.0 mW an engine). The
 figures are estimates, because the memories' share is specified, not modelled, and the activity comes from a
 simulation without cell delays. Currents are the power over the 0.70 V at which sign-off reads the drop.
 
-With the whole block, a VDD bump carries 9.6 mA on average (509.1 mA over 53 bumps) and a VSS bump 10.6 mA
+With the whole block, a VDD bump carries 9.6 mA on average (509.2 mA over 53 bumps) and a VSS bump 10.6 mA
 (over 48), or 12.0 and 13.3 mA at 1.25 times the workload. These are estimates from the same runs.
 
 Static drop
@@ -428,10 +430,11 @@ and 1.8% at the top (from the bumps to the engines' M6 pins). Sign-off reads the
 are 4.2 mV and 12.6 mV. The signed-off engine (engine-n1) read 0.476% (3.33 mV, at clkbuf_macro_6) on VDD
 and 0.230% (1.61 mV) on VSS in its sign-off run of 2026-12-27 20:09, with a strap pair at each row end that
 the lattice fed from one side (runs/power-basis.rst). Both are estimates, since they rest on the specified
-memory power and on the memories' typical-only views. The top's first whole sign-off run (2026-12-27 22:22)
-read 52.4% on VDD and 20.1% on VSS, on two rows of cells that border the south row's engines (y = 11.07 and
-224.91 um), whose rails are fed only from far along their length; no other row exceeds 1.8%. That grid is not yet mended,
-so the top's drop is not a figure to design to.
+memory power and on the memories' typical-only views. The top's first layout read 52.4% on VDD, on two rows of
+cells beside the south row's engines whose rails the M5 straps did not reach; on the second layout (top-n2,
+sign-off run of 2026-12-28 04:59) the top reads 1.844% on VDD (12.9 mV at the middle of engine 2, between two
+VDD bump columns) and meets 1.8% on VSS. The flow now widens the M8 and M9 straps after the route for it, so
+the top's drop is not yet a figure to design to.
 
 Power grid by layer
 ~~~~~~~~~~~~~~~~~~~
@@ -596,23 +599,23 @@ The read-back of `make handoff` at commit 0c6f7cd (2026-12-25 10:18, clean tree)
 views of its final database of 03:52. Its 50,629 instances (12 macros and 3,263 taps among them) linked with
 no missing master, the abstract and every Liberty showed the netlist's 369 port bits, and both SDC files
 loaded without a warning on the SPEF. The SPEF left 501 drivers without a load unannotated (the clock tree's
-dummy loads and unused macro outputs). The same run failed for the top, which has no final database.
+dummy loads and unused macro outputs). On 2026-12-28 `make handoff` wrote every view of both levels again, the
+top's from top-n2's first final database (04:57), its SPEF included, and the read-back passed at both levels
+(the top's SPEF leaves 776 drivers without a load unannotated, the engine's 481).
 
 What is not signed off
 ----------------------
 
-- The top is routed and has a final database and GDS (build on engine-n1, 2026-12-27 22:12), but its first
-  whole sign-off run failed. Four pins at the clock muxes' inputs exceed the slew limit (0.628 ns at SS). In
-  the shift mode, where both clock trees hang under `test_clk` about 800 ps apart, APB-to-core register paths
-  and 34 outputs miss hold and the port registers' skew is 0.697 ns against 0.5 ns. The static drop reaches
-  52.4% on two rows beside the south row's engines. The functional mode meets setup (+6.4 ps) and hold
-  (+1.9 ps) at every corner, and drc, lvs, gatesim and the rest passed (runs/cluster-routed.rst).
-- Our own top checks on that database: scan shift passes through all 16 chains (67,369 scan flops with the
-  engines'), the four-state reset passes on the RTL and the final netlist, and the floorplan, SLVT and density
-  checks pass. Flat timing across both levels reads functional hold at the fast corner 13.2 ps short (engine
-  4's read data into the spine's read chain), which the engines' views hid, and the core clock's spread at
-  the top's flops is 113.3 ps at SS against the 60 ps target.
-- `make handoff` has not run on the top's final database, so its hand-off views do not exist yet.
+- The top's second layout (top-n2, 2026-12-28) is routed and has a final database and GDS, but its first whole
+  sign-off run failed on three checks by small margins: shift-mode hold at FF on ten ingress inputs (-4.2 ps),
+  the slew at one register's clock pin (124.75 ps at TT against 60 ps) and the static drop on VDD at the middle
+  of engine 2 (1.844% against 1.8%). The functional mode meets setup (+3.1 ps) and hold at every corner, the
+  clock muxes' inputs meet the slew limit, the two trees meet in shift, and drc, lvs, gatesim and the rest
+  passed (runs/cluster-second-layout.rst).
+- Our own top checks on that run: scan shift passes through all 16 chains, the four-state reset passes on the
+  RTL and the final netlist, and the floorplan, SLVT and density checks pass. Flat timing across both levels
+  reads hold at FF 1.2 ps short in the functional mode and 11.9 ps short in shift, both on an ingress input,
+  and the core clock's spread at the top's flops is 90.7 ps at SS against the 60 ps target.
 - Capture is not a timed mode, so no SDC covers it.
 - The SRAM macros have typical timing views only, and their power for the drop analysis is the specified
   figure, so every timing figure through a macro and the engine's power and drop are estimates.

@@ -1130,3 +1130,53 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 704.70 x 469.80
      - cluster-routed.rst
+   * - 2026-12-28 02:15
+     - engine
+     - sign-off run with the designs' new twelve bench runs (SIGNOFF PASS)
+     - +8.7 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-rates.rst
+   * - 2026-12-28 01:38
+     - top
+     - top-n2 global route (clock ports, test clock match, grid halo, engines' early delays derated)
+     - -64.8
+     - -0.274
+     - -12.4
+     - 0
+     - 
+     - 704.70 x 469.80
+     - cluster-second-layout.rst
+   * - 2026-12-28 03:37
+     - top
+     - top-n2 detailed route, twelve threads, 1 h 58 min
+     - 
+     - 
+     - 
+     - 
+     - 0 (23,248, 3,914, 2,683, 270, 59, 4, 4 after passes 0 to 6)
+     - 704.70 x 469.80
+     - cluster-second-layout.rst
+   * - 2026-12-28 04:57
+     - top
+     - top-n2 final database after two ECO rounds, the shift round and the threshold swap
+     - +3.1
+     - 0
+     - +0.07
+     - 
+     - 0
+     - 704.70 x 469.80
+     - cluster-second-layout.rst
+   * - 2026-12-28 05:54
+     - top
+     - top-n2 first whole sign-off run (SIGNOFF FAIL on slack in shift, clocks, ir; 26 passed)
+     - +3.1 func (sign-off)
+     - 
+     - -4.2 shift FF (sign-off)
+     - 
+     - 0
+     - 704.70 x 469.80
+     - cluster-second-layout.rst

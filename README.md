@@ -10,45 +10,44 @@ interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (S
 
 The design is **not signed off**: the engine is, the top is not. The engine of the current RTL (build engine-n1)
 passed its whole sign-off run on 2026-12-27 (20:09 to 20:36, SIGNOFF PASS with 28 checks passed, commit
-7ca1ee9): setup +8.7 ps and hold +12.2 ps at sign-off, no pin over the slew limit, drop 0.476%, power 41.53 mW
-at the workload's traffic window on the specified memory basis (an estimate), gatesim 24 of 24, mutants 26 of
-30 and 18 of 20 (runs/engine-rates.rst). Its last setup miss (-2.1 ps after the second ECO round) was taken by
-a threshold swap on the routed database that moves no wire (5_7_swap). The top, built on that engine, finished
-its detailed route for the first time (2 h 06 min on seven threads, no marker, runs/cluster-routed.rst), went
-through both ECO rounds and the threshold swap, and reached its final database and GDS with setup +6.4 ps and
-hold +1.9 ps on the flow's extraction. Its first whole sign-off run ended SIGNOFF FAIL: the functional mode
-meets setup and hold at every corner, but four pins at the clock muxes' inputs exceed the slew limit (0.628 ns
-at SS against 0.32), and in the shift mode, where both clock trees hang under `test_clk` with about 800 ps
-between them, functional register-to-register paths from the APB domain into the core domain and the APB
-outputs miss hold and the port registers' skew exceeds 0.5 ns, and the static drop reaches 52.4% on two rows of
-cells beside the south row's engines (signoff/pending: top/signoff, top/slew, top/hold, top/ir). Drc, lvs,
-gatesim, mutants and the other checks passed. Two of the bench's rate cases miss the
-requirement and are listed in signoff/pending (hops in runs, and the block with beats for random tags on two of
-four seeds). No single `make signoff` run has covered both levels.
+7ca1ee9) and again on 2026-12-28 02:15 with the designs' new twelve bench runs (SIGNOFF PASS, commit 60aa5a4):
+setup +8.7 ps and hold +12.2 ps at sign-off, no pin over the slew limit, drop 0.476%, power 41.53 mW at the
+workload's traffic window on the specified memory basis (an estimate), gatesim 24 of 24, mutants 86.7% by the
+design's own bench alone (runs/engine-rates.rst). The top's second layout (top-n2, built on that engine from
+its floorplan to GDS on 2026-12-28, runs/cluster-second-layout.rst) mends the three causes of the first
+layout's failures: repeaters on the clock muxes' fan-in, a chain on the APB mux's test-clock input that
+brings the two trees together in shift with a shift-mode hold repair, and power straps that reach the rows
+beside the engines. Its first whole sign-off run ended SIGNOFF FAIL with 26 checks passed (electrical, drc,
+lvs, gatesim, mutants 90.0% and 75.0% by the design's own bench, power 356.46 mW) and three failed by small
+margins: shift-mode hold at FF by 4.2 ps on ten ingress inputs, the slew at one register's clock pin (124.75 ps
+at TT against 60), and the static drop on VDD (1.844% against 1.8%, at the middle of engine 2). Three stages
+for them were added to the top's flow (signoff/pending: top/signoff, top/hold, top/clock_sink_slew, top/ir).
+Three of the bench's rate cases miss the requirement (the interface, Throughput). No single `make signoff`
+run has covered both levels.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
 | engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 40,559 at synthesis (7,153 flops); 48,900 in the signed-off final database, fill left out | engine-n1: synthesis of 2026-12-27 15:56, final database of 20:08, runs/engine-rates.rst |
-| top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 46,310 after the global route, 47,789 in the final database, fill left out | top synthesis of 2026-12-27 18:05 and final database of 22:12 (build on engine-n1), runs/cluster-routed.rst |
+| top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 47,964 after the global route, 49,242 in the final database, fill left out | top-n2: synthesis of 2026-12-27 18:05, global route and final database of 2026-12-28 01:38 and 04:57, runs/cluster-second-layout.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
-| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +8.7 ps, hold +12.2 ps at every corner and mode, no pin over the 0.32 ns slew limit (worst 0.283 ns); before the threshold swap setup -2.1 ps | sign-off run of 2026-12-27 20:09 (engine-n1, commit 7ca1ee9, SIGNOFF PASS); the run of 18:34 before the swap (SIGNOFF FAIL on slack) |
-| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | functional mode met at every corner in sign-off; **missed** in the shift mode, hold -682 ps (APB-domain registers into core-domain registers) and -500 ps at 34 outputs, from about 800 ps between the two trees under `test_clk`; flow extraction of the final database setup +6.4 ps, hold +1.9 ps (functional) | top sign-off run of 2026-12-27 22:22 (SIGNOFF FAIL), runs/cluster-routed.rst |
-| top core-clock flops, spread at SS | at most 60 ps | **missed** in the final database: 113.3 ps (781.0 to 894.3 ps over 10,015 flops and latches, sign-off's extraction); 50.0 ps (785.4 to 835.4 ps) after the clock tree's balance on placement parasitics | `make check-clock-cluster` on the top's final database, 2026-12-27 23:30; clock tree of 18:23 (build on engine-n1) |
+| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +8.7 ps, hold +12.2 ps at every corner and mode, no pin over the 0.32 ns slew limit (worst 0.283 ns); before the threshold swap setup -2.1 ps | sign-off runs of 2026-12-27 20:09 (engine-n1, commit 7ca1ee9) and 2026-12-28 02:15 (commit 60aa5a4, with the designs' new twelve bench runs), both SIGNOFF PASS; the run of 18:34 before the swap (SIGNOFF FAIL on slack) |
+| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | functional mode met at every corner in sign-off (setup +3.1 ps); **missed** in the shift mode at FF by 4.2 ps on ten ingress inputs (s_axis_tkeep[7] into the ingress skid), where the first layout missed by 682 ps | top-n2's sign-off run of 2026-12-28 04:59 (SIGNOFF FAIL), runs/cluster-second-layout.rst |
+| top core-clock flops, spread at SS | at most 60 ps | **missed**: 90.7 ps (867.4 to 958.2 ps over 10,015 flops and latches, sign-off's extraction), latest in the spine's read chain; 802.4 to 852.4 ps after the clock tree's balance on placement parasitics | `make check-clock-cluster` on top-n2's first sign-off folder (2026-12-28); clock tree of 01:30 |
 | tile density after repair (our own ceiling, from the engine's cleanly routed tiles) | at most 85% of a 20 um tile's free rows | engine 84.3% (engine-af0, routed without a marker); top 51.4% (trial-k) and 50.8% (trial-l, padded, no repair) after the global route | scripts/check/density.tcl on the databases of 2026-12-25 16:28 (engine-af0), 23:58 (trial-k) and 2026-12-26 04:44 (trial-l), runs/tile-density.rst |
 | engine utilization | 53% | 54.6% in the final database (fill left out), within the check's 2 points | `make check-floorplan-engine` on engine-n1's final database, 2026-12-27 20:39 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 2.16, 11.664 (the stage pocket), 2.16 and 2.16 um in the south row, the same west of the north row's engines, spine 11.07 um, west strip 69.552 um | top floorplan of 2026-12-25 15:31, 2_2_columns report |
-| SLVT share | at most 32% per level | engine 10.5% of cells (11.6% of area) in the final database; top 11.7% of cells in the final database | `make check-threshold-engine` on engine-n1's final database (2026-12-27 20:39); the top's 5_7_swap stage report of 22:10 |
+| SLVT share | at most 32% per level | engine 10.5% of cells (11.6% of area) in the final database; top 11.4% of cells (11.8% of area) in top-n2's final database | `make check-threshold-engine` on engine-n1's final database (2026-12-27 20:39); `make check-threshold-cluster` on top-n2's first final database (2026-12-28) |
 | engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.973 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds; a second hop from a start word 0.987 and 0.978 (start_hops); beats for random tags with one uncached hop a step 0.888, 0.881 and 0.860 on the bench's draws (any_order), **missed** on other draws of that case: 0.837 to 0.877 on five (a probe, bench/any_order_margin) and 0.8434 to 0.846 on four of nine more; **missed** with hops in runs and beats for random tags: 0.750, 0.759 and 0.773 (hop_order, listed) | `tb/run_bench.sh` at the commit that adds this row |
 | block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 13.723 and 13.812 on seeds 1 and 4, **missed** on seeds 2 and 3 with 12.508 and 13.543 (block_order, listed), and **missed** with the same number of tags (7 to 10) on every engine on two of sixteen draws, 13.515 and 13.557 (13.69 to 14.52 on the rest) | `tb/run_bench.sh` at the commit that adds this row |
 | bench runs | all pass | 28 of 33 pass, 5 are listed misses (hop_order seeds 1 to 3, block_order seeds 2 and 3), 126 s | `tb/run_bench.sh` in CI on a clean clone at commit 512095d, 2026-12-27 21:35 |
-| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 26/30, 18/20; top 28/30, 17/20, with the extra bench; by the designs' own twelve runs alone, which bind at a release, engine 83.3% and top 80.0% of the 30 (**missed**, bench/release_mutants) | sign-off runs of 2026-12-27 20:09 (engine-n1) and 22:22 (top) |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | by the designs' own twelve runs alone, which bind at a release: engine 86.7% of the 30; top 90.0% of the 30 and 75.0% of the 20 in control | engine sign-off run of 2026-12-28 02:15 (engine-n1, commit 60aa5a4, SIGNOFF PASS); the top's run of 04:59 (top-n2, commit 0fd385a) |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine (engine-n1): 0.476% on VDD (3.33 mV) and 0.230% on VSS at the workload's power on the specified memory basis (an estimate); top **missed**: 52.4% on VDD and 20.1% on VSS, all on two rows that border the south row's engines (top/ir) | sign-off runs of 2026-12-27 20:09 (engine-n1) and 22:22 (top) |
-| peak-workload power | recorded | engine 41.53 mW (estimate, specified memory basis: 26.0 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); block 356.4 mW, of which 332.3 mW in the eight engines and about 24 mW in the top's own logic, at the workload's traffic window with bytes of all 256 values | sign-off runs of 2026-12-27 20:09 (engine-n1) and 22:22 (top, which failed on other checks) |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine (engine-n1): 0.476% on VDD (3.33 mV) and 0.230% on VSS at the workload's power on the specified memory basis (an estimate); top **missed** on VDD: 1.844% at the middle of engine 2 (52.4% on the first layout, on two rows beside the south row's engines), met on VSS (top/ir) | sign-off runs of 2026-12-27 20:09 (engine-n1) and 2026-12-28 04:59 (top-n2) |
+| peak-workload power | recorded | engine 41.53 mW (estimate, specified memory basis: 26.0 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); block 356.46 mW, of which 332.3 mW in the eight engines and about 24 mW in the top's own logic, at the workload's traffic window with bytes of all 256 values | sign-off runs of 2026-12-27 20:09 (engine-n1) and 2026-12-28 04:59 (top-n2, which failed on other checks) |
 
 ## Status
 
@@ -110,7 +109,8 @@ Closed so far:
 - The power grid's straps per layer at both levels, generated from the grid databases, with their derivation
   (doc/power_grid.rst).
 - `make handoff`, which writes and reads back the views of a level from its final database; it has run on
-  the signed-off engine (doc/integration.rst).
+  the signed-off engine and on top-n2's first final database, and the read-back passed at both levels
+  (doc/integration.rst).
 - Our own checks beside sign-off (`make checks`, `make checks-faults`): scan shift through every chain, the
   four-state reset simulation, flat timing, utilization and channels, routed wires against the layer plan,
   SLVT share, clock insertion and skew with the top's 60 ps spread target, tile density, each with a planted
@@ -121,15 +121,16 @@ Open (each miss is listed in signoff/pending with its figure):
 - The engine's clock-tree and global-route stages still put in hold buffers that the routed engine does not
   need (engine/hold_buffers), which the ECO takes out again; its route's slow passes sit in the crossbar
   (engine/route_markers).
-- The top is routed, through both ECO rounds and the threshold swap, with a final database and GDS
-  (runs/cluster-routed.rst), but its first whole sign-off run failed on four checks with three causes: the
-  clock ports' nets into the clock muxes have no repeater (top/slew); in the shift mode the APB and core trees
-  reach their registers about 800 ps apart under `test_clk`, so register paths between the domains and 34
-  outputs miss hold and the port skew is 0.697 ns (top/hold); and two rows of cells beside the south row's
-  engines drop 52% (top/ir). Flat timing reads functional hold 13.2 ps short at the engines' read data, and the
-  core clock's spread at the final database is 113.3 ps against 60 (top/hold, top/clock_spread).
-- By the designs' own twelve bench runs alone, which bind at a release, the mutants fall short at both levels
-  (bench/release_mutants).
+- The top's second layout (top-n2) is routed through its ECO rounds, the shift round and the threshold swap to
+  a final database and GDS, but its first whole sign-off run failed on three checks, each by a small margin:
+  shift-mode hold at FF on ten ingress inputs (-4.2 ps, top/hold), one register's clock pin on a net above the
+  tree's leaves (124.75 ps of slew at TT against 60, top/clock_sink_slew) and the VDD drop at the middle of
+  engine 2 (1.844% against 1.8, top/ir). The flow now repairs the shift round at 15 ps, buffers register clock
+  pins over 80 ps of slew, and widens the power-only M8 and M9 straps to 1.92 um after the route. Flat timing
+  reads hold at FF 1.2 ps short (functional) and 11.9 ps short (shift) on the same ingress input, and the core
+  clock's spread is 90.7 ps against 60 (top/hold, top/clock_spread).
+- The rates with beats for random tags fall short in three cases (the interface, Throughput; bench/hop_order_rate,
+  bench/block_order_rate, bench/any_order_margin).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
 - `make signoff` has not run from a clean checkout to the end; by the stages' times measured on 2026-12-27 one
