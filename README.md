@@ -204,7 +204,7 @@ Other targets:
 | `make engine-views` | the routed engine's abstract LEF and one Liberty view per corner |
 | `make engine-early-views` | the same from the power grid stage (abstract) and the clock tree (timing), for the top's early stages |
 | `make cluster-probe STAGE=3_place` | a global-route probe of at most ten passes on a top database, judged by the route stage's rule |
-| `make cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-route`, `cluster-eco`, `cluster-reroute`, `cluster-final`, `cluster-gds` | the top up to each stage, build/rex_cluster/STAGE.odb |
+| `make cluster-place`, `cluster-cts`, `cluster-clock-ports`, `cluster-grt`, `cluster-route`, `cluster-eco`, `cluster-reroute`, `cluster-eco2`, `cluster-shift`, `cluster-swap`, `cluster-sinks`, `cluster-grid`, `cluster-final`, `cluster-gds` | the top up to each stage, build/rex_cluster/STAGE.odb |
 | `make macro-libs` | the memories' Liberty less its internal and leakage power, in build/macro_libs, which sign-off reads |
 | `make engine-ir-estimate` | our own static drop estimate on the placed engine, to compare grids before the route |
 | `make engine-route-first`, `make cluster-route-first` | the detailed router's first pass alone, build/.../5_2_first.odb and its markers 5_2_first_drc.rpt, on which placement trials are judged |
