@@ -433,8 +433,8 @@ the lattice fed from one side (runs/power-basis.rst). Both are estimates, since 
 memory power and on the memories' typical-only views. The top's first layout read 52.4% on VDD, on two rows of
 cells beside the south row's engines whose rails the M5 straps did not reach; on the second layout (top-n2,
 sign-off run of 2026-12-28 04:59) the top reads 1.844% on VDD (12.9 mV at the middle of engine 2, between two
-VDD bump columns) and meets 1.8% on VSS. The flow now widens the M8 and M9 straps after the route for it, so
-the top's drop is not yet a figure to design to.
+VDD bump columns) and meets 1.8% on VSS. The flow now widens the M8 and M9 straps after the route for it (not
+yet measured), so the top's drop is not yet a figure to design to.
 
 Power grid by layer
 ~~~~~~~~~~~~~~~~~~~

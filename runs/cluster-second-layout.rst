@@ -185,3 +185,27 @@ input pins (handoff/liberty_supply), and the top's SPEF leaves 776 drivers witho
 
 .. image:: cluster-second-layout.png
    :alt: the top's second final layout (make cluster-layout-picture), supply straps over the engines and strips
+
+After the first sign-off run
+----------------------------
+
+Three stages were added to the top's flow for the three misses (commit 5150312), and the build went on from
+its second ECO round:
+
+- The shift round at a 15 ps margin (05:48 to 06:32) found 2,850 endpoints under it, put in 59 hold buffers
+  (+15.0 ps on its view), but left 6,030 nets without wires for the router, whose two sessions ended with 549
+  violations; the threshold swap after it started at setup -60.0 ps and functional hold -3.5 ps, made 226 cells
+  SLVT and ended at setup +12.4 ps and hold -3.5 ps. That run was stopped there, before the clock sinks' stage finished, and the margin went back to
+  5 ps. Its databases replaced the build's 5_6_shift and 5_7_swap; the final database and GDS that the sign-off
+  run judged are those of 04:57, built from the 5 ps round.
+- The clock sinks' stage (5_8_sinks, flow/cluster/clock_sinks.tcl) ran up to its routing on a copy of the
+  5 ps round's swap database with that database's extraction: it found the one register clock pin over 80 ps
+  at SS (u_spine.g_read[3].read_east[47]/CLK, 129.1 ps) and placed its buffer beside it (607.2, 225.2 um).
+  Its routing has not run.
+- The grid stage (5_9_grid, flow/cluster/grid_widen.tcl) ran on the same copy: 117 M8 and 56 M9 straps widened
+  to 1.92 um with no two straps of different nets closer than 0.5 um, and the grid check passed. The drop on
+  the widened grid has not been measured.
+
+The shift mode's remaining miss needs the shift round to time the gated registers before its SDC chooses the
+input budget's reference register, as sign-off does; that changes flow/common/eco.tcl, which every ECO round
+reads, and has not been made.

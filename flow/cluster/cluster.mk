@@ -414,13 +414,16 @@ $(eval $(call cluster_final_stage,5_5_eco2,$(CL)/5_4_reroute.odb,flow/common/eco
 # rounds before it, like every stage since the clock ports' (4_2), judge the
 # functional mode. The top's first whole sign-off run missed hold in shift by
 # up to 682 ps between the APB and core domains and at 34 outputs.
-# Its hold margin is wider than the functional rounds': on the second layout
-# (top-n2) the round repaired shift hold to +5.0 ps on its view at 5 ps, and
-# sign-off then read -4.2 ps at FF on ingress inputs (s_axis_tkeep[7] into
-# the ingress skid). There sign-off's input budget counts from a register
-# behind a clock gate (u_regs.counter_high[47]), which the round, timing the
-# gated registers only after its SDC has chosen the reference, cannot choose.
-CLUSTER_SHIFT_HOLD_MARGIN := 15
+# Its hold margin is the functional rounds'. On the second layout (top-n2) the
+# round repaired shift hold to +5.0 ps on its view, and sign-off then read
+# -4.2 ps at FF on ingress inputs (s_axis_tkeep[7] into the ingress skid):
+# there sign-off's input budget counts from a register behind a clock gate
+# (u_regs.counter_high[47]), which the round, timing the gated registers only
+# after its SDC has chosen the reference, cannot choose. A round at 15 ps on
+# the same database found 2,850 endpoints, left 6,030 nets to route again and
+# ended with 549 router violations, and the swap after it read functional
+# hold at -3.5 ps, so the margin stays.
+CLUSTER_SHIFT_HOLD_MARGIN := 5
 $(eval $(call cluster_final_stage,5_6_shift,$(CL)/5_5_eco2.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_ CLUSTER_SHIFT_,$(CLUSTER_FILES_ECO),ECO_MODE=shift ECO_HOLD_MARGIN=$(CLUSTER_SHIFT_HOLD_MARGIN)))
 # The last setup misses, by threshold flavour alone (flow/common/vt_swap.tcl)
 $(eval $(call cluster_final_stage,5_7_swap,$(CL)/5_6_shift.odb,flow/common/vt_swap.tcl,CLUSTER_SWAP_,flow/common/extract.tcl flow/common/cut_resistance.tcl))

@@ -20,8 +20,9 @@ brings the two trees together in shift with a shift-mode hold repair, and power 
 beside the engines. Its first whole sign-off run ended SIGNOFF FAIL with 26 checks passed (electrical, drc,
 lvs, gatesim, mutants 90.0% and 75.0% by the design's own bench, power 356.46 mW) and three failed by small
 margins: shift-mode hold at FF by 4.2 ps on ten ingress inputs, the slew at one register's clock pin (124.75 ps
-at TT against 60), and the static drop on VDD (1.844% against 1.8%, at the middle of engine 2). Three stages
-for them were added to the top's flow (signoff/pending: top/signoff, top/hold, top/clock_sink_slew, top/ir).
+at TT against 60), and the static drop on VDD (1.844% against 1.8%, at the middle of engine 2). Two stages
+for the last two were added to the top's flow and have not yet run in a build through sign-off (signoff/pending:
+top/signoff, top/hold, top/clock_sink_slew, top/ir).
 Three of the bench's rate cases miss the requirement (the interface, Throughput). No single `make signoff`
 run has covered both levels.
 
@@ -125,8 +126,10 @@ Open (each miss is listed in signoff/pending with its figure):
   a final database and GDS, but its first whole sign-off run failed on three checks, each by a small margin:
   shift-mode hold at FF on ten ingress inputs (-4.2 ps, top/hold), one register's clock pin on a net above the
   tree's leaves (124.75 ps of slew at TT against 60, top/clock_sink_slew) and the VDD drop at the middle of
-  engine 2 (1.844% against 1.8, top/ir). The flow now repairs the shift round at 15 ps, buffers register clock
-  pins over 80 ps of slew, and widens the power-only M8 and M9 straps to 1.92 um after the route. Flat timing
+  engine 2 (1.844% against 1.8, top/ir). The flow now buffers register clock pins over 80 ps of slew and widens
+  the power-only M8 and M9 straps to 1.92 um after the route (both run on a copy of the swap database, not yet
+  in a build through sign-off); the shift round needs to time the gated registers before its SDC chooses the
+  input budget's reference (a 15 ps margin instead left 549 router violations). Flat timing
   reads hold at FF 1.2 ps short (functional) and 11.9 ps short (shift) on the same ingress input, and the core
   clock's spread is 90.7 ps against 60 (top/hold, top/clock_spread).
 - The rates with beats for random tags fall short in three cases (the interface, Throughput; bench/hop_order_rate,
