@@ -179,8 +179,9 @@ engine's detailed route at the lowest priority: the top's function run (mutants 
 coverage) took 1,777 s and the bench step 1,782 s. With the five new bench runs, the threshold swap stage and
 the read-port probe, CI passed 24 of 24 the same way at commit 512095d in 37 minutes (2026-12-27 20:58 to
 21:35), pinned to seven cores beside the top's ECO on the other seven, and at commit 3fb92ac (the top's
-threshold swap and sign-off configuration) in 38 minutes (23:16 to 23:54) beside the top's own checks; later
-commits change records, documents and signoff/pending only.
+threshold swap and sign-off configuration) in 38 minutes (23:16 to 23:54) beside the top's own checks. With each
+level's new twelve bench runs, CI passed 24 of 24 the same way at commit 0fd385a in 70 minutes (2026-12-28 03:35
+to 04:44), pinned to three cores beside the top's detailed route and ECO rounds on twelve threads.
 
 The whole sign-off, outside CI, is
 
