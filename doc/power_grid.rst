@@ -177,6 +177,11 @@ between the engines' 1.08 um halos. Besides the lattice pair that falls there (V
 pair 1.6 um inside each end of its rows, VDD at 316.312 and 322.304 with VSS 0.192 east. No point of a pocket
 rail is then more than 1.91 um from a strap of its net. The M6 pairs join the pocket's M5 straps to M7.
 
+After the route, the flow widens the top's M8 and M9 straps, which carry no signal, from 1.6 to 1.92 um about
+their centre lines (5_9_grid, `CLUSTER_GRID_M8_WIDTH` and `CLUSTER_GRID_M9_WIDTH`), for the drop at the middle of
+engine 2 (1.844% on VDD in top-n2's first sign-off run, between two VDD bump columns); the tables give the grid
+stage's widths, and no top built with the wider straps has been signed off yet.
+
 The top's M5 straps stop 0.81 um from the engines (`CLUSTER_PDN_MACRO_HALO`), one row inside the rows' 1.08 um
 halo, so that they reach the rails on the halo's edge: the top rail of the south strip's top row (y 11.07 um),
 the bottom rail of the spine's lowest row (y 224.91 um) and the top rail of its highest (y 233.82 um). At the
