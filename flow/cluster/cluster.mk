@@ -324,6 +324,12 @@ CLUSTER_ECO_SLEW_LIMIT := 320
 # The buffer that takes a net's violating loads where the slew comes from the
 # wire or from a driver that cannot grow (flow/common/slew_drivers.tcl)
 CLUSTER_ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_L
+# Paths from the input ports are repaired to a margin of their own in every
+# round (flow/common/eco.tcl). Flat timing chooses the ports' reference
+# register among the engines' registers too: on top-n2 the ingress inputs
+# read 10.9 ps less hold there at FF in the functional mode and 7.7 ps less in
+# shift than in sign-off, which sees the engines as blocks.
+CLUSTER_ECO_PORT_HOLD_MARGIN := 15
 # The second round's setup margin covers the detailed routes of the nets that
 # it reroutes, which it sees only as global-route estimates.
 CLUSTER_ECO2_SETUP_MARGIN := 5
@@ -417,12 +423,14 @@ $(eval $(call cluster_final_stage,5_5_eco2,$(CL)/5_4_reroute.odb,flow/common/eco
 # Its hold margin is the functional rounds'. On the second layout (top-n2) the
 # round repaired shift hold to +5.0 ps on its view, and sign-off then read
 # -4.2 ps at FF on ingress inputs (s_axis_tkeep[7] into the ingress skid):
-# there sign-off's input budget counts from a register behind a clock gate
-# (u_regs.counter_high[47]), which the round, timing the gated registers only
-# after its SDC has chosen the reference, cannot choose. A round at 15 ps on
-# the same database found 2,850 endpoints, left 6,030 nets to route again and
-# ended with 549 router violations, and the swap after it read functional
-# hold at -3.5 ps, so the margin stays.
+# sign-off's input budget counted from a register behind a clock gate
+# (u_regs.counter_high[47]), chosen at FF alone, while the round had chosen
+# its reference with both corners loaded and before the gated registers were
+# timed. The round now loads FF alone and times the gates first. A round at
+# 15 ps for every endpoint on the same database found 2,850 endpoints, left
+# 6,030 nets to route again and ended with 549 router violations, and the
+# swap after it read functional hold at -3.5 ps, so the margin stays 5 ps
+# and only the input ports take 15.
 CLUSTER_SHIFT_HOLD_MARGIN := 5
 $(eval $(call cluster_final_stage,5_6_shift,$(CL)/5_5_eco2.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_ CLUSTER_SHIFT_,$(CLUSTER_FILES_ECO),ECO_MODE=shift ECO_HOLD_MARGIN=$(CLUSTER_SHIFT_HOLD_MARGIN)))
 # The last setup misses, by threshold flavour alone (flow/common/vt_swap.tcl)

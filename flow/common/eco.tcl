@@ -34,8 +34,19 @@ proc free_scan_enable {} {
 # read. Read before the parasitics, the reference register was chosen on
 # the pins' loads alone, 4.5 ps from sign-off's at the fast corner
 # (engine-p1's routed database).
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# The shift round, which repairs hold alone, loads the fast corner alone.
+# Sign-off times each corner in a session of its own, so its input budgets
+# in shift count from the register nearest the fast corner's mean, and with
+# both corners loaded the SDC chose another register (on top-n2's swap
+# database, u_hub.u_table.entries[2175] where sign-off chose
+# u_regs.counter_high[47]; worst shift hold +1.1 ps against sign-off's
+# -4.2 ps).
+set corner_tags {slow SS fast FF}
+if {$shift_round} {
+  set corner_tags {fast FF}
+}
+define_corners {*}[dict keys $corner_tags]
+foreach {corner tag} $corner_tags {
   set blocks {}
   if {[info exists ::env(BLOCK_LIBS_$tag)]} {
     set blocks $::env(BLOCK_LIBS_$tag)
@@ -66,8 +77,27 @@ foreach inst [$block getInsts] {
 set spef [file rootname $::env(OUTPUT)]_start.spef
 exec env SPEF=$spef openroad -no_init -no_splash -threads $::env(KIT_THREADS) -exit \
   $::env(FLOW_DIR)/common/extract.tcl >@ stdout 2>@ stderr
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+foreach corner [dict keys $corner_tags] {
+  read_spef -corner $corner $spef
+}
+# With the scan enable high, OpenSTA passes no clock edge through a clock
+# gate whose test enable is held at 1, which leaves the gated registers
+# untimed while sign-off times them. In the shift round the gates' test
+# enables are set to 0 before the SDC is read: their enables, which are not
+# constant, then let the clock through, and the gated registers count in the
+# mean clock arrival from which the SDC's port budgets are measured, as in
+# sign-off (set after the SDC, the reference register was chosen without
+# them: +5.0 ps on the round's view where sign-off read -4.2 ps on top-n2).
+set gates 0
+if {$shift_round} {
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set_case_analysis 0 [get_pins [$inst getName]/SE]
+      incr gates
+    }
+  }
+  puts "clock gates timed through in the shift round: $gates"
+}
 read_constraints $::env(SDC)
 set_wire_parasitics
 set_dont_use $::env(KIT_DONT_USE)
@@ -116,19 +146,6 @@ global_route -start_incremental
 # constant and repair_design passes it by, which left 0.336 ns (SS) and
 # 0.359 ns (FF) at write-buffer SE pins against the 0.32 ns limit.
 if {$shift_round} {
-  # With the scan enable high, OpenSTA passes no clock edge through a clock
-  # gate whose test enable is held at 1, which leaves the gated registers
-  # untimed here while sign-off times them. The gates' test enables are set
-  # to 0 for this repair alone, so that their enables, which are not
-  # constant, let the clock through.
-  set gates 0
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set_case_analysis 0 [get_pins [$inst getName]/SE]
-      incr gates
-    }
-  }
-  puts "clock gates timed through in the shift round: $gates"
   set upsized 0
   set slew_swapped 0
   set slew_buffered 0
@@ -143,6 +160,41 @@ if {$shift_round} {
   free_scan_enable
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
   hold_scan_enable
+}
+
+# Input ports
+# The port budgets count from the register nearest the registers' mean clock
+# arrival. Flat timing of the assembled top chooses that register among the
+# engines' registers too, and on top-n2 it stood 7.7 ps earlier at FF in
+# shift than sign-off's, which leaves a level's engines out. The paths from
+# the input ports therefore take a larger hold margin of their own. For this
+# pass alone every other startpoint is out of the hold checks.
+set port_margin 0
+if {[info exists ::env(ECO_PORT_HOLD_MARGIN)] && $::env(ECO_PORT_HOLD_MARGIN) ne ""} {
+  set port_margin $::env(ECO_PORT_HOLD_MARGIN)
+}
+if {$port_margin > $::env(ECO_HOLD_MARGIN)} {
+  set block_outputs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -quiet [$inst getName]/*] {
+        if {[get_property $pin direction] eq "output"} {
+          lappend block_outputs $pin
+        }
+      }
+    }
+  }
+  set_false_path -hold -from [all_registers -clock_pins]
+  if {[llength $block_outputs] > 0} {
+    set_false_path -hold -through $block_outputs
+  }
+  set port_before [worst_slack -min]
+  repair_timing -hold -hold_margin $port_margin
+  puts [format "input ports: hold %.1f ps before, %.1f ps after, margin %s ps" $port_before [worst_slack -min] $port_margin]
+  unset_path_exceptions -hold -from [all_registers -clock_pins]
+  if {[llength $block_outputs] > 0} {
+    unset_path_exceptions -hold -through $block_outputs
+  }
 }
 
 # Only new and resized cells move: the rest stay locked while they are legalized,
@@ -231,12 +283,14 @@ if {[file exists $::env(REPORT_DIR)/${stage}_drc.rpt]} {
   close $file
 }
 stage_report $stage [list \
+  "timing view" [expr {$shift_round ? "shift mode, FF alone (its setup lines are FF's)" : "functional mode, SS and FF"}] \
   "start setup WNS" [format "%.1f ps" $start_setup] \
   "start hold WNS" [format "%.1f ps" $start_hold] \
   "slew drivers upsized" $upsized \
   "slew drivers made SLVT" $slew_swapped \
   "slew loads buffered" $slew_buffered \
   "hold buffers removed" $unbuffered \
+  "input port margin" "$port_margin ps" \
   "registers moved ahead of hold buffers" $retapped \
   "hold buffers left without a load, removed" $unloaded \
   "cells changed" [llength $changed_cells] \
