@@ -90,6 +90,9 @@ foreach corner [dict keys $corner_tags] {
 # them: +5.0 ps on the round's view where sign-off read -4.2 ps on top-n2).
 set gates 0
 if {$shift_round} {
+  # The SDC's scan enable then propagates a 1 onto those pins, which OpenSTA
+  # reports as a warning for each gate; the pin's own value holds.
+  suppress_message STA 1521
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set_case_analysis 0 [get_pins [$inst getName]/SE]
