@@ -224,15 +224,16 @@ most one default hop, with `m_axis_tready` high and records within what the merg
 block, 0.8 a cycle from one engine of the south row (engines 0 to 4) and 0.67 from one of the north row (engines
 5 to 7). The block then takes at least 13.6 bytes per cycle. These rates are required for any order of beats among
 the busy flows and among the engines. The built block does not yet meet them in three cases, all with
-FLOWS = 16, each beat for a random one of the busy tags, and all open items of sign-off:
+FLOWS = 16 and all open items of sign-off:
 
-- one engine, seven tags, one default hop a step to targets that the default-target cache does not hold:
-  some draws of tables and beat order fall below 0.85 steps per cycle: 0.837 in a probe of five draws
+- one engine, seven tags, each beat for a random one of them, one default hop a step to targets that the
+  default-target cache does not hold: some draws of tables and beat order fall below 0.85 steps per cycle: 0.837 in a probe of five draws
   outside the bench (0.837 to 0.877), and 0.8434 to 0.846 on four of nine further draws outside the bench
   (0.851 to 0.886 on the rest), while the bench's three draws give 0.860 to 0.888;
-- one engine, seven tags, hops in runs of 100 steps with two hops each: 0.750, 0.759 and 0.773 steps per cycle
-  on the bench's three draws;
-- every engine enabled, beats for a random one of all the tags: 13.515 and 13.557 bytes per cycle on two of
+- one engine, seven tags, hops in runs of 100 steps with two hops each, whatever the order of beats: 0.750 to
+  0.773 steps per cycle with beats for random tags (the bench's three draws) and 0.75 to 0.81 with beats to
+  the tags in turn;
+- every engine enabled, each beat for a random one of all the tags: 13.515 and 13.557 bytes per cycle on two of
   sixteen draws outside the bench with the same number of tags (7 to 10) on every engine (13.69 to 14.52 on
   the rest), and 13.723 and 13.812 on two of the bench's four draws with 7 to 9 tags on each engine, but
   12.508 and 13.543 on the other two.

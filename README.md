@@ -42,7 +42,7 @@ run has covered both levels.
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 2.16, 11.664 (the stage pocket), 2.16 and 2.16 um in the south row, the same west of the north row's engines, spine 11.07 um, west strip 69.552 um | top floorplan of 2026-12-25 15:31, 2_2_columns report |
 | SLVT share | at most 32% per level | engine 10.5% of cells (11.6% of area) in the final database; top 11.4% of cells (11.8% of area) in top-n2's final database | `make check-threshold-engine` on engine-n1's final database (2026-12-27 20:39); `make check-threshold-cluster` on top-n2's first final database (2026-12-28) |
-| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.973 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds; a second hop from a start word 0.987 and 0.978 (start_hops); beats for random tags with one uncached hop a step 0.888, 0.881 and 0.860 on the bench's draws (any_order), **missed** on other draws of that case: 0.837 to 0.877 on five (a probe, bench/any_order_margin) and 0.8434 to 0.846 on four of nine more; **missed** with hops in runs and beats for random tags: 0.750, 0.759 and 0.773 (hop_order, listed) | `tb/run_bench.sh` at the commit that adds this row |
+| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.973 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds; a second hop from a start word 0.987 and 0.978 (start_hops); beats for random tags with one uncached hop a step 0.888, 0.881 and 0.860 on the bench's draws (any_order), **missed** on other draws of that case: 0.837 to 0.877 on five (a probe, bench/any_order_margin) and 0.8434 to 0.846 on four of nine more; **missed** with hops in runs in any order of beats: 0.750, 0.759 and 0.773 with beats for random tags (hop_order, listed), 0.75 to 0.81 with beats to the tags in turn | `tb/run_bench.sh` at the commit that adds this row |
 | block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 13.723 and 13.812 on seeds 1 and 4, **missed** on seeds 2 and 3 with 12.508 and 13.543 (block_order, listed), and **missed** with the same number of tags (7 to 10) on every engine on two of sixteen draws, 13.515 and 13.557 (13.69 to 14.52 on the rest) | `tb/run_bench.sh` at the commit that adds this row |
 | bench runs | all pass | 28 of 33 pass, 5 are listed misses (hop_order seeds 1 to 3, block_order seeds 2 and 3), 126 s | `tb/run_bench.sh` in CI on a clean clone at commit 512095d, 2026-12-27 21:35 |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | by the designs' own twelve runs alone, which bind at a release: engine 86.7% of the 30; top 90.0% of the 30 and 75.0% of the 20 in control | engine sign-off run of 2026-12-28 02:15 (engine-n1, commit 60aa5a4, SIGNOFF PASS); the top's run of 04:59 (top-n2, commit 0fd385a) |
@@ -132,7 +132,8 @@ Open (each miss is listed in signoff/pending with its figure):
   input budget's reference (a 15 ps margin instead left 549 router violations). Flat timing
   reads hold at FF 1.2 ps short (functional) and 11.9 ps short (shift) on the same ingress input, and the core
   clock's spread is 90.7 ps against 60 (top/hold, top/clock_spread).
-- The rates with beats for random tags fall short in three cases (the interface, Throughput; bench/hop_order_rate,
+- The rates fall short in three cases: one uncached hop a step and every engine busy, both with beats for
+  random tags, and hops in runs with beats in any order (the interface, Throughput; bench/hop_order_rate,
   bench/block_order_rate, bench/any_order_margin).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
