@@ -13,11 +13,11 @@ reference for behaviour, sizes, margins and the supply grid. Every figure names 
 that gave it. A figure that exists only for the engine so far is marked, and the top's figure is given as not
 yet available with the run that will give it.
 
-The block is not signed off: the engine is, the top is not. The engine of the current RTL passed its whole
-sign-off run on 2026-12-27 20:09 (build engine-n1, commit 7ca1ee9, SIGNOFF PASS) and again on 2026-12-28 02:15
-(commit 60aa5a4). The top's second layout (top-n2) is routed, with its final database and GDS, but its first
-whole sign-off run (2026-12-28 04:59) failed on shift-mode hold at ten ingress inputs, on the slew at one
-register's clock pin and on static drop at the middle of engine 2 (see What is not signed off).
+Both levels have passed their whole sign-off runs. The engine of the current RTL passed on 2026-12-27 20:09
+(build engine-n1, commit 7ca1ee9, SIGNOFF PASS) and again on 2026-12-28 02:15 (commit 60aa5a4), and the top on
+that engine on 2026-12-28 15:31 (top-n3, commit 71ee30a, SIGNOFF PASS). The block is not yet signed off as a
+whole, because no single `make signoff` run has covered both levels and three rate cases miss the requirement
+(see What is not signed off).
 
 Outline and notch
 -----------------
@@ -228,27 +228,27 @@ launches into the block or captures from it must be clocked accordingly.
      - 205.4 (min) to 272.0 ps (max)
      - 141.4 to 193.4 ps
    * - top `clk`, flops
-     - not yet available
-     - not yet available
+     - 867.8 to 958.3 ps, mean 901.7 ps
+     - 579.0 to 669.6 ps, mean 599.3 ps
+   * - top `clk`, the engines' clock pins
+     - 639.3 to 666.4 ps, mean 655.1 ps
+     - 385.4 to 439.7 ps, mean 410.3 ps
    * - top `pclk`, flops
-     - not yet available
-     - not yet available
-   * - top `test_clk`
-     - not yet available
-     - not yet available
+     - 209.0 to 234.2 ps, mean 216.1 ps
+     - 136.7 to 158.3 ps, mean 143.2 ps
+   * - top `test_clk`, the top's registers in shift
+     - 1,085.4 to 1,201.3 ps, mean 1,149.5 ps
+     - 705.4 to 808.2 ps, mean 747.2 ps
 
 The engine's flop figures come from `make check-clock-engine` on the signed-off engine's final database with
 sign-off's extraction (engine-n1, 2026-12-27 20:40), and the Liberty figures from the hand-off views of the
-engine signed off on 2026-12-25 (rising edge, final database of 03:52); `make handoff` has not yet run on
-the signed-off engine. The top's figures will come from a passing sign-off run (the clock check) and from
-`make check-clock-cluster` on its routed database. On top-n2's first sign-off folder (2026-12-28, a run that
-failed), flat timing read the top registers' mean late clock arrival at SS at 0.902 ns for `clk` and 0.216 ns
-for `pclk` in the functional mode, and 1.150 ns for `test_clk` in the shift mode, where the APB registers now
-stand with the core registers. On its clock-tree database of 2026-12-25 12:18 (trial-d, with the
-clock balance), with placement parasitics, the clock-tree stage read 1,117.9 to 1,167.9 ps for `clk` at the
-top's flops and latches at the slow corner, with each engine's clock pin about 239 ps ahead of their mean. The
-port budgets count from the registers' mean arrival, so the chip must deliver `clk` at the pin about that much
-ahead of the data at the ports. These show the size to expect but are not the figures to design to.
+engine signed off on 2026-12-25 (rising edge, final database of 03:52). The top's figures come from `make
+check-clock-cluster` on the signed-off top's final database with sign-off's extraction (top-n3, 2026-12-28
+16:10), and those of `test_clk` from `make check-flat` on the same folders. The top's flop spread at SS is
+90.5 ps, over our own 60 ps target (see What is not signed off). Sign-off's clock check reads the registers'
+mean arrival at 0.844 ns at SS for `clk` at the port registers, 0.202 ns for `pclk` and 1.074 ns for `test_clk`
+in shift. The port budgets count from the registers' mean arrival, so the chip must deliver `clk` at the pin
+about that much ahead of the data at the ports.
 
 `clk` and `pclk` may run in any phase relation. The two domains exchange only a four-phase handshake with held
 data and the core's reset status, through two-flop synchronizers, and each crossing is bounded by a
@@ -401,24 +401,24 @@ what VDD brings in.
      - 474.7 mA
      - 593.4 mA
    * - top's own logic
-     - 24.2 mW, from a sign-off run that failed on other checks
-     - 34.6 mA
-     - 43.2 mA
+     - 24.3 mW
+     - 34.7 mA
+     - 43.4 mA
    * - block
      - 356.5 mW, an estimate
-     - 509.2 mA
-     - 636.5 mA
+     - 509.3 mA
+     - 636.7 mA
 
 The engine's power is that of the sign-off run of 2026-12-27 20:09 on the signed-off engine (engine-n1,
-runs/engine-rates.rst), and the block's that of top-n2's first sign-off run of 2026-12-28 04:59, which counts
-each engine at that figure (runs/cluster-second-layout.rst). Both take their activity from the workload's traffic window,
+runs/engine-rates.rst), and the block's that of the top's sign-off run of 2026-12-28 15:31 (top-n3), which
+counts each engine at that figure (runs/cluster-signed-off.rst). Both take their activity from the workload's traffic window,
 whose bytes take all 256 values. They are on the specification's basis (runs/power-basis.rst): each memory's
 Liberty is read without its internal and leakage power (flow/common/macro_lib.py), and sign-off adds the
 specified 2.5 mW for each of the 8 banks and 1.5 mW for each of the 4 other memories (26.0 mW an engine). The
 figures are estimates, because the memories' share is specified, not modelled, and the activity comes from a
 simulation without cell delays. Currents are the power over the 0.70 V at which sign-off reads the drop.
 
-With the whole block, a VDD bump carries 9.6 mA on average (509.2 mA over 53 bumps) and a VSS bump 10.6 mA
+With the whole block, a VDD bump carries 9.6 mA on average (509.3 mA over 53 bumps) and a VSS bump 10.6 mA
 (over 48), or 12.0 and 13.3 mA at 1.25 times the workload. These are estimates from the same runs.
 
 Static drop
@@ -430,11 +430,10 @@ and 1.8% at the top (from the bumps to the engines' M6 pins). Sign-off reads the
 are 4.2 mV and 12.6 mV. The signed-off engine (engine-n1) read 0.476% (3.33 mV, at clkbuf_macro_6) on VDD
 and 0.230% (1.61 mV) on VSS in its sign-off run of 2026-12-27 20:09, with a strap pair at each row end that
 the lattice fed from one side (runs/power-basis.rst). Both are estimates, since they rest on the specified
-memory power and on the memories' typical-only views. The top's first layout read 52.4% on VDD, on two rows of
-cells beside the south row's engines whose rails the M5 straps did not reach; on the second layout (top-n2,
-sign-off run of 2026-12-28 04:59) the top reads 1.844% on VDD (12.9 mV at the middle of engine 2, between two
-VDD bump columns) and meets 1.8% on VSS. The flow now widens the M8 and M9 straps after the route for it (not
-yet measured), so the top's drop is not yet a figure to design to.
+memory power and on the memories' typical-only views. The signed-off top (top-n3, sign-off run of 2026-12-28
+15:31) reads 1.696% (11.9 mV, at the middle of engine 2, between two VDD bump columns) on VDD and 1.600%
+(11.2 mV) on VSS, with the power-only M8 and M9 straps widened to 1.92 um after the route. Together the two
+levels drop 2.17% on VDD at the workload's power, 2.71% at 1.25 times, against the required 3%.
 
 Power grid by layer
 ~~~~~~~~~~~~~~~~~~~
@@ -601,21 +600,18 @@ no missing master, the abstract and every Liberty showed the netlist's 369 port 
 loaded without a warning on the SPEF. The SPEF left 501 drivers without a load unannotated (the clock tree's
 dummy loads and unused macro outputs). On 2026-12-28 `make handoff` wrote every view of both levels again, the
 top's from top-n2's first final database (04:57), its SPEF included, and the read-back passed at both levels
-(the top's SPEF leaves 776 drivers without a load unannotated, the engine's 481).
+(the top's SPEF leaves 776 drivers without a load unannotated, the engine's 481). They were written again from
+the signed-off top (top-n3, final database of 10:36) at 16:45, and the read-back passed at both levels.
 
 What is not signed off
 ----------------------
 
-- The top's second layout (top-n2, 2026-12-28) is routed and has a final database and GDS, but its first whole
-  sign-off run failed on three checks by small margins: shift-mode hold at FF on ten ingress inputs (-4.2 ps),
-  the slew at one register's clock pin (124.75 ps at TT against 60 ps) and the static drop on VDD at the middle
-  of engine 2 (1.844% against 1.8%). The functional mode meets setup (+3.1 ps) and hold at every corner, the
-  clock muxes' inputs meet the slew limit, the two trees meet in shift, and drc, lvs, gatesim and the rest
-  passed (runs/cluster-second-layout.rst).
-- Our own top checks on that run: scan shift passes through all 16 chains, the four-state reset passes on the
-  RTL and the final netlist, and the floorplan, SLVT and density checks pass. Flat timing across both levels
-  reads hold at FF 1.2 ps short in the functional mode and 11.9 ps short in shift, both on an ingress input,
-  and the core clock's spread at the top's flops is 90.7 ps at SS against the 60 ps target.
+- No single `make signoff` run has yet covered both levels. Each level passed its own whole sign-off run on its
+  own build (engine-n1 and top-n3).
+- Three rate cases miss the required 0.85 steps per cycle or 13.6 bytes per cycle (*Jedburgh-REX interface*,
+  Throughput).
+- The top's core clock spreads over 90.5 ps at its flops at SS against our own 60 ps target, latest in the
+  spine's read chain. Sign-off's clock and slack checks and flat timing across both levels pass with it.
 - Capture is not a timed mode, so no SDC covers it.
 - The SRAM macros have typical timing views only, and their power for the drop analysis is the specified
   figure, so every timing figure through a macro and the engine's power and drop are estimates.

@@ -179,8 +179,9 @@ rail is then more than 1.91 um from a strap of its net. The M6 pairs join the po
 
 After the route, the flow widens the top's M8 and M9 straps, which carry no signal, from 1.6 to 1.92 um about
 their centre lines (5_9_grid, `CLUSTER_GRID_M8_WIDTH` and `CLUSTER_GRID_M9_WIDTH`), for the drop at the middle of
-engine 2 (1.844% on VDD in top-n2's first sign-off run, between two VDD bump columns); the tables give the grid
-stage's widths, and no top built with the wider straps has been signed off yet.
+engine 2, between two VDD bump columns. The tables give the grid stage's widths. With the wider straps the
+signed-off top (top-n3, sign-off run of 2026-12-28 15:31) reads 1.696% on VDD there and 1.600% on VSS, where
+top-n2, on the same placement and route with 1.6 um straps, had read 1.844% on VDD (04:59).
 
 The top's M5 straps stop 0.81 um from the engines (`CLUSTER_PDN_MACRO_HALO`), one row inside the rows' 1.08 um
 halo, so that they reach the rails on the halo's edge: the top rail of the south strip's top row (y 11.07 um),

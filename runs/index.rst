@@ -1180,3 +1180,24 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 704.70 x 469.80
      - cluster-second-layout.rst
+   * - 2026-12-28 10:36
+     - top
+     - top-n3 final database: ECO rounds with the input-port hold pass, shift round on sign-off's reference,
+       threshold swap, clock-sink buffer, widened M8 and M9 straps
+     - +9.5
+     - 0
+     - +5.05 (scan enable low)
+     - 
+     - 0
+     - 704.70 x 469.80
+     - cluster-signed-off.rst
+   * - 2026-12-28 16:24
+     - top
+     - top-n3 whole sign-off run (SIGNOFF PASS, 29 passed)
+     - +9.5 func (sign-off)
+     - 0
+     - +5.1 func, +0.5 shift (sign-off)
+     - 
+     - 0
+     - 704.70 x 469.80
+     - cluster-signed-off.rst

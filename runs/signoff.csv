@@ -9,19 +9,19 @@ rex_cluster,bench_runs_steps_per_cycle_random1,0.976
 rex_cluster,bench_steps_per_cycle,0.973
 rex_cluster,bench_window_end_ns,115081
 rex_cluster,bench_window_start_ns,112933
-rex_cluster,cell_area_um2,7783.01
+rex_cluster,cell_area_um2,7796.68
 rex_cluster,core_area_um2,328536
 rex_cluster,die_area_um2,331068
 rex_cluster,excepted_endpoints,180
 rex_cluster,exceptions,11
-rex_cluster,hold_slack_ns,-0.004213
+rex_cluster,hold_slack_ns,0.000491
 rex_cluster,max_delays_ns,1
 rex_cluster,period_ns,1
-rex_cluster,power_mw,356.462
-rex_cluster,setup_slack_ns,0.003061
+rex_cluster,power_mw,356.531
+rex_cluster,setup_slack_ns,0.009533
 rex_cluster,synth_cells,33798
 rex_cluster,timed_endpoints,45232
-rex_cluster,wire_length_um,1.17001e+06
+rex_cluster,wire_length_um,1.17038e+06
 rex_engine,bench_bytes_per_cycle,15.721
 rex_engine,bench_crowded_steps_per_cycle,0.999
 rex_engine,bench_runs_steps_per_cycle,0.985

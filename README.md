@@ -6,49 +6,46 @@ bytes to them, merges their 64-bit match records into one AXI4-Stream, and gives
 for the rule tables and counters. Each engine runs a two-byte-stride DFA with default transitions over 16
 interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![the top's second spine stage in its pocket between engine columns 1 and 2, from the global route of 2026-12-25 17:59 (trial-j): engines in grey with their M6 straps, the stage's flops in green north and south of the spine, buffers in orange, the pocket's M5 straps in red](runs/cluster-pocket.png)
-
-The design is **not signed off**: the engine is, the top is not. The engine of the current RTL (build engine-n1)
-passed its whole sign-off run on 2026-12-27 (20:09 to 20:36, SIGNOFF PASS with 28 checks passed, commit
+Both levels pass their whole sign-off runs, but the design is **not yet signed off as a whole**: no single
+`make signoff` run has covered both levels, three of the bench's rate cases miss the requirement (the
+interface, Throughput), and the top's core clock spreads over more than our own 60 ps target. The engine of the
+current RTL (build engine-n1) passed on 2026-12-27 (20:09 to 20:36, SIGNOFF PASS with 28 checks passed, commit
 7ca1ee9) and again on 2026-12-28 02:15 with the designs' new twelve bench runs (SIGNOFF PASS, commit 60aa5a4):
-setup +8.7 ps and hold +12.2 ps at sign-off, no pin over the slew limit, drop 0.476%, power 41.53 mW at the
-workload's traffic window on the specified memory basis (an estimate), gatesim 24 of 24, mutants 86.7% by the
-design's own bench alone (runs/engine-rates.rst). The top's second layout (top-n2, built on that engine from
-its floorplan to GDS on 2026-12-28, runs/cluster-second-layout.rst) mends the three causes of the first
-layout's failures: repeaters on the clock muxes' fan-in, a chain on the APB mux's test-clock input that
-brings the two trees together in shift with a shift-mode hold repair, and power straps that reach the rows
-beside the engines. Its first whole sign-off run ended SIGNOFF FAIL with 26 checks passed (electrical, drc,
-lvs, gatesim, mutants 90.0% and 75.0% by the design's own bench, power 356.46 mW) and three failed by small
-margins: shift-mode hold at FF by 4.2 ps on ten ingress inputs, the slew at one register's clock pin (124.75 ps
-at TT against 60), and the static drop on VDD (1.844% against 1.8%, at the middle of engine 2). Two stages
-for the last two were added to the top's flow and have not yet run in a build through sign-off (signoff/pending:
-top/signoff, top/hold, top/clock_sink_slew, top/ir).
-Three of the bench's rate cases miss the requirement (the interface, Throughput). No single `make signoff`
-run has covered both levels.
+setup +8.7 ps and hold +12.2 ps, drop 0.476%, power 41.53 mW at the workload's traffic window on the specified
+memory basis (an estimate), gatesim 24 of 24, mutants 86.7% by the design's own bench alone
+(runs/engine-rates.rst). The top on that engine (top-n3: top-n2's placement and detailed route, its ECO rounds,
+shift round, threshold swap, clock-sink buffers and widened M8 and M9 straps run again with the flow of commit
+71ee30a) passed its whole sign-off run on 2026-12-28 (15:31 to 16:24, SIGNOFF PASS with 29 checks passed):
+setup +9.5 ps, hold +5.1 ps in the functional mode and +0.5 ps in shift, clock slew 46.9 ps at TT, drop
+1.696% on VDD and 1.600% on VSS, power 356.5 mW for the block, mutants 90.0% and 75.0% in control by the
+design's own bench alone (runs/cluster-signed-off.rst). Our own checks pass on both levels, flat timing across
+the hierarchy included, except the top's clock spread (90.5 ps against 60, top/clock_spread).
+
+![the signed-off top (top-n3, final database of 2026-12-28 10:36): the M8 and M9 supply straps over the engines and strips, with the notch in the northeast](runs/cluster-signed-off.png)
 
 ## Targets and results
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
 | engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 40,559 at synthesis (7,153 flops); 48,900 in the signed-off final database, fill left out | engine-n1: synthesis of 2026-12-27 15:56, final database of 20:08, runs/engine-rates.rst |
-| top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 47,964 after the global route, 49,242 in the final database, fill left out | top-n2: synthesis of 2026-12-27 18:05, global route and final database of 2026-12-28 01:38 and 04:57, runs/cluster-second-layout.rst |
+| top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 47,964 after the global route, 49,430 in the signed-off final database, fill left out | top-n2: synthesis of 2026-12-27 18:05, global route of 2026-12-28 01:38; top-n3: final database of 2026-12-28 10:36, runs/cluster-signed-off.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
 | engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +8.7 ps, hold +12.2 ps at every corner and mode, no pin over the 0.32 ns slew limit (worst 0.283 ns); before the threshold swap setup -2.1 ps | sign-off runs of 2026-12-27 20:09 (engine-n1, commit 7ca1ee9) and 2026-12-28 02:15 (commit 60aa5a4, with the designs' new twelve bench runs), both SIGNOFF PASS; the run of 18:34 before the swap (SIGNOFF FAIL on slack) |
-| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | functional mode met at every corner in sign-off (setup +3.1 ps); **missed** in the shift mode at FF by 4.2 ps on ten ingress inputs (s_axis_tkeep[7] into the ingress skid), where the first layout missed by 682 ps | top-n2's sign-off run of 2026-12-28 04:59 (SIGNOFF FAIL), runs/cluster-second-layout.rst |
-| top core-clock flops, spread at SS | at most 60 ps | **missed**: 90.7 ps (867.4 to 958.2 ps over 10,015 flops and latches, sign-off's extraction), latest in the spine's read chain; 802.4 to 852.4 ps after the clock tree's balance on placement parasitics | `make check-clock-cluster` on top-n2's first sign-off folder (2026-12-28); clock tree of 01:30 |
+| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | setup +9.5 ps; hold +5.1 ps in the functional mode and +0.5 ps in shift, no pin over the slew limit (worst 0.317 ns); flat timing across both levels: setup +8.7 ps, hold +5.1 ps (func) and +0.5 ps (shift) | top-n3's sign-off run of 2026-12-28 15:31 (commit 71ee30a, SIGNOFF PASS), `make check-flat` on its folders (16:50), runs/cluster-signed-off.rst |
+| top core-clock flops, spread at SS | at most 60 ps | **missed**: 90.5 ps (867.8 to 958.3 ps over 10,015 flops and latches, sign-off's extraction), latest in the spine's read chain | `make check-clock-cluster` on top-n3's sign-off folder (2026-12-28 16:10) |
 | tile density after repair (our own ceiling, from the engine's cleanly routed tiles) | at most 85% of a 20 um tile's free rows | engine 84.3% (engine-af0, routed without a marker); top 51.4% (trial-k) and 50.8% (trial-l, padded, no repair) after the global route | scripts/check/density.tcl on the databases of 2026-12-25 16:28 (engine-af0), 23:58 (trial-k) and 2026-12-26 04:44 (trial-l), runs/tile-density.rst |
 | engine utilization | 53% | 54.6% in the final database (fill left out), within the check's 2 points | `make check-floorplan-engine` on engine-n1's final database, 2026-12-27 20:39 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 2.16, 11.664 (the stage pocket), 2.16 and 2.16 um in the south row, the same west of the north row's engines, spine 11.07 um, west strip 69.552 um | top floorplan of 2026-12-25 15:31, 2_2_columns report |
-| SLVT share | at most 32% per level | engine 10.5% of cells (11.6% of area) in the final database; top 11.4% of cells (11.8% of area) in top-n2's final database | `make check-threshold-engine` on engine-n1's final database (2026-12-27 20:39); `make check-threshold-cluster` on top-n2's first final database (2026-12-28) |
+| SLVT share | at most 32% per level | engine 10.5% of cells (11.6% of area) in the final database; top 11.4% of cells (11.7% of area) in top-n3's final database | `make check-threshold-engine` on engine-n1's final database (2026-12-27 20:39); `make check-threshold-cluster` on top-n3's final database (2026-12-28 16:10) |
 | engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.973 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds; a second hop from a start word 0.987 and 0.978 (start_hops); beats for random tags with one uncached hop a step 0.888, 0.881 and 0.860 on the bench's draws (any_order), **missed** on other draws of that case: 0.837 to 0.877 on five (a probe, bench/any_order_margin) and 0.8434 to 0.846 on four of nine more; **missed** with hops in runs in any order of beats: 0.750, 0.759 and 0.773 with beats for random tags (hop_order, listed), 0.75 to 0.81 with beats to the tags in turn | `tb/run_bench.sh` at the commit that adds this row |
 | block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 13.723 and 13.812 on seeds 1 and 4, **missed** on seeds 2 and 3 with 12.508 and 13.543 (block_order, listed), and **missed** with the same number of tags (7 to 10) on every engine on two of sixteen draws, 13.515 and 13.557 (13.69 to 14.52 on the rest) | `tb/run_bench.sh` at the commit that adds this row |
 | bench runs | all pass | 28 of 33 pass, 5 are listed misses (hop_order seeds 1 to 3, block_order seeds 2 and 3), 126 s | `tb/run_bench.sh` in CI on a clean clone at commit 512095d, 2026-12-27 21:35 |
-| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | by the designs' own twelve runs alone, which bind at a release: engine 86.7% of the 30; top 90.0% of the 30 and 75.0% of the 20 in control | engine sign-off run of 2026-12-28 02:15 (engine-n1, commit 60aa5a4, SIGNOFF PASS); the top's run of 04:59 (top-n2, commit 0fd385a) |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | by the designs' own twelve runs alone, which bind at a release: engine 86.7% of the 30; top 90.0% of the 30 and 75.0% of the 20 in control | engine sign-off run of 2026-12-28 02:15 (engine-n1, commit 60aa5a4, SIGNOFF PASS); the top's run of 2026-12-28 15:31 (top-n3, commit 71ee30a, SIGNOFF PASS) |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine (engine-n1): 0.476% on VDD (3.33 mV) and 0.230% on VSS at the workload's power on the specified memory basis (an estimate); top **missed** on VDD: 1.844% at the middle of engine 2 (52.4% on the first layout, on two rows beside the south row's engines), met on VSS (top/ir) | sign-off runs of 2026-12-27 20:09 (engine-n1) and 2026-12-28 04:59 (top-n2) |
-| peak-workload power | recorded | engine 41.53 mW (estimate, specified memory basis: 26.0 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); block 356.46 mW, of which 332.3 mW in the eight engines and about 24 mW in the top's own logic, at the workload's traffic window with bytes of all 256 values | sign-off runs of 2026-12-27 20:09 (engine-n1) and 2026-12-28 04:59 (top-n2, which failed on other checks) |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine (engine-n1): 0.476% on VDD (3.33 mV) and 0.230% on VSS; top (top-n3): 1.696% on VDD (11.9 mV at the middle of engine 2) and 1.600% on VSS, so 2.17% on VDD for the two levels together at the workload's power and 2.71% at 1.25 times, on the specified memory basis (an estimate) | sign-off runs of 2026-12-27 20:09 (engine-n1) and 2026-12-28 15:31 (top-n3) |
+| peak-workload power | recorded | engine 41.53 mW (estimate, specified memory basis: 26.0 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); block 356.5 mW, of which 332.3 mW in the eight engines and about 24 mW in the top's own logic, at the workload's traffic window with bytes of all 256 values | sign-off runs of 2026-12-27 20:09 (engine-n1) and 2026-12-28 15:31 (top-n3) |
 
 ## Status
 
@@ -109,9 +106,13 @@ Closed so far:
   under a 5 ps margin take their SLVT flavour, whose footprint and pins are the same, so no wire moves.
 - The power grid's straps per layer at both levels, generated from the grid databases, with their derivation
   (doc/power_grid.rst).
+- The top on the signed-off engine to its whole sign-off run (top-n3, 2026-12-28 15:31, commit 71ee30a,
+  SIGNOFF PASS, 29 checks passed), with our own top checks passing on it but the clock spread: scan shift
+  through all 16 chains, four-state reset on the RTL and the final netlist, flat timing across both levels in
+  both modes at both corners, floorplan and scan targets, SLVT share, tile density (runs/cluster-signed-off.rst).
 - `make handoff`, which writes and reads back the views of a level from its final database; it has run on
-  the signed-off engine and on top-n2's first final database, and the read-back passed at both levels
-  (doc/integration.rst).
+  the signed-off engine and the signed-off top (top-n3, 2026-12-28 16:45), and the read-back passed at both
+  levels (doc/integration.rst).
 - Our own checks beside sign-off (`make checks`, `make checks-faults`): scan shift through every chain, the
   four-state reset simulation, flat timing, utilization and channels, routed wires against the layer plan,
   SLVT share, clock insertion and skew with the top's 60 ps spread target, tile density, each with a planted
@@ -122,16 +123,9 @@ Open (each miss is listed in signoff/pending with its figure):
 - The engine's clock-tree and global-route stages still put in hold buffers that the routed engine does not
   need (engine/hold_buffers), which the ECO takes out again; its route's slow passes sit in the crossbar
   (engine/route_markers).
-- The top's second layout (top-n2) is routed through its ECO rounds, the shift round and the threshold swap to
-  a final database and GDS, but its first whole sign-off run failed on three checks, each by a small margin:
-  shift-mode hold at FF on ten ingress inputs (-4.2 ps, top/hold), one register's clock pin on a net above the
-  tree's leaves (124.75 ps of slew at TT against 60, top/clock_sink_slew) and the VDD drop at the middle of
-  engine 2 (1.844% against 1.8, top/ir). The flow now buffers register clock pins over 80 ps of slew and widens
-  the power-only M8 and M9 straps to 1.92 um after the route (both run on a copy of the swap database, not yet
-  in a build through sign-off); the shift round needs to time the gated registers before its SDC chooses the
-  input budget's reference (a 15 ps margin instead left 549 router violations). Flat timing
-  reads hold at FF 1.2 ps short (functional) and 11.9 ps short (shift) on the same ingress input, and the core
-  clock's spread is 90.7 ps against 60 (top/hold, top/clock_spread).
+- The top's core clock spreads over 90.5 ps at its flops against our own 60 ps target, latest in the spine's
+  read chain (top/clock_spread); sign-off's clock and slack checks and flat timing pass with it. A change of the
+  clock tree for the spine's registers is on trial.
 - The rates fall short in three cases: one uncached hop a step and every engine busy, both with beats for
   random tags, and hops in runs with beats in any order (the interface, Throughput; bench/hop_order_rate,
   bench/block_order_rate, bench/any_order_margin).
