@@ -181,6 +181,107 @@ wires) puts the compare cycle's worst path at 636.9 ps and 21 cells against 605.
 register, tag compare, select, bank address), so it is not landed. Replacing the pairs by port-wide phases
 also changes the engine's architecture, which the design review would take up first.
 
+Port-wide phases with a load order (third trial)
+------------------------------------------------
+
+The second trial's port-wide phases were taken on (runs/rate-ports.patch, `git diff cbc3e0d` of the trial's
+branch, not landed) and its two failing runs traced to their causes:
+
+- group_race: a new flow went to the port with fewer flows, so two lone flows stood one on each port and, with
+  both in bank 0, lost every other read to a collision. A port that holds exactly one flow now takes the next,
+  port 0 first, so two lone flows share the two phases of one port. The ports' opposite phases were dropped.
+- give_way: a freed phase took the lowest slot with a label, so a flow that had just given way was loaded back
+  ahead of older standby flows (96 steps in a row). Each port now keeps the load order of its four slots, and a
+  freed phase takes the slot loaded first.
+- hop_order seed 2: with all four phases in two-hop runs the ports are full at 0.667 steps per cycle while the
+  label unit waits. The 64-step give-way now counts turns of the read loop (a step, and each hop read from a
+  bank), so a flow in a two-hop run gives way after about 22 steps and one without hops after 64.
+
+Bench (`tb/run_bench.sh` on the trial at commit 987d480, 2026-12-28 17:41), steps per cycle unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - the RTL
+     - second trial
+     - third trial
+   * - hop_order, seeds 1 to 3
+     - 0.750, 0.759, 0.773
+     - 0.874, 0.842, 0.881
+     - 0.853, 0.853, 0.881
+   * - hop_order, seeds 4 to 6
+     -
+     -
+     - 0.871, 0.863, 0.868
+   * - any_order, seeds 1 to 3
+     - 0.888, 0.881, 0.860
+     - 0.989, 0.977, 0.988
+     - 0.988, 0.981, 0.988 (0.969 to 0.990 on seeds 4 to 17)
+   * - block_order, seeds 1 to 4, bytes per cycle
+     - 13.723, 12.508, 13.543, 13.812
+     - 13.746, 12.480, 13.557, 13.804
+     - 13.773, 12.796, 13.701, 14.028
+   * - group_race, give_way
+     - pass
+     - fail (68 and 1 errors)
+     - pass
+
+Every other run passes, with the worst step interval at six cycles. At FLOWS = 32 hop_order reads 0.817 to
+0.829 and at 48 0.770 to 0.800 (any_order 0.957 to 0.967 and 0.909 to 0.921). Synthesis gives 40,867 cells
+(+308) and 11,877.1 um2 (+29.7), and OpenSTA on the netlist (slow corner, ideal clocks, no wires) puts the
+compare cycle's worst path at 652.6 ps and 21 cells against 635.6 ps and 20 for the RTL.
+
+A review of the change against the requirements and the plan worked its cases through the RTL and the bench.
+It found no wrong step or hang, and re-derived the seven-cycle interval and the 2,400-cycle wait bound. Its
+findings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - severity
+   * - hop_order seeds 15 and 21 of 25 further draws read 0.843 and 0.845 (0.863 to 0.899 on the rest). On
+       seed 15 the writer's queue is full and not writing in 26% of the cycles, the ingress is held 89% of the
+       time, and 5% of the compare cycles have no flow for the phase.
+     - serious
+   * - hop_order at FLOWS = 32 and 48 misses and is neither in the bench's list there nor in the pending rows.
+     - moderate
+   * - a phase switch after a one-turn last step idles two cycles (62 of 236 switches with the new slot's label
+       ready on engine 0, seed 1), against the specification's sentence that the new slot issues as the old
+       one completes.
+     - minor
+   * - no run checks the hops' part of the turn count: with hops left out of it give_way still passes, and only
+       hop_order seed 2 fails, on its rate.
+     - minor
+   * - the interface says a flow gives way to a waiting flow, while the RTL gives way to any loaded standby slot
+       of its port, a drained one included.
+     - minor
+
+The engine of the trial was placed and routed globally (build rate-t1, `make engine-grt` at commit 987d480,
+eight threads on four cores, 18:00 to 18:29) beside engine-n1's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - engine-n1
+     - third trial
+   * - detailed placement
+     - setup -14.1 ps, 40,353 cells, 50.9%
+     - setup +0.3 ps, 40,731 cells, 51.1%
+   * - clock tree
+     - setup +10.6 ps, hold +8.6 ps, 53.3%
+     - setup -4.4 ps (`in_valid` into the writer's `held`), hold +9.4 ps, 53.5%
+   * - global route
+     - setup -18.6 ps (`compare_group[1]` into bank 0's address), hold -7.3 ps, 48,819 cells, 54.6%
+     - setup -67.0 ps (`cfg_write_data[42]` into the control's register), -60.2 ps on the compare cycle
+       (`default_state[7]` into bank 0's write enable), hold +1.2 ps, 49,705 cells, 55.0%, no overflow
+
+The compare cycle lost about 40 ps against engine-n1 at the global route, where engine-n1's first ECO round
+still started at -48.1 ps. With the serious finding open and the loop that much deeper, the trial is not
+landed; the engine that is signed off is the RTL without it.
+
 Layout of the repaired engine
 -----------------------------
 
