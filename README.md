@@ -177,8 +177,9 @@ the read-port probe, CI passed 24 of 24 the same way at commit 512095d in 37 min
 threshold swap and sign-off configuration) in 38 minutes (23:16 to 23:54) beside the top's own checks. With each
 level's new twelve bench runs, CI passed 24 of 24 the same way at commit 0fd385a in 70 minutes (2026-12-28 03:35
 to 04:44), pinned to three cores beside the top's detailed route and ECO rounds on twelve threads, and at commit 8606b42
-(the top's new stages and records) in 20 minutes (06:44 to 07:03) on all fifteen cores; later commits change
-documents only.
+(the top's new stages and records) in 20 minutes (06:44 to 07:03) on all fifteen cores. With the top's sign-off
+records, CI passed 24 of 24 the same way at commit 24fb7c5 in 63 minutes (18:46 to 19:49), on all fifteen cores
+at a lower priority than a top layout trial on ten threads; later commits change documents only.
 
 The whole sign-off, outside CI, is
 
