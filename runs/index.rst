@@ -1201,3 +1201,23 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 704.70 x 469.80
      - cluster-signed-off.rst
+   * - 2026-12-28 20:12
+     - top
+     - trial top-t1 final database (spine's registers on clock nets of their own), clock spread 64.4 ps
+     - +8.7
+     - 0
+     - +5.1 (scan enable low)
+     - 0
+     - 0
+     - 704.70 x 469.80
+     - cluster-spine-clock.rst
+   * - 2026-12-28 18:29
+     - engine
+     - third rate trial, global route (port-wide phases with a load order)
+     - -67.0
+     - 
+     - +1.2
+     - 0
+     - 
+     - 120.96 x 211.68
+     - engine-rates.rst

@@ -124,8 +124,8 @@ Open (each miss is listed in signoff/pending with its figure):
   need (engine/hold_buffers), which the ECO takes out again; its route's slow passes sit in the crossbar
   (engine/route_markers).
 - The top's core clock spreads over 90.5 ps at its flops against our own 60 ps target, latest in the spine's
-  read chain (top/clock_spread); sign-off's clock and slack checks and flat timing pass with it. A change of the
-  clock tree for the spine's registers is on trial.
+  read chain (top/clock_spread); sign-off's clock and slack checks and flat timing pass with it. A trial with the
+  spine's registers on clock nets of their own brought it to 64.4 ps (runs/cluster-spine-clock.rst, not landed).
 - The rates fall short in three cases: one uncached hop a step and every engine busy, both with beats for
   random tags, and hops in runs with beats in any order (the interface, Throughput; bench/hop_order_rate,
   bench/block_order_rate, bench/any_order_margin).
