@@ -282,6 +282,24 @@ The compare cycle lost about 40 ps against engine-n1 at the global route, where 
 still started at -48.1 ps. With the serious finding open and the loop that much deeper, the trial is not
 landed; the engine that is signed off is the RTL without it.
 
+A fourth trial on top of it (runs/rate-queue.patch, `git diff cbc3e0d` of the trial's branch at commit
+9434510, not landed) takes up each finding. A phase now changes slot one cycle ahead, on the old slot's
+drained state of the next cycle; the label unit serves the standby slot that a port takes next ahead of
+refills; a flow gives way only to a standby slot with work; new flows go to the port with fewer flows that have
+work. give_way gains a case with two uncached hops a step, which fails (40 errors, flows stepping up to 66
+times in a row) on a copy with hops left out of the turn count. On hop_order seed 15 two or three flows in
+their hop runs each held a beat for a full region in the writer's four-beat queue for about 50 cycles, so the
+other flows ran dry. The scheduling changes alone left seed 21 below 0.85, and the queue was deepened to six
+beats.
+
+With both, the bench passes every run but the listed block_order seed 2 (12.888 bytes per cycle): hop_order
+0.863 to 0.907 on seeds 1 to 28 (mean 0.886), any_order 0.972 to 0.998 on seeds 1 to 17, block_order 14.024,
+13.786 and 14.351 on seeds 1, 3 and 4, the worst step interval six cycles. At FLOWS = 32 hop_order reads
+0.849, 0.854 and 0.869, and at 48 0.832 to 0.839. The six-beat queue costs 1,146 cells and 315 flops an engine
+(41,992 cells at synthesis), well over the outline's room of about 300 cells, and the compare cycle's depth
+at synthesis varied by 90 ps between builds that differ only off its path, so it is not known. The deeper
+queue changes the engine's architecture and has not been reviewed. The trial was not placed.
+
 Layout of the repaired engine
 -----------------------------
 
