@@ -27,8 +27,8 @@ and, after draining, the counters of every engine that it used.
      - Seven flows put four slots on one port. At one hop per step those flows step eight cycles apart, and
        twelve at two hops, against the limit of seven.
      - serious
-     - Two stepping slots per port, one in each phase of the loop. Each has a standby partner that is filled
-       in advance and takes over the phase when the stepping flow is unloaded.
+     - Two stepping slots per port, one in each phase of the loop. The port's standby slots are filled in
+       advance, and one of them takes over a phase when its stepping flow has drained.
      - run `fairness`: one flow alone with two uncached hops a step, consecutive records at most seven
        cycles apart. Several flows sharing a port are not checked, because the step interval is not visible
        at the ports.
@@ -308,16 +308,17 @@ and, after draining, the counters of every engine that it used.
      - Seven tags of one engine with full beats for random tags, one uncached hop a step: the writer wrote
        only its head beat, so a beat whose region was full held the other flows' beats and, through the
        credits, the hub's ingress (0.82 steps per cycle).
-     - serious (open)
-     - Beats of different flows pass one another in the writer's queue, one flow's beats in order. Some
-       draws of the case still fall below 0.85 (Throughput, in the interface).
-     - `any_order` (0.860 to 0.888 on the bench's three draws)
+     - serious
+     - Beats of different flows pass one another in the writer's queue, one flow's beats in order, and each
+       phase of a read port can step any slot of its port.
+     - `any_order` (0.981 to 0.988 on the bench's three draws)
    * - 40
      - Hops in runs of 100 steps with two uncached hops each, seven tags: a two-hop step takes about six
        cycles, and a stepping slot alternates between its pair's two flows (0.75 to 0.77 steps per cycle).
-     - serious (open)
-     - None yet; deeper writer queues and a shorter give-way count were tried and did not reach 0.85.
-     - `hop_order`, a listed miss
+     - serious
+     - Each phase of a read port steps any slot of its port, taking the slot loaded first, and a slot gives
+       way after 64 turns of the loop rather than 64 steps.
+     - `hop_order` (0.853 to 0.881 on the bench's three draws)
    * - 41
      - A second hop from START[1]'s word to group 0's start read the bank, because the start entries' flags
        were tied low (0.74 to 0.76 steps per cycle).

@@ -223,24 +223,21 @@ An engine takes at least 0.85 steps per cycle while seven or more of its flows h
 most one default hop, with `m_axis_tready` high and records within what the merger takes: one a cycle for the
 block, 0.8 a cycle from one engine of the south row (engines 0 to 4) and 0.67 from one of the north row (engines
 5 to 7). The block then takes at least 13.6 bytes per cycle. These rates are required for any order of beats among
-the busy flows and among the engines. The built block does not yet meet them in three cases, all with
-FLOWS = 16 and all open items of sign-off:
-
-- one engine, seven tags, each beat for a random one of them, one default hop a step to targets that the
-  default-target cache does not hold: some draws of tables and beat order fall below 0.85 steps per cycle: 0.837 in a probe of five draws
-  outside the bench (0.837 to 0.877), and 0.8434 to 0.846 on four of nine further draws outside the bench
-  (0.851 to 0.886 on the rest), while the bench's three draws give 0.860 to 0.888;
-- one engine, seven tags, hops in runs of 100 steps with two hops each, whatever the order of beats: 0.750 to
-  0.773 steps per cycle with beats for random tags (the bench's three draws) and 0.75 to 0.81 with beats to
-  the tags in turn;
-- every engine enabled, each beat for a random one of all the tags: 13.515 and 13.557 bytes per cycle on two of
-  sixteen draws outside the bench with the same number of tags (7 to 10) on every engine (13.69 to 14.52 on
-  the rest), and 13.723 and 13.812 on two of the bench's four draws with 7 to 9 tags on each engine, but
-  12.508 and 13.543 on the other two.
+the busy flows and among the engines. With FLOWS = 16 and each beat for a random one of the busy tags, the
+built block meets them on one engine with seven tags, both with one uncached hop a step (0.972 to 0.998 steps
+per cycle on seventeen draws of tables and beat order) and with hops in runs of 100 steps with two hops each
+(0.863 to 0.907 on 28 draws). It does not yet meet them with every engine enabled and beats for a random one
+of all the tags, an open item of sign-off. Three of the bench's four draws with 7 to 9 tags on each engine give
+13.786 to 14.351 bytes per cycle, and one gives 12.888. That draw puts 9 of its 61 tags on each of two engines,
+and an engine takes at most two bytes a cycle, so the draw bounds the block at 13.56 bytes per cycle. On the
+RTL before the present slot scheduling, two of sixteen further draws with 7 to 10 tags on every engine gave
+13.515 and 13.557, and those draws have not been repeated.
 
 After a flow's step is issued, its next step issues within seven cycles, unless a bank read of that step lost
-to the other read port. A flow that has stepped 64 times in a row gives its place to a waiting flow, and waiting
-flows are taken in round-robin order of their contexts. With FLOWS = 16, `m_axis_tready` high and records within
+to the other read port. A flow that has taken 64 turns of its read port in a row (a step, and each default hop
+read from a bank, take a turn each) gives its place once another flow loaded on the same read port holds a
+complete step and waits for it. Flows waiting for a slot are loaded in round-robin order of their contexts,
+and flows waiting on a read port step in the order in which they were loaded. With FLOWS = 16, `m_axis_tready` high and records within
 the merger's rates, a flow that holds a complete step therefore issues it within 2,400 cycles, however busy the
 other flows of its engine are, as long as the engine's steps keep the seven-cycle interval.
 
@@ -549,7 +546,7 @@ inside the engine next to its pin. CONTEXT_WIDTH is $clog2(FLOWS) (4).
    * - in_credit
      - out
      - 1
-     - returns one input credit; after reset the engine returns 4 credits, one a cycle
+     - returns one input credit; after reset the engine returns 5 credits, one a cycle
    * - cfg_enable
      - in
      - 1

@@ -61,10 +61,10 @@ The compare cycle is the one that the architecture fixes. It runs from the word 
 compares, the select and the bank decode to the bank's address pins, and the eight banks are placed around
 the compare logic to keep its wires short (see Floorplan).
 
-Each port serves two pairs of slots, one pair in each phase of its loop, so the port can issue a read in every
-cycle. Only the active slot of a pair steps. A pair keeps its phase, and its partner slot takes over when the
-active slot is unloaded. The first step of a message, and the step after one that ended without a transition,
-start from the group's start state, whose word comes from the cache through the crossbar without a bank read.
+Each port serves four slots and steps two of them, one in each phase of its loop, so the port can issue a read
+in every cycle (see Slots and flow scheduling). The first step of a message, and the step after one that ended
+without a transition, start from the group's start state, whose word comes from the cache through the crossbar
+without a bank read.
 
 When both ports address one bank in the same cycle, the port that holds priority reads and the other issues
 the same address again in its next turn, two cycles later. Priority changes on every collision, so the loser
@@ -136,17 +136,42 @@ Slots and flow scheduling
 
 Eight slots each hold the working state of one loaded flow: its context, state and message byte count,
 up to 16 staged bytes with their end marks, a two-entry label queue whose labels carry their own group, and
-a count of its steps. Four slots step,
-one in each pair. The other four stand by and are filled like the active ones, so a standby slot has its
-first label ready when its pair turns to it.
+a count of its steps. Slots 0 to 3 belong to port 0 and slots 4 to 7 to port 1. Each of the four phases (two
+per port) steps one slot of its port. The other slots stand by and are filled like the stepping ones, so a
+standby slot has its first label ready when a phase takes it.
+
+A phase keeps its slot while the slot holds a label or a complete step, so a flow keeps its phase while it
+steps and its next step issues within six cycles. Once the slot is drained (no label and no complete step
+left, or it is leaving), the phase takes another loaded slot of its port that the other phase does not step,
+that has work and that has no step in flight. Of those it takes the slot whose flow was loaded first, which
+each port tracks in a 4 x 4 matrix of load-order flops. The phase in its read cycle makes the change, so the
+two phases of a port never take one slot. It does so in the read cycle of the old slot's last step, because
+the slot then holds nothing more to label and will show drained in the next cycle. The new slot's first step
+therefore issues in the compare cycle in which the last step of the old one completes, or later if that
+step hops. Say port 1 holds flows in slots 4 to 7, loaded in the order 4, 6, 7, 5, and
+steps slots 4 and 6. When the flow in slot 4 gives way, slot 7 takes over that phase ahead of slot 5, and
+slot 4 is unloaded. If that flow is loaded again into slot 4 at once, it still waits behind slot 5 for the
+next free phase. A choice by slot number would let it step again ahead of a flow that had stood by longer.
 
 The byte fetch unit reads one 8-byte word of the byte buffer a cycle, with its row of end marks, for the slot
 with the fewest staged bytes. The word is read in the cycle after the choice and rotated in the next, so that
 its first wanted byte lands behind the slot's staged bytes. A slot has at most one fetch in flight.
 
 The label unit makes one label a cycle. It reads both class maps with a slot's next two bytes, and the label
-reaches the slot's queue two cycles later. Active slots with an empty queue are served first, in round-robin
-order, then standby slots without a label, then active slots that hold one label.
+reaches the slot's queue two cycles later. A label that reaches an empty queue can issue in that same cycle,
+from the push. A label taken for a phase in its compare cycle arrives in time for that phase's next compare
+cycle, so those phases go ahead of the ones in their read cycle. The unit serves, in this order:
+
+#. a stepping slot with an empty queue whose phase is in its compare cycle,
+#. the standby slot that a phase of its port will take next, while that phase's slot is down to its last
+   label with nothing left to label, if the standby slot has an empty queue,
+#. a stepping slot with one label whose phase is in its compare cycle,
+#. any other stepping slot with an empty queue, then any other stepping slot with one label,
+#. a standby slot with an empty queue, then a standby slot with one label.
+
+Stepping slots are taken in round-robin order of the phases and standby slots by slot number. Standby slots
+fill both entries of their queue in cycles that the stepping slots leave free, so a flow that takes a phase
+has two labels ready.
 
 A flow table in flops keeps, for every flow, the region's write pointer, the number of buffered bytes not yet
 labeled, a pending message end and three group fields: the group of its latest beat, the group of the
@@ -155,20 +180,31 @@ whose group differs from the latest one sets that number to the flow's unlabeled
 that starts a message once the number is zero takes the latest group, and every other step takes its
 message's group, which the label carries through the slot and the read port to the record. A flow that is not in a slot and holds a complete step (two
 bytes, or one byte with an end mark) waits. Waiting flows are loaded in round-robin order of their contexts,
-into a free slot of an empty pair where there is one. A slot that has no complete step left is unloaded, and
-its state, message byte count and first-step flag (36 bits) are written to the context store. At most one
-flow is loaded and one unloaded each cycle.
+into the lowest free slot of a port. Each port counts its flows that have work (loaded and not drained). A
+port with exactly one takes the next flow, port 0 first, and otherwise the port with fewer does, port 0 on a
+tie. Two flows alone in an engine therefore
+share the two phases of one port, which never compare in the same cycle. On two ports they could compare in
+the same cycles and, when their states share a bank, lose every other read to a collision. A slot that has
+no complete step left is unloaded, and its state, message byte count and first-step flag (36 bits) are
+written to the context store. At most one flow is loaded and one unloaded each cycle.
 
-An active slot that has issued 64 steps since it was loaded leaves when its partner slot holds a flow. It
-drops its staged bytes, which stay counted in the flow table and are fetched again later, lets its steps in
-flight finish and is unloaded. This keeps a few busy flows from holding the slots (see Busy flows and waiting
-flows).
+A stepping slot that has taken 64 turns of the loop since it was loaded leaves when a standby slot of its port
+holds a flow with work. A turn is counted for each step and for each hop read from a bank, so the limit shares the
+port's reads rather than its steps: a flow whose steps take two uncached hops gives way after about 22 steps, and a
+flow without hops after 64. The leaving slot drops its staged bytes, which stay counted in the flow table and
+are fetched again later, steps the labels it holds, lets its steps in flight finish and is unloaded. This
+keeps a few busy flows from holding the slots (see Busy flows and waiting flows).
+
+A port with fewer than two flows that have work leaves a phase idle. While no slot is leaving, the lowest
+stepping slot of the other port then leaves in the same way, when that port holds three or more flows with
+work. Its phase goes to a standby slot of its own port, and its flow is loaded again, into the port that is
+short. A waiting flow that the short port has a free slot for is loaded there instead, and no slot leaves.
 
 Byte buffer, end marks and contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The byte buffer (128 words of eight bytes) is split into one region per context, floor(128/FLOWS) words each,
-which is eight words or 64 bytes at FLOWS = 16. Beats arrive in a four-entry input queue. The byte writer writes
+which is eight words or 64 bytes at FLOWS = 16. Beats arrive in a five-entry input queue. The byte writer writes
 one beat at a time into its flow's region, one word a cycle, as many bytes as the word, the beat and the
 region's free space allow, so a nearly full region takes part of a beat and the rest follows once steps have
 consumed bytes. Beats of one flow are written in their order, while beats of different flows may pass one
@@ -178,7 +214,15 @@ while another beat can go, and resumes where it stopped. Beats held while the en
 that a drain writes exactly the beats that were queued before the disable. Say flow 3's region is full and
 its beat heads the queue, with a beat of flow 5 behind it: flow 5's beat is written at once, and flow 3's
 follows as its steps free room. The engine returns one input credit for every beat that leaves the queue, and
-four after reset.
+five after reset.
+
+The queue has five entries rather than four because of flows that step slowly. With beats in random order,
+a flow whose steps take two uncached hops fills its region and then holds a queued beat for about 50 cycles
+while its steps free room two bytes at a time. Two or three such flows can hold four entries, and the writer
+then stops while the flows without hops run dry and their phases idle. With the bench's hop runs in random
+order (hop_order, seeds 1 to 28) four entries gave 0.850 to 0.903 steps per cycle, with seed 21 below 0.85,
+five entries give 0.859 to 0.899 and six gave 0.863 to 0.907. The fifth entry lets the other flows' bytes in
+while slow flows hold the rest, and a sixth would cost about 80 um2 more than the engine's outline has room for.
 
 Every buffered byte has an end mark, held in 1,024 flops beside the byte buffer (a row of eight behind one
 clock gate) and written with the bytes. The last byte of a TLAST beat is marked. Because the marks travel with
@@ -226,11 +270,26 @@ Number of flows
 ~~~~~~~~~~~~~~~
 
 FLOWS, the number of contexts per engine, is the one sizing parameter of the RTL, and the RTL elaborates at 16,
-32 and 48. The rates given under Throughput in *Jedburgh-REX interface* hold at FLOWS = 16, the built value, and
-have not been measured at 32. At FLOWS = 48 a region holds one 16-byte beat, and one engine with seven busy
-flows whose full beats arrive in random order, one uncached hop a step, takes 0.77 to 0.80 steps per cycle with
-`m_axis_tready` high (three seeds, run record *Engine: beats in any order, a hop from a start word, and a group
-change racing its beats*), below the 0.85 given under Throughput.
+32 and 48. The rates given under Throughput in *Jedburgh-REX interface* hold at FLOWS = 16, the built value.
+At FLOWS = 32 a region holds two 16-byte beats and at 48 one. One engine with seven busy flows whose full beats
+arrive in random order, with `m_axis_tready` high, then takes the rates below (`any_order` and `hop_order`,
+seeds 1 to 3, in bench builds of those sizes). Hops in runs fall below the 0.85 given under Throughput on
+one of the three seeds at FLOWS = 32 and on all three at 48, which the bench lists as misses. A smaller region
+fills sooner, so a flow in a hop run holds its queued beat longer, but we have not traced where those cycles go.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - steps per cycle
+     - FLOWS = 32
+     - FLOWS = 48
+   * - one uncached hop a step
+     - 0.985 to 0.988
+     - 0.961 to 0.970
+   * - hops in runs of 100 steps, two uncached hops a step in every other run
+     - 0.849 to 0.869
+     - 0.832 to 0.839
 
 .. list-table::
    :header-rows: 1
@@ -383,11 +442,11 @@ the broadcasts from the west end to `u_engine_4` missed setup by up to 450.7 ps,
 that engine. The south row's match records and events run in one segment along the south strip to the merger
 and the counters. Those of the north row pass one relay register (see Merger and Boundary timing budget).
 
-Each engine holds four input credits and returns them only after its own reset has ended, one a cycle. An
+Each engine holds five input credits and returns them only after its own reset has ended, one a cycle. An
 input credit is usable at the hub two cycles after the engine returns it. A beat that takes a credit in the
 hub's decision cycle D is at a western engine's `in_` ports in cycle D+3 and at an eastern engine's in D+4.
 The engine returns the credit three cycles later at the soonest, so the hub can use it again in D+8 for a
-western engine and in D+9 for an eastern one. Four credits thus carry up to four beats in nine cycles, 7.1
+western engine and in D+9 for an eastern one. Five credits thus carry up to five beats in nine cycles, 8.9
 bytes a cycle in full beats, while an engine consumes at most two bytes a cycle (one label a cycle) and the
 block's 13.6 bytes a cycle come to 1.7 for each engine. The bench's throughput runs gave the same figures with
 the second stage as with the spine's single stage before it (`tb/run_bench.sh` of 2026-12-25 at commits 9d18026
@@ -1200,9 +1259,9 @@ Busy flows and waiting flows
 
 Four flows with long messages can keep their regions from ever running empty, and a slot is otherwise
 unloaded only when its flow has no complete step. A fifth flow with a short message would then wait for as
-long as the four streams last. With the 64-step rule, an active slot gives way once its partner slot holds a
-waiting flow, and waiting flows are loaded in round-robin order of their contexts, so every flow with a
-complete step is served within a bounded time.
+long as the four streams last. With the 64-turn rule, a stepping slot gives way once a standby slot of its
+port holds a flow with work, waiting flows are loaded in round-robin order of their contexts, and a freed phase
+goes to the standby slot loaded first, so every flow with a complete step is served within a bounded time.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -1305,8 +1364,10 @@ The engine is tested where it stands, inside the block.
      - pass
    * - give_way
      - ten endless streams on every engine, two engines at a time, every step reporting; no flow may step
-       more than 64 times in a row and the two labels in its queue
-     - pass, longest turn 66 steps
+       more than 64 times in a row and the two labels in its queue. Then engines 0 and 4 with two uncached
+       hops a step (three turns of the loop), where some flow must step 22 times in a row and none more than
+       23 and its two labels while the streams are fed
+     - pass, longest turn 66 steps, and 24 with two hops a step
    * - group_queued
      - a steering write from group 0 to group 2 while eight stalled flows hold every slot, with a message
        accepted at the write's setup phase and one after its `apb_pready`, on every context once
@@ -1348,7 +1409,7 @@ bench on it.
      - `idle_records` fails: STATUS shows the engine idle while twelve of its records are held
    * - the APB reset synchronizer's first flop stuck at 1
      - `apb_timing` fails: the first access after an APB reset takes 7 `pclk` instead of 8
-   * - bit 5 of a slot's step count held at 0, so the count never reaches 64
+   * - bit 5 of a slot's turn count held at 0, so the count never reaches 64
      - `give_way` fails: a flow steps 67 times in a row while other flows wait
    * - an end-mark row that writes byte 0 on every write to the row
      - `end_marks` fails: a message ending at byte 0 of that word runs on into the next one

@@ -478,6 +478,23 @@ package rex_cluster_rules_pkg;
     rules.push_back(map_entry(1'b1, "a", all_lanes(2)));
   endfunction
 
+  // Two uncached hops a step, every step reporting. H(k) (states 0-31) and A(k) (32-63) have no label, so
+  // each step hops from H(k) through A(k) to B(k) (64-95), whose "aa" leads to H(k+1) with a match. The ring
+  // is long enough that a flow rarely finds its targets among the cache's four recent entries.
+  function automatic void give_way_hop_rules(ref table_entry_t rules[$]);
+    rules.delete();
+    for (int k = 0; k < 32; k++) begin
+      rules.push_back(state_entry(11'(k), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1, 11'(32 + k))));
+      rules.push_back(state_entry(11'(32 + k), bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                         11'(64 + k))));
+      rules.push_back(state_entry(11'(64 + k), bank_word(label(1, 2), 11'((k + 1) % 32), 2'd1, NEVER_B, 11'd0,
+                                                         2'd0, 1'b0, 11'd0)));
+    end
+    for (int g = 0; g < 4; g++) rules.push_back(start_entry(g, 11'd0));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(2)));
+  endfunction
+
   // Random tables over a few states and bytes, so that labels, hops, errors and matches all occur
   function automatic void random_rules(ref table_entry_t rules[$], ref bit [7:0] alphabet[$]);
     bit [10:0] states[$];

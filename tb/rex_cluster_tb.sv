@@ -177,12 +177,14 @@ module rex_cluster_tb;
   longint   interval_samples = 0;
 
   // Steps in a row of every flow of the watched engines, seen through their records when every step
-  // reports. A gap of more than TURN_GAP cycles ends a turn: a flow that gave way waits at least for its
-  // partner slot's 64 steps.
+  // reports. A gap of more than TURN_GAP cycles ends a turn: a flow that gave way waits at least for another
+  // flow's turn. With two uncached hops a step, the 64 turns of the read loop come to 22 steps.
   localparam int TURN_STEPS = 64;
+  localparam int HOP_TURN_STEPS = 22;
   localparam int TURN_GAP = 40;
 
   bit [7:0] turn_watch = '0;
+  int       turn_limit = TURN_STEPS;
   int       turn_length[ENGINES][FLOWS];
   int       turn_longest[ENGINES];
 
@@ -315,13 +317,13 @@ module rex_cluster_tb;
       if (gap > interval_worst) interval_worst = gap;
       if (gap > 7) fail($sformatf("engine %0d context %0d: %0d cycles between consecutive steps", e, c, gap));
     end
-    // A slot gives way after 64 steps once its partner holds a flow, and issues at most the two labels
-    // in its queue after that
+    // A slot gives way after 64 turns once a standby slot of its port holds a flow with work, and issues
+    // at most the two labels in its queue after that
     if (turn_watch[e]) begin
       if (flow_records[e][c] > 0 && cycle - flow_record_cycle[e][c] <= TURN_GAP) turn_length[e][c]++;
       else turn_length[e][c] = 1;
       if (turn_length[e][c] > turn_longest[e]) turn_longest[e] = turn_length[e][c];
-      if (turn_length[e][c] == TURN_STEPS + 3)
+      if (turn_length[e][c] == turn_limit + 3)
         fail($sformatf("engine %0d context %0d: %0d steps in a row while other flows waited", e, c,
                        turn_length[e][c]));
     end
@@ -418,8 +420,8 @@ module rex_cluster_tb;
       .issue        ({dut.u_engine_``N.g_port[1].u_port.issue_new, dut.u_engine_``N.g_port[0].u_port.issue_new}), \
       .issue_slot   ({dut.u_engine_``N.g_port[1].u_port.slot, dut.u_engine_``N.g_port[0].u_port.slot}), \
       .read_busy    ({dut.u_engine_``N.g_port[1].u_port.read_busy, dut.u_engine_``N.g_port[0].u_port.read_busy}), \
-      .read_pair    ({dut.u_engine_``N.g_port[1].u_port.read_pair, dut.u_engine_``N.g_port[0].u_port.read_pair}), \
-      .active       ({dut.u_engine_``N.g_port[1].u_port.active_q, dut.u_engine_``N.g_port[0].u_port.active_q}), \
+      .read_slot    ({dut.u_engine_``N.g_port[1].u_port.read_slot, dut.u_engine_``N.g_port[0].u_port.read_slot}), \
+      .next_slot    ({dut.u_engine_``N.g_port[1].u_port.next_slot_q, dut.u_engine_``N.g_port[0].u_port.next_slot_q}), \
       .lost         (dut.u_engine_``N.bank_lost), \
       .slot_valid   (dut.u_engine_``N.slot_valid), \
       .slot_loading (dut.u_engine_``N.slot_loading), \
@@ -455,8 +457,7 @@ module rex_cluster_tb;
     .armed            (port_probe_on),
     .run              (dut.u_engine_0.run),
     .room             (dut.u_engine_0.match_room),
-    .compare_pair     (`REX_PROBE_PORTS(compare_pair)),
-    .active           (`REX_PROBE_PORTS(active_q)),
+    .phase_slot       (`REX_PROBE_PORTS(phase_slot)),
     .compare_retry    (`REX_PROBE_PORTS(compare_retry)),
     .compare_aux      (`REX_PROBE_PORTS(compare_aux)),
     .issue            (`REX_PROBE_PORTS(issue_new)),
@@ -3325,8 +3326,14 @@ module rex_cluster_tb;
   endtask
 
   // Two engines at a time, ten busy flows each, so that every slot holds a flow and two more wait. No
-  // flow may step more than 64 times in a row, plus the two labels already in its queue.
+  // flow may step more than 64 times in a row, plus the two labels already in its queue. Then engines 0
+  // and 4 again with two uncached hops a step, three turns each, where a flow must give way after 22
+  // steps and its two queued labels. A step that finds a target in the cache takes a turn fewer, which
+  // allows one step more.
   task automatic run_give_way();
+    longint steps_before[ENGINES];
+    longint hops_before[ENGINES];
+
     start_run("turns of 64 steps");
     report_rules(rules, 1'b0);
     load_rules(rules, 8'hFF);
@@ -3348,6 +3355,32 @@ module rex_cluster_tb;
         if (turn_longest[e] < TURN_STEPS) fail($sformatf("engine %0d: no flow stepped %0d times in a row", e,
                                                           TURN_STEPS));
       end
+    end
+
+    // Two uncached hops a step
+    write_control(8'h00);
+    give_way_hop_rules(rules);
+    load_rules(rules, 8'h11);
+    write_control(8'hFF);
+    turn_limit = HOP_TURN_STEPS + 1;
+    for (int e = 0; e < ENGINES; e++) begin
+      turn_longest[e] = 0;
+      for (int c = 0; c < FLOWS; c++) turn_length[e][c] = 0;
+      steps_before[e] = model.counter[e][COUNTER_STEPS];
+      hops_before[e] = model.counter[e][COUNTER_HOPS];
+    end
+    // Only while the streams are fed: once they end, the last flows with bytes rightly step on alone
+    turn_watch = 8'h11;
+    feed_streams(8'h11, 10, 2500);
+    turn_watch = '0;
+    turn_limit = TURN_STEPS;
+    wait_records(5000, "streams of engines 0 and 4 with two hops a step");
+    for (int e = 0; e < ENGINES; e += 4) begin
+      $display("  engine %0d, two hops a step: longest turn %0d steps, %0.2f hops a step", e, turn_longest[e],
+               real'(model.counter[e][COUNTER_HOPS] - hops_before[e])
+               / real'(model.counter[e][COUNTER_STEPS] - steps_before[e]));
+      if (turn_longest[e] < HOP_TURN_STEPS)
+        fail($sformatf("engine %0d: no flow stepped %0d times in a row with two hops a step", e, HOP_TURN_STEPS));
     end
     finish_run();
   endtask

@@ -11,8 +11,8 @@ module rex_step_monitor
   input  logic [1:0]                    issue,
   input  logic [1:0][1:0]               issue_slot,
   input  logic [1:0]                    read_busy,
-  input  logic [1:0]                    read_pair,
-  input  logic [1:0][1:0]               active,
+  input  logic [1:0][1:0]               read_slot,
+  input  logic [1:0][1:0]               next_slot,
   input  logic [1:0]                    lost,
   input  logic [7:0]                    slot_valid,
   input  logic [7:0]                    slot_loading,
@@ -63,7 +63,7 @@ module rex_step_monitor
     end else begin
       // Reads that lost in their read cycle
       for (int p = 0; p < 2; p++) begin
-        if (read_busy[p] && lost[p]) contended_step[4 * p + 2 * read_pair[p] + active[p][read_pair[p]]] = 1'b1;
+        if (read_busy[p] && lost[p]) contended_step[4 * p + read_slot[p]] = 1'b1;
       end
 
       // Flows that left their slot, and stalls
@@ -80,7 +80,7 @@ module rex_step_monitor
         longint gap;
         if (!issue[p]) continue;
         s = 4 * p + issue_slot[p];
-        other = 4 * p + 2 * (1 - issue_slot[p][1]) + active[p][1 - issue_slot[p][1]];
+        other = 4 * p + next_slot[p];
         if (tracking[s] && entitled[s]) begin
           gap = now - last_issue[s];
           if (held_step[s]) begin

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-2}
 
-# FLOWS=48 (or 32) builds the bench in a folder of its own and runs only the one-hop rate run there
+# FLOWS=48 (or 32) builds the bench in a folder of its own and runs only the two rate runs of one engine there
 flows=${FLOWS:-16}
 build=build/tb/sim
 [ "$flows" = 16 ] || build=build/tb/sim-flows$flows
@@ -59,16 +59,22 @@ if [ "$flows" = 16 ]; then
 else
   runs='+test=any_order +seed=1
 +test=any_order +seed=2
-+test=any_order +seed=3'
++test=any_order +seed=3
++test=hop_order +seed=1
++test=hop_order +seed=2
++test=hop_order +seed=3'
 fi
 
 # Runs that miss their requirement, each listed in signoff/pending under the key beside it. Such a run
 # prints MISS and does not fail the script; once it passes, the script fails until it is taken off here.
-misses='test=hop_order,seed=1 bench/hop_order_rate
-test=hop_order,seed=2 bench/hop_order_rate
-test=hop_order,seed=3 bench/hop_order_rate
-test=block_order,seed=2 bench/block_order_rate
-test=block_order,seed=3 bench/block_order_rate'
+case $flows in
+  16) misses='test=block_order,seed=2 bench/block_order_rate' ;;
+  32) misses='test=hop_order,seed=1 bench/hop_order_flows' ;;
+  48) misses='test=hop_order,seed=1 bench/hop_order_flows
+test=hop_order,seed=2 bench/hop_order_flows
+test=hop_order,seed=3 bench/hop_order_flows' ;;
+  *) misses='' ;;
+esac
 
 status=0
 start=$(date +%s.%N)

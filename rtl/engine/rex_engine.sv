@@ -109,13 +109,18 @@ module rex_engine
   logic [7:0][7:0]                 slot_queue_byte0;
   logic [7:0][7:0]                 slot_queue_byte1;
   logic [7:0]                      slot_drained;
+  logic [7:0]                      slot_drains;
+  logic [7:0]                      slot_ending;
+  logic [7:0]                      slot_next_up;
   logic [7:0]                      slot_active;
-  logic [7:0]                      slot_partner_loaded;
+  logic [1:0]                      port_standby_loaded;
+  logic [7:0]                      slot_move;
   logic [7:0]                      slot_inflight;
   logic [7:0]                      slot_step_issue;
+  logic [7:0]                      slot_turn;
   logic [7:0]                      slot_step_done;
   logic [7:0]                      slot_count_write;
-  logic [3:0]                      pair_active;
+  logic [3:0][1:0]                 phase_slot;
 
   // Flow table, writer, fetch and label signals
   logic [CONTEXT_WIDTH-1:0]        load_flow;
@@ -253,8 +258,10 @@ module rex_engine
       .push_byte0     (push_byte0),
       .push_byte1     (push_byte1),
       .active         (slot_active[s]),
-      .partner_loaded (slot_partner_loaded[s]),
+      .standby_loaded (port_standby_loaded[s/4]),
+      .move           (slot_move[s]),
       .step_issue     (slot_step_issue[s]),
+      .turn           (slot_turn[s]),
       .step_done      (slot_step_done[s]),
       .step_state     (step_state[s/4]),
       .step_at_start  (step_at_start[s/4]),
@@ -287,10 +294,43 @@ module rex_engine
       .queue_pad      (slot_queue_pad[s]),
       .queue_byte0    (slot_queue_byte0[s]),
       .queue_byte1    (slot_queue_byte1[s]),
+      .ending         (slot_ending[s]),
+      .drains         (slot_drains[s]),
       .drained        (slot_drained[s])
     );
+  end
 
-    assign slot_active[s] = (pair_active[s/2] == 1'(s % 2));
+  // Read port with work for one phase only. While no slot is leaving, a stepping slot of the other port
+  // leaves when that port holds three or more flows with work, so that its flow is loaded again into the
+  // short port and its own phase goes to a standby slot. A waiting flow that the short port has a free
+  // slot for goes there instead.
+  logic [7:0]      busy;
+  logic [1:0][2:0] port_busy;
+  logic [1:0]      short_free;
+  logic [7:0]      mover;
+  logic            move_allowed;
+
+  always_comb begin
+    busy = slot_valid & ~slot_drained;
+    for (int p = 0; p < 2; p++) begin
+      port_busy[p] = '0;
+      for (int i = 0; i < 4; i++) begin
+        port_busy[p] += 3'(busy[4*p + i]);
+      end
+      short_free[p] = (port_busy[p] < 3'd2) && !(&slot_valid[4*p +: 4]);
+    end
+    for (int s = 0; s < 8; s++) begin
+      mover[s] = (port_busy[1 - s/4] < 3'd2) && (port_busy[s/4] > 3'd2)
+              && busy[s] && slot_active[s] && !slot_loading[s];
+    end
+    move_allowed = run && !(any_ready && (|short_free)) && (slot_leaving == 8'd0);
+    slot_move = '0;
+    for (int s = 7; s >= 0; s--) begin
+      if (mover[s]) begin
+        slot_move = 8'(1 << s);
+      end
+    end
+    slot_move = move_allowed ? slot_move : 8'd0;
   end
 
   // A drained slot leaves once its steps are done, unless a late message end is on its way to it
@@ -328,6 +368,7 @@ module rex_engine
     .pop_first      (taken_first),
     .pop_group      (map_group),
     .slot_valid     (slot_valid),
+    .slot_busy      (busy),
     .slot_flow      (slot_flow),
     .slot_state     (slot_state),
     .slot_count     (slot_count),
@@ -457,7 +498,9 @@ module rex_engine
     .slot_loading  (slot_loading),
     .slot_leaving  (slot_leaving),
     .slot_ready    (slot_label_ready),
-    .pair_active   (pair_active),
+    .slot_active   (slot_active),
+    .slot_next_up  (slot_next_up),
+    .phase_slot    (phase_slot),
     .slot_empty_queue (slot_empty_queue),
     .slot_one_queued  (slot_one_queued),
     .slot_byte0    (slot_byte0),
@@ -511,6 +554,9 @@ module rex_engine
       .room           (match_room),
       .slot_valid     (slot_valid[4*p +: 4]),
       .slot_loading   (slot_loading[4*p +: 4]),
+      .slot_drained   (slot_drained[4*p +: 4]),
+      .slot_drains    (slot_drains[4*p +: 4]),
+      .slot_ending    (slot_ending[4*p +: 4]),
       .slot_at_start  (slot_at_start[4*p +: 4]),
       .slot_state     (slot_state[4*p +: 4]),
       .slot_count     (slot_count[4*p +: 4]),
@@ -522,6 +568,13 @@ module rex_engine
       .queue_pad      (slot_queue_pad[4*p +: 4]),
       .queue_byte0    (slot_queue_byte0[4*p +: 4]),
       .queue_byte1    (slot_queue_byte1[4*p +: 4]),
+      .push           (label_push[4*p +: 4]),
+      .push_label     (push_label),
+      .push_group     (push_group),
+      .push_first     (push_first),
+      .push_pad       (push_pad),
+      .push_byte0     (push_byte0),
+      .push_byte1     (push_byte1),
       .start_state    (start_state),
       .cache_valid    (cache_valid),
       .cache_tag      (cache_tag),
@@ -540,10 +593,13 @@ module rex_engine
       .word_aux       (word_aux[p]),
       .insert_valid   (insert_valid[p]),
       .insert_tag     (insert_tag[p]),
-      .active         (pair_active[2*p +: 2]),
-      .partner_loaded (slot_partner_loaded[4*p +: 4]),
+      .phase_slot     (phase_slot[2*p +: 2]),
+      .active         (slot_active[4*p +: 4]),
+      .standby_loaded (port_standby_loaded[p]),
+      .next_up        (slot_next_up[4*p +: 4]),
       .inflight       (slot_inflight[4*p +: 4]),
       .step_issue     (slot_step_issue[4*p +: 4]),
+      .turn           (slot_turn[4*p +: 4]),
       .step_done      (slot_step_done[4*p +: 4]),
       .step_state     (step_state[p]),
       .step_at_start  (step_at_start[p]),

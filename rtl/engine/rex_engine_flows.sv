@@ -36,6 +36,7 @@ module rex_engine_flows
 
   // Slots
   input  logic [7:0]                       slot_valid,
+  input  logic [7:0]                       slot_busy,
   input  logic [7:0][CONTEXT_WIDTH-1:0]    slot_flow,
   input  logic [7:0][STATE_WIDTH-1:0]      slot_state,
   input  logic [7:0][23:0]                 slot_count,
@@ -271,19 +272,35 @@ module rex_engine_flows
     candidate_q <= pick;
   end
 
-  // Free slot, preferring a pair with no flow
-  logic [7:0] free;
-  logic [7:0] empty_pair;
-  logic [7:0] choice;
+  // Free slot, in the read port with fewer flows that have work. A port that holds a single such flow takes
+  // the next one first, because two flows alone on different ports can step in the same cycles and then
+  // collide on every read of a shared bank, while the two phases of one port never do. A drained slot is
+  // not counted, since it is about to be unloaded.
+  logic [7:0]      free;
+  logic [1:0][2:0] port_flows;
+  logic            second_port;
+  logic [7:0]      preferred;
+  logic [7:0]      choice;
 
   always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      free[s] = !slot_valid[s];
-      empty_pair[s] = free[s] && free[s ^ 1];
+    free = ~slot_valid;
+    for (int p = 0; p < 2; p++) begin
+      port_flows[p] = '0;
+      for (int i = 0; i < 4; i++) begin
+        port_flows[p] += 3'(slot_busy[4*p + i]);
+      end
     end
+    if (port_flows[0] == 3'd1) begin
+      second_port = 1'b0;
+    end else if (port_flows[1] == 3'd1) begin
+      second_port = 1'b1;
+    end else begin
+      second_port = (port_flows[1] < port_flows[0]);
+    end
+    preferred = free & (second_port ? 8'hF0 : 8'h0F);
     choice = '0;
     for (int s = 7; s >= 0; s--) begin
-      if ((|empty_pair) ? empty_pair[s] : free[s]) begin
+      if ((|preferred) ? preferred[s] : free[s]) begin
         choice = '0;
         choice[s] = 1'b1;
       end

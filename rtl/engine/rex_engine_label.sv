@@ -1,8 +1,10 @@
 // Label unit: one label a cycle from a slot's next two bytes through both class maps.
-// A slot is served when it holds a complete step and has room in its label queue. Active slots with an
-// empty queue come first, then active slots that hold one label, both in round-robin order of their
-// pairs, and then standby slots without a label. The bytes leave the slot when they are taken, and the label reaches
-// the slot's queue two cycles later with its rule group, which the flow table gives in the map read.
+// A slot is served when it holds a complete step and has room in its label queue. Stepping slots with an
+// empty queue come first, then the standby slot that a freeing phase takes next, then stepping slots that
+// hold one label, both kinds of stepping slot with the phases in their compare cycle ahead and in
+// round-robin order, and last the standby slots. The bytes leave the slot when they are taken, and the
+// label reaches the slot's queue two cycles later with its rule group, which the flow table gives in the
+// map read.
 module rex_engine_label
   import rex_pkg::*;
 (
@@ -14,7 +16,9 @@ module rex_engine_label
   input  logic [7:0]             slot_loading,
   input  logic [7:0]             slot_leaving,
   input  logic [7:0]             slot_ready,
-  input  logic [3:0]             pair_active,
+  input  logic [7:0]             slot_active,
+  input  logic [7:0]             slot_next_up,
+  input  logic [3:0][1:0]        phase_slot,
   input  logic [7:0]             slot_empty_queue,
   input  logic [7:0]             slot_one_queued,
   input  logic [7:0][7:0]        slot_byte0,
@@ -47,29 +51,38 @@ module rex_engine_label
 
   // Requests
   logic [7:0] eligible;
-  logic [7:0] is_active;
   logic [3:0] urgent;
   logic [3:0] refill;
   logic [7:0] standby;
+  logic [7:0] standby_second;
+  logic [3:0][2:0] stepping;
+
+  // Slot stepped by each phase: for each port, first the phase in its compare cycle, then the one in its
+  // read cycle
+  for (genvar k = 0; k < 4; k++) begin : g_phase
+    assign stepping[k] = {1'(k / 2), phase_slot[k]};
+  end
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       eligible[s] = slot_valid[s] && !slot_loading[s] && !slot_leaving[s] && slot_ready[s];
-      is_active[s] = (pair_active[s/2] == 1'(s % 2));
-      standby[s] = eligible[s] && !is_active[s] && slot_empty_queue[s];
+      standby[s] = eligible[s] && !slot_active[s] && slot_empty_queue[s];
+      standby_second[s] = eligible[s] && !slot_active[s] && slot_one_queued[s];
     end
     for (int k = 0; k < 4; k++) begin
-      urgent[k] = eligible[2*k + pair_active[k]] && slot_empty_queue[2*k + pair_active[k]];
-      refill[k] = eligible[2*k + pair_active[k]] && slot_one_queued[2*k + pair_active[k]];
+      urgent[k] = eligible[stepping[k]] && slot_empty_queue[stepping[k]];
+      refill[k] = eligible[stepping[k]] && slot_one_queued[stepping[k]];
     end
   end
 
-  // Round robin over the pairs: the first request at or after the pointer, else the first one
+  // Round robin over the phases: the first request at or after the pointer, else the first one
   logic [1:0] pointer_q;
-  logic [3:0] pair_request;
-  logic [3:0] pair_after;
-  logic [3:0] pair_grant;
+  logic [3:0] phase_request;
+  logic [3:0] phase_after;
+  logic [3:0] phase_grant;
   logic [7:0] standby_grant;
+  logic [7:0] next_grant;
+  logic [7:0] upcoming;
 
   function automatic logic [3:0] lowest4(input logic [3:0] request);
     lowest4[0] = request[0];
@@ -78,26 +91,48 @@ module rex_engine_label
     lowest4[3] = request[3] && !(|request[2:0]);
   endfunction
 
+  // Standby slots fill their queues too, the second label only in a cycle that nothing else wants, so that a
+  // flow taking a phase holds two labels ahead of the unit
+  logic [7:0] waiting;
+
   always_comb begin
+    upcoming = standby & slot_next_up;
+    waiting = (|standby) ? standby : standby_second;
     standby_grant = '0;
+    next_grant = '0;
     for (int s = 0; s < 8; s++) begin
-      standby_grant[s] = standby[s];
+      standby_grant[s] = waiting[s];
+      next_grant[s] = upcoming[s];
       for (int t = 0; t < s; t++) begin
-        standby_grant[s] = standby_grant[s] && !standby[t];
+        standby_grant[s] = standby_grant[s] && !waiting[t];
+        next_grant[s] = next_grant[s] && !upcoming[t];
       end
     end
   end
 
-  assign pair_request = (|urgent) ? urgent : refill;
-  assign pair_after = pair_request & (4'b1111 << pointer_q);
-  assign pair_grant = (|pair_after) ? lowest4(pair_after) : lowest4(pair_request);
+  // A label taken for a phase in its compare cycle is pushed in time for that phase's next compare cycle, so
+  // those phases go first. A phase in its read cycle loses nothing by waiting a cycle. The standby slot that
+  // a freeing phase takes next comes after the empty queues of the phases due, ahead of every refill.
+  logic [3:0] due_urgent;
+  logic [3:0] due_refill;
+  logic       serve_next;
+
+  assign due_urgent = urgent & 4'b0101;
+  assign due_refill = refill & 4'b0101;
+  assign serve_next = !(|due_urgent) && (|upcoming);
+  assign phase_request = (|due_urgent) ? due_urgent
+                       : (serve_next ? 4'd0 : ((|due_refill) ? due_refill : ((|urgent) ? urgent : refill)));
+  assign phase_after = phase_request & (4'b1111 << pointer_q);
+  assign phase_grant = (|phase_after) ? lowest4(phase_after) : lowest4(phase_request);
 
   always_comb begin
     take = '0;
-    if (|pair_request) begin
+    if (|phase_request) begin
       for (int k = 0; k < 4; k++) begin
-        take[2*k + pair_active[k]] = pair_grant[k];
+        take[stepping[k]] = phase_grant[k];
       end
+    end else if (serve_next) begin
+      take = next_grant;
     end else begin
       take = standby_grant;
     end
@@ -108,7 +143,7 @@ module rex_engine_label
       pointer_q <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if (pair_grant[k]) begin
+        if (phase_grant[k]) begin
           pointer_q <= 2'(k + 1);
         end
       end

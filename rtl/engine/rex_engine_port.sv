@@ -1,10 +1,10 @@
 // Engine read port: two stepping slots sharing one two-cycle loop over the transition banks.
 // In the compare cycle the registered bank word is matched against the step's label, the next state is
 // chosen and its bank request goes straight to the bank pins; in the read cycle the word comes back through
-// the crossbar. The two pairs of slots of this port take turns, one in each phase, and each pair steps only
-// its active slot. A default hop whose target sits in the default-target cache is resolved in the same
-// compare cycle from label compares made during the read cycle, and so is a second hop from a cached word to
-// the start state of the step's group.
+// the crossbar. Each phase of the loop steps one of the port's four slots and keeps it while its flow has
+// steps left, then takes another loaded slot of the port. A default hop whose target sits in the
+// default-target cache is resolved in the same compare cycle from label compares made during the read
+// cycle, and so is a second hop from a cached word to the start state of the step's group.
 module rex_engine_port
   import rex_pkg::*;
 (
@@ -13,9 +13,12 @@ module rex_engine_port
   input  logic                                run,
   input  logic                                room,
 
-  // Slots of this port (pair i/2, position i%2)
+  // Slots of this port
   input  logic [3:0]                          slot_valid,
   input  logic [3:0]                          slot_loading,
+  input  logic [3:0]                          slot_drained,
+  input  logic [3:0]                          slot_drains,
+  input  logic [3:0]                          slot_ending,
   input  logic [3:0]                          slot_at_start,
   input  logic [3:0][STATE_WIDTH-1:0]         slot_state,
   input  logic [3:0][23:0]                    slot_count,
@@ -27,6 +30,15 @@ module rex_engine_port
   input  logic [3:0]                          queue_pad,
   input  logic [3:0][7:0]                     queue_byte0,
   input  logic [3:0][7:0]                     queue_byte1,
+
+  // Label on its way into a slot's queue
+  input  logic [3:0]                          push,
+  input  logic [LABEL_WIDTH-1:0]              push_label,
+  input  logic [1:0]                          push_group,
+  input  logic                                push_first,
+  input  logic                                push_pad,
+  input  logic [7:0]                          push_byte0,
+  input  logic [7:0]                          push_byte1,
 
   // Start states and default-target cache
   input  logic [GROUPS-1:0][STATE_WIDTH-1:0]  start_state,
@@ -53,10 +65,13 @@ module rex_engine_port
   output logic [STATE_WIDTH-1:0]              insert_tag,
 
   // Slot control
-  output logic [1:0]                          active,
-  output logic [3:0]                          partner_loaded,
+  output logic [1:0][1:0]                     phase_slot,
+  output logic [3:0]                          active,
+  output logic                                standby_loaded,
+  output logic [3:0]                          next_up,
   output logic [3:0]                          inflight,
   output logic [3:0]                          step_issue,
+  output logic [3:0]                          turn,
   output logic [3:0]                          step_done,
   output logic [STATE_WIDTH-1:0]              step_state,
   output logic                                step_at_start,
@@ -73,7 +88,7 @@ module rex_engine_port
 );
 
   // Read cycle registers
-  logic                    read_pair;
+  logic [1:0]              read_slot;
   logic                    read_busy;
   logic                    read_aux;
   logic [7:0]              read_bank;
@@ -89,7 +104,7 @@ module rex_engine_port
   logic                    read_insert;
 
   // Compare cycle registers
-  logic                    compare_pair;
+  logic [1:0]              compare_slot;
   logic                    compare_busy;
   logic                    compare_word;
   logic                    compare_retry;
@@ -111,6 +126,7 @@ module rex_engine_port
   // Completion registers
   logic                    done_q;
   logic [3:0]              issue_q;
+  logic [3:0]              turn_q;
   logic [1:0]              done_slot;
   logic [1:0]              done_group;
   logic                    done_fail;
@@ -123,19 +139,36 @@ module rex_engine_port
   logic [1:0]              done_hops_q;
   logic                    done_error_q;
 
-  logic [1:0]              active_q;
+  // Slots of the phase in its compare cycle and of the one in its read cycle, which swap every cycle
+  logic [1:0]              slot_q;
+  logic [1:0]              next_slot_q;
 
-  // Slot of the pair in its compare cycle
+  // Slot of the phase in its compare cycle. A label that reaches an empty queue in this cycle is taken from
+  // the push, a cycle before the queue shows it.
   logic [1:0]              slot;
+  logic                    chained;
+  logic                    queued;
   logic                    head_valid;
+  logic [LABEL_WIDTH-1:0]  head_label;
+  logic [1:0]              head_group;
   logic                    head_first;
+  logic                    head_pad;
+  logic [7:0]              head_byte0;
+  logic [7:0]              head_byte1;
   logic                    usable;
   logic                    take_head;
   logic [STATE_WIDTH-1:0]  group_start;
 
-  assign slot = {compare_pair, active_q[compare_pair]};
-  assign head_valid = queue_valid[slot];
-  assign head_first = queue_first[slot];
+  assign slot = slot_q;
+  assign chained = compare_busy && (compare_slot == slot);
+  assign queued = queue_valid[slot];
+  assign head_valid = queued || push[slot];
+  assign head_label = queued ? queue_label[slot] : push_label;
+  assign head_group = queued ? queue_group[slot] : push_group;
+  assign head_first = queued ? queue_first[slot] : push_first;
+  assign head_pad = queued ? queue_pad[slot] : push_pad;
+  assign head_byte0 = queued ? queue_byte0[slot] : push_byte0;
+  assign head_byte1 = queued ? queue_byte1[slot] : push_byte1;
   assign usable = slot_valid[slot] && !slot_loading[slot];
   assign take_head = run && room && usable && head_valid;
   assign group_start = start_state[compare_group];
@@ -268,13 +301,15 @@ module rex_engine_port
   logic [7:0] request;
   logic [STATE_WIDTH-1:0] address;
 
+  // A chained step's own outcome completes it and rules out a failure, so its three selects need neither
+  // the completion nor the failure term, which keeps those late signals off the bank pins
   assign issue_new = take_head && (complete || !compare_busy);
-  assign use_start = head_first || fail || (!compare_busy && slot_at_start[slot]);
+  assign use_start = head_first || (chained && fail) || (!chained && slot_at_start[slot]);
   assign select_start = issue_new && use_start;
-  assign select_a = issue_new && !use_start && match_a;
-  assign select_b = issue_new && !use_start && !match_a && match_b;
-  assign select_cached = issue_new && !use_start && done_cached;
-  assign select_state = issue_new && !use_start && !compare_busy;
+  assign select_a = take_head && !head_first && chained && match_a;
+  assign select_b = take_head && !head_first && chained && !match_a && match_b;
+  assign select_cached = take_head && !head_first && chained && done_cached;
+  assign select_state = issue_new && !head_first && !chained && !slot_at_start[slot];
   assign select_default = hop_bank;
   assign select_second = second_hop;
   assign select_retry = compare_retry;
@@ -357,50 +392,101 @@ module rex_engine_port
     cached_stable <= ~cache_write;
   end
 
-  // Loop registers
+  // Load order of the slots: bit 4i+j is set while slot i holds a flow loaded before slot j's
+  logic [15:0] before_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pair <= 1'b1;
-      read_busy <= 1'b0;
-      read_aux <= 1'b0;
-      read_bank <= '0;
-      read_start <= '0;
-      compare_pair <= 1'b0;
-      compare_busy <= 1'b0;
-      compare_word <= 1'b0;
-      compare_retry <= 1'b0;
-      compare_aux <= 1'b0;
-      active_q <= '0;
+      before_q <= '0;
     end else begin
-      read_pair <= compare_pair;
-      read_busy <= issue_new || hop_bank || second_hop || compare_retry;
-      read_aux <= aux_valid && !aux_write;
-      read_bank <= request;
-      read_start <= {GROUPS{select_start}} & GROUPS'(1 << queue_group[slot]);
-
-      compare_pair <= read_pair;
-      compare_busy <= read_busy;
-      compare_word <= read_busy && !lost;
-      compare_retry <= read_busy && lost;
-      compare_aux <= read_aux;
-
-      for (int k = 0; k < 2; k++) begin
-        if (!slot_valid[2*k + active_q[k]] && slot_valid[2*k + !active_q[k]] && !slot_loading[2*k + !active_q[k]]) begin
-          active_q[k] <= !active_q[k];
+      for (int j = 0; j < 4; j++) begin
+        if (slot_loading[j]) begin
+          for (int i = 0; i < 4; i++) begin
+            before_q[4*i + j] <= (i != j);
+            before_q[4*j + i] <= 1'b0;
+          end
         end
       end
     end
   end
 
+  // Phase change, made by the phase in its read cycle so that the two phases never take one slot. The phase
+  // leaves a slot that will be drained in its compare cycle, and the new slot's first step issues as the
+  // last step of the old one completes. A slot with a step in flight is not taken, because its state is not
+  // written back yet. The flow loaded first goes first, so a flow that gave way and was loaded again waits
+  // behind the flows that stood by before it.
+  logic [1:0] current;
+  logic [3:0] candidate;
+  logic [3:0] oldest;
+  logic       switch_phase;
+  logic [1:0] switch_slot;
+
+  assign current = next_slot_q;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      candidate[i] = slot_valid[i] && !slot_loading[i] && !slot_drained[i] && !inflight[i]
+                  && (slot_q != 2'(i)) && (current != 2'(i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      oldest[i] = candidate[i];
+      for (int k = 0; k < 4; k++) begin
+        oldest[i] = oldest[i] && !(candidate[k] && before_q[4*k + i]);
+      end
+    end
+    switch_slot = '0;
+    for (int i = 0; i < 4; i++) begin
+      switch_slot |= {2{oldest[i]}} & 2'(i);
+    end
+  end
+
+  assign switch_phase = (!slot_valid[current] || slot_drained[current] || slot_drains[current]) && (|candidate);
+
+  // Standby slot that a phase will take next, which the label unit serves ahead of refills
+  logic freeing;
+
+  assign freeing = !slot_valid[slot_q] || slot_ending[slot_q] || !slot_valid[current] || slot_ending[current];
+  assign next_up = oldest & {4{freeing}};
+
+  // Loop registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_busy <= 1'b0;
+      read_aux <= 1'b0;
+      read_bank <= '0;
+      read_start <= '0;
+      compare_busy <= 1'b0;
+      compare_word <= 1'b0;
+      compare_retry <= 1'b0;
+      compare_aux <= 1'b0;
+      slot_q <= 2'd0;
+      next_slot_q <= 2'd2;
+    end else begin
+      read_busy <= issue_new || hop_bank || second_hop || compare_retry;
+      read_aux <= aux_valid && !aux_write;
+      read_bank <= request;
+      read_start <= {GROUPS{select_start}} & GROUPS'(1 << head_group);
+
+      compare_busy <= read_busy;
+      compare_word <= read_busy && !lost;
+      compare_retry <= read_busy && lost;
+      compare_aux <= read_aux;
+
+      slot_q <= switch_phase ? switch_slot : next_slot_q;
+      next_slot_q <= slot_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     read_address <= address;
+    read_slot <= issue_new ? slot : compare_slot;
     if (issue_new) begin
-      read_label <= queue_label[slot];
-      read_group <= queue_group[slot];
+      read_label <= head_label;
+      read_group <= head_group;
       read_first <= head_first;
-      read_pad <= queue_pad[slot];
-      read_byte0 <= queue_byte0[slot];
-      read_byte1 <= queue_byte1[slot];
+      read_pad <= head_pad;
+      read_byte0 <= head_byte0;
+      read_byte1 <= head_byte1;
       read_hops <= 2'd0;
       read_insert <= 1'b0;
     end else begin
@@ -414,6 +500,7 @@ module rex_engine_port
       read_insert <= hop_bank || second_hop || compare_insert;
     end
 
+    compare_slot <= read_slot;
     compare_address <= read_address;
     compare_label <= read_label;
     compare_group <= read_group;
@@ -426,24 +513,26 @@ module rex_engine_port
   end
 
   // Completion stage: slot updates, message byte count and match record. The slot sees its label taken
-  // and its step finished a cycle late, in time for the pair's next compare cycle.
+  // and its step finished a cycle late, in time for the phase's next compare cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q <= 1'b0;
       issue_q <= '0;
+      turn_q <= '0;
     end else begin
       done_q <= complete;
       for (int i = 0; i < 4; i++) begin
         issue_q[i] <= issue_new && (slot == 2'(i));
+        turn_q[i] <= (issue_new && (slot == 2'(i))) || ((hop_bank || second_hop) && (compare_slot == 2'(i)));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    done_slot <= slot;
+    done_slot <= compare_slot;
     done_group <= compare_group;
     done_fail <= fail;
-    done_base <= compare_first ? 24'd0 : slot_count[slot];
+    done_base <= compare_first ? 24'd0 : slot_count[compare_slot];
     done_state <= result_state;
     done_mask <= result_mask;
     done_pad <= compare_pad;
@@ -483,6 +572,7 @@ module rex_engine_port
   end
 
   assign step_issue = issue_q;
+  assign turn = turn_q;
   assign step_done = count_write;
   assign step_state = done_state;
   assign step_at_start = done_fail;
@@ -507,17 +597,18 @@ module rex_engine_port
   assign done_error = done_error_q;
 
   // Slot status for the scheduler
-  for (genvar i = 0; i < 4; i++) begin : g_status
-    localparam int PAIR = i / 2;
-    localparam int PARTNER = i ^ 1;
+  logic [3:0] standby;
 
-    assign partner_loaded[i] = slot_valid[PARTNER] && !slot_loading[PARTNER];
-    assign inflight[i] = ((active_q[PAIR] == 1'(i % 2))
-                          && ((read_busy && (read_pair == 1'(PAIR))) || (compare_busy && (compare_pair == 1'(PAIR)))))
+  for (genvar i = 0; i < 4; i++) begin : g_status
+    assign active[i] = (slot_q == 2'(i)) || (next_slot_q == 2'(i));
+    assign standby[i] = slot_valid[i] && !slot_loading[i] && !slot_drained[i] && !active[i];
+    assign inflight[i] = (read_busy && (read_slot == 2'(i)))
+                       || (compare_busy && (compare_slot == 2'(i)))
                        || (done_q && (done_slot == 2'(i)));
   end
 
-  assign active = active_q;
+  assign phase_slot = {next_slot_q, slot_q};
+  assign standby_loaded = |standby;
   assign word = word_q;
   assign word_aux = compare_aux;
   assign insert_valid = compare_word && compare_insert;

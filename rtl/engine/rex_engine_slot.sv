@@ -46,8 +46,10 @@ module rex_engine_slot
 
   // Step loop
   input  logic                     active,
-  input  logic                     partner_loaded,
+  input  logic                     standby_loaded,
+  input  logic                     move,
   input  logic                     step_issue,
+  input  logic                     turn,
   input  logic                     step_done,
   input  logic [STATE_WIDTH-1:0]   step_state,
   input  logic                     step_at_start,
@@ -82,12 +84,14 @@ module rex_engine_slot
   output logic                     queue_pad,
   output logic [7:0]               queue_byte0,
   output logic [7:0]               queue_byte1,
+  output logic                     ending,
+  output logic                     drains,
   output logic                     drained
 );
 
   localparam int ENTRY_WIDTH = LABEL_WIDTH + 20;
-  localparam int PREEMPT_STEPS = 64;
-  localparam int STEP_COUNT_WIDTH = $clog2(PREEMPT_STEPS) + 1;
+  localparam int PREEMPT_TURNS = 64;
+  localparam int TURN_COUNT_WIDTH = $clog2(PREEMPT_TURNS) + 1;
 
   logic                        valid_q;
   logic                        loading_q;
@@ -107,7 +111,7 @@ module rex_engine_slot
   logic                        head_q;
   logic [1:0]                  queued_q;
   logic [1:0]                  reserved_q;
-  logic [STEP_COUNT_WIDTH-1:0] steps_q;
+  logic [TURN_COUNT_WIDTH-1:0] turns_q;
 
   // Staging ring: a fetched word lands behind the staged bytes, each byte behind its own clock gate, and
   // labeled bytes leave by moving the ring's first position
@@ -212,7 +216,7 @@ module rex_engine_slot
       head_q <= 1'b0;
       next_first_q <= 1'b1;
       at_start_q <= 1'b0;
-      steps_q <= '0;
+      turns_q <= '0;
     end else begin
       loading_q <= load;
       if (load) begin
@@ -255,15 +259,16 @@ module rex_engine_slot
         head_q <= !head_q;
       end
 
+      // Turns of the read loop, a step's and each of its hops', so that a flow's share is port time
       if (loading_q) begin
-        steps_q <= '0;
-      end else if (step_issue && !steps_q[STEP_COUNT_WIDTH-1]) begin
-        steps_q <= steps_q + 1'b1;
+        turns_q <= '0;
+      end else if (turn && !turns_q[TURN_COUNT_WIDTH-1]) begin
+        turns_q <= turns_q + 1'b1;
       end
 
       if (!valid_q || loading_q) begin
         leaving_q <= 1'b0;
-      end else if (active && partner_loaded && steps_q[STEP_COUNT_WIDTH-1]) begin
+      end else if ((active && standby_loaded && turns_q[TURN_COUNT_WIDTH-1]) || move) begin
         leaving_q <= 1'b1;
       end
     end
@@ -355,7 +360,14 @@ module rex_engine_slot
   assign {queue_group, queue_byte1, queue_byte0, queue_pad, queue_first, queue_label} = entry_q[head_q];
 
   // Nothing left to label and nothing queued; a leaving slot drops its staged bytes
-  assign drained = valid_q && !loading_q && !fetching_q && (reserved_q == 2'd0)
-                && (leaving_q || ((unfetched_q == '0) && !label_ready));
+  logic spent;
+
+  assign spent = valid_q && !loading_q && !fetching_q && (leaving_q || ((unfetched_q == '0) && !label_ready));
+  assign drained = spent && (reserved_q == 2'd0);
+
+  // Drained in the next cycle, for the phase change: the step that the port issued a cycle ago takes the
+  // last label, and nothing can arrive
+  assign ending = spent && (reserved_q <= 2'd1);
+  assign drains = spent && (reserved_q == 2'(step_issue)) && !label_take && !fetch_issue && !deliver;
 
 endmodule
