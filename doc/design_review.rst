@@ -261,7 +261,7 @@ and, after draining, the counters of every engine that it used.
      - serious (open)
      - The engine's stages take 8 threads and the top's 7; the top runs on the engine's early views (its
        grid stage's abstract, its tree's timing models) up to its detailed route, and its ECO stops if the
-       final abstract differs; the engine repairs hold to 18 ps before its route, so that its ECO has
+       final abstract differs; the engine repairs hold to 15 ps before its route, so that its ECO has
        less to reroute.
      - the stage times of one make signoff run (times.txt of each build, runs/)
    * - 34

@@ -91,14 +91,17 @@ ENGINE_ROUTE_REPAIR := 1
 # it stopped on GRT-0183 (engine-h4).
 ENGINE_ROUTE_REPAIR_INCREMENTAL := 1
 ENGINE_ROUTE_SETUP_MARGIN := 5
-ENGINE_ROUTE_HOLD_MARGIN := 18
-# The scan links (SI pins) are repaired in the functional pass at its 18 ps.
-# Apart from it at 15 ps (the ECO's 12 ps and the 3 ps within which their
-# global-route estimate met extraction for 99 in 100 links, engine-h1), the
-# functional pass needed 213 buffers instead of 3,988, but the scan pass gave
-# up after four (RSZ-0064) and left 1,714 links under 15 ps (engine-h5).
+# Hold is repaired to the ECO's 12 ps and the 3 ps within which the scan
+# links' global-route estimate met extraction for 99 in 100 links (engine-h1);
+# the ECO rounds repair what extraction finds under 12 ps. On engine-n1's
+# clock-tree database 18 ps took 4,750 buffers (346 um2), 15 ps 2,283.
+ENGINE_ROUTE_HOLD_MARGIN := 15
+# The scan links (SI pins) are repaired in the functional pass at its margin.
+# Apart from it, the functional pass needed 213 buffers instead of 3,988, but
+# the scan pass gave up after four (RSZ-0064) and left 1,714 links under
+# 15 ps (engine-h5).
 ENGINE_ROUTE_SCAN_APART := 0
-ENGINE_ROUTE_SCAN_HOLD_MARGIN := 18
+ENGINE_ROUTE_SCAN_HOLD_MARGIN := 15
 ENGINE_ROUTE_ITERATIONS := 64
 ENGINE_ROUTE_CONGESTION_ITERATIONS := 50
 ENGINE_ROUTE_OVERFLOW_LIMIT := 0
