@@ -274,7 +274,7 @@ FLOWS, the number of contexts per engine, is the one sizing parameter of the RTL
 At FLOWS = 32 a region holds two 16-byte beats and at 48 one. One engine with seven busy flows whose full beats
 arrive in random order, with `m_axis_tready` high, then takes the rates below (`any_order` and `hop_order`,
 seeds 1 to 3, in bench builds of those sizes). Hops in runs fall below the 0.85 given under Throughput on
-one of the three seeds at FLOWS = 32 and on all three at 48, which the bench lists as misses. A smaller region
+two of the three seeds at FLOWS = 32 and on all three at 48, which the bench lists as misses. A smaller region
 fills sooner, so a flow in a hop run holds its queued beat longer, but we have not traced where those cycles go.
 
 .. list-table::
@@ -285,11 +285,11 @@ fills sooner, so a flow in a hop run holds its queued beat longer, but we have n
      - FLOWS = 32
      - FLOWS = 48
    * - one uncached hop a step
-     - 0.985 to 0.988
-     - 0.961 to 0.970
+     - 0.972 to 0.983
+     - 0.946 to 0.960
    * - hops in runs of 100 steps, two uncached hops a step in every other run
-     - 0.849 to 0.869
-     - 0.832 to 0.839
+     - 0.846 to 0.861
+     - 0.808 to 0.826
 
 .. list-table::
    :header-rows: 1
