@@ -10,7 +10,7 @@ crowded banks; the global route and clock figures that they name are those of th
 2026-12-25 (runs/cluster-spine.rst). Rows 25 to 32 come from a review of the second stage's pocket in the
 channel west of column 2, again from the requirements and the specification alone, and rows 33 to 35 from
 a reading of the closure plan (make signoff, the route probes and the pocket's floorplan) against the
-requirements, the specification, the top's run record and the floorplan scripts. Rows 39 to 42 are cases of rate and matching that were worked through the built RTL after the engine's sign-off and are now bench runs. No requirement was eased for any of them. Run names are those of the top-level
+requirements, the specification, the top's run record and the floorplan scripts. Rows 39 to 42 are cases of rate and matching that were worked through the built RTL after the engine's sign-off and are now bench runs. Rows 43 to 49 come from two reviews of the read ports' port-wide phases and the five-beat input queue, worked through the RTL and the bench with probes of the queue, the phases and the waits. No requirement was eased for any of them. Run names are those of the top-level
 testbench (`rex_cluster_tb`, selected by `+test=`). Every run checks every record against the reference model
 and, after draining, the counters of every engine that it used.
 
@@ -116,8 +116,9 @@ and, after draining, the counters of every engine that it used.
      - Four flows with endless streams keep their regions full and never give up their slots, so a fifth
        flow's short message waits for as long as they last.
      - serious
-     - A stepping flow that has taken 64 steps since its load gives way once a waiting flow is loaded beside
-       it, and waiting flows are loaded in round-robin order.
+     - A stepping flow that has taken 64 turns of its read port (a step, and each hop read from a bank)
+       gives way to a standby slot of its port that has work, and waiting flows are loaded in round-robin
+       order.
      - run `fairness`: short messages on three contexts against four endless streams
    * - 13
      - `presetn` falls close to the `pclk` edge that raises a write request. The asynchronous reset clears
@@ -311,14 +312,14 @@ and, after draining, the counters of every engine that it used.
      - serious
      - Beats of different flows pass one another in the writer's queue, one flow's beats in order, and each
        phase of a read port can step any slot of its port.
-     - `any_order` (0.981 to 0.988 on the bench's three draws)
+     - `any_order` (0.992, 0.989 and 0.990 on the bench's three draws)
    * - 40
      - Hops in runs of 100 steps with two uncached hops each, seven tags: a two-hop step takes about six
        cycles, and a stepping slot alternates between its pair's two flows (0.75 to 0.77 steps per cycle).
      - serious
      - Each phase of a read port steps any slot of its port, taking the slot loaded first, and a slot gives
-       way after 64 turns of the loop rather than 64 steps.
-     - `hop_order` (0.853 to 0.881 on the bench's three draws)
+       way after 64 turns of the loop rather than 64 steps. The input queue holds five beats (row 44).
+     - `hop_order` (0.866, 0.860 and 0.875 on the bench's three draws)
    * - 41
      - A second hop from START[1]'s word to group 0's start read the bank, because the start entries' flags
        were tied low (0.74 to 0.76 steps per cycle).
@@ -331,3 +332,50 @@ and, after draining, the counters of every engine that it used.
      - serious
      - The flow table gives every step of a message the group of the beat that carried its first byte.
      - `group_race`, `group_race_random`
+   * - 43
+     - Two lone flows loaded one on each read port, both in bank 0, lost every other read to a collision
+       (group_race failed with 68 errors on an early state of the port-wide phases).
+     - serious
+     - A port that holds exactly one flow takes the next new flow, port 0 first, so two lone flows share
+       the phases of one port.
+     - `group_race`, `group_race_random`
+   * - 44
+     - Hops in runs with beats for random tags (hop_order seeds 15 and 21 of 25 further draws, 0.843 and
+       0.845): two or three flows in their hop runs each held a beat for a full region in the writer's
+       four-beat queue for about 50 cycles, while the other flows ran dry.
+     - serious
+     - The input queue holds five beats (INPUT_CREDITS = 5), and the label unit serves the standby slot
+       that a port takes next ahead of refills.
+     - `hop_order` seeds 1 to 28 read 0.859 to 0.899 (run outside the bench past seed 3)
+   * - 45
+     - A freed phase took the lowest slot with a label, so a flow that had just given way was loaded back
+       ahead of older standby flows and stepped 96 times in a row.
+     - serious
+     - Each port keeps the load order of its four slots, and a freed phase takes the slot loaded first.
+     - `give_way`
+   * - 46
+     - With hops left out of the turn count, a flow in a two-hop run kept its phase for 64 steps (384 cycles at
+       six cycles a step), and no run failed but a rate.
+     - minor
+     - The count takes a turn for each hop read from a bank; give_way runs two uncached hops a step.
+     - `give_way` (44 errors on a copy with hops left out of the count)
+   * - 47
+     - A phase change after a one-turn last step idled two cycles, against the specification's sentence that
+       the new slot issues as the old one completes.
+     - minor
+     - The phase changes one cycle ahead, on the old slot's drained state of the next cycle. A new slot
+       without a label still waits a turn (about one change in five in hop_order), which the specification
+       now says.
+     - port probe in bench builds (tb/rex_port_probe.sv), not a pass or fail check
+   * - 48
+     - At FLOWS = 32 and 48 a region holds two beats or one, and hops in runs with beats for random tags
+       read 0.846 to 0.861 and 0.808 to 0.826 steps per cycle.
+     - moderate (open)
+     - None yet. The built value is 16; the figures are in the specification, Number of flows.
+     - `FLOWS=32` and `FLOWS=48` builds of `tb/run_bench.sh`, listed misses (bench/hop_order_flows)
+   * - 49
+     - The enable-in-drain case sent four beats beyond a full region, one short of the five-beat queue, so a
+       new enable never met a full queue of old beats.
+     - minor
+     - The case sends as many beats as the queue holds.
+     - `seven_flows` (run_enable_in_drain)

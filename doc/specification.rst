@@ -147,8 +147,9 @@ that has work and that has no step in flight. Of those it takes the slot whose f
 each port tracks in a 4 x 4 matrix of load-order flops. The phase in its read cycle makes the change, so the
 two phases of a port never take one slot. It does so in the read cycle of the old slot's last step, because
 the slot then holds nothing more to label and will show drained in the next cycle. The new slot's first step
-therefore issues in the compare cycle in which the last step of the old one completes, or later if that
-step hops. Say port 1 holds flows in slots 4 to 7, loaded in the order 4, 6, 7, 5, and
+then issues in the compare cycle in which the last step of the old one completes (later if that step
+hops), provided the new slot already holds a label. One whose queue is still empty waits a turn for it,
+which with the hop runs of the bench happens at about one phase change in five. Say port 1 holds flows in slots 4 to 7, loaded in the order 4, 6, 7, 5, and
 steps slots 4 and 6. When the flow in slot 4 gives way, slot 7 takes over that phase ahead of slot 5, and
 slot 4 is unloaded. If that flow is loaded again into slot 4 at once, it still waits behind slot 5 for the
 next free phase. A choice by slot number would let it step again ahead of a flow that had stood by longer.
@@ -171,7 +172,7 @@ cycle, so those phases go ahead of the ones in their read cycle. The unit serves
 
 Stepping slots are taken in round-robin order of the phases and standby slots by slot number. Standby slots
 fill both entries of their queue in cycles that the stepping slots leave free, so a flow that takes a phase
-has two labels ready.
+usually has its labels ready.
 
 A flow table in flops keeps, for every flow, the region's write pointer, the number of buffered bytes not yet
 labeled, a pending message end and three group fields: the group of its latest beat, the group of the

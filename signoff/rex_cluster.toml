@@ -112,15 +112,15 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "bits 1:0 of the APB byte address select a byte within a 32-bit register and are ignored, since every access is a whole word"
 
-# Rate runs under any beat order, steering writes that race their tag's beats, capture on the test
+# Rate runs under any beat order and with hops in runs, steering writes that race their tag's beats, capture on the test
 # clock, the APB access length, idle with records held, turns of 64 steps, a group change behind
 # buffered bytes and end marks beside later bytes, and the hop runs, the message run and the second random
 # seed, beyond the twelve runs that the bench check takes. Only those twelve count at a release, so at this
 # level they take the runs of the top's own logic (the test clock, the APB access length, idle with records
 # held) in place of the hop runs, the message run and the second random seed, which the engine's twelve
-# keep and which stand here. tb/run_bench.sh runs them all. The runs that miss their
-# rate (hop_order, block_order seeds 2 and 3, listed in signoff/pending) stand only there, since every
-# run here must pass for the mutants to count.
+# keep and which stand here. tb/run_bench.sh runs them all. The run that misses its
+# rate (block_order seed 2, listed in signoff/pending) stands only there, since every run here must pass
+# for the mutants to count.
 [[extra_bench]]
 top = "rex_cluster_tb"
 files = ["model/*.sv", "tb/*.sv"]
@@ -129,7 +129,11 @@ plusargs = [
   "+test=any_order +seed=2",
   "+test=any_order +seed=3",
   "+test=block_order +seed=1",
+  "+test=block_order +seed=3",
   "+test=block_order +seed=4",
+  "+test=hop_order +seed=1",
+  "+test=hop_order +seed=2",
+  "+test=hop_order +seed=3",
   "+test=start_hops +seed=1",
   "+test=start_hops +seed=2",
   "+test=group_race",

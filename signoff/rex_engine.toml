@@ -77,14 +77,14 @@ what = "constant_output"
 names = ["match_data[59]", "match_data[60]"]
 reason = "context bits 4 and 5 of the match record are 0 at FLOWS = 16, since the field is sized for 48 flows"
 
-# Rate runs under any beat order, steering writes that race their tag's beats, capture on the test
+# Rate runs under any beat order and with hops in runs, steering writes that race their tag's beats, capture on the test
 # clock, the APB access length, idle with records held, turns of 64 steps, a group change behind
 # buffered bytes and end marks beside later bytes, and the second random seed, beyond the twelve runs
 # that the bench check takes. Only those twelve count at a release, so they take the second draw of
 # steering writes racing random beats in place of the second random seed, which stands here. tb/run_bench.sh
-# runs them all. The runs that miss their
-# rate (hop_order, block_order seeds 2 and 3, listed in signoff/pending) stand only there, since every
-# run here must pass for the mutants to count.
+# runs them all. The run that misses its
+# rate (block_order seed 2, listed in signoff/pending) stands only there, since every run here must pass
+# for the mutants to count.
 [[extra_bench]]
 top = "rex_cluster_tb"
 files = ["rtl/lib/rex_clock_mux.sv", "rtl/lib/rex_reset_sync.sv", "rtl/lib/rex_sync.sv", "rtl/top/*.sv",
@@ -94,7 +94,11 @@ plusargs = [
   "+test=any_order +seed=2",
   "+test=any_order +seed=3",
   "+test=block_order +seed=1",
+  "+test=block_order +seed=3",
   "+test=block_order +seed=4",
+  "+test=hop_order +seed=1",
+  "+test=hop_order +seed=2",
+  "+test=hop_order +seed=3",
   "+test=start_hops +seed=1",
   "+test=start_hops +seed=2",
   "+test=group_race",

@@ -1327,7 +1327,7 @@ module rex_cluster_tb;
   endtask
 
   // The enable set again while every engine still drains. With m_axis held, contexts 7 and 8 fill the
-  // match path and context 15 gets one region of bytes and four beats more, which fill the input queue.
+  // match path and context 15 gets one region of bytes and as many beats more as the input queue holds.
   // CONTROL is cleared and set again at once; the held beats are stepped under the old setting, and the
   // messages sent after the enable must then start afresh and be stepped whole.
   task automatic run_enable_in_drain();
@@ -1343,7 +1343,7 @@ module rex_cluster_tb;
     settle_steps(8'hFF);
     ready_mode = READY_LOW;
     for (int i = 0; i < 3; i++) foreach (matching[j]) send(matching[j], "aabaaabaaabaaaba", 1'b0);
-    for (int i = 0; i < REGION_BYTES / 16 + 4; i++) foreach (last[j]) send(last[j], "aaaaaaaaaaaaaaaa", 1'b0);
+    for (int i = 0; i < REGION_BYTES / 16 + INPUT_CREDITS; i++) foreach (last[j]) send(last[j], "aaaaaaaaaaaaaaaa", 1'b0);
     wait_source_empty();
     repeat (40) @(posedge clk);
 
