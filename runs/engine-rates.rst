@@ -386,3 +386,72 @@ and run by `tb/run_bench.sh`). It stands in both levels' extra bench and in `tb/
 
 CI on a clean clone at commit 393da9b caught 26 of the top's 30 mutants (15 of 20 in control) and 26 of the
 engine's (17 of 20).
+
+Port-wide phases and a five-beat queue in layout (engine-n2)
+------------------------------------------------------------
+
+The fourth trial's scheduling landed with a five-beat input queue instead of six (commit 12e24d9). Five beats
+give hop_order 0.859 to 0.899 on seeds 1 to 28, any_order 0.974 to 0.992 on seeds 1 to 20, and every other
+run passes but the listed block_order seed 2 (12.671 bytes per cycle, bounded by its draw at 13.56). At
+synthesis the engine has 41,680 cells, 7,351 flops and 11,962.4 um2 against engine-n1's 40,559, 7,153 and
+11,847.4; six beats took 12,040.1 um2. The floorplan's sizing expected 54.3%, but engine-n1 had grown from
+its 53.7% expected to 54.6% routed, so the same growth would have put the new engine near 55.3%, past the
+floorplan check's 55.0%.
+
+Most of that growth is hold buffers from the global route's repair, which works to 18 ps so that the ECO's
+12 ps holds on extraction. We ran that repair alone on engine-n1's clock-tree database with three margins
+(placement estimates, OpenROAD `repair_timing -hold`, build holdexp)::
+
+    margin 18 ps   4,750 BUFx2 inserted, 346.3 um2
+    margin 15 ps   2,283 BUFx2 inserted, 166.4 um2
+    margin 12 ps     477 BUFx2 inserted,  34.8 um2
+    margin 18 ps with the kit's HB1 to HB4 hold cells allowed: 4,663 HB4xp67, 475.9 um2
+
+Nearly every repaired endpoint takes a single buffer, so a slower hold cell does not cut the count and costs
+more area. The route stage now repairs to 15 ps, the ECO's 12 ps and the 3 ps within which the scan links'
+global-route estimates met extraction for 99 in 100 links (engine-h1); the ECO rounds repair on extraction
+whatever falls under 12 ps (commit 366fd27).
+
+Build engine-n2 (`make engine-grt`, then `make engine-gds engine-views`, eight threads on cores 0 to 7,
+2026-12-28, times UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (end)
+     - engine-n1
+     - engine-n2
+   * - detailed placement (21:27)
+     - setup -14.1 ps, 2 endpoints
+     - setup -32.8 ps, 38 endpoints (`default_state` into a bank's address, 23 cells)
+   * - clock tree (21:29)
+     - setup +10.6 ps, hold +8.6 ps, 53.3%
+     - setup -7.1 ps (`in_valid` into `held`), hold +8.1 ps, 54.0%
+   * - global route (21:51)
+     - setup -18.6 ps, 6 endpoints, hold -7.3 ps, 48,819 cells, 54.6%
+     - setup -56.2 ps, 306 endpoints, TNS -4.65 ns, hold -14.4 ps, 48,590 cells, 54.8%, no overflow
+   * - detailed route (22:56, 58 minutes)
+     - 15,544, 2,398 and 1,664 markers after passes 0 to 2, none at the end
+     - 15,923, 2,576 and 1,725, none at the end
+   * - 5_3_eco (23:08)
+     - start -48.1 ps, hold -7.6 ps
+     - start -74.7 ps, hold -9.6 ps; 235 hold buffers out, 70 registers moved ahead of hold buffers, 184
+       cells changed, 672 nets routed again, 0 violations
+   * - 5_5_eco2 (23:24)
+     - start -8.2 ps, hold +11.4 ps
+     - start -25.5 ps, hold +3.6 ps; 48 hold buffers out, 56 registers moved, view -5.0 ps
+   * - 5_7_swap (23:25)
+     - start -2.1 ps; 9 cells SLVT; +8.7 ps
+     - start -16.8 ps, hold +12.0 ps; 67 cells SLVT, 51 swaps undone for hold; +5.3 ps
+   * - 6_final (23:27)
+     - setup +8.7 ps, hold +12.2 ps
+     - setup +6.4 ps, hold -0.9 ps (`in_data[39]` into `u_writer.entry_body[455]` at FF)
+
+The global route's worst paths ran from `in_data` into the queue's entries through eight hold buffers on the
+port's net. The fifth entry's clock gate hangs on a leaf buffer 37 um away, which reaches the gated clock
+72.7 ps after the leaf at FF against 23.6 ps for the gate of engine-n1's worst entry, so that entry's flops
+clock 55 ps later, and the hold repair put its delay on the net that the other entries share for setup. The
+ECO rounds moved those registers ahead of the shared buffers where their own hold allowed. The final
+database holds 4,570 hold buffers against engine-n1's 6,359, and 48,465 cells at 54.8% utilization (fill left
+out), which `make check-floorplan-engine` passes against 53% and its two points. Our own threshold, density
+and RTL reset checks passed on it (SLVT 9.8% of cells, densest tile 64.1%).
