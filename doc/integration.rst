@@ -13,11 +13,13 @@ reference for behaviour, sizes, margins and the supply grid. Every figure names 
 that gave it. A figure that exists only for the engine so far is marked, and the top's figure is given as not
 yet available with the run that will give it.
 
-Both levels have passed their whole sign-off runs. The engine of the current RTL passed on 2026-12-27 20:09
-(build engine-n1, commit 7ca1ee9, SIGNOFF PASS) and again on 2026-12-28 02:15 (commit 60aa5a4), and the top on
-that engine on 2026-12-28 15:31 (top-n3, commit 71ee30a, SIGNOFF PASS). The block is not yet signed off as a
-whole, because no single `make signoff` run has covered both levels and three rate cases miss the requirement
-(see What is not signed off).
+The engine of the current RTL passed its whole sign-off run on 2026-12-29 01:35 (build engine-n2, commit
+b121031, SIGNOFF PASS). The top passed its own on the engine before it, engine-n1 of commit 7ca1ee9, on
+2026-12-28 15:31 (top-n3, commit 71ee30a, SIGNOFF PASS). engine-n2 keeps engine-n1's pins and abstract, byte
+for byte, so the top's layout stands and its ECO rounds run again on engine-n2's timing views. The block is
+not yet signed off as a whole, because the top has not passed sign-off on engine-n2, no single `make
+signoff` run has covered both levels and one rate draw misses the requirement (see What is not signed off).
+Figures of the top below are those of top-n3 on engine-n1.
 
 Outline and notch
 -----------------
@@ -411,7 +413,9 @@ what VDD brings in.
 
 The engine's power is that of the sign-off run of 2026-12-27 20:09 on the signed-off engine (engine-n1,
 runs/engine-rates.rst), and the block's that of the top's sign-off run of 2026-12-28 15:31 (top-n3), which
-counts each engine at that figure (runs/cluster-signed-off.rst). Both take their activity from the workload's traffic window,
+counts each engine at that figure (runs/cluster-signed-off.rst). The engine of the current RTL (engine-n2) reads
+42.31 mW in its sign-off run of 2026-12-29 01:35, 0.78 mW more, which takes the eight engines to 338.5 mW;
+the block's figure on it comes with the top's sign-off on engine-n2. Both take their activity from the workload's traffic window,
 whose bytes take all 256 values. They are on the specification's basis (runs/power-basis.rst): each memory's
 Liberty is read without its internal and leakage power (flow/common/macro_lib.py), and sign-off adds the
 specified 2.5 mW for each of the 8 banks and 1.5 mW for each of the 4 other memories (26.0 mW an engine). The
@@ -433,7 +437,9 @@ the lattice fed from one side (runs/power-basis.rst). Both are estimates, since 
 memory power and on the memories' typical-only views. The signed-off top (top-n3, sign-off run of 2026-12-28
 15:31) reads 1.696% (11.9 mV, at the middle of engine 2, between two VDD bump columns) on VDD and 1.600%
 (11.2 mV) on VSS, with the power-only M8 and M9 straps widened to 1.92 um after the route. Together the two
-levels drop 2.17% on VDD at the workload's power, 2.71% at 1.25 times, against the required 3%.
+levels drop 2.17% on VDD at the workload's power, 2.71% at 1.25 times, against the required 3%. engine-n2
+reads 0.495% (3.46 mV, at clkbuf_macro_6) on VDD and 0.194% on VSS in its sign-off run of 2026-12-29 01:35,
+which with top-n3's drop gives 2.19% and 2.74%.
 
 Power grid by layer
 ~~~~~~~~~~~~~~~~~~~
@@ -606,10 +612,12 @@ the signed-off top (top-n3, final database of 10:36) at 16:45, and the read-back
 What is not signed off
 ----------------------
 
+- The top has not yet passed sign-off on the engine of the current RTL (engine-n2); top-n3 passed on engine-n1.
 - No single `make signoff` run has yet covered both levels. Each level passed its own whole sign-off run on its
-  own build (engine-n1 and top-n3).
-- Three rate cases miss the required 0.85 steps per cycle or 13.6 bytes per cycle (*Jedburgh-REX interface*,
-  Throughput).
+  own build (engine-n2, and top-n3 on engine-n1).
+- With beats for random tags of every engine, one of the bench's four draws gives 12.671 bytes per cycle
+  against 13.6, and that draw bounds any engine at 13.56 (*Jedburgh-REX interface*, Throughput).
+- By the engine's own twelve bench runs alone its sign-off catches 83.3% of the drawn mutants against 85%.
 - The top's core clock spreads over 90.5 ps at its flops at SS against our own 60 ps target, latest in the
   spine's read chain. Sign-off's clock and slack checks and flat timing across both levels pass with it.
 - Capture is not a timed mode, so no SDC covers it.

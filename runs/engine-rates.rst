@@ -455,3 +455,34 @@ ECO rounds moved those registers ahead of the shared buffers where their own hol
 database holds 4,570 hold buffers against engine-n1's 6,359, and 48,465 cells at 54.8% utilization (fill left
 out), which `make check-floorplan-engine` passes against 53% and its two points. Our own threshold, density
 and RTL reset checks passed on it (SLVT 9.8% of cells, densest tile 64.1%).
+
+The whole sign-off run on it (`signoff run signoff/rex_engine.toml -j 8 --record --out build/signoff/rex_engine`,
+in a tree at commit b121031 with build linked to engine-n2, cores 0 to 7, 2026-12-29 01:35 to 01:58)::
+
+    PASS  slack        36 of 36 items passed     setup +4.9 ps at SS (in_data[127] into u_writer.entry_body[271]),
+                                                 hold +12.0 ps at FF
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           drop/VDD 0.49486% (3.46 mV at clkbuf_macro_6), drop/VSS 0.19429% (at most 0.6)
+    PASS  power        42.31 mW on the run test=workload, mode func, corner TT
+    PASS  mutants      90 % (at least 85), 27 of 30; control 80 % (at least 70), 16 of 20
+                       all: 83.3% by the design's own bench alone; control: 75.0%
+    PASS  gatesim 24 of 24, drc, lvs, equiv, rtl, bench, routing, macros and the rest
+    SIGNOFF PASS rex_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+So sign-off's extraction reads hold +12.0 ps where the flow's final view read -0.9 ps; the two differ in the
+input budget's reference, the register nearest the registers' mean clock arrival, which the flow's view put
+at 166.0 ps at FF. A first start of the run stopped on the memories' power-free Liberty copies, which the
+build folder lacked (`make macro-libs` had not run in it); it was stopped and run again after that target.
+
+Among the survivors are two mutants of the new scheduling: the label unit's standby choice with
+`!slot_active[s]` inverted, and the turn count held below its top bit (control). No run shows either, and by
+the design's own twelve runs the engine catches 83.3% against 85% (pending bench/release_mutants).
+
+Our own engine checks on it: `make check-floorplan-engine check-threshold-engine check-density-engine
+check-reset-engine` (01:50) and `make check-scan-engine check-reset-engine-netlist` (02:02) pass: utilization
+54.8% against 53% and its two points, both chains shift through all 7,351 flops, every output is known after
+reset in the RTL and the final netlist, SLVT 9.8% of cells, densest tile 64.1%. Flat timing with the top has
+not run on engine-n2, since the top's ECO rounds on its views (top-n4) had not finished.
+
+.. image:: engine-n2.png
+   :alt: engine-n2's final layout, drawn by make engine-layout-picture

@@ -1221,3 +1221,33 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 120.96 x 211.68
      - engine-rates.rst
+   * - 2026-12-28 21:51
+     - engine
+     - engine-n2 global route (five-beat queue, hold repaired to 15 ps), 54.8%
+     - -56.2
+     - -4.65
+     - -14.4
+     - 0
+     - 
+     - 120.96 x 211.68
+     - engine-rates.rst
+   * - 2026-12-28 23:26
+     - engine
+     - engine-n2 final database after two ECO rounds and the threshold swap
+     - +6.4
+     - 0
+     - -0.9 (flow's view)
+     - 0
+     - 0
+     - 120.96 x 211.68
+     - engine-rates.rst
+   * - 2026-12-29 01:58
+     - engine
+     - engine-n2 whole sign-off run (SIGNOFF PASS, 28 passed)
+     - +4.9 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-rates.rst

@@ -6,20 +6,24 @@ bytes to them, merges their 64-bit match records into one AXI4-Stream, and gives
 for the rule tables and counters. Each engine runs a two-byte-stride DFA with default transitions over 16
 interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-Both levels pass their whole sign-off runs, but the design is **not yet signed off as a whole**: no single
-`make signoff` run has covered both levels, three of the bench's rate cases miss the requirement (the
-interface, Throughput), and the top's core clock spreads over more than our own 60 ps target. The engine of the
-current RTL (build engine-n1) passed on 2026-12-27 (20:09 to 20:36, SIGNOFF PASS with 28 checks passed, commit
-7ca1ee9) and again on 2026-12-28 02:15 with the designs' new twelve bench runs (SIGNOFF PASS, commit 60aa5a4):
-setup +8.7 ps and hold +12.2 ps, drop 0.476%, power 41.53 mW at the workload's traffic window on the specified
-memory basis (an estimate), gatesim 24 of 24, mutants 86.7% by the design's own bench alone
-(runs/engine-rates.rst). The top on that engine (top-n3: top-n2's placement and detailed route, its ECO rounds,
-shift round, threshold swap, clock-sink buffers and widened M8 and M9 straps run again with the flow of commit
-71ee30a) passed its whole sign-off run on 2026-12-28 (15:31 to 16:24, SIGNOFF PASS with 29 checks passed):
-setup +9.5 ps, hold +5.1 ps in the functional mode and +0.5 ps in shift, clock slew 46.9 ps at TT, drop
-1.696% on VDD and 1.600% on VSS, power 356.5 mW for the block, mutants 90.0% and 75.0% in control by the
-design's own bench alone (runs/cluster-signed-off.rst). Our own checks pass on both levels, flat timing across
-the hierarchy included, except the top's clock spread (90.5 ps against 60, top/clock_spread).
+The engine of the current RTL passes its whole sign-off run, and the top passed its own on the engine before
+it, but the design is **not yet signed off as a whole**: the top has not yet passed sign-off on the current
+engine, no single `make signoff` run has covered both levels, one of the bench's rate draws misses the
+requirement (the interface, Throughput), and the top's core clock spreads over more than our own 60 ps
+target. The engine of the current RTL (build engine-n2: port-wide stepping phases and a five-beat input
+queue) passed on 2026-12-29 (01:35 to 01:58, SIGNOFF PASS with 28 checks passed, commit b121031): setup
++4.9 ps and hold +12.0 ps, drop 0.495%, power 42.31 mW at the workload's traffic window on the specified
+memory basis (an estimate), gatesim 24 of 24, mutants 90.0% and 80.0% in control, 83.3% and 75.0% by the
+design's own bench alone (runs/engine-rates.rst). The top on the engine before it (top-n3, on engine-n1 of
+commit 7ca1ee9: top-n2's placement and detailed route, its ECO rounds, shift round, threshold swap,
+clock-sink buffers and widened M8 and M9 straps run again with the flow of commit 71ee30a) passed its whole
+sign-off run on 2026-12-28 (15:31 to 16:24, SIGNOFF PASS with 29 checks passed): setup +9.5 ps, hold +5.1 ps
+in the functional mode and +0.5 ps in shift, clock slew 46.9 ps at TT, drop 1.696% on VDD and 1.600% on VSS,
+power 356.5 mW for the block, mutants 90.0% and 75.0% in control by the design's own bench alone
+(runs/cluster-signed-off.rst). The engine's pins and abstract did not change (its final LEF is byte for byte
+engine-n1's), so the top's ECO rounds are running again from top-n3's detailed route on engine-n2's views
+(top-n4). Our own checks pass on both levels, flat timing across the hierarchy included, except the top's
+clock spread (90.5 ps against 60, top/clock_spread); flat timing has not yet run on engine-n2.
 
 ![the signed-off top (top-n3, final database of 2026-12-28 10:36): the M8 and M9 supply straps over the engines and strips, with the notch in the northeast](runs/cluster-signed-off.png)
 
@@ -27,25 +31,25 @@ the hierarchy included, except the top's clock spread (90.5 ps against 60, top/c
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 40,559 at synthesis (7,153 flops); 48,900 in the signed-off final database, fill left out | engine-n1: synthesis of 2026-12-27 15:56, final database of 20:08, runs/engine-rates.rst |
+| engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 41,680 at synthesis (7,351 flops); 48,465 in the signed-off final database, fill left out | engine-n2: synthesis of 2026-12-28 21:23, final database of 23:26, runs/engine-rates.rst |
 | top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 47,964 after the global route, 49,430 in the signed-off final database, fill left out | top-n2: synthesis of 2026-12-27 18:05, global route of 2026-12-28 01:38; top-n3: final database of 2026-12-28 10:36, runs/cluster-signed-off.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
-| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +8.7 ps, hold +12.2 ps at every corner and mode, no pin over the 0.32 ns slew limit (worst 0.283 ns); before the threshold swap setup -2.1 ps | sign-off runs of 2026-12-27 20:09 (engine-n1, commit 7ca1ee9) and 2026-12-28 02:15 (commit 60aa5a4, with the designs' new twelve bench runs), both SIGNOFF PASS; the run of 18:34 before the swap (SIGNOFF FAIL on slack) |
+| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +4.9 ps (`in_data[127]` into the input queue), hold +12.0 ps at every corner and mode, no pin over the 0.32 ns slew limit; the flow's own final view read hold -0.9 ps at `in_data[39]` | engine-n2's sign-off run of 2026-12-29 01:35 (commit b121031, SIGNOFF PASS), runs/engine-rates.rst |
 | top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | setup +9.5 ps; hold +5.1 ps in the functional mode and +0.5 ps in shift, no pin over the slew limit (worst 0.317 ns); flat timing across both levels: setup +8.7 ps, hold +5.1 ps (func) and +0.5 ps (shift) | top-n3's sign-off run of 2026-12-28 15:31 (commit 71ee30a, SIGNOFF PASS), `make check-flat` on its folders (16:50), runs/cluster-signed-off.rst |
 | top core-clock flops, spread at SS | at most 60 ps | **missed**: 90.5 ps (867.8 to 958.3 ps over 10,015 flops and latches, sign-off's extraction), latest in the spine's read chain | `make check-clock-cluster` on top-n3's sign-off folder (2026-12-28 16:10) |
 | tile density after repair (our own ceiling, from the engine's cleanly routed tiles) | at most 85% of a 20 um tile's free rows | engine 84.3% (engine-af0, routed without a marker); top 51.4% (trial-k) and 50.8% (trial-l, padded, no repair) after the global route | scripts/check/density.tcl on the databases of 2026-12-25 16:28 (engine-af0), 23:58 (trial-k) and 2026-12-26 04:44 (trial-l), runs/tile-density.rst |
-| engine utilization | 53% | 54.6% in the final database (fill left out), within the check's 2 points | `make check-floorplan-engine` on engine-n1's final database, 2026-12-27 20:39 |
+| engine utilization | 53% | 54.8% in the final database (fill left out), within the check's 2 points | `make check-floorplan-engine` on engine-n2's final database, 2026-12-29 01:50 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 2.16, 11.664 (the stage pocket), 2.16 and 2.16 um in the south row, the same west of the north row's engines, spine 11.07 um, west strip 69.552 um | top floorplan of 2026-12-25 15:31, 2_2_columns report |
-| SLVT share | at most 32% per level | engine 10.5% of cells (11.6% of area) in the final database; top 11.4% of cells (11.7% of area) in top-n3's final database | `make check-threshold-engine` on engine-n1's final database (2026-12-27 20:39); `make check-threshold-cluster` on top-n3's final database (2026-12-28 16:10) |
-| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.973 (workload), 0.972 (seven flows); hop runs 0.986 to 0.991 on five table seeds; a second hop from a start word 0.987 and 0.978 (start_hops); beats for random tags with one uncached hop a step 0.888, 0.881 and 0.860 on the bench's draws (any_order), **missed** on other draws of that case: 0.837 to 0.877 on five (a probe, bench/any_order_margin) and 0.8434 to 0.846 on four of nine more; **missed** with hops in runs in any order of beats: 0.750, 0.759 and 0.773 with beats for random tags (hop_order, listed), 0.75 to 0.81 with beats to the tags in turn | `tb/run_bench.sh` at the commit that adds this row |
-| block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 13.723 and 13.812 on seeds 1 and 4, **missed** on seeds 2 and 3 with 12.508 and 13.543 (block_order, listed), and **missed** with the same number of tags (7 to 10) on every engine on two of sixteen draws, 13.515 and 13.557 (13.69 to 14.52 on the rest) | `tb/run_bench.sh` at the commit that adds this row |
-| bench runs | all pass | 28 of 33 pass, 5 are listed misses (hop_order seeds 1 to 3, block_order seeds 2 and 3), 126 s | `tb/run_bench.sh` in CI on a clean clone at commit 512095d, 2026-12-27 21:35 |
-| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | by the designs' own twelve runs alone, which bind at a release: engine 86.7% of the 30; top 90.0% of the 30 and 75.0% of the 20 in control | engine sign-off run of 2026-12-28 02:15 (engine-n1, commit 60aa5a4, SIGNOFF PASS); the top's run of 2026-12-28 15:31 (top-n3, commit 71ee30a, SIGNOFF PASS) |
+| SLVT share | at most 32% per level | engine 9.8% of cells (10.9% of area) in engine-n2's final database; top 11.4% of cells (11.7% of area) in top-n3's final database | `make check-threshold-engine` on engine-n2's final database (2026-12-29 01:50); `make check-threshold-cluster` on top-n3's final database (2026-12-28 16:10) |
+| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.975 (workload); with beats for random tags, one uncached hop a step 0.992, 0.989 and 0.990 on the bench's draws (any_order) and 0.974 to 0.992 on seeds 4 to 20, hops in runs 0.866, 0.860 and 0.875 (hop_order) and 0.859 to 0.899 on seeds 1 to 28; a second hop from a start word 0.998 and 0.999 (start_hops); at FLOWS = 32 and 48, which are not built, hops in runs read 0.846 to 0.861 and 0.808 to 0.826 (bench/hop_order_flows) | `tb/run_bench.sh` at commit b121031 and seeds outside it on the same RTL, runs/engine-rates.rst |
+| block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 13.909, 13.745 and 14.191 on seeds 1, 3 and 4, **missed** on seed 2 with 12.671 (block_order, listed), whose draw of tags bounds any engine at 13.56 | `tb/run_bench.sh` at commit b121031 |
+| bench runs | all pass | 32 of 33 pass, 1 is a listed miss (block_order seed 2), 141 s | `tb/run_bench.sh` at commit b121031, 2026-12-28 |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 90.0% and 80.0% in control with the extra bench, **83.3%** and 75.0% by its own twelve runs alone, which bind at a release (bench/release_mutants); top 90.0% of the 30 and 75.0% of the 20 in control by its own twelve runs alone | engine-n2's sign-off run of 2026-12-29 01:35 (commit b121031, SIGNOFF PASS); the top's run of 2026-12-28 15:31 (top-n3, commit 71ee30a, SIGNOFF PASS) |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine (engine-n1): 0.476% on VDD (3.33 mV) and 0.230% on VSS; top (top-n3): 1.696% on VDD (11.9 mV at the middle of engine 2) and 1.600% on VSS, so 2.17% on VDD for the two levels together at the workload's power and 2.71% at 1.25 times, on the specified memory basis (an estimate) | sign-off runs of 2026-12-27 20:09 (engine-n1) and 2026-12-28 15:31 (top-n3) |
-| peak-workload power | recorded | engine 41.53 mW (estimate, specified memory basis: 26.0 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); block 356.5 mW, of which 332.3 mW in the eight engines and about 24 mW in the top's own logic, at the workload's traffic window with bytes of all 256 values | sign-off runs of 2026-12-27 20:09 (engine-n1) and 2026-12-28 15:31 (top-n3) |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine (engine-n2): 0.495% on VDD (3.46 mV) and 0.194% on VSS; top (top-n3): 1.696% on VDD (11.9 mV at the middle of engine 2) and 1.600% on VSS, so 2.19% on VDD for the two levels together at the workload's power and 2.74% at 1.25 times, on the specified memory basis (an estimate) | sign-off runs of 2026-12-29 01:35 (engine-n2) and 2026-12-28 15:31 (top-n3, on engine-n1) |
+| peak-workload power | recorded | engine 42.31 mW (engine-n2, estimate, specified memory basis: 26.0 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); block 356.5 mW on engine-n1 (top-n3), of which 332.3 mW in the eight engines at engine-n1's 41.53 mW and about 24 mW in the top's own logic, at the workload's traffic window with bytes of all 256 values | sign-off runs of 2026-12-29 01:35 (engine-n2) and 2026-12-28 15:31 (top-n3) |
 
 ## Status
 
@@ -67,23 +71,26 @@ RTL freeze is declared at commit 909d8f5. Later RTL changes, each with its reaso
   another group's start word to the group's own start read the bank (0.74 to 0.76 steps per cycle).
 - 04f4712 (engine, the groups): the flow table gives every step of a message the group of the beat that carried its
   first byte. A steering write racing its tag's beats split a message between two groups.
+- 12e24d9 (engine, the read ports and the writer): each read port's two phases step any of its four slots,
+  taking the slot loaded first; a flow gives way after 64 turns of the read loop to a standby slot with work;
+  the input queue holds five beats. Hops in runs with beats for random tags took 0.750 to 0.773 steps per cycle
+  against 0.85.
 
 Closed so far:
 
 - Specification, interface and review table (doc/, with nine findings from the review of the second spine
   stage, the clock balance and the crowded-bank miss), reference model, RTL of both levels and the
-  self-checking bench with its 33 runs, 28 passing and five listed misses (signoff/pending): the hop runs on five committed table seeds
+  self-checking bench with its 33 runs, 32 passing and one listed miss (signoff/pending): the hop runs on five committed table seeds
   (tests/cases/hop_runs), the spine run with enable changes and resets while beats are in flight, a probe
   of the steering false path and a per-flow check of the seven-cycle step interval.
 - Constraints for `func` and `shift` at both levels, sign-off configurations, and CI, whose steps now share
   the cores so that the long mutant runs start first.
-- The engine of the current RTL to its whole sign-off run (engine-n1, 2026-12-27 20:09, commit 7ca1ee9,
+- The engine of the current RTL to its whole sign-off run (engine-n2, 2026-12-29 01:35, commit b121031,
   SIGNOFF PASS, 28 checks passed, lock included), built in one build from synthesis to views, with our own
-  engine checks passing on it: scan shift through both chains, four-state reset on the RTL and the final
-  netlist, floorplan and scan targets, SLVT share, clock insertion and skew, tile density
-  (runs/engine-rates.rst). The engines of af0abf1 (engine-h2) and 0bb93b5 had passed on 2026-12-26 and 25. Its outline and pins are now committed floorplan inputs
-  (flow/engine/outline.tcl), which the engine of af0abf1 fits at its floorplan, so the top is not placed
-  again for that change.
+  engine checks passing on it: floorplan and scan targets, SLVT share, tile density and the four-state reset
+  on the RTL (runs/engine-rates.rst). The engines of 7ca1ee9 (engine-n1), af0abf1 (engine-h2) and 0bb93b5 had
+  passed on 2026-12-27, 26 and 25. Its outline and pins are committed floorplan inputs
+  (flow/engine/outline.tcl), so its abstract is the same as engine-n1's and the top is not placed again.
 - The top, on the 2026-12-25 runs (runs/cluster-spine.rst, runs/cluster-pocket.rst): the floorplan with
   the bump bands on their bump columns and the second spine stage in a pocket of a widened channel, with its
   own grid; the placement with planned repeaters on the broadcasts; the clock tree, balanced to 50 ps at the
@@ -126,9 +133,13 @@ Open (each miss is listed in signoff/pending with its figure):
 - The top's core clock spreads over 90.5 ps at its flops against our own 60 ps target, latest in the spine's
   read chain (top/clock_spread); sign-off's clock and slack checks and flat timing pass with it. A trial with the
   spine's registers on clock nets of their own brought it to 64.4 ps (runs/cluster-spine-clock.rst, not landed).
-- The rates fall short in three cases: one uncached hop a step and every engine busy, both with beats for
-  random tags, and hops in runs with beats in any order (the interface, Throughput; bench/hop_order_rate,
-  bench/block_order_rate, bench/any_order_margin).
+- The block's rate with beats for random tags of every engine misses on one of the bench's four draws, whose
+  tags bound it below 13.6 bytes per cycle (bench/block_order_rate). Hops in runs miss at FLOWS = 32 and 48,
+  which are not built (bench/hop_order_flows).
+- The top has not run its sign-off on engine-n2; its ECO rounds from top-n3's detailed route on engine-n2's
+  views (top-n4) were running when this was written, and flat timing has not run on engine-n2.
+- By the engine's own twelve runs alone, which bind at a release, its sign-off catches 83.3% of the drawn
+  mutants against 85% (bench/release_mutants).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
 - `make signoff` has not run from a clean checkout to the end; by the stages' times measured on 2026-12-27 one
