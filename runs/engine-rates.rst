@@ -479,9 +479,10 @@ Among the survivors are two mutants of the new scheduling: the label unit's stan
 the design's own twelve runs the engine catches 83.3% against 85% (pending bench/release_mutants).
 
 Our own engine checks on it: `make check-floorplan-engine check-threshold-engine check-density-engine
-check-reset-engine` (01:50) and `make check-scan-engine check-reset-engine-netlist` (02:02) pass: utilization
+check-reset-engine` (01:50) and `make check-scan-engine check-reset-engine-netlist check-clock-engine` (02:02 to 02:07) pass: utilization
 54.8% against 53% and its two points, both chains shift through all 7,351 flops, every output is known after
-reset in the RTL and the final netlist, SLVT 9.8% of cells, densest tile 64.1%. Flat timing with the top has
+reset in the RTL and the final netlist, SLVT 9.8% of cells, densest tile 64.1%, and the flops' clock
+arrives 182.6 to 240.6 ps after the port at SS (mean 207.2 ps). Flat timing with the top has
 not run on engine-n2, since the top's ECO rounds on its views (top-n4) had not finished.
 
 .. image:: engine-n2.png
