@@ -137,3 +137,21 @@ pins in the timing views, and the top's SPEF leaves 776 drivers without a load u
 
 .. image:: cluster-signed-off.png
    :alt: the signed-off top's final layout (make cluster-layout-picture), supply straps over the engines and strips
+
+The top on engine-n2 (top-n4)
+-----------------------------
+
+engine-n2 (runs/engine-rates.rst) keeps engine-n1's abstract byte for byte, so the top's stages up to its
+detailed route stand and the ECO stages run again on engine-n2's final views. A copy of top-n3's build took
+them (`make CLUSTER_THREADS=12 cluster-gds` with the top's netlist, its detailed route and the engine's
+databases and views marked old by `make -o`, cores 8 to 14, from 2026-12-29 01:26). The abstract check passed
+and the first round began from about the same place as top-n3's::
+
+    5_3_eco start   setup -130.9 ps, hold -34.1 ps      (top-n3: -121.0 ps, -34.5 ps)
+                    15 hold buffers removed; input ports' hold from 5.4 to 15.1 ps
+
+At 02:14, in its setup repair, the round was stopped by the kernel's out-of-memory killer (openroad at 32.8 GB
+resident) while a CI run took its mutant simulations beside it. The top's ECO rounds need that much memory,
+so they must not run beside CI or an engine route. The rounds, the top's sign-off and flat timing on
+engine-n2 have not run.
+

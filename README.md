@@ -21,8 +21,8 @@ sign-off run on 2026-12-28 (15:31 to 16:24, SIGNOFF PASS with 29 checks passed):
 in the functional mode and +0.5 ps in shift, clock slew 46.9 ps at TT, drop 1.696% on VDD and 1.600% on VSS,
 power 356.5 mW for the block, mutants 90.0% and 75.0% in control by the design's own bench alone
 (runs/cluster-signed-off.rst). The engine's pins and abstract did not change (its final LEF is byte for byte
-engine-n1's), so the top's ECO rounds are running again from top-n3's detailed route on engine-n2's views
-(top-n4). Our own checks pass on both levels, flat timing across the hierarchy included, except the top's
+engine-n1's), so the top's ECO rounds can run again from top-n3's detailed route on engine-n2's views
+(top-n4); a first start of them was stopped by the machine's memory limit (runs/cluster-signed-off.rst). Our own checks pass on both levels, flat timing across the hierarchy included, except the top's
 clock spread (90.5 ps against 60, top/clock_spread); flat timing has not yet run on engine-n2.
 
 ![the signed-off top (top-n3, final database of 2026-12-28 10:36): the M8 and M9 supply straps over the engines and strips, with the notch in the northeast](runs/cluster-signed-off.png)
@@ -136,8 +136,9 @@ Open (each miss is listed in signoff/pending with its figure):
 - The block's rate with beats for random tags of every engine misses on one of the bench's four draws, whose
   tags bound it below 13.6 bytes per cycle (bench/block_order_rate). Hops in runs miss at FLOWS = 32 and 48,
   which are not built (bench/hop_order_flows).
-- The top has not run its sign-off on engine-n2; its ECO rounds from top-n3's detailed route on engine-n2's
-  views (top-n4) were running when this was written, and flat timing has not run on engine-n2.
+- The top has not run its sign-off on engine-n2. Its first ECO round from top-n3's detailed route on
+  engine-n2's views (top-n4) started at setup -130.9 ps and hold -34.1 ps and was stopped by the
+  out-of-memory killer beside a CI run; flat timing has not run on engine-n2.
 - By the engine's own twelve runs alone, which bind at a release, its sign-off catches 83.3% of the drawn
   mutants against 85% (bench/release_mutants).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
