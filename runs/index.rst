@@ -1251,3 +1251,13 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 120.96 x 211.68
      - engine-rates.rst
+   * - 2026-12-29 02:14
+     - top
+     - top-n4 first ECO round on engine-n2's views, stopped by the out-of-memory killer (start figures)
+     - -130.9
+     - 
+     - -34.1
+     - 
+     - 
+     - 704.70 x 469.80
+     - cluster-signed-off.rst
