@@ -412,9 +412,9 @@ module rex_engine_port
 
   // Phase change, made by the phase in its read cycle so that the two phases never take one slot. The phase
   // leaves a slot that will be drained in its compare cycle, and the new slot's first step issues as the
-  // last step of the old one completes. A slot with a step in flight is not taken, because its state is not
-  // written back yet. The flow loaded first goes first, so a flow that gave way and was loaded again waits
-  // behind the flows that stood by before it.
+  // last step of the old one completes, unless its first label has not arrived yet. A slot with a step in
+  // flight is not taken, because its state is not written back yet. The flow loaded first goes first, so a
+  // flow that gave way and was loaded again waits behind the flows that stood by before it.
   logic [1:0] current;
   logic [3:0] candidate;
   logic [3:0] oldest;
