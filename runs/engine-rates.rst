@@ -469,6 +469,8 @@ in a tree at commit b121031 with build linked to engine-n2, cores 0 to 7, 2026-1
     PASS  gatesim 24 of 24, drc, lvs, equiv, rtl, bench, routing, macros and the rest
     SIGNOFF PASS rex_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A later commit (6054494) changes one comment in rex_engine_port.sv and nothing else in the RTL.
+
 So sign-off's extraction reads hold +12.0 ps where the flow's final view read -0.9 ps; the two differ in the
 input budget's reference, the register nearest the registers' mean clock arrival, which the flow's view put
 at 166.0 ps at FF. A first start of the run stopped on the memories' power-free Liberty copies, which the
