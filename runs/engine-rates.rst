@@ -471,7 +471,7 @@ in a tree at commit b121031 with build linked to engine-n2, cores 0 to 7, 2026-1
 
 A later commit (6054494) changes one comment in rex_engine_port.sv and nothing else in the RTL.
 
-So sign-off's extraction reads hold +12.0 ps where the flow's final view read -0.9 ps; the two differ in the
+Sign-off's extraction reads hold +12.0 ps where the flow's final view read -0.9 ps; the two differ in the
 input budget's reference, the register nearest the registers' mean clock arrival, which the flow's view put
 at 166.0 ps at FF. A first start of the run stopped on the memories' power-free Liberty copies, which the
 build folder lacked (`make macro-libs` had not run in it); it was stopped and run again after that target.
