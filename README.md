@@ -191,7 +191,10 @@ level's new twelve bench runs, CI passed 24 of 24 the same way at commit 0fd385a
 to 04:44), pinned to three cores beside the top's detailed route and ECO rounds on twelve threads, and at commit 8606b42
 (the top's new stages and records) in 20 minutes (06:44 to 07:03) on all fifteen cores. With the top's sign-off
 records, CI passed 24 of 24 the same way at commit 24fb7c5 in 63 minutes (18:46 to 19:49), on all fifteen cores
-at a lower priority than a top layout trial on ten threads; later commits change documents only.
+at a lower priority than a top layout trial on ten threads. With the five-beat queue, the new scheduling and
+hop_order in the extra bench, CI passed 24 of 24 the same way at commit ca84317 in 39 minutes (2026-12-29 02:01
+to 02:40), pinned to eight cores beside the top's ECO round; later commits change records, documents and one
+RTL comment only.
 
 The whole sign-off, outside CI, is
 
