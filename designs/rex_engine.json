@@ -47,7 +47,7 @@
       "+test=reload",
       "+test=stalls",
       "+test=resets",
-      "+test=spine",
+      "+test=hop_order +seed=1",
       "+test=random +seed=1",
       "+test=group_race_random +seed=2"
     ]

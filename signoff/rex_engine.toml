@@ -79,12 +79,13 @@ reason = "context bits 4 and 5 of the match record are 0 at FLOWS = 16, since th
 
 # Rate runs under any beat order and with hops in runs, steering writes that race their tag's beats, capture on the test
 # clock, the APB access length, idle with records held, turns of 64 steps, a group change behind
-# buffered bytes and end marks beside later bytes, and the second random seed, beyond the twelve runs
-# that the bench check takes. Only those twelve count at a release, so they take the second draw of
-# steering writes racing random beats in place of the second random seed, which stands here. tb/run_bench.sh
-# runs them all. The run that misses its
-# rate (block_order seed 2, listed in signoff/pending) stands only there, since every run here must pass
-# for the mutants to count.
+# buffered bytes and end marks beside later bytes, the second random seed and the top's spine run, beyond
+# the twelve runs that the bench check takes. Only those twelve count at a release, so they take the
+# second draw of steering writes racing random beats in place of the second random seed, and the first
+# draw of hops in runs under any beat order in place of the spine run, which carries beats to the other
+# engines. tb/run_bench.sh runs them all. The runs that miss their rate (block_order seed 2 and six
+# hop_draw seeds, listed in signoff/pending) stand only there, since every run here must pass for the
+# mutants to count.
 [[extra_bench]]
 top = "rex_cluster_tb"
 files = ["rtl/lib/rex_clock_mux.sv", "rtl/lib/rex_reset_sync.sv", "rtl/lib/rex_sync.sv", "rtl/top/*.sv",
@@ -96,7 +97,6 @@ plusargs = [
   "+test=block_order +seed=1",
   "+test=block_order +seed=3",
   "+test=block_order +seed=4",
-  "+test=hop_order +seed=1",
   "+test=hop_order +seed=2",
   "+test=hop_order +seed=3",
   "+test=start_hops +seed=1",
@@ -110,6 +110,10 @@ plusargs = [
   "+test=give_way",
   "+test=group_queued",
   "+test=end_marks",
+  "+test=spine",
+  "+test=hop_draw +seed=23",
+  "+test=hop_draw +seed=45",
+  "+test=hop_draw +seed=100",
 ]
 
 # Activity of the workload run's traffic window, which the bench marks with two FIGURE lines; the rest of

@@ -359,6 +359,48 @@ package rex_cluster_rules_pkg;
     rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
   endfunction
 
+  // Hops in runs on drawn state numbers. The zero-hop part Z0-Z12 (Z0 is START[0]) takes "aa" to the next Z
+  // and "ba" into F(i). F0-F15 and their first targets A(k) have no label that the traffic makes, so every
+  // step from F(k) hops twice, through A(k) to B(k), which takes "ba" to F(k+1) and "aa" back to
+  // Z(1 + k mod 12). START[1]-START[3] fall back to START[0]. The states come in the order Z0-Z12,
+  // START[1]-START[3], F0-F15, A0-A15, B0-B15, and the masks in the order of the Z and B words, A and B.
+  localparam int DRAW_ZERO = 13;
+  localparam int DRAW_FAR = 16;
+  localparam int DRAW_STATES = DRAW_ZERO + 3 + 3 * DRAW_FAR;
+
+  function automatic void hop_draw_rules(ref table_entry_t rules[$], input bit [10:0] state[DRAW_STATES],
+                                         input bit [1:0] mask[DRAW_ZERO + DRAW_FAR][2]);
+    int far;
+    int first;
+    int second;
+
+    far = DRAW_ZERO + 3;
+    first = far + DRAW_FAR;
+    second = first + DRAW_FAR;
+    rules.delete();
+    for (int i = 0; i < DRAW_ZERO; i++)
+      rules.push_back(state_entry(state[i], bank_word(label(1, 1), state[(i + 1) % DRAW_ZERO], mask[i][0],
+                                                      label(2, 1), state[far + i], mask[i][1], 1'b0, 11'd0)));
+    for (int g = 1; g < 4; g++)
+      rules.push_back(state_entry(state[DRAW_ZERO + g - 1], bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0,
+                                                                      1'b1, state[0])));
+    for (int k = 0; k < DRAW_FAR; k++) begin
+      rules.push_back(state_entry(state[far + k], bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                            state[first + k])));
+      rules.push_back(state_entry(state[first + k], bank_word(NEVER, 11'd0, 2'd0, NEVER_B, 11'd0, 2'd0, 1'b1,
+                                                              state[second + k])));
+      rules.push_back(state_entry(state[second + k],
+                                  bank_word(label(2, 1), state[far + (k + 1) % DRAW_FAR], mask[DRAW_ZERO + k][0],
+                                            label(1, 1), state[1 + k % (DRAW_ZERO - 1)], mask[DRAW_ZERO + k][1],
+                                            1'b0, 11'd0)));
+    end
+    rules.push_back(start_entry(0, state[0]));
+    for (int g = 1; g < 4; g++) rules.push_back(start_entry(g, state[DRAW_ZERO + g - 1]));
+    rules.push_back(map_entry(1'b0, "a", all_lanes(1)));
+    rules.push_back(map_entry(1'b0, "b", all_lanes(2)));
+    rules.push_back(map_entry(1'b1, "a", all_lanes(1)));
+  endfunction
+
   // A second hop from another group's start word to the group's own start. START[0] is S0 (state 0x010,
   // bank 0) and START[1] is S1 (0x021). Runs of "aa" steps match in their own word on S0 and the ring
   // M1-M7 (0x081-0x087, "aa" from M5 matches). "ba" leads to Q (0x108, in S0's bank), whose word misses

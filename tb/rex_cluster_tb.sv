@@ -580,6 +580,8 @@ module rex_cluster_tb;
   int       messages_per_tag = 0;
   bit       empty_beats = 1'b1;
   bit       wide_bytes = 1'b0;
+  // Messages of 2 to 5 runs of 100 steps, cut where a run of PAYLOAD_ALTERNATE ends
+  bit       whole_runs = 1'b0;
   int       message_left[256];
   int       message_position[256];
   // Bytes of each tag since the run began, across messages, and its first step in the pattern
@@ -657,7 +659,10 @@ module rex_cluster_tb;
       messages_sent[tag]++;
       return beat;
     end
-    if (message_left[tag] == 0) begin
+    if (message_left[tag] == 0 && whole_runs) begin
+      message_left[tag] = 2 * (100 * $urandom_range(2, 5) - (stream_offset[tag] + stream_position[tag] / 2) % 100);
+      message_position[tag] = 0;
+    end else if (message_left[tag] == 0) begin
       message_left[tag] = $urandom_range(message_min, message_max);
       if (even_messages) message_left[tag] = message_left[tag] & ~1;
       if (message_left[tag] == 0) message_left[tag] = 2;
@@ -706,6 +711,7 @@ module rex_cluster_tb;
     messages_per_tag = 0;
     empty_beats = 1'b1;
     wide_bytes = 1'b0;
+    whole_runs = 1'b0;
     for (int t = 0; t < 256; t++) begin
       message_left[t] = 0;
       message_position[t] = 0;
@@ -1171,15 +1177,18 @@ module rex_cluster_tb;
     longint    at [ENGINES];
     bit [31:0] bytes [ENGINES];
     longint    bytes_at [ENGINES];
+    bit [31:0] hops [ENGINES];
   } snapshot_t;
 
   // The sampling cycle of a read is unknown within the transfer, but its offset from the setup phase is
   // about the same for every read, so differences between two snapshots keep only a few cycles of error.
-  task automatic take_snapshot(bit [7:0] engines, output snapshot_t snapshot, input bit with_bytes = 1'b0);
+  task automatic take_snapshot(bit [7:0] engines, output snapshot_t snapshot, input bit with_bytes = 1'b0,
+                               input bit with_hops = 1'b0);
     for (int e = 0; e < ENGINES; e++) begin
       if (!engines[e]) continue;
       apb_read(counter_address(e, COUNTER_STEPS), snapshot.steps[e]);
       snapshot.at[e] = apb_setup_cycle;
+      if (with_hops) apb_read(counter_address(e, COUNTER_HOPS), snapshot.hops[e]);
       if (!with_bytes) continue;
       apb_read(counter_address(e, COUNTER_BYTES), snapshot.bytes[e]);
       snapshot.bytes_at[e] = apb_setup_cycle;
@@ -1457,12 +1466,14 @@ module rex_cluster_tb;
 
   // Rates under any beat order: a full 16-byte beat in every cycle but the last of a message, each for a
   // random tag unless +order=turns sends them in turn, and messages of 200 to 800 bytes. STEPS and BYTES
-  // are read after 3,000 cycles of traffic and again 10,000 cycles later.
+  // (and HOPS if asked) are read after 3,000 cycles of traffic and again a window later, 10,000 cycles
+  // unless given.
   bit  order_random = 1'b1;
   real rate_steps[ENGINES];
   real rate_bytes[ENGINES];
+  real rate_hops[ENGINES];
 
-  task automatic measure_rates(bit [7:0] engines);
+  task automatic measure_rates(bit [7:0] engines, int window = 10000, bit with_hops = 1'b0);
     snapshot_t first;
     snapshot_t second;
     longint started;
@@ -1478,16 +1489,16 @@ module rex_cluster_tb;
     started = cycle;
     accepted_start = accepted_bytes;
     stalls_start = stall_cycles;
-    take_snapshot(engines, first, 1'b1);
+    take_snapshot(engines, first, 1'b1, with_hops);
 `ifdef REX_BENCH_PROBES
     u_port_probe.clear();
-    port_probe_on = 1'b1;
+    port_probe_on = engines[0];
 `endif
-    while (cycle < started + 10000) @(posedge clk);
-    take_snapshot(engines, second, 1'b1);
+    while (cycle < started + window) @(posedge clk);
+    take_snapshot(engines, second, 1'b1, with_hops);
 `ifdef REX_BENCH_PROBES
     port_probe_on = 1'b0;
-    u_port_probe.report("engine 0");
+    if (engines[0]) u_port_probe.report("engine 0");
 `endif
     traffic_on = 1'b0;
     order = order_random ? "in random order" : "in turn";
@@ -1498,18 +1509,21 @@ module rex_cluster_tb;
     for (int e = 0; e < ENGINES; e++) begin
       rate_steps[e] = 0.0;
       rate_bytes[e] = 0.0;
+      rate_hops[e] = 0.0;
       if (!engines[e]) continue;
       rate_steps[e] = steps_rate(e, first, second);
       rate_bytes[e] = real'(second.bytes[e] - first.bytes[e]) / real'(second.bytes_at[e] - first.bytes_at[e]);
+      if (with_hops && second.steps[e] != first.steps[e])
+        rate_hops[e] = real'(second.hops[e] - first.hops[e]) / real'(second.steps[e] - first.steps[e]);
     end
   endtask
 
-  // Engine 0's steps per cycle, held to 0.85
-  task automatic report_engine_rate(string what);
-    $display("  engine 0: %0.3f steps and %0.3f bytes per cycle, %0.2f hops a step", rate_steps[0], rate_bytes[0],
-             real'(model.counter[0][COUNTER_HOPS]) / real'(model.counter[0][COUNTER_STEPS]));
-    $display("FIGURE steps_per_cycle %0.3f", rate_steps[0]);
-    if (rate_steps[0] < 0.85) fail($sformatf("%s: %0.3f steps per cycle, below 0.85", what, rate_steps[0]));
+  // One engine's steps per cycle, held to 0.85
+  task automatic report_engine_rate(string what, int e = 0);
+    $display("  engine %0d: %0.3f steps and %0.3f bytes per cycle, %0.2f hops a step", e, rate_steps[e], rate_bytes[e],
+             real'(model.counter[e][COUNTER_HOPS]) / real'(model.counter[e][COUNTER_STEPS]));
+    $display("FIGURE steps_per_cycle %0.3f", rate_steps[e]);
+    if (rate_steps[e] < 0.85) fail($sformatf("%s: %0.3f steps per cycle, below 0.85", what, rate_steps[e]));
   endtask
 
   // Seven tags of engine 0, one hop a step to targets that the cache does not hold
@@ -1539,6 +1553,115 @@ module rex_cluster_tb;
     payload_mode = PAYLOAD_ALTERNATE;
     measure_rates(8'h01);
     report_engine_rate("hops in runs");
+    finish_run();
+  endtask
+
+  // Hops in runs on a drawn engine, seven of its contexts and a table numbered at random. Messages hold 2 to
+  // 5 runs, each tag starts at a random step of its first run, and the counters are read 12,000 cycles apart.
+  task automatic run_hop_draw();
+    bit [10:0] state[DRAW_STATES];
+    bit used[2048];
+    bit [1:0] mask[DRAW_ZERO + DRAW_FAR][2];
+    int contexts[$];
+    int order[$];
+    int banks[8];
+    string parts[3] = '{"F", "A", "B"};
+    int engine;
+    int period;
+    int marked;
+    int crossings;
+    real expected;
+    real weight;
+    string text;
+
+    start_run("hops in runs on a drawn table");
+    engine = $urandom_range(0, ENGINES - 1);
+    for (int c = 0; c < TAGGED_FLOWS; c++) contexts.push_back(c);
+    for (int i = 0; i < 7; i++) begin
+      int pick;
+      int held;
+      pick = $urandom_range(i, TAGGED_FLOWS - 1);
+      held = contexts[i];
+      contexts[i] = contexts[pick];
+      contexts[pick] = held;
+    end
+    while (contexts.size() > 7) void'(contexts.pop_back());
+    contexts.sort();
+
+    // Distinct states, so none of the 32 targets is a start state
+    foreach (used[i]) used[i] = 1'b0;
+    for (int i = 0; i < DRAW_STATES; i++) begin
+      do state[i] = 11'($urandom_range(0, 2047)); while (used[state[i]]);
+      used[state[i]] = 1'b1;
+    end
+
+    // Marks on the transitions that the runs take, in a shuffled order, while they bring the expected rate
+    // nearer one record in period steps. Of every 200 steps, 99 take the "aa" of the 13 Z words and 99 the
+    // "ba" of the 16 B words. A crossing between the parts is marked one time in four.
+    period = $urandom_range(7, 32);
+    foreach (mask[i, j]) mask[i][j] = 2'd0;
+    for (int i = 0; i < DRAW_ZERO + DRAW_FAR; i++) order.push_back(i);
+    for (int i = 0; i < order.size() - 1; i++) begin
+      int pick;
+      int held;
+      pick = $urandom_range(i, order.size() - 1);
+      held = order[i];
+      order[i] = order[pick];
+      order[pick] = held;
+    end
+    expected = 0.0;
+    marked = 0;
+    foreach (order[n]) begin
+      weight = order[n] < DRAW_ZERO ? 99.0 / (200.0 * DRAW_ZERO) : 99.0 / (200.0 * DRAW_FAR);
+      if (expected + weight / 2.0 >= 1.0 / real'(period)) break;
+      mask[order[n]][0] = 2'($urandom_range(1, 3));
+      expected += weight;
+      marked++;
+    end
+    crossings = 0;
+    for (int i = 0; i < DRAW_ZERO + DRAW_FAR; i++) begin
+      if ($urandom_range(0, 3) != 0) continue;
+      mask[i][1] = 2'($urandom_range(1, 3));
+      crossings++;
+    end
+
+    // The draw
+    text = "";
+    foreach (contexts[i]) text = {text, $sformatf(" %0d", contexts[i])};
+    $display("  engine %0d, contexts%s", engine, text);
+    text = "";
+    for (int i = 0; i < DRAW_ZERO; i++) text = {text, $sformatf(" %03x", state[i])};
+    $display("  Z0-Z12%s, START[1]-START[3] %03x %03x %03x", text, state[DRAW_ZERO], state[DRAW_ZERO + 1],
+             state[DRAW_ZERO + 2]);
+    foreach (parts[part]) begin
+      text = "";
+      for (int k = 0; k < DRAW_FAR; k++) text = {text, $sformatf(" %03x", state[DRAW_ZERO + 3 + DRAW_FAR * part + k])};
+      $display("  %s0-%s15%s", parts[part], parts[part], text);
+    end
+    foreach (banks[b]) banks[b] = 0;
+    for (int i = DRAW_ZERO + 3 + DRAW_FAR; i < DRAW_STATES; i++) banks[state[i][2:0]]++;
+    $display("  targets in banks 0-7: %0d %0d %0d %0d %0d %0d %0d %0d, START[0] in bank %0d", banks[0], banks[1],
+             banks[2], banks[3], banks[4], banks[5], banks[6], banks[7], state[0][2:0]);
+    $display("  a record every %0d steps drawn: %0d run transitions marked (one in %0.1f expected), %0d crossings",
+             period, marked, 1.0 / expected, crossings);
+
+    hop_draw_rules(rules, state, mask);
+    load_rules(rules, 8'(1 << engine));
+    write_control(8'(1 << engine));
+    text = "";
+    foreach (contexts[i]) begin
+      traffic_tags.push_back(tag_of(engine, contexts[i]));
+      stream_offset[tag_of(engine, contexts[i])] = $urandom_range(0, 99);
+      text = {text, $sformatf(" %0d", stream_offset[tag_of(engine, contexts[i])])};
+    end
+    $display("  first steps in the first run:%s", text);
+    payload_mode = PAYLOAD_ALTERNATE;
+    whole_runs = 1'b1;
+    measure_rates(8'(1 << engine), 12000, 1'b1);
+    $display("  %0.3f hops a step in the window, a record every %0.1f steps in the run", rate_hops[engine],
+             real'(model.counter[engine][COUNTER_STEPS]) / real'(model.counter[engine][COUNTER_MATCHES]));
+    $display("FIGURE hops_per_step %0.3f", rate_hops[engine]);
+    report_engine_rate("hops in runs on a drawn table", engine);
     finish_run();
   endtask
 
@@ -3541,6 +3664,7 @@ module rex_cluster_tb;
       "spine": run_spine();
       "any_order": run_any_order();
       "hop_order": run_hop_order();
+      "hop_draw": run_hop_draw();
       "block_order": run_block_order();
       "start_hops": run_start_hops();
       "group_race": run_group_race();

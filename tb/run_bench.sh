@@ -41,6 +41,15 @@ if [ "$flows" = 16 ]; then
 +test=hop_order +seed=1
 +test=hop_order +seed=2
 +test=hop_order +seed=3
++test=hop_draw +seed=23
++test=hop_draw +seed=45
++test=hop_draw +seed=100
++test=hop_draw +seed=3
++test=hop_draw +seed=25
++test=hop_draw +seed=40
++test=hop_draw +seed=59
++test=hop_draw +seed=63
++test=hop_draw +seed=103
 +test=block_order +seed=1
 +test=block_order +seed=2
 +test=block_order +seed=3
@@ -68,7 +77,13 @@ fi
 # Runs that miss their requirement, each listed in signoff/pending under the key beside it. Such a run
 # prints MISS and does not fail the script; once it passes, the script fails until it is taken off here.
 case $flows in
-  16) misses='test=block_order,seed=2 bench/block_order_rate' ;;
+  16) misses='test=block_order,seed=2 bench/block_order_rate
+test=hop_draw,seed=3 bench/hop_draw_rate
+test=hop_draw,seed=25 bench/hop_draw_rate
+test=hop_draw,seed=40 bench/hop_draw_rate
+test=hop_draw,seed=59 bench/hop_draw_rate
+test=hop_draw,seed=63 bench/hop_draw_rate
+test=hop_draw,seed=103 bench/hop_draw_rate' ;;
   32) misses='test=hop_order,seed=1 bench/hop_order_flows
 test=hop_order,seed=2 bench/hop_order_flows' ;;
   48) misses='test=hop_order,seed=1 bench/hop_order_flows
