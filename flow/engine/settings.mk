@@ -86,10 +86,12 @@ ENGINE_ROUTE_CLOCK_LAYERS := M4-M5
 ENGINE_ROUTE_ADJUSTMENT := 0.25
 ENGINE_ROUTE_MACRO_EXTENSION := 2
 ENGINE_ROUTE_REPAIR := 1
-# Incremental global routing in the repair, as engine-h1 (and engine-h2, the
-# signed-off engine) were built; without the SI pins in the functional pass
-# it stopped on GRT-0183 (engine-h4).
-ENGINE_ROUTE_REPAIR_INCREMENTAL := 1
+# No incremental global routing in the repair: on the six-beat queue's engine
+# (engine-q1) the incremental router stopped on GRT-0228 (an edge usage of
+# 65,534) in the first setup repair pass, and without the SI pins in the
+# functional pass it had stopped on GRT-0183 (engine-h4). The full pass after
+# the repair routes every net again.
+ENGINE_ROUTE_REPAIR_INCREMENTAL := 0
 ENGINE_ROUTE_SETUP_MARGIN := 5
 # Hold is repaired to the ECO's 12 ps and the 3 ps within which the scan
 # links' global-route estimate met extraction for 99 in 100 links (engine-h1);
