@@ -13,7 +13,7 @@ package rex_pkg;
   localparam int REGION_BYTES = REGION_WORDS * 8;
   localparam int OFFSET_WIDTH = $clog2(REGION_BYTES);
   localparam int COUNT_WIDTH = $clog2(REGION_BYTES + 1);
-  localparam int INPUT_CREDITS = 5;
+  localparam int INPUT_CREDITS = 6;
   localparam int CREDIT_WIDTH = $clog2(INPUT_CREDITS + 1);
   localparam int MATCH_CREDITS = 4;
 

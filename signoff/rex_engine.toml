@@ -83,8 +83,8 @@ reason = "context bits 4 and 5 of the match record are 0 at FLOWS = 16, since th
 # the twelve runs that the bench check takes. Only those twelve count at a release, so they take the
 # second draw of steering writes racing random beats in place of the second random seed, and the first
 # draw of hops in runs under any beat order in place of the spine run, which carries beats to the other
-# engines. tb/run_bench.sh runs them all. The runs that miss their rate (block_order seed 2 and six
-# hop_draw seeds, listed in signoff/pending) stand only there, since every run here must pass for the
+# engines. tb/run_bench.sh runs them all. The runs that miss their rate (block_order seed 2, six
+# hop_draw seeds and hop_order seed 35, listed in signoff/pending) stand only there, since every run here must pass for the
 # mutants to count.
 [[extra_bench]]
 top = "rex_cluster_tb"

@@ -41,6 +41,7 @@ if [ "$flows" = 16 ]; then
 +test=hop_order +seed=1
 +test=hop_order +seed=2
 +test=hop_order +seed=3
++test=hop_order +seed=35
 +test=hop_draw +seed=23
 +test=hop_draw +seed=45
 +test=hop_draw +seed=100
@@ -78,14 +79,14 @@ fi
 # prints MISS and does not fail the script; once it passes, the script fails until it is taken off here.
 case $flows in
   16) misses='test=block_order,seed=2 bench/block_order_rate
+test=hop_order,seed=35 bench/hop_draw_rate
 test=hop_draw,seed=3 bench/hop_draw_rate
 test=hop_draw,seed=25 bench/hop_draw_rate
 test=hop_draw,seed=40 bench/hop_draw_rate
 test=hop_draw,seed=59 bench/hop_draw_rate
 test=hop_draw,seed=63 bench/hop_draw_rate
 test=hop_draw,seed=103 bench/hop_draw_rate' ;;
-  32) misses='test=hop_order,seed=1 bench/hop_order_flows
-test=hop_order,seed=2 bench/hop_order_flows' ;;
+  32) misses='test=hop_order,seed=1 bench/hop_order_flows' ;;
   48) misses='test=hop_order,seed=1 bench/hop_order_flows
 test=hop_order,seed=2 bench/hop_order_flows
 test=hop_order,seed=3 bench/hop_order_flows' ;;

@@ -1,4 +1,4 @@
-// Byte writer: the input port, a five-beat queue and the writes into each flow's byte-buffer region.
+// Byte writer: the input port, a six-beat queue and the writes into each flow's byte-buffer region.
 // One beat at a time is written, a region word a cycle, with as many bytes as the word, the beat and the
 // region's free space allow, so a nearly full region takes part of a beat and the rest follows once steps
 // have consumed bytes. Beats of one flow are written in their order, while a beat whose region is full is
