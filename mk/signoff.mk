@@ -4,11 +4,14 @@
 # engine's early views while the engine routes, and takes the final views
 # from its ECO on. The engine's stages take eight threads and the top's
 # seven, and each sign-off run takes as many, so that the two chains never
-# ask for more than the machine's fifteen cores. Our own checks follow. A
-# level that fails does not stop the rest. The summary at the end passes only
-# when both levels end SIGNOFF PASS, both global routes pass, make checks
-# exits 0 and every check's report ends on its PASS verdict. Every stage's
-# start and end are in the build folder's times.txt.
+# ask for more than the machine's fifteen cores. The top's detailed route
+# waits for the engine's last ECO stage, because the two routes and the
+# ECO do not fit in memory together. Our own checks follow. A level that
+# fails does not stop the rest, but the top routes only after the engine's
+# ECO has passed. The summary at the end passes only when both levels end
+# SIGNOFF PASS, both global routes pass, make checks exits 0 and every
+# check's report ends on its PASS verdict. Every stage's start and end are
+# in the build folder's times.txt.
 
 SIGNOFF_ENGINE_CORES ?= 8
 SIGNOFF_CLUSTER_CORES ?= 7
@@ -24,6 +27,16 @@ signoff:
 	@$(MAKE) --no-print-directory -k signoff-checks || true
 	@date -u '+%F %T end make signoff' >> $(SIGNOFF_STATUS)/times.txt
 	@$(MAKE) --no-print-directory signoff-summary
+
+# The top's detailed route and the engine's detailed route and ECO
+# rounds must not overlap. In the first whole run (2026-12-29) the top's
+# route on seven threads grew to about 29 GB and was ended by the kernel's
+# out-of-memory killer when the engine's ECO (about 15 GB) started beside
+# it; the engine's route peaks near 20 GB. The wait holds only under make
+# signoff, so that make cluster-route alone starts at once.
+ifneq ($(filter signoff signoff-cluster,$(MAKECMDGOALS)),)
+$(CL)/5_2_route.odb $(CL)/5_2_first.odb $(CL)/5_2_more.odb: | $(E)/5_7_swap.odb
+endif
 
 # The memories' power-free Liberty, which both levels' configurations name
 .PHONY: macro-libs

@@ -204,9 +204,10 @@ It builds the two levels side by side. The engine goes to GDS (ECO included), it
 `signoff run signoff/rex_engine.toml` on eight threads. The top places and routes on seven threads against the
 engine's early views (the abstract from the engine's power grid stage and timing models from its clock tree,
 `make engine-early-views`), takes the final views from its ECO on, which stops if the final abstract differs
-from the early one, and goes to GDS and `signoff run signoff/rex_cluster.toml`. Our own checks
-(`make checks`) follow, and a summary that prints each level's verdict and every check's. It passes only when
-both levels end SIGNOFF PASS, `make checks` exits 0, every check's report ends on its PASS verdict, and
+from the early one, and goes to GDS and `signoff run signoff/rex_cluster.toml`. The top's detailed route starts
+only once the engine's last ECO stage has ended, because the two do not fit in the machine's memory together. Our
+own checks (`make checks`) follow, and a summary that prints each level's verdict and every check's. It passes
+only when both levels end SIGNOFF PASS, `make checks` exits 0, every check's report ends on its PASS verdict, and
 neither level's global route left overflow or dropped a clock net's non-default rule (each route stage's
 `5_1_verdict.txt`). The detailed route goes on from such a route, so that sign-off still judges a routed
 database. Every stage's start and end are in each build folder's `times.txt`. It takes hours.
