@@ -10,7 +10,7 @@ crowded banks; the global route and clock figures that they name are those of th
 2026-12-25 (runs/cluster-spine.rst). Rows 25 to 32 come from a review of the second stage's pocket in the
 channel west of column 2, again from the requirements and the specification alone, and rows 33 to 35 from
 a reading of the closure plan (make signoff, the route probes and the pocket's floorplan) against the
-requirements, the specification, the top's run record and the floorplan scripts. Rows 39 to 42 are cases of rate and matching that were worked through the built RTL after the engine's sign-off and are now bench runs. Rows 43 to 49 come from two reviews of the read ports' port-wide phases and the five-beat input queue, worked through the RTL and the bench with probes of the queue, the phases and the waits. No requirement was eased for any of them. Run names are those of the top-level
+requirements, the specification, the top's run record and the floorplan scripts. Rows 39 to 42 are cases of rate and matching that were worked through the built RTL after the engine's sign-off and are now bench runs. Rows 43 to 49 come from two reviews of the read ports' port-wide phases and the five-beat input queue, worked through the RTL and the bench with probes of the queue, the phases and the waits. Row 50 is a case of rate worked through the built RTL after that, now a bench run. No requirement was eased for any of them. Run names are those of the top-level
 testbench (`rex_cluster_tb`, selected by `+test=`). Every run checks every record against the reference model
 and, after draining, the counters of every engine that it used.
 
@@ -344,8 +344,8 @@ and, after draining, the counters of every engine that it used.
        0.845): two or three flows in their hop runs each held a beat for a full region in the writer's
        four-beat queue for about 50 cycles, while the other flows ran dry.
      - serious
-     - The input queue holds five beats (INPUT_CREDITS = 5), and the label unit serves the standby slot
-       that a port takes next ahead of refills.
+     - The input queue holds five beats (INPUT_CREDITS = 5, six since row 50), and the label unit serves the
+       standby slot that a port takes next ahead of refills.
      - `hop_order` seeds 1 to 28 read 0.859 to 0.899 (run outside the bench past seed 3)
    * - 45
      - A freed phase took the lowest slot with a label, so a flow that had just given way was loaded back
@@ -369,7 +369,8 @@ and, after draining, the counters of every engine that it used.
      - port probe in bench builds (tb/rex_port_probe.sv), not a pass or fail check
    * - 48
      - At FLOWS = 32 and 48 a region holds two beats or one, and hops in runs with beats for random tags
-       read 0.846 to 0.861 and 0.808 to 0.826 steps per cycle.
+       read 0.846 to 0.861 and 0.808 to 0.826 steps per cycle (0.849 to 0.869 and 0.832 to 0.839 with the
+       six-beat queue of row 50).
      - moderate (open)
      - None yet. The built value is 16; the figures are in the specification, Number of flows.
      - `FLOWS=32` and `FLOWS=48` builds of `tb/run_bench.sh`, listed misses (bench/hop_order_flows)
@@ -379,3 +380,13 @@ and, after draining, the counters of every engine that it used.
      - minor
      - The case sends as many beats as the queue holds.
      - `seven_flows` (run_enable_in_drain)
+   * - 50
+     - Hops in runs on a drawn engine, seven drawn contexts and 64 state numbers drawn at random, beats for
+       random tags: 37 of 120 draws read 0.816 to 0.849 steps per cycle. Flows in their hop runs fill their
+       regions and hold beats, and with them credits, in the five-beat queue while the other flows run dry.
+     - serious (open)
+     - The input queue holds six beats (INPUT_CREDITS = 6): 22 of the 120 draws stay below 0.85 (the lowest
+       0.832), and hop_order seed 35 falls from at least 0.859 to 0.848. Letting flows with a held beat step
+       first breaks the give-way bound of row 45, and kept within it leaves 41 and 40 draws below.
+     - `hop_draw` seeds 23, 45 and 100 (0.847, 0.837 and 0.847 before, 0.866, 0.862 and 0.869 after);
+       seeds 3, 25, 40, 59, 63 and 103 and `hop_order` seed 35 are listed misses (bench/hop_draw_rate)

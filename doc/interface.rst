@@ -224,14 +224,16 @@ most one default hop, with `m_axis_tready` high and records within what the merg
 block, 0.8 a cycle from one engine of the south row (engines 0 to 4) and 0.67 from one of the north row (engines
 5 to 7). The block then takes at least 13.6 bytes per cycle. These rates are required for any order of beats among
 the busy flows and among the engines. With FLOWS = 16 and each beat for a random one of the busy tags, the
-built block meets them on one engine with seven tags, both with one uncached hop a step (0.974 to 0.992 steps
-per cycle on twenty draws of tables and beat order) and with hops in runs of 100 steps with two hops each
-(0.859 to 0.899 on 28 draws). It does not yet meet them with every engine enabled and beats for a random one
-of all the tags, an open item of sign-off. Three of the bench's four draws with 7 to 9 tags on each engine give
-13.745 to 14.191 bytes per cycle, and one gives 12.671. That draw puts 9 of its 61 tags on each of two engines,
-and an engine takes at most two bytes a cycle, so the draw bounds the block at 13.56 bytes per cycle. On the
-RTL before the present slot scheduling, two of sixteen further draws with 7 to 10 tags on every engine gave
-13.515 and 13.557, and those draws have not been repeated.
+built block meets them on one engine with seven tags with one uncached hop a step (0.972 to 0.998 steps per
+cycle on twenty draws of tables and beat order). It does not yet meet them on every draw of hops in runs of 100
+steps with two hops each, an open item of sign-off: on one fixed table, engine and seven contexts, 119 of 120
+draws of beat order read 0.85 or more (0.863 to 0.907 on the first 28, the lowest of all 0.848), and with the
+table's 64 state numbers, the engine and its contexts drawn as well, 98 of 120 (the lowest 0.832). Nor does it meet them with
+every engine enabled and beats for a random one of all the tags. Three of the bench's four draws with 7 to 9
+tags on each engine give 13.786 to 14.351 bytes per cycle, and one gives 12.888. That draw puts 9 of its 61 tags
+on each of two engines, and an engine takes at most two bytes a cycle, so the draw bounds the block at 13.56
+bytes per cycle. On the RTL before the present slot scheduling, two of sixteen further draws with 7 to 10 tags
+on every engine gave 13.515 and 13.557, and those draws have not been repeated.
 
 After a flow's step is issued, its next step issues within seven cycles, unless a bank read of that step lost
 to the other read port. A flow that has taken 64 turns of its read port in a row (a step, and each default hop
@@ -546,7 +548,7 @@ inside the engine next to its pin. CONTEXT_WIDTH is $clog2(FLOWS) (4).
    * - in_credit
      - out
      - 1
-     - returns one input credit; after reset the engine returns 5 credits, one a cycle
+     - returns one input credit; after reset the engine returns 6 credits, one a cycle
    * - cfg_enable
      - in
      - 1

@@ -205,7 +205,7 @@ Byte buffer, end marks and contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The byte buffer (128 words of eight bytes) is split into one region per context, floor(128/FLOWS) words each,
-which is eight words or 64 bytes at FLOWS = 16. Beats arrive in a five-entry input queue. The byte writer writes
+which is eight words or 64 bytes at FLOWS = 16. Beats arrive in a six-entry input queue. The byte writer writes
 one beat at a time into its flow's region, one word a cycle, as many bytes as the word, the beat and the
 region's free space allow, so a nearly full region takes part of a beat and the rest follows once steps have
 consumed bytes. Beats of one flow are written in their order, while beats of different flows may pass one
@@ -215,15 +215,16 @@ while another beat can go, and resumes where it stopped. Beats held while the en
 that a drain writes exactly the beats that were queued before the disable. Say flow 3's region is full and
 its beat heads the queue, with a beat of flow 5 behind it: flow 5's beat is written at once, and flow 3's
 follows as its steps free room. The engine returns one input credit for every beat that leaves the queue, and
-five after reset.
+six after reset.
 
-The queue has five entries rather than four because of flows that step slowly. With beats in random order,
-a flow whose steps take two uncached hops fills its region and then holds a queued beat for about 50 cycles
-while its steps free room two bytes at a time. Two or three such flows can hold four entries, and the writer
-then stops while the flows without hops run dry and their phases idle. With the bench's hop runs in random
-order (hop_order, seeds 1 to 28) four entries gave 0.850 to 0.903 steps per cycle, with seed 21 below 0.85,
-five entries give 0.859 to 0.899 and six gave 0.863 to 0.907. The fifth entry lets the other flows' bytes in
-while slow flows hold the rest, and a sixth would cost about 80 um2 more than the engine's outline has room for.
+The queue has six entries because of flows that step slowly. With beats in random order, a flow whose steps
+take two uncached hops fills its region and then holds a queued beat, and with it a credit, for about 50
+cycles while its steps free room two bytes at a time. A few such flows can hold most of the entries, and the
+writer then stops while the flows without hops run dry and their phases idle. The entries beyond four let the
+other flows' bytes in while slow flows hold the rest. On the bench's hop runs on a drawn engine (hop_draw,
+seeds 1 to 120) 22 draws still read below 0.85 steps per cycle with six entries, against 37 with five, and on
+the fixed table of hop_order one of 120 draws falls to 0.848 with six; this is an open item of sign-off (see
+Throughput in *Jedburgh-REX interface*).
 
 Every buffered byte has an end mark, held in 1,024 flops beside the byte buffer (a row of eight behind one
 clock gate) and written with the bytes. The last byte of a TLAST beat is marked. Because the marks travel with
@@ -271,11 +272,11 @@ Number of flows
 ~~~~~~~~~~~~~~~
 
 FLOWS, the number of contexts per engine, is the one sizing parameter of the RTL, and the RTL elaborates at 16,
-32 and 48. The rates given under Throughput in *Jedburgh-REX interface* hold at FLOWS = 16, the built value.
+32 and 48. The rates given under Throughput in *Jedburgh-REX interface* are those of FLOWS = 16, the built value.
 At FLOWS = 32 a region holds two 16-byte beats and at 48 one. One engine with seven busy flows whose full beats
 arrive in random order, with `m_axis_tready` high, then takes the rates below (`any_order` and `hop_order`,
 seeds 1 to 3, in bench builds of those sizes). Hops in runs fall below the 0.85 given under Throughput on
-two of the three seeds at FLOWS = 32 and on all three at 48, which the bench lists as misses. A smaller region
+one of the three seeds at FLOWS = 32 and on all three at 48, which the bench lists as misses. A smaller region
 fills sooner, so a flow in a hop run holds its queued beat longer, but we have not traced where those cycles go.
 
 .. list-table::
@@ -286,11 +287,11 @@ fills sooner, so a flow in a hop run holds its queued beat longer, but we have n
      - FLOWS = 32
      - FLOWS = 48
    * - one uncached hop a step
-     - 0.972 to 0.983
-     - 0.946 to 0.960
+     - 0.985 to 0.988
+     - 0.961 to 0.970
    * - hops in runs of 100 steps, two uncached hops a step in every other run
-     - 0.846 to 0.861
-     - 0.808 to 0.826
+     - 0.849 to 0.869
+     - 0.832 to 0.839
 
 .. list-table::
    :header-rows: 1
@@ -443,11 +444,11 @@ the broadcasts from the west end to `u_engine_4` missed setup by up to 450.7 ps,
 that engine. The south row's match records and events run in one segment along the south strip to the merger
 and the counters. Those of the north row pass one relay register (see Merger and Boundary timing budget).
 
-Each engine holds five input credits and returns them only after its own reset has ended, one a cycle. An
+Each engine holds six input credits and returns them only after its own reset has ended, one a cycle. An
 input credit is usable at the hub two cycles after the engine returns it. A beat that takes a credit in the
 hub's decision cycle D is at a western engine's `in_` ports in cycle D+3 and at an eastern engine's in D+4.
 The engine returns the credit three cycles later at the soonest, so the hub can use it again in D+8 for a
-western engine and in D+9 for an eastern one. Five credits thus carry up to five beats in nine cycles, 8.9
+western engine and in D+9 for an eastern one. Six credits thus carry up to six beats in nine cycles, 10.7
 bytes a cycle in full beats, while an engine consumes at most two bytes a cycle (one label a cycle) and the
 block's 13.6 bytes a cycle come to 1.7 for each engine. The bench's throughput runs gave the same figures with
 the second stage as with the spine's single stage before it (`tb/run_bench.sh` of 2026-12-25 at commits 9d18026

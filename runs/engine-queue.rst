@@ -1,0 +1,75 @@
+Engine: hops in runs on a drawn engine, and the six-beat input queue
+=====================================================================
+
+Case
+----
+
+The requirement holds an engine to 0.85 steps per cycle while seven or more flows hold data and steps average
+at most one default hop, for any order of beats among the busy flows. The bench's `hop_order` run checks hops
+in runs of 100 steps (two uncached hops a step in every other run) on a fixed table of engine 0 with beats for
+random tags. The new run `hop_draw` (tb/rex_cluster_tb.sv, bench commit f1b023f) draws the engine, seven of its
+contexts, the 64 state numbers of the table (13 states whose words take the step, 16 whose words default twice,
+to 32 targets that are neither start states nor in the cache's four recent entries, and the other three start
+states) and the marks (one record in 7 to 32 steps). Messages hold 2 to 5 runs, each tag starts at a random
+step of its first run, and STEPS, HOPS and BYTES are read 12,000 cycles apart after 3,000 cycles of traffic.
+FLOWS = 16, `m_axis_tready` high, every record checked against the reference model.
+
+Trials
+------
+
+Each trial is the RTL of commit 424cb23 (five-beat queue) with one change, built as `tb/run_bench.sh` builds
+the bench, and run on hop_draw and hop_order seeds 1 to 120 (2026-12-30). A draw fails below 0.85. `give_way` checks that no
+flow steps more than 23 times in a row with two uncached hops a step (rows 45 and 46 of the design review).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - hop_draw 1 to 120
+     - hop_order 1 to 120
+     - give_way
+   * - five-beat queue (424cb23)
+     - 0.816 to 0.876, mean 0.854, 37 below
+     - 0.859 or more, none below (an earlier run of the same RTL)
+     - pass
+   * - a flow with a beat held for room steps first, and a flow without one gives way to it after 8 turns
+     - 0.844 to 0.883, mean 0.866, 6 below
+     - 0.860 or more, none below (an earlier run of the same RTL)
+     - **fails**: 26 steps in a row (a held flow that gave way takes a phase again at once)
+   * - the 8-turn rule alone, the load order kept
+     - 0.832 to 0.881, mean 0.860, 20 below
+     - 0.858 to 0.910, none below
+     - **fails**: 29 steps in a row (the turns are short enough that a flow comes round again within the
+       run's 40-cycle gap)
+   * - held flows first and the 8-turn rule, a flow that gave way kept behind the load order until it steps,
+       a flow without a held beat passed over at most once
+     - 0.826 to 0.879, mean 0.854, 41 below
+     - 0.855 to 0.911, none below
+     - **fails**: 27 steps in a row
+   * - held flows first with those two limits, without the 8-turn rule
+     - 0.825 to 0.877, mean 0.854, 40 below
+     - not run
+     - pass
+   * - six-beat queue (INPUT_CREDITS = 6), nothing else changed
+     - 0.832 to 0.885, mean 0.861, 22 below
+     - 0.848 to 0.923, seed 35 below (0.848)
+     - pass
+
+The first trial's gain comes from letting a flow in its hop run keep stepping past its turn: the 64-turn rule
+shares the read ports' turns evenly among the flows, while beats for random tags bring every flow the same
+bytes, so a flow whose steps take three turns fills its region and holds a queued beat, and its credit, while
+the flows without hops run dry. Kept within the give-way bound, a choice by held beats gains next to nothing.
+The six-beat queue passes every other run and is the change that landed (commit 3c548bf). Of its 22 failing
+hop_draw draws, 14 read 0.977 to 1.000 hops a step in their window and 8 read 1.001 to 1.026. With it, seeds 23,
+45 and 100 read 0.866, 0.862 and 0.869 (0.847, 0.837 and 0.847 on five beats) and run in tb/run_bench.sh and
+sign-off's extra bench; seeds 3, 25, 40, 59, 63 and 103 and hop_order seed 35 run in tb/run_bench.sh as listed
+misses (signoff/pending: bench/hop_draw_rate). Seed 77 (0.846 on five beats) reads 0.858 in the bench's build and
+in sign-off's mutant build but 0.848 in sign-off's coverage build, whose evaluation order differs, so it stands
+in neither; the rates of these draws move by about 0.01 with such changes, and the three seeds kept read 0.865
+to 0.867 in the coverage build. Any_order (one uncached hop a step) reads 0.972 to 0.998 on seeds 1 to
+20, hop_order 0.863 to 0.907 on seeds 1 to 28, block_order 14.024, 12.888 (listed miss), 13.786 and 14.351 on
+seeds 1 to 4, and the workload 0.975 steps and 15.718 bytes per cycle.
+
+At synthesis the six-beat queue takes 12,040.1 um2 of cells and macros against 11,962.4 for five (41,992
+cells). The placed engine reads 51.9% utilization, 54.8% after the flow's growth, against 53% and its two
+points (scripts/check/floorplan.tcl on engine-q1's placement).

@@ -43,9 +43,9 @@ clock spread (90.5 ps against 60, top/clock_spread); flat timing has not yet run
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 2.16, 11.664 (the stage pocket), 2.16 and 2.16 um in the south row, the same west of the north row's engines, spine 11.07 um, west strip 69.552 um | top floorplan of 2026-12-25 15:31, 2_2_columns report |
 | SLVT share | at most 32% per level | engine 9.8% of cells (10.9% of area) in engine-n2's final database; top 11.4% of cells (11.7% of area) in top-n3's final database | `make check-threshold-engine` on engine-n2's final database (2026-12-29 01:50); `make check-threshold-cluster` on top-n3's final database (2026-12-28 16:10) |
-| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.975 (workload); with beats for random tags, one uncached hop a step 0.992, 0.989 and 0.990 on the bench's draws (any_order) and 0.974 to 0.992 on seeds 4 to 20, hops in runs 0.866, 0.860 and 0.875 (hop_order) and 0.859 to 0.899 on seeds 1 to 28; a second hop from a start word 0.998 and 0.999 (start_hops); at FLOWS = 32 and 48, which are not built, hops in runs read 0.846 to 0.861 and 0.808 to 0.826 (bench/hop_order_flows) | `tb/run_bench.sh` at commit b121031 and seeds outside it on the same RTL, runs/engine-rates.rst |
-| block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 13.909, 13.745 and 14.191 on seeds 1, 3 and 4, **missed** on seed 2 with 12.671 (block_order, listed), whose draw of tags bounds any engine at 13.56 | `tb/run_bench.sh` at commit b121031 |
-| bench runs | all pass | 32 of 33 pass, 1 is a listed miss (block_order seed 2), 141 s | `tb/run_bench.sh` at commit b121031, 2026-12-28 |
+| engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.975 (workload); with beats for random tags, one uncached hop a step 0.996, 0.982 and 0.986 on the bench's draws (any_order) and 0.972 to 0.998 on seeds 1 to 20; hops in runs 0.863, 0.865 and 0.888 (hop_order) and 0.863 to 0.907 on seeds 1 to 28, **missed** on seed 35 of 120 with 0.848; on a drawn engine, table and contexts (hop_draw) **missed** on 22 of 120 seeds, lowest 0.832 (bench/hop_draw_rate); a second hop from a start word 0.998 and 0.998 (start_hops); at FLOWS = 32 and 48, which are not built, hops in runs read 0.849 to 0.869 and 0.832 to 0.839 (bench/hop_order_flows) | `tb/run_bench.sh` at commit 3c548bf and seeds outside it on the same RTL, runs/engine-queue.rst |
+| block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 14.024, 13.786 and 14.351 on seeds 1, 3 and 4, **missed** on seed 2 with 12.888 (block_order, listed), whose draw of tags bounds any engine at 13.56 | `tb/run_bench.sh` at commit 3c548bf |
+| bench runs | all pass | 35 of 43 pass, 8 are listed misses (block_order seed 2, hop_order seed 35 and six hop_draw seeds), 263 s | `tb/run_bench.sh` at commit 3c548bf, 2026-12-30 |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 90.0% and 80.0% in control with the extra bench, **83.3%** and 75.0% by its own twelve runs alone, which bind at a release (bench/release_mutants); top 90.0% of the 30 and 75.0% of the 20 in control by its own twelve runs alone | engine-n2's sign-off run of 2026-12-29 01:35 (commit b121031, SIGNOFF PASS); the top's run of 2026-12-28 15:31 (top-n3, commit 71ee30a, SIGNOFF PASS) |
 | coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
 | static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine (engine-n2): 0.495% on VDD (3.46 mV) and 0.194% on VSS; top (top-n3): 1.696% on VDD (11.9 mV at the middle of engine 2) and 1.600% on VSS, so 2.19% on VDD for the two levels together at the workload's power and 2.74% at 1.25 times, on the specified memory basis (an estimate) | sign-off runs of 2026-12-29 01:35 (engine-n2) and 2026-12-28 15:31 (top-n3, on engine-n1) |
@@ -75,6 +75,9 @@ RTL freeze is declared at commit 909d8f5. Later RTL changes, each with its reaso
   taking the slot loaded first; a flow gives way after 64 turns of the read loop to a standby slot with work;
   the input queue holds five beats. Hops in runs with beats for random tags took 0.750 to 0.773 steps per cycle
   against 0.85.
+- 3c548bf (engine, the writer): the input queue holds six beats. Hops in runs on a drawn engine, its contexts and
+  table drawn, with beats for random tags read less than 0.85 steps per cycle on 37 of 120 draws with five beats
+  and read less on 22 with six (bench/hop_draw_rate).
 
 Closed so far:
 
