@@ -73,3 +73,61 @@ seeds 1 to 4, and the workload 0.975 steps and 15.718 bytes per cycle.
 At synthesis the six-beat queue takes 12,040.1 um2 of cells and macros against 11,962.4 for five (41,992
 cells). The placed engine reads 51.9% utilization, 54.8% after the flow's growth, against 53% and its two
 points (scripts/check/floorplan.tcl on engine-q1's placement).
+
+Layout of the six-beat queue (engine-q1)
+----------------------------------------
+
+`make signoff-engine` in a tree at the queue's commit, build folder of its own, cores 0 to 7, 2026-12-30. The
+outline and pins are the committed ones, so the abstract is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - engine-q1
+   * - synthesis (04:22)
+     - 41,992 cells, 12,040.1 um2 with the macros
+   * - placement (04:27)
+     - 51.9% utilization, 54.8% after the flow's growth (scripts/check/floorplan.tcl)
+   * - global route, first start (04:30 to 05:07)
+     - stopped on GRT-0228 (horizontal edge usage 65,534 against 2,500 at gcell (73, 291)) in the first setup
+       repair pass with incremental routing, at WNS -96.7 ps over 130 endpoints (`u_writer.offset_q[11]`)
+   * - global route without incremental routing in the repair (05:09 to 06:09)
+     - setup -59.6 ps, 106 endpoints, TNS -1.93 ns, hold -6.7 ps, 47,811 cells, 54.9%, no overflow, no rule
+       dropped; the hold repair of 1,997 endpoints took most of the hour, where the incremental one took
+       minutes on engine-n2
+
+The incremental router's usage count wraps at 65,535, as in its earlier stops on GRT-0228 at the top (trial-o)
+and GRT-0183 at the engine (engine-h4). The engine's settings now repair without it (commit 1ecb975); the full
+pass after the repair routes every net again and reports the overflow.
+
+The top on the six-beat engine's early views (top-q1)
+-----------------------------------------------------
+
+`make cluster-grt` in a tree at the queue's commit, build folder of its own, cores 8 to 14 (seven threads), 04:31
+to 05:17, with the engine's early views built there from the same RTL: global route without overflow or a
+dropped rule, setup -28.2 ps over 6 endpoints (TNS -87.9 ps), hold -10.3 ps, 47,918 cells, shift-mode hold
++8.8 ps. The first whole `make signoff` run of 2026-12-29 read -16.1 ps at the same stage on the five-beat
+engine.
+
+Where the top's detailed route spends its memory
+------------------------------------------------
+
+The top's detailed route grew to about 29 GB on seven threads in the first whole `make signoff` run
+(signoff/pending: flow/make_signoff). A probe ran the router's first pass alone on top-q1's global-route
+database (`detailed_route -droute_end_iter 0`, four threads, 05:19 to 06:12, stopped at 70% to leave the memory
+to the engine's route). The router's own lines::
+
+    track assignment done          elapsed 00:00:21   memory  1,825 MB
+    Completing 10% with 5848 violations    00:06:54   19,614 MB
+    Completing 20% with 6425 violations    00:08:00   19,693 MB
+    Completing 30% with 6468 violations    00:18:01   21,701 MB
+    Completing 40% with 11545 violations   00:20:08   21,101 MB
+    Completing 50% with 11614 violations   00:20:55   21,093 MB
+    Completing 60% with 15281 violations   00:39:57   23,447 MB
+    Completing 70% with 15418 violations   00:42:03   21,991 MB
+
+Almost all the memory is taken in the first tenth of the pass, 18 GB in under seven minutes, and three tenths
+of the workers (the first, third and sixth) take 36 of the 42 minutes; the violations rise most in the first,
+fourth and sixth tenths. So the memory and the time sit in a few parts of the die rather than spread over it;
+which parts, and what in them, has not been traced, since the pass was stopped before it wrote its markers.

@@ -1261,3 +1261,53 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 
      - 704.70 x 469.80
      - cluster-signed-off.rst
+   * - 2026-12-30 04:27
+     - engine
+     - engine-q1 detailed placement (six-beat queue)
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 120.96 x 211.68
+     - engine-queue.rst
+   * - 2026-12-30 05:07
+     - engine
+     - engine-q1 global route, stopped on GRT-0228 in the incremental setup repair
+     - -96.7 (repair start)
+     - 
+     - 
+     - 
+     - 
+     - 120.96 x 211.68
+     - engine-queue.rst
+   * - 2026-12-30 05:17
+     - top
+     - top-q1 global route on the six-beat engine's early views
+     - -28.2
+     - -0.09
+     - -10.3
+     - 0
+     - 
+     - 704.70 x 469.80
+     - engine-queue.rst
+   * - 2026-12-30 06:09
+     - engine
+     - engine-q1 global route, repair without incremental routing
+     - -59.6
+     - -1.93
+     - -6.7
+     - 0
+     - 
+     - 120.96 x 211.68
+     - engine-queue.rst
+   * - 2026-12-30 06:12
+     - top
+     - detailed route first-pass probe on top-q1, four threads, stopped at 70% (22 GB)
+     - 
+     - 
+     - 
+     - 
+     - 15,418 at 70%
+     - 704.70 x 469.80
+     - engine-queue.rst

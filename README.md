@@ -137,17 +137,20 @@ Open (each miss is listed in signoff/pending with its figure):
   read chain (top/clock_spread); sign-off's clock and slack checks and flat timing pass with it. A trial with the
   spine's registers on clock nets of their own brought it to 64.4 ps (runs/cluster-spine-clock.rst, not landed).
 - The block's rate with beats for random tags of every engine misses on one of the bench's four draws, whose
-  tags bound it below 13.6 bytes per cycle (bench/block_order_rate). Hops in runs miss at FLOWS = 32 and 48,
-  which are not built (bench/hop_order_flows).
-- The top has not run its sign-off on engine-n2. Its first ECO round from top-n3's detailed route on
-  engine-n2's views (top-n4) started at setup -130.9 ps and hold -34.1 ps and was stopped by the
-  out-of-memory killer beside a CI run; flat timing has not run on engine-n2.
+  tags bound it below 13.6 bytes per cycle (bench/block_order_rate). Hops in runs with beats for random tags
+  miss 0.85 steps per cycle on 22 of 120 draws of engine, contexts and table (lowest 0.832) and on one of 120
+  draws of beat order on the fixed table (0.848), with the six-beat queue (bench/hop_draw_rate); they miss at
+  FLOWS = 32 and 48, which are not built (bench/hop_order_flows).
+- The top has not been laid out on the engine of the current RTL past its global route (top-q1, on the
+  engine's early views, setup -28.2 ps, no overflow), and has not run its sign-off on engine-n2 or on the current
+  engine; flat timing has not run on either (runs/engine-queue.rst, runs/cluster-signed-off.rst).
 - By the engine's own twelve runs alone, which bind at a release, its sign-off catches 83.3% of the drawn
   mutants against 85% (bench/release_mutants).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
-- `make signoff` has not run from a clean checkout to the end; by the stages' times measured on 2026-12-27 one
-  run would take about five hours before its two sign-off runs (flow/make_signoff).
+- `make signoff` has not run from a clean checkout to the end. Its first whole run (2026-12-29) was stopped when
+  the top's detailed route, at about 29 GB, met the engine's ECO; the top's route now waits for it, so one run
+  takes about seven hours, and the top route's memory and time have not been brought down (flow/make_signoff).
 
 ## Building and testing
 
@@ -197,7 +200,9 @@ records, CI passed 24 of 24 the same way at commit 24fb7c5 in 63 minutes (18:46 
 at a lower priority than a top layout trial on ten threads. With the five-beat queue, the new scheduling and
 hop_order in the extra bench, CI passed 24 of 24 the same way at commit ca84317 in 39 minutes (2026-12-29 02:01
 to 02:40), pinned to eight cores beside the top's ECO round; later commits change records, documents and one
-RTL comment only.
+RTL comment only. With the six-beat queue, the hop_draw runs and the engine's global-route setting, CI passed 24 of
+24 the same way at commit a158951 in 51 minutes (2026-12-30 06:19 to 07:10), pinned to seven cores beside the
+engine's detailed route on the other eight.
 
 The whole sign-off, outside CI, is
 
