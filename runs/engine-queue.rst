@@ -96,6 +96,21 @@ outline and pins are the committed ones, so the abstract is unchanged.
      - setup -59.6 ps, 106 endpoints, TNS -1.93 ns, hold -6.7 ps, 47,811 cells, 54.9%, no overflow, no rule
        dropped; the hold repair of 1,997 endpoints took most of the hour, where the incremental one took
        minutes on engine-n2
+   * - detailed route (06:09 to 07:29)
+     - 17,626, 2,521 and 1,852 markers after passes 0 to 2, none at the end
+   * - 5_3_eco (07:44)
+     - start setup -26.6 ps, hold -21.8 ps; 6 slew drivers upsized, 5 loads buffered, 242 cells changed,
+       521 nets routed again; end -3.1 ps
+   * - 5_5_eco2 (08:04)
+     - start setup -18.5 ps, hold +10.7 ps
+   * - 5_7_swap (08:06)
+     - 104 cells SLVT, none undone for hold; -19.1 ps at one endpoint
+   * - 6_final (08:07)
+     - setup -0.9 ps at one endpoint, 48,029 cells, 54.9%
+   * - sign-off (08:10 to 08:42)
+     - SIGNOFF FAIL, 27 passed: setup -21.0 ps at `scan_out[1]` (output setup, func, SS, 1 of 141 output
+       endpoints), hold +11.8 ps, drop 0.485%, 42.13 mW, gatesim 24 of 24, mutants 90.0% and 85.0% (86.7%
+       and 75.0% by the twelve release runs), coverage 99.8% and 99.7%; record fails on the changed figures
 
 The incremental router's usage count wraps at 65,535, as in its earlier stops on GRT-0228 at the top (trial-o)
 and GRT-0183 at the engine (engine-h4). The engine's settings now repair without it (commit 1ecb975); the full
@@ -131,3 +146,15 @@ Almost all the memory is taken in the first tenth of the pass, 18 GB in under se
 of the workers (the first, third and sixth) take 36 of the 42 minutes; the violations rise most in the first,
 fourth and sixth tenths. So the memory and the time sit in a few parts of the die rather than spread over it;
 which parts, and what in them, has not been traced, since the pass was stopped before it wrote its markers.
+
+Sign-off of engine-q1
+---------------------
+
+`signoff run signoff/rex_engine.toml -j 8` through `make signoff-engine`, tree at commit a23c90d, build at
+engine-q1, 2026-12-30 08:10 to 08:42. The failing path runs from `u_match.entry_q[564]`, the last flop of scan
+chain 1 in the match FIFO at the engine's south end, to `scan_out[1]` on the north edge, and misses by 21.0 ps;
+it is the only output of 141 that misses, and the global route's repair had already stopped on it at -11.4 ps.
+The chains are stitched by clock net, so the chain's last flop is not held near its pin. Our own floorplan,
+threshold and density checks pass on the final database (54.9% utilization, SLVT 9.8% of cells and 10.8% of
+area, densest tile 60.3%). A repair needs either the chain to end near its pin or a repeater on that net, an ECO
+round and the sign-off run again (signoff/pending: engine/output_slack).

@@ -1311,3 +1311,33 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 15,418 at 70%
      - 704.70 x 469.80
      - engine-queue.rst
+   * - 2026-12-30 07:29
+     - engine
+     - engine-q1 detailed route
+     - -133.7 (route stage's view)
+     - -184.7
+     - 
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-queue.rst
+   * - 2026-12-30 08:07
+     - engine
+     - engine-q1 final database after two ECO rounds and the threshold swap
+     - -0.9
+     - 0
+     - 
+     - 0
+     - 0
+     - 120.96 x 211.68
+     - engine-queue.rst
+   * - 2026-12-30 08:42
+     - engine
+     - engine-q1 whole sign-off run (SIGNOFF FAIL: slack, record; 27 passed)
+     - -21.0 (sign-off)
+     - 
+     - +11.8 (sign-off)
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-queue.rst

@@ -6,24 +6,25 @@ bytes to them, merges their 64-bit match records into one AXI4-Stream, and gives
 for the rule tables and counters. Each engine runs a two-byte-stride DFA with default transitions over 16
 interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-The engine of the current RTL passes its whole sign-off run, and the top passed its own on the engine before
-it, but the design is **not yet signed off as a whole**: the top has not yet passed sign-off on the current
-engine, no single `make signoff` run has covered both levels, one of the bench's rate draws misses the
-requirement (the interface, Throughput), and the top's core clock spreads over more than our own 60 ps
-target. The engine of the current RTL (build engine-n2: port-wide stepping phases and a five-beat input
-queue) passed on 2026-12-29 (01:35 to 01:58, SIGNOFF PASS with 28 checks passed, commit b121031): setup
-+4.9 ps and hold +12.0 ps, drop 0.495%, power 42.31 mW at the workload's traffic window on the specified
-memory basis (an estimate), gatesim 24 of 24, mutants 90.0% and 80.0% in control, 83.3% and 75.0% by the
-design's own bench alone (runs/engine-rates.rst). The top on the engine before it (top-n3, on engine-n1 of
-commit 7ca1ee9: top-n2's placement and detailed route, its ECO rounds, shift round, threshold swap,
-clock-sink buffers and widened M8 and M9 straps run again with the flow of commit 71ee30a) passed its whole
-sign-off run on 2026-12-28 (15:31 to 16:24, SIGNOFF PASS with 29 checks passed): setup +9.5 ps, hold +5.1 ps
-in the functional mode and +0.5 ps in shift, clock slew 46.9 ps at TT, drop 1.696% on VDD and 1.600% on VSS,
-power 356.5 mW for the block, mutants 90.0% and 75.0% in control by the design's own bench alone
-(runs/cluster-signed-off.rst). The engine's pins and abstract did not change (its final LEF is byte for byte
-engine-n1's), so the top's ECO rounds can run again from top-n3's detailed route on engine-n2's views
-(top-n4); a first start of them was stopped by the machine's memory limit (runs/cluster-signed-off.rst). Our own checks pass on both levels, flat timing across the hierarchy included, except the top's
-clock spread (90.5 ps against 60, top/clock_spread); flat timing has not yet run on engine-n2.
+The design is **not yet signed off as a whole**. No single `make signoff` run has covered both levels, the engine
+of the current RTL misses sign-off on one output path, the top has not run on it past its global route, rate
+draws with hops in runs miss the requirement (the interface, Throughput), and the top's core clock spreads over
+more than our own 60 ps target. The current RTL (commit 3c548bf) gives the engine a six-beat input queue. Its
+layout (engine-q1, built in one `make signoff-engine` run from synthesis to views) ran its whole sign-off on
+2026-12-30 (08:10 to 08:42, tree at commit a23c90d): SIGNOFF FAIL with 27 checks passed, slack failing on one
+path (output setup in the functional mode at SS, -21.0 ps into `scan_out[1]` from the last flop of scan chain 1,
+engine/output_slack) and the record check on figures that differ from engine-n2's recorded ones; hold +11.8 ps,
+drop 0.485% (3.39 mV), power 42.13 mW on the specified memory basis (an estimate), gatesim 24 of 24, mutants
+90.0% and 85.0% in control, 86.7% and 75.0% by the design's own bench alone (runs/engine-queue.rst). The last
+layouts that finished their sign-off are, for the engine, engine-n2 (RTL of commit b121031, five-beat queue,
+SIGNOFF PASS on 2026-12-29 01:35, records at commit 424cb23, runs/engine-rates.rst) and, for the top, top-n3 on
+engine-n1 (commit 71ee30a, SIGNOFF PASS on 2026-12-28 15:31, runs/cluster-signed-off.rst: setup +9.5 ps, hold
++5.1 ps in the functional mode and +0.5 ps in shift, drop 1.696% on VDD and 1.600% on VSS, 356.5 mW for the block).
+The engine's outline and pins are committed floorplan inputs, so its abstract stays that of engine-n1. The top
+on engine-q1's early views (top-q1) reached its global route without overflow at setup -28.2 ps; its detailed
+route was not started beside the engine's, since the two do not fit in memory together. Our own checks on
+engine-q1's final database pass (floorplan and scan targets, 54.9% utilization, SLVT 9.8% of cells, densest tile
+60.3%); flat timing has not run on it.
 
 ![the signed-off top (top-n3, final database of 2026-12-28 10:36): the M8 and M9 supply straps over the engines and strips, with the notch in the northeast](runs/cluster-signed-off.png)
 
@@ -31,25 +32,25 @@ clock spread (90.5 ps against 60, top/clock_spread); flat timing has not yet run
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 41,680 at synthesis (7,351 flops); 48,465 in the signed-off final database, fill left out | engine-n2: synthesis of 2026-12-28 21:23, final database of 23:26, runs/engine-rates.rst |
+| engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 41,992 at synthesis (7,508 flops); 48,029 in the final database, fill left out | engine-q1: synthesis of 2026-12-30 04:22, final database of 08:07, runs/engine-queue.rst |
 | top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 47,964 after the global route, 49,430 in the signed-off final database, fill left out | top-n2: synthesis of 2026-12-27 18:05, global route of 2026-12-28 01:38; top-n3: final database of 2026-12-28 10:36, runs/cluster-signed-off.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
-| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +4.9 ps (`in_data[127]` into the input queue), hold +12.0 ps at every corner and mode, no pin over the 0.32 ns slew limit; the flow's own final view read hold -0.9 ps at `in_data[39]` | engine-n2's sign-off run of 2026-12-29 01:35 (commit b121031, SIGNOFF PASS), runs/engine-rates.rst |
+| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | **missed**: setup -21.0 ps on one path (`u_match.entry_q[564]` to `scan_out[1]`, func, SS), hold +11.8 ps; the flow's own final view read setup -0.9 ps at one endpoint. The last engine that passed, engine-n2 (RTL of b121031), read setup +4.9 ps and hold +12.0 ps | engine-q1's sign-off run of 2026-12-30 08:10 (SIGNOFF FAIL, engine/output_slack), runs/engine-queue.rst; engine-n2's of 2026-12-29 01:35 |
 | top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | setup +9.5 ps; hold +5.1 ps in the functional mode and +0.5 ps in shift, no pin over the slew limit (worst 0.317 ns); flat timing across both levels: setup +8.7 ps, hold +5.1 ps (func) and +0.5 ps (shift) | top-n3's sign-off run of 2026-12-28 15:31 (commit 71ee30a, SIGNOFF PASS), `make check-flat` on its folders (16:50), runs/cluster-signed-off.rst |
 | top core-clock flops, spread at SS | at most 60 ps | **missed**: 90.5 ps (867.8 to 958.3 ps over 10,015 flops and latches, sign-off's extraction), latest in the spine's read chain | `make check-clock-cluster` on top-n3's sign-off folder (2026-12-28 16:10) |
 | tile density after repair (our own ceiling, from the engine's cleanly routed tiles) | at most 85% of a 20 um tile's free rows | engine 84.3% (engine-af0, routed without a marker); top 51.4% (trial-k) and 50.8% (trial-l, padded, no repair) after the global route | scripts/check/density.tcl on the databases of 2026-12-25 16:28 (engine-af0), 23:58 (trial-k) and 2026-12-26 04:44 (trial-l), runs/tile-density.rst |
-| engine utilization | 53% | 54.8% in the final database (fill left out), within the check's 2 points | `make check-floorplan-engine` on engine-n2's final database, 2026-12-29 01:50 |
+| engine utilization | 53% | 54.9% in the final database (fill left out), within the check's 2 points | `make check-floorplan-engine` on engine-q1's final database, 2026-12-30 08:46 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 2.16, 11.664 (the stage pocket), 2.16 and 2.16 um in the south row, the same west of the north row's engines, spine 11.07 um, west strip 69.552 um | top floorplan of 2026-12-25 15:31, 2_2_columns report |
-| SLVT share | at most 32% per level | engine 9.8% of cells (10.9% of area) in engine-n2's final database; top 11.4% of cells (11.7% of area) in top-n3's final database | `make check-threshold-engine` on engine-n2's final database (2026-12-29 01:50); `make check-threshold-cluster` on top-n3's final database (2026-12-28 16:10) |
+| SLVT share | at most 32% per level | engine 9.8% of cells (10.8% of area) in engine-q1's final database; top 11.4% of cells (11.7% of area) in top-n3's final database | `make check-threshold-engine` on engine-q1's final database (2026-12-30 08:46); `make check-threshold-cluster` on top-n3's final database (2026-12-28 16:10) |
 | engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.975 (workload); with beats for random tags, one uncached hop a step 0.996, 0.982 and 0.986 on the bench's draws (any_order) and 0.972 to 0.998 on seeds 1 to 20; hops in runs 0.863, 0.865 and 0.888 (hop_order) and 0.863 to 0.907 on seeds 1 to 28, **missed** on seed 35 of 120 with 0.848; on a drawn engine, table and contexts (hop_draw) **missed** on 22 of 120 seeds, lowest 0.832 (bench/hop_draw_rate); a second hop from a start word 0.998 and 0.998 (start_hops); at FLOWS = 32 and 48, which are not built, hops in runs read 0.849 to 0.869 and 0.832 to 0.839 (bench/hop_order_flows) | `tb/run_bench.sh` at commit 3c548bf and seeds outside it on the same RTL, runs/engine-queue.rst |
 | block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 14.024, 13.786 and 14.351 on seeds 1, 3 and 4, **missed** on seed 2 with 12.888 (block_order, listed), whose draw of tags bounds any engine at 13.56 | `tb/run_bench.sh` at commit 3c548bf |
 | bench runs | all pass | 35 of 43 pass, 8 are listed misses (block_order seed 2, hop_order seed 35 and six hop_draw seeds), 263 s | `tb/run_bench.sh` at commit 3c548bf, 2026-12-30 |
-| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 90.0% and 80.0% in control with the extra bench, **83.3%** and 75.0% by its own twelve runs alone, which bind at a release (bench/release_mutants); top 90.0% of the 30 and 75.0% of the 20 in control by its own twelve runs alone | engine-n2's sign-off run of 2026-12-29 01:35 (commit b121031, SIGNOFF PASS); the top's run of 2026-12-28 15:31 (top-n3, commit 71ee30a, SIGNOFF PASS) |
-| coverage, lines and branches | 90% | engine 99.7% and 99.6%; top 99.7% and 99.1% | CI on a clean clone at commit 5056e94 |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine (engine-n2): 0.495% on VDD (3.46 mV) and 0.194% on VSS; top (top-n3): 1.696% on VDD (11.9 mV at the middle of engine 2) and 1.600% on VSS, so 2.19% on VDD for the two levels together at the workload's power and 2.74% at 1.25 times, on the specified memory basis (an estimate) | sign-off runs of 2026-12-29 01:35 (engine-n2) and 2026-12-28 15:31 (top-n3, on engine-n1) |
-| peak-workload power | recorded | engine 42.31 mW (engine-n2, estimate, specified memory basis: 26.0 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); block 356.5 mW on engine-n1 (top-n3), of which 332.3 mW in the eight engines at engine-n1's 41.53 mW and about 24 mW in the top's own logic, at the workload's traffic window with bytes of all 256 values | sign-off runs of 2026-12-29 01:35 (engine-n2) and 2026-12-28 15:31 (top-n3) |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 90.0% and 85.0% in control with the extra bench, 86.7% and 75.0% by its own twelve runs alone, which bind at a release; six survivors without a better test (bench/release_mutants); top 90.0% of the 30 and 75.0% of the 20 in control by its own twelve runs alone | engine-q1's sign-off run of 2026-12-30 08:10 (commit a23c90d tree); the top's run of 2026-12-28 15:31 (top-n3, commit 71ee30a, SIGNOFF PASS) |
+| coverage, lines and branches | 90% | engine 99.8% and 99.7% (engine-q1's sign-off run); top 99.7% and 99.1% | engine-q1's sign-off run of 2026-12-30 08:10; CI on a clean clone at commit 5056e94 for the top |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine (engine-q1): 0.485% (3.39 mV) on its worse rail (engine-n2: 0.495% on VDD and 0.194% on VSS); top (top-n3, on engine-n1): 1.696% on VDD (11.9 mV at the middle of engine 2) and 1.600% on VSS, so 2.19% on VDD for the two levels together at the workload's power and 2.74% at 1.25 times, on the specified memory basis (an estimate) | sign-off runs of 2026-12-30 08:10 (engine-q1), 2026-12-29 01:35 (engine-n2) and 2026-12-28 15:31 (top-n3, on engine-n1) |
+| peak-workload power | recorded | engine 42.13 mW (engine-q1, estimate; engine-n2 42.31 mW; specified memory basis: 26.0 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); block 356.5 mW on engine-n1 (top-n3), of which 332.3 mW in the eight engines at engine-n1's 41.53 mW and about 24 mW in the top's own logic, at the workload's traffic window with bytes of all 256 values | sign-off runs of 2026-12-30 08:10 (engine-q1), 2026-12-29 01:35 (engine-n2) and 2026-12-28 15:31 (top-n3) |
 
 ## Status
 
@@ -88,7 +89,7 @@ Closed so far:
   of the steering false path and a per-flow check of the seven-cycle step interval.
 - Constraints for `func` and `shift` at both levels, sign-off configurations, and CI, whose steps now share
   the cores so that the long mutant runs start first.
-- The engine of the current RTL to its whole sign-off run (engine-n2, 2026-12-29 01:35, commit b121031,
+- The engine of the RTL before the six-beat queue to its whole sign-off run (engine-n2, 2026-12-29 01:35, commit b121031,
   SIGNOFF PASS, 28 checks passed, lock included), built in one build from synthesis to views, with our own
   engine checks passing on it: floorplan and scan targets, SLVT share, tile density and the four-state reset
   on the RTL (runs/engine-rates.rst). The engines of 7ca1ee9 (engine-n1), af0abf1 (engine-h2) and 0bb93b5 had
@@ -144,8 +145,9 @@ Open (each miss is listed in signoff/pending with its figure):
 - The top has not been laid out on the engine of the current RTL past its global route (top-q1, on the
   engine's early views, setup -28.2 ps, no overflow), and has not run its sign-off on engine-n2 or on the current
   engine; flat timing has not run on either (runs/engine-queue.rst, runs/cluster-signed-off.rst).
-- By the engine's own twelve runs alone, which bind at a release, its sign-off catches 83.3% of the drawn
-  mutants against 85% (bench/release_mutants).
+- The engine of the current RTL misses sign-off by 21.0 ps on the output path from the last flop of scan chain 1,
+  in the match FIFO at its south end, to `scan_out[1]` on its north edge (engine/output_slack). Its sign-off run
+  left six drawn mutants alive for which no better test has been written (bench/release_mutants).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
 - `make signoff` has not run from a clean checkout to the end. Its first whole run (2026-12-29) was stopped when
