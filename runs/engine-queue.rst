@@ -158,3 +158,9 @@ The chains are stitched by clock net, so the chain's last flop is not held near 
 threshold and density checks pass on the final database (54.9% utilization, SLVT 9.8% of cells and 10.8% of
 area, densest tile 60.3%). A repair needs either the chain to end near its pin or a repeater on that net, an ECO
 round and the sign-off run again (signoff/pending: engine/output_slack).
+
+.. image:: engine-q1.png
+
+engine-q1's final database (2026-12-30 08:07), drawn by flow/common/picture.tcl and picture.py: the eight banks
+in their west and east columns, the maps, byte buffer and context store across the north end, the M5 and M6
+straps over the central column.
