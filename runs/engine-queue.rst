@@ -162,5 +162,5 @@ round and the sign-off run again (signoff/pending: engine/output_slack).
 .. image:: engine-q1.png
 
 engine-q1's final database (2026-12-30 08:07), drawn by flow/common/picture.tcl and picture.py: the eight banks
-in their west and east columns, the maps, byte buffer and context store across the north end, the M5 and M6
-straps over the central column.
+in their west and east columns, the north end's memories, the supply straps over the central column and the
+placed cells between them.
