@@ -1,7 +1,8 @@
 # Scan chains by clock gate and placement
 # The scan flops are split into equal chains, west to east. Within a chain
 # the flops of one clock net are stitched together, group after group, and
-# each group is walked in bands alternately east and west. SDFH has only QN,
+# each group is walked in bands alternately east and west, and the chain ends
+# on its flop nearest its scan output's pin. SDFH has only QN,
 # so every stage inverts: the data on scan_out is the shifted pattern,
 # inverted once per flop it passed.
 
@@ -151,6 +152,30 @@ for {set chain 0} {$chain < $count} {incr chain} {
     set order [concat [walk $east 1] [walk $west 0]]
   }
   set order [by_clock $order]
+
+  # The chain ends on its flop nearest the scan output's pin, so that the
+  # output path, timed in the functional mode like every other port, is
+  # short. The flop leaves its place in the order, which joins its two
+  # neighbours by one link that only shift mode times.
+  set output [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
+  if {$output eq "NULL"} {
+    error "no port $::env(SCAN_OUT)\[$chain\]"
+  }
+  set pin [$output getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest 0
+  set nearest_distance {}
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    lassign [center [lindex $order $index]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest_distance eq {} || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  set order [concat [lreplace $order $nearest $nearest] [list [lindex $order $nearest]]]
+  puts [format "scan chain %d ends %.1f um from its output pin" $chain [expr {double($nearest_distance) / $dbu}]]
 
   # No chain ends on a synchronizer's first stage: move such a flop back
   # past the last one that may end the chain.
