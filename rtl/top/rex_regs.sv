@@ -301,39 +301,28 @@ module rex_regs
     end
   end
 
-  // Counter reads: one-hot select of the kind inside every engine, then of the engine, in DECODE;
-  // the pending carry is added in READ
-  logic [7:0]               kind_select;
-  logic [ENGINES-1:0]       engine_select;
-  logic [ENGINES-1:0][32:0] engine_counter;
+  // Counter reads: the counter's one-hot select is taken from the request address when the access
+  // address is, so that the read in DECODE starts at registers of its own and not at the address's
+  // decode; the pending carry is added in READ. The unmapped counter's select clears the others.
+  logic [63:0]              counter_select;
+  logic                     unmapped_select;
   logic [32:0]              counter_read;
   logic [15:0]              selected_low;
   logic                     selected_carry;
   logic [15:0]              selected_high;
 
-  always_comb begin
-    kind_select = 8'd1 << access_address[2:0];
-    engine_select = ENGINES'(1) << access_address[5:3];
-  end
-
-  always_comb begin
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      engine_counter[engine] = '0;
-      for (int kind = 0; kind < 8; kind++) begin
-        engine_counter[engine] = engine_counter[engine]
-                               | ({counter_high[8 * engine + kind], counter_carry[8 * engine + kind], counter_low[8 * engine + kind]}
-                                  & {33{kind_select[kind]}});
-      end
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) & request_seen & !acknowledge) begin
+      unmapped_select <= request_address == 10'h010;
+      counter_select <= request_address == 10'h010 ? '0 : 64'd1 << request_address[5:0];
     end
   end
 
   always_comb begin
-    counter_read = '0;
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      counter_read = counter_read | (engine_counter[engine] & {33{engine_select[engine]}});
-    end
-    if (is_unmapped) begin
-      counter_read = {unmapped_high, unmapped_carry, unmapped_low};
+    counter_read = {unmapped_high, unmapped_carry, unmapped_low} & {33{unmapped_select}};
+    for (int counter = 0; counter < 64; counter++) begin
+      counter_read = counter_read
+                   | ({counter_high[counter], counter_carry[counter], counter_low[counter]} & {33{counter_select[counter]}});
     end
   end
 
