@@ -76,7 +76,19 @@ CLUSTER_PDN_BUMP_PAD := 16
 # inside the rows' halo, so that they reach the rails of the rows beside
 # the engines.
 CLUSTER_PDN_MACRO_HALO := 0.81
-CLUSTER_PDN_M5_PITCH := 10.8
+# M5 pairs at the engine's pitch. At twice it (10.8 um) a cell in the middle
+# of a bay sees about 1.8 times the resistance to a strap (the power grid
+# document), and a whole sign-off run of commit e510395 read 2.055% of drop
+# on VSS, against 1.8%, at a clock buffer of the spine in such a place.
+CLUSTER_PDN_M5_PITCH := 5.4
+# The engines' edges fall at 0.216, 0.432, 1.296, 2.376, 2.592, 3.456,
+# 3.672, 4.536 and 4.752 um past a multiple of 5.4 from the core's west
+# edge. pdngen runs a pair that straddles an edge over the whole column of
+# engines (as it did at offsets 2.7 and 0), so the pairs stand in the widest
+# gap, 0.37 um and more from every edge; the grid stage fails on an M5 strap
+# over an engine.
+CLUSTER_PDN_M5_OFFSET := 1.728
+CLUSTER_PDN_M5_ROW_END_REACH := 1.35
 CLUSTER_PDN_M6_PITCH := 4.32
 CLUSTER_PDN_M7_WIDTH := 0.544
 CLUSTER_PDN_M7_PITCH := 10.8

@@ -37,8 +37,8 @@ for {set i 0} {$i < $columns} {incr i} {
 }
 
 # Standard-cell grid in the strips and the spine
-# As in the engine: M1 and M2 rails, M5 straps sparse enough for the
-# vertical signal tracks, M6 straps dense. The rails and M5 straps stop at
+# As in the engine: M1 and M2 rails, M5 pairs at the engine's pitch, M6
+# straps dense. The rails and M5 straps stop at
 # the engines, but pdngen runs the VSS straps and the north row's VDD straps
 # across them, between the engines' own M6 pins, and cuts the south row's
 # VDD straps at them, for a reason not yet found.
@@ -47,14 +47,16 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 \
-  -pitch $::env(PDN_M5_PITCH) -offset [expr {$::env(PDN_M5_PITCH) / 2}]
+  -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 \
   -pitch $::env(PDN_M6_PITCH) -offset [expr {$::env(PDN_M6_PITCH) / 2}]
 
 # Stage pocket
 # Its rows lie between the halos of two engines, 9.5 um across, where the
-# 10.8 um pitch leaves one M5 pair. A pair 1.6 um inside each halo keeps
-# every rail within about 3.3 um of a strap.
+# lattice leaves its pairs wherever the M5 offset puts them. A row end more
+# than PDN_M5_ROW_END_REACH from the nearest lattice pair gets a pair of its
+# own 0.7 um inside it, so that no row end is fed from one side alone over
+# more than that.
 set south_engines {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] ne "MX"} {
@@ -66,9 +68,29 @@ set stage_column $::env(FLOOR_STAGE_COLUMN)
 set pocket_x0 [expr {[[[lindex $south_engines [expr {$stage_column - 1}]] getBBox] xMax] / $dbu + $::env(FLOOR_HALO)}]
 set pocket_x1 [expr {[[[lindex $south_engines $stage_column] getBBox] xMin] / $dbu - $::env(FLOOR_HALO)}]
 set pocket_core_x0 [expr {[[$block getCoreArea] xMin] / $dbu}]
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 \
-  -pitch [expr {$pocket_x1 - $pocket_x0 - 2 * 1.6 - 0.312}] -number_of_straps 2 \
-  -offset [expr {$pocket_x0 + 1.6 - $pocket_core_x0}]
+set m5_pitch $::env(PDN_M5_PITCH)
+set pocket_pairs {}
+for {set k 0} {$pocket_core_x0 + $::env(PDN_M5_OFFSET) + $k * $m5_pitch < $pocket_x1} {incr k} {
+  set x [expr {$pocket_core_x0 + $::env(PDN_M5_OFFSET) + $k * $m5_pitch}]
+  if {$x - 0.06 > $pocket_x0 && $x + 0.252 < $pocket_x1} {
+    lappend pocket_pairs $x
+  }
+}
+if {$pocket_pairs eq {}} {
+  error "no M5 lattice pair inside the stage pocket ($pocket_x0 to $pocket_x1 um)"
+}
+set pocket_ends {}
+if {[lindex $pocket_pairs 0] - 0.06 - $pocket_x0 > $::env(PDN_M5_ROW_END_REACH)} {
+  lappend pocket_ends [expr {$pocket_x0 + 0.7}]
+}
+if {$pocket_x1 - ([lindex $pocket_pairs end] + 0.252) > $::env(PDN_M5_ROW_END_REACH)} {
+  lappend pocket_ends [expr {$pocket_x1 - 0.7 - 0.312}]
+}
+foreach x $pocket_ends {
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 \
+    -pitch $m5_pitch -number_of_straps 1 -offset [expr {$x - $pocket_core_x0}]
+}
+puts "stage pocket: lattice pairs at [join $pocket_pairs {, }] um, end pairs at [expr {$pocket_ends eq {} ? {none} : [join $pocket_ends {, }]}] um"
 
 # Upper grid
 # M7 runs over everything, the engines included, and meets the engines' M6
@@ -171,6 +193,25 @@ foreach net_name {VDD VSS} {
     foreach wire [$swire getWires] {
       if {[$wire xMax] > [expr {round($notch_x0 * $dbu)}] && [$wire yMax] > [expr {round($notch_y0 * $dbu)}]} {
         lappend problems "$net_name [[$wire getTechLayer] getName] wire over the notch"
+      }
+    }
+  }
+}
+# No M5 strap may reach over an engine. pdngen cuts the lattice's straps at
+# the engines' halos, but can leave a strap whose pair straddles an engine's
+# edge running over the whole column of engines.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $m5} continue
+        if {[$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax] && [$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax]} {
+          lappend problems [format "%s M5 strap at x %.3f over %s" $net_name \
+            [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] [$inst getName]]
+        }
       }
     }
   }
