@@ -444,7 +444,15 @@ $(eval $(call cluster_final_stage,5_5_eco2,$(CL)/5_4_reroute.odb,flow/common/eco
 # swap after it read functional hold at -3.5 ps, so the margin stays 5 ps
 # and only the input ports take 15.
 CLUSTER_SHIFT_HOLD_MARGIN := 5
-$(eval $(call cluster_final_stage,5_6_shift,$(CL)/5_5_eco2.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_ CLUSTER_SHIFT_,$(CLUSTER_FILES_ECO),ECO_MODE=shift ECO_HOLD_MARGIN=$(CLUSTER_SHIFT_HOLD_MARGIN)))
+# The registers that launch the functional crossings between the APB and core
+# domains (signoff/rex_cluster.toml's qualified and synchroniser crossings)
+# meet their capture registers in shift alone. The stages after this round
+# took 9.5 ps of hold from such a path (flow/common/eco.tcl), so their paths
+# take 20 ps here.
+CLUSTER_SHIFT_CROSSING_REGISTERS := request request_address request_write request_write_data \
+  acknowledge core_ready response_error response_read_data
+CLUSTER_SHIFT_CROSSING_HOLD_MARGIN := 20
+$(eval $(call cluster_final_stage,5_6_shift,$(CL)/5_5_eco2.odb,flow/common/eco.tcl,CLUSTER_ECO_ CLUSTER_ROUTE_ CLUSTER_SCAN_ CLUSTER_SHIFT_,$(CLUSTER_FILES_ECO),ECO_MODE=shift ECO_HOLD_MARGIN=$(CLUSTER_SHIFT_HOLD_MARGIN) ECO_CROSSING_HOLD_MARGIN=$(CLUSTER_SHIFT_CROSSING_HOLD_MARGIN) ECO_CROSSING_REGISTERS='$(CLUSTER_SHIFT_CROSSING_REGISTERS)'))
 # The last setup misses, by threshold flavour alone (flow/common/vt_swap.tcl)
 $(eval $(call cluster_final_stage,5_7_swap,$(CL)/5_6_shift.odb,flow/common/vt_swap.tcl,CLUSTER_SWAP_,flow/common/extract.tcl flow/common/cut_resistance.tcl))
 # Register clock pins over the slew limit get a buffer of their own

@@ -200,6 +200,60 @@ if {$port_margin > $::env(ECO_HOLD_MARGIN)} {
   }
 }
 
+# Crossing registers in the shift round
+# The registers that launch a functional clock-domain crossing (ECO_CROSSING_REGISTERS,
+# base names before any bit index) meet their capture registers in shift,
+# where both domains take the test clock through trees of their own. On
+# such a path the stages after this round took 9.5 ps of hold: the round
+# left request_address[9] into u_regs.access_address[9] at +5 ps on its
+# view, and a whole sign-off run of commit e510395 read -4.5 ps at FF. The
+# paths from these registers take a margin of their own; every other
+# startpoint is out of the hold checks for this pass alone.
+set crossing_margin 0
+if {$shift_round && [info exists ::env(ECO_CROSSING_HOLD_MARGIN)] && $::env(ECO_CROSSING_HOLD_MARGIN) ne ""} {
+  set crossing_margin $::env(ECO_CROSSING_HOLD_MARGIN)
+}
+if {$crossing_margin > $::env(ECO_HOLD_MARGIN)} {
+  set crossing_pins {}
+  set other_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [file dirname [get_full_name $pin]]
+    set base [regsub {(\\?\[[0-9]+\\?\])?\$.*$} $inst ""]
+    if {$base in $::env(ECO_CROSSING_REGISTERS)} {
+      lappend crossing_pins $pin
+    } else {
+      lappend other_pins $pin
+    }
+  }
+  if {[llength $crossing_pins] == 0} {
+    error "no register of ECO_CROSSING_REGISTERS ($::env(ECO_CROSSING_REGISTERS)) in the design"
+  }
+  set crossing_outputs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -quiet [$inst getName]/*] {
+        if {[get_property $pin direction] eq "output"} {
+          lappend crossing_outputs $pin
+        }
+      }
+    }
+  }
+  set_false_path -hold -from $other_pins
+  set_false_path -hold -from [all_inputs]
+  if {[llength $crossing_outputs] > 0} {
+    set_false_path -hold -through $crossing_outputs
+  }
+  set crossing_before [worst_slack -min]
+  repair_timing -hold -hold_margin $crossing_margin
+  puts [format "crossing registers (%d): hold %.1f ps before, %.1f ps after, margin %s ps" \
+    [llength $crossing_pins] $crossing_before [worst_slack -min] $crossing_margin]
+  unset_path_exceptions -hold -from $other_pins
+  unset_path_exceptions -hold -from [all_inputs]
+  if {[llength $crossing_outputs] > 0} {
+    unset_path_exceptions -hold -through $crossing_outputs
+  }
+}
+
 # Only new and resized cells move: the rest stay locked while they are legalized,
 # so that no routed cell leaves its wires behind.
 set locked {}
@@ -294,6 +348,7 @@ stage_report $stage [list \
   "slew loads buffered" $slew_buffered \
   "hold buffers removed" $unbuffered \
   "input port margin" "$port_margin ps" \
+  "crossing register margin" "$crossing_margin ps" \
   "registers moved ahead of hold buffers" $retapped \
   "hold buffers left without a load, removed" $unloaded \
   "cells changed" [llength $changed_cells] \
