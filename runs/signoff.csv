@@ -25,24 +25,24 @@ rex_cluster,wire_length_um,1.17038e+06
 rex_engine,bench_bytes_per_cycle,15.718
 rex_engine,bench_crowded_steps_per_cycle,1
 rex_engine,bench_runs_steps_per_cycle,0.993
-rex_engine,bench_runs_steps_per_cycle_random1,0.992
-rex_engine,bench_runs_steps_per_cycle_seed1,0.992
-rex_engine,bench_runs_steps_per_cycle_seed19,0.992
-rex_engine,bench_runs_steps_per_cycle_seed2,0.991
-rex_engine,bench_runs_steps_per_cycle_seed52,0.991
-rex_engine,bench_runs_steps_per_cycle_seed60,0.993
+rex_engine,bench_runs_steps_per_cycle_random1,0.993
+rex_engine,bench_runs_steps_per_cycle_seed1,0.993
+rex_engine,bench_runs_steps_per_cycle_seed19,0.988
+rex_engine,bench_runs_steps_per_cycle_seed2,0.993
+rex_engine,bench_runs_steps_per_cycle_seed52,0.988
+rex_engine,bench_runs_steps_per_cycle_seed60,0.988
 rex_engine,bench_steps_per_cycle,0.975
 rex_engine,bench_window_end_ns,115081
 rex_engine,bench_window_start_ns,112933
-rex_engine,cell_area_um2,6835.96
+rex_engine,cell_area_um2,6871.34
 rex_engine,core_area_um2,24891
 rex_engine,die_area_um2,25604.8
 rex_engine,excepted_endpoints,0
 rex_engine,exceptions,2
-rex_engine,hold_slack_ns,0.011992
+rex_engine,hold_slack_ns,0.01203
 rex_engine,period_ns,1
-rex_engine,power_mw,42.3087
-rex_engine,setup_slack_ns,0.004941
-rex_engine,synth_cells,41680
-rex_engine,timed_endpoints,32022
-rex_engine,wire_length_um,434175
+rex_engine,power_mw,42.1342
+rex_engine,setup_slack_ns,0.006201
+rex_engine,synth_cells,41992
+rex_engine,timed_endpoints,32652
+rex_engine,wire_length_um,415182
