@@ -13,13 +13,13 @@ reference for behaviour, sizes, margins and the supply grid. Every figure names 
 that gave it. A figure that exists only for the engine so far is marked, and the top's figure is given as not
 yet available with the run that will give it.
 
-The engine of the current RTL passed its whole sign-off run on 2026-12-29 01:35 (build engine-n2, commit
-b121031, SIGNOFF PASS). The top passed its own on the engine before it, engine-n1 of commit 7ca1ee9, on
-2026-12-28 15:31 (top-n3, commit 71ee30a, SIGNOFF PASS). engine-n2 keeps engine-n1's pins and abstract, byte
-for byte, so the top's layout stands and its ECO rounds run again on engine-n2's timing views. The block is
-not yet signed off as a whole, because the top has not passed sign-off on engine-n2, no single `make
-signoff` run has covered both levels and one rate draw misses the requirement (see What is not signed off).
-Figures of the top below are those of top-n3 on engine-n1.
+The engine of the current RTL (commit 3c548bf, build engine-r1) passed every check of its whole sign-off run
+of 2026-12-31 16:23 but the record, whose wire length differed from the engine before it (a second run with `--record` on the same build then ended SIGNOFF PASS). The
+top passed its own on an earlier engine, engine-n1 of commit 7ca1ee9, on 2026-12-28 15:31 (top-n3, commit
+71ee30a, SIGNOFF PASS). Every engine since keeps engine-n1's pins and abstract, byte for byte. The top has not
+been laid out or signed off on the current RTL: a whole `make signoff` run of commit e510395 failed the top's
+drop on VSS, setup, hold in shift and record, and the changes made for them have reached only the top's global
+route (see What is not signed off). Figures of the top below are those of top-n3 on engine-n1.
 
 Outline and notch
 -----------------
@@ -344,11 +344,11 @@ static in each mode: `test_mode` and `scan_en` must be 0 in functional use. Capt
 SDC covers shift alone.
 
 The block has sixteen chains, `scan_in[k]` to `scan_out[k]`. Chain k first runs through engine k/2's chain
-k mod 2 (3,462 flops, so `scan_in[2e+1:2e]` enter engine e), leaves at that engine's `scan_out` and goes on
-through 619 or 620 of the top's flops to `scan_out[k]`. Each chain is 4,081 or 4,082 flops long (chains 0 to
-11 have 4,082 and 12 to 15 have 4,081 in the chain table of the top's placement, 2026-12-25 04:15). Chain 0 carries the
+k mod 2 (3,754 flops on the current RTL, so `scan_in[2e+1:2e]` enter engine e), leaves at that engine's `scan_out` and goes on
+through 638 or 639 of the top's flops to `scan_out[k]`. On the current RTL each chain is 4,392 or 4,393 flops
+long (chains 0 and 1 have 4,393 and the others 4,392 in the chain table of top-r1's placement, 2026-12-31 15:40). Chain 0 carries the
 APB domain's 133 flops between two lockup latches, so every `scan_out` is launched by a core flop. The scan
-flops have only an inverted output, so a pattern leaves a chain of 4,081 flops inverted and one of 4,082
+flops have only an inverted output, so a pattern leaves a chain of 4,393 flops inverted and one of 4,392
 unchanged.
 
 Power
@@ -439,14 +439,16 @@ memory power and on the memories' typical-only views. The signed-off top (top-n3
 (11.2 mV) on VSS, with the power-only M8 and M9 straps widened to 1.92 um after the route. Together the two
 levels drop 2.17% on VDD at the workload's power, 2.71% at 1.25 times, against the required 3%. engine-n2
 reads 0.495% (3.46 mV, at clkbuf_macro_6) on VDD and 0.194% on VSS in its sign-off run of 2026-12-29 01:35,
-which with top-n3's drop gives 2.19% and 2.74%.
+which with top-n3's drop gives 2.19% and 2.74%. The engine of the current RTL, engine-r1, reads 0.480% (3.36 mV,
+at clkbuf_macro_4) on VDD and 0.220% on VSS in its sign-off run of 2026-12-31 16:23, which with top-n3's drop
+gives 2.18% and 2.72%; the top on the current RTL and grid has not been measured.
 
 Power grid by layer
 ~~~~~~~~~~~~~~~~~~~
 
 The grid as built, layer by layer with its vias and the derivation of its sizes, is given in *Jedburgh-REX
 power grid*, whose tables are printed from the engine's grid stage (engine-p1, 2026-12-26 03:33) and the top's
-(trial-k, 2026-12-25 23:01). The chip's supply meets the block only at its bumps, so only the top's upper
+(top-r1, 2026-12-31 15:34). The chip's supply meets the block only at its bumps, so only the top's upper
 layers are listed here. Positions are die coordinates in um (the core's edge lies 1.08 um inside the die),
 and the pitch is that of one net.
 
@@ -480,10 +482,11 @@ and the pitch is that of one net.
      - one band under each bump column, ending at y 227.88 (VDD) and 231.88 (VSS) east of the notch's west
        edge
 
-M8 and M9 carry power only. Below M7 the top has M1 and M2 rails on its own rows, M5 pairs every 10.8 um in the
-strips and the spine, and M6 pairs every 4.32 um. The stage pocket west of engine column 2 has two more M5
-pairs 1.6 um inside its rows' ends (VDD at x 316.312 and 322.304, VSS 0.192 um east), which run the core's
-whole height in that channel.
+M8 and M9 carry power only. Below M7 the top has M1 and M2 rails on its own rows, M5 pairs every 5.4 um in the
+strips and the spine (VDD at x 2.808 + 5.4 k, VSS 0.192 um east), and M6 pairs every 4.32 um. The stage
+pocket west of engine column 2 has one more M5 pair 0.7 um inside its rows' east end (VDD at x 323.204, VSS
+0.192 um east), which runs the core's whole height in that channel. The top of this grid has not yet been
+through sign-off's drop check.
 
 Note that the top's M6 straps do not all stop at the engines. In the grid stage's database, 99 of the 108 VSS
 straps run across the engines of both rows (one of them along the south row's north edge), and 50 of the 108
@@ -612,12 +615,20 @@ the signed-off top (top-n3, final database of 10:36) at 16:45, and the read-back
 What is not signed off
 ----------------------
 
-- The top has not yet passed sign-off on the engine of the current RTL (engine-n2); top-n3 passed on engine-n1.
-- No single `make signoff` run has yet covered both levels. Each level passed its own whole sign-off run on its
-  own build (engine-n2, and top-n3 on engine-n1).
-- With beats for random tags of every engine, one of the bench's four draws gives 12.671 bytes per cycle
+- The top has not passed sign-off on the current RTL. A whole `make signoff` run of commit e510395 read a drop
+  of 2.055% on VSS against 1.8%, setup -24.2 ps into the register block's counter read, hold in shift -4.5 ps
+  from `request_address[9]` and a record that differs from top-n3's. The top's M5 pairs now stand every 5.4 um,
+  the counter read select is registered and the shift round repairs the crossing registers' paths to 20 ps;
+  the top with them has reached its global route only (runs/cluster-grid-select.rst).
+- No single `make signoff` run has passed both levels. The engine passed every check but the record on
+  engine-r1 (a second run with `--record` on the same build then ended SIGNOFF PASS), and the top passed on top-n3 on engine-n1.
+- With beats for random tags of every engine, one of the bench's four draws gives 12.888 bytes per cycle
   against 13.6, and that draw bounds any engine at 13.56 (*Jedburgh-REX interface*, Throughput).
-- By the engine's own twelve bench runs alone its sign-off catches 83.3% of the drawn mutants against 85%.
+- Hops in runs with beats for random tags read below 0.85 steps per cycle on 22 of 120 draws of engine,
+  contexts and table (lowest 0.832) and on one of 120 draws of beat order on the fixed table (0.848)
+  (*Jedburgh-REX interface*, Throughput).
+- The engine's sign-off leaves six drawn mutants alive for which no better test has been written (86.7% and
+  75.0% caught by its own twelve bench runs, 90.0% and 85.0% with the extra bench).
 - The top's core clock spreads over 90.5 ps at its flops at SS against our own 60 ps target, latest in the
   spine's read chain. Sign-off's clock and slack checks and flat timing across both levels pass with it.
 - Capture is not a timed mode, so no SDC covers it.

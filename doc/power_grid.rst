@@ -152,30 +152,47 @@ log warns of three removed vias over the context regfile (PDN-0195).
 The top's grid
 --------------
 
-The tables below were printed by `flow/handoff/straps.tcl` from the top's grid stage of 2026-12-28 01:17
-(build top-n2, `2_4_pdn.odb`). The top is 704.70 x 469.80 um with its core from (1.08, 1.08). The engines
+The tables below were printed by `flow/handoff/straps.tcl` from the top's grid stage of 2026-12-31 15:34
+(build top-r1, `2_4_pdn.odb`). The top is 704.70 x 469.80 um with its core from (1.08, 1.08). The engines
 are the top's eight macros, from the engine abstract that its floorplan read, which is byte for byte the
 signed-off engine's abstract and engine-af0's.
 
-=====  ==========  =====  ==================================  ================================  ================  ========================  =============================================================
+=====  ==========  =====  ==================================  ================================  ================  ========================  ========================================================================================
 layer  direction   width  pitch                               first offset                      net order         lines                     where
-=====  ==========  =====  ==================================  ================================  ================  ========================  =============================================================
+=====  ==========  =====  ==================================  ================================  ================  ========================  ========================================================================================
 M1     horizontal  0.018  0.540                               0.000 from core S                 VSS, VDD +0.270   VDD 866, VSS 867          rails on the rows
 M2     horizontal  0.018  0.540                               0.000 from core S                 VSS, VDD +0.270   VDD 866, VSS 867          rails on the rows
-M5     vertical    0.120  10.800                              5.400 from core W                 VDD, VSS +0.192   VDD 65, VSS 65            clear of the macros
-M5     vertical    0.120  -                                   die x as listed                   VDD, VSS +0.192   VDD 2, VSS 2              clear of the macros, off the lattice at die x 316.312 322.304
+M5     vertical    0.120  5.400                               1.728 from core W                 VDD, VSS +0.192   VDD 130, VSS 130          clear of the macros
+M5     vertical    0.120  -                                   die x as listed                   VDD, VSS +0.192   VDD 1, VSS 1              clear of the macros, off the lattice at die x 323.204
 M6     horizontal  0.288  4.320                               2.160 from core S                 VDD, VSS +0.384   VDD 108, VSS 108          across 8 macros (lines across: VDD 50, VSS 99)
 M7     vertical    0.544  10.800                              2.700 from core W                 VDD, VSS +5.400   VDD 65, VSS 65            across 8 macros (lines across: VDD 55, VSS 56)
+M7     vertical    0.544  -                                   die x as listed                   VDD               VDD 2                     across 8 macros (lines across: VDD 55, VSS 56), off the lattice at die x 191.440 569.872
 M8     horizontal  1.600  8.000                               2.000 from core S                 VDD, VSS +4.000   VDD 59, VSS 58            across 8 macros (lines across: VDD 53, VSS 54)
 M9     vertical    1.600  bands of 4 at 4.000, 100.000 apart  26.280 from core W (band centre)  VDD, VSS +50.000  VDD 7 bands, VSS 7 bands  across 8 macros (lines across: VDD 23, VSS 28)
-=====  ==========  =====  ==================================  ================================  ================  ========================  =============================================================
+=====  ==========  =====  ==================================  ================================  ================  ========================  ========================================================================================
 
 The top's grid starts with VDD (`-starts_with POWER`), while its rails start with VSS on the core's south edge
-like the engine's. In the strips and the spine the top has the engine's rails, M5 pairs at twice the engine's
-pitch (10.8 um) and the same M6 pairs. The stage pocket west of column 2 has rows from x 314.712 to 324.216,
-between the engines' 1.08 um halos. Besides the lattice pair that falls there (VDD at x 319.680), it has a
-pair 1.6 um inside each end of its rows, VDD at 316.312 and 322.304 with VSS 0.192 east. No point of a pocket
-rail is then more than 1.91 um from a strap of its net. The M6 pairs join the pocket's M5 straps to M7.
+like the engine's. In the strips and the spine the top has the engine's rails, M5 pairs at the engine's
+pitch (5.4 um) and the same M6 pairs. With pairs at 10.8 um, a whole `make signoff` run of commit e510395 read
+2.055% (14.4 mV) on VSS against 1.8% at a clock buffer of the spine in the middle of a bay (x 162.864, y
+225.18 um), where a cell sees about 1.8 times the resistance that it sees at 5.4 um (see Derivation). Our own
+estimate on the clock-tree database (flow/common/ir_estimate.tcl, relative figures) put the worst VSS node of
+the top's own cells at 14.05 mV with 10.8 um and 10.64 mV with 5.4 um (runs/cluster-grid-select.rst).
+
+The lattice stands 1.728 um from the core's west edge (`CLUSTER_PDN_M5_OFFSET`), first VDD at die x 2.808.
+The engines' edges fall at 0.216, 0.432, 1.296, 2.376, 2.592, 3.456, 3.672, 4.536 and 4.752 um past a
+multiple of 5.4 um from that edge, and pdngen ran a pair that straddled an edge over the whole column of
+engines, at offsets of 2.7 um (VDD at die x 192.78, over engines 1 and 6) and 0 um (VSS at 325.272 and
+692.472). At 1.728 um every pair stands 0.37 um or more from every edge, and the grid stage fails if any M5
+strap lies over an engine. Pairs that fall in the 2.16 um channels between engines, where no row lies, are cut
+to short pieces at the halos, and pdngen adds an M7 VDD strap beside the south row in two of those channels
+(die x 191.44 and 569.872, off the M7 lattice, listed above); why it adds them there has not been traced.
+
+The stage pocket west of column 2 has rows from x 314.712 to 324.216, between the engines' 1.08 um halos.
+Two lattice pairs fall there (VDD at x 316.008 and 321.408), 1.30 um from the rows' west end and 2.62 um from
+their east end. A row end more than 1.35 um from the lattice's last pair (`CLUSTER_PDN_M5_ROW_END_REACH`, the
+engine's figure) gets a pair 0.7 um inside it, so the east end has one, VDD at 323.204 with VSS 0.192 east.
+The M6 pairs join the pocket's M5 straps to M7.
 
 After the route, the flow widens the top's M8 and M9 straps, which carry no signal, from 1.6 to 1.92 um about
 their centre lines (5_9_grid, `CLUSTER_GRID_M8_WIDTH` and `CLUSTER_GRID_M9_WIDTH`), for the drop at the middle of
@@ -203,18 +220,23 @@ these straps lie between the engine's own M6 pins, 0.252 to 0.636 um from the ne
 that are cut would have passed 0.138 um from the south row's VDD pins. We have not found why pdngen keeps
 some and cuts others.
 
-======  =========  ========  ==============  ====================  ===================  ===========  ==========
-layers  via        cut (nm)  cut pitch x, y  cuts                  vias                 over macros  on another
-======  =========  ========  ==============  ====================  ===================  ===========  ==========
-M1-M2   generated  18 x 18   0.036, -        1 x 264 to 1 x 19515  VDD 1347, VSS 1349   0            0
-M2-M3   generated  18 x 18   0.036, -        1 x 3                 VDD 9606, VSS 9630   0            0
-M3-M4   generated  18 x 24   0.052, -        1 x 2                 VDD 9606, VSS 9630   0            0
-M4-M5   generated  24 x 24   0.058, -        1 x 2                 VDD 9606, VSS 9630   0            0
-M5-M6   generated  24 x 288  0.078, -        1 x 2                 VDD 1532, VSS 1532   0            0
-M6-M7   generated  32 x 32   0.078, 0.078    4 x 7                 VDD 9094, VSS 14610  20700        6138
-M7-M8   generated  32 x 32   0.078, 0.078    21 x 7                VDD 3205, VSS 3132   4717         0
-M8-M9   generated  40 x 40   0.114, 0.114    14 x 14               VDD 1412, VSS 1276   2148         0
-======  =========  ========  ==============  ====================  ===================  ===========  ==========
+======  =========  ========  ==============  ====================  ====================  ===========  ==========
+layers  via        cut (nm)  cut pitch x, y  cuts                  vias                  over macros  on another
+======  =========  ========  ==============  ====================  ====================  ===========  ==========
+M1-M2   generated  18 x 18   0.036, -        1 x 264 to 1 x 19515  VDD 1347, VSS 1349    0            0
+M2-M3   generated  18 x 18   0.036, -        1 x 3                 VDD 19569, VSS 19616  0            0
+M3-M4   generated  18 x 24   0.052, -        1 x 2                 VDD 19569, VSS 19616  0            0
+M4-M5   generated  24 x 24   0.058, -        1 x 2                 VDD 19569, VSS 19616  0            0
+M5-M6   generated  24 x 288  0.078, -        1 x 2                 VDD 2993, VSS 2993    0            0
+M6-M7   generated  32 x 32   0.078, 0.078    4 x 7                 VDD 9194, VSS 14610   20700        6138
+M7-M8   generated  32 x 32   0.078, 0.078    2 x 7                 VDD 2                 0            0
+M7-M8   generated  32 x 32   0.078, 0.078    21 x 7                VDD 3257, VSS 3132    4717         0
+M8-M9   generated  40 x 40   0.114, 0.114    14 x 14               VDD 1412, VSS 1276    2148         0
+======  =========  ========  ==============  ====================  ====================  ===========  ==========
+
+::
+
+    via stack landing pads: M3 39185
 
 The top's grid connects each layer to the next one it uses, M1 to M2, M2 to M5 and so up to M9, and its grid
 over the engines connects M7 to the engines' M6 pins. The M5-M6 and M6-M7 vias have a cut pitch of 0.078 um

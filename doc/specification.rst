@@ -721,16 +721,19 @@ the chains in placement order; at the top a chain takes the flops behind one clo
 crosses between branches of the tree as seldom as it can. No scan flop has an asynchronous reset, so only the
 reset synchronizers use reset flops, and they stay off the chains.
 
-The engine has two chains of 3,462 flops, stitched in its placed database. The top has sixteen
+The engine has two chains, stitched in its placed database, 3,754 flops each on the current RTL (engine-r1).
+Each ends on the flop of its half of the engine nearest its `scan_out` pin (2.9 um and 43.2 um away on
+engine-r1), since the functional mode times `scan_out` like every other port: a chain that ended at the engine's
+far end, 170 um from its pin, missed output setup by 21.0 ps (engine-q1). The top has sixteen
 (`scan_in[15:0]`), and `scan_in[2e+1:2e]` enters engine e. Chain k runs through engine k/2's chain k mod 2,
-leaves it at that engine's `scan_out`, and goes on through 619 or 620 of the top's own flops, taken near that
-engine and then in a compact block of the west strip, to `scan_out[k]`. Every chain is 4,081 or 4,082 flops
-long (placement of 2026-12-25 04:15). The APB domain's 133 flops form one segment near the end of chain 0, between two lockup latches (DLLx1).
+leaves it at that engine's `scan_out`, and goes on through 638 or 639 of the top's own flops, taken near that
+engine and then in a compact block of the west strip, to `scan_out[k]`. Every chain is 4,392 or 4,393 flops
+long on the current RTL (top-r1's placement of 2026-12-31 15:40). The APB domain's 133 flops form one segment near the end of chain 0, between two lockup latches (DLLx1).
 The first holds the core flop's data for the APB flop, and the second lets the chain end on a core flop again,
 so every `scan_out` keeps its budget on the core clock. No chain ends on a synchronizer's first stage.
 
 The chains invert at every flop, because SDFH has only a QN output, so a pattern comes out inverted from a
-chain of 4,081 flops and unchanged from one of 4,082.
+chain of 4,393 flops and unchanged from one of 4,392.
 
 Throughput
 ----------
@@ -956,10 +959,11 @@ stay as they are. The pocket is the channel's 9.5 um of
 rows between the engines' 1.08 um halos, 20 um north and south of the spine, 380 um2 against the stage's
 about 98 um2 of cells. Each bit turns off the spine on a vertical layer (M3 or M5, about 260 and 200 tracks
 across the pocket), passes its flop and inverter and turns back, so the spine at the crossing carries only
-wires. The pocket has the top's own grid: M1 and M2 rails on its rows, the M5 pair of the top's 10.8 um
-pitch that falls in the channel (at x = 319.6 um) and a pair 1.6 um inside each halo, so that no rail runs
-more than about 3.3 um from a strap, as in the engine's 5.4 um pitch, and the M6 straps that join them to
-the M7 grid across the channel's whole width, because the top's M5 straps reach M7 only through M6. After repair, every 20 um x 20 um tile of either level may hold at most 85% of its free row area in standard
+wires. The pocket has the top's own grid: M1 and M2 rails on its rows, the two M5 pairs of the top's 5.4 um
+lattice that fall in the channel (VDD at x = 316.008 and 321.408 um) and a pair 0.7 um inside the rows' east
+end, which lies 2.6 um past the lattice's last pair, so that no row end is fed from one side over more than
+1.35 um, as in the engine, and the M6 straps that join them to the M7 grid across the channel's whole width,
+because the top's M5 straps reach M7 only through M6. After repair, every 20 um x 20 um tile of either level may hold at most 85% of its free row area in standard
 cells, which our density check holds. The ceiling is the engine's densest tile after its global route's repair
 (84.3%), which the router cleared. The top's west strip, whose first detailed-route passes left tens of
 thousands of markers, never came near it (51.4% at most in trial-k), so the strip's markers are not a matter of
@@ -1144,7 +1148,7 @@ Grid
      - the engine's supply pins
    * - top
      - M1, M2, M5, M6
-     - as in the engine, M5 at 10.8 um, with two more M5 pairs in the stage pocket
+     - as in the engine, with one more M5 pair in the stage pocket
      - the strips', the spine's and the pocket's own grid (most M6 straps also cross the engines, see below)
    * - top
      - M7
@@ -1160,7 +1164,7 @@ Grid
      - from the bumps
 
 *Jedburgh-REX power grid* gives every layer as built, with its offsets, vias and pins, from the engine's grid
-stage of 2026-12-26 03:33 (engine-p1) and the top's of 2026-12-25 23:01 (trial-k).
+stage of 2026-12-26 03:33 (engine-p1) and the top's of 2026-12-31 15:34 (top-r1).
 
 The straps follow from the current and the drop budget below. An engine draws 50.7 mA a rail at the workload
 (an estimate, see Power estimate) over its 25,605 um2, but its drop is set by the resistance that a single cell
@@ -1188,9 +1192,18 @@ its power counted the kit's Liberty power on top of the specified 1.5 mW (about 
 added (`ENGINE_PDN_DENSE_MACROS` is empty). The power ECO stage (flow/engine/power_eco.tcl) passes the
 database through when no macro is named. M6 carries no signal inside the engine, so its straps are dense.
 
-In the strips and the spine the top has the engine's rails and M6 pairs, with M5 pairs at 10.8 um, since its
-cells there are sparse. The stage pocket adds a pair 1.6 um inside each end of its rows (see Strips and
-channels). The top's M6 straps were meant to stop at the engines, which carry their own. In the grid stage's
+In the strips and the spine the top has the engine's rails, M5 pairs and M6 pairs, the M5 pairs at the
+engine's 5.4 um pitch. With M5 pairs at 10.8 um, a whole `make signoff` run of commit e510395 read a drop of
+2.055% (14.4 mV) on VSS, against the top's 1.8%, at a clock buffer of the spine in the middle of a bay
+between two pairs (x 162.864, y 225.18 um), where a cell sees about 1.8 times the resistance to a strap that
+it sees at 5.4 um (above). Our own estimate before the route (flow/common/ir_estimate.tcl on the clock-tree
+database, relative figures, the engines at 42.13 mW each) read the worst VSS node of the top's own cells at
+14.05 mV (2.01%) in the west strip with 10.8 um and at 10.64 mV with 5.4 um, below the 10.97 mV at engine 4's
+supply pins, which is the same with either (runs/cluster-grid-select.rst). The lattice
+stands 1.728 um from the core's west edge: the engines' edges fall at nine places modulo 5.4 um, pdngen runs a
+pair that straddles an engine's edge over the whole column of engines (as it did at offsets of 2.7 and 0 um),
+and 1.728 um puts every pair 0.37 um or more from every edge; the grid stage fails on an M5 strap over an
+engine. The stage pocket adds a pair 0.7 um inside the east end of its rows (see Strips and channels). The top's M6 straps were meant to stop at the engines, which carry their own. In the grid stage's
 database of trial-k, however, 99 of the 108 VSS straps run across the engines of both rows, and 50 of the 108
 VDD straps run across engines (49 over the north row and one along the south row's north edge), while the other
 VDD straps of the south row are cut at its engines. Over an engine these straps lie between its own M6 pins,

@@ -1341,3 +1341,83 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 120.96 x 211.68
      - engine-queue.rst
+   * - 2026-12-31 14:24
+     - engine
+     - engine-r1 global route (chains ending at their pins)
+     - -48.9
+     - 
+     - +1.6
+     - 0
+     - 
+     - 120.96 x 211.68
+     - engine-scan-end.rst
+   * - 2026-12-31 14:35
+     - top
+     - top-r1 global route, registered counter select, M5 at 5.4 um from offset 2.7 um (grid over engines 1 and 6, not kept)
+     - -2.1
+     - 
+     - -13.1
+     - 0
+     - 
+     - 704.70 x 469.80
+     - cluster-grid-select.rst
+   * - 2026-12-31 15:10
+     - top
+     - probe build, M5 at 10.8 um on the new RTL, clock tree (drop estimate only)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 704.70 x 469.80
+     - cluster-grid-select.rst
+   * - 2026-12-31 15:59
+     - top
+     - top-r1 global route, M5 at 5.4 um from offset 1.728 um
+     - -15.5
+     - -0.04
+     - -10.4
+     - 0
+     - 
+     - 704.70 x 469.80
+     - cluster-grid-select.rst
+   * - 2026-12-31 16:21
+     - engine
+     - engine-r1 final database after two ECO rounds and the threshold swap
+     - +6.2 (swap), -0.9 (final report's input budget)
+     - 
+     - +11.9
+     - 0
+     - 0
+     - 120.96 x 211.68
+     - engine-scan-end.rst
+   * - 2026-12-31 17:17
+     - engine
+     - engine-r1 whole sign-off run (SIGNOFF FAIL: record alone; 28 passed)
+     - +6.2 (sign-off)
+     - 
+     - +12.0 (sign-off)
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-scan-end.rst
+   * - 2026-12-31 17:18
+     - top
+     - top-r1 detailed route, first pass (stopped at 17:28 in the second)
+     - 
+     - 
+     - 
+     - 
+     - 29,922 after the first pass
+     - 704.70 x 469.80
+     - cluster-grid-select.rst
+   * - 2026-12-31 18:52
+     - engine
+     - engine-r1 sign-off run with --record (SIGNOFF PASS, 28 passed)
+     - +6.2 (sign-off)
+     - 
+     - +12.0 (sign-off)
+     - 
+     - 0
+     - 120.96 x 211.68
+     - engine-scan-end.rst

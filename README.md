@@ -6,25 +6,29 @@ bytes to them, merges their 64-bit match records into one AXI4-Stream, and gives
 for the rule tables and counters. Each engine runs a two-byte-stride DFA with default transitions over 16
 interleaved flows. The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-The design is **not yet signed off as a whole**. No single `make signoff` run has covered both levels, the engine
-of the current RTL misses sign-off on one output path, the top has not run on it past its global route, rate
-draws with hops in runs miss the requirement (the interface, Throughput), and the top's core clock spreads over
-more than our own 60 ps target. The current RTL (commit 3c548bf) gives the engine a six-beat input queue. Its
-layout (engine-q1, built in one `make signoff-engine` run from synthesis to views) ran its whole sign-off on
-2026-12-30 (08:10 to 08:42, tree at commit a23c90d): SIGNOFF FAIL with 27 checks passed, slack failing on one
-path (output setup in the functional mode at SS, -21.0 ps into `scan_out[1]` from the last flop of scan chain 1,
-engine/output_slack) and the record check on figures that differ from engine-n2's recorded ones; hold +11.8 ps,
-drop 0.485% (3.39 mV), power 42.13 mW on the specified memory basis (an estimate), gatesim 24 of 24, mutants
-90.0% and 85.0% in control, 86.7% and 75.0% by the design's own bench alone (runs/engine-queue.rst). The last
-layouts that finished their sign-off are, for the engine, engine-n2 (RTL of commit b121031, five-beat queue,
-SIGNOFF PASS on 2026-12-29 01:35, records at commit 424cb23, runs/engine-rates.rst) and, for the top, top-n3 on
-engine-n1 (commit 71ee30a, SIGNOFF PASS on 2026-12-28 15:31, runs/cluster-signed-off.rst: setup +9.5 ps, hold
-+5.1 ps in the functional mode and +0.5 ps in shift, drop 1.696% on VDD and 1.600% on VSS, 356.5 mW for the block).
-The engine's outline and pins are committed floorplan inputs, so its abstract stays that of engine-n1. The top
-on engine-q1's early views (top-q1) reached its global route without overflow at setup -28.2 ps; its detailed
-route was not started beside the engine's, since the two do not fit in memory together. Our own checks on
-engine-q1's final database pass (floorplan and scan targets, 54.9% utilization, SLVT 9.8% of cells, densest tile
-60.3%); flat timing has not run on it.
+The design is **not yet signed off as a whole**. The top has not been laid out or signed off on the current
+RTL, rate draws with hops in runs miss the requirement (the interface, Throughput), and the top's core clock
+spreads over more than our own 60 ps target. A whole `make signoff` run of commit e510395 from a clean checkout,
+run on two machines outside our builds, failed the engine on one output path (-21.0 ps into `scan_out[1]`) and
+the top on its drop on VSS (2.055% against 1.8%), setup (-24.2 ps into the counter read), hold in shift (-4.5 ps
+from `request_address[9]`) and both levels' records. Four changes answer them: each engine scan chain ends on
+its flop nearest its output pin (15b5dd3), the top's counter read select is registered (0b68e43), the top's M5
+pairs stand at the engine's 5.4 um pitch (ff23466) and the top's shift round repairs the crossing registers'
+paths to 20 ps (43754c2).
+
+The engine of the current RTL (commit 3c548bf, six-beat input queue) with the new chain ends (engine-r1, built by
+`make signoff` on 2026-12-31 from synthesis to views in 3 h 03 min) passed every sign-off check but the record in
+its run of 16:23 to 17:17: setup +6.2 ps, output setup +29.6 ps, hold +12.0 ps, drop 0.480% on VDD and 0.220% on
+VSS, 42.13 mW on the specified memory basis (an estimate), gatesim 24 of 24, mutants 90.0% and 85.0% in
+control (86.7% and 75.0% by the design's own bench alone), with only the wire length more than 2% off engine-n2's
+record; a second run with `--record` on the same build (17:20 to 18:52) ended SIGNOFF PASS, 28 checks passed, and its figures are the engine's record in runs/signoff.csv. Our own engine checks pass on it (runs/engine-scan-end.rst). The top on the new RTL and
+grid (top-r1, on the engine's early views) reached its global route without overflow at setup -15.5 ps; our own
+drop estimate puts its cells' worst VSS node at 10.64 mV against 14.05 mV with the old grid, and the new shift
+pass took the crossing registers' hold from -53.1 to +20.0 ps on global-route estimates; its detailed route,
+ECO rounds and sign-off have not finished (runs/cluster-grid-select.rst, top/signoff_fixes). The last top that
+passed its sign-off is top-n3 on engine-n1 (commit 71ee30a, SIGNOFF PASS on 2026-12-28 15:31,
+runs/cluster-signed-off.rst). The engine's outline and pins are committed floorplan inputs, so its abstract
+stays that of engine-n1.
 
 ![the signed-off top (top-n3, final database of 2026-12-28 10:36): the M8 and M9 supply straps over the engines and strips, with the notch in the northeast](runs/cluster-signed-off.png)
 
@@ -32,25 +36,25 @@ engine-q1's final database pass (floorplan and scan targets, 54.9% utilization, 
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 41,992 at synthesis (7,508 flops); 48,029 in the final database, fill left out | engine-q1: synthesis of 2026-12-30 04:22, final database of 08:07, runs/engine-queue.rst |
-| top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,798 at synthesis (RTL of ebe282a); 47,964 after the global route, 49,430 in the signed-off final database, fill left out | top-n2: synthesis of 2026-12-27 18:05, global route of 2026-12-28 01:38; top-n3: final database of 2026-12-28 10:36, runs/cluster-signed-off.rst |
+| engine cells | about 26,000 (estimate); planned 38,600 in the locked limits | 41,992 at synthesis (7,508 flops); 47,932 in the final database, fill left out | engine-r1: synthesis of 2026-12-31 13:20, final database of 16:21, runs/engine-scan-end.rst |
+| top cells | about 17,000 (estimate); planned 33,300 in the locked limits | 33,440 at synthesis (RTL of 0b68e43); 48,385 after the global route; the signed-off top-n3 (RTL of ebe282a) had 33,798 at synthesis and 49,430 in its final database, fill left out | top-r1: synthesis of 2026-12-31 14:04, global route of 15:59, runs/cluster-grid-select.rst; top-n3: final database of 2026-12-28 10:36, runs/cluster-signed-off.rst |
 | flows per engine | 16 to 48 | 16, nearest the cell estimate | runs/flows-trial.rst |
-| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | **missed**: setup -21.0 ps on one path (`u_match.entry_q[564]` to `scan_out[1]`, func, SS), hold +11.8 ps; the flow's own final view read setup -0.9 ps at one endpoint. The last engine that passed, engine-n2 (RTL of b121031), read setup +4.9 ps and hold +12.0 ps | engine-q1's sign-off run of 2026-12-30 08:10 (SIGNOFF FAIL, engine/output_slack), runs/engine-queue.rst; engine-n2's of 2026-12-29 01:35 |
-| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | setup +9.5 ps; hold +5.1 ps in the functional mode and +0.5 ps in shift, no pin over the slew limit (worst 0.317 ns); flat timing across both levels: setup +8.7 ps, hold +5.1 ps (func) and +0.5 ps (shift) | top-n3's sign-off run of 2026-12-28 15:31 (commit 71ee30a, SIGNOFF PASS), `make check-flat` on its folders (16:50), runs/cluster-signed-off.rst |
+| engine setup and hold, SS and FF, 5% OCV, macros +10%, 30 ps | 0 at sign-off | setup +6.2 ps, output setup +29.6 ps, hold +12.0 ps (engine-r1, chains ending at their pins); engine-q1 and a whole `make signoff` run of e510395 read -21.0 ps into `scan_out[1]` | engine-r1's sign-off run of 2026-12-31 16:23 (runs/engine-scan-end.rst); engine-q1's of 2026-12-30 08:10 |
+| top setup and hold, SS and FF, 5% OCV, 30 ps | 0 at sign-off | **missed** in a whole `make signoff` run of e510395 (top on the six-beat engine): setup -24.2 ps into `u_regs.selected_low[15]`, hold in shift -4.5 ps from `request_address[9]`; the changes for them have not been through a top sign-off (top/signoff_fixes). top-n3 on engine-n1 read setup +9.5 ps; hold +5.1 ps in the functional mode and +0.5 ps in shift, no pin over the slew limit (worst 0.317 ns); flat timing across both levels: setup +8.7 ps, hold +5.1 ps (func) and +0.5 ps (shift) | top-n3's sign-off run of 2026-12-28 15:31 (commit 71ee30a, SIGNOFF PASS), `make check-flat` on its folders (16:50), runs/cluster-signed-off.rst; runs/cluster-grid-select.rst |
 | top core-clock flops, spread at SS | at most 60 ps | **missed**: 90.5 ps (867.8 to 958.3 ps over 10,015 flops and latches, sign-off's extraction), latest in the spine's read chain | `make check-clock-cluster` on top-n3's sign-off folder (2026-12-28 16:10) |
 | tile density after repair (our own ceiling, from the engine's cleanly routed tiles) | at most 85% of a 20 um tile's free rows | engine 84.3% (engine-af0, routed without a marker); top 51.4% (trial-k) and 50.8% (trial-l, padded, no repair) after the global route | scripts/check/density.tcl on the databases of 2026-12-25 16:28 (engine-af0), 23:58 (trial-k) and 2026-12-26 04:44 (trial-l), runs/tile-density.rst |
-| engine utilization | 53% | 54.9% in the final database (fill left out), within the check's 2 points | `make check-floorplan-engine` on engine-q1's final database, 2026-12-30 08:46 |
+| engine utilization | 53% | 54.9% in the final database (fill left out), within the check's 2 points | `make checks` under `make signoff` on engine-r1's final database, 2026-12-31 |
 | engine outline | about 1:2 | 120.96 x 211.68 um (1:1.75) | engine floorplan |
 | top outline | 3:2 less a northeast notch of W/3 x H/2 | 704.70 x 469.80 um, notch 234.90 x 234.90 um | top floorplan |
 | channels between engines | at most 12 um | 2.16, 11.664 (the stage pocket), 2.16 and 2.16 um in the south row, the same west of the north row's engines, spine 11.07 um, west strip 69.552 um | top floorplan of 2026-12-25 15:31, 2_2_columns report |
-| SLVT share | at most 32% per level | engine 9.8% of cells (10.8% of area) in engine-q1's final database; top 11.4% of cells (11.7% of area) in top-n3's final database | `make check-threshold-engine` on engine-q1's final database (2026-12-30 08:46); `make check-threshold-cluster` on top-n3's final database (2026-12-28 16:10) |
+| SLVT share | at most 32% per level | engine 9.8% of cells (10.8% of area) in engine-r1's final database; top 11.4% of cells (11.7% of area) in top-n3's final database | `make checks` on engine-r1's final database (2026-12-31); `make check-threshold-cluster` on top-n3's final database (2026-12-28 16:10) |
 | engine steps per cycle (seven or more flows busy, one hop a step) | at least 0.85 | 0.975 (workload); with beats for random tags, one uncached hop a step 0.996, 0.982 and 0.986 on the bench's draws (any_order) and 0.972 to 0.998 on seeds 1 to 20; hops in runs 0.863, 0.865 and 0.888 (hop_order) and 0.863 to 0.907 on seeds 1 to 28, **missed** on seed 35 of 120 with 0.848; on a drawn engine, table and contexts (hop_draw) **missed** on 22 of 120 seeds, lowest 0.832 (bench/hop_draw_rate); a second hop from a start word 0.998 and 0.998 (start_hops); at FLOWS = 32 and 48, which are not built, hops in runs read 0.849 to 0.869 and 0.832 to 0.839 (bench/hop_order_flows) | `tb/run_bench.sh` at commit 3c548bf and seeds outside it on the same RTL, runs/engine-queue.rst |
 | block bytes per cycle | at least 13.6 | 15.72 (workload); beats for random tags of every engine 14.024, 13.786 and 14.351 on seeds 1, 3 and 4, **missed** on seed 2 with 12.888 (block_order, listed), whose draw of tags bounds any engine at 13.56 | `tb/run_bench.sh` at commit 3c548bf |
 | bench runs | all pass | 35 of 43 pass, 8 are listed misses (block_order seed 2, hop_order seed 35 and six hop_draw seeds), 263 s | `tb/run_bench.sh` at commit 3c548bf, 2026-12-30 |
-| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 90.0% and 85.0% in control with the extra bench, 86.7% and 75.0% by its own twelve runs alone, which bind at a release; six survivors without a better test (bench/release_mutants); top 90.0% of the 30 and 75.0% of the 20 in control by its own twelve runs alone | engine-q1's sign-off run of 2026-12-30 08:10 (commit a23c90d tree); the top's run of 2026-12-28 15:31 (top-n3, commit 71ee30a, SIGNOFF PASS) |
-| coverage, lines and branches | 90% | engine 99.8% and 99.7% (engine-q1's sign-off run); top 99.7% and 99.1% | engine-q1's sign-off run of 2026-12-30 08:10; CI on a clean clone at commit 5056e94 for the top |
-| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine (engine-q1): 0.485% (3.39 mV) on its worse rail (engine-n2: 0.495% on VDD and 0.194% on VSS); top (top-n3, on engine-n1): 1.696% on VDD (11.9 mV at the middle of engine 2) and 1.600% on VSS, so 2.19% on VDD for the two levels together at the workload's power and 2.74% at 1.25 times, on the specified memory basis (an estimate) | sign-off runs of 2026-12-30 08:10 (engine-q1), 2026-12-29 01:35 (engine-n2) and 2026-12-28 15:31 (top-n3, on engine-n1) |
-| peak-workload power | recorded | engine 42.13 mW (engine-q1, estimate; engine-n2 42.31 mW; specified memory basis: 26.0 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); block 356.5 mW on engine-n1 (top-n3), of which 332.3 mW in the eight engines at engine-n1's 41.53 mW and about 24 mW in the top's own logic, at the workload's traffic window with bytes of all 256 values | sign-off runs of 2026-12-30 08:10 (engine-q1), 2026-12-29 01:35 (engine-n2) and 2026-12-28 15:31 (top-n3) |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | engine 90.0% and 85.0% in control with the extra bench, 86.7% and 75.0% by its own twelve runs alone, which bind at a release; six survivors without a better test (bench/release_mutants); top, RTL of 0b68e43: 86.7% of the 30 and 80.0% of the 20 in control by its own twelve runs alone | engine-r1's sign-off run of 2026-12-31 16:23; `signoff run --only lock,design,bench,mutants,coverage` at the top on the RTL of 0b68e43 (2026-12-31) |
+| coverage, lines and branches | 90% | engine 99.8% and 99.7%; top 99.6% and 99.1% | engine-r1's sign-off run of 2026-12-31 16:23; the top's function run on the RTL of 0b68e43 (2026-12-31) |
+| static IR drop at 1.25 x peak | at most 3% per rail (0.6% engine, 1.8% top at the workload's power) | engine (engine-r1): 0.480% (3.36 mV) on VDD and 0.220% on VSS; top: **missed** in a whole `make signoff` run of e510395, 2.055% on VSS (14.4 mV at a clock buffer of the spine between M5 pairs 10.8 um apart), with the M5 pairs now at 5.4 um not yet through sign-off (top/signoff_fixes); top-n3 (on engine-n1): 1.696% on VDD (11.9 mV at the middle of engine 2) and 1.600% on VSS, so 2.19% on VDD for the two levels together at the workload's power and 2.74% at 1.25 times, on the specified memory basis (an estimate) | sign-off runs of 2026-12-31 16:23 (engine-r1) and 2026-12-28 15:31 (top-n3, on engine-n1); runs/cluster-grid-select.rst |
+| peak-workload power | recorded | engine 42.13 mW (engine-r1, estimate; engine-n2 42.31 mW; specified memory basis: 26.0 mW in its twelve memories at 2.5 mW a bank and 1.5 mW for each other memory); block 356.5 mW on engine-n1 (top-n3), of which 332.3 mW in the eight engines at engine-n1's 41.53 mW and about 24 mW in the top's own logic, at the workload's traffic window with bytes of all 256 values | sign-off runs of 2026-12-31 16:23 (engine-r1), 2026-12-29 01:35 (engine-n2) and 2026-12-28 15:31 (top-n3) |
 
 ## Status
 
@@ -79,6 +83,11 @@ RTL freeze is declared at commit 909d8f5. Later RTL changes, each with its reaso
 - 3c548bf (engine, the writer): the input queue holds six beats. Hops in runs on a drawn engine, its contexts and
   table drawn, with beats for random tags read less than 0.85 steps per cycle on 37 of 120 draws with five beats
   and read less on 22 with six (bench/hop_draw_rate).
+- 0b68e43 (top, the register block): the one-hot selects of the 64 event counters and of the unmapped counter
+  are registers loaded with the access address, so that a counter read in DECODE starts at them and not at
+  the address's decode. A whole `make signoff` run of e510395 missed setup by 24.2 ps from the access address
+  to the read's register; the new version is sequentially equivalent to the old (yosys's equiv_induct,
+  runs/cluster-grid-select.rst).
 
 Closed so far:
 
@@ -89,6 +98,10 @@ Closed so far:
   of the steering false path and a per-flow check of the seven-cycle step interval.
 - Constraints for `func` and `shift` at both levels, sign-off configurations, and CI, whose steps now share
   the cores so that the long mutant runs start first.
+- The engine of the current RTL (six-beat queue) with its scan chains ending at their pins to its whole
+  sign-off run (engine-r1, 2026-12-31, built by `make signoff` from synthesis to views), SIGNOFF PASS with
+  `--record` at 18:52, 28 checks passed, its figures recorded in runs/signoff.csv, with our own engine checks
+  passing on it (runs/engine-scan-end.rst).
 - The engine of the RTL before the six-beat queue to its whole sign-off run (engine-n2, 2026-12-29 01:35, commit b121031,
   SIGNOFF PASS, 28 checks passed, lock included), built in one build from synthesis to views, with our own
   engine checks passing on it: floorplan and scan targets, SLVT share, tile density and the four-state reset
@@ -142,17 +155,16 @@ Open (each miss is listed in signoff/pending with its figure):
   miss 0.85 steps per cycle on 22 of 120 draws of engine, contexts and table (lowest 0.832) and on one of 120
   draws of beat order on the fixed table (0.848), with the six-beat queue (bench/hop_draw_rate); they miss at
   FLOWS = 32 and 48, which are not built (bench/hop_order_flows).
-- The top has not been laid out on the engine of the current RTL past its global route (top-q1, on the
-  engine's early views, setup -28.2 ps, no overflow), and has not run its sign-off on engine-n2 or on the current
-  engine; flat timing has not run on either (runs/engine-queue.rst, runs/cluster-signed-off.rst).
-- The engine of the current RTL misses sign-off by 21.0 ps on the output path from the last flop of scan chain 1,
-  in the match FIFO at its south end, to `scan_out[1]` on its north edge (engine/output_slack). Its sign-off run
-  left six drawn mutants alive for which no better test has been written (bench/release_mutants).
+- The top on the current RTL and grid has reached its global route (top-r1, setup -15.5 ps, no overflow) but
+  has not been through its detailed route, ECO rounds and sign-off; the whole run of e510395 failed its drop on
+  VSS, setup, shift hold and record, and the changes for them are shown only at the clock tree and the global
+  route (top/signoff_fixes, runs/cluster-grid-select.rst). Flat timing has not run on the current engine.
+- The engine's sign-off run left six drawn mutants alive for which no better test has been written
+  (bench/release_mutants).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
-- `make signoff` has not run from a clean checkout to the end. Its first whole run (2026-12-29) was stopped when
-  the top's detailed route, at about 29 GB, met the engine's ECO; the top's route now waits for it, so one run
-  takes about seven hours, and the top route's memory and time have not been brought down (flow/make_signoff).
+- A whole `make signoff` takes about seven hours, since the top's detailed route (about 29 GB) waits for the
+  engine's ECO rounds; the top route's memory and time have not been brought down (flow/make_signoff).
 
 ## Building and testing
 
