@@ -216,7 +216,10 @@ hop_order in the extra bench, CI passed 24 of 24 the same way at commit ca84317 
 to 02:40), pinned to eight cores beside the top's ECO round; later commits change records, documents and one
 RTL comment only. With the six-beat queue, the hop_draw runs and the engine's global-route setting, CI passed 24 of
 24 the same way at commit a158951 in 51 minutes (2026-12-30 06:19 to 07:10), pinned to seven cores beside the
-engine's detailed route on the other eight.
+engine's detailed route on the other eight. With the engine's new chain ends and the top's register, grid and shift-round
+changes, CI passed 24 of 24 the same way at commit 43754c2 in 65 minutes (2026-12-31 16:25 to 17:30), pinned to
+seven cores beside the engine's sign-off run and the top's detailed route; later commits change records and
+documents only.
 
 The whole sign-off, outside CI, is
 
