@@ -13,9 +13,9 @@ builds, ended SIGNOFF FAIL at both levels. At the top (on that run's six-beat en
 
 This record gives the three changes made for them and what was run on each. The top was built again from
 synthesis in build top-r1 (the worktree of the engine's build engine-r1, runs/engine-scan-end.rst), on the
-engine's early views, with `make cluster-grt` on seven threads. Its detailed route, ECO rounds and sign-off
-have not finished: the top's route needs up to about 29 GB, so it waits for the engine's ECO rounds, and it
-takes two hours or more (see Detailed route below). None of the four items is shown met; they stay in signoff/pending (top/signoff_fixes).
+engine's early views, with `make cluster-grt` on seven threads. It has since routed with no marker
+(`make cluster-route`, 3 h 55 min on seven threads, see Detailed route below); its ECO rounds, GDS and
+sign-off have not finished. None of the four items is shown met; they stay in signoff/pending (top/signoff_fixes).
 Times are UTC, 2026-12-31.
 
 Drop on VSS: M5 pairs at 5.4 um
@@ -117,10 +117,70 @@ hold from -53.1 ps to +20.0 ps with 87 buffers. The round itself has not run on 
 Detailed route
 --------------
 
-`make cluster-route` on top-r1's global route (seven threads, the flow's setting, at the lowest priority beside
-the engine's sign-off run and a CI run) started at 16:21. Its first pass ended after 56 minutes (5 h 26 min of
-CPU, peak 26.8 GB) with 29,922 markers. The top's first whole `make signoff` run (2026-12-29, M5 at 10.8 um,
-an earlier engine) had left 19,364 after its first pass, so the first pass of this grid left about half as many
-markers again; where they lie was not read, since the router writes its marker file only at the stage's end.
-The route was stopped at 17:28 in its second pass, when the machine's free memory had fallen to 5 GB beside the
-engine's recording run. Whether the top routes clean with M5 pairs every 5.4 um is therefore not known.
+`make cluster-route` on top-r1's global route (seven threads, the flow's setting) first started at 16:21 at the
+lowest priority beside the engine's sign-off run and a CI run. Its first pass ended after 56 minutes (5 h 26 min
+of CPU, peak 26.8 GB) with 29,922 markers, and it was stopped at 17:28 in its second pass, when the machine's
+free memory had fallen to 5 GB beside the engine's recording run.
+
+It ran again alone from 20:10 (same database, same settings) and ended at 00:06 on 2027-01-01 with no marker,
+after 3 h 55 min (23 h 24 min of CPU, peak 30.4 GB). The markers after each pass and each pass's time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - markers
+     - 29,922
+     - 6,152
+     - 3,992
+     - 339
+     - 55
+     - 15
+     - 15
+     - 0
+   * - minutes
+     - 44
+     - 67
+     - 47
+     - 24
+     - 6
+     - 15
+     - 14
+     - 19
+
+The top's first whole `make signoff` run (2026-12-29, M5 at 10.8 um, an earlier engine) had left 19,364 markers
+after its first pass, so the first pass of this grid left about half as many again; where they lay was not
+read, since the router writes its marker file only at the stage's end. Passes 5 and 6 ran on one thread for
+most of their time (CPU time about equal to the elapsed time) on the last 15 markers, which sets about half an
+hour of the route's length; which region that is has not been traced. The route stage's own timing report reads
+setup -623.4 ps at 4,545 endpoints. That stage reads no parasitics (flow/common/detail_route.tcl calls neither
+an estimate nor an extraction), and why its figure lies so far below the global route's has not been traced;
+engine-r1's route stage read -133.7 ps in the same way and its ECO rounds closed at +6.2 ps. The ECO rounds
+start from the extraction.
+
+.. image:: cluster-r1-routed.png
+   :alt: top-r1's routed database (5_2_route, 2027-01-01 00:06), layers M1 to M9
+
+top-r1's routed database, drawn by `make cluster-layout-picture LAYOUT_STAGE=5_2_route` (640 pixels wide).
+
+First ECO round
+---------------
+
+`make cluster-gds` went on from the routed database at 00:17 on 2027-01-01 (seven threads). The first ECO round
+(5_3_eco, on the engine's final views of engine-r1) read on its extraction setup -86.1 ps (53 endpoints at SS)
+and hold -38.2 ps (445 endpoints), against top-n3's first round's start at -121.0 ps. On its own view it
+repaired setup to +0.1 ps (88 cells resized, 63 of them to a faster threshold), hold to +5.0 ps with 1,225
+buffers, and the input ports' hold from 5.1 to 15.0 ps with 91 more; 1,598 cells were added, moved or resized.
+Its detailed route of the touched nets left 9,866 markers after its first pass (22 minutes, peak 31.5 GB) and
+was still in its second pass when the run was stopped, so the round has no
+database. Still to run on this top: the round's route, the second round, the shift round, the threshold swap,
+the clock sinks, the grid widening, the final database and GDS (top-n2's took 1 h 20 min on twelve threads
+from the routed database), then the sign-off run. The routed database (5_2_route) is the point to restart from.

@@ -57,7 +57,7 @@ Sign-off
     FAIL  record       wire_length_um 4.1518e+05, recorded as 4.3418e+05 (engine-n2)
     SIGNOFF FAIL rex_engine: 28 passed; failed: record
 
-Every figure but the wire length lies within 2% of engine-n2's record. `signoff run signoff/rex_engine.toml -j 8 --record` then ran on the same build (17:20 to 18:52) and ended
+Every figure but the wire length lies within 2% of engine-n2's record. `signoff run signoff/rex_engine.toml -j 8 --record` then ran on the same build (17:18 to 17:54) and ended
 ``SIGNOFF PASS rex_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``; its
 figures are the engine's rows of runs/signoff.csv (setup 0.006201 ns, hold 0.01203 ns, 42.134 mW, wire
 415,182 um).

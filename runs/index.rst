@@ -1411,7 +1411,7 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 29,922 after the first pass
      - 704.70 x 469.80
      - cluster-grid-select.rst
-   * - 2026-12-31 18:52
+   * - 2026-12-31 17:54
      - engine
      - engine-r1 sign-off run with --record (SIGNOFF PASS, 28 passed)
      - +6.2 (sign-off)
@@ -1421,3 +1421,13 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0
      - 120.96 x 211.68
      - engine-scan-end.rst
+   * - 2027-01-01 00:06
+     - top
+     - top-r1 detailed route, whole (3 h 55 min on seven threads, peak 30.4 GB)
+     - -623.4 (route stage, no parasitics read)
+     - 
+     - 
+     - 
+     - 0 (29,922 after the first pass)
+     - 704.70 x 469.80
+     - cluster-grid-select.rst

@@ -21,11 +21,13 @@ The engine of the current RTL (commit 3c548bf, six-beat input queue) with the ne
 its run of 16:23 to 17:17: setup +6.2 ps, output setup +29.6 ps, hold +12.0 ps, drop 0.480% on VDD and 0.220% on
 VSS, 42.13 mW on the specified memory basis (an estimate), gatesim 24 of 24, mutants 90.0% and 85.0% in
 control (86.7% and 75.0% by the design's own bench alone), with only the wire length more than 2% off engine-n2's
-record; a second run with `--record` on the same build (17:20 to 18:52) ended SIGNOFF PASS, 28 checks passed, and its figures are the engine's record in runs/signoff.csv. Our own engine checks pass on it (runs/engine-scan-end.rst). The top on the new RTL and
-grid (top-r1, on the engine's early views) reached its global route without overflow at setup -15.5 ps; our own
-drop estimate puts its cells' worst VSS node at 10.64 mV against 14.05 mV with the old grid, and the new shift
-pass took the crossing registers' hold from -53.1 to +20.0 ps on global-route estimates; its detailed route,
-ECO rounds and sign-off have not finished (runs/cluster-grid-select.rst, top/signoff_fixes). The last top that
+record; a second run with `--record` on the same build (17:18 to 17:54) ended SIGNOFF PASS, 28 checks passed, and its figures are the engine's record in runs/signoff.csv. Our own engine checks pass on it (runs/engine-scan-end.rst). The top on the new RTL and
+grid (top-r1, on the engine's early views) reached its global route without overflow at setup -15.5 ps and
+then routed with no marker (3 h 55 min on seven threads, to 2027-01-01 00:06); our own drop estimate puts its
+cells' worst VSS node at 10.64 mV against 14.05 mV with the old grid, and the new shift pass took the crossing
+registers' hold from -53.1 to +20.0 ps on global-route estimates. Its first ECO round started on the extraction
+at setup -86.1 ps and hold -38.2 ps, but its ECO rounds, GDS and sign-off have not finished
+(runs/cluster-grid-select.rst, top/signoff_fixes). The last top that
 passed its sign-off is top-n3 on engine-n1 (commit 71ee30a, SIGNOFF PASS on 2026-12-28 15:31,
 runs/cluster-signed-off.rst). The engine's outline and pins are committed floorplan inputs, so its abstract
 stays that of engine-n1.
@@ -100,7 +102,7 @@ Closed so far:
   the cores so that the long mutant runs start first.
 - The engine of the current RTL (six-beat queue) with its scan chains ending at their pins to its whole
   sign-off run (engine-r1, 2026-12-31, built by `make signoff` from synthesis to views), SIGNOFF PASS with
-  `--record` at 18:52, 28 checks passed, its figures recorded in runs/signoff.csv, with our own engine checks
+  `--record` at 17:54, 28 checks passed, its figures recorded in runs/signoff.csv, with our own engine checks
   passing on it (runs/engine-scan-end.rst).
 - The engine of the RTL before the six-beat queue to its whole sign-off run (engine-n2, 2026-12-29 01:35, commit b121031,
   SIGNOFF PASS, 28 checks passed, lock included), built in one build from synthesis to views, with our own
@@ -155,16 +157,17 @@ Open (each miss is listed in signoff/pending with its figure):
   miss 0.85 steps per cycle on 22 of 120 draws of engine, contexts and table (lowest 0.832) and on one of 120
   draws of beat order on the fixed table (0.848), with the six-beat queue (bench/hop_draw_rate); they miss at
   FLOWS = 32 and 48, which are not built (bench/hop_order_flows).
-- The top on the current RTL and grid has reached its global route (top-r1, setup -15.5 ps, no overflow) but
-  has not been through its detailed route, ECO rounds and sign-off; the whole run of e510395 failed its drop on
-  VSS, setup, shift hold and record, and the changes for them are shown only at the clock tree and the global
-  route (top/signoff_fixes, runs/cluster-grid-select.rst). Flat timing has not run on the current engine.
+- The top on the current RTL and grid has routed with no marker (top-r1) but has not been through its ECO rounds,
+  GDS and sign-off; the whole run of e510395 failed its drop on VSS, setup, shift hold and record, and the changes
+  for them are shown only at the clock tree, the global route and the first ECO round's repair on its own view
+  (top/signoff_fixes, runs/cluster-grid-select.rst). Flat timing has not run on the current engine.
 - The engine's sign-off run left six drawn mutants alive for which no better test has been written
   (bench/release_mutants).
 - A legal table that numbers every state after START into START's bank is bounded at 0.50 steps per cycle
   (one_bank_throughput).
-- A whole `make signoff` takes about seven hours, since the top's detailed route (about 29 GB) waits for the
-  engine's ECO rounds; the top route's memory and time have not been brought down (flow/make_signoff).
+- A whole `make signoff` takes seven hours or more, since the top's detailed route (about 30 GB, 3 h 55 min on
+  seven threads for top-r1) waits for the engine's ECO rounds; the top route's memory and time have not been
+  brought down (flow/make_signoff).
 
 ## Building and testing
 
