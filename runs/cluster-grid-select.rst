@@ -179,8 +179,10 @@ First ECO round
 and hold -38.2 ps (445 endpoints), against top-n3's first round's start at -121.0 ps. On its own view it
 repaired setup to +0.1 ps (88 cells resized, 63 of them to a faster threshold), hold to +5.0 ps with 1,225
 buffers, and the input ports' hold from 5.1 to 15.0 ps with 91 more; 1,598 cells were added, moved or resized.
-Its detailed route of the touched nets left 9,866 markers after its first pass (22 minutes, peak 31.5 GB) and
-was still in its second pass when the run was stopped, so the round has no
-database. Still to run on this top: the round's route, the second round, the shift round, the threshold swap,
-the clock sinks, the grid widening, the final database and GDS (top-n2's took 1 h 20 min on twelve threads
-from the routed database), then the sign-off run. The routed database (5_2_route) is the point to restart from.
+Its detailed route of the touched nets (3,064 nets routed again) left 9,866 markers after its first pass
+(22 minutes, peak 31.5 GB) and none after its eighth; the round ended at 01:24 (1 h 08 min), its stage report reading
+setup +0.1 ps at SS, 49,884 cells, utilization 64.8% and 10.2% SLVT cells. The second stage
+(5_4_reroute) had started when the run was stopped, before 02:00. Still to
+run on this top: that stage, the second round, the shift round, the threshold swap, the clock sinks, the grid
+widening, the final database and GDS, then the sign-off run. The first round's database (5_3_eco) is the
+point to restart from.

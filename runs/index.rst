@@ -1431,3 +1431,13 @@ rows marked sign-off come from `signoff run`. DRC is the router's violation coun
      - 0 (29,922 after the first pass)
      - 704.70 x 469.80
      - cluster-grid-select.rst
+   * - 2027-01-01 01:24
+     - top
+     - top-r1 first ECO round (5_3_eco), from the extraction's setup -86.1 ps and hold -38.2 ps
+     - +0.1
+     - 0.0
+     - +5.0 (flow's view; input ports +15.0)
+     - 
+     - 0 (9,866 after the round's first pass)
+     - 704.70 x 469.80
+     - cluster-grid-select.rst

@@ -26,7 +26,8 @@ grid (top-r1, on the engine's early views) reached its global route without over
 then routed with no marker (3 h 55 min on seven threads, to 2027-01-01 00:06); our own drop estimate puts its
 cells' worst VSS node at 10.64 mV against 14.05 mV with the old grid, and the new shift pass took the crossing
 registers' hold from -53.1 to +20.0 ps on global-route estimates. Its first ECO round started on the extraction
-at setup -86.1 ps and hold -38.2 ps, but its ECO rounds, GDS and sign-off have not finished
+at setup -86.1 ps and hold -38.2 ps and ended routed with no marker; its later ECO stages, GDS and sign-off
+have not run
 (runs/cluster-grid-select.rst, top/signoff_fixes). The last top that
 passed its sign-off is top-n3 on engine-n1 (commit 71ee30a, SIGNOFF PASS on 2026-12-28 15:31,
 runs/cluster-signed-off.rst). The engine's outline and pins are committed floorplan inputs, so its abstract
@@ -157,9 +158,9 @@ Open (each miss is listed in signoff/pending with its figure):
   miss 0.85 steps per cycle on 22 of 120 draws of engine, contexts and table (lowest 0.832) and on one of 120
   draws of beat order on the fixed table (0.848), with the six-beat queue (bench/hop_draw_rate); they miss at
   FLOWS = 32 and 48, which are not built (bench/hop_order_flows).
-- The top on the current RTL and grid has routed with no marker (top-r1) but has not been through its ECO rounds,
-  GDS and sign-off; the whole run of e510395 failed its drop on VSS, setup, shift hold and record, and the changes
-  for them are shown only at the clock tree, the global route and the first ECO round's repair on its own view
+- The top on the current RTL and grid has routed with no marker (top-r1) and been through its first ECO round,
+  but not its later ECO stages, GDS and sign-off; the whole run of e510395 failed its drop on VSS, setup, shift hold and record, and the changes
+  for them are shown only at the clock tree, the global route and the first ECO round
   (top/signoff_fixes, runs/cluster-grid-select.rst). Flat timing has not run on the current engine.
 - The engine's sign-off run left six drawn mutants alive for which no better test has been written
   (bench/release_mutants).
